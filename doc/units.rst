@@ -1,0 +1,158 @@
+Units, clocks and resets
+========================
+
+The design is one top level, ``gmunden_top``, around the units below. This
+chapter fixes each unit's ports, its clock and how the units are connected.
+Widths and arithmetic are those of :doc:`datapath`.
+
+Clocks
+------
+
+==============  =====================================  ============  ===========================================
+Clock           Source                                 Frequency     Logic
+==============  =====================================  ============  ===========================================
+``clk_ref``     board oscillator, PLL input pin        25 MHz        reset controller, clock monitor
+``clk_core``    PLL A (CLKI_DIV 5, CLKFB_DIV 18,       90 MHz        conditioning, banks, delays, engine,
+                CLKOP_DIV 8, VCO 720 MHz)                            window, envelope, framing, registers,
+                                                                     sequencer, training controller
+``clk_sdram``   PLL B (CLKI_DIV 3, CLKFB_DIV 16,       133.33 MHz    SDRAM controller and frame ring
+                CLKOP_DIV 4, VCO 533.3 MHz)
+``sdram_clk``   PLL B CLKOS, phase-shifted copy        133.33 MHz    SDRAM clock pin only
+``usb_clk``     bridge, PCLK pin                       100 MHz       bridge protocol
+``eclk_l/r``    forwarded clock through ECLKSYNCB      240 MHz       IDDRX2F only
+``sclk_l/r``    CLKDIVF divide by 2 of the edge clock  120 MHz       lane gearbox, alignment, capture
+``clk_osc``     OSCG, DIV 8                            about 38 MHz  core-clock monitor
+==============  =====================================  ============  ===========================================
+
+All clocks are asynchronous to each other.
+
+Stream conventions
+------------------
+
+Core-domain pixel streams carry a ``valid`` strobe and ``first`` and
+``last`` marks for the first and last cycle of a line. A line occupies 256
+valid cycles of two pixels, and lines are separated by at least 8 idle
+cycles. A stream never stalls, so every unit between the banks and the
+framer has a fixed latency.
+
+Units
+-----
+
+``lane_side`` (``rtl/link``, one per side, ``sclk`` domain)
+    17 lanes of DELAYF, IDDRX2F and a 4-to-24 gearbox with bit slip,
+    the word timer, descrambler, parity monitor, training sequencer for its
+    own lanes and the capture window. The left instance also latches the
+    fire counter and phase and sends ``n_s`` to the right instance.
+    Captured words cross to the core through a dual-clock FIFO inside the
+    unit, and appear at the core side as ``cap_valid``, ``cap_index[8:0]``
+    and ``cap_data[383:0]`` (lane ``k`` in bits ``24k+23:24k``, descrambled).
+
+``link_train`` (``rtl/link``, core)
+    One training controller for both sides. Any fault or clock return
+    retrains both sides, parity faults are masked while the test pattern is
+    on, and the pattern is turned off only after both sides report
+    completion. Drives the front-end SPI.
+
+``clock_monitor`` (``rtl/link``, ``clk_ref``)
+    Counts each side's ``sclk`` against ``clk_ref`` in windows of 32
+    reference cycles (1.28 us, 153.6 counts expected) and calls the clock
+    present while the count stays between 128 and 180.
+
+``frame_ctrl`` (``rtl/cond``, core)
+    Owns each pulse: at a fire it latches the frame settings into the
+    working copy of the buffer it will fill, starts both captures, enforces
+    the 30 us capture deadline, then starts beamforming (or the raw-trace
+    read-out) and the framer, and assembles the header fields.
+
+``conditioner`` and ``trace_banks`` (``rtl/cond``, core)
+    Offset, gain and saturation for 16 channels a cycle, and the 64 x 2
+    PDPW16KD banks with one read address per element.
+
+``delay_unit`` (``rtl/delay``, core)
+    Line setup and the 128 delay generators. For each valid cycle it gives
+    ``D`` for every element and both depth phases.
+
+``beamformer`` (``rtl/engine``, core)
+    Line and cycle sequencing, bank read addresses, interpolation and the
+    S, Q and N sums of both pixel lanes.
+
+``cf_window``, ``envelope`` and ``framer`` (``rtl/post``, core)
+    Coherence window and normalization, Hilbert envelope with decimation and
+    output shift, and the frame words with their marks.
+
+``frame_buffer`` (``rtl/sdram``, core, ``clk_sdram`` and ``usb_clk``)
+    Frame writer FIFO, SDRAM controller, the 256-slot frame ring and the
+    reader FIFO toward the bridge.
+
+``usb_bridge`` (``rtl/host``, ``usb_clk``)
+    245-mode protocol, packet framing with padding and trailer, command
+    deframer, and the command and response FIFOs to the core.
+
+``reg_file``, ``laser_seq`` and ``safety`` (``rtl/host``, core and ``clk_osc``)
+    Registers with shadow copies, the settings sequence number, watchdog,
+    pulse sequencer, fire gating and the oscillator monitor.
+
+``reset_ctrl`` (``rtl/host``, ``clk_ref``)
+    Power-on sequencing and per-domain resets.
+
+Frame word stream
+-----------------
+
+The framer hands frames to ``frame_buffer`` in the core domain as 34-bit
+words ``{tag[1:0], data[31:0]}`` with ``tag`` 1 for the first header word,
+2 for the last payload word, 3 for an abort (the frame so far is discarded)
+and 0 otherwise. ``frm_ready`` low means the FIFO cannot take a word. The
+framer never waits: if a word is refused, the frame is abandoned with an
+abort word as soon as ``frm_ready`` returns.
+
+``frame_buffer`` gives the bridge the same tagged words in the ``usb_clk``
+domain with ``up_valid`` and ``up_ready``. An abort tag there means the
+frame was cut by an SDRAM reset after its first word had left.
+
+Clock crossings
+---------------
+
+==========================  ===================  =========================================
+From, to                    Signal               Synchronizer
+==========================  ===================  =========================================
+``sclk_l/r``, core          captured words       dual-clock FIFO, Gray pointers, 16 deep
+core, ``sclk_l``            fire request         toggle, two flops
+``sclk_l``, ``sclk_r``      start counter        toggle with held data, two flops
+``sclk_l``, core            fire counter, phase  toggle with held data, two flops
+``sclk_l/r``, core          trained, lane fault  two flops, level
+core, ``sclk_l/r``          train commands       toggle with held data, two flops
+``sclk_l/r``, ``clk_ref``   clock count          Gray counter, two flops
+``clk_ref``, all            resets               asynchronous assert, two-flop release
+core, ``clk_sdram``         frame words          dual-clock FIFO, Gray pointers, 512 deep
+``clk_sdram``, core         free slots           Gray-coded count, two flops
+``clk_sdram``, ``usb_clk``  frame words          dual-clock FIFO, Gray pointers, 512 deep
+``usb_clk``, ``clk_sdram``  slot release         toggle, two flops
+``usb_clk``, core           commands             dual-clock FIFO, 16 deep
+core, ``usb_clk``           responses            dual-clock FIFO, 16 deep
+core, ``clk_osc``           core heartbeat       toggle, two flops
+==========================  ===================  =========================================
+
+Every dual-clock FIFO is reset on both sides together. A reset of either
+domain holds both ports in reset (full on the write side, empty on the read
+side) until both sides have seen the reset end, so no port accepts a word
+while the logic behind it is in reset.
+
+Resets
+------
+
+Power-on reset is held until both PLLs lock and then released per domain.
+Each domain can be reset alone through ``RESET_REQUEST``.
+
+==========  ====================================================================
+Domain      Effect of a reset of this domain alone
+==========  ====================================================================
+left/right  the side retrains (with the other side, through ``link_train``); a
+            frame in capture is sent with the invalid flag
+SDRAM       the SDRAM is initialized again and the buffered frames are lost; the
+            next frame header sets the lost flag; a packet in progress is padded
+            and aborted
+bridge      the packet in progress is completed with padding and an abort
+            trailer; a half-received command is discarded
+core        firing stops at once; frames in progress are abandoned (aborted in
+            the buffer); the registers return to their reset values
+==========  ====================================================================
