@@ -1,0 +1,53 @@
+# gmunden-pat build and check targets
+
+SHELL  := /bin/bash
+TOP    := gmunden_top
+DEVICE := --85k --package CABGA381
+SPEED  ?= 8
+SEEDS  ?= 1 2 3 4
+LPF    := constraints/gmunden.lpf
+RTL    := $(sort $(shell find rtl -name '*.v'))
+STAGE  := python3 flow/stage.py
+
+.PHONY: all test lint synth pack pnr model faults ooc results clean
+
+all: test
+
+test:
+	python3 flow/run_checks.py
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT -Wno-MULTITOP \
+	    -Isim/ecp5 --top-module $(TOP) $(RTL) sim/ecp5/*.v
+
+# Synthesize the whole design and report resources per unit
+synth: build/synth/gmunden.json
+build/synth/gmunden.json: $(RTL) flow/synth.ys
+	@mkdir -p build/synth
+	$(STAGE) --stamp build/synth/.stamp --inputs 'rtl/**/*.v' flow/synth.ys \
+	    --outputs build/synth/gmunden.json build/synth/stat.txt -- \
+	    yosys -q -l build/synth/yosys.log -p "read_verilog -DSYNTHESIS $(RTL); script flow/synth.ys"
+	python3 flow/unit_stats.py build/synth/stat.txt > build/synth/units.txt
+	cat build/synth/units.txt
+
+# Pack for the device with the real pins
+pack: build/synth/gmunden.json
+	@mkdir -p build/pack
+	nextpnr-ecp5 $(DEVICE) --speed $(SPEED) --json build/synth/gmunden.json --lpf $(LPF) \
+	    --pack-only --log build/pack/nextpnr.log
+	python3 flow/check_pins.py $(LPF)
+
+# Full place and route, seeds side by side (outside CI)
+pnr: build/synth/gmunden.json
+	bash flow/pnr.sh $(SPEED) $(SEEDS)
+
+# Model-check the frame ring (outside CI)
+model:
+	$(MAKE) -C murphi
+
+# Planted-fault check
+faults:
+	python3 faults/plant.py run
+
+# Rebuild every recorded result from committed files
+results: test synth pnr model

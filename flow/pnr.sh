@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Full place and route, one nextpnr per seed
+set -u
+speed=$1
+shift
+seeds=("$@")
+json=build/synth/gmunden.json
+lpf=constraints/gmunden.lpf
+[ -f "$json" ] || { echo "pnr: $json missing, run make synth first"; exit 1; }
+
+# Start one run per seed
+pids=()
+for seed in "${seeds[@]}"; do
+    dir=build/pnr/grade$speed/seed$seed
+    mkdir -p "$dir"
+    echo "pnr: seed $seed started, log $dir/nextpnr.log"
+    nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --json "$json" --lpf "$lpf" \
+        --placer static --seed "$seed" --report "$dir/report.json" --write "$dir/routed.json" \
+        --textcfg "$dir/gmunden.config" --log "$dir/nextpnr.log" -q &
+    pids+=($!)
+done
+
+# Wait and keep each exit code
+status=0
+for i in "${!seeds[@]}"; do
+    wait "${pids[$i]}"
+    code=$?
+    echo "$code" > "build/pnr/grade$speed/seed${seeds[$i]}/exit_code"
+    echo "pnr: seed ${seeds[$i]} finished with exit code $code"
+    [ "$code" -eq 0 ] || status=1
+done
+
+# Summarize, draw the first seed, pack the bitstreams
+python3 flow/pnr_summary.py "build/pnr/grade$speed" "${seeds[@]}" | tee "build/pnr/grade$speed/summary.txt"
+python3 flow/placement_png.py "build/pnr/grade$speed/seed${seeds[0]}/routed.json" "build/pnr/grade$speed/placement.png"
+for seed in "${seeds[@]}"; do
+    dir=build/pnr/grade$speed/seed$seed
+    if [ -f "$dir/gmunden.config" ]; then
+        ecppack --compress "$dir/gmunden.config" "$dir/gmunden.bit" && echo "pnr: seed $seed bitstream packed"
+    fi
+done
+exit $status
