@@ -1,9 +1,10 @@
 // Dual-clock FIFO with joint reset
 //
-// A reset of either side holds both sides: the other side sees the request,
-// clears its own pointers and answers, and each side leaves the hold only
-// after the other has seen the request drop. While a side holds, its port
-// takes and gives nothing (wr_ready and rd_valid are low). The read port is
+// A reset of either side holds both sides: the other side sees the request
+// and answers, and each side leaves the hold only after the other has seen
+// the request drop. A side clears its pointers only while it sees the other
+// side holding, so neither side ever observes a pointer jump. While a side
+// holds, its port takes and gives nothing. The read port is
 // first-word-fall-through.
 module cdc_fifo #(
     parameter WIDTH      = 32,
@@ -19,7 +20,7 @@ module cdc_fifo #(
 
     input  wire             rd_clk,
     input  wire             rd_rst,
-    output reg              rd_valid = 1'b0,
+    output wire             rd_valid,
     output reg  [WIDTH-1:0] rd_data = {WIDTH{1'b0}},
     input  wire             rd_ready,
     output wire             rd_hold
@@ -75,9 +76,17 @@ module cdc_fifo #(
     assign wr_hold = w_hold_q;
     assign rd_hold = r_hold_q;
 
-    // write side
+    wire w_clear = w_hold_q && (r_ack_at_w || r_req_at_w);
+    wire r_clear = r_hold_q && (w_ack_at_r || w_req_at_r);
+
+    // pointers
     reg  [DEPTH_LOG2:0] w_bin = 0, w_gray = 0;
+    reg  [DEPTH_LOG2:0] r_bin = 0, r_gray = 0;
     reg  [DEPTH_LOG2:0] r_gray_w1 = 0, r_gray_w2 = 0;
+    reg  [DEPTH_LOG2:0] w_gray_r1 = 0, w_gray_r2 = 0;
+    reg                 out_valid = 1'b0;
+
+    // write side
     wire [DEPTH_LOG2:0] r_bin_at_w = from_gray(r_gray_w2);
     wire full = (w_bin - r_bin_at_w) == DEPTH;
 
@@ -88,12 +97,12 @@ module cdc_fifo #(
         if (wr_valid && wr_ready) mem[w_bin[DEPTH_LOG2-1:0]] <= wr_data;
 
     always @(posedge wr_clk)
-        if (w_hold_q) begin
+        if (w_clear) begin
             w_bin     <= 0;
             w_gray    <= 0;
             r_gray_w1 <= 0;
             r_gray_w2 <= 0;
-        end else begin
+        end else if (!w_hold_q) begin
             r_gray_w1 <= r_gray;
             r_gray_w2 <= r_gray_w1;
             if (wr_valid && wr_ready) begin
@@ -103,21 +112,23 @@ module cdc_fifo #(
         end
 
     // read side
-    reg  [DEPTH_LOG2:0] r_bin = 0, r_gray = 0;
-    reg  [DEPTH_LOG2:0] w_gray_r1 = 0, w_gray_r2 = 0;
     wire empty = (r_gray == w_gray_r2);
-    wire fetch = !r_hold_q && !empty && (!rd_valid || rd_ready);
+    wire fetch = !r_hold_q && !empty && (!out_valid || rd_ready);
+
+    assign rd_valid = out_valid && !r_hold_q;
 
     always @(posedge rd_clk)
         if (fetch) rd_data <= mem[r_bin[DEPTH_LOG2-1:0]];
 
     always @(posedge rd_clk)
-        if (r_hold_q) begin
+        if (r_clear) begin
             r_bin     <= 0;
             r_gray    <= 0;
             w_gray_r1 <= 0;
             w_gray_r2 <= 0;
-            rd_valid  <= 1'b0;
+            out_valid <= 1'b0;
+        end else if (r_hold_q) begin
+            out_valid <= 1'b0;
         end else begin
             w_gray_r1 <= w_gray;
             w_gray_r2 <= w_gray_r1;
@@ -125,7 +136,7 @@ module cdc_fifo #(
                 r_bin  <= r_bin + 1'b1;
                 r_gray <= to_gray(r_bin + 1'b1);
             end
-            if (fetch)         rd_valid <= 1'b1;
-            else if (rd_ready) rd_valid <= 1'b0;
+            if (fetch)         out_valid <= 1'b1;
+            else if (rd_ready) out_valid <= 1'b0;
         end
 endmodule

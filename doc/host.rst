@@ -1,0 +1,432 @@
+Host interface, sequencer and resets
+====================================
+
+The host side of the design is six modules in ``rtl/host``. ``usb_bridge``
+runs the 245-mode FIFO bridge on ``usb_clk`` and carries frame packets up and
+register commands down. ``reg_file`` decodes the commands in the core domain.
+``laser_seq`` times every pulse slot and decides whether it fires, and
+``osc_monitor`` clears the fire pin from the internal oscillator if the core
+clock stops. ``reset_ctrl`` sequences the power-on reset and the per-domain
+resets on ``clk_ref``. Figures marked *(assumed)* come from data sheets and
+have not been measured.
+
+Bridge
+------
+
+``usb_bridge`` contains the pin registers (``usb_pins``), the protocol logic
+(``usb_link``) and two 16-deep ``cdc_fifo`` instances, one for commands to the
+core and one for responses from it.
+
+======================  =====  =====  ==========  ==============================================
+Port                    Dir    Width  Clock       Function
+======================  =====  =====  ==========  ==============================================
+``usb_clk``             in     1                  bridge clock, 100 MHz
+``rst_usb``             in     1      async       bridge domain reset
+``por_usb``             in     1      async       power-on reset of the bridge domain only
+``usb_data``            inout  32     usb_clk     bridge data
+``usb_be``              inout  4      usb_clk     byte enables, driven 4'hF when writing
+``usb_txe_n``           in     1      usb_clk     bridge can take a word
+``usb_rxf_n``           in     1      usb_clk     bridge has a word
+``usb_wr_n``            out    1      usb_clk     write strobe
+``usb_rd_n``            out    1      usb_clk     read strobe
+``usb_oe_n``            out    1      usb_clk     bridge drives the bus
+``up_valid``            in     1      usb_clk     frame word offered by the frame buffer
+``up_tag``              in     2      usb_clk     1 first header word, 2 last payload word, 3 abort
+``up_data``             in     32     usb_clk     frame word
+``up_ready``            out    1      usb_clk     frame word taken
+``up_hold``             in     1      usb_clk     ``rd_hold`` of the frame buffer's FIFO
+``clk_core``            in     1                  core clock
+``rst_core``            in     1      async       core domain reset
+``cmd_valid``           out    1      clk_core    command available
+``cmd_rw``              out    1      clk_core    1 for a write
+``cmd_addr``            out    16     clk_core    byte address
+``cmd_wdata``           out    32     clk_core    write data
+``cmd_ready``           in     1      clk_core    command taken
+``rsp_valid``           in     1      clk_core    response offered
+``rsp_addr``            in     16     clk_core    address of the command answered
+``rsp_status``          in     8      clk_core    0 done, 1 unknown address, 2 read-only
+``rsp_rw``              in     1      clk_core    direction of the command answered
+``rsp_data``            in     32     clk_core    read data, or the register after a write
+``rsp_ready``           out    1      clk_core    response taken
+======================  =====  =====  ==========  ==============================================
+
+``up_hold`` is an addition to the frame word stream of :doc:`units`. The
+frame buffer connects it to ``rd_hold`` of its reader FIFO, so the bridge can
+tell a frame cut off by an SDRAM-side reset from a frame that is only slow.
+
+Pin timing
+~~~~~~~~~~
+
+Every bridge pin has its register in the I/O cell. The design instantiates
+``OFS1P3DX`` and ``OFS1P3BX`` output registers, ``IFS1P3DX`` and
+``IFS1P3BX`` input registers and ``BB`` buffers. Yosys maps these registers to
+``TRELLIS_FF`` with the ``syn_useioff`` attribute, and nextpnr-ecp5 packs them
+into the IOLOGIC of the pin, including the tristate register of each data
+pin. ``ODDRX1F`` is not used because it has no tristate register at single
+rate. The pin registers have no reset and no clock enable. An I/O cell shares
+its set/reset among the input, output and tristate registers, and the input
+registers must keep sampling through a bridge reset, so the logic forces the
+register inputs instead. The initial values release the bus and hold every
+strobe high.
+
+One fabric register stage sits between each pin register and the logic. The
+pins are split over both sides of the die, and the route from a pin register
+to the logic takes about half of the 10 ns cycle. Every output therefore
+reaches its pin two edges after the logic decides it, and the logic sees every
+input one cycle after its pin register samples it. Because all outputs have the same
+delay, the turnaround rules below hold at the pins.
+
+Upstream words and the replay buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A word moves on an edge where ``usb_wr_n`` and ``usb_txe_n`` are both low.
+The bridge learns that ``usb_txe_n`` was high on that edge only four cycles
+after it launched the word, and by then it has launched three more. Each
+launched word is therefore kept in an 8-entry replay buffer until the flag
+of its edge comes back. An accepted word is retired. A refused word rewinds
+the send pointer to itself, the three words behind it are treated as refused,
+and sending resumes from the refused word once ``usb_txe_n`` is low again.
+
+This is exact only if ``usb_txe_n`` stays high for at least four consecutive
+edges once it rises *(assumed)*. A shorter high pulse lets the bridge chip take
+a later word after refusing an earlier one, which loses or repeats a word.
+The testbench shows this: with one-edge pulses the host model finds lost and
+repeated frame words.
+
+Packets
+~~~~~~~
+
+Every upstream word belongs to a packet, as defined in :doc:`interface`.
+Response packets are sent only between frame packets, and a waiting response
+goes before a waiting frame. The packet sequence number in the trailer starts
+at 0 after power-on and counts every packet, frames and responses alike.
+
+A frame packet starts when the word at the head of the frame stream has tag
+1. The header word is sent first, and the 16,392 frame words follow, one for
+each word taken from the stream. The packet is cut off, and padded with zero
+words to its declared length, in any of these cases:
+
+* ``up_hold`` is high while the packet waits for a frame word,
+* a word with tag 3 arrives (the abort word itself is not sent),
+* a word with tag 1 arrives before the last payload word,
+* a word with tag 2 arrives before the last payload word (the word is sent).
+
+A padded packet ends with a trailer that has abort and padded set. If the
+last payload word does not have tag 2, the packet keeps its length and its
+trailer has abort set. Between packets the bridge takes and drops every
+frame word that does not have tag 1, which discards the rest of a frame that
+was cut.
+
+Bridge reset
+~~~~~~~~~~~~
+
+The bridge tracks, in logic that only ``por_usb`` clears, how many words of
+the open packet the bridge chip has really accepted, how many trailers it has
+accepted, the word-tracking pipeline and the downstream word phase. When
+``rst_usb`` asserts, the replay buffer, the FIFOs and the framing logic are
+reset, and the framing logic reloads the open packet's remaining word count
+from the power-on-only count. After the reset the rest of the packet is sent
+as zero words, and the trailer has abort set (padded too, if at least one zero
+word was sent). The host always receives the declared number of words.
+
+A reset loses every packet whose header had not yet been accepted by the
+bridge chip. Responses waiting in the response FIFO, commands waiting in the
+command FIFO and the frame under way in the frame stream are lost with it.
+The sequence numbers continue from the last accepted trailer, so the host
+sees no gap for a packet it never received.
+
+Commands and bus turnaround
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bus is driven by the design unless a read is under way. The design turns
+the bus around to read when ``usb_rxf_n`` is low, the command FIFO holds fewer
+than 10 commands, and either no word waits to be sent, ``usb_txe_n`` is high or
+512 cycles have been spent writing. The pin sequence is:
+
+#. edge 0: the bus is released and ``usb_wr_n`` goes high,
+#. edge 1: ``usb_oe_n`` goes low,
+#. edge 2: ``usb_rd_n`` goes low, so a word can move from edge 3 on,
+#. the read ends with ``usb_oe_n`` and ``usb_rd_n`` high on one edge, and the
+   design drives the bus again two edges later.
+
+The read ends when ``usb_rxf_n`` is high, when the command FIFO is too full, or
+after 32 cycles if words wait to be sent. The design never drives the bus
+while ``usb_oe_n`` is low, and the bridge chip, which drives one cycle after
+it samples ``usb_oe_n`` low, has stopped driving a full cycle before the
+design drives again.
+
+The first word of a command gives ``rw`` (bit 31) and the address (bits
+15:0), and the second word is the data. The word phase is kept in
+power-on-only logic. If a bridge reset comes between the two words, the held
+first word is marked stale, and the data word that arrives after the reset is
+dropped. The next word is then taken as the first word of a new command. A
+command that completes while the bridge is in reset is dropped.
+
+Registers
+---------
+
+``reg_file`` implements the register map of :doc:`interface`. It takes one
+command at a time. A command is taken in one cycle, its write takes effect
+at the end of that cycle, its read data is formed in the next cycle, and the
+response is held until it is taken. A second command is taken only after the
+response to the first has left, so commands are executed and answered in the
+order they arrive, and a read always returns the value left by every earlier
+write. A write is answered with the register's value after the write. Every
+command, valid or not, restarts the watchdog.
+
+The register fields that :doc:`interface` leaves open are set as follows.
+Unused bits read as zero.
+
+=====================  ==========  ===============================================
+Register               Bits        Note
+=====================  ==========  ===============================================
+``CONTROL``            2:0         bit 2 reads as zero
+``DELAY_OFFSET``       11:0        read back without sign extension
+``PULSE_PERIOD``       15:0        values below 36000 fire every 36000 cycles
+``WAVELENGTHS``        1:0         0 works as 1
+``LAMBDA_SETTLE``      15:0        values past the period change the wavelength
+                                   right after the previous fire
+``FIRE_WIDTH``         7:0         0 works as 1
+``WATCHDOG_TIMEOUT``   23:0        microseconds
+``PARITY_LIMIT``       15:0
+``PARITY_WINDOW``      15:0
+``TRAIN_DWELL``        15:0
+``TRAIN_COUNT``        15:0
+``WATCHDOG_KICK``      -           reads as zero with status 0
+``RESET_REQUEST``      4:0         reads as zero with status 0
+=====================  ==========  ===============================================
+
+Settings sequence number
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to an F register or to ``COND[c]`` marks the settings as changed.
+The cycle rule is:
+
+* ``settings_seq`` shows, in every cycle, the number that a fire in that cycle
+  must carry: the number of the last fire, plus one if the settings were
+  changed since that fire.
+* The frame controller latches ``settings_seq`` and the shadow registers in
+  the cycle in which ``fire`` is high.
+* A write taken in the fire cycle updates its register at the end of that
+  cycle, so the frame does not see it. It marks the settings as changed for
+  the next fire.
+
+``COND[c]`` is forwarded to the conditioner in the cycle the command is
+taken, with ``cond_wr``, ``cond_idx`` and ``cond_wdata``, so the same rule
+holds for it. ``SETTINGS_SEQ`` reads the number of the last fire. The first
+fire after a core reset carries 0, or 1 if settings were written before it.
+
+The raw-trace request (``CONTROL`` bit 1) is taken by the fire in whose cycle
+it is set, and cleared at the end of that cycle. A write in the fire cycle
+wins over the clear. A disarm from ``laser_seq`` wins over a write of
+``CONTROL`` bit 0 in the same cycle.
+
+Sequencer
+---------
+
+``laser_seq`` counts core cycles in a slot of ``PULSE_PERIOD`` cycles. At the
+end of every slot it decides whether to fire, and it counts the slot in
+``PULSE_INDEX`` whether it fires or not. A fire drives ``laser_fire`` high for
+``FIRE_WIDTH`` cycles, and ``fire`` is high for one cycle together with the
+first cycle of the pin. ``fire_lambda``, ``fire_pulse_index`` and ``fire_raw``
+are valid with ``fire``. ``ring_reserve`` pulses with every fire.
+``laser_lambda`` changes exactly ``LAMBDA_SETTLE`` cycles before the fire
+pin rises.
+
+A slot fires only if all of these hold in its last cycle:
+
+* ``CONTROL`` bit 0 (armed),
+* the interlock is closed (``interlock_n`` low, through two flops),
+* both sides trained and their clocks present,
+* the watchdog has not expired,
+* no fault event has occurred since the previous slot,
+* at the start of a wavelength group, ``ring_free`` is at least the group size.
+
+Wavelengths follow the position in the group: 0, 1, up to ``WAVELENGTHS``
+minus 1. A slot that does not fire restarts the group, so the next fire has
+wavelength 0 and checks the ring again. The host sees every held-off slot as
+a gap in the pulse index.
+
+A fault event is an interlock opening, a watchdog expiry, a falling clock
+present flag or a rising lane fault flag of either side. Each is reported
+for one cycle on ``fault_events`` (``FAULTS`` bits 0 to 5) and holds off the
+next slot even if the cause has gone by then, so no fire follows a fault by
+more than one pulse period. An interlock opening or a watchdog expiry also
+pulses ``disarm``. ``laser_seq`` synchronizes ``interlock_n`` and the side
+flags itself.
+
+The watchdog counts microseconds (90 core cycles) since the last command and
+expires when the count reaches ``WATCHDOG_TIMEOUT``. The next command restarts
+it, but firing needs the host to arm again.
+
+``ring_free`` is taken as the number of slots still available for frames not
+yet fired, and the frame buffer is expected to count one slot taken at each
+``ring_reserve``. The definition belongs to the frame buffer chapter.
+
+Oscillator monitor
+~~~~~~~~~~~~~~~~~~
+
+``osc_monitor`` runs on ``clk_osc`` (OSCG with DIV 8, 38.75 MHz nominal,
+instantiated at the top level). The core toggles a heartbeat every 16
+cycles. If the monitor sees no toggle for 128 oscillator cycles (2.9 to
+3.9 us over a frequency range of 33 to 44.6 MHz *(assumed)*), it raises
+``fire_kill``, which clears the ``laser_fire`` register asynchronously. The
+register sits in its I/O cell (``OFS1P3DX``) with ``fire_kill`` and
+``rst_core`` on its clear. ``core_stopped`` is ``fire_kill`` seen in the core,
+for ``FAULTS`` bit 9. It also holds the register input low, so the clear is
+released with a zero at the input when the core clock returns. Monitoring
+resumes by itself once the heartbeat toggles again.
+
+The fire register starts at zero after configuration. During configuration
+the pin is not driven, so the board must hold ``laser_fire`` low with a
+pull-down.
+
+Resets
+------
+
+``reset_ctrl`` runs on ``clk_ref``. Power-on reset is held until both PLL
+lock flags are high and then for 16 more reference cycles. Each domain reset
+is a level on ``clk_ref``, released in its own domain by ``reset_sync``. A
+restart holds a domain for 16 reference cycles (640 ns), which is at least 16
+cycles of every clock involved. ``usb_reset_n`` follows the power-on reset.
+
+==========  =====================================================  ====================
+Domain      Restarted by                                           Output
+==========  =====================================================  ====================
+left        ``RESET_REQUEST`` bit 0, left clock returned           ``rst_left``
+right       ``RESET_REQUEST`` bit 1, right clock returned          ``rst_right``
+SDRAM       ``RESET_REQUEST`` bit 2, SDRAM PLL not locked          ``rst_sdram``
+bridge      ``RESET_REQUEST`` bit 3                                ``rst_usb``
+core        ``RESET_REQUEST`` bit 4, core PLL not locked           ``rst_core``
+bridge      power-on only                                          ``por_usb``
+==========  =====================================================  ====================
+
+The requests arrive as core-domain pulses and cross to ``clk_ref`` by
+toggles that are never reset, so a core reset requested by the core itself
+completes. What a reset of each domain alone does to the host modules:
+
+==========  ==========================================================================
+Domain      Effect
+==========  ==========================================================================
+bridge      the open packet is completed with zero words and an abort trailer, a
+            half-received command is dropped, the FIFOs are flushed, and both FIFO
+            ports accept nothing until both sides have left the reset
+core        registers return to their reset values and the settings sequence to 0,
+            the fire pin is cleared at once, the sequencer restarts its slot count,
+            and the command and response FIFOs hold on both sides
+==========  ==========================================================================
+
+Bridge timing budget
+--------------------
+
+All bridge signals are timed against ``usb_clk``, which enters on a clock pin
+on one side and reaches the pin registers on both sides through the global
+network. The bridge chip launches and samples on the same clock at its pins.
+
+=============================================  ========  ========
+Item                                           Read      Write
+=============================================  ========  ========
+clock period                                   10.0 ns   10.0 ns
+board trace, clock into the FPGA *(assumed)*   -         0.5 ns
+board trace, data *(assumed)*                  0.5 ns    0.5 ns
+bridge chip clock to output, max *(assumed)*   7.0 ns    -
+bridge chip setup *(assumed)*                  -         1.0 ns
+FPGA clock pin to I/O register output,
+global clock, max *(assumed)*                  -         5.5 ns
+FPGA input setup at the I/O register,
+global clock *(assumed)*                       0.5 ns    -
+clock skew between the two sides *(assumed)*   0.7 ns    0.7 ns
+margin                                         1.3 ns    1.8 ns
+=============================================  ========  ========
+
+The read path is the bridge chip's output delay plus one trace, the FPGA
+setup and the skew, against one period. The write path is the trace of the
+clock into the FPGA, the FPGA output delay, the trace back, the chip setup
+and the skew. The FPGA clock insertion delay is inside its output delay
+figure and works for the read setup.
+
+Hold on reads is not budgeted. The clock insertion delay of the FPGA
+(about 3 ns *(assumed)*) delays the input register's capture edge, so the
+chip's minimum output delay must exceed the hold requirement that this
+creates. If it does not, fixed input delays (``DELAYG`` on the data and flag
+inputs, packed into the same IOLOGIC) or a PLL that removes the insertion
+delay will be needed. The clock skew between the two sides is not reported by
+nextpnr-ecp5 and is an assumed figure here.
+
+Verification
+------------
+
+``make -C tests/unit/host`` builds every testbench with Verilator, runs them,
+and prints a final ``N passed, N failed`` line. ``make -C tests/unit/host lint``
+runs the project's lint settings on every host module, and ``make -C
+tests/unit/host timing`` synthesizes and places each unit. Build products go to
+``build/host``. The ECP5 I/O register and buffer models used by the
+testbenches are in ``tests/unit/host/ecp5_standin.v``.
+
+=========================================  ===================================================
+Run                                        What it checks
+=========================================  ===================================================
+``tb_usb_bridge +case=normal``             3 frame packets and 30 commands with random
+                                           ``usb_txe_n`` and ``usb_rxf_n`` stalls. Every
+                                           upstream word, header, trailer, sequence number,
+                                           command and response is checked, and the bus is
+                                           never driven by both sides.
+``tb_usb_bridge +case=reset``              bridge reset 8,000 words into the second frame
+                                           packet, with a command in flight and another
+                                           arriving as the reset ends. The packet is padded
+                                           to its length with an abort trailer, the next
+                                           packet is intact.
+``tb_usb_bridge +case=abort``              abort word after 8,000 words of a frame
+``tb_usb_bridge +case=hold``               ``up_hold`` after 8,000 words of a frame
+``tb_usb_bridge +case=command``            bridge reset between the two words of a
+                                           command. That command is dropped, and all later
+                                           commands arrive whole and in order.
+``tb_reg_file``                            reset values, decoding and status codes,
+                                           read-back, status inputs, control bits, faults,
+                                           reset pulses, ``COND`` forwarding, and the
+                                           settings sequence with writes in the fire cycle
+``tb_laser_seq``                           period, clamping, width, settle time, one to
+                                           three wavelengths, ring hold-off and the index
+                                           gap, untrained side, clock loss and lane fault
+                                           between slots, interlock, watchdog, raw request
+``tb_osc_monitor``                         no false alarm with the oscillator at 33 and
+                                           44.6 MHz, fire pin cleared 3.3 us after the core
+                                           clock stops with the pin high, firing resumes
+                                           after the clock returns
+``tb_reset_ctrl``                          power-on with both locks, each domain alone, a
+                                           core request completing, clock returns, PLL
+                                           unlock, pulses of at least 16 reference cycles
+=========================================  ===================================================
+
+Three runs must fail and are counted as passed only if their checks report
+errors: a changed frame word in ``tb_usb_bridge`` (``+inject``), one-edge
+``usb_txe_n`` pulses (``+txe_min=1``), and a wrong expected value in
+``tb_reg_file`` and in ``tb_laser_seq`` (``+inject``).
+
+The units were placed out of context on LFE5U-85F, CABGA381, speed grade 8
+(``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer
+static``, after ``synth_ecp5 -nowidelut``). ``usb_link`` was placed inside a
+wrapper that stands fabric registers in for the pin stages. EBR and
+multipliers are not used by any host unit.
+
+==================  =====  =====  ======  =======  ============================
+Unit                LUT4   FF     LUTRAM  Target   Achieved
+==================  =====  =====  ======  =======  ============================
+``usb_link``        671    453    37      140 MHz  160.3 MHz usb_clk,
+                                                   184.5 MHz clk_core
+``reg_file``        583    354    0       120 MHz  166.4 MHz
+``laser_seq``       377    199    0       120 MHz  163.2 MHz
+``osc_monitor``     28     19     0       120 MHz  504 MHz clk_core, 344 MHz clk_osc
+``reset_ctrl``      117    79     0       120 MHz  353 MHz clk_ref
+==================  =====  =====  ======  =======  ============================
+
+LUT4 counts are ``TRELLIS_COMB`` cells, and LUTRAM counts are
+``TRELLIS_DPR16X4`` blocks. ``usb_pins`` adds 109 registers in 41 I/O cells
+and 70 fabric registers. On trial pins (``tests/unit/host/bridge_trial.lpf``,
+with half the data pins on each side and ``usb_clk`` on a right-side clock
+pin, not the board's pin plan), every pin register packs into the 41 IOLOGIC
+cells and the bridge reaches 134.9 MHz at its 100 MHz target.
+
+Not checked: the timing of the real pin plan, read hold at the pins, the
+simulation models in ``sim/ecp5`` (the testbenches use their own models),
+and the host modules inside the top-level testbench.

@@ -1,0 +1,247 @@
+Post-processing units
+=====================
+
+Three units in ``rtl/post`` turn the beamformer's sums into frame words. The
+coherence window (``cf_window``) weights every pixel with its coherence
+factor, the envelope (``envelope``) detects, decimates and scales, and the
+framer (``framer``) wraps the rows in a frame for the frame buffer. All three
+run on ``clk_core`` at 90 MHz, take one synchronous reset ``rst`` and never
+stall. The arithmetic is exactly that of :doc:`datapath`, so you can compare
+every output with the bit-exact model.
+
+Coherence window
+----------------
+
+=============  ====  =====  ===============================================
+Port           Dir   Width  Function
+=============  ====  =====  ===============================================
+``window``     in    4      window length, used as ``W = window | 1``
+``px_valid``   in    1      a pixel pair is on the inputs
+``px_first``   in    1      first pair of a line
+``px_last``    in    1      last pair of a line
+``px_line``    in    7      line number
+``px_s0/s1``   in    18     S of depth ``2k`` and ``2k+1``, signed
+``px_q0/q1``   in    29     Q of both pixels
+``px_n0/n1``   in    7      N of both pixels
+``y_valid``    out   1      a weighted pair is on the outputs
+``y_first``    out   1      first pair of a line
+``y_last``     out   1      last pair of a line
+``y_line``     out   7      line number
+``y0/y1``      out   17     y of depth ``2k`` and ``2k+1``, signed
+=============  ====  =====  ===============================================
+
+Every output appears exactly 27 cycles after its input pair, whatever the
+window length. A line must arrive as 256 consecutive valid cycles, followed by
+at least 8 idle cycles. ``window`` must not change while a line is in the
+unit.
+
+The terms ``a = S*S`` (one MULT18X18D per pixel) and ``b = N*Q`` (shift and
+add in logic) are 35 bits. Idle cycles carry zero terms, so the 16 idle pixels
+between two lines keep any window of at most 15 pixels inside its own line,
+and depths outside 0 to 511 count as zero without further masking.
+
+Each lane keeps the sums of a window that ends at its newest pixel. Two
+neighbouring terms are first added into pair sums, so a sum moves by one
+entering and one leaving pair sum every cycle. The leaving pair sums come from
+a delay of ``h = (W-1)/2`` pairs (one more for the even lane) built from
+registers of 1, 2 and 4 pairs. The difference of the two is registered as the
+addend, so the accumulate loop is a single 38-bit add with nothing before it.
+The sums are cleared while the addend register loads the first pair of a
+line. The window holds only idle cycles at that moment, so the clear changes
+nothing in normal operation and discards any stale state, for example after a
+window change.
+
+The quotient follows the datapath rule. The leading zeros of ``SB`` are found
+per byte, and both sums are shifted by whole bytes and then by bits. The
+reciprocal table holds 1024 entries of 17 bits in one DP16KD per lane, and
+its contents are computed from the formula when the design is elaborated.
+One multiply forms the quotient and one more forms ``CF * S``.
+
+A window that ends at pixel ``n`` is centred on ``n - h``, so the factors are
+delayed by ``8 - h`` pixels to put every factor on a fixed centre before the
+final multiply. This keeps the latency independent of the window.
+
+============================  ========  ======================================
+Signal                        Bits      Range
+============================  ========  ======================================
+``a``, ``b``                  35        at most 2**34
+pair sums                     36
+``SA``, ``SB``, addends       38        sums at most 15 * 2**34
+numerator, table index        16, 10    bits 37:22 and 36:27 after the shift
+``CF``                        16        0 to 32768
+``CF * S``                    35        signed
+============================  ========  ======================================
+
+The unit relies on two properties that hold for any S, Q and N made from
+element samples. ``S*S <= N*Q`` for every pixel, so ``SA <= SB`` and the
+numerator fits 16 bits. ``S`` is at most 64 * 2047 = 131008, so ``y`` fits 17
+bits (an ``S`` of 131009 or more with ``CF`` at one would wrap).
+
+Envelope
+--------
+
+================  ====  =====  ============================================
+Port              Dir   Width  Function
+================  ====  =====  ============================================
+``out_shift``     in    4      output shift
+``y_*``           in           the window's output stream
+``p_valid``       out   1      an output row is on ``p_data``
+``p_first``       out   1      row 0 of a line
+``p_last``        out   1      row 255 of a line
+``p_line``        out   7      line number
+``p_data``        out   16     output pixel
+================  ====  =====  ============================================
+
+Row ``r`` of a line appears exactly 35 cycles after the input pair ``r``, so
+the rows of a line leave as 256 consecutive valid cycles in the order 0 to
+255. ``out_shift`` must not change while a line is in the unit.
+
+The unit keeps nine pairs of depth history, zero in idle cycles. Because the
+Hilbert taps are odd and antisymmetric, the even pixel of a pair uses only odd
+neighbours and the odd pixel only even ones. The unit subtracts each pair of
+mirrored samples first and then multiplies, which takes four MULT18X18D per
+pixel. The squares of ``y`` and ``qs`` take two more per pixel, and their
+sum is a 36-bit radicand.
+
+The magnitude is an exact integer square root with one result bit per
+pipeline stage (18 stages). Each stage subtracts ``4 * root + 1`` from the
+remainder and keeps the difference if it is not negative, and every stage is
+only as wide as its remainder bound. The magnitudes of idle cycles are forced
+to zero, which gives ``m(-1) = 0`` for row 0. The [1 2 1] filter, the
+rounding bias and the shift with saturation then take one stage each.
+
+No EBR is used. The filters run along depth, which is the order of the stream,
+so their histories fit in registers.
+
+Framer
+------
+
+The ports are fixed by the frame controller and the frame buffer.
+
+==================  ====  =====  ==========================================
+Port                Dir   Width  Function
+==================  ====  =====  ==========================================
+``start``           in    1      pulse, a frame begins
+``hdr_*``           in           header fields, held from ``start`` to ``done``
+``zero_payload``    in    1      send 16,384 zero words made by the framer
+``lost_pending``    in    1      the frame buffer has lost frames
+``lost_taken``      out   1      pulse, a frame with the lost flag is complete
+``p_valid/p_data``  in    1, 16  image rows from the envelope
+``raw_valid``       in    1      a packed raw-trace word
+``raw_data``        in    32     raw-trace word
+``frm_valid``       out   1      a frame word is offered
+``frm_tag``         out   2      1 first header word, 2 last payload word,
+                                 3 abort, 0 other
+``frm_data``        out   32     frame word
+``frm_ready``       in    1      the frame buffer can take a word
+``done``            out   1      pulse, the frame has ended
+==================  ====  =====  ==========================================
+
+A frame starts when ``start`` is asserted while the framer is idle. A start
+that arrives before ``done`` is ignored, so the frame controller must wait for
+``done``. Header word 0 is offered in the cycle after ``start``, and the eight
+header words leave on consecutive cycles. Header word 2 carries
+``hdr_flags`` in bits 11:4, with ``lost_pending`` as sampled at ``start``
+ORed into bit 6, and word 7 is the XOR of words 0 to 6.
+
+The payload source is chosen by ``zero_payload`` and ``hdr_type``. Image
+pixels are packed in pairs, the first pixel of a pair in bits 15:0, and 32,768
+pixels make the payload. Raw words pass unchanged. A zero payload is generated
+at one word every two cycles, the rate of an image line. Input is taken from
+the ``start`` cycle on, and payload words wait in a 16-word skid FIFO in
+distributed RAM while the header goes out. At most 8 words are held there,
+because a source can deliver one word a cycle from the start cycle while the
+header fills the first 8 output cycles. Once the header is out, a word is
+offered two cycles after its last input arrives.
+
+A word is accepted in a cycle where ``frm_valid`` and ``frm_ready`` are both
+high. ``done`` pulses in the cycle after the last payload word (tag 2) is
+accepted. If the header of that frame carried the lost flag, ``lost_taken``
+pulses together with ``done``, so the frame buffer should hold
+``lost_pending`` until it sees ``lost_taken``.
+
+Refused words
+~~~~~~~~~~~~~
+
+Any word other than an abort that is offered while ``frm_ready`` is low is
+refused, and the frame is abandoned. The refused word is dropped, and from the
+next cycle the abort word (tag 3, data 0) is offered until it is accepted.
+This is the only word that waits for ``frm_ready``. The rest of the frame's
+input is then counted and discarded. ``done`` pulses once the abort word has
+been accepted and the frame's last input word has passed, and ``lost_taken``
+stays low, so the lost flag goes out with a later frame. An abort is sent even
+when the refused word was header word 0.
+
+Resets
+------
+
+A reset empties every pipeline and returns the framer to idle. Outputs that
+were in flight are dropped, and a frame in progress ends without an abort
+word or ``done``, because the frame buffer's core side is reset with it. A
+line or a ``start`` can arrive in the first cycle after ``rst`` is released.
+
+Resources and timing
+--------------------
+
+Each unit was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and
+routed out of context with
+``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer
+static --freq 120``. LUTs are the ``TRELLIS_COMB`` cells, in which a two-bit
+carry cell counts as two.
+
+=============  =====  =====  ===  ======  ==========
+Unit           LUTs   FFs    EBR  MULT18  Fmax (MHz)
+=============  =====  =====  ===  ======  ==========
+``cf_window``  2,468  5,176  2    6       176.7
+``envelope``   1,698  3,077  0    12      178.2
+``framer``     471    106    0    0       205.6
+=============  =====  =====  ===  ======  ==========
+
+The plan allows 2,400 LUTs, 2 EBR and 6 MULT18 for the window, and 2,600
+LUTs, 6 EBR and 12 MULT18 for the envelope with the framer. The window is 68
+LUTs over its figure. It makes ``N * Q`` in logic to stay at 6 multipliers,
+which costs 387 LUTs a lane when that logic is synthesized alone. The
+envelope and framer together use 2,169 LUTs and no EBR, and the framer's skid
+FIFO takes 8 distributed RAM write ports. The window's accumulate loop is one
+chain of 19 CCU2C cells from the sum register back to itself, with no LUT
+before it. The worst routed path of ``cf_window`` is the squaring multiplier
+(5.7 ns).
+
+Verification
+------------
+
+You run the tests with ``make -C tests/unit/post``, which prints one line per
+case and a final ``N passed, N failed`` line. ``make -C tests/unit/post
+lint`` runs Verilator lint on each unit, and ``make -C tests/unit/post
+synth`` repeats the runs above and fails below 120 MHz. The testbenches run
+in Icarus Verilog. Python with NumPy writes the inputs and computes the
+expected outputs directly from the datapath formulas, with whole-window sums
+rather than running sums.
+
+=====================  ========================================================
+Case                   What it covers
+=====================  ========================================================
+``cf_random``          10 lines of mixed coherence, ``N`` from 0 to 64, W = 7
+``cf_window_sweep``    one line for every ``window`` value from 0 to 15
+``cf_coherent``        equal elements (CF of one), full-scale samples, W = 1, 7, 15
+``cf_zero_lines``      lines with ``N = 0`` between random lines
+``cf_reset``           reset in mid-line, next line in the first cycle after it
+``env_random``         full-range random ``y``
+``env_echoes``         echo bursts at a fifth of the sample rate, shifts 0 to 15
+``env_saturation``     saturation at 65535, shift 15, an all-zero line
+``env_reset``          reset in mid-line, next line in the first cycle after it
+``frm_image``          image frame
+``frm_raw``            raw frames at one word a cycle from ``start``, and with gaps
+``frm_zero``           zero payload, stray pixels ignored
+``frm_abort``          word refused in the payload, then a normal frame
+``frm_abort_header``   refusal during the header and in a zero payload
+``frm_lost``           lost flag on complete and aborted frames
+``frm_ready_idle``     ``frm_ready`` low while no word is offered
+``frm_reset``          reset in mid-frame, next frame in the first cycle after it
+``chain_frame``        a 128-line frame through all three units
+``*_bad_golden``       one expected value altered, which the comparison must catch
+=====================  ========================================================
+
+Every case passed, and each ``bad_golden`` case was reported as a mismatch.
+The testbenches were not run on the synthesized netlists, in Verilator or
+with four-state checks of the outputs after reset.

@@ -1,0 +1,397 @@
+// Bridge protocol and packet framing
+module usb_link (
+    input  wire        clk,
+    input  wire        rst_usb,
+    input  wire        por_usb,
+
+    output wire [31:0] data_out,
+    output wire        release_bus,
+    output wire        wr_n,
+    output wire        rd_n,
+    output wire        oe_n,
+    input  wire [31:0] data_in,
+    input  wire        txe_q,
+    input  wire        rxf_q,
+
+    input  wire        up_valid,
+    input  wire [1:0]  up_tag,
+    input  wire [31:0] up_data,
+    output wire        up_ready,
+    input  wire        up_hold,
+
+    input  wire        clk_core,
+    input  wire        rst_core,
+    output wire        cmd_valid,
+    output wire        cmd_rw,
+    output wire [15:0] cmd_addr,
+    output wire [31:0] cmd_wdata,
+    input  wire        cmd_ready,
+    input  wire        rsp_valid,
+    input  wire [15:0] rsp_addr,
+    input  wire [7:0]  rsp_status,
+    input  wire        rsp_rw,
+    input  wire [31:0] rsp_data,
+    output wire        rsp_ready
+);
+    localparam [14:0] FRAME_LENGTH    = 15'd16393;
+    localparam [14:0] RESPONSE_LENGTH = 15'd3;
+    localparam [31:0] FRAME_HEADER    = {8'hA5, 4'd1, 5'd0, FRAME_LENGTH};
+    localparam [31:0] RESPONSE_HEADER = {8'hA5, 4'd2, 5'd0, RESPONSE_LENGTH};
+
+    localparam TAG_FIRST = 2'd1;
+    localparam TAG_LAST  = 2'd2;
+    localparam TAG_ABORT = 2'd3;
+
+    // word kinds, as confirmed at the pins
+    localparam [2:0] KIND_NONE          = 3'd0;
+    localparam [2:0] KIND_BODY          = 3'd1;
+    localparam [2:0] KIND_FRAME_HEADER  = 3'd2;
+    localparam [2:0] KIND_RESPONSE_HEADER = 3'd3;
+    localparam [2:0] KIND_TRAILER       = 3'd4;
+
+    // bus direction states
+    localparam [2:0] BUS_WRITE   = 3'd0;
+    localparam [2:0] BUS_RELEASE = 3'd1;
+    localparam [2:0] BUS_OPEN    = 3'd2;
+    localparam [2:0] BUS_READ    = 3'd3;
+    localparam [2:0] BUS_CLOSE   = 3'd4;
+    localparam [2:0] BUS_SETTLE  = 3'd5;
+
+    localparam WRITE_DWELL = 9'd511;
+    localparam READ_DWELL  = 9'd31;
+
+    // Synchronize both resets so that they assert on a clock edge. The pin
+    // registers have no reset, and the word tracking must agree with what
+    // the pins really did on the edge where the reset arrives.
+    wire reset, por;
+    sync_bit #(.WIDTH(2), .INIT(2'b11)) reset_s (
+        .clk(clk), .rst(1'b0), .d({rst_usb | por_usb, por_usb}), .q({reset, por})
+    );
+
+    // ------------------------------------------------------------------
+    // Command and response FIFOs
+    // ------------------------------------------------------------------
+    wire        command_push;
+    wire [48:0] command_word;
+    wire        command_ready;
+    wire [4:0]  command_level;
+
+    // Qualify each read side with its hold flag. When the write side is
+    // reset, the read side can show one stale word in the cycle it enters
+    // the hold.
+    wire        command_valid, command_hold;
+    wire [48:0] command_out;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    cdc_fifo #(.WIDTH(49), .DEPTH_LOG2(4)) command_fifo (
+        .wr_clk(clk), .wr_rst(rst_usb),
+        .wr_valid(command_push), .wr_data(command_word),
+        .wr_ready(command_ready), .wr_hold(), .wr_level(command_level),
+        .rd_clk(clk_core), .rd_rst(rst_core),
+        .rd_valid(command_valid), .rd_data(command_out),
+        .rd_ready(cmd_ready), .rd_hold(command_hold)
+    );
+
+    assign cmd_valid = command_valid && !command_hold;
+    assign {cmd_rw, cmd_addr, cmd_wdata} = command_out;
+
+    wire        response_fifo_valid, response_hold;
+    wire [56:0] response_word;
+    wire        response_take;
+
+    cdc_fifo #(.WIDTH(57), .DEPTH_LOG2(4)) response_fifo (
+        .wr_clk(clk_core), .wr_rst(rst_core),
+        .wr_valid(rsp_valid), .wr_data({rsp_addr, rsp_status, rsp_rw, rsp_data}),
+        .wr_ready(rsp_ready), .wr_hold(), .wr_level(),
+        .rd_clk(clk), .rd_rst(rst_usb),
+        .rd_valid(response_fifo_valid), .rd_data(response_word),
+        .rd_ready(response_take), .rd_hold(response_hold)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    wire response_valid = response_fifo_valid && !response_hold;
+
+    // ------------------------------------------------------------------
+    // Replay buffer
+    // ------------------------------------------------------------------
+    reg [31:0] replay_data [0:7];
+    reg [2:0]  replay_kind [0:7];
+    reg [3:0]  fill_ptr = 4'd0, send_ptr = 4'd0, ack_ptr = 4'd0;
+
+    wire       replay_room = fill_ptr - ack_ptr != 4'd8;
+    wire       replay_ready = send_ptr != fill_ptr;
+
+    // power-on-only word tracking, one kind per cycle from launch to result
+    reg [11:0] flight = 12'd0;
+    wire [2:0] flight_old = flight[11:9];
+    reg [14:0] owed = 15'd0;
+    reg [7:0]  sequence_done = 8'd0;
+
+    wire accepted = flight_old != KIND_NONE && !txe_q;
+    wire rejected = flight_old != KIND_NONE && txe_q;
+
+    // ------------------------------------------------------------------
+    // Bus direction
+    // ------------------------------------------------------------------
+    reg [2:0] bus_state = BUS_CLOSE;
+    reg [2:0] bus_next;
+    reg [8:0] dwell = 9'd0;
+
+    // register the room check, the FIFO level is a slow path
+    reg command_room = 1'b0;
+    always @(posedge clk)
+        command_room <= command_ready && command_level < 5'd10;
+
+    wire dwell_done   = bus_state == BUS_WRITE ? dwell == WRITE_DWELL : dwell == READ_DWELL;
+    wire write_waiting = replay_ready && !txe_q;
+
+    always @* begin
+        bus_next = bus_state;
+        case (bus_state)
+        BUS_WRITE:
+            if (!rxf_q && command_room && (!write_waiting || dwell_done))
+                bus_next = BUS_RELEASE;
+        BUS_RELEASE: bus_next = BUS_OPEN;
+        BUS_OPEN:    bus_next = BUS_READ;
+        BUS_READ:
+            if (rxf_q || !command_room || (write_waiting && dwell_done))
+                bus_next = BUS_CLOSE;
+        BUS_CLOSE:   bus_next = BUS_SETTLE;
+        default:     bus_next = BUS_WRITE;
+        endcase
+        if (reset)
+            bus_next = BUS_CLOSE;
+    end
+
+    always @(posedge clk) begin
+        bus_state <= bus_next;
+        if (bus_next != bus_state)
+            dwell <= 9'd0;
+        else if (!dwell_done)
+            dwell <= dwell + 1'b1;
+    end
+
+    // launch one word a cycle while the bridge has room
+    wire launch = bus_state == BUS_WRITE && bus_next == BUS_WRITE
+                  && replay_ready && !txe_q;
+
+    assign data_out    = replay_data[send_ptr[2:0]];
+    assign wr_n        = !launch;
+    assign release_bus = bus_next != BUS_WRITE;
+    assign oe_n        = !(bus_next == BUS_OPEN || bus_next == BUS_READ);
+    assign rd_n        = !(bus_next == BUS_READ && command_room);
+
+    // Track each launched word until the flag of the edge that takes it
+    // comes back. A refused word rewinds the replay buffer, and the three
+    // words launched behind it are refused too because usb_txe_n stays high
+    // for at least four edges.
+    always @(posedge clk)
+        if (por)
+            flight <= 12'd0;
+        else
+            flight <= {rejected ? 9'd0 : flight[8:0],
+                       launch ? replay_kind[send_ptr[2:0]] : KIND_NONE};
+
+    // count the words the host has really received
+    always @(posedge clk)
+        if (por) begin
+            owed          <= 15'd0;
+            sequence_done <= 8'd0;
+        end else if (accepted) begin
+            case (flight_old)
+            KIND_FRAME_HEADER:    owed <= FRAME_LENGTH;
+            KIND_RESPONSE_HEADER: owed <= RESPONSE_LENGTH;
+            KIND_TRAILER: begin
+                owed          <= 15'd0;
+                sequence_done <= sequence_done + 1'b1;
+            end
+            default:              owed <= owed - 1'b1;
+            endcase
+        end
+
+    // ------------------------------------------------------------------
+    // Packet framing
+    // ------------------------------------------------------------------
+    reg [14:0] left = 15'd0;
+    reg        frame_packet = 1'b0;
+    reg        cut = 1'b0, abort = 1'b0, padded = 1'b0;
+    reg [7:0]  sequence_next = 8'd0;
+    reg [31:0] response_info = 32'd0, response_data = 32'd0;
+
+    reg        make;
+    reg [31:0] make_word;
+    reg [2:0]  make_kind;
+    reg        take_up, take_response;
+    reg        cut_now, abort_now, pad_now;
+
+    wire [31:0] trailer = {8'h5A, sequence_next, 14'd0, padded, abort};
+    wire        first_word = left == FRAME_LENGTH;
+
+    always @* begin
+        make          = 1'b0;
+        make_word     = 32'd0;
+        make_kind     = KIND_BODY;
+        take_up       = 1'b0;
+        take_response = 1'b0;
+        cut_now       = 1'b0;
+        abort_now     = 1'b0;
+        pad_now       = 1'b0;
+
+        if (left == 15'd0) begin
+            // start a packet, responses first
+            if (response_valid) begin
+                make          = 1'b1;
+                make_word     = RESPONSE_HEADER;
+                make_kind     = KIND_RESPONSE_HEADER;
+                take_response = replay_room;
+            end else if (up_valid && up_tag == TAG_FIRST && !up_hold) begin
+                make      = 1'b1;
+                make_word = FRAME_HEADER;
+                make_kind   = KIND_FRAME_HEADER;
+            end else begin
+                // drop the rest of a frame that was cut
+                take_up = up_valid && up_tag != TAG_FIRST;
+            end
+        end else if (left == 15'd1) begin
+            make      = 1'b1;
+            make_word = trailer;
+            make_kind = KIND_TRAILER;
+        end else if (cut) begin
+            make    = 1'b1;
+            pad_now = 1'b1;
+            take_up = up_valid && up_tag != TAG_FIRST;
+        end else if (!frame_packet) begin
+            make      = 1'b1;
+            make_word = left == 15'd3 ? response_info : response_data;
+        end else if (up_hold || (up_valid && (up_tag == TAG_ABORT || (up_tag == TAG_FIRST && !first_word)))) begin
+            // source cut off: pad from here
+            make      = 1'b1;
+            pad_now   = 1'b1;
+            cut_now   = 1'b1;
+            abort_now = 1'b1;
+            take_up   = !up_hold && up_tag == TAG_ABORT && replay_room;
+        end else if (up_valid) begin
+            make      = 1'b1;
+            make_word = up_data;
+            take_up   = replay_room;
+            // short frame: pad the rest
+            if (up_tag == TAG_LAST && left != 15'd2) begin
+                cut_now   = 1'b1;
+                abort_now = 1'b1;
+            end
+            // long frame: the rest is dropped after the trailer
+            if (up_tag != TAG_LAST && left == 15'd2)
+                abort_now = 1'b1;
+        end
+
+        if (reset) begin
+            make          = 1'b0;
+            take_up       = 1'b0;
+            take_response = 1'b0;
+        end
+    end
+
+    wire made = make && replay_room;
+
+    assign up_ready      = take_up;
+    assign response_take = take_response;
+
+    always @(posedge clk)
+        if (reset) begin
+            // reopen the packet the host has not finished, as padding
+            left          <= owed;
+            cut           <= owed != 15'd0;
+            abort         <= owed != 15'd0;
+            padded        <= 1'b0;
+            sequence_next <= sequence_done;
+        end else if (made) begin
+            case (make_kind)
+            KIND_RESPONSE_HEADER: begin
+                left          <= RESPONSE_LENGTH;
+                frame_packet  <= 1'b0;
+                cut           <= 1'b0;
+                abort         <= 1'b0;
+                padded        <= 1'b0;
+                response_info <= {response_word[56:41], response_word[40:33], 7'd0, response_word[32]};
+                response_data <= response_word[31:0];
+            end
+            KIND_FRAME_HEADER: begin
+                left         <= FRAME_LENGTH;
+                frame_packet <= 1'b1;
+                cut          <= 1'b0;
+                abort        <= 1'b0;
+                padded       <= 1'b0;
+            end
+            KIND_TRAILER: begin
+                left          <= 15'd0;
+                sequence_next <= sequence_next + 1'b1;
+            end
+            default: begin
+                left   <= left - 1'b1;
+                cut    <= cut | cut_now;
+                abort  <= abort | abort_now;
+                padded <= padded | pad_now;
+            end
+            endcase
+        end
+
+    // fill, send and acknowledge pointers
+    always @(posedge clk)
+        if (made) begin
+            replay_data[fill_ptr[2:0]] <= make_word;
+            replay_kind[fill_ptr[2:0]] <= make_kind;
+        end
+
+    always @(posedge clk)
+        if (reset) begin
+            fill_ptr <= 4'd0;
+            send_ptr <= 4'd0;
+            ack_ptr  <= 4'd0;
+        end else begin
+            if (made)
+                fill_ptr <= fill_ptr + 1'b1;
+            if (rejected)
+                send_ptr <= ack_ptr;
+            else if (launch)
+                send_ptr <= send_ptr + 1'b1;
+            if (accepted)
+                ack_ptr <= ack_ptr + 1'b1;
+        end
+
+    // ------------------------------------------------------------------
+    // Command deframing
+    // ------------------------------------------------------------------
+    reg [3:0]  read_live = 4'd0;
+    reg        phase = 1'b0, stale = 1'b0;
+    reg        first_rw = 1'b0;
+    reg [15:0] first_addr = 16'd0;
+
+    // line up the read strobe with the sampled data
+    always @(posedge clk)
+        read_live <= {read_live[2:0], !rd_n && !oe_n};
+
+    wire word_in = read_live[3] && !rxf_q;
+
+    // The word phase only clears at power-on. A reset between the two words
+    // of a command marks the held first word stale, so the data word that
+    // follows is dropped rather than taken as the next command's first word.
+    always @(posedge clk)
+        if (por) begin
+            phase <= 1'b0;
+            stale <= 1'b0;
+        end else if (word_in) begin
+            phase <= !phase;
+            stale <= !phase && reset;
+        end else if (reset && phase) begin
+            stale <= 1'b1;
+        end
+
+    always @(posedge clk)
+        if (word_in && !phase) begin
+            first_rw   <= data_in[31];
+            first_addr <= data_in[15:0];
+        end
+
+    assign command_push = word_in && phase && !stale && !reset;
+    assign command_word = {first_rw, first_addr, data_in};
+endmodule

@@ -1,0 +1,84 @@
+// Bridge pin registers
+module usb_pins (
+    input  wire        clk,
+
+    inout  wire [31:0] usb_data,
+    inout  wire [3:0]  usb_be,
+    input  wire        usb_txe_n,
+    input  wire        usb_rxf_n,
+    output wire        usb_wr_n,
+    output wire        usb_rd_n,
+    output wire        usb_oe_n,
+
+    input  wire [31:0] data_out,
+    input  wire        release_bus,
+    input  wire        wr_n,
+    input  wire        rd_n,
+    input  wire        oe_n,
+    output wire [31:0] data_in,
+    output wire        txe_n_q,
+    output wire        rxf_n_q
+);
+    // Every register here sits in an I/O cell. None has a reset, because an
+    // I/O cell shares one set/reset between its input, output and tristate
+    // registers, and the input registers must keep sampling through a bridge
+    // reset. The logic forces the inputs instead, and the configured initial
+    // values leave the bus released and every strobe high.
+
+    // Retime through one fabric stage on each side. The pins are split over
+    // both sides of the die, and the route from a pin register to the logic
+    // alone takes about half of a 10 ns cycle.
+    reg [31:0] data_out_q = 32'd0, data_in_q = 32'd0;
+    reg        release_q = 1'b1, wr_n_q = 1'b1, rd_n_q = 1'b1, oe_n_q = 1'b1;
+    reg        txe_q = 1'b1, rxf_q = 1'b1;
+    wire [31:0] data_pin_q;
+    wire        txe_pin_q, rxf_pin_q;
+
+    always @(posedge clk) begin
+        data_out_q <= data_out;
+        release_q  <= release_bus;
+        wr_n_q     <= wr_n;
+        rd_n_q     <= rd_n;
+        oe_n_q     <= oe_n;
+        data_in_q  <= data_pin_q;
+        txe_q      <= txe_pin_q;
+        rxf_q      <= rxf_pin_q;
+    end
+
+    assign data_in = data_in_q;
+    assign txe_n_q = txe_q;
+    assign rxf_n_q = rxf_q;
+
+    genvar i;
+
+    // data pins
+    generate for (i = 0; i < 32; i = i + 1) begin : data_pin
+        wire pad_in, pad_out, pad_release;
+
+        (* keep *) OFS1P3DX out_reg (.D(data_out_q[i]), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(pad_out));
+        (* keep *) OFS1P3BX release_reg (.D(release_q), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(pad_release));
+        (* keep *) IFS1P3DX in_reg (.D(pad_in), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(data_pin_q[i]));
+        BB pad (.I(pad_out), .T(pad_release), .O(pad_in), .B(usb_data[i]));
+    end endgenerate
+
+    // byte enables, driven high when writing
+    generate for (i = 0; i < 4; i = i + 1) begin : be_pin
+        wire pad_out, pad_release;
+
+        (* keep *) OFS1P3DX out_reg (.D(1'b1), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(pad_out));
+        (* keep *) OFS1P3BX release_reg (.D(release_q), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(pad_release));
+        // the byte enables are never read
+        /* verilator lint_off PINCONNECTEMPTY */
+        BB pad (.I(pad_out), .T(pad_release), .O(), .B(usb_be[i]));
+        /* verilator lint_on PINCONNECTEMPTY */
+    end endgenerate
+
+    // strobes
+    (* keep *) OFS1P3BX wr_reg (.D(wr_n_q), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(usb_wr_n));
+    (* keep *) OFS1P3BX rd_reg (.D(rd_n_q), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(usb_rd_n));
+    (* keep *) OFS1P3BX oe_reg (.D(oe_n_q), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(usb_oe_n));
+
+    // flags
+    (* keep *) IFS1P3BX txe_reg (.D(usb_txe_n), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(txe_pin_q));
+    (* keep *) IFS1P3BX rxf_reg (.D(usb_rxf_n), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(rxf_pin_q));
+endmodule

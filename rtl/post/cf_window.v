@@ -1,0 +1,256 @@
+// Coherence window and normalization
+module cf_window (
+    input  wire               clk,
+    input  wire               rst,
+    /* verilator lint_off UNUSEDSIGNAL */
+    // the window length is forced odd, so bit 0 is not needed
+    input  wire [3:0]         window,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire               px_valid,
+    input  wire               px_first,
+    input  wire               px_last,
+    input  wire [6:0]         px_line,
+    input  wire signed [17:0] px_s0,
+    input  wire signed [17:0] px_s1,
+    input  wire [28:0]        px_q0,
+    input  wire [28:0]        px_q1,
+    input  wire [6:0]         px_n0,
+    input  wire [6:0]         px_n1,
+    output reg                y_valid,
+    output reg                y_first,
+    output reg                y_last,
+    output reg  [6:0]         y_line,
+    output reg  signed [16:0] y0,
+    output reg  signed [16:0] y1
+);
+    localparam LATENCY = 27;
+    localparam S_DELAY = 24;
+
+    // window half-width
+    reg [2:0] half, realign;
+    always @(posedge clk) begin
+        half    <= window[3:1];
+        realign <= ~window[3:1];
+    end
+
+    // delay the line marks
+    reg [LATENCY-2:0]   valid_pipe, first_pipe, last_pipe;
+    reg [7*LATENCY-8:0] line_pipe;
+    always @(posedge clk) begin
+        if (rst) valid_pipe <= 0;
+        else     valid_pipe <= {valid_pipe[LATENCY-3:0], px_valid};
+        first_pipe <= {first_pipe[LATENCY-3:0], px_valid && px_first};
+        last_pipe  <= {last_pipe[LATENCY-3:0], px_valid && px_last};
+        line_pipe  <= {line_pipe[7*LATENCY-15:0], px_line};
+    end
+
+    // register the input, zero when idle
+    reg signed [17:0] s_even, s_odd;
+    reg [28:0]        q_even, q_odd;
+    reg [6:0]         n_even, n_odd;
+    always @(posedge clk)
+        if (rst || !px_valid) begin
+            s_even <= 0;
+            s_odd  <= 0;
+            q_even <= 0;
+            q_odd  <= 0;
+            n_even <= 0;
+            n_odd  <= 0;
+        end else begin
+            s_even <= px_s0;
+            s_odd  <= px_s1;
+            q_even <= px_q0;
+            q_odd  <= px_q1;
+            n_even <= px_n0;
+            n_odd  <= px_n1;
+        end
+
+    // square the sums
+    /* verilator lint_off UNUSEDSIGNAL */
+    // a square is never negative, so its sign bit is dropped
+    reg signed [35:0] square_even, square_odd;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg [34:0]        square_even_late, square_odd_late;
+    always @(posedge clk) begin
+        square_even      <= s_even * s_even;
+        square_odd       <= s_odd * s_odd;
+        square_even_late <= square_even[34:0];
+        square_odd_late  <= square_odd[34:0];
+    end
+
+    // multiply N by Q in logic
+    function [30:0] two_rows(input [28:0] q, input [1:0] n);
+        two_rows = ({2'b00, q} & {31{n[0]}}) + ({1'b0, q, 1'b0} & {31{n[1]}});
+    endfunction
+
+    reg [30:0] rows01_even, rows23_even, rows45_even, rows01_odd, rows23_odd, rows45_odd;
+    reg [28:0] row6_even, row6_odd;
+    always @(posedge clk) begin
+        rows01_even <= two_rows(q_even, n_even[1:0]);
+        rows23_even <= two_rows(q_even, n_even[3:2]);
+        rows45_even <= two_rows(q_even, n_even[5:4]);
+        row6_even   <= q_even & {29{n_even[6]}};
+        rows01_odd  <= two_rows(q_odd, n_odd[1:0]);
+        rows23_odd  <= two_rows(q_odd, n_odd[3:2]);
+        rows45_odd  <= two_rows(q_odd, n_odd[5:4]);
+        row6_odd    <= q_odd & {29{n_odd[6]}};
+    end
+
+    reg [32:0] rows03_even, rows46_even, rows03_odd, rows46_odd;
+    always @(posedge clk) begin
+        rows03_even <= {2'b00, rows01_even} + {rows23_even, 2'b00};
+        rows46_even <= {2'b00, rows45_even} + {2'b00, row6_even, 2'b00};
+        rows03_odd  <= {2'b00, rows01_odd} + {rows23_odd, 2'b00};
+        rows46_odd  <= {2'b00, rows45_odd} + {2'b00, row6_odd, 2'b00};
+    end
+
+    // collect the terms, zero when idle
+    /* verilator lint_off UNUSEDSIGNAL */
+    // N is at most 64, so N * Q fits 35 bits
+    wire [36:0] product_even = {4'd0, rows03_even} + {rows46_even, 4'd0};
+    wire [36:0] product_odd  = {4'd0, rows03_odd} + {rows46_odd, 4'd0};
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  [34:0] a_even, a_odd, b_even, b_odd;
+    always @(posedge clk)
+        if (rst || !valid_pipe[2]) begin
+            a_even <= 0;
+            a_odd  <= 0;
+            b_even <= 0;
+            b_odd  <= 0;
+        end else begin
+            a_even <= square_even_late;
+            a_odd  <= square_odd_late;
+            b_even <= product_even[34:0];
+            b_odd  <= product_odd[34:0];
+        end
+
+    // add neighbours into pair sums
+    reg [34:0] a_last_odd, b_last_odd;
+    reg [35:0] a_pair_even, a_pair_odd, b_pair_even, b_pair_odd;
+    always @(posedge clk)
+        if (rst) begin
+            a_last_odd  <= 0;
+            b_last_odd  <= 0;
+            a_pair_even <= 0;
+            a_pair_odd  <= 0;
+            b_pair_even <= 0;
+            b_pair_odd  <= 0;
+        end else begin
+            a_last_odd  <= a_odd;
+            b_last_odd  <= b_odd;
+            a_pair_even <= {1'b0, a_last_odd} + {1'b0, a_even};
+            a_pair_odd  <= {1'b0, a_even} + {1'b0, a_odd};
+            b_pair_even <= {1'b0, b_last_odd} + {1'b0, b_even};
+            b_pair_odd  <= {1'b0, b_even} + {1'b0, b_odd};
+        end
+
+    // delay the pair sums that leave the window
+    reg [71:0] odd_pairs_early;
+    always @(posedge clk)
+        if (rst) odd_pairs_early <= 0;
+        else     odd_pairs_early <= {a_pair_odd, b_pair_odd};
+
+    wire [71:0] even_leaving, odd_leaving;
+    pair_delay #(.WIDTH(72)) even_delay (
+        .clk(clk), .rst(rst), .pairs(half),
+        .in({a_pair_even, b_pair_even}), .out(even_leaving)
+    );
+    pair_delay #(.WIDTH(72)) odd_delay (
+        .clk(clk), .rst(rst), .pairs(half),
+        .in(odd_pairs_early), .out(odd_leaving)
+    );
+
+    // delay the pair sums that enter the window
+    reg [287:0] entering_pipe;
+    always @(posedge clk)
+        entering_pipe <= {entering_pipe[143:0], a_pair_even, a_pair_odd, b_pair_even, b_pair_odd};
+
+    wire [35:0] a_enter_even = entering_pipe[287:252];
+    wire [35:0] a_enter_odd  = entering_pipe[251:216];
+    wire [35:0] b_enter_even = entering_pipe[215:180];
+    wire [35:0] b_enter_odd  = entering_pipe[179:144];
+    reg  [35:0] a_enter_even_late, a_enter_odd_late, b_enter_even_late, b_enter_odd_late;
+    always @(posedge clk) begin
+        a_enter_even_late <= a_enter_even;
+        a_enter_odd_late  <= a_enter_odd;
+        b_enter_even_late <= b_enter_even;
+        b_enter_odd_late  <= b_enter_odd;
+    end
+
+    // form the addends outside the loop
+    reg [37:0] a_add_even, a_add_odd, b_add_even, b_add_odd;
+    always @(posedge clk) begin
+        a_add_even <= {2'b00, a_enter_even_late} - {2'b00, odd_leaving[71:36]};
+        a_add_odd  <= {2'b00, a_enter_odd_late}  - {2'b00, even_leaving[71:36]};
+        b_add_even <= {2'b00, b_enter_even_late} - {2'b00, odd_leaving[35:0]};
+        b_add_odd  <= {2'b00, b_enter_odd_late}  - {2'b00, even_leaving[35:0]};
+    end
+
+    // Clear the sums while the addends load a line's first pair. The window
+    // then holds only idle cycles, so this just discards stale state.
+    wire clear = rst || first_pipe[7];
+
+    wire [15:0] cf_even, cf_odd;
+    cf_quotient even_quotient (
+        .clk(clk), .clear(clear), .add_a(a_add_even), .add_b(b_add_even), .cf(cf_even)
+    );
+    cf_quotient odd_quotient (
+        .clk(clk), .clear(clear), .add_a(a_add_odd), .add_b(b_add_odd), .cf(cf_odd)
+    );
+
+    // shift the factors one pixel later
+    reg [15:0] cf_last_odd, cf_shift_even, cf_shift_odd;
+    always @(posedge clk) begin
+        cf_last_odd   <= cf_odd;
+        cf_shift_even <= cf_last_odd;
+        cf_shift_odd  <= cf_even;
+    end
+
+    // move each factor onto its window centre
+    reg [15:0] cf_one_last, cf_one_even, cf_one_odd;
+    always @(posedge clk) begin
+        cf_one_last <= cf_shift_odd;
+        cf_one_even <= realign[0] ? cf_one_last : cf_shift_even;
+        cf_one_odd  <= realign[0] ? cf_shift_even : cf_shift_odd;
+    end
+
+    reg [31:0] cf_two_hold, cf_two;
+    always @(posedge clk) begin
+        cf_two_hold <= {cf_one_even, cf_one_odd};
+        cf_two      <= realign[1] ? cf_two_hold : {cf_one_even, cf_one_odd};
+    end
+
+    reg [63:0] cf_four_hold;
+    reg [15:0] cf_centre_even, cf_centre_odd;
+    always @(posedge clk) begin
+        cf_four_hold <= {cf_four_hold[31:0], cf_two};
+        {cf_centre_even, cf_centre_odd} <= realign[2] ? cf_four_hold[63:32] : cf_two;
+    end
+
+    // delay the sums to the window centre
+    reg [36*S_DELAY-1:0] s_pipe;
+    always @(posedge clk) s_pipe <= {s_pipe[36*S_DELAY-37:0], s_even, s_odd};
+
+    wire signed [17:0] s_centre_even = s_pipe[36*S_DELAY-1:36*S_DELAY-18];
+    wire signed [17:0] s_centre_odd  = s_pipe[36*S_DELAY-19:36*S_DELAY-36];
+
+    // weight the sums
+    /* verilator lint_off UNUSEDSIGNAL */
+    // the result fits 17 bits, and the low bits only feed the rounding bit
+    reg signed [34:0] weighted_even, weighted_odd;
+    /* verilator lint_on UNUSEDSIGNAL */
+    always @(posedge clk) begin
+        weighted_even <= $signed({1'b0, cf_centre_even}) * s_centre_even;
+        weighted_odd  <= $signed({1'b0, cf_centre_odd}) * s_centre_odd;
+    end
+
+    // round and send
+    always @(posedge clk) begin
+        y_valid <= !rst && valid_pipe[LATENCY-2];
+        y_first <= first_pipe[LATENCY-2];
+        y_last  <= last_pipe[LATENCY-2];
+        y_line  <= line_pipe[7*LATENCY-8:7*LATENCY-14];
+        y0      <= weighted_even[32:16] + {16'd0, weighted_even[15]};
+        y1      <= weighted_odd[32:16] + {16'd0, weighted_odd[15]};
+    end
+endmodule

@@ -1,0 +1,186 @@
+// Frame word builder
+module framer (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        start,
+    input  wire [1:0]  hdr_lambda,
+    input  wire [1:0]  hdr_type,
+    input  wire [7:0]  hdr_flags,
+    input  wire [15:0] hdr_seq,
+    input  wire [31:0] hdr_pulse,
+    input  wire [7:0]  hdr_ns,
+    input  wire [2:0]  hdr_phase,
+    input  wire signed [15:0] hdr_offset,
+    input  wire [31:0] hdr_time,
+    input  wire [15:0] hdr_sat,
+    input  wire [15:0] hdr_parity,
+    input  wire        zero_payload,
+    input  wire        lost_pending,
+    output reg         lost_taken,
+    input  wire        p_valid,
+    input  wire [15:0] p_data,
+    input  wire        raw_valid,
+    input  wire [31:0] raw_data,
+    output reg         frm_valid,
+    output reg  [1:0]  frm_tag,
+    output reg  [31:0] frm_data,
+    input  wire        frm_ready,
+    output reg         done
+);
+    localparam [14:0] PAYLOAD_WORDS = 15'd16384;
+    localparam [1:0]  TAG_OTHER = 2'd0, TAG_FIRST = 2'd1, TAG_LAST = 2'd2, TAG_ABORT = 2'd3;
+
+    reg        busy, abandoned, lost_flag;
+    reg [2:0]  header_index;
+    reg        header_sending;
+    reg [14:0] words_in, words_out;
+
+    // header words
+    wire [31:0] word0 = {16'h5041, 8'd1, 8'd8};
+    wire [31:0] word2 = {hdr_seq, 4'd0, hdr_flags[7:3], hdr_flags[2] | lost_flag, hdr_flags[1:0],
+                         hdr_type, hdr_lambda};
+    wire [31:0] word3 = {17'd0, PAYLOAD_WORDS};
+    wire [31:0] word4 = {hdr_offset, 5'd0, hdr_phase, hdr_ns};
+    wire [31:0] word6 = {hdr_parity, hdr_sat};
+    wire [31:0] word7 = word0 ^ hdr_pulse ^ word2 ^ word3 ^ word4 ^ hdr_time ^ word6;
+
+    reg [31:0] header_word;
+    always @(*)
+        case (header_index)
+            3'd1:    header_word = hdr_pulse;
+            3'd2:    header_word = word2;
+            3'd3:    header_word = word3;
+            3'd4:    header_word = word4;
+            3'd5:    header_word = hdr_time;
+            3'd6:    header_word = word6;
+            3'd7:    header_word = word7;
+            default: header_word = word0;
+        endcase
+
+    // payload source
+    wire open_frame = busy || (start && !busy);
+    wire raw_mode   = hdr_type == 2'd1;
+    reg  pixel_half, zero_pace;
+    reg  [15:0] pixel_low;
+
+    wire input_done = words_in == PAYLOAD_WORDS;
+    wire pixel_pair = !zero_payload && !raw_mode && p_valid && pixel_half;
+    wire raw_word   = !zero_payload && raw_mode && raw_valid;
+    wire zero_word  = zero_payload && zero_pace;
+    wire word_in    = open_frame && !input_done && (pixel_pair || raw_word || zero_word);
+
+    always @(posedge clk)
+        if (rst || !open_frame) begin
+            pixel_half <= 1'b0;
+            zero_pace  <= 1'b0;
+        end else begin
+            if (!zero_payload && !raw_mode && p_valid) pixel_half <= !pixel_half;
+            zero_pace <= !zero_pace;
+        end
+
+    always @(posedge clk)
+        if (p_valid && !pixel_half) pixel_low <= p_data;
+
+    // Skid FIFO. Input words may arrive from the start cycle on while the
+    // header holds the output for 8 cycles, so at most 8 words wait here.
+    reg  [31:0] skid [0:15];
+    reg  [4:0]  skid_write, skid_read;
+    wire        skid_empty = skid_write == skid_read;
+    wire [31:0] skid_word  = raw_mode ? raw_data : {p_data, pixel_low};
+    wire        skid_push  = word_in && !abandoned;
+
+    always @(posedge clk)
+        if (skid_push) skid[skid_write[3:0]] <= zero_payload ? 32'd0 : skid_word;
+
+    // output word
+    wire accepted  = frm_valid && frm_ready;
+    wire refused   = frm_valid && !frm_ready && frm_tag != TAG_ABORT;
+    wire can_load  = !frm_valid || frm_ready;
+    wire skid_pop  = busy && !abandoned && !header_sending && !skid_empty && can_load;
+    wire last_word = words_out == PAYLOAD_WORDS - 15'd1;
+
+    always @(posedge clk)
+        if (rst) begin
+            skid_write <= 0;
+            skid_read  <= 0;
+        end else if (refused) begin
+            skid_write <= 0;
+            skid_read  <= 0;
+        end else begin
+            if (skid_push) skid_write <= skid_write + 5'd1;
+            if (skid_pop)  skid_read  <= skid_read + 5'd1;
+        end
+
+    // count input words
+    always @(posedge clk)
+        if (rst || !open_frame) words_in <= 0;
+        else if (word_in)       words_in <= words_in + 15'd1;
+
+    // frame sequence
+    always @(posedge clk)
+        if (rst) begin
+            busy           <= 1'b0;
+            abandoned      <= 1'b0;
+            lost_flag      <= 1'b0;
+            header_index   <= 3'd0;
+            header_sending <= 1'b0;
+            words_out      <= 0;
+            frm_valid      <= 1'b0;
+            frm_tag        <= TAG_OTHER;
+            frm_data       <= 32'd0;
+            done           <= 1'b0;
+            lost_taken     <= 1'b0;
+        end else begin
+            done       <= 1'b0;
+            lost_taken <= 1'b0;
+
+            if (!busy) begin
+                // start a frame with header word 0
+                if (start) begin
+                    busy           <= 1'b1;
+                    abandoned      <= 1'b0;
+                    lost_flag      <= lost_pending;
+                    header_index   <= 3'd1;
+                    header_sending <= 1'b1;
+                    words_out      <= 0;
+                    frm_valid      <= 1'b1;
+                    frm_tag        <= TAG_FIRST;
+                    frm_data       <= word0;
+                end
+            end else if (refused) begin
+                // give up the frame and queue the abort word
+                abandoned <= 1'b1;
+                frm_tag   <= TAG_ABORT;
+                frm_data  <= 32'd0;
+            end else if (abandoned) begin
+                // finish once the abort is out and the input has passed
+                if (accepted) frm_valid <= 1'b0;
+                if ((accepted || !frm_valid) && (input_done || zero_payload)) begin
+                    busy      <= 1'b0;
+                    abandoned <= 1'b0;
+                    done      <= 1'b1;
+                end
+            end else if (accepted && frm_tag == TAG_LAST) begin
+                busy       <= 1'b0;
+                frm_valid  <= 1'b0;
+                done       <= 1'b1;
+                lost_taken <= hdr_flags[2] | lost_flag;
+            end else if (can_load) begin
+                // load the next header or payload word
+                if (header_sending) begin
+                    frm_valid    <= 1'b1;
+                    frm_tag      <= TAG_OTHER;
+                    frm_data     <= header_word;
+                    header_index <= header_index + 3'd1;
+                    if (header_index == 3'd7) header_sending <= 1'b0;
+                end else if (skid_pop) begin
+                    frm_valid <= 1'b1;
+                    frm_tag   <= last_word ? TAG_LAST : TAG_OTHER;
+                    frm_data  <= skid[skid_read[3:0]];
+                    words_out <= words_out + 15'd1;
+                end else begin
+                    frm_valid <= 1'b0;
+                end
+            end
+        end
+endmodule

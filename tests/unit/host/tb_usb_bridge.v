@@ -1,0 +1,397 @@
+// Bridge testbench
+`timescale 1ns/1ps
+module tb_usb_bridge;
+    localparam FRAME_WORDS = 16392;
+
+    reg usb_clk = 1'b0, clk_core = 1'b0;
+    always #5     usb_clk  = ~usb_clk;
+    always #5.556 clk_core = ~clk_core;
+
+    reg rst_usb = 1'b1, por_usb = 1'b1, rst_core = 1'b1;
+
+    // pins
+    wire [31:0] usb_data;
+    wire [3:0]  usb_be;
+    reg         usb_txe_n = 1'b1, usb_rxf_n = 1'b1;
+    wire        usb_wr_n, usb_rd_n, usb_oe_n;
+    reg         chip_drive = 1'b0;
+    reg  [31:0] chip_word = 32'd0;
+
+    assign usb_data = chip_drive ? chip_word : 32'bz;
+    assign usb_be   = chip_drive ? 4'hF : 4'bz;
+
+    // frame source
+    reg         up_valid = 1'b0, up_hold = 1'b0;
+    reg  [1:0]  up_tag = 2'd0;
+    reg  [31:0] up_data = 32'd0;
+    wire        up_ready;
+
+    // core side
+    wire        cmd_valid, cmd_rw;
+    wire [15:0] cmd_addr;
+    wire [31:0] cmd_wdata;
+    reg         cmd_ready = 1'b0;
+    reg         rsp_valid = 1'b0;
+    reg  [15:0] rsp_addr = 16'd0;
+    reg         rsp_rw = 1'b0;
+    reg  [31:0] rsp_data = 32'd0;
+    wire        rsp_ready;
+
+    usb_bridge dut (
+        .usb_clk(usb_clk), .rst_usb(rst_usb), .por_usb(por_usb),
+        .usb_data(usb_data), .usb_be(usb_be), .usb_txe_n(usb_txe_n), .usb_rxf_n(usb_rxf_n),
+        .usb_wr_n(usb_wr_n), .usb_rd_n(usb_rd_n), .usb_oe_n(usb_oe_n),
+        .up_valid(up_valid), .up_tag(up_tag), .up_data(up_data), .up_ready(up_ready), .up_hold(up_hold),
+        .clk_core(clk_core), .rst_core(rst_core),
+        .cmd_valid(cmd_valid), .cmd_rw(cmd_rw), .cmd_addr(cmd_addr), .cmd_wdata(cmd_wdata),
+        .cmd_ready(cmd_ready),
+        .rsp_valid(rsp_valid), .rsp_addr(rsp_addr), .rsp_status(8'd0), .rsp_rw(rsp_rw),
+        .rsp_data(rsp_data), .rsp_ready(rsp_ready)
+    );
+
+    integer errors = 0;
+    reg [8*16-1:0] test_case;
+    integer inject = 0;
+
+    task fail(input [8*64-1:0] text);
+        begin
+            errors = errors + 1;
+            if (errors <= 10)
+                $display("ERROR %0t: %0s", $time, text);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Bridge model: flags with random stalls
+    // ------------------------------------------------------------------
+    integer txe_busy = 0, rxf_busy = 0, stall_percent = 5, txe_min = 4;
+
+    // queue of downstream words
+    reg [31:0] down_words [0:1023];
+    integer    down_head = 0, down_tail = 0;
+    integer    rxf_pause = 0;
+    integer    pause_after_word = -1;
+
+    always @(posedge usb_clk) begin
+        // upstream word moves
+        if (!usb_wr_n && !usb_txe_n)
+            host_word(usb_data);
+
+        // downstream word moves
+        if (!usb_oe_n && !usb_rd_n && !usb_rxf_n) begin
+            if (!chip_drive)
+                fail("word read while the bridge did not drive the bus");
+            if (down_head == pause_after_word)
+                rxf_pause = 40;
+            down_head = down_head + 1;
+        end
+        chip_drive <= #1 !usb_oe_n;
+        chip_word  <= #1 down_words[down_head % 1024];
+
+        // usb_txe_n stays high for at least four edges
+        if (txe_busy > 0)
+            txe_busy = txe_busy - 1;
+        else if ($urandom % 100 < stall_percent)
+            txe_busy = txe_min + $urandom % 30;
+        usb_txe_n <= #1 txe_busy > 0;
+
+        if (rxf_pause > 0)
+            rxf_pause = rxf_pause - 1;
+        if (rxf_busy > 0)
+            rxf_busy = rxf_busy - 1;
+        else if ($urandom % 100 < stall_percent)
+            rxf_busy = 1 + $urandom % 8;
+        usb_rxf_n <= #1 rxf_busy > 0 || rxf_pause > 0 || down_head == down_tail;
+    end
+
+    // the design must never drive against the bridge
+    always @(negedge usb_clk) begin
+        if (chip_drive && !dut.pins.data_pin[0].pad_release)
+            fail("bus driven by both sides");
+        if (!usb_oe_n && !dut.pins.data_pin[0].pad_release)
+            fail("bus driven while usb_oe_n is low");
+        if (!usb_wr_n && dut.pins.data_pin[0].pad_release)
+            fail("write strobe while the bus is released");
+    end
+
+    // ------------------------------------------------------------------
+    // Host: parse the upstream packets
+    // ------------------------------------------------------------------
+    integer pk_left = 0, pk_type = 0, pk_pos = 0;
+    integer pk_frame = -1, pk_prefix = 0;
+    reg [31:0] pk_info = 32'd0, pk_data = 32'd0;
+    reg [7:0]  expect_seq = 8'd0;
+    integer packets = 0, frames_good = 0, frames_aborted = 0, responses = 0;
+    integer last_frame = -1, body_words = 0;
+    integer aborted_prefix [0:15];
+
+    task host_word(input [31:0] w);
+        begin
+            if (pk_left == 0) begin
+                // packet header
+                if (w[31:24] != 8'hA5)
+                    fail("packet header expected");
+                pk_type = w[23:20];
+                pk_left = w[19:0];
+                pk_pos = 0;
+                pk_prefix = 0;
+                pk_frame = -1;
+                if (!(pk_type == 1 && pk_left == FRAME_WORDS + 1) && !(pk_type == 2 && pk_left == 3))
+                    fail("packet header with a wrong type or length");
+            end else if (pk_left == 1) begin
+                // trailer
+                pk_left = 0;
+                packets = packets + 1;
+                if (w[31:24] != 8'h5A)
+                    fail("trailer expected");
+                if (w[23:16] != expect_seq)
+                    fail("packet sequence number out of order");
+                expect_seq = expect_seq + 1;
+                if (pk_type == 1) begin
+                    if (w[1] != (pk_prefix < FRAME_WORDS))
+                        fail("padded flag does not match the padding");
+                    if (pk_prefix < FRAME_WORDS && !w[0])
+                        fail("padded packet without the abort flag");
+                    if (w[0]) begin
+                        if (frames_aborted < 16)
+                            aborted_prefix[frames_aborted] = pk_prefix;
+                        frames_aborted = frames_aborted + 1;
+                        $display("  %0t: frame %0d aborted after %0d words, padded %0d",
+                                 $time, pk_frame, pk_prefix, w[1]);
+                    end else begin
+                        frames_good = frames_good + 1;
+                        $display("  %0t: frame %0d complete", $time, pk_frame);
+                    end
+                end else if (w[1:0] == 2'b00) begin
+                    responses = responses + 1;
+                    if (pk_data != ~{16'hC0DE, pk_info[31:16] ^ 16'hA000} || pk_info[0] != pk_info[16])
+                        fail("response does not match its command");
+                end
+            end else begin
+                // body
+                pk_left = pk_left - 1;
+                if (pk_type == 1) begin
+                    body_words = body_words + 1;
+                    if (pk_pos == 0 && w != 32'd0) begin
+                        pk_frame = w[30:24];
+                        if (pk_frame <= last_frame)
+                            fail("frame repeated or out of order");
+                        last_frame = pk_frame;
+                    end
+                    // a padding word ends the prefix
+                    if (w != 32'd0) begin
+                        if (pk_prefix != pk_pos || w != {1'b1, pk_frame[6:0], pk_pos[23:0]})
+                            fail("frame word lost, repeated or changed");
+                        else
+                            pk_prefix = pk_pos + 1;
+                    end
+                end else if (pk_pos == 0) begin
+                    pk_info = w;
+                end else begin
+                    pk_data = w;
+                end
+                pk_pos = pk_pos + 1;
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Host commands
+    // ------------------------------------------------------------------
+    integer commands_sent = 0;
+
+    task send_command;
+        begin
+            commands_sent = commands_sent + 1;
+            down_words[down_tail % 1024] = {commands_sent[0], 15'd0, commands_sent[15:0] ^ 16'hA000};
+            down_words[(down_tail + 1) % 1024] = {16'hC0DE, commands_sent[15:0]};
+            down_tail = down_tail + 2;
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Core: answer each command
+    // ------------------------------------------------------------------
+    integer commands_seen = 0, last_command = 0;
+    reg [63:0] command_ids = 64'd0;
+
+    always @(posedge clk_core) begin
+        if (cmd_valid && cmd_ready) begin
+            commands_seen = commands_seen + 1;
+            if (cmd_wdata[31:16] != 16'hC0DE || cmd_addr != (cmd_wdata[15:0] ^ 16'hA000)
+                || cmd_rw != cmd_wdata[0])
+                fail("command words misaligned");
+            if (cmd_wdata[15:0] <= last_command)
+                fail("command repeated or out of order");
+            last_command = cmd_wdata[15:0];
+            if (cmd_wdata[15:0] < 64)
+                command_ids[cmd_wdata[5:0]] = 1'b1;
+            rsp_valid <= 1'b1;
+            rsp_addr  <= cmd_addr;
+            rsp_rw    <= cmd_rw;
+            rsp_data  <= ~cmd_wdata;
+        end else if (rsp_valid && rsp_ready) begin
+            rsp_valid <= 1'b0;
+        end
+        cmd_ready <= !rsp_valid && !(cmd_valid && cmd_ready) && ($urandom % 4 != 0);
+    end
+
+    // ------------------------------------------------------------------
+    // Frame source
+    // ------------------------------------------------------------------
+    integer src_frame = 0, src_pos = 0, src_frames = 0;
+    integer cut_frame = -1, cut_at = 0, cut_hold = 0;
+    integer hold_count = 0;
+
+    always @(posedge usb_clk) begin
+        if (up_valid && up_ready) begin
+            if (up_tag == 2'd3 || up_tag == 2'd2) begin
+                src_frame = src_frame + 1;
+                src_pos = 0;
+            end else begin
+                src_pos = src_pos + 1;
+            end
+            up_valid <= 1'b0;
+        end
+
+        if (hold_count > 0) begin
+            hold_count = hold_count - 1;
+            up_hold <= hold_count > 0;
+            up_valid <= 1'b0;
+        end else if (src_frame < src_frames && !(up_valid && !up_ready) && $urandom % 10 != 0) begin
+            if (src_frame == cut_frame && src_pos == cut_at && cut_hold) begin
+                // cut through the FIFO hold: the rest of this frame is lost
+                hold_count = 30;
+                up_hold  <= 1'b1;
+                up_valid <= 1'b0;
+                src_frame = src_frame + 1;
+                src_pos = 0;
+            end else if (src_frame == cut_frame && src_pos == cut_at) begin
+                up_valid <= 1'b1;
+                up_tag   <= 2'd3;
+                up_data  <= 32'd0;
+            end else begin
+                up_valid <= 1'b1;
+                up_tag   <= src_pos == 0 ? 2'd1 : src_pos == FRAME_WORDS - 1 ? 2'd2 : 2'd0;
+                up_data  <= {1'b1, src_frame[6:0], src_pos[23:0]};
+                if (inject && src_frame == 1 && src_pos == 5000)
+                    up_data <= {1'b1, src_frame[6:0], 24'd5001};
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Scenarios
+    // ------------------------------------------------------------------
+    task wait_usb(input integer cycles);
+        repeat (cycles) @(posedge usb_clk);
+    endtask
+
+    task bridge_reset(input integer cycles);
+        begin
+            @(posedge usb_clk) #2 rst_usb = 1'b1;
+            wait_usb(cycles);
+            #2 rst_usb = 1'b0;
+        end
+    endtask
+
+    task wait_done(input integer want_frames, input integer want_responses);
+        integer guard;
+        begin
+            guard = 0;
+            while ((frames_good + frames_aborted < want_frames || responses < want_responses)
+                   && guard < 400000) begin
+                @(posedge usb_clk);
+                guard = guard + 1;
+            end
+            if (guard >= 400000)
+                fail("time-out waiting for packets");
+            wait_usb(200);
+        end
+    endtask
+
+    integer i, want;
+
+    initial begin
+        $timeformat(-9, 0, " ns", 0);
+        if (!$value$plusargs("case=%s", test_case))
+            test_case = "normal";
+        if ($test$plusargs("inject"))
+            inject = 1;
+        if (!$value$plusargs("txe_min=%d", txe_min))
+            txe_min = 4;
+        $display("tb_usb_bridge: case %0s", test_case);
+
+        wait_usb(20);
+        #2 por_usb = 1'b0; rst_usb = 1'b0; rst_core = 1'b0;
+        wait_usb(50);
+
+        if (test_case == "normal") begin
+            // frames and commands together, with stalls
+            src_frames = 3;
+            for (i = 0; i < 30; i = i + 1) begin
+                send_command;
+                wait_usb(1500 + $urandom % 2000);
+            end
+            wait_done(3, 30);
+            want = 30;
+            if (frames_good != 3 || frames_aborted != 0) fail("expected three complete frames");
+            if (responses != want || commands_seen != want) fail("command or response missing");
+        end else if (test_case == "reset") begin
+            // bridge reset 8000 words into a frame packet
+            src_frames = 3;
+            send_command;
+            wait (body_words >= FRAME_WORDS + 8000);
+            send_command;
+            bridge_reset(20);
+            // an access in the first cycle after the reset
+            send_command;
+            wait_done(3, 2);
+            if (frames_good != 2 || frames_aborted != 1) fail("expected one aborted and two complete frames");
+            if (frames_aborted > 0 && aborted_prefix[0] < 8000) fail("aborted frame lost words the host had");
+            if (commands_seen < 2 || responses < 2) fail("commands lost");
+        end else if (test_case == "abort") begin
+            // SDRAM-side cut by an abort word
+            src_frames = 3;
+            cut_frame = 1;
+            cut_at = 8000;
+            wait_done(3, 0);
+            if (frames_good != 2 || frames_aborted != 1) fail("expected one aborted and two complete frames");
+            if (frames_aborted > 0 && aborted_prefix[0] != 8000) fail("aborted frame has the wrong prefix");
+        end else if (test_case == "hold") begin
+            // SDRAM-side cut through the FIFO hold
+            src_frames = 3;
+            cut_frame = 1;
+            cut_at = 8000;
+            cut_hold = 1;
+            wait_done(3, 0);
+            if (frames_good != 2 || frames_aborted != 1) fail("expected one aborted and two complete frames");
+            if (frames_aborted > 0 && aborted_prefix[0] != 8000) fail("aborted frame has the wrong prefix");
+        end else if (test_case == "command") begin
+            // bridge reset between the two words of a command
+            src_frames = 1;
+            for (i = 0; i < 4; i = i + 1) send_command;
+            pause_after_word = down_tail;
+            send_command;
+            for (i = 0; i < 6; i = i + 1) send_command;
+            wait (down_head > pause_after_word);
+            wait_usb(5);
+            bridge_reset(20);
+            // responses waiting behind the cut frame packet are flushed
+            // commands still in the FIFO at the reset are flushed with it
+            wait_done(1, 6);
+            if (command_ids[5]) fail("the cut command was taken");
+            if (command_ids[11:6] != 6'b111111) fail("a command after the reset is missing");
+        end else begin
+            fail("unknown case");
+        end
+
+        $display("tb_usb_bridge: %0d packets, %0d frames complete, %0d aborted, %0d responses, %0d commands",
+                 packets, frames_good, frames_aborted, responses, commands_seen);
+        if (errors == 0)
+            $display("PASS tb_usb_bridge %0s", test_case);
+        else
+            $display("FAIL tb_usb_bridge %0s: %0d errors", test_case, errors);
+        $finish;
+    end
+endmodule

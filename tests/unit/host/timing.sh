@@ -1,0 +1,45 @@
+#!/bin/sh
+# Out-of-context synthesis and placement of the host units
+out=$1
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+mkdir -p "$out"
+common="$root/rtl/common/cdc_fifo.v $root/rtl/common/sync_bit.v $root/rtl/common/sync_pulse.v $root/rtl/common/reset_sync.v"
+host=$root/rtl/host
+
+unit() {
+    name=$1; top=$2; freq=$3; shift 3
+    echo "== $name: synth_ecp5 -nowidelut -top $top"
+    yosys -q -l "$out/$name.synth.log" -p "read_verilog $common $*; synth_ecp5 -nowidelut -top $top; setattr -unset syn_useioff; write_json $out/$name.json" > /dev/null
+    echo "== $name: nextpnr-ecp5 --out-of-context at $freq MHz"
+    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
+        --json "$out/$name.json" --freq "$freq" --report "$out/$name.report.json" \
+        -l "$out/$name.pnr.log" -q > /dev/null 2>&1 || { echo "    nextpnr reports a failure, see $out/$name.pnr.log"; failures=$((failures + 1)); }
+    python3 - "$out/$name.report.json" "$out/$name.pnr.log" <<'PY'
+import json, re, sys
+report = json.load(open(sys.argv[1]))
+for clock, f in sorted(report["fmax"].items()):
+    print("    %-12s %7.1f MHz achieved, %5.1f MHz target" % (clock, f["achieved"], f["constraint"]))
+use = report["utilization"]
+print("    " + ", ".join("%s %d" % (k, use[k]["used"]) for k in
+      ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "IOLOGIC") if k in use))
+PY
+}
+
+failures=0
+unit usb_link   usb_link_timing 140 "$root/tests/unit/host/usb_link_timing.v $host/usb_link.v"
+unit reg_file   reg_file        120 "$host/reg_file.v"
+unit laser_seq  laser_seq       120 "$host/laser_seq.v"
+unit osc_monitor osc_monitor    120 "$host/osc_monitor.v"
+unit reset_ctrl reset_ctrl      120 "$host/reset_ctrl.v"
+# pin packing trial: the bridge in context on trial pins
+echo "== bridge_trial: in context on trial pins, 100 MHz"
+yosys -q -l "$out/bridge_trial.synth.log" -p "read_verilog $common $host/usb_pins.v $host/usb_link.v $host/usb_bridge.v $root/tests/unit/host/bridge_trial.v; synth_ecp5 -nowidelut -top bridge_trial; write_json $out/bridge_trial.json" > /dev/null
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --json "$out/bridge_trial.json" \
+    --lpf "$root/tests/unit/host/bridge_trial.lpf" --report "$out/bridge_trial.report.json" \
+    -l "$out/bridge_trial.pnr.log" -q > /dev/null 2>&1 || { echo "    nextpnr reports a failure, see $out/bridge_trial.pnr.log"; failures=$((failures + 1)); }
+echo "    $(grep -c 'IOLOGIC component' "$out/bridge_trial.pnr.log") IOLOGIC cells hold the pin registers (41 expected)"
+[ "$(grep -c 'IOLOGIC component' "$out/bridge_trial.pnr.log")" -eq 41 ] || failures=$((failures + 1))
+grep "Max frequency for clock" "$out/bridge_trial.pnr.log" | tail -1 | sed 's/^[A-Za-z]*: /    /'
+
+echo "timing done, $failures unit(s) below target"
+[ $failures -eq 0 ]
