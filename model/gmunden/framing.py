@@ -1,6 +1,6 @@
 """Frame header, packets and commands"""
 
-from dataclasses import dataclass, fields
+from dataclasses import dataclass
 
 import numpy as np
 
@@ -50,26 +50,26 @@ def frame_header(header_fields=None, **values):
         header_fields = HeaderFields(**values)
     elif isinstance(header_fields, dict):
         header_fields = HeaderFields(**header_fields)
-    f = header_fields
+    header = header_fields
 
     words = [0] * HEADER_WORDS
     words[0] = (0x5041 << 16) | (1 << 8) | HEADER_WORDS
-    words[1] = f.pulse_index & 0xFFFFFFFF
-    words[2] = ((f.wavelength & 3)
-                | (f.frame_type & 3) << 2
-                | int(bool(f.invalid)) << 4
-                | int(bool(f.overrun)) << 5
-                | int(bool(f.frames_lost)) << 6
-                | int(bool(f.deadline_missed)) << 7
-                | int(bool(f.left_clock_lost)) << 8
-                | int(bool(f.right_clock_lost)) << 9
-                | int(bool(f.left_lane_fault)) << 10
-                | int(bool(f.right_lane_fault)) << 11
-                | (f.settings_seq & 0xFFFF) << 16)
-    words[3] = f.payload_length & 0xFFFFFFFF
-    words[4] = (f.n_s & 0xFF) | (f.phase & 7) << 8 | (f.offset & 0xFFFF) << 16
-    words[5] = f.fire_cycle & 0xFFFFFFFF
-    words[6] = min(f.saturated, 0xFFFF) | min(f.parity_errors, 0xFFFF) << 16
+    words[1] = header.pulse_index & 0xFFFFFFFF
+    words[2] = ((header.wavelength & 3)
+                | (header.frame_type & 3) << 2
+                | int(bool(header.invalid)) << 4
+                | int(bool(header.overrun)) << 5
+                | int(bool(header.frames_lost)) << 6
+                | int(bool(header.deadline_missed)) << 7
+                | int(bool(header.left_clock_lost)) << 8
+                | int(bool(header.right_clock_lost)) << 9
+                | int(bool(header.left_lane_fault)) << 10
+                | int(bool(header.right_lane_fault)) << 11
+                | (header.settings_seq & 0xFFFF) << 16)
+    words[3] = header.payload_length & 0xFFFFFFFF
+    words[4] = (header.n_s & 0xFF) | (header.phase & 7) << 8 | (header.offset & 0xFFFF) << 16
+    words[5] = header.fire_cycle & 0xFFFFFFFF
+    words[6] = min(header.saturated, 0xFFFF) | min(header.parity_errors, 0xFFFF) << 16
 
     # Close with the XOR of words 0 to 6
     checksum = 0
@@ -114,10 +114,6 @@ def parse_header(words):
         parity_errors=words[6] >> 16,
         payload_length=words[3],
     )
-
-
-def header_field_names():
-    return [item.name for item in fields(HeaderFields)]
 
 
 # Upstream packets
@@ -190,3 +186,20 @@ def stream_tags(frame_words):
     tags[0] = TAG_FIRST
     tags[-1] = TAG_LAST
     return tags
+
+
+# Whole frame
+
+def frame_words(adc, settings, n_s, phase, **header_values):
+    """Return header and payload of a normal frame (8 + 16,384 words)."""
+    from .bitexact import frame_offset, frame_payload, saturation_count
+
+    values = dict(header_values)
+    values.setdefault("frame_type", 1 if settings.raw else 0)
+    values.setdefault("saturated", saturation_count(adc, settings))
+    values.update(n_s=n_s, phase=phase,
+                  offset=frame_offset(settings.delay_offset, phase))
+    payload = frame_payload(adc, settings, n_s, phase)
+    if values.get("overrun"):
+        payload = np.zeros(PAYLOAD_WORDS, dtype=np.uint32)
+    return np.concatenate([frame_header(**values), payload])

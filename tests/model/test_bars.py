@@ -1,0 +1,69 @@
+"""Image quality bars"""
+
+import pytest
+
+from gmunden import bars, phantom
+
+
+@pytest.fixture(scope="module", params=bars.PITCHES_MM)
+def points_pair(request):
+    pitch_mm = request.param
+    print("points phantom at pitch %.3f mm" % pitch_mm)
+    codes, _ = phantom.generate(bars.definition("points"), pitch_mm)
+    stages, truth, _ = bars.image_pair(codes, pitch_mm, bars.POINTS_PHASE)
+    return pitch_mm, stages.pixels, truth.pixels
+
+
+@pytest.fixture(scope="module", params=bars.PITCHES_MM)
+def disk_pair(request):
+    pitch_mm = request.param
+    print("disk phantom at pitch %.3f mm" % pitch_mm)
+    codes, _ = phantom.generate(bars.definition("disk"), pitch_mm)
+    stages, truth, _ = bars.image_pair(codes, pitch_mm, bars.DISK_PHASE)
+    return pitch_mm, stages.pixels, truth.pixels
+
+
+def show(results):
+    for result in results:
+        print("%-28s %.3f mm  model %.4f  reference %.4f  difference %.3f %s"
+              % (result.name, result.pitch_mm, result.model, result.reference,
+                 result.difference, "pass" if result.passed else "MISS"))
+
+
+def test_fwhm(points_pair):
+    pitch_mm, model, truth = points_pair
+    results = bars.compare_points(model, truth, pitch_mm, bars.definition("points")["points"])
+    show(results)
+    assert all(result.passed for result in results)
+
+
+def test_fwhm_of_blurred_image(points_pair):
+    print("FWHM bar on a laterally blurred image must miss")
+    pitch_mm, _, truth = points_pair
+    blurred = truth.copy()
+    blurred[1:-1] = (truth[:-2] + 2 * truth[1:-1] + truth[2:]) / 4
+    results = bars.compare_points(blurred, truth, pitch_mm, bars.definition("points")["points"])
+    show(results)
+    assert not all(result.passed for result in results)
+
+
+def test_contrast(disk_pair):
+    pitch_mm, model, truth = disk_pair
+    results = bars.compare_disk(model, truth, pitch_mm, bars.definition("disk")["disks"][0])
+    show(results)
+    assert all(result.passed for result in results)
+
+
+def test_contrast_of_altered_images(disk_pair):
+    print("CR bar on an image with a raised floor, CNR bar on a stretched image must miss")
+    pitch_mm, _, truth = disk_pair
+    disk = bars.definition("disk")["disks"][0]
+    raised = truth + 0.5 * truth.mean()
+    results = bars.compare_disk(raised, truth, pitch_mm, disk)
+    show(results)
+    assert not results[0].passed
+
+    stretched = truth ** 1.2
+    results = bars.compare_disk(stretched, truth, pitch_mm, disk)
+    show(results)
+    assert not results[1].passed
