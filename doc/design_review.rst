@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it: rates, buffer depths, clock crossings, resources and pins. A second
+reading of the plan and requirements added DR-9 to DR-12. Each row gives the
+failing case, its severity, the fix and the test or run that covers it.
+"Open" means that the covering test is specified but not yet run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A pitch held in whole eighths (0.300 mm is 31.17 eighths, stored as
+       31) puts element 63 of line 0 1.3 samples off, and 4 samples at
+       0.3031 mm. Lateral FWHM grows 9 to 58%.
+     - critical
+     - The pitch is UQ3.16 in samples, the lateral distance is formed at
+       that precision and only its square is rounded, so every delay is
+       within 1/16 + 1/256 sample of the true flight.
+     - ``tests/unit/delay`` (every delay of full frames against double
+       precision at 0.190, 0.300 and 0.3031 mm), ``model/report.py`` (FWHM
+       of points under outer and centre lines)
+   * - DR-2
+     - A quiet channel at a constant offset keeps its parity when its lane
+       slips a bit, so the slip is never seen and the laser keeps firing.
+     - critical
+     - Data words are scrambled with a sequence keyed to the sample counter
+       and lane, and parity covers the scrambled bits, so a slipped lane
+       fails about half its words.
+     - ``tests/unit/link`` (quiet offset channel slipped one bit each way)
+   * - DR-3
+     - Reads past word 511 wrap to the skin signal, a negative offset at
+       depth 0 wraps to word 511, and words 510 and 511 hold data from two
+       pulses back.
+     - major
+     - Indices below 0 or past 511 read nothing, add zero to S and Q and
+       are not counted in N. Words 510 and 511 are written with zero
+       padding. CF is zero where its denominator is zero.
+     - ``tests/unit/engine`` and the top-level testbench (outer lines past
+       511, index -1 at depth 0, bit-exact), ``model/report.py`` (bottom
+       rows against the reference)
+   * - DR-4
+     - A forwarded clock lost during capture freezes the side's capture,
+       so the engine waits for ever or writes test pattern as a valid
+       frame. A terminated open input can chatter.
+     - major
+     - The core owns each capture with a 30 us deadline and flags the frame
+       invalid. A clock is present only while its frequency stays in a
+       window. A clock's return resets and retrains that side.
+     - Open: top-level replug cases, clock stopped and chattering
+   * - DR-5
+     - A reset of one domain mid-frame makes a FIFO read stale words or the
+       bridge complete a packet with the next frame, so the host never
+       finds a boundary again.
+     - major
+     - Start-of-frame marks, frame lengths, joint FIFO resets, uncommitted
+       slots on a writer reset and padded packets with an abort flag.
+     - Open: top-level per-domain resets in mid-traffic
+   * - DR-6
+     - A register write lands mid-frame on a cycle that depends on clock
+       drift, so the window sums go wrong for the rest of a line.
+     - major
+     - Frame-shaping registers are double-buffered, loaded at the fire, and
+       the header carries a settings sequence number.
+     - Open: top-level random register writes in mid-frame
+   * - DR-7
+     - A restoring hybrid square root and LUT squarers put the design at 78
+       to 82% of the LUTs while multipliers sit idle.
+     - major
+     - Non-restoring stages trimmed to their residual bounds, about 100
+       squares in MULT18X18D.
+     - Out-of-context synthesis of a generator and of each unit, and the
+       first full synthesis (``runs/``)
+   * - DR-8
+     - Draining a 100 ms backlog at the bridge's full rate puts 3.29 Gb/s
+       through an SDRAM budgeted at 2.99 Gb/s.
+     - minor
+     - Bridge reads are paced to the SDRAM budget. The drain takes 118 ms.
+     - Open: full-length Verilator run with a 100 ms host stall
+   * - DR-9
+     - A side retraining alone puts the whole front end into test-pattern
+       mode, the other side sees parity failures and retrains later, and the
+       two can restart each other's training without end.
+     - major
+     - One training controller for both sides. Any fault retrains both,
+       parity faults are masked while the pattern is on, and the pattern is
+       turned off only after both sides are done.
+     - ``tests/unit/link`` (one left lane slips while both sides image)
+   * - DR-10
+     - A bridge reset 8,000 words into a frame packet loses the count of
+       words still owed, so the host takes the next packet as the rest of
+       the image. An SDRAM reset at the same point has no way to flag the
+       cut image.
+     - major
+     - The owed-word count is in power-on-only logic, every packet is
+       padded to its declared length and ends with a trailer holding the
+       abort flag.
+     - ``tests/unit/host`` (bridge reset and SDRAM cut after 8,000 words)
+   * - DR-11
+     - A bridge reset between the two words of a register command makes
+       every later command take data as address.
+     - major
+     - The downstream word phase is in power-on-only logic, and the
+       remaining word of a command cut by a reset is discarded.
+     - ``tests/unit/host`` (reset between command words)
+   * - DR-12
+     - The capture start comes from the core's lagging copy of the left
+       counter while the phase is measured on the left side, so the two can
+       disagree by a whole sample and the model cannot see it.
+     - major
+     - The left side latches the counter and the phase on one ``sclk_l``
+       edge, and both sides' start and the delay offset come from that pair.
+     - ``tests/unit/link`` (fire latch) and the top-level testbench (start
+       and phase against the fire edge seen at the pin)

@@ -1,0 +1,15 @@
+// ECP5 IFS1P3DX input register
+module IFS1P3DX #(
+    parameter GSR = "ENABLED"
+) (
+    input  wire D,
+    input  wire SP,
+    input  wire SCLK,
+    input  wire CD,
+    output reg  Q = 1'b0
+);
+    // asynchronous clear, clock enable
+    always @(posedge SCLK or posedge CD)
+        if (CD)    Q <= 1'b0;
+        else if (SP) Q <= D;
+endmodule
