@@ -1,5 +1,4 @@
 # Full-design synthesis script, run after the sources are read
-hierarchy -check -top gmunden_top
 synth_ecp5 -nowidelut -noflatten -top gmunden_top
 tee -o build/synth/stat.txt stat
 tee -o build/synth/check.txt check -assert

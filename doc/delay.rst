@@ -1,0 +1,208 @@
+Delay unit
+==========
+
+The delay unit ``delay_unit`` (``rtl/delay``) gives the delay index ``D`` of
+:doc:`datapath` for all 64 elements and both depth phases in every valid
+cycle, two depths a cycle, at the core clock. It holds a start table per
+frame, prepares one line while the previous line runs, and computes every
+square root on chip with 128 delay generators, one per element and phase.
+
+Method
+------
+
+Each generator computes ``d = round(sqrt(R))`` with the hybrid square root
+of the thesis on ultrasound system hardware (section 2.4.1, Hybrid
+Square-Root Computation). The root is split into a section index ``s`` of
+16 eighths, found by tracking from one cycle to the next, and four root bits
+and a rounding bit found by a feed-forward pipeline.
+
+Section width
+~~~~~~~~~~~~~
+
+The generator of phase ``ph`` sees depths ``z = 2k + ph`` for cycle ``k``.
+With ``t = 8z``, the root ``sqrt(A + t*t)`` has the derivative
+``t / sqrt(A + t*t)``, which lies between 0 and 1. From one cycle to the
+next ``t`` grows by 16, so the root grows by at least 0 and at most 16
+eighths. The section index ``s = floor(sqrt(R) / 16)``, the integer with
+``256 s^2 <= R < 256 (s+1)^2``, therefore stays or grows by exactly one, and
+one comparison per cycle keeps it. This holds for every element and line,
+because ``A`` is constant over a line.
+
+Section tracking
+~~~~~~~~~~~~~~~~
+
+The residual is kept centred on the first trial root ``16s + 8``::
+
+    R - (16s + 8)^2 = 256 u + L
+
+``L`` is ``(R - 64) mod 256``. Because ``64 z^2 mod 256`` depends only on
+the phase, ``L`` is constant over a line, and only the 10-bit signed ``u``
+changes. With ``c = 1`` when ``R mod 256 >= 64`` (that is, ``L < 192``),
+one cycle is::
+
+    y = u + (z + 1)
+    if y >= s + c:  u = y - 2s - 2;  s = s + 1
+    else:           u = y
+
+This loop is the only feedback in the generator: one add, one compare and
+one conditional subtract, 11 bits wide.
+
+Root bits
+~~~~~~~~~
+
+The four bits below the section and the rounding bit are resolved by
+non-restoring stages. Stage ``j`` holds the trial root ``v`` and the signed
+residual ``rho = R - v^2``, takes the sign of ``rho`` as the bit, and moves
+the trial root by ``2^(j-1)`` up or down::
+
+    rho' = rho - sign * (2^j v) - 4^(j-1)
+
+Bit 3 is the sign of ``u`` itself. The low bits of ``rho`` that a stage
+cannot change are taken from ``L`` unregistered, since ``L`` is constant
+over the line. The last stage tests ``R > d^2 + d`` against the floor root,
+which is the rounding rule of the specification. Every stage is as wide as
+its residual bound ``|rho| < 2h (2v + 2h)`` for a step ``h``, with
+``v <= 5807`` because ``R < 2^25``.
+
+=============  ===================  =====  =================
+Step           Word                 Bits   Bound
+=============  ===================  =====  =================
+tracker        ``u``                10     ``|u| <= 363``
+tracker        ``y - s - c``        11     -726 to 873
+bit 3          ``rho / 16``         13     ``|.| < 2903``
+bit 2          ``rho / 4``          14     ``|.| < 5807``
+bit 1          ``rho``              15     ``|.| < 11615``
+rounding       ``R - d^2 - d - 1``  14     ``|.| <= 5808``
+offset         ``D``                14     signed
+=============  ===================  =====  =================
+
+The add-or-subtract of each stage is one LUT4 a bit: the generator builds
+its carry chains from CCU2C cells directly (``delay_chain``), with the sign
+bit on LUT input C, because synthesis would otherwise spend a second LUT a
+bit on the operand. Outside synthesis the same module is a bit-level model
+of the cell, so simulation runs the same cell functions.
+
+Start table
+-----------
+
+At ``frame_start`` the unit latches ``pitch`` and ``offset`` and builds a
+table of 128 entries, one for each ``n = |l - 2e|``. It forms
+``(nP)^2 + 2^27`` by accumulation (one MULT18X18D squares the pitch once),
+takes ``A`` as bits 51 to 28, and finds ``s`` and the remainder of
+``floor(R/256)`` for ``R = A`` and ``R = A + 64`` with two 8-step restoring
+square roots. Each entry holds ``{s, u, L}`` for both phases, 54 bits, in
+block RAM. ``frame_ready`` rises 1,284 cycles after ``frame_start``.
+
+Line setup
+----------
+
+``setup_start`` reads the table for ``n = |l - 2e|`` of elements 0 to 63,
+one element a cycle, and shifts the entries through a chain of shadow
+registers, one per element. ``setup_busy`` falls 69 cycles after
+``setup_start``. The shadow registers are loaded into the generators by
+``run_start``, so you can start the next line's setup in the same cycle as
+``run_start`` or later.
+
+Ports and handshake
+-------------------
+
+================  ====  =====  =================================================
+Port              Dir   Bits   Use
+================  ====  =====  =================================================
+``clk``           in    1      core clock
+``rst``           in    1      synchronous reset, active high
+``pitch``         in    19     pitch ``P``, UQ3.16 samples, latched at ``frame_start``
+``offset``        in    13     offset ``O`` in eighths, signed, latched at ``frame_start``
+``frame_start``   in    1      pulse, starts the start table of a frame
+``frame_ready``   out   1      the start table is complete
+``setup_start``   in    1      pulse, prepares line ``setup_line``
+``setup_line``    in    7      line to prepare
+``setup_busy``    out   1      high while the start table is built or a line is prepared
+``run_start``     in    1      pulse, loads the prepared line and runs 256 cycles
+``d_valid``       out   1      256 consecutive cycles per run
+``d_first``       out   1      first cycle of the line, depths 0 and 1
+``d_last``        out   1      last cycle of the line, depths 510 and 511
+``d_line``        out   7      line of the run
+``d_delay``       out   1792   ``D`` of element ``e``, phase ``ph`` at bits ``(2e+ph)*14 +: 14``
+================  ====  =====  =================================================
+
+``d_valid`` rises exactly 6 cycles after the ``run_start`` pulse, and
+``d_delay`` then holds depths ``2k`` and ``2k + 1`` in cycle ``k`` of the
+line. The sequence you must follow is:
+
+1. Pulse ``frame_start`` and wait for ``frame_ready``.
+2. Pulse ``setup_start`` while ``setup_busy`` is low.
+3. Pulse ``run_start`` while ``setup_busy`` is low after a completed setup.
+   ``run_start`` pulses must be at least 264 cycles apart.
+
+``setup_start`` is ignored while ``setup_busy`` is high. ``frame_start``
+must not be given while a setup or a run is in progress, and a new frame
+needs a new setup before its first run.
+
+Special cases
+-------------
+
+The offset must lie between -2048 and 2054, the range of ``DELAY_OFFSET``
+plus the phase correction. ``D`` then fits its 14 bits. Outside this range
+``D`` wraps modulo ``2^14``. Every pitch from 0 to ``2^19 - 1`` is legal.
+
+A reset clears ``frame_ready``, ``setup_busy`` and the output marks in the
+next cycle and stops a run. The start table and the shadow registers are
+not cleared, so after a reset you must pulse ``frame_start`` and prepare a
+line again. ``frame_start`` is accepted in the first cycle after reset.
+
+Resources
+---------
+
+The unit was synthesized out of context with ``synth_ecp5 -nowidelut`` and
+placed and routed alone with ``nextpnr-ecp5 --85k --package CABGA381
+--speed 8 --out-of-context --placer static --freq 120`` by
+``flow/ooc_delay.sh``. A CCU2C counts as two LUT4.
+
+==========================  ======  ======  ===  ====  ==========
+Run                         LUT4    FF      EBR  MULT  Fmax
+==========================  ======  ======  ===  ====  ==========
+one generator, synthesized  135     66      0    0     not placed
+unit, seed 1, placed        19,366  16,516  2    1     152.3 MHz
+unit, seed 2, placed        19,366  16,516  2    1     148.5 MHz
+budget for a generator      170
+budget for the unit         22,000          4    2     120 MHz
+==========================  ======  ======  ===  ====  ==========
+
+A generator is 61 CCU2C and 13 LUT4 after synthesis. The placer adds a
+feed-in and a feed-out CCU2C to each of its three carry chains, so a
+generator takes about 147 LUT4 in the placed unit. The start table, line
+setup and control take about 550.
+
+Verification
+------------
+
+``make -C tests/unit/delay`` runs a Verilator testbench that drives full
+frames with every line run back to back at the closest legal spacing, and
+with each setup started in the same cycle as the previous run. It compares
+every ``D`` with a reference written from :doc:`datapath` in
+``delay_reference.h`` and checks every delay whose flight is at least one
+sample against double-precision geometry, within 1/16 + 1/256 sample, using
+the pitch ``P / 2^16`` exactly.
+
+=========================================  ======  ===========================
+Frames                                     Lines   Result
+=========================================  ======  ===========================
+0.190, 0.300 and 0.3031 mm, offsets -32,   128     every ``D`` equal, worst
+-40 and +100 (nine frames)                         geometry error 0.0625 sample
+``P = 2^19 - 1``, offset +100              128     every ``D`` equal
+``P = 2^19 - 1``, offset +2054             6       every ``D`` equal
+``P = 0``, offset -2048                    3       every ``D`` equal
+reset in mid-run, then a frame started     3       every ``D`` equal
+in the first cycle after reset
+=========================================  ======  ===========================
+
+Every frame also checks that ``frame_ready`` comes within 2,000 cycles,
+that each setup ends within 256 cycles, and the latency and marks of every
+line. The run prints ``62 passed, 0 failed`` and takes about two minutes,
+most of it to compile.
+
+``make -C tests/unit/delay broken`` runs one frame against a golden that is
+deliberately wrong for each check (the exact check without rounding, the
+geometry check one eighth off, the framing check one cycle late) and fails
+unless every check reports failures.

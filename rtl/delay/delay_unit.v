@@ -1,0 +1,279 @@
+// Delay unit
+module delay_unit (
+    input  wire               clk,
+    input  wire               rst,
+    input  wire [18:0]        pitch,
+    input  wire signed [12:0] offset,
+    input  wire               frame_start,
+    output wire               frame_ready,
+    input  wire               setup_start,
+    input  wire [6:0]         setup_line,
+    output wire               setup_busy,
+    input  wire               run_start,
+    output reg                d_valid,
+    output reg                d_first,
+    output reg                d_last,
+    output reg  [6:0]         d_line,
+    output reg  [128*14-1:0]  d_delay
+);
+    localparam BUILD_IDLE   = 2'd0;
+    localparam BUILD_SQUARE = 2'd1;
+    localparam BUILD_START  = 2'd2;
+    localparam BUILD_ENTRY  = 2'd3;
+
+    reg [18:0] pitch_q;
+    reg [12:0] offset_q;
+    reg [1:0]  build_state;
+    reg [3:0]  build_count;
+    reg [6:0]  build_index;
+    reg        ready_q;
+
+    // Latch the frame settings
+    always @(posedge clk)
+        if (frame_start) begin
+            pitch_q  <= pitch;
+            offset_q <= offset;
+        end
+
+    // Square the pitch in one multiplier
+    wire [17:0] pitch_half = pitch_q[18:1];
+    reg  [35:0] half_square;
+    reg  [37:0] pitch_square;
+
+    always @(posedge clk) begin
+        half_square  <= pitch_half * pitch_half;
+        pitch_square <= {half_square, 2'b00} + (pitch_q[0] ? {18'd0, pitch_half, 2'b01} : 38'd0);
+    end
+
+    // Accumulate (n P)^2 with the rounding constant
+    reg  [51:0] square_sum;
+    reg  [45:0] square_step;
+    wire [23:0] lateral_even = square_sum[51:28];
+    wire [23:0] lateral_odd  = {lateral_even[23:6] + 18'd1, lateral_even[5:0]};
+
+    // Build the start table
+    wire last_entry = build_index == 7'd127;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            build_state <= BUILD_IDLE;
+            ready_q     <= 1'b0;
+        end else if (frame_start) begin
+            build_state <= BUILD_SQUARE;
+            build_count <= 4'd0;
+            ready_q     <= 1'b0;
+        end else begin
+            case (build_state)
+                BUILD_SQUARE: begin
+                    build_count <= build_count + 4'd1;
+                    if (build_count == 4'd1)
+                        build_state <= BUILD_START;
+                end
+                BUILD_START: begin
+                    square_sum  <= 52'd1 << 27;
+                    square_step <= {8'd0, pitch_square};
+                    build_index <= 7'd0;
+                    build_count <= 4'd0;
+                    build_state <= BUILD_ENTRY;
+                end
+                BUILD_ENTRY: begin
+                    build_count <= (build_count == 4'd9) ? 4'd0 : build_count + 4'd1;
+                    if (build_count == 4'd0) begin
+                        square_sum  <= square_sum + {6'd0, square_step};
+                        square_step <= square_step + {7'd0, pitch_square, 1'b0};
+                    end
+                    if (build_count == 4'd9) begin
+                        build_index <= build_index + 7'd1;
+                        if (last_entry) begin
+                            build_state <= BUILD_IDLE;
+                            ready_q     <= 1'b1;
+                        end
+                    end
+                end
+                default: ;
+            endcase
+        end
+    end
+
+    assign frame_ready = ready_q;
+
+    // Find the start section of each phase
+    wire [53:0] table_entry;
+
+    genvar phase;
+    generate
+        for (phase = 0; phase < 2; phase = phase + 1) begin : start_root
+            wire [23:0] lateral = (phase == 0) ? lateral_even : lateral_odd;
+            reg  [15:0] radicand;
+            reg  [7:0]  low;
+            reg  [8:0]  remainder;
+            reg  [7:0]  root;
+
+            wire [10:0] shifted = {remainder, radicand[15:14]};
+            // Bits 10 and 9 of a fitting trial are always zero
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [11:0] trial   = {1'b0, shifted} - {2'b00, root, 2'b01};
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            always @(posedge clk)
+                if (build_state == BUILD_ENTRY) begin
+                    if (build_count == 4'd0) begin
+                        radicand  <= lateral[23:8];
+                        low       <= lateral[7:0];
+                        remainder <= 9'd0;
+                        root      <= 8'd0;
+                    end else if (build_count != 4'd9) begin
+                        radicand <= {radicand[13:0], 2'b00};
+                        if (!trial[11]) begin
+                            remainder <= trial[8:0];
+                            root      <= {root[6:0], 1'b1};
+                        end else begin
+                            remainder <= shifted[8:0];
+                            root      <= {root[6:0], 1'b0};
+                        end
+                    end
+                end
+
+            // Centre the residual on the first trial root
+            wire       low_carry = low[7] | low[6];
+            wire [9:0] residual  = {1'b0, remainder} + {2'b11, ~root} + {9'd0, low_carry};
+
+            assign table_entry[27*phase +: 27] = {1'b0, root, residual, low[7:6] - 2'd1, low[5:0]};
+        end
+    endgenerate
+
+    reg [53:0] start_table [0:127];
+    reg [6:0]  read_index;
+    reg [53:0] table_word;
+
+    always @(posedge clk) begin
+        if (build_state == BUILD_ENTRY && build_count == 4'd9)
+            start_table[build_index] <= table_entry;
+        table_word <= start_table[read_index];
+    end
+
+    // Walk the elements of the line
+    reg       line_busy;
+    reg       reading;
+    reg [6:0] setup_line_q;
+    reg [5:0] setup_element;
+    reg       read_valid;
+    reg       read_last;
+    reg       word_valid;
+    reg       word_last;
+    reg       shift_c;
+    reg       shift_last_c;
+    reg       shift_last_d;
+    reg [53:0] shift_data_c;
+    reg [53:0] shift_data_d;
+
+    wire       setup_accept = setup_start && !setup_busy;
+    wire [7:0] lateral_index = {1'b0, setup_line_q} - {1'b0, setup_element, 1'b0};
+
+    always @(posedge clk) begin
+        if (rst || frame_start) begin
+            line_busy    <= 1'b0;
+            reading      <= 1'b0;
+            read_valid   <= 1'b0;
+            word_valid   <= 1'b0;
+            shift_c      <= 1'b0;
+            shift_last_c <= 1'b0;
+            shift_last_d <= 1'b0;
+        end else begin
+            if (setup_accept) begin
+                line_busy     <= 1'b1;
+                reading       <= 1'b1;
+                setup_line_q  <= setup_line;
+                setup_element <= 6'd0;
+            end else if (reading) begin
+                setup_element <= setup_element + 6'd1;
+                if (setup_element == 6'd63)
+                    reading <= 1'b0;
+            end
+
+            // Read |l - 2e| for element e
+            read_valid <= reading;
+            read_last  <= setup_element == 6'd63;
+            read_index <= lateral_index[7] ? 7'd0 - lateral_index[6:0] : lateral_index[6:0];
+
+            word_valid   <= read_valid;
+            word_last    <= read_last;
+            shift_c      <= word_valid;
+            shift_last_c <= word_valid && word_last;
+            shift_last_d <= shift_last_c;
+
+            if (shift_last_d)
+                line_busy <= 1'b0;
+        end
+
+        shift_data_c <= table_word;
+        shift_data_d <= shift_data_c;
+    end
+
+    assign setup_busy = line_busy || (build_state != BUILD_IDLE);
+
+    // Start the depth steps
+    reg       load_c;
+    reg [9:0] step_even;
+    reg [9:0] step_odd;
+    reg [6:0] run_line;
+
+    always @(posedge clk) begin
+        load_c <= run_start && !rst;
+        if (load_c) begin
+            step_even <= 10'd1;
+            step_odd  <= 10'd2;
+        end else begin
+            step_even <= step_even + 10'd2;
+            step_odd  <= step_odd + 10'd2;
+        end
+        if (run_start)
+            run_line <= setup_line_q;
+    end
+
+    // Instantiate the elements
+    wire [53:0]       shadow [0:64];
+    wire [128*14-1:0] delay_all;
+
+    assign shadow[64] = shift_data_d;
+
+    genvar element;
+    generate
+        for (element = 0; element < 64; element = element + 1) begin : element_slot
+            delay_element slot (
+                .clk       (clk),
+                .shift     (shift_c),
+                .shift_in  (shadow[element+1]),
+                .shift_out (shadow[element]),
+                .load      (load_c),
+                .step      ({step_odd, step_even}),
+                .offset    (offset_q),
+                .delay     (delay_all[28*element +: 28])
+            );
+        end
+    endgenerate
+
+    // Time the output marks
+    reg [4:0] run_delay;
+    reg [7:0] output_count;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            run_delay <= 5'd0;
+            d_valid   <= 1'b0;
+            d_first   <= 1'b0;
+            d_last    <= 1'b0;
+            d_line    <= 7'd0;
+        end else begin
+            run_delay <= {run_delay[3:0], run_start};
+            d_first   <= run_delay[4];
+            d_valid   <= run_delay[4] || (d_valid && !d_last);
+            d_last    <= !run_delay[4] && d_valid && output_count == 8'd254;
+            if (run_delay[4])
+                d_line <= run_line;
+        end
+
+        output_count <= run_delay[4] ? 8'd0 : output_count + 8'd1;
+        d_delay      <= delay_all;
+    end
+endmodule
