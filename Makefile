@@ -17,8 +17,9 @@ test:
 	python3 flow/run_checks.py
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT -Wno-MULTITOP \
-	    -Isim/ecp5 --top-module $(TOP) $(RTL) sim/ecp5/*.v
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT -Wno-PINCONNECTEMPTY \
+	    --timing --timescale 1ns/1ps -Isim/ecp5 --top-module $(TOP) \
+	    flow/lint.vlt $(RTL) sim/ecp5/*.v
 
 # Synthesize the whole design and report resources per unit
 synth: build/synth/gmunden.json

@@ -31,9 +31,10 @@ offset ``o`` (12-bit signed) and a gain ``g`` (16-bit unsigned, UQ2.14, so
 
     c = sat12(((x - o) * g + 8192) >>> 14)
 
-where ``sat12`` clips to -2048..2047. A clipped sample counts toward the
-frame's saturation count. A channel whose bit is set in the element mask is
-written as zero in the trace bank, whatever its input.
+where ``sat12`` clips to -2048..2047. A clipped sample of an unmasked
+channel counts toward the frame's saturation count. A channel whose bit is
+set in the element mask is written as zero in the trace bank, whatever its
+input, so it also reads as zero in a raw-trace payload.
 
 Trace bank words
 ----------------

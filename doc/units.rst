@@ -65,8 +65,9 @@ Units
     read-out) and the framer, and assembles the header fields.
 
 ``conditioner`` and ``trace_banks`` (``rtl/cond``, core)
-    Offset, gain and saturation for 16 channels a cycle, and the 64 x 2
-    PDPW16KD banks with one read address per element.
+    Offset, gain and saturation for 16 channels a cycle, and the trace banks:
+    two DP16KD in 1024 x 18 mode per element, with the buffer select as the
+    top address bit, and one read address per element.
 
 ``delay_unit`` (``rtl/delay``, core)
     Line setup and the 128 delay generators. For each valid cycle it gives

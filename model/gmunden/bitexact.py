@@ -115,8 +115,9 @@ def condition(adc, settings):
 
 
 def saturation_count(adc, settings):
-    """Return the header's saturated-sample count (16 bits, saturating)."""
+    """Return the header's saturated-sample count (16 bits, saturating), masked elements excluded."""
     _, clipped = condition(adc, settings)
+    clipped = clipped & ~settings.mask_bits()[:, None]
     return min(int(clipped.sum()), 0xFFFF)
 
 

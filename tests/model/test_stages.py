@@ -35,8 +35,9 @@ def test_conditioning(rng):
         for j in range(0, 512, 7):
             value, flag = scalar.condition(int(adc[e, j]), settings.offsets[e], settings.gains[e])
             assert conditioned[e, j] == value and clipped[e, j] == flag
+    masked = settings.mask_bits()
     expected = sum(scalar.condition(int(adc[e, j]), settings.offsets[e], settings.gains[e])[1]
-                   for e in range(64) for j in range(512))
+                   for e in range(64) for j in range(512) if not masked[e])
     assert bitexact.saturation_count(adc, settings) == min(expected, 0xFFFF)
     assert expected > 0
 

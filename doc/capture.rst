@@ -1,0 +1,355 @@
+Capture, conditioning and trace banks
+=====================================
+
+Three core-domain units turn a laser pulse into traces that the engine can
+read. ``frame_ctrl`` owns each pulse from its fire to the frame header.
+``conditioner`` applies offset, gain and saturation to the words of both
+sides and writes them into ``trace_banks``, which hold two buffers of 64
+traces so that one pulse is captured while the previous one is beamformed.
+All three run on ``clk_core`` and reset synchronously with the core domain.
+The arithmetic and word layouts are those of :doc:`datapath`.
+
+Pulse flow
+----------
+
+A pulse moves through these steps:
+
+1. The sequencer pulses ``fire``. In that cycle ``frame_ctrl`` samples the
+   shadow settings and the pulse fields, chooses the write buffer and
+   records the core cycle counter. The conditioner loads its working table
+   from the shadow table in the same cycle.
+2. In the next cycle ``fire_out`` goes to the left side and
+   ``capture_start`` tells the conditioner the buffer and the element mask.
+3. The left side answers with ``fire_info_valid``, the counter ``n_f`` and
+   the phase ``p``. The header then carries ``n_s = n_f + 4`` (mod 256) and
+   the frame offset ``O = DELAY_OFFSET + phase_eighths[p]``. A second answer
+   in the same capture is ignored.
+4. Both sides deliver words 0 to 511. The conditioner writes bank word ``n``
+   when sample ``n + 2`` arrives, and words 510 and 511 after sample 511.
+   When both sides have written word 511, ``side_done`` is ``2'b11``.
+5. The capture closes as soon as it is complete, faulted or late (see
+   below). Its frame record joins a queue in fire order.
+6. When the queue is not empty, the framer has signalled ``done`` for the
+   previous frame and the engine is idle, the head record is started. The
+   framer always gets ``frm_start``. The beamformer gets ``bf_start`` only
+   for a frame with a payload. All header and engine fields are held from
+   the start until the next start.
+
+The queue holds four records. The engine takes about 370 us of the 500 us
+pulse period, so in normal operation it holds at most one.
+
+Buffers
+-------
+
+Each capture prefers the buffer that was not written last. If that buffer
+still holds a frame that the engine has not finished, the other buffer is
+used when it is free. A buffer becomes busy at the fire that chooses it and
+is free again when ``bf_done`` arrives for its frame, or at once when its
+capture closes invalid. A buffer that the engine reads, or that holds a
+captured frame still waiting for the engine, is therefore never written.
+
+When both buffers are busy, the capture is refused. No ``fire_out`` is sent
+and the frame goes into the queue at once with the overrun flag and a zero
+payload. Its ``n_s``, ``p``, ``O``, saturation and parity fields are zero.
+``fault_overrun`` pulses so that the register file can set ``FAULTS`` bit 7.
+
+A fire that arrives while the previous capture is still open, or while four
+records wait in the queue, makes no frame. Only the ``fault_overrun`` pulse
+shows it. The sequencer's shortest pulse period (36,000 cycles) keeps the
+first case out of normal operation.
+
+Deadline and faults
+-------------------
+
+A capture has 2,700 core cycles (30 us) from the fire. If ``side_done`` is
+``2'b11`` and the fire information has arrived in or before the 2,700th
+cycle after the fire cycle, the capture is complete. The capture of 512
+words takes 2,304 cycles at 20 MS/s, so about 390 cycles remain for the
+start advance, the clock crossing and the conditioner, which needs fewer
+than 20 cycles from the last word to ``side_done``.
+
+From the fire cycle onward, ``frame_ctrl`` watches the side status. A side
+whose ``side_clk_ok`` drops has lost its clock. A side that reports
+``side_lane_fault`` or drops ``side_trained`` has a lane fault. A fault
+closes the capture at once.
+
+=====================  =======================================  =============
+Close                  Header flags                             Payload
+=====================  =======================================  =============
+complete               none                                     beamformed
+fault                  invalid, the clock or lane fault bits    zero
+deadline               invalid, deadline                        zero
+refused at the fire    overrun                                  zero
+=====================  =======================================  =============
+
+The flags map onto header word 2 bits 11:4 through ``hdr_flags`` in the
+order invalid, overrun, lost, deadline, left clock lost, right clock lost,
+left lane fault, right lane fault. ``frame_ctrl`` never sets the lost bit,
+which the framer fills in. A deadline miss also pulses ``fault_deadline``
+for ``FAULTS`` bit 6.
+
+After an invalid close, ``capture_open`` falls and the conditioner drops any
+later word of that capture. The link must not deliver words of a closed
+capture after the next fire, because the conditioner cannot tell them from
+the new capture's words.
+
+The parity count in the header is the sum of both sides' increase of
+``side_parity_errors`` from the fire cycle to the close, each difference
+taken modulo 2^16 and the sum saturating at 65535.
+
+Settings snapshot
+-----------------
+
+Every frame uses the settings in force at its own fire. In the fire cycle
+``frame_ctrl`` samples ``set_pitch``, ``set_delay_offset``, ``set_window``,
+``set_out_shift``, ``set_mask`` and ``set_seq``, and the conditioner copies
+the whole shadow table into its working table. A register write in the fire
+cycle lands in the shadow copy at the same edge, so it applies to the next
+frame. The register file must present in ``set_seq`` the settings sequence
+number that this frame carries, that is, already incremented when an F
+write has been made since the previous fire. ``set_window`` is passed on as
+it is, so the register file forces it odd.
+
+Conditioning
+------------
+
+The conditioner computes ``c = sat12(((x - o) * g + 8192) >>> 14)`` for 16
+channels a cycle on 16 multipliers. A side word holds 32 channels, so it
+takes two cycles, the first for data lanes 0 to 7 and the second for lanes 8
+to 15. Sixteen consecutive elements (16g to 16g + 15) are handled together,
+where the group ``g`` is twice the side plus the half. The two sides take
+turns, so each side gets two cycles in every four while both have words.
+That is one word every 4 cycles per side against one every 4.5 cycles from
+the front end, and ``cap_ready`` stays high at the nominal rate.
+
+Each side has a one-word holding register. ``cap_ready`` is low only while
+that register is full and its second half is not being processed in this
+cycle, which happens only when a side delivers words faster than one every
+4 cycles. A word that arrives while ``capture_open`` is low is accepted and
+dropped.
+
+The pipeline has three stages after the cycle in which a half word is
+selected: offset subtraction, multiplication, then rounding, clipping and
+masking. The conditioner keeps the two previous samples of every element
+and forms the bank word ``{c[n+2], c[n+1], c[n]}`` from the new sample and
+those two. After sample 511 of a side, it inserts two padding samples of
+zero for that side, which write words 510 and 511.
+
+A masked element is written as zero. A sample counts toward ``sat_count``
+when it is clipped and its element is not masked. The count saturates at
+65535 and is cleared by ``capture_start``.
+
+Table access
+------------
+
+The register file writes the shadow table through ``cond_wr``,
+``cond_idx`` and ``cond_wdata`` (offset in bits 11:0, gain in bits 31:16)
+and reads it back on ``cond_rdata`` in the cycle after it presents
+``cond_idx``. Bits 15:12 read as zero. A read in the cycle of a write to the
+same entry returns the old value. After a reset every entry reads
+``0x40000000`` (offset 0, unity gain) and the working table holds the same
+values.
+
+Bank layout
+-----------
+
+Each element has two DP16KD blocks in 1024 x 18 mode, one for bits 17:0 of
+the 36-bit bank word and one for bits 35:18. The buffer select is the top
+address bit, so word ``n`` of buffer ``b`` sits at address ``512b + n`` in
+both blocks. Port A writes and port B reads, with the output register on,
+so read data appears exactly two cycles after the read address.
+
+Two PDPW16KD blocks in 512 x 36 mode per element, one per buffer, would
+give the same 36-bit word per element per cycle. They would need a 36-bit
+two-way multiplexer on every element's read data, about 2,300 LUTs for the
+64 elements. With the buffer as an address bit, the block itself makes that
+choice, so the pair of 1024 x 18 blocks is used.
+
+All elements share one write address and buffer, with one write enable per
+element. The engine reads the other buffer, so the two ports never meet on
+one address. If they did, the model in ``sim/ecp5/DP16KD.v`` returns an
+unknown word, as the primitive's read data is undefined in that case.
+
+The model covers ports 9 or 18 bits wide (byte enables on address bits 1:0
+in x18 mode), with or without the output register, synchronous or
+asynchronous reset, chip-select decoding, the three write modes and the
+``INITVAL`` contents. Any other width stops the simulation with a message.
+
+Reset
+-----
+
+A core reset returns all three units to their reset state in the next
+edge. A capture in progress is abandoned without a frame, the record queue
+is emptied, both buffers are free, the shadow and working tables read
+``0x40000000`` and the cycle counter restarts at zero. While ``rst`` is high
+``cap_ready`` is low and a fire is ignored. A fire or a table access in the
+first cycle after the reset is taken normally. The banks themselves have no
+reset, and a buffer is fully rewritten by its next capture.
+
+Ports
+-----
+
+``frame_ctrl``:
+
+==========================  ====  =====  ============================================
+Port                        Dir   Width  Function
+==========================  ====  =====  ============================================
+``fire``                    in    1      fire pulse from the sequencer
+``fire_lambda``             in    2      wavelength index of the pulse
+``fire_pulse_index``        in    32     pulse index
+``fire_raw``                in    1      raw-trace frame requested
+``set_pitch``               in    19     shadow ``PITCH``
+``set_delay_offset``        in    12     shadow ``DELAY_OFFSET``, signed
+``set_window``              in    4      shadow ``WINDOW``
+``set_out_shift``           in    4      shadow ``OUT_SHIFT``
+``set_mask``                in    64     shadow ``MASK_HI`` and ``MASK_LO``
+``set_seq``                 in    16     settings sequence number of this frame
+``fire_out``                out   1      fire request to the left side
+``fire_info_valid``         in    1      fire counter and phase from the left side
+``fire_nf``                 in    8      counter ``n_f`` at the fire
+``fire_phase``              in    3      phase ``p`` at the fire
+``side_clk_ok``             in    2      clock present, left in bit 0
+``side_lane_fault``         in    2      lane fault, left in bit 0
+``side_trained``            in    2      side trained, left in bit 0
+``side_parity_errors``      in    32     saturating counters, left in bits 15:0
+``capture_start``           out   1      start of a capture (cycle after the fire)
+``capture_open``            out   1      high while the capture is open
+``capture_buf``             out   1      buffer of the capture
+``capture_mask``            out   64     element mask of the capture
+``side_done``               in    2      word 511 written, left in bit 0
+``sat_count``               in    16     clipped samples of the capture
+``bf_start``                out   1      start the engine
+``bf_raw``                  out   1      raw read-out instead of beamforming
+``bf_buf``                  out   1      buffer to read
+``bf_mask``                 out   64     element mask of the frame
+``bf_pitch``                out   19     pitch of the frame
+``bf_offset``               out   13     frame offset ``O``, signed
+``bf_busy``                 in    1      engine busy
+``bf_done``                 in    1      engine finished the frame
+``frm_start``               out   1      start the framer
+``hdr_lambda``              out   2      header wavelength index
+``hdr_type``                out   2      0 image, 1 raw trace
+``hdr_flags``               out   8      header word 2 bits 11:4
+``hdr_seq``                 out   16     settings sequence number
+``hdr_pulse``               out   32     pulse index
+``hdr_ns``                  out   8      start counter ``n_s``
+``hdr_phase``               out   3      fire phase ``p``
+``hdr_offset``              out   16     frame offset ``O``, signed
+``hdr_time``                out   32     core cycle counter at the fire
+``hdr_sat``                 out   16     saturated samples
+``hdr_parity``              out   16     parity errors during the capture
+``frm_zero_payload``        out   1      send a zero payload
+``frm_out_shift``           out   4      output shift of the frame
+``frm_window``              out   4      window length of the frame
+``frm_done``                in    1      framer finished the frame
+``fault_deadline``          out   1      pulse at a deadline miss
+``fault_overrun``           out   1      pulse at a refused or dropped fire
+==========================  ====  =====  ============================================
+
+``conditioner``:
+
+=====================  ====  =====  ===================================================
+Port                   Dir   Width  Function
+=====================  ====  =====  ===================================================
+``fire``               in    1      loads the working table from the shadow table
+``capture_start``      in    1      clears the side state, takes buffer and mask
+``capture_open``       in    1      words are written while high
+``capture_buf``        in    1      buffer, sampled at ``capture_start``
+``capture_mask``       in    64     element mask, sampled at ``capture_start``
+``side_done``          out   2      word 511 written, left in bit 0
+``sat_count``          out   16     clipped samples, saturating
+``cond_wr``            in    1      write a shadow table entry
+``cond_idx``           in    6      table entry (channel)
+``cond_wdata``         in    32     offset bits 11:0, gain bits 31:16
+``cond_rdata``         out   32     shadow entry ``cond_idx`` of the previous cycle
+``cap_valid``          in    2      word offered, left in bit 0
+``cap_index``          in    18     sample index, left in bits 8:0
+``cap_data``           in    768    side word, left in bits 383:0
+``cap_ready``          out   2      word accepted, left in bit 0
+``wr_en``              out   64     bank write enable per element
+``wr_buf``             out   1      bank buffer
+``wr_addr``            out   9      bank word
+``wr_data``            out   2304   bank word of element ``e`` in bits 36e+35:36e
+=====================  ====  =====  ===================================================
+
+``trace_banks``:
+
+==============  ====  =====  ==================================================
+Port            Dir   Width  Function
+==============  ====  =====  ==================================================
+``clk``         in    1      core clock
+``wr_en``       in    64     write enable per element
+``wr_buf``      in    1      buffer written
+``wr_addr``     in    9      word written
+``wr_data``     in    2304   word of element ``e`` in bits 36e+35:36e
+``rd_buf``      in    1      buffer read
+``rd_addr``     in    576    word of element ``e`` in bits 9e+8:9e
+``rd_data``     out   2304   read words, two cycles after ``rd_addr``
+==============  ====  =====  ==================================================
+
+Verification
+------------
+
+You run the unit tests with ``make -C tests/unit/cond``. It prints each
+test as it runs and ends with a ``N passed, N failed`` line. Logs and
+generated files go to ``build/cond/tests``.
+
+===========================  ===================================================================
+Test                         What it checks
+===========================  ===================================================================
+``lint_*``                   Verilator ``-Wall`` lint of each unit (the banks with the DP16KD model)
+``trace_banks``              random writes with random element enables, reads of one buffer while
+                             the other is written, a sweep of both buffers, read latency of two
+                             cycles (Icarus)
+``conditioner``              six captures against a golden written from :doc:`datapath`, with
+                             random samples, offsets, gains (zero, unity and full scale included),
+                             masks, saturation counts, padding words, table writes before, during
+                             and in the fire cycle, read-back of every entry, the untouched other
+                             buffer, no ``cap_ready`` drop at one word every 4.5 cycles, a core
+                             reset in mid-capture with ``cap_ready`` low during it and a table
+                             read in the first cycle after it (Icarus)
+``conditioner_verilator``    the same run under Verilator
+``conditioner_bad_golden``   the Verilator run against a golden with one bit flipped, which must
+                             fail
+``frame_ctrl``               27 pulses with behavioural link, conditioner, engine and framer
+                             (normal frames, completion in the last allowed cycle and one cycle
+                             late, no fire information, clock loss, lane fault, lost training,
+                             a slow engine causing overruns, a stalled engine filling the queue,
+                             a fire during a capture, a core reset in mid-capture with a fire
+                             during it and one in the first cycle after it, parity wrap and
+                             saturation), checking every header and engine field in fire order
+                             (Icarus)
+``frame_ctrl_verilator``     the same run under Verilator
+===========================  ===================================================================
+
+All nine tests pass. The conditioner raises ``side_done`` at most 15 cycles
+after the last word of a capture in these runs.
+
+The DP16KD model is exercised only in the mode the banks use (x18 on both
+ports, output register on port B, normal write mode).
+
+``make -C tests/unit/cond timing`` synthesizes each unit with ``synth_ecp5
+-nowidelut`` and runs ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
+--out-of-context --placer static --freq 120``. The banks alone have only
+paths between ports and block RAMs, and on that netlist the static placer
+did not converge (its RAM overlap stayed at 95% for 10,000 iterations). They
+are placed with the heap placer for their resource count, and their timing
+comes from ``capture_path`` (``tests/unit/cond/capture_path.v``), which is the
+conditioner writing the banks. The script fails when a tool fails, a report
+line is missing or a unit is below 120 MHz.
+
+================  =====  =====  ===  ======  ==========
+Unit              LUT    FF     EBR  MULT18  Fmax (MHz)
+================  =====  =====  ===  ======  ==========
+``conditioner``   3,232  7,161  1    16      170.4
+``frame_ctrl``    754    792    0    0       190.5
+``capture_path``  3,229  7,161  129  16      153.1
+``trace_banks``   2      0      128  0       ports only
+================  =====  =====  ===  ======  ==========
+
+LUT is the ``TRELLIS_COMB`` count after packing, and Fmax the figure after
+routing, both from nextpnr on speed grade 8. The conditioner's read-back
+mirror is mapped by Yosys into one block RAM. Grade 7 has not been run.
+
+Not covered here: the units against the real link, engine and framer, and
+a netlist simulation.

@@ -1,0 +1,308 @@
+// Channel conditioner
+module conditioner (
+    input  wire              clk,
+    input  wire              rst,
+
+    input  wire              fire,
+    input  wire              capture_start,
+    input  wire              capture_open,
+    input  wire              capture_buf,
+    input  wire [63:0]       capture_mask,
+    output reg  [1:0]        side_done,
+    output reg  [15:0]       sat_count,
+
+    input  wire              cond_wr,
+    input  wire [5:0]        cond_idx,
+    /* verilator lint_off UNUSEDSIGNAL */ // bits 15:12 of a table entry are not defined
+    input  wire [31:0]       cond_wdata,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output wire [31:0]       cond_rdata,
+
+    input  wire [1:0]        cap_valid,
+    input  wire [17:0]       cap_index,
+    input  wire [767:0]      cap_data,
+    output wire [1:0]        cap_ready,
+
+    output wire [63:0]       wr_en,
+    output reg               wr_buf,
+    output reg  [8:0]        wr_addr,
+    output wire [64*36-1:0]  wr_data
+);
+    localparam [11:0] RESET_OFFSET = 12'd0;
+    localparam [15:0] RESET_GAIN   = 16'd16384;
+
+    integer i;
+
+    // Table shadow and working copies
+    reg [64*12-1:0] shadow_offset, work_offset;
+    reg [64*16-1:0] shadow_gain, work_gain;
+
+    always @(posedge clk)
+        for (i = 0; i < 64; i = i + 1)
+            if (rst) begin
+                shadow_offset[12*i +: 12] <= RESET_OFFSET;
+                shadow_gain[16*i +: 16]   <= RESET_GAIN;
+            end else if (cond_wr && cond_idx == i[5:0]) begin
+                shadow_offset[12*i +: 12] <= cond_wdata[11:0];
+                shadow_gain[16*i +: 16]   <= cond_wdata[31:16];
+            end
+
+    // Load working copy at fire
+    always @(posedge clk)
+        if (rst) begin
+            work_offset <= {64{RESET_OFFSET}};
+            work_gain   <= {64{RESET_GAIN}};
+        end else if (fire) begin
+            work_offset <= shadow_offset;
+            work_gain   <= shadow_gain;
+        end
+
+    // Read back through a mirror
+    // The mirror is distributed RAM without reset, so a written bit per entry
+    // returns the reset value until the entry is written again.
+    reg [27:0] mirror [0:63];
+    reg [63:0] written;
+    reg [27:0] mirror_q;
+    reg        written_q;
+
+    always @(posedge clk) begin
+        if (cond_wr) mirror[cond_idx] <= {cond_wdata[31:16], cond_wdata[11:0]};
+        mirror_q <= mirror[cond_idx];
+    end
+
+    always @(posedge clk)
+        if (rst) begin
+            written   <= 64'd0;
+            written_q <= 1'b0;
+        end else begin
+            if (cond_wr) written[cond_idx] <= 1'b1;
+            written_q <= written[cond_idx];
+        end
+
+    assign cond_rdata = written_q ? {mirror_q[27:12], 4'd0, mirror_q[11:0]}
+                                  : {RESET_GAIN, 4'd0, RESET_OFFSET};
+
+    // Hold one word per side
+    reg  [1:0]   hold_valid;
+    reg  [767:0] hold_data;
+    reg  [17:0]  hold_index;
+    reg  [3:0]   pad_count;
+
+    reg          issue_valid;
+    reg          issue_side;
+    reg          issue_half;
+    reg          issue_pad;
+
+    wire [1:0] release_word, release_pad, accept, hold_next, want;
+    wire [3:0] pad_next;
+
+    genvar s;
+    generate
+        for (s = 0; s < 2; s = s + 1) begin : side
+            assign release_word[s] = issue_valid && issue_side == s && issue_half && !issue_pad;
+            assign release_pad[s]  = issue_valid && issue_side == s && issue_half && issue_pad;
+            assign cap_ready[s]    = !rst && (!hold_valid[s] || release_word[s]);
+            assign accept[s]       = cap_valid[s] && cap_ready[s];
+
+            assign hold_next[s] = !capture_start &&
+                                  ((hold_valid[s] && !release_word[s]) || (accept[s] && capture_open));
+
+            // Queue words 510 and 511 after sample 511
+            assign pad_next[2*s +: 2] = capture_start ? 2'd0 :
+                                        (release_word[s] && hold_index[9*s +: 9] == 9'd511) ? 2'd2 :
+                                        release_pad[s] ? pad_count[2*s +: 2] - 2'd1 :
+                                        pad_count[2*s +: 2];
+
+            assign want[s] = hold_next[s] || pad_next[2*s +: 2] != 2'd0;
+
+            always @(posedge clk)
+                if (rst) begin
+                    hold_valid[s]       <= 1'b0;
+                    pad_count[2*s +: 2] <= 2'd0;
+                end else begin
+                    hold_valid[s]       <= hold_next[s];
+                    pad_count[2*s +: 2] <= pad_next[2*s +: 2];
+                end
+
+            always @(posedge clk)
+                if (accept[s]) begin
+                    hold_data[384*s +: 384] <= cap_data[384*s +: 384];
+                    hold_index[9*s +: 9]    <= cap_index[9*s +: 9];
+                end
+        end
+    endgenerate
+
+    // Issue half words, alternating sides
+    wire next_side = want[!issue_side] ? !issue_side : issue_side;
+
+    always @(posedge clk)
+        if (rst) begin
+            issue_valid <= 1'b0;
+            issue_side  <= 1'b0;
+            issue_half  <= 1'b0;
+            issue_pad   <= 1'b0;
+        end else if (capture_start) begin
+            issue_valid <= 1'b0;
+            issue_half  <= 1'b0;
+            issue_pad   <= 1'b0;
+        end else if (issue_valid && !issue_half) begin
+            issue_half <= 1'b1;
+        end else begin
+            issue_valid <= |want;
+            issue_side  <= next_side;
+            issue_half  <= 1'b0;
+            issue_pad   <= pad_next[2*next_side +: 2] != 2'd0;
+        end
+
+    // Pick the channels of this cycle
+    wire [1:0]   group = {issue_side, issue_half};
+    wire [383:0] word  = issue_side ? hold_data[767:384] : hold_data[383:0];
+    wire [191:0] lanes = issue_half ? word[383:192] : word[191:0];
+    wire [8:0]   word_index = issue_side ? hold_index[17:9] : hold_index[8:0];
+    wire [1:0]   pads_left  = issue_side ? pad_count[3:2] : pad_count[1:0];
+    wire [9:0]   index = issue_pad ? (pads_left == 2'd2 ? 10'd512 : 10'd513) : {1'b0, word_index};
+
+    reg  [63:0] mask;
+
+    always @(posedge clk)
+        if (rst) begin
+            mask   <= 64'd0;
+            wr_buf <= 1'b0;
+        end else if (capture_start) begin
+            mask   <= capture_mask;
+            wr_buf <= capture_buf;
+        end
+
+    // Pipeline control
+    reg       s1_valid, s2_valid, s3_valid;
+    reg [1:0] s1_group, s2_group, s3_group;
+    reg       s1_pad, s2_pad, s3_pad;
+    reg [9:0] s1_index, s2_index, s3_index;
+
+    always @(posedge clk)
+        if (rst) begin
+            s1_valid <= 1'b0;
+            s2_valid <= 1'b0;
+            s3_valid <= 1'b0;
+        end else begin
+            s1_valid <= issue_valid;
+            s2_valid <= s1_valid;
+            s3_valid <= s2_valid;
+        end
+
+    always @(posedge clk) begin
+        s1_group <= group;
+        s1_pad   <= issue_pad;
+        s1_index <= index;
+        s2_group <= s1_group;
+        s2_pad   <= s1_pad;
+        s2_index <= s1_index;
+        s3_group <= s2_group;
+        s3_pad   <= s2_pad;
+        s3_index <= s2_index;
+    end
+
+    always @(posedge clk)
+        if (rst) wr_addr <= 9'd0;
+        else     wr_addr <= s2_index[8:0] - 9'd2;
+
+    // Sixteen lanes
+    reg  [16*12-1:0] s3_sample;
+    reg  [15:0]      s3_clip;
+
+    genvar k;
+    generate
+        for (k = 0; k < 16; k = k + 1) begin : lane
+            localparam [5:0] LANE = k;
+            wire [23:0] pair = lanes[24*(k/2) +: 24];
+            wire [11:0] x    = (k % 2 == 0) ? pair[23:12] : pair[11:0];
+            wire [11:0] o    = work_offset[12*{group, LANE[3:0]} +: 12];
+            wire [15:0] g    = work_gain[16*{group, LANE[3:0]} +: 16];
+
+            // Subtract offset
+            reg signed [12:0] s1_diff;
+            reg        [15:0] s1_gain;
+            reg               s1_keep;
+
+            always @(posedge clk) begin
+                s1_diff <= $signed({x[11], x}) - $signed({o[11], o});
+                s1_gain <= g;
+                s1_keep <= !issue_pad && !mask[{group, LANE[3:0]}];
+            end
+
+            // Apply gain
+            /* verilator lint_off UNUSEDSIGNAL */ // bits below 2^13 cannot change the rounded result
+            wire signed [29:0] product = s1_diff * $signed({1'b0, s1_gain});
+            /* verilator lint_on UNUSEDSIGNAL */
+            reg         [16:0] s2_halves;
+            reg                s2_keep;
+
+            always @(posedge clk) begin
+                s2_halves <= product[29:13];
+                s2_keep   <= s1_keep;
+            end
+
+            // Round, clip and mask
+            wire [15:0] rounded = s2_halves[16:1] + {15'd0, s2_halves[0]};
+            wire        clipped = rounded[15:11] != {5{rounded[11]}};
+            wire [11:0] limit   = rounded[15] ? 12'h800 : 12'h7FF;
+
+            always @(posedge clk) begin
+                s3_sample[12*k +: 12] <= !s2_keep ? 12'd0 : clipped ? limit : rounded[11:0];
+                s3_clip[k]            <= s2_keep && clipped;
+            end
+        end
+    endgenerate
+
+    // Keep two samples per element
+    reg [64*12-1:0] history_old, history_new;
+
+    genvar e;
+    generate
+        for (e = 0; e < 64; e = e + 1) begin : element
+            localparam [5:0] ELEMENT = e;
+            wire here = s3_valid && s3_group == ELEMENT[5:4];
+
+            assign wr_en[e] = here && s3_index >= 10'd2;
+            assign wr_data[36*e +: 36] = {s3_sample[12*(e%16) +: 12], history_new[12*e +: 12], history_old[12*e +: 12]};
+
+            always @(posedge clk)
+                if (here) begin
+                    history_old[12*e +: 12] <= history_new[12*e +: 12];
+                    history_new[12*e +: 12] <= s3_sample[12*(e%16) +: 12];
+                end
+        end
+    endgenerate
+
+    // Count clipped samples
+    function [4:0] ones(input [15:0] bits);
+        integer b;
+        begin
+            ones = 5'd0;
+            for (b = 0; b < 16; b = b + 1)
+                ones = ones + {4'd0, bits[b]};
+        end
+    endfunction
+
+    reg  [4:0]  clip_count;
+    reg         clip_valid;
+    wire [16:0] sat_sum = {1'b0, sat_count} + {12'd0, clip_count};
+
+    always @(posedge clk) begin
+        clip_count <= ones(s3_clip);
+        clip_valid <= !rst && s3_valid;
+    end
+
+    always @(posedge clk)
+        if (rst || capture_start)
+            sat_count <= 16'd0;
+        else if (clip_valid)
+            sat_count <= sat_sum[16] ? 16'hFFFF : sat_sum[15:0];
+
+    // Flag a side once its word 511 is written
+    always @(posedge clk)
+        if (rst || capture_start)
+            side_done <= 2'b00;
+        else if (s3_valid && s3_pad && s3_index == 10'd513 && s3_group[0])
+            side_done[s3_group[1]] <= 1'b1;
+endmodule

@@ -1,0 +1,76 @@
+// Trace banks
+module trace_banks (
+    input  wire             clk,
+    input  wire [63:0]      wr_en,
+    input  wire             wr_buf,
+    input  wire [8:0]       wr_addr,
+    input  wire [64*36-1:0] wr_data,
+    input  wire             rd_buf,
+    input  wire [64*9-1:0]  rd_addr,
+    output wire [64*36-1:0] rd_data
+);
+    wire [9:0] wr_word = {wr_buf, wr_addr};
+
+    genvar e, half;
+    generate
+        for (e = 0; e < 64; e = e + 1) begin : element
+            wire [9:0] rd_word = {rd_buf, rd_addr[9*e +: 9]};
+
+            // Store bits 17:0 and 35:18 of the word in a pair of 1024 x 18 blocks
+            for (half = 0; half < 2; half = half + 1) begin : block
+                wire [17:0] din = wr_data[36*e + 18*half +: 18];
+                wire [17:0] dout;
+                /* verilator lint_off UNUSEDSIGNAL */ // port A only writes
+                wire [17:0] write_port_out;
+                /* verilator lint_on UNUSEDSIGNAL */
+
+                DP16KD #(
+                    .DATA_WIDTH_A(18),
+                    .DATA_WIDTH_B(18),
+                    .REGMODE_A("NOREG"),
+                    .REGMODE_B("OUTREG"),
+                    .RESETMODE("SYNC"),
+                    .WRITEMODE_A("NORMAL"),
+                    .WRITEMODE_B("NORMAL"),
+                    .GSR("DISABLED")
+                ) ram (
+                    .CLKA(clk), .CEA(1'b1), .OCEA(1'b1), .WEA(wr_en[e]), .RSTA(1'b0),
+                    .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+                    .ADA13(wr_word[9]), .ADA12(wr_word[8]), .ADA11(wr_word[7]), .ADA10(wr_word[6]),
+                    .ADA9(wr_word[5]), .ADA8(wr_word[4]), .ADA7(wr_word[3]), .ADA6(wr_word[2]),
+                    .ADA5(wr_word[1]), .ADA4(wr_word[0]), .ADA3(1'b0), .ADA2(1'b0),
+                    .ADA1(1'b1), .ADA0(1'b1),
+                    .DIA17(din[17]), .DIA16(din[16]), .DIA15(din[15]), .DIA14(din[14]),
+                    .DIA13(din[13]), .DIA12(din[12]), .DIA11(din[11]), .DIA10(din[10]),
+                    .DIA9(din[9]), .DIA8(din[8]), .DIA7(din[7]), .DIA6(din[6]),
+                    .DIA5(din[5]), .DIA4(din[4]), .DIA3(din[3]), .DIA2(din[2]),
+                    .DIA1(din[1]), .DIA0(din[0]),
+                    .DOA17(write_port_out[17]), .DOA16(write_port_out[16]), .DOA15(write_port_out[15]),
+                    .DOA14(write_port_out[14]), .DOA13(write_port_out[13]), .DOA12(write_port_out[12]),
+                    .DOA11(write_port_out[11]), .DOA10(write_port_out[10]), .DOA9(write_port_out[9]),
+                    .DOA8(write_port_out[8]), .DOA7(write_port_out[7]), .DOA6(write_port_out[6]),
+                    .DOA5(write_port_out[5]), .DOA4(write_port_out[4]), .DOA3(write_port_out[3]),
+                    .DOA2(write_port_out[2]), .DOA1(write_port_out[1]), .DOA0(write_port_out[0]),
+
+                    .CLKB(clk), .CEB(1'b1), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
+                    .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+                    .ADB13(rd_word[9]), .ADB12(rd_word[8]), .ADB11(rd_word[7]), .ADB10(rd_word[6]),
+                    .ADB9(rd_word[5]), .ADB8(rd_word[4]), .ADB7(rd_word[3]), .ADB6(rd_word[2]),
+                    .ADB5(rd_word[1]), .ADB4(rd_word[0]), .ADB3(1'b0), .ADB2(1'b0),
+                    .ADB1(1'b0), .ADB0(1'b0),
+                    .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0),
+                    .DIB12(1'b0), .DIB11(1'b0), .DIB10(1'b0), .DIB9(1'b0), .DIB8(1'b0),
+                    .DIB7(1'b0), .DIB6(1'b0), .DIB5(1'b0), .DIB4(1'b0), .DIB3(1'b0),
+                    .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0),
+                    .DOB17(dout[17]), .DOB16(dout[16]), .DOB15(dout[15]), .DOB14(dout[14]),
+                    .DOB13(dout[13]), .DOB12(dout[12]), .DOB11(dout[11]), .DOB10(dout[10]),
+                    .DOB9(dout[9]), .DOB8(dout[8]), .DOB7(dout[7]), .DOB6(dout[6]),
+                    .DOB5(dout[5]), .DOB4(dout[4]), .DOB3(dout[3]), .DOB2(dout[2]),
+                    .DOB1(dout[1]), .DOB0(dout[0])
+                );
+
+                assign rd_data[36*e + 18*half +: 18] = dout;
+            end
+        end
+    endgenerate
+endmodule

@@ -1,0 +1,301 @@
+// Conditioner and bank testbench
+`timescale 1ns/1ps
+module tb_conditioner;
+    localparam FRAMES = 6;
+
+    reg clk = 1'b0;
+    always #5.555 clk = ~clk;
+
+    reg              rst = 1'b1;
+    reg              fire = 1'b0;
+    reg              capture_start = 1'b0;
+    reg              capture_open = 1'b0;
+    reg              capture_buf = 1'b0;
+    reg  [63:0]      capture_mask = 64'd0;
+    wire [1:0]       side_done;
+    wire [15:0]      sat_count;
+    reg              cond_wr = 1'b0;
+    reg  [5:0]       cond_idx = 6'd0;
+    reg  [31:0]      cond_wdata = 32'd0;
+    wire [31:0]      cond_rdata;
+    reg  [1:0]       cap_valid = 2'b00;
+    reg  [17:0]      cap_index = 18'd0;
+    reg  [767:0]     cap_data = 768'd0;
+    wire [1:0]       cap_ready;
+    wire [63:0]      wr_en;
+    wire             wr_buf;
+    wire [8:0]       wr_addr;
+    wire [64*36-1:0] wr_data;
+    reg              rd_buf = 1'b0;
+    reg  [64*9-1:0]  rd_addr = {64*9{1'b0}};
+    wire [64*36-1:0] rd_data;
+
+    conditioner dut (
+        .clk(clk), .rst(rst),
+        .fire(fire), .capture_start(capture_start), .capture_open(capture_open),
+        .capture_buf(capture_buf), .capture_mask(capture_mask),
+        .side_done(side_done), .sat_count(sat_count),
+        .cond_wr(cond_wr), .cond_idx(cond_idx), .cond_wdata(cond_wdata), .cond_rdata(cond_rdata),
+        .cap_valid(cap_valid), .cap_index(cap_index), .cap_data(cap_data), .cap_ready(cap_ready),
+        .wr_en(wr_en), .wr_buf(wr_buf), .wr_addr(wr_addr), .wr_data(wr_data));
+
+    trace_banks banks (
+        .clk(clk), .wr_en(wr_en), .wr_buf(wr_buf), .wr_addr(wr_addr), .wr_data(wr_data),
+        .rd_buf(rd_buf), .rd_addr(rd_addr), .rd_data(rd_data));
+
+    // Golden files
+    reg [383:0] data   [0:FRAMES*1024-1];
+    reg [64:0]  setup [0:FRAMES-1];
+    reg [47:0]  writes [0:255];
+    reg [35:0]  expected [0:FRAMES*64*512-1];
+    reg [15:0]  sat    [0:FRAMES-1];
+    reg [1023:0] golden_dir;
+
+    initial begin
+        if (!$value$plusargs("golden=%s", golden_dir)) begin
+            $display("FAIL: no +golden= directory");
+            $finish;
+        end
+        $readmemh({golden_dir, "/data.hex"}, data);
+        $readmemh({golden_dir, "/setup.hex"}, setup);
+        $readmemh({golden_dir, "/writes.hex"}, writes);
+        $readmemh({golden_dir, "/expected.hex"}, expected);
+        $readmemh({golden_dir, "/sat.hex"}, sat);
+    end
+
+    integer errors = 0;
+    integer seed = 7;
+    reg [31:0] readback [0:63];
+    integer next_write = 0;
+    integer stalls = 0;
+    integer latest = 0;
+    reg     paced = 1'b0;
+
+    // Step to just after the next edge
+    // Inputs are driven and outputs sampled here, away from the edge.
+    task tick;
+        begin
+            @(posedge clk);
+            #1;
+        end
+    endtask
+
+    task fail(input [8*80-1:0] what);
+        begin
+            errors = errors + 1;
+            if (errors <= 10) $display("  mismatch: %0s", what);
+        end
+    endtask
+
+    // Write one table entry
+    task table_write(input [5:0] index, input [31:0] value);
+        begin
+            cond_wr    <= 1'b1;
+            cond_idx   <= index;
+            cond_wdata <= value;
+            tick;
+            cond_wr    <= 1'b0;
+            readback[index] = {value[31:16], 4'd0, value[11:0]};
+        end
+    endtask
+
+    // Read one table entry back
+    task table_check(input [5:0] index);
+        begin
+            cond_idx <= index;
+            tick;
+            if (cond_rdata !== readback[index]) begin
+                $display("  entry %0d reads %h, expected %h", index, cond_rdata, readback[index]);
+                fail("table read-back");
+            end
+        end
+    endtask
+
+    // Write every entry of one phase
+    task table_phase(input integer frame, input integer phase);
+        begin
+            while (writes[next_write][47:44] == frame && writes[next_write][43:40] == phase) begin
+                repeat ($unsigned($random(seed)) % 4) tick;
+                table_write(writes[next_write][37:32], writes[next_write][31:0]);
+                if (phase == 0) table_check(writes[next_write][37:32]);
+                next_write = next_write + 1;
+            end
+        end
+    endtask
+
+    // Send the first words of one side
+    task automatic send_side(input integer frame, input integer side, input integer count);
+        integer j, gap;
+        begin
+            for (j = 0; j < count; j = j + 1) begin
+                gap = paced ? 3 + (j % 2) : (($random(seed) & 15) == 0 ? 12 : $unsigned($random(seed)) % 6);
+                repeat (gap) tick;
+                cap_valid[side] <= 1'b1;
+                cap_index[9*side +: 9] <= j;
+                cap_data[384*side +: 384] <= data[frame*1024 + j*2 + side];
+                while (!cap_ready[side]) tick;
+                tick;
+                cap_valid[side] <= 1'b0;
+            end
+        end
+    endtask
+
+    always @(posedge clk)
+        if (|(cap_valid & ~cap_ready)) stalls = stalls + 1;
+
+    // Capture one frame
+    task capture(input integer frame);
+        integer wait_cycles;
+        begin
+            // Fire with a table write in the same cycle
+            if (writes[next_write][47:44] != frame || writes[next_write][43:40] != 1) begin
+                $display("FAIL: golden has no fire-cycle write for frame %0d", frame);
+                $finish;
+            end
+            fire       <= 1'b1;
+            cond_wr    <= 1'b1;
+            cond_idx   <= writes[next_write][37:32];
+            cond_wdata <= writes[next_write][31:0];
+            readback[writes[next_write][37:32]] = {writes[next_write][31:16], 4'd0, writes[next_write][11:0]};
+            next_write = next_write + 1;
+            tick;
+            fire          <= 1'b0;
+            cond_wr       <= 1'b0;
+            capture_start <= 1'b1;
+            capture_open  <= 1'b1;
+            capture_buf   <= setup[frame][64];
+            capture_mask  <= setup[frame][63:0];
+            tick;
+            capture_start <= 1'b0;
+            repeat (20) tick;
+
+            // Run both sides and the mid-capture writes
+            fork
+                send_side(frame, 0, 512);
+                send_side(frame, 1, 512);
+                begin
+                    repeat (300) tick;
+                    table_phase(frame, 2);
+                end
+            join
+
+            wait_cycles = 0;
+            while (side_done != 2'b11 && wait_cycles < 100) begin
+                tick;
+                wait_cycles = wait_cycles + 1;
+            end
+            if (side_done != 2'b11) fail("side_done never set");
+            if (wait_cycles > latest) latest = wait_cycles;
+            capture_open <= 1'b0;
+            if (sat_count !== sat[frame]) begin
+                $display("  saturation count %0d, expected %0d", sat_count, sat[frame]);
+                fail("saturation count");
+            end
+        end
+    endtask
+
+    // Reset the core in the middle of a capture
+    task reset_in_traffic(input integer buffer);
+        integer held, entry;
+        begin
+            fire <= 1'b1;
+            tick;
+            fire          <= 1'b0;
+            capture_start <= 1'b1;
+            capture_open  <= 1'b1;
+            capture_buf   <= buffer;
+            capture_mask  <= 64'd0;
+            tick;
+            capture_start <= 1'b0;
+            fork
+                send_side(0, 0, 100);
+                send_side(0, 1, 100);
+                begin
+                    repeat (200) tick;
+                    rst          <= 1'b1;
+                    capture_open <= 1'b0;
+                    held = 0;
+                    repeat (3) begin
+                        tick;
+                        if (cap_ready !== 2'b00) held = held + 1;
+                    end
+                    rst <= 1'b0;
+                    for (entry = 0; entry < 64; entry = entry + 1) readback[entry] = 32'h40000000;
+
+                    // Read a table entry in the first cycle after reset
+                    table_check(5);
+                    if (held != 0) fail("cap_ready high during reset");
+                    $display("reset: in mid-capture, cap_ready low for 3 cycles, first read-back %h", cond_rdata);
+                end
+            join
+        end
+    endtask
+
+    // Read a whole buffer back and compare
+    task check_buffer(input integer frame);
+        integer n, e, word;
+        begin
+            rd_buf <= setup[frame][64];
+            for (n = 0; n < 512 + 2; n = n + 1) begin
+                word = n - 2;
+                if (word >= 0)
+                    for (e = 0; e < 64; e = e + 1)
+                        if (rd_data[36*e +: 36] !== expected[(frame*64 + e)*512 + word]) begin
+                            if (errors < 10)
+                                $display("  frame %0d element %0d word %0d reads %h, expected %h", frame, e, word,
+                                         rd_data[36*e +: 36], expected[(frame*64 + e)*512 + word]);
+                            fail("bank word");
+                        end
+                if (n < 512) rd_addr <= {64{n[8:0]}};
+                tick;
+            end
+        end
+    endtask
+
+    integer frame, i, errors_before;
+
+    initial begin
+        #200000000;
+        $display("FAIL: time-out");
+        $finish;
+    end
+
+    initial begin
+        repeat (4) tick;
+        rst <= 1'b0;
+
+        // Check reset values
+        $display("reset: reading back 64 table entries");
+        for (i = 0; i < 64; i = i + 1) readback[i] = 32'h40000000;
+        for (i = 0; i < 64; i = i + 1) table_check(i);
+
+        for (frame = 0; frame < FRAMES; frame = frame + 1) begin
+            errors_before = errors;
+            if (frame == FRAMES - 1) reset_in_traffic(setup[frame][64]);
+
+            // Send frame 0 at the nominal rate, one word every 4.5 cycles
+            paced = (frame == 0);
+            stalls = 0;
+            table_phase(frame, 0);
+            capture(frame);
+            $display("frame %0d: buffer %0d captured, saturation %0d, %0d stalled cycles, errors %0d",
+                     frame, setup[frame][64], sat_count, stalls, errors - errors_before);
+            if (paced && stalls != 0) fail("cap_ready dropped at the nominal word rate");
+            check_buffer(frame);
+            if (frame > 0 && setup[frame-1][64] != setup[frame][64]) begin
+                check_buffer(frame - 1);
+                $display("frame %0d: buffers %0d and %0d compared, errors %0d",
+                         frame, setup[frame][64], setup[frame-1][64], errors - errors_before);
+            end else
+                $display("frame %0d: buffer %0d compared, errors %0d", frame, setup[frame][64], errors - errors_before);
+            for (i = 0; i < 64; i = i + 1) table_check(i);
+            $fflush;
+        end
+
+        $display("side_done came at most %0d cycles after the last word", latest);
+        if (latest >= 20) fail("side_done later than 20 cycles after the last word");
+        if (errors == 0) $display("PASS: %0d frames", FRAMES);
+        else             $display("FAIL: %0d errors", errors);
+        $finish;
+    end
+endmodule
