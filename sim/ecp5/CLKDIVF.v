@@ -1,7 +1,10 @@
 // ECP5 clock divider model
 `timescale 1ns / 1ps
 module CLKDIVF #(
+    // GSR has no effect in simulation
+    /* verilator lint_off UNUSEDPARAM */
     parameter GSR = "DISABLED",
+    /* verilator lint_on UNUSEDPARAM */
     parameter DIV = "2.0"
 ) (
     input  wire CLKI,

@@ -1,7 +1,10 @@
 // ECP5 x1 DDR output model
 `timescale 1ns / 1ps
 module ODDRX1F #(
+    // GSR has no effect in simulation
+    /* verilator lint_off UNUSEDPARAM */
     parameter GSR = "ENABLED"
+    /* verilator lint_on UNUSEDPARAM */
 ) (
     input  wire SCLK,
     input  wire RST,

@@ -1,0 +1,292 @@
+Front-end link
+==============
+
+Each side of the die receives its own half of the front end: a forwarded
+clock, a frame lane and 16 data lanes, all LVDS at 480 Mb/s. One
+``lane_side`` instance per side turns these into descrambled sample words
+in the core clock domain, ``link_train`` trains both sides together from
+the core, and ``clock_monitor`` decides from ``clk_ref`` whether each
+forwarded clock is present. The protocol itself is the one given under
+*Front-end link (assumed)* in :doc:`interface`. Figures marked *(assumed)*
+come from data sheets or from the front end's own definition and have not
+been measured.
+
+Capture
+-------
+
+The forwarded clock enters an ECLKSYNCB, which drives the edge clock of
+both banks of the side, and a CLKDIVF divides it by two into ``sclk`` at
+120 MHz. Every lane then passes through its own DELAYF and an IDDRX2F,
+which hands over four bits per ``sclk`` cycle. The models in ``sim/ecp5``
+deliver the earliest bit on ``Q0``. A fabric gearbox forms 24-bit words at
+a per-lane bit offset (0 to 23), one word every six ``sclk`` cycles.
+
+A lane's word boundary is set by its own offset, so each lane takes its
+word at its own ``sclk`` phase. All 17 words are then delivered together
+on one strobe, placed two cycles ahead of the frame lane's own phase.
+Every lane whose boundary lies between 8 bits before and 11 bits after the
+frame lane's therefore delivers the word of the same sample, which covers
+the interface's skew limit of one bit with room to spare.
+
+The descrambler holds ``g(n)`` in a register, advances it by 24 steps
+with every word and reloads the seed whenever the frame lane carries
+counter 0. It is therefore in step only after the first counter 0 that
+follows the test pattern, which is why ``link_train`` waits 14.4 us after
+the pattern goes off before it reports the sides as trained.
+
+Capture window
+--------------
+
+The left side receives the core's ``fire`` pulse through ``sync_pulse``. On
+the ``sclk_l`` edge at which the pulse arrives it latches, from registers
+that change together at the word strobe, the counter ``n_f`` of the word
+being received and the cycle ``p`` (0 to 5) within that word. Both values
+come from this one edge, so ``n_f`` and ``p`` can never disagree by a whole
+sample. The left side starts its own capture at ``n_s = n_f + 4`` and sends
+``n_s`` to the right side through ``sync_word``. ``(n_f, p)`` goes to the
+core through another ``sync_word`` as ``fire_info_valid``, ``fire_nf`` and
+``fire_phase``.
+
+Each side then writes the 512 words from counter ``n_s`` into its
+dual-clock FIFO, 16 deep, each with its index. A side that is already
+capturing ignores a new start. If the FIFO refuses a word, the capture
+stops at that word, and the core's capture deadline marks the frame
+invalid. In simulation the latching edge for ``(n_f, p)`` comes 67.7 ns
+plus ``p`` sclk cycles after the first bit of word ``n_f`` reaches the
+pads. The frame offset register absorbs this latency.
+
+==================  =====  ===============================================
+Core-side port      Dir    Function
+==================  =====  ===============================================
+``cap_valid``       out    a captured word is offered
+``cap_index``       out    word index 0 to 511
+``cap_data``        out    lane ``k`` in bits ``24k+23:24k``, descrambled
+``cap_ready``       in     the core takes the word
+``trained``         out    training found an eye and a boundary on all
+                           17 lanes
+``lane_fault``      out    a lane is misaligned while the monitor is on
+``lane_aligned``    out    one bit per data lane, trained and not
+                           misaligned
+``parity_errors``   out    parity errors of all data lanes, saturating
+``fire``            in     fire request, left side only
+``fire_info_valid`` out    ``fire_nf`` and ``fire_phase`` are new
+``fire_nf``         out    counter of the word at the fire
+``fire_phase``      out    ``sclk_l`` cycle within that word, 0 to 5
+==================  =====  ===============================================
+
+``PARITY_LIMIT`` (bits 7:0), ``PARITY_WINDOW`` (bits 15:0) and
+``TRAIN_DWELL`` (bits 7:0, 0 taken as 1) reach the ``sclk`` domain through a
+``sync_word`` that the core side refreshes continuously, so a changed
+value is never seen half old and half new.
+
+Parity monitor
+--------------
+
+For every data lane the XOR of the 24 received scrambled bits is compared
+with that lane's parity bit in the frame word of the same sample. The
+frame lane's own check is counter continuity (each counter one more than
+the last). Errors are counted per lane in fixed windows of
+``PARITY_WINDOW`` words, and a lane whose count exceeds ``PARITY_LIMIT``
+within one window is misaligned until the next training. Any misaligned
+lane makes ``lane_fault``. A lane slipped by one bit fails about half its
+parity checks even on a constant channel, because the transmitter
+scrambles the word first.
+
+The monitor runs only while ``link_train`` holds ``monitor_enable`` and the
+side is trained, and it skips the first word after that, so the test
+pattern never counts as an error. ``parity_errors`` counts every lane-word
+error while the monitor runs and is cleared only by a side reset.
+
+Training
+--------
+
+A ``train_start`` from the core restarts training of all 17 lanes of the
+side, whatever it was doing. The sequence is:
+
+1. All delays are loaded with tap 0 and all bit offsets are cleared.
+2. For each tap from 0 to 127 every lane skips two words, then checks
+   ``TRAIN_DWELL`` words against the first word of the dwell. A tap is
+   clean when all of them match.
+3. Each lane keeps the widest run of clean taps that all gave the same
+   word, and an eye of at least 8 taps (200 ps) is required.
+4. The delays are loaded with tap 0 again and each lane is stepped up to
+   the centre of its run.
+5. Up to 24 times, each lane whose word is not ``24'hFFF000`` slips its
+   boundary one bit later, and waits two words.
+6. ``trained`` is set when every lane found an eye and the pattern, and the
+   word strobe is placed from the frame lane's phase.
+
+At the default dwell of 64 words a training takes 128 x 67 words plus the
+centring and slipping, about 0.44 ms. At the largest dwell of 255 words it
+takes 1.7 ms.
+
+Training controller
+-------------------
+
+``link_train`` runs in the core domain and trains both sides together.
+
+1. After a core reset it holds ``fe_reset_n`` low for 1024 cycles.
+2. It waits until both clocks are present.
+3. It turns the test pattern on over SPI and waits 2 us.
+4. It sends ``train_start`` to both sides and waits until both report
+   ``trained``. It ignores ``trained`` for the first 64 cycles, so a level
+   left from the previous training is not taken as an answer, and it
+   starts again after 2.9 ms without an answer.
+5. It turns the pattern off, waits 14.4 us, enables the monitor, counts
+   the training in ``TRAIN_COUNT`` and reports both sides trained.
+
+A lane fault on either side in operation, a lost clock or a returned clock
+on either side starts this sequence again for both sides. Because the
+monitor is off from the pattern command until the pattern is off again, a
+side can never see the other's training as parity errors, and the two
+sides cannot keep retraining each other. A lost clock holds the controller
+until both clocks are present again.
+
+SPI frames are 16 bits, ``{R/W, address[6:0], data[7:0]}``, MSB first, in
+mode 0 with ``fe_spi_sclk`` at one sixteenth of the core clock. The design
+assumes ``R/W`` = 0 for a write *(assumed)*, so the pattern is turned on
+with ``16'h0101`` and off with ``16'h0100``. A host write to ``FE_SPI``
+is taken only outside training and while no frame is being sent,
+otherwise it is refused and ``FE_SPI`` bit 31 reads busy. The last byte
+received is kept for ``FE_SPI`` bits 7:0.
+
+==================  =====  ===============================================
+Port                Dir    Function
+==================  =====  ===============================================
+``side_trained``    in     ``trained`` of each side
+``lane_fault``      in     ``lane_fault`` of each side
+``clk_ok``          in     clock present, from ``clock_monitor``
+``clk_return``      in     clock returned event, from ``clock_monitor``
+``train_start``     out    training request to both sides
+``monitor_enable``  out    parity monitor on, both sides
+``trained``         out    each side trained, firing may use it
+``training``        out    ``STATUS`` bit 9
+``train_count``     out    ``TRAIN_COUNT``, saturating at 65535
+``host_write``      in     host write to ``FE_SPI``
+``host_data``       in     the frame to send
+``host_busy``       out    ``FE_SPI`` bit 31
+``host_received``   out    ``FE_SPI`` bits 7:0
+==================  =====  ===============================================
+
+Clock presence
+--------------
+
+Each side's ``sclk`` drives a 10-bit Gray counter that is never reset. Its
+value crosses into ``clk_ref`` through two flip-flops and is differenced
+every 32 reference cycles (1.28 us). At 120 MHz a window counts 153.6. A
+window that counts from 128 to 180 (100 to 140.6 MHz) is good. The clock
+is absent after the first bad window and present after four good ones in
+a row, and the change to present is the "clock returned" event for the
+reset controller. A stopped clock is therefore absent within two windows,
+at most 2.56 us after it stops, and within 0.4 to 2.6 us in simulation.
+This is longer than the 2 us that the architecture quotes for the core,
+but far inside one pulse period. A chattering input that is in range for
+fewer than four windows in a row never becomes present. ``clk_ok`` and
+the return event also cross to the core (``sync_bit`` and
+``sync_pulse``).
+
+Resets
+------
+
+The side reset from the reset controller is asynchronous and is released
+through ``reset_sync`` on ``sclk``. While it is held, the capture FIFO
+holds both its ports (nothing is written or offered) and the side reports
+untrained, so ``link_train`` retrains both sides after it. The CLKDIVF is
+never reset. A side reset therefore never stops ``sclk``, which the clock
+monitor would otherwise take for a lost clock, and whose return would
+reset the side again.
+
+The ECLKSYNCB ``STOP`` and the CLKDIVF ``RST`` are not used for the
+start-up synchronization that Lattice recommends for several dividers,
+because each side has one divider and the word boundary is found in the
+fabric.
+
+Timing budget of the capture
+----------------------------
+
+A bit lasts 2083 ps. Training centres every lane in its own eye, so the
+static skew between lanes, the board traces and the edge-clock tree is
+removed and only the dynamic terms below share the bit.
+
+=======================================  =========  ========================
+Term                                     Value      Source
+=======================================  =========  ========================
+Bit period                               2083 ps    480 Mb/s
+Transmitter jitter and duty-cycle error  200 ps     *(assumed)*
+IDDRX2F setup plus hold                  642 ps     *(assumed)*
+Edge clock jitter                        50 ps      *(assumed)*
+Tap step, half of 25 ps                  13 ps      *(assumed)*
+Drift after training                     100 ps     *(assumed)*
+Remaining margin                         1078 ps    539 ps each side
+=======================================  =========  ========================
+
+The static skew that training can take out is set by the delay range and
+the word strobe. The delay covers 127 taps, or 3.2 ns *(assumed)*, which
+is more than one bit, and the strobe takes any skew between 8 bits ahead
+and 11 bits behind the frame lane. The interface allows less than one bit
+*(assumed)*. The drift term must hold between trainings, which happen
+only after a fault. It has not been checked against data-sheet figures
+for temperature.
+
+Measured figures
+----------------
+
+Synthesis uses ``synth_ecp5 -nowidelut``. Each side also uses 17 DELAYF,
+17 IDDRX2F, one ECLKSYNCB and one CLKDIVF.
+
+=================  ====  =====  ===========  ========  ====  ======
+Unit               LUT4  CCU2C  DPR16X4 RAM  FF        EBR   MULT18
+=================  ====  =====  ===========  ========  ====  ======
+``lane_side`` L    2866  515    99           3958      0     0
+``lane_side`` R    2876  508    99           3926      0     0
+``link_train``     144   43     0            121       0     0
+``clock_monitor``  69    31     0            125       0     0
+=================  ====  =====  ===========  ========  ====  ======
+
+Out-of-context timing uses ``nextpnr-ecp5 --85k --package CABGA381
+--speed 8 --out-of-context --placer static``. Because the I/O primitives
+cannot be placed out of context, ``lane_side`` is timed with the stand-ins
+of ``tests/unit/link/placement/ooc_stubs.v`` (the DELAYF becomes a wire,
+the IDDRX2F four flip-flops on ``sclk``).
+
+=================  =============  =========  ==========================================
+Unit               Clock          Target     Fmax
+=================  =============  =========  ==========================================
+``lane_side`` L    ``sclk``       160 MHz    149.5 MHz, fails the target
+``lane_side`` L    ``clk_core``   160 MHz    216.0 MHz
+``link_train``     ``clk_core``   120 MHz    209.8 MHz
+``clock_monitor``  ``clk_ref``    120 MHz    141.5 MHz
+``clock_monitor``  ``sclk``       120 MHz    338.2 MHz (slower side)
+=================  =============  =========  ==========================================
+
+The ``sclk`` limit is the write side of the capture FIFO. Its full flag is
+decoded from the Gray pointer, subtracted and compared in one cycle, and
+then enables the writes of all 99 LUT RAMs. The side is about 1.5 times the
+architecture's estimate of 2,550 LUTs a side. The largest parts are the
+384-bit word register with its descrambler and the per-lane eye search
+(two 24-bit words and their comparators for each of 17 lanes).
+
+Tests
+-----
+
+``make -C tests/unit/link`` lints the units, checks the pin plan and runs
+three testbenches. The last line gives the totals.
+
+``tb_link`` drives both sides' pads bit by bit from a transmitter model
+written from :doc:`interface`, with the clock period wandering by up to
+300 ppm, fixed lane skews up to 0.3 bit and 20 ps of jitter, a quiet
+channel at +200 on left lane 5, and the SPI front end. It checks training
+from power-up, full captures of both sides against the transmitter's
+samples, the fire latch at 36 fire times across all six phases (the offset
+of the latching edge from word ``n_f`` must stay within one ``sclk``
+cycle), the quiet lane slipped one bit late and then one bit early (the
+fault is flagged, firing stops, both sides retrain exactly once and do not
+train again for 100 us), a stopped right clock and its return, and a left
+side reset in mid-capture. It runs in Verilator only, because Icarus does
+not accept the CDC library's FIFO as written.
+
+``tb_clock_monitor`` checks presence at 120 MHz, absence of a stopped, a
+chattering, a 90 MHz and a 150 MHz clock, one return event per return, and
+a reference reset. ``tb_ecp5_models`` checks each primitive model, and both
+run in Verilator and Icarus. ``make -C tests/unit/link placement`` runs the
+pin placement experiment of :doc:`pins` and the out-of-context timing.

@@ -1,0 +1,565 @@
+// Front-end lane capture, one side
+module lane_side #(
+    parameter SIDE = 0
+) (
+    // pads
+    input  wire         pad_clk,
+    input  wire         pad_frame,
+    input  wire [15:0]  pad_data,
+
+    // side clock and reset
+    input  wire         rst,
+    output wire         sclk,
+    output wire         sclk_rst,
+
+    // start counter from the left side, right side only
+    input  wire         peer_sclk,
+    input  wire         peer_rst,
+    input  wire         peer_start_valid,
+    input  wire [7:0]   peer_start_count,
+    output reg          start_valid = 1'b0,
+    output reg  [7:0]   start_count = 8'd0,
+
+    // core domain
+    input  wire         clk_core,
+    /* verilator lint_off SYNCASYNCNET */
+    input  wire         rst_core,
+    /* verilator lint_on SYNCASYNCNET */
+    input  wire [7:0]   parity_limit,
+    input  wire [15:0]  parity_window,
+    input  wire [7:0]   train_dwell,
+    input  wire         train_start,
+    input  wire         monitor_enable,
+    output wire         trained,
+    output wire         lane_fault,
+    output wire [15:0]  lane_aligned,
+    output wire [15:0]  parity_errors,
+    output wire         cap_valid,
+    output wire [8:0]   cap_index,
+    output wire [383:0] cap_data,
+    input  wire         cap_ready,
+
+    // fire, left side only
+    input  wire         fire,
+    output wire         fire_info_valid,
+    output wire [7:0]   fire_nf,
+    output wire [2:0]   fire_phase
+);
+    localparam [23:0] PATTERN = 24'hFFF000;
+    localparam [23:0] SEED    = 24'hB4C3A5;
+
+    // advance the scrambler by one word of 24 steps
+    function [23:0] scrambler_step(input [23:0] g);
+        integer i;
+        begin
+            scrambler_step = g;
+            for (i = 0; i < 24; i = i + 1)
+                scrambler_step = {scrambler_step[22:0],
+                                  scrambler_step[23] ^ scrambler_step[22] ^ scrambler_step[21] ^ scrambler_step[16]};
+        end
+    endfunction
+
+    // build the edge and system clocks
+    // CLKDIVF is never reset, so a side reset cannot stop sclk and look
+    // like a lost clock to the clock monitor.
+    wire eclk;
+    ECLKSYNCB edge_sync (.ECLKI(pad_clk), .STOP(1'b0), .ECLKO(eclk));
+    CLKDIVF #(.DIV("2.0")) divider (.CLKI(eclk), .RST(1'b0), .ALIGNWD(1'b0), .CDIVX(sclk));
+
+    // The CDC library samples its resets both synchronously and
+    // asynchronously, so both uses of these resets are intended.
+    /* verilator lint_off SYNCASYNCNET */
+    wire srst;
+    /* verilator lint_on SYNCASYNCNET */
+    reset_sync side_reset (.clk(sclk), .rst_in(rst), .rst_out(srst));
+    assign sclk_rst = srst;
+
+    // cross the settings and commands in
+    wire        config_busy;
+    wire        error_busy;
+    wire        fire_busy;
+    wire        start_busy;
+    wire        fifo_write_hold;
+    wire        fifo_read_hold;
+    wire        config_valid;
+    wire [31:0] config_word;
+    reg  [7:0]  limit = 8'd4;
+    reg  [7:0]  dwell = 8'd64;
+    wire        train_request;
+    wire        monitor_level;
+
+    sync_word #(.WIDTH(32)) config_sync (
+        .src_clk(clk_core), .src_rst(rst_core), .src_valid(1'b1),
+        .src_data({parity_limit, parity_window, train_dwell}), .src_busy(config_busy),
+        .dst_clk(sclk), .dst_rst(srst), .dst_valid(config_valid), .dst_data(config_word)
+    );
+
+    always @(posedge sclk)
+        if (config_valid) begin
+            limit         <= config_word[31:24];
+            window_last   <= (config_word[23:8] == 16'd0) ? 16'd0 : config_word[23:8] - 16'd1;
+            dwell         <= (config_word[7:0] == 8'd0) ? 8'd1 : config_word[7:0];
+        end
+
+    sync_pulse train_sync (
+        .src_clk(clk_core), .src_rst(rst_core), .src_pulse(train_start),
+        .dst_clk(sclk), .dst_rst(srst), .dst_pulse(train_request)
+    );
+
+    sync_bit monitor_sync (.clk(sclk), .rst(srst), .d(monitor_enable), .q(monitor_level));
+
+    // count six sclk cycles a word
+    reg  [2:0] timer = 3'd0;
+    reg  [2:0] strobe_phase = 3'd0;
+    wire       strobe = timer == strobe_phase;
+
+    always @(posedge sclk)
+        timer <= (timer == 3'd5) ? 3'd0 : timer + 3'd1;
+
+    // training controls shared by all lanes
+    reg        delay_loadn = 1'b0;
+    reg        sweep_move = 1'b0;
+    reg        centre_move = 1'b0;
+    reg  [6:0] centre_count = 7'd0;
+    reg        align_clear = 1'b1;
+    reg        align_check = 1'b0;
+    reg        eye_clear = 1'b1;
+    reg        dwell_first = 1'b0;
+    reg        dwell_check = 1'b0;
+    reg        tap_end = 1'b0;
+    reg  [6:0] tap = 7'd0;
+
+    // receive the 16 data lanes and the frame lane
+    wire [16:0] pads = {pad_frame, pad_data};
+    wire [23:0] words [0:16];
+    wire [2:0]  phases [0:16];
+    wire [16:0] lane_aligned_raw;
+    wire [16:0] eye_found;
+
+    genvar k;
+    generate
+        for (k = 0; k < 17; k = k + 1) begin : gen_lane
+            lane_rx #(.PATTERN(PATTERN)) lane (
+                .sclk(sclk), .eclk(eclk), .rst(srst), .pad(pads[k]),
+                .delay_loadn(delay_loadn), .sweep_move(sweep_move),
+                .centre_move(centre_move), .centre_count(centre_count),
+                .timer(timer), .align_clear(align_clear), .align_check(align_check),
+                .word(words[k]), .phase(phases[k]), .aligned(lane_aligned_raw[k]),
+                .eye_clear(eye_clear), .dwell_first(dwell_first), .dwell_check(dwell_check),
+                .tap_end(tap_end), .tap(tap), .eye_found(eye_found[k])
+            );
+        end
+    endgenerate
+
+    // training sequence
+    localparam S_IDLE         = 4'd0;
+    localparam S_LOAD         = 4'd1;
+    localparam S_SETTLE       = 4'd2;
+    localparam S_DWELL        = 4'd3;
+    localparam S_TAP_END      = 4'd4;
+    localparam S_MOVE         = 4'd5;
+    localparam S_MOVE_LOW     = 4'd6;
+    localparam S_CENTRE_LOAD  = 4'd7;
+    localparam S_CENTRE       = 4'd8;
+    localparam S_CENTRE_LOW   = 4'd9;
+    localparam S_SLIP_SETTLE  = 4'd10;
+    localparam S_SLIP_CHECK   = 4'd11;
+    localparam S_DONE         = 4'd12;
+
+    reg [3:0] state = S_IDLE;
+    reg [9:0] word_count = 10'd0;
+    reg [4:0] slip_count = 5'd0;
+    reg       trained_sclk = 1'b0;
+
+    always @(posedge sclk or posedge srst)
+        if (srst) begin
+            state        <= S_IDLE;
+            delay_loadn  <= 1'b0;
+            trained_sclk <= 1'b0;
+            sweep_move   <= 1'b0;
+            centre_move  <= 1'b0;
+            align_clear  <= 1'b1;
+            align_check  <= 1'b0;
+            eye_clear    <= 1'b1;
+            dwell_first  <= 1'b0;
+            dwell_check  <= 1'b0;
+            tap_end      <= 1'b0;
+            strobe_phase <= 3'd0;
+        end else begin
+            sweep_move  <= 1'b0;
+            centre_move <= 1'b0;
+            align_clear <= 1'b0;
+            align_check <= 1'b0;
+            eye_clear   <= 1'b0;
+            dwell_first <= 1'b0;
+            dwell_check <= 1'b0;
+            tap_end     <= 1'b0;
+
+            // restart on every request, whatever the state
+            if (train_request) begin
+                state        <= S_LOAD;
+                trained_sclk <= 1'b0;
+                delay_loadn  <= 1'b0;
+                align_clear  <= 1'b1;
+                eye_clear    <= 1'b1;
+                tap          <= 7'd0;
+                word_count   <= 10'd0;
+            end else begin
+                case (state)
+                    S_IDLE: delay_loadn <= 1'b1;
+
+                    // hold every delay at tap 0 for one word
+                    S_LOAD:
+                        if (strobe) begin
+                            delay_loadn <= 1'b1;
+                            word_count  <= 10'd0;
+                            state       <= S_SETTLE;
+                        end
+
+                    // skip two words taken before the delay changed
+                    S_SETTLE:
+                        if (strobe) begin
+                            if (word_count == 10'd1) begin
+                                word_count <= 10'd0;
+                                state      <= S_DWELL;
+                            end else begin
+                                word_count <= word_count + 10'd1;
+                            end
+                        end
+
+                    // check every word of the dwell against the first
+                    S_DWELL:
+                        if (strobe) begin
+                            dwell_first <= word_count == 10'd0;
+                            dwell_check <= word_count != 10'd0;
+                            if (word_count == {2'd0, dwell} - 10'd1) state <= S_TAP_END;
+                            word_count <= word_count + 10'd1;
+                        end
+
+                    S_TAP_END: begin
+                        tap_end    <= 1'b1;
+                        word_count <= 10'd0;
+                        state      <= (tap == 7'd127) ? S_CENTRE_LOAD : S_MOVE;
+                    end
+
+                    S_MOVE: begin
+                        sweep_move <= 1'b1;
+                        state      <= S_MOVE_LOW;
+                    end
+
+                    S_MOVE_LOW: begin
+                        tap   <= tap + 7'd1;
+                        state <= S_SETTLE;
+                    end
+
+                    // return to tap 0, then step each lane to its centre
+                    S_CENTRE_LOAD: begin
+                        delay_loadn  <= 1'b0;
+                        centre_count <= 7'd0;
+                        if (strobe) state <= S_CENTRE;
+                    end
+
+                    S_CENTRE: begin
+                        delay_loadn <= 1'b1;
+                        centre_move <= 1'b1;
+                        state       <= S_CENTRE_LOW;
+                    end
+
+                    S_CENTRE_LOW: begin
+                        centre_count <= centre_count + 7'd1;
+                        if (centre_count == 7'd126) begin
+                            slip_count <= 5'd0;
+                            word_count <= 10'd0;
+                            state      <= S_SLIP_SETTLE;
+                        end else begin
+                            state <= S_CENTRE;
+                        end
+                    end
+
+                    // slip each lane until it sees the pattern
+                    S_SLIP_SETTLE:
+                        if (strobe) begin
+                            if (word_count == 10'd2) begin
+                                word_count <= 10'd0;
+                                state      <= S_SLIP_CHECK;
+                            end else begin
+                                word_count <= word_count + 10'd1;
+                            end
+                        end
+
+                    S_SLIP_CHECK: begin
+                        align_check <= 1'b1;
+                        slip_count  <= slip_count + 5'd1;
+                        state       <= (slip_count == 5'd24) ? S_DONE : S_SLIP_SETTLE;
+                    end
+
+                    // deliver all lanes two cycles before the frame lane's
+                    // own capture, so lanes a nibble either side still
+                    // fall into the same word
+                    S_DONE: begin
+                        trained_sclk <= &(lane_aligned_raw & eye_found);
+                        strobe_phase <= (phases[16] >= 3'd2) ? phases[16] - 3'd2 : phases[16] + 3'd4;
+                        state        <= S_IDLE;
+                    end
+
+                    default: state <= S_IDLE;
+                endcase
+            end
+        end
+
+    // register the words of one strobe
+    reg  [383:0] data_word = 384'd0;
+    reg  [7:0]   frame_count = 8'd0;
+    reg  [15:0]  frame_parity = 16'd0;
+    reg          word_a = 1'b0;
+    reg  [7:0]   receive_count = 8'd0;
+    reg  [2:0]   word_cycle = 3'd0;
+
+    integer lane;
+    always @(posedge sclk) begin
+        word_a <= strobe;
+        if (strobe) begin
+            for (lane = 0; lane < 16; lane = lane + 1)
+                data_word[24*lane +: 24] <= words[lane];
+            frame_count   <= words[16][23:16];
+            frame_parity  <= words[16][15:0];
+            receive_count <= words[16][23:16] + 8'd1;
+            word_cycle    <= 3'd0;
+        end else if (word_cycle != 3'd5) begin
+            word_cycle <= word_cycle + 3'd1;
+        end
+    end
+
+    // check parity, counter continuity and the scrambler state
+    reg  [23:0] scrambler = SEED;
+    reg  [7:0]  previous_count = 8'd0;
+    reg  [16:0] word_error = 17'd0;
+    reg         word_b = 1'b0;
+    wire [15:0] received_parity;
+
+    generate
+        for (k = 0; k < 16; k = k + 1) begin : gen_parity
+            assign received_parity[k] = ^data_word[24*k +: 24];
+        end
+    endgenerate
+
+    always @(posedge sclk or posedge srst)
+        if (srst) begin
+            word_b           <= 1'b0;
+            word_error       <= 17'd0;
+        end else begin
+            word_b <= word_a;
+            if (word_a) begin
+                scrambler        <= (frame_count == 8'd0) ? SEED : scrambler_step(scrambler);
+                previous_count   <= frame_count;
+                word_error       <= {frame_count != previous_count + 8'd1, received_parity ^ frame_parity};
+            end
+        end
+
+    // count errors per lane over each window
+    reg         monitor_on = 1'b0;
+    reg         monitor_armed = 1'b0;
+    reg  [15:0] window_count = 16'd0;
+    reg  [15:0] window_last = 16'd255;
+    reg         window_end = 1'b0;
+    reg  [7:0]  error_count [0:16];
+    reg  [16:0] misaligned = 17'd0;
+    reg  [15:0] error_total = 16'd0;
+    reg  [4:0]  error_sum;
+
+    integer m;
+    always @(*) begin
+        error_sum = 5'd0;
+        for (m = 0; m < 16; m = m + 1)
+            error_sum = error_sum + {4'd0, word_error[m]};
+    end
+
+    // flag the lanes at their limit a cycle ahead of the next word
+    reg  [16:0] at_limit = 17'd0;
+    reg  [4:0]  error_sum_held = 5'd0;
+    reg         sum_valid = 1'b0;
+    integer e;
+    always @(posedge sclk) begin
+        for (e = 0; e < 17; e = e + 1)
+            at_limit[e] <= error_count[e] >= limit;
+        error_sum_held <= error_sum;
+    end
+
+    integer n;
+    always @(posedge sclk or posedge srst)
+        if (srst) begin
+            monitor_on    <= 1'b0;
+            monitor_armed <= 1'b0;
+            misaligned    <= 17'd0;
+            window_count  <= 16'd0;
+            window_end    <= 1'b0;
+            sum_valid     <= 1'b0;
+            error_total   <= 16'd0;
+            for (n = 0; n < 17; n = n + 1) error_count[n] <= 8'd0;
+        end else begin
+            sum_valid <= monitor_on && word_b;
+
+            if (train_request || !(monitor_level && trained_sclk)) begin
+                monitor_on    <= 1'b0;
+                monitor_armed <= 1'b0;
+                window_count  <= window_last;
+                window_end    <= window_last == 16'd0;
+                for (n = 0; n < 17; n = n + 1) error_count[n] <= 8'd0;
+                if (train_request) misaligned <= 17'd0;
+            end else begin
+                // start checking one word after the monitor is enabled
+                if (word_b) begin
+                    monitor_armed <= 1'b1;
+                    monitor_on    <= monitor_armed;
+                end
+
+                if (monitor_on && word_b) begin
+                    // count the window down, flagging its last word a word ahead
+                    window_count <= window_end ? window_last : window_count - 16'd1;
+                    window_end   <= window_end ? (window_last == 16'd0) : (window_count == 16'd1);
+                    misaligned   <= misaligned | (word_error & at_limit);
+                    for (n = 0; n < 17; n = n + 1)
+                        if (window_end)
+                            error_count[n] <= 8'd0;
+                        else if (word_error[n] && error_count[n] != 8'hFF)
+                            error_count[n] <= error_count[n] + 8'd1;
+                end
+            end
+
+            // add the errors of the previous word
+            if (sum_valid)
+                error_total <= ({1'b0, error_total} + {12'd0, error_sum_held} > 17'hFFFF) ?
+                               16'hFFFF : error_total + {11'd0, error_sum_held};
+        end
+
+    wire lane_fault_sclk = monitor_on && |misaligned;
+
+    // latch the fire counter and phase on one edge
+    wire       fire_sclk;
+    reg        capture_armed = 1'b0;
+    reg        capture_running = 1'b0;
+    reg  [7:0] capture_start = 8'd0;
+    reg  [8:0] capture_index = 9'd0;
+    reg        fire_latched = 1'b0;
+    reg  [7:0] fire_count_sclk = 8'd0;
+    reg  [2:0] fire_phase_sclk = 3'd0;
+    wire       peer_valid;
+    wire [7:0] peer_count;
+
+    generate
+        if (SIDE == 0) begin : gen_fire
+            sync_pulse fire_sync (
+                .src_clk(clk_core), .src_rst(rst_core), .src_pulse(fire),
+                .dst_clk(sclk), .dst_rst(srst), .dst_pulse(fire_sclk)
+            );
+            assign peer_valid = 1'b0;
+            assign peer_count = 8'd0;
+            assign start_busy = 1'b0;
+        end else begin : gen_peer
+            assign fire_sclk = 1'b0;
+            sync_word #(.WIDTH(8)) start_sync (
+                .src_clk(peer_sclk), .src_rst(peer_rst), .src_valid(peer_start_valid),
+                .src_data(peer_start_count), .src_busy(start_busy),
+                .dst_clk(sclk), .dst_rst(srst), .dst_valid(peer_valid), .dst_data(peer_count)
+            );
+        end
+    endgenerate
+
+    always @(posedge sclk or posedge srst)
+        if (srst) begin
+            fire_latched <= 1'b0;
+            start_valid  <= 1'b0;
+        end else begin
+            fire_latched <= fire_sclk;
+            start_valid  <= fire_sclk;
+            if (fire_sclk) begin
+                fire_count_sclk <= receive_count;
+                fire_phase_sclk <= word_cycle;
+                start_count     <= receive_count + 8'd4;
+            end
+        end
+
+    // capture 512 words from the start counter
+    wire       fifo_ready;
+    wire [4:0] unused_level;
+    wire       fifo_write = capture_running && word_b;
+
+    always @(posedge sclk or posedge srst)
+        if (srst) begin
+            capture_armed   <= 1'b0;
+            capture_running <= 1'b0;
+        end else begin
+            if (fire_sclk) begin
+                capture_armed <= !capture_running;
+                capture_start <= receive_count + 8'd4;
+            end else if (peer_valid) begin
+                capture_armed <= !capture_running;
+                capture_start <= peer_count;
+            end
+
+            if (capture_armed && word_a && frame_count == capture_start) begin
+                capture_armed   <= 1'b0;
+                capture_running <= 1'b1;
+                capture_index   <= 9'd0;
+            end
+
+            // stop at word 511, or when the FIFO refuses a word
+            if (fifo_write) begin
+                capture_index <= capture_index + 9'd1;
+                if (capture_index == 9'd511 || !fifo_ready) capture_running <= 1'b0;
+            end
+        end
+
+    // descramble into the FIFO
+    reg [383:0] descrambled;
+    integer d;
+    always @(*)
+        for (d = 0; d < 16; d = d + 1)
+            descrambled[24*d +: 24] = data_word[24*d +: 24] ^ mask(scrambler, 16 * SIDE + d);
+
+    function [23:0] mask(input [23:0] g, input integer lane_number);
+        integer r;
+        begin
+            r    = lane_number % 24;
+            mask = ((g << r) | (g >> (24 - r))) ^ lane_number[23:0];
+        end
+    endfunction
+
+    cdc_fifo #(.WIDTH(393), .DEPTH_LOG2(4)) capture_fifo (
+        .wr_clk(sclk), .wr_rst(srst), .wr_valid(fifo_write),
+        .wr_data({capture_index, descrambled}), .wr_ready(fifo_ready), .wr_hold(fifo_write_hold),
+        .wr_level(unused_level),
+        .rd_clk(clk_core), .rd_rst(rst_core), .rd_valid(cap_valid),
+        .rd_data({cap_index, cap_data}), .rd_ready(cap_ready), .rd_hold(fifo_read_hold)
+    );
+
+    // report status to the core
+    sync_bit #(.WIDTH(18)) status_sync (
+        .clk(clk_core), .rst(rst_core),
+        .d({trained_sclk, lane_fault_sclk, lane_aligned_raw[15:0] & ~misaligned[15:0]}),
+        .q({trained, lane_fault, lane_aligned})
+    );
+
+    wire        error_update;
+    wire [15:0] error_word;
+    sync_word #(.WIDTH(16)) error_sync (
+        .src_clk(sclk), .src_rst(srst), .src_valid(1'b1), .src_data(error_total), .src_busy(error_busy),
+        .dst_clk(clk_core), .dst_rst(rst_core), .dst_valid(error_update), .dst_data(error_word)
+    );
+
+    reg  [15:0] parity_errors_core = 16'd0;
+    always @(posedge clk_core or posedge rst_core)
+        if (rst_core)          parity_errors_core <= 16'd0;
+        else if (error_update) parity_errors_core <= error_word;
+    assign parity_errors = parity_errors_core;
+
+    sync_word #(.WIDTH(11)) fire_info_sync (
+        .src_clk(sclk), .src_rst(srst), .src_valid(fire_latched),
+        .src_data({fire_count_sclk, fire_phase_sclk}), .src_busy(fire_busy),
+        .dst_clk(clk_core), .dst_rst(rst_core), .dst_valid(fire_info_valid), .dst_data({fire_nf, fire_phase})
+    );
+
+    wire unused = &{unused_level, config_busy, error_busy, fire_busy,
+                    fifo_write_hold, fifo_read_hold, start_busy, peer_sclk, peer_rst, peer_start_valid,
+                    peer_start_count, fire, 1'b0};
+endmodule

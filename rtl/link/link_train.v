@@ -1,0 +1,223 @@
+// Front-end training controller
+module link_train (
+    input  wire        clk_core,
+    input  wire        rst_core,
+
+    // side status, core domain
+    input  wire [1:0]  side_trained,
+    input  wire [1:0]  lane_fault,
+    input  wire [1:0]  clk_ok,
+    input  wire [1:0]  clk_return,
+
+    // side commands
+    output reg         train_start = 1'b0,
+    output reg         monitor_enable = 1'b0,
+
+    // status
+    output wire [1:0]  trained,
+    output wire        training,
+    output reg  [15:0] train_count = 16'd0,
+
+    // host access through FE_SPI
+    input  wire        host_write,
+    input  wire [15:0] host_data,
+    output wire        host_busy,
+    output reg  [7:0]  host_received = 8'd0,
+
+    // front end
+    output reg         fe_spi_sclk = 1'b0,
+    output reg         fe_spi_mosi = 1'b0,
+    output reg         fe_spi_cs_n = 1'b1,
+    input  wire        fe_spi_miso,
+    output reg         fe_reset_n = 1'b0
+);
+    // SPI frames {R/W = 0 write, address 0x01, bit 0 test pattern}
+    localparam [15:0] PATTERN_ON  = 16'h0101;
+    localparam [15:0] PATTERN_OFF = 16'h0100;
+
+    // Hold the front end in reset for 1024 cycles (11 us) and let it
+    // settle 180 cycles (2 us) after the pattern goes on. After it goes
+    // off, wait 1300 cycles (14.4 us) so that every descrambler has seen
+    // counter 0 and reloaded its seed before the sides count as trained.
+    // Training gets 2**18 cycles (2.9 ms) before it is tried again. The
+    // longest training, at a dwell of 255 words, takes 1.7 ms.
+    localparam [19:0] RESET_CYCLES  = 20'd1024;
+    localparam [19:0] SETTLE_CYCLES = 20'd180;
+    localparam [19:0] RELOAD_CYCLES = 20'd1300;
+    localparam [19:0] STALE_CYCLES  = 20'd64;
+
+    localparam S_RESET       = 4'd0;
+    localparam S_WAIT_CLOCK  = 4'd1;
+    localparam S_PATTERN_ON  = 4'd2;
+    localparam S_ON_SETTLE   = 4'd3;
+    localparam S_TRAIN       = 4'd4;
+    localparam S_TRAIN_WAIT  = 4'd5;
+    localparam S_PATTERN_OFF = 4'd6;
+    localparam S_OFF_SETTLE  = 4'd7;
+    localparam S_RUN         = 4'd8;
+
+    reg  [3:0]  state = S_RESET;
+    reg  [19:0] timer = 20'd0;
+
+    // SPI engine
+    reg         spi_start = 1'b0;
+    reg  [15:0] spi_frame = 16'd0;
+    reg         spi_active = 1'b0;
+    reg  [3:0]  spi_divider = 4'd0;
+    reg  [3:0]  spi_bit = 4'd0;
+    reg  [15:0] spi_shift = 16'd0;
+    reg  [7:0]  spi_received = 8'd0;
+    reg         spi_gap = 1'b0;
+    reg         host_pending = 1'b0;
+    reg  [15:0] host_data_held = 16'd0;
+    wire        spi_idle = !spi_active && !spi_start && !spi_gap;
+
+    wire both_clocks = &clk_ok;
+    wire any_return  = |clk_return;
+
+    assign training  = state == S_PATTERN_ON || state == S_ON_SETTLE || state == S_TRAIN ||
+                       state == S_TRAIN_WAIT || state == S_PATTERN_OFF || state == S_OFF_SETTLE;
+    assign trained   = (state == S_RUN) ? side_trained & clk_ok : 2'b00;
+    assign host_busy = training || !spi_idle || host_pending;
+
+    // sequence training of both sides together
+    always @(posedge clk_core or posedge rst_core)
+        if (rst_core) begin
+            state          <= S_RESET;
+            timer          <= 20'd0;
+            train_start    <= 1'b0;
+            monitor_enable <= 1'b0;
+            fe_reset_n     <= 1'b0;
+            train_count    <= 16'd0;
+            spi_start      <= 1'b0;
+            host_pending   <= 1'b0;
+        end else begin
+            train_start <= 1'b0;
+            spi_start   <= 1'b0;
+            timer       <= timer + 20'd1;
+
+            // take a host frame only outside training
+            if (host_write && !host_busy) host_pending <= 1'b1;
+            if (host_pending && spi_idle && !training) begin
+                host_pending <= 1'b0;
+                spi_start    <= 1'b1;
+                spi_frame    <= host_data_held;
+            end
+
+            // a lost clock stops everything, a returned one retrains
+            if (state != S_RESET && (!both_clocks || any_return) && state != S_WAIT_CLOCK) begin
+                monitor_enable <= 1'b0;
+                state          <= S_WAIT_CLOCK;
+            end else begin
+                case (state)
+                    S_RESET:
+                        if (timer == RESET_CYCLES) begin
+                            fe_reset_n <= 1'b1;
+                            state      <= S_WAIT_CLOCK;
+                        end
+
+                    S_WAIT_CLOCK:
+                        if (both_clocks && !any_return && spi_idle && !host_pending) state <= S_PATTERN_ON;
+
+                    S_PATTERN_ON: begin
+                        monitor_enable <= 1'b0;
+                        spi_start      <= 1'b1;
+                        spi_frame      <= PATTERN_ON;
+                        timer          <= 20'd0;
+                        state          <= S_ON_SETTLE;
+                    end
+
+                    S_ON_SETTLE:
+                        if (spi_idle && !spi_start) begin
+                            if (timer >= SETTLE_CYCLES) state <= S_TRAIN;
+                        end else begin
+                            timer <= 20'd0;
+                        end
+
+                    S_TRAIN: begin
+                        train_start <= 1'b1;
+                        timer       <= 20'd0;
+                        state       <= S_TRAIN_WAIT;
+                    end
+
+                    // ignore trained levels left from before the request
+                    S_TRAIN_WAIT:
+                        if (timer > STALE_CYCLES && &side_trained) state <= S_PATTERN_OFF;
+                        else if (&timer[17:0]) state <= S_TRAIN;
+
+                    S_PATTERN_OFF: begin
+                        spi_start <= 1'b1;
+                        spi_frame <= PATTERN_OFF;
+                        timer     <= 20'd0;
+                        state     <= S_OFF_SETTLE;
+                    end
+
+                    S_OFF_SETTLE:
+                        if (spi_idle && !spi_start) begin
+                            if (timer >= RELOAD_CYCLES) begin
+                                monitor_enable <= 1'b1;
+                                if (train_count != 16'hFFFF) train_count <= train_count + 16'd1;
+                                state <= S_RUN;
+                            end
+                        end else begin
+                            timer <= 20'd0;
+                        end
+
+                    // a lane fault on either side retrains both
+                    S_RUN:
+                        if (|lane_fault || !(&side_trained)) begin
+                            monitor_enable <= 1'b0;
+                            state          <= S_PATTERN_ON;
+                        end
+
+                    default: state <= S_RESET;
+                endcase
+            end
+        end
+
+    // hold the host frame until it is sent
+    always @(posedge clk_core)
+        if (host_write && !host_busy) host_data_held <= host_data;
+
+    // shift 16 bits out in mode 0 at one sixteenth of the core clock
+    always @(posedge clk_core or posedge rst_core)
+        if (rst_core) begin
+            spi_active   <= 1'b0;
+            spi_gap      <= 1'b0;
+            fe_spi_cs_n  <= 1'b1;
+            fe_spi_sclk  <= 1'b0;
+            fe_spi_mosi  <= 1'b0;
+        end else if (spi_start) begin
+            spi_active  <= 1'b1;
+            fe_spi_cs_n <= 1'b0;
+            fe_spi_mosi <= spi_frame[15];
+            spi_shift   <= {spi_frame[14:0], 1'b0};
+            spi_divider <= 4'd0;
+            spi_bit     <= 4'd0;
+        end else if (spi_active) begin
+            spi_divider <= spi_divider + 4'd1;
+            if (spi_divider == 4'd7) begin
+                fe_spi_sclk  <= 1'b1;
+                spi_received <= {spi_received[6:0], fe_spi_miso};
+            end
+            if (spi_divider == 4'd15) begin
+                fe_spi_sclk <= 1'b0;
+                spi_bit     <= spi_bit + 4'd1;
+                fe_spi_mosi <= spi_shift[15];
+                spi_shift   <= {spi_shift[14:0], 1'b0};
+                if (spi_bit == 4'd15) begin
+                    spi_active  <= 1'b0;
+                    spi_gap     <= 1'b1;
+                    fe_spi_cs_n <= 1'b1;
+                    fe_spi_mosi <= 1'b0;
+                end
+            end
+        end else if (spi_gap) begin
+            // keep select high for 16 cycles between frames
+            spi_divider <= spi_divider + 4'd1;
+            if (spi_divider == 4'd15) spi_gap <= 1'b0;
+        end
+
+    always @(posedge clk_core)
+        if (spi_active && spi_divider == 4'd15 && spi_bit == 4'd15) host_received <= spi_received;
+endmodule

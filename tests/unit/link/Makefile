@@ -1,0 +1,13 @@
+# Link unit tests
+
+.PHONY: all placement scrambler
+
+all:
+	python3 run_tests.py
+
+placement:
+	python3 placement/run_probe.py
+	sh placement/time_side.sh
+
+scrambler:
+	python3 make_scrambler.py

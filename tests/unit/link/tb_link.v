@@ -1,0 +1,392 @@
+// Link capture and training testbench
+`timescale 1ns / 1ps
+module tb_link;
+    integer passed = 0;
+    integer failed = 0;
+
+    task check(input ok, input [8*64-1:0] name);
+        begin
+            if (ok) begin
+                passed = passed + 1;
+                $display("%t PASS %0s", $realtime, name);
+            end else begin
+                failed = failed + 1;
+                $display("%t FAIL %0s", $realtime, name);
+            end
+        end
+    endtask
+
+    // clocks
+    reg clk_core = 1'b0;
+    reg clk_ref = 1'b0;
+    always #5.5556 clk_core = ~clk_core;
+    always #20.0 clk_ref = ~clk_ref;
+
+    // front end with one quiet, offset channel on left lane 5
+    localparam QUIET_CHANNEL = 10;
+    reg  [1:0]  tx_run = 2'b11;
+    reg         test_mode = 1'b0;
+    wire [1:0]  pad_clk, pad_frame;
+    wire [15:0] pad_data_l, pad_data_r;
+
+    fe_tx #(.SIDE(0), .QUIET(QUIET_CHANNEL), .SEED(11)) tx_l (
+        .run(tx_run[0]), .test_mode(test_mode),
+        .pad_clk(pad_clk[0]), .pad_frame(pad_frame[0]), .pad_data(pad_data_l)
+    );
+    fe_tx #(.SIDE(1), .SEED(23)) tx_r (
+        .run(tx_run[1]), .test_mode(test_mode),
+        .pad_clk(pad_clk[1]), .pad_frame(pad_frame[1]), .pad_data(pad_data_r)
+    );
+
+    // front-end SPI slave, mode 0, register 0x01 bit 0 is the test pattern
+    wire        spi_sclk, spi_mosi, spi_cs_n;
+    reg         spi_miso = 1'b0;
+    reg  [15:0] spi_in = 16'd0;
+    reg  [4:0]  spi_bits = 5'd0;
+    integer     pattern_commands = 0;
+    always @(posedge spi_sclk)
+        if (!spi_cs_n) begin
+            spi_in   <= {spi_in[14:0], spi_mosi};
+            spi_bits <= spi_bits + 5'd1;
+        end
+    always @(negedge spi_sclk)
+        if (!spi_cs_n && spi_bits >= 5'd8) spi_miso <= (spi_in[15 - (spi_bits - 8)] == 1'b1) ? 1'b0 : test_mode;
+    always @(posedge spi_cs_n) begin
+        if (spi_bits == 5'd16 && spi_in[15:8] == 8'h01) begin
+            test_mode        <= spi_in[0];
+            pattern_commands = pattern_commands + 1;
+        end
+        spi_bits <= 5'd0;
+    end
+
+    // resets and the reset controller's answer to a returned clock
+    reg        rst_core = 1'b1;
+    reg        rst_ref = 1'b1;
+    reg  [1:0] rst_side = 2'b11;
+    reg  [1:0] rst_side_tb = 2'b00;
+    wire [1:0] clk_ok_ref, clk_return_ref;
+    reg  [2:0] return_hold [0:1];
+    integer    s;
+    initial for (s = 0; s < 2; s = s + 1) return_hold[s] = 3'd0;
+    always @(posedge clk_ref)
+        for (s = 0; s < 2; s = s + 1) begin
+            if (clk_return_ref[s]) return_hold[s] <= 3'd4;
+            else if (return_hold[s] != 3'd0) return_hold[s] <= return_hold[s] - 3'd1;
+        end
+    wire [1:0] side_reset = rst_side | rst_side_tb | {return_hold[1] != 3'd0, return_hold[0] != 3'd0};
+
+    // registers
+    reg  [7:0]  parity_limit = 8'd4;
+    reg  [15:0] parity_window = 16'd256;
+    reg  [7:0]  train_dwell = 8'd4;
+    reg         fire = 1'b0;
+
+    // the two sides
+    wire [1:0]   sclk, sclk_rst, trained_side, lane_fault;
+    wire [15:0]  aligned_l, aligned_r, errors_l, errors_r;
+    wire [1:0]   cap_valid;
+    wire [8:0]   cap_index_l, cap_index_r;
+    wire [383:0] cap_data_l, cap_data_r;
+    wire         start_valid;
+    wire [7:0]   start_count;
+    wire         train_start, monitor_enable;
+    wire         fire_info_valid;
+    wire [7:0]   fire_nf;
+    wire [2:0]   fire_phase;
+
+    lane_side #(.SIDE(0)) side_l (
+        .pad_clk(pad_clk[0]), .pad_frame(pad_frame[0]), .pad_data(pad_data_l),
+        .rst(side_reset[0]), .sclk(sclk[0]), .sclk_rst(sclk_rst[0]),
+        .peer_sclk(1'b0), .peer_rst(1'b0), .peer_start_valid(1'b0), .peer_start_count(8'd0),
+        .start_valid(start_valid), .start_count(start_count),
+        .clk_core(clk_core), .rst_core(rst_core),
+        .parity_limit(parity_limit), .parity_window(parity_window), .train_dwell(train_dwell),
+        .train_start(train_start), .monitor_enable(monitor_enable),
+        .trained(trained_side[0]), .lane_fault(lane_fault[0]), .lane_aligned(aligned_l),
+        .parity_errors(errors_l), .cap_valid(cap_valid[0]), .cap_index(cap_index_l),
+        .cap_data(cap_data_l), .cap_ready(1'b1),
+        .fire(fire), .fire_info_valid(fire_info_valid), .fire_nf(fire_nf), .fire_phase(fire_phase)
+    );
+
+    lane_side #(.SIDE(1)) side_r (
+        .pad_clk(pad_clk[1]), .pad_frame(pad_frame[1]), .pad_data(pad_data_r),
+        .rst(side_reset[1]), .sclk(sclk[1]), .sclk_rst(sclk_rst[1]),
+        .peer_sclk(sclk[0]), .peer_rst(sclk_rst[0]), .peer_start_valid(start_valid),
+        .peer_start_count(start_count), .start_valid(), .start_count(),
+        .clk_core(clk_core), .rst_core(rst_core),
+        .parity_limit(parity_limit), .parity_window(parity_window), .train_dwell(train_dwell),
+        .train_start(train_start), .monitor_enable(monitor_enable),
+        .trained(trained_side[1]), .lane_fault(lane_fault[1]), .lane_aligned(aligned_r),
+        .parity_errors(errors_r), .cap_valid(cap_valid[1]), .cap_index(cap_index_r),
+        .cap_data(cap_data_r), .cap_ready(1'b1),
+        .fire(1'b0), .fire_info_valid(), .fire_nf(), .fire_phase()
+    );
+
+    wire [1:0] core_clk_ok, core_clk_return;
+    clock_monitor monitor (
+        .clk_ref(clk_ref), .rst_ref(rst_ref), .rst_core(rst_core), .sclk(sclk), .clk_core(clk_core),
+        .clk_ok(clk_ok_ref), .clk_return(clk_return_ref),
+        .core_clk_ok(core_clk_ok), .core_clk_return(core_clk_return)
+    );
+
+    wire [1:0]  trained;
+    wire        training;
+    wire [15:0] train_count;
+    reg         host_write = 1'b0;
+    reg  [15:0] host_data = 16'd0;
+    wire        host_busy;
+    wire [7:0]  host_received;
+    wire        fe_reset_n;
+
+    link_train train (
+        .clk_core(clk_core), .rst_core(rst_core),
+        .side_trained(trained_side), .lane_fault(lane_fault), .clk_ok(core_clk_ok),
+        .clk_return(core_clk_return),
+        .train_start(train_start), .monitor_enable(monitor_enable),
+        .trained(trained), .training(training), .train_count(train_count),
+        .host_write(host_write), .host_data(host_data), .host_busy(host_busy),
+        .host_received(host_received),
+        .fe_spi_sclk(spi_sclk), .fe_spi_mosi(spi_mosi), .fe_spi_cs_n(spi_cs_n),
+        .fe_spi_miso(spi_miso), .fe_reset_n(fe_reset_n)
+    );
+
+    // collect both captures
+    reg [383:0] captured_l [0:511];
+    reg [383:0] captured_r [0:511];
+    integer     count_l = 0, count_r = 0;
+    integer     order_errors = 0;
+    always @(posedge clk_core) begin
+        if (cap_valid[0]) begin
+            if (cap_index_l != count_l[8:0]) order_errors = order_errors + 1;
+            captured_l[cap_index_l] <= cap_data_l;
+            count_l = count_l + 1;
+        end
+        if (cap_valid[1]) begin
+            if (cap_index_r != count_r[8:0]) order_errors = order_errors + 1;
+            captured_r[cap_index_r] <= cap_data_r;
+            count_r = count_r + 1;
+        end
+    end
+
+    // watch faults and the sclk edge at which a fire is latched
+    reg  [1:0] fault_seen = 2'b00;
+    real       fire_edge_time = 0.0;
+    integer    fire_word_index = 0;
+    always @(posedge clk_core)
+        fault_seen <= fault_seen | lane_fault;
+    always @(posedge sclk[0])
+        if (side_l.fire_sclk) begin
+            fire_edge_time  = $realtime;
+            fire_word_index = tx_l.word_index;
+        end
+
+    // compare a capture with the front end's samples
+    function [11:0] sample(input integer channel, input integer index);
+        if (channel == QUIET_CHANNEL) sample = 12'd200;
+        else sample = (channel * 613 + index * 97 + ((index * 7919) >>> 3)) & 12'hFFF;
+    endfunction
+
+    integer start_index, word, lane, mismatches, mismatches_l, first_bad;
+    task check_capture(input [8*48-1:0] name);
+        begin
+            count_l = 0;
+            count_r = 0;
+            order_errors = 0;
+            @(posedge clk_core);
+            fire = 1'b1;
+            @(posedge clk_core);
+            fire = 1'b0;
+            wait (fire_info_valid);
+            start_index = fire_word_index - 16;
+            while ((start_index % 256) != ((fire_nf + 4) % 256)) start_index = start_index + 1;
+            wait (count_l == 512 && count_r == 512);
+            #100;
+            mismatches   = 0;
+            mismatches_l = 0;
+            first_bad    = -1;
+            for (word = 0; word < 512; word = word + 1)
+                for (lane = 0; lane < 16; lane = lane + 1) begin
+                    if (captured_l[word][24*lane +: 24] !=
+                        {sample(2 * lane, start_index + word), sample(2 * lane + 1, start_index + word)}) begin
+                        mismatches   = mismatches + 1;
+                        mismatches_l = mismatches_l + 1;
+                        if (first_bad < 0) begin
+                            first_bad = word;
+                            $display("  left word %0d lane %0d: %h, expected %h", word, lane,
+                                     captured_l[word][24*lane +: 24],
+                                     {sample(2 * lane, start_index + word), sample(2 * lane + 1, start_index + word)});
+                        end
+                    end
+                    if (captured_r[word][24*lane +: 24] !=
+                        {sample(32 + 2 * lane, start_index + word), sample(33 + 2 * lane, start_index + word)}) begin
+                        mismatches = mismatches + 1;
+                        if (first_bad < 0) first_bad = word;
+                    end
+                end
+            $display("%t capture from counter %0d: %0d lane words differ (%0d left, first at word %0d), %0d out of order",
+                     $realtime, (fire_nf + 4) % 256, mismatches, mismatches_l, first_bad, order_errors);
+            check(mismatches == 0 && order_errors == 0, name);
+        end
+    endtask
+
+    // wait for both sides trained, with a limit
+    task wait_trained(input real limit_us, output ok);
+        real t_end;
+        begin
+            t_end = $realtime + limit_us * 1000.0;
+            while (trained != 2'b11 && $realtime < t_end) #100;
+            ok = trained == 2'b11;
+            $display("%t both sides trained: %0d, training count %0d", $realtime, ok, train_count);
+        end
+    endtask
+
+    reg        ok;
+    integer    count_before;
+    integer    commands_before;
+    integer    i;
+    real       spread_low, spread_high, offset;
+    reg  [5:0] phases_seen;
+    real       t_stop;
+    integer    n_abs;
+
+    initial begin
+        $display("link testbench start");
+        #1000;
+        rst_ref  = 1'b0;
+        rst_core = 1'b0;
+        #200;
+        rst_side = 2'b00;
+
+        // train from power-up
+        wait_trained(400.0, ok);
+        check(ok && train_count == 16'd1, "power-up training of both sides");
+        check(!test_mode && monitor_enable, "test pattern off and monitor on after training");
+        check(aligned_l == 16'hFFFF && aligned_r == 16'hFFFF, "all data lanes aligned");
+        #20000;
+        check(errors_l == 16'd0 && errors_r == 16'd0 && fault_seen == 2'b00, "no parity errors in 20 us");
+
+        // capture both sides from one start counter
+        check_capture("capture of both sides matches the front end");
+
+        // sweep the fire across every sclk phase
+        count_l     = 0;
+        count_r     = 0;
+        spread_low  = 1.0e9;
+        spread_high = -1.0e9;
+        phases_seen = 6'd0;
+        for (i = 0; i < 36; i = i + 1) begin
+            #(700.0 + 1.37 * i);
+            @(posedge clk_core);
+            fire = 1'b1;
+            @(posedge clk_core);
+            fire = 1'b0;
+            wait (fire_info_valid);
+            offset = fire_edge_time - tx_l.word_time[fire_nf] - fire_phase * 8.3333;
+            if (offset < spread_low)  spread_low = offset;
+            if (offset > spread_high) spread_high = offset;
+            phases_seen[fire_phase] = 1'b1;
+            @(posedge clk_core);
+        end
+        $display("%t fire latch offset %0.2f to %0.2f ns over 36 fires, phases %b",
+                 $realtime, spread_low, spread_high, phases_seen);
+        check(spread_high - spread_low < 8.0 && phases_seen == 6'b111111,
+              "fire counter and phase come from one latched pair");
+        wait (count_l >= 512 && count_r >= 512);
+        #2000;
+
+        // a host SPI read is taken outside training
+        @(posedge clk_core);
+        host_data  = 16'h8100;
+        host_write = 1'b1;
+        @(posedge clk_core);
+        host_write = 1'b0;
+        wait (!host_busy);
+        check(host_received == 8'h00, "host SPI read outside training");
+
+        // slip the quiet lane one bit late, then one bit early
+        count_before    = train_count;
+        commands_before = pattern_commands;
+        fault_seen      = 2'b00;
+        tx_l.shift[5]   = 1;
+        #10000;
+        check(fault_seen[0] && trained == 2'b00, "quiet lane slipped late is flagged, firing stops");
+        @(posedge clk_core);
+        host_data  = 16'h8100;
+        host_write = 1'b1;
+        @(posedge clk_core);
+        host_write = 1'b0;
+        @(posedge clk_core);
+        check(host_busy && training, "host SPI refused with busy while training");
+        wait_trained(400.0, ok);
+        check(ok && train_count == count_before + 1 && !test_mode, "both sides retrain once, pattern off");
+        #100000;
+        check(train_count == count_before + 1 && pattern_commands == commands_before + 2 && trained == 2'b11,
+              "no further training in 100 us");
+        check_capture("capture after the late slip");
+
+        count_before  = train_count;
+        fault_seen    = 2'b00;
+        tx_l.shift[5] = 0;
+        #10000;
+        check(fault_seen[0] && trained == 2'b00, "quiet lane slipped early is flagged, firing stops");
+        wait_trained(400.0, ok);
+        check(ok && train_count == count_before + 1 && !test_mode, "retrain after the early slip");
+
+        // stop the right clock
+        count_before = train_count;
+        #5000;
+        t_stop    = $realtime;
+        tx_run[1] = 1'b0;
+        wait (!core_clk_ok[1]);
+        #50;
+        $display("%t right clock absent after %0.2f us", $realtime, ($realtime - t_stop) / 1000.0);
+        check($realtime - t_stop < 2700.0 && trained == 2'b00, "stopped clock absent within two windows");
+        #10000;
+        check(!core_clk_ok[1] && trained == 2'b00, "both sides held untrained while the clock is away");
+        tx_run[1] = 1'b1;
+        wait_trained(400.0, ok);
+        check(ok && train_count == count_before + 1, "clock return resets and retrains");
+        check_capture("capture after the clock returns");
+
+        // reset the left side alone in mid-capture
+        count_l = 0;
+        count_r = 0;
+        @(posedge clk_core);
+        fire = 1'b1;
+        @(posedge clk_core);
+        fire = 1'b0;
+        wait (count_l == 100);
+        rst_side_tb[0] = 1'b1;
+        #500;
+        count_l = 0;
+        #1000;
+        check(count_l == 0 && !cap_valid[0], "left side accepts nothing in reset");
+        rst_side_tb[0] = 1'b0;
+        wait_trained(400.0, ok);
+        check(ok, "retrain after a left side reset");
+        check_capture("capture after the left side reset");
+
+        $display("link: %0d passed, %0d failed", passed, failed);
+        $finish;
+    end
+
+    // print the controller states on request
+    initial
+        if ($test$plusargs("verbose"))
+            forever begin
+                #5000;
+                $display("%t train %0d sides %0d/%0d trained %b%b clock ok %b aligned %h %h eye %h %h pattern %b",
+                         $realtime, train.state, side_l.state, side_r.state, trained_side[1], trained_side[0],
+                         core_clk_ok, side_l.lane_aligned_raw, side_r.lane_aligned_raw,
+                         side_l.eye_found, side_r.eye_found, test_mode);
+                $display("  captures %0d %0d armed %b%b running %b%b start %0d %0d count %0d %0d", count_l, count_r, side_l.capture_armed, side_r.capture_armed, side_l.capture_running, side_r.capture_running, side_l.capture_start, side_r.capture_start, side_l.frame_count, side_r.frame_count);
+            end
+
+    // limit the run time
+    initial begin
+        #1500000;
+        $display("FAIL time limit reached");
+        $display("link: %0d passed, %0d failed", passed, failed + 1);
+        $finish;
+    end
+endmodule
