@@ -1,0 +1,255 @@
+Beamformer engine
+=================
+
+The ``beamformer`` unit turns the delays of ``delay_unit`` and the samples of
+the trace banks into the per-pixel sums S, Q and N of :doc:`datapath`
+("Interpolation"). It contains the delay unit, one slice per element and one
+set of sums per pixel lane. Lane 0 carries depth ``z = 2k`` and lane 1 depth
+``z = 2k + 1``. The same slices also perform the raw-trace read-out. The unit
+runs on ``clk_core`` and never stalls.
+
+Ports
+-----
+
+======================  ====  =====  ==============================================
+Port                    Dir   Width  Function
+======================  ====  =====  ==============================================
+``clk``                 in    1      ``clk_core``, 90 MHz
+``rst``                 in    1      synchronous reset, active high
+``start``               in    1      pulse, accepted while ``busy`` is low
+``raw``                 in    1      with ``start``: raw-trace read-out
+``buf_sel``             in    1      bank buffer of the frame, latched at ``start``
+``mask``                in    64     1 = element masked, held from ``start`` to ``done``
+``pitch``               in    19     UQ3.16 samples, held from ``start`` to ``done``
+``offset``              in    13     O in eighths, signed, held likewise
+``busy``                out   1      high from the cycle after ``start`` to the cycle after ``done``
+``done``                out   1      pulse one cycle after the last output word of the frame
+``rd_buf``              out   1      buffer select toward ``trace_banks``
+``rd_addr``             out   576    element ``e`` at ``[e*9 +: 9]``
+``rd_data``             in    2304   element ``e`` at ``[e*36 +: 36]``, two cycles after ``rd_addr``
+``px_valid``            out   1      256 valid cycles per line, lines 0 to 127 in order
+``px_first``            out   1      first cycle of a line (depths 0 and 1)
+``px_last``             out   1      last cycle of a line (depths 510 and 511)
+``px_line``             out   7      line number
+``px_s0``, ``px_s1``    out   18     S of depth ``2k`` and ``2k + 1``, signed
+``px_q0``, ``px_q1``    out   29     Q, unsigned
+``px_n0``, ``px_n1``    out   7      N, unsigned
+``raw_valid``           out   1      16,384 consecutive valid cycles
+``raw_data``            out   32     word ``e*256 + k``: sign-extended ``c[2k+1]`` in 31:16, ``c[2k]`` in 15:0
+======================  ====  =====  ==============================================
+
+``px_first``, ``px_last`` and ``px_line`` are only meaningful while
+``px_valid`` is high. A ``start`` while ``busy`` is high is ignored. A reset
+ends a frame at once. No output is valid after it, and a ``start`` in the
+first cycle after the reset is accepted.
+
+Frame sequence
+--------------
+
+After an image ``start`` the engine pulses ``frame_start`` and waits for
+``frame_ready``. It then prepares line 0 and issues ``run_start`` for each
+line as soon as the previous setup has finished and at least 264 cycles have
+passed since the last ``run_start``. The setup of the next line is requested
+in the same cycle as ``run_start``. The engine ignores ``frame_ready`` and
+``setup_busy`` for the two cycles after its own request, so the delay unit
+must raise them within that time.
+
+A line therefore leaves as 256 valid cycles followed by at least 8 idle
+cycles, and a frame takes at most::
+
+    2,000 (tables) + 256 (first setup) + 127 * 264 + 256
+        + delay latency + 21  =  36,061 + delay latency  cycles
+
+With the behavioural delay unit of the testbench (tables in 1,200 cycles,
+setup in 200, 10 cycles from ``run_start`` to ``d_valid``) a frame takes
+35,215 cycles from ``start`` to ``done``. This is well inside the 45,000
+core cycles of a pulse.
+
+The raw read-out needs no delays. Every element reads address ``2k`` and
+only element ``e`` contributes, so the S sums of the two lanes are exactly
+``c[2k]`` and ``c[2k + 1]``. The words leave element by element without a
+gap. A raw frame takes 16,400 cycles. The element mask does not apply to the
+read-out, because masked elements are already zero in the banks.
+
+Pipeline
+--------
+
+Every stage is registered and the latency is fixed. Cycle 0 is the cycle in
+which ``d_valid`` and ``d_delay`` are presented.
+
+=====  ==================================================================
+Cycle  Work
+=====  ==================================================================
+0      range flags, read address ``clamp(j0, 0, 511)``, pixel 1 word offset
+1      ``rd_addr`` and ``rd_buf`` presented to the banks
+3      ``rd_data`` arrives, pixel 1 pair selected, first two interpolation terms
+4      last term and rounding, samples of masked or out-of-range elements forced to 0
+5      samples registered, squaring and the S and N trees start
+8      squares registered, Q tree starts
+11     S and N totals done, held for three cycles
+14     Q total done
+15     ``px_*`` or ``raw_*`` registered
+=====  ==================================================================
+
+The latency from ``d_valid`` to ``px_valid`` is 15 cycles, and ``done``
+follows the last output by one cycle.
+
+Pixel 1 reads the same word as pixel 0. Its index ``j1`` is ``j0`` or
+``j0 + 1`` because two adjacent depths differ by at most one sample, so the
+offset ``j1 - clamp(j0)`` is ``j1[0] xor clamp(j0)[0]`` whenever pixel 1 is in
+range.
+
+Interpolation
+-------------
+
+The slice forms the interpolated sample as::
+
+    T = u + t0 + 2 t1 + 4 t2 + 4,   t_i = (f[i] ? v : u),   s = T >>> 3
+
+which equals ``(u * (8 - f) + v * f + 4) >>> 3`` exactly. Each of the three
+additions is one ``CCU2C`` carry chain of 13 bits in which the LUT also
+performs the ``t_i`` selection (``mux_add``), so a sample costs 21 carry
+cells and no other logic. Bits 1:0 of the partial sum never reach ``s`` and
+are dropped at the register between the two cycles.
+
+``mux_add`` instantiates ``CCU2C`` directly with ``INIT0 = INIT1 = 0x636C``.
+The propagate function is ``(C ? A : D) ^ B``. The generate half reads
+``INIT[3:0]``, where ``C`` and ``D`` are 0, and returns ``B``, which equals the
+selected operand whenever the propagate is 0. Keep ``D`` as the operand
+selected by a clear ``C``, or this no longer holds.
+
+Word widths
+-----------
+
+=================  ==========================  ======================
+Quantity           Range                       Width
+=================  ==========================  ======================
+``T``              -16,380 to 16,380           15 bits signed
+``s``              -2,048 to 2,047             12 bits signed
+``s * s``          0 to 4,194,304              23 bits unsigned
+S                  -131,072 to 131,008         18 bits signed
+Q                  0 to 268,435,456            29 bits unsigned
+N                  0 to 64                     7 bits unsigned
+=================  ==========================  ======================
+
+``D`` is 14 bits signed. It stays inside that range for every frame offset
+that ``DELAY_OFFSET`` and the fire phase can produce (-2,048 to 2,054 eighths)
+because ``d`` is at most 5,793 eighths.
+
+Squares
+-------
+
+Each lane squares 64 samples a cycle. Element ``e`` of a lane uses a
+``MULT18X18D`` when ``e >= LUT_SQUARES`` and a LUT squarer otherwise. With
+the default ``LUT_SQUARES = 14`` the unit uses 100 multipliers and 28 LUT
+squarers, 14 in each lane. Both kinds take three cycles.
+
+The multiplier is inferred from ``*``. Its operand is registered once more
+inside ``dsp_square`` so that the placer can put that register beside the
+multiplier, because the sample registers sit far from the multiplier columns.
+Yosys does not pack registers into ``MULT18X18D``, so the product is
+registered twice in the fabric.
+
+The LUT squarer contains no ``*``. It uses the ones' complement
+``m = s ^ sign``, which needs no carry chain, and forms::
+
+    s * s = m * m + sign * (2m + 1)
+
+The correction and the rows ``m[i] * {m[10:i+1], 2'b01}`` at bit ``2i`` are
+added one after another with ``mux_add`` used as an AND adder. The running sum
+is kept shifted right by ``2i``, so row ``i`` needs only ``14 - i`` bits. The
+sum is registered after rows 2 and 6.
+
+Sums
+----
+
+S, Q and N are pipelined binary trees with a register after every level.
+Every adder widens by one bit, so no level can overflow. The slice carries a
+blank flag rather than an enable, because the flag drives the synchronous
+reset of the sample register directly. N is therefore formed as 64 minus the
+number of blank elements.
+
+Resources
+---------
+
+The unit is synthesized with ``synth_ecp5 -nowidelut`` with the delay unit
+removed. Its ports become top-level ports of the unit, so the delay unit is
+not included. LUTs count each ``CCU2C`` as two.
+
+======================  ======  ======  ======  ====
+Part                    LUTs    FFs     MULT    EBR
+======================  ======  ======  ======  ====
+Element slice (one)     124     138     0       0
+Element slices (64)     7,936   8,832   0       0
+S tree (one lane)       918     876     0       0
+Q tree (one lane)       1,590   1,569   0       0
+N tree (one lane)       196     183     0       0
+LUT squarer (one)       122     71      0       0
+Multiplier square       0       58      1       0
+Lane sums (one)         4,420   6,597   50      0
+Lane sums (two)         8,840   13,194  100     0
+Sequencing, outputs     185     390     0       0
+Unit                    16,961  22,416  100     0
+Budget                  14,000  \-      100     0
+======================  ======  ======  ======  ====
+
+The unit is 2,961 LUTs (21%) over its budget. The interpolation costs 40 LUTs
+a sample even with the selection folded into the carry chains, and the pixel 1
+pair selection adds 24 LUTs per element. The three sum trees of a lane cost
+2,700 LUTs. Every multiplier that replaces a LUT squarer saves 122 LUTs, so
+``LUT_SQUARES = 4`` (120 multipliers) brings the unit to about 14,520 LUTs.
+
+Timing
+------
+
+The unit meets 120 MHz out of context on two seeds:
+
+=====  ==========  ====================================================
+Seed   Fmax        Critical path
+=====  ==========  ====================================================
+1      139.7 MHz   LUT squarer, rows 3 to 6
+2      129.5 MHz   LUT squarer, rows 3 to 6
+=====  ==========  ====================================================
+
+The command is::
+
+    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
+        --placer static --json beamformer_ooc.json --freq 120 --seed 1
+
+``make -C tests/unit/engine timing`` repeats the synthesis and both runs.
+
+Verification
+------------
+
+``make -C tests/unit/engine`` runs the checks below and ends with a
+``passed, failed`` line.
+
+====================  ==============================================================
+Check                 Content
+====================  ==============================================================
+lint                  Verilator ``-Wall`` on ``rtl/engine``
+carry cell model      the fast ``CCU2C`` model of the testbench equals the Yosys cell
+                      model with ``INIT 0x636C`` (SAT proof)
+``mux_add`` proof     ``mux_add`` on the Yosys cell model equals ``plain + mux +
+                      carry`` at 12 and 13 bits (SAT proof)
+squarers              both squarers against ``s * s`` for all 4,096 inputs (Icarus)
+frames 0 to 7         every S, Q, N and raw word against a NumPy golden written from
+                      :doc:`datapath`, with line order, marks, gaps and frame length
+testbench checks      delay-unit rules of use, ``busy`` after ``done``, no
+                      ``px_valid`` with ``raw_valid``
+wrong golden          the compare must fail at the altered Q value and raw word
+====================  ==============================================================
+
+The frames cover pitches of 0.190, 0.300 and 0.3031 mm, the largest and a
+zero pitch, offsets that give index -1 at depth 0 and indices past 511,
+random, structured (quiet, saturated, full-scale alternating, ramps, spikes)
+and extreme traces, random masks and every element masked, both buffers and
+two raw read-outs. The last frame is cut by a reset 12,000 cycles in and
+started again in the first cycle after the reset.
+
+The testbench uses a behavioural ``delay_unit`` (``delay_unit_model.v``) that
+computes ``D`` from :doc:`datapath` with its own integer square root and
+checks the rules of use. ``make -C tests/unit/engine rtl-delay`` runs the same
+frames with ``rtl/delay`` instead. It is not part of the default run, because
+its build alone takes about two minutes, and it cannot check the rules of
+use.

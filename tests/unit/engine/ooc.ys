@@ -1,0 +1,22 @@
+# Out-of-context synthesis of the beamformer without its delay unit
+read_verilog ../../../rtl/engine/mux_add.v ../../../rtl/engine/engine_element.v
+read_verilog ../../../rtl/engine/square.v ../../../rtl/engine/adder_tree.v
+read_verilog ../../../rtl/engine/lane_sums.v ../../../rtl/engine/beamformer.v
+read_verilog -lib <<EOT
+module delay_unit (
+    input clk, input rst, input [18:0] pitch, input signed [12:0] offset,
+    input frame_start, output frame_ready, input setup_start, input [6:0] setup_line,
+    output setup_busy, input run_start, output d_valid, output d_first, output d_last,
+    output [6:0] d_line, output [128*14-1:0] d_delay);
+endmodule
+EOT
+hierarchy -top beamformer
+
+# Turn the delay unit connections into ports of the unit
+delete beamformer/delays
+expose -input beamformer/d_delay beamformer/d_valid beamformer/d_first beamformer/d_last
+expose -input beamformer/d_line beamformer/frame_ready beamformer/setup_busy
+expose beamformer/frame_start beamformer/setup_start beamformer/setup_line beamformer/run_start
+
+synth_ecp5 -nowidelut -top beamformer -json ../../../build/engine/synth/beamformer_ooc.json
+tee -o ../../../build/engine/synth/stat_ooc.txt stat
