@@ -1,11 +1,4 @@
 // Dual-clock FIFO with joint reset
-//
-// A reset of either side holds both sides: the other side sees the request
-// and answers, and each side leaves the hold only after the other has seen
-// the request drop. A side clears its pointers only while it sees the other
-// side holding, so neither side ever observes a pointer jump. While a side
-// holds, its port takes and gives nothing. The read port is
-// first-word-fall-through.
 module cdc_fifo #(
     parameter WIDTH      = 32,
     parameter DEPTH_LOG2 = 4
@@ -42,6 +35,12 @@ module cdc_fifo #(
 
     reg [WIDTH-1:0] mem [0:DEPTH-1];
 
+    // A reset of either side holds both sides: the other side sees the request
+    // and answers, and each side leaves the hold only after the other has seen
+    // the request drop. A side clears its pointers only while it sees the other
+    // side holding, so neither side ever observes a pointer jump. While a side
+    // holds, its port takes and gives nothing. The read port is
+    // first-word-fall-through.
     // reset handshake
     reg  w_req = 1'b1, r_req = 1'b1;
     reg  w_ack = 1'b0, r_ack = 1'b0;
@@ -88,13 +87,21 @@ module cdc_fifo #(
 
     // write side
     wire [DEPTH_LOG2:0] r_bin_at_w = from_gray(r_gray_w2);
-    wire full = (w_bin - r_bin_at_w) == DEPTH;
+    wire                write = wr_valid && wr_ready;
+    wire [DEPTH_LOG2:0] w_bin_next = w_bin + {{DEPTH_LOG2{1'b0}}, write};
+    reg                 full = 1'b0;
+
+    // register the full flag, because wr_ready fans out to every memory write
+    // enable; a read pointer one cycle old only makes it conservative
+    always @(posedge wr_clk)
+        if (w_clear)        full <= 1'b0;
+        else if (!w_hold_q) full <= (w_bin_next - r_bin_at_w) == DEPTH;
 
     assign wr_ready = !w_hold_q && !full;
     assign wr_level = w_bin - r_bin_at_w;
 
     always @(posedge wr_clk)
-        if (wr_valid && wr_ready) mem[w_bin[DEPTH_LOG2-1:0]] <= wr_data;
+        if (write) mem[w_bin[DEPTH_LOG2-1:0]] <= wr_data;
 
     always @(posedge wr_clk)
         if (w_clear) begin
@@ -105,9 +112,9 @@ module cdc_fifo #(
         end else if (!w_hold_q) begin
             r_gray_w1 <= r_gray;
             r_gray_w2 <= r_gray_w1;
-            if (wr_valid && wr_ready) begin
-                w_bin  <= w_bin + 1'b1;
-                w_gray <= to_gray(w_bin + 1'b1);
+            if (write) begin
+                w_bin  <= w_bin_next;
+                w_gray <= to_gray(w_bin_next);
             end
         end
 

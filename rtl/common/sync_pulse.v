@@ -1,8 +1,4 @@
 // Toggle pulse crossing
-//
-// The toggles are never reset, so a reset of one side alone makes no
-// spurious pulse. A pulse that arrives while the destination is in reset is
-// dropped.
 module sync_pulse (
     input  wire src_clk,
     input  wire src_rst,
@@ -11,6 +7,9 @@ module sync_pulse (
     input  wire dst_rst,
     output reg  dst_pulse = 1'b0
 );
+    // The toggles are never reset, so a reset of one side alone makes no
+    // spurious pulse. A pulse that arrives while the destination is in reset is
+    // dropped.
     reg toggle = 1'b0;
     always @(posedge src_clk)
         if (src_pulse && !src_rst) toggle <= ~toggle;

@@ -1,11 +1,4 @@
 // Held-data word crossing
-//
-// The source holds the word from the toggle until the destination has
-// answered, so the destination samples stable data two flops after the
-// toggle. A word offered while another is in flight is refused (src_busy).
-// The toggles and their synchronizers are never reset, so a reset of one
-// side alone cannot make a spurious word. A word that arrives while the
-// destination is in reset is answered and dropped.
 module sync_word #(
     parameter WIDTH = 8
 ) (
@@ -19,6 +12,12 @@ module sync_word #(
     output reg              dst_valid = 1'b0,
     output reg  [WIDTH-1:0] dst_data = {WIDTH{1'b0}}
 );
+    // The source holds the word from the toggle until the destination has
+    // answered, so the destination samples stable data two flops after the
+    // toggle. A word offered while another is in flight is refused (src_busy).
+    // The toggles and their synchronizers are never reset, so a reset of one
+    // side alone cannot make a spurious word. A word that arrives while the
+    // destination is in reset is answered and dropped.
     reg             req = 1'b0;
     reg [WIDTH-1:0] hold = {WIDTH{1'b0}};
     wire            ack_sync;
