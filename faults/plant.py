@@ -20,7 +20,7 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "faults", "table.csv")
 SOURCES = os.path.join(ROOT, "faults", "sources.txt")
-FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check"]
+FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check", "equivalent"]
 COPY = ["rtl", "sim", "tests", "model", "constraints", "flow", "doc", "Makefile"]
 
 # fixed operator list: name, categories, pattern, replacement
@@ -36,8 +36,8 @@ OPERATORS = [
     ("less-to-greater", "rtl",         r"(?<=\w|\)|\]) < (?=[\w(])", " > "),
     ("iotype-lvds-to-single", "constraints", r"IO_TYPE=LVDS\b", "IO_TYPE=LVCMOS25"),
     ("iotype-33-to-25", "constraints", r"IO_TYPE=LVCMOS33\b", "IO_TYPE=LVCMOS25"),
-    ("frequency-halved", "constraints", r"FREQUENCY (PORT|NET) (\"[^\"]+\") ([0-9.]+) MHz",
-     lambda m: f"FREQUENCY {m.group(1)} {m.group(2)} {float(m.group(3)) / 2:g} MHz"),
+    ("frequency-halved", "constraints", r"FREQUENCY (PORT|NET) (\"[^\"]+\") ([0-9.]+) MHZ",
+     lambda m: f"FREQUENCY {m.group(1)} {m.group(2)} {float(m.group(3)) / 2:g} MHZ"),
 ]
 
 
@@ -67,6 +67,9 @@ def candidates(path, category):
     for number, text in enumerate(lines, 1):
         code = text.split("//")[0].split("#")[0] if category == "rtl" else text
         if category == "constraints" and text.lstrip().startswith("#"):
+            continue
+        # loop headers only make elaboration fail, which is no test of the checks
+        if category == "rtl" and re.search(r"\bfor\s*\(", code):
             continue
         for name, op_category, pattern, replacement in OPERATORS:
             if op_category != category:
@@ -106,7 +109,8 @@ def draw(count, seed, category):
             continue
         number, text, operator = rng.choice(options)
         table.append({"id": str(next_id), "file": path, "line": str(number), "operator": operator,
-                      "original": text, "mutated": apply(text, operator), "check": check})
+                      "original": text, "mutated": apply(text, operator), "check": check,
+                      "equivalent": ""})
         taken.add((path, str(number)))
         print(f"draw: row {next_id}: {path}:{number} {operator}")
         next_id += 1
@@ -129,6 +133,9 @@ def run(only):
         if only and row["id"] not in only:
             continue
         label = f"fault {row['id']} ({row['file']}:{row['line']} {row['operator']})"
+        if row.get("equivalent"):
+            print(f"{label}: shown equivalent, not counted: {row['equivalent']}")
+            continue
         source = os.path.join(ROOT, row["file"])
         with open(source) as f:
             lines = f.read().split("\n")

@@ -75,6 +75,12 @@ def read_lpf(lpf_path):
     return locate, iobuf, frequency
 
 
+# clock table of doc/units.rst; clk_osc is 38.75 MHz plus its 15% tolerance
+CLOCK_MHZ = {"clk_ref": 25.0, "clk_core": 90.0, "clk_sdram": 133.333, "clk_osc": 44.6,
+             "fe_l_clk": 240.0, "fe_r_clk": 240.0, "sclk_l": 120.0, "sclk_r": 120.0,
+             "usb_clk": 100.0}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check an LPF against the package and the port table")
     parser.add_argument("lpf", nargs="?", default=str(ROOT / "constraints" / "gmunden.lpf"))
@@ -201,6 +207,13 @@ def main():
     for clock in ("clk_ref", "fe_l_clk", "fe_r_clk", "usb_clk"):
         if frequency.get(clock, ("", 0))[0] != "PORT":
             fail(f"{clock} has no FREQUENCY PORT")
+
+    step("every clock is constrained at no less than its specified frequency")
+    for clock, mhz in CLOCK_MHZ.items():
+        if clock not in frequency:
+            fail(f"{clock} has no FREQUENCY")
+        elif float(frequency[clock][1]) < mhz:
+            fail(f"{clock} constrained at {frequency[clock][1]} MHz, below {mhz} MHz")
 
     step("no safety output on a configuration pin")
     for comp, site in locate.items():
