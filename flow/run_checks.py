@@ -6,6 +6,7 @@
 # A check that prints no such line counts as one test, passed only on exit 0.
 # A check that exits non-zero never counts as passed, whatever it printed.
 import argparse
+import concurrent.futures
 import os
 import re
 import shlex
@@ -61,6 +62,7 @@ def main():
     parser.add_argument("--list", default="flow/checks.txt")
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--misses", default="flow/known_misses.txt")
+    parser.add_argument("--jobs", type=int, default=int(os.environ.get("CHECK_JOBS", "4")))
     args = parser.parse_args()
 
     logdir = os.path.join("build", "checks")
@@ -71,11 +73,16 @@ def main():
         if not checks:
             sys.exit("no check matches --only")
 
+    # start the checks side by side, report them in list order
     total_passed = total_failed = 0
     misses = []
+    pool = concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs))
+    futures = []
     for name, timeout, command in checks:
-        print(f"check {name}: running (limit {timeout} s)", flush=True)
-        passed, failed, code, seconds, log = run(name, timeout, command, logdir)
+        print(f"check {name}: queued (limit {timeout} s)", flush=True)
+        futures.append(pool.submit(run, name, timeout, command, logdir))
+    for (name, timeout, command), future in zip(checks, futures):
+        passed, failed, code, seconds, log = future.result()
         total_passed += passed
         total_failed += failed
         state = "ok" if failed == 0 else f"FAILED (exit {code})"

@@ -59,6 +59,7 @@ def main():
     with open(os.path.join(args.out, "report.json"), "w") as handle:
         json.dump([asdict(result) for result in results], handle, indent=2, default=float)
     print("report written to %s (%.1f s)" % (args.out, time.time() - start))
+    print("%d passed, %d failed" % (len(results) - len(misses), len(misses)))
     return 1 if misses else 0
 
 
