@@ -1,0 +1,409 @@
+Frame buffer
+============
+
+``frame_buffer`` (``rtl/sdram``) keeps frames in a ring of 256 slots in the
+SDRAM and hands them to the bridge in the order they were made. Frames enter
+in the core domain, are written and read in the SDRAM domain and leave in the
+bridge domain. A frame is committed only after its last word is in the
+SDRAM, and its slot is released only after the bridge has taken its last
+word, so a reset of the bridge domain never loses a frame. A reset of the
+SDRAM domain loses the buffered frames, and the first frame stored after it
+says so in its header.
+
+Ring and slots
+--------------
+
+Slot ``s`` starts at word address ``s * 32768`` and holds one frame of up to
+32,768 words (a frame is 16,392 words). The ring uses the lower half of the
+16M x 32 part. Three counters in the SDRAM domain describe it, each modulo
+512, with the slot number in their low eight bits:
+
+=================  ==========================================================
+Counter            Meaning
+=================  ==========================================================
+``write_count``    frames committed; slot ``write_count`` is the one being
+                   written
+``read_count``     frames wholly pushed toward the bridge
+``release_count``  frames the bridge has taken whole
+=================  ==========================================================
+
+Slots from ``release_count`` up to ``write_count`` hold committed frames and
+are never written. The open slot is written only while ``write_count -
+release_count`` is below 256, and a header waits for a slot otherwise.
+Reads come only from slots below ``write_count``. A release is accepted only
+for a frame already pushed toward the bridge (``release_count`` may not pass
+``read_count``), and the ring raises ``ring_error`` if one arrives too early.
+
+Frame words
+-----------
+
+The writer passes the framer's tagged words into a dual-clock FIFO, 512
+words of 35 bits. Bit 34 marks a sync word, which carries a frame number in
+bits 8:0 and is the only word that is not a frame word. Frame words keep the
+framer's tags (1 first header word, 2 last word, 3 abort, 0 other).
+
+Every fire has a frame number, the count of ``ring_reserve`` pulses before
+it, modulo 512. The writer numbers frames as their last word or abort
+passes the port, so the ring knows the number of every frame it sees from
+the frames' order. After every hold of the write FIFO the writer sends one
+sync word before anything else. It carries the number of the next frame
+that can still arrive, which settles every frame that was lost in between:
+
+* after a core reset, the number of the next fire, because every frame in
+  the core pipeline is gone;
+* after an SDRAM reset, the number of the frame at the port, plus one if
+  that frame was cut by the hold (the writer then drops the rest of it,
+  including its end word).
+
+The ring manager expects a sync word as the first word after every hold and
+flags any other word there as a protocol error.
+
+A frame that the framer abandons ends with an abort word. The ring manager
+frees its slot, and an abort without a header is accepted too (the header
+was refused). A frame longer than a slot is dropped as if aborted.
+
+Credits and ring_free
+---------------------
+
+``ring_free`` tells the sequencer how many more frames it may fire. It is::
+
+    ring_free = 256 - ((fired - credits) mod 512)
+
+where ``fired`` counts ``ring_reserve`` pulses, including the one in the
+current cycle, and ``credits`` is the SDRAM domain's count of frames that no
+longer need a slot, seen through a Gray-coded crossing. A frame's credit
+returns when the bridge has taken it whole, when it is aborted or dropped,
+or when an SDRAM reset loses it. ``ring_free`` is 0 if the difference is
+ever above 256. Both counts survive a core reset, and the credit count
+survives an SDRAM reset, because each side must keep counting frames that
+the other side still holds.
+
+Every frame fired and not yet settled is counted, wherever it is: in the
+core pipeline, in the write FIFO, in a slot or on its way to the bridge. A
+late copy of the credit count can only be lower than the true count, so
+``ring_free`` can be low but never high. At a wavelength-group boundary the
+sequencer fires only if ``ring_free`` is at least the group size, and the
+group's frames are then covered, so a header never finds the ring full. The
+frame ring model proves this for groups of 2 and 3.
+
+Commit and release
+------------------
+
+The ring manager collects the open frame in a 512-word buffer and writes it
+to the SDRAM in bursts of 256 words. When the last word of a frame is in the SDRAM, the
+frame is committed: its length goes into a 256-entry length table and
+``write_count`` moves on. The first frame committed after an SDRAM reset
+gets bit 6 of header word 2 set, and its header check word (word 7) is
+corrected to match.
+
+The reader side of the ring reads committed frames from the SDRAM into a
+second dual-clock FIFO, 512 words of 34 bits, toward the bridge. The bridge
+domain counts the frames whose last word the bridge has taken. The ring
+manager polls that count: it toggles a request, the bridge side answers by
+toggling back with the count held still until the next request, and the ring
+manager reads the count a cycle after it sees the answer. Each rise of the
+count releases that many slots and returns their credits.
+
+A poll is outstanding while committed frames wait for the bridge, so the
+bridge's count reaches the ring within a few cycles of each domain.
+
+Reading and pacing
+------------------
+
+Reads are paced so that reads and writes together stay inside 70% of the
+SDRAM's 32 x 133.33 MHz. Writes average 1.05 Gb/s (24.6% of the bus), so
+reads are held to 109/240 of the word rate (45.4%, 1.94 Gb/s) by a token
+counter that gains 109 every cycle, pays 240 a word and holds at most two
+bursts. A backlog left by a 100 ms host stall (13.1 MB) therefore drains in
+118 ms while frames keep arriving. A read burst also starts only when the
+read FIFO has room for all of it.
+
+Resets
+------
+
+Each domain can be reset alone at any time. Both dual-clock FIFOs are reset
+on both sides together, which flushes them.
+
+==========  =================================================================
+Domain      Effect of a reset of this domain alone
+==========  =================================================================
+core        The frames in the core pipeline are lost and the port accepts
+            nothing until the reset and the FIFO hold are over. A frame
+            whose last word has entered the write FIFO but not left it is
+            lost too (a frame is handed over when its last word leaves the
+            FIFO). Committed frames are kept. ``lost_pending`` is kept.
+SDRAM       The SDRAM is initialized again (200 us) and every frame in the
+            ring or in either FIFO is lost. A frame partly sent to the
+            bridge ends with an abort word at the bridge. The first frame
+            committed afterwards reports the loss, and ``lost_pending``
+            rises in the core domain. The port refuses words until
+            ``sdram_ready`` returns.
+bridge      The frame the bridge was taking is sent again from its first
+            word, once the read burst under way has finished and a fresh
+            answer to the poll has shown which frames the bridge took
+            whole. No frame is lost or repeated.
+==========  =================================================================
+
+``lost_pending`` is set at every SDRAM reset after the first initialization
+and cleared by ``lost_taken``. It is a status for the core (the ``FAULTS``
+register). The header bit is set by the ring itself, because only the ring
+knows which frame is the first one stored after the loss.
+
+SDRAM controller
+----------------
+
+The controller drives the part described in :doc:`interface` (SDRAM,
+assumed part) at 133.33 MHz, 7.5 ns a cycle. It uses CAS latency 3,
+sequential full-page bursts for reads and writes (mode word ``0x037``) and
+no auto precharge. The word address is ``{row[12:0], bank[1:0],
+column[8:0]}``, so consecutive pages rotate over the banks. Bursts start at
+a multiple of 256 words and never cross a page.
+
+=======================  ====================================================
+Step                     Commands and spacing (cycles)
+=======================  ====================================================
+Initialization           NOP for 26,667 (200 us), PRECHARGE ALL, wait 2,
+                         AUTO REFRESH, wait 8, AUTO REFRESH, wait 8,
+                         LOAD MODE, wait 2
+Write burst of n words   ACTIVE, NOP, WRITE with word 0, n - 1 data cycles,
+                         BURST TERMINATE, PRECHARGE once tRAS has passed,
+                         2 idle
+Read burst of n words    ACTIVE, NOP, READ, n - 1 cycles, PRECHARGE (it ends
+                         the burst after CL - 1 more words), 2 idle, then a
+                         wait for the last word
+Refresh                  AUTO REFRESH, 8 idle
+=======================  ====================================================
+
+This meets tRCD and tRP (2 cycles, 15 ns), tRAS (5 cycles, 37.5 ns), tWR
+(2 cycles) and tRFC (8 cycles, 60 ns). A refresh falls due every 1,000
+cycles (7.5 us) and waits for at most one burst, so the average interval is
+7.5 us and the longest about 9.5 us, against 7.8125 us on average that 8,192
+refreshes in 64 ms allow. The arbiter takes refresh first, then a write
+burst, then a read burst.
+
+Read data returns seven cycles after the READ command is registered: one
+cycle in the output register, the CAS latency and the board, the
+falling-edge sample in the input register and one cycle to the fabric. A
+burst's words are tagged on their way into the read FIFO, and the read
+pointers move with the last word of the burst.
+
+Pins and I/O registers
+----------------------
+
+Every control, address and data output is registered in its IOLOGIC with an
+``ODDRX1F`` whose two data inputs are equal, which nextpnr-ecp5 places in
+the I/O cell (IOLOGIC mode ODDRX1F). Read data is registered by an
+``IDDRX1F`` and taken from its falling-edge output ``Q1``. The data enable
+is a fabric register, one per pin, because every bus turn has idle cycles.
+``sdram_clk`` is forwarded by an ``ODDRX1F`` clocked by
+``clk_sdram_shifted`` with ``D0 = 1`` and ``D1 = 0``. The data pins are an
+inout port (``sdram_dq``) with a ``BB`` buffer per bit.
+
+Interface timing budget
+-----------------------
+
+All figures marked *(assumed)* are placeholders until the data sheets of
+the chosen SDRAM part and of the LFE5U-85F speed grade 8 give the real ones.
+
+=====================================  ======  ======  =============
+Quantity                               Min     Max     Source
+=====================================  ======  ======  =============
+Clock period T                         7.5 ns          clock plan
+SDRAM access time from clock, tAC              5.4 ns  *(assumed)*
+SDRAM output hold, tOH                 2.7 ns          *(assumed)*
+SDRAM input setup, tIS                 1.5 ns          *(assumed)*
+SDRAM input hold, tIH                  0.8 ns          *(assumed)*
+FPGA clock to pad, IOLOGIC register    3.5 ns  5.5 ns  *(assumed)*
+Skew between any two outputs, s                0.5 ns  *(assumed)*
+Board trace, each way                  0.6 ns  0.8 ns  *(assumed)*
+FPGA input setup, hold at the pad      1.0 ns  0.6 ns  *(assumed)*
+=====================================  ======  ======  =============
+
+The clock leaves through the same kind of output register as the commands
+and data, so at the SDRAM the clock edge follows the data change by the
+phase ``phi`` of ``clk_sdram_shifted``, give or take the skew ``s``:
+
+* setup at the SDRAM: ``phi - s - tIS >= 0``, so ``phi >= 2.0 ns``;
+* hold at the SDRAM: ``T - phi - s - tIH >= 0``, so ``phi <= 6.2 ns``.
+
+The read word sampled at SDRAM edge ``k`` is valid at the FPGA pad from
+``phi + tCO(max) + 2 * board(max) + tAC`` after FPGA edge ``k - 1`` until
+``T + phi + tCO(min) + 2 * board(min) + tOH`` after it. With the FPGA's own
+setup and hold taken off, the window is 0.8 ns wide and runs from
+``phi + 13.5 ns`` to ``phi + 14.3 ns``. A rising-edge sample (15.0 ns) would
+need ``phi`` between 0.7 and 1.5 ns, which breaks the setup at the SDRAM.
+The falling edge 2.5 cycles later (18.75 ns) needs ``phi`` between 4.45 and
+5.25 ns, which suits both ends.
+
+``clk_sdram_shifted`` therefore lags ``clk_sdram`` by 4.92 ns (236 degrees,
+21 fine steps of the PLL's 533.3 MHz VCO), and read data is taken on the
+falling edge:
+
+=====================  ========
+Check                  Margin
+=====================  ========
+Setup at the SDRAM     2.92 ns
+Hold at the SDRAM      1.28 ns
+Setup at the FPGA      0.33 ns
+Hold at the FPGA       0.47 ns
+=====================  ========
+
+The read margins are thin because the FPGA's clock-to-pad spread (2 ns,
+assumed) counts twice. On grade 7 they will be thinner still. When the real
+figures are known, you should set the phase from this table again, and the
+read latency (7 cycles) must be checked against the chosen edge.
+
+Ports
+-----
+
+=======================  ====  ======  ============  ===========================================
+Port                     Dir   Width   Clock         Function
+=======================  ====  ======  ============  ===========================================
+``clk_core``             in    1                     core clock, 90 MHz
+``rst_core``             in    1       core          core reset, released synchronously
+``frm_valid``            in    1       core          a frame word is offered
+``frm_tag``              in    2       core          1 first header word, 2 last word, 3 abort
+``frm_data``             in    32      core          frame word
+``frm_ready``            out   1       core          the word is taken when valid and ready
+``ring_free``            out   9       core          frames the sequencer may still fire
+``ring_reserve``         in    1       core          one pulse at each fire
+``lost_pending``         out   1       core          an SDRAM reset has happened since
+                                                     ``lost_taken``
+``lost_taken``           in    1       core          clears ``lost_pending``
+``sdram_ready``          out   1       core          the SDRAM is initialized
+``clk_sdram``            in    1                     133.33 MHz
+``clk_sdram_shifted``    in    1                     the same clock, 4.92 ns later, for the
+                                                     clock pin only
+``rst_sdram``            in    1       SDRAM         SDRAM-domain reset
+``ring_error``           out   1       SDRAM         sticky: a word or release the protocol does
+                                                     not allow; cleared by an SDRAM reset
+``sdram_*``              pins                        clock, CKE, CS#, RAS#, CAS#, WE#, BA, A,
+                                                     DQM and DQ as in :doc:`interface`
+``clk_usb``              in    1                     bridge clock, 100 MHz
+``rst_usb``              in    1       bridge        bridge-domain reset
+``up_valid``             out   1       bridge        a frame word is offered to the bridge
+``up_tag``               out   2       bridge        as ``frm_tag``; 3 means the frame was cut
+                                                     by an SDRAM reset
+``up_data``              out   32      bridge        frame word
+``up_ready``             in    1       bridge        the word is taken when valid and ready
+=======================  ====  ======  ============  ===========================================
+
+The framer may abandon a frame only with an abort word, and after a refused
+word it must send nothing but an abort. The framer need not set header bit
+6 itself, because the ring sets it.
+
+Clock crossings
+---------------
+
+=====================  ====================  ======================================================
+From, to               Signal                Synchronizer
+=====================  ====================  ======================================================
+core, SDRAM            frame and sync words  dual-clock FIFO, 512 x 35, joint reset
+SDRAM, core            credit count          9-bit Gray count, stepped one a cycle, two flops
+SDRAM, core            initialized           two flops, level
+SDRAM, core            SDRAM reset toggle    two flops, toggle
+SDRAM, bridge          frame words           dual-clock FIFO, 512 x 34, joint reset
+SDRAM, bridge          poll request          two flops, toggle
+bridge, SDRAM          poll answer, count    toggle and 9-bit count held still, two flops each; the
+                                             count is read one cycle after the toggle
+=====================  ====================  ======================================================
+
+None of the crossing registers is reset by a domain reset, so a reset can
+neither invent nor lose a count.
+
+What the models check
+---------------------
+
+Two Murphi models in ``murphi/`` were checked before the RTL was written,
+and ``make model`` runs them again. Every crossing that is not a FIFO is a
+delayed copy that may lag for any time but only shows values its source
+held. Each dual-clock FIFO is a queue with the joint reset of
+``rtl/common/cdc_fifo.v``: a reset of one side holds that side at once, the
+other side holds when it sees the request, and both leave only after both
+have held.
+
+``frame_ring.m`` is the message model: the sequencer, framer and writer in
+the core domain, the ring manager, the reader toward the bridge, both FIFOs,
+the credit and poll crossings and one reset of each domain at any point. It
+runs with a ring of two slots and groups of two (three frames) and with a
+ring of three slots and groups of three (four frames, no bridge reset). It
+checks that no slot is written while it is stored or read while open, that
+the bridge gets only committed frames whole, that frames leave in order
+with every gap explained by an abort or a reset, that a loss is reported by
+the next frame stored, that a header never finds the ring full, and that
+from every state all frames can still settle.
+
+``ring_arbiter.m`` is the SDRAM domain cycle by cycle: the front end, the
+burst buffer, the length table with its registered read, the arbiter with
+its registered requests, the read return pipeline, the pacing tokens,
+refresh, the read FIFO space and the poll, with two slots, frames of three
+words and bursts of two. It checks that writes go only to the open slot and
+reads only to committed slots, that a frame is committed only with every
+word written, that the read FIFO never overflows and that a refresh waits
+at most one burst, with three frames. The check that frames keep leaving
+runs with two frames.
+
+The models found these cases, and the design was changed or the rule
+written down for each:
+
+* A finished frame still in the write FIFO at a core reset is flushed, and
+  so are words accepted after the SDRAM side was reset but before the core
+  side saw the hold. The sync word settles their credits. The decision is
+  that a frame is handed over only when its last word has left the FIFO,
+  and that these frames are lost by the reset.
+* With the loss flag kept in the core domain, a core reset that came
+  before the core side saw an SDRAM reset erased the loss. The ring now
+  sets the header bit itself.
+* The read pointer moved a few cycles after a burst's last word had entered
+  the read FIFO, so a fast bridge could release a frame the ring had not yet
+  counted as sent. The pointers now move with that word.
+* Once the write request was registered for timing, a frame abandoned in
+  the cycle before its request reached the controller had its buffer
+  flushed under a burst. An abandoned frame now keeps its buffer for three
+  cycles.
+* A refresh can wait behind a whole burst, which set the refresh bound.
+
+These decisions were also made along the way: the credit scheme instead of
+a free-slot count (a late copy of a free count can be too high), the poll
+with a held count instead of release pulses (a bridge reset must not lose a
+release, and after an SDRAM reset a stale release must not free a new
+frame), and a fresh poll answer before a restart after any read FIFO hold.
+
+The models leave these out: data values (a word stands for its frame and
+position), more than three or four frames, more than one reset of each
+domain in a run, the SDRAM commands and their timing (the testbench checks
+those), and the time a crossing takes (any lag is allowed, except that a
+FIFO's joint reset is taken as ``cdc_fifo`` describes it). The arbiter
+model has no SDRAM reset, and the pipeline stages of the read parameters
+are folded into two. To stay under five minutes a run, the three-slot run
+has no bridge reset and the arbiter's progress check has two frames.
+
+Tests
+-----
+
+``make -C tests/unit/sdram`` runs the testbench against a behavioural SDR
+SDRAM that checks tRCD, tRP, tRAS, tRFC, tWR, CL3, the initialization, the
+mode word, input setup and hold, page wrap and the refresh interval. Frames
+are 1,008 words in the unit test; the design takes any frame length up to a
+slot. Each test checks every frame bit for bit and in order, every missing
+frame against an abort or a reset, and that ``ring_free`` is back at 256
+once the ring is empty. The cases taken from the models are described in
+``tests/cases/frame_ring/``.
+
+================================  ===========================================================
+Test                              What it does
+================================  ===========================================================
+``stream``                        frames with short random bridge stalls
+``stall``                         bridge stopped until the sequencer holds off, then drained;
+                                  checks the read share (45.4%) and the bus load (70%)
+``core_reset``                    core resets in mid-frame and just after a last word
+``sdram_reset``                   SDRAM reset with frames buffered and one at the bridge;
+                                  checks the abort at the bridge, the header flag and
+                                  ``lost_pending``
+``usb_reset``                     two bridge resets in mid-frame
+``cx_core_reset_tail``            core reset with a finished frame in the write FIFO
+``cx_sdram_reset_mid_frame``      SDRAM reset while a frame is taken at the port
+``cx_sdram_then_core``            SDRAM reset, core reset 30 ns later
+``cx_usb_reset_in_burst``         bridge reset during a read burst
+``cx_abandon_with_request``       frames aborted around the first burst boundary
+================================  ===========================================================

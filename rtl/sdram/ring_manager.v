@@ -1,0 +1,465 @@
+// Frame ring manager
+module ring_manager #(
+    parameter BURST = 256
+) (
+    input  wire        clk,
+    input  wire        rst,
+
+    input  wire        in_valid,
+    input  wire [34:0] in_data,
+    output wire        in_ready,
+    input  wire        in_hold,
+
+    output reg         out_valid = 1'b0,
+    output reg  [33:0] out_data = 34'd0,
+    input  wire        out_hold,
+    input  wire [9:0]  out_level,
+
+    output reg  [8:0]  credit_gray = 9'd0,
+    output reg         loss_toggle = 1'b0,
+    output reg         poll_request = 1'b0,
+    input  wire        poll_answer,
+    input  wire [8:0]  taken_held,
+    output wire        protocol_error,
+
+    input  wire        ready,
+    output reg         write_request = 1'b0,
+    output wire [23:0] write_address,
+    output reg  [8:0]  write_length = 9'd0,
+    input  wire        write_busy,
+    input  wire        write_pop,
+    output reg  [31:0] write_word = 32'd0,
+    output wire        read_request,
+    output wire [23:0] read_address,
+    output wire [8:0]  read_length,
+    input  wire        read_busy,
+    input  wire        read_start,
+    input  wire        read_valid,
+    input  wire        read_last,
+    input  wire [31:0] read_word
+);
+    localparam TAG_FIRST = 2'd1, TAG_LAST = 2'd2, TAG_ABORT = 2'd3;
+    localparam F_IDLE = 2'd0, F_OPEN = 2'd1, F_DRAIN = 2'd2, F_ABANDON = 2'd3;
+    localparam R_RUN = 2'd0, R_DRAIN = 2'd1, R_ASK = 2'd2;
+
+    // sticky protocol errors, kept until an SDRAM reset
+    reg front_error = 1'b0;
+    reg release_error = 1'b0;
+    assign protocol_error = front_error || release_error;
+
+    // ring counters, slot = count modulo 256
+    reg  [8:0] write_count = 9'd0;
+    reg  [8:0] read_count = 9'd0;
+    reg  [8:0] release_count = 9'd0;
+    reg        ring_full = 1'b0;
+    reg        just_committed = 1'b0;
+
+    // front end
+
+    reg  [1:0]  front = F_IDLE;
+    reg         expect_sync = 1'b1;
+    reg         fresh = 1'b1;
+    reg  [8:0]  next_seq = 9'd0;
+    reg  [15:0] frame_words = 16'd0;
+    reg  [14:0] write_offset = 15'd0;
+    reg         carry_flag = 1'b0;
+    reg         flag_bit_set = 1'b0;
+    reg         flag_due = 1'b0;
+    reg         abort_credit = 1'b0;
+    reg         overflow = 1'b0;
+
+    // word buffer for write bursts
+    reg  [31:0] buffer [0:511];
+    reg  [8:0]  buffer_head = 9'd0;
+    reg  [8:0]  buffer_tail = 9'd0;
+    reg  [9:0]  buffer_count = 10'd0;
+    reg         buffer_space = 1'b1;
+    reg         buffer_empty = 1'b1;
+
+    // Stage each word in a register to keep the FIFO's block RAM output off
+    // the decision logic. A hold empties the stage along with the FIFO.
+    reg         stage_valid = 1'b0;
+    reg  [31:0] stage = 32'd0;
+    reg         take;
+    reg         below_limit = 1'b1;
+
+    assign in_ready = !rst && ready && !in_hold && (!stage_valid || take);
+
+    // decode the tag on the way into the stage
+    reg is_sync = 1'b0, is_first = 1'b0, is_last = 1'b0, is_abort = 1'b0, is_data = 1'b0;
+    always @(posedge clk)
+        if (rst || in_hold) stage_valid <= 1'b0;
+        else if (in_ready) begin
+            stage_valid <= in_valid;
+            stage       <= in_data[31:0];
+            is_sync     <= in_data[34];
+            is_first    <= !in_data[34] && in_data[33:32] == TAG_FIRST;
+            is_last     <= !in_data[34] && in_data[33:32] == TAG_LAST;
+            is_abort    <= !in_data[34] && in_data[33:32] == TAG_ABORT;
+            is_data     <= !in_data[34] && in_data[33:32] == 2'd0;
+        end
+
+    wire word_valid = stage_valid && !in_hold && !rst;
+
+    // accept a word when the front end can use it
+    always @* begin
+        take = 1'b0;
+        if (word_valid)
+            if (expect_sync || is_sync)
+                take = 1'b1;
+            else case (front)
+                F_IDLE:  take = !is_first || (!ring_full && !just_committed);
+                F_OPEN:  take = !is_first && buffer_space;
+                default: take = 1'b0;
+            endcase
+    end
+
+    wire take_sync  = take && is_sync && expect_sync;
+    wire take_frame = take && !is_sync && !expect_sync;
+    wire opening    = take_frame && front == F_IDLE && is_first;
+    wire room       = !overflow && below_limit;
+    wire adding     = take_frame && front == F_OPEN && (is_data || is_last) && room;
+    wire ending     = take_frame && (is_last || is_abort);
+
+    // a slot takes 32,768 words; the flag is set a word ahead
+    always @(posedge clk)
+        below_limit <= front == F_IDLE
+                       || (frame_words != 16'd32768 && !(frame_words == 16'd32767 && adding));
+
+    // set the lost flag in header word 2 and keep word 7, the XOR check, in step
+    reg  [31:0] stored_word;
+    always @* begin
+        stored_word = stage;
+        if (carry_flag && frame_words == 16'd2) stored_word[6] = 1'b1;
+        if (carry_flag && frame_words == 16'd7 && !flag_bit_set) stored_word[6] = !stage[6];
+    end
+
+    wire push = opening || adding;
+
+    // credit sources of this cycle
+    reg        credit_jump;
+    reg  [8:0] credit_add;
+    reg  [8:0] release_add;
+    wire pop  = write_pop;
+
+    always @(posedge clk) begin
+        if (push) buffer[buffer_tail] <= stored_word;
+        if (pop)  write_word <= buffer[buffer_head];
+    end
+
+    wire commit = front == F_DRAIN && buffer_empty && !write_busy;
+
+    // The full flag trails the counters by a cycle, so no header is taken in
+    // the cycle after a commit. A release seen late is safe.
+    always @(posedge clk) begin
+        ring_full      <= !rst && write_count - release_count == 9'd256;
+        just_committed <= commit;
+    end
+
+    // A write request reaches the controller three cycles after the state it
+    // was drawn from, so an abandoned frame keeps its buffer until every
+    // request raised for it has run out.
+    reg  [1:0] abandon_age = 2'd0;
+    always @(posedge clk)
+        if (front != F_ABANDON)       abandon_age <= 2'd0;
+        else if (abandon_age != 2'd3) abandon_age <= abandon_age + 1'b1;
+    wire drop = front == F_ABANDON && abandon_age == 2'd3 && !write_busy;
+
+    always @(posedge clk)
+        if (rst) begin
+            front        <= F_IDLE;
+            expect_sync  <= 1'b1;
+            fresh        <= 1'b1;
+            buffer_head  <= 9'd0;
+            buffer_tail  <= 9'd0;
+            buffer_count <= 10'd0;
+            buffer_space <= 1'b1;
+            buffer_empty <= 1'b1;
+            write_count  <= 9'd0;
+            overflow     <= 1'b0;
+            abort_credit <= 1'b0;
+            carry_flag   <= 1'b0;
+            front_error  <= 1'b0;
+        end else begin
+            // buffer pointers
+            if (push) buffer_tail <= buffer_tail + 1'b1;
+            if (pop)  buffer_head <= buffer_head + 1'b1;
+            // the count trails the pointers by a cycle, the buffer never fills
+            buffer_count <= {1'b0, buffer_tail - buffer_head};
+            buffer_empty <= buffer_tail == buffer_head;
+            buffer_space <= buffer_count < 10'd506;
+
+            // frame numbers
+            if (take_sync) begin
+                expect_sync <= 1'b0;
+                fresh       <= 1'b0;
+                next_seq    <= stage[8:0];
+            end
+            if (ending) next_seq <= next_seq + 1'b1;
+
+            // only a sync word is expected after a hold
+            if (take && is_sync != expect_sync) front_error <= 1'b1;
+
+            case (front)
+            F_IDLE: begin
+                // prepare the next frame while none is open
+                frame_words  <= 16'd1;
+                write_offset <= 15'd0;
+                carry_flag   <= flag_due;
+                overflow     <= 1'b0;
+                if (opening) front <= F_OPEN;
+                else if (take_frame && (is_data || is_last)) front_error <= 1'b1;
+            end
+            F_OPEN:
+                if (in_hold) begin
+                    // a core reset cut the frame; its sync word settles the credit
+                    front        <= F_ABANDON;
+                    abort_credit <= 1'b0;
+                end else if (word_valid && is_first) begin
+                    front_error  <= 1'b1;
+                    front        <= F_ABANDON;
+                    abort_credit <= 1'b1;
+                end else if (take_frame) begin
+                    if (adding) frame_words <= frame_words + 1'b1;
+                    if (adding && frame_words == 16'd2) flag_bit_set <= stage[6];
+                    if (is_abort || (is_last && !adding)) begin
+                        front        <= F_ABANDON;
+                        abort_credit <= 1'b1;
+                    end else if (is_last)
+                        front <= F_DRAIN;
+                    else if (!adding)
+                        overflow <= 1'b1;
+                end
+            F_DRAIN:
+                if (commit) begin
+                    write_count <= write_count + 1'b1;
+                    front       <= F_IDLE;
+                end
+            F_ABANDON:
+                if (drop) begin
+                    buffer_head  <= buffer_tail;
+                    buffer_count <= 10'd0;
+                    buffer_empty <= 1'b1;
+                    front        <= F_IDLE;
+                    abort_credit <= 1'b0;
+                end
+            endcase
+
+            if (pop) write_offset <= write_offset + 1'b1;
+            if (in_hold) expect_sync <= 1'b1;
+        end
+
+    // commit records the frame length
+    reg  [14:0] length_table [0:255];
+    always @(posedge clk)
+        if (commit) length_table[write_count[7:0]] <= frame_words[14:0] - 1'b1;
+
+    // request a full burst, or the rest of a finished frame; a request that
+    // arrives a cycle late is harmless because only the controller pops
+    always @(posedge clk) begin
+        write_request <= !rst && ((front == F_OPEN && buffer_count >= BURST)
+                                  || (front == F_DRAIN && buffer_count != 10'd0));
+        write_length  <= buffer_count >= BURST ? BURST[8:0] : buffer_count[8:0];
+    end
+    assign write_address = {1'b0, write_count[7:0], write_offset};
+
+    // read side
+
+    reg  [1:0]  resync = R_DRAIN;
+    reg  [14:0] read_offset = 15'd0;
+    reg  [15:0] frame_length = 16'd0;
+    reg  [14:0] frame_last = 15'd0;
+    reg  [14:0] length_word = 15'd0;
+
+    // Length table read port and the burst parameters, registered stage by
+    // stage. A request waits until every stage has seen the current pointers.
+    reg  [14:0] length_q = 15'd0;
+    reg  [15:0] length_next = 16'd0;
+    reg  [15:0] remaining = 16'd0;
+    reg  [8:0]  burst_next = 9'd0;
+    reg  [16:0] pace_cost = 17'd0;
+    reg         pace_ok = 1'b0;
+    reg         room_ok = 1'b0;
+    reg  [9:0]  level_q = 10'd0;
+    reg  [2:0]  settle = 3'd0;
+    wire        moving;
+
+    // Pace reads to 109/240 of the SDRAM word rate, 1.94 Gb/s, so that reads
+    // and 1.05 Gb/s of writes stay inside 70% of the bus while a backlog drains.
+    localparam PACE_CAP = 240 * BURST * 2;
+    reg  [16:0] pace = 17'd0;
+
+    always @(posedge clk) begin
+        length_word <= length_table[read_count[7:0]];
+        length_q    <= length_word;
+        length_next <= read_offset == 15'd0 ? {1'b0, length_q} + 1'b1 : frame_length;
+        remaining   <= length_next - {1'b0, read_offset};
+        burst_next  <= remaining >= BURST ? BURST[8:0] : remaining[8:0];
+        pace_cost   <= {burst_next, 8'd0} - {4'd0, burst_next, 4'd0};
+        pace_ok     <= pace >= pace_cost;
+        level_q     <= out_level;
+        room_ok     <= {1'b0, level_q} + {2'd0, burst_next} <= 11'd512;
+
+        if (rst || read_start || moving || read_count == write_count)
+            settle <= 3'd0;
+        else if (settle != 3'd7)
+            settle <= settle + 1'b1;
+    end
+
+    // settle is held at zero while the ring is empty and whenever a pointer moves
+    assign read_request = resync == R_RUN && !read_busy && settle == 3'd7 && pace_ok && room_ok;
+    assign read_length  = burst_next;
+    assign read_address = {1'b0, read_count[7:0], read_offset};
+
+    always @(posedge clk)
+        if (rst)
+            pace <= 17'd0;
+        else if (read_start)
+            pace <= pace - pace_cost + 17'd109;
+        else if (pace < PACE_CAP)
+            pace <= pace + 17'd109;
+
+    // tag the returned words and move the read pointers with the burst's last word
+    reg  [14:0] return_offset = 15'd0;
+    wire        return_last = return_offset == frame_last;
+    wire [1:0]  return_tag = return_offset == 15'd0 ? TAG_FIRST : return_last ? TAG_LAST : 2'd0;
+
+    // one register toward the FIFO, whose space was reserved before the burst
+    always @(posedge clk) begin
+        out_valid <= !rst && read_valid && resync == R_RUN;
+        out_data  <= {return_tag, read_word};
+    end
+
+    // release poll
+
+    wire       answer_seen;
+    wire [8:0] taken_seen;
+    reg        answer_late = 1'b0;
+    sync_bit #(.WIDTH(10)) from_reader (
+        .clk(clk), .rst(1'b0), .d({poll_answer, taken_held}), .q({answer_seen, taken_seen})
+    );
+
+    // sample the count a cycle after its answer arrives
+    always @(posedge clk) answer_late <= answer_seen;
+    wire answered = answer_late == poll_request;
+
+    reg        awaiting = 1'b0;
+    reg  [8:0] taken_applied = 9'd0;
+    reg        baseline = 1'b0;
+    wire       ask = !awaiting && !out_hold && !rst
+                     && ((resync == R_DRAIN && !read_busy) || (resync == R_RUN && read_count != release_count));
+    wire       arrive = awaiting && answered;
+    wire [8:0] released = taken_seen - taken_applied;
+
+    // check each release against the frames sent, a cycle later
+    reg        release_check = 1'b0;
+    reg  [8:0] released_q = 9'd0;
+    reg  [8:0] sent_q = 9'd0;
+    always @(posedge clk) begin
+        release_check <= arrive && baseline && !rst;
+        released_q    <= released;
+        sent_q        <= read_count - release_count;
+        if (rst)                                        release_error <= 1'b0;
+        else if (release_check && released_q > sent_q) release_error <= 1'b1;
+    end
+    assign moving = (read_valid && read_last) || (arrive && resync == R_ASK);
+
+    always @* begin
+        release_add = arrive && baseline ? released : 9'd0;
+    end
+
+    always @(posedge clk) begin
+        if (ask) poll_request <= !poll_request;
+
+        if (rst) begin
+            resync        <= R_DRAIN;
+            awaiting      <= poll_request != answer_late;
+            baseline      <= 1'b0;
+            read_count    <= 9'd0;
+            release_count <= 9'd0;
+            read_offset   <= 15'd0;
+        end else begin
+            if (ask)         awaiting <= 1'b1;
+            else if (arrive) awaiting <= 1'b0;
+
+            if (read_start && read_offset == 15'd0) begin
+                frame_length <= length_next;
+                frame_last   <= length_next[14:0] - 1'b1;
+            end
+            if (read_start) return_offset <= read_offset;
+
+            if (read_valid) begin
+                return_offset <= return_offset + 1'b1;
+                if (read_last) begin
+                    if (return_last) begin
+                        read_offset <= 15'd0;
+                        read_count  <= read_count + 1'b1;
+                    end else
+                        read_offset <= return_offset + 1'b1;
+                end
+            end
+
+            if (arrive) begin
+                if (baseline) release_count <= release_count + released;
+                taken_applied <= taken_seen;
+                if (resync == R_ASK) begin
+                    // restart from the oldest frame the bridge has not taken
+                    baseline    <= 1'b1;
+                    read_count  <= release_count + (baseline ? released : 9'd0);
+                    read_offset <= 15'd0;
+                    resync      <= R_RUN;
+                end
+            end
+            if (ask && resync == R_DRAIN) resync <= R_ASK;
+            if (out_hold) resync <= R_DRAIN;
+        end
+    end
+
+    // credits toward the core, stepped one at a time through a Gray code
+
+    always @* begin
+        credit_jump = take_sync && fresh;
+        credit_add  = {8'd0, drop && abort_credit}
+                    + {8'd0, take_frame && front == F_IDLE && (is_last || is_abort)};
+    end
+
+    // Apply the credits two cycles later, which only delays them: first
+    // register the sources, then sum them, then move the target.
+    reg       jump_q = 1'b0, gap_q = 1'b0;
+    reg [8:0] sync_value = 9'd0, seq_q = 9'd0;
+    reg [8:0] add_q = 9'd0, release_q = 9'd0;
+    reg       jump_r = 1'b0;
+    reg [8:0] jump_value = 9'd0, add_r = 9'd0, release_r = 9'd0;
+    reg [8:0] credit_target = 9'd0;
+    reg [8:0] credit_count = 9'd0;
+    always @(posedge clk) begin
+        jump_q     <= credit_jump;
+        gap_q      <= take_sync && !fresh;
+        sync_value <= stage[8:0];
+        seq_q      <= next_seq;
+        add_q      <= credit_add;
+        release_q  <= release_add;
+
+        jump_r     <= jump_q;
+        jump_value <= sync_value;
+        add_r      <= add_q + (gap_q ? sync_value - seq_q : 9'd0);
+        release_r  <= release_q;
+
+        credit_target <= (jump_r ? jump_value : credit_target + add_r) + release_r;
+        if (credit_count != credit_target) credit_count <= credit_count + 1'b1;
+        credit_gray <= credit_count ^ (credit_count >> 1);
+    end
+
+    // lost flag: every SDRAM reset after the first initialization
+    reg powered = 1'b0;
+    reg rst_last = 1'b0;
+    always @(posedge clk) begin
+        rst_last <= rst;
+        if (ready) powered <= 1'b1;
+        if (rst && !rst_last && powered) begin
+            loss_toggle <= !loss_toggle;
+            flag_due    <= 1'b1;
+        end else if (commit && carry_flag)
+            flag_due <= 1'b0;
+    end
+endmodule

@@ -1,0 +1,254 @@
+// SDR SDRAM burst controller
+module sdram_ctrl #(
+    parameter INIT_CYCLES    = 26667,
+    parameter REFRESH_CYCLES = 1000,
+    parameter READ_LATENCY   = 7
+) (
+    input  wire        clk,
+    input  wire        rst,
+    output reg         ready = 1'b0,
+
+    input  wire        write_request,
+    input  wire [23:0] write_address,
+    input  wire [8:0]  write_length,
+    output reg         write_busy = 1'b0,
+    output wire        write_pop,
+    input  wire [31:0] write_word,
+
+    input  wire        read_request,
+    input  wire [23:0] read_address,
+    input  wire [8:0]  read_length,
+    output reg         read_busy = 1'b0,
+    output wire        read_start,
+    output reg         read_valid = 1'b0,
+    output reg         read_last = 1'b0,
+    output reg  [31:0] read_word = 32'd0,
+
+    output reg         cke = 1'b0,
+    output reg  [3:0]  command = 4'b1111,
+    output reg  [1:0]  bank = 2'd0,
+    output reg  [12:0] address = 13'd0,
+    output reg  [3:0]  dqm = 4'hF,
+    output reg  [31:0] dq_out = 32'd0,
+    output reg         dq_oe = 1'b0,
+    input  wire [31:0] dq_in
+);
+    // commands as {cs_n, ras_n, cas_n, we_n}
+    localparam CMD_INHIBIT   = 4'b1111, CMD_NOP = 4'b0111, CMD_ACTIVE = 4'b0011,
+               CMD_READ      = 4'b0101, CMD_WRITE = 4'b0100, CMD_STOP = 4'b0110,
+               CMD_PRECHARGE = 4'b0010, CMD_REFRESH = 4'b0001, CMD_MODE = 4'b0000;
+
+    // CL3, sequential, full-page bursts for reads and writes
+    localparam [12:0] MODE_WORD = 13'b000_0_00_011_0_111;
+
+    // cycles at 7.5 ns: tRCD, tRP 15 ns, tRAS 37 ns, tRFC 60 ns, tWR and tMRD 2 cycles
+    localparam T_RP = 2, T_RAS = 5, T_RFC = 8, T_MRD = 2;
+
+    localparam S_POWER = 4'd0, S_INIT_PRE = 4'd1, S_INIT_REF1 = 4'd2, S_INIT_REF2 = 4'd3,
+               S_INIT_MODE = 4'd4, S_IDLE = 4'd5, S_RCD = 4'd6, S_WRITE = 4'd7,
+               S_STOP = 4'd8, S_READ = 4'd9, S_PRECHARGE = 4'd10, S_DRAIN = 4'd11,
+               S_WAIT = 4'd12;
+
+    reg [3:0]  state = S_POWER;
+    reg [3:0]  after_wait = S_IDLE;
+    reg [14:0] wait_count = 15'd0;
+    reg [8:0]  column = 9'd0;
+    reg [8:0]  beats_left = 9'd0;
+    reg        first_beat = 1'b0;
+    wire       last_beat = beats_left == 9'd0;
+    reg [2:0]  ras_age = 3'd0;
+    reg        writing = 1'b0;
+
+    // refresh timer
+    reg [9:0] refresh_timer = 10'd0;
+    reg       refresh_due = 1'b0;
+    wire      refresh_take;
+
+    always @(posedge clk)
+        if (rst || !ready) begin
+            refresh_timer <= 10'd0;
+            refresh_due   <= 1'b0;
+        end else begin
+            if (refresh_timer == REFRESH_CYCLES - 1) refresh_timer <= 10'd0;
+            else                                     refresh_timer <= refresh_timer + 1'b1;
+            if (refresh_timer == REFRESH_CYCLES - 1) refresh_due <= 1'b1;
+            else if (refresh_take)                   refresh_due <= 1'b0;
+        end
+
+    // Rank the requests a cycle ahead. A request that has just dropped may
+    // still start its burst, which the ring side tolerates.
+    reg  want_refresh = 1'b0, want_write = 1'b0, want_read = 1'b0;
+    always @(posedge clk) begin
+        want_refresh <= refresh_due;
+        want_write   <= !refresh_due && write_request;
+        want_read    <= !refresh_due && !write_request && read_request;
+    end
+
+    reg  idle = 1'b0;
+    assign refresh_take = idle && want_refresh;
+    wire write_take = idle && want_write;
+    wire read_take  = idle && want_read;
+    assign read_start = read_take;
+
+    // The buffer word appears one cycle after its pop, so pop one beat ahead.
+    assign write_pop = (state == S_RCD && writing) || (state == S_WRITE && !last_beat);
+
+    // age of the open row, for tRAS
+    always @(posedge clk)
+        if (state == S_IDLE)      ras_age <= 3'd0;
+        else if (ras_age != 3'd7) ras_age <= ras_age + 1'b1;
+
+    // read capture marks, one per beat, aligned with the returned data
+    reg [READ_LATENCY-1:0] capture = {READ_LATENCY{1'b0}};
+    reg [READ_LATENCY-1:0] capture_last = {READ_LATENCY{1'b0}};
+    wire read_beat = state == S_READ;
+
+    always @(posedge clk)
+        if (rst) begin
+            capture      <= {READ_LATENCY{1'b0}};
+            capture_last <= {READ_LATENCY{1'b0}};
+            read_valid   <= 1'b0;
+            read_last    <= 1'b0;
+        end else begin
+            capture      <= {capture[READ_LATENCY-2:0], read_beat};
+            capture_last <= {capture_last[READ_LATENCY-2:0], read_beat && last_beat};
+            read_valid   <= capture[READ_LATENCY-1];
+            read_last    <= capture_last[READ_LATENCY-1];
+            read_word    <= dq_in;
+        end
+
+    // command sequencer
+    always @(posedge clk)
+        if (rst) begin
+            state      <= S_POWER;
+            idle       <= 1'b0;
+            wait_count <= INIT_CYCLES[14:0];
+            ready      <= 1'b0;
+            cke        <= 1'b1;
+            command    <= CMD_INHIBIT;
+            dqm        <= 4'hF;
+            dq_oe      <= 1'b0;
+            write_busy <= 1'b0;
+            read_busy  <= 1'b0;
+            writing    <= 1'b0;
+        end else begin
+            command    <= CMD_NOP;
+            dq_oe      <= 1'b0;
+            dqm        <= 4'hF;
+
+            case (state)
+            // power-up wait, then precharge all, two refreshes, mode
+            S_POWER: begin
+                cke     <= 1'b1;
+                command <= CMD_INHIBIT;
+                if (wait_count == 15'd0) state <= S_INIT_PRE;
+                else                     wait_count <= wait_count - 1'b1;
+            end
+            S_INIT_PRE: begin
+                command     <= CMD_PRECHARGE;
+                address[10] <= 1'b1;
+                wait_count  <= T_RP - 1;
+                after_wait  <= S_INIT_REF1;
+                state       <= S_WAIT;
+            end
+            S_INIT_REF1, S_INIT_REF2: begin
+                command    <= CMD_REFRESH;
+                wait_count <= T_RFC - 1;
+                after_wait <= state == S_INIT_REF1 ? S_INIT_REF2 : S_INIT_MODE;
+                state      <= S_WAIT;
+            end
+            S_INIT_MODE: begin
+                command    <= CMD_MODE;
+                bank       <= 2'd0;
+                address    <= MODE_WORD;
+                wait_count <= T_MRD - 1;
+                after_wait <= S_IDLE;
+                state      <= S_WAIT;
+            end
+
+            // pick refresh, then write, then read
+            S_IDLE: begin
+                ready <= 1'b1;
+                if (refresh_take || write_take || read_take) idle <= 1'b0;
+                if (refresh_take) begin
+                    command    <= CMD_REFRESH;
+                    wait_count <= T_RFC - 1;
+                    after_wait <= S_IDLE;
+                    state      <= S_WAIT;
+                end else if (write_take || read_take) begin
+                    command    <= CMD_ACTIVE;
+                    bank       <= write_take ? write_address[10:9] : read_address[10:9];
+                    address    <= write_take ? write_address[23:11] : read_address[23:11];
+                    beats_left <= (write_take ? write_length : read_length) - 1'b1;
+                    column     <= write_take ? write_address[8:0] : read_address[8:0];
+                    first_beat <= 1'b1;
+                    writing    <= write_take;
+                    write_busy <= write_take;
+                    read_busy  <= read_take;
+                    state      <= S_RCD;
+                end
+            end
+
+            // column with auto precharge off
+            S_RCD: begin
+                address <= {4'd0, column};
+                state   <= writing ? S_WRITE : S_READ;
+            end
+
+            S_WRITE: begin
+                command    <= first_beat ? CMD_WRITE : CMD_NOP;
+                dq_out     <= write_word;
+                dq_oe      <= 1'b1;
+                dqm        <= 4'h0;
+                first_beat <= 1'b0;
+                beats_left <= beats_left - 1'b1;
+                if (last_beat) state <= S_STOP;
+            end
+            S_STOP: begin
+                command <= CMD_STOP;
+                state   <= S_PRECHARGE;
+            end
+
+            S_READ: begin
+                command    <= first_beat ? CMD_READ : CMD_NOP;
+                dqm        <= 4'h0;
+                first_beat <= 1'b0;
+                beats_left <= beats_left - 1'b1;
+                if (last_beat) state <= S_PRECHARGE;
+            end
+
+            // close the row once tRAS has passed; for reads this also ends the burst
+            S_PRECHARGE: begin
+                dqm <= writing ? 4'hF : 4'h0;
+                if (ras_age >= T_RAS - 1) begin
+                    command     <= CMD_PRECHARGE;
+                    address[10] <= 1'b0;
+                    wait_count  <= T_RP - 1;
+                    after_wait  <= writing ? S_IDLE : S_DRAIN;
+                    state       <= S_WAIT;
+                end
+            end
+
+            // hold until the last read word has been returned
+            S_DRAIN:
+                if (capture == {READ_LATENCY{1'b0}} && !read_valid) begin
+                    read_busy <= 1'b0;
+                    state     <= S_IDLE;
+                    idle      <= 1'b1;
+                end
+
+            S_WAIT: begin
+                if (wait_count == 15'd0) begin
+                    state <= after_wait;
+                    if (after_wait == S_IDLE) begin
+                        write_busy <= 1'b0;
+                        idle       <= 1'b1;
+                    end
+                end else
+                    wait_count <= wait_count - 1'b1;
+            end
+
+            default: state <= S_POWER;
+            endcase
+        end
+endmodule

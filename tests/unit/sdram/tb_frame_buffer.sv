@@ -1,0 +1,570 @@
+// Frame buffer testbench
+`timescale 1ps / 1ps
+module tb_frame_buffer;
+    // short frames for the unit test; the design takes any length up to a slot
+    parameter PAYLOAD = 1000;
+    localparam FRAME = 8 + PAYLOAD;
+    localparam GROUP = 2;
+
+    // clocks: core 90 MHz, SDRAM 133.33 MHz and its forwarded copy, bridge 100 MHz
+    reg clk_core = 0, clk_sdram = 0, clk_shifted = 0, clk_usb = 0;
+    always #5556 clk_core = ~clk_core;
+    always #3750 clk_sdram = ~clk_sdram;
+    initial begin
+        #4922;
+        forever #3750 clk_shifted = ~clk_shifted;
+    end
+    always #5000 clk_usb = ~clk_usb;
+
+    // resets through the project's synchronizers
+    reg  core_req = 1, sdram_req = 1, usb_req = 1;
+    wire rst_core, rst_sdram, rst_usb;
+    reset_sync core_reset  (.clk(clk_core),  .rst_in(core_req),  .rst_out(rst_core));
+    reset_sync sdram_reset (.clk(clk_sdram), .rst_in(sdram_req), .rst_out(rst_sdram));
+    reset_sync usb_reset   (.clk(clk_usb),   .rst_in(usb_req),   .rst_out(rst_usb));
+
+    // frame port, sequencer and bridge signals
+    reg         frm_valid = 0;
+    reg  [1:0]  frm_tag = 0;
+    reg  [31:0] frm_data = 0;
+    wire        frm_ready, lost_pending, sdram_ready, ring_error;
+    reg         lost_taken = 0;
+    wire [8:0]  ring_free;
+    reg         ring_reserve = 0;
+    wire        up_valid;
+    wire [1:0]  up_tag;
+    wire [31:0] up_data;
+    reg         up_ready = 0;
+
+    wire        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+    wire [1:0]  sdram_ba;
+    wire [12:0] sdram_a;
+    wire [3:0]  sdram_dqm;
+    wire [31:0] sdram_dq;
+
+    frame_buffer dut (
+        .clk_core(clk_core), .rst_core(rst_core),
+        .frm_valid(frm_valid), .frm_tag(frm_tag), .frm_data(frm_data), .frm_ready(frm_ready),
+        .lost_pending(lost_pending), .lost_taken(lost_taken),
+        .ring_free(ring_free), .ring_reserve(ring_reserve), .sdram_ready(sdram_ready),
+        .clk_sdram(clk_sdram), .rst_sdram(rst_sdram), .clk_sdram_shifted(clk_shifted),
+        .ring_error(ring_error),
+        .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
+        .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
+        .sdram_ba(sdram_ba), .sdram_a(sdram_a), .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq),
+        .clk_usb(clk_usb), .rst_usb(rst_usb),
+        .up_valid(up_valid), .up_tag(up_tag), .up_data(up_data), .up_ready(up_ready)
+    );
+
+    // The clock and every input reach the SDRAM through the same output delay,
+    // so only the read data is shifted, by the output delay and the board
+    // trace back (the middle of the budget's figures).
+    sdram_model #(.T_SHIFT(5200.0 + 700.0)) sdram (
+        .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
+        .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a),
+        .dqm(sdram_dqm), .dq(sdram_dq)
+    );
+
+    // ------------------------------------------------------------------
+    // bookkeeping per pulse
+
+    localparam MAX_PULSES = 4096;
+    reg        fired_at   [0:MAX_PULSES-1];
+    reg        whole_at   [0:MAX_PULSES-1];   // last word taken at the port
+    reg        excused    [0:MAX_PULSES-1];   // may be missing because of an abort or reset
+    reg        must_flag  [0:MAX_PULSES-1];
+    realtime   header_at  [0:MAX_PULSES-1];
+    realtime   last_at    [0:MAX_PULSES-1];
+    integer    errors = 0;
+    integer    pulse_count = 0;
+    integer    delivered = 0;
+    integer    last_delivered = -1;
+    integer    held_off = 0;
+    integer    i;
+
+    task automatic fail(input string what);
+        begin
+            errors = errors + 1;
+            if (errors <= 20) $display("FAIL %0t ns: %s", $realtime / 1000, what);
+        end
+    endtask
+
+    initial
+        for (i = 0; i < MAX_PULSES; i = i + 1) begin
+            fired_at[i] = 0;
+            whole_at[i] = 0;
+            excused[i] = 0;
+            must_flag[i] = 0;
+            header_at[i] = 0;
+            last_at[i] = 0;
+        end
+
+    function automatic [31:0] payload_word(input integer pulse, input integer index);
+        payload_word = (pulse * 32'h9E3779B1) ^ (index * 32'h85EBCA77) ^ 32'h5A5A0F0F;
+    endfunction
+
+    function automatic [31:0] header_word(input integer pulse, input integer index);
+        reg [31:0] w [0:6];
+        integer k;
+        begin
+            w[0] = 32'h5041_0108;
+            w[1] = pulse;
+            w[2] = {16'd7, 8'd0, 6'd0, pulse[1:0] & 2'd1};
+            w[3] = PAYLOAD;
+            w[4] = {16'hFFE0, 5'd0, 3'd2, 8'd17};
+            w[5] = pulse * 45000;
+            w[6] = 32'd0;
+            if (index < 7) header_word = w[index];
+            else begin
+                header_word = 32'd0;
+                for (k = 0; k < 7; k = k + 1) header_word = header_word ^ w[k];
+            end
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // sequencer: fire every period, hold off at a group boundary without room
+
+    integer period = 1500;
+    reg     firing = 0;
+    integer group_pos = 0;
+    integer pending [$];
+
+
+    task automatic sequencer;
+        integer count;
+        begin
+            forever begin
+                repeat (period) @(posedge clk_core);
+                if (firing && !rst_core) begin
+                    if (group_pos == 0 && ring_free < GROUP) begin
+                        held_off = held_off + 1;
+                    end else begin
+                        fired_at[pulse_count] = 1;
+                        pending.push_back(pulse_count);
+                        group_pos = (group_pos + 1) % GROUP;
+                        ring_reserve <= 1;
+                        @(posedge clk_core);
+                        ring_reserve <= 0;
+                    end
+                    pulse_count = pulse_count + 1;
+                end
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // framer: words in order, an abandoned frame ends with an abort word.
+    // The framer drives and decides at the falling edge, where frm_ready
+    // already holds the value the next rising edge will see.
+    integer framer_gap = 4;
+    integer abort_every = 0;
+    task automatic framer;
+        integer pulse, index;
+        reg     refused, accepted;
+        begin
+            forever begin
+                @(negedge clk_core);
+                frm_valid = 0;
+                if (pending.size() != 0 && !rst_core) begin
+                    pulse = pending.pop_front();
+                    refused = 0;
+                    for (index = 0; index < FRAME && !refused; index = index + 1) begin
+                        // the framer gives up some frames itself, at words around one burst
+                        if (abort_every != 0 && pulse % abort_every == 1 && index == 254 + (pulse / 2) % 6) begin
+                            excused[pulse] = 1;
+                            refused = 1;
+                            break;
+                        end
+                        frm_valid = 1;
+                        frm_tag   = index == 0 ? 2'd1 : index == FRAME - 1 ? 2'd2 : 2'd0;
+                        frm_data  = index < 8 ? header_word(pulse, index) : payload_word(pulse, index - 8);
+                        #1;
+                        accepted = frm_ready && !rst_core;
+                        if (!accepted) begin
+                            refused = 1;
+                            excused[pulse] = 1;
+                        end else begin
+                            if (index == 0) header_at[pulse] = $realtime;
+                            if (index == FRAME - 1) begin
+                                whole_at[pulse] = 1;
+                                last_at[pulse] = $realtime;
+                            end
+                        end
+                        @(negedge clk_core);
+                        frm_valid = 0;
+                        if (!refused && $urandom_range(0, 99) < framer_gap) @(negedge clk_core);
+                    end
+                    // abort as soon as the port is ready again
+                    while (refused && !rst_core) begin
+                        frm_valid = 1;
+                        frm_tag   = 2'd3;
+                        frm_data  = 32'd0;
+                        #1;
+                        if (frm_ready) refused = 0;
+                        @(negedge clk_core);
+                        frm_valid = 0;
+                    end
+                end
+            end
+        end
+    endtask
+
+    // a core reset drops every frame in the pipeline and restarts the group
+    always @(posedge rst_core) begin
+        group_pos = 0;
+        while (pending.size() > 0) excused[pending.pop_front()] = 1;
+    end
+
+    // ------------------------------------------------------------------
+    // bridge: take words, check every frame bit for bit and in order
+
+    integer  stall_percent = 10;
+    reg      hold_bridge = 0;
+    reg [31:0] words [0:FRAME-1];
+    integer  got = 0;
+    reg      in_frame = 0;
+    integer  cut_frames = 0;
+    realtime sdram_reset_at = 0;
+    integer  flag_owed = 0;
+    integer  out_words = 0;
+
+    always @(posedge clk_usb) begin
+        up_ready <= !hold_bridge && $urandom_range(0, 99) >= stall_percent;
+        if (rst_usb) begin
+            in_frame <= 0;
+            got = 0;
+        end else if (up_valid && up_ready) begin
+            out_words = out_words + 1;
+            case (up_tag)
+            2'd1: begin
+                if (in_frame) fail("header inside a frame at the bridge");
+                in_frame <= 1;
+                words[0] = up_data;
+                got = 1;
+            end
+            2'd0, 2'd2: begin
+                if (!in_frame) fail("word outside a frame at the bridge");
+                else if (got >= FRAME) fail("frame longer than sent");
+                else begin
+                    words[got] = up_data;
+                    got = got + 1;
+                end
+                if (up_tag == 2'd2) begin
+                    in_frame <= 0;
+                    check_frame();
+                end
+            end
+            2'd3: begin
+                in_frame <= 0;
+                got = 0;
+                cut_frames = cut_frames + 1;
+            end
+            endcase
+        end
+    end
+
+    task automatic check_frame;
+        integer pulse, k, skipped;
+        reg [31:0] expect_word;
+        reg        flag;
+        begin
+            pulse = words[1];
+            flag = words[2][6];
+            if (got != FRAME) fail($sformatf("frame %0d has %0d words", pulse, got));
+            else if (pulse < 0 || pulse >= MAX_PULSES || !fired_at[pulse]) fail($sformatf("frame %0d was never fired", pulse));
+            else begin
+                if (pulse <= last_delivered) fail($sformatf("frame %0d repeated or out of order after %0d", pulse, last_delivered));
+                for (k = 0; k < FRAME; k = k + 1) begin
+                    expect_word = k < 8 ? header_word(pulse, k) : payload_word(pulse, k - 8);
+                    if (k == 2 && flag) expect_word[6] = 1'b1;
+                    if (k == 7 && flag) expect_word[6] = !expect_word[6];
+                    if (words[k] !== expect_word) begin
+                        fail($sformatf("frame %0d word %0d is %h, expected %h", pulse, k, words[k], expect_word));
+                        k = FRAME;
+                    end
+                end
+                // every frame skipped must have been aborted or lost to a reset
+                skipped = 0;
+                for (k = last_delivered + 1; k < pulse; k = k + 1)
+                    if (fired_at[k] && !excused[k]) skipped = skipped + 1;
+                if (skipped != 0) fail($sformatf("%0d frames skipped before frame %0d", skipped, pulse));
+                if (flag_owed && header_at[pulse] > sdram_reset_at) begin
+                    if (!flag) fail($sformatf("frame %0d does not report the loss", pulse));
+                    flag_owed = 0;
+                end else if (flag)
+                    fail($sformatf("frame %0d reports a loss that did not happen", pulse));
+                last_delivered = pulse;
+                delivered = delivered + 1;
+            end
+            got = 0;
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // checks that run all the time
+
+    always @(posedge clk_sdram)
+        if (!rst_sdram && dut.ring.manager.ring_full && dut.ring.manager.word_valid
+            && !dut.ring.manager.expect_sync && !dut.ring.manager.in_data[34]
+            && dut.ring.manager.in_data[33:32] == 2'd1 && dut.ring.manager.front == 2'd0)
+            fail("a header waits for a slot: the hold-off let the ring fill");
+
+    // SDRAM data beats, for the bus load during a drain
+    integer beats = 0, read_beats = 0, sdram_cycles = 0;
+    reg     measuring = 0;
+    always @(posedge clk_sdram)
+        if (measuring) begin
+            sdram_cycles = sdram_cycles + 1;
+            if (dut.ring.ctrl.state == 4'd7 || dut.ring.ctrl.state == 4'd9) beats = beats + 1;
+            if (dut.ring.ctrl.state == 4'd9) read_beats = read_beats + 1;
+        end
+
+    // ------------------------------------------------------------------
+    // scenario helpers
+
+    task automatic pulse_reset(input integer domain);
+        begin
+            case (domain)
+            0: begin core_req = 1; #(50000); core_req = 0; end
+            1: begin sdram_req = 1; sdram_reset_at = $realtime; #(50000); sdram_req = 0; end
+            2: begin usb_req = 1; #(50000); usb_req = 0; end
+            endcase
+        end
+    endtask
+
+    // frames whose words were in the buffer may be lost when its SDRAM side resets
+    task automatic excuse_buffered;
+        integer k;
+        begin
+            for (k = last_delivered + 1; k < pulse_count; k = k + 1)
+                if (fired_at[k] && header_at[k] != 0) excused[k] = 1;
+            flag_owed = 1;
+        end
+    endtask
+
+    // a completed frame still in the write FIFO is dropped by a core reset
+    task automatic excuse_recent(input realtime window);
+        integer k;
+        begin
+            for (k = 0; k < pulse_count; k = k + 1)
+                if (fired_at[k] && (!whole_at[k] || $realtime - last_at[k] < window)) excused[k] = 1;
+        end
+    endtask
+
+    task automatic wait_ready;
+        begin
+            while (!sdram_ready) @(posedge clk_core);
+        end
+    endtask
+
+    task automatic drain(input realtime limit);
+        realtime start;
+        integer k, owed;
+        begin
+            firing = 0;
+            hold_bridge = 0;
+            start = $realtime;
+            owed = 1;
+            while (owed && $realtime - start < limit) begin
+                #(1000000);
+                owed = 0;
+                for (k = 0; k < pulse_count; k = k + 1)
+                    if (fired_at[k] && !excused[k] && k > last_delivered) owed = 1;
+            end
+            if (owed) fail("frames still owed at the end");
+            #(200000);
+            if (ring_free != 256) fail($sformatf("ring_free is %0d when the ring is empty", ring_free));
+        end
+    endtask
+
+    // wait for a word of a frame to be in mid-flight at the port
+    task automatic wait_mid_frame;
+        begin
+            @(posedge clk_core);
+            while (!(frm_valid && frm_ready && frm_tag == 2'd0)) @(posedge clk_core);
+        end
+    endtask
+
+    task automatic wait_bridge_mid_frame;
+        begin
+            @(posedge clk_usb);
+            while (!(in_frame && got > 100)) @(posedge clk_usb);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // scenarios
+
+    string  test;
+    integer waited;
+    initial begin
+        if (!$value$plusargs("test=%s", test)) test = "stream";
+        $display("test %s: start", test);
+        fork sequencer(); framer(); join_none
+
+        #(100000);
+        core_req = 0; sdram_req = 0; usb_req = 0;
+        wait_ready();
+        $display("test %s: SDRAM ready at %0t us", test, $realtime / 1000000);
+        firing = 1;
+
+        case (test)
+        "stream": begin
+            #(2000000000);
+            drain(4.0e9);
+        end
+
+        "stall": begin
+            // stop the bridge until the sequencer holds off, then drain
+            // frames at the product's write rate, 1.05 Gb/s
+            period = 2769;
+            hold_bridge = 1;
+            waited = 0;
+            while (held_off < 20 && waited < 1200) begin
+                #(10000000);
+                waited = waited + 1;
+            end
+            $display("test %s: held off %0d times, ring_free %0d", test, held_off, ring_free);
+            if (held_off == 0) fail("the sequencer never held off");
+            hold_bridge = 0;
+            stall_percent = 0;
+            beats = 0; sdram_cycles = 0; measuring = 1;
+            #(1000000000);
+            measuring = 0;
+            $display("test %s: SDRAM data cycles %0d of %0d (%0.1f%%), reads %0.1f%%, while draining", test,
+                     beats, sdram_cycles, beats * 100.0 / sdram_cycles, read_beats * 100.0 / sdram_cycles);
+            // the pacing bucket holds two bursts on top of the 109/240 rate
+            if (read_beats * 240.0 > sdram_cycles * 109.0 + 512 * 240.0) fail("reads above their 45.4% share while draining");
+            if (beats * 1000 > sdram_cycles * 705) fail("SDRAM load above 70% while draining");
+            drain(8.0e9);
+        end
+
+        "core_reset": begin
+            #(300000000);
+            wait_mid_frame();
+            excuse_recent(30000000);
+            pulse_reset(0);
+            #(300000000);
+            // reset right after a frame's last word, then use the port at once
+            @(posedge clk_core);
+            while (!(frm_valid && frm_ready && frm_tag == 2'd2)) @(posedge clk_core);
+            #(20000);
+            excuse_recent(30000000);
+            pulse_reset(0);
+            #(600000000);
+            drain(4.0e9);
+        end
+
+        "sdram_reset": begin
+            up_ready <= 0;
+            stall_percent = 60;
+            #(500000000);
+            wait_bridge_mid_frame();
+            excuse_buffered();
+            pulse_reset(1);
+            waited = 0;
+            while (!lost_pending && waited < 1000) begin #(100000); waited = waited + 1; end
+            if (!lost_pending) fail("lost_pending did not rise after an SDRAM reset");
+            @(posedge clk_core) lost_taken <= 1;
+            @(posedge clk_core) lost_taken <= 0;
+            stall_percent = 10;
+            #(800000000);
+            drain(4.0e9);
+            if (cut_frames == 0) fail("no frame was cut at the bridge");
+        end
+
+        "usb_reset": begin
+            #(300000000);
+            wait_bridge_mid_frame();
+            pulse_reset(2);
+            #(300000000);
+            wait_bridge_mid_frame();
+            pulse_reset(2);
+            #(400000000);
+            drain(4.0e9);
+        end
+
+        // counterexample: a completed frame still in the write FIFO at a core reset
+        "cx_core_reset_tail": begin
+            hold_bridge = 1;
+            #(300000000);
+            // keep the ring side off the FIFO so the frame's tail stays in it
+            @(negedge clk_core);
+            while (!(frm_valid && frm_tag == 2'd0 && frm_data == payload_word(pulse_count - 1, PAYLOAD - 300)))
+                @(negedge clk_core);
+            force dut.ring.in_valid = 1'b0;
+            while (!(frm_valid && frm_ready && frm_tag == 2'd2)) @(negedge clk_core);
+            @(negedge clk_core);
+            excuse_recent(30000000);
+            pulse_reset(0);
+            release dut.ring.in_valid;
+            hold_bridge = 0;
+            #(400000000);
+            drain(4.0e9);
+        end
+
+        // counterexample: an SDRAM reset while a frame is taken at the port
+        "cx_sdram_reset_mid_frame": begin
+            #(300000000);
+            wait_mid_frame();
+            excuse_buffered();
+            pulse_reset(1);
+            #(600000000);
+            drain(4.0e9);
+        end
+
+        // counterexample: an SDRAM reset, then a core reset before the loss is reported
+        "cx_sdram_then_core": begin
+            #(300000000);
+            wait_mid_frame();
+            excuse_buffered();
+            sdram_req = 1;
+            sdram_reset_at = $realtime;
+            #(30000);
+            excuse_recent(30000000);
+            core_req = 1;
+            #(50000);
+            sdram_req = 0;
+            core_req = 0;
+            #(800000000);
+            drain(4.0e9);
+        end
+
+        // counterexample: a frame abandoned while its write request is on the way
+        "cx_abandon_with_request": begin
+            abort_every = 2;
+            period = 1200;
+            hold_bridge = 1;
+            #(1500000000);
+            drain(4.0e9);
+        end
+
+        // counterexample: a bridge reset while a read burst is in flight
+        "cx_usb_reset_in_burst": begin
+            hold_bridge = 1;
+            #(200000000);
+            hold_bridge = 0;
+            stall_percent = 0;
+            @(posedge clk_sdram);
+            while (dut.ring.ctrl.state != 4'd9) @(posedge clk_sdram);
+            pulse_reset(2);
+            #(500000000);
+            drain(4.0e9);
+        end
+
+        default: fail("unknown test");
+        endcase
+
+        if (sdram.errors != 0) fail($sformatf("%0d SDRAM timing or protocol errors", sdram.errors));
+        if (ring_error) fail("the ring flagged a protocol error");
+        if (sdram.max_refresh_gap > 15625000.0) fail($sformatf("refresh gap %0t ps", sdram.max_refresh_gap));
+        if (sdram.refresh_run > 1 && (sdram.refresh_last - sdram.refresh_first) / (sdram.refresh_run - 1) > 7812500.0)
+            fail("refreshes come less often than 8,192 in 64 ms");
+        $display("test %s: %0d frames delivered, %0d fired, %0d held off, %0d cut at the bridge, max refresh gap %0.2f us",
+                 test, delivered, pulse_count - held_off, held_off, cut_frames, sdram.max_refresh_gap / 1000000.0);
+        if (errors == 0) $display("PASS %s", test);
+        else $display("FAIL %s (%0d errors)", test, errors);
+        $finish;
+    end
+endmodule
