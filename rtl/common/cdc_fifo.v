@@ -88,14 +88,10 @@ module cdc_fifo #(
     // write side
     wire [DEPTH_LOG2:0] r_bin_at_w = from_gray(r_gray_w2);
     wire                write = wr_valid && wr_ready;
-    wire [DEPTH_LOG2:0] w_bin_next = w_bin + {{DEPTH_LOG2{1'b0}}, write};
+    reg  [DEPTH_LOG2:0] w_bin_plus = 1;
+    reg  [DEPTH_LOG2:0] r_bin_w = 0;
     reg                 full = 1'b0;
-
-    // register the full flag, because wr_ready fans out to every memory write
-    // enable; a read pointer one cycle old only makes it conservative
-    always @(posedge wr_clk)
-        if (w_clear)        full <= 1'b0;
-        else if (!w_hold_q) full <= (w_bin_next - r_bin_at_w) == DEPTH;
+    wire [DEPTH_LOG2:0] limit = r_bin_w ^ DEPTH[DEPTH_LOG2:0];
 
     assign wr_ready = !w_hold_q && !full;
     assign wr_level = w_bin - r_bin_at_w;
@@ -103,18 +99,27 @@ module cdc_fifo #(
     always @(posedge wr_clk)
         if (write) mem[w_bin[DEPTH_LOG2-1:0]] <= wr_data;
 
+    // Register the full flag from registered operands only, because wr_ready
+    // fans out to every memory write enable. The read pointer it compares is
+    // a cycle old, which only makes it conservative.
     always @(posedge wr_clk)
         if (w_clear) begin
-            w_bin     <= 0;
-            w_gray    <= 0;
-            r_gray_w1 <= 0;
-            r_gray_w2 <= 0;
+            w_bin      <= 0;
+            w_bin_plus <= 1;
+            w_gray     <= 0;
+            r_gray_w1  <= 0;
+            r_gray_w2  <= 0;
+            r_bin_w    <= 0;
+            full       <= 1'b0;
         end else if (!w_hold_q) begin
             r_gray_w1 <= r_gray;
             r_gray_w2 <= r_gray_w1;
+            r_bin_w   <= r_bin_at_w;
+            full      <= write ? (w_bin_plus == limit) : (w_bin == limit);
             if (write) begin
-                w_bin  <= w_bin_next;
-                w_gray <= to_gray(w_bin_next);
+                w_bin      <= w_bin_plus;
+                w_bin_plus <= w_bin_plus + 1'b1;
+                w_gray     <= to_gray(w_bin_plus);
             end
         end
 

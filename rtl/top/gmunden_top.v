@@ -60,8 +60,10 @@ module gmunden_top (
     );
 
     // SDRAM PLL, 25 MHz to 133.33 MHz through a 533.3 MHz VCO, shifted copy for the pin
-    localparam SDRAM_CLK_CPHASE = 2;
-    localparam SDRAM_CLK_FPHASE = 0;
+    // the pin clock lags by 236 degrees (4.92 ns), which centres the read
+    // window of the SDRAM budget
+    localparam SDRAM_CLK_CPHASE = 3;
+    localparam SDRAM_CLK_FPHASE = 5;
     wire clk_sdram, clk_sdram_shifted, pll_lock_sdram;
     EHXPLLL #(
         .CLKI_DIV(3), .CLKFB_DIV(16), .CLKOP_DIV(4), .CLKOP_CPHASE(1), .CLKOP_FPHASE(0),
@@ -358,8 +360,9 @@ module gmunden_top (
         .p_valid(p_valid), .p_first(), .p_last(), .p_line(), .p_data(p_data)
     );
 
-    // framing
-    wire        frm_valid, frm_ready, lost_taken;
+    // framing; the ring sets the lost flag in the header itself, because
+    // only it knows which frame is the first one stored after a loss
+    wire        frm_valid, frm_ready;
     wire [1:0]  frm_tag;
     wire [31:0] frm_data;
 
@@ -369,7 +372,7 @@ module gmunden_top (
         .hdr_seq(hdr_seq), .hdr_pulse(hdr_pulse), .hdr_ns(hdr_ns), .hdr_phase(hdr_phase),
         .hdr_offset(hdr_offset), .hdr_time(hdr_time), .hdr_sat(hdr_sat),
         .hdr_parity(hdr_parity), .zero_payload(frm_zero_payload),
-        .lost_pending(lost_pending), .lost_taken(lost_taken),
+        .lost_pending(1'b0), .lost_taken(),
         .p_valid(p_valid), .p_data(p_data), .raw_valid(raw_valid), .raw_data(raw_data),
         .frm_valid(frm_valid), .frm_tag(frm_tag), .frm_data(frm_data), .frm_ready(frm_ready),
         .done(frm_done)
@@ -378,23 +381,24 @@ module gmunden_top (
     assign frame_done = frm_done;
 
     // SDRAM elastic buffer
-    wire        up_valid, up_ready, up_hold;
+    wire        up_valid, up_ready, up_hold, ring_error;
     wire [1:0]  up_tag;
     wire [31:0] up_data;
 
     frame_buffer buffer (
         .clk_core(clk_core), .rst_core(rst_core),
         .frm_valid(frm_valid), .frm_tag(frm_tag), .frm_data(frm_data), .frm_ready(frm_ready),
-        .lost_pending(lost_pending), .lost_taken(lost_taken),
+        .lost_pending(lost_pending), .lost_taken(clear_faults),
         .ring_free(ring_free), .ring_reserve(ring_reserve), .sdram_ready(sdram_ready),
         .clk_sdram(clk_sdram), .rst_sdram(rst_sdram), .clk_sdram_shifted(clk_sdram_shifted),
-        .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
+        .ring_error(ring_error), .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
         .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
         .sdram_ba(sdram_ba), .sdram_a(sdram_a), .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq),
         .clk_usb(usb_clk), .rst_usb(rst_usb),
-        .up_valid(up_valid), .up_tag(up_tag), .up_data(up_data), .up_ready(up_ready),
-        .up_hold(up_hold)
+        .up_valid(up_valid), .up_tag(up_tag), .up_data(up_data), .up_ready(up_ready)
     );
+
+    assign up_hold = 1'b0;
 
     // USB bridge
     usb_bridge bridge (
