@@ -15,7 +15,7 @@ for seed in "${seeds[@]}"; do
     mkdir -p "$dir"
     echo "pnr: seed $seed started, log $dir/nextpnr.log"
     nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --json "$json" --lpf "$lpf" \
-        --placer static --seed "$seed" --report "$dir/report.json" --write "$dir/routed.json" \
+        --placer static --router router2 --seed "$seed" --report "$dir/report.json" --write "$dir/routed.json" \
         --textcfg "$dir/gmunden.config" --log "$dir/nextpnr.log" -q &
     pids+=($!)
 done
