@@ -149,7 +149,8 @@ for a group, 8 firing permitted, 9 training in progress, 10 SDRAM ready.
 ``FAULTS`` bits (sticky, cleared by ``CONTROL`` bit 2): 0 watchdog expired,
 1 interlock opened, 2 left clock lost, 3 right clock lost, 4 left lane fault,
 5 right lane fault, 6 capture deadline missed, 7 bank overrun, 8 frame lost
-to an SDRAM reset, 9 core clock stopped (from the oscillator monitor).
+to an SDRAM reset, 9 core clock stopped (from the oscillator monitor), 10 frame-ring
+protocol error (a state the ring manager does not expect).
 
 A watchdog expiry or an interlock opening also clears ``CONTROL`` bit 0, so
 the host must arm again. A lane or clock fault clears itself after the side

@@ -70,7 +70,7 @@ module reg_file (
     input  wire [31:0] parity_errors,
     input  wire [31:0] lane_aligned,
     input  wire [15:0] train_count,
-    input  wire [9:0]  fault_events
+    input  wire [10:0] fault_events
 );
     localparam [31:0] DESIGN_ID      = 32'h47504154;
     localparam [31:0] DESIGN_VERSION = 32'h00010000;
@@ -81,7 +81,7 @@ module reg_file (
 
     reg        busy = 1'b0;
     reg        reading = 1'b0;
-    reg [9:0]  faults = 10'd0;
+    reg [10:0] faults = 11'd0;
     reg [31:0] frames_done = 32'd0;
     reg [15:0] settings_count = 16'd0;
     reg        dirty = 1'b0;
@@ -215,10 +215,10 @@ module reg_file (
     // sticky faults and frame count
     always @(posedge clk)
         if (rst) begin
-            faults      <= 10'd0;
+            faults      <= 11'd0;
             frames_done <= 32'd0;
         end else begin
-            faults <= (clear_faults ? 10'd0 : faults) | fault_events;
+            faults <= (clear_faults ? 11'd0 : faults) | fault_events;
             if (frame_done)
                 frames_done <= frames_done + 1'b1;
         end
@@ -246,7 +246,7 @@ module reg_file (
         16'h030C: read_word = {24'd0, fire_width};
         16'h0310: read_word = {8'd0, watchdog_timeout};
         16'h0400: read_word = status_word;
-        16'h0404: read_word = {22'd0, faults};
+        16'h0404: read_word = {21'd0, faults};
         16'h0408: read_word = pulse_index;
         16'h040C: read_word = frames_done;
         16'h0410: read_word = {23'd0, ring_free};

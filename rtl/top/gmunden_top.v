@@ -113,7 +113,11 @@ module gmunden_top (
     wire [5:0]  cond_idx;
     wire [31:0] cond_wdata, cond_rdata;
     wire        arm, raw_request, disarm, clear_faults, watchdog_kick;
-    wire [15:0] pulse_period, lambda_settle, parity_limit, parity_window, train_dwell;
+    wire [15:0] pulse_period, lambda_settle, parity_window;
+    // the link takes eight bits of these two registers
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [15:0] parity_limit, train_dwell;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [1:0]  wavelengths;
     wire [7:0]  fire_width;
     wire [23:0] watchdog_timeout;
@@ -142,6 +146,10 @@ module gmunden_top (
 
     always @(posedge clk_core) lost_seen <= lost_pending;
 
+    // frame-ring error, sticky in the SDRAM domain
+    wire ring_error, ring_error_core;
+    sync_bit ring_error_s (.clk(clk_core), .rst(1'b0), .d(ring_error), .q(ring_error_core));
+
     reg_file registers (
         .clk(clk_core), .rst(rst_core),
         .cmd_valid(cmd_valid), .cmd_rw(cmd_rw), .cmd_addr(cmd_addr), .cmd_wdata(cmd_wdata),
@@ -164,8 +172,8 @@ module gmunden_top (
         .sdram_ready(sdram_ready), .pulse_index(pulse_index), .frame_done(frame_done),
         .ring_free(ring_free), .parity_errors(parity_errors), .lane_aligned(lane_aligned),
         .train_count(train_count),
-        .fault_events({core_stopped, lost_pending && !lost_seen, fault_overrun, fault_deadline,
-                       seq_faults})
+        .fault_events({ring_error_core, core_stopped, lost_pending && !lost_seen, fault_overrun,
+                       fault_deadline, seq_faults})
     );
 
     // laser sequencer and fire gating
@@ -196,9 +204,9 @@ module gmunden_top (
     // front-end link
     wire         train_start, monitor_enable;
     wire [1:0]   core_clk_return;
-    wire         sclk_rst_l, sclk_rst_r;
-    wire         start_valid_l, start_valid_r;
-    wire [7:0]   start_count_l, start_count_r;
+    wire         sclk_rst_l;
+    wire         start_valid_l;
+    wire [7:0]   start_count_l;
     wire [1:0]   cap_valid, cap_ready;
     wire [17:0]  cap_index;
     wire [767:0] cap_data;
@@ -225,10 +233,10 @@ module gmunden_top (
 
     lane_side #(.SIDE(1)) right (
         .pad_clk(fe_r_clk), .pad_frame(fe_r_frame), .pad_data(fe_r_data),
-        .rst(rst_right), .sclk(sclk_r), .sclk_rst(sclk_rst_r),
+        .rst(rst_right), .sclk(sclk_r), .sclk_rst(),
         .peer_sclk(sclk_l), .peer_rst(sclk_rst_l), .peer_start_valid(start_valid_l),
         .peer_start_count(start_count_l),
-        .start_valid(start_valid_r), .start_count(start_count_r),
+        .start_valid(), .start_count(),
         .clk_core(clk_core), .rst_core(rst_core),
         .parity_limit(parity_limit[7:0]), .parity_window(parity_window),
         .train_dwell(train_dwell[7:0]), .train_start(train_start),
@@ -381,7 +389,7 @@ module gmunden_top (
     assign frame_done = frm_done;
 
     // SDRAM elastic buffer
-    wire        up_valid, up_ready, up_hold, ring_error;
+    wire        up_valid, up_ready, up_hold;
     wire [1:0]  up_tag;
     wire [31:0] up_data;
 
