@@ -62,7 +62,7 @@ def main():
     parser.add_argument("--list", default="flow/checks.txt")
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--misses", default="flow/known_misses.txt")
-    parser.add_argument("--jobs", type=int, default=int(os.environ.get("CHECK_JOBS", "4")))
+    parser.add_argument("--jobs", type=int, default=int(os.environ.get("CHECK_JOBS", "6")))
     args = parser.parse_args()
 
     logdir = os.path.join("build", "checks")
