@@ -4,7 +4,11 @@ Pins and banks
 The pin plan is ``constraints/gmunden.lpf``. It places every port of
 :doc:`interface` on the LFE5U-85F in CABGA381 and gives each its I/O type,
 and ``flow/check_pins.py`` checks it against the Trellis package database.
-185 of the 205 user I/O are used.
+185 of the 205 user I/O are used. The requirements count 189 for the
+same functions. The ports of :doc:`interface` come to 72 LVDS pins, 57
+SDRAM, 44 bridge, 3 laser, the interlock, 5 front-end control pins, the
+reference clock and 2 LEDs, which is 185. The difference is not filled with
+unused pins, and 20 pins remain free for the board.
 
 Bank plan
 ---------

@@ -15,6 +15,7 @@ import sys
 import time
 
 RESULT = re.compile(r"^(?:\w+:\s*)?(\d+) passed, (\d+) failed(?:, (\d+) skipped)?\s*$")
+PYTEST = re.compile(r"^=*\s*(?:(\d+) failed, )?(\d+) passed(?:, .*)? in [0-9.]+s")
 
 
 def load(path):
@@ -50,6 +51,10 @@ def run(name, timeout, command, logdir):
             m = RESULT.match(line.strip())
             if m:
                 passed, failed = int(m.group(1)), int(m.group(2))
+                continue
+            m = PYTEST.match(line.strip())
+            if m:
+                passed, failed = int(m.group(2)), int(m.group(1) or 0)
     if passed is None:
         passed, failed = (1, 0) if code == 0 else (0, 1)
     elif code != 0 and failed == 0:
