@@ -74,8 +74,8 @@ read-out, because masked elements are already zero in the banks.
 Pipeline
 --------
 
-Every stage is registered and the latency is fixed. Cycle 0 is the cycle in
-which ``d_valid`` and ``d_delay`` are presented.
+The latency is fixed. Cycle 0 is the cycle in which ``d_valid`` and
+``d_delay`` are presented.
 
 =====  ==================================================================
 Cycle  Work
@@ -83,11 +83,13 @@ Cycle  Work
 0      range flags, read address ``clamp(j0, 0, 511)``, pixel 1 word offset
 1      ``rd_addr`` and ``rd_buf`` presented to the banks
 3      ``rd_data`` arrives, pixel 1 pair selected, first two interpolation terms
-4      last term and rounding, samples of masked or out-of-range elements forced to 0
-5      samples registered, squaring and the S and N trees start
+4      last term and rounding, samples of masked or out-of-range elements
+       forced to 0, blank flags enter the N tree
+5      samples registered, squaring and the S tree start
+6      N total done, held for eight cycles
+7      S total done, held for seven cycles
 8      squares registered, Q tree starts
-11     S and N totals done, held for three cycles
-14     Q total done
+11     Q total done, held for three cycles
 15     ``px_*`` or ``raw_*`` registered
 =====  ==================================================================
 
@@ -144,11 +146,19 @@ Each lane squares 64 samples a cycle. Element ``e`` of a lane uses a
 the default ``LUT_SQUARES = 14`` the unit uses 100 multipliers and 28 LUT
 squarers, 14 in each lane. Both kinds take three cycles.
 
-The multiplier is inferred from ``*``. Its operand is registered once more
-inside ``dsp_square`` so that the placer can put that register beside the
-multiplier, because the sample registers sit far from the multiplier columns.
-Yosys does not pack registers into ``MULT18X18D``, so the product is
-registered twice in the fabric.
+``dsp_square`` instantiates ``MULT18X18D`` directly with its input,
+pipeline and output registers on ``CLK0`` (``CE0`` high, ``RST0`` low, sync
+reset). The three squarer cycles are therefore spent inside the DSP block,
+and the multiplier squarer uses no fabric flip-flops. Both operands are the
+sign-extended sample with ``SIGNEDA`` and ``SIGNEDB`` high, and bits 22:0 of
+``P`` are the square. Yosys passes the instance through unchanged, and
+nextpnr places the squarer with no fabric flip-flop.
+
+Simulation uses ``sim/ecp5/MULT18X18D.v``, which models the four clock,
+enable and reset selections of each register, sync and async reset, the
+``GSR`` start value, the signed and unsigned operand controls and the shift
+inputs. It stops with a message for ``SOURCEB_MODE`` other than ``B_SHIFT``
+and for ``MULT_BYPASS`` enabled.
 
 The LUT squarer contains no ``*``. It uses the ones' complement
 ``m = s ^ sign``, which needs no carry chain, and forms::
@@ -163,41 +173,71 @@ sum is registered after rows 2 and 6.
 Sums
 ----
 
-S, Q and N are pipelined binary trees with a register after every level.
-Every adder widens by one bit, so no level can overflow. The slice carries a
-blank flag rather than an enable, because the flag drives the synchronous
-reset of the sample register directly. N is therefore formed as 64 minus the
-number of blank elements.
+S, Q and N are binary trees of ``mux_add`` carry chains. Every adder widens
+by one bit, so no level can overflow. The S and N trees are registered after
+levels 3 and 6, and the Q tree after levels 2, 4 and 6. The totals are then
+delayed to cycle 14, where they are only 18, 7 and 29 bits wide, instead of
+carrying a register through every level of the tree.
+
+The adders are instantiated rather than written as ``+``. Yosys merges
+unregistered ``+`` levels into one LUT compressor tree, which for the Q tree
+costs 1,959 LUTs and 279 carry cells instead of 795 carry cells.
+
+The slice carries a blank flag rather than an enable, because the flag drives
+the synchronous reset of the sample register directly. The N tree takes the
+flag from that reset input, one cycle ahead of the sample, so the flag is not
+registered a second time in each slice. N is formed as 64 minus the number of
+blank elements.
 
 Resources
 ---------
 
 The unit is synthesized with ``synth_ecp5 -nowidelut`` with the delay unit
-removed. Its ports become top-level ports of the unit, so the delay unit is
-not included. LUTs count each ``CCU2C`` as two.
+removed (``tests/unit/engine/ooc.ys``). Its ports become top-level ports of
+the unit, so the delay unit is not included. LUTs count each ``CCU2C`` as
+two. The parts are synthesized alone with the same command and the tree
+parameters of the unit.
 
 ======================  ======  ======  ======  ====
 Part                    LUTs    FFs     MULT    EBR
 ======================  ======  ======  ======  ====
-Element slice (one)     124     138     0       0
-Element slices (64)     7,936   8,832   0       0
-S tree (one lane)       918     876     0       0
-Q tree (one lane)       1,590   1,569   0       0
-N tree (one lane)       196     183     0       0
+Element slice (one)     124     136     0       0
+Element slices (64)     7,936   8,704   0       0
+S tree (one lane)       918     138     0       0
+Q tree (one lane)       1,590   537     0       0
+N tree (one lane)       204     39      0       0
 LUT squarer (one)       122     71      0       0
-Multiplier square       0       58      1       0
-Lane sums (one)         4,420   6,597   50      0
-Lane sums (two)         8,840   13,194  100     0
-Sequencing, outputs     185     390     0       0
-Unit                    16,961  22,416  100     0
+Multiplier squarer      0       0       1       0
+Lane sums (one)         4,428   1,977   50      0
+Lane sums (two)         8,856   3,954   100     0
+Sequencing, outputs     183     390     0       0
+Unit                    16,975  13,048  100     0
 Budget                  14,000  \-      100     0
 ======================  ======  ======  ======  ====
 
-The unit is 2,961 LUTs (21%) over its budget. The interpolation costs 40 LUTs
+A lane spends 269 flip-flops on holding its S, N and Q totals. The table
+below compares the unit with the earlier version, in which every tree level
+was registered, the multiplier squarer kept 58 flip-flops in the fabric and
+the slice registered its blank flags once more.
+
+===============  ==========  ==========
+Cell             Earlier     Now
+===============  ==========  ==========
+``TRELLIS_FF``   22,416      13,048
+``LUT4``         3,633       3,327
+``CCU2C``        6,664       6,824
+``MULT18X18D``   100         100
+``DP16KD``       0           0
+``DPR16X4``      0           0
+===============  ==========  ==========
+
+The unit is 2,975 LUTs (21%) over its budget. The interpolation costs 40 LUTs
 a sample even with the selection folded into the carry chains, and the pixel 1
 pair selection adds 24 LUTs per element. The three sum trees of a lane cost
-2,700 LUTs. Every multiplier that replaces a LUT squarer saves 122 LUTs, so
-``LUT_SQUARES = 4`` (120 multipliers) brings the unit to about 14,520 LUTs.
+2,712 LUTs. Every multiplier that replaces a LUT squarer saves 122 LUTs, so
+``LUT_SQUARES = 4`` (120 multipliers) brings the unit to about 14,540 LUTs.
+The LUT squarer keeps both of its internal registers. Removing one was not
+tried, because its rows 3 to 6 were the critical path of the earlier version.
 
 Timing
 ------
@@ -207,9 +247,15 @@ The unit meets 120 MHz out of context on two seeds:
 =====  ==========  ====================================================
 Seed   Fmax        Critical path
 =====  ==========  ====================================================
-1      139.7 MHz   LUT squarer, rows 3 to 6
-2      129.5 MHz   LUT squarer, rows 3 to 6
+1      128.8 MHz   multiplier output to Q tree levels 1 and 2, 7.76 ns
+2      121.6 MHz   multiplier output to Q tree levels 1 and 2, 8.22 ns
 =====  ==========  ====================================================
+
+Routing is about 70% of both paths. The route from the multiplier column to
+the first Q adder alone takes 3.0 to 3.3 ns. With the earlier fabric product
+registers the unit reached 139.7 and 129.5 MHz on the same seeds, limited by
+rows 3 to 6 of the LUT squarer. If the Q tree fails 120 MHz after a change,
+register it after level 1 as well.
 
 The command is::
 
@@ -232,7 +278,8 @@ carry cell model      the fast ``CCU2C`` model of the testbench equals the Yosys
                       model with ``INIT 0x636C`` (SAT proof)
 ``mux_add`` proof     ``mux_add`` on the Yosys cell model equals ``plain + mux +
                       carry`` at 12 and 13 bits (SAT proof)
-squarers              both squarers against ``s * s`` for all 4,096 inputs (Icarus)
+squarers              both squarers against ``s * s`` for all 4,096 inputs (Icarus),
+                      the multiplier squarer on the ``MULT18X18D`` model
 frames 0 to 7         every S, Q, N and raw word against a NumPy golden written from
                       :doc:`datapath`, with line order, marks, gaps and frame length
 testbench checks      delay-unit rules of use, ``busy`` after ``done``, no

@@ -3,10 +3,11 @@ module adder_tree #(
     parameter COUNT  = 64,
     parameter WIDTH  = 12,
     parameter SIGNED = 1,
-    parameter LEVELS = 6
+    parameter LEVELS = 6,
+    parameter STRIDE = 1
 ) (
     /* verilator lint_off UNUSEDSIGNAL */
-    // A single-term tree has no register
+    // A tree without a registered level leaves the clock open
     input  wire                      clk,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire [COUNT*WIDTH-1:0]    terms,
@@ -21,21 +22,36 @@ module adder_tree #(
 
             wire [INNER-1:0] first, second;
 
-            adder_tree #(.COUNT(HALF), .WIDTH(WIDTH), .SIGNED(SIGNED), .LEVELS(LEVELS - 1)) lower (
+            adder_tree #(.COUNT(HALF), .WIDTH(WIDTH), .SIGNED(SIGNED), .LEVELS(LEVELS - 1),
+                .STRIDE(STRIDE)) lower (
                 .clk(clk), .terms(terms[HALF*WIDTH-1:0]), .total(first));
-            adder_tree #(.COUNT(HALF), .WIDTH(WIDTH), .SIGNED(SIGNED), .LEVELS(LEVELS - 1)) upper (
+            adder_tree #(.COUNT(HALF), .WIDTH(WIDTH), .SIGNED(SIGNED), .LEVELS(LEVELS - 1),
+                .STRIDE(STRIDE)) upper (
                 .clk(clk), .terms(terms[COUNT*WIDTH-1:HALF*WIDTH]), .total(second));
 
             // Extend and add
             wire extend_first  = (SIGNED != 0) & first[INNER-1];
             wire extend_second = (SIGNED != 0) & second[INNER-1];
 
-            reg [INNER:0] sum;
+            // Instantiate the carry chain, because Yosys merges unregistered
+            // levels into one LUT compressor tree that is larger and slower
+            wire [INNER:0] sum;
 
-            always @(posedge clk)
-                sum <= {extend_first, first} + {extend_second, second};
+            mux_add #(.WIDTH(INNER + 1)) add (
+                .plain({extend_first, first}), .when_set({extend_second, second}),
+                .when_clear({(INNER + 1){1'b0}}), .select({(INNER + 1){1'b1}}), .sum(sum));
 
-            assign total = sum;
+            // Register every STRIDE levels, counted from the terms
+            if (LEVELS % STRIDE == 0) begin : registered
+                reg [INNER:0] sum_q;
+
+                always @(posedge clk)
+                    sum_q <= sum;
+
+                assign total = sum_q;
+            end else begin : open
+                assign total = sum;
+            end
         end
     endgenerate
 endmodule

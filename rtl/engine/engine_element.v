@@ -14,8 +14,8 @@ module engine_element (
     input  wire [35:0]       word,
     output reg  [11:0]       sample0,
     output reg  [11:0]       sample1,
-    output reg               blank0,
-    output reg               blank1
+    output wire              blank0,
+    output wire              blank1
 );
     // Decode range and clamp
     wire below0 = delay0[13];
@@ -104,9 +104,11 @@ module engine_element (
     always @(posedge clk) begin
         sample0 <= blank0_d ? 12'd0 : result0;
         sample1 <= blank1_d ? 12'd0 : result1;
-        blank0  <= blank0_d;
-        blank1  <= blank1_d;
     end
+
+    // Count the blanks a cycle ahead of the samples
+    assign blank0 = blank0_d;
+    assign blank1 = blank1_d;
 endmodule
 
 // Interpolation, first two terms

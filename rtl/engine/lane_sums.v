@@ -11,6 +11,13 @@ module lane_sums #(
 );
     localparam SQUARE_LATENCY = 3;
 
+    // Register the S and N trees every third level and the Q tree every
+    // second. The totals are then delayed as a whole, where they are narrow.
+    localparam SAMPLE_STRIDE = 3;
+    localparam SQUARE_STRIDE = 2;
+    localparam SAMPLE_DELAY  = SQUARE_LATENCY + 6 - 6 / SAMPLE_STRIDE;
+    localparam SQUARE_DELAY  = 6 - 6 / SQUARE_STRIDE;
+
     // Square every sample
     wire [64*23-1:0] squares;
 
@@ -27,23 +34,30 @@ module lane_sums #(
         end
     endgenerate
 
-    // Sum samples, squares and contributors
+    // Sum samples, squares and blanks
     wire [17:0] sample_total;
+    wire [28:0] square_total;
     wire [6:0]  blank_total;
 
-    adder_tree #(.COUNT(64), .WIDTH(12), .SIGNED(1), .LEVELS(6)) sample_tree (
-        .clk(clk), .terms(samples), .total(sample_total));
-    adder_tree #(.COUNT(64), .WIDTH(23), .SIGNED(0), .LEVELS(6)) square_tree (
-        .clk(clk), .terms(squares), .total(square_sum));
-    adder_tree #(.COUNT(64), .WIDTH(1), .SIGNED(0), .LEVELS(6)) blank_tree (
-        .clk(clk), .terms(blanks), .total(blank_total));
+    adder_tree #(.COUNT(64), .WIDTH(12), .SIGNED(1), .LEVELS(6), .STRIDE(SAMPLE_STRIDE))
+        sample_tree (.clk(clk), .terms(samples), .total(sample_total));
+    adder_tree #(.COUNT(64), .WIDTH(23), .SIGNED(0), .LEVELS(6), .STRIDE(SQUARE_STRIDE))
+        square_tree (.clk(clk), .terms(squares), .total(square_total));
+    adder_tree #(.COUNT(64), .WIDTH(1), .SIGNED(0), .LEVELS(6), .STRIDE(SAMPLE_STRIDE))
+        blank_tree (.clk(clk), .terms(blanks), .total(blank_total));
 
-    // Count contributors and align with the square sum
-    reg [25*SQUARE_LATENCY-1:0] align;
+    // Align S and N with Q, N one cycle longer because the blanks lead
+    reg [18*SAMPLE_DELAY-1:0]    sample_align;
+    reg [7*(SAMPLE_DELAY+1)-1:0] count_align;
+    reg [29*SQUARE_DELAY-1:0]    square_align;
 
-    always @(posedge clk)
-        align <= {align[25*(SQUARE_LATENCY-1)-1:0], 7'd64 - blank_total, sample_total};
+    always @(posedge clk) begin
+        sample_align <= {sample_align[18*(SAMPLE_DELAY-1)-1:0], sample_total};
+        count_align  <= {count_align[7*SAMPLE_DELAY-1:0], 7'd64 - blank_total};
+        square_align <= {square_align[29*(SQUARE_DELAY-1)-1:0], square_total};
+    end
 
-    assign sum   = align[25*(SQUARE_LATENCY-1) +: 18];
-    assign count = align[25*(SQUARE_LATENCY-1) + 18 +: 7];
+    assign sum        = sample_align[18*(SAMPLE_DELAY-1) +: 18];
+    assign count      = count_align[7*SAMPLE_DELAY +: 7];
+    assign square_sum = square_align[29*(SQUARE_DELAY-1) +: 29];
 endmodule

@@ -5,7 +5,7 @@ BUILD   := $(ROOT)/build/engine
 RESULTS := $(BUILD)/results.txt
 CASES   := $(BUILD)/cases
 RTL     := $(wildcard $(ROOT)/rtl/engine/*.v)
-MODELS  := $(ROOT)/sim/ecp5/CCU2C.v delay_unit_model.v
+MODELS  := $(ROOT)/sim/ecp5/CCU2C.v $(ROOT)/sim/ecp5/MULT18X18D.v delay_unit_model.v
 CELLS   := $(shell yosys-config --datdir 2>/dev/null)/ecp5
 EXPECTED := 14
 
@@ -44,7 +44,8 @@ squarers:
 	@echo "== both squarers on every 12-bit input (Icarus)"
 	@mkdir -p $(BUILD)
 	@if iverilog -g2005 -o $(BUILD)/tb_square.vvp -s tb_square $(ROOT)/rtl/engine/square.v \
-	        $(ROOT)/rtl/engine/mux_add.v $(ROOT)/sim/ecp5/CCU2C.v tb_square.v && \
+	        $(ROOT)/rtl/engine/mux_add.v $(ROOT)/sim/ecp5/CCU2C.v \
+	        $(ROOT)/sim/ecp5/MULT18X18D.v tb_square.v && \
 	    vvp -n $(BUILD)/tb_square.vvp | tee $(BUILD)/squarers.txt && \
 	    grep -q "squarers: 0 of 4096 inputs wrong" $(BUILD)/squarers.txt; then \
 	    echo "PASS squarers, every input" | tee -a $(RESULTS); \
@@ -98,12 +99,14 @@ rtl-delay: $(BUILD)/rtlsim/Vtb
 	@echo "== compare"
 	python3 engine_golden.py compare $(BUILD)/rtlcases
 
-$(BUILD)/rtlsim/Vtb: $(RTL) $(wildcard $(ROOT)/rtl/delay/*.v) $(ROOT)/sim/ecp5/CCU2C.v tb_beamformer.v
+$(BUILD)/rtlsim/Vtb: $(RTL) $(wildcard $(ROOT)/rtl/delay/*.v) $(ROOT)/sim/ecp5/CCU2C.v \
+    $(ROOT)/sim/ecp5/MULT18X18D.v tb_beamformer.v
 	@echo "== build the testbench with rtl/delay"
 	@mkdir -p $(BUILD)/rtlsim
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DRTL_DELAY \
 	    --top-module tb_beamformer --Mdir $(BUILD)/rtlsim/obj -o ../Vtb \
-	    $(RTL) $(wildcard $(ROOT)/rtl/delay/*.v) $(ROOT)/sim/ecp5/CCU2C.v tb_beamformer.v -CFLAGS -O1 \
+	    $(RTL) $(wildcard $(ROOT)/rtl/delay/*.v) $(ROOT)/sim/ecp5/CCU2C.v \
+	    $(ROOT)/sim/ecp5/MULT18X18D.v tb_beamformer.v -CFLAGS -O1 \
 	    > $(BUILD)/rtlsim/build.log
 
 # Out-of-context synthesis and place and route at 120 MHz, two seeds side by side
