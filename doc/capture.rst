@@ -16,8 +16,8 @@ A pulse moves through these steps:
 
 1. The sequencer pulses ``fire``. In that cycle ``frame_ctrl`` samples the
    shadow settings and the pulse fields, chooses the write buffer and
-   records the core cycle counter. The conditioner loads its working table
-   from the shadow table in the same cycle.
+   records the core cycle counter. The conditioner starts to copy its
+   shadow table into the working table in the same cycle.
 2. In the next cycle ``fire_out`` goes to the left side and
    ``capture_start`` tells the conditioner the buffer and the element mask.
 3. The left side answers with ``fire_info_valid``, the counter ``n_f`` and
@@ -102,13 +102,36 @@ Settings snapshot
 
 Every frame uses the settings in force at its own fire. In the fire cycle
 ``frame_ctrl`` samples ``set_pitch``, ``set_delay_offset``, ``set_window``,
-``set_out_shift``, ``set_mask`` and ``set_seq``, and the conditioner copies
-the whole shadow table into its working table. A register write in the fire
-cycle lands in the shadow copy at the same edge, so it applies to the next
-frame. The register file must present in ``set_seq`` the settings sequence
-number that this frame carries, that is, already incremented when an F
-write has been made since the previous fire. ``set_window`` is passed on as
+``set_out_shift``, ``set_mask`` and ``set_seq``, and the conditioner takes
+the whole shadow table as the next working table. A register write in the
+fire cycle applies to the next frame. The register file must present in
+``set_seq`` the settings sequence number that this frame carries, that is,
+already incremented when an F write has been made since the previous fire. ``set_window`` is passed on as
 it is, so the register file forces it odd.
+
+Both tables are held in distributed RAM, so the conditioner copies one group
+of 16 entries a cycle. Take the fire cycle as cycle 0. In cycles 0 to 3 one
+group is chosen each cycle and written into the working table in the next
+cycle, so the working table is complete from cycle 5. Host writes reach the
+shadow RAM one cycle late as well. A group that the host writes while it is
+still due is chosen first, in the cycle of the write, so the working table
+receives exactly the shadow contents from before the fire cycle's write.
+After a reset the working table is refilled in the same way.
+
+The first word of a capture cannot be issued before cycle 20. The
+conditioner drops every word up to ``capture_start`` in cycle 1. The left
+side receives ``fire_out`` from cycle 1 through ``sync_pulse``, latches
+``n_f`` and starts at ``n_s = n_f + 4``. The three words in between take
+18 ``sclk`` cycles (150 ns) before the first bit of word ``n_s`` arrives,
+and that word takes another 6 (50 ns). These 200 ns are 18 core cycles at
+90 MHz, so the first word is offered in cycle 19 at the earliest and issued
+in cycle 20, 15 cycles after the copy. The synchronizer and the side's FIFO
+only add to this, and the right side starts later still because it receives
+``n_s`` through ``sync_word``.
+
+A fire while a capture is still open changes the table for the rest of that
+capture. Half words of that capture issued in cycles 1 to 4 can still meet
+the old entries of a group that is not yet copied.
 
 Conditioning
 ------------
@@ -132,7 +155,11 @@ The pipeline has three stages after the cycle in which a half word is
 selected: offset subtraction, multiplication, then rounding, clipping and
 masking. The conditioner keeps the two previous samples of every element
 and forms the bank word ``{c[n+2], c[n+1], c[n]}`` from the new sample and
-those two. After sample 511 of a side, it inserts two padding samples of
+those two. The previous samples sit in one small distributed RAM per lane,
+addressed by the group, so the four elements of a lane share one
+``wr_data`` word. That word is valid for the element whose ``wr_en`` bit is
+set. The write enables leave flip-flops because they reach block RAMs on
+every row. After sample 511 of a side, it inserts two padding samples of
 zero for that side, which write words 510 and 511.
 
 A masked element is written as zero. A sample counts toward ``sat_count``
@@ -251,7 +278,7 @@ Port                        Dir   Width  Function
 =====================  ====  =====  ===================================================
 Port                   Dir   Width  Function
 =====================  ====  =====  ===================================================
-``fire``               in    1      loads the working table from the shadow table
+``fire``               in    1      starts the copy of the shadow table into the working table
 ``capture_start``      in    1      clears the side state, takes buffer and mask
 ``capture_open``       in    1      words are written while high
 ``capture_buf``        in    1      buffer, sampled at ``capture_start``
@@ -269,7 +296,8 @@ Port                   Dir   Width  Function
 ``wr_en``              out   64     bank write enable per element
 ``wr_buf``             out   1      bank buffer
 ``wr_addr``            out   9      bank word
-``wr_data``            out   2304   bank word of element ``e`` in bits 36e+35:36e
+``wr_data``            out   2304   bank word of element ``e`` in bits 36e+35:36e,
+                                    valid where ``wr_en`` is set
 =====================  ====  =====  ===================================================
 
 ``trace_banks``:
@@ -304,10 +332,11 @@ Test                         What it checks
 ``conditioner``              six captures against a golden written from :doc:`datapath`, with
                              random samples, offsets, gains (zero, unity and full scale included),
                              masks, saturation counts, padding words, table writes before, during
-                             and in the fire cycle, read-back of every entry, the untouched other
-                             buffer, no ``cap_ready`` drop at one word every 4.5 cycles, a core
-                             reset in mid-capture with ``cap_ready`` low during it and a table
-                             read in the first cycle after it (Icarus)
+                             and in the fire cycle, writes in each of the three cycles after the
+                             fire to groups still being copied, read-back of every entry, the
+                             untouched other buffer, no ``cap_ready`` drop at one word every 4.5
+                             cycles, a core reset in mid-capture with ``cap_ready`` low during it
+                             and a table read in the first cycle after it (Icarus)
 ``conditioner_verilator``    the same run under Verilator
 ``conditioner_bad_golden``   the Verilator run against a golden with one bit flipped, which must
                              fail
@@ -338,18 +367,21 @@ comes from ``capture_path`` (``tests/unit/cond/capture_path.v``), which is the
 conditioner writing the banks. The script fails when a tool fails, a report
 line is missing or a unit is below 120 MHz.
 
-================  =====  =====  ===  ======  ==========
-Unit              LUT    FF     EBR  MULT18  Fmax (MHz)
-================  =====  =====  ===  ======  ==========
-``conditioner``   3,232  7,161  1    16      170.4
-``frame_ctrl``    754    792    0    0       190.5
-``capture_path``  3,229  7,161  129  16      153.1
-``trace_banks``   2      0      128  0       ports only
-================  =====  =====  ===  ======  ==========
+================  =====  =====  ======  ===  ======  ==========
+Unit              LUT    FF     LUTRAM  EBR  MULT18  Fmax (MHz)
+================  =====  =====  ======  ===  ======  ==========
+``conditioner``   4,261  2,068  320     1    16      167.6
+``frame_ctrl``    754    792    60      0    0       190.5
+``capture_path``  4,255  2,068  320     129  16      137.9
+``trace_banks``   2      0      0       128  0       ports only
+================  =====  =====  ======  ===  ======  ==========
 
-LUT is the ``TRELLIS_COMB`` count after packing, and Fmax the figure after
-routing, both from nextpnr on speed grade 8. The conditioner's read-back
-mirror is mapped by Yosys into one block RAM. Grade 7 has not been run.
+LUT is the ``TRELLIS_COMB`` count after packing, which includes the logic
+cells that hold distributed RAM, LUTRAM the ``TRELLIS_RAMW`` count (one per
+16 x 4 RAM), and Fmax the figure after routing, all from nextpnr on speed
+grade 8. The conditioner's read-back mirror is mapped by Yosys into one
+block RAM, and its tables and sample history into 320 ``TRELLIS_DPR16X4``.
+Grade 7 has not been run.
 
 Not covered here: the units against the real link, engine and framer, and
 a netlist simulation.

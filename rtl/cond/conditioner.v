@@ -31,35 +31,9 @@ module conditioner (
     localparam [11:0] RESET_OFFSET = 12'd0;
     localparam [15:0] RESET_GAIN   = 16'd16384;
 
-    integer i;
-
-    // Table shadow and working copies
-    reg [64*12-1:0] shadow_offset, work_offset;
-    reg [64*16-1:0] shadow_gain, work_gain;
-
-    always @(posedge clk)
-        for (i = 0; i < 64; i = i + 1)
-            if (rst) begin
-                shadow_offset[12*i +: 12] <= RESET_OFFSET;
-                shadow_gain[16*i +: 16]   <= RESET_GAIN;
-            end else if (cond_wr && cond_idx == i[5:0]) begin
-                shadow_offset[12*i +: 12] <= cond_wdata[11:0];
-                shadow_gain[16*i +: 16]   <= cond_wdata[31:16];
-            end
-
-    // Load working copy at fire
-    always @(posedge clk)
-        if (rst) begin
-            work_offset <= {64{RESET_OFFSET}};
-            work_gain   <= {64{RESET_GAIN}};
-        end else if (fire) begin
-            work_offset <= shadow_offset;
-            work_gain   <= shadow_gain;
-        end
-
     // Read back through a mirror
-    // The mirror is distributed RAM without reset, so a written bit per entry
-    // returns the reset value until the entry is written again.
+    // The mirror and the table memories have no reset, so a written bit per
+    // entry stands for the reset value until the entry is written again.
     reg [27:0] mirror [0:63];
     reg [63:0] written;
     reg [27:0] mirror_q;
@@ -81,6 +55,40 @@ module conditioner (
 
     assign cond_rdata = written_q ? {mirror_q[27:12], 4'd0, mirror_q[11:0]}
                                   : {RESET_GAIN, 4'd0, RESET_OFFSET};
+
+    // Plan the copy of the shadow table into the working table
+    // One group of 16 entries is planned a cycle, from the fire cycle on. A
+    // group that the host writes while it is still due is planned first, so
+    // the working table still gets the entries as they were at the fire.
+    reg  [3:0] copy_pending;
+    wire [3:0] copy_due   = fire ? 4'b1111 : copy_pending;
+    wire [1:0] host_group = cond_idx[5:4];
+    wire [1:0] first_due  = copy_due[0] ? 2'd0 : copy_due[1] ? 2'd1 : copy_due[2] ? 2'd2 : 2'd3;
+    wire [1:0] copy_group = cond_wr && copy_due[host_group] ? host_group : first_due;
+
+    always @(posedge clk)
+        if (rst) copy_pending <= 4'b1111;
+        else     copy_pending <= copy_due & ~(4'b0001 << copy_group);
+
+    // Carry out the copy and the shadow write one cycle later
+    // Both move by the same cycle, so the copy still reads the shadow entry
+    // from before a write made in the cycle it was planned. This keeps the
+    // wide table paths off the host and fire inputs.
+    reg         copy_valid;
+    reg  [1:0]  copy_row;
+    reg  [15:0] copy_written;
+    reg         shadow_wr;
+    reg  [5:0]  shadow_idx;
+    reg  [27:0] shadow_wdata;
+
+    always @(posedge clk) begin
+        copy_valid   <= |copy_due;
+        copy_row     <= copy_group;
+        copy_written <= written[16*copy_group +: 16];
+        shadow_wr    <= cond_wr;
+        shadow_idx   <= cond_idx;
+        shadow_wdata <= {cond_wdata[31:16], cond_wdata[11:0]};
+    end
 
     // Hold one word per side
     reg  [1:0]   hold_valid;
@@ -202,13 +210,23 @@ module conditioner (
         s3_index <= s2_index;
     end
 
+    // Decode the write enables a stage early
+    // The enables reach block RAMs on every row, so they leave flip-flops.
+    reg [3:0] group_write;
+
     always @(posedge clk)
-        if (rst) wr_addr <= 9'd0;
-        else     wr_addr <= s2_index[8:0] - 9'd2;
+        if (rst) begin
+            wr_addr     <= 9'd0;
+            group_write <= 4'd0;
+        end else begin
+            wr_addr     <= s2_index[8:0] - 9'd2;
+            group_write <= s2_valid && s2_index >= 10'd2 ? 4'b0001 << s2_group : 4'd0;
+        end
 
     // Sixteen lanes
     reg  [16*12-1:0] s3_sample;
     reg  [15:0]      s3_clip;
+    wire [16*24-1:0] history_out;
 
     genvar k;
     generate
@@ -216,8 +234,23 @@ module conditioner (
             localparam [5:0] LANE = k;
             wire [23:0] pair = lanes[24*(k/2) +: 24];
             wire [11:0] x    = (k % 2 == 0) ? pair[23:12] : pair[11:0];
-            wire [11:0] o    = work_offset[12*{group, LANE[3:0]} +: 12];
-            wire [15:0] g    = work_gain[16*{group, LANE[3:0]} +: 16];
+
+            // Hold this lane's entries of the four groups
+            reg  [27:0] shadow_table [0:3];
+            reg  [27:0] work_table [0:3];
+            wire [27:0] shadow_entry = shadow_table[copy_row];
+            wire [27:0] work_entry   = work_table[group];
+
+            always @(posedge clk)
+                if (shadow_wr && shadow_idx[3:0] == LANE[3:0])
+                    shadow_table[shadow_idx[5:4]] <= shadow_wdata;
+
+            always @(posedge clk)
+                if (copy_valid)
+                    work_table[copy_row] <= copy_written[k] ? shadow_entry : {RESET_GAIN, RESET_OFFSET};
+
+            wire [11:0] o = work_entry[11:0];
+            wire [15:0] g = work_entry[27:12];
 
             // Subtract offset
             reg signed [12:0] s1_diff;
@@ -251,26 +284,27 @@ module conditioner (
                 s3_sample[12*k +: 12] <= !s2_keep ? 12'd0 : clipped ? limit : rounded[11:0];
                 s3_clip[k]            <= s2_keep && clipped;
             end
+
+            // Keep the two previous samples of each element
+            reg  [23:0] history [0:3];
+            wire [23:0] past = history[s3_group];
+
+            always @(posedge clk)
+                if (s3_valid)
+                    history[s3_group] <= {s3_sample[12*k +: 12], past[23:12]};
+
+            assign history_out[24*k +: 24] = past;
         end
     endgenerate
 
-    // Keep two samples per element
-    reg [64*12-1:0] history_old, history_new;
-
+    // Form the bank words
+    // Every element of a lane shares one word, and only the group in the last
+    // stage has its write enable set.
     genvar e;
     generate
         for (e = 0; e < 64; e = e + 1) begin : element
-            localparam [5:0] ELEMENT = e;
-            wire here = s3_valid && s3_group == ELEMENT[5:4];
-
-            assign wr_en[e] = here && s3_index >= 10'd2;
-            assign wr_data[36*e +: 36] = {s3_sample[12*(e%16) +: 12], history_new[12*e +: 12], history_old[12*e +: 12]};
-
-            always @(posedge clk)
-                if (here) begin
-                    history_old[12*e +: 12] <= history_new[12*e +: 12];
-                    history_new[12*e +: 12] <= s3_sample[12*(e%16) +: 12];
-                end
+            assign wr_en[e] = group_write[e/16];
+            assign wr_data[36*e +: 36] = {s3_sample[12*(e%16) +: 12], history_out[24*(e%16) +: 24]};
         end
     endgenerate
 

@@ -82,6 +82,13 @@ def main():
         before = [table_write(rng) for _ in range(rng.randrange(10, 40))]
         at_fire = [table_write(rng)]
         during = [table_write(rng) for _ in range(rng.randrange(5, 20))]
+
+        # Aim the writes of the three cycles after the fire at groups still being copied
+        fire_group = at_fire[0][0] // 16
+        late_groups = [group for group in (3, 2, 1, 0) if group != fire_group][:3]
+        for slot, group in enumerate(late_groups):
+            index, data = during[slot]
+            during[slot] = (16 * group + index % 16, data)
         for phase, group in enumerate((before, at_fire, during)):
             for index, data in group:
                 writes.append((frame, phase, index, data))

@@ -37,6 +37,7 @@ time_unit() {
     ff=$(grep 'TRELLIS_FF:' "$unit.pnr.log" | tail -n 1 | awk '{print $3}' | cut -d/ -f1)
     ebr=$(grep 'DP16KD:' "$unit.pnr.log" | tail -n 1 | awk '{print $3}' | cut -d/ -f1)
     mult=$(grep 'MULT18X18D:' "$unit.pnr.log" | tail -n 1 | awk '{print $3}' | cut -d/ -f1)
+    lutram=$(grep 'TRELLIS_RAMW:' "$unit.pnr.log" | tail -n 1 | awk '{print $3}' | cut -d/ -f1)
     fmax=$(grep 'Max frequency for clock' "$unit.pnr.log" | tail -n 1 | sed 's/.*: \([0-9.]*\) MHz.*/\1/')
     if [ -z "$lut" ] || [ -z "$ff" ]; then
         echo "$unit: utilisation lines missing in $out/$unit.pnr.log"
@@ -57,7 +58,7 @@ time_unit() {
         echo "$unit: $fmax MHz is below 120 MHz"
         failed=1
     fi
-    table="$table$(printf '%-13s %6s %6s %4s %5s %8s' "$unit" "$lut" "$ff" "${ebr:-0}" "${mult:-0}" "$fmax")
+    table="$table$(printf '%-13s %6s %6s %6s %4s %5s %8s' "$unit" "$lut" "$ff" "${lutram:-0}" "${ebr:-0}" "${mult:-0}" "$fmax")
 "
 }
 
@@ -68,7 +69,7 @@ time_unit capture_path static "$rtl/conditioner.v $rtl/trace_banks.v $here/captu
 # The static placer does not converge on a netlist of block RAMs alone, so the banks use heap.
 time_unit trace_banks heap "$rtl/trace_banks.v"
 
-printf '%-13s %6s %6s %4s %5s %8s\n' unit LUT FF EBR MULT Fmax
+printf '%-13s %6s %6s %6s %4s %5s %8s\n' unit LUT FF LUTRAM EBR MULT Fmax
 printf '%s' "$table"
 [ "$failed" -eq 0 ] && echo "timing: all units pass 120 MHz" || echo "timing: FAILED"
 [ "$failed" -eq 0 ]

@@ -145,7 +145,7 @@ module tb_conditioner;
 
     // Capture one frame
     task capture(input integer frame);
-        integer wait_cycles;
+        integer wait_cycles, slot;
         begin
             // Fire with a table write in the same cycle
             if (writes[next_write][47:44] != frame || writes[next_write][43:40] != 1) begin
@@ -160,13 +160,25 @@ module tb_conditioner;
             next_write = next_write + 1;
             tick;
             fire          <= 1'b0;
-            cond_wr       <= 1'b0;
             capture_start <= 1'b1;
             capture_open  <= 1'b1;
             capture_buf   <= setup[frame][64];
             capture_mask  <= setup[frame][63:0];
-            tick;
-            capture_start <= 1'b0;
+
+            // Write in each of the three cycles after the fire, while the table is copied
+            for (slot = 0; slot < 3; slot = slot + 1) begin
+                if (writes[next_write][47:44] != frame || writes[next_write][43:40] != 2) begin
+                    $display("FAIL: golden has too few writes after the fire of frame %0d", frame);
+                    $finish;
+                end
+                cond_idx   <= writes[next_write][37:32];
+                cond_wdata <= writes[next_write][31:0];
+                readback[writes[next_write][37:32]] = {writes[next_write][31:16], 4'd0, writes[next_write][11:0]};
+                next_write = next_write + 1;
+                tick;
+                capture_start <= 1'b0;
+            end
+            cond_wr <= 1'b0;
             repeat (20) tick;
 
             // Run both sides and the mid-capture writes
