@@ -45,7 +45,10 @@ one cycle is::
     else:           u = y
 
 This loop is the only feedback in the generator: one add, one compare and
-one conditional subtract, 11 bits wide.
+one conditional subtract, 11 bits wide. Both generators of an element take
+the step from one depth-pair count ``k``. The even phase adds ``2k + 1``, and
+the odd phase adds the same word with a carry into the adder, which gives
+``2k + 2``.
 
 Root bits
 ~~~~~~~~~
@@ -90,15 +93,29 @@ table of 128 entries, one for each ``n = |l - 2e|``. It forms
 ``(nP)^2 + 2^27`` by accumulation (one MULT18X18D squares the pitch once),
 takes ``A`` as bits 51 to 28, and finds ``s`` and the remainder of
 ``floor(R/256)`` for ``R = A`` and ``R = A + 64`` with two 8-step restoring
-square roots. Each entry holds ``{s, u, L}`` for both phases, 54 bits, in
-block RAM. ``frame_ready`` rises 1,284 cycles after ``frame_start``.
+square roots. Each entry holds 46 bits in block RAM.
+
+=======  =====  ========================================
+Bits     Phase  Field
+=======  =====  ========================================
+45:38    odd    ``s``, 8 bits
+37:28    odd    ``u``
+27:26    odd    ``L`` bits 7 and 6
+25:18    even   ``s``, 8 bits
+17:8     even   ``u``
+7:6      even   ``L`` bits 7 and 6
+5:0      both   ``L`` bits 5 to 0
+=======  =====  ========================================
+
+The low six bits of ``L`` are held once, because ``R`` of the odd phase is
+``R`` of the even phase plus 64. ``frame_ready`` rises 1,284 cycles after ``frame_start``.
 
 Line setup
 ----------
 
 ``setup_start`` reads the table for ``n = |l - 2e|`` of elements 0 to 63,
-one element a cycle, and shifts the entries through a chain of shadow
-registers, one per element. ``setup_busy`` falls 69 cycles after
+one element a cycle, and shifts the entries through a chain of 46-bit
+shadow registers, one per element. ``setup_busy`` falls 69 cycles after
 ``setup_start``. The shadow registers are loaded into the generators by
 ``run_start``, so you can start the next line's setup in the same cycle as
 ``run_start`` or later.
@@ -156,23 +173,27 @@ Resources
 
 The unit was synthesized out of context with ``synth_ecp5 -nowidelut`` and
 placed and routed alone with ``nextpnr-ecp5 --85k --package CABGA381
---speed 8 --out-of-context --placer static --freq 120`` by
-``flow/ooc_delay.sh``. A CCU2C counts as two LUT4.
+--speed 8 --out-of-context --placer static --freq 120`` on seeds 1 and 2,
+which ``flow/ooc_delay.sh`` repeats. A CCU2C counts as two LUT4.
 
 ==========================  ======  ======  ===  ====  ==========
 Run                         LUT4    FF      EBR  MULT  Fmax
 ==========================  ======  ======  ===  ====  ==========
-one generator, synthesized  135     66      0    0     not placed
-unit, seed 1, placed        19,366  16,516  2    1     152.3 MHz
-unit, seed 2, placed        19,366  16,516  2    1     148.5 MHz
+one generator, synthesized  136     60      0    0     not placed
+unit, synthesized           17,625  14,891  2    1     not placed
+unit, seed 1, placed        19,219  14,891  2    1     159.6 MHz
+unit, seed 2, placed        19,219  14,891  2    1     155.8 MHz
 budget for a generator      170
 budget for the unit         22,000          4    2     120 MHz
 ==========================  ======  ======  ===  ====  ==========
 
-A generator is 61 CCU2C and 13 LUT4 after synthesis. The placer adds a
-feed-in and a feed-out CCU2C to each of its three carry chains, so a
-generator takes about 147 LUT4 in the placed unit. The start table, line
-setup and control take about 550.
+A generator is 61 CCU2C and 14 LUT4 after synthesis. An element holds 196
+flip-flops: 60 in each generator, 46 in the shadow register, 6 for the low
+bits of ``L`` and 24 in its copies of the broadcast controls. The output
+register ``d_delay`` takes 1,792 more. The placer adds a feed-in and a
+feed-out CCU2C to each of the three carry chains of a generator, so a
+generator takes about 148 LUT4 in the placed unit. The start table, line
+setup and control take about 280.
 
 Verification
 ------------

@@ -43,9 +43,11 @@ and depths outside 0 to 511 count as zero without further masking.
 Each lane keeps the sums of a window that ends at its newest pixel. Two
 neighbouring terms are first added into pair sums, so a sum moves by one
 entering and one leaving pair sum every cycle. The leaving pair sums come from
-a delay of ``h = (W-1)/2`` pairs (one more for the even lane) built from
-registers of 1, 2 and 4 pairs. The difference of the two is registered as the
-addend, so the accumulate loop is a single 38-bit add with nothing before it.
+a delay of ``h = (W-1)/2`` pairs (one more for the even lane). The difference
+of the two is registered as the addend, so the accumulate loop is a single
+38-bit add with nothing before it. Each lane's delay is a 16-word ring in
+distributed RAM. Because the ring cannot be cleared, after a reset its output is
+held at zero until every word it reads was written after the reset.
 The sums are cleared while the addend register loads the first pair of a
 line. The window holds only idle cycles at that moment, so the clear changes
 nothing in normal operation and discards any stale state, for example after a
@@ -60,6 +62,8 @@ One multiply forms the quotient and one more forms ``CF * S``.
 A window that ends at pixel ``n`` is centred on ``n - h``, so the factors are
 delayed by ``8 - h`` pixels to put every factor on a fixed centre before the
 final multiply. This keeps the latency independent of the window.
+The sums ``S`` and the line and last marks wait for the factors in a 32-word
+ring in distributed RAM, 24 cycles long.
 
 ============================  ========  ======================================
 Signal                        Bits      Range
@@ -192,20 +196,22 @@ carry cell counts as two.
 =============  =====  =====  ===  ======  ==========
 Unit           LUTs   FFs    EBR  MULT18  Fmax (MHz)
 =============  =====  =====  ===  ======  ==========
-``cf_window``  2,468  5,176  2    6       176.7
+``cf_window``  2,491  2,904  2    6       168.6
 ``envelope``   1,698  3,077  0    12      178.2
 ``framer``     471    106    0    0       205.6
 =============  =====  =====  ===  ======  ==========
 
 The plan allows 2,400 LUTs, 2 EBR and 6 MULT18 for the window, and 2,600
-LUTs, 6 EBR and 12 MULT18 for the envelope with the framer. The window is 68
-LUTs over its figure. It makes ``N * Q`` in logic to stay at 6 multipliers,
-which costs 387 LUTs a lane when that logic is synthesized alone. The
+LUTs, 6 EBR and 12 MULT18 for the envelope with the framer. The window is 91
+LUTs over its figure, which includes the cells of its 58 distributed RAMs
+(``TRELLIS_DPR16X4``). It makes ``N * Q`` in logic to stay at 6
+multipliers, which costs 387 LUTs a lane when that logic is synthesized
+alone. The
 envelope and framer together use 2,169 LUTs and no EBR, and the framer's skid
 FIFO takes 8 distributed RAM write ports. The window's accumulate loop is one
 chain of 19 CCU2C cells from the sum register back to itself, with no LUT
-before it. The worst routed path of ``cf_window`` is the squaring multiplier
-(5.7 ns).
+before it. The worst routed path of ``cf_window`` is the quotient multiplier
+(5.9 ns).
 
 Verification
 ------------
@@ -226,6 +232,7 @@ Case                   What it covers
 ``cf_coherent``        equal elements (CF of one), full-scale samples, W = 1, 7, 15
 ``cf_zero_lines``      lines with ``N = 0`` between random lines
 ``cf_reset``           reset in mid-line, next line in the first cycle after it
+``cf_short_reset``     one-cycle reset in mid-line with W = 15, next line at once
 ``env_random``         full-range random ``y``
 ``env_echoes``         echo bursts at a fifth of the sample rate, shifts 0 to 15
 ``env_saturation``     saturation at 65535, shift 15, an all-zero line

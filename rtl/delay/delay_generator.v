@@ -1,9 +1,12 @@
 // Delay generator
-module delay_generator (
+module delay_generator #(
+    parameter PHASE = 0
+) (
     input  wire        clk,
     input  wire        load,
-    input  wire [26:0] start,
-    input  wire [9:0]  step,
+    input  wire [19:0] start,
+    input  wire [5:0]  low,
+    input  wire [8:0]  depth_pair,
     input  wire [12:0] offset,
     output wire [13:0] delay
 );
@@ -14,6 +17,7 @@ module delay_generator (
     localparam [15:0] ADD_NOT_A   = 16'h9955;  // ~a + b
     localparam [15:0] LOAD_COUNT  = 16'hCA00;  // c ? b : a, no generate
     localparam [15:0] CARRY_ZERO  = 16'h0000;  // carry in 0
+    localparam [15:0] CARRY_ONE   = 16'h00FF;  // carry in 1
     localparam [15:0] CARRY_AND   = 16'h0088;  // carry in a & b
     localparam [15:0] CARRY_NOR   = 16'h0011;  // carry in ~a & ~b
     localparam [15:0] CARRY_NOT_A = 16'h0055;  // carry in ~a
@@ -31,16 +35,22 @@ module delay_generator (
 
     reg  [8:0] section;
     reg  [9:0] residual;
-    reg  [7:0] residual_low;
+    reg  [1:0] residual_high;
 
-    // Add the depth step
+    // Take the low six bits of L from the element, which holds them once
+    // for both phases because they are equal
+    wire [7:0] residual_low = {residual_high, low};
+
+    // Add the depth step. The odd phase steps by 2k + 2, one more than the
+    // even phase, and adds that one as the carry in of the chain.
     wire [10:0] stepped;
-    delay_chain #(.WIDTH(11), .INIT(ADD_XOR), .INIT_CARRY(CARRY_ZERO)) add_step (
+    delay_chain #(.WIDTH(11), .INIT(ADD_XOR),
+                  .INIT_CARRY(PHASE == 0 ? CARRY_ZERO : CARRY_ONE)) add_step (
         .carry_in  (1'b0),
         .carry_a   (1'b0),
         .carry_b   (1'b0),
         .a         ({residual[9], residual}),
-        .b         ({1'b0, step}),
+        .b         ({1'b0, depth_pair, 1'b1}),
         .c         (11'd0),
         .sum       (stepped),
         .carry_out (link[0])
@@ -83,7 +93,7 @@ module delay_generator (
         .carry_a   (stay),
         .carry_b   (load),
         .a         (section),
-        .b         (start[26:18]),
+        .b         ({1'b0, start[19:12]}),
         .c         ({9{load}}),
         .sum       (section_next),
         .carry_out (chain_end[0])
@@ -91,9 +101,9 @@ module delay_generator (
 
     always @(posedge clk) begin
         section  <= section_next;
-        residual <= load ? start[17:8] : {advanced, stepped[0]};
+        residual <= load ? start[11:2] : {advanced, stepped[0]};
         if (load)
-            residual_low <= start[7:0];
+            residual_high <= start[1:0];
     end
 
     // Resolve bit 3 of the root

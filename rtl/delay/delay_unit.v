@@ -98,14 +98,17 @@ module delay_unit (
     assign frame_ready = ready_q;
 
     // Find the start section of each phase
-    wire [53:0] table_entry;
+    wire [45:0] table_entry;
 
     genvar phase;
     generate
         for (phase = 0; phase < 2; phase = phase + 1) begin : start_root
             wire [23:0] lateral = (phase == 0) ? lateral_even : lateral_odd;
             reg  [15:0] radicand;
+            // The odd phase keeps only bits 7 and 6 of its low bits in the table
+            /* verilator lint_off UNUSEDSIGNAL */
             reg  [7:0]  low;
+            /* verilator lint_on UNUSEDSIGNAL */
             reg  [8:0]  remainder;
             reg  [7:0]  root;
 
@@ -138,13 +141,18 @@ module delay_unit (
             wire       low_carry = low[7] | low[6];
             wire [9:0] residual  = {1'b0, remainder} + {2'b11, ~root} + {9'd0, low_carry};
 
-            assign table_entry[27*phase +: 27] = {1'b0, root, residual, low[7:6] - 2'd1, low[5:0]};
+            assign table_entry[6 + 20*phase +: 20] = {root, residual, low[7:6] - 2'd1};
+
+            // Keep the low six bits of L once, since the odd phase adds 64
+            if (phase == 0) begin : shared_low
+                assign table_entry[5:0] = low[5:0];
+            end
         end
     endgenerate
 
-    reg [53:0] start_table [0:127];
+    reg [45:0] start_table [0:127];
     reg [6:0]  read_index;
-    reg [53:0] table_word;
+    reg [45:0] table_word;
 
     always @(posedge clk) begin
         if (build_state == BUILD_ENTRY && build_count == 4'd9)
@@ -164,8 +172,8 @@ module delay_unit (
     reg       shift_c;
     reg       shift_last_c;
     reg       shift_last_d;
-    reg [53:0] shift_data_c;
-    reg [53:0] shift_data_d;
+    reg [45:0] shift_data_c;
+    reg [45:0] shift_data_d;
 
     wire       setup_accept = setup_start && !setup_busy;
     wire [7:0] lateral_index = {1'b0, setup_line_q} - {1'b0, setup_element, 1'b0};
@@ -212,27 +220,20 @@ module delay_unit (
 
     assign setup_busy = line_busy || (build_state != BUILD_IDLE);
 
-    // Start the depth steps
+    // Count the depth pairs
     reg       load_c;
-    reg [9:0] step_even;
-    reg [9:0] step_odd;
+    reg [8:0] depth_pair;
     reg [6:0] run_line;
 
     always @(posedge clk) begin
-        load_c <= run_start && !rst;
-        if (load_c) begin
-            step_even <= 10'd1;
-            step_odd  <= 10'd2;
-        end else begin
-            step_even <= step_even + 10'd2;
-            step_odd  <= step_odd + 10'd2;
-        end
+        load_c     <= run_start && !rst;
+        depth_pair <= load_c ? 9'd0 : depth_pair + 9'd1;
         if (run_start)
             run_line <= setup_line_q;
     end
 
     // Instantiate the elements
-    wire [53:0]       shadow [0:64];
+    wire [45:0]       shadow [0:64];
     wire [128*14-1:0] delay_all;
 
     assign shadow[64] = shift_data_d;
@@ -241,14 +242,14 @@ module delay_unit (
     generate
         for (element = 0; element < 64; element = element + 1) begin : element_slot
             delay_element slot (
-                .clk       (clk),
-                .shift     (shift_c),
-                .shift_in  (shadow[element+1]),
-                .shift_out (shadow[element]),
-                .load      (load_c),
-                .step      ({step_odd, step_even}),
-                .offset    (offset_q),
-                .delay     (delay_all[28*element +: 28])
+                .clk        (clk),
+                .shift      (shift_c),
+                .shift_in   (shadow[element+1]),
+                .shift_out  (shadow[element]),
+                .load       (load_c),
+                .depth_pair (depth_pair),
+                .offset     (offset_q),
+                .delay      (delay_all[28*element +: 28])
             );
         end
     endgenerate

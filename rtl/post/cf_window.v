@@ -34,14 +34,17 @@ module cf_window (
     end
 
     // delay the line marks
-    reg [LATENCY-2:0]   valid_pipe, first_pipe, last_pipe;
-    reg [7*LATENCY-8:0] line_pipe;
+    reg [LATENCY-2:0] valid_pipe, first_pipe;
+    reg [6:0]         line_early, line_late;
+    reg               last_early, last_late;
     always @(posedge clk) begin
         if (rst) valid_pipe <= 0;
         else     valid_pipe <= {valid_pipe[LATENCY-3:0], px_valid};
         first_pipe <= {first_pipe[LATENCY-3:0], px_valid && px_first};
-        last_pipe  <= {last_pipe[LATENCY-3:0], px_valid && px_last};
-        line_pipe  <= {line_pipe[7*LATENCY-15:0], px_line};
+        line_early <= px_line;
+        last_early <= px_valid && px_last;
+        line_late  <= line_early;
+        last_late  <= last_early;
     end
 
     // register the input, zero when idle
@@ -227,12 +230,30 @@ module cf_window (
         {cf_centre_even, cf_centre_odd} <= realign[2] ? cf_four_hold[63:32] : cf_two;
     end
 
-    // delay the sums to the window centre
-    reg [36*S_DELAY-1:0] s_pipe;
-    always @(posedge clk) s_pipe <= {s_pipe[36*S_DELAY-37:0], s_even, s_odd};
+    // Delay the sums to the window centre in distributed RAM, with the line
+    // and last marks alongside. The read address trails the write address by
+    // S_DELAY - 1, and the output register adds the last cycle.
+    (* ram_style = "distributed" *)
+    reg [43:0] s_ring [0:31];
+    reg [4:0]  s_write, s_read;
+    reg [43:0] s_centre;
+    always @(posedge clk) begin
+        s_ring[s_write] <= {s_even, s_odd, line_late, last_late};
+        s_centre        <= s_ring[s_read];
+    end
 
-    wire signed [17:0] s_centre_even = s_pipe[36*S_DELAY-1:36*S_DELAY-18];
-    wire signed [17:0] s_centre_odd  = s_pipe[36*S_DELAY-19:36*S_DELAY-36];
+    // step the ring addresses
+    always @(posedge clk)
+        if (rst) begin
+            s_write <= 5'd0;
+            s_read  <= 5'd1 - S_DELAY;
+        end else begin
+            s_write <= s_write + 5'd1;
+            s_read  <= s_read + 5'd1;
+        end
+
+    wire signed [17:0] s_centre_even = s_centre[43:26];
+    wire signed [17:0] s_centre_odd  = s_centre[25:8];
 
     // weight the sums
     /* verilator lint_off UNUSEDSIGNAL */
@@ -248,8 +269,8 @@ module cf_window (
     always @(posedge clk) begin
         y_valid <= !rst && valid_pipe[LATENCY-2];
         y_first <= first_pipe[LATENCY-2];
-        y_last  <= last_pipe[LATENCY-2];
-        y_line  <= line_pipe[7*LATENCY-8:7*LATENCY-14];
+        y_last  <= s_centre[0];
+        y_line  <= s_centre[7:1];
         y0      <= weighted_even[32:16] + {16'd0, weighted_even[15]};
         y1      <= weighted_odd[32:16] + {16'd0, weighted_odd[15]};
     end

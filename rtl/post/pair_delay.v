@@ -8,37 +8,45 @@ module pair_delay #(
     input  wire [WIDTH-1:0] in,
     output reg  [WIDTH-1:0] out
 );
-    // delay by one pair
-    reg [WIDTH-1:0] one_hold, one_out;
+    // Delay by 3 + pairs cycles through distributed RAM. A word written in
+    // cycle n is read for the output register in cycle n + 2 + pairs.
+    reg [WIDTH-1:0] ring [0:15];
+    reg [3:0]       write_address;
+    reg [3:0]       read_address;
+
+    // Write every cycle
+    always @(posedge clk)
+        ring[write_address] <= in;
+
+    // Step the addresses
     always @(posedge clk)
         if (rst) begin
-            one_hold <= 0;
-            one_out  <= 0;
+            write_address <= 4'd0;
+            read_address  <= 4'd0;
         end else begin
-            one_hold <= in;
-            one_out  <= pairs[0] ? one_hold : in;
+            write_address <= write_address + 4'd1;
+            read_address  <= write_address - 4'd1 - {1'b0, pairs};
         end
 
-    // delay by two pairs
-    reg [2*WIDTH-1:0] two_hold;
-    reg [WIDTH-1:0]   two_out;
+    // The RAM cannot be cleared, so the output stays zero until every word
+    // it reads was written after the reset, as a cleared register chain would.
+    reg [3:0] age;
+    reg       filled;
+    wire [3:0] age_next = (age == 4'd15) ? age : age + 4'd1;
+
     always @(posedge clk)
         if (rst) begin
-            two_hold <= 0;
-            two_out  <= 0;
+            age    <= 4'd0;
+            filled <= 1'b0;
         end else begin
-            two_hold <= {two_hold[WIDTH-1:0], one_out};
-            two_out  <= pairs[1] ? two_hold[2*WIDTH-1:WIDTH] : one_out;
+            age    <= age_next;
+            filled <= age_next >= 4'd2 + {1'b0, pairs};
         end
 
-    // delay by four pairs
-    reg [4*WIDTH-1:0] four_hold;
+    // Register the output
     always @(posedge clk)
-        if (rst) begin
-            four_hold <= 0;
-            out       <= 0;
-        end else begin
-            four_hold <= {four_hold[3*WIDTH-1:0], two_out};
-            out       <= pairs[2] ? four_hold[4*WIDTH-1:3*WIDTH] : two_out;
-        end
+        if (rst || !filled)
+            out <= 0;
+        else
+            out <= ring[read_address];
 endmodule

@@ -117,6 +117,14 @@ def build(name, rng):
         stream.line(2, random_line(rng), 9)
         stream.idle(8, 9)
         stream.line(3, coherent_line(rng), 9)
+    elif name == "cf_short_reset":
+        stream.line(0, random_line(rng), 15, cut=200, reset_after=0)
+        stream.idle(1, 15, rst=1)
+        stream.line(1, random_line(rng), 15)
+        stream.idle(8, 15)
+        stream.line(2, coherent_line(rng), 15, cut=100, reset_after=0)
+        stream.idle(1, 15, rst=1)
+        stream.line(3, coherent_line(rng), 15)
     else:
         raise ValueError(name)
     stream.idle(40, stream.rows[-1][1])
@@ -126,4 +134,5 @@ def build(name, rng):
     return stream
 
 
-NAMES = ["cf_random", "cf_window_sweep", "cf_coherent", "cf_zero_lines", "cf_reset", "cf_bad_golden"]
+NAMES = ["cf_random", "cf_window_sweep", "cf_coherent", "cf_zero_lines", "cf_reset", "cf_short_reset",
+         "cf_bad_golden"]

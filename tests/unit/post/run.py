@@ -16,7 +16,7 @@ import cases_framer
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
-BUILD = os.path.join(ROOT, "build", "post", "sim")
+BUILD = os.environ.get("POST_BUILD", os.path.join(ROOT, "build", "post", "sim"))
 RTL = os.environ.get("POST_RTL", os.path.join(ROOT, "rtl", "post"))
 TIMEOUT = 120
 
