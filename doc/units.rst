@@ -121,17 +121,23 @@ core, ``sclk_l``            fire request         toggle, two flops
 ``sclk_l``, ``sclk_r``      start counter        toggle with held data, two flops
 ``sclk_l``, core            fire counter, phase  toggle with held data, two flops
 ``sclk_l/r``, core          trained, lane fault  two flops, level
-core, ``sclk_l/r``          train commands       toggle with held data, two flops
+core, ``sclk_l/r``          train start          toggle, two flops
+core, ``sclk_l/r``          monitor enable       two flops, level
 ``sclk_l/r``, ``clk_ref``   clock count          Gray counter, two flops
 ``clk_ref``, all            resets               asynchronous assert, two-flop release
 core, ``clk_sdram``         frame words          dual-clock FIFO, Gray pointers, 512 deep
-``clk_sdram``, core         free slots           Gray-coded count, two flops
+``clk_sdram``, core         slot credits         9-bit Gray count, two flops
 ``clk_sdram``, ``usb_clk``  frame words          dual-clock FIFO, Gray pointers, 512 deep
-``usb_clk``, ``clk_sdram``  slot release         toggle, two flops
+``clk_sdram``, ``usb_clk``  poll request         toggle, two flops
+``usb_clk``, ``clk_sdram``  frames taken         toggle with held 9-bit count, two flops
 ``usb_clk``, core           commands             dual-clock FIFO, 16 deep
 core, ``usb_clk``           responses            dual-clock FIFO, 16 deep
 core, ``clk_osc``           core heartbeat       toggle, two flops
+``clk_sdram``, core         ring error           two flops, level (sticky)
 ==========================  ===================  =========================================
+
+The frame buffer's own crossings, and why a credit count replaced a free-slot
+count, are described in :doc:`frame_buffer`.
 
 Every dual-clock FIFO is reset on both sides together. A reset of either
 domain holds both ports in reset (full on the write side, empty on the read
