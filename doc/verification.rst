@@ -1,0 +1,403 @@
+Top-level verification
+======================
+
+The top-level testbench drives ``gmunden_top`` at its pins only. Models of
+the front-end board, the SDRAM and the USB bridge surround it, a scenario
+file tells the testbench what to do and when, and every word that crosses a
+pin is logged. A Python checker then reads the logs, recomputes every frame
+with the bit-exact model of :doc:`model` from the samples that were really
+sent, and compares every header and payload word bit for bit. The design is
+simulated at full size in Verilator 5 with ``--timing``, together with the
+primitive models in ``sim/ecp5``. Figures marked *(assumed)* come from data
+sheets or from the board's own definition and have not been measured.
+
+Testbench
+---------
+
+===========================  ==================================================================
+File                         Content
+===========================  ==================================================================
+``tests/tb/tb_top.sv``       clocks, the design, the models, the scenario runner and the logs
+``tests/tb/fe_board.sv``     front-end board: sampling, both sides' LVDS lanes, SPI slave,
+                             fault injection
+``tests/tb/sdram_model.sv``  16M x 32 SDR SDRAM with timing assertions and a board trace
+``tests/tb/usb_host.sv``     245-mode bridge chip and host, upstream log, command queue
+``tests/tb/scenario.py``     scenario parser and register map
+``tests/tb/run.py``          runs scenarios side by side, then checks them
+``tests/tb/check.py``        log checker
+``tests/cases/tb/*.scn``     scenarios
+===========================  ==================================================================
+
+``clk_ref`` runs at exactly 25 MHz, so the core clock is exactly 90 MHz and
+a core cycle count can be compared with a time at the pins. ``usb_clk`` runs
+50 ppm slow.
+
+Front-end board
+~~~~~~~~~~~~~~~
+
+One clock drives both sides. Bit ``k`` of the left side starts at::
+
+    t(k) = t0 + k * Tb * (1 + ppm * 1e-6) + A * sin(2 pi k Tb / P)
+
+with ``Tb`` = 1/480 MHz. The scenario sets the offset ``ppm`` against
+``clk_ref`` and the slow drift by its amplitude ``A`` and period ``P``. The
+right side follows the same times shifted by a fixed skew. The forwarded
+clock toggles in the middle of every bit, so the data edges are centred
+between clock edges. Every lane belongs to one of four skew groups at -0.28,
+-0.09, +0.07 and +0.26 bit, and every edge carries up to 20 ps of random
+jitter. These figures are *(assumed)*, within the interface's limit of one
+bit of skew per side.
+
+The ADC takes the sample of word ``n`` 100 ns *(assumed)* before the word's
+first bit leaves. For each sample instant the model takes the time since the
+latest ``laser_fire`` rising edge at the pin, in samples, rounds it to the
+nearest sixth and picks that phase slice and sample of the phantom file
+written by ``model/phantom.py``. Outside the 640 stored samples it sends
+baseline noise, the sum of three uniform integers from ``-noise`` to
+``+noise`` (4.5 LSB rms at the default of 4). A quiet channel can be set to
+a constant code instead.
+
+Words are scrambled, carry their parity on the frame lane and switch to
+``24'hFFF000`` in test-pattern mode, as in :doc:`interface`. The scrambler
+word is taken as ``g(n mod 256)``, because the frame lane carries only
+``n[7:0]``. The SPI slave samples ``fe_spi_mosi`` on rising ``fe_spi_sclk``
+edges, takes a frame only when ``fe_spi_cs_n`` rises after exactly 16 bits,
+and treats bit 15 set as a read, which it answers on ``fe_spi_miso`` during
+the data byte. Register 0x01 bit 0 selects the test pattern from the next
+word on. ``fe_reset_n`` low clears the SPI registers and leaves the stream
+running, since a clock at the connector means the front end is streaming.
+
+The testbench flags a select with the clock high, a clock period below
+170 ns (5.625 MHz is 178 ns) and a frame of other than 16 bits.
+
+Faults are injected per side. A stopped side holds its clock low and its
+lanes still. A chattering side toggles its clock every 0.2 to 1.2 ns at
+random, far outside the clock monitor's window. A restored side resumes at
+the word that the free-running front end has reached. A slip shifts one
+lane's bit stream by one bit, late (+1) or early (-1), and stays until it
+is slipped back.
+
+SDRAM
+~~~~~
+
+The SDRAM model decodes commands on the rising edge of ``sdram_clk`` and
+checks the figures below. The design's output registers switch exactly at
+their clock edge in simulation, so the model delays every signal that the
+FPGA drives by the FPGA clock-to-pad time of the frame buffer's timing
+budget and by the board trace, and the read data by the board trace on its
+way back. It returns read data from tAC after the edge before the sampling
+edge until tOH after it, and drives ``32'hDEADBEEF`` between tOH and tAC,
+so a read word taken at the wrong moment shows up in the payload.
+
+==========================  ==============================================================
+Check                       Rule
+==========================  ==============================================================
+tRCD, tRP, tRRD             15 ns from activate to read or write, precharge to activate or
+                            refresh, activate to activate
+tRAS                        37 ns from activate to precharge
+tRFC                        60 ns from refresh to any activate or refresh
+refresh                     8192 every 64 ms, at most 8 postponed *(assumed)*
+initialization              100 us of clock *(assumed)*, precharge all, two refreshes, then
+                            the mode register, before any other command
+mode register               CAS latency 3, sequential bursts of 1, 2, 4, 8 or a full page,
+                            reserved bits zero, no auto precharge with a full page
+bank state                  no read or write on a closed bank, no activate on an open one,
+                            no refresh or mode set with a bank open
+output timing               tAC 5.4 ns, tOH 2.7 ns *(assumed)*
+FPGA clock to pad           4.5 ns, the middle of 3.5 to 5.5 ns *(assumed)*, scenario
+                            setting ``sdram_tco_ps``
+board trace                 0.7 ns each way, the middle of 0.6 to 0.8 ns *(assumed)*,
+                            scenario setting ``sdram_board_ps``
+==========================  ==============================================================
+
+Bursts wrap within the row, and a full page runs until it is ended by a
+burst terminate, a precharge or another read or write. Write data and byte
+masks are taken with the command and on each following edge, and read masks
+act two cycles later.
+
+Bridge
+~~~~~~
+
+The bridge model takes an upstream word on every rising edge of
+``usb_clk`` where ``usb_wr_n`` and ``usb_txe_n`` are both low, checks that
+``usb_be`` is ``4'hF`` and logs it. It drives ``usb_data`` from the cycle
+after it samples ``usb_oe_n`` low, and gives up a downstream word on an edge
+where ``usb_oe_n``, ``usb_rd_n`` and ``usb_rxf_n`` are all low. Host stalls
+hold ``usb_txe_n`` high for a set time, and random stalls hold it high for 4
+to 63 edges, never fewer than the 4 that the design's replay needs. While
+``usb_reset_n`` is low both flags are high.
+
+Logs
+~~~~
+
+Every run writes three logs to ``build/tb/runs/<scenario>/``, each line
+beginning with a tag and the time in picoseconds.
+
+=================  =======  ====================================================================
+Log                Tag      Content
+=================  =======  ====================================================================
+``capture.log``    ``W``    absolute word number, sample time, left and right send times,
+                            counter, the 64 raw samples; every word sampled within 40 us
+                            after a fire
+``upstream.log``   -        every upstream word
+``events.log``     ``F f``  ``laser_fire`` rising and falling edges
+\                  ``L G``  ``laser_lambda`` and ``status_led`` changes
+\                  ``C D``  commands queued (index, direction, address, data, flags) and
+                            downstream words moved
+\                  ``S``    SPI frames received
+\                  ``E``    faults injected, stalls, interlock
+\                  ``X``    assertions of the models and the runner
+\                  ``M Z``  SDRAM statistics and the end of the run
+=================  =======  ====================================================================
+
+Scenarios
+---------
+
+A scenario is a text file of settings and actions, run in order. Times take
+a unit (``ns``, ``us`` or ``ms``), and registers are named as in
+:doc:`interface` or given as addresses.
+
+================================  ===========================================================
+Action                            Effect
+================================  ===========================================================
+``set NAME VALUE``                front-end offset and drift, skews, noise, seed, phantom,
+                                  pitch, SDRAM clock to pad and board trace, time limit
+``write REG VALUE``               register write
+``read REG [expect V [mask M]]``  register read, checked when an expected value is given
+``reads N REG``                   N reads queued at once
+``arm``, ``raw``                  write ``CONTROL`` with 1 or 3
+``poll REG MASK VALUE TIME``      read until the masked value matches, or fail
+``delay TIME``                    wait
+``wait_fire TIME``                wait for the next rising ``laser_fire``
+``wait_frames N TIME``            wait until N frame packets have arrived
+``wait_valid TIME``               wait for the next whole frame without the invalid flag
+``wait_sent TIME``                wait until every queued command has left
+``kick TIME``                     write ``WATCHDOG_KICK`` at this period in the background
+``interlock open|closed``         drive ``interlock_n``
+``stall TIME``                    hold ``usb_txe_n`` high
+``random_stalls N``               start a random stall in N edges of 1000
+``fe stop|chatter|restore SIDE``  fault or restore a side's clock
+``fe slip SIDE LANE +1|-1``       slip one data lane
+``fe quiet CHANNEL CODE``         hold a channel at a constant code, ``fe quiet off`` ends it
+``reset DOMAIN``                  ``RESET_REQUEST`` for left, right, sdram, bridge or core
+``random_writes N SEED``          N random frame-shaping writes, each at a random time
+                                  5 to 380 us after a fire
+``expect QUANTITY OP N``          a count the run must reach (frames, valid_frames,
+                                  invalid_frames, raw_frames, image_frames, checked_frames,
+                                  lost_flags, cut_packets)
+``mark N``                        write a marker into the event log
+``end TIME``                      end the run after a last wait
+================================  ===========================================================
+
+Every scenario closes the interlock, keeps the watchdog alive with kicks,
+sets ``TRAIN_DWELL`` to 16 and ``PULSE_PERIOD`` to 36000 before the sides
+finish their power-on training, waits for both sides trained, their clocks
+present and the SDRAM ready, and arms. ``DELAY_OFFSET`` is set to -14 (-8
+in ``random_writes``), which
+matches the advance of 1.65 to 1.75 samples measured from the fire edge to
+the first captured sample with this board model, so the phantoms are imaged
+in focus.
+
+Commands queued within 30 us after a reset request may lose their
+response, and the checker then checks only the status of those that are
+answered. A scenario queues 20 or 40 reads at once behind every reset, so
+``usb_rxf_n`` stays low through the reset and the design is offered a
+command in every cycle, including the first cycle after the reset ends. At
+least one of them must be answered.
+
+==================  ====  ==================================================================
+Scenario            CI    Content
+==================  ====  ==================================================================
+``smoke``           yes   training, ID and version, an unknown address, a write to a
+                          read-only register, one raw-trace frame and one image frame of
+                          the ``points`` phantom
+``faults``          yes   ``disk`` phantom, -80 ppm and 2.5 ns of drift, random host stalls,
+                          quiet channels 10 (+200) and 42 (-300) whose lanes slip one bit
+                          late on the left and early on the right in one capture, then the
+                          held-off slot and a valid frame
+``resets``          no    each domain reset alone in mid-traffic (bridge during an upload,
+                          left and right during a capture, SDRAM while a frame is written,
+                          core during a capture), each followed at once by queued reads
+``random_writes``   no    ``bottom`` phantom, three wavelengths, ``DELAY_OFFSET`` -8 (index
+                          -1 at depth 0, reads past 511 on the outer lines), 14 random
+                          frame-shaping writes in mid-frame
+``replug``          no    250 ppm, both clocks chattering for 300 us, then the left clock
+                          stopped for 2 ms, each in a capture
+``safety``          no    the interlock opened 100 us after a fire, then the watchdog left
+                          to expire with a 300 us timeout, each followed by re-arming
+``stall``           no    a 4 ms host stall with frames buffered in the SDRAM, then the
+                          drain
+``stall_100ms``     no    a 100 ms host stall at 2 kHz, 200 frames buffered
+==================  ====  ==================================================================
+
+Checks
+------
+
+The checker prints a line for every check as it goes and ends with
+``N passed, N failed``. A check that cannot run, a missing log or record,
+an unparsed line, a crash of the checker or a run that hits its time limit
+counts as a failure.
+
+========================  ===================================================================
+Check                     Rule
+========================  ===================================================================
+run end                   the simulation ended normally, no model assertion fired, the
+                          SDRAM statistics are present
+front-end timebase        the logged send times agree with the formula above within 2 ps
+packet framing            every packet starts with ``0xA5``, has its declared length and a
+                          trailer with ``0x5A`` and bits 15:2 zero
+sequence numbers          start at 0 and count every packet
+cut packets               an abort or padded trailer only after an SDRAM, bridge or core
+                          reset
+responses                 every command answered in order (a response may be missing only
+                          near a reset), with the status and data of the register map: reset
+                          values, read masks, status 1 and data 0 for an unknown address,
+                          status 2 for a write to a read-only register
+frames and fires          each frame is paired with a ``laser_fire`` edge through its core
+                          cycle counter, and every fire has a frame unless a reset could
+                          have lost it
+laser pins                fire width of ``FIRE_WIDTH`` cycles, ``laser_lambda`` changed
+                          exactly ``LAMBDA_SETTLE`` cycles before the fire, wavelengths
+                          0, 1, ... in a group, restarted after a slot that did not fire
+settings sequence         the header's number agrees with the frame-shaping writes before
+                          the fire
+flags                     no flag unless a fault touched the capture, then invalid with a
+                          clock or lane bit of a faulted side (the lane bit for a slip),
+                          and a zero payload
+pulse index               steps by the number of slots between the fires, and skips slots
+                          only where a fault, reset, training or disarm came first
+core cycle counter        steps by the number of core cycles between the fires, within one
+fire latch                see below
+header                    all 8 words as the model gives them, with zero parity errors
+payload                   16,384 words bit for bit, image or raw trace by the header's type,
+                          and a cut packet up to its last word that is not padding
+sent once                 no frame arrives twice
+raw request               the first or second fire after the request is a raw-trace frame,
+                          and the next two are not
+lost flag                 set on the first frame after every SDRAM reset, and on no other
+safety                    no fire from 10 us after a clock stop, chatter, lane slip,
+                          interlock opening or watchdog expiry until one pulse period
+                          later or the recovery, whichever is later (pattern off after the
+                          restore, or the next arm)
+access after a reset      one of the commands queued behind a reset request is answered
+replug                    a valid frame within 10 ms after a clock is restored
+expectations              the scenario's ``expect`` lines and expected read values
+========================  ===================================================================
+
+Settings at a fire
+~~~~~~~~~~~~~~~~~~
+
+Commands execute in order, so the settings of a frame are those written by
+a prefix of the command list. A command is certainly in force at a fire if
+its response left before the fire, and certainly not if its last word
+reached the design after it. Every prefix in between is tried, and only
+those whose count of frame-shaping writes since the previous fire gives the
+header's ``SETTINGS_SEQ`` are kept. The payload must match one of them. A
+core reset returns the registers to their reset values and the sequence to
+zero.
+
+Fire latch
+~~~~~~~~~~
+
+The checker places the fire edge on the left side's word timeline at the
+pins, as a fractional word number ``X``, and the latched pair as
+``Y = n_f + p/6``, with ``n_f = n_s - 4``. The difference ``Y - X``, in
+``sclk_l`` cycles, must lie between -8.8 and +5.7 for every frame, and its
+spread over a run must stay within 2.1 cycles.
+
+The upper bound is the latest that the request can arrive. ``fire_out``
+leaves one core cycle after the fire, its toggle takes at most one more,
+and the two-flop synchronizer adds two ``sclk_l`` cycles and up to one of
+phase, in all 5.7 cycles. The lower bound is the most that the word timer
+can lag the pins, one word of gearbox plus 2.8 cycles of DELAYF, IDDRX2F
+and registers. The latched position jumps in steps of one cycle and the
+request's arrival can move by one more, so the spread is one cycle plus the
+synchronizer's cycle of phase, plus 0.1 cycle for drift and jitter. The
+runs so far gave -1.46 to -2.42 cycles.
+
+Running
+-------
+
+You build and run the CI scenarios with::
+
+    make -C tests/tb ci
+
+and every scenario with ``make -C tests/tb all``. ``make -C tests/tb run
+S=resets`` runs one. ``SET="name=value"`` overrides a scenario setting, for
+example ``SET="sdram_tco_ps=5500 sdram_board_ps=800"`` for the late corner
+of the SDRAM read window. ``EXCLUDE`` and ``EXTRA`` replace RTL
+files, for example with a synthesized netlist. Two simulations run side by
+side, each on one core, and the checks follow in order. After the CI
+scenarios the smoke log is copied with bit 0 of payload word 1000 flipped,
+and the checker must reject the copy. Build products and logs go to
+``build/tb``.
+
+The simulation runs single-threaded. A four-thread build ran the smoke
+scenario slower (188 s against 164 s), because the timed models and the
+design's clock domains leave little parallel work. The simulation advances
+6 to 8 us of time a second on this machine, so a frame costs about a
+minute.
+
+=========================  ==========  ============  ===================================
+Step                       Simulated   Wall time     Frames
+=========================  ==========  ============  ===================================
+Verilator build (4 jobs)   -           104 to 140 s  -
+``smoke``                  1.5 ms      163 to 208 s  1 raw trace, 1 image
+``faults``                 2.3 ms      242 to 323 s  3 (1 invalid)
+``make ci``                -           4.1 min       5, the two CI scenarios side by side,
+                                                     about 6 min with a rebuild
+``resets``                 5.8 ms      735 s         10 (2 cut), 3 pending at the end
+``replug``                 5.9 ms      696 s         7 (2 invalid)
+``safety``                 3.1 ms      390 s         3
+``random_writes``          6.3 ms      859 s         14
+``stall``                  8.1 ms      1,062 s       12
+=========================  ==========  ============  ===================================
+
+A 100 ms stall with its 118 ms drain would need about nine hours, and
+``stall_100ms`` has not been run.
+
+Results
+-------
+
+=================================  =============  ================================================
+Run                                Result         Notes
+=================================  =============  ================================================
+``smoke``                          40 passed      both frames bit-exact
+``faults``                         44 passed      the slipped capture flagged invalid with the
+                                                  right lane fault, no fire in the held-off slot,
+                                                  the next frame bit-exact
+corrupted smoke log                rejected       the frame's payload check and the count of
+                                                  checked frames fail
+``resets``                         102 passed,    every reset answered at once, cut packets
+                                   1 failed       padded, lost flag after the SDRAM reset; the
+                                                  frame whose packet the bridge reset cut is sent
+                                                  again in full
+``replug``                         77 passed      imaging resumed 495 us and 380 us after the
+                                                  restores
+``safety``                         48 passed      no fire from the interlock opening or the
+                                                  watchdog expiry until the next arm
+``random_writes``                  129 passed,    all 14 frames bit-exact with their own settings;
+                                   1 failed       a write to ``COND[c]`` is answered with the
+                                                  entry's old value
+``stall``                          114 passed     12 frames bit-exact after a 4 ms stall, the
+                                                  SDRAM model without an assertion
+``smoke``, SDRAM late corner       40 passed      clock to pad 5.5 ns, trace 0.8 ns
+``smoke``, SDRAM early corner      40 passed      clock to pad 3.5 ns, trace 0.6 ns
+=================================  =============  ================================================
+
+Not covered
+-----------
+
+These are not checked by the testbench:
+
+* setup and hold at the SDRAM and bridge pins, and the bridge's pad
+  delays, because the design's registers switch with no delay in
+  simulation (only the SDRAM read window is exercised, with the budget's
+  clock-to-pad and trace figures),
+* bus contention on ``usb_data`` and ``sdram_dq``, because Verilator's
+  two-state resolution hides a second driver,
+* metastability in the synchronizers,
+* the oscillator monitor, since the core clock never stops,
+* the SDRAM load and the drain time of DR-8, which need ``stall_100ms``,
+* a frame ring full enough to hold off firing,
+* line coverage, and the smoke scenario on the synthesized netlist.

@@ -1,0 +1,266 @@
+// Top-level testbench
+`timescale 1ns / 1ps
+// Waits come from the scenario and the plusargs, and counters are
+// updated in place.
+/* verilator lint_off ZERODLY */
+/* verilator lint_off BLKSEQ */
+module tb_top;
+    // Board clock, 25 MHz
+    logic clk_ref = 1'b0;
+    always #20.0 clk_ref = ~clk_ref;
+
+    logic interlock_n = 1'b1;
+
+    wire        fe_l_clk, fe_l_frame, fe_r_clk, fe_r_frame;
+    wire [15:0] fe_l_data, fe_r_data;
+    wire        fe_spi_sclk, fe_spi_mosi, fe_spi_miso, fe_spi_cs_n, fe_reset_n;
+    wire        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+    wire [1:0]  sdram_ba;
+    wire [12:0] sdram_a;
+    wire [3:0]  sdram_dqm;
+    wire [31:0] sdram_dq;
+    // The bridge reset is both logged and taken asynchronously by the design
+    /* verilator lint_off SYNCASYNCNET */
+    wire        usb_clk, usb_txe_n, usb_rxf_n, usb_wr_n, usb_rd_n, usb_oe_n, usb_reset_n, usb_wakeup_n;
+    /* verilator lint_on SYNCASYNCNET */
+    wire [31:0] usb_data;
+    wire [3:0]  usb_be;
+    wire        laser_fire;
+    wire [1:0]  laser_lambda, status_led;
+
+    gmunden_top dut (
+        .clk_ref(clk_ref),
+        .fe_l_clk(fe_l_clk), .fe_l_frame(fe_l_frame), .fe_l_data(fe_l_data),
+        .fe_r_clk(fe_r_clk), .fe_r_frame(fe_r_frame), .fe_r_data(fe_r_data),
+        .fe_spi_sclk(fe_spi_sclk), .fe_spi_mosi(fe_spi_mosi), .fe_spi_miso(fe_spi_miso),
+        .fe_spi_cs_n(fe_spi_cs_n), .fe_reset_n(fe_reset_n),
+        .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
+        .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
+        .sdram_ba(sdram_ba), .sdram_a(sdram_a), .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq),
+        .usb_clk(usb_clk), .usb_data(usb_data), .usb_be(usb_be), .usb_txe_n(usb_txe_n),
+        .usb_rxf_n(usb_rxf_n), .usb_wr_n(usb_wr_n), .usb_rd_n(usb_rd_n), .usb_oe_n(usb_oe_n),
+        .usb_reset_n(usb_reset_n), .usb_wakeup_n(usb_wakeup_n),
+        .laser_fire(laser_fire), .laser_lambda(laser_lambda), .interlock_n(interlock_n),
+        .status_led(status_led)
+    );
+
+    fe_board frontend (
+        .laser_fire(laser_fire),
+        .fe_l_clk(fe_l_clk), .fe_l_frame(fe_l_frame), .fe_l_data(fe_l_data),
+        .fe_r_clk(fe_r_clk), .fe_r_frame(fe_r_frame), .fe_r_data(fe_r_data),
+        .fe_spi_sclk(fe_spi_sclk), .fe_spi_mosi(fe_spi_mosi), .fe_spi_miso(fe_spi_miso),
+        .fe_spi_cs_n(fe_spi_cs_n), .fe_reset_n(fe_reset_n)
+    );
+
+    sdram_model sdram (
+        .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
+        .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
+        .sdram_ba(sdram_ba), .sdram_a(sdram_a), .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq)
+    );
+
+    usb_host host (
+        .usb_clk(usb_clk), .usb_data(usb_data), .usb_be(usb_be), .usb_txe_n(usb_txe_n),
+        .usb_rxf_n(usb_rxf_n), .usb_wr_n(usb_wr_n), .usb_rd_n(usb_rd_n), .usb_oe_n(usb_oe_n),
+        .usb_reset_n(usb_reset_n), .usb_wakeup_n(usb_wakeup_n)
+    );
+
+    // Logs
+    int     events_fd;
+    string  out_dir = "build/tb/run";
+
+    function automatic longint now_ps();
+        return longint'($realtime * 1000.0);
+    endfunction
+
+    initial begin
+        void'($value$plusargs("out=%s", out_dir));
+        events_fd = $fopen({out_dir, "/events.log"}, "w");
+        frontend.events_fd = events_fd;
+        frontend.capture_fd = $fopen({out_dir, "/capture.log"}, "w");
+        host.events_fd = events_fd;
+        host.upstream_fd = $fopen({out_dir, "/upstream.log"}, "w");
+        sdram.events_fd = events_fd;
+        if (events_fd == 0 || frontend.capture_fd == 0 || host.upstream_fd == 0) begin
+            $display("tb: cannot open the logs in %s", out_dir);
+            $finish;
+        end
+    end
+
+    // Pins worth logging
+    always @(laser_lambda) $fdisplay(events_fd, "L %0d %0d", now_ps(), laser_lambda);
+    always @(status_led) $fdisplay(events_fd, "G %0d %0d", now_ps(), status_led);
+    always @(fe_reset_n) $fdisplay(events_fd, "R %0d fe_reset_n %0d", now_ps(), fe_reset_n);
+    always @(usb_reset_n) $fdisplay(events_fd, "R %0d usb_reset_n %0d", now_ps(), usb_reset_n);
+
+    // Commands
+    int commands = 0;
+
+    task automatic command(logic rw, logic [15:0] addr, logic [31:0] data, int flags);
+        $fdisplay(events_fd, "C %0d %0d %0d %0d %0d %0d", now_ps(), commands, rw, addr, data, flags);
+        commands++;
+        host.send_command(rw, addr, data);
+    endtask
+
+    // Watchdog kicks in the background
+    longint kick_period_ps = 0;
+
+    initial forever begin
+        if (kick_period_ps == 0) #1000.0;
+        else begin
+            #(kick_period_ps / 1000.0);
+            if (kick_period_ps != 0) command(1'b1, 16'h000C, 32'd0, 4);
+        end
+    end
+
+    // Fire edges for the runner
+    int fires_seen = 0;
+    always @(posedge laser_fire) fires_seen++;
+
+    // Sim progress
+    longint progress_ps = 100_000_000;
+    initial forever begin
+        #(progress_ps / 1000.0);
+        $display("tb: %0d us, %0d fires, %0d frames, %0d upstream words, %0d commands",
+                 now_ps() / 1_000_000, fires_seen, host.frames_received, host.up_words, commands);
+        $fflush();
+    end
+
+    // Time limit
+    initial begin
+        automatic longint limit_us = 50_000;
+        void'($value$plusargs("limit_us=%d", limit_us));
+        #(real'(limit_us) * 1000.0);
+        $fdisplay(events_fd, "X %0d simulation reached its %0d us limit", now_ps(), limit_us);
+        finish();
+    end
+
+    task automatic finish();
+        sdram.report();
+        $fdisplay(events_fd, "Z %0d", now_ps());
+        $fflush(events_fd);
+        $fflush(frontend.capture_fd);
+        $fflush(host.upstream_fd);
+        $display("tb: finished at %0d us", now_ps() / 1_000_000);
+        $finish;
+    endtask
+
+    // Scenario runner
+    localparam int OP_END = 0, OP_DELAY = 1, OP_WRITE = 2, OP_READ = 3, OP_POLL = 4,
+                   OP_WAIT_FRAMES = 5, OP_WAIT_FIRE = 6, OP_STALL = 7, OP_FE_MODE = 8,
+                   OP_FE_SLIP = 9, OP_FE_QUIET = 10, OP_INTERLOCK = 11, OP_RANDOM_STALLS = 12,
+                   OP_KICK = 13, OP_WAIT_SENT = 14, OP_MARK = 15, OP_WAIT_VALID = 16;
+
+    task automatic fail(string message);
+        $fdisplay(events_fd, "X %0d %s", now_ps(), message);
+        $display("tb: %0d us: %s", now_ps() / 1_000_000, message);
+        $fflush();
+    endtask
+
+    task automatic poll(logic [15:0] addr, logic [31:0] mask, logic [31:0] value, longint timeout_ps);
+        longint deadline = now_ps() + timeout_ps;
+        int seen;
+        forever begin
+            wait (host.down_queue.size() == 0);
+            seen = host.responses.size();
+            command(1'b0, addr, 32'd0, 4);
+            while (now_ps() < deadline) begin
+                #100.0;
+                while (seen < host.responses.size()) begin
+                    if (host.responses[seen].addr == addr && host.responses[seen].rw == 1'b0) begin
+                        if ((host.responses[seen].data & mask) == value) begin
+                            $fdisplay(events_fd, "P %0d %0d %0d %0d ok", now_ps(), addr, mask, value);
+                            return;
+                        end
+                        seen = host.responses.size() + 1;
+                        break;
+                    end
+                    seen++;
+                end
+                if (seen > host.responses.size()) break;
+            end
+            if (now_ps() >= deadline) begin
+                fail($sformatf("poll of 0x%04x for 0x%08x under 0x%08x timed out", addr, value, mask));
+                return;
+            end
+            #2000.0;
+        end
+    endtask
+
+    initial begin
+        automatic string path = "actions.txt";
+        automatic int fd, count, op;
+        automatic longint a, b, c, d;
+        automatic longint deadline;
+        automatic int target;
+        automatic bit ended = 1'b0;
+
+        void'($value$plusargs("actions=%s", path));
+        fd = $fopen(path, "r");
+        if (fd == 0) begin
+            fail({"cannot open the actions file ", path});
+            finish();
+        end
+        #1.0;
+        while (!$feof(fd) && !ended) begin
+            count = $fscanf(fd, "%d %d %d %d %d\n", op, a, b, c, d);
+            if (count != 5) begin
+                if (!$feof(fd)) fail("unreadable action line");
+                break;
+            end
+            $fdisplay(events_fd, "A %0d %0d %0d %0d %0d %0d", now_ps(), op, a, b, c, d);
+            case (op)
+                OP_END: begin
+                    #(real'(a) / 1000.0);
+                    finish();
+                    ended = 1'b1;
+                end
+                OP_DELAY: #(real'(a) / 1000.0);
+                OP_WRITE: command(1'b1, a[15:0], b[31:0], int'(c));
+                OP_READ: command(1'b0, a[15:0], 32'd0, int'(b));
+                OP_POLL: poll(a[15:0], b[31:0], c[31:0], d);
+                OP_WAIT_FRAMES: begin
+                    deadline = now_ps() + b;
+                    while (longint'(host.frames_received) < a && now_ps() < deadline) #1000.0;
+                    if (longint'(host.frames_received) < a) fail($sformatf("waited for %0d frames, %0d came", a, host.frames_received));
+                    else $fdisplay(events_fd, "P %0d frames %0d ok", now_ps(), a);
+                end
+                OP_WAIT_FIRE: begin
+                    deadline = now_ps() + a;
+                    target = fires_seen + 1;
+                    while (fires_seen < target && now_ps() < deadline) #10.0;
+                    if (fires_seen < target) fail("waited for a fire, none came");
+                end
+                OP_STALL: host.stall(a);
+                OP_FE_MODE: frontend.set_mode(int'(a), int'(b));
+                OP_FE_SLIP: frontend.set_slip(int'(a), int'(b), int'(c));
+                OP_FE_QUIET: frontend.set_quiet(int'(a), int'(b));
+                OP_INTERLOCK: begin
+                    interlock_n = a[0];
+                    $fdisplay(events_fd, "E %0d interlock %s", now_ps(), a[0] ? "open" : "closed");
+                end
+                OP_RANDOM_STALLS: host.random_stall_permille = int'(a);
+                OP_KICK: kick_period_ps = a;
+                OP_WAIT_SENT: begin
+                    deadline = now_ps() + a;
+                    while (host.down_queue.size() != 0 && now_ps() < deadline) #100.0;
+                    if (host.down_queue.size() != 0) fail("commands still waiting for the bridge");
+                end
+                OP_MARK: $fdisplay(events_fd, "K %0d %0d", now_ps(), a);
+                OP_WAIT_VALID: begin
+                    deadline = now_ps() + a;
+                    target = host.valid_frames + 1;
+                    while (host.valid_frames < target && now_ps() < deadline) #1000.0;
+                    if (host.valid_frames < target) fail("waited for a valid frame, none came");
+                    else $fdisplay(events_fd, "P %0d valid frame ok", now_ps());
+                end
+                default: fail($sformatf("unknown action %0d", op));
+            endcase
+        end
+        if (!ended) begin
+            fail("actions ended without an end action");
+            finish();
+        end
+    end
+endmodule
+/* verilator lint_on BLKSEQ */
+/* verilator lint_on ZERODLY */
