@@ -130,8 +130,10 @@ as zero words, and the trailer has abort set (padded too, if at least one zero
 word was sent). The host always receives the declared number of words.
 
 A reset loses every packet whose header had not yet been accepted by the
-bridge chip. Responses waiting in the response FIFO, commands waiting in the
-command FIFO and the frame under way in the frame stream are lost with it.
+bridge chip. Responses waiting in the response FIFO and commands waiting in
+the command FIFO are lost with it. The frame whose packet was cut is not
+lost: the frame buffer sends it again whole, in a new packet, so the host
+discards the aborted packet and still receives every frame once complete.
 The sequence numbers continue from the last accepted trailer, so the host
 sees no gap for a packet it never received.
 

@@ -159,7 +159,8 @@ SDRAM       the SDRAM is initialized again and the buffered frames are lost; the
             next frame header sets the lost flag; a packet in progress is padded
             and aborted
 bridge      the packet in progress is completed with padding and an abort
-            trailer; a half-received command is discarded
+            trailer, and its frame is then sent again whole in a new packet;
+            a half-received command is discarded
 core        firing stops at once; frames in progress are abandoned (aborted in
             the buffer); the registers return to their reset values
 ==========  ====================================================================

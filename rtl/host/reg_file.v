@@ -263,7 +263,18 @@ module reg_file (
 
     // Answer one command at a time: the command is taken and written in one
     // cycle, read back in the next, when cond_rdata has arrived, and held
-    // until the response is taken.
+    // until the response is taken. A COND write is answered with the value
+    // written, because the table's mirror still returns the old entry in the
+    // cycle after its own write.
+    reg        cond_written = 1'b0;
+    reg [31:0] cond_value = 32'd0;
+
+    always @(posedge clk)
+        if (accept) begin
+            cond_written <= cmd_rw && is_cond;
+            cond_value   <= {cmd_wdata[31:16], 4'd0, cmd_wdata[11:0]};
+        end
+
     always @(posedge clk)
         if (rst) begin
             busy      <= 1'b0;
@@ -282,7 +293,8 @@ module reg_file (
             if (reading) begin
                 reading   <= 1'b0;
                 rsp_valid <= 1'b1;
-                rsp_data  <= rsp_status == STATUS_UNKNOWN ? 32'd0 : read_word;
+                rsp_data  <= rsp_status == STATUS_UNKNOWN ? 32'd0
+                           : cond_written ? cond_value : read_word;
             end
 
             if (rsp_valid && rsp_ready) begin
