@@ -5,7 +5,9 @@ The plan was reviewed before design work by working concrete cases through
 it: rates, buffer depths, clock crossings, resources and pins. A second
 reading of the plan and requirements added DR-9 to DR-12. Each row gives the
 failing case, its severity, the fix and the test or run that covers it.
-"Open" means that the covering test is specified but not yet run.
+"Open" means that the covering test is specified but not yet run. The
+top-level scenarios ``smoke`` and ``faults`` run in CI; the others run with
+``make -C tests/tb all``.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +36,9 @@ failing case, its severity, the fix and the test or run that covers it.
      - Data words are scrambled with a sequence keyed to the sample counter
        and lane, and parity covers the scrambled bits, so a slipped lane
        fails about half its words.
-     - ``tests/unit/link`` (quiet offset channel slipped one bit each way)
+     - ``tests/unit/link`` (quiet offset channel slipped one bit each way),
+       top-level scenario ``faults`` (quiet channels on both sides slipped +1
+       and -1 in one capture, frame invalid, no fire)
    * - DR-3
      - Reads past word 511 wrap to the skin signal, a negative offset at
        depth 0 wraps to word 511, and words 510 and 511 hold data from two
@@ -43,9 +47,9 @@ failing case, its severity, the fix and the test or run that covers it.
      - Indices below 0 or past 511 read nothing, add zero to S and Q and
        are not counted in N. Words 510 and 511 are written with zero
        padding. CF is zero where its denominator is zero.
-     - ``tests/unit/engine`` and the top-level testbench (outer lines past
-       511, index -1 at depth 0, bit-exact), ``model/report.py`` (bottom
-       rows against the reference)
+     - ``tests/unit/engine`` (outer lines past 511, index -1 at depth 0,
+       bit-exact), every top-level frame bit-exact with the model,
+       ``model/report.py`` (bottom rows against the reference)
    * - DR-4
      - A forwarded clock lost during capture freezes the side's capture,
        so the engine waits for ever or writes test pattern as a valid
@@ -54,7 +58,9 @@ failing case, its severity, the fix and the test or run that covers it.
      - The core owns each capture with a 30 us deadline and flags the frame
        invalid. A clock is present only while its frequency stays in a
        window. A clock's return resets and retrains that side.
-     - Open: top-level replug cases, clock stopped and chattering
+     - top-level scenario ``replug`` (both clocks chatter, then the left
+       clock stops for 2 ms; frames flagged, imaging resumed 380 and 495 us
+       after the restores)
    * - DR-5
      - A reset of one domain mid-frame makes a FIFO read stale words or the
        bridge complete a packet with the next frame, so the host never
@@ -62,14 +68,16 @@ failing case, its severity, the fix and the test or run that covers it.
      - major
      - Start-of-frame marks, frame lengths, joint FIFO resets, uncommitted
        slots on a writer reset and padded packets with an abort flag.
-     - Open: top-level per-domain resets in mid-traffic
+     - top-level scenario ``resets`` (each domain reset alone in mid-traffic,
+       a register access in the first cycle after each reset ends)
    * - DR-6
      - A register write lands mid-frame on a cycle that depends on clock
        drift, so the window sums go wrong for the rest of a line.
      - major
      - Frame-shaping registers are double-buffered, loaded at the fire, and
        the header carries a settings sequence number.
-     - Open: top-level random register writes in mid-frame
+     - top-level scenario ``random_writes`` (14 frame-setting writes at
+       random times, every frame bit-exact for the settings at its fire)
    * - DR-7
      - A restoring hybrid square root and LUT squarers put the design at 78
        to 82% of the LUTs while multipliers sit idle.
@@ -83,7 +91,8 @@ failing case, its severity, the fix and the test or run that covers it.
        through an SDRAM budgeted at 2.99 Gb/s.
      - minor
      - Bridge reads are paced to the SDRAM budget. The drain takes 118 ms.
-     - Open: full-length Verilator run with a 100 ms host stall
+     - Open: the ``stall_100ms`` scenario is written but needs about nine
+       hours and has not been run; the 4 ms ``stall`` scenario passes
    * - DR-9
      - A side retraining alone puts the whole front end into test-pattern
        mode, the other side sees parity failures and retrains later, and the
@@ -117,5 +126,6 @@ failing case, its severity, the fix and the test or run that covers it.
      - major
      - The left side latches the counter and the phase on one ``sclk_l``
        edge, and both sides' start and the delay offset come from that pair.
-     - ``tests/unit/link`` (fire latch) and the top-level testbench (start
-       and phase against the fire edge seen at the pin)
+     - ``tests/unit/link`` (fire latch), and every top-level frame (start
+       and phase against the fire edge seen at the pin, within a derived
+       bound of -8.8 to +5.7 ``sclk_l`` cycles)
