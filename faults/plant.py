@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
 # Planted-fault check
-#
-# draw: picks lines from the files of faults/sources.txt and a fault for
-#       each from the fixed operator list, and appends the rows to
-#       faults/table.csv. Rows are only ever added.
-# run:  plants each row's fault in a copy of the project and runs the check
-#       that covers the file. A fault counts as caught only if that check
-#       fails on the copy. A row whose line is gone fails the run.
 import argparse
 import csv
 import os
@@ -41,6 +34,12 @@ OPERATORS = [
 ]
 
 
+# draw: picks lines from the files of faults/sources.txt and a fault for
+# each from the fixed operator list, and appends the rows to
+# faults/table.csv. Rows are only ever added.
+# run:  plants each row's fault in a copy of the project and runs the check
+# that covers the file. A fault counts as caught only if that check
+# fails on the copy. A row whose line is gone fails the run.
 def load_sources():
     rows = []
     with open(SOURCES) as f:

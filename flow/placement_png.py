@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
 # Placement picture from a routed nextpnr netlist
-#
-# Colours every placed cell by the top-level instance it belongs to and
-# writes a small PNG with a legend strip, using only the standard library.
 import json
 import re
 import struct
@@ -16,6 +13,8 @@ PALETTE = [(230, 25, 75), (60, 180, 75), (255, 225, 25), (0, 130, 200), (245, 13
 SCALE = 4
 
 
+# Colours every placed cell by the top-level instance it belongs to and
+# writes a small PNG with a legend strip, using only the standard library.
 def write_png(path, width, height, pixels):
     raw = b"".join(b"\x00" + bytes(v for px in row for v in px) for row in pixels)
 

@@ -1,15 +1,9 @@
 #!/usr/bin/env python3
 # Project check runner
-#
-# Runs every check of flow/checks.txt in order, keeps each log under
-# build/checks/, and adds up the "N passed, N failed" lines the checks print.
-# A check that prints no such line counts as one test, passed only on exit 0.
-# A check that exits non-zero never counts as passed, whatever it printed.
 import argparse
 import concurrent.futures
 import os
 import re
-import shlex
 import subprocess
 import sys
 import time
@@ -18,6 +12,10 @@ RESULT = re.compile(r"^(?:\w+:\s*)?(\d+) passed, (\d+) failed(?:, (\d+) skipped)
 PYTEST = re.compile(r"^=*\s*(?:(\d+) failed, )?(\d+) passed(?:, .*)? in [0-9.]+s")
 
 
+# Runs every check of flow/checks.txt, several side by side, keeps each log under
+# build/checks/, and adds up the "N passed, N failed" lines the checks print.
+# A check that prints no such line counts as one test, passed only on exit 0.
+# A check that exits non-zero never counts as passed, whatever it printed.
 def load(path):
     checks = []
     with open(path) as f:

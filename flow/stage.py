@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
 # Content-keyed build stage
-#
-# Runs a command only when the content of its inputs (or the command itself)
-# differs from the last successful run, because a fresh checkout gives every
-# file a new date. The key is kept beside the stage's outputs.
 import argparse
 import glob
 import hashlib
@@ -12,6 +8,9 @@ import subprocess
 import sys
 
 
+# Runs a command only when the content of its inputs (or the command itself)
+# differs from the last successful run, because a fresh checkout gives every
+# file a new date. The key is kept beside the stage's outputs.
 def digest(paths, command):
     h = hashlib.sha256()
     h.update("\0".join(command).encode())

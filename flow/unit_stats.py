@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
 # Resource table per unit from a hierarchical yosys stat
-#
-# Sums every module's own cells with those of the modules it instantiates,
-# then prints one row per instance type under the top level. LUT figures
-# count a CCU2C as two LUT4 and a distributed RAM cell as two.
 import re
 import sys
 
@@ -11,6 +7,9 @@ PRIMITIVES = ("LUT4", "CCU2C", "TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD", "PDPW1
               "MULT18X18D", "ALU54B")
 
 
+# Sums every module's own cells with those of the modules it instantiates,
+# then prints one row per instance type under the top level. LUT figures
+# count a CCU2C as two LUT4 and a distributed RAM cell as two.
 def parse(path):
     modules = {}
     current = None
