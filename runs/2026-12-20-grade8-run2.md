@@ -27,8 +27,13 @@ Info:               DP16KD:     137/    208    65%
 Info:           MULT18X18D:     135/    156    86%
 ```
 
-The heap placer now legalized (it had failed in run 1), but its routing started worse than
-the static placer's (41,606 and 47,727 overused wires at iteration 3, against about 33,000).
+The heap placer now legalized (it had failed in run 1), but its routing fell more slowly than
+the static placer's, and both heap runs were stopped while still falling:
+
+| Heap seed | Overused wires after each router2 iteration |
+|---|---|
+| 1 | 88,900  55,403  41,606  35,626  33,758 |
+| 2 | 93,768  61,000  47,727  43,653 |
 
 Estimated frequencies after placement, seed 1, only a guide:
 
@@ -63,7 +68,18 @@ exactly was not measured in this run.
 
 `2026-12-20-grade8-run2-placement.png` is seed 1 of a placement-only run (`--no-route`) of
 commit `e5f8ecb`, whose netlist differs from `23b8391` only in the register file's answer to a
-COND write. Colours as in run 1.
+COND write. The colours are assigned by cell count, so they differ from run 1's picture.
+
+| Colour | Unit | Colour | Unit |
+|---|---|---|---|
+| red | engine (delays and beamformer) | green | left link side |
+| yellow | right link side | blue | top-level I/O cells |
+| orange | conditioning | purple | coherence window |
+| cyan | envelope | magenta | frame buffer |
+
+The engine still fills the lower two thirds, and the coherence window sits at the bottom,
+the far end of the die from the framer and the frame buffer at the top right. The right link
+side again spreads along the top instead of staying beside its pins on the right edge.
 
 ## Not checked
 
