@@ -78,7 +78,7 @@ COND write. The colours are assigned by cell count, so they differ from run 1's 
 | cyan | envelope | magenta | frame buffer |
 
 The engine still fills the lower two thirds, and the coherence window sits at the bottom,
-the far end of the die from the framer and the frame buffer at the top right. The right link
+the far end of the die from the frame buffer at the top right. The right link
 side again spreads along the top instead of staying beside its pins on the right edge.
 
 ## Not checked
