@@ -75,7 +75,7 @@ unit's chapter of `doc/`.
 ### Known issues
 
 - Routing does not converge on the full design (see above). The logic cells are at 78% after packing once the distributed RAM is counted, and the engine fills two thirds of the die.
-- Out-of-context timing margins are thin or missed: the engine reaches 121.6 and 128.8 MHz on two seeds against 120; the frame ring's `clk_sdram` logic reached 142.9 to 152.4 MHz against about 180 before the FIFO full flag was registered; the link side's `sclk` logic reached 149.5 MHz against 160.
+- Out-of-context timing margins are thin or missed: the engine reaches 121.6 and 128.8 MHz on two seeds against 120; the frame ring's `clk_sdram` logic reached 142.9 to 152.4 MHz against about 180 and the link side's `sclk` logic 149.5 MHz against 160, both measured before the FIFO full flag was compared against registered pointers and not re-timed since.
 - LUT budgets exceeded: engine 16,975 against 14,000, each link side about 4,250 against 2,550, coherence window 2,491 against 2,400.
 - The weighted pixel `y` keeps one LSB of S/2, so where the coherence factor is about 0.01 the background mostly rounds to zero (model mean 1.6 against 5.3 in the reference). The CR bar still passes because CR is near -1, where its logarithm barely moves.
 - The bridge and SDRAM timing budgets use assumed data-sheet figures; the SDRAM read margins are thin (0.33 ns setup, 0.47 ns hold at the FPGA) and the bridge read hold at the pins is not checked. The second PLL is fed from `clk_ref` over the primary clock network, which adds jitter that is not budgeted.
@@ -85,4 +85,5 @@ unit's chapter of `doc/`.
 - A fire while a capture is still open can mix two offset/gain tables in that frame; the sequencer's minimum pulse period keeps this out of normal operation.
 - The delay unit accepts offsets from -2048 to 2054 eighths; outside that range D wraps (the register and the fire phase cannot produce such values).
 - The frame-ring models carry no data values, at most four frames and one reset of each domain; the arbiter model has no SDRAM reset.
+- The default `DELAY_OFFSET` of -32 assumes a front end with no latency of its own. The testbench's front end (100 ns ADC latency, assumed) measures 1.65 to 1.75 samples from the fire edge to the first captured sample, so its scenarios set -14; the board's value must be calibrated.
 - The requirements count 189 I/O; the specified ports come to 185 (arithmetic in `doc/pins.rst`).
