@@ -31,15 +31,17 @@ build/synth/gmunden.json: $(RTL) flow/synth.ys
 	python3 flow/unit_stats.py build/synth/stat.txt > build/synth/units.txt
 	cat build/synth/units.txt
 
-# Pack for the device with the real pins
+# Pack for the device with the real pins, then check the floorplan sites
 pack: build/synth/gmunden.json
 	@mkdir -p build/pack
 	nextpnr-ecp5 $(DEVICE) --speed $(SPEED) --json build/synth/gmunden.json --lpf $(LPF) \
 	    --pack-only --log build/pack/nextpnr.log
 	python3 flow/check_pins.py $(LPF)
+	nextpnr-ecp5 $(DEVICE) --speed $(SPEED) --json build/synth/gmunden.json --lpf $(LPF) \
+	    --pre-place flow/floorplan.py --pre-place flow/floorplan_check.py --log build/pack/floorplan.log -q
 
 # Full place and route, seeds side by side (outside CI)
-pnr: build/synth/gmunden.json
+pnr: build/synth/gmunden.json flow/floorplan.py
 	bash flow/pnr.sh $(SPEED) $(SEEDS)
 
 # Model-check the frame ring (outside CI)

@@ -143,8 +143,10 @@ Squares
 
 Each lane squares 64 samples a cycle. Element ``e`` of a lane uses a
 ``MULT18X18D`` when ``e >= LUT_SQUARES`` and a LUT squarer otherwise. With
-the default ``LUT_SQUARES = 14`` the unit uses 100 multipliers and 28 LUT
-squarers, 14 in each lane. Both kinds take three cycles.
+the default ``LUT_SQUARES = 12`` the unit uses 104 multipliers and 24 LUT
+squarers, 12 in each lane. Both kinds take three cycles. With 12, the
+multiplier squarers fill exactly two DSP rows of the device (see
+"Floorplan" below).
 
 ``dsp_square`` instantiates ``MULT18X18D`` directly with its input,
 pipeline and output registers on ``CLK0`` (``CE0`` high, ``RST0`` low, sync
@@ -215,6 +217,10 @@ Unit                    16,975  13,048  100     0
 Budget                  14,000  \-      100     0
 ======================  ======  ======  ======  ====
 
+The table was measured with ``LUT_SQUARES = 14``. The default of 12 moves
+four more squares into multipliers, which saves about 488 LUTs and 284
+flip-flops and adds four multipliers.
+
 A lane spends 269 flip-flops on holding its S, N and Q totals. The table
 below compares the unit with the earlier version, in which every tree level
 was registered, the multiplier squarer kept 58 flip-flops in the fabric and
@@ -238,6 +244,36 @@ pair selection adds 24 LUTs per element. The three sum trees of a lane cost
 ``LUT_SQUARES = 4`` (120 multipliers) brings the unit to about 14,540 LUTs.
 The LUT squarer keeps both of its internal registers. Removing one was not
 tried, because its rows 3 to 6 were the critical path of the earlier version.
+
+Floorplan
+---------
+
+The full place and route fixes the trace banks and the multiplier squarers
+to sites with ``flow/floorplan.py``, which nextpnr runs before placement
+(``--pre-place``). Left free, the placer put the two blocks of one element
+and its squarers in different rows of the die, and the read data of a bank
+then ran 30 tiles on average to its slice (grade-8 run 2).
+
+The LFE5U-85F has EBR rows at Y22, Y46, Y70 and Y82 and DSP rows at Y10,
+Y34 and Y58, with matching columns. Every group of nine columns holds four
+EBRs and four multipliers, which is two element slots. An element's two
+blocks sit side by side in its slot and its two squarers (lane 0, then lane
+1) sit in the DSP row above, in the same columns.
+
+==========  ========  ========  =========================
+Elements    EBR row   DSP row   Order
+==========  ========  ========  =========================
+0 to 11     Y82       \-        every other slot, left to right
+12 to 37    Y70       Y58       right to left
+38 to 63    Y46       Y34       left to right
+==========  ========  ========  =========================
+
+The order snakes, so elements that are next to each other in the sum trees
+are next to each other on the die. The other units' blocks and multipliers
+are placed freely, in DSP row Y10 and EBR row Y22, which the elements leave
+empty. ``make pack`` checks every fixed site against the device
+(``flow/floorplan_check.py``). A change of ``LUT_SQUARES`` must be made in
+both files.
 
 Timing
 ------

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Full place and route, one nextpnr per seed
+# Full place and route, one nextpnr per seed, with the element floorplan
 set -u
 speed=$1
 shift
@@ -15,7 +15,7 @@ for seed in "${seeds[@]}"; do
     mkdir -p "$dir"
     echo "pnr: seed $seed started, log $dir/nextpnr.log"
     nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --json "$json" --lpf "$lpf" \
-        --placer static --router router2 --seed "$seed" --report "$dir/report.json" --write "$dir/routed.json" \
+        --pre-place flow/floorplan.py --placer static --router router2 --seed "$seed" --report "$dir/report.json" --write "$dir/routed.json" \
         --textcfg "$dir/gmunden.config" --log "$dir/nextpnr.log" -q &
     pids+=($!)
 done

@@ -1,6 +1,6 @@
 // Beamformer engine
 module beamformer #(
-    parameter LUT_SQUARES = 14,
+    parameter LUT_SQUARES = 12,
     parameter RUN_SPACING = 264
 ) (
     input  wire               clk,
