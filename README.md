@@ -43,7 +43,10 @@ database, Verilator 5, Icarus Verilog, Python 3.11 with NumPy and pytest.
 
 ## Status
 
-Figures below come from commit `e5f8ecb` (the last change to `rtl/`) unless a row names another run.
+Synthesis and place-and-route figures come from commit `674a6be` (run 3 of grade 8), the
+simulation figures from `e5f8ecb`, unless a row names another run. Between the two, `rtl/` changed
+only in the number of LUT squarers (`LUT_SQUARES` 14 to 12), which does not change any result; the
+engine's unit tests passed again on `674a6be`.
 Every unit was also timed alone out of context; those figures are in the
 unit's chapter of `doc/`.
 
@@ -55,7 +58,8 @@ unit's chapter of `doc/`.
 | Every unit bit-exact against goldens written from the specification | unit tests in `tests/unit/`, listed in `flow/checks.txt` |
 | Image-quality bars: FWHM within 5%, CR and CNR within 0.3 dB, points under centre and outer lines, pitches 0.300 and 0.190 mm | `model/report.py`: 34 of 34 met (worst FWHM +2.16%, CR +0.17 dB, CNR -0.07 dB) |
 | DR-1: every delay within 1/16 + 1/256 sample of double-precision geometry | model (worst 0.0629 sample) and `tests/unit/delay` (worst 0.0625 sample on nine full frames) |
-| DR-7: synthesis under 75% of the LUTs, so the delay-generator method stands | `make synth`: 54,442 LUT (65.1%), 47,467 FF (56.8%), 137 EBR, 135 MULT18; per unit against the plan in `runs/2026-12-20-grade8-run2.md` |
+| DR-7: synthesis under 75% of the LUTs, so the delay-generator method stands | `make synth`: 53,938 LUT (64.5%), 47,183 FF (56.4%), 137 EBR, 139 MULT18; per unit against the plan in `runs/2026-12-20-grade8-run3.md` |
+| Full place and route on grade 8 with the real pins | run 3 (`674a6be`) routed on all four seeds: 64,876 logic cells (77%), 47,071 FF, 137 EBR, 139 MULT18; record and placement picture in `runs/2026-12-20-grade8-run3.md` |
 | Frame-ring protocol model-checked before its RTL | `make model`, record in `runs/2026-12-20-frame-ring-model.md` |
 | Pin plan checked against the package data, 185 of 205 I/O | `flow/check_pins.py`, `doc/pins.rst` |
 | Planted faults: every counted row caught | `faults/table.csv`, `make faults` |
@@ -67,16 +71,16 @@ unit's chapter of `doc/`.
 
 | Item | State |
 |---|---|
-| Full place and route on grade 8 | Placed, not routed. Run 1 (`cee181a`) stalled at about 43,000 overused wires with 78% of the flip-flops in use; the flip-flop reductions brought run 2 (`23b8391`) to 57% flip-flops and a minimum of about 8,900 overused wires before router2 stalled. See `runs/`. No clock has a routed figure yet. |
-| Clock closure | Not shown. Placement estimates of run 2 (seed 2): `clk_core` 65.7 MHz against 90, `clk_sdram` 88.6 against 133.33, `usb_clk` 73.6 against 100, `sclk_l` 95.4 and `sclk_r` 65.0 against 120; `clk_ref` and `clk_osc` meet. |
+| Clock closure on grade 8 | Not met. Routed, best of four seeds (run 3): `clk_core` 67.75 MHz against 90, `clk_sdram` 113.73 against 133.33, `usb_clk` 69.50 against 100, `sclk_l` 122.12 (one seed of four) and `sclk_r` 92.89 against 120. `clk_ref` and `clk_osc` meet on every seed. |
 | Grade 7 and the third wavelength | Not started. |
 | Release checks (coverage, netlist smoke test, four-state run, routed crossing bounds, four reported seeds) | Not started. |
 
 ### Known issues
 
-- Routing does not converge on the full design (see above). The logic cells are at 78% after packing once the distributed RAM is counted, and the engine fills two thirds of the die.
+- The worst routed paths are long routes from registers that drive many loads across the die (frame-constant broadcasts of the delay unit and the engine, bridge commands into the conditioner, resets of the SDRAM and link domains) and the read of the frame buffer's output FIFO on `usb_clk` (run 3). The design routes only with the element floorplan of `flow/floorplan.py`; without it router2 did not converge (runs 1 and 2).
+- The bank write data is the longest bus after the floorplan (576 nets, mean half-perimeter 121 tiles), because the conditioner feeds all three bank rows from the top of the die.
 - Out-of-context timing margins are thin or missed: the engine reaches 121.6 and 128.8 MHz on two seeds against 120; the frame ring's `clk_sdram` logic reached 142.9 to 152.4 MHz against about 180 and the link side's `sclk` logic 149.5 MHz against 160, both measured before the FIFO full flag was compared against registered pointers and not re-timed since.
-- LUT budgets exceeded: engine 16,975 against 14,000, each link side about 4,250 against 2,550, coherence window 2,491 against 2,400.
+- LUT budgets exceeded: engine 17,100 against 14,000, each link side about 4,250 against 2,550, coherence window 2,491 against 2,400.
 - The weighted pixel `y` keeps one LSB of S/2, so where the coherence factor is about 0.01 the background mostly rounds to zero (model mean 1.6 against 5.3 in the reference). The CR bar still passes because CR is near -1, where its logarithm barely moves.
 - The bridge and SDRAM timing budgets use assumed data-sheet figures; the SDRAM read margins are thin (0.33 ns setup, 0.47 ns hold at the FPGA) and the bridge read hold at the pins is not checked. The second PLL is fed from `clk_ref` over the primary clock network, which adds jitter that is not budgeted.
 - nextpnr does not time the edge clock into the I/O logic, so the skew between the two banks of a side is not reported; training removes it.
