@@ -153,14 +153,14 @@ dropped.
 
 The pipeline has three stages after the cycle in which a half word is
 selected: offset subtraction, multiplication, then rounding, clipping and
-masking. The conditioner keeps the two previous samples of every element
-and forms the bank word ``{c[n+2], c[n+1], c[n]}`` from the new sample and
-those two. The previous samples sit in one small distributed RAM per lane,
-addressed by the group, so the four elements of a lane share one
-``wr_data`` word. That word is valid for the element whose ``wr_en`` bit is
-set. The write enables leave flip-flops because they reach block RAMs on
-every row. After sample 511 of a side, it inserts two padding samples of
-zero for that side, which write words 510 and 511.
+masking. The last stage drives ``wr_sample`` with one 12-bit sample per
+lane, which the four elements of that lane (``k``, ``k + 16``, ``k + 32``
+and ``k + 48``) share. In the same cycle the conditioner sets the group's
+bit in ``wr_shift`` for every sample and its bit in ``wr_en`` from sample 2
+onward, with ``wr_addr`` two below the sample index. The enables leave
+flip-flops because they reach block RAMs on every row. After sample 511 of a
+side, the conditioner inserts two padding samples of zero for that side,
+which write words 510 and 511.
 
 A masked element is written as zero. A sample counts toward ``sat_count``
 when it is clipped and its element is not masked. The count saturates at
@@ -177,6 +177,24 @@ same entry returns the old value. After a reset every entry reads
 ``0x40000000`` (offset 0, unity gain) and the working table holds the same
 values.
 
+Bank words
+----------
+
+Each element keeps the two previous samples of its trace in a 24-bit
+history register next to its blocks. On an edge where the bit of its group
+is set in ``wr_shift``, the history becomes ``{s, history[23:12]}``, where
+``s`` is the element's lane in ``wr_sample``. On an edge where the bit is
+set in ``wr_en``, the word ``{s, history}`` is written at ``wr_addr`` of
+buffer ``wr_buf``, with the history as it was before that edge. Samples 0
+and 1 of a capture only shift, so word ``n`` is written together with
+sample ``n + 2`` and holds ``{c[n+2], c[n+1], c[n]}``.
+
+The history is kept at the banks, not in the conditioner, so that only the
+192 bits of ``wr_sample`` cross the die to the three EBR rows of the
+floorplan, instead of 16 full words of 36 bits. The history has no reset.
+Samples 0 and 1 of every capture refill it before the first write, so a
+value left by an abandoned capture or a reset is never written.
+
 Bank layout
 -----------
 
@@ -192,10 +210,11 @@ two-way multiplexer on every element's read data, about 2,300 LUTs for the
 64 elements. With the buffer as an address bit, the block itself makes that
 choice, so the pair of 1024 x 18 blocks is used.
 
-All elements share one write address and buffer, with one write enable per
-element. The engine reads the other buffer, so the two ports never meet on
-one address. If they did, the model in ``sim/ecp5/DP16KD.v`` returns an
-unknown word, as the primitive's read data is undefined in that case.
+All elements share one write address and buffer, and the 16 elements of a
+group share one write enable. The engine reads the other buffer, so the two
+ports never meet on one address. If they did, the model in
+``sim/ecp5/DP16KD.v`` returns an unknown word, as the primitive's read data
+is undefined in that case.
 
 The model covers ports 9 or 18 bits wide (byte enables on address bits 1:0
 in x18 mode), with or without the output register, synchronous or
@@ -275,9 +294,9 @@ Port                        Dir   Width  Function
 
 ``conditioner``:
 
-=====================  ====  =====  ===================================================
+=====================  ====  =====  ===========================================================
 Port                   Dir   Width  Function
-=====================  ====  =====  ===================================================
+=====================  ====  =====  ===========================================================
 ``fire``               in    1      starts the copy of the shadow table into the working table
 ``capture_start``      in    1      clears the side state, takes buffer and mask
 ``capture_open``       in    1      words are written while high
@@ -293,27 +312,28 @@ Port                   Dir   Width  Function
 ``cap_index``          in    18     sample index, left in bits 8:0
 ``cap_data``           in    768    side word, left in bits 383:0
 ``cap_ready``          out   2      word accepted, left in bit 0
-``wr_en``              out   64     bank write enable per element
+``wr_en``              out   4      bank write per group, elements 16g to 16g + 15 in bit g
+``wr_shift``           out   4      history shift per group, elements 16g to 16g + 15 in bit g
 ``wr_buf``             out   1      bank buffer
 ``wr_addr``            out   9      bank word
-``wr_data``            out   2304   bank word of element ``e`` in bits 36e+35:36e,
-                                    valid where ``wr_en`` is set
-=====================  ====  =====  ===================================================
+``wr_sample``          out   192    new sample of lane ``k`` in bits 12k+11:12k
+=====================  ====  =====  ===========================================================
 
 ``trace_banks``:
 
-==============  ====  =====  ==================================================
+==============  ====  =====  =================================================================
 Port            Dir   Width  Function
-==============  ====  =====  ==================================================
+==============  ====  =====  =================================================================
 ``clk``         in    1      core clock
-``wr_en``       in    64     write enable per element
+``wr_en``       in    4      write per group, elements 16g to 16g + 15 in bit g
+``wr_shift``    in    4      history shift per group, elements 16g to 16g + 15 in bit g
 ``wr_buf``      in    1      buffer written
 ``wr_addr``     in    9      word written
-``wr_data``     in    2304   word of element ``e`` in bits 36e+35:36e
+``wr_sample``   in    192    new sample of element ``e`` in bits 12k+11:12k, ``k = e mod 16``
 ``rd_buf``      in    1      buffer read
 ``rd_addr``     in    576    word of element ``e`` in bits 9e+8:9e
 ``rd_data``     out   2304   read words, two cycles after ``rd_addr``
-==============  ====  =====  ==================================================
+==============  ====  =====  =================================================================
 
 Verification
 ------------
@@ -326,9 +346,11 @@ generated files go to ``build/cond/tests``.
 Test                         What it checks
 ===========================  ===================================================================
 ``lint_*``                   Verilator ``-Wall`` lint of each unit (the banks with the DP16KD model)
-``trace_banks``              random writes with random element enables, reads of one buffer while
-                             the other is written, a sweep of both buffers, read latency of two
-                             cycles (Icarus)
+``trace_banks``              two captures in the conditioner's order (groups in turn and at random,
+                             with idle cycles) read back against ``{c[n+2], c[n+1], c[n]}``, then
+                             random shift and write enables per group against a model of every
+                             history, reads of one buffer while the other is written, a sweep of
+                             both buffers, read latency of two cycles (Icarus)
 ``conditioner``              six captures against a golden written from :doc:`datapath`, with
                              random samples, offsets, gains (zero, unity and full scale included),
                              masks, saturation counts, padding words, table writes before, during
@@ -359,29 +381,29 @@ ports, output register on port B, normal write mode).
 
 ``make -C tests/unit/cond timing`` synthesizes each unit with ``synth_ecp5
 -nowidelut`` and runs ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
---out-of-context --placer static --freq 120``. The banks alone have only
-paths between ports and block RAMs, and on that netlist the static placer
-did not converge (its RAM overlap stayed at 95% for 10,000 iterations). They
-are placed with the heap placer for their resource count, and their timing
-comes from ``capture_path`` (``tests/unit/cond/capture_path.v``), which is the
-conditioner writing the banks. The script fails when a tool fails, a report
-line is missing or a unit is below 120 MHz.
+--out-of-context --placer static --freq 120``. The banks alone contain
+only the paths from their history registers into the block RAMs. The paths
+from the conditioner into the banks are timed in ``capture_path``
+(``tests/unit/cond/capture_path.v``), which is the conditioner writing the
+banks. The script fails when a tool fails, a report line is missing or a
+unit is below 120 MHz.
 
 ================  =====  =====  ======  ===  ======  ==========
 Unit              LUT    FF     LUTRAM  EBR  MULT18  Fmax (MHz)
 ================  =====  =====  ======  ===  ======  ==========
-``conditioner``   4,261  2,068  320     1    16      167.6
+``conditioner``   3,687  2,072  224     1    16      168.5
 ``frame_ctrl``    754    792    60      0    0       190.5
-``capture_path``  4,255  2,068  320     129  16      137.9
-``trace_banks``   2      0      0       128  0       ports only
+``capture_path``  3,686  3,608  224     129  16      172.8
+``trace_banks``   2      1,536  0       128  0       648.1
 ================  =====  =====  ======  ===  ======  ==========
 
 LUT is the ``TRELLIS_COMB`` count after packing, which includes the logic
 cells that hold distributed RAM, LUTRAM the ``TRELLIS_RAMW`` count (one per
 16 x 4 RAM), and Fmax the figure after routing, all from nextpnr on speed
 grade 8. The conditioner's read-back mirror is mapped by Yosys into one
-block RAM, and its tables and sample history into 320 ``TRELLIS_DPR16X4``.
-Grade 7 has not been run.
+block RAM, and its shadow and working tables into 224 ``TRELLIS_DPR16X4``.
+The 1,536 flip-flops of the banks are the history registers. Grade 7 has not
+been run.
 
 Not covered here: the units against the real link, engine and framer, and
 a netlist simulation.

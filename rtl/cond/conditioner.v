@@ -23,10 +23,11 @@ module conditioner (
     input  wire [767:0]      cap_data,
     output wire [1:0]        cap_ready,
 
-    output wire [63:0]       wr_en,
+    output reg  [3:0]        wr_en,
+    output reg  [3:0]        wr_shift,
     output reg               wr_buf,
     output reg  [8:0]        wr_addr,
-    output wire [64*36-1:0]  wr_data
+    output wire [16*12-1:0]  wr_sample
 );
     localparam [11:0] RESET_OFFSET = 12'd0;
     localparam [15:0] RESET_GAIN   = 16'd16384;
@@ -210,23 +211,22 @@ module conditioner (
         s3_index <= s2_index;
     end
 
-    // Decode the write enables a stage early
+    // Decode the bank enables a stage early
     // The enables reach block RAMs on every row, so they leave flip-flops.
-    reg [3:0] group_write;
-
     always @(posedge clk)
         if (rst) begin
-            wr_addr     <= 9'd0;
-            group_write <= 4'd0;
+            wr_addr  <= 9'd0;
+            wr_en    <= 4'd0;
+            wr_shift <= 4'd0;
         end else begin
-            wr_addr     <= s2_index[8:0] - 9'd2;
-            group_write <= s2_valid && s2_index >= 10'd2 ? 4'b0001 << s2_group : 4'd0;
+            wr_addr  <= s2_index[8:0] - 9'd2;
+            wr_en    <= s2_valid && s2_index >= 10'd2 ? 4'b0001 << s2_group : 4'd0;
+            wr_shift <= s2_valid ? 4'b0001 << s2_group : 4'd0;
         end
 
     // Sixteen lanes
     reg  [16*12-1:0] s3_sample;
     reg  [15:0]      s3_clip;
-    wire [16*24-1:0] history_out;
 
     genvar k;
     generate
@@ -284,29 +284,10 @@ module conditioner (
                 s3_sample[12*k +: 12] <= !s2_keep ? 12'd0 : clipped ? limit : rounded[11:0];
                 s3_clip[k]            <= s2_keep && clipped;
             end
-
-            // Keep the two previous samples of each element
-            reg  [23:0] history [0:3];
-            wire [23:0] past = history[s3_group];
-
-            always @(posedge clk)
-                if (s3_valid)
-                    history[s3_group] <= {s3_sample[12*k +: 12], past[23:12]};
-
-            assign history_out[24*k +: 24] = past;
         end
     endgenerate
 
-    // Form the bank words
-    // Every element of a lane shares one word, and only the group in the last
-    // stage has its write enable set.
-    genvar e;
-    generate
-        for (e = 0; e < 64; e = e + 1) begin : element
-            assign wr_en[e] = group_write[e/16];
-            assign wr_data[36*e +: 36] = {s3_sample[12*(e%16) +: 12], history_out[24*(e%16) +: 24]};
-        end
-    endgenerate
+    assign wr_sample = s3_sample;
 
     // Count clipped samples
     function [4:0] ones(input [15:0] bits);

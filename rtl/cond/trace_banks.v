@@ -1,10 +1,11 @@
 // Trace banks
 module trace_banks (
     input  wire             clk,
-    input  wire [63:0]      wr_en,
+    input  wire [3:0]       wr_en,
+    input  wire [3:0]       wr_shift,
     input  wire             wr_buf,
     input  wire [8:0]       wr_addr,
-    input  wire [64*36-1:0] wr_data,
+    input  wire [16*12-1:0] wr_sample,
     input  wire             rd_buf,
     input  wire [64*9-1:0]  rd_addr,
     output wire [64*36-1:0] rd_data
@@ -16,9 +17,20 @@ module trace_banks (
         for (e = 0; e < 64; e = e + 1) begin : element
             wire [9:0] rd_word = {rd_buf, rd_addr[9*e +: 9]};
 
+            // Keep the two previous samples next to the blocks
+            // The history sits here rather than in the conditioner, so that only
+            // the new 12-bit sample of each lane crosses the die.
+            wire [11:0] sample = wr_sample[12*(e%16) +: 12];
+            reg  [23:0] history;
+            wire [35:0] word = {sample, history};
+
+            always @(posedge clk)
+                if (wr_shift[e/16])
+                    history <= {sample, history[23:12]};
+
             // Store bits 17:0 and 35:18 of the word in a pair of 1024 x 18 blocks
             for (half = 0; half < 2; half = half + 1) begin : block
-                wire [17:0] din = wr_data[36*e + 18*half +: 18];
+                wire [17:0] din = word[18*half +: 18];
                 wire [17:0] dout;
                 /* verilator lint_off UNUSEDSIGNAL */ // port A only writes
                 wire [17:0] write_port_out;
@@ -34,7 +46,7 @@ module trace_banks (
                     .WRITEMODE_B("NORMAL"),
                     .GSR("DISABLED")
                 ) ram (
-                    .CLKA(clk), .CEA(1'b1), .OCEA(1'b1), .WEA(wr_en[e]), .RSTA(1'b0),
+                    .CLKA(clk), .CEA(1'b1), .OCEA(1'b1), .WEA(wr_en[e/16]), .RSTA(1'b0),
                     .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
                     .ADA13(wr_word[9]), .ADA12(wr_word[8]), .ADA11(wr_word[7]), .ADA10(wr_word[6]),
                     .ADA9(wr_word[5]), .ADA8(wr_word[4]), .ADA7(wr_word[3]), .ADA6(wr_word[2]),

@@ -306,10 +306,11 @@ module gmunden_top (
         .fault_deadline(fault_deadline), .fault_overrun(fault_overrun)
     );
 
-    wire [63:0]      bank_wr_en;
+    wire [3:0]       bank_wr_en, bank_wr_shift;
     wire             bank_wr_buf, bank_rd_buf;
     wire [8:0]       bank_wr_addr;
-    wire [64*36-1:0] bank_wr_data, bank_rd_data;
+    wire [16*12-1:0] bank_wr_sample;
+    wire [64*36-1:0] bank_rd_data;
     wire [64*9-1:0]  bank_rd_addr;
 
     conditioner conditioning (
@@ -318,12 +319,13 @@ module gmunden_top (
         .capture_mask(capture_mask), .side_done(side_done), .sat_count(sat_count),
         .cond_wr(cond_wr), .cond_idx(cond_idx), .cond_wdata(cond_wdata), .cond_rdata(cond_rdata),
         .cap_valid(cap_valid), .cap_index(cap_index), .cap_data(cap_data), .cap_ready(cap_ready),
-        .wr_en(bank_wr_en), .wr_buf(bank_wr_buf), .wr_addr(bank_wr_addr), .wr_data(bank_wr_data)
+        .wr_en(bank_wr_en), .wr_shift(bank_wr_shift), .wr_buf(bank_wr_buf), .wr_addr(bank_wr_addr),
+        .wr_sample(bank_wr_sample)
     );
 
     trace_banks banks (
-        .clk(clk_core), .wr_en(bank_wr_en), .wr_buf(bank_wr_buf), .wr_addr(bank_wr_addr),
-        .wr_data(bank_wr_data), .rd_buf(bank_rd_buf), .rd_addr(bank_rd_addr),
+        .clk(clk_core), .wr_en(bank_wr_en), .wr_shift(bank_wr_shift), .wr_buf(bank_wr_buf),
+        .wr_addr(bank_wr_addr), .wr_sample(bank_wr_sample), .rd_buf(bank_rd_buf), .rd_addr(bank_rd_addr),
         .rd_data(bank_rd_data)
     );
 

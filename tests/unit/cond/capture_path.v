@@ -21,10 +21,10 @@ module capture_path (
     input  wire [64*9-1:0]   rd_addr,
     output wire [64*36-1:0]  rd_data
 );
-    wire [63:0]      wr_en;
+    wire [3:0]       wr_en, wr_shift;
     wire             wr_buf;
     wire [8:0]       wr_addr;
-    wire [64*36-1:0] wr_data;
+    wire [16*12-1:0] wr_sample;
 
     conditioner conditioner (
         .clk(clk), .rst(rst),
@@ -33,9 +33,10 @@ module capture_path (
         .side_done(side_done), .sat_count(sat_count),
         .cond_wr(cond_wr), .cond_idx(cond_idx), .cond_wdata(cond_wdata), .cond_rdata(cond_rdata),
         .cap_valid(cap_valid), .cap_index(cap_index), .cap_data(cap_data), .cap_ready(cap_ready),
-        .wr_en(wr_en), .wr_buf(wr_buf), .wr_addr(wr_addr), .wr_data(wr_data));
+        .wr_en(wr_en), .wr_shift(wr_shift), .wr_buf(wr_buf), .wr_addr(wr_addr),
+        .wr_sample(wr_sample));
 
     trace_banks banks (
-        .clk(clk), .wr_en(wr_en), .wr_buf(wr_buf), .wr_addr(wr_addr), .wr_data(wr_data),
-        .rd_buf(rd_buf), .rd_addr(rd_addr), .rd_data(rd_data));
+        .clk(clk), .wr_en(wr_en), .wr_shift(wr_shift), .wr_buf(wr_buf), .wr_addr(wr_addr),
+        .wr_sample(wr_sample), .rd_buf(rd_buf), .rd_addr(rd_addr), .rd_data(rd_data));
 endmodule

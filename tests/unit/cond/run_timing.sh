@@ -14,8 +14,7 @@ table=""
 # Synthesize, place and route one unit, then read its figures
 time_unit() {
     unit=$1
-    placer=$2
-    shift 2
+    shift
 
     echo "synthesize $unit"
     if ! yosys -q -l "$unit.yosys.log" \
@@ -25,8 +24,8 @@ time_unit() {
         return
     fi
 
-    echo "place and route $unit with the $placer placer"
-    if ! timeout 1800 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer "$placer" \
+    echo "place and route $unit"
+    if ! timeout 1800 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
             --json "$unit.json" --freq 120 --log "$unit.pnr.log" > /dev/null 2>&1; then
         echo "$unit: nextpnr failed or timed out, see $out/$unit.pnr.log"
         failed=1
@@ -45,15 +44,10 @@ time_unit() {
         return
     fi
 
-    # Only the banks may lack an interior path, since every path starts or ends at a port
     if [ -z "$fmax" ]; then
-        if [ "$unit" = trace_banks ] && grep -q 'no interior timing paths' "$unit.pnr.log"; then
-            fmax="ports"
-        else
-            echo "$unit: no Fmax line in $out/$unit.pnr.log"
-            failed=1
-            return
-        fi
+        echo "$unit: no Fmax line in $out/$unit.pnr.log"
+        failed=1
+        return
     elif ! awk -v f="$fmax" 'BEGIN { exit !(f >= 120) }'; then
         echo "$unit: $fmax MHz is below 120 MHz"
         failed=1
@@ -62,12 +56,10 @@ time_unit() {
 "
 }
 
-time_unit conditioner static "$rtl/conditioner.v"
-time_unit frame_ctrl static "$rtl/frame_ctrl.v"
-time_unit capture_path static "$rtl/conditioner.v $rtl/trace_banks.v $here/capture_path.v"
-
-# The static placer does not converge on a netlist of block RAMs alone, so the banks use heap.
-time_unit trace_banks heap "$rtl/trace_banks.v"
+time_unit conditioner "$rtl/conditioner.v"
+time_unit frame_ctrl "$rtl/frame_ctrl.v"
+time_unit capture_path "$rtl/conditioner.v $rtl/trace_banks.v $here/capture_path.v"
+time_unit trace_banks "$rtl/trace_banks.v"
 
 printf '%-13s %6s %6s %6s %4s %5s %8s\n' unit LUT FF LUTRAM EBR MULT Fmax
 printf '%s' "$table"

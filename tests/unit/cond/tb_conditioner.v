@@ -22,10 +22,10 @@ module tb_conditioner;
     reg  [17:0]      cap_index = 18'd0;
     reg  [767:0]     cap_data = 768'd0;
     wire [1:0]       cap_ready;
-    wire [63:0]      wr_en;
+    wire [3:0]       wr_en, wr_shift;
     wire             wr_buf;
     wire [8:0]       wr_addr;
-    wire [64*36-1:0] wr_data;
+    wire [16*12-1:0] wr_sample;
     reg              rd_buf = 1'b0;
     reg  [64*9-1:0]  rd_addr = {64*9{1'b0}};
     wire [64*36-1:0] rd_data;
@@ -37,11 +37,12 @@ module tb_conditioner;
         .side_done(side_done), .sat_count(sat_count),
         .cond_wr(cond_wr), .cond_idx(cond_idx), .cond_wdata(cond_wdata), .cond_rdata(cond_rdata),
         .cap_valid(cap_valid), .cap_index(cap_index), .cap_data(cap_data), .cap_ready(cap_ready),
-        .wr_en(wr_en), .wr_buf(wr_buf), .wr_addr(wr_addr), .wr_data(wr_data));
+        .wr_en(wr_en), .wr_shift(wr_shift), .wr_buf(wr_buf), .wr_addr(wr_addr),
+        .wr_sample(wr_sample));
 
     trace_banks banks (
-        .clk(clk), .wr_en(wr_en), .wr_buf(wr_buf), .wr_addr(wr_addr), .wr_data(wr_data),
-        .rd_buf(rd_buf), .rd_addr(rd_addr), .rd_data(rd_data));
+        .clk(clk), .wr_en(wr_en), .wr_shift(wr_shift), .wr_buf(wr_buf), .wr_addr(wr_addr),
+        .wr_sample(wr_sample), .rd_buf(rd_buf), .rd_addr(rd_addr), .rd_data(rd_data));
 
     // Golden files
     reg [383:0] data   [0:FRAMES*1024-1];

@@ -4,47 +4,39 @@ module tb_trace_banks;
     reg clk = 1'b0;
     always #5.555 clk = ~clk;
 
-    reg  [63:0]      wr_en = 64'd0;
+    reg  [3:0]       wr_en = 4'd0;
+    reg  [3:0]       wr_shift = 4'd0;
     reg              wr_buf = 1'b0;
     reg  [8:0]       wr_addr = 9'd0;
-    reg  [64*36-1:0] wr_data = {64*36{1'b0}};
+    reg  [16*12-1:0] wr_sample = {16*12{1'b0}};
     reg              rd_buf = 1'b0;
     reg  [64*9-1:0]  rd_addr = {64*9{1'b0}};
     wire [64*36-1:0] rd_data;
 
     trace_banks dut (
-        .clk(clk), .wr_en(wr_en), .wr_buf(wr_buf), .wr_addr(wr_addr), .wr_data(wr_data),
-        .rd_buf(rd_buf), .rd_addr(rd_addr), .rd_data(rd_data));
+        .clk(clk), .wr_en(wr_en), .wr_shift(wr_shift), .wr_buf(wr_buf), .wr_addr(wr_addr),
+        .wr_sample(wr_sample), .rd_buf(rd_buf), .rd_addr(rd_addr), .rd_data(rd_data));
 
     reg [35:0]      model [0:64*1024-1];
+    reg [23:0]      history [0:63];
+    reg [11:0]      trace [0:2*64*514-1];
     reg [64*36-1:0] expect_1, expect_2, expect_3;
     reg             check_1 = 1'b0, check_2 = 1'b0, check_3 = 1'b0;
     integer errors = 0;
     integer checked = 0;
     integer seed = 11;
-    integer e, n, cycle;
+    integer e, k, n, cycle;
 
-    function [35:0] random36(input integer dummy);
-        random36 = {$random(seed), $random(seed)};
-    endfunction
-
-    // Drive one write cycle
-    task write_cycle(input [63:0] enables, input buffer, input [8:0] address);
-        begin
-            wr_en   <= enables;
-            wr_buf  <= buffer;
-            wr_addr <= address;
-            for (e = 0; e < 64; e = e + 1) begin
-                wr_data[36*e +: 36] <= random36(0);
-            end
-        end
-    endtask
-
-    // Track writes in the model
+    // Track writes and history shifts in the model
+    // Both use the history from before the edge, as the banks do.
     integer m;
     always @(posedge clk)
-        for (m = 0; m < 64; m = m + 1)
-            if (wr_en[m]) model[(m*1024) + {wr_buf, wr_addr}] <= wr_data[36*m +: 36];
+        for (m = 0; m < 64; m = m + 1) begin
+            if (wr_en[m/16])
+                model[(m*1024) + {wr_buf, wr_addr}] <= {wr_sample[12*(m%16) +: 12], history[m]};
+            if (wr_shift[m/16])
+                history[m] <= {wr_sample[12*(m%16) +: 12], history[m][23:12]};
+        end
 
     // Compare reads two cycles after their address
     // Data is sampled just after the edge that ends the second cycle.
@@ -52,14 +44,36 @@ module tb_trace_banks;
         #1;
         if (check_3) begin
             checked = checked + 1;
-            if (rd_data !== expect_3) begin
+            if (^expect_3 === 1'bx) begin
+                errors = errors + 1;
+                if (errors <= 5) $display("  unknown expected word at %0t", $time);
+            end else if (rd_data !== expect_3) begin
                 errors = errors + 1;
                 if (errors <= 5) $display("  mismatch at %0t: read %h expected %h", $time, rd_data, expect_3);
             end
         end
     end
 
-    // Issue one read cycle
+    always @(posedge clk) begin
+        expect_2 <= expect_1;
+        check_2  <= check_1;
+        expect_3 <= expect_2;
+        check_3  <= check_2;
+    end
+
+    // Drive one cycle with random controls and samples
+    task random_cycle(input [3:0] enables, input [3:0] shifts, input buffer, input [8:0] address);
+        begin
+            wr_en    <= enables;
+            wr_shift <= shifts;
+            wr_buf   <= buffer;
+            wr_addr  <= address;
+            for (k = 0; k < 16; k = k + 1)
+                wr_sample[12*k +: 12] <= $random(seed);
+        end
+    endtask
+
+    // Issue one read cycle against the model
     task read_cycle(input buffer, input random_addresses);
         reg [8:0] address;
         begin
@@ -72,12 +86,19 @@ module tb_trace_banks;
         end
     endtask
 
-    always @(posedge clk) begin
-        expect_2 <= expect_1;
-        check_2  <= check_1;
-        expect_3 <= expect_2;
-        check_3  <= check_2;
-    end
+    // Issue one read cycle against the captured traces
+    // Word n must hold samples n + 2, n + 1 and n, whatever the model says.
+    task read_trace(input buffer, input [8:0] address);
+        integer base;
+        begin
+            rd_buf <= buffer;
+            for (e = 0; e < 64; e = e + 1) begin
+                base = (buffer*64 + e)*514 + address;
+                rd_addr[9*e +: 9] <= address;
+                expect_1[36*e +: 36] = {trace[base + 2], trace[base + 1], trace[base]};
+            end
+        end
+    endtask
 
     initial begin
         #50000000;
@@ -93,26 +114,86 @@ module tb_trace_banks;
         end
     endtask
 
+    // Capture 514 samples per element in the conditioner's order
+    // Samples 0 and 1 only shift, and the two zero pads write words 510 and
+    // 511. Idle cycles carry random samples and addresses with both enables low.
+    task capture(input buffer, input interleaved);
+        integer position [0:3];
+        integer group, left, idle, sample;
+        begin
+            for (group = 0; group < 4; group = group + 1) position[group] = 0;
+            left  = 4*514;
+            group = 3;
+            idle  = 0;
+            while (left > 0) begin
+                if (($random(seed) & 7) == 0) begin
+                    random_cycle(4'd0, 4'd0, $random(seed), $random(seed));
+                    idle = idle + 1;
+                end else begin
+                    group = interleaved ? $unsigned($random(seed)) % 4 : (group + 1) % 4;
+                    while (position[group] == 514) group = (group + 1) % 4;
+                    n = position[group];
+                    for (k = 0; k < 16; k = k + 1) begin
+                        sample = n < 512 ? $random(seed) : 0;
+                        trace[(buffer*64 + 16*group + k)*514 + n] = sample;
+                        wr_sample[12*k +: 12] <= sample;
+                    end
+                    wr_en    <= n >= 2 ? 4'b0001 << group : 4'd0;
+                    wr_shift <= 4'b0001 << group;
+                    wr_buf   <= buffer;
+                    wr_addr  <= n - 2;
+                    position[group] = n + 1;
+                    left = left - 1;
+                end
+                tick;
+            end
+            wr_en    <= 4'd0;
+            wr_shift <= 4'd0;
+            $display("capture: buffer %0d, 2056 group samples, %0d idle cycles, %0s", buffer, idle,
+                     interleaved ? "groups at random" : "groups in turn");
+            $fflush;
+        end
+    endtask
+
+    integer shift_only, write_only, both;
+
     initial begin
         tick;
 
-        // Fill both buffers
-        $display("fill: 1024 words into every element");
+        // Fill both buffers with captures
+        capture(1'b0, 1'b0);
+        capture(1'b1, 1'b1);
+        tick;
+        tick;
+
+        $display("capture: every word of both buffers against the traces");
         $fflush;
         for (n = 0; n < 1024; n = n + 1) begin
-            write_cycle({64{1'b1}}, n[9], n[8:0]);
+            read_trace(n[9], n[8:0]);
+            check_1 <= 1'b1;
             tick;
         end
-        wr_en <= 64'd0;
+        check_1 <= 1'b0;
+        repeat (4) tick;
 
-        // Overwrite some elements
-        $display("partial: 3000 writes with random element enables");
+        // Shift and write enables drawn apart
+        $display("random: 3000 cycles with random shift and write enables per group");
         $fflush;
+        shift_only = 0;
+        write_only = 0;
+        both       = 0;
         for (cycle = 0; cycle < 3000; cycle = cycle + 1) begin
-            write_cycle({$random(seed), $random(seed)} & {$random(seed), $random(seed)}, $random(seed), $random(seed));
+            random_cycle($random(seed), $random(seed), $random(seed), $random(seed));
             tick;
+            for (k = 0; k < 4; k = k + 1) begin
+                shift_only = shift_only + (wr_shift[k] && !wr_en[k]);
+                write_only = write_only + (!wr_shift[k] && wr_en[k]);
+                both       = both + (wr_shift[k] && wr_en[k]);
+            end
         end
-        wr_en <= 64'd0;
+        wr_en    <= 4'd0;
+        wr_shift <= 4'd0;
+        $display("random: %0d group cycles shift only, %0d write only, %0d both", shift_only, write_only, both);
         tick;
         tick;
 
@@ -120,19 +201,20 @@ module tb_trace_banks;
         $display("ping-pong: random reads of one buffer while the other is written");
         $fflush;
         for (cycle = 0; cycle < 4000; cycle = cycle + 1) begin
-            write_cycle({$random(seed), $random(seed)}, cycle < 2000, $random(seed));
+            random_cycle($random(seed), $random(seed), cycle < 2000, $random(seed));
             read_cycle(cycle >= 2000, 1'b1);
             check_1 <= 1'b1;
             tick;
         end
-        wr_en   <= 64'd0;
-        check_1 <= 1'b0;
+        wr_en    <= 4'd0;
+        wr_shift <= 4'd0;
+        check_1  <= 1'b0;
         tick;
         tick;
         tick;
 
         // Read everything back in order
-        $display("sweep: every word of both buffers");
+        $display("sweep: every word of both buffers against the model");
         $fflush;
         for (n = 0; n < 1024; n = n + 1) begin
             read_cycle(n[9], 1'b0);
@@ -143,7 +225,7 @@ module tb_trace_banks;
         repeat (4) tick;
 
         $display("checked %0d read cycles, %0d errors", checked, errors);
-        if (errors == 0 && checked == 5024) $display("PASS: trace banks");
+        if (errors == 0 && checked == 6048) $display("PASS: trace banks");
         else                                $display("FAIL: trace banks");
         $finish;
     end
