@@ -15,7 +15,7 @@ for seed in "${seeds[@]}"; do
     mkdir -p "$dir"
     echo "pnr: seed $seed started, log $dir/nextpnr.log"
     nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --json "$json" --lpf "$lpf" \
-        --pre-place flow/floorplan.py --placer static --router router2 --seed "$seed" --report "$dir/report.json" --write "$dir/routed.json" \
+        --pre-place flow/floorplan.py --placer static --router router2 --seed "$seed" --report "$dir/report.json" --detailed-timing-report --write "$dir/routed.json" \
         --textcfg "$dir/gmunden.config" --log "$dir/nextpnr.log" -q &
     pids+=($!)
 done
@@ -32,6 +32,10 @@ done
 
 # Summarize, draw the first seed, pack the bitstreams
 python3 flow/pnr_summary.py "build/pnr/grade$speed" "${seeds[@]}" | tee "build/pnr/grade$speed/summary.txt"
+for seed in "${seeds[@]}"; do
+    report=build/pnr/grade$speed/seed$seed/report.json
+    [ -f "$report" ] && python3 flow/timing_endpoints.py "$report" > "build/pnr/grade$speed/seed$seed/endpoints.txt"
+done
 python3 flow/placement_png.py "build/pnr/grade$speed/seed${seeds[0]}/routed.json" "build/pnr/grade$speed/placement.png"
 for seed in "${seeds[@]}"; do
     dir=build/pnr/grade$speed/seed$seed
