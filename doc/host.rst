@@ -33,7 +33,7 @@ Port                    Dir    Width  Clock       Function
 ``up_valid``            in     1      usb_clk     frame word offered by the frame buffer
 ``up_tag``              in     2      usb_clk     1 first header word, 2 last payload word, 3 abort
 ``up_data``             in     32     usb_clk     frame word
-``up_ready``            out    1      usb_clk     frame word taken
+``up_ready``            out    1      usb_clk     frame word taken, a register output
 ``up_hold``             in     1      usb_clk     ``rd_hold`` of the frame buffer's FIFO
 ``clk_core``            in     1                  core clock
 ``rst_core``            in     1      async       core domain reset
@@ -54,6 +54,15 @@ Port                    Dir    Width  Clock       Function
 frame buffer connects it to ``rd_hold`` of its reader FIFO, so the bridge can
 tell a frame cut off by an SDRAM-side reset from a frame that is only slow.
 
+No output of the bridge depends combinationally on an input from another
+unit. A word moves on ``up_*`` in every cycle in which ``up_valid`` and
+``up_ready`` are both high, and ``up_ready`` comes straight from a register.
+The word goes into a two-word input buffer, and ``up_ready`` is high exactly
+when that buffer will have a free entry, so the stream runs at one word a
+cycle. ``up_hold`` is registered as well and takes effect only after the words
+taken before it have been framed. The response FIFO is read only into an
+empty one-response slot, and its read enable is the slot's own flag.
+
 Pin timing
 ~~~~~~~~~~
 
@@ -63,8 +72,14 @@ Every bridge pin has its register in the I/O cell. The design instantiates
 ``TRELLIS_FF`` with the ``syn_useioff`` attribute, and nextpnr-ecp5 packs them
 into the IOLOGIC of the pin, including the tristate register of each data
 pin. ``ODDRX1F`` is not used because it has no tristate register at single
-rate. The pin registers have no reset and no clock enable. An I/O cell shares
-its set/reset among the input, output and tristate registers, and the input
+rate. Each side of the die gets its own copy of the fabric register that
+releases the bus (data 0 to 19 on the right, data 20 to 31 and the byte
+enables on the left), held apart by a ``keep_hierarchy`` module, because one
+register cannot reach the tristate registers of both sides in a cycle. The
+link hands the pins the two terms of the release decision (the bus stays in
+write, the bus returns to write), and each copy forms the release from them
+with its own gate. The pin registers have no reset and no clock enable. An
+I/O cell shares its set/reset among the input, output and tristate registers, and the input
 registers must keep sampling through a bridge reset, so the logic forces the
 register inputs instead. The initial values release the bus and hold every
 strobe high.
@@ -87,6 +102,14 @@ of its edge comes back. An accepted word is retired. A refused word rewinds
 the send pointer to itself, the three words behind it are treated as refused,
 and sending resumes from the refused word once ``usb_txe_n`` is low again.
 
+The framing logic forms at most one word a cycle, and the word is written into
+the replay buffer from registers a cycle later, so the write ports of the
+distributed RAM see no framing logic. A word is formed only if at most 6
+entries were in use in the previous cycle, which leaves room for the word
+formed in that cycle. A word therefore holds its entry for 6 cycles from the
+cycle it is formed to its acknowledgement, and the bridge still sends one word
+a cycle while ``usb_txe_n`` stays low.
+
 This is exact only if ``usb_txe_n`` stays high for at least four consecutive
 edges once it rises *(assumed)*. A shorter high pulse lets the bridge chip take
 a later word after refusing an earlier one, which loses or repeats a word.
@@ -106,7 +129,8 @@ A frame packet starts when the word at the head of the frame stream has tag
 each word taken from the stream. The packet is cut off, and padded with zero
 words to its declared length, in any of these cases:
 
-* ``up_hold`` is high while the packet waits for a frame word,
+* ``up_hold`` is high while the packet waits for a frame word and the input
+  buffer is empty,
 * a word with tag 3 arrives (the abort word itself is not sent),
 * a word with tag 1 arrives before the last payload word,
 * a word with tag 2 arrives before the last payload word (the word is sent).
@@ -122,18 +146,22 @@ Bridge reset
 
 The bridge tracks, in logic that only ``por_usb`` clears, how many words of
 the open packet the bridge chip has really accepted, how many trailers it has
-accepted, the word-tracking pipeline and the downstream word phase. When
-``rst_usb`` asserts, the replay buffer, the FIFOs and the framing logic are
-reset, and the framing logic reloads the open packet's remaining word count
-from the power-on-only count. After the reset the rest of the packet is sent
-as zero words, and the trailer has abort set (padded too, if at least one zero
-word was sent). The host always receives the declared number of words.
+accepted, the word-tracking pipeline and the downstream word phase. The
+bridge synchronizes ``rst_usb`` and acts on it from the third clock edge after
+it rises. From that edge on, the replay buffer, the input buffer, the response
+slot, the FIFOs and the framing logic are reset, ``up_ready`` and the
+response FIFO's read enable are low, and the framing logic reloads the open
+packet's remaining word count from the power-on-only count. After the reset
+the rest of the packet is sent as zero words, and the trailer has abort set
+(padded too, if at least one zero word was sent). The host always receives
+the declared number of words.
 
 A reset loses every packet whose header had not yet been accepted by the
-bridge chip. Responses waiting in the response FIFO and commands waiting in
-the command FIFO are lost with it. The frame whose packet was cut is not
-lost: the frame buffer sends it again whole, in a new packet, so the host
-discards the aborted packet and still receives every frame once complete.
+bridge chip. Responses waiting in the response FIFO or the slot and commands
+waiting in the command FIFO are lost with it, as are frame words in the input
+buffer. The frame whose packet was cut is not lost: the frame buffer sends it
+again whole, in a new packet, so the host discards the aborted packet and
+still receives every frame once complete.
 The sequence numbers continue from the last accepted trailer, so the host
 sees no gap for a packet it never received.
 
@@ -372,13 +400,18 @@ Run                                        What it checks
                                            ``usb_txe_n`` and ``usb_rxf_n`` stalls. Every
                                            upstream word, header, trailer, sequence number,
                                            command and response is checked, and the bus is
-                                           never driven by both sides.
+                                           never driven by both sides. In every case no
+                                           frame word or response is taken while the bridge
+                                           is in reset.
 ``tb_usb_bridge +case=reset``              bridge reset 8,000 words into the second frame
                                            packet, with a command in flight and another
                                            arriving as the reset ends. The packet is padded
                                            to its length with an abort trailer, the next
                                            packet is intact.
-``tb_usb_bridge +case=abort``              abort word after 8,000 words of a frame
+``tb_usb_bridge +case=abort``              abort word after 8,000 words of a frame, with no
+                                           stalls and a source that never waits. Each
+                                           complete frame packet takes exactly one cycle a
+                                           word (16,394 cycles) at the pins.
 ``tb_usb_bridge +case=hold``               ``up_hold`` after 8,000 words of a frame
 ``tb_usb_bridge +case=command``            bridge reset between the two words of a
                                            command. That command is dropped, and all later
@@ -414,8 +447,8 @@ multipliers are not used by any host unit.
 ==================  =====  =====  ======  =======  ============================
 Unit                LUT4   FF     LUTRAM  Target   Achieved
 ==================  =====  =====  ======  =======  ============================
-``usb_link``        671    453    37      140 MHz  160.3 MHz usb_clk,
-                                                   184.5 MHz clk_core
+``usb_link``        727    602    37      135 MHz  181.8 MHz usb_clk,
+                                                   233.0 MHz clk_core
 ``reg_file``        583    354    0       120 MHz  166.4 MHz
 ``laser_seq``       377    199    0       120 MHz  163.2 MHz
 ``osc_monitor``     28     19     0       120 MHz  504 MHz clk_core, 344 MHz clk_osc
@@ -424,11 +457,17 @@ Unit                LUT4   FF     LUTRAM  Target   Achieved
 
 LUT4 counts are ``TRELLIS_COMB`` cells, and LUTRAM counts are
 ``TRELLIS_DPR16X4`` blocks. ``usb_pins`` adds 109 registers in 41 I/O cells
-and 70 fabric registers. On trial pins (``tests/unit/host/bridge_trial.lpf``,
-with half the data pins on each side and ``usb_clk`` on a right-side clock
-pin, not the board's pin plan), every pin register packs into the 41 IOLOGIC
-cells and the bridge reaches 134.9 MHz at its 100 MHz target.
+and 71 fabric registers. The bridge was also placed alone, in context, on the
+bridge pins of the board's pin plan (``tests/unit/host/bridge_trial.lpf``, with
+a spare pin for the trial's reset). Every pin register packs into the 41
+IOLOGIC cells and the bridge reaches 146.3 MHz at its 100 MHz target.
 
-Not checked: the timing of the real pin plan, read hold at the pins, the
-simulation models in ``sim/ecp5`` (the testbenches use their own models),
-and the host modules inside the top-level testbench.
+``make -C tests/unit/host timing`` also checks the synthesized link.
+``up_ready`` and the response FIFO's read enable must each be driven by a
+flip-flop with no LUT in between, and the write data, write enable and write address of the
+replay buffer must come from flip-flops. The same check runs on a copy of the
+link in which ``up_ready`` is gated by logic, and must fail there.
+
+Not checked: the timing of the bridge inside the whole design, read hold at
+the pins, the simulation models in ``sim/ecp5`` (the testbenches use their
+own models), and the host modules inside the top-level testbench.

@@ -33,7 +33,7 @@ module usb_bridge (
     output wire        rsp_ready
 );
     wire [31:0] data_out, data_in;
-    wire        release_bus, wr_n, rd_n, oe_n;
+    wire        write_stay, write_start, wr_n, rd_n, oe_n;
     wire        txe_q, rxf_q;
 
     usb_pins pins (
@@ -41,14 +41,14 @@ module usb_bridge (
         .usb_data(usb_data), .usb_be(usb_be),
         .usb_txe_n(usb_txe_n), .usb_rxf_n(usb_rxf_n),
         .usb_wr_n(usb_wr_n), .usb_rd_n(usb_rd_n), .usb_oe_n(usb_oe_n),
-        .data_out(data_out), .release_bus(release_bus),
+        .data_out(data_out), .write_stay(write_stay), .write_start(write_start),
         .wr_n(wr_n), .rd_n(rd_n), .oe_n(oe_n),
         .data_in(data_in), .txe_n_q(txe_q), .rxf_n_q(rxf_q)
     );
 
     usb_link link (
         .clk(usb_clk), .rst_usb(rst_usb), .por_usb(por_usb),
-        .data_out(data_out), .release_bus(release_bus),
+        .data_out(data_out), .write_stay(write_stay), .write_start(write_start),
         .wr_n(wr_n), .rd_n(rd_n), .oe_n(oe_n),
         .data_in(data_in), .txe_q(txe_q), .rxf_q(rxf_q),
         .up_valid(up_valid), .up_tag(up_tag), .up_data(up_data),

@@ -5,7 +5,8 @@ module usb_link (
     input  wire        por_usb,
 
     output wire [31:0] data_out,
-    output wire        release_bus,
+    output wire        write_stay,
+    output wire        write_start,
     output wire        wr_n,
     output wire        rd_n,
     output wire        oe_n,
@@ -49,24 +50,23 @@ module usb_link (
     localparam [2:0] KIND_RESPONSE_HEADER = 3'd3;
     localparam [2:0] KIND_TRAILER       = 3'd4;
 
-    // bus direction states
-    localparam [2:0] BUS_WRITE   = 3'd0;
-    localparam [2:0] BUS_RELEASE = 3'd1;
-    localparam [2:0] BUS_OPEN    = 3'd2;
-    localparam [2:0] BUS_READ    = 3'd3;
-    localparam [2:0] BUS_CLOSE   = 3'd4;
-    localparam [2:0] BUS_SETTLE  = 3'd5;
-
     localparam WRITE_DWELL = 9'd511;
     localparam READ_DWELL  = 9'd31;
 
     // Synchronize both resets so that they assert on a clock edge. The pin
     // registers have no reset, and the word tracking must agree with what
-    // the pins really did on the edge where the reset arrives.
-    wire reset, por;
+    // the pins really did on the edge where the reset arrives. A third stage
+    // lets the registered ready flags drop in the first cycle of the reset.
+    wire reset_soon, por_soon;
     sync_bit #(.WIDTH(2), .INIT(2'b11)) reset_s (
-        .clk(clk), .rst(1'b0), .d({rst_usb | por_usb, por_usb}), .q({reset, por})
+        .clk(clk), .rst(1'b0), .d({rst_usb | por_usb, por_usb}), .q({reset_soon, por_soon})
     );
+
+    reg reset = 1'b1, por = 1'b1;
+    always @(posedge clk) begin
+        reset <= reset_soon;
+        por   <= por_soon;
+    end
 
     // ------------------------------------------------------------------
     // Command and response FIFOs
@@ -95,9 +95,12 @@ module usb_link (
     assign cmd_valid = command_valid && !command_hold;
     assign {cmd_rw, cmd_addr, cmd_wdata} = command_out;
 
+    // The response FIFO is read only into an empty response slot, and the
+    // slot flag is its read enable, so the FIFO's read decision depends on
+    // no framing logic.
     wire        response_fifo_valid, response_hold;
     wire [56:0] response_word;
-    wire        response_take;
+    reg         response_open = 1'b0;
 
     cdc_fifo #(.WIDTH(57), .DEPTH_LOG2(4)) response_fifo (
         .wr_clk(clk_core), .wr_rst(rst_core),
@@ -105,21 +108,62 @@ module usb_link (
         .wr_ready(rsp_ready), .wr_hold(), .wr_level(),
         .rd_clk(clk), .rd_rst(rst_usb),
         .rd_valid(response_fifo_valid), .rd_data(response_word),
-        .rd_ready(response_take), .rd_hold(response_hold)
+        .rd_ready(response_open), .rd_hold(response_hold)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    wire response_valid = response_fifo_valid && !response_hold;
+    wire response_arrives = response_fifo_valid && !response_hold && response_open;
+
+    // ------------------------------------------------------------------
+    // Frame word input buffer
+    // ------------------------------------------------------------------
+    // Take frame words into a two-entry buffer, so that up_ready is a
+    // register and the framing decision sees only local registers.
+    reg        up_open = 1'b0;
+    reg        head_valid = 1'b0, spare_valid = 1'b0;
+    reg [1:0]  head_tag = 2'd0, spare_tag = 2'd0;
+    reg [31:0] head_data = 32'd0, spare_data = 32'd0;
+    reg        hold = 1'b0;
+    reg        take_up;
+
+    wire up_arrives = up_valid && up_open;
+    wire spare_next = !reset && head_valid && !take_up && (spare_valid || up_arrives);
+
+    always @(posedge clk) begin
+        hold        <= up_hold;
+        up_open     <= !reset_soon && !spare_next;
+        spare_valid <= spare_next;
+
+        if (reset) begin
+            head_valid <= 1'b0;
+        end else if (!head_valid || take_up) begin
+            head_valid <= spare_valid || up_arrives;
+            {head_tag, head_data} <= spare_valid ? {spare_tag, spare_data} : {up_tag, up_data};
+        end
+
+        if (!spare_valid)
+            {spare_tag, spare_data} <= {up_tag, up_data};
+    end
+
+    assign up_ready = up_open;
+
+    // A hold counts only once the words taken before it have been framed.
+    wire hold_now = hold && !head_valid;
 
     // ------------------------------------------------------------------
     // Replay buffer
     // ------------------------------------------------------------------
     reg [31:0] replay_data [0:7];
     reg [2:0]  replay_kind [0:7];
-    reg [3:0]  fill_ptr = 4'd0, send_ptr = 4'd0, ack_ptr = 4'd0;
+    reg [3:0]  alloc_ptr = 4'd0, fill_ptr = 4'd0, send_ptr = 4'd0, ack_ptr = 4'd0;
 
-    wire       replay_room = fill_ptr - ack_ptr != 4'd8;
-    wire       replay_ready = send_ptr != fill_ptr;
+    // Judge the room from last cycle's pointers and keep one entry in hand
+    // for a word made in that cycle.
+    reg replay_room = 1'b0;
+    always @(posedge clk)
+        replay_room <= alloc_ptr - ack_ptr < 4'd7;
+
+    wire replay_ready = send_ptr != fill_ptr;
 
     // power-on-only word tracking, one kind per cycle from launch to result
     reg [11:0] flight = 12'd0;
@@ -133,53 +177,51 @@ module usb_link (
     // ------------------------------------------------------------------
     // Bus direction
     // ------------------------------------------------------------------
-    reg [2:0] bus_state = BUS_CLOSE;
-    reg [2:0] bus_next;
+    // one-hot bus state, so each pin strobe is a short function
+    reg in_write = 1'b0, in_release = 1'b0, in_open = 1'b0, in_read = 1'b0;
+    reg in_close = 1'b1, in_settle = 1'b0;
     reg [8:0] dwell = 9'd0;
+    reg       dwell_done = 1'b0;
 
     // register the room check, the FIFO level is a slow path
     reg command_room = 1'b0;
     always @(posedge clk)
         command_room <= command_ready && command_level < 5'd10;
 
-    wire dwell_done   = bus_state == BUS_WRITE ? dwell == WRITE_DWELL : dwell == READ_DWELL;
     wire write_waiting = replay_ready && !txe_q;
-
-    always @* begin
-        bus_next = bus_state;
-        case (bus_state)
-        BUS_WRITE:
-            if (!rxf_q && command_room && (!write_waiting || dwell_done))
-                bus_next = BUS_RELEASE;
-        BUS_RELEASE: bus_next = BUS_OPEN;
-        BUS_OPEN:    bus_next = BUS_READ;
-        BUS_READ:
-            if (rxf_q || !command_room || (write_waiting && dwell_done))
-                bus_next = BUS_CLOSE;
-        BUS_CLOSE:   bus_next = BUS_SETTLE;
-        default:     bus_next = BUS_WRITE;
-        endcase
-        if (reset)
-            bus_next = BUS_CLOSE;
-    end
+    wire leave_write = !rxf_q && command_room && (!write_waiting || dwell_done);
+    wire leave_read  = rxf_q || !command_room || (write_waiting && dwell_done);
+    wire stay_write  = !reset && in_write && !leave_write;
+    wire stay_read   = !reset && in_read && !leave_read;
 
     always @(posedge clk) begin
-        bus_state <= bus_next;
-        if (bus_next != bus_state)
-            dwell <= 9'd0;
-        else if (!dwell_done)
-            dwell <= dwell + 1'b1;
+        in_write   <= !reset && (in_settle || (in_write && !leave_write));
+        in_release <= !reset && in_write && leave_write;
+        in_open    <= !reset && in_release;
+        in_read    <= !reset && (in_open || (in_read && !leave_read));
+        in_close   <= reset || (in_read && leave_read);
+        in_settle  <= !reset && in_close;
     end
 
+    // count the dwell, with its end flagged a cycle ahead
+    always @(posedge clk)
+        if (!stay_write && !stay_read) begin
+            dwell      <= 9'd0;
+            dwell_done <= 1'b0;
+        end else if (!dwell_done) begin
+            dwell      <= dwell + 1'b1;
+            dwell_done <= in_write ? dwell == WRITE_DWELL - 1'b1 : dwell == READ_DWELL - 1'b1;
+        end
+
     // launch one word a cycle while the bridge has room
-    wire launch = bus_state == BUS_WRITE && bus_next == BUS_WRITE
-                  && replay_ready && !txe_q;
+    wire launch = stay_write && replay_ready && !txe_q;
 
     assign data_out    = replay_data[send_ptr[2:0]];
     assign wr_n        = !launch;
-    assign release_bus = bus_next != BUS_WRITE;
-    assign oe_n        = !(bus_next == BUS_OPEN || bus_next == BUS_READ);
-    assign rd_n        = !(bus_next == BUS_READ && command_room);
+    assign write_stay  = stay_write;
+    assign write_start = !reset && in_settle;
+    assign oe_n        = !(!reset && (in_release || in_open || stay_read));
+    assign rd_n        = !((!reset && in_open || stay_read) && command_room);
 
     // Track each launched word until the flag of the edge that takes it
     // comes back. A refused word rewinds the replay buffer, and the three
@@ -212,94 +254,97 @@ module usb_link (
     // ------------------------------------------------------------------
     // Packet framing
     // ------------------------------------------------------------------
+    // The words left in the packet are counted in left, and the counts the
+    // framing tests are kept as flags, set a cycle ahead from the count.
     reg [14:0] left = 15'd0;
+    reg        left_zero = 1'b1, left_one = 1'b0, left_two = 1'b0, left_three = 1'b0;
+    reg        left_full = 1'b0;
     reg        frame_packet = 1'b0;
     reg        cut = 1'b0, abort = 1'b0, padded = 1'b0;
     reg [7:0]  sequence_next = 8'd0;
+    reg        response_waiting = 1'b0, response_held = 1'b0;
     reg [31:0] response_info = 32'd0, response_data = 32'd0;
 
     reg        make;
     reg [31:0] make_word;
     reg [2:0]  make_kind;
-    reg        take_up, take_response;
     reg        cut_now, abort_now, pad_now;
 
     wire [31:0] trailer = {8'h5A, sequence_next, 14'd0, padded, abort};
-    wire        first_word = left == FRAME_LENGTH;
 
     always @* begin
-        make          = 1'b0;
-        make_word     = 32'd0;
-        make_kind     = KIND_BODY;
-        take_up       = 1'b0;
-        take_response = 1'b0;
-        cut_now       = 1'b0;
-        abort_now     = 1'b0;
-        pad_now       = 1'b0;
+        make      = 1'b0;
+        make_word = 32'd0;
+        make_kind = KIND_BODY;
+        take_up   = 1'b0;
+        cut_now   = 1'b0;
+        abort_now = 1'b0;
+        pad_now   = 1'b0;
 
-        if (left == 15'd0) begin
+        if (left_zero) begin
             // start a packet, responses first
-            if (response_valid) begin
-                make          = 1'b1;
-                make_word     = RESPONSE_HEADER;
-                make_kind     = KIND_RESPONSE_HEADER;
-                take_response = replay_room;
-            end else if (up_valid && up_tag == TAG_FIRST && !up_hold) begin
+            if (response_waiting) begin
+                make      = 1'b1;
+                make_word = RESPONSE_HEADER;
+                make_kind = KIND_RESPONSE_HEADER;
+            end else if (head_valid && head_tag == TAG_FIRST) begin
                 make      = 1'b1;
                 make_word = FRAME_HEADER;
-                make_kind   = KIND_FRAME_HEADER;
+                make_kind = KIND_FRAME_HEADER;
             end else begin
                 // drop the rest of a frame that was cut
-                take_up = up_valid && up_tag != TAG_FIRST;
+                take_up = head_valid;
             end
-        end else if (left == 15'd1) begin
+        end else if (left_one) begin
             make      = 1'b1;
             make_word = trailer;
             make_kind = KIND_TRAILER;
         end else if (cut) begin
             make    = 1'b1;
             pad_now = 1'b1;
-            take_up = up_valid && up_tag != TAG_FIRST;
+            take_up = head_valid && head_tag != TAG_FIRST;
         end else if (!frame_packet) begin
             make      = 1'b1;
-            make_word = left == 15'd3 ? response_info : response_data;
-        end else if (up_hold || (up_valid && (up_tag == TAG_ABORT || (up_tag == TAG_FIRST && !first_word)))) begin
+            make_word = left_three ? response_info : response_data;
+        end else if (hold_now || (head_valid && (head_tag == TAG_ABORT
+                                                 || (head_tag == TAG_FIRST && !left_full)))) begin
             // source cut off: pad from here
             make      = 1'b1;
             pad_now   = 1'b1;
             cut_now   = 1'b1;
             abort_now = 1'b1;
-            take_up   = !up_hold && up_tag == TAG_ABORT && replay_room;
-        end else if (up_valid) begin
+            take_up   = head_valid && head_tag == TAG_ABORT && replay_room;
+        end else if (head_valid) begin
             make      = 1'b1;
-            make_word = up_data;
+            make_word = head_data;
             take_up   = replay_room;
             // short frame: pad the rest
-            if (up_tag == TAG_LAST && left != 15'd2) begin
+            if (head_tag == TAG_LAST && !left_two) begin
                 cut_now   = 1'b1;
                 abort_now = 1'b1;
             end
             // long frame: the rest is dropped after the trailer
-            if (up_tag != TAG_LAST && left == 15'd2)
+            if (head_tag != TAG_LAST && left_two)
                 abort_now = 1'b1;
         end
 
         if (reset) begin
-            make          = 1'b0;
-            take_up       = 1'b0;
-            take_response = 1'b0;
+            make    = 1'b0;
+            take_up = 1'b0;
         end
     end
 
     wire made = make && replay_room;
 
-    assign up_ready      = take_up;
-    assign response_take = take_response;
-
     always @(posedge clk)
         if (reset) begin
             // reopen the packet the host has not finished, as padding
             left          <= owed;
+            left_zero     <= owed == 15'd0;
+            left_one      <= owed == 15'd1;
+            left_two      <= owed == 15'd2;
+            left_three    <= owed == 15'd3;
+            left_full     <= owed == FRAME_LENGTH;
             cut           <= owed != 15'd0;
             abort         <= owed != 15'd0;
             padded        <= 1'b0;
@@ -307,16 +352,18 @@ module usb_link (
         end else if (made) begin
             case (make_kind)
             KIND_RESPONSE_HEADER: begin
-                left          <= RESPONSE_LENGTH;
-                frame_packet  <= 1'b0;
-                cut           <= 1'b0;
-                abort         <= 1'b0;
-                padded        <= 1'b0;
-                response_info <= {response_word[56:41], response_word[40:33], 7'd0, response_word[32]};
-                response_data <= response_word[31:0];
+                left         <= RESPONSE_LENGTH;
+                left_zero    <= 1'b0;
+                left_three   <= 1'b1;
+                frame_packet <= 1'b0;
+                cut          <= 1'b0;
+                abort        <= 1'b0;
+                padded       <= 1'b0;
             end
             KIND_FRAME_HEADER: begin
                 left         <= FRAME_LENGTH;
+                left_zero    <= 1'b0;
+                left_full    <= 1'b1;
                 frame_packet <= 1'b1;
                 cut          <= 1'b0;
                 abort        <= 1'b0;
@@ -324,31 +371,70 @@ module usb_link (
             end
             KIND_TRAILER: begin
                 left          <= 15'd0;
+                left_zero     <= 1'b1;
+                left_one      <= 1'b0;
                 sequence_next <= sequence_next + 1'b1;
             end
             default: begin
-                left   <= left - 1'b1;
-                cut    <= cut | cut_now;
-                abort  <= abort | abort_now;
-                padded <= padded | pad_now;
+                left       <= left - 1'b1;
+                left_one   <= left_two;
+                left_two   <= left_three;
+                left_three <= left == 15'd4;
+                left_full  <= 1'b0;
+                cut        <= cut | cut_now;
+                abort      <= abort | abort_now;
+                padded     <= padded | pad_now;
             end
             endcase
         end
 
-    // fill, send and acknowledge pointers
-    always @(posedge clk)
-        if (made) begin
-            replay_data[fill_ptr[2:0]] <= make_word;
-            replay_kind[fill_ptr[2:0]] <= make_kind;
+    // Hold each response in its slot until its data word is made. The slot
+    // opens again a cycle later, and never while the bridge is in reset.
+    wire response_done = made && !left_zero && !left_one && !cut && !frame_packet && left_two;
+    wire response_held_next = !reset && (response_arrives || (response_held && !response_done));
+
+    always @(posedge clk) begin
+        response_held <= response_held_next;
+        response_open <= !reset_soon && !response_held_next;
+        if (reset || (made && make_kind == KIND_RESPONSE_HEADER))
+            response_waiting <= 1'b0;
+        else if (response_arrives)
+            response_waiting <= 1'b1;
+        if (response_arrives) begin
+            response_info <= {response_word[56:41], response_word[40:33], 7'd0, response_word[32]};
+            response_data <= response_word[31:0];
         end
+    end
+
+    // Write each made word a cycle later, from registers, so that the write
+    // ports of the distributed RAM see no framing logic.
+    reg        fill_valid = 1'b0;
+    reg [31:0] fill_word = 32'd0;
+    reg [2:0]  fill_kind = KIND_NONE;
+
+    always @(posedge clk) begin
+        fill_valid <= made;
+        fill_word  <= make_word;
+        fill_kind  <= make_kind;
+    end
 
     always @(posedge clk)
+        if (fill_valid) begin
+            replay_data[fill_ptr[2:0]] <= fill_word;
+            replay_kind[fill_ptr[2:0]] <= fill_kind;
+        end
+
+    // allocate, fill, send and acknowledge pointers
+    always @(posedge clk)
         if (reset) begin
-            fill_ptr <= 4'd0;
-            send_ptr <= 4'd0;
-            ack_ptr  <= 4'd0;
+            alloc_ptr <= 4'd0;
+            fill_ptr  <= 4'd0;
+            send_ptr  <= 4'd0;
+            ack_ptr   <= 4'd0;
         end else begin
             if (made)
+                alloc_ptr <= alloc_ptr + 1'b1;
+            if (fill_valid)
                 fill_ptr <= fill_ptr + 1'b1;
             if (rejected)
                 send_ptr <= ack_ptr;

@@ -11,7 +11,8 @@ module usb_pins (
     output wire        usb_oe_n,
 
     input  wire [31:0] data_out,
-    input  wire        release_bus,
+    input  wire        write_stay,
+    input  wire        write_start,
     input  wire        wr_n,
     input  wire        rd_n,
     input  wire        oe_n,
@@ -29,14 +30,13 @@ module usb_pins (
     // both sides of the die, and the route from a pin register to the logic
     // alone takes about half of a 10 ns cycle.
     reg [31:0] data_out_q = 32'd0, data_in_q = 32'd0;
-    reg        release_q = 1'b1, wr_n_q = 1'b1, rd_n_q = 1'b1, oe_n_q = 1'b1;
+    reg        wr_n_q = 1'b1, rd_n_q = 1'b1, oe_n_q = 1'b1;
     reg        txe_q = 1'b1, rxf_q = 1'b1;
     wire [31:0] data_pin_q;
     wire        txe_pin_q, rxf_pin_q;
 
     always @(posedge clk) begin
         data_out_q <= data_out;
-        release_q  <= release_bus;
         wr_n_q     <= wr_n;
         rd_n_q     <= rd_n;
         oe_n_q     <= oe_n;
@@ -44,6 +44,15 @@ module usb_pins (
         txe_q      <= txe_pin_q;
         rxf_q      <= rxf_pin_q;
     end
+
+    // Keep one release register for each side of the die. On the board
+    // data 0 to 19 sit on the right side and data 20 to 31 and the byte
+    // enables on the left, and one register cannot reach both in a cycle.
+    // Each copy forms its own input, so that no gate is shared between the
+    // two sides and the link's bus state.
+    wire release_right, release_left;
+    usb_release_copy right_copy (.clk(clk), .write_stay(write_stay), .write_start(write_start), .q(release_right));
+    usb_release_copy left_copy (.clk(clk), .write_stay(write_stay), .write_start(write_start), .q(release_left));
 
     assign data_in = data_in_q;
     assign txe_n_q = txe_q;
@@ -56,7 +65,7 @@ module usb_pins (
         wire pad_in, pad_out, pad_release;
 
         (* keep *) OFS1P3DX out_reg (.D(data_out_q[i]), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(pad_out));
-        (* keep *) OFS1P3BX release_reg (.D(release_q), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(pad_release));
+        (* keep *) OFS1P3BX release_reg (.D(i < 20 ? release_right : release_left), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(pad_release));
         (* keep *) IFS1P3DX in_reg (.D(pad_in), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(data_pin_q[i]));
         BB pad (.I(pad_out), .T(pad_release), .O(pad_in), .B(usb_data[i]));
     end endgenerate
@@ -66,7 +75,7 @@ module usb_pins (
         wire pad_out, pad_release;
 
         (* keep *) OFS1P3DX out_reg (.D(1'b1), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(pad_out));
-        (* keep *) OFS1P3BX release_reg (.D(release_q), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(pad_release));
+        (* keep *) OFS1P3BX release_reg (.D(release_left), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(pad_release));
         // the byte enables are never read
         /* verilator lint_off PINCONNECTEMPTY */
         BB pad (.I(pad_out), .T(pad_release), .O(), .B(usb_be[i]));
@@ -81,4 +90,16 @@ module usb_pins (
     // flags
     (* keep *) IFS1P3BX txe_reg (.D(usb_txe_n), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(txe_pin_q));
     (* keep *) IFS1P3BX rxf_reg (.D(usb_rxf_n), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(rxf_pin_q));
+endmodule
+
+// Bus release register copy
+(* keep_hierarchy *)
+module usb_release_copy (
+    input  wire clk,
+    input  wire write_stay,
+    input  wire write_start,
+    output reg  q = 1'b1
+);
+    always @(posedge clk)
+        q <= !(write_stay || write_start);
 endmodule

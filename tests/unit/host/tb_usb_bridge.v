@@ -73,6 +73,8 @@ module tb_usb_bridge;
     integer    pause_after_word = -1;
 
     always @(posedge usb_clk) begin
+        usb_cycles = usb_cycles + 1;
+
         // upstream word moves
         if (!usb_wr_n && !usb_txe_n)
             host_word(usb_data);
@@ -106,6 +108,8 @@ module tb_usb_bridge;
 
     // the design must never drive against the bridge
     always @(negedge usb_clk) begin
+        if (dut.link.reset && (up_ready || dut.link.response_open))
+            fail("frame or response word taken during the bridge reset");
         if (chip_drive && !dut.pins.data_pin[0].pad_release)
             fail("bus driven by both sides");
         if (!usb_oe_n && !dut.pins.data_pin[0].pad_release)
@@ -123,6 +127,7 @@ module tb_usb_bridge;
     reg [7:0]  expect_seq = 8'd0;
     integer packets = 0, frames_good = 0, frames_aborted = 0, responses = 0;
     integer last_frame = -1, body_words = 0;
+    integer usb_cycles = 0, pk_start = 0, frame_span = 0;
     integer aborted_prefix [0:15];
 
     task host_word(input [31:0] w);
@@ -136,6 +141,7 @@ module tb_usb_bridge;
                 pk_pos = 0;
                 pk_prefix = 0;
                 pk_frame = -1;
+                pk_start = usb_cycles;
                 if (!(pk_type == 1 && pk_left == FRAME_WORDS + 1) && !(pk_type == 2 && pk_left == 3))
                     fail("packet header with a wrong type or length");
             end else if (pk_left == 1) begin
@@ -148,6 +154,7 @@ module tb_usb_bridge;
                     fail("packet sequence number out of order");
                 expect_seq = expect_seq + 1;
                 if (pk_type == 1) begin
+                    frame_span = usb_cycles - pk_start + 1;
                     if (w[1] != (pk_prefix < FRAME_WORDS))
                         fail("padded flag does not match the padding");
                     if (pk_prefix < FRAME_WORDS && !w[0])
@@ -241,7 +248,7 @@ module tb_usb_bridge;
     // ------------------------------------------------------------------
     integer src_frame = 0, src_pos = 0, src_frames = 0;
     integer cut_frame = -1, cut_at = 0, cut_hold = 0;
-    integer hold_count = 0;
+    integer hold_count = 0, source_gap = 10;
 
     always @(posedge usb_clk) begin
         if (up_valid && up_ready) begin
@@ -258,7 +265,8 @@ module tb_usb_bridge;
             hold_count = hold_count - 1;
             up_hold <= hold_count > 0;
             up_valid <= 1'b0;
-        end else if (src_frame < src_frames && !(up_valid && !up_ready) && $urandom % 10 != 0) begin
+        end else if (src_frame < src_frames && !(up_valid && !up_ready)
+                 && (source_gap == 0 || $urandom % source_gap != 0)) begin
             if (src_frame == cut_frame && src_pos == cut_at && cut_hold) begin
                 // cut through the FIFO hold: the rest of this frame is lost
                 hold_count = 30;
@@ -351,13 +359,18 @@ module tb_usb_bridge;
             if (frames_aborted > 0 && aborted_prefix[0] < 8000) fail("aborted frame lost words the host had");
             if (commands_seen < 2 || responses < 2) fail("commands lost");
         end else if (test_case == "abort") begin
-            // SDRAM-side cut by an abort word
+            // SDRAM-side cut by an abort word, with no stalls anywhere
+            stall_percent = 0;
+            source_gap = 0;
             src_frames = 3;
             cut_frame = 1;
             cut_at = 8000;
             wait_done(3, 0);
             if (frames_good != 2 || frames_aborted != 1) fail("expected one aborted and two complete frames");
             if (frames_aborted > 0 && aborted_prefix[0] != 8000) fail("aborted frame has the wrong prefix");
+            // a complete frame packet moves one word a cycle
+            $display("  last frame packet took %0d cycles for %0d words", frame_span, FRAME_WORDS + 2);
+            if (frame_span != FRAME_WORDS + 2) fail("frame packet not sent at one word a cycle");
         end else if (test_case == "hold") begin
             // SDRAM-side cut through the FIFO hold
             src_frames = 3;

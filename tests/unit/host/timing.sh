@@ -25,15 +25,45 @@ print("    " + ", ".join("%s %d" % (k, use[k]["used"]) for k in
 PY
 }
 
+# Check that the link's ready flags and replay write ports come straight
+# from registers, on the link and on a copy with up_ready made combinational.
+structure() {
+    yosys -q -l "$out/$1.structure.log" -p "read_verilog $common $2; synth_ecp5 -nowidelut -top usb_link;
+        select -assert-count 1 w:up_ready %ci2 t:TRELLIS_FF %i;
+        select -assert-none w:up_ready %ci2 t:LUT4 t:CCU2C %u %i;
+        select -assert-count 1 w:response_fifo.rd_ready %ci2 t:TRELLIS_FF %i;
+        select -assert-none w:response_fifo.rd_ready %ci2 t:LUT4 t:CCU2C %u %i;
+        select -assert-count 9 c:replay_data.* c:replay_kind.* %u;
+        select -assert-none c:replay_data.* c:replay_kind.* %u %ci1:+TRELLIS_DPR16X4[DI,WRE,WAD] %ci1 t:LUT4 t:CCU2C %u %i" \
+        > /dev/null 2>&1
+}
+
 failures=0
-unit usb_link   usb_link_timing 140 "$root/tests/unit/host/usb_link_timing.v $host/usb_link.v"
+echo "== usb_link: ready flags and replay write ports from registers"
+if structure usb_link "$host/usb_link.v"; then
+    echo "    pass"
+else
+    echo "    FAILED, see $out/usb_link.structure.log"; failures=$((failures + 1))
+fi
+sed 's/^    assign up_ready = up_open;$/    assign up_ready = up_open \&\& !reset;/' "$host/usb_link.v" > "$out/usb_link_planted.v"
+if cmp -s "$host/usb_link.v" "$out/usb_link_planted.v"; then
+    echo "    FAILED, the planted fault did not apply"; failures=$((failures + 1))
+elif structure usb_link_planted "$out/usb_link_planted.v"; then
+    echo "    FAILED, a combinational up_ready was not caught"; failures=$((failures + 1))
+else
+    echo "    pass, a combinational up_ready is caught"
+fi
+
+unit usb_link   usb_link_timing 135 "$root/tests/unit/host/usb_link_timing.v $host/usb_link.v"
 unit reg_file   reg_file        120 "$host/reg_file.v"
 unit laser_seq  laser_seq       120 "$host/laser_seq.v"
 unit osc_monitor osc_monitor    120 "$host/osc_monitor.v"
 unit reset_ctrl reset_ctrl      120 "$host/reset_ctrl.v"
-# pin packing trial: the bridge in context on trial pins
-echo "== bridge_trial: in context on trial pins, 100 MHz"
+# pin packing trial: the bridge in context on the board's bridge pins
+echo "== bridge_trial: in context on the board's bridge pins, 100 MHz"
 yosys -q -l "$out/bridge_trial.synth.log" -p "read_verilog $common $host/usb_pins.v $host/usb_link.v $host/usb_bridge.v $root/tests/unit/host/bridge_trial.v; synth_ecp5 -nowidelut -top bridge_trial; write_json $out/bridge_trial.json" > /dev/null
+echo "    $(grep -c '"type": "usb_release_copy"' "$out/bridge_trial.json") release register copies (2 expected)"
+[ "$(grep -c '"type": "usb_release_copy"' "$out/bridge_trial.json")" -eq 2 ] || failures=$((failures + 1))
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --json "$out/bridge_trial.json" \
     --lpf "$root/tests/unit/host/bridge_trial.lpf" --report "$out/bridge_trial.report.json" \
     -l "$out/bridge_trial.pnr.log" -q > /dev/null 2>&1 || { echo "    nextpnr reports a failure, see $out/bridge_trial.pnr.log"; failures=$((failures + 1)); }

@@ -35,14 +35,14 @@ module usb_link_timing (
     reg  [31:0] data_in = 32'd0;
     reg         txe_q = 1'b1, rxf_q = 1'b1;
     wire [31:0] data_out;
-    wire        release_bus, wr_n, rd_n, oe_n;
+    wire        write_stay, write_start, wr_n, rd_n, oe_n;
 
     always @(posedge clk) begin
         data_in     <= pad_in;
         txe_q       <= pad_txe_n;
         rxf_q       <= pad_rxf_n;
         pad_out     <= data_out;
-        pad_release <= release_bus;
+        pad_release <= !(write_stay || write_start);
         pad_wr_n    <= wr_n;
         pad_rd_n    <= rd_n;
         pad_oe_n    <= oe_n;
@@ -50,7 +50,7 @@ module usb_link_timing (
 
     usb_link link (
         .clk(clk), .rst_usb(rst_usb), .por_usb(por_usb),
-        .data_out(data_out), .release_bus(release_bus), .wr_n(wr_n), .rd_n(rd_n), .oe_n(oe_n),
+        .data_out(data_out), .write_stay(write_stay), .write_start(write_start), .wr_n(wr_n), .rd_n(rd_n), .oe_n(oe_n),
         .data_in(data_in), .txe_q(txe_q), .rxf_q(rxf_q),
         .up_valid(up_valid), .up_tag(up_tag), .up_data(up_data), .up_ready(up_ready), .up_hold(up_hold),
         .clk_core(clk_core), .rst_core(rst_core),
