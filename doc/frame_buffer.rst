@@ -38,9 +38,11 @@ Frame words
 -----------
 
 The writer passes the framer's tagged words into a dual-clock FIFO, 512
-words of 35 bits. Bit 34 marks a sync word, which carries a frame number in
-bits 8:0 and is the only word that is not a frame word. Frame words keep the
-framer's tags (1 first header word, 2 last word, 3 abort, 0 other).
+words of 36 bits. Bit 35 marks a sync word, which carries a frame number in
+bits 8:0 and is the only word that is not a frame word. Frame words carry
+the framer's tag one-hot in bits 34:32 (bit 32 first header word, bit 33
+last word, bit 34 abort, none for other words), so the ring manager can
+decode a word straight from the FIFO's block RAM.
 
 Every fire has a frame number, the count of ``ring_reserve`` pulses before
 it, modulo 512. The writer numbers frames as their last word or abort
@@ -118,6 +120,35 @@ bursts. A backlog left by a 100 ms host stall (13.1 MB) therefore drains in
 118 ms while frames keep arriving. A read burst also starts only when the
 read FIFO has room for all of it.
 
+Handshake registers
+-------------------
+
+Every ready/valid handshake that crosses between the ring's modules, or
+between the ring and its neighbours, starts from a register on the side that
+decides it:
+
+* The writer registers each word it writes into the write FIFO, one cycle
+  after the framer's word is taken. The room test (a level of at most 509
+  words, a cycle old) covers the word in this register.
+* The ring manager takes words from the write FIFO into a stage register
+  with a spare register behind it. Its ``in_ready`` is a register that is
+  high only while the spare is empty, so the FIFO's read decision never
+  waits for the manager's.
+* The reader offers words to the bridge from a port register with a spare
+  register behind it, and reads the read FIFO only while the spare is
+  empty. ``up_tag`` and ``up_data`` are register outputs. ``up_valid`` is a
+  register output gated by ``rst_usb``, because the bridge may still take a
+  word until its own copy of the reset arrives. A word reaches the bridge one
+  cycle later than it would straight from the FIFO, and the reader passes one
+  word a cycle while the bridge keeps ``up_ready`` high.
+* The controller drives ``write_pop`` from a register and raises
+  ``read_start`` the cycle after it takes a read burst.
+
+A hold of the read FIFO empties the reader's two registers along with the
+FIFO. The bridge can still take the word on the port in the cycle the hold
+arrives. If the bridge is then inside a frame, the port offers the abort word
+next.
+
 Resets
 ------
 
@@ -143,6 +174,11 @@ bridge      The frame the bridge was taking is sent again from its first
             answer to the poll has shown which frames the bridge took
             whole. No frame is lost or repeated.
 ==========  =================================================================
+
+The ring manager and the controller use a copy of ``rst_sdram`` registered
+next to them, one cycle late, while both FIFOs take ``rst_sdram`` at once.
+In the cycle the copy lags, the FIFOs already hold, so the ring can neither
+take nor push a word.
 
 ``lost_pending`` is set at every SDRAM reset after the first initialization
 and cleared by ``lost_taken``. It is a status for the core (the ``FAULTS``
@@ -298,7 +334,7 @@ Clock crossings
 =====================  ====================  ======================================================
 From, to               Signal                Synchronizer
 =====================  ====================  ======================================================
-core, SDRAM            frame and sync words  dual-clock FIFO, 512 x 35, joint reset
+core, SDRAM            frame and sync words  dual-clock FIFO, 512 x 36, joint reset
 SDRAM, core            credit count          9-bit Gray count, stepped one a cycle, two flops
 SDRAM, core            initialized           two flops, level
 SDRAM, core            SDRAM reset toggle    two flops, toggle
@@ -369,8 +405,10 @@ with a held count instead of release pulses (a bridge reset must not lose a
 release, and after an SDRAM reset a stale release must not free a new
 frame), and a fresh poll answer before a restart after any read FIFO hold.
 
-The models leave these out: data values (a word stands for its frame and
-position), more than three or four frames, more than one reset of each
+The models leave these out: the registers of `Handshake registers`_ and
+the local reset copy, which came after the models and are covered by the
+unit and top-level testbenches only, data values (a word stands for its
+frame and position), more than three or four frames, more than one reset of each
 domain in a run, the SDRAM commands and their timing (the testbench checks
 those), and the time a crossing takes (any lag is allowed, except that a
 FIFO's joint reset is taken as ``cdc_fifo`` describes it). The arbiter

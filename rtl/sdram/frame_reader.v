@@ -9,8 +9,8 @@ module frame_reader (
     input  wire        fifo_hold,
 
     output wire        up_valid,
-    output wire [1:0]  up_tag,
-    output wire [31:0] up_data,
+    output reg  [1:0]  up_tag = 2'd0,
+    output reg  [31:0] up_data = 32'd0,
     input  wire        up_ready,
 
     input  wire        poll_request,
@@ -19,31 +19,64 @@ module frame_reader (
 );
     localparam TAG_FIRST = 2'd1, TAG_LAST = 2'd2, TAG_ABORT = 2'd3;
 
-    wire word_valid = fifo_valid && !rst;
+    // Two-entry skid buffer: the port registers and a spare behind them. The
+    // FIFO is read only while the spare is free, so fifo_ready never depends
+    // on up_ready. Nothing is offered during a bridge reset, because the
+    // bridge may still take words until its own copy of the reset arrives.
+    reg        port_valid = 1'b0;
+    reg        spare_valid = 1'b0;
+    reg [33:0] spare = 34'd0;
+    reg        cutting = 1'b0;
+    reg        in_frame = 1'b0;
 
-    // close a frame that an SDRAM reset cut off
-    reg in_frame = 1'b0;
-    reg cutting = 1'b0;
+    assign fifo_ready = !spare_valid && !cutting && !rst && !fifo_hold;
 
-    assign up_valid   = word_valid || cutting;
-    assign up_tag     = cutting ? TAG_ABORT : fifo_data[33:32];
-    assign up_data    = cutting ? 32'd0 : fifo_data[31:0];
-    assign fifo_ready = up_ready && !cutting && !rst && !fifo_hold;
+    wire fetch = fifo_valid && fifo_ready;
+    assign up_valid = port_valid && !rst;
 
     wire take = up_valid && up_ready;
 
+    // frame state as the bridge sees it after this edge
+    reg open_after;
+    always @* begin
+        open_after = in_frame;
+        if (take && up_tag == TAG_FIRST) open_after = 1'b1;
+        if (take && up_tag == TAG_LAST)  open_after = 1'b0;
+    end
+
+    // A hold flushes both entries along with the FIFO. The word on the port
+    // in the cycle the hold arrives can still be taken. If the bridge is left
+    // inside a frame, the port then offers the abort word instead.
     always @(posedge clk)
         if (rst) begin
-            in_frame <= 1'b0;
-            cutting  <= 1'b0;
+            port_valid  <= 1'b0;
+            spare_valid <= 1'b0;
+            cutting     <= 1'b0;
+            in_frame    <= 1'b0;
         end else if (cutting) begin
-            if (up_ready) cutting <= 1'b0;
+            if (up_ready) begin
+                port_valid <= 1'b0;
+                cutting  <= 1'b0;
+            end
         end else if (fifo_hold) begin
-            cutting  <= in_frame;
-            in_frame <= 1'b0;
-        end else if (take) begin
-            if (up_tag == TAG_FIRST) in_frame <= 1'b1;
-            if (up_tag == TAG_LAST)  in_frame <= 1'b0;
+            spare_valid <= 1'b0;
+            in_frame    <= 1'b0;
+            cutting     <= open_after;
+            port_valid  <= open_after;
+            up_tag      <= TAG_ABORT;
+            up_data     <= 32'd0;
+        end else begin
+            in_frame <= open_after;
+            if (!port_valid || up_ready) begin
+                // refill the port from the spare, else from the FIFO
+                port_valid  <= spare_valid || fetch;
+                up_tag      <= spare_valid ? spare[33:32] : fifo_data[33:32];
+                up_data     <= spare_valid ? spare[31:0] : fifo_data[31:0];
+                spare_valid <= 1'b0;
+            end else if (fetch) begin
+                spare_valid <= 1'b1;
+                spare       <= fifo_data;
+            end
         end
 
     // Count frames the bridge has taken whole, and answer each poll with the

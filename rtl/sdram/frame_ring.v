@@ -40,7 +40,7 @@ module frame_ring #(
 );
     // core side
     wire        in_push_valid, in_push_hold;
-    wire [34:0] in_push_data;
+    wire [35:0] in_push_data;
     wire [9:0]  in_push_level;
     wire [8:0]  credit_gray;
     wire        ring_ready, loss_toggle;
@@ -57,9 +57,9 @@ module frame_ring #(
 
     // frame words into the SDRAM domain
     wire        in_valid, in_ready, in_hold;
-    wire [34:0] in_data;
+    wire [35:0] in_data;
     /* verilator lint_off PINCONNECTEMPTY */
-    cdc_fifo #(.WIDTH(35), .DEPTH_LOG2(9)) in_fifo (
+    cdc_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) in_fifo (
         .wr_clk(clk_core), .wr_rst(rst_core),
         .wr_valid(in_push_valid), .wr_data(in_push_data), .wr_ready(),
         .wr_hold(in_push_hold), .wr_level(in_push_level),

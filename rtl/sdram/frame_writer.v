@@ -14,7 +14,7 @@ module frame_writer (
     output wire        sdram_ready,
 
     output wire        fifo_valid,
-    output wire [34:0] fifo_data,
+    output wire [35:0] fifo_data,
     input  wire        fifo_hold,
     input  wire [9:0]  fifo_level,
 
@@ -46,14 +46,19 @@ module frame_writer (
     // Count fires and compare with the credits returned. Both counts survive
     // a core reset because the ring still owes credits for frames it holds.
     // The fire of this cycle is counted at once, so ring_free is never high.
+    // Both results are formed from registers and the fire only selects one.
     reg  [8:0] fired = 9'd0;
-    wire [8:0] fired_next = fired + {8'd0, ring_reserve && !rst};
-    wire [8:0] outstanding = fired_next - credit_seen;
+    wire       fire = ring_reserve && !rst;
+    wire [8:0] outstanding = fired - credit_seen;
+    wire [8:0] outstanding_fired = outstanding + 1'b1;
+    wire [8:0] free_now = outstanding[8] && outstanding[7:0] != 8'd0 ? 9'd0 : 9'd256 - outstanding;
+    wire [8:0] free_fired = outstanding_fired[8] && outstanding_fired[7:0] != 8'd0
+                            ? 9'd0 : 9'd256 - outstanding_fired;
 
     always @(posedge clk) begin
         credit_seen <= credit_bin;
-        fired       <= fired_next;
-        ring_free   <= outstanding[8] && outstanding[7:0] != 8'd0 ? 9'd0 : 9'd256 - outstanding;
+        fired       <= fired + {8'd0, fire};
+        ring_free   <= fire ? free_fired : free_now;
     end
 
     // frame number at the port
@@ -62,8 +67,9 @@ module frame_writer (
     reg       cut = 1'b0;
     reg       sync_due = 1'b1;
 
-    // Room is judged from the level a cycle old, with two words in hand, to
-    // keep the FIFO's pointer decode off the port.
+    // Room is judged from the level a cycle old, which leaves out the two
+    // words that may be on their way through the write register, to keep
+    // the FIFO's pointer decode off the port.
     reg  space = 1'b0;
     always @(posedge clk) space <= fifo_level <= 10'd509;
 
@@ -73,9 +79,20 @@ module frame_writer (
     wire take     = frm_valid && frm_ready;
     wire take_end = take && (frm_tag == TAG_LAST || frm_tag == TAG_ABORT);
 
-    assign fifo_valid = sync_push || (take && !cut);
-    assign fifo_data  = sync_push ? {1'b1, 25'd0, port_seq + {8'd0, cut}}
-                                  : {1'b0, frm_tag, frm_data};
+    // Register the FIFO write to keep the framer's port off the FIFO's
+    // pointers and full flag. The room test above leaves space for the word
+    // in this register, and a word that meets a hold here is flushed along
+    // with the FIFO.
+    reg        push_valid = 1'b0;
+    reg [35:0] push_data = 36'd0;
+    always @(posedge clk) begin
+        push_valid <= sync_push || (take && !cut);
+        push_data  <= sync_push ? {1'b1, 26'd0, port_seq + {8'd0, cut}}
+                                : {1'b0, frm_tag == TAG_ABORT, frm_tag == TAG_LAST, frm_tag == TAG_FIRST, frm_data};
+    end
+
+    assign fifo_valid = push_valid;
+    assign fifo_data  = push_data;
 
     always @(posedge clk)
         if (rst) begin

@@ -6,7 +6,7 @@ module ring_manager #(
     input  wire        rst,
 
     input  wire        in_valid,
-    input  wire [34:0] in_data,
+    input  wire [35:0] in_data,
     output wire        in_ready,
     input  wire        in_hold,
 
@@ -38,9 +38,16 @@ module ring_manager #(
     input  wire        read_last,
     input  wire [31:0] read_word
 );
-    localparam TAG_FIRST = 2'd1, TAG_LAST = 2'd2, TAG_ABORT = 2'd3;
+    localparam TAG_FIRST = 2'd1, TAG_LAST = 2'd2;
     localparam F_IDLE = 2'd0, F_OPEN = 2'd1, F_DRAIN = 2'd2, F_ABANDON = 2'd3;
     localparam R_RUN = 2'd0, R_DRAIN = 2'd1, R_ASK = 2'd2;
+
+    // Take a local copy of the reset, because the synchronizer that drives
+    // it sits far from this logic. The FIFOs hold at once on the reset
+    // itself, so the ring can neither take nor push a word in the cycle
+    // this copy lags.
+    reg local_reset = 1'b1;
+    always @(posedge clk) local_reset <= rst;
 
     // sticky protocol errors, kept until an SDRAM reset
     reg front_error = 1'b0;
@@ -77,29 +84,63 @@ module ring_manager #(
     reg         buffer_empty = 1'b1;
 
     // Stage each word in a register to keep the FIFO's block RAM output off
-    // the decision logic. A hold empties the stage along with the FIFO.
+    // the decision logic, with a spare register behind it so that in_ready
+    // is a register of its own. A hold empties both along with the FIFO.
     reg         stage_valid = 1'b0;
     reg  [31:0] stage = 32'd0;
+    reg         spare_valid = 1'b0;
+    reg  [31:0] spare = 32'd0;
+    reg         spare_sync = 1'b0, spare_first = 1'b0, spare_last = 1'b0, spare_abort = 1'b0;
+    reg         accept = 1'b0;
     reg         take;
     reg         below_limit = 1'b1;
 
-    assign in_ready = !rst && ready && !in_hold && (!stage_valid || take);
+    assign in_ready = accept;
 
-    // decode the tag on the way into the stage
-    reg is_sync = 1'b0, is_first = 1'b0, is_last = 1'b0, is_abort = 1'b0, is_data = 1'b0;
+    wire        arrival = in_valid && accept;
+    wire        advance = !stage_valid || take;
+
+    // The writer sends the tags one-hot, so each flag is one LUT behind the
+    // block RAM.
+    wire in_sync  = in_data[35];
+    wire in_abort = in_data[34];
+    wire in_last  = in_data[33];
+    wire in_first = in_data[32];
+
+    reg spare_next;
+    always @* begin
+        spare_next = spare_valid;
+        if (local_reset || in_hold) spare_next = 1'b0;
+        else if (advance)           spare_next = 1'b0;
+        else if (arrival)           spare_next = 1'b1;
+    end
+
+    always @(posedge clk) begin
+        spare_valid <= spare_next;
+        if (!advance && arrival) begin
+            spare       <= in_data[31:0];
+            spare_sync  <= in_sync;
+            spare_first <= in_first;
+            spare_last  <= in_last;
+            spare_abort <= in_abort;
+        end
+        accept <= !spare_next && ready && !local_reset;
+    end
+
+    // refill the stage, from the spare first
+    reg is_sync = 1'b0, is_first = 1'b0, is_last = 1'b0, is_abort = 1'b0;
     always @(posedge clk)
-        if (rst || in_hold) stage_valid <= 1'b0;
-        else if (in_ready) begin
-            stage_valid <= in_valid;
-            stage       <= in_data[31:0];
-            is_sync     <= in_data[34];
-            is_first    <= !in_data[34] && in_data[33:32] == TAG_FIRST;
-            is_last     <= !in_data[34] && in_data[33:32] == TAG_LAST;
-            is_abort    <= !in_data[34] && in_data[33:32] == TAG_ABORT;
-            is_data     <= !in_data[34] && in_data[33:32] == 2'd0;
+        if (local_reset || in_hold) stage_valid <= 1'b0;
+        else if (advance) begin
+            stage_valid <= spare_valid || arrival;
+            stage       <= spare_valid ? spare : in_data[31:0];
+            is_sync     <= spare_valid ? spare_sync : in_sync;
+            is_first    <= spare_valid ? spare_first : in_first;
+            is_last     <= spare_valid ? spare_last : in_last;
+            is_abort    <= spare_valid ? spare_abort : in_abort;
         end
 
-    wire word_valid = stage_valid && !in_hold && !rst;
+    wire word_valid = stage_valid && !in_hold && !local_reset;
 
     // accept a word when the front end can use it
     always @* begin
@@ -118,7 +159,8 @@ module ring_manager #(
     wire take_frame = take && !is_sync && !expect_sync;
     wire opening    = take_frame && front == F_IDLE && is_first;
     wire room       = !overflow && below_limit;
-    wire adding     = take_frame && front == F_OPEN && (is_data || is_last) && room;
+    wire body       = !is_first && !is_abort;
+    wire adding     = take_frame && front == F_OPEN && body && room;
     wire ending     = take_frame && (is_last || is_abort);
 
     // a slot takes 32,768 words; the flag is set a word ahead
@@ -152,7 +194,7 @@ module ring_manager #(
     // The full flag trails the counters by a cycle, so no header is taken in
     // the cycle after a commit. A release seen late is safe.
     always @(posedge clk) begin
-        ring_full      <= !rst && write_count - release_count == 9'd256;
+        ring_full      <= !local_reset && write_count - release_count == 9'd256;
         just_committed <= commit;
     end
 
@@ -166,7 +208,7 @@ module ring_manager #(
     wire drop = front == F_ABANDON && abandon_age == 2'd3 && !write_busy;
 
     always @(posedge clk)
-        if (rst) begin
+        if (local_reset) begin
             front        <= F_IDLE;
             expect_sync  <= 1'b1;
             fresh        <= 1'b1;
@@ -208,7 +250,7 @@ module ring_manager #(
                 carry_flag   <= flag_due;
                 overflow     <= 1'b0;
                 if (opening) front <= F_OPEN;
-                else if (take_frame && (is_data || is_last)) front_error <= 1'b1;
+                else if (take_frame && body) front_error <= 1'b1;
             end
             F_OPEN:
                 if (in_hold) begin
@@ -257,7 +299,7 @@ module ring_manager #(
     // request a full burst, or the rest of a finished frame; a request that
     // arrives a cycle late is harmless because only the controller pops
     always @(posedge clk) begin
-        write_request <= !rst && ((front == F_OPEN && buffer_count >= BURST)
+        write_request <= !local_reset && ((front == F_OPEN && buffer_count >= BURST)
                                   || (front == F_DRAIN && buffer_count != 10'd0));
         write_length  <= buffer_count >= BURST ? BURST[8:0] : buffer_count[8:0];
     end
@@ -300,7 +342,7 @@ module ring_manager #(
         level_q     <= out_level;
         room_ok     <= {1'b0, level_q} + {2'd0, burst_next} <= 11'd512;
 
-        if (rst || read_start || moving || read_count == write_count)
+        if (local_reset || read_start || moving || read_count == write_count)
             settle <= 3'd0;
         else if (settle != 3'd7)
             settle <= settle + 1'b1;
@@ -312,7 +354,7 @@ module ring_manager #(
     assign read_address = {1'b0, read_count[7:0], read_offset};
 
     always @(posedge clk)
-        if (rst)
+        if (local_reset)
             pace <= 17'd0;
         else if (read_start)
             pace <= pace - pace_cost + 17'd109;
@@ -326,7 +368,7 @@ module ring_manager #(
 
     // one register toward the FIFO, whose space was reserved before the burst
     always @(posedge clk) begin
-        out_valid <= !rst && read_valid && resync == R_RUN;
+        out_valid <= !local_reset && read_valid && resync == R_RUN;
         out_data  <= {return_tag, read_word};
     end
 
@@ -346,7 +388,7 @@ module ring_manager #(
     reg        awaiting = 1'b0;
     reg  [8:0] taken_applied = 9'd0;
     reg        baseline = 1'b0;
-    wire       ask = !awaiting && !out_hold && !rst
+    wire       ask = !awaiting && !out_hold && !local_reset
                      && ((resync == R_DRAIN && !read_busy) || (resync == R_RUN && read_count != release_count));
     wire       arrive = awaiting && answered;
     wire [8:0] released = taken_seen - taken_applied;
@@ -356,10 +398,10 @@ module ring_manager #(
     reg  [8:0] released_q = 9'd0;
     reg  [8:0] sent_q = 9'd0;
     always @(posedge clk) begin
-        release_check <= arrive && baseline && !rst;
+        release_check <= arrive && baseline && !local_reset;
         released_q    <= released;
         sent_q        <= read_count - release_count;
-        if (rst)                                        release_error <= 1'b0;
+        if (local_reset)                                release_error <= 1'b0;
         else if (release_check && released_q > sent_q) release_error <= 1'b1;
     end
     assign moving = (read_valid && read_last) || (arrive && resync == R_ASK);
@@ -371,7 +413,7 @@ module ring_manager #(
     always @(posedge clk) begin
         if (ask) poll_request <= !poll_request;
 
-        if (rst) begin
+        if (local_reset) begin
             resync        <= R_DRAIN;
             awaiting      <= poll_request != answer_late;
             baseline      <= 1'b0;
@@ -452,11 +494,11 @@ module ring_manager #(
 
     // lost flag: every SDRAM reset after the first initialization
     reg powered = 1'b0;
-    reg rst_last = 1'b0;
+    reg reset_last = 1'b0;
     always @(posedge clk) begin
-        rst_last <= rst;
+        reset_last <= local_reset;
         if (ready) powered <= 1'b1;
-        if (rst && !rst_last && powered) begin
+        if (local_reset && !reset_last && powered) begin
             loss_toggle <= !loss_toggle;
             flag_due    <= 1'b1;
         end else if (commit && carry_flag)

@@ -12,14 +12,14 @@ module sdram_ctrl #(
     input  wire [23:0] write_address,
     input  wire [8:0]  write_length,
     output reg         write_busy = 1'b0,
-    output wire        write_pop,
+    output reg         write_pop = 1'b0,
     input  wire [31:0] write_word,
 
     input  wire        read_request,
     input  wire [23:0] read_address,
     input  wire [8:0]  read_length,
     output reg         read_busy = 1'b0,
-    output wire        read_start,
+    output reg         read_start = 1'b0,
     output reg         read_valid = 1'b0,
     output reg         read_last = 1'b0,
     output reg  [31:0] read_word = 32'd0,
@@ -49,6 +49,11 @@ module sdram_ctrl #(
                S_STOP = 4'd8, S_READ = 4'd9, S_PRECHARGE = 4'd10, S_DRAIN = 4'd11,
                S_WAIT = 4'd12;
 
+    // Take a local copy of the reset, because the synchronizer that drives
+    // it sits far from this logic.
+    reg local_reset = 1'b1;
+    always @(posedge clk) local_reset <= rst;
+
     reg [3:0]  state = S_POWER;
     reg [3:0]  after_wait = S_IDLE;
     reg [14:0] wait_count = 15'd0;
@@ -62,10 +67,14 @@ module sdram_ctrl #(
     // refresh timer
     reg [9:0] refresh_timer = 10'd0;
     reg       refresh_due = 1'b0;
+    reg       refresh_off = 1'b1;
     wire      refresh_take;
 
+    // the timer starts a cycle after ready, which moves no refresh bound
+    always @(posedge clk) refresh_off <= local_reset || !ready;
+
     always @(posedge clk)
-        if (rst || !ready) begin
+        if (refresh_off) begin
             refresh_timer <= 10'd0;
             refresh_due   <= 1'b0;
         end else begin
@@ -88,10 +97,23 @@ module sdram_ctrl #(
     assign refresh_take = idle && want_refresh;
     wire write_take = idle && want_write;
     wire read_take  = idle && want_read;
-    assign read_start = read_take;
 
-    // The buffer word appears one cycle after its pop, so pop one beat ahead.
-    assign write_pop = (state == S_RCD && writing) || (state == S_WRITE && !last_beat);
+    // Tell the ring a cycle after the take that a read burst has started.
+    // Its burst parameters stay put until the burst's last word returns.
+    always @(posedge clk) read_start <= read_take && !local_reset;
+
+    // The buffer word appears one cycle after its pop, so pop one beat ahead:
+    // in the RCD cycle of a write and in every write beat but the last. The
+    // pop is decided a cycle early so that it leaves from a register.
+    always @(posedge clk)
+        if (local_reset)
+            write_pop <= 1'b0;
+        else case (state)
+            S_IDLE:  write_pop <= write_take;
+            S_RCD:   write_pop <= writing && beats_left != 9'd0;
+            S_WRITE: write_pop <= beats_left[8:1] != 8'd0;
+            default: write_pop <= 1'b0;
+        endcase
 
     // age of the open row, for tRAS
     always @(posedge clk)
@@ -104,7 +126,7 @@ module sdram_ctrl #(
     wire read_beat = state == S_READ;
 
     always @(posedge clk)
-        if (rst) begin
+        if (local_reset) begin
             capture      <= {READ_LATENCY{1'b0}};
             capture_last <= {READ_LATENCY{1'b0}};
             read_valid   <= 1'b0;
@@ -119,7 +141,7 @@ module sdram_ctrl #(
 
     // command sequencer
     always @(posedge clk)
-        if (rst) begin
+        if (local_reset) begin
             state      <= S_POWER;
             idle       <= 1'b0;
             wait_count <= INIT_CYCLES[14:0];

@@ -306,8 +306,8 @@ module tb_frame_buffer;
 
     always @(posedge clk_sdram)
         if (!rst_sdram && dut.ring.manager.ring_full && dut.ring.manager.word_valid
-            && !dut.ring.manager.expect_sync && !dut.ring.manager.in_data[34]
-            && dut.ring.manager.in_data[33:32] == 2'd1 && dut.ring.manager.front == 2'd0)
+            && !dut.ring.manager.expect_sync && dut.ring.manager.is_first
+            && dut.ring.manager.front == 2'd0)
             fail("a header waits for a slot: the hold-off let the ring fill");
 
     // SDRAM data beats, for the bus load during a drain
