@@ -17,7 +17,7 @@ A pulse moves through these steps:
 1. The sequencer pulses ``fire``. In that cycle ``frame_ctrl`` samples the
    shadow settings and the pulse fields, chooses the write buffer and
    records the core cycle counter. The conditioner starts to copy its
-   shadow table into the working table in the same cycle.
+   shadow table into the working table in the next cycle.
 2. In the next cycle ``fire_out`` goes to the left side and
    ``capture_start`` tells the conditioner the buffer and the element mask.
 3. The left side answers with ``fire_info_valid``, the counter ``n_f`` and
@@ -36,7 +36,10 @@ A pulse moves through these steps:
    the start until the next start.
 
 The queue holds four records. The engine takes about 370 us of the 500 us
-pulse period, so in normal operation it holds at most one.
+pulse period, so in normal operation it holds at most one. A record enters
+the queue two cycles after its capture closes and moves down one slot a
+cycle toward the head, so the framer is started at the earliest six cycles
+after the close.
 
 Buffers
 -------
@@ -60,6 +63,13 @@ first case out of normal operation.
 
 Deadline and faults
 -------------------
+
+``frame_ctrl`` registers ``side_clk_ok``, ``side_lane_fault``,
+``side_trained``, ``side_done``, ``sat_count``, ``side_parity_errors``,
+``fire_info_valid``, ``fire_nf``, ``fire_phase``, ``bf_busy`` and ``bf_done``
+where they arrive, because they come from units spread over the die. The
+rules below are stated at the ports. A capture closes one cycle after the
+cycle in which its closing condition appears there.
 
 A capture has 2,700 core cycles (30 us) from the fire. If ``side_done`` is
 ``2'b11`` and the fire information has arrived in or before the 2,700th
@@ -94,8 +104,9 @@ capture after the next fire, because the conditioner cannot tell them from
 the new capture's words.
 
 The parity count in the header is the sum of both sides' increase of
-``side_parity_errors`` from the fire cycle to the close, each difference
-taken modulo 2^16 and the sum saturating at 65535.
+``side_parity_errors`` from the fire cycle to the cycle in which the closing
+condition appears at the ports, each difference taken modulo 2^16 and the sum
+saturating at 65535. ``sat_count`` is taken from the same cycle.
 
 Settings snapshot
 -----------------
@@ -110,13 +121,15 @@ already incremented when an F write has been made since the previous fire. ``set
 it is, so the register file forces it odd.
 
 Both tables are held in distributed RAM, so the conditioner copies one group
-of 16 entries a cycle. Take the fire cycle as cycle 0. In cycles 0 to 3 one
-group is chosen each cycle and written into the working table in the next
-cycle, so the working table is complete from cycle 5. Host writes reach the
-shadow RAM one cycle late as well. A group that the host writes while it is
-still due is chosen first, in the cycle of the write, so the working table
-receives exactly the shadow contents from before the fire cycle's write.
-After a reset the working table is refilled in the same way.
+of 16 entries a cycle. It registers ``fire`` and the table port where they
+arrive, so all of its table work runs one cycle after the ports. Take the
+fire cycle as cycle 0. In cycles 1 to 4 one group is chosen each cycle and
+written into the working table in the next cycle, so the working table is
+complete from cycle 6. Host writes reach the shadow RAM two cycles late as
+well. A group that the host writes while it is still due is chosen first,
+one cycle after the write, so the working table receives exactly the shadow
+contents from before the fire cycle's write. After a reset the working table
+is refilled in the same way.
 
 The first word of a capture cannot be issued before cycle 20. The
 conditioner drops every word up to ``capture_start`` in cycle 1. The left
@@ -125,12 +138,12 @@ side receives ``fire_out`` from cycle 1 through ``sync_pulse``, latches
 18 ``sclk`` cycles (150 ns) before the first bit of word ``n_s`` arrives,
 and that word takes another 6 (50 ns). These 200 ns are 18 core cycles at
 90 MHz, so the first word is offered in cycle 19 at the earliest and issued
-in cycle 20, 15 cycles after the copy. The synchronizer and the side's FIFO
+in cycle 20, 14 cycles after the copy. The synchronizer and the side's FIFO
 only add to this, and the right side starts later still because it receives
 ``n_s`` through ``sync_word``.
 
 A fire while a capture is still open changes the table for the rest of that
-capture. Half words of that capture issued in cycles 1 to 4 can still meet
+capture. Half words of that capture issued in cycles 1 to 5 can still meet
 the old entries of a group that is not yet copied.
 
 Conditioning
@@ -171,9 +184,9 @@ Table access
 
 The register file writes the shadow table through ``cond_wr``,
 ``cond_idx`` and ``cond_wdata`` (offset in bits 11:0, gain in bits 31:16)
-and reads it back on ``cond_rdata`` in the cycle after it presents
-``cond_idx``. Bits 15:12 read as zero. A read in the cycle of a write to the
-same entry returns the old value. After a reset every entry reads
+and reads it back on ``cond_rdata`` two cycles after it presents
+``cond_idx``. Bits 15:12 read as zero. A read presented in the cycle of a
+write to the same entry returns the old value. After a reset every entry reads
 ``0x40000000`` (offset 0, unity gain) and the working table holds the same
 values.
 
@@ -307,7 +320,7 @@ Port                   Dir   Width  Function
 ``cond_wr``            in    1      write a shadow table entry
 ``cond_idx``           in    6      table entry (channel)
 ``cond_wdata``         in    32     offset bits 11:0, gain bits 31:16
-``cond_rdata``         out   32     shadow entry ``cond_idx`` of the previous cycle
+``cond_rdata``         out   32     shadow entry ``cond_idx`` of two cycles before
 ``cap_valid``          in    2      word offered, left in bit 0
 ``cap_index``          in    18     sample index, left in bits 8:0
 ``cap_data``           in    768    side word, left in bits 383:0
@@ -353,9 +366,10 @@ Test                         What it checks
                              both buffers, read latency of two cycles (Icarus)
 ``conditioner``              six captures against a golden written from :doc:`datapath`, with
                              random samples, offsets, gains (zero, unity and full scale included),
-                             masks, saturation counts, padding words, table writes before, during
-                             and in the fire cycle, writes in each of the three cycles after the
-                             fire to groups still being copied, read-back of every entry, the
+                             masks, saturation counts, padding words, table writes before, during,
+                             in the cycle before the fire and in the fire cycle, writes in each of
+                             the three cycles after the fire to groups still being copied,
+                             read-back of every entry two cycles after its index, the
                              untouched other buffer, no ``cap_ready`` drop at one word every 4.5
                              cycles, a core reset in mid-capture with ``cap_ready`` low during it
                              and a table read in the first cycle after it (Icarus)
@@ -391,16 +405,18 @@ unit is below 120 MHz.
 ================  =====  =====  ======  ===  ======  ==========
 Unit              LUT    FF     LUTRAM  EBR  MULT18  Fmax (MHz)
 ================  =====  =====  ======  ===  ======  ==========
-``conditioner``   3,687  2,072  224     1    16      168.5
-``frame_ctrl``    754    792    60      0    0       190.5
-``capture_path``  3,686  3,608  224     129  16      172.8
+``conditioner``   3,689  2,108  224     1    16      170.9
+``frame_ctrl``    248    1,817  0       0    0       164.3
+``capture_path``  3,684  3,644  224     129  16      165.5
 ``trace_banks``   2      1,536  0       128  0       648.1
 ================  =====  =====  ======  ===  ======  ==========
 
 LUT is the ``TRELLIS_COMB`` count after packing, which includes the logic
 cells that hold distributed RAM, LUTRAM the ``TRELLIS_RAMW`` count (one per
 16 x 4 RAM), and Fmax the figure after routing, all from nextpnr on speed
-grade 8. The conditioner's read-back mirror is mapped by Yosys into one
+grade 8. The record queue of ``frame_ctrl`` is held in flip-flops
+(four slots of 240 bits) rather than distributed RAM, so no write address
+has to reach 60 RAM cells spread over the die. The conditioner's read-back mirror is mapped by Yosys into one
 block RAM, and its shadow and working tables into 224 ``TRELLIS_DPR16X4``.
 The 1,536 flip-flops of the banks are the history registers. Grade 7 has not
 been run.

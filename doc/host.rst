@@ -168,13 +168,21 @@ Registers
 ---------
 
 ``reg_file`` implements the register map of :doc:`interface`. It takes one
-command at a time. A command is taken in one cycle, its write takes effect
-at the end of that cycle, its read data is formed in the next cycle, and the
-response is held until it is taken. A second command is taken only after the
-response to the first has left, so commands are executed and answered in the
-order they arrive, and a read always returns the value left by every earlier
-write. A write is answered with the register's value after the write. Every
-command, valid or not, restarts the watchdog.
+command at a time. A command taken in cycle 0 is held in local registers,
+decoded in cycle 1 and written at the end of cycle 2. Its read data is formed
+in cycle 4, so ``rsp_valid`` rises in cycle 5, and the response is held until
+it is taken. A second command is taken only after the response to the first
+has left, so commands are executed and answered in the order they arrive, and
+a read always returns the value left by every earlier write. A write is
+answered with the register's value after the write. Every command, valid or
+not, restarts the watchdog in cycle 1.
+
+Only flip-flops sit between the bridge's command FIFO and the decode, and
+every status input (``pulse_index``, ``ring_free``, the side flags, counters,
+``spi_busy``, ``fault_events``, ``frame_done`` and ``cond_rdata``) is
+registered where it arrives, so status reads and ``FAULTS`` lag their
+sources by one cycle. The read source is chosen from the address in cycle 1,
+so the read multiplexer works on local registers only.
 
 The register fields that :doc:`interface` leaves open are set as follows.
 Unused bits read as zero.
@@ -209,13 +217,14 @@ The cycle rule is:
   changed since that fire.
 * The frame controller latches ``settings_seq`` and the shadow registers in
   the cycle in which ``fire`` is high.
-* A write taken in the fire cycle updates its register at the end of that
-  cycle, so the frame does not see it. It marks the settings as changed for
-  the next fire.
+* A write whose write cycle (cycle 2 above) is the fire cycle updates its
+  register at the end of that cycle, so the frame does not see it. It marks
+  the settings as changed for the next fire.
 
-``COND[c]`` is forwarded to the conditioner in the cycle the command is
-taken, with ``cond_wr``, ``cond_idx`` and ``cond_wdata``, so the same rule
-holds for it. ``SETTINGS_SEQ`` reads the number of the last fire. The first
+``COND[c]`` is forwarded to the conditioner in the write cycle, with
+``cond_wr``, ``cond_idx`` and ``cond_wdata`` all leaving flip-flops, so the
+same rule holds for it. ``settings_seq`` also leaves a register, which is
+loaded with the next cycle's number. ``SETTINGS_SEQ`` reads the number of the last fire. The first
 fire after a core reset carries 0, or 1 if settings were written before it.
 
 The raw-trace request (``CONTROL`` bit 1) is taken by the fire in whose cycle
@@ -226,8 +235,8 @@ wins over the clear. A disarm from ``laser_seq`` wins over a write of
 Sequencer
 ---------
 
-``laser_seq`` counts core cycles in a slot of ``PULSE_PERIOD`` cycles. At the
-end of every slot it decides whether to fire, and it counts the slot in
+``laser_seq`` counts core cycles in a slot of ``PULSE_PERIOD`` cycles. In the
+cycle before the last of every slot it decides whether to fire, and it counts the slot in
 ``PULSE_INDEX`` whether it fires or not. A fire drives ``laser_fire`` high for
 ``FIRE_WIDTH`` cycles, and ``fire`` is high for one cycle together with the
 first cycle of the pin. ``fire_lambda``, ``fire_pulse_index`` and ``fire_raw``
@@ -235,13 +244,16 @@ are valid with ``fire``. ``ring_reserve`` pulses with every fire.
 ``laser_lambda`` changes exactly ``LAMBDA_SETTLE`` cycles before the fire
 pin rises.
 
-A slot fires only if all of these hold in its last cycle:
+The decision and the input of the fire pin's register leave flip-flops, so
+neither the far inputs nor the decision logic reach the pin. ``CONTROL`` bit
+0 and ``ring_free`` are registered where they arrive. A slot fires only if
+all of these hold in the cycle before its last:
 
 * ``CONTROL`` bit 0 (armed),
 * the interlock is closed (``interlock_n`` low, through two flops),
 * both sides trained and their clocks present,
 * the watchdog has not expired,
-* no fault event has occurred since the previous slot,
+* no fault event has occurred since the last cycle of the previous slot,
 * at the start of a wavelength group, ``ring_free`` is at least the group size.
 
 Wavelengths follow the position in the group: 0, 1, up to ``WAVELENGTHS``
@@ -252,8 +264,9 @@ a gap in the pulse index.
 A fault event is an interlock opening, a watchdog expiry, a falling clock
 present flag or a rising lane fault flag of either side. Each is reported
 for one cycle on ``fault_events`` (``FAULTS`` bits 0 to 5) and holds off the
-next slot even if the cause has gone by then, so no fire follows a fault by
-more than one pulse period. An interlock opening or a watchdog expiry also
+next slot even if the cause has gone by then. An event in the last cycle of
+a slot, after its decision, holds off the slot after it. No fire therefore
+follows a fault by more than one pulse period. An interlock opening or a watchdog expiry also
 pulses ``disarm``. ``laser_seq`` synchronizes ``interlock_n`` and the side
 flags itself.
 
@@ -276,7 +289,11 @@ cycles. If the monitor sees no toggle for 128 oscillator cycles (2.9 to
 register sits in its I/O cell (``OFS1P3DX``) with ``fire_kill`` and
 ``rst_core`` on its clear. ``core_stopped`` is ``fire_kill`` seen in the core,
 for ``FAULTS`` bit 9. It also holds the register input low, so the clear is
-released with a zero at the input when the core clock returns. Monitoring
+released with a zero at the input when the core clock returns. The input is
+registered a cycle ahead, so it follows ``core_stopped`` one cycle late. It
+goes low while ``fire_kill`` already holds the register clear, and rises only
+after ``core_stopped`` has fallen, which is two core cycles after the clear
+is released. Monitoring
 resumes by itself once the heartbeat toggles again.
 
 The fire register starts at zero after configuration. During configuration
@@ -385,8 +402,10 @@ Run                                        What it checks
                                            commands arrive whole and in order.
 ``tb_reg_file``                            reset values, decoding and status codes,
                                            read-back, status inputs, control bits, faults,
-                                           reset pulses, ``COND`` forwarding, and the
-                                           settings sequence with writes in the fire cycle
+                                           reset pulses, ``COND`` forwarding in the write
+                                           cycle, and the settings sequence with ``PITCH``
+                                           and ``COND`` writes in the fire cycle and in
+                                           the cycle before it
 ``tb_laser_seq``                           period, clamping, width, settle time, one to
                                            three wavelengths, ring hold-off and the index
                                            gap, untrained side, clock loss and lane fault
@@ -416,8 +435,8 @@ Unit                LUT4   FF     LUTRAM  Target   Achieved
 ==================  =====  =====  ======  =======  ============================
 ``usb_link``        671    453    37      140 MHz  160.3 MHz usb_clk,
                                                    184.5 MHz clk_core
-``reg_file``        583    354    0       120 MHz  166.4 MHz
-``laser_seq``       377    199    0       120 MHz  163.2 MHz
+``reg_file``        586    668    0       120 MHz  170.9 MHz
+``laser_seq``       407    212    0       120 MHz  151.0 MHz
 ``osc_monitor``     28     19     0       120 MHz  504 MHz clk_core, 344 MHz clk_osc
 ``reset_ctrl``      117    79     0       120 MHz  353 MHz clk_ref
 ==================  =====  =====  ======  =======  ============================

@@ -32,6 +32,22 @@ module conditioner (
     localparam [11:0] RESET_OFFSET = 12'd0;
     localparam [15:0] RESET_GAIN   = 16'd16384;
 
+    // Register the host and fire inputs on arrival
+    // Table writes, read-back and the copy plan all run a cycle after the
+    // ports, which keeps the routes from the register file and the sequencer
+    // off the table logic.
+    reg         fire_seen;
+    reg         host_wr;
+    reg  [5:0]  host_idx;
+    reg  [27:0] host_wdata;
+
+    always @(posedge clk) begin
+        fire_seen  <= !rst && fire;
+        host_wr    <= !rst && cond_wr;
+        host_idx   <= cond_idx;
+        host_wdata <= {cond_wdata[31:16], cond_wdata[11:0]};
+    end
+
     // Read back through a mirror
     // The mirror and the table memories have no reset, so a written bit per
     // entry stands for the reset value until the entry is written again.
@@ -41,8 +57,8 @@ module conditioner (
     reg        written_q;
 
     always @(posedge clk) begin
-        if (cond_wr) mirror[cond_idx] <= {cond_wdata[31:16], cond_wdata[11:0]};
-        mirror_q <= mirror[cond_idx];
+        if (host_wr) mirror[host_idx] <= host_wdata;
+        mirror_q <= mirror[host_idx];
     end
 
     always @(posedge clk)
@@ -50,8 +66,8 @@ module conditioner (
             written   <= 64'd0;
             written_q <= 1'b0;
         end else begin
-            if (cond_wr) written[cond_idx] <= 1'b1;
-            written_q <= written[cond_idx];
+            if (host_wr) written[host_idx] <= 1'b1;
+            written_q <= written[host_idx];
         end
 
     assign cond_rdata = written_q ? {mirror_q[27:12], 4'd0, mirror_q[11:0]}
@@ -62,10 +78,10 @@ module conditioner (
     // group that the host writes while it is still due is planned first, so
     // the working table still gets the entries as they were at the fire.
     reg  [3:0] copy_pending;
-    wire [3:0] copy_due   = fire ? 4'b1111 : copy_pending;
-    wire [1:0] host_group = cond_idx[5:4];
+    wire [3:0] copy_due   = fire_seen ? 4'b1111 : copy_pending;
+    wire [1:0] host_group = host_idx[5:4];
     wire [1:0] first_due  = copy_due[0] ? 2'd0 : copy_due[1] ? 2'd1 : copy_due[2] ? 2'd2 : 2'd3;
-    wire [1:0] copy_group = cond_wr && copy_due[host_group] ? host_group : first_due;
+    wire [1:0] copy_group = host_wr && copy_due[host_group] ? host_group : first_due;
 
     always @(posedge clk)
         if (rst) copy_pending <= 4'b1111;
@@ -74,7 +90,7 @@ module conditioner (
     // Carry out the copy and the shadow write one cycle later
     // Both move by the same cycle, so the copy still reads the shadow entry
     // from before a write made in the cycle it was planned. This keeps the
-    // wide table paths off the host and fire inputs.
+    // wide table paths off the plan.
     reg         copy_valid;
     reg  [1:0]  copy_row;
     reg  [15:0] copy_written;
@@ -86,9 +102,9 @@ module conditioner (
         copy_valid   <= |copy_due;
         copy_row     <= copy_group;
         copy_written <= written[16*copy_group +: 16];
-        shadow_wr    <= cond_wr;
-        shadow_idx   <= cond_idx;
-        shadow_wdata <= {cond_wdata[31:16], cond_wdata[11:0]};
+        shadow_wr    <= host_wr;
+        shadow_idx   <= host_idx;
+        shadow_wdata <= host_wdata;
     end
 
     // Hold one word per side

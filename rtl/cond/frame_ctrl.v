@@ -62,7 +62,29 @@ module frame_ctrl (
     output reg                fault_overrun
 );
     localparam [11:0] DEADLINE = 12'd2700;
-    localparam        QUEUE_LOG2 = 2;
+
+    // Register the inputs that arrive from far away
+    reg  [1:0]  clock_ok_seen, lane_fault_seen, trained_seen, done_seen;
+    reg         info_valid_seen;
+    reg  [7:0]  nf_seen;
+    reg  [2:0]  phase_seen;
+    reg  [31:0] parity_seen;
+    reg  [15:0] sat_seen;
+    reg         bf_busy_seen, bf_done_seen;
+
+    always @(posedge clk) begin
+        clock_ok_seen   <= side_clk_ok;
+        lane_fault_seen <= side_lane_fault;
+        trained_seen    <= side_trained;
+        done_seen       <= side_done;
+        info_valid_seen <= fire_info_valid;
+        nf_seen         <= fire_nf;
+        phase_seen      <= fire_phase;
+        parity_seen     <= side_parity_errors;
+        sat_seen        <= sat_count;
+        bf_busy_seen    <= bf_busy;
+        bf_done_seen    <= bf_done;
+    end
 
     // Count core cycles
     reg [31:0] cycle;
@@ -76,29 +98,6 @@ module frame_ctrl (
     localparam F_NS     = 59,  F_PHASE = 67,  F_OFFSET = 70,  F_TIME   = 83,  F_SAT   = 115;
     localparam F_PARITY = 131, F_ZERO  = 147, F_BUF    = 148, F_SHIFT  = 149, F_WINDOW = 153;
     localparam F_PITCH  = 157, F_MASK  = 176, RECORD   = 240;
-
-    reg  [RECORD-1:0]     queue [0:(1<<QUEUE_LOG2)-1];
-    reg  [QUEUE_LOG2-1:0] queue_write, queue_read;
-    reg  [QUEUE_LOG2:0]   queue_count;
-    wire                  queue_room = queue_count != (1 << QUEUE_LOG2);
-    reg                   push;
-    reg  [RECORD-1:0]     push_record;
-    wire                  pop;
-
-    always @(posedge clk) begin
-        if (push) queue[queue_write] <= push_record;
-    end
-
-    always @(posedge clk)
-        if (rst) begin
-            queue_write <= {QUEUE_LOG2{1'b0}};
-            queue_read  <= {QUEUE_LOG2{1'b0}};
-            queue_count <= {(QUEUE_LOG2+1){1'b0}};
-        end else begin
-            if (push) queue_write <= queue_write + 1'b1;
-            if (pop)  queue_read  <= queue_read + 1'b1;
-            queue_count <= queue_count + {{QUEUE_LOG2{1'b0}}, push} - {{QUEUE_LOG2{1'b0}}, pop};
-        end
 
     // Capture settings
     reg         capturing;
@@ -115,18 +114,23 @@ module frame_ctrl (
     reg  [15:0] cap_seq;
     reg  [31:0] cap_parity_start;
     reg  [11:0] elapsed;
+    reg         late;
     reg         info_seen;
     reg  [7:0]  cap_ns;
     reg  [2:0]  cap_phase;
     reg  [12:0] cap_offset;
     reg  [1:0]  clock_lost;
     reg  [1:0]  lane_lost;
+    reg  [2:0]  records;
+    reg         refused;
 
     // Choose the write buffer
-    wire prefer = !last_buf;
-    wire accept = fire && !capturing && queue_room && (!buf_busy[prefer] || !buf_busy[!prefer]);
-    wire target = !buf_busy[prefer] ? prefer : !prefer;
-    wire refuse = fire && !accept;
+    wire prefer     = !last_buf;
+    wire queue_room = records != 3'd4;
+    wire accept     = fire && !capturing && queue_room && (!buf_busy[prefer] || !buf_busy[!prefer]);
+    wire target     = !buf_busy[prefer] ? prefer : !prefer;
+    wire refuse     = fire && !accept;
+    wire record_now = refuse && !capturing && queue_room;
 
     // Convert the fire phase to eighths, round(8p/6)
     // Codes 6 and 7 never occur and continue the same rounding.
@@ -144,17 +148,18 @@ module frame_ctrl (
     endfunction
 
     // Close conditions
-    wire [1:0] clock_now = clock_lost | ~side_clk_ok;
-    wire [1:0] lane_now  = lane_lost | side_lane_fault | ~side_trained;
+    wire [1:0] clock_now = clock_lost | ~clock_ok_seen;
+    wire [1:0] lane_now  = lane_lost | lane_fault_seen | ~trained_seen;
     wire       faulted   = |{clock_now, lane_now};
-    wire       complete  = side_done == 2'b11 && info_seen;
-    wire       late      = elapsed == DEADLINE;
+    wire       complete  = done_seen == 2'b11 && info_seen;
     wire       close     = capturing && (faulted || complete || late);
     wire       invalid   = faulted || !complete;
 
     // Difference parity counters over the capture
-    wire [15:0] left_errors  = side_parity_errors[15:0]  - cap_parity_start[15:0];
-    wire [15:0] right_errors = side_parity_errors[31:16] - cap_parity_start[31:16];
+    // A capture that closes in its first cycle counts from the same sample.
+    wire [31:0] parity_start = capture_start ? parity_seen : cap_parity_start;
+    wire [15:0] left_errors  = parity_seen[15:0]  - parity_start[15:0];
+    wire [15:0] right_errors = parity_seen[31:16] - parity_start[31:16];
     wire [16:0] both_errors  = {1'b0, left_errors} + {1'b0, right_errors};
     wire [15:0] parity_sum   = both_errors[16] ? 16'hFFFF : both_errors[15:0];
 
@@ -167,53 +172,39 @@ module frame_ctrl (
             capturing      <= 1'b0;
             capture_open   <= 1'b0;
             capture_start  <= 1'b0;
-            capture_buf    <= 1'b0;
-            capture_mask   <= 64'd0;
             fire_out       <= 1'b0;
             last_buf       <= 1'b1;
-            push           <= 1'b0;
+            refused        <= 1'b0;
             fault_deadline <= 1'b0;
             fault_overrun  <= 1'b0;
         end else begin
             capture_start  <= accept;
             fire_out       <= accept;
-            push           <= 1'b0;
-            fault_deadline <= 1'b0;
+            refused        <= record_now;
+            fault_deadline <= close && !faulted && !complete;
             fault_overrun  <= refuse;
 
             // Open a capture
             if (accept) begin
                 capturing    <= 1'b1;
                 capture_open <= 1'b1;
-                capture_buf  <= target;
-                capture_mask <= set_mask;
                 last_buf     <= target;
-            end
-
-            // Record a refused frame at once
-            // Overrun frames carry zero in the capture fields.
-            if (refuse && !capturing && queue_room) begin
-                push        <= 1'b1;
-                push_record <= {set_mask, set_pitch, set_window, set_out_shift, 1'b0, 1'b1,
-                                16'd0, 16'd0, cycle, 13'd0, 3'd0, 8'd0,
-                                fire_pulse_index, set_seq, 8'b0000_0010, fire_raw, fire_lambda};
             end
 
             // Close the capture
             if (close) begin
-                capturing      <= 1'b0;
-                capture_open   <= 1'b0;
-                push           <= 1'b1;
-                push_record    <= {capture_mask, cap_pitch, cap_window, cap_out_shift, capture_buf, invalid,
-                                   parity_sum, sat_count, cap_time, cap_offset, cap_phase, cap_ns,
-                                   cap_pulse, cap_seq, close_flags, cap_raw, cap_lambda};
-                fault_deadline <= !faulted && !complete;
+                capturing    <= 1'b0;
+                capture_open <= 1'b0;
             end
         end
 
-    // Latch the frame settings
+    // Follow the frame settings until a capture opens
+    // Loading in every idle cycle keeps the fire decision off these
+    // enables, and the values of the fire cycle are held once it opens.
     always @(posedge clk)
-        if (accept) begin
+        if (!capturing) begin
+            capture_buf      <= target;
+            capture_mask     <= set_mask;
             cap_lambda       <= fire_lambda;
             cap_pulse        <= fire_pulse_index;
             cap_raw          <= fire_raw;
@@ -223,39 +214,101 @@ module frame_ctrl (
             cap_window       <= set_window;
             cap_out_shift    <= set_out_shift;
             cap_seq          <= set_seq;
-            cap_parity_start <= side_parity_errors;
         end
 
     // Watch the capture
     always @(posedge clk)
-        if (accept) begin
+        if (!capturing) begin
             elapsed    <= 12'd1;
             info_seen  <= 1'b0;
             cap_ns     <= 8'd0;
             cap_phase  <= 3'd0;
             cap_offset <= 13'd0;
-            clock_lost <= ~side_clk_ok;
-            lane_lost  <= side_lane_fault | ~side_trained;
-        end else if (capturing) begin
+            clock_lost <= 2'b00;
+            lane_lost  <= 2'b00;
+        end else begin
             elapsed    <= elapsed + 12'd1;
             clock_lost <= clock_now;
             lane_lost  <= lane_now;
-            if (fire_info_valid && !info_seen) begin
+
+            // Skip the fire cycle's answer, as the port did not take it either
+            if (info_valid_seen && !info_seen && !capture_start) begin
                 info_seen  <= 1'b1;
-                cap_ns     <= fire_nf + 8'd4;
-                cap_phase  <= fire_phase;
-                cap_offset <= {cap_delay_offset[11], cap_delay_offset} + {9'd0, phase_eighths(fire_phase)};
+                cap_ns     <= nf_seen + 8'd4;
+                cap_phase  <= phase_seen;
+                cap_offset <= {cap_delay_offset[11], cap_delay_offset} + {9'd0, phase_eighths(phase_seen)};
             end
+        end
+
+    // Flag the deadline a cycle after its count
+    // The inputs it is judged with arrive through a register, so both are a
+    // cycle late and the capture still closes on the port's 2,700th cycle.
+    always @(posedge clk)
+        late <= capturing && elapsed == DEADLINE;
+
+    always @(posedge clk)
+        if (capture_start) cap_parity_start <= parity_seen;
+
+    // Assemble a record every cycle
+    // A refused fire is recorded a cycle late, from the settings held since its fire.
+    reg              push;
+    reg [RECORD-1:0] push_record;
+
+    always @(posedge clk) begin
+        push_record <= {capture_mask, cap_pitch, cap_window, cap_out_shift,
+                        refused ? 2'b01 : {capture_buf, invalid},
+                        refused ? 32'd0 : {parity_sum, sat_seen},
+                        cap_time,
+                        refused ? 24'd0 : {cap_offset, cap_phase, cap_ns},
+                        cap_pulse, cap_seq,
+                        refused ? 8'b0000_0010 : close_flags,
+                        cap_raw, cap_lambda};
+        push <= !rst && (close || refused);
+    end
+
+    // Queue four records
+    // Each record moves down a slot when the slot below is free or moving, so
+    // the head is always slot 0 and no read multiplexer is needed.
+    reg  [RECORD-1:0] slot [0:3];
+    reg  [3:0]        slot_valid;
+    wire [2:0]        slot_move;
+    wire              pop;
+
+    assign slot_move[0] = slot_valid[1] && (!slot_valid[0] || pop);
+    assign slot_move[1] = slot_valid[2] && (!slot_valid[1] || slot_move[0]);
+    assign slot_move[2] = slot_valid[3] && (!slot_valid[2] || slot_move[1]);
+
+    genvar i;
+    generate
+        for (i = 0; i < 3; i = i + 1) begin : queue
+            always @(posedge clk)
+                if (slot_move[i]) slot[i] <= slot[i+1];
+        end
+    endgenerate
+
+    always @(posedge clk)
+        if (push) slot[3] <= push_record;
+
+    always @(posedge clk)
+        if (rst) begin
+            slot_valid <= 4'b0000;
+            records    <= 3'd0;
+        end else begin
+            slot_valid[0] <= slot_move[0] || (slot_valid[0] && !pop);
+            slot_valid[1] <= slot_move[1] || (slot_valid[1] && !slot_move[0]);
+            slot_valid[2] <= slot_move[2] || (slot_valid[2] && !slot_move[1]);
+            slot_valid[3] <= push || (slot_valid[3] && !slot_move[2]);
+            records       <= records + {2'd0, close || record_now} - {2'd0, pop};
         end
 
     // Start the engine and the framer in fire order
     reg  framer_busy;
     reg  engine_busy;
     reg  engine_buf;
-    wire [RECORD-1:0] head = queue[queue_read];
+    wire [RECORD-1:0] head = slot[0];
     wire head_payload = !head[F_ZERO];
 
-    assign pop = queue_count != 0 && !framer_busy && !engine_busy && !bf_busy;
+    assign pop = slot_valid[0] && !framer_busy && !engine_busy && !bf_busy_seen;
 
     always @(posedge clk)
         if (rst) begin
@@ -271,7 +324,7 @@ module frame_ctrl (
             else if (frm_done) framer_busy <= 1'b0;
 
             if (pop && head_payload) engine_busy <= 1'b1;
-            else if (bf_done)        engine_busy <= 1'b0;
+            else if (bf_done_seen)   engine_busy <= 1'b0;
         end
 
     // Hold the frame fields until the next start
@@ -327,6 +380,6 @@ module frame_ctrl (
         else begin
             if (accept) buf_busy[target] <= 1'b1;
             if (close && invalid) buf_busy[capture_buf] <= 1'b0;
-            if (bf_done && engine_busy) buf_busy[engine_buf] <= 1'b0;
+            if (bf_done_seen && engine_busy) buf_busy[engine_buf] <= 1'b0;
         end
 endmodule

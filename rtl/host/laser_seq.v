@@ -133,43 +133,64 @@ module laser_seq #(
             disarm         <= event_now[0] || event_now[1];
         end
 
+    // Register the inputs that arrive from other units
+    reg arm_seen = 1'b0;
+    reg [8:0] ring_free_seen = 9'd0;
+
+    always @(posedge clk) begin
+        arm_seen       <= arm;
+        ring_free_seen <= ring_free;
+    end
+
     // slot timing
     reg [15:0] count = 16'd0;
+    reg        slot = 1'b0;
     reg [1:0]  group_pos = 2'd0;
     reg        suppress = 1'b0;
     reg [1:0]  lambda_next = 2'd0;
     reg [7:0]  fire_left = 8'd0;
+    reg        fire_go = 1'b0;
+    reg        fire_pin_next = 1'b0;
 
-    wire slot = count >= period - 16'd1;
+    wire [15:0] count_next = slot ? 16'd0 : count + 1'b1;
 
-    assign ring_room      = ring_free >= {7'd0, group_size};
-    assign fire_permitted = arm && interlock_closed && watchdog_alive
+    assign ring_room      = ring_free_seen >= {7'd0, group_size};
+    assign fire_permitted = arm_seen && interlock_closed && watchdog_alive
                             && trained_l_s && trained_r_s && present_l_s && present_r_s;
 
-    // A fault since the last slot holds off this one even if the side has
-    // recovered, so a fire never follows a fault by more than one period.
-    wire fire_now = slot && fire_permitted && !suppress && event_now == 6'd0
-                    && !core_stopped && (group_pos != 2'd0 || ring_room);
+    // Decide a slot's fire in the cycle before its last
+    // The decision and the pin input then leave flip-flops. A fault since
+    // the last slot holds off this one even if the side has recovered, and a
+    // fault in the last cycle itself holds off the next, so a fire never
+    // follows a fault by more than one period.
+    wire slot_ahead = !slot && count_next >= period - 16'd1;
+    wire fire_now   = slot_ahead && fire_permitted && !suppress && event_now == 6'd0
+                      && !core_stopped && (group_pos != 2'd0 || ring_room);
+    wire pin_ahead  = fire_go ? width > 8'd1 : fire_left > 8'd2;
 
     always @(posedge clk)
         if (rst) begin
             count       <= 16'd0;
+            slot        <= 1'b0;
             group_pos   <= 2'd0;
             suppress    <= 1'b0;
             pulse_index <= 32'd0;
+            fire_go     <= 1'b0;
             fire        <= 1'b0;
             lambda_next <= 2'd0;
         end else begin
-            count    <= slot ? 16'd0 : count + 1'b1;
+            count    <= count_next;
+            slot     <= slot_ahead;
             suppress <= (suppress && !slot) || event_now != 6'd0;
-            fire     <= fire_now;
+            fire_go  <= fire_now;
+            fire     <= fire_go;
 
             // count every slot, fired or held off
             if (slot) begin
                 pulse_index      <= pulse_index + 1'b1;
                 fire_pulse_index <= pulse_index;
                 fire_lambda      <= group_pos;
-                if (!fire_now)
+                if (!fire_go)
                     group_pos <= 2'd0;
                 else if (group_pos + 2'd1 >= group_size)
                     group_pos <= 2'd0;
@@ -190,12 +211,15 @@ module laser_seq #(
     always @(posedge clk)
         if (rst)
             fire_left <= 8'd0;
-        else if (fire_now)
+        else if (fire_go)
             fire_left <= width;
         else if (fire_left != 8'd0)
             fire_left <= fire_left - 1'b1;
 
-    wire fire_pin_next = !core_stopped && (fire_now || fire_left > 8'd1);
+    // Register the pin input a cycle ahead
+    always @(posedge clk)
+        if (rst) fire_pin_next <= 1'b0;
+        else     fire_pin_next <= !core_stopped && (fire_now || pin_ahead);
 
     // The fire register sits in its I/O cell and is cleared asynchronously
     // by the oscillator monitor, so a stopped core clock cannot hold it high.

@@ -80,22 +80,39 @@ module reg_file (
     localparam [7:0] STATUS_READ_ONLY = 8'd2;
 
     reg        busy = 1'b0;
-    reg        reading = 1'b0;
     reg [10:0] faults = 11'd0;
     reg [31:0] frames_done = 32'd0;
     reg [15:0] settings_count = 16'd0;
     reg        dirty = 1'b0;
 
+    // Take a command into local registers
+    // The command is decoded in the next cycle and written in the one after,
+    // so the bridge's FIFO output only reaches these flip-flops.
     wire accept = cmd_valid && !busy;
-    wire write  = accept && cmd_rw;
 
-    assign cmd_ready     = !busy;
-    assign watchdog_kick = accept;
+    reg        command_rw = 1'b0;
+    reg [15:0] command_addr = 16'd0;
+    reg [31:0] command_data = 32'd0;
+    reg [3:0]  step = 4'd0;
+
+    always @(posedge clk)
+        if (accept) begin
+            command_rw   <= cmd_rw;
+            command_addr <= cmd_addr;
+            command_data <= cmd_wdata;
+        end
+
+    assign cmd_ready = !busy;
+
+    // Restart the watchdog a cycle after the command
+    reg kick = 1'b0;
+    always @(posedge clk) kick <= !rst && accept;
+    assign watchdog_kick = kick;
 
     // decode
-    wire aligned  = cmd_addr[1:0] == 2'b00;
-    wire is_cond  = aligned && cmd_addr[15:8] == 8'h02;
-    wire is_frame = aligned && cmd_addr[15:8] == 8'h01 && cmd_addr[7:0] <= 8'h14;
+    wire aligned  = command_addr[1:0] == 2'b00;
+    wire is_cond  = aligned && command_addr[15:8] == 8'h02;
+    wire is_frame = aligned && command_addr[15:8] == 8'h01 && command_addr[7:0] <= 8'h14;
 
     reg known, writable;
     always @*
@@ -103,7 +120,7 @@ module reg_file (
             known    = 1'b0;
             writable = 1'b0;
         end else begin
-            case (cmd_addr)
+            case (command_addr)
             16'h0000, 16'h0004,
             16'h0400, 16'h0404, 16'h0408, 16'h040C, 16'h0410,
             16'h0414, 16'h0418, 16'h041C, 16'h0420: begin
@@ -123,12 +140,26 @@ module reg_file (
             endcase
         end
 
-    wire do_write = write && writable;
+    // Register the write decision
+    reg do_write = 1'b0;
+    reg cond_write = 1'b0;
+    reg frame_write = 1'b0;
+
+    always @(posedge clk)
+        if (rst) begin
+            do_write    <= 1'b0;
+            cond_write  <= 1'b0;
+            frame_write <= 1'b0;
+        end else begin
+            do_write    <= step[0] && command_rw && writable;
+            cond_write  <= step[0] && command_rw && writable && is_cond;
+            frame_write <= step[0] && command_rw && writable && (is_frame || is_cond);
+        end
 
     // forward conditioner entries
-    assign cond_wr    = do_write && is_cond;
-    assign cond_idx   = cmd_addr[7:2];
-    assign cond_wdata = cmd_wdata;
+    assign cond_wr    = cond_write;
+    assign cond_idx   = command_addr[7:2];
+    assign cond_wdata = command_data;
 
     // writes
     always @(posedge clk)
@@ -148,27 +179,27 @@ module reg_file (
             train_dwell      <= 16'd64;
             spi_word         <= 16'd0;
         end else if (do_write) begin
-            case (cmd_addr)
-            16'h0100: pitch            <= cmd_wdata[18:0];
-            16'h0104: delay_offset     <= cmd_wdata[11:0];
-            16'h0108: window           <= cmd_wdata[3:0] | 4'd1;
-            16'h010C: out_shift        <= cmd_wdata[3:0];
-            16'h0110: element_mask[31:0]  <= cmd_wdata;
-            16'h0114: element_mask[63:32] <= cmd_wdata;
-            16'h0300: pulse_period     <= cmd_wdata[15:0];
-            16'h0304: wavelengths      <= cmd_wdata[1:0];
-            16'h0308: lambda_settle    <= cmd_wdata[15:0];
-            16'h030C: fire_width       <= cmd_wdata[7:0];
-            16'h0310: watchdog_timeout <= cmd_wdata[23:0];
-            16'h0500: parity_limit     <= cmd_wdata[15:0];
-            16'h0504: parity_window    <= cmd_wdata[15:0];
-            16'h0508: train_dwell      <= cmd_wdata[15:0];
-            16'h0600: spi_word         <= cmd_wdata[15:0];
+            case (command_addr)
+            16'h0100: pitch            <= command_data[18:0];
+            16'h0104: delay_offset     <= command_data[11:0];
+            16'h0108: window           <= command_data[3:0] | 4'd1;
+            16'h010C: out_shift        <= command_data[3:0];
+            16'h0110: element_mask[31:0]  <= command_data;
+            16'h0114: element_mask[63:32] <= command_data;
+            16'h0300: pulse_period     <= command_data[15:0];
+            16'h0304: wavelengths      <= command_data[1:0];
+            16'h0308: lambda_settle    <= command_data[15:0];
+            16'h030C: fire_width       <= command_data[7:0];
+            16'h0310: watchdog_timeout <= command_data[23:0];
+            16'h0500: parity_limit     <= command_data[15:0];
+            16'h0504: parity_window    <= command_data[15:0];
+            16'h0508: train_dwell      <= command_data[15:0];
+            16'h0600: spi_word         <= command_data[15:0];
             default: ;
             endcase
         end
 
-    wire control_write = do_write && cmd_addr == 16'h0008;
+    wire control_write = do_write && command_addr == 16'h0008;
 
     // control bits and pulses
     always @(posedge clk)
@@ -182,35 +213,67 @@ module reg_file (
             if (disarm)
                 arm <= 1'b0;
             else if (control_write)
-                arm <= cmd_wdata[0];
+                arm <= command_data[0];
 
             if (control_write)
-                raw_request <= cmd_wdata[1];
+                raw_request <= command_data[1];
             else if (raw_taken)
                 raw_request <= 1'b0;
 
-            clear_faults  <= control_write && cmd_wdata[2];
-            reset_request <= do_write && cmd_addr == 16'h0010 ? cmd_wdata[4:0] : 5'd0;
-            spi_start     <= do_write && cmd_addr == 16'h0600;
+            clear_faults  <= control_write && command_data[2];
+            reset_request <= do_write && command_addr == 16'h0010 ? command_data[4:0] : 5'd0;
+            spi_start     <= do_write && command_addr == 16'h0600;
         end
 
-    // Count a frame-shaping write against the next fire. The number a fire
-    // must carry is shown ahead of time, so the frame controller latches
-    // settings_seq in the fire cycle together with the shadow registers.
-    wire frame_write = do_write && (is_frame || is_cond);
+    // Count a frame-shaping write against the next fire
+    // The number a fire must carry is held in a register ahead of time, so
+    // the frame controller latches it in the fire cycle with the shadow
+    // registers and no adder sits on that path.
+    reg  [15:0] seq_shown = 16'd0;
+    wire [15:0] count_next = fire ? settings_count + {15'd0, dirty} : settings_count;
+    wire        dirty_next = fire ? frame_write : dirty || frame_write;
 
     always @(posedge clk)
         if (rst) begin
             settings_count <= 16'd0;
-            dirty    <= 1'b0;
-        end else if (fire) begin
-            settings_count <= settings_count + dirty;
-            dirty    <= frame_write;
-        end else if (frame_write) begin
-            dirty <= 1'b1;
+            dirty          <= 1'b0;
+            seq_shown      <= 16'd0;
+        end else begin
+            settings_count <= count_next;
+            dirty          <= dirty_next;
+            seq_shown      <= count_next + {15'd0, dirty_next};
         end
 
-    assign settings_seq = settings_count + dirty;
+    assign settings_seq = seq_shown;
+
+    // Register the status inputs where they arrive
+    reg [31:0] pulse_index_seen = 32'd0;
+    reg [8:0]  ring_free_seen = 9'd0;
+    reg [31:0] parity_seen = 32'd0;
+    reg [31:0] aligned_seen = 32'd0;
+    reg [15:0] train_count_seen = 16'd0;
+    reg [9:0]  status_seen = 10'd0;
+    reg        spi_busy_seen = 1'b0;
+    reg [7:0]  spi_received_seen = 8'd0;
+    reg [10:0] events_seen = 11'd0;
+    reg        frame_done_seen = 1'b0;
+    reg [31:0] cond_seen = 32'd0;
+
+    always @(posedge clk) begin
+        pulse_index_seen  <= pulse_index;
+        ring_free_seen    <= ring_free;
+        parity_seen       <= parity_errors;
+        aligned_seen      <= lane_aligned;
+        train_count_seen  <= train_count;
+        status_seen       <= {sdram_ready, training, fire_permitted, ring_room,
+                              clock_present_r, clock_present_l, trained_r, trained_l,
+                              watchdog_alive, interlock_closed};
+        spi_busy_seen     <= spi_busy;
+        spi_received_seen <= spi_received;
+        events_seen       <= rst ? 11'd0 : fault_events;
+        frame_done_seen   <= !rst && frame_done;
+        cond_seen         <= cond_rdata;
+    end
 
     // sticky faults and frame count
     always @(posedge clk)
@@ -218,80 +281,124 @@ module reg_file (
             faults      <= 11'd0;
             frames_done <= 32'd0;
         end else begin
-            faults <= (clear_faults ? 11'd0 : faults) | fault_events;
-            if (frame_done)
+            faults <= (clear_faults ? 11'd0 : faults) | events_seen;
+            if (frame_done_seen)
                 frames_done <= frames_done + 1'b1;
         end
 
-    wire [31:0] status_word = {21'd0, sdram_ready, training, fire_permitted, ring_room,
-                               clock_present_r, clock_present_l, trained_r, trained_l,
-                               watchdog_alive, interlock_closed, arm};
+    wire [31:0] status_word = {21'd0, status_seen, arm};
+
+    // Select the read source ahead of the read
+    localparam SOURCES = 28;
+    reg [SOURCES-1:0] source = {SOURCES{1'b0}};
+
+    always @(posedge clk)
+        if (step[0]) begin
+            source     <= {SOURCES{1'b0}};
+            case (command_addr)
+            16'h0000: source[0]  <= 1'b1;
+            16'h0004: source[1]  <= 1'b1;
+            16'h0008: source[2]  <= 1'b1;
+            16'h0100: source[3]  <= 1'b1;
+            16'h0104: source[4]  <= 1'b1;
+            16'h0108: source[5]  <= 1'b1;
+            16'h010C: source[6]  <= 1'b1;
+            16'h0110: source[7]  <= 1'b1;
+            16'h0114: source[8]  <= 1'b1;
+            16'h0300: source[9]  <= 1'b1;
+            16'h0304: source[10] <= 1'b1;
+            16'h0308: source[11] <= 1'b1;
+            16'h030C: source[12] <= 1'b1;
+            16'h0310: source[13] <= 1'b1;
+            16'h0400: source[14] <= 1'b1;
+            16'h0404: source[15] <= 1'b1;
+            16'h0408: source[16] <= 1'b1;
+            16'h040C: source[17] <= 1'b1;
+            16'h0410: source[18] <= 1'b1;
+            16'h0414: source[19] <= 1'b1;
+            16'h0418: source[20] <= 1'b1;
+            16'h041C: source[21] <= 1'b1;
+            16'h0420: source[22] <= 1'b1;
+            16'h0500: source[23] <= 1'b1;
+            16'h0504: source[24] <= 1'b1;
+            16'h0508: source[25] <= 1'b1;
+            16'h0600: source[26] <= 1'b1;
+            default:  source[27] <= command_addr[15:8] == 8'h02;
+            endcase
+        end
 
     // read back
-    reg [31:0] read_word;
-    always @*
-        case (rsp_addr)
-        16'h0000: read_word = DESIGN_ID;
-        16'h0004: read_word = DESIGN_VERSION;
-        16'h0008: read_word = {30'd0, raw_request, arm};
-        16'h0100: read_word = {13'd0, pitch};
-        16'h0104: read_word = {20'd0, delay_offset};
-        16'h0108: read_word = {28'd0, window};
-        16'h010C: read_word = {28'd0, out_shift};
-        16'h0110: read_word = element_mask[31:0];
-        16'h0114: read_word = element_mask[63:32];
-        16'h0300: read_word = {16'd0, pulse_period};
-        16'h0304: read_word = {30'd0, wavelengths};
-        16'h0308: read_word = {16'd0, lambda_settle};
-        16'h030C: read_word = {24'd0, fire_width};
-        16'h0310: read_word = {8'd0, watchdog_timeout};
-        16'h0400: read_word = status_word;
-        16'h0404: read_word = {21'd0, faults};
-        16'h0408: read_word = pulse_index;
-        16'h040C: read_word = frames_done;
-        16'h0410: read_word = {23'd0, ring_free};
-        16'h0414: read_word = parity_errors;
-        16'h0418: read_word = {16'd0, settings_count};
-        16'h041C: read_word = lane_aligned;
-        16'h0420: read_word = {16'd0, train_count};
-        16'h0500: read_word = {16'd0, parity_limit};
-        16'h0504: read_word = {16'd0, parity_window};
-        16'h0508: read_word = {16'd0, train_dwell};
-        16'h0600: read_word = {spi_busy, 23'd0, spi_received};
-        default:  read_word = rsp_addr[15:8] == 8'h02 ? cond_rdata : 32'd0;
-        endcase
+    wire [32*SOURCES-1:0] sources = {
+        cond_seen,
+        {spi_busy_seen, 23'd0, spi_received_seen},
+        {16'd0, train_dwell},
+        {16'd0, parity_window},
+        {16'd0, parity_limit},
+        {16'd0, train_count_seen},
+        aligned_seen,
+        {16'd0, settings_count},
+        parity_seen,
+        {23'd0, ring_free_seen},
+        frames_done,
+        pulse_index_seen,
+        {21'd0, faults},
+        status_word,
+        {8'd0, watchdog_timeout},
+        {24'd0, fire_width},
+        {16'd0, lambda_settle},
+        {30'd0, wavelengths},
+        {16'd0, pulse_period},
+        element_mask[63:32],
+        element_mask[31:0],
+        {28'd0, out_shift},
+        {28'd0, window},
+        {20'd0, delay_offset},
+        {13'd0, pitch},
+        {30'd0, raw_request, arm},
+        DESIGN_VERSION,
+        DESIGN_ID
+    };
 
-    // Answer one command at a time: the command is taken and written in one
-    // cycle, read back in the next, when cond_rdata has arrived, and held
-    // until the response is taken. A COND write is answered with the value
-    // written, because the table's mirror still returns the old entry in the
-    // cycle after its own write.
+    reg [31:0] read_word;
+    integer n;
+    always @* begin
+        read_word = 32'd0;
+        for (n = 0; n < SOURCES; n = n + 1)
+            read_word = read_word | (sources[32*n +: 32] & {32{source[n]}});
+    end
+
+    // Answer one command at a time
+    // A command is decoded in the cycle after it is taken (step 0) and
+    // written at the end of step 1. The conditioner returns a table entry in
+    // step 2, which is registered, and the answer is formed in step 3. A COND
+    // write is answered with the value written, because the table's mirror
+    // may still return the old entry.
     reg        cond_written = 1'b0;
     reg [31:0] cond_value = 32'd0;
 
     always @(posedge clk)
-        if (accept) begin
-            cond_written <= cmd_rw && is_cond;
-            cond_value   <= {cmd_wdata[31:16], 4'd0, cmd_wdata[11:0]};
+        if (step[0]) begin
+            cond_written <= command_rw && is_cond;
+            cond_value   <= {command_data[31:16], 4'd0, command_data[11:0]};
         end
 
     always @(posedge clk)
         if (rst) begin
             busy      <= 1'b0;
-            reading   <= 1'b0;
+            step      <= 4'd0;
             rsp_valid <= 1'b0;
         end else begin
-            if (accept) begin
-                busy       <= 1'b1;
-                reading    <= 1'b1;
-                rsp_addr   <= cmd_addr;
-                rsp_rw     <= cmd_rw;
+            step <= {step[2:0], accept};
+            if (accept) busy <= 1'b1;
+
+            if (step[0]) begin
+                rsp_addr   <= command_addr;
+                rsp_rw     <= command_rw;
                 rsp_status <= !known ? STATUS_UNKNOWN
-                            : cmd_rw && !writable ? STATUS_READ_ONLY : STATUS_OK;
+                            : command_rw && !writable ? STATUS_READ_ONLY : STATUS_OK;
             end
 
-            if (reading) begin
-                reading   <= 1'b0;
+            if (step[3]) begin
                 rsp_valid <= 1'b1;
                 rsp_data  <= rsp_status == STATUS_UNKNOWN ? 32'd0
                            : cond_written ? cond_value : read_word;

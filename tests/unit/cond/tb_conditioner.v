@@ -100,10 +100,11 @@ module tb_conditioner;
         end
     endtask
 
-    // Read one table entry back
+    // Read one table entry back, two cycles after its index
     task table_check(input [5:0] index);
         begin
             cond_idx <= index;
+            tick;
             tick;
             if (cond_rdata !== readback[index]) begin
                 $display("  entry %0d reads %h, expected %h", index, cond_rdata, readback[index]);
@@ -113,9 +114,11 @@ module tb_conditioner;
     endtask
 
     // Write every entry of one phase
+    // Phase 0 leaves its last write to the cycle before the fire.
     task table_phase(input integer frame, input integer phase);
         begin
-            while (writes[next_write][47:44] == frame && writes[next_write][43:40] == phase) begin
+            while (writes[next_write][47:44] == frame && writes[next_write][43:40] == phase &&
+                   !(phase == 0 && writes[next_write + 1][43:40] != 0)) begin
                 repeat ($unsigned($random(seed)) % 4) tick;
                 table_write(writes[next_write][37:32], writes[next_write][31:0]);
                 if (phase == 0) table_check(writes[next_write][37:32]);
@@ -148,6 +151,14 @@ module tb_conditioner;
     task capture(input integer frame);
         integer wait_cycles, slot;
         begin
+            // Write in the cycle before the fire, which this frame must see
+            if (writes[next_write][47:44] != frame || writes[next_write][43:40] != 0) begin
+                $display("FAIL: golden has no write before the fire of frame %0d", frame);
+                $finish;
+            end
+            table_write(writes[next_write][37:32], writes[next_write][31:0]);
+            next_write = next_write + 1;
+
             // Fire with a table write in the same cycle
             if (writes[next_write][47:44] != frame || writes[next_write][43:40] != 1) begin
                 $display("FAIL: golden has no fire-cycle write for frame %0d", frame);

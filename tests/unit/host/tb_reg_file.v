@@ -65,12 +65,14 @@ module tb_reg_file;
         end
     endtask
 
-    // conditioner table, one cycle read latency
+    // conditioner table, two cycles read latency
     reg [31:0] cond_table [0:63];
+    reg [5:0]  cond_idx_seen = 6'd0;
     integer i;
     initial for (i = 0; i < 64; i = i + 1) cond_table[i] = 32'h40000000;
     always @(posedge clk) begin
-        cond_rdata <= cond_table[cond_idx];
+        cond_idx_seen <= cond_idx;
+        cond_rdata    <= cond_table[cond_idx_seen];
         if (cond_wr)
             cond_table[cond_idx] <= cond_wdata;
     end
@@ -84,16 +86,26 @@ module tb_reg_file;
         resets_seen = resets_seen | reset_request;
     end
 
-    // one command and its response; with_fire fires in the accept cycle
+    // One command and its response
+    // fire_at 0 gives no fire, otherwise the fire comes fire_at - 1 cycles
+    // after the accept cycle. A write takes effect at the end of the second
+    // cycle after it is accepted.
     reg [31:0] got_data;
     reg [7:0]  got_status;
 
-    task command(input rw, input [15:0] addr, input [31:0] data, input with_fire);
+    task command(input rw, input [15:0] addr, input [31:0] data, input integer fire_at);
+        integer wait_cycles;
         begin
             @(negedge clk);
             while (!cmd_ready) @(negedge clk);
             cmd_valid = 1'b1; cmd_rw = rw; cmd_addr = addr; cmd_wdata = data;
-            fire = with_fire;
+            if (fire_at > 0) begin
+                for (wait_cycles = 1; wait_cycles < fire_at; wait_cycles = wait_cycles + 1) begin
+                    @(negedge clk);
+                    cmd_valid = 1'b0;
+                end
+                fire = 1'b1;
+            end
             @(negedge clk);
             cmd_valid = 1'b0;
             fire = 1'b0;
@@ -110,7 +122,7 @@ module tb_reg_file;
 
     task expect_read(input [15:0] addr, input [31:0] value, input [7:0] status);
         begin
-            command(1'b0, addr, 32'hDEADBEEF, 1'b0);
+            command(1'b0, addr, 32'hDEADBEEF, 0);
             if (got_data !== value || got_status !== status) begin
                 $display("  read %h: got %h status %0d, expected %h status %0d",
                          addr, got_data, got_status, value, status);
@@ -121,13 +133,19 @@ module tb_reg_file;
 
     task expect_write(input [15:0] addr, input [31:0] value, input [7:0] status);
         begin
-            command(1'b1, addr, value, 1'b0);
+            command(1'b1, addr, value, 0);
             if (got_status !== status) begin
                 $display("  write %h: status %0d, expected %0d", addr, got_status, status);
                 fail("write status mismatch");
             end
         end
     endtask
+
+    // count table writes that meet a fire
+    integer cond_with_fire = 0;
+    always @(posedge clk)
+        if (fire && cond_wr)
+            cond_with_fire = cond_with_fire + 1;
 
     // frame controller: latch at every fire
     reg [15:0] latched_seq;
@@ -240,32 +258,39 @@ module tb_reg_file;
         $display("tb_reg_file: settings sequence against fires");
         fire_alone;
         expect_frame(16'd1, 19'd255335);
-        command(1'b1, 16'h0100, 32'd250000, 1'b0);
+        command(1'b1, 16'h0100, 32'd250000, 0);
         fire_alone;
         expect_frame(16'd2, 19'd250000);
         fire_alone;
         expect_frame(16'd2, 19'd250000);
 
         // a write in the fire cycle belongs to the next frame
-        command(1'b1, 16'h0100, 32'd260000, 1'b1);
+        command(1'b1, 16'h0100, 32'd260000, 3);
         expect_frame(16'd2, 19'd250000);
         fire_alone;
         expect_frame(16'd3, 19'd260000);
 
-        // a conditioner write counts as well
-        command(1'b1, 16'h0200, 32'h40000010, 1'b0);
+        // a write in the cycle before the fire belongs to this frame
+        command(1'b1, 16'h0100, 32'd270000, 4);
+        expect_frame(16'd4, 19'd270000);
+
+        // a conditioner write counts as well, and reaches the conditioner in its write cycle
+        command(1'b1, 16'h0200, 32'h40000010, 0);
         fire_alone;
-        expect_frame(16'd4, 19'd260000);
-        command(1'b1, 16'h0200, 32'h40000020, 1'b1);
-        expect_frame(16'd4, 19'd260000);
+        expect_frame(16'd5, 19'd270000);
+        command(1'b1, 16'h0200, 32'h40000020, 3);
+        expect_frame(16'd5, 19'd270000);
+        if (cond_with_fire != 1) fail("COND write not in the write cycle");
         fire_alone;
-        expect_frame(16'd5, 19'd260000);
-        expect_read(16'h0418, 32'd5, 0);
+        expect_frame(16'd6, 19'd270000);
+        command(1'b1, 16'h0200, 32'h40000030, 4);
+        expect_frame(16'd7, 19'd270000);
+        expect_read(16'h0418, 32'd7, 0);
 
         // a non-frame write does not count
-        command(1'b1, 16'h0300, 32'd45000, 1'b0);
+        command(1'b1, 16'h0300, 32'd45000, 0);
         fire_alone;
-        expect_frame(16'd5, 19'd260000);
+        expect_frame(16'd7, 19'd270000);
 
         $display("tb_reg_file: core reset");
         @(negedge clk) rst = 1'b1;
