@@ -23,7 +23,10 @@ a per-lane bit offset (0 to 23), one word every six ``sclk`` cycles.
 
 A lane's word boundary is set by its own offset, so each lane takes its
 word at its own ``sclk`` phase. All 17 words are then delivered together
-on one strobe, placed two cycles ahead of the frame lane's own phase.
+on one strobe, placed two cycles ahead of the frame lane's own phase. Each
+lane holds its delivered word and its parity in its own register, loaded
+by its own copy of the strobe, so the 384 data bits never share one
+enable.
 Every lane whose boundary lies between 8 bits before and 11 bits after the
 frame lane's therefore delivers the word of the same sample, which covers
 the interface's skew limit of one bit with room to spare.
@@ -48,10 +51,21 @@ core through another ``sync_word`` as ``fire_info_valid``, ``fire_nf`` and
 ``fire_phase``.
 
 Each side then writes the 512 words from counter ``n_s`` into its
-dual-clock FIFO, 16 deep, each with its index. A side that is already
+capture FIFO, 16 deep, each with its index. A side that is already
 capturing ignores a new start. If the FIFO refuses a word, the capture
 stops at that word, and the core's capture deadline marks the frame
-invalid. In simulation the latching edge for ``(n_f, p)`` comes 67.7 ns
+invalid.
+
+The capture FIFO is built from four ``cdc_fifo`` slices of four lanes
+each, and the first slice also carries the index. The write is decided one
+cycle before it happens, from the ready flags of all four slices, and each
+slice registers its own copy of the decision. All slices therefore take a
+word or none does. Because the ready flags are one cycle old, a slice that
+enters its reset hold in that cycle can refuse a word that the others
+take. This happens only at a reset of either side of the FIFO, and every
+slice then clears both its pointers before it leaves the hold, so the
+extra word is never read. The core side offers a word only when all four
+slices hold one and takes it from all four together. In simulation the latching edge for ``(n_f, p)`` comes 67.7 ns
 plus ``p`` sclk cycles after the first bit of word ``n_f`` reaches the
 pads. The frame offset register absorbs this latency.
 
@@ -113,12 +127,20 @@ side, whatever it was doing. The sequence is:
    the centre of its run.
 5. Up to 24 times, each lane whose word is not ``24'hFFF000`` slips its
    boundary one bit later, and waits two words.
-6. ``trained`` is set when every lane found an eye and the pattern, and the
-   word strobe is placed from the frame lane's phase.
+6. Two words after the last check, ``trained`` is set when every lane
+   found an eye and the pattern, and the word strobe is placed from the
+   frame lane's phase.
 
 At the default dwell of 64 words a training takes 128 x 67 words plus the
 centring and slipping, about 0.44 ms. At the largest dwell of 255 words it
 takes 1.7 ms.
+
+The sequencer runs one ``sclk`` cycle ahead of the word strobe, and every
+lane registers its own copy of each training control and of the strobe
+setting. A lane therefore acts on every control on the cycle at which a
+direct connection would have, and it checks the same words. Each lane also
+keeps its own copy of the six-cycle word timer. The copies are never reset
+and start from the same value, so they stay in step with the side's timer.
 
 Training controller
 -------------------
@@ -191,10 +213,19 @@ Resets
 The side reset from the reset controller is asynchronous and is released
 through ``reset_sync`` on ``sclk``. While it is held, the capture FIFO
 holds both its ports (nothing is written or offered) and the side reports
-untrained, so ``link_train`` retrains both sides after it. The CLKDIVF is
-never reset. A side reset therefore never stops ``sclk``, which the clock
-monitor would otherwise take for a lost clock, and whose return would
-reset the side again.
+untrained, so ``link_train`` retrains both sides after it.
+
+Inside the side, the released reset drives only further ``reset_sync``
+stages, one in every lane, every FIFO slice, the training sequencer, the
+parity monitor, the capture control, the settings crossing and the other
+crossings. Each copy asserts with the side reset and releases two
+``sclk`` cycles after it, all on the same edge, to avoid one reset net
+that reaches every flip-flop of the side. A ``train_start`` or ``fire``
+that arrives in those two cycles is dropped, as one during the reset is.
+
+The CLKDIVF is never reset. A side reset therefore never stops ``sclk``,
+which the clock monitor would otherwise take for a lost clock, and whose
+return would reset the side again.
 
 The ECLKSYNCB ``STOP`` and the CLKDIVF ``RST`` are not used for the
 start-up synchronization that Lattice recommends for several dividers,
@@ -232,13 +263,16 @@ Measured figures
 ----------------
 
 Synthesis uses ``synth_ecp5 -nowidelut``. Each side also uses 17 DELAYF,
-17 IDDRX2F, one ECLKSYNCB and one CLKDIVF.
+17 IDDRX2F, one ECLKSYNCB and one CLKDIVF. The ``lane_side`` rows come
+from the out-of-context synthesis of ``time_side.sh``, which keeps the
+hierarchy as the full flow does, and they include the 102 flip-flops of
+the I/O stand-ins. The other rows come from the full synthesis.
 
 =================  ====  =====  ===========  ========  ====  ======
 Unit               LUT4  CCU2C  DPR16X4 RAM  FF        EBR   MULT18
 =================  ====  =====  ===========  ========  ====  ======
-``lane_side`` L    2866  515    99           3958      0     0
-``lane_side`` R    2876  508    99           3926      0     0
+``lane_side`` L    3305  543    99           4924      0     0
+``lane_side`` R    3297  536    99           4921      0     0
 ``link_train``     144   43     0            121       0     0
 ``clock_monitor``  69    31     0            125       0     0
 =================  ====  =====  ===========  ========  ====  ======
@@ -247,24 +281,33 @@ Out-of-context timing uses ``nextpnr-ecp5 --85k --package CABGA381
 --speed 8 --out-of-context --placer static``. Because the I/O primitives
 cannot be placed out of context, ``lane_side`` is timed with the stand-ins
 of ``tests/unit/link/placement/ooc_stubs.v`` (the DELAYF becomes a wire,
-the IDDRX2F four flip-flops on ``sclk``).
+the IDDRX2F four flip-flops on ``sclk``). Run
+``sh tests/unit/link/placement/time_side.sh SIDE`` for one side.
 
 =================  =============  =========  ==========================================
 Unit               Clock          Target     Fmax
 =================  =============  =========  ==========================================
-``lane_side`` L    ``sclk``       160 MHz    149.5 MHz, fails the target
-``lane_side`` L    ``clk_core``   160 MHz    216.0 MHz
+``lane_side`` L    ``sclk``       160 MHz    183.6 MHz
+``lane_side`` L    ``clk_core``   160 MHz    182.7 MHz
+``lane_side`` R    ``sclk``       160 MHz    190.7 MHz
+``lane_side`` R    ``clk_core``   160 MHz    189.8 MHz
 ``link_train``     ``clk_core``   120 MHz    209.8 MHz
 ``clock_monitor``  ``clk_ref``    120 MHz    141.5 MHz
 ``clock_monitor``  ``sclk``       120 MHz    338.2 MHz (slower side)
 =================  =============  =========  ==========================================
 
-The ``sclk`` limit is the write side of the capture FIFO. Its full flag is
-decoded from the Gray pointer, subtracted and compared in one cycle, and
-then enables the writes of all 99 LUT RAMs. The side is about 1.5 times the
-architecture's estimate of 2,550 LUTs a side. The largest parts are the
-384-bit word register with its descrambler and the per-lane eye search
-(two 24-bit words and their comparators for each of 17 lanes).
+Out of context, the ``sclk`` limit of both sides lies in the central
+logic: the start compare that feeds the write decision on the left, and
+the dwell count compare of the sequencer on the right. These figures
+cannot show the spread of the lanes on the die. Every net between the
+central logic and a lane therefore runs from one flip-flop to another with
+no logic on the way, and every enable and reset inside a lane comes from
+the lane's own flip-flops.
+
+The side is about 1.3 times the architecture's estimate of 2,550 LUTs a
+side. The largest parts are the per-lane eye search (two 24-bit words and
+their comparators for each of 17 lanes), the lanes' own copies of the
+controls and of the delivered word, and the descrambler.
 
 Tests
 -----
@@ -281,8 +324,11 @@ samples, the fire latch at 36 fire times across all six phases (the offset
 of the latching edge from word ``n_f`` must stay within one ``sclk``
 cycle), the quiet lane slipped one bit late and then one bit early (the
 fault is flagged, firing stops, both sides retrain exactly once and do not
-train again for 100 us), a stopped right clock and its return, and a left
-side reset in mid-capture. It runs in Verilator only, because Icarus does
+train again for 100 us), a stopped right clock and its return, a left
+side reset in mid-capture, and two right lanes moved six bits late and
+six bits early (flagged, retrained once, and captured without error). On
+every core cycle it also checks that the four FIFO slices of each side
+offer their words together and keep equal read pointers. It runs in Verilator only, because Icarus does
 not accept the CDC library's FIFO as written.
 
 ``tb_clock_monitor`` checks presence at 120 MHz, absence of a stopped, a

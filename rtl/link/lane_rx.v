@@ -13,13 +13,14 @@ module lane_rx #(
     input  wire        centre_move,
     input  wire [6:0]  centre_count,
 
-    // word boundary
-    input  wire [2:0]  timer,
+    // word boundary and delivery
     input  wire        align_clear,
     input  wire        align_check,
+    input  wire [2:0]  strobe_lead,
     output reg  [23:0] word = 24'd0,
     output reg  [2:0]  phase = 3'd0,
-    output reg         aligned = 1'b0,
+    output reg  [23:0] held = 24'd0,
+    output reg         held_parity = 1'b0,
 
     // eye search
     input  wire        eye_clear,
@@ -27,8 +28,54 @@ module lane_rx #(
     input  wire        dwell_check,
     input  wire        tap_end,
     input  wire [6:0]  tap,
-    output reg         eye_found = 1'b0
+    output reg         aligned = 1'b0,
+    output reg         eye_found = 1'b0,
+    output reg         lane_ready = 1'b0
 );
+    // local reset
+    wire reset;
+    reset_sync lane_reset (.clk(sclk), .rst_in(rst), .rst_out(reset));
+
+    // register the training controls at the lane
+    // The side's sequencer issues every control one cycle early, so these
+    // copies reach the lane logic on the same cycle as a direct connection
+    // would. They carry no reset because the sequencer holds its reset
+    // values while the side is in reset.
+    reg       load_n = 1'b0;
+    reg       sweep_step = 1'b0;
+    reg       centre_step = 1'b0;
+    reg [6:0] centre_position = 7'd0;
+    reg       boundary_clear = 1'b1;
+    reg       boundary_check = 1'b0;
+    reg [2:0] lead = 3'd5;
+    reg       search_clear = 1'b1;
+    reg       first_word = 1'b0;
+    reg       check_word = 1'b0;
+    reg       tap_done = 1'b0;
+    reg [6:0] tap_position = 7'd0;
+
+    always @(posedge sclk) begin
+        load_n          <= delay_loadn;
+        sweep_step      <= sweep_move;
+        centre_step     <= centre_move;
+        centre_position <= centre_count;
+        boundary_clear  <= align_clear;
+        boundary_check  <= align_check;
+        lead            <= strobe_lead;
+        search_clear    <= eye_clear;
+        first_word      <= dwell_first;
+        check_word      <= dwell_check;
+        tap_done        <= tap_end;
+        tap_position    <= tap;
+    end
+
+    // count six sclk cycles a word
+    // This copy of the side's word timer is never reset and starts from the
+    // same value, so it stays in step with the side's own timer.
+    reg [2:0] timer = 3'd0;
+    always @(posedge sclk)
+        timer <= (timer == 3'd5) ? 3'd0 : timer + 3'd1;
+
     // delay and deserialize
     wire       delayed;
     wire       limit_flag;
@@ -36,7 +83,7 @@ module lane_rx #(
     reg        move = 1'b0;
 
     DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) delay (
-        .A(pad), .LOADN(delay_loadn), .MOVE(move), .DIRECTION(1'b0), .Z(delayed), .CFLAG(limit_flag)
+        .A(pad), .LOADN(load_n), .MOVE(move), .DIRECTION(1'b0), .Z(delayed), .CFLAG(limit_flag)
     );
 
     IDDRX2F deserializer (
@@ -65,21 +112,35 @@ module lane_rx #(
     end
 
     // take the word at this lane's own phase
+    reg pattern_match = 1'b0;
     always @(posedge sclk)
-        if (timer == phase) word <= shifter;
+        if (timer == phase) begin
+            word          <= shifter;
+            pattern_match <= shifter == PATTERN;
+        end
+
+    // deliver the word on the side's strobe
+    reg deliver = 1'b0;
+    always @(posedge sclk) begin
+        deliver <= timer == lead;
+        if (deliver) begin
+            held        <= word;
+            held_parity <= ^word;
+        end
+    end
 
     // slip one bit later on a mismatch
-    always @(posedge sclk or posedge rst)
-        if (rst) begin
+    always @(posedge sclk or posedge reset)
+        if (reset) begin
             bit_offset <= 2'd0;
             phase      <= 3'd0;
             aligned    <= 1'b0;
-        end else if (align_clear) begin
+        end else if (boundary_clear) begin
             bit_offset <= 2'd0;
             phase      <= 3'd0;
             aligned    <= 1'b0;
-        end else if (align_check && !aligned) begin
-            if (word == PATTERN) begin
+        end else if (boundary_check && !aligned) begin
+            if (pattern_match) begin
                 aligned <= 1'b1;
             end else begin
                 bit_offset <= bit_offset + 2'd1;
@@ -110,35 +171,35 @@ module lane_rx #(
         if (!dirty && run_length != 8'd0 && same_word) begin
             next_length = run_length + 8'd1;
         end else if (!dirty) begin
-            next_start  = tap;
+            next_start  = tap_position;
             next_length = 8'd1;
         end
     end
 
     // extend the run, then compare it with the best one a cycle later
-    always @(posedge sclk or posedge rst)
-        if (rst) begin
+    always @(posedge sclk or posedge reset)
+        if (reset) begin
             dirty       <= 1'b0;
             run_length  <= 8'd0;
             run_done    <= 1'b0;
             best_length <= 8'd0;
             eye_found   <= 1'b0;
-        end else if (eye_clear) begin
+        end else if (search_clear) begin
             dirty       <= 1'b0;
             run_length  <= 8'd0;
             run_done    <= 1'b0;
             best_length <= 8'd0;
             eye_found   <= 1'b0;
         end else begin
-            if (dwell_first) begin
+            if (first_word) begin
                 reference <= word;
                 dirty     <= 1'b0;
-            end else if (dwell_check && word != reference) begin
+            end else if (check_word && word != reference) begin
                 dirty <= 1'b1;
             end
 
-            run_done <= tap_end;
-            if (tap_end) begin
+            run_done <= tap_done;
+            if (tap_done) begin
                 last_reference <= reference;
                 run_start      <= next_start;
                 run_length     <= next_length;
@@ -153,12 +214,17 @@ module lane_rx #(
             eye_found <= best_length >= 8'd8;
         end
 
+    // report the lane as usable
+    always @(posedge sclk or posedge reset)
+        if (reset) lane_ready <= 1'b0;
+        else       lane_ready <= aligned && eye_found;
+
     // step the delay to the centre of the best run
     reg [7:0] target = 8'd0;
     always @(posedge sclk)
         target <= {1'b0, best_start} + {1'b0, best_length[7:1]};
 
     always @(posedge sclk)
-        move <= sweep_move || (centre_move && {1'b0, centre_count} < target);
+        move <= sweep_step || (centre_step && {1'b0, centre_position} < target);
     wire unused = &{window[0], limit_flag, 1'b0};
 endmodule

@@ -66,21 +66,29 @@ module lane_side #(
     ECLKSYNCB edge_sync (.ECLKI(pad_clk), .STOP(1'b0), .ECLKO(eclk));
     CLKDIVF #(.DIV("2.0")) divider (.CLKI(eclk), .RST(1'b0), .ALIGNWD(1'b0), .CDIVX(sclk));
 
-    // The CDC library samples its resets both synchronously and
-    // asynchronously, so both uses of these resets are intended.
-    /* verilator lint_off SYNCASYNCNET */
     wire srst;
-    /* verilator lint_on SYNCASYNCNET */
     reset_sync side_reset (.clk(sclk), .rst_in(rst), .rst_out(srst));
     assign sclk_rst = srst;
+
+    // copy the side reset for each group of loads
+    // Every copy asserts with srst and releases on the same edge, two
+    // cycles after it, so the groups leave reset together.
+    wire train_reset;
+    wire crossing_reset;
+    wire config_reset;
+    wire monitor_reset;
+    wire capture_reset;
+    reset_sync train_reset_copy (.clk(sclk), .rst_in(srst), .rst_out(train_reset));
+    reset_sync config_reset_copy (.clk(sclk), .rst_in(srst), .rst_out(config_reset));
+    reset_sync monitor_reset_copy (.clk(sclk), .rst_in(srst), .rst_out(monitor_reset));
+    reset_sync capture_reset_copy (.clk(sclk), .rst_in(srst), .rst_out(capture_reset));
+    reset_sync crossing_reset_copy (.clk(sclk), .rst_in(srst), .rst_out(crossing_reset));
 
     // cross the settings and commands in
     wire        config_busy;
     wire        error_busy;
     wire        fire_busy;
     wire        start_busy;
-    wire        fifo_write_hold;
-    wire        fifo_read_hold;
     wire        config_valid;
     wire [31:0] config_word;
     reg  [7:0]  limit = 8'd4;
@@ -91,7 +99,7 @@ module lane_side #(
     sync_word #(.WIDTH(32)) config_sync (
         .src_clk(clk_core), .src_rst(rst_core), .src_valid(1'b1),
         .src_data({parity_limit, parity_window, train_dwell}), .src_busy(config_busy),
-        .dst_clk(sclk), .dst_rst(srst), .dst_valid(config_valid), .dst_data(config_word)
+        .dst_clk(sclk), .dst_rst(config_reset), .dst_valid(config_valid), .dst_data(config_word)
     );
 
     always @(posedge sclk)
@@ -103,20 +111,32 @@ module lane_side #(
 
     sync_pulse train_sync (
         .src_clk(clk_core), .src_rst(rst_core), .src_pulse(train_start),
-        .dst_clk(sclk), .dst_rst(srst), .dst_pulse(train_request)
+        .dst_clk(sclk), .dst_rst(crossing_reset), .dst_pulse(train_request)
     );
 
-    sync_bit monitor_sync (.clk(sclk), .rst(srst), .d(monitor_enable), .q(monitor_level));
+    sync_bit monitor_sync (.clk(sclk), .rst(monitor_reset), .d(monitor_enable), .q(monitor_level));
 
     // count six sclk cycles a word
+    // Every lane keeps its own copy of this timer. The strobe is registered
+    // from a compare one cycle ahead, with the same delayed copy of the
+    // strobe setting that the lanes use, so it is true on exactly the
+    // cycles at which the lanes deliver their words.
     reg  [2:0] timer = 3'd0;
-    reg  [2:0] strobe_phase = 3'd0;
-    wire       strobe = timer == strobe_phase;
+    reg  [2:0] strobe_lead = 3'd5;
+    reg  [2:0] lead_copy = 3'd5;
+    reg        strobe = 1'b0;
+    wire       strobe_early = timer == lead_copy;
 
-    always @(posedge sclk)
-        timer <= (timer == 3'd5) ? 3'd0 : timer + 3'd1;
+    always @(posedge sclk) begin
+        timer     <= (timer == 3'd5) ? 3'd0 : timer + 3'd1;
+        lead_copy <= strobe_lead;
+        strobe    <= strobe_early;
+    end
 
     // training controls shared by all lanes
+    // The sequencer runs one cycle ahead of the strobe and every lane
+    // registers its own copy of these, so no control net spans the side
+    // combinationally.
     reg        delay_loadn = 1'b0;
     reg        sweep_move = 1'b0;
     reg        centre_move = 1'b0;
@@ -132,9 +152,12 @@ module lane_side #(
     // receive the 16 data lanes and the frame lane
     wire [16:0] pads = {pad_frame, pad_data};
     wire [23:0] words [0:16];
+    wire [23:0] held [0:16];
     wire [2:0]  phases [0:16];
+    wire [16:0] held_parity;
     wire [16:0] lane_aligned_raw;
     wire [16:0] eye_found;
+    wire [16:0] lane_ready;
 
     genvar k;
     generate
@@ -143,13 +166,18 @@ module lane_side #(
                 .sclk(sclk), .eclk(eclk), .rst(srst), .pad(pads[k]),
                 .delay_loadn(delay_loadn), .sweep_move(sweep_move),
                 .centre_move(centre_move), .centre_count(centre_count),
-                .timer(timer), .align_clear(align_clear), .align_check(align_check),
-                .word(words[k]), .phase(phases[k]), .aligned(lane_aligned_raw[k]),
+                .align_clear(align_clear), .align_check(align_check), .strobe_lead(strobe_lead),
+                .word(words[k]), .phase(phases[k]), .held(held[k]), .held_parity(held_parity[k]),
                 .eye_clear(eye_clear), .dwell_first(dwell_first), .dwell_check(dwell_check),
-                .tap_end(tap_end), .tap(tap), .eye_found(eye_found[k])
+                .tap_end(tap_end), .tap(tap), .aligned(lane_aligned_raw[k]), .eye_found(eye_found[k]),
+                .lane_ready(lane_ready[k])
             );
         end
     endgenerate
+
+    // collect the lane results
+    reg all_ready = 1'b0;
+    always @(posedge sclk) all_ready <= &lane_ready;
 
     // training sequence
     localparam S_IDLE         = 4'd0;
@@ -164,15 +192,16 @@ module lane_side #(
     localparam S_CENTRE_LOW   = 4'd9;
     localparam S_SLIP_SETTLE  = 4'd10;
     localparam S_SLIP_CHECK   = 4'd11;
-    localparam S_DONE         = 4'd12;
+    localparam S_RESULT       = 4'd12;
+    localparam S_DONE         = 4'd13;
 
     reg [3:0] state = S_IDLE;
     reg [9:0] word_count = 10'd0;
     reg [4:0] slip_count = 5'd0;
     reg       trained_sclk = 1'b0;
 
-    always @(posedge sclk or posedge srst)
-        if (srst) begin
+    always @(posedge sclk or posedge train_reset)
+        if (train_reset) begin
             state        <= S_IDLE;
             delay_loadn  <= 1'b0;
             trained_sclk <= 1'b0;
@@ -184,7 +213,7 @@ module lane_side #(
             dwell_first  <= 1'b0;
             dwell_check  <= 1'b0;
             tap_end      <= 1'b0;
-            strobe_phase <= 3'd0;
+            strobe_lead  <= 3'd5;
         end else begin
             sweep_move  <= 1'b0;
             centre_move <= 1'b0;
@@ -208,9 +237,9 @@ module lane_side #(
                 case (state)
                     S_IDLE: delay_loadn <= 1'b1;
 
-                    // hold every delay at tap 0 for one word
+                    // hold every delay at tap 0 until the next word
                     S_LOAD:
-                        if (strobe) begin
+                        if (strobe_early) begin
                             delay_loadn <= 1'b1;
                             word_count  <= 10'd0;
                             state       <= S_SETTLE;
@@ -218,7 +247,7 @@ module lane_side #(
 
                     // skip two words taken before the delay changed
                     S_SETTLE:
-                        if (strobe) begin
+                        if (strobe_early) begin
                             if (word_count == 10'd1) begin
                                 word_count <= 10'd0;
                                 state      <= S_DWELL;
@@ -229,7 +258,7 @@ module lane_side #(
 
                     // check every word of the dwell against the first
                     S_DWELL:
-                        if (strobe) begin
+                        if (strobe_early) begin
                             dwell_first <= word_count == 10'd0;
                             dwell_check <= word_count != 10'd0;
                             if (word_count == {2'd0, dwell} - 10'd1) state <= S_TAP_END;
@@ -256,7 +285,7 @@ module lane_side #(
                     S_CENTRE_LOAD: begin
                         delay_loadn  <= 1'b0;
                         centre_count <= 7'd0;
-                        if (strobe) state <= S_CENTRE;
+                        if (strobe_early) state <= S_CENTRE;
                     end
 
                     S_CENTRE: begin
@@ -278,7 +307,7 @@ module lane_side #(
 
                     // slip each lane until it sees the pattern
                     S_SLIP_SETTLE:
-                        if (strobe) begin
+                        if (strobe_early) begin
                             if (word_count == 10'd2) begin
                                 word_count <= 10'd0;
                                 state      <= S_SLIP_CHECK;
@@ -290,15 +319,22 @@ module lane_side #(
                     S_SLIP_CHECK: begin
                         align_check <= 1'b1;
                         slip_count  <= slip_count + 5'd1;
-                        state       <= (slip_count == 5'd24) ? S_DONE : S_SLIP_SETTLE;
+                        state       <= (slip_count == 5'd24) ? S_RESULT : S_SLIP_SETTLE;
                     end
+
+                    // wait two words for the last check to reach all_ready
+                    S_RESULT:
+                        if (strobe_early) begin
+                            if (word_count == 10'd1) state <= S_DONE;
+                            word_count <= word_count + 10'd1;
+                        end
 
                     // deliver all lanes two cycles before the frame lane's
                     // own capture, so lanes a nibble either side still
                     // fall into the same word
                     S_DONE: begin
-                        trained_sclk <= &(lane_aligned_raw & eye_found);
-                        strobe_phase <= (phases[16] >= 3'd2) ? phases[16] - 3'd2 : phases[16] + 3'd4;
+                        trained_sclk <= all_ready;
+                        strobe_lead  <= (phases[16] >= 3'd3) ? phases[16] - 3'd3 : phases[16] + 3'd3;
                         state        <= S_IDLE;
                     end
 
@@ -307,22 +343,26 @@ module lane_side #(
             end
         end
 
-    // register the words of one strobe
-    reg  [383:0] data_word = 384'd0;
+    // take the frame word on the strobe
+    // The data lanes hold their own words on the same strobe, so only the
+    // frame lane's fields load from this strobe here.
     reg  [7:0]   frame_count = 8'd0;
-    reg  [15:0]  frame_parity = 16'd0;
     reg          word_a = 1'b0;
     reg  [7:0]   receive_count = 8'd0;
     reg  [2:0]   word_cycle = 3'd0;
+    wire [15:0]  frame_parity = held[16][15:0];
+    wire [383:0] data_word;
 
-    integer lane;
+    generate
+        for (k = 0; k < 16; k = k + 1) begin : gen_data
+            assign data_word[24*k +: 24] = held[k];
+        end
+    endgenerate
+
     always @(posedge sclk) begin
         word_a <= strobe;
         if (strobe) begin
-            for (lane = 0; lane < 16; lane = lane + 1)
-                data_word[24*lane +: 24] <= words[lane];
             frame_count   <= words[16][23:16];
-            frame_parity  <= words[16][15:0];
             receive_count <= words[16][23:16] + 8'd1;
             word_cycle    <= 3'd0;
         end else if (word_cycle != 3'd5) begin
@@ -335,16 +375,9 @@ module lane_side #(
     reg  [7:0]  previous_count = 8'd0;
     reg  [16:0] word_error = 17'd0;
     reg         word_b = 1'b0;
-    wire [15:0] received_parity;
 
-    generate
-        for (k = 0; k < 16; k = k + 1) begin : gen_parity
-            assign received_parity[k] = ^data_word[24*k +: 24];
-        end
-    endgenerate
-
-    always @(posedge sclk or posedge srst)
-        if (srst) begin
+    always @(posedge sclk or posedge monitor_reset)
+        if (monitor_reset) begin
             word_b           <= 1'b0;
             word_error       <= 17'd0;
         end else begin
@@ -352,7 +385,7 @@ module lane_side #(
             if (word_a) begin
                 scrambler        <= (frame_count == 8'd0) ? SEED : scrambler_step(scrambler);
                 previous_count   <= frame_count;
-                word_error       <= {frame_count != previous_count + 8'd1, received_parity ^ frame_parity};
+                word_error       <= {frame_count != previous_count + 8'd1, held_parity[15:0] ^ frame_parity};
             end
         end
 
@@ -365,39 +398,43 @@ module lane_side #(
     reg  [7:0]  error_count [0:16];
     reg  [16:0] misaligned = 17'd0;
     reg  [15:0] error_total = 16'd0;
-    reg  [4:0]  error_sum;
 
-    integer m;
-    always @(*) begin
-        error_sum = 5'd0;
-        for (m = 0; m < 16; m = m + 1)
-            error_sum = error_sum + {4'd0, word_error[m]};
+    // add up the lane errors of a word in two steps
+    reg  [2:0]  error_quarter [0:3];
+    reg  [4:0]  error_sum_held = 5'd0;
+    integer q;
+    always @(posedge sclk) begin
+        for (q = 0; q < 4; q = q + 1)
+            error_quarter[q] <= {2'd0, word_error[4*q]} + {2'd0, word_error[4*q+1]} +
+                                {2'd0, word_error[4*q+2]} + {2'd0, word_error[4*q+3]};
+        error_sum_held <= {2'd0, error_quarter[0]} + {2'd0, error_quarter[1]} +
+                          {2'd0, error_quarter[2]} + {2'd0, error_quarter[3]};
     end
 
     // flag the lanes at their limit a cycle ahead of the next word
     reg  [16:0] at_limit = 17'd0;
-    reg  [4:0]  error_sum_held = 5'd0;
+    reg         sum_next = 1'b0;
     reg         sum_valid = 1'b0;
     integer e;
-    always @(posedge sclk) begin
+    always @(posedge sclk)
         for (e = 0; e < 17; e = e + 1)
             at_limit[e] <= error_count[e] >= limit;
-        error_sum_held <= error_sum;
-    end
 
     integer n;
-    always @(posedge sclk or posedge srst)
-        if (srst) begin
+    always @(posedge sclk or posedge monitor_reset)
+        if (monitor_reset) begin
             monitor_on    <= 1'b0;
             monitor_armed <= 1'b0;
             misaligned    <= 17'd0;
             window_count  <= 16'd0;
             window_end    <= 1'b0;
+            sum_next      <= 1'b0;
             sum_valid     <= 1'b0;
             error_total   <= 16'd0;
             for (n = 0; n < 17; n = n + 1) error_count[n] <= 8'd0;
         end else begin
-            sum_valid <= monitor_on && word_b;
+            sum_next  <= monitor_on && word_b;
+            sum_valid <= sum_next;
 
             if (train_request || !(monitor_level && trained_sclk)) begin
                 monitor_on    <= 1'b0;
@@ -426,7 +463,7 @@ module lane_side #(
                 end
             end
 
-            // add the errors of the previous word
+            // add the errors of an earlier word
             if (sum_valid)
                 error_total <= ({1'b0, error_total} + {12'd0, error_sum_held} > 17'hFFFF) ?
                                16'hFFFF : error_total + {11'd0, error_sum_held};
@@ -450,7 +487,7 @@ module lane_side #(
         if (SIDE == 0) begin : gen_fire
             sync_pulse fire_sync (
                 .src_clk(clk_core), .src_rst(rst_core), .src_pulse(fire),
-                .dst_clk(sclk), .dst_rst(srst), .dst_pulse(fire_sclk)
+                .dst_clk(sclk), .dst_rst(crossing_reset), .dst_pulse(fire_sclk)
             );
             assign peer_valid = 1'b0;
             assign peer_count = 8'd0;
@@ -460,13 +497,13 @@ module lane_side #(
             sync_word #(.WIDTH(8)) start_sync (
                 .src_clk(peer_sclk), .src_rst(peer_rst), .src_valid(peer_start_valid),
                 .src_data(peer_start_count), .src_busy(start_busy),
-                .dst_clk(sclk), .dst_rst(srst), .dst_valid(peer_valid), .dst_data(peer_count)
+                .dst_clk(sclk), .dst_rst(crossing_reset), .dst_valid(peer_valid), .dst_data(peer_count)
             );
         end
     endgenerate
 
-    always @(posedge sclk or posedge srst)
-        if (srst) begin
+    always @(posedge sclk or posedge capture_reset)
+        if (capture_reset) begin
             fire_latched <= 1'b0;
             start_valid  <= 1'b0;
         end else begin
@@ -480,15 +517,28 @@ module lane_side #(
         end
 
     // capture 512 words from the start counter
-    wire       fifo_ready;
-    wire [4:0] unused_level;
-    wire       fifo_write = capture_running && word_b;
+    // The write is decided a cycle ahead from the ready of every slice, and
+    // each slice registers its own request, so all slices take a word or
+    // none does and no ready flag reaches a write enable in the same cycle.
+    localparam SLICES = 4;
+    wire [SLICES-1:0] slice_ready;
+    wire [SLICES-1:0] slice_valid;
+    wire              start_now = capture_armed && word_a && frame_count == capture_start;
+    wire              write_wanted = word_a && (capture_running || start_now);
+    wire              fifo_space = &slice_ready;
+    reg               fifo_write = 1'b0;
+    reg               fifo_refused = 1'b0;
 
-    always @(posedge sclk or posedge srst)
-        if (srst) begin
+    always @(posedge sclk or posedge capture_reset)
+        if (capture_reset) begin
             capture_armed   <= 1'b0;
             capture_running <= 1'b0;
+            fifo_write      <= 1'b0;
+            fifo_refused    <= 1'b0;
         end else begin
+            fifo_write   <= write_wanted && fifo_space;
+            fifo_refused <= write_wanted && !fifo_space;
+
             if (fire_sclk) begin
                 capture_armed <= !capture_running;
                 capture_start <= receive_count + 8'd4;
@@ -497,20 +547,21 @@ module lane_side #(
                 capture_start <= peer_count;
             end
 
-            if (capture_armed && word_a && frame_count == capture_start) begin
+            if (start_now) begin
                 capture_armed   <= 1'b0;
                 capture_running <= 1'b1;
                 capture_index   <= 9'd0;
             end
 
-            // stop at word 511, or when the FIFO refuses a word
+            // stop after word 511, or at the word that found no room
             if (fifo_write) begin
                 capture_index <= capture_index + 9'd1;
-                if (capture_index == 9'd511 || !fifo_ready) capture_running <= 1'b0;
+                if (capture_index == 9'd511) capture_running <= 1'b0;
             end
+            if (fifo_refused) capture_running <= 1'b0;
         end
 
-    // descramble into the FIFO
+    // descramble into the FIFO slices, four lanes each
     reg [383:0] descrambled;
     integer d;
     always @(*)
@@ -525,13 +576,28 @@ module lane_side #(
         end
     endfunction
 
-    cdc_fifo #(.WIDTH(393), .DEPTH_LOG2(4)) capture_fifo (
-        .wr_clk(sclk), .wr_rst(srst), .wr_valid(fifo_write),
-        .wr_data({capture_index, descrambled}), .wr_ready(fifo_ready), .wr_hold(fifo_write_hold),
-        .wr_level(unused_level),
-        .rd_clk(clk_core), .rd_rst(rst_core), .rd_valid(cap_valid),
-        .rd_data({cap_index, cap_data}), .rd_ready(cap_ready), .rd_hold(fifo_read_hold)
+    wire slices_valid = &slice_valid;
+    wire slices_taken = cap_ready && slices_valid;
+
+    capture_slice #(.WIDTH(105)) first_slice (
+        .sclk(sclk), .rst(srst), .write_next(write_wanted && fifo_space),
+        .write_data({capture_index, descrambled[95:0]}), .write_ready(slice_ready[0]),
+        .clk_core(clk_core), .rst_core(rst_core), .read_valid(slice_valid[0]),
+        .read_data({cap_index, cap_data[95:0]}), .read_ready(slices_taken)
     );
+
+    generate
+        for (k = 1; k < SLICES; k = k + 1) begin : gen_slice
+            capture_slice #(.WIDTH(96)) slice (
+                .sclk(sclk), .rst(srst), .write_next(write_wanted && fifo_space),
+                .write_data(descrambled[96*k +: 96]), .write_ready(slice_ready[k]),
+                .clk_core(clk_core), .rst_core(rst_core), .read_valid(slice_valid[k]),
+                .read_data(cap_data[96*k +: 96]), .read_ready(slices_taken)
+            );
+        end
+    endgenerate
+
+    assign cap_valid = slices_valid;
 
     // report status to the core
     sync_bit #(.WIDTH(18)) status_sync (
@@ -543,7 +609,7 @@ module lane_side #(
     wire        error_update;
     wire [15:0] error_word;
     sync_word #(.WIDTH(16)) error_sync (
-        .src_clk(sclk), .src_rst(srst), .src_valid(1'b1), .src_data(error_total), .src_busy(error_busy),
+        .src_clk(sclk), .src_rst(crossing_reset), .src_valid(1'b1), .src_data(error_total), .src_busy(error_busy),
         .dst_clk(clk_core), .dst_rst(rst_core), .dst_valid(error_update), .dst_data(error_word)
     );
 
@@ -554,12 +620,12 @@ module lane_side #(
     assign parity_errors = parity_errors_core;
 
     sync_word #(.WIDTH(11)) fire_info_sync (
-        .src_clk(sclk), .src_rst(srst), .src_valid(fire_latched),
+        .src_clk(sclk), .src_rst(crossing_reset), .src_valid(fire_latched),
         .src_data({fire_count_sclk, fire_phase_sclk}), .src_busy(fire_busy),
         .dst_clk(clk_core), .dst_rst(rst_core), .dst_valid(fire_info_valid), .dst_data({fire_nf, fire_phase})
     );
 
-    wire unused = &{unused_level, config_busy, error_busy, fire_busy,
-                    fifo_write_hold, fifo_read_hold, start_busy, peer_sclk, peer_rst, peer_start_valid,
+    wire unused = &{config_busy, error_busy, fire_busy, start_busy, held_parity[16], lane_aligned_raw[16],
+                    eye_found, peer_sclk, peer_rst, peer_start_valid,
                     peer_start_count, fire, 1'b0};
 endmodule

@@ -7,7 +7,8 @@ all:
 
 placement:
 	python3 placement/run_probe.py
-	sh placement/time_side.sh
+	sh placement/time_side.sh 0
+	sh placement/time_side.sh 1
 
 scrambler:
 	python3 make_scrambler.py

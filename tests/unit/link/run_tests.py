@@ -12,7 +12,7 @@ MODELS = ["sim/ecp5/" + name + ".v" for name in
           ("EHXPLLL", "ECLKSYNCB", "CLKDIVF", "DELAYF", "IDDRX2F", "OSCG", "ODDRX1F", "IDDRX1F")]
 COMMON = ["rtl/common/sync_bit.v", "rtl/common/sync_pulse.v", "rtl/common/sync_word.v",
           "rtl/common/reset_sync.v", "rtl/common/cdc_fifo.v"]
-LINK = ["rtl/link/lane_rx.v", "rtl/link/lane_side.v", "rtl/link/link_train.v", "rtl/link/clock_monitor.v"]
+LINK = ["rtl/link/lane_rx.v", "rtl/link/capture_slice.v", "rtl/link/lane_side.v", "rtl/link/link_train.v", "rtl/link/clock_monitor.v"]
 VERILATOR = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "--timescale", "1ns/1ps"]
 

@@ -180,6 +180,19 @@ module tb_link;
             fire_word_index = tx_l.word_index;
         end
 
+    // count cycles at which the capture slices of a side are out of step
+    integer slice_skew = 0;
+    always @(posedge clk_core)
+        if ((side_l.slice_valid != 4'h0 && side_l.slice_valid != 4'hF) ||
+            (side_r.slice_valid != 4'h0 && side_r.slice_valid != 4'hF) ||
+            side_l.gen_slice[1].slice.fifo.r_bin != side_l.first_slice.fifo.r_bin ||
+            side_l.gen_slice[2].slice.fifo.r_bin != side_l.first_slice.fifo.r_bin ||
+            side_l.gen_slice[3].slice.fifo.r_bin != side_l.first_slice.fifo.r_bin ||
+            side_r.gen_slice[1].slice.fifo.r_bin != side_r.first_slice.fifo.r_bin ||
+            side_r.gen_slice[2].slice.fifo.r_bin != side_r.first_slice.fifo.r_bin ||
+            side_r.gen_slice[3].slice.fifo.r_bin != side_r.first_slice.fifo.r_bin)
+            slice_skew = slice_skew + 1;
+
     // compare a capture with the front end's samples
     function [11:0] sample(input integer channel, input integer index);
         if (channel == QUIET_CHANNEL) sample = 12'd200;
@@ -365,6 +378,20 @@ module tb_link;
         wait_trained(400.0, ok);
         check(ok, "retrain after a left side reset");
         check_capture("capture after the left side reset");
+
+        // skew two right lanes by whole bits, one late and one early
+        count_before   = train_count;
+        fault_seen     = 2'b00;
+        tx_r.shift[2]  = 6;
+        tx_r.shift[11] = -6;
+        #10000;
+        check(fault_seen[1], "right lanes skewed by six bits are flagged");
+        wait_trained(400.0, ok);
+        check(ok && train_count == count_before + 1 && aligned_r == 16'hFFFF, "retrain with the skewed lanes");
+        check_capture("capture with two lanes six bits apart");
+
+        $display("%t capture slices out of step on %0d core cycles", $realtime, slice_skew);
+        check(slice_skew == 0, "capture slices of each side move in step");
 
         $display("link: %0d passed, %0d failed", passed, failed);
         $finish;

@@ -1,6 +1,9 @@
 // I/O primitive stand-ins for out-of-context timing
+// pass the clock as a plain wire, since the hierarchy is kept and a gate
+// here would take the clock off the global network
 module OOC_ECLKSYNCB (input wire ECLKI, input wire STOP, output wire ECLKO);
-    assign ECLKO = ECLKI & ~STOP;
+    assign ECLKO = ECLKI;
+    wire unused = STOP;
 endmodule
 
 // time the divided clock as the port clock itself

@@ -1,0 +1,42 @@
+// Capture FIFO slice
+module capture_slice #(
+    parameter WIDTH = 96
+) (
+    input  wire             sclk,
+    input  wire             rst,
+    input  wire             write_next,
+    input  wire [WIDTH-1:0] write_data,
+    output wire             write_ready,
+
+    input  wire             clk_core,
+    input  wire             rst_core,
+    output wire             read_valid,
+    output wire [WIDTH-1:0] read_data,
+    input  wire             read_ready
+);
+    // local reset and write request
+    // The CDC library samples this reset both synchronously and
+    // asynchronously, so both uses are intended.
+    /* verilator lint_off SYNCASYNCNET */
+    wire reset;
+    /* verilator lint_on SYNCASYNCNET */
+    reset_sync slice_reset (.clk(sclk), .rst_in(rst), .rst_out(reset));
+
+    reg write_request = 1'b0;
+    always @(posedge sclk or posedge reset)
+        if (reset) write_request <= 1'b0;
+        else       write_request <= write_next;
+
+    wire       write_hold;
+    wire       read_hold;
+    wire [4:0] write_level;
+
+    cdc_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(4)) fifo (
+        .wr_clk(sclk), .wr_rst(reset), .wr_valid(write_request), .wr_data(write_data),
+        .wr_ready(write_ready), .wr_hold(write_hold), .wr_level(write_level),
+        .rd_clk(clk_core), .rd_rst(rst_core), .rd_valid(read_valid), .rd_data(read_data),
+        .rd_ready(read_ready), .rd_hold(read_hold)
+    );
+
+    wire unused = &{write_hold, read_hold, write_level, 1'b0};
+endmodule
