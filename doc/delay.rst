@@ -120,6 +120,16 @@ shadow registers, one per element. ``setup_busy`` falls 69 cycles after
 ``run_start``, so you can start the next line's setup in the same cycle as
 ``run_start`` or later.
 
+The shift enable, the load pulse, the depth-pair count and the frame offset
+reach the 64 elements through two register levels. Eight group registers
+(``group_slot[g].controls``) each feed eight consecutive elements, and every
+element registers its own copy. Each group counts the depth pairs itself
+from its own copy of ``run_start``, so the count costs no extra cycle. The
+offset reaches the generators three cycles after ``frame_start``, which is
+harmless because the first run comes after ``frame_ready``.
+The start table is sequenced by one-hot step registers, so the enables of
+the table arithmetic come straight from flip-flops.
+
 Ports and handshake
 -------------------
 
@@ -180,20 +190,21 @@ which ``flow/ooc_delay.sh`` repeats. A CCU2C counts as two LUT4.
 Run                         LUT4    FF      EBR  MULT  Fmax
 ==========================  ======  ======  ===  ====  ==========
 one generator, synthesized  136     60      0    0     not placed
-unit, synthesized           17,625  14,891  2    1     not placed
-unit, seed 1, placed        19,219  14,891  2    1     159.6 MHz
-unit, seed 2, placed        19,219  14,891  2    1     155.8 MHz
+unit, synthesized           17,688  15,081  2    1     not placed
+unit, seed 1, placed        19,310  15,081  2    1     161.5 MHz
+unit, seed 2, placed        19,310  15,081  2    1     161.0 MHz
 budget for a generator      170
 budget for the unit         22,000          4    2     120 MHz
 ==========================  ======  ======  ===  ====  ==========
 
 A generator is 61 CCU2C and 14 LUT4 after synthesis. An element holds 196
 flip-flops: 60 in each generator, 46 in the shadow register, 6 for the low
-bits of ``L`` and 24 in its copies of the broadcast controls. The output
-register ``d_delay`` takes 1,792 more. The placer adds a feed-in and a
+bits of ``L`` and 24 in its copies of the broadcast controls. The eight
+group registers take 192 more and the output register ``d_delay`` 1,792. The placer adds a feed-in and a
 feed-out CCU2C to each of the three carry chains of a generator, so a
 generator takes about 148 LUT4 in the placed unit. The start table, line
-setup and control take about 280.
+setup and control take about 280. The critical path of both seeds is the
+section tracker of a generator (6.2 ns, 3.4 ns of it routing).
 
 Verification
 ------------

@@ -68,8 +68,24 @@ core cycles of a pulse.
 The raw read-out needs no delays. Every element reads address ``2k`` and
 only element ``e`` contributes, so the S sums of the two lanes are exactly
 ``c[2k]`` and ``c[2k + 1]``. The words leave element by element without a
-gap. A raw frame takes 16,400 cycles. The element mask does not apply to the
-read-out, because masked elements are already zero in the banks.
+gap. The read-out counter and the raw mode pass a group register and a slice
+register before they form the read address, so the first word leaves 17
+cycles after the counter starts and a raw frame takes 16,402 cycles. The
+element mask does not apply to the read-out, because masked elements are
+already zero in the banks.
+
+Controls
+--------
+
+No control of the slices is a combinational decision. The beamformer keeps
+the raw mode and the read-out counter (element and word index) in registers
+and copies them once for every eight slices (``group[g].controls``), and
+every slice registers its own copy of these and of its ``mask`` bit. The
+slice compares the element number with its own index, so no one-hot pick is
+broadcast. The copies are kept in separate instances, which synthesis does
+not merge. The slice copies lag ``mask`` by one cycle and the raw mode by
+two, which an image frame never sees because its first delay arrives more
+than 1,200 cycles after ``start``.
 
 Pipeline
 --------
@@ -278,20 +294,23 @@ both files.
 Timing
 ------
 
-The unit meets 120 MHz out of context on two seeds:
+The unit meets 120 MHz out of context on two seeds. The table compares it
+before and after the slice controls were given their register copies, with
+``LUT_SQUARES = 12`` in both. The critical path of all four runs is the same
+datapath route, from a multiplier squarer to Q tree levels 1 and 2.
 
-=====  ==========  ====================================================
-Seed   Fmax        Critical path
-=====  ==========  ====================================================
-1      128.8 MHz   multiplier output to Q tree levels 1 and 2, 7.76 ns
-2      121.6 MHz   multiplier output to Q tree levels 1 and 2, 8.22 ns
-=====  ==========  ====================================================
+=====  ==========  ==========  =======================================
+Seed   Before      After       Critical path after
+=====  ==========  ==========  =======================================
+1      125.4 MHz   122.3 MHz   8.18 ns, 6.01 ns of it routing
+2      126.8 MHz   129.9 MHz   7.70 ns, 5.23 ns of it routing
+=====  ==========  ==========  =======================================
 
-Routing is about 70% of both paths. The route from the multiplier column to
-the first Q adder alone takes 3.0 to 3.3 ns. With the earlier fabric product
-registers the unit reached 139.7 and 129.5 MHz on the same seeds, limited by
-rows 3 to 6 of the LUT squarer. If the Q tree fails 120 MHz after a change,
-register it after level 1 as well.
+The copies add 1,084 flip-flops (13,848 in the placed unit against 12,764)
+and save 20 LUTs. Out of context the multipliers are placed freely, so the
+route from a multiplier to its first Q adder takes 2.9 to 4.8 ns, which the
+floorplan of the full design shortens. If the Q tree fails 120 MHz after a
+change, register it after level 1 as well.
 
 The command is::
 
@@ -317,7 +336,8 @@ carry cell model      the fast ``CCU2C`` model of the testbench equals the Yosys
 squarers              both squarers against ``s * s`` for all 4,096 inputs (Icarus),
                       the multiplier squarer on the ``MULT18X18D`` model
 frames 0 to 7         every S, Q, N and raw word against a NumPy golden written from
-                      :doc:`datapath`, with line order, marks, gaps and frame length
+                      :doc:`datapath`, with line order, marks, gaps and frame length,
+                      and a raw frame of exactly 16,402 cycles
 testbench checks      delay-unit rules of use, ``busy`` after ``done``, no
                       ``px_valid`` with ``raw_valid``
 wrong golden          the compare must fail at the altered Q value and raw word

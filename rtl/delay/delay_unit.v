@@ -16,15 +16,12 @@ module delay_unit (
     output reg  [6:0]         d_line,
     output reg  [128*14-1:0]  d_delay
 );
-    localparam BUILD_IDLE   = 2'd0;
-    localparam BUILD_SQUARE = 2'd1;
-    localparam BUILD_START  = 2'd2;
-    localparam BUILD_ENTRY  = 2'd3;
-
     reg [18:0] pitch_q;
     reg [12:0] offset_q;
-    reg [1:0]  build_state;
-    reg [3:0]  build_count;
+    reg [2:0]  prelude;
+    reg [9:0]  entry_step;
+    reg        root_step;
+    reg        building;
     reg [6:0]  build_index;
     reg        ready_q;
 
@@ -51,47 +48,51 @@ module delay_unit (
     wire [23:0] lateral_even = square_sum[51:28];
     wire [23:0] lateral_odd  = {lateral_even[23:6] + 18'd1, lateral_even[5:0]};
 
-    // Build the start table
+    // Sequence the start table. The steps are one-hot flip-flops, so every
+    // enable of the table arithmetic comes straight from a register.
     wire last_entry = build_index == 7'd127;
 
     always @(posedge clk) begin
         if (rst) begin
-            build_state <= BUILD_IDLE;
-            ready_q     <= 1'b0;
+            prelude    <= 3'd0;
+            entry_step <= 10'd0;
+            root_step  <= 1'b0;
+            building   <= 1'b0;
+            ready_q    <= 1'b0;
         end else if (frame_start) begin
-            build_state <= BUILD_SQUARE;
-            build_count <= 4'd0;
-            ready_q     <= 1'b0;
+            prelude    <= 3'b001;
+            entry_step <= 10'd0;
+            root_step  <= 1'b0;
+            building   <= 1'b1;
+            ready_q    <= 1'b0;
         end else begin
-            case (build_state)
-                BUILD_SQUARE: begin
-                    build_count <= build_count + 4'd1;
-                    if (build_count == 4'd1)
-                        build_state <= BUILD_START;
-                end
-                BUILD_START: begin
-                    square_sum  <= 52'd1 << 27;
-                    square_step <= {8'd0, pitch_square};
-                    build_index <= 7'd0;
-                    build_count <= 4'd0;
-                    build_state <= BUILD_ENTRY;
-                end
-                BUILD_ENTRY: begin
-                    build_count <= (build_count == 4'd9) ? 4'd0 : build_count + 4'd1;
-                    if (build_count == 4'd0) begin
-                        square_sum  <= square_sum + {6'd0, square_step};
-                        square_step <= square_step + {7'd0, pitch_square, 1'b0};
-                    end
-                    if (build_count == 4'd9) begin
-                        build_index <= build_index + 7'd1;
-                        if (last_entry) begin
-                            build_state <= BUILD_IDLE;
-                            ready_q     <= 1'b1;
-                        end
-                    end
-                end
-                default: ;
-            endcase
+            prelude   <= {prelude[1:0], 1'b0};
+            root_step <= |entry_step[7:0];
+            if (prelude[2]) begin
+                entry_step <= 10'd1;
+            end else if (entry_step[9] && last_entry) begin
+                entry_step <= 10'd0;
+                building   <= 1'b0;
+                ready_q    <= 1'b1;
+            end else begin
+                entry_step <= {entry_step[8:0], entry_step[9]};
+            end
+        end
+    end
+
+    // Accumulate the squares of the entries
+    always @(posedge clk) begin
+        if (prelude[2]) begin
+            square_sum  <= 52'd1 << 27;
+            square_step <= {8'd0, pitch_square};
+            build_index <= 7'd0;
+        end else begin
+            if (entry_step[0]) begin
+                square_sum  <= square_sum + {6'd0, square_step};
+                square_step <= square_step + {7'd0, pitch_square, 1'b0};
+            end
+            if (entry_step[9])
+                build_index <= build_index + 7'd1;
         end
     end
 
@@ -119,21 +120,19 @@ module delay_unit (
             /* verilator lint_on UNUSEDSIGNAL */
 
             always @(posedge clk)
-                if (build_state == BUILD_ENTRY) begin
-                    if (build_count == 4'd0) begin
-                        radicand  <= lateral[23:8];
-                        low       <= lateral[7:0];
-                        remainder <= 9'd0;
-                        root      <= 8'd0;
-                    end else if (build_count != 4'd9) begin
-                        radicand <= {radicand[13:0], 2'b00};
-                        if (!trial[11]) begin
-                            remainder <= trial[8:0];
-                            root      <= {root[6:0], 1'b1};
-                        end else begin
-                            remainder <= shifted[8:0];
-                            root      <= {root[6:0], 1'b0};
-                        end
+                if (entry_step[0]) begin
+                    radicand  <= lateral[23:8];
+                    low       <= lateral[7:0];
+                    remainder <= 9'd0;
+                    root      <= 8'd0;
+                end else if (root_step) begin
+                    radicand <= {radicand[13:0], 2'b00};
+                    if (!trial[11]) begin
+                        remainder <= trial[8:0];
+                        root      <= {root[6:0], 1'b1};
+                    end else begin
+                        remainder <= shifted[8:0];
+                        root      <= {root[6:0], 1'b0};
                     end
                 end
 
@@ -155,7 +154,7 @@ module delay_unit (
     reg [45:0] table_word;
 
     always @(posedge clk) begin
-        if (build_state == BUILD_ENTRY && build_count == 4'd9)
+        if (entry_step[9])
             start_table[build_index] <= table_entry;
         table_word <= start_table[read_index];
     end
@@ -169,7 +168,6 @@ module delay_unit (
     reg       read_last;
     reg       word_valid;
     reg       word_last;
-    reg       shift_c;
     reg       shift_last_c;
     reg       shift_last_d;
     reg [45:0] shift_data_c;
@@ -184,7 +182,6 @@ module delay_unit (
             reading      <= 1'b0;
             read_valid   <= 1'b0;
             word_valid   <= 1'b0;
-            shift_c      <= 1'b0;
             shift_last_c <= 1'b0;
             shift_last_d <= 1'b0;
         end else begin
@@ -206,7 +203,6 @@ module delay_unit (
 
             word_valid   <= read_valid;
             word_last    <= read_last;
-            shift_c      <= word_valid;
             shift_last_c <= word_valid && word_last;
             shift_last_d <= shift_last_c;
 
@@ -218,19 +214,13 @@ module delay_unit (
         shift_data_d <= shift_data_c;
     end
 
-    assign setup_busy = line_busy || (build_state != BUILD_IDLE);
+    assign setup_busy = line_busy || building;
 
-    // Count the depth pairs
-    reg       load_c;
-    reg [8:0] depth_pair;
     reg [6:0] run_line;
 
-    always @(posedge clk) begin
-        load_c     <= run_start && !rst;
-        depth_pair <= load_c ? 9'd0 : depth_pair + 9'd1;
+    always @(posedge clk)
         if (run_start)
             run_line <= setup_line_q;
-    end
 
     // Instantiate the elements
     wire [45:0]       shadow [0:64];
@@ -238,17 +228,38 @@ module delay_unit (
 
     assign shadow[64] = shift_data_d;
 
+    // Copy the slot controls once for every eight slots
+    wire [7:0]      group_shift, group_load;
+    wire [8*9-1:0]  group_depth_pair;
+    wire [8*13-1:0] group_offset;
+
+    genvar group;
+    generate
+        for (group = 0; group < 8; group = group + 1) begin : group_slot
+            slot_controls controls (
+                .clk        (clk),
+                .word_valid (word_valid),
+                .run_start  (run_start),
+                .offset_in  (offset_q),
+                .shift      (group_shift[group]),
+                .load       (group_load[group]),
+                .depth_pair (group_depth_pair[9*group +: 9]),
+                .offset     (group_offset[13*group +: 13])
+            );
+        end
+    endgenerate
+
     genvar element;
     generate
         for (element = 0; element < 64; element = element + 1) begin : element_slot
             delay_element slot (
                 .clk        (clk),
-                .shift      (shift_c),
+                .shift      (group_shift[element/8]),
                 .shift_in   (shadow[element+1]),
                 .shift_out  (shadow[element]),
-                .load       (load_c),
-                .depth_pair (depth_pair),
-                .offset     (offset_q),
+                .load       (group_load[element/8]),
+                .depth_pair (group_depth_pair[9*(element/8) +: 9]),
+                .offset     (group_offset[13*(element/8) +: 13]),
                 .delay      (delay_all[28*element +: 28])
             );
         end
@@ -276,5 +287,28 @@ module delay_unit (
 
         output_count <= run_delay[4] ? 8'd0 : output_count + 8'd1;
         d_delay      <= delay_all;
+    end
+endmodule
+
+// Slot controls of one group
+(* keep_hierarchy *)
+module slot_controls (
+    input  wire        clk,
+    input  wire        word_valid,
+    input  wire        run_start,
+    input  wire [12:0] offset_in,
+    output reg         shift,
+    output reg         load,
+    output reg  [8:0]  depth_pair,
+    output reg  [12:0] offset
+);
+    // Each group counts its own depth pairs, so no counter bit drives more
+    // than eight slots. A load after a reset is harmless because no output
+    // mark follows it.
+    always @(posedge clk) begin
+        shift      <= word_valid;
+        load       <= run_start;
+        depth_pair <= load ? 9'd0 : depth_pair + 9'd1;
+        offset     <= offset_in;
     end
 endmodule

@@ -52,7 +52,7 @@ module beamformer #(
     reg        dump_go;
     reg  [5:0] dump_element;
     reg  [7:0] dump_index;
-    reg [63:0] dump_pick;
+    reg  [1:0] dump_valid, dump_end;
 
     wire        frame_ready, setup_busy;
     wire        d_valid, d_first, d_last;
@@ -74,6 +74,17 @@ module beamformer #(
     // Sequence the frame
     wire last_word = dump_element == 6'd63 && dump_index == 8'd255;
 
+    // The read-out counter passes a group register and a slice register on
+    // its way to the read address, so its marks follow two cycles behind
+    always @(posedge clk) begin
+        dump_valid <= {dump_valid[0], dump_go};
+        dump_end   <= {dump_end[0], dump_go & last_word};
+        if (rst) begin
+            dump_valid <= 2'b00;
+            dump_end   <= 2'b00;
+        end
+    end
+
     always @(posedge clk) begin
         frame_start <= 1'b0;
         setup_start <= 1'b0;
@@ -86,10 +97,8 @@ module beamformer #(
 
         if (dump_go) begin
             dump_index <= dump_index + 8'd1;
-            if (dump_index == 8'd255) begin
+            if (dump_index == 8'd255)
                 dump_element <= dump_element + 6'd1;
-                dump_pick    <= {dump_pick[62:0], dump_pick[63]};
-            end
         end
 
         case (state)
@@ -99,11 +108,8 @@ module beamformer #(
                     mode_raw <= raw;
                     buffer   <= buf_sel;
                     if (raw) begin
-                        dump_go      <= 1'b1;
-                        dump_element <= 6'd0;
-                        dump_index   <= 8'd0;
-                        dump_pick    <= 64'd1;
-                        state        <= DUMP;
+                        dump_go <= 1'b1;
+                        state   <= DUMP;
                     end else begin
                         frame_start <= 1'b1;
                         settle      <= 2'd2;
@@ -149,32 +155,51 @@ module beamformer #(
         endcase
 
         if (rst) begin
-            state       <= IDLE;
-            active      <= 1'b0;
-            dump_go     <= 1'b0;
-            frame_start <= 1'b0;
-            setup_start <= 1'b0;
-            run_start   <= 1'b0;
-            settle      <= 2'd0;
+            state        <= IDLE;
+            active       <= 1'b0;
+            dump_go      <= 1'b0;
+            dump_element <= 6'd0;
+            dump_index   <= 8'd0;
+            frame_start  <= 1'b0;
+            setup_start  <= 1'b0;
+            run_start    <= 1'b0;
+            settle       <= 2'd0;
         end
     end
 
+    // Copy the read-out controls once for every eight slices. The read-out
+    // counter is zero outside a read-out, because it is cleared by a reset
+    // and wraps to zero after the last word.
+    wire [7:0]     group_mode;
+    wire [8*6-1:0] group_element;
+    wire [8*8-1:0] group_index;
+
+    genvar g;
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : group
+            slice_controls controls (
+                .clk(clk),
+                .mode_in(mode_raw), .element_in(dump_element), .index_in(dump_index),
+                .mode(group_mode[g]), .element(group_element[6*g +: 6]),
+                .index(group_index[8*g +: 8]));
+        end
+    endgenerate
+
     // Element slices
-    wire [8:0]       dump_bits = mode_raw ? {dump_index, 1'b0} : 9'd0;
     wire [64*12-1:0] samples0, samples1;
     wire [63:0]      blanks0, blanks1;
 
     genvar e;
     generate
         for (e = 0; e < 64; e = e + 1) begin : element
-            engine_element slice (
+            engine_element #(.ELEMENT(e)) slice (
                 .clk(clk),
                 .delay0(d_delay[(2*e)*14 +: 14]),
                 .delay1(d_delay[(2*e+1)*14 +: 14]),
                 .masked(mask[e]),
-                .raw_mode(mode_raw),
-                .raw_bits(dump_bits),
-                .raw_pick(dump_pick[e]),
+                .raw_mode(group_mode[e/8]),
+                .raw_element(group_element[6*(e/8) +: 6]),
+                .raw_index(group_index[8*(e/8) +: 8]),
                 .address(rd_addr[e*9 +: 9]),
                 .word(rd_data[e*36 +: 36]),
                 .sample0(samples0[e*12 +: 12]),
@@ -197,8 +222,8 @@ module beamformer #(
         .sum(sum1), .square_sum(square_sum1), .count(count1));
 
     // Carry the marks alongside
-    wire               word_valid = d_valid | dump_go;
-    wire               frame_end  = (d_valid & d_last & d_line == 7'd127) | (dump_go & last_word);
+    wire               word_valid = d_valid | dump_valid[1];
+    wire               frame_end  = (d_valid & d_last & d_line == 7'd127) | dump_end[1];
     reg [LATENCY-1:0]  valid_marks;
     reg [10*LATENCY-1:0] line_marks;
 
@@ -236,5 +261,23 @@ module beamformer #(
             ending    <= 1'b0;
             done      <= 1'b0;
         end
+    end
+endmodule
+
+// Read-out controls of one group of slices
+(* keep_hierarchy *)
+module slice_controls (
+    input  wire       clk,
+    input  wire       mode_in,
+    input  wire [5:0] element_in,
+    input  wire [7:0] index_in,
+    output reg        mode,
+    output reg  [5:0] element,
+    output reg  [7:0] index
+);
+    always @(posedge clk) begin
+        mode    <= mode_in;
+        element <= element_in;
+        index   <= index_in;
     end
 endmodule

@@ -11,6 +11,7 @@ ELEMENTS = 64
 SAMPLES = 512
 LINES = 128
 FRAME_LIMIT = 45000
+RAW_FRAME_CYCLES = 16402
 
 
 def pitch_of(millimetres):
@@ -218,6 +219,10 @@ def compare(directory, corrupt, results):
                 problems.append("done before the last output")
             if length >= FRAME_LIMIT:
                 problems.append(f"frame took {length} cycles")
+            # The start record is written in the cycle after start
+            if case.get("raw", False) and length + 1 != RAW_FRAME_CYCLES:
+                problems.append(f"raw frame took {length + 1} cycles, "
+                                f"expected {RAW_FRAME_CYCLES}")
         if case.get("raw", False):
             golden = np.load(directory / f"case{index}.golden.npy")
             if corrupt:
