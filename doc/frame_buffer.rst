@@ -127,8 +127,21 @@ Every ready/valid handshake that crosses between the ring's modules, or
 between the ring and its neighbours, starts from a register on the side that
 decides it:
 
+* The writer takes the framer's words into a head register with a spare
+  register behind it. ``frm_ready`` is a register. It is high when the spare
+  will be empty in the next cycle and the port test is expected to pass
+  then, and it is cleared as soon as ``rst_core`` is asserted. The head word
+  moves on while the FIFO is not held and either the frame is cut, or there
+  is room, no sync word is due and the SDRAM is ready. Only a hold or a loss
+  of ``ring_ready`` can make the prediction wrong. The word offered in that
+  cycle then waits in the skid, and the framer is refused from the next
+  cycle on. The prediction judges room from a level of at most 508 words, a
+  cycle old, because the level rises by at most one word a cycle. A nearly
+  full FIFO can therefore refuse the framer one word earlier than the room
+  test alone.
 * The writer registers each word it writes into the write FIFO, one cycle
-  after the framer's word is taken. The room test (a level of at most 509
+  after the word leaves the head register, so a word reaches the FIFO two
+  cycles after the framer offers it. The room test (a level of at most 509
   words, a cycle old) covers the word in this register.
 * The ring manager takes words from the write FIFO into a stage register
   with a spare register behind it. Its ``in_ready`` is a register that is

@@ -51,7 +51,11 @@ held at zero until every word it reads was written after the reset.
 The sums are cleared while the addend register loads the first pair of a
 line. The window holds only idle cycles at that moment, so the clear changes
 nothing in normal operation and discards any stale state, for example after a
-window change.
+window change. The clear is a register beside the sums.
+
+The input registers load every cycle. Idle pixels are zeroed where the
+terms ``a`` and ``b`` are registered and where ``S`` enters its delay ring,
+both from the unit's own valid pipeline.
 
 The quotient follows the datapath rule. The leading zeros of ``SB`` are found
 per byte, and both sums are shifted by whole bytes and then by bits. The
@@ -143,8 +147,8 @@ Port                Dir   Width  Function
 
 A frame starts when ``start`` is asserted while the framer is idle. A start
 that arrives before ``done`` is ignored, so the frame controller must wait for
-``done``. Header word 0 is offered in the cycle after ``start``, and the eight
-header words leave on consecutive cycles. Header word 2 carries
+``done``. Header word 0 is offered two cycles after ``start``, and the eight
+header words leave on consecutive cycles while ``frm_ready`` stays high. Header word 2 carries
 ``hdr_flags`` in bits 11:4, with ``lost_pending`` as sampled at ``start``
 ORed into bit 6, and word 7 is the XOR of words 0 to 6.
 
@@ -156,7 +160,13 @@ the ``start`` cycle on, and payload words wait in a 16-word skid FIFO in
 distributed RAM while the header goes out. At most 8 words are held there,
 because a source can deliver one word a cycle from the start cycle while the
 header fills the first 8 output cycles. Once the header is out, a word is
-offered two cycles after its last input arrives.
+offered four cycles after its last input arrives.
+
+The framer registers ``start``, ``lost_pending`` and the payload inputs as
+they arrive, so every decision inside it starts one cycle after its ports.
+The next word to be offered waits in a head register. The output register
+then only chooses between the head, the abort word and itself, and
+``frm_ready`` reaches the clock enables through a single LUT.
 
 A word is accepted in a cycle where ``frm_valid`` and ``frm_ready`` are both
 high. ``done`` pulses in the cycle after the last payload word (tag 2) is
@@ -184,6 +194,15 @@ were in flight are dropped, and a frame in progress ends without an abort
 word or ``done``, because the frame buffer's core side is reset with it. A
 line or a ``start`` can arrive in the first cycle after ``rst`` is released.
 
+The wide register groups are kept off the shared reset net. The window's
+sums are cleared by their own clear register, which follows a reset one cycle
+late, and the output of each pair delay is zeroed only by its own fill flag,
+so it can hold one stale word in the cycle after a reset. The envelope zeroes
+only its newest history pair with the reset and clears the older pairs one
+cycle later from a local copy. A stale value of that cycle never reaches a
+valid output, because the sums are cleared again when the next line starts
+and the history holds only zeros by the time the next line enters it.
+
 Resources and timing
 --------------------
 
@@ -196,22 +215,22 @@ carry cell counts as two.
 =============  =====  =====  ===  ======  ==========
 Unit           LUTs   FFs    EBR  MULT18  Fmax (MHz)
 =============  =====  =====  ===  ======  ==========
-``cf_window``  2,491  2,904  2    6       168.6
-``envelope``   1,698  3,077  0    12      178.2
-``framer``     471    106    0    0       205.6
+``cf_window``  2,526  2,905  2    6       176.3
+``envelope``   1,694  3,078  0    12      177.6
+``framer``     572    192    0    0       223.6
 =============  =====  =====  ===  ======  ==========
 
 The plan allows 2,400 LUTs, 2 EBR and 6 MULT18 for the window, and 2,600
-LUTs, 6 EBR and 12 MULT18 for the envelope with the framer. The window is 91
+LUTs, 6 EBR and 12 MULT18 for the envelope with the framer. The window is 126
 LUTs over its figure, which includes the cells of its 58 distributed RAMs
 (``TRELLIS_DPR16X4``). It makes ``N * Q`` in logic to stay at 6
 multipliers, which costs 387 LUTs a lane when that logic is synthesized
 alone. The
-envelope and framer together use 2,169 LUTs and no EBR, and the framer's skid
+envelope and framer together use 2,266 LUTs and no EBR, and the framer's skid
 FIFO takes 8 distributed RAM write ports. The window's accumulate loop is one
 chain of 19 CCU2C cells from the sum register back to itself, with no LUT
-before it. The worst routed path of ``cf_window`` is the quotient multiplier
-(5.9 ns).
+before it. The worst routed path of ``cf_window`` runs from the input
+register of ``S`` into its squaring multiplier (5.7 ns).
 
 Verification
 ------------

@@ -47,26 +47,20 @@ module cf_window (
         last_late  <= last_early;
     end
 
-    // register the input, zero when idle
+    // Register the input as it comes. The terms are zeroed at a and b, and
+    // the sums where they enter the S ring, so the far-driven px_valid only
+    // feeds the valid pipeline.
     reg signed [17:0] s_even, s_odd;
     reg [28:0]        q_even, q_odd;
     reg [6:0]         n_even, n_odd;
-    always @(posedge clk)
-        if (rst || !px_valid) begin
-            s_even <= 0;
-            s_odd  <= 0;
-            q_even <= 0;
-            q_odd  <= 0;
-            n_even <= 0;
-            n_odd  <= 0;
-        end else begin
-            s_even <= px_s0;
-            s_odd  <= px_s1;
-            q_even <= px_q0;
-            q_odd  <= px_q1;
-            n_even <= px_n0;
-            n_odd  <= px_n1;
-        end
+    always @(posedge clk) begin
+        s_even <= px_s0;
+        s_odd  <= px_s1;
+        q_even <= px_q0;
+        q_odd  <= px_q1;
+        n_even <= px_n0;
+        n_odd  <= px_n1;
+    end
 
     // square the sums
     /* verilator lint_off UNUSEDSIGNAL */
@@ -190,8 +184,11 @@ module cf_window (
     end
 
     // Clear the sums while the addends load a line's first pair. The window
-    // then holds only idle cycles, so this just discards stale state.
-    wire clear = rst || first_pipe[7];
+    // then holds only idle cycles, so this just discards stale state. The
+    // clear is a register near the sums, and it follows a reset one cycle
+    // late, which is harmless because every line clears the sums again.
+    reg clear;
+    always @(posedge clk) clear <= rst || first_pipe[6];
 
     wire [15:0] cf_even, cf_odd;
     cf_quotient even_quotient (
@@ -237,8 +234,9 @@ module cf_window (
     reg [43:0] s_ring [0:31];
     reg [4:0]  s_write, s_read;
     reg [43:0] s_centre;
+    wire [35:0] s_entering = valid_pipe[0] ? {s_even, s_odd} : 36'd0;
     always @(posedge clk) begin
-        s_ring[s_write] <= {s_even, s_odd, line_late, last_late};
+        s_ring[s_write] <= {s_entering, line_late, last_late};
         s_centre        <= s_ring[s_read];
     end
 

@@ -33,15 +33,21 @@ module envelope (
         line_pipe  <= {line_pipe[7*LATENCY-15:0], y_line};
     end
 
-    // keep nine pairs of depth history, zero when idle
+    // Keep nine pairs of depth history, zero when idle. Only the newest pair
+    // sees the reset itself. The older pairs are cleared by a local copy one
+    // cycle later, when the newest pair is zero, so nothing of a line cut by
+    // the reset meets the next line.
+    reg rst_late;
+    always @(posedge clk) rst_late <= rst;
+
     reg [34*9-1:0] history;
-    always @(posedge clk)
-        if (rst)
-            history <= 0;
-        else if (y_valid)
-            history <= {history[34*8-1:0], y0, y1};
-        else
-            history <= {history[34*8-1:0], 34'd0};
+    always @(posedge clk) begin
+        if (rst || !y_valid) history[33:0] <= 34'd0;
+        else                 history[33:0] <= {y0, y1};
+
+        if (rst_late) history[34*9-1:34] <= 0;
+        else          history[34*9-1:34] <= history[34*8-1:0];
+    end
 
     function signed [16:0] even_at(input integer pair);
         even_at = history[34*pair+33 -: 17];
@@ -137,7 +143,7 @@ module envelope (
     // zero the magnitude outside the line
     reg [17:0] even_magnitude, odd_magnitude, odd_magnitude_last;
     always @(posedge clk)
-        if (rst || !valid_pipe[29]) begin
+        if (!valid_pipe[29]) begin
             even_magnitude     <= 0;
             odd_magnitude      <= 0;
             odd_magnitude_last <= 0;

@@ -30,6 +30,21 @@ module framer (
     localparam [14:0] PAYLOAD_WORDS = 15'd16384;
     localparam [1:0]  TAG_OTHER = 2'd0, TAG_FIRST = 2'd1, TAG_LAST = 2'd2, TAG_ABORT = 2'd3;
 
+    // Register the start and the payload inputs where they are used. The
+    // frame controller and the pixel sources sit far from here, so every
+    // decision below starts from these registers, one cycle after the ports.
+    reg        start_seen, p_valid_seen, raw_valid_seen, lost_seen;
+    reg [15:0] p_data_seen;
+    reg [31:0] raw_data_seen;
+    always @(posedge clk) begin
+        start_seen     <= start && !rst;
+        p_valid_seen   <= p_valid && !rst;
+        raw_valid_seen <= raw_valid && !rst;
+        lost_seen      <= lost_pending;
+        p_data_seen    <= p_data;
+        raw_data_seen  <= raw_data;
+    end
+
     reg        busy, abandoned, lost_flag;
     reg [2:0]  header_index;
     reg        header_sending;
@@ -58,14 +73,14 @@ module framer (
         endcase
 
     // payload source
-    wire open_frame = busy || (start && !busy);
+    wire open_frame = busy || start_seen;
     wire raw_mode   = hdr_type == 2'd1;
     reg  pixel_half, zero_pace;
     reg  [15:0] pixel_low;
 
     wire input_done = words_in == PAYLOAD_WORDS;
-    wire pixel_pair = !zero_payload && !raw_mode && p_valid && pixel_half;
-    wire raw_word   = !zero_payload && raw_mode && raw_valid;
+    wire pixel_pair = !zero_payload && !raw_mode && p_valid_seen && pixel_half;
+    wire raw_word   = !zero_payload && raw_mode && raw_valid_seen;
     wire zero_word  = zero_payload && zero_pace;
     wire word_in    = open_frame && !input_done && (pixel_pair || raw_word || zero_word);
 
@@ -74,29 +89,37 @@ module framer (
             pixel_half <= 1'b0;
             zero_pace  <= 1'b0;
         end else begin
-            if (!zero_payload && !raw_mode && p_valid) pixel_half <= !pixel_half;
+            if (!zero_payload && !raw_mode && p_valid_seen) pixel_half <= !pixel_half;
             zero_pace <= !zero_pace;
         end
 
     always @(posedge clk)
-        if (p_valid && !pixel_half) pixel_low <= p_data;
+        if (p_valid_seen && !pixel_half) pixel_low <= p_data_seen;
 
     // Skid FIFO. Input words may arrive from the start cycle on while the
-    // header holds the output for 8 cycles, so at most 8 words wait here.
+    // header holds the output, so at most 8 words wait here.
     reg  [31:0] skid [0:15];
     reg  [4:0]  skid_write, skid_read;
     wire        skid_empty = skid_write == skid_read;
-    wire [31:0] skid_word  = raw_mode ? raw_data : {p_data, pixel_low};
+    wire [31:0] skid_word  = raw_mode ? raw_data_seen : {p_data_seen, pixel_low};
     wire        skid_push  = word_in && !abandoned;
 
     always @(posedge clk)
         if (skid_push) skid[skid_write[3:0]] <= zero_payload ? 32'd0 : skid_word;
 
-    // output word
+    // Output handshake. The next word waits in the head register, so the
+    // output register only chooses between the head, the abort word and
+    // itself, and frm_ready meets a single LUT before the clock enables.
+    reg        head_valid;
+    reg [1:0]  head_tag;
+    reg [31:0] head_data;
+
+    wire sending   = busy && !abandoned;
+    wire out_free  = !frm_valid || frm_ready;
+    wire refused   = sending && !out_free;
     wire accepted  = frm_valid && frm_ready;
-    wire refused   = frm_valid && !frm_ready && frm_tag != TAG_ABORT;
-    wire can_load  = !frm_valid || frm_ready;
-    wire skid_pop  = busy && !abandoned && !header_sending && !skid_empty && can_load;
+    wire head_load = sending && (!head_valid || out_free);
+    wire skid_pop  = head_load && !header_sending && !skid_empty;
     wire last_word = words_out == PAYLOAD_WORDS - 15'd1;
 
     always @(posedge clk)
@@ -116,70 +139,92 @@ module framer (
         if (rst || !open_frame) words_in <= 0;
         else if (word_in)       words_in <= words_in + 15'd1;
 
-    // frame sequence
+    // fill the head register
     always @(posedge clk)
         if (rst) begin
-            busy           <= 1'b0;
-            abandoned      <= 1'b0;
-            lost_flag      <= 1'b0;
+            head_valid     <= 1'b0;
             header_index   <= 3'd0;
             header_sending <= 1'b0;
             words_out      <= 0;
-            frm_valid      <= 1'b0;
-            frm_tag        <= TAG_OTHER;
-            frm_data       <= 32'd0;
-            done           <= 1'b0;
-            lost_taken     <= 1'b0;
+        end else if (!busy) begin
+            // header word 1 waits while word 0 is offered
+            if (start_seen) begin
+                head_valid     <= 1'b1;
+                header_index   <= 3'd2;
+                header_sending <= 1'b1;
+                words_out      <= 0;
+            end
+        end else if (refused) begin
+            head_valid <= 1'b0;
+        end else if (head_load) begin
+            if (header_sending) begin
+                head_valid   <= 1'b1;
+                header_index <= header_index + 3'd1;
+                if (header_index == 3'd7) header_sending <= 1'b0;
+            end else begin
+                head_valid <= !skid_empty;
+                if (!skid_empty) words_out <= words_out + 15'd1;
+            end
+        end
+
+    always @(posedge clk)
+        if (!busy) begin
+            head_tag  <= TAG_OTHER;
+            head_data <= hdr_pulse;
+        end else if (head_load) begin
+            head_tag  <= !header_sending && last_word ? TAG_LAST : TAG_OTHER;
+            head_data <= header_sending ? header_word : skid[skid_read[3:0]];
+        end
+
+    // output word
+    always @(posedge clk)
+        if (!busy && start_seen)
+            frm_data <= word0;
+        else if (sending)
+            frm_data <= out_free ? head_data : 32'd0;
+
+    // frame sequence
+    always @(posedge clk)
+        if (rst) begin
+            busy       <= 1'b0;
+            abandoned  <= 1'b0;
+            lost_flag  <= 1'b0;
+            frm_valid  <= 1'b0;
+            frm_tag    <= TAG_OTHER;
+            done       <= 1'b0;
+            lost_taken <= 1'b0;
         end else begin
             done       <= 1'b0;
             lost_taken <= 1'b0;
 
             if (!busy) begin
                 // start a frame with header word 0
-                if (start) begin
-                    busy           <= 1'b1;
-                    abandoned      <= 1'b0;
-                    lost_flag      <= lost_pending;
-                    header_index   <= 3'd1;
-                    header_sending <= 1'b1;
-                    words_out      <= 0;
-                    frm_valid      <= 1'b1;
-                    frm_tag        <= TAG_FIRST;
-                    frm_data       <= word0;
+                if (start_seen) begin
+                    busy      <= 1'b1;
+                    abandoned <= 1'b0;
+                    lost_flag <= lost_seen;
+                    frm_valid <= 1'b1;
+                    frm_tag   <= TAG_FIRST;
                 end
-            end else if (refused) begin
-                // give up the frame and queue the abort word
-                abandoned <= 1'b1;
-                frm_tag   <= TAG_ABORT;
-                frm_data  <= 32'd0;
             end else if (abandoned) begin
                 // finish once the abort is out and the input has passed
                 if (accepted) frm_valid <= 1'b0;
-                if ((accepted || !frm_valid) && (input_done || zero_payload)) begin
+                if (out_free && (input_done || zero_payload)) begin
                     busy      <= 1'b0;
                     abandoned <= 1'b0;
                     done      <= 1'b1;
                 end
-            end else if (accepted && frm_tag == TAG_LAST) begin
-                busy       <= 1'b0;
-                frm_valid  <= 1'b0;
-                done       <= 1'b1;
-                lost_taken <= hdr_flags[2] | lost_flag;
-            end else if (can_load) begin
-                // load the next header or payload word
-                if (header_sending) begin
-                    frm_valid    <= 1'b1;
-                    frm_tag      <= TAG_OTHER;
-                    frm_data     <= header_word;
-                    header_index <= header_index + 3'd1;
-                    if (header_index == 3'd7) header_sending <= 1'b0;
-                end else if (skid_pop) begin
-                    frm_valid <= 1'b1;
-                    frm_tag   <= last_word ? TAG_LAST : TAG_OTHER;
-                    frm_data  <= skid[skid_read[3:0]];
-                    words_out <= words_out + 15'd1;
-                end else begin
-                    frm_valid <= 1'b0;
+            end else if (!out_free) begin
+                // give up the frame and offer the abort word
+                abandoned <= 1'b1;
+                frm_tag   <= TAG_ABORT;
+            end else begin
+                frm_valid <= head_valid;
+                frm_tag   <= head_tag;
+                if (accepted && frm_tag == TAG_LAST) begin
+                    busy       <= 1'b0;
+                    done       <= 1'b1;
+                    lost_taken <= hdr_flags[2] | lost_flag;
                 end
             end
         end

@@ -30,6 +30,9 @@ module pair_delay #(
 
     // The RAM cannot be cleared, so the output stays zero until every word
     // it reads was written after the reset, as a cleared register chain would.
+    // Only the local flag zeroes the output, so the register can still load
+    // one stale word in the cycle after a reset. The window clears its sums at
+    // the next line, which discards it.
     reg [3:0] age;
     reg       filled;
     wire [3:0] age_next = (age == 4'd15) ? age : age + 4'd1;
@@ -45,7 +48,7 @@ module pair_delay #(
 
     // Register the output
     always @(posedge clk)
-        if (rst || !filled)
+        if (!filled)
             out <= 0;
         else
             out <= ring[read_address];

@@ -6,7 +6,7 @@ module frame_writer (
     input  wire        frm_valid,
     input  wire [1:0]  frm_tag,
     input  wire [31:0] frm_data,
-    output wire        frm_ready,
+    output reg         frm_ready = 1'b0,
     output reg  [8:0]  ring_free = 9'd0,
     input  wire        ring_reserve,
     output reg         lost_pending = 1'b0,
@@ -73,13 +73,69 @@ module frame_writer (
     reg  space = 1'b0;
     always @(posedge clk) space <= fifo_level <= 10'd509;
 
+    // Predict the room test from a level one word lower, because the level
+    // rises by at most one word a cycle and its decode is too slow to reach
+    // frm_ready in the same cycle.
+    reg  space_early = 1'b0;
+    always @(posedge clk) space_early <= fifo_level <= 10'd508;
+
     wire sync_push = sync_due && space && !fifo_hold && !rst;
-    assign frm_ready = !rst && !fifo_hold && (cut || (space && !sync_due && ready_seen));
+    wire port_ready = !rst && !fifo_hold && (cut || (space && !sync_due && ready_seen));
 
-    wire take     = frm_valid && frm_ready;
-    wire take_end = take && (frm_tag == TAG_LAST || frm_tag == TAG_ABORT);
+    // Two-entry skid buffer at the framer port. The test above decides when
+    // the head entry moves on. frm_ready is a register that predicts that test
+    // for the next cycle, so the framer's handshake never waits on the room
+    // test or the FIFO hold. Only a hold or a loss of ring_ready can arrive
+    // unannounced, and the skid entries catch the word offered meanwhile.
+    reg        head_valid = 1'b0, spare_valid = 1'b0;
+    reg [1:0]  head_tag = 2'd0, spare_tag = 2'd0;
+    reg [31:0] head_data = 32'd0, spare_data = 32'd0;
 
-    // Register the FIFO write to keep the framer's port off the FIFO's
+    wire offered   = frm_valid && frm_ready;
+    wire take      = head_valid && port_ready;
+    wire head_free = !head_valid || take;
+    wire spare_due = !head_free && (spare_valid || offered);
+
+    always @(posedge clk)
+        if (rst) begin
+            head_valid  <= 1'b0;
+            spare_valid <= 1'b0;
+        end else begin
+            if (head_free) begin
+                head_valid  <= spare_valid || offered;
+                spare_valid <= 1'b0;
+            end else if (offered) begin
+                spare_valid <= 1'b1;
+            end
+        end
+
+    always @(posedge clk) begin
+        if (head_free) begin
+            head_tag  <= spare_valid ? spare_tag : frm_tag;
+            head_data <= spare_valid ? spare_data : frm_data;
+        end
+        if (offered && !head_free) begin
+            spare_tag  <= frm_tag;
+            spare_data <= frm_data;
+        end
+    end
+
+    // Clear the ready register as the reset arrives, because a word taken in
+    // the first reset cycle would be accepted while the writer is in reset.
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk or posedge rst)
+        if (rst) frm_ready <= 1'b0;
+        else     frm_ready <= !spare_due && port_ready_next;
+    /* verilator lint_on SYNCASYNCNET */
+
+    // predict the port test
+    wire take_end        = take && (head_tag == TAG_LAST || head_tag == TAG_ABORT);
+    wire cut_next        = fifo_hold ? cut || in_frame : cut && !take_end;
+    wire sync_due_next   = fifo_hold || (sync_due && !sync_push);
+    wire port_ready_next = !fifo_hold
+                           && (cut_next || (space_early && !sync_due_next && ready_seen));
+
+    // Register the FIFO write to keep the skid buffer off the FIFO's
     // pointers and full flag. The room test above leaves space for the word
     // in this register, and a word that meets a hold here is flushed along
     // with the FIFO.
@@ -88,7 +144,7 @@ module frame_writer (
     always @(posedge clk) begin
         push_valid <= sync_push || (take && !cut);
         push_data  <= sync_push ? {1'b1, 26'd0, port_seq + {8'd0, cut}}
-                                : {1'b0, frm_tag == TAG_ABORT, frm_tag == TAG_LAST, frm_tag == TAG_FIRST, frm_data};
+                                : {1'b0, head_tag == TAG_ABORT, head_tag == TAG_LAST, head_tag == TAG_FIRST, head_data};
     end
 
     assign fifo_valid = push_valid;
@@ -107,7 +163,7 @@ module frame_writer (
             sync_due <= 1'b1;
         end else begin
             if (sync_push) sync_due <= 1'b0;
-            if (take && frm_tag == TAG_FIRST && !cut) in_frame <= 1'b1;
+            if (take && head_tag == TAG_FIRST && !cut) in_frame <= 1'b1;
             if (take_end) begin
                 port_seq <= port_seq + 1'b1;
                 in_frame <= 1'b0;

@@ -5,6 +5,10 @@ import golden
 PIXELS = 2 * golden.PAYLOAD_WORDS
 TAG_FIRST, TAG_LAST, TAG_ABORT = 1, 2, 3
 
+# the framer registers its inputs, so header word 0 leaves two cycles after start
+INPUT_DELAY = 1
+FIRST_WORD_DELAY = 1 + INPUT_DELAY
+
 
 class Frame:
     def __init__(self, start, header, words, lost):
@@ -170,7 +174,7 @@ def check(stream, log):
         if not mine:
             problems.append("%s: no words" % label)
             continue
-        if mine[0][0] != frame.start + 1:
+        if mine[0][0] != frame.start + FIRST_WORD_DELAY:
             problems.append("%s: first word at row %d, start at %d" % (label, mine[0][0], frame.start))
         refusal = next((i for i, word in enumerate(mine) if word[3] == 0 and word[1] != TAG_ABORT), None)
         head = mine if refusal is None else mine[:refusal]
@@ -207,7 +211,8 @@ def check(stream, log):
         elif [word[3] for word in tail] != [0] * (len(tail) - 1) + [1]:
             problems.append("%s: abort word not accepted exactly once" % label)
         aborted = tail[-1][0] if tail else refused[0]
-        if len(done) != 1 or done[0] <= max(aborted, frame.last_input) or done[0] > max(aborted, frame.last_input) + 2:
+        latest = max(aborted, frame.last_input + INPUT_DELAY) + 2
+        if len(done) != 1 or done[0] <= max(aborted, frame.last_input) or done[0] > latest:
             problems.append("%s: done at %s after abort at %d and input end %d" % (label, done, aborted, frame.last_input))
         if lost:
             problems.append("%s: lost_taken on an aborted frame" % label)
