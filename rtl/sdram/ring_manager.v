@@ -277,6 +277,9 @@ module ring_manager #(
                     write_count <= write_count + 1'b1;
                     front       <= F_IDLE;
                 end
+            // Prepare the next frame here as well, because a header can be
+            // taken in the first idle cycle after a drop, unlike after a
+            // commit, and must not see the dropped frame's count and flag.
             F_ABANDON:
                 if (drop) begin
                     buffer_head  <= buffer_tail;
@@ -284,6 +287,9 @@ module ring_manager #(
                     buffer_empty <= 1'b1;
                     front        <= F_IDLE;
                     abort_credit <= 1'b0;
+                    frame_words  <= 16'd1;
+                    carry_flag   <= flag_due;
+                    overflow     <= 1'b0;
                 end
             endcase
 
