@@ -30,13 +30,22 @@ def prepare_phantom(scenario, build):
         return folder
     definition = os.path.join(ROOT, "tests", "cases", "phantoms", name + ".json")
     print("phantom %s at %.4f mm" % (name, pitch_mm), flush=True)
+
+    # Build in a private folder and rename it into place, so that scenarios
+    # started side by side on one build folder never read a half-written phantom
+    private = "%s.%d" % (folder, os.getpid())
     subprocess.run([sys.executable, os.path.join(ROOT, "model", "phantom.py"), definition,
-                    "--pitch-mm", str(pitch_mm), "--out", folder], check=True)
-    codes = np.fromfile(os.path.join(folder, "samples.bin"), dtype="<i2")
-    with open(hex_path + ".tmp", "w") as handle:
+                    "--pitch-mm", str(pitch_mm), "--out", private], check=True)
+    codes = np.fromfile(os.path.join(private, "samples.bin"), dtype="<i2")
+    with open(os.path.join(private, "samples.hex"), "w") as handle:
         handle.write("\n".join("%04x" % (int(code) & 0xFFFF) for code in codes))
         handle.write("\n")
-    os.replace(hex_path + ".tmp", hex_path)
+    try:
+        os.rename(private, folder)
+    except OSError:
+        if not os.path.exists(hex_path):
+            raise
+        shutil.rmtree(private)
     return folder
 
 
