@@ -75,15 +75,29 @@ module link_train (
     wire both_clocks = &clk_ok;
     wire any_return  = |clk_return;
 
-    assign training  = state == S_PATTERN_ON || state == S_ON_SETTLE || state == S_TRAIN ||
-                       state == S_TRAIN_WAIT || state == S_PATTERN_OFF || state == S_OFF_SETTLE;
+    // Keep the training flag in its own register, set and cleared with the
+    // state changes that enter and leave the training states, because the
+    // decode of the state fed the timer's carry chain through two more LUTs.
+    reg training_state = 1'b0;
+    assign training  = training_state;
     assign trained   = (state == S_RUN) ? side_trained & clk_ok : 2'b00;
     assign host_busy = training || !spi_idle || host_pending;
+
+`ifndef SYNTHESIS
+    // Check the flag against the decode of the state
+    wire training_decode = state == S_PATTERN_ON || state == S_ON_SETTLE || state == S_TRAIN ||
+                           state == S_TRAIN_WAIT || state == S_PATTERN_OFF || state == S_OFF_SETTLE;
+
+    always @(posedge clk_core)
+        if (training_state != training_decode)
+            $error("link_train: training flag %0d in state %0d", training_state, state);
+`endif
 
     // sequence training of both sides together
     always @(posedge clk_core or posedge rst_core)
         if (rst_core) begin
             state          <= S_RESET;
+            training_state <= 1'b0;
             timer          <= 20'd0;
             train_start    <= 1'b0;
             monitor_enable <= 1'b0;
@@ -108,6 +122,7 @@ module link_train (
             if (state != S_RESET && (!both_clocks || any_return) && state != S_WAIT_CLOCK) begin
                 monitor_enable <= 1'b0;
                 state          <= S_WAIT_CLOCK;
+                training_state <= 1'b0;
             end else begin
                 case (state)
                     S_RESET:
@@ -117,7 +132,10 @@ module link_train (
                         end
 
                     S_WAIT_CLOCK:
-                        if (both_clocks && !any_return && spi_idle && !host_pending) state <= S_PATTERN_ON;
+                        if (both_clocks && !any_return && spi_idle && !host_pending) begin
+                            state          <= S_PATTERN_ON;
+                            training_state <= 1'b1;
+                        end
 
                     S_PATTERN_ON: begin
                         monitor_enable <= 1'b0;
@@ -157,7 +175,8 @@ module link_train (
                             if (timer >= RELOAD_CYCLES) begin
                                 monitor_enable <= 1'b1;
                                 if (train_count != 16'hFFFF) train_count <= train_count + 16'd1;
-                                state <= S_RUN;
+                                state          <= S_RUN;
+                                training_state <= 1'b0;
                             end
                         end else begin
                             timer <= 20'd0;
@@ -168,9 +187,13 @@ module link_train (
                         if (|lane_fault || !(&side_trained)) begin
                             monitor_enable <= 1'b0;
                             state          <= S_PATTERN_ON;
+                            training_state <= 1'b1;
                         end
 
-                    default: state <= S_RESET;
+                    default: begin
+                        state          <= S_RESET;
+                        training_state <= 1'b0;
+                    end
                 endcase
             end
         end
