@@ -64,21 +64,10 @@ word or none does. Because the ready flags are one cycle old, a slice that
 enters its reset hold in that cycle can refuse a word that the others
 take. This happens only at a reset of either side of the FIFO, and every
 slice then clears both its pointers before it leaves the hold, so the
-extra word is never read. The core side takes a word from all four slices
-together, and only when all four hold one.
-
-The words reach the core through a two-entry skid buffer, so ``cap_valid``,
-``cap_index`` and ``cap_data`` come from flip-flops. The slices read on the
-buffer's registered room flag, and ``cap_ready`` goes into the buffer
-alone, never into a slice's read logic. The buffer adds one core cycle
-between the FIFO and ``cap_valid`` and still passes one word a cycle. It is
-emptied whenever a slice holds for a reset, so nothing is offered while
-the FIFO holds. A word offered with ``cap_ready`` low stays offered,
-unchanged, until it is taken or a reset drops it.
-
-In simulation the latching edge for ``(n_f, p)`` comes 67.7 ns plus ``p``
-sclk cycles after the first bit of word ``n_f`` reaches the pads. The frame
-offset register absorbs this latency.
+extra word is never read. The core side offers a word only when all four
+slices hold one and takes it from all four together. In simulation the latching edge for ``(n_f, p)`` comes 67.7 ns
+plus ``p`` sclk cycles after the first bit of word ``n_f`` reaches the
+pads. The frame offset register absorbs this latency.
 
 ==================  =====  ===============================================
 Core-side port      Dir    Function
@@ -152,15 +141,6 @@ setting. A lane therefore acts on every control on the cycle at which a
 direct connection would have, and it checks the same words. Each lane also
 keeps its own copy of the six-cycle word timer. The copies are never reset
 and start from the same value, so they stay in step with the side's timer.
-
-Inside a lane, the decision to take a word is made one cycle ahead from
-the next timer value and the next phase, so the word register is enabled
-straight from a flip-flop and the lane slips and aligns on the same cycles
-as before. The dwell check compares the word with the reference into a
-register, and the check and the tap end act one cycle later, both by the
-same cycle. Every tap is therefore judged on exactly the words of its own
-dwell, and the eye result is ready one cycle later, long before the
-centring uses it.
 
 Training controller
 -------------------
@@ -291,8 +271,8 @@ the I/O stand-ins. The other rows come from the full synthesis.
 =================  ====  =====  ===========  ========  ====  ======
 Unit               LUT4  CCU2C  DPR16X4 RAM  FF        EBR   MULT18
 =================  ====  =====  ===========  ========  ====  ======
-``lane_side`` L    3821  543    99           5797      0     0
-``lane_side`` R    3813  536    99           5794      0     0
+``lane_side`` L    3305  543    99           4924      0     0
+``lane_side`` R    3297  536    99           4921      0     0
 ``link_train``     144   43     0            121       0     0
 ``clock_monitor``  69    31     0            125       0     0
 =================  ====  =====  ===========  ========  ====  ======
@@ -307,10 +287,10 @@ the IDDRX2F four flip-flops on ``sclk``). Run
 =================  =============  =========  ==========================================
 Unit               Clock          Target     Fmax
 =================  =============  =========  ==========================================
-``lane_side`` L    ``sclk``       160 MHz    178.1 MHz
-``lane_side`` L    ``clk_core``   160 MHz    179.0 MHz
-``lane_side`` R    ``sclk``       160 MHz    191.1 MHz
-``lane_side`` R    ``clk_core``   160 MHz    196.2 MHz
+``lane_side`` L    ``sclk``       160 MHz    183.6 MHz
+``lane_side`` L    ``clk_core``   160 MHz    182.7 MHz
+``lane_side`` R    ``sclk``       160 MHz    190.7 MHz
+``lane_side`` R    ``clk_core``   160 MHz    189.8 MHz
 ``link_train``     ``clk_core``   120 MHz    209.8 MHz
 ``clock_monitor``  ``clk_ref``    120 MHz    141.5 MHz
 ``clock_monitor``  ``sclk``       120 MHz    338.2 MHz (slower side)
@@ -318,19 +298,16 @@ Unit               Clock          Target     Fmax
 
 Out of context, the ``sclk`` limit of both sides lies in the central
 logic: the start compare that feeds the write decision on the left, and
-the dwell count compare of the sequencer on the right. The ``clk_core``
-limit is the read decision of the four FIFO slices, from their valid
-flags through the AND to every slice's read enable. These figures
+the dwell count compare of the sequencer on the right. These figures
 cannot show the spread of the lanes on the die. Every net between the
 central logic and a lane therefore runs from one flip-flop to another with
 no logic on the way, and every enable and reset inside a lane comes from
 the lane's own flip-flops.
 
-The side is about 1.5 times the architecture's estimate of 2,550 LUTs a
+The side is about 1.3 times the architecture's estimate of 2,550 LUTs a
 side. The largest parts are the per-lane eye search (two 24-bit words and
 their comparators for each of 17 lanes), the lanes' own copies of the
-controls and of the delivered word, the descrambler, and the skid buffer
-of the core-side output (two 393-bit entries and their multiplexer).
+controls and of the delivered word, and the descrambler.
 
 Tests
 -----
@@ -351,10 +328,7 @@ train again for 100 us), a stopped right clock and its return, a left
 side reset in mid-capture, and two right lanes moved six bits late and
 six bits early (flagged, retrained once, and captured without error). On
 every core cycle it also checks that the four FIFO slices of each side
-offer their words together and keep equal read pointers. One capture is
-taken with ``cap_ready`` of each side low at random on about half the
-cycles, and on every core cycle a refused word must still be offered
-unchanged in the next one. It runs in Verilator only, because Icarus does
+offer their words together and keep equal read pointers. It runs in Verilator only, because Icarus does
 not accept the CDC library's FIFO as written.
 
 ``tb_clock_monitor`` checks presence at 120 MHz, absence of a stopped, a

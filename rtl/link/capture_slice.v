@@ -12,8 +12,7 @@ module capture_slice #(
     input  wire             rst_core,
     output wire             read_valid,
     output wire [WIDTH-1:0] read_data,
-    input  wire             read_ready,
-    output wire             read_hold
+    input  wire             read_ready
 );
     // local reset and write request
     // The CDC library samples this reset both synchronously and
@@ -29,6 +28,7 @@ module capture_slice #(
         else       write_request <= write_next;
 
     wire       write_hold;
+    wire       read_hold;
     wire [4:0] write_level;
 
     cdc_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(4)) fifo (
@@ -38,5 +38,5 @@ module capture_slice #(
         .rd_ready(read_ready), .rd_hold(read_hold)
     );
 
-    wire unused = &{write_hold, write_level, 1'b0};
+    wire unused = &{write_hold, read_hold, write_level, 1'b0};
 endmodule

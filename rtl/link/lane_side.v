@@ -576,18 +576,14 @@ module lane_side #(
         end
     endfunction
 
-    wire [SLICES-1:0] slice_hold;
-    wire [392:0]      slice_word;
-    wire              slices_valid = &slice_valid;
-    reg               spare_valid = 1'b0;
-    wire              slices_taken = !spare_valid && slices_valid;
+    wire slices_valid = &slice_valid;
+    wire slices_taken = cap_ready && slices_valid;
 
     capture_slice #(.WIDTH(105)) first_slice (
         .sclk(sclk), .rst(srst), .write_next(write_wanted && fifo_space),
         .write_data({capture_index, descrambled[95:0]}), .write_ready(slice_ready[0]),
         .clk_core(clk_core), .rst_core(rst_core), .read_valid(slice_valid[0]),
-        .read_data({slice_word[392:384], slice_word[95:0]}), .read_ready(slices_taken),
-        .read_hold(slice_hold[0])
+        .read_data({cap_index, cap_data[95:0]}), .read_ready(slices_taken)
     );
 
     generate
@@ -596,39 +592,12 @@ module lane_side #(
                 .sclk(sclk), .rst(srst), .write_next(write_wanted && fifo_space),
                 .write_data(descrambled[96*k +: 96]), .write_ready(slice_ready[k]),
                 .clk_core(clk_core), .rst_core(rst_core), .read_valid(slice_valid[k]),
-                .read_data(slice_word[96*k +: 96]), .read_ready(slices_taken),
-                .read_hold(slice_hold[k])
+                .read_data(cap_data[96*k +: 96]), .read_ready(slices_taken)
             );
         end
     endgenerate
 
-    // offer the words through a two-entry skid buffer
-    // The slices read on the buffer's registered room flag, so cap_ready
-    // reaches only this buffer and never a slice's read logic. A slice
-    // that holds for a reset empties the buffer, so nothing is offered
-    // while the FIFO holds, as without the buffer.
-    reg         out_valid = 1'b0;
-    reg [392:0] out_word = 393'd0;
-    reg [392:0] spare_word = 393'd0;
-    wire        advance = cap_ready || !out_valid;
-
-    always @(posedge clk_core)
-        if (rst_core || slice_hold != {SLICES{1'b0}}) begin
-            out_valid   <= 1'b0;
-            spare_valid <= 1'b0;
-        end else begin
-            out_valid   <= !advance || spare_valid || slices_taken;
-            spare_valid <= !advance && (spare_valid || slices_taken);
-        end
-
-    always @(posedge clk_core) begin
-        if (advance)      out_word   <= spare_valid ? spare_word : slice_word;
-        if (!spare_valid) spare_word <= slice_word;
-    end
-
-    assign cap_valid = out_valid;
-    assign cap_index = out_word[392:384];
-    assign cap_data  = out_word[383:0];
+    assign cap_valid = slices_valid;
 
     // report status to the core
     sync_bit #(.WIDTH(18)) status_sync (
