@@ -185,7 +185,10 @@ SDRAM       The SDRAM is initialized again (200 us) and every frame in the
 bridge      The frame the bridge was taking is sent again from its first
             word, once the read burst under way has finished and a fresh
             answer to the poll has shown which frames the bridge took
-            whole. No frame is lost or repeated.
+            whole. No frame is repeated. A frame whose last word the
+            bridge has taken but not yet sent when the reset comes counts
+            as taken whole and is lost, because the bridge ends its packet
+            padded and aborted.
 ==========  =================================================================
 
 The ring manager and the controller use a copy of ``rst_sdram`` registered
