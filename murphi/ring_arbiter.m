@@ -72,7 +72,7 @@ var
   want_read:     boolean;
   want_refresh:  boolean;
   full_q:        boolean;
-  just_committed: boolean;
+  just_closed: boolean;
   abandon_age:   0..3;
   writing:       boolean;
   reading:       boolean;
@@ -173,7 +173,7 @@ begin
   want_read := false;
   want_refresh := false;
   full_q := false;
-  just_committed := false;
+  just_closed := false;
   abandon_age := 0;
   writing := false;
   reading := false;
@@ -218,12 +218,12 @@ var
   old_refresh: boolean;
   moved: boolean;
   started: boolean;
-  committed: boolean;
+  closed: boolean;
   table_count_start: count_t;
   table_offset_start: offset_t;
 begin
   started := false;
-  committed := false;
+  closed := false;
   table_count_start := read_count;
   table_offset_start := read_offset;
   -- values registered at the end of the previous cycle
@@ -435,7 +435,7 @@ begin
       if abort then
         pop := true;
         aborted[source_frame] := true;
-      elsif !full_q & !just_committed then
+      elsif !full_q & !just_closed then
         assert write_count - release_count < SLOTS "trailing full flag let a header into a full ring";
         slot := write_count % SLOTS;
         assert isundefined(slot_frame[slot]) "header into a used slot";
@@ -472,7 +472,7 @@ begin
       slot_frame[slot] := front_frame;
       length_table[slot] := front_length;
       write_count := write_count + 1;
-      committed := true;
+      closed := true;
       front := F_IDLE;
       undefine front_frame;
       front_length := 0;
@@ -485,6 +485,7 @@ begin
       abandon_age := 0;
       free_slot(write_count % SLOTS);
       flush_buffer();
+      closed := true;
       front := F_IDLE;
       undefine front_frame;
       front_length := 0;
@@ -516,7 +517,7 @@ begin
   want_write := !old_refresh & old_write_want;
   want_read := !old_refresh & !old_write_want & old_read_ready;
   full_q := write_count - release_count = SLOTS;
-  just_committed := committed;
+  just_closed := closed;
 
   if pop then
     if abort | source_offset = LENGTH - 1 then

@@ -59,7 +59,7 @@ module ring_manager #(
     reg  [8:0] read_count = 9'd0;
     reg  [8:0] release_count = 9'd0;
     reg        ring_full = 1'b0;
-    reg        just_committed = 1'b0;
+    reg        just_closed = 1'b0;
 
     // front end
 
@@ -149,7 +149,7 @@ module ring_manager #(
             if (expect_sync || is_sync)
                 take = 1'b1;
             else case (front)
-                F_IDLE:  take = !is_first || (!ring_full && !just_committed);
+                F_IDLE:  take = !is_first || (!ring_full && !just_closed);
                 F_OPEN:  take = !is_first && buffer_space;
                 default: take = 1'b0;
             endcase
@@ -191,12 +191,9 @@ module ring_manager #(
 
     wire commit = front == F_DRAIN && buffer_empty && !write_busy;
 
-    // The full flag trails the counters by a cycle, so no header is taken in
-    // the cycle after a commit. A release seen late is safe.
-    always @(posedge clk) begin
-        ring_full      <= !local_reset && write_count - release_count == 9'd256;
-        just_committed <= commit;
-    end
+    // The full flag trails the counters by a cycle. A release seen late is safe.
+    always @(posedge clk)
+        ring_full <= !local_reset && write_count - release_count == 9'd256;
 
     // A write request reaches the controller three cycles after the state it
     // was drawn from, so an abandoned frame keeps its buffer until every
@@ -206,6 +203,12 @@ module ring_manager #(
         if (front != F_ABANDON)       abandon_age <= 2'd0;
         else if (abandon_age != 2'd3) abandon_age <= abandon_age + 1'b1;
     wire drop = front == F_ABANDON && abandon_age == 2'd3 && !write_busy;
+
+    // Take no header in the cycle after a commit or a drop, while the full
+    // flag catches up and the idle state prepares the next frame's count and
+    // lost flag.
+    always @(posedge clk)
+        just_closed <= commit || drop;
 
     always @(posedge clk)
         if (local_reset) begin
@@ -277,9 +280,6 @@ module ring_manager #(
                     write_count <= write_count + 1'b1;
                     front       <= F_IDLE;
                 end
-            // Prepare the next frame here as well, because a header can be
-            // taken in the first idle cycle after a drop, unlike after a
-            // commit, and must not see the dropped frame's count and flag.
             F_ABANDON:
                 if (drop) begin
                     buffer_head  <= buffer_tail;
@@ -287,9 +287,6 @@ module ring_manager #(
                     buffer_empty <= 1'b1;
                     front        <= F_IDLE;
                     abort_credit <= 1'b0;
-                    frame_words  <= 16'd1;
-                    carry_flag   <= flag_due;
-                    overflow     <= 1'b0;
                 end
             endcase
 

@@ -46,7 +46,8 @@ database, Verilator 5, Icarus Verilog, Python 3.11 with NumPy and pytest.
 Synthesis and place-and-route figures come from commit `e4c40ae` (run 6 of grade 8) unless a
 row names another run. The long testbench scenarios ran on `4cb8814`, whose `rtl/` differs from
 `e4c40ae` only in the training controller's flag register (checked against the state decode in
-every link unit test run).
+every link unit test run). After run 6, `rtl/` changed only in how the ring manager handles the
+cycle after a dropped frame (see the known issues); the CI figures include that change.
 Every unit was also timed alone out of context; those figures are in the
 unit's chapter of `doc/`.
 
@@ -84,7 +85,7 @@ unit's chapter of `doc/`.
 - A bridge reset loses a frame whose last word the frame reader has already counted as taken but the bridge has not yet put on the pins: the packet ends padded and aborted, and the ring does not send the frame again because it counts as taken whole. The window was a few words (the replay buffer) and the bridge's registered input now adds two more. No test reaches it.
 - The frame-ring models do not contain the handshake registers added inside the SDRAM and bridge sides of the ring (skid buffers, registered decisions); the protocol itself did not change and `make model` was not run again.
 - The four capture FIFO slices of a link side stay in step by construction (argued in `doc/link.rst`); their behaviour under metastability is not simulated.
-- The ring manager used the dropped frame's word count for a header taken in the first idle cycle after a drop, which could set or flip bit 6 of that header; fixed in `4cb8814` by reading the code, with no test that reaches that cycle.
+- The ring manager used the dropped frame's word count for a header taken in the first idle cycle after a drop, which could set or flip bit 6 of that header. It was found by reading the code and no test reaches that cycle. The fix (since `4cb8814`) now blocks a header in the cycle after a drop, as after a commit, in the RTL and in the cycle-level Murphi model; this one-line change came after run 6, so the run-6 netlist has the earlier form of the fix (the dropped frame's count and flag prepared at the drop).
 - The weighted pixel `y` keeps one LSB of S/2, so where the coherence factor is about 0.01 the background mostly rounds to zero (model mean 1.6 against 5.3 in the reference). The CR bar still passes because CR is near -1, where its logarithm barely moves.
 - The bridge and SDRAM timing budgets use assumed data-sheet figures; the SDRAM read margins are thin (0.33 ns setup, 0.47 ns hold at the FPGA) and the bridge read hold at the pins is not checked. The second PLL is fed from `clk_ref` over the primary clock network, which adds jitter that is not budgeted.
 - nextpnr does not time the edge clock into the I/O logic, so the skew between the two banks of a side is not reported; training removes it.
