@@ -66,7 +66,7 @@ unit's chapter of `doc/`.
 | Planted faults: every counted row caught | `faults/table.csv`, `make faults` |
 | Design review findings DR-1 to DR-12 in the review table | `doc/design_review.rst` |
 | Top-level testbench on the full-size design, every frame and header bit for bit with the model | `make -C tests/tb ci` (`smoke`, `faults`): 85 passed; outside CI `resets` 103, `replug` 77 and `safety` 48 passed on `4cb8814`, none failed; `random_writes` (130 passed on `e5f8ecb`) and `stall` (114 passed on `23b8391`) not run again since the timing changes; `stall_100ms` not run (about nine hours) |
-| CI | `bash .ci/run` from a clean clone of `e4c40ae` with an empty HOME: 413 passed, 0 failed in about 8 minutes |
+| CI | `bash .ci/run` from a clean clone of `b823088` with an empty HOME: 413 passed, 0 failed in about 8 minutes (also on `e4c40ae`) |
 
 ### Open
 
