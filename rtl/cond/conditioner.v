@@ -91,16 +91,12 @@ module conditioner (
     // Both move by the same cycle, so the copy still reads the shadow entry
     // from before a write made in the cycle it was planned. This keeps the
     // wide table paths off the plan.
-    reg         copy_valid;
-    reg  [1:0]  copy_row;
     reg  [15:0] copy_written;
     reg         shadow_wr;
     reg  [5:0]  shadow_idx;
     reg  [27:0] shadow_wdata;
 
     always @(posedge clk) begin
-        copy_valid   <= |copy_due;
-        copy_row     <= copy_group;
         copy_written <= written[16*copy_group +: 16];
         shadow_wr    <= host_wr;
         shadow_idx   <= host_idx;
@@ -254,16 +250,32 @@ module conditioner (
             // Hold this lane's entries of the four groups
             reg  [27:0] shadow_table [0:3];
             reg  [27:0] work_table [0:3];
-            wire [27:0] shadow_entry = shadow_table[copy_row];
-            wire [27:0] work_entry   = work_table[group];
 
             always @(posedge clk)
                 if (shadow_wr && shadow_idx[3:0] == LANE[3:0])
                     shadow_table[shadow_idx[5:4]] <= shadow_wdata;
 
+            // Copy through registers next to the tables
+            // The entry read from the shadow table is registered before the
+            // working table takes it, and each lane has its own row and enable
+            // registers, so no table write starts at a shared register or at
+            // the other table's read port.
+            wire [1:0]  read_row, load_row;
+            wire        load_valid;
+            reg  [27:0] load_entry;
+            wire [27:0] shadow_entry = shadow_table[read_row];
+
+            copy_stage copy (
+                .clk(clk), .due(|copy_due), .group(copy_group),
+                .read_row(read_row), .load_valid(load_valid), .load_row(load_row));
+
             always @(posedge clk)
-                if (copy_valid)
-                    work_table[copy_row] <= copy_written[k] ? shadow_entry : {RESET_GAIN, RESET_OFFSET};
+                load_entry <= copy_written[k] ? shadow_entry : {RESET_GAIN, RESET_OFFSET};
+
+            always @(posedge clk)
+                if (load_valid) work_table[load_row] <= load_entry;
+
+            wire [27:0] work_entry = work_table[group];
 
             wire [11:0] o = work_entry[11:0];
             wire [15:0] g = work_entry[27:12];
@@ -336,4 +348,24 @@ module conditioner (
             side_done <= 2'b00;
         else if (s3_valid && s3_pad && s3_index == 10'd513 && s3_group[0])
             side_done[s3_group[1]] <= 1'b1;
+endmodule
+
+// Table copy stage of one lane
+(* keep_hierarchy *)
+module copy_stage (
+    input  wire       clk,
+    input  wire       due,
+    input  wire [1:0] group,
+    output reg  [1:0] read_row,
+    output reg        load_valid,
+    output reg  [1:0] load_row
+);
+    reg read_valid;
+
+    always @(posedge clk) begin
+        read_valid <= due;
+        read_row   <= group;
+        load_valid <= read_valid;
+        load_row   <= read_row;
+    end
 endmodule

@@ -267,16 +267,21 @@ module frame_ctrl (
     end
 
     // Queue four records
-    // Each record moves down a slot when the slot below is free or moving, so
-    // the head is always slot 0 and no read multiplexer is needed.
+    // Each record moves down a slot when the slot below is free, so the head
+    // is always slot 0 and no read multiplexer is needed. Every move and the
+    // pop are decided a cycle ahead from the state that the moves under way
+    // leave, so the wide slot enables all leave flip-flops. A record still
+    // falls one slot a cycle.
     reg  [RECORD-1:0] slot [0:3];
     reg  [3:0]        slot_valid;
-    wire [2:0]        slot_move;
-    wire              pop;
+    reg  [2:0]        slot_move;
+    reg               pop;
+    wire [3:0]        valid_next;
 
-    assign slot_move[0] = slot_valid[1] && (!slot_valid[0] || pop);
-    assign slot_move[1] = slot_valid[2] && (!slot_valid[1] || slot_move[0]);
-    assign slot_move[2] = slot_valid[3] && (!slot_valid[2] || slot_move[1]);
+    assign valid_next[0] = slot_move[0] || (slot_valid[0] && !pop);
+    assign valid_next[1] = slot_move[1] || (slot_valid[1] && !slot_move[0]);
+    assign valid_next[2] = slot_move[2] || (slot_valid[2] && !slot_move[1]);
+    assign valid_next[3] = push || (slot_valid[3] && !slot_move[2]);
 
     genvar i;
     generate
@@ -289,18 +294,6 @@ module frame_ctrl (
     always @(posedge clk)
         if (push) slot[3] <= push_record;
 
-    always @(posedge clk)
-        if (rst) begin
-            slot_valid <= 4'b0000;
-            records    <= 3'd0;
-        end else begin
-            slot_valid[0] <= slot_move[0] || (slot_valid[0] && !pop);
-            slot_valid[1] <= slot_move[1] || (slot_valid[1] && !slot_move[0]);
-            slot_valid[2] <= slot_move[2] || (slot_valid[2] && !slot_move[1]);
-            slot_valid[3] <= push || (slot_valid[3] && !slot_move[2]);
-            records       <= records + {2'd0, close || record_now} - {2'd0, pop};
-        end
-
     // Start the engine and the framer in fire order
     reg  framer_busy;
     reg  engine_busy;
@@ -308,7 +301,18 @@ module frame_ctrl (
     wire [RECORD-1:0] head = slot[0];
     wire head_payload = !head[F_ZERO];
 
-    assign pop = slot_valid[0] && !framer_busy && !engine_busy && !bf_busy_seen;
+    always @(posedge clk)
+        if (rst) begin
+            slot_valid <= 4'b0000;
+            slot_move  <= 3'b000;
+            pop        <= 1'b0;
+            records    <= 3'd0;
+        end else begin
+            slot_valid <= valid_next;
+            slot_move  <= valid_next[3:1] & ~valid_next[2:0];
+            pop        <= valid_next[0] && !pop && !framer_busy && !engine_busy && !bf_busy_seen;
+            records    <= records + {2'd0, close || record_now} - {2'd0, pop};
+        end
 
     always @(posedge clk)
         if (rst) begin

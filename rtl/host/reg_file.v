@@ -141,17 +141,14 @@ module reg_file (
         end
 
     // Register the write decision
-    reg do_write = 1'b0;
     reg cond_write = 1'b0;
     reg frame_write = 1'b0;
 
     always @(posedge clk)
         if (rst) begin
-            do_write    <= 1'b0;
             cond_write  <= 1'b0;
             frame_write <= 1'b0;
         end else begin
-            do_write    <= step[0] && command_rw && writable;
             cond_write  <= step[0] && command_rw && writable && is_cond;
             frame_write <= step[0] && command_rw && writable && (is_frame || is_cond);
         end
@@ -160,6 +157,47 @@ module reg_file (
     assign cond_wr    = cond_write;
     assign cond_idx   = command_addr[7:2];
     assign cond_wdata = command_data;
+
+    // Decode one write strobe per register
+    // The strobes are registered with the write decision, so every register
+    // enable leaves a flip-flop instead of an address compare.
+    localparam W_CONTROL = 0,  W_RESET = 1,  W_PITCH = 2,  W_OFFSET = 3,  W_WINDOW = 4,
+               W_SHIFT = 5,  W_MASK_LO = 6,  W_MASK_HI = 7,  W_PERIOD = 8,  W_LAMBDAS = 9,
+               W_SETTLE = 10,  W_WIDTH = 11,  W_TIMEOUT = 12,  W_PARITY_LIMIT = 13,
+               W_PARITY_WINDOW = 14,  W_TRAIN_DWELL = 15,  W_SPI = 16,  STROBES = 17;
+
+    reg [STROBES-1:0] strobe = {STROBES{1'b0}};
+    reg [STROBES-1:0] strobe_next;
+
+    always @* begin
+        strobe_next = {STROBES{1'b0}};
+        case (command_addr)
+        16'h0008: strobe_next[W_CONTROL]       = 1'b1;
+        16'h0010: strobe_next[W_RESET]         = 1'b1;
+        16'h0100: strobe_next[W_PITCH]         = 1'b1;
+        16'h0104: strobe_next[W_OFFSET]        = 1'b1;
+        16'h0108: strobe_next[W_WINDOW]        = 1'b1;
+        16'h010C: strobe_next[W_SHIFT]         = 1'b1;
+        16'h0110: strobe_next[W_MASK_LO]       = 1'b1;
+        16'h0114: strobe_next[W_MASK_HI]       = 1'b1;
+        16'h0300: strobe_next[W_PERIOD]        = 1'b1;
+        16'h0304: strobe_next[W_LAMBDAS]       = 1'b1;
+        16'h0308: strobe_next[W_SETTLE]        = 1'b1;
+        16'h030C: strobe_next[W_WIDTH]         = 1'b1;
+        16'h0310: strobe_next[W_TIMEOUT]       = 1'b1;
+        16'h0500: strobe_next[W_PARITY_LIMIT]  = 1'b1;
+        16'h0504: strobe_next[W_PARITY_WINDOW] = 1'b1;
+        16'h0508: strobe_next[W_TRAIN_DWELL]   = 1'b1;
+        16'h0600: strobe_next[W_SPI]           = 1'b1;
+        default: ;
+        endcase
+    end
+
+    always @(posedge clk)
+        if (rst)
+            strobe <= {STROBES{1'b0}};
+        else
+            strobe <= step[0] && command_rw ? strobe_next : {STROBES{1'b0}};
 
     // writes
     always @(posedge clk)
@@ -178,28 +216,25 @@ module reg_file (
             parity_window    <= 16'd256;
             train_dwell      <= 16'd64;
             spi_word         <= 16'd0;
-        end else if (do_write) begin
-            case (command_addr)
-            16'h0100: pitch            <= command_data[18:0];
-            16'h0104: delay_offset     <= command_data[11:0];
-            16'h0108: window           <= command_data[3:0] | 4'd1;
-            16'h010C: out_shift        <= command_data[3:0];
-            16'h0110: element_mask[31:0]  <= command_data;
-            16'h0114: element_mask[63:32] <= command_data;
-            16'h0300: pulse_period     <= command_data[15:0];
-            16'h0304: wavelengths      <= command_data[1:0];
-            16'h0308: lambda_settle    <= command_data[15:0];
-            16'h030C: fire_width       <= command_data[7:0];
-            16'h0310: watchdog_timeout <= command_data[23:0];
-            16'h0500: parity_limit     <= command_data[15:0];
-            16'h0504: parity_window    <= command_data[15:0];
-            16'h0508: train_dwell      <= command_data[15:0];
-            16'h0600: spi_word         <= command_data[15:0];
-            default: ;
-            endcase
+        end else begin
+            if (strobe[W_PITCH])         pitch               <= command_data[18:0];
+            if (strobe[W_OFFSET])        delay_offset        <= command_data[11:0];
+            if (strobe[W_WINDOW])        window              <= command_data[3:0] | 4'd1;
+            if (strobe[W_SHIFT])         out_shift           <= command_data[3:0];
+            if (strobe[W_MASK_LO])       element_mask[31:0]  <= command_data;
+            if (strobe[W_MASK_HI])       element_mask[63:32] <= command_data;
+            if (strobe[W_PERIOD])        pulse_period        <= command_data[15:0];
+            if (strobe[W_LAMBDAS])       wavelengths         <= command_data[1:0];
+            if (strobe[W_SETTLE])        lambda_settle       <= command_data[15:0];
+            if (strobe[W_WIDTH])         fire_width          <= command_data[7:0];
+            if (strobe[W_TIMEOUT])       watchdog_timeout    <= command_data[23:0];
+            if (strobe[W_PARITY_LIMIT])  parity_limit        <= command_data[15:0];
+            if (strobe[W_PARITY_WINDOW]) parity_window       <= command_data[15:0];
+            if (strobe[W_TRAIN_DWELL])   train_dwell         <= command_data[15:0];
+            if (strobe[W_SPI])           spi_word            <= command_data[15:0];
         end
 
-    wire control_write = do_write && command_addr == 16'h0008;
+    wire control_write = strobe[W_CONTROL];
 
     // control bits and pulses
     always @(posedge clk)
@@ -221,8 +256,8 @@ module reg_file (
                 raw_request <= 1'b0;
 
             clear_faults  <= control_write && command_data[2];
-            reset_request <= do_write && command_addr == 16'h0010 ? command_data[4:0] : 5'd0;
-            spi_start     <= do_write && command_addr == 16'h0600;
+            reset_request <= strobe[W_RESET] ? command_data[4:0] : 5'd0;
+            spi_start     <= strobe[W_SPI];
         end
 
     // Count a frame-shaping write against the next fire

@@ -82,6 +82,18 @@ else
     result conditioner_bad_golden fail
 fi
 
+# A word offered before the table copy ends must be caught
+# Cycle 5 is earlier than the link can deliver, and its half words meet the last group's copy.
+echo "simulate conditioner with a word offered in cycle 5"
+timeout 900 vl_conditioner/tb_conditioner +golden=golden +first_word=5 > conditioner_early_word.log 2>&1
+sed 's/^/    /' conditioner_early_word.log | grep -E 'working table|half word|FAIL|PASS'
+if grep -q '^FAIL:' conditioner_early_word.log &&
+        grep -q 'mismatch: half word met the working table during its copy' conditioner_early_word.log; then
+    result conditioner_early_word pass
+else
+    result conditioner_early_word fail
+fi
+
 # Frame sequencing with behavioural neighbours
 echo "simulate frame_ctrl"
 iverilog -g2005 -o tb_frame_ctrl.vvp "$here/tb_frame_ctrl.v" "$rtl/frame_ctrl.v" > frame_ctrl.log 2>&1 &&

@@ -2,6 +2,8 @@
 `timescale 1ns/1ps
 module tb_conditioner;
     localparam FRAMES = 6;
+    localparam COPY_DONE = 7;
+    localparam EARLY_FRAME = 1;
 
     reg clk = 1'b0;
     always #5.555 clk = ~clk;
@@ -71,6 +73,8 @@ module tb_conditioner;
     integer stalls = 0;
     integer latest = 0;
     reg     paced = 1'b0;
+    reg     early = 1'b0;
+    integer first_word = 19;
 
     // Step to just after the next edge
     // Inputs are driven and outputs sampled here, away from the edge.
@@ -132,7 +136,8 @@ module tb_conditioner;
         integer j, gap;
         begin
             for (j = 0; j < count; j = j + 1) begin
-                gap = paced ? 3 + (j % 2) : (($random(seed) & 15) == 0 ? 12 : $unsigned($random(seed)) % 6);
+                gap = early && j == 0 ? 0 :
+                      paced ? 3 + (j % 2) : (($random(seed) & 15) == 0 ? 12 : $unsigned($random(seed)) % 6);
                 repeat (gap) tick;
                 cap_valid[side] <= 1'b1;
                 cap_index[9*side +: 9] <= j;
@@ -147,6 +152,37 @@ module tb_conditioner;
     always @(posedge clk)
         if (|(cap_valid & ~cap_ready)) stalls = stalls + 1;
 
+    // Watch the table copy after each fire
+    // The cycle numbers count from the fire cycle, 0. The working table must
+    // be complete from cycle COPY_DONE, and no half word of a checked capture
+    // may meet it while entries are still being copied. The capture cut by a
+    // reset sends words earlier than the link can and is not checked.
+    integer since_fire = 1 << 20;
+    integer complete_from = 0;
+    integer first_issue = -1;
+    integer copy_late = 0;
+    reg     checking = 1'b0;
+    wire    copy_busy = |dut.copy_due || dut.lane[0].copy.read_valid || dut.lane[0].load_valid ||
+                        dut.lane[15].copy.read_valid || dut.lane[15].load_valid;
+
+    always @(posedge clk) begin
+        if (fire) begin
+            since_fire  = 0;
+            first_issue = -1;
+        end else
+            since_fire = since_fire + 1;
+        if (dut.lane[0].load_valid || dut.lane[15].load_valid)
+            complete_from = since_fire + 1;
+        if (checking && !rst && dut.issue_valid && !dut.issue_pad && dut.capture_open) begin
+            if (first_issue < 0) first_issue = since_fire;
+            if (copy_busy) begin
+                copy_late = copy_late + 1;
+                if (copy_late <= 3)
+                    $display("  half word issued in cycle %0d while the working table is still copied", since_fire);
+            end
+        end
+    end
+
     // Capture one frame
     task capture(input integer frame);
         integer wait_cycles, slot;
@@ -158,6 +194,7 @@ module tb_conditioner;
             end
             table_write(writes[next_write][37:32], writes[next_write][31:0]);
             next_write = next_write + 1;
+            checking = 1'b1;
 
             // Fire with a table write in the same cycle
             if (writes[next_write][47:44] != frame || writes[next_write][43:40] != 1) begin
@@ -191,7 +228,10 @@ module tb_conditioner;
                 capture_start <= 1'b0;
             end
             cond_wr <= 1'b0;
-            repeat (20) tick;
+
+            // Offer the first words of one frame in the earliest cycle the link allows
+            early = frame == EARLY_FRAME;
+            repeat (early ? first_word - 4 : 20) tick;
 
             // Run both sides and the mid-capture writes
             fork
@@ -209,6 +249,7 @@ module tb_conditioner;
                 wait_cycles = wait_cycles + 1;
             end
             if (side_done != 2'b11) fail("side_done never set");
+            checking = 1'b0;
             if (wait_cycles > latest) latest = wait_cycles;
             capture_open <= 1'b0;
             if (sat_count !== sat[frame]) begin
@@ -285,6 +326,10 @@ module tb_conditioner;
     end
 
     initial begin
+        if ($value$plusargs("first_word=%d", first_word) && first_word < 4) begin
+            $display("FAIL: +first_word must be 4 or more");
+            $finish;
+        end
         repeat (4) tick;
         rst <= 1'b0;
 
@@ -304,6 +349,11 @@ module tb_conditioner;
             capture(frame);
             $display("frame %0d: buffer %0d captured, saturation %0d, %0d stalled cycles, errors %0d",
                      frame, setup[frame][64], sat_count, stalls, errors - errors_before);
+            $display("frame %0d: working table complete from cycle %0d, first half word issued in cycle %0d",
+                     frame, complete_from, first_issue);
+            if (complete_from > COPY_DONE) fail("working table complete too late");
+            if (copy_late != 0) fail("half word met the working table during its copy");
+            copy_late = 0;
             if (paced && stalls != 0) fail("cap_ready dropped at the nominal word rate");
             check_buffer(frame);
             if (frame > 0 && setup[frame-1][64] != setup[frame][64]) begin

@@ -381,6 +381,22 @@ module tb_frame_ctrl;
         end
     end
 
+    // Check the record queue
+    // A record may only be written or moved into a slot that is free in that
+    // cycle or left by a move in the same cycle.
+    integer queue_errors = 0;
+
+    always @(posedge clk)
+        if (!rst && ((dut.push && dut.slot_valid[3] && !dut.slot_move[2]) ||
+                     (dut.slot_move[2] && dut.slot_valid[2] && !dut.slot_move[1]) ||
+                     (dut.slot_move[1] && dut.slot_valid[1] && !dut.slot_move[0]) ||
+                     (dut.slot_move[0] && dut.slot_valid[0] && !dut.pop) ||
+                     (dut.pop && !dut.slot_valid[0]))) begin
+            queue_errors = queue_errors + 1;
+            if (queue_errors <= 3) $display("  record queue overwritten or popped empty at %0d", now);
+            errors = errors + 1;
+        end
+
     // Count fault pulses
     integer deadline_pulses = 0, overrun_pulses = 0;
     always @(posedge clk) begin
