@@ -103,8 +103,10 @@ second dual-clock FIFO, 512 words of 34 bits, toward the bridge. The bridge
 domain counts the frames whose last word the bridge has taken. The ring
 manager polls that count: it toggles a request, the bridge side answers by
 toggling back with the count held still until the next request, and the ring
-manager reads the count a cycle after it sees the answer. Each rise of the
-count releases that many slots and returns their credits.
+manager samples the count a cycle after it sees the answer. The release and
+the restart pointer are then formed in registers, so the answer takes effect
+four cycles after it is seen. Each rise of the count releases that many slots
+and returns their credits.
 
 A poll is outstanding while committed frames wait for the bridge, so the
 bridge's count reaches the ring within a few cycles of each domain.
@@ -132,17 +134,18 @@ decides it:
   will be empty in the next cycle and the port test is expected to pass
   then, and it is cleared as soon as ``rst_core`` is asserted. The head word
   moves on while the FIFO is not held and either the frame is cut, or there
-  is room, no sync word is due and the SDRAM is ready. Only a hold or a loss
-  of ``ring_ready`` can make the prediction wrong. The word offered in that
-  cycle then waits in the skid, and the framer is refused from the next
-  cycle on. The prediction judges room from a level of at most 508 words, a
-  cycle old, because the level rises by at most one word a cycle. A nearly
-  full FIFO can therefore refuse the framer one word earlier than the room
-  test alone.
+  is room, no sync word is due and the SDRAM is ready. The writer keeps a
+  registered copy of the SDRAM's ready flag, so only a hold can make the
+  prediction wrong. The word offered in that cycle then waits in the skid,
+  and the framer is refused from the next cycle on. The prediction judges
+  room from a level of at most 507 words, two cycles old, because the level
+  rises by at most one word a cycle. A nearly full FIFO can therefore
+  refuse the framer one word earlier than the room test alone.
 * The writer registers each word it writes into the write FIFO, one cycle
   after the word leaves the head register, so a word reaches the FIFO two
-  cycles after the framer offers it. The room test (a level of at most 509
-  words, a cycle old) covers the word in this register.
+  cycles after the framer offers it. The room test (a level of at most 508
+  words, two cycles old) covers the word in this register. The level is
+  registered as it leaves the FIFO and compared in the next cycle.
 * The ring manager takes words from the write FIFO into a stage register
   with a spare register behind it. Its ``in_ready`` is a register that is
   high only while the spare is empty, so the FIFO's read decision never

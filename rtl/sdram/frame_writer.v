@@ -67,26 +67,37 @@ module frame_writer (
     reg       cut = 1'b0;
     reg       sync_due = 1'b1;
 
-    // Room is judged from the level a cycle old, which leaves out the two
-    // words that may be on their way through the write register, to keep
-    // the FIFO's pointer decode off the port.
-    reg  space = 1'b0;
-    always @(posedge clk) space <= fifo_level <= 10'd509;
+    // Judge room from the level two cycles old. The level rises by at most
+    // one word a cycle, so the limit leaves out the words that may be on
+    // their way through the write register. The level is registered as it
+    // comes because the FIFO's pointer decode is too slow to share a cycle
+    // with the compare.
+    reg  [9:0] level_q = 10'd0;
+    reg        space = 1'b0;
+    always @(posedge clk) begin
+        level_q <= fifo_level;
+        space   <= level_q <= 10'd508;
+    end
 
-    // Predict the room test from a level one word lower, because the level
-    // rises by at most one word a cycle and its decode is too slow to reach
-    // frm_ready in the same cycle.
+    // Predict the room test from a level one word lower, because it must
+    // reach frm_ready a cycle ahead.
     reg  space_early = 1'b0;
-    always @(posedge clk) space_early <= fifo_level <= 10'd508;
+    always @(posedge clk) space_early <= level_q <= 10'd507;
 
-    wire sync_push = sync_due && space && !fifo_hold && !rst;
-    wire port_ready = !rst && !fifo_hold && (cut || (space && !sync_due && ready_seen));
+    // Take a local copy of the initialized flag, so that the prediction
+    // below sees its value exactly. The FIFO holds whenever rst is high,
+    // so the hold alone stops the port during a reset.
+    reg  ready_local = 1'b0;
+    always @(posedge clk) ready_local <= ready_seen;
+
+    wire sync_push = sync_due && space && !fifo_hold;
+    wire port_ready = !fifo_hold && (cut || (space && !sync_due && ready_local));
 
     // Two-entry skid buffer at the framer port. The test above decides when
     // the head entry moves on. frm_ready is a register that predicts that test
     // for the next cycle, so the framer's handshake never waits on the room
-    // test or the FIFO hold. Only a hold or a loss of ring_ready can arrive
-    // unannounced, and the skid entries catch the word offered meanwhile.
+    // test or the FIFO hold. Only a hold can arrive unannounced, and the
+    // skid entries catch the word offered meanwhile.
     reg        head_valid = 1'b0, spare_valid = 1'b0;
     reg [1:0]  head_tag = 2'd0, spare_tag = 2'd0;
     reg [31:0] head_data = 32'd0, spare_data = 32'd0;
@@ -114,7 +125,9 @@ module frame_writer (
             head_tag  <= spare_valid ? spare_tag : frm_tag;
             head_data <= spare_valid ? spare_data : frm_data;
         end
-        if (offered && !head_free) begin
+        // load the spare whenever it is empty; a word offered while it is
+        // full cannot happen because frm_ready is low then
+        if (!spare_valid) begin
             spare_tag  <= frm_tag;
             spare_data <= frm_data;
         end
@@ -138,13 +151,14 @@ module frame_writer (
     // Register the FIFO write to keep the skid buffer off the FIFO's
     // pointers and full flag. The room test above leaves space for the word
     // in this register, and a word that meets a hold here is flushed along
-    // with the FIFO.
+    // with the FIFO. No frame word can be pushed while a sync word is due,
+    // so sync_due alone selects the word.
     reg        push_valid = 1'b0;
     reg [35:0] push_data = 36'd0;
     always @(posedge clk) begin
         push_valid <= sync_push || (take && !cut);
-        push_data  <= sync_push ? {1'b1, 26'd0, port_seq + {8'd0, cut}}
-                                : {1'b0, head_tag == TAG_ABORT, head_tag == TAG_LAST, head_tag == TAG_FIRST, head_data};
+        push_data  <= sync_due ? {1'b1, 26'd0, port_seq + {8'd0, cut}}
+                               : {1'b0, head_tag == TAG_ABORT, head_tag == TAG_LAST, head_tag == TAG_FIRST, head_data};
     end
 
     assign fifo_valid = push_valid;

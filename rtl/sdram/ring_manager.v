@@ -75,7 +75,11 @@ module ring_manager #(
     reg         abort_credit = 1'b0;
     reg         overflow = 1'b0;
 
-    // word buffer for write bursts
+    // Word buffer for write bursts. The controller pops only words that
+    // are in the buffer and the buffer never fills, so a read never meets a
+    // write to its address, and synthesis is told to leave out the bypass
+    // it would otherwise build between the block RAM and write_word.
+    (* no_rw_check *)
     reg  [31:0] buffer [0:511];
     reg  [8:0]  buffer_head = 9'd0;
     reg  [8:0]  buffer_tail = 9'd0;
@@ -163,10 +167,22 @@ module ring_manager #(
     wire adding     = take_frame && front == F_OPEN && body && room;
     wire ending     = take_frame && (is_last || is_abort);
 
+    // Count body words without the hold and the reset. Either one ends the
+    // open frame in the same cycle, so the count is not used again.
+    wire counting   = stage_valid && body && !is_sync && front == F_OPEN && !expect_sync && buffer_space && room;
+
+    always @(posedge clk)
+        if (front == F_IDLE) frame_words <= 16'd1;
+        else if (counting)   frame_words <= frame_words + 1'b1;
+
+    // keep header bit 6 as it arrives; the last copy is the pushed word's
+    always @(posedge clk)
+        if (front == F_OPEN && frame_words == 16'd2) flag_bit_set <= stage[6];
+
     // a slot takes 32,768 words; the flag is set a word ahead
     always @(posedge clk)
         below_limit <= front == F_IDLE
-                       || (frame_words != 16'd32768 && !(frame_words == 16'd32767 && adding));
+                       || (frame_words != 16'd32768 && !(frame_words == 16'd32767 && counting));
 
     // set the lost flag in header word 2 and keep word 7, the XOR check, in step
     reg  [31:0] stored_word;
@@ -248,7 +264,6 @@ module ring_manager #(
             case (front)
             F_IDLE: begin
                 // prepare the next frame while none is open
-                frame_words  <= 16'd1;
                 write_offset <= 15'd0;
                 carry_flag   <= flag_due;
                 overflow     <= 1'b0;
@@ -265,14 +280,13 @@ module ring_manager #(
                     front        <= F_ABANDON;
                     abort_credit <= 1'b1;
                 end else if (take_frame) begin
-                    if (adding) frame_words <= frame_words + 1'b1;
-                    if (adding && frame_words == 16'd2) flag_bit_set <= stage[6];
-                    if (is_abort || (is_last && !adding)) begin
+                    // a body word taken here is added exactly when there is room
+                    if (is_abort || (is_last && !room)) begin
                         front        <= F_ABANDON;
                         abort_credit <= 1'b1;
                     end else if (is_last)
                         front <= F_DRAIN;
-                    else if (!adding)
+                    else if (!room)
                         overflow <= 1'b1;
                 end
             F_DRAIN:
@@ -326,6 +340,8 @@ module ring_manager #(
     reg         pace_ok = 1'b0;
     reg         room_ok = 1'b0;
     reg  [9:0]  level_q = 10'd0;
+    reg  [9:0]  room_limit = 10'd0;
+    reg  [14:0] start_left = 15'd0;
     reg  [2:0]  settle = 3'd0;
     wire        moving;
 
@@ -340,10 +356,12 @@ module ring_manager #(
         length_next <= read_offset == 15'd0 ? {1'b0, length_q} + 1'b1 : frame_length;
         remaining   <= length_next - {1'b0, read_offset};
         burst_next  <= remaining >= BURST ? BURST[8:0] : remaining[8:0];
+        room_limit  <= remaining >= BURST ? 10'd512 - BURST[9:0] : 10'd512 - remaining[9:0];
         pace_cost   <= {burst_next, 8'd0} - {4'd0, burst_next, 4'd0};
         pace_ok     <= pace >= pace_cost;
         level_q     <= out_level;
-        room_ok     <= {1'b0, level_q} + {2'd0, burst_next} <= 11'd512;
+        room_ok     <= level_q <= room_limit;
+        start_left  <= read_offset == 15'd0 ? length_next[14:0] - 1'b1 : frame_last - read_offset;
 
         if (local_reset || read_start || moving || read_count == write_count)
             settle <= 3'd0;
@@ -364,10 +382,15 @@ module ring_manager #(
         else if (pace < PACE_CAP)
             pace <= pace + 17'd109;
 
-    // tag the returned words and move the read pointers with the burst's last word
+    // Tag the returned words and move the read pointers with the burst's
+    // last word. The first and last marks are registers, counted down from
+    // the words left at the burst's start, to keep the offset compare off
+    // the pointers.
     reg  [14:0] return_offset = 15'd0;
-    wire        return_last = return_offset == frame_last;
-    wire [1:0]  return_tag = return_offset == 15'd0 ? TAG_FIRST : return_last ? TAG_LAST : 2'd0;
+    reg  [14:0] return_left = 15'd0;
+    reg         return_first = 1'b0;
+    reg         return_last = 1'b0;
+    wire [1:0]  return_tag = return_first ? TAG_FIRST : return_last ? TAG_LAST : 2'd0;
 
     // one register toward the FIFO, whose space was reserved before the burst
     always @(posedge clk) begin
@@ -379,14 +402,17 @@ module ring_manager #(
 
     wire       answer_seen;
     wire [8:0] taken_seen;
-    reg        answer_late = 1'b0;
     sync_bit #(.WIDTH(10)) from_reader (
         .clk(clk), .rst(1'b0), .d({poll_answer, taken_held}), .q({answer_seen, taken_seen})
     );
 
-    // sample the count a cycle after its answer arrives
-    always @(posedge clk) answer_late <= answer_seen;
-    wire answered = answer_late == poll_request;
+    // Act on an answer four cycles after it is seen. The count is sampled a
+    // cycle after the answer, then the release and the restart pointer are
+    // formed in registers, because the crossing's flops sit far from the
+    // pointers.
+    reg  [3:0] answer_late = 4'd0;
+    always @(posedge clk) answer_late <= {answer_late[2:0], answer_seen};
+    wire answered = answer_late[3] == poll_request;
 
     reg        awaiting = 1'b0;
     reg  [8:0] taken_applied = 9'd0;
@@ -394,7 +420,17 @@ module ring_manager #(
     wire       ask = !awaiting && !out_hold && !local_reset
                      && ((resync == R_DRAIN && !read_busy) || (resync == R_RUN && read_count != release_count));
     wire       arrive = awaiting && answered;
-    wire [8:0] released = taken_seen - taken_applied;
+
+    // taken_applied and release_count move only on an answer, so each stage
+    // is settled by the time the answer is acted on
+    reg  [8:0] taken_q = 9'd0;
+    reg  [8:0] released = 9'd0;
+    reg  [8:0] restart_count = 9'd0;
+    always @(posedge clk) begin
+        taken_q       <= taken_seen;
+        released      <= taken_q - taken_applied;
+        restart_count <= local_reset ? 9'd0 : release_count + (baseline ? released : 9'd0);
+    end
 
     // check each release against the frames sent, a cycle later
     reg        release_check = 1'b0;
@@ -418,7 +454,7 @@ module ring_manager #(
 
         if (local_reset) begin
             resync        <= R_DRAIN;
-            awaiting      <= poll_request != answer_late;
+            awaiting      <= poll_request != answer_late[3];
             baseline      <= 1'b0;
             read_count    <= 9'd0;
             release_count <= 9'd0;
@@ -431,10 +467,18 @@ module ring_manager #(
                 frame_length <= length_next;
                 frame_last   <= length_next[14:0] - 1'b1;
             end
-            if (read_start) return_offset <= read_offset;
+            if (read_start) begin
+                return_offset <= read_offset;
+                return_left   <= start_left;
+                return_first  <= read_offset == 15'd0;
+                return_last   <= start_left == 15'd0;
+            end
 
             if (read_valid) begin
                 return_offset <= return_offset + 1'b1;
+                return_left   <= return_left - 1'b1;
+                return_first  <= 1'b0;
+                return_last   <= return_left == 15'd1;
                 if (read_last) begin
                     if (return_last) begin
                         read_offset <= 15'd0;
@@ -445,12 +489,12 @@ module ring_manager #(
             end
 
             if (arrive) begin
-                if (baseline) release_count <= release_count + released;
-                taken_applied <= taken_seen;
+                if (baseline) release_count <= restart_count;
+                taken_applied <= taken_q;
                 if (resync == R_ASK) begin
                     // restart from the oldest frame the bridge has not taken
                     baseline    <= 1'b1;
-                    read_count  <= release_count + (baseline ? released : 9'd0);
+                    read_count  <= restart_count;
                     read_offset <= 15'd0;
                     resync      <= R_RUN;
                 end

@@ -57,6 +57,7 @@ module sdram_ctrl #(
     reg [3:0]  state = S_POWER;
     reg [3:0]  after_wait = S_IDLE;
     reg [14:0] wait_count = 15'd0;
+    reg        wait_done = 1'b1;
     reg [8:0]  column = 9'd0;
     reg [8:0]  beats_left = 9'd0;
     reg        first_beat = 1'b0;
@@ -86,17 +87,36 @@ module sdram_ctrl #(
 
     // Rank the requests a cycle ahead. A request that has just dropped may
     // still start its burst, which the ring side tolerates.
-    reg  want_refresh = 1'b0, want_write = 1'b0, want_read = 1'b0;
+    reg  want_refresh = 1'b0, want_write = 1'b0, want_read = 1'b0, want_burst = 1'b0;
     always @(posedge clk) begin
         want_refresh <= refresh_due;
         want_write   <= !refresh_due && write_request;
         want_read    <= !refresh_due && !write_request && read_request;
+        want_burst   <= !refresh_due && (write_request || read_request);
     end
 
     reg  idle = 1'b0;
     assign refresh_take = idle && want_refresh;
     wire write_take = idle && want_write;
     wire read_take  = idle && want_read;
+    wire burst_take = idle && want_burst;
+
+    // Load the burst length at the take and count it down in every other
+    // cycle, so that the counter needs no enable. It holds the full length
+    // in the RCD cycle and the beats left after the current one from the
+    // first data cycle on.
+    always @(posedge clk)
+        if (burst_take) beats_left <= want_write ? write_length : read_length;
+        else            beats_left <= beats_left - 1'b1;
+
+    // mark the first data cycle, which carries the READ or WRITE command
+    always @(posedge clk) first_beat <= state == S_RCD;
+
+    // Load the bank outside the reset, because the mode command clears it
+    // before the first burst.
+    always @(posedge clk)
+        if (burst_take) bank <= want_write ? write_address[10:9] : read_address[10:9];
+        else if (state == S_INIT_MODE) bank <= 2'd0;
 
     // Tell the ring a cycle after the take that a read burst has started.
     // Its burst parameters stay put until the burst's last word returns.
@@ -110,7 +130,7 @@ module sdram_ctrl #(
             write_pop <= 1'b0;
         else case (state)
             S_IDLE:  write_pop <= write_take;
-            S_RCD:   write_pop <= writing && beats_left != 9'd0;
+            S_RCD:   write_pop <= writing && beats_left != 9'd1;
             S_WRITE: write_pop <= beats_left[8:1] != 8'd0;
             default: write_pop <= 1'b0;
         endcase
@@ -145,6 +165,7 @@ module sdram_ctrl #(
             state      <= S_POWER;
             idle       <= 1'b0;
             wait_count <= INIT_CYCLES[14:0];
+            wait_done  <= INIT_CYCLES == 0;
             ready      <= 1'b0;
             cke        <= 1'b1;
             command    <= CMD_INHIBIT;
@@ -163,27 +184,32 @@ module sdram_ctrl #(
             S_POWER: begin
                 cke     <= 1'b1;
                 command <= CMD_INHIBIT;
-                if (wait_count == 15'd0) state <= S_INIT_PRE;
-                else                     wait_count <= wait_count - 1'b1;
+                if (wait_done) state <= S_INIT_PRE;
+                else begin
+                    wait_count <= wait_count - 1'b1;
+                    wait_done  <= wait_count == 15'd1;
+                end
             end
             S_INIT_PRE: begin
                 command     <= CMD_PRECHARGE;
                 address[10] <= 1'b1;
                 wait_count  <= T_RP - 1;
+                wait_done   <= T_RP == 1;
                 after_wait  <= S_INIT_REF1;
                 state       <= S_WAIT;
             end
             S_INIT_REF1, S_INIT_REF2: begin
                 command    <= CMD_REFRESH;
                 wait_count <= T_RFC - 1;
+                wait_done  <= T_RFC == 1;
                 after_wait <= state == S_INIT_REF1 ? S_INIT_REF2 : S_INIT_MODE;
                 state      <= S_WAIT;
             end
             S_INIT_MODE: begin
                 command    <= CMD_MODE;
-                bank       <= 2'd0;
                 address    <= MODE_WORD;
                 wait_count <= T_MRD - 1;
+                wait_done  <= T_MRD == 1;
                 after_wait <= S_IDLE;
                 state      <= S_WAIT;
             end
@@ -195,16 +221,14 @@ module sdram_ctrl #(
                 if (refresh_take) begin
                     command    <= CMD_REFRESH;
                     wait_count <= T_RFC - 1;
+                    wait_done  <= T_RFC == 1;
                     after_wait <= S_IDLE;
                     state      <= S_WAIT;
-                end else if (write_take || read_take) begin
+                end else if (burst_take) begin
                     command    <= CMD_ACTIVE;
-                    bank       <= write_take ? write_address[10:9] : read_address[10:9];
-                    address    <= write_take ? write_address[23:11] : read_address[23:11];
-                    beats_left <= (write_take ? write_length : read_length) - 1'b1;
-                    column     <= write_take ? write_address[8:0] : read_address[8:0];
-                    first_beat <= 1'b1;
-                    writing    <= write_take;
+                    address    <= want_write ? write_address[23:11] : read_address[23:11];
+                    column     <= want_write ? write_address[8:0] : read_address[8:0];
+                    writing    <= want_write;
                     write_busy <= write_take;
                     read_busy  <= read_take;
                     state      <= S_RCD;
@@ -222,8 +246,6 @@ module sdram_ctrl #(
                 dq_out     <= write_word;
                 dq_oe      <= 1'b1;
                 dqm        <= 4'h0;
-                first_beat <= 1'b0;
-                beats_left <= beats_left - 1'b1;
                 if (last_beat) state <= S_STOP;
             end
             S_STOP: begin
@@ -234,8 +256,6 @@ module sdram_ctrl #(
             S_READ: begin
                 command    <= first_beat ? CMD_READ : CMD_NOP;
                 dqm        <= 4'h0;
-                first_beat <= 1'b0;
-                beats_left <= beats_left - 1'b1;
                 if (last_beat) state <= S_PRECHARGE;
             end
 
@@ -246,6 +266,7 @@ module sdram_ctrl #(
                     command     <= CMD_PRECHARGE;
                     address[10] <= 1'b0;
                     wait_count  <= T_RP - 1;
+                    wait_done   <= T_RP == 1;
                     after_wait  <= writing ? S_IDLE : S_DRAIN;
                     state       <= S_WAIT;
                 end
@@ -260,14 +281,16 @@ module sdram_ctrl #(
                 end
 
             S_WAIT: begin
-                if (wait_count == 15'd0) begin
+                if (wait_done) begin
                     state <= after_wait;
                     if (after_wait == S_IDLE) begin
                         write_busy <= 1'b0;
                         idle       <= 1'b1;
                     end
-                end else
+                end else begin
                     wait_count <= wait_count - 1'b1;
+                    wait_done  <= wait_count == 15'd1;
+                end
             end
 
             default: state <= S_POWER;
