@@ -65,9 +65,22 @@ enters its reset hold in that cycle can refuse a word that the others
 take. This happens only at a reset of either side of the FIFO, and every
 slice then clears both its pointers before it leaves the hold, so the
 extra word is never read. The core side offers a word only when all four
-slices hold one and takes it from all four together. In simulation the latching edge for ``(n_f, p)`` comes 67.7 ns
-plus ``p`` sclk cycles after the first bit of word ``n_f`` reaches the
-pads. The frame offset register absorbs this latency.
+slices hold one and takes it from all four together.
+
+A word leaves the slices one core cycle after it is taken. Each slice
+registers its own copy of the take and reads its next word from that
+flip-flop, so ``cap_ready`` reaches only these four flip-flops and never
+the read enables of the slices' output registers. In the cycle after a
+take the slices still hold the taken word and do not offer it, so
+``cap_valid`` is low for at least one cycle after every word taken. The
+link therefore passes at most one word every two core cycles, twice the
+conditioner's rate of one word in four cycles. A word offered while
+``cap_ready`` is low stays offered, unchanged, until it is taken or a
+reset drops it.
+
+In simulation the latching edge for ``(n_f, p)`` comes 67.7 ns plus ``p``
+sclk cycles after the first bit of word ``n_f`` reaches the pads. The
+frame offset register absorbs this latency.
 
 ==================  =====  ===============================================
 Core-side port      Dir    Function
@@ -142,6 +155,17 @@ direct connection would have, and it checks the same words. Each lane also
 keeps its own copy of the six-cycle word timer. The copies are never reset
 and start from the same value, so they stay in step with the side's timer.
 
+Inside a lane, the decision to take a word is made one cycle ahead from
+the next timer value and the next phase, so the word register is enabled
+straight from a flip-flop. The lane still takes, slips and aligns on the
+cycles that a compare of the present values would give. The reference word is loaded on its own registered enable. The
+dwell check compares the word with the reference into a register, and the
+check and the tap end act one cycle later, both by the same cycle. Every
+tap is therefore judged on exactly the words of its own dwell. The compare
+of the reference with the previous tap's reference is registered in three
+bytes that are joined at the run update, because at a dwell of one word
+the reference is loaded only two cycles before the tap end acts.
+
 Training controller
 -------------------
 
@@ -158,7 +182,11 @@ Training controller
    the training in ``TRAIN_COUNT`` and reports both sides trained.
 
 A lane fault on either side in operation, a lost clock or a returned clock
-on either side starts this sequence again for both sides. Because the
+on either side starts this sequence again for both sides. The controller
+registers ``side_trained``, ``lane_fault``, ``clk_ok`` and ``clk_return``
+and acts on them one core cycle after they arrive. The ``trained`` output
+uses ``side_trained`` and ``clk_ok`` directly, so a lost clock still
+clears it in the same cycle. Because the
 monitor is off from the pattern command until the pattern is off again, a
 side can never see the other's training as parity errors, and the two
 sides cannot keep retraining each other. A lost clock holds the controller
@@ -266,14 +294,16 @@ Synthesis uses ``synth_ecp5 -nowidelut``. Each side also uses 17 DELAYF,
 17 IDDRX2F, one ECLKSYNCB and one CLKDIVF. The ``lane_side`` rows come
 from the out-of-context synthesis of ``time_side.sh``, which keeps the
 hierarchy as the full flow does, and they include the 102 flip-flops of
-the I/O stand-ins. The other rows come from the full synthesis.
+the I/O stand-ins. The ``link_train`` row comes from its own
+out-of-context synthesis and the ``clock_monitor`` row from the full
+synthesis.
 
 =================  ====  =====  ===========  ========  ====  ======
 Unit               LUT4  CCU2C  DPR16X4 RAM  FF        EBR   MULT18
 =================  ====  =====  ===========  ========  ====  ======
-``lane_side`` L    3305  543    99           4924      0     0
-``lane_side`` R    3297  536    99           4921      0     0
-``link_train``     144   43     0            121       0     0
+``lane_side`` L    3238  543    99           5064      0     0
+``lane_side`` R    3227  536    99           5061      0     0
+``link_train``     144   45     0            130       0     0
 ``clock_monitor``  69    31     0            125       0     0
 =================  ====  =====  ===========  ========  ====  ======
 
@@ -282,23 +312,32 @@ Out-of-context timing uses ``nextpnr-ecp5 --85k --package CABGA381
 cannot be placed out of context, ``lane_side`` is timed with the stand-ins
 of ``tests/unit/link/placement/ooc_stubs.v`` (the DELAYF becomes a wire,
 the IDDRX2F four flip-flops on ``sclk``). Run
-``sh tests/unit/link/placement/time_side.sh SIDE`` for one side.
+``sh tests/unit/link/placement/time_side.sh SIDE SEED`` for one side. It
+constrains ``sclk`` to 160 MHz and ``clk_core`` to 120 MHz, a third above
+their clocks, and fails when either misses its target after routing.
+nextpnr reports ``sclk`` under the name ``pad_clk``, because the stand-ins
+pass the forwarded clock straight through. The figures below are for
+seeds 1 and 2.
 
 =================  =============  =========  ==========================================
 Unit               Clock          Target     Fmax
 =================  =============  =========  ==========================================
-``lane_side`` L    ``sclk``       160 MHz    183.6 MHz
-``lane_side`` L    ``clk_core``   160 MHz    182.7 MHz
-``lane_side`` R    ``sclk``       160 MHz    190.7 MHz
-``lane_side`` R    ``clk_core``   160 MHz    189.8 MHz
-``link_train``     ``clk_core``   120 MHz    209.8 MHz
+``lane_side`` L    ``sclk``       160 MHz    175.6 and 189.2 MHz
+``lane_side`` L    ``clk_core``   120 MHz    228.7 and 229.0 MHz
+``lane_side`` R    ``sclk``       160 MHz    191.6 and 194.9 MHz
+``lane_side`` R    ``clk_core``   120 MHz    233.5 and 221.5 MHz
+``link_train``     ``clk_core``   120 MHz    245.4 and 277.9 MHz
 ``clock_monitor``  ``clk_ref``    120 MHz    141.5 MHz
 ``clock_monitor``  ``sclk``       120 MHz    338.2 MHz (slower side)
 =================  =============  =========  ==========================================
 
 Out of context, the ``sclk`` limit of both sides lies in the central
 logic: the start compare that feeds the write decision on the left, and
-the dwell count compare of the sequencer on the right. These figures
+the dwell count compare of the sequencer on the right. The ``clk_core``
+limit is either the read decision inside one FIFO slice, from its pointer
+compare to the enables of its output register, or the take, from one
+slice's valid flag to another slice's take register. ``cap_ready`` and the
+valid flags of the other slices never reach the output enables. These figures
 cannot show the spread of the lanes on the die. Every net between the
 central logic and a lane therefore runs from one flip-flop to another with
 no logic on the way, and every enable and reset inside a lane comes from
@@ -328,8 +367,13 @@ train again for 100 us), a stopped right clock and its return, a left
 side reset in mid-capture, and two right lanes moved six bits late and
 six bits early (flagged, retrained once, and captured without error). On
 every core cycle it also checks that the four FIFO slices of each side
-offer their words together and keep equal read pointers. It runs in Verilator only, because Icarus does
-not accept the CDC library's FIFO as written.
+offer their words together and keep equal read pointers. One capture is
+taken with ``cap_ready`` of each side low at random on about half the
+cycles, and on every core cycle a refused word must still be offered
+unchanged in the next one. The training controller checks in simulation
+that its training flag matches the state and that each registered timer
+flag matches the compare it replaces. It runs in Verilator only, because
+Icarus does not accept the CDC library's FIFO as written.
 
 ``tb_clock_monitor`` checks presence at 120 MHz, absence of a stopped, a
 chattering, a 90 MHz and a 150 MHz clock, one return event per return, and

@@ -27,15 +27,25 @@ module capture_slice #(
         if (reset) write_request <= 1'b0;
         else       write_request <= write_next;
 
+    // pop the word one cycle after the core takes it
+    // The take depends on the core's ready, so only this flip-flop sees it,
+    // never the read enable of the data register. The word stays visible in
+    // the cycle after the take and is masked from the valid flag there.
+    reg popped = 1'b0;
+    always @(posedge clk_core) popped <= read_ready;
+
     wire       write_hold;
     wire       read_hold;
     wire [4:0] write_level;
+    wire       fifo_valid;
+
+    assign read_valid = fifo_valid && !popped;
 
     cdc_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(4)) fifo (
         .wr_clk(sclk), .wr_rst(reset), .wr_valid(write_request), .wr_data(write_data),
         .wr_ready(write_ready), .wr_hold(write_hold), .wr_level(write_level),
-        .rd_clk(clk_core), .rd_rst(rst_core), .rd_valid(read_valid), .rd_data(read_data),
-        .rd_ready(read_ready), .rd_hold(read_hold)
+        .rd_clk(clk_core), .rd_rst(rst_core), .rd_valid(fifo_valid), .rd_data(read_data),
+        .rd_ready(popped), .rd_hold(read_hold)
     );
 
     wire unused = &{write_hold, read_hold, write_level, 1'b0};

@@ -50,6 +50,7 @@ module lane_rx #(
     reg [2:0] lead = 3'd5;
     reg       search_clear = 1'b1;
     reg       first_word = 1'b0;
+    reg       load_reference = 1'b0;
     reg       check_word = 1'b0;
     reg       tap_done = 1'b0;
     reg [6:0] tap_position = 7'd0;
@@ -64,6 +65,7 @@ module lane_rx #(
         lead            <= strobe_lead;
         search_clear    <= eye_clear;
         first_word      <= dwell_first;
+        load_reference  <= dwell_first && !eye_clear;
         check_word      <= dwell_check;
         tap_done        <= tap_end;
         tap_position    <= tap;
@@ -72,9 +74,10 @@ module lane_rx #(
     // count six sclk cycles a word
     // This copy of the side's word timer is never reset and starts from the
     // same value, so it stays in step with the side's own timer.
-    reg [2:0] timer = 3'd0;
+    reg  [2:0] timer = 3'd0;
+    wire [2:0] timer_next = (timer == 3'd5) ? 3'd0 : timer + 3'd1;
     always @(posedge sclk)
-        timer <= (timer == 3'd5) ? 3'd0 : timer + 3'd1;
+        timer <= timer_next;
 
     // delay and deserialize
     wire       delayed;
@@ -111,13 +114,41 @@ module lane_rx #(
         shifter     <= {shifter[19:0], nibble_aligned};
     end
 
+    // decide the slip a cycle ahead of the phase register
+    reg [1:0] offset_next;
+    reg [2:0] phase_next;
+    reg       aligned_next;
+    reg       pattern_match = 1'b0;
+
+    always @(*) begin
+        offset_next  = bit_offset;
+        phase_next   = phase;
+        aligned_next = aligned;
+        if (boundary_clear) begin
+            offset_next  = 2'd0;
+            phase_next   = 3'd0;
+            aligned_next = 1'b0;
+        end else if (boundary_check && !aligned) begin
+            if (pattern_match) begin
+                aligned_next = 1'b1;
+            end else begin
+                offset_next = bit_offset + 2'd1;
+                if (bit_offset == 2'd3) phase_next = (phase == 3'd5) ? 3'd0 : phase + 3'd1;
+            end
+        end
+    end
+
     // take the word at this lane's own phase
-    reg pattern_match = 1'b0;
-    always @(posedge sclk)
-        if (timer == phase) begin
+    // The compare is made one cycle ahead, on the next timer value and the
+    // next phase, so the word enable comes straight from a flip-flop.
+    reg take_word = 1'b0;
+    always @(posedge sclk) begin
+        take_word <= timer_next == phase_next;
+        if (take_word) begin
             word          <= shifter;
             pattern_match <= shifter == PATTERN;
         end
+    end
 
     // deliver the word on the side's strobe
     reg deliver = 1'b0;
@@ -135,23 +166,16 @@ module lane_rx #(
             bit_offset <= 2'd0;
             phase      <= 3'd0;
             aligned    <= 1'b0;
-        end else if (boundary_clear) begin
-            bit_offset <= 2'd0;
-            phase      <= 3'd0;
-            aligned    <= 1'b0;
-        end else if (boundary_check && !aligned) begin
-            if (pattern_match) begin
-                aligned <= 1'b1;
-            end else begin
-                bit_offset <= bit_offset + 2'd1;
-                if (bit_offset == 2'd3) phase <= (phase == 3'd5) ? 3'd0 : phase + 3'd1;
-            end
+        end else begin
+            bit_offset <= offset_next;
+            phase      <= phase_next;
+            aligned    <= aligned_next;
         end
 
     // track the widest run of taps with one steady word
     reg [23:0] reference = 24'd0;
     reg [23:0] last_reference = 24'd0;
-    reg        same_word = 1'b0;
+    reg [2:0]  same_part = 3'd0;
     reg        dirty = 1'b0;
     reg [6:0]  run_start = 7'd0;
     reg [7:0]  run_length = 8'd0;
@@ -162,13 +186,32 @@ module lane_rx #(
     reg [7:0]  next_length;
 
     // compare ahead of the tap end, the words are steady by then
+    // Register the compare in three bytes and join them at the run update.
+    // A second register stage would miss the reference of a one-word dwell.
+    integer b;
     always @(posedge sclk)
-        same_word <= reference == last_reference;
+        for (b = 0; b < 3; b = b + 1)
+            same_part[b] <= reference[8*b +: 8] == last_reference[8*b +: 8];
+
+    // load the reference straight from its own enable
+    // This enable is the first-word control already gated by the clear, so
+    // the 24 reference bits see no logic on their enable.
+    always @(posedge sclk)
+        if (load_reference) reference <= word;
+
+    // register the word check, and act on it one cycle later
+    // The check and the tap end are both delayed by this cycle, so every
+    // tap still sees exactly the words of its own dwell.
+    reg differs = 1'b0;
+    reg check_late = 1'b0;
+    reg tap_late = 1'b0;
+    always @(posedge sclk)
+        differs <= word != reference;
 
     always @(*) begin
         next_start  = run_start;
         next_length = 8'd0;
-        if (!dirty && run_length != 8'd0 && same_word) begin
+        if (!dirty && run_length != 8'd0 && &same_part) begin
             next_length = run_length + 8'd1;
         end else if (!dirty) begin
             next_start  = tap_position;
@@ -179,27 +222,32 @@ module lane_rx #(
     // extend the run, then compare it with the best one a cycle later
     always @(posedge sclk or posedge reset)
         if (reset) begin
+            check_late  <= 1'b0;
+            tap_late    <= 1'b0;
             dirty       <= 1'b0;
             run_length  <= 8'd0;
             run_done    <= 1'b0;
             best_length <= 8'd0;
             eye_found   <= 1'b0;
         end else if (search_clear) begin
+            check_late  <= 1'b0;
+            tap_late    <= 1'b0;
             dirty       <= 1'b0;
             run_length  <= 8'd0;
             run_done    <= 1'b0;
             best_length <= 8'd0;
             eye_found   <= 1'b0;
         end else begin
-            if (first_word) begin
-                reference <= word;
-                dirty     <= 1'b0;
-            end else if (check_word && word != reference) begin
-                dirty <= 1'b1;
-            end
+            check_late <= check_word;
+            tap_late   <= tap_done;
 
-            run_done <= tap_done;
-            if (tap_done) begin
+            if (first_word)
+                dirty <= 1'b0;
+            else if (check_late && differs)
+                dirty <= 1'b1;
+
+            run_done <= tap_late;
+            if (tap_late) begin
                 last_reference <= reference;
                 run_start      <= next_start;
                 run_length     <= next_length;

@@ -396,6 +396,7 @@ module lane_side #(
     reg  [15:0] window_last = 16'd255;
     reg         window_end = 1'b0;
     reg  [7:0]  error_count [0:16];
+    reg  [16:0] error_full = 17'd0;
     reg  [16:0] misaligned = 17'd0;
     reg  [15:0] error_total = 16'd0;
 
@@ -431,6 +432,7 @@ module lane_side #(
             sum_next      <= 1'b0;
             sum_valid     <= 1'b0;
             error_total   <= 16'd0;
+            error_full    <= 17'd0;
             for (n = 0; n < 17; n = n + 1) error_count[n] <= 8'd0;
         end else begin
             sum_next  <= monitor_on && word_b;
@@ -441,6 +443,7 @@ module lane_side #(
                 monitor_armed <= 1'b0;
                 window_count  <= window_last;
                 window_end    <= window_last == 16'd0;
+                error_full    <= 17'd0;
                 for (n = 0; n < 17; n = n + 1) error_count[n] <= 8'd0;
                 if (train_request) misaligned <= 17'd0;
             end else begin
@@ -455,11 +458,16 @@ module lane_side #(
                     window_count <= window_end ? window_last : window_count - 16'd1;
                     window_end   <= window_end ? (window_last == 16'd0) : (window_count == 16'd1);
                     misaligned   <= misaligned | (word_error & at_limit);
+                    // saturate from a flag set on the step to 255, so
+                    // no compare of the count reaches its own enable
                     for (n = 0; n < 17; n = n + 1)
-                        if (window_end)
+                        if (window_end) begin
                             error_count[n] <= 8'd0;
-                        else if (word_error[n] && error_count[n] != 8'hFF)
+                            error_full[n]  <= 1'b0;
+                        end else if (word_error[n] && !error_full[n]) begin
                             error_count[n] <= error_count[n] + 8'd1;
+                            error_full[n]  <= error_count[n] == 8'hFE;
+                        end
                 end
             end
 
@@ -576,6 +584,10 @@ module lane_side #(
         end
     endfunction
 
+    // take a word from all four slices together
+    // Every slice pops from its own registered copy of the take, and hides
+    // its word in the cycle after, which costs nothing at the conditioner's
+    // rate of one word in four cycles.
     wire slices_valid = &slice_valid;
     wire slices_taken = cap_ready && slices_valid;
 

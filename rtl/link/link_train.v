@@ -72,8 +72,19 @@ module link_train (
     reg  [15:0] host_data_held = 16'd0;
     wire        spi_idle = !spi_active && !spi_start && !spi_gap;
 
-    wire both_clocks = &clk_ok;
-    wire any_return  = |clk_return;
+    // register the side and clock status at the controller
+    // These come from the sides and the clock monitor across the die, so the
+    // sequence acts on them one cycle late instead of routing them straight
+    // into the state and timer enables. The trained output still uses the
+    // inputs directly.
+    reg clock_event = 1'b0;
+    reg sides_trained = 1'b0;
+    reg any_fault = 1'b0;
+    always @(posedge clk_core) begin
+        clock_event   <= !(&clk_ok) || |clk_return;
+        sides_trained <= &side_trained;
+        any_fault     <= |lane_fault;
+    end
 
     // Keep the training flag in its own register, set and cleared with the
     // state changes that enter and leave the training states, because the
@@ -83,14 +94,62 @@ module link_train (
     assign trained   = (state == S_RUN) ? side_trained & clk_ok : 2'b00;
     assign host_busy = training || !spi_idle || host_pending;
 
+    // clear the timer on entry to a timed state and while SPI is busy
+    wire clock_stop  = state != S_RESET && state != S_WAIT_CLOCK && clock_event;
+    wire timer_clear = !clock_stop &&
+                       (state == S_PATTERN_ON || state == S_TRAIN || state == S_PATTERN_OFF ||
+                        ((state == S_ON_SETTLE || state == S_OFF_SETTLE) && !spi_idle));
+
+    // count, and compare against the next value a cycle ahead
+    // Each flag equals its compare of the timer in the state that reads it.
+    // The timer cannot wrap in those states, so the compares need no guard
+    // against the step from 2**20 - 1 to 0.
+    reg reset_reached = 1'b0;
+    reg settle_reached = 1'b0;
+    reg stale_passed = 1'b0;
+    reg train_expired = 1'b0;
+    reg reload_reached = 1'b0;
+
+    always @(posedge clk_core or posedge rst_core)
+        if (rst_core) begin
+            timer          <= 20'd0;
+            reset_reached  <= 1'b0;
+            settle_reached <= 1'b0;
+            stale_passed   <= 1'b0;
+            train_expired  <= 1'b0;
+            reload_reached <= 1'b0;
+        end else if (timer_clear) begin
+            timer          <= 20'd0;
+            reset_reached  <= 1'b0;
+            settle_reached <= 1'b0;
+            stale_passed   <= 1'b0;
+            train_expired  <= 1'b0;
+            reload_reached <= 1'b0;
+        end else begin
+            timer          <= timer + 20'd1;
+            reset_reached  <= timer == RESET_CYCLES - 20'd1;
+            settle_reached <= timer >= SETTLE_CYCLES - 20'd1;
+            stale_passed   <= timer >= STALE_CYCLES;
+            train_expired  <= timer[17:0] == 18'h3FFFE;
+            reload_reached <= timer >= RELOAD_CYCLES - 20'd1;
+        end
+
 `ifndef SYNTHESIS
-    // Check the flag against the decode of the state
+    // Check the flags against the decode of the state and the timer
     wire training_decode = state == S_PATTERN_ON || state == S_ON_SETTLE || state == S_TRAIN ||
                            state == S_TRAIN_WAIT || state == S_PATTERN_OFF || state == S_OFF_SETTLE;
 
-    always @(posedge clk_core)
+    always @(posedge clk_core) begin
         if (training_state != training_decode)
             $error("link_train: training flag %0d in state %0d", training_state, state);
+        if ((state == S_RESET && reset_reached != (timer == RESET_CYCLES)) ||
+            (state == S_ON_SETTLE && settle_reached != (timer >= SETTLE_CYCLES)) ||
+            (state == S_TRAIN_WAIT && stale_passed != (timer > STALE_CYCLES)) ||
+            (state == S_TRAIN_WAIT && train_expired != (&timer[17:0])) ||
+            (state == S_OFF_SETTLE && reload_reached != (timer >= RELOAD_CYCLES)))
+            $error("link_train: timer flags %b at timer %0d in state %0d",
+                   {reset_reached, settle_reached, stale_passed, train_expired, reload_reached}, timer, state);
+    end
 `endif
 
     // sequence training of both sides together
@@ -98,7 +157,6 @@ module link_train (
         if (rst_core) begin
             state          <= S_RESET;
             training_state <= 1'b0;
-            timer          <= 20'd0;
             train_start    <= 1'b0;
             monitor_enable <= 1'b0;
             fe_reset_n     <= 1'b0;
@@ -108,7 +166,6 @@ module link_train (
         end else begin
             train_start <= 1'b0;
             spi_start   <= 1'b0;
-            timer       <= timer + 20'd1;
 
             // take a host frame only outside training
             if (host_write && !host_busy) host_pending <= 1'b1;
@@ -119,20 +176,20 @@ module link_train (
             end
 
             // a lost clock stops everything, a returned one retrains
-            if (state != S_RESET && (!both_clocks || any_return) && state != S_WAIT_CLOCK) begin
+            if (clock_stop) begin
                 monitor_enable <= 1'b0;
                 state          <= S_WAIT_CLOCK;
                 training_state <= 1'b0;
             end else begin
                 case (state)
                     S_RESET:
-                        if (timer == RESET_CYCLES) begin
+                        if (reset_reached) begin
                             fe_reset_n <= 1'b1;
                             state      <= S_WAIT_CLOCK;
                         end
 
                     S_WAIT_CLOCK:
-                        if (both_clocks && !any_return && spi_idle && !host_pending) begin
+                        if (!clock_event && spi_idle && !host_pending) begin
                             state          <= S_PATTERN_ON;
                             training_state <= 1'b1;
                         end
@@ -141,50 +198,39 @@ module link_train (
                         monitor_enable <= 1'b0;
                         spi_start      <= 1'b1;
                         spi_frame      <= PATTERN_ON;
-                        timer          <= 20'd0;
                         state          <= S_ON_SETTLE;
                     end
 
                     S_ON_SETTLE:
-                        if (spi_idle && !spi_start) begin
-                            if (timer >= SETTLE_CYCLES) state <= S_TRAIN;
-                        end else begin
-                            timer <= 20'd0;
-                        end
+                        if (spi_idle && settle_reached) state <= S_TRAIN;
 
                     S_TRAIN: begin
                         train_start <= 1'b1;
-                        timer       <= 20'd0;
                         state       <= S_TRAIN_WAIT;
                     end
 
                     // ignore trained levels left from before the request
                     S_TRAIN_WAIT:
-                        if (timer > STALE_CYCLES && &side_trained) state <= S_PATTERN_OFF;
-                        else if (&timer[17:0]) state <= S_TRAIN;
+                        if (stale_passed && sides_trained) state <= S_PATTERN_OFF;
+                        else if (train_expired) state <= S_TRAIN;
 
                     S_PATTERN_OFF: begin
                         spi_start <= 1'b1;
                         spi_frame <= PATTERN_OFF;
-                        timer     <= 20'd0;
                         state     <= S_OFF_SETTLE;
                     end
 
                     S_OFF_SETTLE:
-                        if (spi_idle && !spi_start) begin
-                            if (timer >= RELOAD_CYCLES) begin
-                                monitor_enable <= 1'b1;
-                                if (train_count != 16'hFFFF) train_count <= train_count + 16'd1;
-                                state          <= S_RUN;
-                                training_state <= 1'b0;
-                            end
-                        end else begin
-                            timer <= 20'd0;
+                        if (spi_idle && reload_reached) begin
+                            monitor_enable <= 1'b1;
+                            if (train_count != 16'hFFFF) train_count <= train_count + 16'd1;
+                            state          <= S_RUN;
+                            training_state <= 1'b0;
                         end
 
                     // a lane fault on either side retrains both
                     S_RUN:
-                        if (|lane_fault || !(&side_trained)) begin
+                        if (any_fault || !sides_trained) begin
                             monitor_enable <= 1'b0;
                             state          <= S_PATTERN_ON;
                             training_state <= 1'b1;

@@ -81,6 +81,15 @@ module tb_link;
     reg  [7:0]  train_dwell = 8'd4;
     reg         fire = 1'b0;
 
+    // refuse captured words at random while stall is set
+    reg         stall = 1'b0;
+    reg  [15:0] stall_lfsr = 16'hACE1;
+    reg  [1:0]  cap_ready = 2'b11;
+    always @(posedge clk_core) begin
+        stall_lfsr <= {stall_lfsr[14:0], stall_lfsr[15] ^ stall_lfsr[13] ^ stall_lfsr[12] ^ stall_lfsr[10]};
+        cap_ready  <= stall ? {stall_lfsr[7], stall_lfsr[2]} : 2'b11;
+    end
+
     // the two sides
     wire [1:0]   sclk, sclk_rst, trained_side, lane_fault;
     wire [15:0]  aligned_l, aligned_r, errors_l, errors_r;
@@ -104,7 +113,7 @@ module tb_link;
         .train_start(train_start), .monitor_enable(monitor_enable),
         .trained(trained_side[0]), .lane_fault(lane_fault[0]), .lane_aligned(aligned_l),
         .parity_errors(errors_l), .cap_valid(cap_valid[0]), .cap_index(cap_index_l),
-        .cap_data(cap_data_l), .cap_ready(1'b1),
+        .cap_data(cap_data_l), .cap_ready(cap_ready[0]),
         .fire(fire), .fire_info_valid(fire_info_valid), .fire_nf(fire_nf), .fire_phase(fire_phase)
     );
 
@@ -118,7 +127,7 @@ module tb_link;
         .train_start(train_start), .monitor_enable(monitor_enable),
         .trained(trained_side[1]), .lane_fault(lane_fault[1]), .lane_aligned(aligned_r),
         .parity_errors(errors_r), .cap_valid(cap_valid[1]), .cap_index(cap_index_r),
-        .cap_data(cap_data_r), .cap_ready(1'b1),
+        .cap_data(cap_data_r), .cap_ready(cap_ready[1]),
         .fire(1'b0), .fire_info_valid(), .fire_nf(), .fire_phase()
     );
 
@@ -156,16 +165,40 @@ module tb_link;
     integer     count_l = 0, count_r = 0;
     integer     order_errors = 0;
     always @(posedge clk_core) begin
-        if (cap_valid[0]) begin
+        if (cap_valid[0] && cap_ready[0]) begin
             if (cap_index_l != count_l[8:0]) order_errors = order_errors + 1;
             captured_l[cap_index_l] <= cap_data_l;
             count_l = count_l + 1;
         end
-        if (cap_valid[1]) begin
+        if (cap_valid[1] && cap_ready[1]) begin
             if (cap_index_r != count_r[8:0]) order_errors = order_errors + 1;
             captured_r[cap_index_r] <= cap_data_r;
             count_r = count_r + 1;
         end
+    end
+
+    // count offered words that change or vanish before they are taken
+    // A reset of either clock domain may drop an offered word.
+    wire hold_l = side_l.first_slice.read_hold || side_l.gen_slice[1].slice.read_hold ||
+                  side_l.gen_slice[2].slice.read_hold || side_l.gen_slice[3].slice.read_hold;
+    wire hold_r = side_r.first_slice.read_hold || side_r.gen_slice[1].slice.read_hold ||
+                  side_r.gen_slice[2].slice.read_hold || side_r.gen_slice[3].slice.read_hold;
+    reg  [1:0]   refused = 2'b00;
+    reg  [8:0]   refused_index [0:1];
+    reg  [383:0] refused_data [0:1];
+    integer      hold_errors = 0;
+    integer      refused_count = 0;
+    always @(posedge clk_core) begin
+        if ((refused[0] && (!cap_valid[0] || cap_index_l != refused_index[0] || cap_data_l != refused_data[0])) ||
+            (refused[1] && (!cap_valid[1] || cap_index_r != refused_index[1] || cap_data_r != refused_data[1])))
+            hold_errors = hold_errors + 1;
+        refused_count = refused_count + (cap_valid[0] && !cap_ready[0]) + (cap_valid[1] && !cap_ready[1]);
+        refused[0]       <= cap_valid[0] && !cap_ready[0] && !rst_core && !hold_l;
+        refused[1]       <= cap_valid[1] && !cap_ready[1] && !rst_core && !hold_r;
+        refused_index[0] <= cap_index_l;
+        refused_index[1] <= cap_index_r;
+        refused_data[0]  <= cap_data_l;
+        refused_data[1]  <= cap_data_r;
     end
 
     // watch faults and the sclk edge at which a fire is latched
@@ -281,6 +314,14 @@ module tb_link;
         // capture both sides from one start counter
         check_capture("capture of both sides matches the front end");
 
+        // capture again while the core refuses words at random
+        stall = 1'b1;
+        check_capture("capture with words refused at random");
+        stall = 1'b0;
+        $display("%t %0d words refused, %0d offered words changed before they were taken",
+                 $realtime, refused_count, hold_errors);
+        check(refused_count > 100 && hold_errors == 0, "refused words stay offered unchanged");
+
         // sweep the fire across every sclk phase
         count_l     = 0;
         count_r     = 0;
@@ -392,6 +433,7 @@ module tb_link;
 
         $display("%t capture slices out of step on %0d core cycles", $realtime, slice_skew);
         check(slice_skew == 0, "capture slices of each side move in step");
+        check(hold_errors == 0, "offered words never change before they are taken");
 
         $display("link: %0d passed, %0d failed", passed, failed);
         $finish;
@@ -413,6 +455,8 @@ module tb_link;
     initial begin
         #1500000;
         $display("FAIL time limit reached");
+        $display("  %0d words refused, %0d offered words changed before they were taken",
+                 refused_count, hold_errors);
         $display("link: %0d passed, %0d failed", passed, failed + 1);
         $finish;
     end
