@@ -128,7 +128,10 @@ from its own copy of ``run_start``, so the count costs no extra cycle. The
 offset reaches the generators three cycles after ``frame_start``, which is
 harmless because the first run comes after ``frame_ready``.
 The start table is sequenced by one-hot step registers, so the enables of
-the table arithmetic come straight from flip-flops.
+the table arithmetic come straight from flip-flops. The end of the last
+entry, which clears the steps and raises ``frame_ready``, is decided one step
+ahead into a flip-flop of its own. The synchronous reset of the steps then
+comes from registers through one LUT, and ``frame_ready`` keeps its cycle.
 
 Ports and handshake
 -------------------

@@ -24,7 +24,7 @@ Port                    Dir   Width  Function
 ``offset``              in    13     O in eighths, signed, held likewise
 ``busy``                out   1      high from the cycle after ``start`` to the cycle after ``done``
 ``done``                out   1      pulse one cycle after the last output word of the frame
-``rd_buf``              out   1      buffer select toward ``trace_banks``
+``rd_buf``              out   1      buffer select toward ``trace_banks``, changed only at ``start``
 ``rd_addr``             out   576    element ``e`` at ``[e*9 +: 9]``
 ``rd_data``             in    2304   element ``e`` at ``[e*36 +: 36]``, two cycles after ``rd_addr``
 ``px_valid``            out   1      256 valid cycles per line, lines 0 to 127 in order
@@ -285,7 +285,18 @@ Elements    EBR row   DSP row   Order
 ==========  ========  ========  =========================
 
 The order snakes, so elements that are next to each other in the sum trees
-are next to each other on the die. The other units' blocks and multipliers
+are next to each other on the die.
+
+The buffer selects reach the top address bit of every block, so
+``trace_banks`` registers a copy of ``rd_buf`` and of ``wr_buf`` for each of
+the three EBR rows (``banks.select_row[r].copy``) and drives each row from
+its own copy. The banks therefore use a select one cycle after it appears on
+the port. The engine sets ``rd_buf`` at ``start`` and reads the banks at the
+earliest four cycles later (raw read-out), and the conditioner sets
+``wr_buf`` at ``capture_start`` and writes at the earliest five cycles later,
+so neither sees the extra cycle. Without the copies one flip-flop drove
+``ADB13`` of all 128 blocks and failed by 0.23 ns on one seed of the full
+place and route. The other units' blocks and multipliers
 are placed freely, in DSP row Y10 and EBR row Y22, which the elements leave
 empty. ``make pack`` checks every fixed site against the device
 (``flow/floorplan_check.py``). A change of ``LUT_SQUARES`` must be made in

@@ -197,9 +197,9 @@ Registers
 
 ``reg_file`` implements the register map of :doc:`interface`. It takes one
 command at a time. A command taken in cycle 0 is held in local registers,
-decoded in cycle 1 and written at the end of cycle 2. Its read data is formed
-in cycle 4, so ``rsp_valid`` rises in cycle 5, and the response is held until
-it is taken. A second command is taken only after the response to the first
+decoded in cycle 1 and written at the end of cycle 2. Its read data is taken
+from the registers in cycle 3 and formed in cycle 4, so ``rsp_valid`` rises
+in cycle 5, and the response is held until it is taken. A second command is taken only after the response to the first
 has left, so commands are executed and answered in the order they arrive, and
 a read always returns the value left by every earlier write. A write is
 answered with the register's value after the write. Every command, valid or
@@ -208,9 +208,14 @@ not, restarts the watchdog in cycle 1.
 Only flip-flops sit between the bridge's command FIFO and the decode, and
 every status input (``pulse_index``, ``ring_free``, the side flags, counters,
 ``spi_busy``, ``fault_events``, ``frame_done`` and ``cond_rdata``) is
-registered where it arrives, so status reads and ``FAULTS`` lag their
-sources by one cycle. The read source is chosen from the address in cycle 1,
-so the read multiplexer works on local registers only.
+registered where it arrives, so ``FAULTS`` lags its source by one cycle and
+a status read returns the inputs as they stood in cycle 2 of the command. The
+read source is chosen from the address in cycle 1. In cycle 3 the sources
+are gathered into four registers of seven sources each, and in cycle 4 the
+four are combined with the conditioner's entry, which only arrives in cycle
+3. The read multiplexer therefore works on local registers only and is
+split over two cycles, so no select flip-flop drives all 32 bits of the
+answer through the full multiplexer.
 
 The register fields that :doc:`interface` leaves open are set as follows.
 Unused bits read as zero.
@@ -468,7 +473,7 @@ Unit                LUT4   FF     LUTRAM  Target   Achieved
 ==================  =====  =====  ======  =======  ============================
 ``usb_link``        727    602    37      135 MHz  181.8 MHz usb_clk,
                                                    233.0 MHz clk_core
-``reg_file``        586    668    0       120 MHz  170.9 MHz
+``reg_file``        573    800    0       120 MHz  178.9 MHz
 ``laser_seq``       407    212    0       120 MHz  151.0 MHz
 ``osc_monitor``     28     19     0       120 MHz  504 MHz clk_core, 344 MHz clk_osc
 ``reset_ctrl``      117    79     0       120 MHz  353 MHz clk_ref

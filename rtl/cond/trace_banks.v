@@ -10,12 +10,29 @@ module trace_banks (
     input  wire [64*9-1:0]  rd_addr,
     output wire [64*36-1:0] rd_data
 );
-    wire [9:0] wr_word = {wr_buf, wr_addr};
+    // Copy the buffer selects once for every EBR row
+    // Each row of the floorplan (elements 0 to 11, 12 to 37 and 38 to 63)
+    // takes the selects from its own register pair, so no flip-flop drives
+    // address pins on more than one row. The copies follow the ports one
+    // cycle late, which the producers allow for because they change the
+    // selects only between frames.
+    wire [2:0] row_wr_buf, row_rd_buf;
+
+    genvar row;
+    generate
+        for (row = 0; row < 3; row = row + 1) begin : select_row
+            buffer_selects copy (
+                .clk(clk), .wr_buf_in(wr_buf), .rd_buf_in(rd_buf),
+                .wr_buf(row_wr_buf[row]), .rd_buf(row_rd_buf[row]));
+        end
+    endgenerate
 
     genvar e, half;
     generate
         for (e = 0; e < 64; e = e + 1) begin : element
-            wire [9:0] rd_word = {rd_buf, rd_addr[9*e +: 9]};
+            localparam ROW = e < 12 ? 0 : e < 38 ? 1 : 2;
+            wire [9:0] wr_word = {row_wr_buf[ROW], wr_addr};
+            wire [9:0] rd_word = {row_rd_buf[ROW], rd_addr[9*e +: 9]};
 
             // Keep the two previous samples next to the blocks
             // The history sits here rather than in the conditioner, so that only
@@ -85,4 +102,19 @@ module trace_banks (
             end
         end
     endgenerate
+endmodule
+
+// Buffer selects of one EBR row
+(* keep_hierarchy *)
+module buffer_selects (
+    input  wire clk,
+    input  wire wr_buf_in,
+    input  wire rd_buf_in,
+    output reg  wr_buf,
+    output reg  rd_buf
+);
+    always @(posedge clk) begin
+        wr_buf <= wr_buf_in;
+        rd_buf <= rd_buf_in;
+    end
 endmodule

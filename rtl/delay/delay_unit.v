@@ -24,6 +24,7 @@ module delay_unit (
     reg        building;
     reg [6:0]  build_index;
     reg        ready_q;
+    reg        table_done;
 
     // Latch the frame settings
     always @(posedge clk)
@@ -50,7 +51,11 @@ module delay_unit (
 
     // Sequence the start table. The steps are one-hot flip-flops, so every
     // enable of the table arithmetic comes straight from a register.
-    wire last_entry = build_index == 7'd127;
+    // The end of the table is decided a cycle ahead into table_done, because
+    // it clears the step ring and would otherwise reach the ring's reset
+    // through two LUTs. build_index holds for the ten steps of an entry.
+    always @(posedge clk)
+        table_done <= !rst && !frame_start && entry_step[8] && build_index == 7'd127;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -70,7 +75,7 @@ module delay_unit (
             root_step <= |entry_step[7:0];
             if (prelude[2]) begin
                 entry_step <= 10'd1;
-            end else if (entry_step[9] && last_entry) begin
+            end else if (table_done) begin
                 entry_step <= 10'd0;
                 building   <= 1'b0;
                 ready_q    <= 1'b1;

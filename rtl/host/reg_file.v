@@ -324,7 +324,12 @@ module reg_file (
     wire [31:0] status_word = {21'd0, status_seen, arm};
 
     // Select the read source ahead of the read
-    localparam SOURCES = 28;
+    // Addresses without a source (unknown ones, WATCHDOG_KICK and
+    // RESET_REQUEST) select nothing and read as zero. A COND write selects
+    // the value written, because the table's mirror may still return the old
+    // entry, and a COND read selects the table.
+    localparam SOURCES = 29;
+    localparam COND_WRITTEN = 27, COND_READ = 28;
     reg [SOURCES-1:0] source = {SOURCES{1'b0}};
 
     always @(posedge clk)
@@ -358,13 +363,24 @@ module reg_file (
             16'h0504: source[24] <= 1'b1;
             16'h0508: source[25] <= 1'b1;
             16'h0600: source[26] <= 1'b1;
-            default:  source[27] <= command_addr[15:8] == 8'h02;
+            default: begin
+                source[COND_READ]    <= is_cond && !command_rw;
+                source[COND_WRITTEN] <= is_cond && command_rw;
+            end
             endcase
         end
+
+    // Hold the value a COND write is answered with
+    reg [31:0] cond_value = 32'd0;
+
+    always @(posedge clk)
+        if (step[0])
+            cond_value <= {command_data[31:16], 4'd0, command_data[11:0]};
 
     // read back
     wire [32*SOURCES-1:0] sources = {
         cond_seen,
+        cond_value,
         {spi_busy_seen, 23'd0, spi_received_seen},
         {16'd0, train_dwell},
         {16'd0, parity_window},
@@ -394,29 +410,33 @@ module reg_file (
         DESIGN_ID
     };
 
-    reg [31:0] read_word;
+    // Gather the sources in four registered groups of seven
+    // The groups are loaded in every cycle, so a read sees its register in
+    // step 2, after the write of its own command. The table entry arrives
+    // from the conditioner only in step 2 and joins in step 3.
+    localparam GROUPS = 4, GROUP_SIZE = 7;
+    reg [32*GROUPS-1:0] gather;
+    reg [32*GROUPS-1:0] group_word = {32*GROUPS{1'b0}};
     integer n;
+
     always @* begin
-        read_word = 32'd0;
-        for (n = 0; n < SOURCES; n = n + 1)
-            read_word = read_word | (sources[32*n +: 32] & {32{source[n]}});
+        gather = {32*GROUPS{1'b0}};
+        for (n = 0; n < GROUPS*GROUP_SIZE; n = n + 1)
+            gather[32*(n/GROUP_SIZE) +: 32] = gather[32*(n/GROUP_SIZE) +: 32]
+                                             | (sources[32*n +: 32] & {32{source[n]}});
     end
+
+    always @(posedge clk)
+        group_word <= gather;
+
+    wire [31:0] read_word = group_word[31:0] | group_word[63:32] | group_word[95:64]
+                          | group_word[127:96] | (cond_seen & {32{source[COND_READ]}});
 
     // Answer one command at a time
     // A command is decoded in the cycle after it is taken (step 0) and
-    // written at the end of step 1. The conditioner returns a table entry in
-    // step 2, which is registered, and the answer is formed in step 3. A COND
-    // write is answered with the value written, because the table's mirror
-    // may still return the old entry.
-    reg        cond_written = 1'b0;
-    reg [31:0] cond_value = 32'd0;
-
-    always @(posedge clk)
-        if (step[0]) begin
-            cond_written <= command_rw && is_cond;
-            cond_value   <= {command_data[31:16], 4'd0, command_data[11:0]};
-        end
-
+    // written at the end of step 1. The groups take the sources in step 2,
+    // the conditioner's entry is registered in step 2 as well, and the
+    // answer is formed in step 3.
     always @(posedge clk)
         if (rst) begin
             busy      <= 1'b0;
@@ -435,8 +455,7 @@ module reg_file (
 
             if (step[3]) begin
                 rsp_valid <= 1'b1;
-                rsp_data  <= rsp_status == STATUS_UNKNOWN ? 32'd0
-                           : cond_written ? cond_value : read_word;
+                rsp_data  <= read_word;
             end
 
             if (rsp_valid && rsp_ready) begin

@@ -54,6 +54,27 @@ iverilog -g2005 -o tb_trace_banks.vvp "$here/tb_trace_banks.v" "$rtl/trace_banks
     timeout 600 vvp -n tb_trace_banks.vvp 2>&1 | tee -a trace_banks.log | sed 's/^/    /'
 judge trace_banks
 
+# Check that every EBR row takes its buffer selects from its own copy
+# The same check must fail on a copy whose read select bypasses the row copies.
+echo "check the bank select copies"
+if timeout 300 yosys -q -l bank_selects.log -p "read_verilog $rtl/trace_banks.v; script $here/bank_selects.ys" \
+        > /dev/null 2>&1; then
+    result bank_selects pass
+else
+    result bank_selects fail
+fi
+sed 's/{row_rd_buf\[ROW\], rd_addr/{rd_buf, rd_addr/' "$rtl/trace_banks.v" > trace_banks_shared_select.v
+if cmp -s "$rtl/trace_banks.v" trace_banks_shared_select.v; then
+    echo "    the shared select was not planted"
+    result bank_selects_shared fail
+elif timeout 300 yosys -q -l bank_selects_shared.log \
+        -p "read_verilog trace_banks_shared_select.v; script $here/bank_selects.ys" > /dev/null 2>&1; then
+    echo "    a shared read select was not caught"
+    result bank_selects_shared fail
+else
+    result bank_selects_shared pass
+fi
+
 # Conditioner into the banks against the golden
 echo "simulate conditioner"
 python3 "$here/golden_cond.py" golden --seed 1 > conditioner.log 2>&1 &&

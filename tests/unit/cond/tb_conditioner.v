@@ -297,10 +297,12 @@ module tb_conditioner;
     endtask
 
     // Read a whole buffer back and compare
+    // The banks register rd_buf, so it is set a cycle before the first address.
     task check_buffer(input integer frame);
         integer n, e, word;
         begin
             rd_buf <= setup[frame][64];
+            tick;
             for (n = 0; n < 512 + 2; n = n + 1) begin
                 word = n - 2;
                 if (word >= 0)

@@ -28,15 +28,20 @@ module tb_trace_banks;
     integer e, k, n, cycle;
 
     // Track writes and history shifts in the model
-    // Both use the history from before the edge, as the banks do.
+    // Both use the history from before the edge, as the banks do. The banks
+    // register the buffer selects, so a write goes to the buffer that wr_buf
+    // selected one cycle earlier.
+    reg     wr_buf_late = 1'b0;
     integer m;
-    always @(posedge clk)
+    always @(posedge clk) begin
+        wr_buf_late <= wr_buf;
         for (m = 0; m < 64; m = m + 1) begin
             if (wr_en[m/16])
-                model[(m*1024) + {wr_buf, wr_addr}] <= {wr_sample[12*(m%16) +: 12], history[m]};
+                model[(m*1024) + {wr_buf_late, wr_addr}] <= {wr_sample[12*(m%16) +: 12], history[m]};
             if (wr_shift[m/16])
                 history[m] <= {wr_sample[12*(m%16) +: 12], history[m][23:12]};
         end
+    end
 
     // Compare reads two cycles after their address
     // Data is sampled just after the edge that ends the second cycle.
@@ -74,20 +79,23 @@ module tb_trace_banks;
     endtask
 
     // Issue one read cycle against the model
+    // The read uses the select driven in the cycle before, which rd_buf
+    // still holds here.
     task read_cycle(input buffer, input random_addresses);
         reg [8:0] address;
         begin
-            rd_buf <= buffer;
             for (e = 0; e < 64; e = e + 1) begin
                 address = random_addresses ? $random(seed) : n;
                 rd_addr[9*e +: 9] <= address;
-                expect_1[36*e +: 36] = model[(e*1024) + {buffer, address}];
+                expect_1[36*e +: 36] = model[(e*1024) + {rd_buf, address}];
             end
+            rd_buf <= buffer;
         end
     endtask
 
     // Issue one read cycle against the captured traces
     // Word n must hold samples n + 2, n + 1 and n, whatever the model says.
+    // The caller selects the buffer a cycle ahead.
     task read_trace(input buffer, input [8:0] address);
         integer base;
         begin
@@ -116,18 +124,22 @@ module tb_trace_banks;
 
     // Capture 514 samples per element in the conditioner's order
     // Samples 0 and 1 only shift, and the two zero pads write words 510 and
-    // 511. Idle cycles carry random samples and addresses with both enables low.
+    // 511. Idle cycles carry random samples and addresses with both enables
+    // low. The buffer is selected a cycle before the first sample and held,
+    // as the conditioner does.
     task capture(input buffer, input interleaved);
         integer position [0:3];
         integer group, left, idle, sample;
         begin
+            wr_buf <= buffer;
+            tick;
             for (group = 0; group < 4; group = group + 1) position[group] = 0;
             left  = 4*514;
             group = 3;
             idle  = 0;
             while (left > 0) begin
                 if (($random(seed) & 7) == 0) begin
-                    random_cycle(4'd0, 4'd0, $random(seed), $random(seed));
+                    random_cycle(4'd0, 4'd0, buffer, $random(seed));
                     idle = idle + 1;
                 end else begin
                     group = interleaved ? $unsigned($random(seed)) % 4 : (group + 1) % 4;
@@ -168,7 +180,14 @@ module tb_trace_banks;
 
         $display("capture: every word of both buffers against the traces");
         $fflush;
+        rd_buf <= 1'b0;
+        tick;
         for (n = 0; n < 1024; n = n + 1) begin
+            if (n == 512) begin
+                check_1 <= 1'b0;
+                rd_buf  <= 1'b1;
+                tick;
+            end
             read_trace(n[9], n[8:0]);
             check_1 <= 1'b1;
             tick;
