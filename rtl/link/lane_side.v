@@ -93,6 +93,7 @@ module lane_side #(
     wire [31:0] config_word;
     reg  [7:0]  limit = 8'd4;
     reg  [7:0]  dwell = 8'd64;
+    reg  [15:0] window_last = 16'd255;
     wire        train_request;
     wire        monitor_level;
 
@@ -393,7 +394,6 @@ module lane_side #(
     reg         monitor_on = 1'b0;
     reg         monitor_armed = 1'b0;
     reg  [15:0] window_count = 16'd0;
-    reg  [15:0] window_last = 16'd255;
     reg         window_end = 1'b0;
     reg  [7:0]  error_count [0:16];
     reg  [16:0] error_full = 17'd0;
@@ -612,9 +612,15 @@ module lane_side #(
     assign cap_valid = slices_valid;
 
     // report status to the core
+    // The status is registered before it crosses, because a glitch of the
+    // fault OR could be caught by the synchronizer as a lane fault.
+    reg [17:0] status_sclk = 18'd0;
+    always @(posedge sclk)
+        status_sclk <= {trained_sclk, lane_fault_sclk, lane_aligned_raw[15:0] & ~misaligned[15:0]};
+
     sync_bit #(.WIDTH(18)) status_sync (
         .clk(clk_core), .rst(rst_core),
-        .d({trained_sclk, lane_fault_sclk, lane_aligned_raw[15:0] & ~misaligned[15:0]}),
+        .d(status_sclk),
         .q({trained, lane_fault, lane_aligned})
     );
 
