@@ -123,9 +123,9 @@ it is, so the register file forces it odd.
 Both tables are held in distributed RAM, so the conditioner copies one group
 of 16 entries a cycle. It registers ``fire`` and the table port where they
 arrive, so all of its table work runs one cycle after the ports. Take the
-fire cycle as cycle 0. In cycles 1 to 4 one group is chosen each cycle and
-written into the working table in the next cycle, so the working table is
-complete from cycle 6. Host writes reach the shadow RAM two cycles late as
+fire cycle as cycle 0. In cycles 1 to 4 one group is chosen each cycle,
+read from the shadow table in the next cycle and written into the working
+table in the cycle after, so the working table is complete from cycle 7. Host writes reach the shadow RAM two cycles late as
 well. A group that the host writes while it is still due is chosen first,
 one cycle after the write, so the working table receives exactly the shadow
 contents from before the fire cycle's write. After a reset the working table
@@ -138,12 +138,12 @@ side receives ``fire_out`` from cycle 1 through ``sync_pulse``, latches
 18 ``sclk`` cycles (150 ns) before the first bit of word ``n_s`` arrives,
 and that word takes another 6 (50 ns). These 200 ns are 18 core cycles at
 90 MHz, so the first word is offered in cycle 19 at the earliest and issued
-in cycle 20, 14 cycles after the copy. The synchronizer and the side's FIFO
+in cycle 20, 13 cycles after the copy. The synchronizer and the side's FIFO
 only add to this, and the right side starts later still because it receives
 ``n_s`` through ``sync_word``.
 
 A fire while a capture is still open changes the table for the rest of that
-capture. Half words of that capture issued in cycles 1 to 5 can still meet
+capture. Half words of that capture issued in cycles 1 to 6 can still meet
 the old entries of a group that is not yet copied.
 
 Conditioning
@@ -342,13 +342,20 @@ Port            Dir   Width  Function
 ``clk``         in    1      core clock
 ``wr_en``       in    4      write per group, elements 16g to 16g + 15 in bit g
 ``wr_shift``    in    4      history shift per group, elements 16g to 16g + 15 in bit g
-``wr_buf``      in    1      buffer written
+``wr_buf``      in    1      buffer written, acts one cycle after the port
 ``wr_addr``     in    9      word written
 ``wr_sample``   in    192    new sample of element ``e`` in bits 12k+11:12k, ``k = e mod 16``
-``rd_buf``      in    1      buffer read
+``rd_buf``      in    1      buffer read, acts one cycle after the port
 ``rd_addr``     in    576    word of element ``e`` in bits 9e+8:9e
 ``rd_data``     out   2304   read words, two cycles after ``rd_addr``
 ==============  ====  =====  =================================================================
+
+The banks register a copy of ``wr_buf`` and ``rd_buf`` for each of the three
+EBR rows of the floorplan, so no single flip-flop drives all 128 block RAMs.
+A producer must therefore change a select at least one cycle before the first
+access to the new buffer. The engine reads four cycles after it sets
+``rd_buf`` at ``start`` and the conditioner writes five cycles after
+``capture_start`` at the earliest.
 
 Verification
 ------------
@@ -378,6 +385,12 @@ Test                         What it checks
 ``conditioner_verilator``    the same run under Verilator
 ``conditioner_bad_golden``   the Verilator run against a golden with one bit flipped, which must
                              fail
+``conditioner_early_word``   a word offered in cycle 5, before the working table is complete,
+                             which must fail
+``bank_selects``             Yosys check that every EBR row takes its buffer selects from its
+                             own registered copy
+``bank_selects_shared``      the same check on a copy whose read select bypasses the row copies,
+                             which must fail
 ``frame_ctrl``               27 pulses with behavioural link, conditioner, engine and framer
                              (normal frames, completion in the last allowed cycle and one cycle
                              late, no fire information, clock loss, lane fault, lost training,
@@ -389,7 +402,7 @@ Test                         What it checks
 ``frame_ctrl_verilator``     the same run under Verilator
 ===========================  ===================================================================
 
-All nine tests pass. The conditioner raises ``side_done`` at most 15 cycles
+All twelve tests pass. The conditioner raises ``side_done`` at most 15 cycles
 after the last word of a capture in these runs.
 
 The DP16KD model is exercised only in the mode the banks use (x18 on both
@@ -422,6 +435,11 @@ has to reach 60 RAM cells spread over the die. The conditioner's read-back mirro
 block RAM, and its shadow and working tables into 224 ``TRELLIS_DPR16X4``.
 The 1,536 flip-flops of the banks are the history registers. Grade 7 has not
 been run.
+
+The table predates the registered table copy and the per-row bank selects.
+After them, Yosys counts 1,248 LUT4 and 2,649 flip-flops in the conditioner,
+which reached 171.3 and 173.9 MHz out of context on seeds 1 and 2, and the
+banks hold 1,542 flip-flops.
 
 Not covered here: the units against the real link, engine and framer, and
 a netlist simulation.
