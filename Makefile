@@ -9,7 +9,7 @@ LPF    := constraints/gmunden.lpf
 RTL    := $(sort $(shell find rtl -name '*.v'))
 STAGE  := python3 flow/stage.py
 
-.PHONY: all test lint synth pack pnr model faults ooc results clean
+.PHONY: all test lint synth pack pnr model faults ooc fourstate coverage netlist release results clean
 
 all: test
 
@@ -44,6 +44,27 @@ pack: build/synth/gmunden.json
 pnr: build/synth/gmunden.json flow/floorplan.py
 	bash flow/pnr.sh $(SPEED) $(SEEDS)
 
+# Four-state run of the top level in Icarus, RUN_US=260 for the release
+fourstate:
+	$(MAKE) -C tests/fourstate
+
+# Line coverage of the RTL over every testbench scenario (outside CI)
+coverage:
+	$(MAKE) -C tests/tb coverage COVERAGE=1
+
+# Smoke scenario on the synthesized netlist (outside CI)
+# The bidirectional pads become a plain tristate model, which Verilator takes
+# where it refuses the Yosys pad model.
+netlist: build/synth/gmunden.json
+	@mkdir -p build/netlist
+	yosys -q -p "read_json build/synth/gmunden.json; chtype -map TRELLIS_IO netlist_pad; \
+	    setparam -unset DIR t:netlist_pad; write_verilog -noattr build/netlist/gmunden.v"
+	$(MAKE) -C tests/tb run NETLIST=1 S=smoke
+
+# Release checks on top of CI
+release: pnr coverage netlist
+	$(MAKE) -C tests/fourstate RUN_US=260
+
 # Model-check the frame ring (outside CI)
 model:
 	$(MAKE) -C murphi
@@ -53,4 +74,4 @@ faults:
 	python3 faults/plant.py run
 
 # Rebuild every recorded result from committed files
-results: test synth pnr model
+results: test synth pnr model release

@@ -1,33 +1,60 @@
 # Top-level testbench
 
 ROOT    := $(abspath ../..)
-BUILD   := $(ROOT)/build/tb
 CASES   := $(ROOT)/tests/cases/tb
 THREADS ?= 1
 JOBS    ?= 4
 
-# EXCLUDE leaves RTL files out and EXTRA adds sources, for netlist runs
-EXCLUDE ?=
-EXTRA   ?=
-RTL     := $(filter-out $(EXCLUDE),$(sort $(shell find $(ROOT)/rtl -name '*.v'))) $(EXTRA)
-MODELS  := $(sort $(wildcard $(ROOT)/sim/ecp5/*.v))
+# COVERAGE=1 builds a line-coverage testbench, NETLIST=1 one around the
+# synthesized netlist, each in its own folder
+COVERAGE ?= 0
+NETLIST  ?= 0
+VFLAGS   :=
+RTL      := $(sort $(shell find $(ROOT)/rtl -name '*.v'))
+MODELS   := $(sort $(wildcard $(ROOT)/sim/ecp5/*.v))
+INCLUDE  := $(ROOT)/sim/ecp5
+BUILD    := $(ROOT)/build/tb
+ifeq ($(COVERAGE),1)
+BUILD    := $(ROOT)/build/tb_coverage
+VFLAGS   := --coverage-line
+endif
+
+# The netlist runs on the Yosys cell models, plus the project's models of the
+# primitives that Yosys only declares
+ifeq ($(NETLIST),1)
+BUILD    := $(ROOT)/build/tb_netlist
+RTL      := $(ROOT)/build/netlist/gmunden.v $(ROOT)/tests/tb/netlist_pad.v
+INCLUDE  := $(shell yosys-config --datdir)/ecp5
+MODELS   := $(INCLUDE)/cells_sim.v \
+            $(addprefix $(ROOT)/sim/ecp5/,$(addsuffix .v,MULT18X18D IDDRX1F IDDRX2F ODDRX1F DELAYF \
+                                                       ECLKSYNCB CLKDIVF EHXPLLL OSCG))
+endif
 BENCH   := $(addprefix $(ROOT)/tests/tb/,tb_top.sv fe_board.sv usb_host.sv sdram_model.sv)
 
 # SET overrides scenario settings, for example SET="sdram_tco_ps=5500 sdram_board_ps=800"
 SET     ?=
 SIM     := $(BUILD)/sim/Vtb_top
-RUN     := python3 $(ROOT)/tests/tb/run.py --binary $(SIM) --build $(BUILD) $(addprefix --set ,$(SET))
+RUN     := python3 $(ROOT)/tests/tb/run.py --binary $(SIM) --build $(BUILD) $(addprefix --set ,$(SET)) \
+           $(if $(filter 1,$(COVERAGE)),--coverage)
 
 CI_SCENARIOS   := smoke faults
 LONG_SCENARIOS := resets random_writes replug safety stall
+COVERAGE_SCENARIOS ?= $(LONG_SCENARIOS)
 
-.PHONY: ci all run build lint clean
+.PHONY: ci all run build lint clean coverage
 
 ci: build
 	$(RUN) --corrupt smoke $(addprefix $(CASES)/,$(addsuffix .scn,$(CI_SCENARIOS)))
 
 all: build
 	$(RUN) --corrupt smoke $(addprefix $(CASES)/,$(addsuffix .scn,$(CI_SCENARIOS) $(LONG_SCENARIOS)))
+
+# Line coverage of every scenario: make coverage COVERAGE=1
+coverage: build
+	rm -rf $(BUILD)/runs
+	$(RUN) $(addprefix $(CASES)/,$(addsuffix .scn,$(CI_SCENARIOS) $(COVERAGE_SCENARIOS))); \
+	runs=$$?; \
+	python3 $(ROOT)/tests/tb/coverage.py $(BUILD)/runs --report $(BUILD)/coverage.txt && [ $$runs -eq 0 ]
 
 # One scenario: make run S=resets
 run: build
@@ -39,9 +66,9 @@ $(SIM): $(BENCH) $(RTL) $(MODELS)
 	@mkdir -p $(BUILD)/sim
 	@echo "verilator: building the testbench with $(words $(RTL)) RTL files"
 	@start=$$(date +%s); \
-	verilator --binary --timing --threads $(THREADS) -timescale 1ns/1ps -O2 -j $(JOBS) \
+	verilator --binary --timing --threads $(THREADS) -timescale 1ns/1ps -O2 -j $(JOBS) $(VFLAGS) \
 	    -Wno-fatal -Wno-lint -Wno-style --top-module tb_top --Mdir $(BUILD)/sim \
-	    -I$(ROOT)/sim/ecp5 $(BENCH) $(RTL) $(MODELS) > $(BUILD)/sim/build.log 2>&1 \
+	    -I$(INCLUDE) $(BENCH) $(RTL) $(MODELS) > $(BUILD)/sim/build.log 2>&1 \
 	    || { tail -30 $(BUILD)/sim/build.log; exit 1; }; \
 	echo "verilator: built in $$(( $$(date +%s) - start )) s"
 

@@ -49,7 +49,7 @@ def prepare_phantom(scenario, build):
     return folder
 
 
-def simulate(scenario, binary, build):
+def simulate(scenario, binary, build, coverage=False):
     """Run one scenario in the testbench and return its folder and exit status."""
     out = os.path.join(build, "runs", scenario.name)
     os.makedirs(out, exist_ok=True)
@@ -66,6 +66,8 @@ def simulate(scenario, binary, build):
     # Run the simulation
     command = [binary, "+actions=" + actions, "+out=" + out,
                "+phantom=" + os.path.join(phantom, "samples.hex")] + scenario.plusargs()
+    if coverage:
+        command.append("+verilator+coverage+file+" + os.path.join(out, "coverage.dat"))
     print("%s: simulating, limit %d us" % (scenario.name, scenario.settings["limit_us"]), flush=True)
     start = time.time()
     with open(os.path.join(out, "sim.log"), "w") as log:
@@ -117,6 +119,8 @@ def main():
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="override a scenario setting, for example sdram_board_ps=0")
     parser.add_argument("--jobs", type=int, default=2, help="simulations side by side")
+    parser.add_argument("--coverage", action="store_true",
+                        help="write each run's line coverage to coverage.dat in its folder")
     parser.add_argument("--corrupt", help="scenario whose passing log is corrupted, which must fail")
     args = parser.parse_args()
 
@@ -137,7 +141,8 @@ def main():
     for scen in scenarios:
         prepare_phantom(scen, args.build)
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        runs = list(pool.map(lambda scen: simulate(scen, args.binary, args.build), scenarios))
+        runs = list(pool.map(lambda scen: simulate(scen, args.binary, args.build, args.coverage),
+                             scenarios))
     for scen, (out, status) in zip(scenarios, runs):
         start = time.time()
         results = check.check_run(scen, out, sim_status=status)
