@@ -120,7 +120,9 @@ reads are held to 109/240 of the word rate (45.4%, 1.94 Gb/s) by a token
 counter that gains 109 every cycle, pays 240 a word and holds at most two
 bursts. A backlog left by a 100 ms host stall (13.1 MB) therefore drains in
 118 ms while frames keep arriving. A read burst also starts only when the
-read FIFO has room for all of it.
+read FIFO has room for all of it. The read FIFO's level is formed from a
+copy of its read pointer one cycle older (``REGISTERED_LEVEL``), which can
+only overstate the level.
 
 Handshake registers
 -------------------
@@ -149,7 +151,12 @@ decides it:
 * The ring manager takes words from the write FIFO into a stage register
   with a spare register behind it. Its ``in_ready`` is a register that is
   high only while the spare is empty, so the FIFO's read decision never
-  waits for the manager's.
+  waits for the manager's. The spare is loaded in every cycle in which it
+  is empty. The write FIFO forms its empty flag a cycle ahead and delivers
+  each word from the block RAM's output register (``REGISTERED_READ``, see
+  :doc:`units`), so its fetch starts from registers and a word reaches the
+  stage register from the RAM without a LUT in between. A word therefore
+  leaves the FIFO two SDRAM cycles later than from a plain FIFO.
 * The reader offers words to the bridge from a port register with a spare
   register behind it, and reads the read FIFO only while the spare is
   empty. ``up_tag`` and ``up_data`` are register outputs. ``up_valid`` is a
@@ -375,7 +382,10 @@ delayed copy that may lag for any time but only shows values its source
 held. Each dual-clock FIFO is a queue with the joint reset of
 ``rtl/common/cdc_fifo.v``: a reset of one side holds that side at once, the
 other side holds when it sees the request, and both leave only after both
-have held.
+have held. A FIFO word and a poll answer may take any number of cycles to
+arrive, so the four cycles that the ring manager waits before it acts on an
+answer, and the two cycles that the write FIFO's registered read adds, are
+within what the models allow.
 
 ``frame_ring.m`` is the message model: the sequencer, framer and writer in
 the core domain, the ring manager, the reader toward the bridge, both FIFOs,
@@ -441,8 +451,8 @@ Tests
 ``make -C tests/unit/sdram`` runs the testbench against a behavioural SDR
 SDRAM that checks tRCD, tRP, tRAS, tRFC, tWR, CL3, the initialization, the
 mode word, input setup and hold, page wrap and the refresh interval. Frames
-are 1,008 words in the unit test; the design takes any frame length up to a
-slot. Each test checks every frame bit for bit and in order, every missing
+are 1,008 words in the unit test, whose last burst has 240 words, except in
+``short_bursts``. The design takes any frame length up to a slot. Each test checks every frame bit for bit and in order, every missing
 frame against an abort or a reset, and that ``ring_free`` is back at 256
 once the ring is empty. The cases taken from the models are described in
 ``tests/cases/frame_ring/``.
@@ -453,6 +463,10 @@ Test                              What it does
 ``stream``                        frames with short random bridge stalls
 ``stall``                         bridge stopped until the sequencer holds off, then drained;
                                   checks the read share (45.4%) and the bus load (70%)
+``short_bursts``                  frames of 769, 770, 257 and 258 words in turn, so that the
+                                  last write and read bursts of a frame have one or two
+                                  words; checks that each frame makes exactly one such
+                                  burst each way
 ``core_reset``                    core resets in mid-frame and just after a last word
 ``sdram_reset``                   SDRAM reset with frames buffered and one at the bridge;
                                   checks the abort at the bridge, the header flag and

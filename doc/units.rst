@@ -144,6 +144,17 @@ domain holds both ports in reset (full on the write side, empty on the read
 side) until both sides have seen the reset end, so no port accepts a word
 while the logic behind it is in reset.
 
+The dual-clock FIFO (``cdc_fifo`` in ``rtl/common``) has two options, both
+off by default. ``REGISTERED_READ`` forms the empty flag a cycle ahead and
+reads through the block RAM's output register (DP16KD blocks in 1024 x 18
+mode, so the depth is at most 1,024). The flag compares the next read
+pointer with the write pointer one read-clock cycle older than the plain
+FIFO uses, so a word appears at the read port two cycles later. The port
+still passes one word a cycle. ``REGISTERED_LEVEL`` forms ``wr_level`` from
+a copy of the read pointer one write-clock cycle older, so the level may be
+high by the words read in that cycle but is never low. The frame buffer's
+write FIFO uses the first option and its read FIFO the second.
+
 Resets
 ------
 

@@ -59,7 +59,7 @@ module frame_ring #(
     wire        in_valid, in_ready, in_hold;
     wire [35:0] in_data;
     /* verilator lint_off PINCONNECTEMPTY */
-    cdc_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) in_fifo (
+    cdc_fifo #(.WIDTH(36), .DEPTH_LOG2(9), .REGISTERED_READ(1)) in_fifo (
         .wr_clk(clk_core), .wr_rst(rst_core),
         .wr_valid(in_push_valid), .wr_data(in_push_data), .wr_ready(),
         .wr_hold(in_push_hold), .wr_level(in_push_level),
@@ -113,7 +113,7 @@ module frame_ring #(
     wire        up_fifo_valid, up_fifo_ready, up_fifo_hold;
     wire [33:0] up_fifo_data;
     /* verilator lint_off PINCONNECTEMPTY */
-    cdc_fifo #(.WIDTH(34), .DEPTH_LOG2(9)) out_fifo (
+    cdc_fifo #(.WIDTH(34), .DEPTH_LOG2(9), .REGISTERED_LEVEL(1)) out_fifo (
         .wr_clk(clk_sdram), .wr_rst(rst_sdram),
         .wr_valid(out_valid), .wr_data(out_data), .wr_ready(),
         .wr_hold(out_hold), .wr_level(out_level),

@@ -133,6 +133,13 @@ module frame_writer (
         end
     end
 
+    // predict the port test
+    wire take_end        = take && (head_tag == TAG_LAST || head_tag == TAG_ABORT);
+    wire cut_next        = fifo_hold ? cut || in_frame : cut && !take_end;
+    wire sync_due_next   = fifo_hold || (sync_due && !sync_push);
+    wire port_ready_next = !fifo_hold
+                           && (cut_next || (space_early && !sync_due_next && ready_seen));
+
     // Clear the ready register as the reset arrives, because a word taken in
     // the first reset cycle would be accepted while the writer is in reset.
     /* verilator lint_off SYNCASYNCNET */
@@ -140,13 +147,6 @@ module frame_writer (
         if (rst) frm_ready <= 1'b0;
         else     frm_ready <= !spare_due && port_ready_next;
     /* verilator lint_on SYNCASYNCNET */
-
-    // predict the port test
-    wire take_end        = take && (head_tag == TAG_LAST || head_tag == TAG_ABORT);
-    wire cut_next        = fifo_hold ? cut || in_frame : cut && !take_end;
-    wire sync_due_next   = fifo_hold || (sync_due && !sync_push);
-    wire port_ready_next = !fifo_hold
-                           && (cut_next || (space_early && !sync_due_next && ready_seen));
 
     // Register the FIFO write to keep the skid buffer off the FIFO's
     // pointers and full flag. The room test above leaves space for the word

@@ -119,9 +119,12 @@ module ring_manager #(
         else if (arrival)           spare_next = 1'b1;
     end
 
+    // Load the spare whenever it is empty, so that its enable does not
+    // wait for the front end's take decision. A word can arrive only while
+    // the spare is empty, because in_ready is low otherwise.
     always @(posedge clk) begin
         spare_valid <= spare_next;
-        if (!advance && arrival) begin
+        if (!spare_valid) begin
             spare       <= in_data[31:0];
             spare_sync  <= in_sync;
             spare_first <= in_first;
@@ -308,7 +311,11 @@ module ring_manager #(
             if (in_hold) expect_sync <= 1'b1;
         end
 
-    // commit records the frame length
+    // Commit records the frame length. A commit can write the entry being
+    // read only while the ring is empty, and no request is made until that
+    // read has been repeated, so synthesis is told to leave out the bypass
+    // that would sit between the block RAM and length_q.
+    (* no_rw_check *)
     reg  [14:0] length_table [0:255];
     always @(posedge clk)
         if (commit) length_table[write_count[7:0]] <= frame_words[14:0] - 1'b1;

@@ -3,9 +3,9 @@
 ROOT   := ../../..
 BUILD  ?= $(ROOT)/build/sdram/tb
 RTL    := $(sort $(wildcard $(ROOT)/rtl/common/*.v)) $(sort $(wildcard $(ROOT)/rtl/sdram/*.v))
-PRIMS  := $(addprefix $(ROOT)/sim/ecp5/,ODDRX1F.v IDDRX1F.v BB.v)
+PRIMS  := $(addprefix $(ROOT)/sim/ecp5/,ODDRX1F.v IDDRX1F.v BB.v DP16KD.v)
 TB     := tb_frame_buffer.sv sdram_model.sv
-TESTS  := stream stall core_reset sdram_reset usb_reset \
+TESTS  := stream stall short_bursts core_reset sdram_reset usb_reset \
           cx_core_reset_tail cx_sdram_reset_mid_frame cx_sdram_then_core cx_usb_reset_in_burst \
           cx_abandon_with_request
 LIMIT  ?= 240

@@ -4,6 +4,15 @@ module tb_frame_buffer;
     // short frames for the unit test; the design takes any length up to a slot
     parameter PAYLOAD = 1000;
     localparam FRAME = 8 + PAYLOAD;
+
+    // payload lengths, taken in turn by the pulses; a test may set others
+    integer payloads [0:3];
+    integer payload_kinds = 1;
+    initial payloads[0] = PAYLOAD;
+
+    function automatic integer payload_of(input integer pulse);
+        payload_of = payloads[pulse % payload_kinds];
+    endfunction
     localparam GROUP = 2;
 
     // clocks: core 90 MHz, SDRAM 133.33 MHz and its forwarded copy, bridge 100 MHz
@@ -110,7 +119,7 @@ module tb_frame_buffer;
             w[0] = 32'h5041_0108;
             w[1] = pulse;
             w[2] = {16'd7, 8'd0, 6'd0, pulse[1:0] & 2'd1};
-            w[3] = PAYLOAD;
+            w[3] = payload_of(pulse);
             w[4] = {16'hFFE0, 5'd0, 3'd2, 8'd17};
             w[5] = pulse * 45000;
             w[6] = 32'd0;
@@ -160,7 +169,7 @@ module tb_frame_buffer;
     integer framer_gap = 4;
     integer abort_every = 0;
     task automatic framer;
-        integer pulse, index;
+        integer pulse, index, length;
         reg     refused, accepted;
         begin
             forever begin
@@ -168,8 +177,9 @@ module tb_frame_buffer;
                 frm_valid = 0;
                 if (pending.size() != 0 && !rst_core) begin
                     pulse = pending.pop_front();
+                    length = 8 + payload_of(pulse);
                     refused = 0;
-                    for (index = 0; index < FRAME && !refused; index = index + 1) begin
+                    for (index = 0; index < length && !refused; index = index + 1) begin
                         // the framer gives up some frames itself, at words around one burst
                         if (abort_every != 0 && pulse % abort_every == 1 && index == 254 + (pulse / 2) % 6) begin
                             excused[pulse] = 1;
@@ -177,7 +187,7 @@ module tb_frame_buffer;
                             break;
                         end
                         frm_valid = 1;
-                        frm_tag   = index == 0 ? 2'd1 : index == FRAME - 1 ? 2'd2 : 2'd0;
+                        frm_tag   = index == 0 ? 2'd1 : index == length - 1 ? 2'd2 : 2'd0;
                         frm_data  = index < 8 ? header_word(pulse, index) : payload_word(pulse, index - 8);
                         #1;
                         accepted = frm_ready && !rst_core;
@@ -186,7 +196,7 @@ module tb_frame_buffer;
                             excused[pulse] = 1;
                         end else begin
                             if (index == 0) header_at[pulse] = $realtime;
-                            if (index == FRAME - 1) begin
+                            if (index == length - 1) begin
                                 whole_at[pulse] = 1;
                                 last_at[pulse] = $realtime;
                             end
@@ -228,6 +238,11 @@ module tb_frame_buffer;
     realtime sdram_reset_at = 0;
     integer  flag_owed = 0;
     integer  out_words = 0;
+    integer  short_ends [1:2];
+    initial begin
+        short_ends[1] = 0;
+        short_ends[2] = 0;
+    end
 
     always @(posedge clk_usb) begin
         up_ready <= !hold_bridge && $urandom_range(0, 99) >= stall_percent;
@@ -265,23 +280,24 @@ module tb_frame_buffer;
     end
 
     task automatic check_frame;
-        integer pulse, k, skipped;
+        integer pulse, k, skipped, length;
         reg [31:0] expect_word;
         reg        flag;
         begin
             pulse = words[1];
             flag = words[2][6];
-            if (got != FRAME) fail($sformatf("frame %0d has %0d words", pulse, got));
-            else if (pulse < 0 || pulse >= MAX_PULSES || !fired_at[pulse]) fail($sformatf("frame %0d was never fired", pulse));
+            length = pulse >= 0 && pulse < MAX_PULSES ? 8 + payload_of(pulse) : FRAME;
+            if (pulse < 0 || pulse >= MAX_PULSES || !fired_at[pulse]) fail($sformatf("frame %0d was never fired", pulse));
+            else if (got != length) fail($sformatf("frame %0d has %0d words, expected %0d", pulse, got, length));
             else begin
                 if (pulse <= last_delivered) fail($sformatf("frame %0d repeated or out of order after %0d", pulse, last_delivered));
-                for (k = 0; k < FRAME; k = k + 1) begin
+                for (k = 0; k < length; k = k + 1) begin
                     expect_word = k < 8 ? header_word(pulse, k) : payload_word(pulse, k - 8);
                     if (k == 2 && flag) expect_word[6] = 1'b1;
                     if (k == 7 && flag) expect_word[6] = !expect_word[6];
                     if (words[k] !== expect_word) begin
                         fail($sformatf("frame %0d word %0d is %h, expected %h", pulse, k, words[k], expect_word));
-                        k = FRAME;
+                        k = length;
                     end
                 end
                 // every frame skipped must have been aborted or lost to a reset
@@ -296,6 +312,8 @@ module tb_frame_buffer;
                     fail($sformatf("frame %0d reports a loss that did not happen", pulse));
                 last_delivered = pulse;
                 delivered = delivered + 1;
+                if (length % 256 == 1) short_ends[1] = short_ends[1] + 1;
+                if (length % 256 == 2) short_ends[2] = short_ends[2] + 1;
             end
             got = 0;
         end
@@ -309,6 +327,20 @@ module tb_frame_buffer;
             && !dut.ring.manager.expect_sync && dut.ring.manager.is_first
             && dut.ring.manager.front == 2'd0)
             fail("a header waits for a slot: the hold-off let the ring fill");
+
+    // bursts of one and two words taken by the controller
+    integer write_bursts [1:2], read_bursts [1:2];
+    initial begin
+        write_bursts[1] = 0; write_bursts[2] = 0;
+        read_bursts[1] = 0;  read_bursts[2] = 0;
+    end
+    always @(posedge clk_sdram)
+        if (dut.ring.ctrl.burst_take) begin
+            if (dut.ring.ctrl.want_write && dut.ring.ctrl.write_length inside {9'd1, 9'd2})
+                write_bursts[dut.ring.ctrl.write_length] = write_bursts[dut.ring.ctrl.write_length] + 1;
+            if (!dut.ring.ctrl.want_write && dut.ring.ctrl.read_length inside {9'd1, 9'd2})
+                read_bursts[dut.ring.ctrl.read_length] = read_bursts[dut.ring.ctrl.read_length] + 1;
+        end
 
     // SDRAM data beats, for the bus load during a drain
     integer beats = 0, read_beats = 0, sdram_cycles = 0;
@@ -401,6 +433,16 @@ module tb_frame_buffer;
     initial begin
         if (!$value$plusargs("test=%s", test)) test = "stream";
         $display("test %s: start", test);
+
+        // frames of 3 x 256 + 1, 3 x 256 + 2, 256 + 1 and 256 + 2 words
+        if (test == "short_bursts") begin
+            payloads[0] = 761;
+            payloads[1] = 762;
+            payloads[2] = 249;
+            payloads[3] = 250;
+            payload_kinds = 4;
+            period = 1000;
+        end
         fork sequencer(); framer(); join_none
 
         #(100000);
@@ -529,6 +571,20 @@ module tb_frame_buffer;
             core_req = 0;
             #(800000000);
             drain(4.0e9);
+        end
+
+        // frames whose last write and read bursts have one or two words
+        "short_bursts": begin
+            #(1000000000);
+            drain(4.0e9);
+            $display("test %s: write bursts of 1 and 2 words %0d, %0d, read bursts %0d, %0d", test,
+                     write_bursts[1], write_bursts[2], read_bursts[1], read_bursts[2]);
+            // every frame is written and read once, ending in exactly one short burst
+            if (short_ends[1] == 0 || short_ends[2] == 0) fail("no frame ended in a short burst");
+            if (write_bursts[1] != short_ends[1] || write_bursts[2] != short_ends[2]
+                || read_bursts[1] != short_ends[1] || read_bursts[2] != short_ends[2])
+                fail($sformatf("bursts of one and two words differ from the %0d and %0d frames that end in them",
+                               short_ends[1], short_ends[2]));
         end
 
         // counterexample: a frame abandoned while its write request is on the way
