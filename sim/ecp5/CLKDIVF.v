@@ -16,8 +16,7 @@ module CLKDIVF #(
 
     initial
         if (HALF == 0) begin
-            $display("CLKDIVF %m: DIV \"%0s\" is not modelled", DIV);
-            $finish;
+            $fatal(1, "CLKDIVF %m: DIV \"%0s\" is not modelled", DIV);
         end
 
     reg [1:0] count = 2'd0;

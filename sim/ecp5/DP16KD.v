@@ -123,17 +123,16 @@ module DP16KD (
 
     // Check modes
     initial begin
-        if ((DATA_WIDTH_A != 18 && DATA_WIDTH_A != 9) || (DATA_WIDTH_B != 18 && DATA_WIDTH_B != 9)) begin
-            $display("DP16KD %m: DATA_WIDTH %0d/%0d is not modelled (9 and 18 only)", DATA_WIDTH_A, DATA_WIDTH_B);
-            $finish;
+        if (!(DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36) &&
+            ((DATA_WIDTH_A != 18 && DATA_WIDTH_A != 9) || (DATA_WIDTH_B != 18 && DATA_WIDTH_B != 9))) begin
+            $fatal(1, "DP16KD %m: DATA_WIDTH %0d/%0d is not modelled (9 and 18, or 36 written on A and read on B)",
+                   DATA_WIDTH_A, DATA_WIDTH_B);
         end
         if (CLKAMUX != "CLKA" && CLKAMUX != "INV") begin
-            $display("DP16KD %m: CLKAMUX %s is not modelled", CLKAMUX);
-            $finish;
+            $fatal(1, "DP16KD %m: CLKAMUX %s is not modelled", CLKAMUX);
         end
         if (CLKBMUX != "CLKB" && CLKBMUX != "INV") begin
-            $display("DP16KD %m: CLKBMUX %s is not modelled", CLKBMUX);
-            $finish;
+            $fatal(1, "DP16KD %m: CLKBMUX %s is not modelled", CLKBMUX);
         end
     end
 
@@ -149,7 +148,7 @@ module DP16KD (
                         DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
     wire [17:0] di_b = {DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9,
                         DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0};
-    /* verilator lint_off UNUSEDSIGNAL */ // AD2 has no use in x9 and x18 mode
+    /* verilator lint_off UNUSEDSIGNAL */ // AD2 has no use in x9 and x18 mode, AD4 none in x36
     wire [13:0] ad_a = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7,
                         ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0};
     wire [13:0] ad_b = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7,
@@ -178,6 +177,16 @@ module DP16KD (
     wire write_a = CEA && sel_a && WEA;
     wire write_b = CEB && sel_b && WEB;
 
+    // Pseudo dual port x36: A writes {DIB, DIA} at AD13:5 with byte enables
+    // AD3:0, B reads {DOB, DOA}. Word w is held in entries 2w (low half) and
+    // 2w + 1, which matches the INITVAL layout.
+    wire        wide      = (DATA_WIDTH_A == 36);
+    wire [9:0]  wide_low  = {ad_a[13:5], 1'b0};
+    wire [9:0]  wide_high = {ad_a[13:5], 1'b1};
+    wire [17:0] wide_bits_low  = {{9{ad_a[1]}}, {9{ad_a[0]}}};
+    wire [17:0] wide_bits_high = {{9{ad_a[3]}}, {9{ad_a[2]}}};
+    reg  [35:0] wide_latch = 36'd0, wide_out = 36'd0;
+
     // Port A
     reg  [17:0] latch_a = 18'd0, out_a = 18'd0;
     wire        arst_a = (RESETMODE == "ASYNC") && RSTA;
@@ -188,7 +197,12 @@ module DP16KD (
             latch_a <= 18'd0;
             out_a   <= 18'd0;
         end else begin
-            if (CEA && sel_a) begin
+            if (CEA && sel_a && wide) begin
+                if (WEA) begin
+                    mem[wide_low]  <= (mem[wide_low] & ~wide_bits_low) | (di_a & wide_bits_low);
+                    mem[wide_high] <= (mem[wide_high] & ~wide_bits_high) | (di_b & wide_bits_high);
+                end
+            end else if (CEA && sel_a) begin
                 if (WEA) begin
                     mem[word_a] <= (old_a & ~bits_a) | (wdata_a & bits_a);
                     if (WRITEMODE_A == "WRITETHROUGH")
@@ -211,8 +225,18 @@ module DP16KD (
 
     always @(posedge clk_b or posedge arst_b)
         if (arst_b || RSTB) begin
-            latch_b <= 18'd0;
-            out_b   <= 18'd0;
+            latch_b    <= 18'd0;
+            out_b      <= 18'd0;
+            wide_latch <= 36'd0;
+            wide_out   <= 36'd0;
+        end else if (wide) begin
+            if (CEB && sel_b) begin
+                if (write_a && clk_a && ad_a[13:5] == ad_b[13:5])
+                    wide_latch <= 36'bx;
+                else
+                    wide_latch <= {mem[{ad_b[13:5], 1'b1}], mem[{ad_b[13:5], 1'b0}]};
+            end
+            if (OCEB) wide_out <= wide_latch;
         end else begin
             if (CEB && sel_b) begin
                 if (WEB) begin
@@ -242,8 +266,11 @@ module DP16KD (
 
     wire pick_a = (REGMODE_A == "OUTREG") ? byte_a_reg : byte_a;
     wire pick_b = (REGMODE_B == "OUTREG") ? byte_b_reg : byte_b;
-    wire [17:0] do_a = (DATA_WIDTH_A == 18) ? raw_a : {9'd0, pick_a ? raw_a[17:9] : raw_a[8:0]};
-    wire [17:0] do_b = (DATA_WIDTH_B == 18) ? raw_b : {9'd0, pick_b ? raw_b[17:9] : raw_b[8:0]};
+    wire [35:0] wide_raw = (REGMODE_B == "OUTREG") ? wide_out : wide_latch;
+    wire [17:0] do_a = wide ? wide_raw[17:0] :
+                       (DATA_WIDTH_A == 18) ? raw_a : {9'd0, pick_a ? raw_a[17:9] : raw_a[8:0]};
+    wire [17:0] do_b = wide ? wide_raw[35:18] :
+                       (DATA_WIDTH_B == 18) ? raw_b : {9'd0, pick_b ? raw_b[17:9] : raw_b[8:0]};
 
     /* verilator lint_on WIDTHEXPAND */
 

@@ -60,9 +60,8 @@ module MULT18X18D (
     // Refuse the modes this model does not cover
     initial begin
         if (SOURCEB_MODE != "B_SHIFT" || MULT_BYPASS != "DISABLED") begin
-            $display("MULT18X18D %m: SOURCEB_MODE %0s, MULT_BYPASS %0s not modelled",
+            $fatal(1, "MULT18X18D %m: SOURCEB_MODE %0s, MULT_BYPASS %0s not modelled",
                      SOURCEB_MODE, MULT_BYPASS);
-            $finish;
         end
     end
 

@@ -11,8 +11,7 @@ module OSCG #(
 
     initial
         if (DIV < 2 || DIV > 128) begin
-            $display("OSCG %m: DIV %0d is outside 2 to 128", DIV);
-            $finish;
+            $fatal(1, "OSCG %m: DIV %0d is outside 2 to 128", DIV);
         end
 
     always #(HALF_NS) OSC = ~OSC;
