@@ -59,6 +59,7 @@ netlist: build/synth/gmunden.json
 	@mkdir -p build/netlist
 	yosys -q -p "read_json build/synth/gmunden.json; chtype -map TRELLIS_IO netlist_pad; \
 	    setparam -unset DIR t:netlist_pad; write_verilog -noattr build/netlist/gmunden.v"
+	python3 flow/netlist_cells.py build/netlist/cells.v
 	$(MAKE) -C tests/tb run NETLIST=1 S=smoke
 
 # Release checks on top of CI

@@ -19,15 +19,11 @@ BUILD    := $(ROOT)/build/tb_coverage
 VFLAGS   := --coverage-line
 endif
 
-# The netlist runs on the Yosys cell models, plus the project's models of the
-# primitives that Yosys only declares
+# The netlist runs on the project's primitive models and on the logic-cell
+# models cut from the installed Yosys (flow/netlist_cells.py)
 ifeq ($(NETLIST),1)
 BUILD    := $(ROOT)/build/tb_netlist
-RTL      := $(ROOT)/build/netlist/gmunden.v $(ROOT)/tests/tb/netlist_pad.v
-INCLUDE  := $(shell yosys-config --datdir)/ecp5
-MODELS   := $(INCLUDE)/cells_sim.v \
-            $(addprefix $(ROOT)/sim/ecp5/,$(addsuffix .v,MULT18X18D IDDRX1F IDDRX2F ODDRX1F DELAYF \
-                                                       ECLKSYNCB CLKDIVF EHXPLLL OSCG))
+RTL      := $(ROOT)/build/netlist/gmunden.v $(ROOT)/build/netlist/cells.v $(ROOT)/tests/tb/netlist_pad.v
 endif
 BENCH   := $(addprefix $(ROOT)/tests/tb/,tb_top.sv fe_board.sv usb_host.sv sdram_model.sv)
 
