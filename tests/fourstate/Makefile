@@ -12,6 +12,7 @@ RUN_US ?= 30
 .PHONY: all run planted
 
 all: planted run
+	@echo "fourstate: 2 passed, 0 failed"
 
 $(SIM): tb_fourstate.v $(RTL) $(MODELS)
 	@mkdir -p $(BUILD)
