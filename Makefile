@@ -31,6 +31,11 @@ build/synth/gmunden.json: $(RTL) flow/synth.ys
 	python3 flow/unit_stats.py build/synth/stat.txt > build/synth/units.txt
 	cat build/synth/units.txt
 
+# Clock crossings of the synthesized design, ROUTED=<report.json> adds the routed bounds
+.PHONY: crossings
+crossings:
+	python3 flow/crossings.py $(if $(NETLIST),--netlist $(NETLIST)) $(if $(ROUTED),--routed $(ROUTED))
+
 # Pack for the device with the real pins, then check the floorplan sites
 pack: build/synth/gmunden.json
 	@mkdir -p build/pack

@@ -113,28 +113,58 @@ frame was cut by an SDRAM reset after its first word had left.
 Clock crossings
 ---------------
 
-==========================  ===================  =========================================
-From, to                    Signal               Synchronizer
-==========================  ===================  =========================================
-``sclk_l/r``, core          captured words       dual-clock FIFO, Gray pointers, 16 deep
-core, ``sclk_l``            fire request         toggle, two flops
-``sclk_l``, ``sclk_r``      start counter        toggle with held data, two flops
-``sclk_l``, core            fire counter, phase  toggle with held data, two flops
-``sclk_l/r``, core          trained, lane fault  two flops, level
-core, ``sclk_l/r``          train start          toggle, two flops
-core, ``sclk_l/r``          monitor enable       two flops, level
-``sclk_l/r``, ``clk_ref``   clock count          Gray counter, two flops
-``clk_ref``, all            resets               asynchronous assert, two-flop release
-core, ``clk_sdram``         frame words          dual-clock FIFO, Gray pointers, 512 deep
-``clk_sdram``, core         slot credits         9-bit Gray count, two flops
-``clk_sdram``, ``usb_clk``  frame words          dual-clock FIFO, Gray pointers, 512 deep
-``clk_sdram``, ``usb_clk``  poll request         toggle, two flops
-``usb_clk``, ``clk_sdram``  frames taken         toggle with held 9-bit count, two flops
-``usb_clk``, core           commands             dual-clock FIFO, 16 deep
-core, ``usb_clk``           responses            dual-clock FIFO, 16 deep
-core, ``clk_osc``           core heartbeat       toggle, two flops
-``clk_sdram``, core         ring error           two flops, level (sticky)
-==========================  ===================  =========================================
+Every signal that passes between two clocks goes through one of the
+synchronizers in ``rtl/common``. The table lists each pair of domains that
+the synthesized netlist contains, one row per signal group. A toggle crosses
+on ``sync_pulse``, a toggle with held data on ``sync_word``, a level on
+``sync_bit`` and a stream on ``cdc_fifo``. ``PLL lock`` stands for the lock
+outputs of both PLLs, which have no clock of their own.
+
+=============  ===============  ===========================  ==============================================
+Source         Destination      Signal                       Synchronizer
+=============  ===============  ===========================  ==============================================
+``sclk_l/r``   ``clk_core``     captured words               dual-clock FIFO per capture slice, 16 deep,
+                                                             Gray write pointer, LUT RAM
+``clk_core``   ``sclk_l/r``     capture FIFO read pointer    Gray read pointer, two flops
+``sclk_l/r``   ``clk_core``     trained, lane fault, lane    two flops, level, registered at the source
+                                aligned
+``sclk_l/r``   ``clk_core``     parity errors, fire counter  toggle with held data, two flops
+                                and phase
+``clk_core``   ``sclk_l/r``     link settings                toggle with held 32-bit word, two flops
+``clk_core``   ``sclk_l``       fire request                 toggle, two flops
+``clk_core``   ``sclk_l/r``     train start                  toggle, two flops
+``clk_core``   ``sclk_l/r``     monitor enable               two flops, level
+``sclk_l``     ``sclk_r``       start counter                toggle with held data, two flops
+``sclk_r``     ``sclk_l``       start counter acknowledge    toggle, two flops
+``sclk_l/r``   ``clk_ref``      clock count                  10-bit Gray counter, two flops
+``clk_ref``    ``clk_core``     clock present, clock return  two flops (level), toggle
+``clk_core``   ``clk_ref``      reset requests               toggle per domain, two flops
+``clk_ref``    ``sclk_l/r``,    domain resets                asynchronous assert, two-flop release
+               ``clk_core``,
+               ``clk_sdram``,
+               ``usb_clk``
+PLL lock       ``clk_ref``      PLL lock flags               two flops, level
+``clk_core``   ``clk_sdram``    frame words                  dual-clock FIFO, 512 deep, block RAM with
+                                                             output register, Gray pointers
+``clk_sdram``  ``clk_core``     slot credits, ring ready,    9-bit Gray count and two levels, two flops
+                                loss toggle
+``clk_sdram``  ``clk_core``     ring error                   two flops, level (sticky)
+``clk_sdram``  ``usb_clk``      frame words                  dual-clock FIFO, 512 deep, block RAM, Gray
+                                                             pointers
+``clk_sdram``  ``usb_clk``      poll request                 toggle, two flops
+``usb_clk``    ``clk_sdram``    poll answer, frames taken    toggle with held 9-bit count, two flops
+``usb_clk``    ``clk_core``     commands                     dual-clock FIFO, 16 deep, LUT RAM
+``clk_core``   ``usb_clk``      responses                    dual-clock FIFO, 16 deep, LUT RAM
+``clk_core``   ``clk_osc``      core heartbeat               toggle every 16 cycles, two flops
+``clk_osc``    ``clk_core``     core stopped                 two flops, level
+``clk_osc``    ``clk_core``     laser kill                   asynchronous clear of the laser pin register
+                                                             (exception, see :doc:`host`)
+=============  ===============  ===========================  ==============================================
+
+Each dual-clock FIFO and each held-data word also crosses back toward its
+source: the FIFO's read pointer and its reset handshake, and the word's
+acknowledge toggle. Those return paths are covered by the rows of the
+opposite direction.
 
 The frame buffer's own crossings, and why a credit count replaced a free-slot
 count, are described in :doc:`frame_buffer`.
@@ -154,6 +184,58 @@ still passes one word a cycle. ``REGISTERED_LEVEL`` forms ``wr_level`` from
 a copy of the read pointer one write-clock cycle older, so the level may be
 high by the words read in that cycle but is never low. The frame buffer's
 write FIFO uses the first option and its read FIFO the second.
+
+Crossing check
+~~~~~~~~~~~~~~
+
+``flow/crossings.py`` finds every crossing in the synthesized netlist and
+checks it against the crossing table above. You run it with::
+
+    make crossings
+    make crossings ROUTED=build/pnr/grade8/seed1/report.json
+
+The first form runs in CI. It synthesizes the design into
+``build/crossings/synth`` with the settings of ``flow/synth.ys`` (again only
+when the RTL has changed), so it never races ``make synth``. The second form
+also bounds the routed delays and needs a report written by ``make pnr``. Add
+``NETLIST=build/synth/gmunden.json`` when the report comes from a netlist
+other than the current RTL.
+
+A crossing is the data, enable or reset input of a flip-flop, block RAM, LUT
+RAM, registered multiplier or I/O register whose combinational fan-in
+reaches a register of another clock. Clocks are traced back through the
+pads and clock buffers to the PLL output, oscillator, divider or pin that
+drives them. The check accepts these endpoints:
+
+==============================  ===================================================
+Endpoint                        Condition
+==============================  ===================================================
+first flop of ``sync_bit``      driven straight from a source register, no LUT in
+                                between, and feeding only the second flop
+first Gray-pointer flop of      the same as for ``sync_bit``
+``cdc_fifo``
+flops of ``reset_sync``         asynchronous set driven straight from a register
+held data of ``sync_word``      every source is the word's own ``hold`` register
+word read from ``cdc_fifo``     every source is the FIFO's own memory
+listed exception                named in the script with its reason
+==============================  ===================================================
+
+Anything else fails, and so does a pair of domains that the table does not
+list, or a row that the netlist no longer has. Before the design, the check
+runs the cases in ``tests/cases/crossings`` and fails unless it rejects a
+plain register crossing, a LUT in front of a first stage, a pair left out of
+the table and over-long routed delays, and accepts a case built only from the
+library synchronizers.
+
+With a routed report, each first stage and each held-data register gets the
+routed arrival from its source register. The limit is the destination clock
+period, or for the Gray-coded buses (FIFO pointers, the clock count and the
+slot credits) the skew between the bits of one bus against the smaller of the
+two periods. The output names the limit applied to each group. The word read
+from a LUT-RAM FIFO is not bounded there, because nextpnr has no arc from the
+write clock through the LUT RAM, and the block-RAM FIFOs cross inside the
+block. The FIFO never reads a word earlier than two read-clock cycles after
+the pointer that covers it has crossed.
 
 Resets
 ------
