@@ -20,7 +20,7 @@ module ring_manager #(
     output reg         poll_request = 1'b0,
     input  wire        poll_answer,
     input  wire [8:0]  taken_held,
-    output wire        protocol_error,
+    output reg         protocol_error = 1'b0,
 
     input  wire        ready,
     output reg         write_request = 1'b0,
@@ -52,7 +52,10 @@ module ring_manager #(
     // sticky protocol errors, kept until an SDRAM reset
     reg front_error = 1'b0;
     reg release_error = 1'b0;
-    assign protocol_error = front_error || release_error;
+
+    // Register the error before it leaves, because the core synchronizes it
+    // and a glitch of the OR could be caught as an error.
+    always @(posedge clk) protocol_error <= front_error || release_error;
 
     // ring counters, slot = count modulo 256
     reg  [8:0] write_count = 9'd0;
