@@ -61,13 +61,21 @@ The quotient follows the datapath rule. The leading zeros of ``SB`` are found
 per byte, and both sums are shifted by whole bytes and then by bits. The
 reciprocal table holds 1024 entries of 17 bits in one DP16KD per lane, and
 its contents are computed from the formula when the design is elaborated.
-One multiply forms the quotient and one more forms ``CF * S``.
+One multiply forms the quotient and one more forms ``CF * S``. The quotient
+multiplier is instantiated with its own input and output registers, so no
+fabric route is in series with the multiplier array. Because those registers
+add one cycle, the factors leave the quotient one cycle later and the first
+realignment stage takes them without a delay register of its own.
 
 A window that ends at pixel ``n`` is centred on ``n - h``, so the factors are
 delayed by ``8 - h`` pixels to put every factor on a fixed centre before the
 final multiply. This keeps the latency independent of the window.
 The sums ``S`` and the line and last marks wait for the factors in a 32-word
-ring in distributed RAM, 24 cycles long.
+ring in distributed RAM, 24 cycles long. The ring is built as two banks of 16
+words, each with a registered write enable, and the write data and address
+are registered too, so no logic sits in front of the RAM write ports. A word
+is written one cycle after it arrives and read 22 cycles later into the
+output register.
 
 ============================  ========  ======================================
 Signal                        Bits      Range
@@ -131,7 +139,8 @@ Port                Dir   Width  Function
 ==================  ====  =====  ==========================================
 ``start``           in    1      pulse, a frame begins
 ``hdr_*``           in           header fields, held from ``start`` to ``done``
-``zero_payload``    in    1      send 16,384 zero words made by the framer
+``zero_payload``    in    1      send 16,384 zero words made by the framer,
+                                 held from ``start`` to ``done``
 ``lost_pending``    in    1      the frame buffer has lost frames
 ``lost_taken``      out   1      pulse, a frame with the lost flag is complete
 ``p_valid/p_data``  in    1, 16  image rows from the envelope
@@ -162,11 +171,17 @@ because a source can deliver one word a cycle from the start cycle while the
 header fills the first 8 output cycles. Once the header is out, a word is
 offered four cycles after its last input arrives.
 
-The framer registers ``start``, ``lost_pending`` and the payload inputs as
-they arrive, so every decision inside it starts one cycle after its ports.
-The next word to be offered waits in a head register. The output register
-then only chooses between the head, the abort word and itself, and
-``frm_ready`` reaches the clock enables through a single LUT.
+The framer registers ``start``, ``lost_pending``, the header fields,
+``zero_payload`` and the payload inputs as they arrive, so every decision
+inside it starts one cycle after its ports. Because the header fields and
+``zero_payload`` are held from ``start`` to ``done``, these copies are valid
+from the first cycle the framer acts on a start. The check word (word 7) is
+formed in a register of its own. The next word to be offered waits in a head
+register, and the next two header words wait in a queue in front of it, so
+the head register takes a header word from a register and not through the
+header index decode. The output register then only chooses between the head,
+the abort word and itself, and ``frm_ready`` reaches the clock enables
+through a single LUT.
 
 A word is accepted in a cycle where ``frm_valid`` and ``frm_ready`` are both
 high. ``done`` pulses in the cycle after the last payload word (tag 2) is
@@ -215,22 +230,23 @@ carry cell counts as two.
 =============  =====  =====  ===  ======  ==========
 Unit           LUTs   FFs    EBR  MULT18  Fmax (MHz)
 =============  =====  =====  ===  ======  ==========
-``cf_window``  2,526  2,905  2    6       176.3
+``cf_window``  2,499  2,882  2    6       177.1
 ``envelope``   1,694  3,078  0    12      177.6
-``framer``     572    192    0    0       223.6
+``framer``     501    441    0    0       252.1
 =============  =====  =====  ===  ======  ==========
 
 The plan allows 2,400 LUTs, 2 EBR and 6 MULT18 for the window, and 2,600
-LUTs, 6 EBR and 12 MULT18 for the envelope with the framer. The window is 126
+LUTs, 6 EBR and 12 MULT18 for the envelope with the framer. The window is 99
 LUTs over its figure, which includes the cells of its 58 distributed RAMs
 (``TRELLIS_DPR16X4``). It makes ``N * Q`` in logic to stay at 6
 multipliers, which costs 387 LUTs a lane when that logic is synthesized
 alone. The
-envelope and framer together use 2,266 LUTs and no EBR, and the framer's skid
+envelope and framer together use 2,195 LUTs and no EBR, and the framer's skid
 FIFO takes 8 distributed RAM write ports. The window's accumulate loop is one
 chain of 19 CCU2C cells from the sum register back to itself, with no LUT
 before it. The worst routed path of ``cf_window`` runs from the input
-register of ``S`` into its squaring multiplier (5.7 ns).
+register of ``S`` into its squaring multiplier (5.6 ns), whose registers are
+still in the fabric.
 
 Verification
 ------------

@@ -199,12 +199,10 @@ module cf_window (
     );
 
     // shift the factors one pixel later
-    reg [15:0] cf_last_odd, cf_shift_even, cf_shift_odd;
-    always @(posedge clk) begin
-        cf_last_odd   <= cf_odd;
-        cf_shift_even <= cf_last_odd;
-        cf_shift_odd  <= cf_even;
-    end
+    reg  [15:0] cf_shift_even;
+    wire [15:0] cf_shift_odd = cf_even;
+    always @(posedge clk)
+        cf_shift_even <= cf_odd;
 
     // move each factor onto its window centre
     reg [15:0] cf_one_last, cf_one_even, cf_one_odd;
@@ -228,27 +226,34 @@ module cf_window (
     end
 
     // Delay the sums to the window centre in distributed RAM, with the line
-    // and last marks alongside. The read address trails the write address by
-    // S_DELAY - 1, and the output register adds the last cycle.
+    // and last marks alongside. The ring is two banks of 16 words, so that
+    // each write enable is a register of its own instead of an address
+    // decode, and the write data is registered as well. A word is written one
+    // cycle after it arrives and read S_DELAY - 2 cycles later into the
+    // output register.
     (* ram_style = "distributed" *)
-    reg [43:0] s_ring [0:31];
+    reg [43:0] s_low [0:15];
+    (* ram_style = "distributed" *)
+    reg [43:0] s_high [0:15];
+    reg [43:0] s_write_data;
     reg [4:0]  s_write, s_read;
+    reg        s_write_low, s_write_high;
     reg [43:0] s_centre;
-    wire [35:0] s_entering = valid_pipe[0] ? {s_even, s_odd} : 36'd0;
     always @(posedge clk) begin
-        s_ring[s_write] <= {s_entering, line_late, last_late};
-        s_centre        <= s_ring[s_read];
+        s_write_data <= {valid_pipe[0] ? {s_even, s_odd} : 36'd0, line_late, last_late};
+        if (s_write_low)  s_low[s_write[3:0]]  <= s_write_data;
+        if (s_write_high) s_high[s_write[3:0]] <= s_write_data;
+        s_centre <= s_read[4] ? s_high[s_read[3:0]] : s_low[s_read[3:0]];
     end
 
-    // step the ring addresses
-    always @(posedge clk)
-        if (rst) begin
-            s_write <= 5'd0;
-            s_read  <= 5'd1 - S_DELAY;
-        end else begin
-            s_write <= s_write + 5'd1;
-            s_read  <= s_read + 5'd1;
-        end
+    // step the ring addresses, bank enables from the next address
+    wire [4:0] s_write_next = rst ? 5'd0 : s_write + 5'd1;
+    always @(posedge clk) begin
+        s_write      <= s_write_next;
+        s_write_low  <= !s_write_next[4];
+        s_write_high <= s_write_next[4];
+        s_read       <= rst ? 5'd2 - S_DELAY : s_read + 5'd1;
+    end
 
     wire signed [17:0] s_centre_even = s_centre[43:26];
     wire signed [17:0] s_centre_odd  = s_centre[25:8];

@@ -50,38 +50,60 @@ module framer (
     reg        header_sending;
     reg [14:0] words_in, words_out;
 
+    // Copy the header fields and the payload mode as they arrive. They are
+    // held from start to done, so the copies are valid from start_seen on,
+    // and no path from the frame controller reaches the head register.
+    reg [31:0] pulse_word, time_word, word4, word6;
+    reg [15:0] sequence_field;
+    reg [7:0]  flags_field;
+    reg [1:0]  type_field, lambda_field;
+    reg        raw_mode, zero_mode;
+    always @(posedge clk) begin
+        pulse_word     <= hdr_pulse;
+        time_word      <= hdr_time;
+        word4          <= {hdr_offset, 5'd0, hdr_phase, hdr_ns};
+        word6          <= {hdr_parity, hdr_sat};
+        sequence_field <= hdr_seq;
+        flags_field    <= hdr_flags;
+        type_field     <= hdr_type;
+        lambda_field   <= hdr_lambda;
+        raw_mode       <= hdr_type == 2'd1;
+        zero_mode      <= zero_payload;
+    end
+
     // header words
     wire [31:0] word0 = {16'h5041, 8'd1, 8'd8};
-    wire [31:0] word2 = {hdr_seq, 4'd0, hdr_flags[7:3], hdr_flags[2] | lost_flag, hdr_flags[1:0],
-                         hdr_type, hdr_lambda};
+    wire [31:0] word2_fields = {sequence_field, 4'd0, flags_field, type_field, lambda_field};
+    wire [31:0] word2 = word2_fields | {25'd0, lost_flag, 6'd0};
     wire [31:0] word3 = {17'd0, PAYLOAD_WORDS};
-    wire [31:0] word4 = {hdr_offset, 5'd0, hdr_phase, hdr_ns};
-    wire [31:0] word6 = {hdr_parity, hdr_sat};
-    wire [31:0] word7 = word0 ^ hdr_pulse ^ word2 ^ word3 ^ word4 ^ hdr_time ^ word6;
 
-    reg [31:0] header_word;
+    // Register the check word. It follows lost_flag one cycle late, which is
+    // still two cycles before the header queue takes it at header index 5.
+    reg [31:0] check_word;
+    always @(posedge clk)
+        check_word <= word0 ^ pulse_word ^ word2 ^ word3 ^ word4 ^ time_word ^ word6;
+
+    // Choose the header word two places after header_index. Words 0 and 1
+    // never pass here, since word 0 goes straight to the output and word 1
+    // waits in the head register while idle.
+    reg [31:0] header_later;
     always @(*)
         case (header_index)
-            3'd1:    header_word = hdr_pulse;
-            3'd2:    header_word = word2;
-            3'd3:    header_word = word3;
-            3'd4:    header_word = word4;
-            3'd5:    header_word = hdr_time;
-            3'd6:    header_word = word6;
-            3'd7:    header_word = word7;
-            default: header_word = word0;
+            3'd2:    header_later = word4;
+            3'd3:    header_later = time_word;
+            3'd4:    header_later = word6;
+            default: header_later = check_word;
         endcase
 
     // payload source
     wire open_frame = busy || start_seen;
-    wire raw_mode   = hdr_type == 2'd1;
     reg  pixel_half, zero_pace;
     reg  [15:0] pixel_low;
 
     wire input_done = words_in == PAYLOAD_WORDS;
-    wire pixel_pair = !zero_payload && !raw_mode && p_valid_seen && pixel_half;
-    wire raw_word   = !zero_payload && raw_mode && raw_valid_seen;
-    wire zero_word  = zero_payload && zero_pace;
+    wire pixel_pair = !zero_mode && !raw_mode && p_valid_seen && pixel_half;
+    wire raw_word   = !zero_mode && raw_mode && raw_valid_seen;
+    wire zero_word  = zero_mode && zero_pace;
     wire word_in    = open_frame && !input_done && (pixel_pair || raw_word || zero_word);
 
     always @(posedge clk)
@@ -89,7 +111,7 @@ module framer (
             pixel_half <= 1'b0;
             zero_pace  <= 1'b0;
         end else begin
-            if (!zero_payload && !raw_mode && p_valid_seen) pixel_half <= !pixel_half;
+            if (!zero_mode && !raw_mode && p_valid_seen) pixel_half <= !pixel_half;
             zero_pace <= !zero_pace;
         end
 
@@ -105,7 +127,7 @@ module framer (
     wire        skid_push  = word_in && !abandoned;
 
     always @(posedge clk)
-        if (skid_push) skid[skid_write[3:0]] <= zero_payload ? 32'd0 : skid_word;
+        if (skid_push) skid[skid_write[3:0]] <= zero_mode ? 32'd0 : skid_word;
 
     // Output handshake. The next word waits in the head register, so the
     // output register only chooses between the head, the abort word and
@@ -167,13 +189,27 @@ module framer (
             end
         end
 
+    // Queue the next two header words, so that the head register takes a
+    // header word from a register and not through the index decode. Word 2
+    // takes the lost flag from lost_seen because lost_flag loads in the same
+    // cycle.
+    reg [31:0] header_next, header_after;
+    always @(posedge clk)
+        if (!busy) begin
+            header_next  <= word2_fields | {25'd0, lost_seen, 6'd0};
+            header_after <= word3;
+        end else if (head_load) begin
+            header_next  <= header_after;
+            header_after <= header_later;
+        end
+
     always @(posedge clk)
         if (!busy) begin
             head_tag  <= TAG_OTHER;
-            head_data <= hdr_pulse;
+            head_data <= pulse_word;
         end else if (head_load) begin
             head_tag  <= !header_sending && last_word ? TAG_LAST : TAG_OTHER;
-            head_data <= header_sending ? header_word : skid[skid_read[3:0]];
+            head_data <= header_sending ? header_next : skid[skid_read[3:0]];
         end
 
     // output word
@@ -209,7 +245,7 @@ module framer (
             end else if (abandoned) begin
                 // finish once the abort is out and the input has passed
                 if (accepted) frm_valid <= 1'b0;
-                if (out_free && (input_done || zero_payload)) begin
+                if (out_free && (input_done || zero_mode)) begin
                     busy      <= 1'b0;
                     abandoned <= 1'b0;
                     done      <= 1'b1;
@@ -224,7 +260,7 @@ module framer (
                 if (accepted && frm_tag == TAG_LAST) begin
                     busy       <= 1'b0;
                     done       <= 1'b1;
-                    lost_taken <= hdr_flags[2] | lost_flag;
+                    lost_taken <= flags_field[2] | lost_flag;
                 end
             end
         end

@@ -11,6 +11,7 @@ PNR   := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --plac
 CF_WINDOW_SOURCES := $(RTL)/cf_window.v $(RTL)/cf_quotient.v $(RTL)/pair_delay.v
 ENVELOPE_SOURCES  := $(RTL)/envelope.v $(RTL)/isqrt_pipe.v
 FRAMER_SOURCES    := $(RTL)/framer.v
+MULTIPLIER_MODEL  := $(ROOT)/sim/ecp5/MULT18X18D.v
 
 .PHONY: test lint synth clean
 
@@ -18,7 +19,7 @@ test:
 	python3 run.py
 
 lint:
-	$(LINT) --top-module cf_window $(CF_WINDOW_SOURCES)
+	$(LINT) --top-module cf_window $(ROOT)/flow/lint.vlt $(CF_WINDOW_SOURCES) $(MULTIPLIER_MODEL)
 	$(LINT) --top-module envelope $(ENVELOPE_SOURCES)
 	$(LINT) --top-module framer $(FRAMER_SOURCES)
 	@echo "lint clean"

@@ -18,6 +18,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
 BUILD = os.environ.get("POST_BUILD", os.path.join(ROOT, "build", "post", "sim"))
 RTL = os.environ.get("POST_RTL", os.path.join(ROOT, "rtl", "post"))
+MODELS = os.path.join(ROOT, "sim", "ecp5")
 TIMEOUT = 120
 
 BENCHES = {
@@ -34,6 +35,8 @@ def compile_bench(unit):
     binary = os.path.join(BUILD, top + ".vvp")
     command = ["iverilog", "-g2005", "-Wall", "-o", binary, "-s", top, os.path.join(HERE, top + ".v")]
     command += [os.path.join(RTL, name) for name in sources]
+    if "cf_quotient.v" in sources:
+        command.append(os.path.join(MODELS, "MULT18X18D.v"))
     result = subprocess.run(command, capture_output=True, text=True, timeout=TIMEOUT)
     if result.returncode != 0:
         raise RuntimeError("iverilog failed for %s:\n%s" % (top, result.stderr))
