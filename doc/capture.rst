@@ -137,14 +137,16 @@ side receives ``fire_out`` from cycle 1 through ``sync_pulse``, latches
 ``n_f`` and starts at ``n_s = n_f + 4``. The three words in between take
 18 ``sclk`` cycles (150 ns) before the first bit of word ``n_s`` arrives,
 and that word takes another 6 (50 ns). These 200 ns are 18 core cycles at
-90 MHz, so the first word is offered in cycle 19 at the earliest and issued
-in cycle 20, 13 cycles after the copy. The synchronizer and the side's FIFO
+90 MHz, so the first word is offered in cycle 19 at the earliest, issued
+in cycle 20 and meets the working table in cycle 21, 14 cycles after the
+copy. The synchronizer and the side's FIFO
 only add to this, and the right side starts later still because it receives
 ``n_s`` through ``sync_word``.
 
 A fire while a capture is still open changes the table for the rest of that
-capture. Half words of that capture issued in cycles 1 to 6 can still meet
-the old entries of a group that is not yet copied.
+capture. Half words of that capture issued in cycles 0 to 5, which read the
+working table in cycles 1 to 6, can still meet the old entries of a group
+that is not yet copied.
 
 Conditioning
 ------------
@@ -164,11 +166,18 @@ cycle, which happens only when a side delivers words faster than one every
 4 cycles. That happens after a backlog in the capture FIFO, from which the
 link offers at most one word every two cycles, because ``cap_valid`` is
 low in the cycle after every word taken. A word that arrives while
-``capture_open`` is low is accepted and dropped.
+``capture_open`` is low is accepted and dropped. The holding register is
+loaded in every cycle in which it is free, whether a word is offered or
+not, so its 384 enables depend on neither ``cap_valid`` nor the reset.
 
-The pipeline has three stages after the cycle in which a half word is
-selected: offset subtraction, multiplication, then rounding, clipping and
-masking. The last stage drives ``wr_sample`` with one 12-bit sample per
+The pipeline has four stages after the cycle in which a half word is
+selected. The first registers each lane's 12-bit channel and a copy of the
+group for each lane (``lane[k].lane_select``), which is that lane's own read
+address of its working table and of its mask bit. The others are offset
+subtraction, multiplication, then rounding, clipping and masking. With one
+group register for all 16 lanes, the read address of 112 distributed RAM
+cells and the subtract behind it failed by 1.41 ns on one seed of the full
+place and route. The last stage drives ``wr_sample`` with one 12-bit sample per
 lane, which the four elements of that lane (``k``, ``k + 16``, ``k + 32``
 and ``k + 48``) share. In the same cycle the conditioner sets the group's
 bit in ``wr_shift`` for every sample and its bit in ``wr_en`` from sample 2
@@ -439,7 +448,10 @@ been run.
 The table predates the registered table copy and the per-row bank selects.
 After them, Yosys counts 1,248 LUT4 and 2,649 flip-flops in the conditioner,
 which reached 171.3 and 173.9 MHz out of context on seeds 1 and 2, and the
-banks hold 1,542 flip-flops.
+banks hold 1,542 flip-flops. The lane registers in front of the subtract
+(channel and group copy) add 238 flip-flops, for 1,247 LUT4 and 2,887
+flip-flops, and the conditioner then reached 175.2 and 174.1 MHz on the same
+seeds. ``capture_path`` was not run again after this change.
 
 Not covered here: the units against the real link, engine and framer, and
 a netlist simulation.

@@ -181,6 +181,15 @@ next cycle and stops a run. The start table and the shadow registers are
 not cleared, so after a reset you must pulse ``frame_start`` and prepare a
 line again. ``frame_start`` is accepted in the first cycle after reset.
 
+A reset or a ``frame_start`` during the table build stops the build. The
+build steps run from a one-hot ring whose synchronous reset is a single
+register (``ring_clear``), set by the reset, by ``frame_start`` and by the
+end of the table. The far reset net therefore never reaches the ring's
+reset through logic. The ring takes one more step after a reset or a
+``frame_start``, which only rewrites table state that the next
+``frame_start`` builds again, and ``frame_ready`` stays low after a reset
+until a new table is complete.
+
 Resources
 ---------
 
@@ -207,7 +216,10 @@ group registers take 192 more and the output register ``d_delay`` 1,792. The pla
 feed-out CCU2C to each of the three carry chains of a generator, so a
 generator takes about 148 LUT4 in the placed unit. The start table, line
 setup and control take about 280. The critical path of both seeds is the
-section tracker of a generator (6.2 ns, 3.4 ns of it routing).
+section tracker of a generator (6.2 ns, 3.4 ns of it routing). With the
+step ring cleared from ``ring_clear`` the unit holds 15,083 flip-flops and
+reaches 161.2 and 162.3 MHz on the same seeds, against 163.0 and 163.1 MHz
+for the previous version in the same run.
 
 Verification
 ------------
@@ -230,12 +242,16 @@ Frames                                     Lines   Result
 ``P = 0``, offset -2048                    3       every ``D`` equal
 reset in mid-run, then a frame started     3       every ``D`` equal
 in the first cycle after reset
+reset, and separately a new                2 each  ``frame_ready`` low after
+``frame_start``, in cycles 1, 2, 3 and             each reset, tables ready
+642 of the build and in each of its last           1,284 cycles after each
+nine cycles (26 cuts)                              restart, every ``D`` equal
 =========================================  ======  ===========================
 
 Every frame also checks that ``frame_ready`` comes within 2,000 cycles,
 that each setup ends within 256 cycles, and the latency and marks of every
-line. The run prints ``62 passed, 0 failed`` and takes about two minutes,
-most of it to compile.
+line. The run prints ``63 passed, 0 failed`` and takes about three
+minutes, most of it to compile.
 
 ``make -C tests/unit/delay broken`` runs one frame against a golden that is
 deliberately wrong for each check (the exact check without rounding, the

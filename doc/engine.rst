@@ -103,8 +103,7 @@ Cycle  Work
        forced to 0, blank flags enter the N tree
 5      samples registered, squaring and the S tree start
 6      N total done, held for eight cycles
-7      S total done, held for seven cycles
-8      squares registered, Q tree starts
+8      squares registered, Q tree starts, S total done, held for six cycles
 11     Q total done, held for three cycles
 15     ``px_*`` or ``raw_*`` registered
 =====  ==================================================================
@@ -192,10 +191,18 @@ Sums
 ----
 
 S, Q and N are binary trees of ``mux_add`` carry chains. Every adder widens
-by one bit, so no level can overflow. The S and N trees are registered after
-levels 3 and 6, and the Q tree after levels 2, 4 and 6. The totals are then
+by one bit, so no level can overflow. The S and Q trees are registered after
+levels 2, 4 and 6, and the N tree after levels 3 and 6. The totals are then
 delayed to cycle 14, where they are only 18, 7 and 29 bits wide, instead of
 carrying a register through every level of the tree.
+
+The S tree takes its terms from slices spread over three EBR rows, so a
+route of about 3 ns comes before each of its lower adders. Registered after
+levels 3 and 6, its level-3 register failed by 0.91 ns on one seed of the
+full place and route, with 9.2 ns of the 12.0 ns path in three routes. After
+levels 2, 4 and 6 it costs 168 more flip-flops per lane and one fewer
+alignment stage, and the latency stays at 15. The N tree keeps levels 3 and
+6, because its adders are at most 7 bits wide.
 
 The adders are instantiated rather than written as ``+``. Yosys merges
 unregistered ``+`` levels into one LUT compressor tree, which for the Q tree
@@ -221,23 +228,26 @@ Part                    LUTs    FFs     MULT    EBR
 ======================  ======  ======  ======  ====
 Element slice (one)     124     136     0       0
 Element slices (64)     7,936   8,704   0       0
-S tree (one lane)       918     138     0       0
+S tree (one lane)       918     306     0       0
 Q tree (one lane)       1,590   537     0       0
 N tree (one lane)       204     39      0       0
 LUT squarer (one)       122     71      0       0
 Multiplier squarer      0       0       1       0
-Lane sums (one)         4,428   1,977   50      0
-Lane sums (two)         8,856   3,954   100     0
+Lane sums (one)         4,428   2,127   50      0
+Lane sums (two)         8,856   4,254   100     0
 Sequencing, outputs     183     390     0       0
-Unit                    16,975  13,048  100     0
+Unit                    16,975  13,348  100     0
 Budget                  14,000  \-      100     0
 ======================  ======  ======  ======  ====
 
-The table was measured with ``LUT_SQUARES = 14``. The default of 12 moves
+The table was measured with ``LUT_SQUARES = 14``. The S tree was
+synthesized again after its registers moved to levels 2, 4 and 6, and the
+lane and unit rows carry its difference (168 flip-flops, less 18 for the
+alignment stage that it saves). The default of 12 moves
 four more squares into multipliers, which saves about 488 LUTs and 284
 flip-flops and adds four multipliers.
 
-A lane spends 269 flip-flops on holding its S, N and Q totals. The table
+A lane spends 251 flip-flops on holding its S, N and Q totals. The table
 below compares the unit with the earlier version, in which every tree level
 was registered, the multiplier squarer kept 58 flip-flops in the fabric and
 the slice registered its blank flags once more.
@@ -245,7 +255,7 @@ the slice registered its blank flags once more.
 ===============  ==========  ==========
 Cell             Earlier     Now
 ===============  ==========  ==========
-``TRELLIS_FF``   22,416      13,048
+``TRELLIS_FF``   22,416      13,348
 ``LUT4``         3,633       3,327
 ``CCU2C``        6,664       6,824
 ``MULT18X18D``   100         100
@@ -318,7 +328,22 @@ Seed   Before      After       Critical path after
 =====  ==========  ==========  =======================================
 
 The copies add 1,084 flip-flops (13,848 in the placed unit against 12,764)
-and save 20 LUTs. Out of context the multipliers are placed freely, so the
+and save 20 LUTs.
+
+The S tree's extra register level was timed in the same way, with the
+previous version as the baseline. It adds 300 flip-flops (14,148 in the
+placed unit) and no LUT.
+
+=====  ==========  ==========  =======================================
+Seed   Before      After       Critical path after
+=====  ==========  ==========  =======================================
+1      122.3 MHz   137.3 MHz   7.28 ns, 3.96 ns of it routing
+2      129.9 MHz   135.8 MHz   7.37 ns, 4.14 ns of it routing
+=====  ==========  ==========  =======================================
+
+Both critical paths after the change lie inside a LUT squarer, between its
+two internal registers. Out of context the S tree does not limit the unit,
+because its slices are not spread over the EBR rows as in the full design. Out of context the multipliers are placed freely, so the
 route from a multiplier to its first Q adder takes 2.9 to 4.8 ns, which the
 floorplan of the full design shortens. If the Q tree fails 120 MHz after a
 change, register it after level 1 as well.

@@ -142,7 +142,11 @@ decides it:
   and the framer is refused from the next cycle on. The prediction judges
   room from a level of at most 507 words, two cycles old, because the level
   rises by at most one word a cycle. A nearly full FIFO can therefore
-  refuse the framer one word earlier than the room test alone.
+  refuse the framer one word earlier than the room test alone. The
+  writer's open-frame and sync-due flags are cleared and set by the FIFO's
+  hold alone, not by ``rst_core``. The hold is high whenever ``rst_core``
+  is, and it sets both flags exactly as the reset would, so their
+  synchronous resets need no route from the core's reset synchronizer.
 * The writer registers each word it writes into the write FIFO, one cycle
   after the word leaves the head register, so a word reaches the FIFO two
   cycles after the framer offers it. The room test (a level of at most 508
@@ -166,6 +170,15 @@ decides it:
   word a cycle while the bridge keeps ``up_ready`` high.
 * The controller drives ``write_pop`` from a register and raises
   ``read_start`` the cycle after it takes a read burst.
+* The ring manager reads each word of a write burst from its block RAM
+  into a second register next to the RAM (``buffer_word``) before it
+  leaves as ``write_word``, because the RAM's latch output and the route to
+  the controller's data register do not fit one SDRAM cycle together. A
+  word therefore appears two cycles after its pop, and the controller pops
+  two cycles ahead: in the RCD cycle, in a load cycle (``S_LOAD``) that
+  each write burst spends before its WRITE command, and in every write beat
+  but the last two. ``dq_out`` is loaded in every cycle without an enable,
+  because ``dq_oe`` is low except in write beats.
 
 A hold of the read FIFO empties the reader's two registers along with the
 FIFO. The bridge can still take the word on the port in the cycle the hold
@@ -227,9 +240,9 @@ Step                     Commands and spacing (cycles)
 Initialization           NOP for 26,667 (200 us), PRECHARGE ALL, wait 2,
                          AUTO REFRESH, wait 8, AUTO REFRESH, wait 8,
                          LOAD MODE, wait 2
-Write burst of n words   ACTIVE, NOP, WRITE with word 0, n - 1 data cycles,
-                         BURST TERMINATE, PRECHARGE once tRAS has passed,
-                         2 idle
+Write burst of n words   ACTIVE, NOP, NOP, WRITE with word 0, n - 1 data
+                         cycles, BURST TERMINATE, PRECHARGE once tRAS has
+                         passed, 2 idle
 Read burst of n words    ACTIVE, NOP, READ, n - 1 cycles, PRECHARGE (it ends
                          the burst after CL - 1 more words), 2 idle, then a
                          wait for the last word

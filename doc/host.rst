@@ -217,6 +217,12 @@ four are combined with the conditioner's entry, which only arrives in cycle
 split over two cycles, so no select flip-flop drives all 32 bits of the
 answer through the full multiplexer.
 
+``rsp_addr``, ``rsp_rw``, ``rsp_status`` and ``rsp_data`` are loaded outside
+the reset, so their enables come straight from the step register and the
+core reset net reaches only ``rsp_valid``, ``busy`` and the steps. A load in a
+reset cycle changes these fields while ``rsp_valid`` is low, so it is never
+seen as a response.
+
 The register fields that :doc:`interface` leaves open are set as follows.
 Unused bits read as zero.
 
@@ -473,7 +479,7 @@ Unit                LUT4   FF     LUTRAM  Target   Achieved
 ==================  =====  =====  ======  =======  ============================
 ``usb_link``        727    602    37      135 MHz  181.8 MHz usb_clk,
                                                    233.0 MHz clk_core
-``reg_file``        573    800    0       120 MHz  178.9 MHz
+``reg_file``        558    800    0       120 MHz  193.4 MHz
 ``laser_seq``       407    212    0       120 MHz  151.0 MHz
 ``osc_monitor``     28     19     0       120 MHz  504 MHz clk_core, 344 MHz clk_osc
 ``reset_ctrl``      117    79     0       120 MHz  353 MHz clk_ref

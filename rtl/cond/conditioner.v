@@ -114,7 +114,7 @@ module conditioner (
     reg          issue_half;
     reg          issue_pad;
 
-    wire [1:0] release_word, release_pad, accept, hold_next, want;
+    wire [1:0] release_word, release_pad, hold_free, accept, hold_next, want;
     wire [3:0] pad_next;
 
     genvar s;
@@ -122,7 +122,8 @@ module conditioner (
         for (s = 0; s < 2; s = s + 1) begin : side
             assign release_word[s] = issue_valid && issue_side == s && issue_half && !issue_pad;
             assign release_pad[s]  = issue_valid && issue_side == s && issue_half && issue_pad;
-            assign cap_ready[s]    = !rst && (!hold_valid[s] || release_word[s]);
+            assign hold_free[s]    = !hold_valid[s] || release_word[s];
+            assign cap_ready[s]    = !rst && hold_free[s];
             assign accept[s]       = cap_valid[s] && cap_ready[s];
 
             assign hold_next[s] = !capture_start &&
@@ -145,8 +146,11 @@ module conditioner (
                     pad_count[2*s +: 2] <= pad_next[2*s +: 2];
                 end
 
+            // Load the holding register whenever it is free
+            // Its enable then waits neither for cap_valid from the link nor
+            // for the reset, and a word loaded without a take is never used.
             always @(posedge clk)
-                if (accept[s]) begin
+                if (hold_free[s]) begin
                     hold_data[384*s +: 384] <= cap_data[384*s +: 384];
                     hold_index[9*s +: 9]    <= cap_index[9*s +: 9];
                 end
@@ -195,26 +199,31 @@ module conditioner (
         end
 
     // Pipeline control
-    reg       s1_valid, s2_valid, s3_valid;
-    reg [1:0] s1_group, s2_group, s3_group;
-    reg       s1_pad, s2_pad, s3_pad;
-    reg [9:0] s1_index, s2_index, s3_index;
+    reg       s0_valid, s1_valid, s2_valid, s3_valid;
+    reg [1:0] s0_group, s1_group, s2_group, s3_group;
+    reg       s0_pad, s1_pad, s2_pad, s3_pad;
+    reg [9:0] s0_index, s1_index, s2_index, s3_index;
 
     always @(posedge clk)
         if (rst) begin
+            s0_valid <= 1'b0;
             s1_valid <= 1'b0;
             s2_valid <= 1'b0;
             s3_valid <= 1'b0;
         end else begin
-            s1_valid <= issue_valid;
+            s0_valid <= issue_valid;
+            s1_valid <= s0_valid;
             s2_valid <= s1_valid;
             s3_valid <= s2_valid;
         end
 
     always @(posedge clk) begin
-        s1_group <= group;
-        s1_pad   <= issue_pad;
-        s1_index <= index;
+        s0_group <= group;
+        s0_pad   <= issue_pad;
+        s0_index <= index;
+        s1_group <= s0_group;
+        s1_pad   <= s0_pad;
+        s1_index <= s0_index;
         s2_group <= s1_group;
         s2_pad   <= s1_pad;
         s2_index <= s1_index;
@@ -245,7 +254,18 @@ module conditioner (
         for (k = 0; k < 16; k = k + 1) begin : lane
             localparam [5:0] LANE = k;
             wire [23:0] pair = lanes[24*(k/2) +: 24];
-            wire [11:0] x    = (k % 2 == 0) ? pair[23:12] : pair[11:0];
+
+            // Register the channel and the group at the lane
+            // The group register is this lane's own read address of its
+            // working table, because one address shared by 16 lanes of
+            // distributed RAM and the subtract behind it do not fit a cycle.
+            reg  [11:0] s0_x;
+            wire [1:0]  lane_group;
+
+            always @(posedge clk)
+                s0_x <= (k % 2 == 0) ? pair[23:12] : pair[11:0];
+
+            group_copy lane_select (.clk(clk), .group(group), .copy(lane_group));
 
             // Hold this lane's entries of the four groups
             reg  [27:0] shadow_table [0:3];
@@ -275,7 +295,7 @@ module conditioner (
             always @(posedge clk)
                 if (load_valid) work_table[load_row] <= load_entry;
 
-            wire [27:0] work_entry = work_table[group];
+            wire [27:0] work_entry = work_table[lane_group];
 
             wire [11:0] o = work_entry[11:0];
             wire [15:0] g = work_entry[27:12];
@@ -286,9 +306,9 @@ module conditioner (
             reg               s1_keep;
 
             always @(posedge clk) begin
-                s1_diff <= $signed({x[11], x}) - $signed({o[11], o});
+                s1_diff <= $signed({s0_x[11], s0_x}) - $signed({o[11], o});
                 s1_gain <= g;
-                s1_keep <= !issue_pad && !mask[{group, LANE[3:0]}];
+                s1_keep <= !s0_pad && !mask[{lane_group, LANE[3:0]}];
             end
 
             // Apply gain
@@ -348,6 +368,17 @@ module conditioner (
             side_done <= 2'b00;
         else if (s3_valid && s3_pad && s3_index == 10'd513 && s3_group[0])
             side_done[s3_group[1]] <= 1'b1;
+endmodule
+
+// Group register of one lane
+(* keep_hierarchy *)
+module group_copy (
+    input  wire       clk,
+    input  wire [1:0] group,
+    output reg  [1:0] copy
+);
+    always @(posedge clk)
+        copy <= group;
 endmodule
 
 // Table copy stage of one lane

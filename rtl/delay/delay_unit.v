@@ -25,6 +25,7 @@ module delay_unit (
     reg [6:0]  build_index;
     reg        ready_q;
     reg        table_done;
+    reg        ring_clear;
 
     // Latch the frame settings
     always @(posedge clk)
@@ -51,36 +52,41 @@ module delay_unit (
 
     // Sequence the start table. The steps are one-hot flip-flops, so every
     // enable of the table arithmetic comes straight from a register.
-    // The end of the table is decided a cycle ahead into table_done, because
-    // it clears the step ring and would otherwise reach the ring's reset
-    // through two LUTs. build_index holds for the ten steps of an entry.
+    // build_index holds for the ten steps of an entry.
+    wire table_end = entry_step[8] && build_index == 7'd127;
+
     always @(posedge clk)
-        table_done <= !rst && !frame_start && entry_step[8] && build_index == 7'd127;
+        table_done <= !rst && !frame_start && !ring_clear && table_end;
+
+    // Clear the step ring from one register
+    // A reset or a frame start reaches the ring a cycle late, so the ring's
+    // reset never sees the far reset net or any logic. The one extra step
+    // only rewrites table state that the next frame start rebuilds, and the
+    // ring is already empty when the prelude starts it again.
+    always @(posedge clk)
+        ring_clear <= rst || frame_start || table_end;
+
+    always @(posedge clk)
+        if (ring_clear) entry_step <= 10'd0;
+        else            entry_step <= {entry_step[8:0], entry_step[9] || prelude[2]};
 
     always @(posedge clk) begin
         if (rst) begin
             prelude    <= 3'd0;
-            entry_step <= 10'd0;
             root_step  <= 1'b0;
             building   <= 1'b0;
             ready_q    <= 1'b0;
         end else if (frame_start) begin
             prelude    <= 3'b001;
-            entry_step <= 10'd0;
             root_step  <= 1'b0;
             building   <= 1'b1;
             ready_q    <= 1'b0;
         end else begin
             prelude   <= {prelude[1:0], 1'b0};
             root_step <= |entry_step[7:0];
-            if (prelude[2]) begin
-                entry_step <= 10'd1;
-            end else if (table_done) begin
-                entry_step <= 10'd0;
-                building   <= 1'b0;
-                ready_q    <= 1'b1;
-            end else begin
-                entry_step <= {entry_step[8:0], entry_step[9]};
+            if (table_done) begin
+                building <= 1'b0;
+                ready_q  <= 1'b1;
             end
         end
     end

@@ -445,22 +445,26 @@ module reg_file (
         end else begin
             step <= {step[2:0], accept};
             if (accept) busy <= 1'b1;
-
-            if (step[0]) begin
-                rsp_addr   <= command_addr;
-                rsp_rw     <= command_rw;
-                rsp_status <= !known ? STATUS_UNKNOWN
-                            : command_rw && !writable ? STATUS_READ_ONLY : STATUS_OK;
-            end
-
-            if (step[3]) begin
-                rsp_valid <= 1'b1;
-                rsp_data  <= read_word;
-            end
+            if (step[3]) rsp_valid <= 1'b1;
 
             if (rsp_valid && rsp_ready) begin
                 rsp_valid <= 1'b0;
                 busy      <= 1'b0;
             end
         end
+
+    // Load the response fields outside the reset
+    // Their enables then come straight from the step register. A load in a
+    // reset cycle is never seen, because rsp_valid stays low.
+    always @(posedge clk) begin
+        if (step[0]) begin
+            rsp_addr   <= command_addr;
+            rsp_rw     <= command_rw;
+            rsp_status <= !known ? STATUS_UNKNOWN
+                        : command_rw && !writable ? STATUS_READ_ONLY : STATUS_OK;
+        end
+
+        if (step[3])
+            rsp_data <= read_word;
+    end
 endmodule

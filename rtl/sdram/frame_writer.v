@@ -167,22 +167,27 @@ module frame_writer (
     always @(posedge clk)
         if (rst) begin
             port_seq <= fired;
-            in_frame <= 1'b0;
             cut      <= 1'b0;
-            sync_due <= 1'b1;
         end else if (fifo_hold) begin
             // a hold flushes the FIFO, so a frame in progress is cut
             if (in_frame) cut <= 1'b1;
+        end else if (take_end) begin
+            port_seq <= port_seq + 1'b1;
+            cut      <= 1'b0;
+        end
+
+    // Leave the reset out of the frame and sync flags
+    // The FIFO holds whenever rst is high, and the hold sets both flags
+    // exactly as the reset did, so their clears need no route from the
+    // core's reset synchronizer.
+    always @(posedge clk)
+        if (fifo_hold) begin
             in_frame <= 1'b0;
             sync_due <= 1'b1;
         end else begin
             if (sync_push) sync_due <= 1'b0;
             if (take && head_tag == TAG_FIRST && !cut) in_frame <= 1'b1;
-            if (take_end) begin
-                port_seq <= port_seq + 1'b1;
-                in_frame <= 1'b0;
-                cut      <= 1'b0;
-            end
+            if (take_end) in_frame <= 1'b0;
         end
 
     // lost flag, kept across a core reset

@@ -81,7 +81,7 @@ module ring_manager #(
     // Word buffer for write bursts. The controller pops only words that
     // are in the buffer and the buffer never fills, so a read never meets a
     // write to its address, and synthesis is told to leave out the bypass
-    // it would otherwise build between the block RAM and write_word.
+    // it would otherwise build between the block RAM and buffer_word.
     (* no_rw_check *)
     reg  [31:0] buffer [0:511];
     reg  [8:0]  buffer_head = 9'd0;
@@ -206,9 +206,16 @@ module ring_manager #(
     reg  [8:0] release_add;
     wire pop  = write_pop;
 
+    // Read through a second register
+    // The block RAM's latch output is slow, so the word is registered once
+    // more next to the RAM before it travels to the controller's data
+    // register. The controller pops two cycles ahead.
+    reg [31:0] buffer_word = 32'd0;
+
     always @(posedge clk) begin
         if (push) buffer[buffer_tail] <= stored_word;
-        if (pop)  write_word <= buffer[buffer_head];
+        if (pop)  buffer_word <= buffer[buffer_head];
+        write_word <= buffer_word;
     end
 
     wire commit = front == F_DRAIN && buffer_empty && !write_busy;

@@ -47,7 +47,7 @@ module sdram_ctrl #(
     localparam S_POWER = 4'd0, S_INIT_PRE = 4'd1, S_INIT_REF1 = 4'd2, S_INIT_REF2 = 4'd3,
                S_INIT_MODE = 4'd4, S_IDLE = 4'd5, S_RCD = 4'd6, S_WRITE = 4'd7,
                S_STOP = 4'd8, S_READ = 4'd9, S_PRECHARGE = 4'd10, S_DRAIN = 4'd11,
-               S_WAIT = 4'd12;
+               S_WAIT = 4'd12, S_LOAD = 4'd13;
 
     // Take a local copy of the reset, because the synchronizer that drives
     // it sits far from this logic.
@@ -102,15 +102,15 @@ module sdram_ctrl #(
     wire burst_take = idle && want_burst;
 
     // Load the burst length at the take and count it down in every other
-    // cycle, so that the counter needs no enable. It holds the full length
-    // in the RCD cycle and the beats left after the current one from the
-    // first data cycle on.
+    // cycle, so that the counter needs no enable. It holds the beats left
+    // after the current one from the first data cycle on. A write spends one
+    // more cycle (S_LOAD) before its data, so its count starts one higher.
     always @(posedge clk)
-        if (burst_take) beats_left <= want_write ? write_length : read_length;
+        if (burst_take) beats_left <= want_write ? write_length + 1'b1 : read_length;
         else            beats_left <= beats_left - 1'b1;
 
     // mark the first data cycle, which carries the READ or WRITE command
-    always @(posedge clk) first_beat <= state == S_RCD;
+    always @(posedge clk) first_beat <= (state == S_RCD && !writing) || state == S_LOAD;
 
     // Load the bank outside the reset, because the mode command clears it
     // before the first burst.
@@ -122,18 +122,28 @@ module sdram_ctrl #(
     // Its burst parameters stay put until the burst's last word returns.
     always @(posedge clk) read_start <= read_take && !local_reset;
 
-    // The buffer word appears one cycle after its pop, so pop one beat ahead:
-    // in the RCD cycle of a write and in every write beat but the last. The
-    // pop is decided a cycle early so that it leaves from a register.
+    // The buffer word appears two cycles after its pop, so pop two beats
+    // ahead: in the RCD and load cycles of a write and in every write beat
+    // but the last two. The pop is decided a cycle early so that it leaves
+    // from a register.
+    wire pop_more = beats_left[8:2] != 7'd0 || beats_left[1:0] == 2'd3;
+
     always @(posedge clk)
         if (local_reset)
             write_pop <= 1'b0;
         else case (state)
             S_IDLE:  write_pop <= write_take;
-            S_RCD:   write_pop <= writing && beats_left != 9'd1;
-            S_WRITE: write_pop <= beats_left[8:1] != 8'd0;
+            S_RCD:   write_pop <= writing && pop_more;
+            S_LOAD:  write_pop <= pop_more;
+            S_WRITE: write_pop <= pop_more;
             default: write_pop <= 1'b0;
         endcase
+
+    // Load the data register in every cycle
+    // Only the words of write beats reach the pins, because dq_oe is low in
+    // every other cycle, so the register needs no enable from the state.
+    always @(posedge clk)
+        dq_out <= write_word;
 
     // age of the open row, for tRAS
     always @(posedge clk)
@@ -238,12 +248,15 @@ module sdram_ctrl #(
             // column with auto precharge off
             S_RCD: begin
                 address <= {4'd0, column};
-                state   <= writing ? S_WRITE : S_READ;
+                state   <= writing ? S_LOAD : S_READ;
             end
+
+            // wait for the first word to leave the buffer's output register
+            S_LOAD:
+                state <= S_WRITE;
 
             S_WRITE: begin
                 command    <= first_beat ? CMD_WRITE : CMD_NOP;
-                dq_out     <= write_word;
                 dq_oe      <= 1'b1;
                 dqm        <= 4'h0;
                 if (last_beat) state <= S_STOP;

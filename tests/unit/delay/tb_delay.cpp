@@ -284,6 +284,73 @@ void reset_case(Bench& bench) {
                               after.first_mismatch + after.first_error);
 }
 
+// Reset or restart the table build at cycles around its end. A frame start
+// in mid-build must build the whole table again, and a reset must leave the
+// unit idle until the next frame start.
+void build_cut_case(Bench& bench) {
+    Vdelay_unit* top = bench.top;
+    const int64_t pitch = 255335;
+    const int offset = -32;
+    Result first;
+    std::printf("reset and restart in the table build: pitch %lld, offset %d\n",
+                static_cast<long long>(pitch), offset);
+    std::fflush(stdout);
+    if (!start_frame(bench, pitch, offset, first)) {
+        report("cut", false, "tables not ready before the cuts");
+        return;
+    }
+    const int build = first.table_cycles;
+    std::vector<int> points = {1, 2, 3, build / 2};
+    for (int back = 8; back >= 0; back--) points.push_back(build - back);
+
+    int cuts = 0, bad = 0;
+    std::string detail;
+    for (int restart = 0; restart < 2; restart++) {
+        for (int point : points) {
+            top->frame_start = 1;
+            bench.tick();
+            top->frame_start = 0;
+            for (int step = 1; step < point; step++) bench.tick();
+            if (restart) top->frame_start = 1; else top->rst = 1;
+            bench.tick();
+            top->frame_start = 0;
+            top->rst = 0;
+            cuts++;
+
+            int cycles = 1;
+            bool early = false;
+            if (restart) {
+                while (!top->frame_ready && cycles <= kTableLimit + 100) { bench.tick(); cycles++; }
+                early = cycles != build;
+            } else {
+                for (; cycles < build + 100; cycles++) {
+                    if (top->frame_ready || top->setup_busy) early = true;
+                    bench.tick();
+                }
+            }
+            if (early || (restart && !top->frame_ready)) {
+                bad++;
+                if (detail.empty())
+                    detail = std::string(restart ? "restart" : "reset") + " at cycle " + std::to_string(point) +
+                             (restart ? ", tables ready after " + std::to_string(cycles) + " cycles"
+                                      : ", unit not idle afterwards") + "; ";
+            }
+
+            Result after;
+            bool table_ok = restart || start_frame(bench, pitch, offset, after);
+            run_lines(bench, pitch, offset, {0, 127}, after);
+            if (!table_ok || after.mismatches != 0 || after.framing_errors != 0 || after.lines_seen != 2) {
+                bad++;
+                if (detail.empty())
+                    detail = std::string(restart ? "restart" : "reset") + " at cycle " + std::to_string(point) +
+                             ": delays differ afterwards " + after.first_mismatch + after.first_error + "; ";
+            }
+        }
+    }
+    report("cut", bad == 0, std::to_string(cuts - bad) + " of " + std::to_string(cuts) +
+                                " cuts clean, build " + std::to_string(build) + " cycles; " + detail);
+}
+
 int64_t pitch_from_mm(double mm) {
     return static_cast<int64_t>(std::floor(mm / 0.077 * 65536.0 + 0.5));
 }
@@ -325,6 +392,7 @@ int main(int argc, char** argv) {
         frame_case(bench, "offset high, maximum pitch", (1 << 19) - 1, 2054, {0, 127, 63, 64, 1, 126});
         frame_case(bench, "offset low, zero pitch", 0, -2048, {0, 127, 64});
         reset_case(bench);
+        build_cut_case(bench);
     }
 
     std::printf("%d passed, %d failed\n", passed, failed);
