@@ -162,8 +162,8 @@ Each side has a one-word holding register. ``cap_ready`` is low only while
 that register is full and its second half is not being processed in this
 cycle, which happens only when a side delivers words faster than one every
 4 cycles. That happens after a backlog in the capture FIFO, from which the
-link offers at most one word every two cycles, because ``cap_valid`` is
-low in the cycle after every word taken. A word that arrives while
+link offers at most one word every three cycles, because ``cap_valid`` is
+low in the two cycles after every word taken. A word that arrives while
 ``capture_open`` is low is accepted and dropped.
 
 The pipeline has three stages after the cycle in which a half word is

@@ -57,26 +57,34 @@ stops at that word, and the core's capture deadline marks the frame
 invalid.
 
 The capture FIFO is built from four ``cdc_fifo`` slices of four lanes
-each, and the first slice also carries the index. The write is decided one
-cycle before it happens, from the ready flags of all four slices, and each
-slice registers its own copy of the decision. All slices therefore take a
-word or none does. Because the ready flags are one cycle old, a slice that
-enters its reset hold in that cycle can refuse a word that the others
-take. This happens only at a reset of either side of the FIFO, and every
-slice then clears both its pointers before it leaves the hold, so the
-extra word is never read. The core side offers a word only when all four
-slices hold one and takes it from all four together.
+each, and the first slice also carries the index. The ready flags of the
+four slices are combined into one register, the write is decided from that
+register into another, and each slice registers its own copy of the
+decision. A word is therefore written three ``sclk`` cycles after the
+strobe that delivers it, while the word and its index are still held, and
+all slices take a word or none does. Because the ready flags are two cycles
+old, a slice that enters its reset hold in those cycles can refuse a word
+that the others take. This happens only at a reset of either side of the
+FIFO, and every slice then clears both its pointers before it leaves the
+hold, so the extra word is never read. The core side offers a word only
+when all four slices hold one and takes it from all four together.
 
-A word leaves the slices one core cycle after it is taken. Each slice
-registers its own copy of the take and reads its next word from that
-flip-flop, so ``cap_ready`` reaches only these four flip-flops and never
-the read enables of the slices' output registers. In the cycle after a
-take the slices still hold the taken word and do not offer it, so
-``cap_valid`` is low for at least one cycle after every word taken. The
-link therefore passes at most one word every two core cycles, twice the
-conditioner's rate of one word in four cycles. A word offered while
-``cap_ready`` is low stays offered, unchanged, until it is taken or a
-reset drops it.
+Each slice keeps a separate registered copy of its write address, read
+address and load flag for every 16 bits of its word (the ``GROUP_WIDTH``
+option of ``cdc_fifo``), so no single flip-flop or gate drives the
+addresses or enables of all the distributed RAM cells and output registers
+of a slice.
+
+A word leaves the slices in the cycle after it is taken. Each slice
+registers its own copy of the take, fetches its next word from that
+flip-flop and loads the word into its output register one cycle later, so
+``cap_ready`` reaches only these four flip-flops and the read decision
+reaches only the load flags. In the two cycles after a take the slices do
+not offer a word, so ``cap_valid`` is low for at least two cycles after
+every word taken. The link therefore passes at most one word every three
+core cycles, against the conditioner's rate of one word in four cycles. A
+word offered while ``cap_ready`` is low stays offered, unchanged, until it
+is taken or a reset drops it.
 
 In simulation the latching edge for ``(n_f, p)`` comes 67.7 ns plus ``p``
 sclk cycles after the first bit of word ``n_f`` reaches the pads. The
@@ -104,7 +112,9 @@ Core-side port      Dir    Function
 ``PARITY_LIMIT`` (bits 7:0), ``PARITY_WINDOW`` (bits 15:0) and
 ``TRAIN_DWELL`` (bits 7:0, 0 taken as 1) reach the ``sclk`` domain through a
 ``sync_word`` that the core side refreshes continuously, so a changed
-value is never seen half old and half new.
+value is never seen half old and half new. The core side of this crossing
+is held by its own ``reset_sync`` copy of ``rst_core``, which releases two
+core cycles after the core reset.
 
 Parity monitor
 --------------
@@ -301,8 +311,8 @@ synthesis.
 =================  ====  =====  ===========  ========  ====  ======
 Unit               LUT4  CCU2C  DPR16X4 RAM  FF        EBR   MULT18
 =================  ====  =====  ===========  ========  ====  ======
-``lane_side`` L    3238  543    99           5064      0     0
-``lane_side`` R    3227  536    99           5061      0     0
+``lane_side`` L    3212  509    99           5444      0     0
+``lane_side`` R    3203  502    99           5441      0     0
 ``link_train``     144   45     0            130       0     0
 ``clock_monitor``  69    31     0            125       0     0
 =================  ====  =====  ===========  ========  ====  ======
@@ -322,26 +332,28 @@ seeds 1 and 2.
 =================  =============  =========  ==========================================
 Unit               Clock          Target     Fmax
 =================  =============  =========  ==========================================
-``lane_side`` L    ``sclk``       160 MHz    175.6 and 189.2 MHz
-``lane_side`` L    ``clk_core``   120 MHz    228.7 and 229.0 MHz
-``lane_side`` R    ``sclk``       160 MHz    191.6 and 194.9 MHz
-``lane_side`` R    ``clk_core``   120 MHz    233.5 and 221.5 MHz
+``lane_side`` L    ``sclk``       160 MHz    166.4 and 197.9 MHz
+``lane_side`` L    ``clk_core``   120 MHz    271.7 and 214.8 MHz
+``lane_side`` R    ``sclk``       160 MHz    184.2 and 194.3 MHz
+``lane_side`` R    ``clk_core``   120 MHz    231.6 and 255.4 MHz
 ``link_train``     ``clk_core``   120 MHz    245.4 and 277.9 MHz
 ``clock_monitor``  ``clk_ref``    120 MHz    141.5 MHz
 ``clock_monitor``  ``sclk``       120 MHz    338.2 MHz (slower side)
 =================  =============  =========  ==========================================
 
-Out of context, the ``sclk`` limit of both sides lies in the central
-logic: the start compare that feeds the write decision on the left, and
-the dwell count compare of the sequencer on the right. The ``clk_core``
-limit is either the read decision inside one FIFO slice, from its pointer
-compare to the enables of its output register, or the take, from one
-slice's valid flag to another slice's take register. ``cap_ready`` and the
-valid flags of the other slices never reach the output enables. These figures
-cannot show the spread of the lanes on the die. Every net between the
-central logic and a lane therefore runs from one flip-flop to another with
-no logic on the way, and every enable and reset inside a lane comes from
-the lane's own flip-flops.
+Out of context, the ``sclk`` limit of both sides lies in the training
+sequencer, from the dwell setting or the word count through the dwell
+compare to the state enables. The ``clk_core`` limit is the take, from one
+slice's valid or hold flag to another slice's take register, or once the
+hold flag into a slice's registered empty flag. ``cap_ready``, the valid flags and the read
+decision never reach the output registers or the RAM addresses of a slice.
+These figures cannot show the spread of the lanes on the die. Every net
+between the central logic and a lane therefore runs from one flip-flop to
+another with no logic on the way, and every enable and reset inside a lane
+comes from the lane's own flip-flops. The eye threshold tests the high
+bits of the best run length instead of a compare, so it needs no carry
+chain, and the parity of a word and its check against the reference are
+each registered as three byte results before they are joined.
 
 The side is about 1.3 times the architecture's estimate of 2,550 LUTs a
 side. The largest parts are the per-lane eye search (two 24-bit words and
@@ -351,8 +363,17 @@ controls and of the delivered word, and the descrambler.
 Tests
 -----
 
-``make -C tests/unit/link`` lints the units, checks the pin plan and runs
-three testbenches. The last line gives the totals.
+``make -C tests/unit/link`` lints the units, checks the pin plan and the
+address copies of the capture slices, and runs three testbenches. The last
+line gives the totals.
+
+``check_fifo_copies.py`` synthesizes the first capture slice (105 bits)
+with ``synth_ecp5 -nowidelut -noflatten`` and checks that its FIFO holds
+two register copies for every 16 bits, that the write and the read address
+of every RAM cell each come whole from one copy that serves at most four
+RAM cells, and that every output register is enabled by a load copy that
+serves at most 16 of them. The same check runs on a copy of the slice with
+``GROUP_WIDTH`` set to 0 and must fail there.
 
 ``tb_link`` drives both sides' pads bit by bit from a transmitter model
 written from :doc:`interface`, with the clock period wandering by up to

@@ -5,7 +5,11 @@ module cdc_fifo #(
     // 1: empty flag formed a cycle ahead, block RAM output register (depth up to 1,024)
     parameter REGISTERED_READ = 0,
     // 1: level taken from the registered read pointer, a cycle older
-    parameter REGISTERED_LEVEL = 0
+    parameter REGISTERED_LEVEL = 0,
+    // N > 0: every N data bits get their own registered write address, read
+    // address and load flag, and a word reaches the output register a cycle
+    // after its fetch (distributed RAM only)
+    parameter GROUP_WIDTH = 0
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst,
@@ -87,6 +91,7 @@ module cdc_fifo #(
     reg  [DEPTH_LOG2:0] r_gray_w1 = 0, r_gray_w2 = 0;
     reg  [DEPTH_LOG2:0] w_gray_r1 = 0, w_gray_r2 = 0;
     reg                 out_valid = 1'b0;
+    wire [DEPTH_LOG2:0] r_gray_cross;
 
     // write side
     wire [DEPTH_LOG2:0] r_bin_at_w = from_gray(r_gray_w2);
@@ -113,7 +118,7 @@ module cdc_fifo #(
             r_bin_w    <= 0;
             full       <= 1'b0;
         end else if (!w_hold_q) begin
-            r_gray_w1 <= r_gray;
+            r_gray_w1 <= r_gray_cross;
             r_gray_w2 <= r_gray_w1;
             r_bin_w   <= r_bin_at_w;
             full      <= write ? (w_bin_plus == limit) : (w_bin == limit);
@@ -130,13 +135,14 @@ module cdc_fifo #(
     assign rd_valid = out_valid && !r_hold_q;
 
     generate
-        if (REGISTERED_READ == 0) begin : inferred
+        if (REGISTERED_READ == 0 && GROUP_WIDTH == 0) begin : inferred
             reg [WIDTH-1:0] mem [0:DEPTH-1];
             reg [WIDTH-1:0] word = {WIDTH{1'b0}};
             wire            empty = (r_gray == w_gray_r2);
 
-            assign fetch   = !r_hold_q && !empty && (!out_valid || rd_ready);
-            assign rd_data = word;
+            assign fetch        = !r_hold_q && !empty && (!out_valid || rd_ready);
+            assign rd_data      = word;
+            assign r_gray_cross = r_gray;
 
             always @(posedge wr_clk)
                 if (write) mem[w_bin[DEPTH_LOG2-1:0]] <= wr_data;
@@ -148,7 +154,85 @@ module cdc_fifo #(
                 if (r_clear || r_hold_q) out_valid <= 1'b0;
                 else if (fetch)          out_valid <= 1'b1;
                 else if (rd_ready)       out_valid <= 1'b0;
-        end else begin : registered
+        end
+
+        if (REGISTERED_READ == 0 && GROUP_WIDTH != 0) begin : grouped
+            // The fetch only decides. Each group loads its bits a cycle later
+            // from its own copies of the read address and the load flag, so
+            // no decision net reaches the whole output register. A fetch waits
+            // until the output register is empty or being read and no load is
+            // in flight, so rd_valid is low for at least one cycle after every
+            // word read. The slot is released to the write side on the edge
+            // that loads it.
+            localparam GROUPS = (WIDTH + GROUP_WIDTH - 1) / GROUP_WIDTH;
+            localparam [DEPTH_LOG2:0] TWO = 2;
+            reg  [DEPTH_LOG2:0] r_gray_plus = 1;
+            reg  [DEPTH_LOG2:0] r_gray_released = 0;
+            reg                 empty = 1'b1;
+            reg                 loading = 1'b0;
+            wire [WIDTH-1:0]    word;
+
+            assign fetch        = !r_hold_q && !empty && !loading && (!out_valid || rd_ready);
+            assign rd_data      = word;
+            assign r_gray_cross = r_gray_released;
+
+            // compare against the older write pointer, as in the block RAM form
+            always @(posedge rd_clk)
+                if (r_clear) begin
+                    r_gray_plus     <= 1;
+                    r_gray_released <= 0;
+                    empty           <= 1'b1;
+                end else if (!r_hold_q) begin
+                    r_gray_released <= r_gray;
+                    empty           <= fetch ? r_gray_plus == w_gray_r2 : r_gray == w_gray_r2;
+                    if (fetch) r_gray_plus <= to_gray(r_bin + TWO);
+                end
+
+            always @(posedge rd_clk)
+                if (r_clear || r_hold_q) begin
+                    loading   <= 1'b0;
+                    out_valid <= 1'b0;
+                end else begin
+                    loading <= fetch;
+                    if (loading)       out_valid <= 1'b1;
+                    else if (rd_ready) out_valid <= 1'b0;
+                end
+
+            // one memory per group, each with its own address copies
+            genvar g;
+            for (g = 0; g < GROUPS; g = g + 1) begin : group
+                localparam LOW  = g * GROUP_WIDTH;
+                localparam BITS = (WIDTH - LOW < GROUP_WIDTH) ? WIDTH - LOW : GROUP_WIDTH;
+
+                reg  [BITS-1:0]       mem [0:DEPTH-1];
+                reg  [BITS-1:0]       part = {BITS{1'b0}};
+                wire [DEPTH_LOG2-1:0] write_address;
+                wire [DEPTH_LOG2-1:0] read_address;
+                wire                  load;
+
+                // follow the write pointer
+                cdc_fifo_copy #(.WIDTH(DEPTH_LOG2)) write_copy (
+                    .clk(wr_clk), .clear(w_clear), .enable(write),
+                    .d(w_bin_plus[DEPTH_LOG2-1:0]), .q(write_address)
+                );
+
+                // take the slot that the last cycle's fetch chose
+                cdc_fifo_copy #(.WIDTH(DEPTH_LOG2 + 1)) read_copy (
+                    .clk(rd_clk), .clear(1'b0), .enable(1'b1),
+                    .d({fetch, r_bin[DEPTH_LOG2-1:0]}), .q({load, read_address})
+                );
+
+                always @(posedge wr_clk)
+                    if (write) mem[write_address] <= wr_data[LOW +: BITS];
+
+                always @(posedge rd_clk)
+                    if (load) part <= mem[read_address];
+
+                assign word[LOW +: BITS] = part;
+            end
+        end
+
+        if (REGISTERED_READ != 0) begin : registered
             // The word passes the block RAM's latch and then its output
             // register, each with a valid flag of its own, so the fetch never
             // waits for the compare of the pointers or for the RAM's slow
@@ -162,7 +246,8 @@ module cdc_fifo #(
             wire                latch_next = fetch || (latch_valid && !unload);
             wire                out_next = unload ? latch_valid : out_valid;
 
-            assign fetch = !r_hold_q && !empty && (!blocked || rd_ready);
+            assign fetch        = !r_hold_q && !empty && (!blocked || rd_ready);
+            assign r_gray_cross = r_gray;
 
             // Compare the next read pointer with the write pointer a cycle
             // older than the one it will meet, because the synchronizer's
@@ -273,4 +358,22 @@ module cdc_fifo #(
                 r_gray <= to_gray(r_bin + 1'b1);
             end
         end
+endmodule
+
+// Register copy of the dual-clock FIFO
+// The hierarchy is kept, so that synthesis never merges the copies of
+// separate memory groups back into one register.
+(* keep_hierarchy *)
+module cdc_fifo_copy #(
+    parameter WIDTH = 4
+) (
+    input  wire             clk,
+    input  wire             clear,
+    input  wire             enable,
+    input  wire [WIDTH-1:0] d,
+    output reg  [WIDTH-1:0] q = {WIDTH{1'b0}}
+);
+    always @(posedge clk)
+        if (clear)       q <= {WIDTH{1'b0}};
+        else if (enable) q <= d;
 endmodule

@@ -41,7 +41,8 @@ module capture_slice #(
 
     assign read_valid = fifo_valid && !popped;
 
-    cdc_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(4)) fifo (
+    // copy the FIFO's addresses and load flag for every 16 bits
+    cdc_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(4), .GROUP_WIDTH(16)) fifo (
         .wr_clk(sclk), .wr_rst(reset), .wr_valid(write_request), .wr_data(write_data),
         .wr_ready(write_ready), .wr_hold(write_hold), .wr_level(write_level),
         .rd_clk(clk_core), .rd_rst(rst_core), .rd_valid(fifo_valid), .rd_data(read_data),

@@ -141,12 +141,16 @@ module lane_rx #(
     // take the word at this lane's own phase
     // The compare is made one cycle ahead, on the next timer value and the
     // next phase, so the word enable comes straight from a flip-flop.
-    reg take_word = 1'b0;
+    reg       take_word = 1'b0;
+    reg [2:0] byte_parity = 3'd0;
+    integer   p;
     always @(posedge sclk) begin
         take_word <= timer_next == phase_next;
         if (take_word) begin
             word          <= shifter;
             pattern_match <= shifter == PATTERN;
+            for (p = 0; p < 3; p = p + 1)
+                byte_parity[p] <= ^shifter[8*p +: 8];
         end
     end
 
@@ -156,7 +160,7 @@ module lane_rx #(
         deliver <= timer == lead;
         if (deliver) begin
             held        <= word;
-            held_parity <= ^word;
+            held_parity <= ^byte_parity;
         end
     end
 
@@ -199,14 +203,15 @@ module lane_rx #(
     always @(posedge sclk)
         if (load_reference) reference <= word;
 
-    // register the word check, and act on it one cycle later
+    // register the word check in three bytes, and act on it one cycle later
     // The check and the tap end are both delayed by this cycle, so every
     // tap still sees exactly the words of its own dwell.
-    reg differs = 1'b0;
-    reg check_late = 1'b0;
-    reg tap_late = 1'b0;
+    reg [2:0] differs = 3'd0;
+    reg       check_late = 1'b0;
+    reg       tap_late = 1'b0;
     always @(posedge sclk)
-        differs <= word != reference;
+        for (b = 0; b < 3; b = b + 1)
+            differs[b] <= word[8*b +: 8] != reference[8*b +: 8];
 
     always @(*) begin
         next_start  = run_start;
@@ -243,7 +248,7 @@ module lane_rx #(
 
             if (first_word)
                 dirty <= 1'b0;
-            else if (check_late && differs)
+            else if (check_late && |differs)
                 dirty <= 1'b1;
 
             run_done <= tap_late;
@@ -259,7 +264,9 @@ module lane_rx #(
             end
 
             // require at least 8 taps (200 ps) of open eye
-            eye_found <= best_length >= 8'd8;
+            // Test the high bits rather than compare, so that no carry chain
+            // is placed apart from the lane.
+            eye_found <= |best_length[7:3];
         end
 
     // report the lane as usable

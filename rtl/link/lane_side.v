@@ -97,8 +97,14 @@ module lane_side #(
     wire        train_request;
     wire        monitor_level;
 
+    // hold the settings crossing from its own copy of the core reset
+    // rst_core spans the die, so it must not reach the enables of the 32
+    // holding registers through a gate.
+    wire config_core_reset;
+    reset_sync config_core_reset_copy (.clk(clk_core), .rst_in(rst_core), .rst_out(config_core_reset));
+
     sync_word #(.WIDTH(32)) config_sync (
-        .src_clk(clk_core), .src_rst(rst_core), .src_valid(1'b1),
+        .src_clk(clk_core), .src_rst(config_core_reset), .src_valid(1'b1),
         .src_data({parity_limit, parity_window, train_dwell}), .src_busy(config_busy),
         .dst_clk(sclk), .dst_rst(config_reset), .dst_valid(config_valid), .dst_data(config_word)
     );
@@ -525,15 +531,19 @@ module lane_side #(
         end
 
     // capture 512 words from the start counter
-    // The write is decided a cycle ahead from the ready of every slice, and
-    // each slice registers its own request, so all slices take a word or
-    // none does and no ready flag reaches a write enable in the same cycle.
+    // The write is decided from the slices' ready flags of the cycle before,
+    // held in one register, and the decision is registered again here and in
+    // every slice. No ready flag and no gate on the way reaches a write
+    // request, and all slices take a word or none does. The word and its
+    // index stay put for the two extra cycles, because the next word comes
+    // six cycles later.
     localparam SLICES = 4;
     wire [SLICES-1:0] slice_ready;
     wire [SLICES-1:0] slice_valid;
     wire              start_now = capture_armed && word_a && frame_count == capture_start;
     wire              write_wanted = word_a && (capture_running || start_now);
-    wire              fifo_space = &slice_ready;
+    reg               fifo_space = 1'b0;
+    reg               write_decided = 1'b0;
     reg               fifo_write = 1'b0;
     reg               fifo_refused = 1'b0;
 
@@ -541,11 +551,15 @@ module lane_side #(
         if (capture_reset) begin
             capture_armed   <= 1'b0;
             capture_running <= 1'b0;
+            fifo_space      <= 1'b0;
+            write_decided   <= 1'b0;
             fifo_write      <= 1'b0;
             fifo_refused    <= 1'b0;
         end else begin
-            fifo_write   <= write_wanted && fifo_space;
-            fifo_refused <= write_wanted && !fifo_space;
+            fifo_space    <= &slice_ready;
+            write_decided <= write_wanted && fifo_space;
+            fifo_write    <= write_decided;
+            fifo_refused  <= write_wanted && !fifo_space;
 
             if (fire_sclk) begin
                 capture_armed <= !capture_running;
@@ -592,7 +606,7 @@ module lane_side #(
     wire slices_taken = cap_ready && slices_valid;
 
     capture_slice #(.WIDTH(105)) first_slice (
-        .sclk(sclk), .rst(srst), .write_next(write_wanted && fifo_space),
+        .sclk(sclk), .rst(srst), .write_next(write_decided),
         .write_data({capture_index, descrambled[95:0]}), .write_ready(slice_ready[0]),
         .clk_core(clk_core), .rst_core(rst_core), .read_valid(slice_valid[0]),
         .read_data({cap_index, cap_data[95:0]}), .read_ready(slices_taken)
@@ -601,7 +615,7 @@ module lane_side #(
     generate
         for (k = 1; k < SLICES; k = k + 1) begin : gen_slice
             capture_slice #(.WIDTH(96)) slice (
-                .sclk(sclk), .rst(srst), .write_next(write_wanted && fifo_space),
+                .sclk(sclk), .rst(srst), .write_next(write_decided),
                 .write_data(descrambled[96*k +: 96]), .write_ready(slice_ready[k]),
                 .clk_core(clk_core), .rst_core(rst_core), .read_valid(slice_valid[k]),
                 .read_data(cap_data[96*k +: 96]), .read_ready(slices_taken)

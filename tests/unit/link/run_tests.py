@@ -72,6 +72,28 @@ def main():
         print(f"FAIL check_pins did not finish ({code})\n{text[-3000:]}", flush=True)
         failed += 1
 
+    # capture slice address copies, and a copy with one shared address that must fail
+    code, text = run([sys.executable, "tests/unit/link/check_fifo_copies.py"], BUILD / "fifo_copies.log", 900)
+    ok = code == 0 and "check_fifo_copies: PASS" in text
+    print(f"{'PASS' if ok else 'FAIL'} fifo_copies", flush=True)
+    if not ok:
+        print(text[-3000:])
+    passed += ok
+    failed += not ok
+
+    shared = BUILD / "capture_slice_shared.v"
+    source = (ROOT / "rtl/link/capture_slice.v").read_text()
+    shared.write_text(source.replace(".GROUP_WIDTH(16)", ".GROUP_WIDTH(0)"))
+    planted = shared.read_text() != source
+    code, text = run([sys.executable, "tests/unit/link/check_fifo_copies.py", "--slice", str(shared),
+                      "--build", "build/link/tests/fifo_copies_shared"], BUILD / "fifo_copies_shared.log", 900)
+    ok = planted and code == 1 and "register copies instead of" in text
+    print(f"{'PASS' if ok else 'FAIL'} fifo_copies_shared (a FIFO without copies must be caught)", flush=True)
+    if not ok:
+        print("the shared address was not planted" if not planted else text[-3000:])
+    passed += ok
+    failed += not ok
+
     # simulate each testbench in each simulator
     for name, top, sources, simulators in BENCHES:
         for simulator in simulators:
