@@ -174,13 +174,15 @@ module DP16KD (
     wire [17:0] bits_a  = {{9{lanes_a[1]}}, {9{lanes_a[0]}}};
     wire [17:0] bits_b  = {{9{lanes_b[1]}}, {9{lanes_b[0]}}};
 
-    wire write_a = CEA && sel_a && WEA;
-    wire write_b = CEB && sel_b && WEB;
+    wire wide = (DATA_WIDTH_A == 36);
+
+    // A write with every byte enable low leaves the word alone, so it cannot collide
+    wire write_a = CEA && sel_a && WEA && (wide ? |ad_a[3:0] : |lanes_a);
+    wire write_b = CEB && sel_b && WEB && |lanes_b;
 
     // Pseudo dual port x36: A writes {DIB, DIA} at AD13:5 with byte enables
     // AD3:0, B reads {DOB, DOA}. Word w is held in entries 2w (low half) and
     // 2w + 1, which matches the INITVAL layout.
-    wire        wide      = (DATA_WIDTH_A == 36);
     wire [9:0]  wide_low  = {ad_a[13:5], 1'b0};
     wire [9:0]  wide_high = {ad_a[13:5], 1'b1};
     wire [17:0] wide_bits_low  = {{9{ad_a[1]}}, {9{ad_a[0]}}};
