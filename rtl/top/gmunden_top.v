@@ -100,6 +100,41 @@ module gmunden_top (
         .rst_core(rst_core), .por_usb(por_usb), .usb_reset_n(usb_reset_n)
     );
 
+    // Copy the core reset for each unit
+    // The synchronizer's output reaches every unit of the core, so each unit
+    // takes its own registered copy, placed next to its loads, and no path
+    // starts at one flip-flop that fans out over the die. Every copy is one
+    // cycle late, so the units leave reset together.
+    wire rst_core_registers;
+    wire rst_core_sequencer;
+    wire rst_core_left;
+    wire rst_core_right;
+    wire rst_core_link_clocks;
+    wire rst_core_training_ctrl;
+    wire rst_core_pulses;
+    wire rst_core_conditioning;
+    wire rst_core_engine;
+    wire rst_core_coherence;
+    wire rst_core_detector;
+    wire rst_core_frames;
+    wire rst_core_buffer;
+    wire rst_core_bridge;
+
+    reset_copy core_reset_registers (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_registers));
+    reset_copy core_reset_sequencer (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_sequencer));
+    reset_copy core_reset_left (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_left));
+    reset_copy core_reset_right (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_right));
+    reset_copy core_reset_link_clocks (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_link_clocks));
+    reset_copy core_reset_training_ctrl (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_training_ctrl));
+    reset_copy core_reset_pulses (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_pulses));
+    reset_copy core_reset_conditioning (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_conditioning));
+    reset_copy core_reset_engine (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_engine));
+    reset_copy core_reset_coherence (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_coherence));
+    reset_copy core_reset_detector (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_detector));
+    reset_copy core_reset_frames (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_frames));
+    reset_copy core_reset_buffer (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_buffer));
+    reset_copy core_reset_bridge (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_bridge));
+
     // registers
     wire        fire, fire_raw, raw_taken, ring_reserve;
     wire [1:0]  fire_lambda;
@@ -151,7 +186,7 @@ module gmunden_top (
     sync_bit ring_error_s (.clk(clk_core), .rst(1'b0), .d(ring_error), .q(ring_error_core));
 
     reg_file registers (
-        .clk(clk_core), .rst(rst_core),
+        .clk(clk_core), .rst(rst_core_registers),
         .cmd_valid(cmd_valid), .cmd_rw(cmd_rw), .cmd_addr(cmd_addr), .cmd_wdata(cmd_wdata),
         .cmd_ready(cmd_ready), .rsp_valid(rsp_valid), .rsp_addr(rsp_addr),
         .rsp_status(rsp_status), .rsp_rw(rsp_rw), .rsp_data(rsp_data), .rsp_ready(rsp_ready),
@@ -179,7 +214,7 @@ module gmunden_top (
     // laser sequencer and fire gating
     wire fire_kill;
     laser_seq sequencer (
-        .clk(clk_core), .rst(rst_core),
+        .clk(clk_core), .rst(rst_core_sequencer),
         .arm(arm), .pulse_period(pulse_period), .wavelengths(wavelengths),
         .lambda_settle(lambda_settle), .fire_width(fire_width),
         .watchdog_timeout(watchdog_timeout), .watchdog_kick(watchdog_kick),
@@ -219,7 +254,7 @@ module gmunden_top (
         .rst(rst_left), .sclk(sclk_l), .sclk_rst(sclk_rst_l),
         .peer_sclk(1'b0), .peer_rst(1'b1), .peer_start_valid(1'b0), .peer_start_count(8'd0),
         .start_valid(start_valid_l), .start_count(start_count_l),
-        .clk_core(clk_core), .rst_core(rst_core),
+        .clk_core(clk_core), .rst_core(rst_core_left),
         .parity_limit(parity_limit[7:0]), .parity_window(parity_window),
         .train_dwell(train_dwell[7:0]), .train_start(train_start),
         .monitor_enable(monitor_enable),
@@ -237,7 +272,7 @@ module gmunden_top (
         .peer_sclk(sclk_l), .peer_rst(sclk_rst_l), .peer_start_valid(start_valid_l),
         .peer_start_count(start_count_l),
         .start_valid(), .start_count(),
-        .clk_core(clk_core), .rst_core(rst_core),
+        .clk_core(clk_core), .rst_core(rst_core_right),
         .parity_limit(parity_limit[7:0]), .parity_window(parity_window),
         .train_dwell(train_dwell[7:0]), .train_start(train_start),
         .monitor_enable(monitor_enable),
@@ -249,13 +284,13 @@ module gmunden_top (
     );
 
     clock_monitor link_clocks (
-        .clk_ref(clk_ref), .rst_ref(rst_ref), .rst_core(rst_core), .sclk({sclk_r, sclk_l}),
+        .clk_ref(clk_ref), .rst_ref(rst_ref), .rst_core(rst_core_link_clocks), .sclk({sclk_r, sclk_l}),
         .clk_core(clk_core), .clk_ok(), .clk_return(clk_return), .core_clk_ok(clk_ok),
         .core_clk_return(core_clk_return)
     );
 
     link_train training_ctrl (
-        .clk_core(clk_core), .rst_core(rst_core),
+        .clk_core(clk_core), .rst_core(rst_core_training_ctrl),
         .side_trained(side_trained), .lane_fault(lane_fault), .clk_ok(clk_ok),
         .clk_return(core_clk_return),
         .train_start(train_start), .monitor_enable(monitor_enable),
@@ -285,7 +320,7 @@ module gmunden_top (
     wire [3:0]         frm_out_shift, frm_window;
 
     frame_ctrl pulses (
-        .clk(clk_core), .rst(rst_core),
+        .clk(clk_core), .rst(rst_core_pulses),
         .fire(fire), .fire_lambda(fire_lambda), .fire_pulse_index(fire_pulse_index),
         .fire_raw(fire_raw),
         .set_pitch(set_pitch), .set_delay_offset(set_delay_offset), .set_window(set_window),
@@ -314,7 +349,7 @@ module gmunden_top (
     wire [64*9-1:0]  bank_rd_addr;
 
     conditioner conditioning (
-        .clk(clk_core), .rst(rst_core), .fire(fire),
+        .clk(clk_core), .rst(rst_core_conditioning), .fire(fire),
         .capture_start(capture_start), .capture_open(capture_open), .capture_buf(capture_buf),
         .capture_mask(capture_mask), .side_done(side_done), .sat_count(sat_count),
         .cond_wr(cond_wr), .cond_idx(cond_idx), .cond_wdata(cond_wdata), .cond_rdata(cond_rdata),
@@ -339,7 +374,7 @@ module gmunden_top (
     wire [31:0]        raw_data;
 
     beamformer engine (
-        .clk(clk_core), .rst(rst_core), .start(bf_start), .raw(bf_raw), .buf_sel(bf_buf),
+        .clk(clk_core), .rst(rst_core_engine), .start(bf_start), .raw(bf_raw), .buf_sel(bf_buf),
         .mask(bf_mask), .pitch(bf_pitch), .offset(bf_offset), .busy(bf_busy), .done(bf_done),
         .rd_buf(bank_rd_buf), .rd_addr(bank_rd_addr), .rd_data(bank_rd_data),
         .px_valid(px_valid), .px_first(px_first), .px_last(px_last), .px_line(px_line),
@@ -352,7 +387,7 @@ module gmunden_top (
     wire signed [16:0] y0, y1;
 
     cf_window coherence (
-        .clk(clk_core), .rst(rst_core), .window(frm_window),
+        .clk(clk_core), .rst(rst_core_coherence), .window(frm_window),
         .px_valid(px_valid), .px_first(px_first), .px_last(px_last), .px_line(px_line),
         .px_s0(px_s0), .px_s1(px_s1), .px_q0(px_q0), .px_q1(px_q1), .px_n0(px_n0),
         .px_n1(px_n1),
@@ -364,7 +399,7 @@ module gmunden_top (
     wire [15:0] p_data;
 
     envelope detector (
-        .clk(clk_core), .rst(rst_core), .out_shift(frm_out_shift),
+        .clk(clk_core), .rst(rst_core_detector), .out_shift(frm_out_shift),
         .y_valid(y_valid), .y_first(y_first), .y_last(y_last), .y_line(y_line),
         .y0(y0), .y1(y1),
         .p_valid(p_valid), .p_first(), .p_last(), .p_line(), .p_data(p_data)
@@ -377,7 +412,7 @@ module gmunden_top (
     wire [31:0] frm_data;
 
     framer frames (
-        .clk(clk_core), .rst(rst_core), .start(frm_start),
+        .clk(clk_core), .rst(rst_core_frames), .start(frm_start),
         .hdr_lambda(hdr_lambda), .hdr_type(hdr_type), .hdr_flags(hdr_flags),
         .hdr_seq(hdr_seq), .hdr_pulse(hdr_pulse), .hdr_ns(hdr_ns), .hdr_phase(hdr_phase),
         .hdr_offset(hdr_offset), .hdr_time(hdr_time), .hdr_sat(hdr_sat),
@@ -396,7 +431,7 @@ module gmunden_top (
     wire [31:0] up_data;
 
     frame_buffer buffer (
-        .clk_core(clk_core), .rst_core(rst_core),
+        .clk_core(clk_core), .rst_core(rst_core_buffer),
         .frm_valid(frm_valid), .frm_tag(frm_tag), .frm_data(frm_data), .frm_ready(frm_ready),
         .lost_pending(lost_pending), .lost_taken(clear_faults),
         .ring_free(ring_free), .ring_reserve(ring_reserve), .sdram_ready(sdram_ready),
@@ -417,7 +452,7 @@ module gmunden_top (
         .usb_wr_n(usb_wr_n), .usb_rd_n(usb_rd_n), .usb_oe_n(usb_oe_n),
         .up_valid(up_valid), .up_tag(up_tag), .up_data(up_data), .up_ready(up_ready),
         .up_hold(up_hold),
-        .clk_core(clk_core), .rst_core(rst_core),
+        .clk_core(clk_core), .rst_core(rst_core_bridge),
         .cmd_valid(cmd_valid), .cmd_rw(cmd_rw), .cmd_addr(cmd_addr), .cmd_wdata(cmd_wdata),
         .cmd_ready(cmd_ready), .rsp_valid(rsp_valid), .rsp_addr(rsp_addr),
         .rsp_status(rsp_status), .rsp_rw(rsp_rw), .rsp_data(rsp_data), .rsp_ready(rsp_ready)
