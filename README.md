@@ -70,7 +70,7 @@ those figures are in the unit's chapter of `doc/`.
 | Every clock crossing listed and synchronized, no logic in front of a synchronizer | `make crossings` at `ce48224`: 23 domain pairs, all in `doc/units.rst`, no fault; with the routes of run 11 seed 7, 293 first stages and Gray buses within their bounds |
 | Smoke test passes on the synthesized netlist | `make netlist` on the netlist of `edfca1e` (Yosys logic-cell models and the project's primitive models): `smoke` 40 passed, 0 failed, every frame bit for bit |
 | No unknown control output after reset (Icarus, four-state) | `make fourstate`: 30 us in CI; 260 us (SDRAM power-up wait, initialization, refresh) passed at `78847aa` |
-| CI | `make test` at `ce48224`: 433 passed, 0 failed; CLEAN_CLONE |
+| CI | `bash .ci/run` from a clean clone of `02d32e0` (RTL of `ce48224`) with an empty HOME and CI=true: 433 passed, 0 failed in 9 min 42 s |
 
 ### Open
 
