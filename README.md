@@ -59,7 +59,7 @@ those figures are in the unit's chapter of `doc/`.
 | Every unit bit-exact against goldens written from the specification | unit tests in `tests/unit/`, listed in `flow/checks.txt` |
 | Image-quality bars: FWHM within 5%, CR and CNR within 0.3 dB, points under centre and outer lines, pitches 0.300 and 0.190 mm | `model/report.py`: 34 of 34 met (worst FWHM +2.16%, CR +0.17 dB, CNR -0.07 dB) |
 | DR-1: every delay within 1/16 + 1/256 sample of double-precision geometry | model (worst 0.0629 sample) and `tests/unit/delay` (worst 0.0625 sample on nine full frames) |
-| DR-7: synthesis under 75% of the LUTs, so the delay-generator method stands | `make synth` at `edfca1e`: 53,391 LUT (63.8%), 55,989 FF (66.9%), 138 EBR, 139 MULT18; per unit in `runs/2026-12-21-grade8-run8.md` |
+| DR-7: synthesis under 75% of the LUTs, so the delay-generator method stands | `make synth` at `ce48224`: 53,391 LUT (63.8%), 56,003 FF (67.0%), 138 EBR, 139 MULT18; per unit at `f217f06` in `runs/2026-12-21-grade8-run8.md` |
 | Full place and route on grade 8 with the real pins | run 11 (`ce48224`) routed five seeds of eight: 63,693 logic cells (76%), 55,891 FF, 138 EBR, 139 MULT18; records and placement pictures of runs 3 to 11 in `runs/` |
 | Every clock met on grade 8, on the committed seed | run 11 (`ce48224`) seed 7, the first seed of `make pnr`: `clk_core` 93.83 MHz against 90, `clk_sdram` 133.60 against 133.33, `usb_clk` 110.83 against 100, `sclk_l` 138.48 and `sclk_r` 128.27 against 120; 101,073 endpoints, none negative; its routed crossing bounds hold (`make crossings`). Run 8 (`f217f06`) seed 8 had also met every clock. |
 | Frame-ring protocol model-checked before its RTL | `make model`, record in `runs/2026-12-20-frame-ring-model.md`; run again at `f217f06` after the SDRAM-domain changes (four models and four planted faults pass) |
