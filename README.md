@@ -69,6 +69,7 @@ those figures are in the unit's chapter of `doc/`.
 | Top-level testbench on the full-size design, every frame and header bit for bit with the model | `make -C tests/tb ci` (`smoke`, `faults`): 85 passed at `ce48224`; outside CI at `ce48224` `resets` 103, `random_writes` 130, `replug` 77, `safety` 48 and `stall` 114 passed, none failed; `stall_100ms` not run (about nine hours) |
 | Every clock crossing listed and synchronized, no logic in front of a synchronizer | `make crossings` at `ce48224`: 23 domain pairs, all in `doc/units.rst`, no fault; with the routes of run 11 seed 7, 293 first stages and Gray buses within their bounds |
 | Smoke test passes on the synthesized netlist | `make netlist` on the netlist of `edfca1e` (Yosys logic-cell models and the project's primitive models): `smoke` 40 passed, 0 failed, every frame bit for bit |
+| Testbench line coverage above 90% | Verilator line coverage at `ce48224` over `smoke`, `faults` and `safety`: 96.6% of the RTL's procedural lines (3,008 of 3,113), lowest file `reg_file.v` 87.4%. The other long scenarios were not run with coverage, so `make coverage` over every scenario has not completed. |
 | No unknown control output after reset (Icarus, four-state) | `make fourstate`: 30 us in CI; 260 us (SDRAM power-up wait, initialization, refresh) passed at `78847aa` |
 | CI | `bash .ci/run` from a clean clone of `02d32e0` (RTL of `ce48224`) with an empty HOME and CI=true: 433 passed, 0 failed in 9 min 42 s |
 
@@ -78,7 +79,6 @@ those figures are in the unit's chapter of `doc/`.
 |---|---|
 | Every clock on a second seed of the four that `make pnr` reports | Not met. Run 11 (`ce48224`): seed 7 meets every clock; seed 5 misses `clk_core` by 0.07 ns (89.62 MHz) and `clk_sdram` by 0.003 ns, seed 2 misses only `sclk_r` (112.76 MHz, one endpoint), seeds 1 and 3 miss two clocks, and seeds 4, 6 and 8 did not route. |
 | Hold times | Not checked: nextpnr reports setup only. |
-| Testbench line coverage of 90% | Measured at `685c0e9` over the CI scenarios only: 96.1% of the RTL's procedural lines (`make coverage`). Not measured over every scenario, nor since the timing changes. |
 | Grade 7 and the third wavelength | Not started. |
 
 ### Known issues
