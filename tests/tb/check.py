@@ -529,10 +529,28 @@ class Run:
                       "%d frames sent again after a whole packet: %s" % (len(repeated), ", ".join(
                           "pulse %d at %.1f us" % (f.header.pulse_index, f.packet.start / 1e6) for f in repeated)))
 
+        # A frame whose packet a bridge reset cut is sent again whole
+        bridge_resets = self.reset_times(("bridge",))
+        others = self.reset_times(("sdram", "core"))
+        not_resent = []
+        for i, frame in enumerate(self.frames):
+            if not frame.cut or frame.fire_index is None:
+                continue
+            start = frame.packet.start
+            end = frame.packet.times[-1] if len(frame.packet.times) else start
+            by_bridge = any(start <= r <= end + 2e6 for r in bridge_resets)
+            if not by_bridge or any(start - 1e9 <= r <= end + 2e6 for r in others):
+                continue
+            if not any(later.fire_index == frame.fire_index and not later.cut for later in self.frames[i + 1:]):
+                not_resent.append(frame)
+        results.check("every frame cut by a bridge reset sent again whole", not not_resent,
+                      "%d not sent again: %s" % (len(not_resent), ", ".join(
+                          "pulse %d at %.1f us" % (f.header.pulse_index, f.packet.start / 1e6) for f in not_resent)))
+
         # A fire without a frame needs a reset that can lose it
         matched = {frame.fire_index for frame in self.frames if frame.fire_index is not None}
         last = max(matched) if matched else -1
-        losses = self.reset_times(("sdram", "bridge", "core"))
+        losses = self.reset_times(("sdram", "core"))
         missing = [t for i, t in enumerate(self.fires) if i not in matched and i < last
                    and not any(t - 2e6 <= r <= t + 3e9 for r in losses)]
         pending = [t for i, t in enumerate(self.fires) if i > last]

@@ -56,7 +56,7 @@ OPS = {
     "end": 0, "delay": 1, "write": 2, "read": 3, "poll": 4, "wait_frames": 5,
     "wait_fire": 6, "stall": 7, "fe_mode": 8, "fe_slip": 9, "fe_quiet": 10,
     "interlock": 11, "random_stalls": 12, "kick": 13, "wait_sent": 14, "mark": 15,
-    "wait_valid": 16,
+    "wait_valid": 16, "stall_at_end": 17,
 }
 
 # Front-end and run settings with their defaults
@@ -180,6 +180,8 @@ class Scenario:
             self._add("wait_sent", parse_time(words[1]))
         elif keyword == "stall":
             self._add("stall", parse_time(words[1]))
+        elif keyword == "stall_at_end":
+            self._add("stall_at_end", parse_int(words[1]), parse_time(words[2]), parse_time(words[3]))
         elif keyword == "random_stalls":
             self._add("random_stalls", parse_int(words[1]))
         elif keyword == "kick":

@@ -84,6 +84,7 @@ module sdram_model (
     real         t_start = -1.0;
     longint      refreshes = 0;
     int          init_refreshes = 0;
+    int          refreshes_since_precharge_all = 0;
     bit          precharged_all = 1'b0;
     bit          mode_set = 1'b0;
     int          burst_length = 1;
@@ -220,6 +221,7 @@ module sdram_model (
                     if (a_board[10]) begin
                         for (int b = 0; b < 4; b++) close_bank(b, now);
                         precharged_all = 1'b1;
+                        refreshes_since_precharge_all = 0;
                         if (burst_kind != 0) burst_kind = 0;
                     end else begin
                         close_bank(bank, now);
@@ -236,6 +238,7 @@ module sdram_model (
                         longest_refresh_gap = now - t_refresh;
                     t_refresh = now;
                     if (!mode_set) init_refreshes++;
+                    refreshes_since_precharge_all++;
                     refreshes++;
                 end
                 3'b000: begin // mode register
@@ -257,10 +260,14 @@ module sdram_model (
                     endcase
                     full_page = a_board[2:0] == 3'b111;
                     write_single = a_board[9];
-                    if (!mode_set) begin
-                        t_first_refresh = t_refresh;
-                        refreshes = 0;
-                    end
+                    // A mode set after the first is the controller's initialization
+                    // after an SDRAM domain reset. Every stored frame is dropped at that
+                    // reset, so the refresh rate is judged again from here.
+                    if (mode_set && refreshes_since_precharge_all < 2)
+                        fail($sformatf("mode register set again after %0d refreshes, 2 needed",
+                                       refreshes_since_precharge_all));
+                    t_first_refresh = t_refresh;
+                    refreshes = 0;
                     mode_set = 1'b1;
                     cas_latency = 3;
                 end

@@ -148,7 +148,8 @@ module tb_top;
     localparam int OP_END = 0, OP_DELAY = 1, OP_WRITE = 2, OP_READ = 3, OP_POLL = 4,
                    OP_WAIT_FRAMES = 5, OP_WAIT_FIRE = 6, OP_STALL = 7, OP_FE_MODE = 8,
                    OP_FE_SLIP = 9, OP_FE_QUIET = 10, OP_INTERLOCK = 11, OP_RANDOM_STALLS = 12,
-                   OP_KICK = 13, OP_WAIT_SENT = 14, OP_MARK = 15, OP_WAIT_VALID = 16;
+                   OP_KICK = 13, OP_WAIT_SENT = 14, OP_MARK = 15, OP_WAIT_VALID = 16,
+                   OP_STALL_AT_END = 17;
 
     task automatic fail(string message);
         $fdisplay(events_fd, "X %0d %s", now_ps(), message);
@@ -252,6 +253,12 @@ module tb_top;
                     while (host.valid_frames < target && now_ps() < deadline) #1000.0;
                     if (host.valid_frames < target) fail("waited for a valid frame, none came");
                     else $fdisplay(events_fd, "P %0d valid frame ok", now_ps());
+                end
+                OP_STALL_AT_END: begin
+                    deadline = now_ps() + c;
+                    host.arm_end_stall(int'(a), b);
+                    while (host.end_stall_armed && now_ps() < deadline) #100.0;
+                    if (host.end_stall_armed) fail("no frame packet reached its stall point");
                 end
                 default: fail($sformatf("unknown action %0d", op));
             endcase

@@ -45,6 +45,11 @@ module usb_host (
     int     random_stall_left = 0;
     int unsigned random_state = 12345;
     longint up_words = 0;
+
+    // Stall armed for a frame packet's last words
+    logic   end_stall_armed = 1'b0;
+    int     end_stall_words = 0;
+    longint end_stall_ps = 0;
     longint down_words = 0;
 
     function automatic int unsigned next_random();
@@ -83,6 +88,12 @@ module usb_host (
         end
         packet_pos++;
         packet_left--;
+
+        // Stop taking words with the given number of a frame packet still owed
+        if (end_stall_armed && packet_type == 1 && packet_left == end_stall_words) begin
+            end_stall_armed = 1'b0;
+            stall(end_stall_ps);
+        end
         if (packet_type == 2 && packet_pos == 1) response_first = word;
         if (packet_type == 2 && packet_pos == 2) response_data = word;
         if (packet_type == 1 && packet_pos == 3) frame_invalid = word[4];
@@ -153,6 +164,12 @@ module usb_host (
         stall_until = longint'($realtime * 1000.0) + duration_ps;
         if (events_fd != 0)
             $fdisplay(events_fd, "E %0d stall %0d", longint'($realtime * 1000.0), duration_ps);
+    endtask
+
+    task automatic arm_end_stall(int words, longint duration_ps);
+        end_stall_words = words;
+        end_stall_ps = duration_ps;
+        end_stall_armed = 1'b1;
     endtask
 
     wire unused = &{usb_wakeup_n, response_first[7:1]};
