@@ -2,7 +2,11 @@
 # Summary of place-and-route reports
 import json
 import os
+import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import hold_check  # noqa: E402
 
 
 def main():
@@ -16,9 +20,21 @@ def main():
             continue
         with open(path) as f:
             reports[seed] = json.load(f)
-    if not reports:
-        sys.exit("no report to summarize")
+    if reports:
+        setup_summary(reports)
+    else:
+        print("no report to summarize")
 
+    # hold of every seed, including those without a report
+    failed = hold_summary(folder, seeds)
+    for seed, fault in failed:
+        print(f"FAULT seed {seed}: {fault}")
+    seeds_failed = len({seed for seed, _ in failed})
+    print(f"hold: {len(seeds) - seeds_failed} passed, {seeds_failed} failed")
+    return 1 if failed or not reports else 0
+
+
+def setup_summary(reports):
     # clock table
     clocks = sorted({c for r in reports.values() for c in r["fmax"]})
     print("Achieved frequency (MHz) per clock and seed")
@@ -55,5 +71,22 @@ def main():
         print(f"      to   {sink}")
 
 
+def hold_summary(folder, seeds):
+    """Hold result of every seed. A seed without a usable post-route analysis fails."""
+    m = re.search(r"grade(\d)", os.path.abspath(folder))
+    if not m:
+        sys.exit(f"{folder}: cannot tell the speed grade from the folder name")
+    speed = int(m.group(1))
+    print(f"\nHold (nextpnr's post-route analysis, and each clock's earliest arrival against the "
+          f"grade-{speed} hold times)")
+    failed = []
+    for seed in seeds:
+        print(f"seed {seed}:")
+        path = os.path.join(folder, f"seed{seed}")
+        for fault in hold_check.check_run(os.path.join(path, "nextpnr.log"), os.path.join(path, "report.json"), speed):
+            failed.append((seed, fault))
+    return failed
+
+
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
