@@ -8,6 +8,9 @@ import re
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import hold_check  # noqa: E402
+
 SYNC_MODULES = ("cdc_fifo", "sync_word", "sync_pulse", "reset_sync", "sync_bit")
 CASES = "tests/cases/crossings"
 DOC = "doc/units.rst"
@@ -583,7 +586,7 @@ def analyse(netlist_path):
         if crossing["source"].startswith("clock net") or crossing["destination"] in ("constant", "unknown") \
                 or crossing["destination"].startswith("undriven"):
             crossing["faults"].append("clock used as data or unclocked endpoint")
-    return n, crossings, problems
+    return n, crossings, problems, design
 
 
 def group(crossings):
@@ -659,81 +662,376 @@ def expand_names(text):
 
 # ---------------------------------------------------------------- routed delays
 
-ROUTED_NOTES = {
-    "FIFO memory read": "nextpnr has no arc from the LUT RAM's write clock to its output, and the FIFO "
-                        "reads a word only two read-clock cycles after its pointer crossed",
-    "FIFO memory": "the crossing lies inside the block RAM",
-    "exception": "asynchronous clear, listed with its reason",
-    "PLL lock (no launch clock)": "the lock output is asynchronous",
-}
 ROUTED_KINDS = ("two flops", "Gray pointer, two flops", "reset, asynchronous assert", "held data")
 
+# A dual-clock FIFO reads a word no earlier than this many read-clock cycles
+# after the write edge that stored it, and writes a slot again no earlier than
+# this many write-clock cycles after the read edge that freed it. The plain
+# form waits exactly two; the grouped and block-RAM forms wait longer.
+MEMORY_WAIT = 2
 
-def routed_check(report_path, crossings, netlist):
-    """Routed delay into every first stage and held-data register, against its limit."""
-    with open(report_path) as f:
-        report = json.load(f)
-    if "detailed_net_timings" not in report or "fmax" not in report:
-        raise SystemExit(f"{report_path}: no detailed_net_timings, run nextpnr with --detailed-timing-report")
+# nextpnr's own clock outputs of a PLL; every other PLL output is data
+ROUTED_ARCS = "flow/routed_arcs.py"
 
-    def clock_name(event):
-        return event.split()[-1].replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
 
-    period = {clock_name(c): 1000.0 / e["constraint"] for c, e in report["fmax"].items()}
+def clock_name(event):
+    return event.split()[-1].replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
 
-    # arrival times from the launch edge, per endpoint pin
-    arrivals = collections.defaultdict(list)
-    for net in report["detailed_net_timings"]:
-        for sink in net["endpoints"]:
-            arrivals[(sink["cell"], sink["port"])].append(
-                (max(sink["delay"]), min(sink["delay"]), clock_name(net["event"])))
 
-    # nextpnr names a flip-flop's data pin M when no LUT sits in front
-    pins = {"DI": ("DI", "M")}
+def memory_delays(cells):
+    """Write clock to read output of the LUT RAM, and the slowest block-RAM clock to output."""
+    lutram = bram = None
+    for cell, entries in cells.items():
+        for entry in entries:
+            if entry["type"] != "IOPath":
+                continue
+            delay = max(entry["rising"][2], entry["falling"][2]) / 1000
+            if cell == "SDPRAME" and entry["from_pin"] == "WCK":
+                lutram = max(lutram or 0.0, delay)
+            if cell.startswith("DP16KD") and isinstance(entry["from_pin"], str) \
+                    and entry["from_pin"].startswith("CLK"):
+                bram = max(bram or 0.0, delay)
+    if lutram is None or bram is None:
+        raise SystemExit("crossings: the timing database has no LUT RAM or block RAM clock-to-output delay")
+    return lutram, bram
+
+
+class Routed:
+    """A nextpnr report, looked up by the cell and pin names of the synthesized netlist."""
+
+    def __init__(self, report_path, netlist):
+        with open(report_path) as f:
+            report = json.load(f)
+        if "detailed_net_timings" not in report or "fmax" not in report:
+            raise SystemExit(f"{report_path}: no detailed_net_timings, run nextpnr with --detailed-timing-report")
+        self.path = report_path
+        self.n = netlist
+        self.period = {clock_name(c): 1000.0 / e["constraint"] for c, e in report["fmax"].items()}
+        # Each entry carries the launch clock of the net's first arrival, so an
+        # endpoint reached from two clocks gets that one clock on both entries.
+        self.arrivals = collections.defaultdict(list)
+        for net in report["detailed_net_timings"]:
+            for sink in net["endpoints"]:
+                self.arrivals[(sink["cell"], sink["port"])].append(
+                    (max(sink["delay"]), min(sink["delay"]), clock_name(net["event"]), sink["port"],
+                 sink["cell"].endswith("$IOL")))
+        self.pad = {}
+        for name, (direction, bits) in netlist.ports.items():
+            for index, bit in enumerate(bits):
+                self.pad[bit] = f"{name}[{index}]" if len(bits) > 1 else name
+
+    def io_cell(self, cell_name, cell):
+        """The I/O cell that nextpnr packs a register into, and the pad pin it meets."""
+        kind = cell["type"]
+        if kind in ("TRELLIS_FF", "ODDRX1F"):
+            for bit in cell["conn"].get("Q", []):
+                for load, load_port, _ in self.n.loads.get(bit, []):
+                    if self.n.cells[load]["type"] == "TRELLIS_IO" and load_port in ("I", "T"):
+                        return f"{load}$IOL", load_port
+                if bit in self.pad:
+                    return f"{self.pad[bit]}$tr_io$IOL", "I"
+        if kind in ("IDDRX1F", "IDDRX2F"):
+            for bit in cell["conn"].get("D", []):
+                driver = self.n.driver.get(bit)
+                if driver and driver[0] in self.n.cells and self.n.cells[driver[0]]["type"] == "TRELLIS_IO":
+                    return f"{driver[0]}$IOL", "O"
+                if bit in self.pad:
+                    return f"{self.pad[bit]}$tr_io$IOL", "O"
+        return None
+
+    def pins(self, cell_name, port, index):
+        """The (cell, port) pairs of the report that stand for one pin of the netlist."""
+        cell = self.n.cells[cell_name]
+        kind = cell["type"]
+        if kind == "TRELLIS_DPR16X4":
+            name = {"DI": "WD", "WAD": f"WAD{index}"}.get(port, port)
+            return [(f"{cell_name}$DPRAM_COMB{k}", name) for k in range(4)]
+        found = [(cell_name, p) for p in (("DI", "M") if kind == "TRELLIS_FF" and port == "DI" else (port,))]
+        io = self.io_cell(cell_name, cell)
+        if io is not None:
+            data = "TSDATA0" if io[1] == "T" else "TXDATA0"
+            found.append((io[0], {"DI": data, "D0": "TXDATA0", "D1": "TXDATA1", "RST": "LSR"}.get(port, port)))
+        return found
+
+    def lookup(self, cell_name, port, index, source=None):
+        """Arrivals (latest, earliest, launch clock, report port, I/O cell) at one netlist pin, from
+        the given launch clock. A pin reached from several clocks keeps every arrival,
+        because the report cannot tell them apart."""
+        found = []
+        for key in self.pins(cell_name, port, index):
+            entries = self.arrivals.get(key, [])
+            if source is None or len(entries) > 1:
+                found += entries
+            else:
+                found += [a for a in entries if a[2] == source]
+        return found
+
+
+def routed_arcs(report_path, speed, out_dir):
+    """Routed delays of the PLL lock nets, read from routed.json beside the report."""
+    routed_json = os.path.join(os.path.dirname(os.path.abspath(report_path)), "routed.json")
+    if not os.path.exists(routed_json):
+        return None, f"{routed_json} missing"
+    stat = os.stat(routed_json)
+    key = f"{routed_json} {stat.st_size} {stat.st_mtime_ns}"
+    os.makedirs(out_dir, exist_ok=True)
+    out = os.path.join(out_dir, "arcs.json")
+    if os.path.exists(out):
+        with open(out) as f:
+            data = json.load(f)
+        if data.get("key") == key:
+            return data, None
+        os.remove(out)
+    log(f"crossings: reading the PLL lock routes from {routed_json} (nextpnr, up to two minutes)")
+    result = subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", str(speed),
+                             "--json", routed_json, "--threads", "1", "--run", ROUTED_ARCS,
+                             "--log", os.path.join(out_dir, "arcs.log"), "-q"],
+                            env=dict(os.environ, ROUTED_ARCS_OUT=out, ROUTED_ARCS_KEY=key),
+                            stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
+    if result.returncode != 0 or not os.path.exists(out):
+        return None, f"nextpnr could not read {routed_json} (see {out_dir}/arcs.log)"
+    with open(out) as f:
+        return json.load(f), None
+
+
+def routed_check(report_path, crossings, netlist, design, speed, arcs):
+    """Routed bound of every synchronized crossing, and of every reset release."""
+    routed = Routed(report_path, netlist)
+    cells, _ = hold_check.trellis_cells(speed)
+    times = hold_check.register_times(cells)
+    lutram, bram = memory_delays(cells)
+    period = routed.period
     checked = []
     failures = []
-    skipped = collections.Counter()
+
+    def setup_of(entry):
+        found = hold_check.port_times(times, entry[3], entry[4])
+        if found is None:
+            failures.append(f"{routed.path}: no setup time known for port {entry[3]}")
+            return 0.0
+        return found[0]
+
+    def add(group, cell, value, limit, rule, **extra):
+        checked.append(dict(group=group, cell=cell, value=value, limit=limit, rule=rule, **extra))
+
+    def clocks_known(*clocks):
+        missing = [c for c in clocks if c not in period]
+        for clock in missing:
+            failures.append(f"{routed.path}: no clock constraint for {clock}")
+        return not missing
+
+    # PLL lock nets, from the routed design
+    lock_delay = {}
+    if arcs is not None and arcs[0] is not None:
+        for net in arcs[0]["nets"]:
+            for user in net["users"]:
+                lock_delay[(user["cell"], user["port"])] = (user["delay"], f"{net['driver']}.{net['port']}")
+
     buses = collections.defaultdict(list)
+    ports_done = set()
     for c in crossings:
-        if c["kind"] not in ROUTED_KINDS:
-            skipped[c["kind"].split(":")[0]] += 1
-            continue
+        kind = c["kind"].split(":")[0]
+        instance = c["outer"][0] if c["outer"] else c["cell"]
+        group_key = (c["source"], c["destination"], instance, kind)
+
         if c["source"] == "PLL lock":
-            skipped["PLL lock (no launch clock)"] += 1
+            if arcs is None or arcs[0] is None:
+                failures.append(f"{c['cell']}: PLL lock route not bounded ({arcs[1] if arcs else 'no routed design'})")
+                continue
+            found = [lock_delay[k] for k in routed.pins(c["cell"], c["port"], c["index"]) if k in lock_delay]
+            if not found or not clocks_known(c["destination"]):
+                failures.append(f"{c['cell']}: no routed PLL lock net reaches it in the routed design")
+                continue
+            add(group_key, c["cell"], max(f[0] for f in found), period[c["destination"]],
+                "PLL lock route, destination period")
+
+        elif kind in ROUTED_KINDS:
+            entries = routed.lookup(c["cell"], c["port"], c["index"], c["source"])
+            if not entries:
+                failures.append(f"{c['cell']}.{c['port']}: no {c['source']} arrival in the routed report")
+                continue
+            worst = max(e[0] for e in entries)
+            best = min(e[1] for e in entries)
+            cell_path = netlist.cells[c["cell"]]["path"]
+            bus = None
+            for register, bit in c["register"]:
+                gray = gray_bus(cell_path, register) if kind != "held data" else None
+                if gray is not None and (gray[0] is None or gray[0][0] <= bit <= gray[0][1]):
+                    bus = (cell_path, register, c["source"], c["destination"], group_key)
+            if bus is not None:
+                buses[bus].append((worst, best, c))
+            elif clocks_known(c["destination"]):
+                add(group_key, c["cell"], worst, period[c["destination"]], "delay, destination period")
+
+        elif kind == "FIFO memory read":
+            # The read register's arrival runs from the read clock through the
+            # RAM's read address; the word itself left the RAM cell no later
+            # than the write clock's delay to the RAM output.
+            entries = routed.lookup(c["cell"], c["port"], c["index"])
+            if not entries:
+                failures.append(f"{c['cell']}.{c['port']}: no arrival at the FIFO read register in the routed report")
+                continue
+            if clocks_known(c["source"], c["destination"]):
+                add(group_key, c["cell"], lutram + max(e[0] for e in entries),
+                    MEMORY_WAIT * period[c["destination"]], "LUT RAM write to read register, two read periods")
+            for memory in c["source_cells"]:
+                if memory in ports_done or not clocks_known(c["source"]):
+                    continue
+                ports_done.add(memory)
+                cell = netlist.cells[memory]
+                for port in ("DI", "WAD", "WRE"):
+                    for index, bit in enumerate(cell["conn"].get(port, [])):
+                        # an undriven data bit is left unconnected by nextpnr
+                        if isinstance(bit, str) or bit not in netlist.driver:
+                            continue
+                        entries = routed.lookup(memory, port, index, c["source"])
+                        if not entries:
+                            failures.append(f"{memory}.{port}[{index}]: no {c['source']} arrival at the LUT RAM "
+                                            f"write port in the routed report")
+                            continue
+                        value = max(e[0] + setup_of(e) for e in entries)
+                        add((c["source"], c["destination"], instance, "LUT RAM write port"), memory, value,
+                            period[c["source"]], "write port, write period")
+
+        elif kind == "FIFO memory":
+            if not clocks_known(c["source"], c["destination"]):
+                continue
+            add(group_key, c["cell"], bram, MEMORY_WAIT * period[c["destination"]],
+                "block RAM write to read, two read periods")
+            add((c["source"], c["destination"], instance, "FIFO memory slot reuse"), c["cell"], bram,
+                MEMORY_WAIT * period[c["source"]], "block RAM read to rewrite, two write periods")
+            cell = netlist.cells[c["cell"]]
+            for port, bits in sorted(cell["conn"].items()):
+                side = dp16kd_port_group(cell, port)
+                if cell["dirs"].get(port) != "input" or side is None or port.startswith("CLK") \
+                        or isinstance(bits[0], str):
+                    continue
+                clock = design.cell_clock(cell, "CLK" + side)
+                entries = routed.lookup(c["cell"], port, 0, clock)
+                if not entries:
+                    failures.append(f"{c['cell']}.{port}: no {clock} arrival at the block RAM in the routed report")
+                    continue
+                if clocks_known(clock):
+                    add((c["source"], c["destination"], instance, "block RAM port pins"), f"{c['cell']}.{port}",
+                        max(e[0] + setup_of(e) for e in entries), period[clock], "port pin, own period")
+
+        elif kind == "exception":
+            # The clear also carries the destination's own reset, and the
+            # report names one launch clock for both arrivals, so the later
+            # of the two is taken.
+            entries = routed.lookup(c["cell"], c["port"], c["index"])
+            if not entries:
+                failures.append(f"{c['cell']}.{c['port']}: no arrival at the asynchronous clear in the routed report")
+                continue
+            if clocks_known(c["destination"]):
+                add(group_key, c["cell"], max(e[0] for e in entries), period[c["destination"]],
+                    "asynchronous clear, destination period")
+
+    for (cell_path, register, source, destination, group_key), bits in buses.items():
+        if not clocks_known(source, destination):
             continue
-        entries = [a for pin in pins.get(c["port"], (c["port"],))
-                   for a in arrivals.get((c["cell"], pin), []) if a[2] == c["source"]]
-        if not entries:
-            failures.append(f"{c['cell']}.{c['port']}: no {c['source']} arrival in the routed report")
-            continue
-        worst = max(e[0] for e in entries)
-        best = min(e[1] for e in entries)
-        group_key = (c["source"], c["destination"], c["outer"][0] if c["outer"] else c["cell"], c["kind"])
-        instance = netlist.cells[c["cell"]]["path"]
-        bus = None
-        for register, bit in c["register"]:
-            gray = gray_bus(instance, register) if c["kind"] != "held data" else None
-            if gray is not None and (gray[0] is None or gray[0][0] <= bit <= gray[0][1]):
-                bus = (instance, register, c["source"], c["destination"], group_key)
-        if bus is not None:
-            buses[bus].append((worst, best, c))
-            continue
-        limit = period.get(c["destination"])
-        if limit is None:
-            failures.append(f"{c['cell']}: no clock constraint for {c['destination']} in the report")
-            continue
-        checked.append({"group": group_key, "cell": c["cell"], "value": worst, "limit": limit,
-                        "rule": "delay, destination period"})
-    for (instance, register, source, destination, group_key), bits in buses.items():
-        if source not in period or destination not in period:
-            failures.append(f"{instance}.{register}: no clock constraint for {source} or {destination}")
-            continue
-        limit = min(period[source], period[destination])
         skew = max(b[0] for b in bits) - min(b[1] for b in bits)
-        checked.append({"group": group_key, "cell": f"{instance}.{register} ({len(bits)} bits)",
-                        "value": skew, "limit": limit, "rule": "Gray skew, smaller period",
-                        "worst": max(b[0] for b in bits)})
-    return checked, failures, skipped
+        add(group_key, f"{cell_path}.{register} ({len(bits)} bits)", skew, min(period[source], period[destination]),
+            "Gray skew, smaller period", worst=max(b[0] for b in bits))
+    return checked, failures, routed, times
+
+
+# ---------------------------------------------------------------- reset release
+
+def release_endpoints(netlist, design, start):
+    """Register pins in the fan-out of a reset, through logic and plain copies of the reset."""
+    endpoints = {}
+    pins = 0
+    seen = set()
+    stack = [start]
+    while stack:
+        bit = stack.pop()
+        if bit in seen or isinstance(bit, str):
+            continue
+        seen.add(bit)
+        for load, port, index in netlist.loads.get(bit, []):
+            cell = netlist.cells[load]
+            kind = cell["type"]
+            outputs = [b for p, bits in cell["conn"].items() if cell["dirs"].get(p) == "output" for b in bits]
+            registered_mult = kind == "MULT18X18D" and any(
+                k.startswith("REG_") and param_string(cell, k) not in ("NONE", "") for k in cell["params"])
+            if kind in ("LUT4", "CCU2C") or (kind == "TRELLIS_DPR16X4" and port == "RAD") or \
+                    (kind == "MULT18X18D" and not registered_mult):
+                stack.extend(outputs)
+                continue
+            if kind == "TRELLIS_IO":
+                pins += 1
+                continue
+            if kind == "TRELLIS_FF":
+                clock = design.cell_clock(cell, "CLK")
+                constant = [isinstance(cell["conn"].get(p, ["0"])[0], str) for p in ("CE", "LSR")]
+                if port == "DI" and all(constant):
+                    stack.extend(cell["conn"]["Q"])
+            elif kind == "DP16KD":
+                clock = design.cell_clock(cell, "CLK" + (dp16kd_port_group(cell, port) or "A"))
+            elif kind == "TRELLIS_DPR16X4":
+                clock = design.cell_clock(cell, "WCK")
+            elif kind == "MULT18X18D":
+                clock = design.cell_clock(cell, "CLK0")
+            elif kind in ("IDDRX1F", "IDDRX2F", "ODDRX1F"):
+                clock = design.cell_clock(cell, "SCLK")
+            else:
+                clock = f"untimed {kind}.{port}"
+            endpoints[(load, port, index)] = clock
+    return endpoints, pins
+
+
+def reset_outputs(netlist):
+    """The last flop of every reset synchronizer, with the synchronizer's instance."""
+    found = []
+    for name, cell in sorted(netlist.cells.items()):
+        if cell["type"] != "TRELLIS_FF":
+            continue
+        outer, inner = library_context(netlist, cell)
+        if inner and inner[1] == "reset_sync" and ("stages", 1) in register_names(netlist, name):
+            found.append((name, cell, inner))
+    return found
+
+
+def release_check(netlist, design, routed, times):
+    """The path from every reset synchronizer's last flop to each register it releases,
+    as a setup path of the receiving clock."""
+    rows = []
+    checked = []
+    failures = []
+    for name, cell, inner in reset_outputs(netlist):
+        domain = design.cell_clock(cell, "CLK")
+        endpoints, pins = release_endpoints(netlist, design, cell["conn"]["Q"][0])
+        if domain not in routed.period:
+            failures.append(f"{inner[0]}: no clock constraint for {domain} in the routed report")
+            continue
+        limit = routed.period[domain]
+        worst = None
+        other = 0
+        for (load, port, index), clock in sorted(endpoints.items()):
+            if clock != domain:
+                # a register of another clock is a crossing, listed and bounded above
+                other += 1
+                if clock.startswith("untimed"):
+                    failures.append(f"{inner[0]}: release reaches {load}.{port}, which has no clock")
+                continue
+            entries = routed.lookup(load, port, index, domain)
+            if not entries:
+                failures.append(f"{inner[0]}: release path to {load}.{port}[{index}] not timed in the routed report")
+                continue
+            value = 0.0
+            for latest, _, _, report_port, io_register in entries:
+                found = hold_check.port_times(times, report_port, io_register)
+                if found is None:
+                    failures.append(f"{routed.path}: no setup time known for port {report_port}")
+                    found = (0.0, 0.0)
+                value = max(value, latest + found[0])
+            checked.append({"group": (domain, domain, inner[0], "reset release"), "cell": f"{load}.{port}",
+                            "value": value, "limit": limit, "rule": "release, receiving period"})
+            if worst is None or value > worst[0]:
+                worst = (value, f"{load}.{port}")
+        rows.append((inner[0], domain, len(endpoints) - other, other, pins, worst, limit))
+    return rows, checked, failures
 
 
 # ---------------------------------------------------------------- synthesis
@@ -771,9 +1069,16 @@ def design_netlist(out_dir):
 
 # ---------------------------------------------------------------- checks
 
-def check_design(netlist_path, doc_path, routed=None, show=True):
-    """Returns the list of faults of one netlist against one document."""
-    netlist, crossings, problems = analyse(netlist_path)
+def print_rows(rows):
+    widths = [max(len(r[i]) for r in rows) for i in range(len(rows[0]))]
+    for row in rows:
+        log("  " + "  ".join(v.ljust(w) for v, w in zip(row, widths)).rstrip())
+
+
+def check_design(netlist_path, doc_path, routed=None, show=True, speed=8, arcs=None, analysis=None):
+    """Returns the list of faults of one netlist against one document. With a
+    routed report, arcs is the result of routed_arcs() for its routed design."""
+    netlist, crossings, problems, design = analysis or analyse(netlist_path)
     faults = list(problems)
     groups = group(crossings)
     if show:
@@ -794,51 +1099,85 @@ def check_design(netlist_path, doc_path, routed=None, show=True):
         faults.append(f"pair {pair[0]} -> {pair[1]} is in {doc_path} but not in the netlist")
     if show:
         log(f"crossings: {len(found_pairs)} domain pairs, {len(listed)} in {doc_path}")
+    if not routed:
+        return faults
 
-    if routed:
-        checked, routed_faults, skipped = routed_check(routed, crossings, netlist)
-        faults += routed_faults
-        worst = collections.OrderedDict()
-        for entry in sorted(checked, key=lambda e: e["group"]):
-            key = entry["group"]
-            if key not in worst or entry["value"] - entry["limit"] > worst[key]["value"] - worst[key]["limit"]:
-                worst[key] = entry
-            if entry["value"] > entry["limit"]:
-                faults.append(f"{entry['cell']}: routed {entry['value']:.2f} ns exceeds the "
-                              f"{entry['rule']} limit of {entry['limit']:.2f} ns")
-        if show:
-            log(f"crossings: routed delays from {routed}, worst bit of each group")
-            rows = [("source", "destination", "instance", "kind", "ns", "limit", "limit applied")]
-            for (source, destination, instance, kind), e in worst.items():
-                rows.append((source, destination, instance, kind, f"{e['value']:.2f}", f"{e['limit']:.2f}", e["rule"]))
-            widths = [max(len(r[i]) for r in rows) for i in range(len(rows[0]))]
-            for row in rows:
-                log("  " + "  ".join(v.ljust(w) for v, w in zip(row, widths)).rstrip())
-            log(f"crossings: {len(checked)} routed bounds checked")
-            for kind, count in sorted(skipped.items()):
-                log(f"crossings: {count} {kind} endpoint(s) not bounded here ({ROUTED_NOTES.get(kind, 'no launch register')})")
+    # routed bounds of the crossings and of the reset releases
+    checked, routed_faults, report, times = routed_check(routed, crossings, netlist, design, speed, arcs)
+    releases, release_checked, release_faults = release_check(netlist, design, report, times)
+    faults += routed_faults + release_faults
+    worst = collections.OrderedDict()
+    for entry in sorted(checked, key=lambda e: e["group"]):
+        key = entry["group"]
+        if key not in worst or entry["value"] - entry["limit"] > worst[key]["value"] - worst[key]["limit"]:
+            worst[key] = entry
+    for entry in checked + release_checked:
+        if entry["value"] > entry["limit"]:
+            faults.append(f"{entry['cell']}: routed {entry['value']:.2f} ns exceeds the "
+                          f"{entry['rule']} limit of {entry['limit']:.2f} ns")
+    if show:
+        log(f"crossings: routed delays from {routed} (grade {speed}), worst bit of each group")
+        rows = [("source", "destination", "instance", "kind", "ns", "limit", "limit applied")]
+        for (source, destination, instance, kind), e in worst.items():
+            rows.append((source, destination, instance, kind, f"{e['value']:.2f}", f"{e['limit']:.2f}", e["rule"]))
+        print_rows(rows)
+        log(f"crossings: {len(checked)} routed crossing bounds checked")
+        log("crossings: reset release, latest arrival plus setup at each register the synchronizer releases")
+        rows = [("synchronizer", "clock", "registers", "other clock", "pins", "ns", "limit", "worst register")]
+        for instance, domain, count, other, pins, worst_release, limit in releases:
+            value, where = worst_release if worst_release else (0.0, "-")
+            rows.append((instance, domain, str(count), str(other), str(pins), f"{value:.2f}", f"{limit:.2f}", where))
+        print_rows(rows)
+        log(f"crossings: {len(release_checked)} release paths checked from {len(releases)} synchronizers")
     return faults
 
 
-def synthetic_report(crossings, delay, spread):
-    """A routed report for a test case: one first stage gets the given delay and
-    bit 0 of every Gray bus arrives the given spread late."""
-    entries = []
-    long_path = False
-    for c in crossings:
-        if c["kind"] not in ROUTED_KINDS:
-            continue
-        value = 1.0
-        if any("gray" in name for name, _ in c["register"]):
-            if any(index == 0 for name, index in c["register"] if "gray" in name):
-                value += spread
-        elif not long_path and c["kind"] == "two flops":
-            value, long_path = delay, True
-        entries.append({"driver": "source", "net": "net", "event": f"posedge $glbnet${c['source']}",
-                        "endpoints": [{"cell": c["cell"], "port": c["port"],
-                                       "event": f"posedge $glbnet${c['destination']}", "delay": [value, value]}]})
-    return {"fmax": {"$glbnet$clk_a": {"constraint": 100.0}, "$glbnet$clk_b": {"constraint": 125.0}},
-            "detailed_net_timings": entries}
+def place_and_route(json_path, out_dir):
+    """A routed report and design of a case, on the project's device."""
+    os.makedirs(out_dir, exist_ok=True)
+    report = os.path.join(out_dir, "report.json")
+    command = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8", "--json", json_path,
+               "--lpf", os.path.join(CASES, "case.lpf"), "--freq", "100", "--threads", "1", "--seed", "1",
+               "--report", report, "--detailed-timing-report", "--write", os.path.join(out_dir, "routed.json"),
+               "--log", os.path.join(out_dir, "nextpnr.log"), "-q"]
+    if subprocess.run(command, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT).returncode != 0:
+        raise SystemExit(f"crossings: nextpnr failed on {json_path} (see {out_dir}/nextpnr.log)")
+    return report
+
+
+def planted_report(report_path, out_path, change):
+    """A copy of a report with one change made by the given function."""
+    with open(report_path) as f:
+        report = json.load(f)
+    if not change(report):
+        raise SystemExit(f"crossings: nothing to plant in {report_path}")
+    with open(out_path, "w") as f:
+        json.dump(report, f)
+    return out_path
+
+
+def set_arrival(pins, delay):
+    """A change that moves the arrival at the given report pins."""
+    def change(report):
+        found = False
+        for net in report["detailed_net_timings"]:
+            for sink in net["endpoints"]:
+                if (sink["cell"], sink["port"]) in pins:
+                    sink["delay"] = [delay, delay]
+                    found = True
+        return found
+    return change
+
+
+def drop_arrival(pins):
+    def change(report):
+        found = False
+        for net in report["detailed_net_timings"]:
+            kept = [s for s in net["endpoints"] if (s["cell"], s["port"]) not in pins]
+            found |= len(kept) != len(net["endpoints"])
+            net["endpoints"] = kept
+        return found
+    return change
 
 
 def self_test(out_dir):
@@ -880,15 +1219,55 @@ def self_test(out_dir):
     log(f"selftest missing_pair: {len(faults)} fault(s), expected reject, {'ok' if ok else 'WRONG VERDICT'}")
     results.append(ok)
 
-    # routed limits on synthetic reports of the passing case
-    _, crossings, _ = analyse(good)
-    for label, delay, spread, expect in (("routed_within", 2.0, 0.5, None),
-                                         ("routed_long_path", 9.0, 0.5, "destination period limit"),
-                                         ("routed_gray_skew", 2.0, 9.0, "Gray skew")):
-        report_path = os.path.join(out_dir, label + ".json")
-        with open(report_path, "w") as f:
-            json.dump(synthetic_report(crossings, delay, spread), f)
-        faults = check_design(good, os.path.join(CASES, "crossings.rst"), routed=report_path, show=False)
+    # the passing case placed and routed, then its report with one fault planted at a time
+    log("selftest routed: placing and routing the passing case")
+    routed_dir = os.path.join(out_dir, "routed")
+    report = place_and_route(good, routed_dir)
+    arcs = routed_arcs(report, 8, routed_dir)
+    analysis = analyse(good)
+    netlist, crossings, _, design = analysis
+    routed = Routed(report, netlist)
+
+    def pins_of(kind, source=None):
+        for c in crossings:
+            if c["kind"].startswith(kind) and (source is None or c["source"] == source):
+                return set(routed.pins(c["cell"], c["port"], c["index"]))
+        raise SystemExit(f"crossings: the passing case has no {kind} crossing")
+
+    gray = next(c for c in crossings if c["kind"] == "Gray pointer, two flops")
+    memory = next(c for c in crossings if c["kind"] == "FIFO memory read")
+    write_port = set(routed.pins(memory["source_cells"][0], "WRE", 0))
+    synchronizer = reset_outputs(netlist)[0][1]
+    release = next(iter(release_endpoints(netlist, design, synchronizer["conn"]["Q"][0])[0]))
+    release_pins = set(routed.pins(*release))
+
+    def fast_clock(report_data):
+        for clock, entry in report_data["fmax"].items():
+            if clock_name(clock) == "clk_b":
+                entry["constraint"] = 1000.0
+                return True
+        return False
+
+    late_lock = ({"key": "", "plls": 1, "nets": [dict(n, users=[dict(u, delay=50.0) for u in n["users"]])
+                                                 for n in arcs[0]["nets"]]}, None) if arcs[0] else arcs
+    plants = [
+        ("routed_within", None, None, None),
+        ("routed_long_path", set_arrival(pins_of("two flops", "clk_a"), 50.0), None, "delay, destination period"),
+        ("routed_gray_skew", set_arrival(set(routed.pins(gray["cell"], gray["port"], gray["index"])), 15.0),
+         None, "Gray skew"),
+        ("routed_memory_read", set_arrival(pins_of("FIFO memory read"), 30.0), None, "two read periods"),
+        ("routed_write_port", drop_arrival(write_port), None, "write port in the routed report"),
+        ("routed_block_ram", fast_clock, None, "block RAM write to read"),
+        ("routed_clear", set_arrival(pins_of("exception"), 30.0), None, "asynchronous clear"),
+        ("routed_lock", None, late_lock, "PLL lock route"),
+        ("routed_no_lock", None, (None, "routed.json missing"), "PLL lock route not bounded"),
+        ("routed_release", set_arrival(release_pins, 50.0), None, "release, receiving period"),
+        ("routed_release_untimed", drop_arrival(release_pins), None, "not timed in the routed report"),
+    ]
+    for label, change, planted_arcs, expect in plants:
+        path = report if change is None else planted_report(report, os.path.join(routed_dir, label + ".json"), change)
+        faults = check_design(good, os.path.join(CASES, "crossings.rst"), routed=path, show=label == "routed_within",
+                              arcs=planted_arcs or arcs, analysis=analysis)
         ok = (not faults) if expect is None else any(expect in f for f in faults)
         log(f"selftest {label}: {len(faults)} fault(s), expected {'pass' if expect is None else 'reject'}, "
             f"{'ok' if ok else 'WRONG VERDICT'}")
@@ -901,7 +1280,10 @@ def self_test(out_dir):
 def main():
     parser = argparse.ArgumentParser(description="List and check every clock crossing of the design")
     parser.add_argument("--netlist", help="synthesized netlist (default: synthesize into build/crossings)")
-    parser.add_argument("--routed", help="nextpnr report.json written with --detailed-timing-report")
+    parser.add_argument("--routed", help="nextpnr report.json written with --detailed-timing-report; "
+                                         "routed.json must lie beside it")
+    parser.add_argument("--speed", type=int, help="speed grade of the routed report "
+                                                  "(default: the gradeN folder it lies in)")
     parser.add_argument("--doc", default=DOC)
     parser.add_argument("--skip-selftest", action="store_true")
     args = parser.parse_args()
@@ -915,8 +1297,17 @@ def main():
     for path in (args.netlist, args.routed, args.doc):
         if path and not os.path.exists(path):
             raise SystemExit(f"crossings: {path} not found")
+    speed = args.speed
+    arcs = None
+    if args.routed:
+        if speed is None:
+            m = re.search(r"grade(\d)", os.path.abspath(args.routed))
+            if not m:
+                raise SystemExit("crossings: give --speed, the report's folder does not name its grade")
+            speed = int(m.group(1))
+        arcs = routed_arcs(args.routed, speed, out_dir)
     netlist_path = args.netlist or design_netlist(os.path.join(out_dir, "synth"))
-    faults = check_design(netlist_path, args.doc, routed=args.routed)
+    faults = check_design(netlist_path, args.doc, routed=args.routed, speed=speed or 8, arcs=arcs)
     for fault in faults:
         log(f"FAULT {fault}")
     log(f"design: {len(faults)} fault(s){' including routed delays' if args.routed else ', routed delays not checked'}")

@@ -144,9 +144,9 @@ def trellis_cells(speed):
     raise SystemExit(f"hold: no Trellis timing database for speed grade {speed} (looked in {roots})")
 
 
-# nextpnr gives I/O registers a fixed setup of 0.1 ns and a hold of 0
-# instead of the database figures.
-IO_REGISTER_PORTS = re.compile(r"^(TXDATA\d|TSDATA\d|LOADN|MOVE|DIRECTION|CE|LSR|DI)$")
+# nextpnr gives every register input of an I/O cell a setup of 0.1 ns and a
+# hold of 0 instead of the database figures.
+IO_REGISTER = (0.1, 0.0)
 
 
 def register_times(cells):
@@ -169,19 +169,15 @@ def register_times(cells):
     return times
 
 
-def port_times(times, port):
-    """(setup, hold) of an endpoint port, or None for a port the table does not know."""
+def port_times(times, port, io_register=False):
+    """(setup, hold) of an endpoint port, or None for a port the table does not know.
+    The table merges cell types by port name, so a shared name gets the larger figure."""
+    if io_register:
+        return IO_REGISTER
     if port in times:
-        found = times[port]
-        if IO_REGISTER_PORTS.match(port):
-            return max(found[0], 0.1), found[1]
-        return found
+        return times[port]
     generic = re.sub(r"^(A|B|CE|RST)\d+$", r"\1#", port)
-    if generic in times:
-        return times[generic]
-    if IO_REGISTER_PORTS.match(port):
-        return 0.1, 0.0
-    return None
+    return times.get(generic)
 
 
 def hold_margins(report_path, global_nets, speed):
@@ -206,7 +202,7 @@ def hold_margins(report_path, global_nets, speed):
             if not event.startswith(("posedge ", "negedge ")):
                 continue
             clock = event.split(" ", 1)[1]
-            found = port_times(times, sink["port"])
+            found = port_times(times, sink["port"], sink["cell"].endswith("$IOL"))
             if found is None:
                 unknown[sink["port"]] += 1
                 continue
