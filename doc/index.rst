@@ -15,6 +15,7 @@ FIFO bridge.
    datapath
    interface
    units
+   clocks
    link
    capture
    delay

@@ -197,14 +197,17 @@ Crossing check
 checks it against the crossing table above. You run it with::
 
     make crossings
-    make crossings ROUTED=build/pnr/grade8/seed1/report.json
+    make crossings ROUTED=build/pnr/grade8/seed7/report.json
 
 The first form runs in CI. It synthesizes the design into
 ``build/crossings/synth`` with the settings of ``flow/synth.ys`` (again only
 when the RTL has changed), so it never races ``make synth``. The second form
-also bounds the routed delays and needs a report written by ``make pnr``. Add
-``NETLIST=build/synth/gmunden.json`` when the report comes from a netlist
-other than the current RTL.
+also bounds every crossing and every reset release in the routed delays. It
+needs the report and ``routed.json`` written by ``make pnr`` in a
+``gradeN`` folder (``--speed`` names the grade otherwise), and it reads the
+PLL lock routes from ``routed.json`` with nextpnr, which takes about two
+minutes. Add ``NETLIST=build/synth/gmunden.json`` when the report comes from
+a netlist other than the current RTL.
 
 A crossing is the data, enable or reset input of a flip-flop, block RAM, LUT
 RAM, registered multiplier or I/O register whose combinational fan-in
@@ -226,21 +229,43 @@ listed exception                named in the script with its reason
 ==============================  ===================================================
 
 Anything else fails, and so does a pair of domains that the table does not
-list, or a row that the netlist no longer has. Before the design, the check
-runs the cases in ``tests/cases/crossings`` and fails unless it rejects a
-plain register crossing, a LUT in front of a first stage, a pair left out of
-the table and over-long routed delays, and accepts a case built only from the
-library synchronizers.
+list, or a row that the netlist no longer has.
 
-With a routed report, each first stage and each held-data register gets the
-routed arrival from its source register. The limit is the destination clock
-period, or for the Gray-coded buses (FIFO pointers, the clock count and the
-slot credits) the skew between the bits of one bus against the smaller of the
-two periods. The output names the limit applied to each group. The word read
-from a LUT-RAM FIFO is not bounded there, because nextpnr has no arc from the
-write clock through the LUT RAM, and the block-RAM FIFOs cross inside the
-block. The FIFO never reads a word earlier than two read-clock cycles after
-the pointer that covers it has crossed.
+With a routed report, every endpoint gets a bound, and :doc:`clocks` lists
+the figures of the committed seed.
+
+==============================  =============================================  ===========================
+Endpoint                        Routed figure                                  Limit
+==============================  =============================================  ===========================
+first flop, held data           arrival from the source register               destination period
+Gray bus                        spread of the arrivals over its bits           smaller of the two periods
+word read from a LUT-RAM FIFO   write clock to RAM output from the timing      two read periods
+                                database, plus the read register's arrival
+LUT-RAM write port              arrival plus setup                             write period
+block-RAM FIFO                  slowest block-RAM clock to output, each way    two read or write periods
+block-RAM port pin              arrival plus setup                             own port's period
+PLL lock flag                   routed delay of the lock net                   destination period
+listed exception                latest arrival at the clear input              destination period
+reset release                   arrival plus setup at every register that a    receiving period
+                                ``reset_sync`` releases, through logic and
+                                registered copies
+==============================  =============================================  ===========================
+
+The FIFO never reads a word earlier than two read-clock cycles after the
+first flop of its pointer has taken the edge that wrote it, and never writes
+a slot again earlier than two write-clock cycles after the read pointer's
+first flop, which is why two periods are the memory limits. The derivation
+and the block RAM's assumed figure are in :doc:`clocks`. A missing arrival
+fails, and so does a routed design that cannot be read.
+
+Before the design, the check runs the cases in ``tests/cases/crossings``. It
+must reject a plain register crossing, a LUT in front of a first stage and a
+pair left out of the table, and accept a case built only from the library
+synchronizers. It then places and routes that case and plants one fault at a
+time in its real report: a long first stage, a Gray skew, a late FIFO word,
+a missing write-port arrival, a read clock too fast for the block RAM, a late
+laser-pin clear, a late and a missing PLL lock route, and a late and an
+untimed reset release. Each must be rejected (16 cases in all).
 
 Resets
 ------
