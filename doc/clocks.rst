@@ -140,7 +140,7 @@ runs it for every seed of ``make pnr``. A seed fails when:
 * a critical-path report shows a clock-to-clock delay (a derived clock),
 * the report is missing, or an endpoint port has no known setup and hold
   time, or
-* on a global clock, an earliest arrival lies below its hold time.
+* on a global clock, an earliest arrival is not above its hold time.
 
 ``python3 flow/hold_check.py --cases`` runs in CI. It places and routes the
 three cases and expects the single-clock case to pass and both derived-clock
@@ -264,14 +264,14 @@ of its synchronizer and released on the second edge of the receiving clock.
 Reset                 Cause                                         Synchronizer          Clock          Registers   Worst ns
 ====================  ============================================  ====================  =============  ==========  ==========
 ``rst_ref``           configuration only                            ``ref_reset``         ``clk_ref``    35          3.03 / 40.00
-``rst_core``          power-on, ``RESET_REQUEST``, core PLL lock    ``resets.core_s``     ``clk_core``   5,758       9.86 / 11.11
+``rst_core``          power-on, ``RESET_REQUEST``, core PLL lock    ``resets.core_s``     ``clk_core``   5,754       9.86 / 11.11
                       lost
 ``rst_sdram``         power-on, request, SDRAM PLL lock lost        ``resets.sdram_s``    ``clk_sdram``  730         7.49 / 7.50
 ``rst_usb``           power-on, request                             ``resets.usb_s``      ``usb_clk``    604         9.02 / 10.00
 ``por_usb``           power-on only                                 ``resets.por_s``      ``usb_clk``    577         9.02 / 10.00
-``rst_left``          power-on, request, left clock returned        ``resets.left_s``     ``sclk_l``     2           0.97 / 8.33
-``rst_right``         power-on, request, right clock returned       ``resets.right_s``    ``sclk_r``     2           1.55 / 8.33
-link side copies      ``rst_left`` or ``rst_right``, and the core   28 in each            ``sclk``,      3 to 508    7.79 / 8.33
+``rst_left``          power-on, request, left clock returned        ``resets.left_s``     ``sclk_l``     0           chained
+``rst_right``         power-on, request, right clock returned       ``resets.right_s``    ``sclk_r``     0           chained
+link side copies      ``rst_left`` or ``rst_right``, and the core   28 in each            ``sclk``,      0 to 508    7.79 / 8.33
                       reset for the settings crossings              ``lane_side``         ``clk_core``   each
 ====================  ============================================  ====================  =============  ==========  ==========
 
@@ -280,11 +280,15 @@ through logic and through the plain registered copies of the reset
 (``reset_copy`` and the bridge's pin-release registers). The worst figure
 is the latest routed arrival plus the input's setup time against the
 receiving clock's period. nextpnr times every one of these paths as a setup
-path of the receiving clock, because the clear input of an ECP5 flip-flop
-is a clocked input in its model (setup 0.287 ns, hold 0), so recovery is
-checked as setup and removal always passes. The check confirms that each of
-the 12,115 release paths is present in the report and within its period.
-The tightest is ``rst_sdram``, whose release reaches
+path of the receiving clock, because the set/reset input (LSR) of an ECP5
+flip-flop is a clocked input in its model (setup 0.287 ns, hold 0), so
+recovery is checked as setup and removal always passes. The check confirms that each of
+the 12,003 release paths is present in the report and within its period.
+A release that reaches the set input of another reset synchronizer on the
+same clock is not counted as one (``rst_left`` and ``rst_right`` reach only
+``side_reset``, which feeds 26 more). A late edge there costs a cycle and
+nothing else, because that synchronizer's second flop takes its own reset
+value whichever way the first one settles. The tightest is ``rst_sdram``, whose release reaches
 ``buffer.ring.manager.frame_length`` through the ring manager's start
 decision, the ``clk_sdram`` critical path itself (7.485 ns). The bridge
 resets also reach 36 tristate controls of the bridge pins, which the
@@ -343,5 +347,7 @@ Not checked
 * The edge clocks into the IDDRX2F inputs and the interfaces at the pins,
   which :doc:`link`, :doc:`frame_buffer` and :doc:`host` budget.
 * Metastability resolution in the first stages, beyond the bounds above.
-* Seeds 1, 2, 3 and 5 were checked for hold only; the routed crossing and
-  release bounds above are from seed 7.
+* The figures above are from seed 7. Seeds 1, 2 and 5 also pass the routed
+  crossing and release check. Seed 3, which misses ``clk_sdram`` as well,
+  fails one release path: ``rst_sdram`` to ``buffer.ring.ctrl.local_reset``,
+  7.85 ns against 7.50.

@@ -942,6 +942,7 @@ def release_endpoints(netlist, design, start):
     """Register pins in the fan-out of a reset, through logic and plain copies of the reset."""
     endpoints = {}
     pins = 0
+    chained = set()
     seen = set()
     stack = [start]
     while stack:
@@ -963,6 +964,12 @@ def release_endpoints(netlist, design, start):
                 pins += 1
                 continue
             if kind == "TRELLIS_FF":
+                # The set of another reset synchronizer is its own first stage, so a
+                # late release there costs a cycle and nothing else.
+                inner = library_context(netlist, cell)[1]
+                if port == "LSR" and inner and inner[1] == "reset_sync":
+                    chained.add(inner[0])
+                    continue
                 clock = design.cell_clock(cell, "CLK")
                 constant = [isinstance(cell["conn"].get(p, ["0"])[0], str) for p in ("CE", "LSR")]
                 if port == "DI" and all(constant):
@@ -978,7 +985,7 @@ def release_endpoints(netlist, design, start):
             else:
                 clock = f"untimed {kind}.{port}"
             endpoints[(load, port, index)] = clock
-    return endpoints, pins
+    return endpoints, pins, chained
 
 
 def reset_outputs(netlist):
@@ -1001,7 +1008,7 @@ def release_check(netlist, design, routed, times):
     failures = []
     for name, cell, inner in reset_outputs(netlist):
         domain = design.cell_clock(cell, "CLK")
-        endpoints, pins = release_endpoints(netlist, design, cell["conn"]["Q"][0])
+        endpoints, pins, chained = release_endpoints(netlist, design, cell["conn"]["Q"][0])
         if domain not in routed.period:
             failures.append(f"{inner[0]}: no clock constraint for {domain} in the routed report")
             continue
@@ -1030,7 +1037,7 @@ def release_check(netlist, design, routed, times):
                             "value": value, "limit": limit, "rule": "release, receiving period"})
             if worst is None or value > worst[0]:
                 worst = (value, f"{load}.{port}")
-        rows.append((inner[0], domain, len(endpoints) - other, other, pins, worst, limit))
+        rows.append((inner[0], domain, len(endpoints) - other, other, len(chained), pins, worst, limit))
     return rows, checked, failures
 
 
@@ -1123,10 +1130,12 @@ def check_design(netlist_path, doc_path, routed=None, show=True, speed=8, arcs=N
         print_rows(rows)
         log(f"crossings: {len(checked)} routed crossing bounds checked")
         log("crossings: reset release, latest arrival plus setup at each register the synchronizer releases")
-        rows = [("synchronizer", "clock", "registers", "other clock", "pins", "ns", "limit", "worst register")]
-        for instance, domain, count, other, pins, worst_release, limit in releases:
+        rows = [("synchronizer", "clock", "registers", "other clock", "next synchronizers", "pins", "ns", "limit",
+                 "worst register")]
+        for instance, domain, count, other, chained, pins, worst_release, limit in releases:
             value, where = worst_release if worst_release else (0.0, "-")
-            rows.append((instance, domain, str(count), str(other), str(pins), f"{value:.2f}", f"{limit:.2f}", where))
+            rows.append((instance, domain, str(count), str(other), str(chained), str(pins), f"{value:.2f}",
+                         f"{limit:.2f}", where))
         print_rows(rows)
         log(f"crossings: {len(release_checked)} release paths checked from {len(releases)} synchronizers")
     return faults

@@ -128,7 +128,7 @@ def faults(result):
 # ---------------------------------------------------------------- report
 
 def trellis_cells(speed):
-    """Cell timing of the Trellis database that nextpnr was built with."""
+    """Cell timing of the installed Trellis database, the source of nextpnr's ECP5 figures."""
     roots = [os.environ.get("TRELLIS_DB", "")]
     for tool in ("nextpnr-ecp5", "ecppack"):
         found = shutil.which(tool)
@@ -226,7 +226,7 @@ def check_run(log_path, report_path=None, speed=8, show=True):
     found = faults(result)
     if show:
         if result["problems"]:
-            log(f"  post-route hold analysis: not usable")
+            log("  post-route hold analysis: not usable")
         else:
             log(f"  post-route hold analysis: {result['count']} violation(s) reported by nextpnr")
         worst = {}
@@ -253,9 +253,10 @@ def check_run(log_path, report_path=None, speed=8, show=True):
             if show:
                 log(f"    {clock_label(clock):28s} {entry['endpoints']:9d} {earliest:9.3f} {hold:6.3f} "
                     f"{entry['margin']:7.3f}  {cell}.{port}")
-            if entry["margin"] < 0:
+            # nextpnr counts a slack of exactly zero as a violation too
+            if entry["margin"] <= 0:
                 found.append(f"{clock_label(clock)}: earliest arrival {earliest:.3f} ns at {cell}.{port} "
-                             f"is below its hold time {hold:.3f} ns")
+                             f"is not above its hold time {hold:.3f} ns")
     return found
 
 
@@ -324,7 +325,7 @@ def self_test(out_dir):
     early = os.path.join(out_dir, "early.report.json")
     with open(early, "w") as f:
         json.dump(report, f)
-    results.append(verdict("early_arrival", check_run(good_log, early, show=False), "below its hold time"))
+    results.append(verdict("early_arrival", check_run(good_log, early, show=False), "not above its hold time"))
     sink["port"] = "XYZ"
     strange = os.path.join(out_dir, "strange.report.json")
     with open(strange, "w") as f:
