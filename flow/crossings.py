@@ -665,12 +665,13 @@ def expand_names(text):
 ROUTED_KINDS = ("two flops", "Gray pointer, two flops", "reset, asynchronous assert", "held data")
 
 # A dual-clock FIFO reads a word no earlier than this many read-clock cycles
-# after the write edge that stored it, and writes a slot again no earlier than
-# this many write-clock cycles after the read edge that freed it. The plain
-# form waits exactly two; the grouped and block-RAM forms wait longer.
+# after the first flop of its write-pointer synchronizer has taken the edge
+# that wrote it, and writes a slot again no earlier than this many write-clock
+# cycles after the read pointer's first flop. The plain form reads after
+# exactly two; the grouped and block-RAM forms wait longer.
 MEMORY_WAIT = 2
 
-# nextpnr's own clock outputs of a PLL; every other PLL output is data
+# read the PLL lock routes inside nextpnr
 ROUTED_ARCS = "flow/routed_arcs.py"
 
 
@@ -714,7 +715,7 @@ class Routed:
             for sink in net["endpoints"]:
                 self.arrivals[(sink["cell"], sink["port"])].append(
                     (max(sink["delay"]), min(sink["delay"]), clock_name(net["event"]), sink["port"],
-                 sink["cell"].endswith("$IOL")))
+                     sink["cell"].endswith("$IOL")))
         self.pad = {}
         for name, (direction, bits) in netlist.ports.items():
             for index, bit in enumerate(bits):

@@ -1,14 +1,11 @@
 # Route delays of the PLL lock nets
-# Runs inside nextpnr-ecp5 (--run) on a routed design. nextpnr gives the PLL
-# no timing arcs, so its lock output starts no path in the timing report; the
-# routed delay of the net is read here instead. ROUTED_ARCS_OUT names the
-# JSON file to write, ROUTED_ARCS_KEY a tag copied into it.
 import json
 import os
 
 CLOCK_OUTPUTS = ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3", "CLKINTFB", "REFCLK")
 
-# collect every driven non-clock output of every PLL
+# Read the routed delay of every driven non-clock PLL output. nextpnr gives
+# the PLL no timing arcs, so the lock output starts no path in its report.
 nets = []
 plls = 0
 for cell_name, cell in ctx.cells:
@@ -27,7 +24,8 @@ for cell_name, cell in ctx.cells:
                           "delay": ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))})
         nets.append({"net": net.name, "driver": cell_name, "port": port_name, "users": users})
 
-# write the result for flow/crossings.py
+# Write the result for flow/crossings.py. nextpnr runs this file with --run
+# and passes it no arguments, so the output path comes from the environment.
 with open(os.environ["ROUTED_ARCS_OUT"], "w") as f:
     json.dump({"key": os.environ.get("ROUTED_ARCS_KEY", ""), "plls": plls, "nets": nets}, f, indent=1)
 print(f"routed_arcs: {plls} PLLs, {len(nets)} nets written")
