@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Full place and route, one nextpnr per seed, with the element floorplan
-set -u
+set -u -o pipefail
 speed=$1
 shift
 seeds=("$@")
@@ -8,14 +8,16 @@ json=build/synth/gmunden.json
 lpf=constraints/gmunden.lpf
 [ -f "$json" ] || { echo "pnr: $json missing, run make synth first"; exit 1; }
 
-# Start one run per seed
+# Start one run per seed; a router that stops converging is cut at the time limit
+limit=${PNR_TIMEOUT:-5400}
 pids=()
 for seed in "${seeds[@]}"; do
     dir=build/pnr/grade$speed/seed$seed
     mkdir -p "$dir"
     echo "pnr: seed $seed started, log $dir/nextpnr.log"
-    nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --json "$json" --lpf "$lpf" \
+    timeout "$limit" nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --json "$json" --lpf "$lpf" \
         --pre-place flow/floorplan.py --placer static --router router2 --seed "$seed" --report "$dir/report.json" --detailed-timing-report --write "$dir/routed.json" \
+        --router2-heatmap "$dir/congestion" \
         --textcfg "$dir/gmunden.config" --log "$dir/nextpnr.log" -q &
     pids+=($!)
 done
@@ -26,12 +28,16 @@ for i in "${!seeds[@]}"; do
     wait "${pids[$i]}"
     code=$?
     echo "$code" > "build/pnr/grade$speed/seed${seeds[$i]}/exit_code"
-    echo "pnr: seed ${seeds[$i]} finished with exit code $code"
+    if [ "$code" -eq 124 ]; then
+        echo "pnr: seed ${seeds[$i]} cut after $limit s"
+    else
+        echo "pnr: seed ${seeds[$i]} finished with exit code $code"
+    fi
     [ "$code" -eq 0 ] || status=1
 done
 
 # Summarize, draw the first seed, pack the bitstreams
-python3 flow/pnr_summary.py "build/pnr/grade$speed" "${seeds[@]}" | tee "build/pnr/grade$speed/summary.txt"
+python3 flow/pnr_summary.py "build/pnr/grade$speed" "${seeds[@]}" | tee "build/pnr/grade$speed/summary.txt" || status=1
 for seed in "${seeds[@]}"; do
     report=build/pnr/grade$speed/seed$seed/report.json
     [ -f "$report" ] && python3 flow/timing_endpoints.py "$report" > "build/pnr/grade$speed/seed$seed/endpoints.txt"
