@@ -2,7 +2,7 @@
 
 ROOT    := $(abspath ../..)
 CASES   := $(ROOT)/tests/cases/framepath
-BUILD   := $(ROOT)/build/framepath
+BUILD   ?= $(ROOT)/build/framepath
 JOBS    ?= 3
 THREADS ?= 1
 
