@@ -15,17 +15,41 @@ RTL     := $(sort $(wildcard $(ROOT)/rtl/common/*.v) $(wildcard $(ROOT)/rtl/sdra
            $(ROOT)/rtl/post/framer.v
 MODELS  := $(addprefix $(ROOT)/sim/ecp5/,EHXPLLL.v ODDRX1F.v IDDRX1F.v BB.v DP16KD.v \
            OFS1P3DX.v OFS1P3BX.v IFS1P3DX.v IFS1P3BX.v)
-BENCH   := $(ROOT)/tests/framepath/tb_framepath.sv $(ROOT)/tests/tb/sdram_model.sv $(ROOT)/tests/tb/usb_host.sv
+BENCH   := $(ROOT)/tests/framepath/frame_source.sv $(ROOT)/tests/framepath/tb_framepath.sv $(ROOT)/tests/tb/sdram_model.sv $(ROOT)/tests/tb/usb_host.sv
 SIM     := $(BUILD)/sim/Vtb_framepath
 RUN     := python3 $(ROOT)/tests/framepath/run.py --binary $(SIM) --runs $(BUILD)/runs \
            --misses $(ROOT)/tests/framepath/misses.txt --jobs $(JOBS)
 
 CI_CASES := stall_short bridge_reset planted_drop planted_swap
 
-.PHONY: ci stall run build clean
+# The cadence check runs the row source against the engine, window and envelope
+CADENCE_RTL := $(sort $(wildcard $(ROOT)/rtl/common/*.v) $(wildcard $(ROOT)/rtl/engine/*.v) \
+               $(wildcard $(ROOT)/rtl/delay/*.v) $(wildcard $(ROOT)/rtl/post/*.v))
+CADENCE_SIM := $(BUILD)/cadence/Vtb_cadence
 
-ci: build
+.PHONY: ci stall run cadence build clean
+
+ci: build cadence
 	$(RUN) $(addprefix $(CASES)/,$(addsuffix .txt,$(CI_CASES)))
+
+cadence: $(CADENCE_SIM)
+	@echo "cadence: row source against the engine"
+	@$(CADENCE_SIM) > $(BUILD)/cadence/run.log 2>&1; grep -E "^(cadence|CHECK)" $(BUILD)/cadence/run.log
+	@grep -q "^RESULT PASS" $(BUILD)/cadence/run.log
+	@echo "cadence: first row moved by one cycle, which must be caught"
+	@$(CADENCE_SIM) +row_shift=1 > $(BUILD)/cadence/shifted.log 2>&1; grep -E "^CHECK" $(BUILD)/cadence/shifted.log
+	@grep -q "^CHECK cadence FAIL" $(BUILD)/cadence/shifted.log
+
+$(CADENCE_SIM): $(ROOT)/tests/framepath/frame_source.sv $(ROOT)/tests/framepath/tb_cadence.sv $(CADENCE_RTL) Makefile
+	@mkdir -p $(BUILD)/cadence
+	@echo "verilator: building the cadence check"
+	@start=$$(date +%s); \
+	verilator --binary --timing -timescale 1ns/1ps -O3 -CFLAGS -O3 -j $(JOBS) \
+	    -Wno-fatal -Wno-lint -Wno-style --top-module tb_cadence --Mdir $(BUILD)/cadence \
+	    $(ROOT)/tests/framepath/frame_source.sv $(ROOT)/tests/framepath/tb_cadence.sv $(CADENCE_RTL) \
+	    $(addprefix $(ROOT)/sim/ecp5/,MULT18X18D.v DP16KD.v CCU2C.v) > $(BUILD)/cadence/build.log 2>&1 \
+	    || { tail -30 $(BUILD)/cadence/build.log; exit 1; }; \
+	echo "verilator: built in $$(( $$(date +%s) - start )) s"
 
 stall: build
 	$(RUN) $(CASES)/stall_100ms.txt

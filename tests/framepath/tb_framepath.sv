@@ -98,22 +98,14 @@ module tb_framepath;
     /* verilator lint_on PINCONNECTEMPTY */
 
     // ------------------------------------------------------------------
-    // Frame control and pixel source
+    // Frame control and row source
     // ------------------------------------------------------------------
-    // A frame starts CAPTURE_CYCLES after its fire, when the capture of 512
-    // samples (2,304 cycles) has closed; the value is assumed, inside the
-    // 2,700-cycle deadline. The rows then leave the envelope as the engine
-    // makes them: 256 rows a line, one line every 264 cycles, the first row
-    // FIRST_ROW cycles after the start (1,284 cycles of delay tables, the
-    // first setup, 6 + 15 cycles to the sums, 27 in the window, 35 in the
-    // envelope).
+    // A frame starts CAPTURE_CYCLES after its fire, once the capture of 512
+    // samples (2,304 cycles) has closed. The figure is assumed, inside the
+    // capture deadline of 2,700 cycles.
     localparam int CAPTURE_CYCLES = 2400;
-    localparam int FIRST_ROW      = 1439;
-    localparam int LINE_CYCLES    = 264;
-    localparam int LINES          = 128;
-    localparam int ROWS           = 256;
-    localparam int FRAME_WORDS    = 16392;
-    localparam int PACKET_WORDS   = 16394;
+    localparam int FRAME_WORDS    = frame_pattern::FRAME_WORDS;
+    localparam int PACKET_WORDS   = FRAME_WORDS + 2;
 
     typedef struct {
         int          number;
@@ -127,10 +119,6 @@ module tb_framepath;
         logic [15:0] saturated;
         logic [15:0] parity;
     } frame_t;
-
-    function automatic logic [31:0] payload_word(int number, int index);
-        return (32'(number) * 32'h9E3779B1) ^ (32'(index) * 32'h85EBCA77) ^ 32'h5A5A0F0F;
-    endfunction
 
     function automatic frame_t describe(int number, logic [31:0] pulse, logic [1:0] lambda,
                                         logic [31:0] fire_cycle);
@@ -150,7 +138,7 @@ module tb_framepath;
 
     function automatic logic [31:0] frame_word(frame_t f, int index);
         logic [31:0] w [8];
-        if (index >= 8) return payload_word(f.number, index - 8);
+        if (index >= 8) return frame_pattern::payload_word(f.number, index - 8);
         w[0] = 32'h5041_0108;
         w[1] = f.pulse;
         w[2] = {f.sequence_number, 4'd0, 8'd0, 2'd0, f.lambda};
@@ -185,25 +173,16 @@ module tb_framepath;
     logic [31:0] hdr_time = 32'd0;
     logic [15:0] hdr_sat = 16'd0;
     logic [15:0] hdr_parity = 16'd0;
-    logic        p_valid = 1'b0;
-    logic [15:0] p_data = 16'd0;
+    wire         p_valid;
+    wire  [15:0] p_data;
     wire         frm_done;
     logic        framer_busy = 1'b0;
-    bit          source_active = 1'b0;
-    int          source_time = 0;
     int          source_number = 0;
 
-    function automatic bit row_valid(int t);
-        int u = t - FIRST_ROW;
-        return u >= 0 && u < LINES * LINE_CYCLES && (u % LINE_CYCLES) < ROWS;
-    endfunction
-
-    function automatic logic [15:0] row_pixel(int number, int t);
-        int u = t - FIRST_ROW;
-        int word = (u / LINE_CYCLES) * (ROWS / 2) + (u % LINE_CYCLES) / 2;
-        logic [31:0] pair = payload_word(number, word);
-        return (u % 2) == 1 ? pair[31:16] : pair[15:0];
-    endfunction
+    row_source rows (
+        .clk(clk_core), .start(frm_start), .number(source_number),
+        .p_valid(p_valid), .p_data(p_data)
+    );
 
     always @(posedge clk_core) begin
         automatic frame_t f;
@@ -240,16 +219,7 @@ module tb_framepath;
             hdr_time      <= f.fire_cycle;
             hdr_sat       <= f.saturated;
             hdr_parity    <= f.parity;
-            source_active <= 1'b1;
-            source_time   <= 0;
             source_number <= f.number;
-            p_valid       <= 1'b0;
-        end else if (source_active) begin
-            // offer the envelope's rows of the next cycle
-            source_time <= source_time + 1;
-            p_valid     <= row_valid(source_time + 1);
-            p_data      <= row_pixel(source_number, source_time + 1);
-            if (source_time + 1 >= FIRST_ROW + LINES * LINE_CYCLES) source_active <= 1'b0;
         end
     end
 
