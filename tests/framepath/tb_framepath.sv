@@ -244,9 +244,10 @@ module tb_framepath;
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    // The bridge answers each frame it has sent once the fix of the sent
-    // frame count is in: usb_bridge gains up_sent and loses up_hold, and
-    // frame_buffer takes up_sent. UP_SENT selects that wiring.
+    // With UP_SENT the bridge tells the ring (up_sent) when a frame packet
+    // has left the pins whole, and has no up_hold input. The ring's
+    // lost_taken comes from a host write of CONTROL bit 2, and the host here
+    // sends no commands.
     wire        up_valid, up_ready, up_sent;
     wire [1:0]  up_tag;
     wire [31:0] up_data;
