@@ -1,0 +1,84 @@
+# Two 100 ms host stalls on the frame path: every frame delivered, one group held off, drain load 70.005%
+
+Commit `d104532` (RTL of `ce48224`), `make -C tests/framepath stall`, case
+`tests/cases/framepath/stall_100ms.txt`: 5 ms of imaging at 2 kHz with two wavelengths, a 100 ms
+stall of `usb_txe_n`, 85 ms of drain, a second 100 ms stall, the drain back to the steady
+occupancy of one slot, and 5 ms more. The same case had run once before at `97844d0` with the same
+figures to the last digit.
+
+## Cause and fix
+
+The top-level scenario `stall_100ms` simulates the whole design at 6 to 8 us a second and would
+need about nine hours, so DR-8 had never been checked. The frame-path testbench runs only the RTL
+from the framer to the bridge pins (`framer`, `frame_buffer`, `usb_bridge`, `laser_seq`,
+`reset_ctrl` and both PLL models as `gmunden_top` sets them) against the SDRAM and host models of
+`tests/tb`, with the clocks at exactly 90, 133.33 and 100 MHz. A row source replaces the engine,
+window and envelope, and `make -C tests/framepath cadence` shows that it gives the same rows and
+framer words as those units in every cycle of two frames (first row 1,439 cycles after the start,
+one line every 264 cycles). The path runs at 602 us a second.
+
+| | Top-level `stall_100ms` | Frame-path `stall_100ms` |
+|---|---|---|
+| Simulated | one 100 ms stall, 300 ms limit | two 100 ms stalls, 445.7 ms |
+| Speed | 6 to 8 us/s | 602 us/s |
+| Wall time | about nine hours (estimate, never run) | 745 s, 12 min 26 s |
+| Frames checked | - | 888, 14,556,096 words |
+
+## Result
+
+```
+framepath: 106.189 ms: stall 1 ends, 200 slots in use
+framepath: 191.189 ms: 56 slots still in use when the next stall begins
+CHECK stall1_load FAIL 70.0051% of the bus over 84.500 ms (579 words against 70%, 512 allowed)
+framepath: 290.502 ms: pulse slot 580 held off, ring_free 1
+framepath: 291.002 ms: pulse slot 581 held off, ring_free 1
+framepath: 291.189 ms: stall 2 ends, 255 slots in use
+framepath: 440.318 ms: drained 149.129 ms after stall 2, peak 255 slots
+CHECK frames PASS 888 of 888 frames delivered whole and in order, 14556096 words checked, 0 errors
+CHECK sdram_model PASS 0 timing or protocol errors
+```
+
+| Quantity | Measured | Design figure |
+|---|---|---|
+| Frames delivered whole, in order, header and payload compared | 888 of 888 | every frame |
+| Peak ring occupancy after stall 1, stall 2 | 201, 255 slots | 200 frames, 256 slots |
+| Slots in use 85 ms after stall 1 | 56 | 56 (DR-8) |
+| Net drain rate, first drain | 1.694 frames/ms (144 in 85 ms) | 1.694 |
+| Drain of 200 frames, projected from that rate | 117.5 ms | 118 ms (DR-8) |
+| Drain after stall 2, 255 slots to 1 | 149.1 ms | - |
+| SDRAM load over the first drain (84.5 ms) | 70.0051% (writes 24.5880, reads 45.4171) | 70% |
+| SDRAM load over the second drain (149.0 ms) | 69.9556% (writes 24.5390, reads 45.4166) | 70% |
+| Load in steady imaging | 49.1760% | 49.2% |
+| Pulse slots held off | 2 (slots 580 and 581) | none |
+| Longest refresh interval | 9.488 us | about 9.5 us |
+
+The first drain did not finish before the second stall, so its drain time is projected from the
+measured rate and not measured. The load is taken over whole frame periods from the first 500 us
+mark after the stall end, from the SDRAM model's counts of written and read words.
+
+## Misses
+
+Both are listed in `tests/framepath/misses.txt`, so the target ends with `0 passed, 0 failed,
+1 listed misses`.
+
+- Held-off group. When the second stall starts 85 ms after the first ends, 56 frames are still
+  in the ring and the stall adds 200, which fills all 256 slots. The sequencer needs room for a
+  whole group of two at each group start and counts the frames fired but not yet committed, so at
+  99.3 ms into the stall `ring_free` is 1 and one wavelength pair is not fired. No frame that was
+  fired is lost. A backlog of at most 54 frames would leave room, which takes a gap of about
+  86.2 ms (arithmetic, not run).
+- SDRAM load. Frames of 16,392 words at 2 kHz take 24.5880% of the bus and the reads are paced to
+  109/240, 45.4167%, so a long drain loads the bus to 70.0047%, 6,222 words a second above 70%.
+  The token counter may add two bursts (512 words) to any window, and after about 82 ms of drain
+  the excess is larger. The second drain stays under 70% only because the held-off pair left
+  fewer writes inside its window (24.5390% against 24.5880%).
+
+## Not checked
+
+The engine, window, envelope, conditioning and link are not simulated. The payload and the header
+fields are patterns of the frame number, not image data. The frame controller is a model that
+starts each frame 2,400 core cycles after its fire *(assumed, between the 2,304-cycle capture and
+its 2,700-cycle deadline)*. No clock drifts, no random host stalls and no resets occur, no register
+traffic crosses the bridge (the watchdog kicks go to the sequencer directly), and only this one
+phase of the stalls against the frame period was run. The wall times were taken on the shared
+15-core machine with other work running.
