@@ -505,7 +505,9 @@ module tb_framepath;
 
     always @(posedge rst_usb) begin
         bridge_resets++;
-        if (last_in_bridge) begin
+        if (!arm) begin
+            landing = "before imaging";
+        end else if (last_in_bridge) begin
             landing = "in the window (last word in the bridge, not yet at the pins)";
             reset_landing_window++;
         end else if (trailer_pending) begin
@@ -628,7 +630,9 @@ module tb_framepath;
     real   tail_ms = 2.0;
     real   drain_limit_ms = 50.0;
     int    reset_attempts = 0;
-    int    sweep_step = 2;
+    int    sweep_step = 1;
+    int    sweep_first = 0;
+    bit    hold_attempt = 1'b0;
     real   limit_ms = 20.0;
     real   progress_ms = 1.0;
     bit    stalled = 1'b0;
@@ -643,6 +647,8 @@ module tb_framepath;
         void'($value$plusargs("drain_limit_ms=%f", drain_limit_ms));
         void'($value$plusargs("reset_attempts=%d", reset_attempts));
         void'($value$plusargs("sweep_step=%d", sweep_step));
+        void'($value$plusargs("sweep_first=%d", sweep_first));
+        void'($value$plusargs("hold_attempt=%d", hold_attempt));
         void'($value$plusargs("limit_ms=%f", limit_ms));
         void'($value$plusargs("progress_ms=%f", progress_ms));
         void'($value$plusargs("plant=%s", plant));
@@ -734,31 +740,35 @@ module tb_framepath;
     endtask
 
     task automatic bridge_reset_attempts();
-        int resets_before;
+        int resets_before, delay;
 
         // hold the last word in the bridge with a host stall, reset inside it
-        for (int a = 0; a <= reset_attempts; a++) begin
+        if (hold_attempt) begin
             resets_before = bridge_resets;
-            if (a == 0) begin
-                do @(posedge usb_clk); while (!(up_valid && up_ready && up_tag == 2'd2));
-                host.stall(64'd3_000_000);
-                request_bridge_reset();
-                wait (bridge_resets > resets_before);
-                $display("framepath: %0.3f ms: reset 0, host stalled at the last word: %s", now_ms(), landing);
-            end else begin
-                // reset a set time after the read burst with the frame's last word starts
-                do @(posedge clk_sdram); while (!(dut.ring.ctrl.read_take && dut.ring.ctrl.read_length != 9'd256));
-                repeat ((a - 1) * sweep_step) @(posedge clk_core);
-                request_bridge_reset();
-                wait (bridge_resets > resets_before);
-                $display("framepath: %0.3f ms: reset %0d, %0d core cycles after the last burst: %s",
-                         now_ms(), a, (a - 1) * sweep_step, landing);
-            end
+            do @(posedge usb_clk); while (!(up_valid && up_ready && up_tag == 2'd2));
+            host.stall(64'd3_000_000);
+            request_bridge_reset();
+            wait (bridge_resets > resets_before);
+            $display("framepath: %0.3f ms: reset with the host stalled at the last word: %s", now_ms(), landing);
             #700000.0;
         end
+
+        // reset a set time after the read burst with the frame's last word starts
+        for (int a = 0; a < reset_attempts; a++) begin
+            resets_before = bridge_resets;
+            delay = sweep_first + a * sweep_step;
+            do @(posedge clk_sdram); while (!(dut.ring.ctrl.read_take && dut.ring.ctrl.read_length != 9'd256));
+            repeat (delay) @(posedge clk_core);
+            request_bridge_reset();
+            wait (bridge_resets > resets_before);
+            $display("framepath: %0.3f ms: reset %0d core cycles after the last burst: %s", now_ms(), delay, landing);
+            #700000.0;
+        end
+
         check("reset_window", reset_landing_window > 0,
               $sformatf("%0d of %0d resets in the window, %0d before the trailer, %0d outside",
-                        reset_landing_window, reset_attempts + 1, reset_landing_trailer, reset_landing_other));
+                        reset_landing_window, reset_attempts + int'(hold_attempt),
+                        reset_landing_trailer, reset_landing_other));
     endtask
 
     initial begin
@@ -767,7 +777,7 @@ module tb_framepath;
         read_settings();
         host.period_ns = 10.0;
         $display("framepath: steady %0.1f ms, %0d stalls of %0.1f ms %0.1f ms apart, %0d bridge resets%s",
-                 steady_ms, stalls, stall_ms, gap_ms, reset_attempts > 0 ? reset_attempts + 1 : 0,
+                 steady_ms, stalls, stall_ms, gap_ms, reset_attempts + int'(hold_attempt),
                  plant != "" ? {", planted fault ", plant} : "");
 `ifdef UP_SENT
         $display("framepath: bridge wired with up_sent");
@@ -791,7 +801,7 @@ module tb_framepath;
         for (int s = 1; s <= stalls; s++)
             stall_and_drain(s, s < stalls);
 
-        if (reset_attempts > 0) bridge_reset_attempts();
+        if (hold_attempt || reset_attempts > 0) bridge_reset_attempts();
 
         #(tail_ms * 1.0e6);
 
