@@ -1,10 +1,10 @@
 # Two 100 ms host stalls on the frame path: every frame delivered, one group held off, drain load 70.005%
 
-Commit `d104532` (RTL of `ce48224`), `make -C tests/framepath stall`, case
+Commit `a71ae2f` (RTL of `ce48224`), `make -C tests/framepath stall`, case
 `tests/cases/framepath/stall_100ms.txt`: 5 ms of imaging at 2 kHz with two wavelengths, a 100 ms
 stall of `usb_txe_n`, 85 ms of drain, a second 100 ms stall, the drain back to the steady
-occupancy of one slot, and 5 ms more. The same case had run once before at `97844d0` with the same
-figures to the last digit.
+occupancy of one slot, and 5 ms more. The case had run at `97844d0` and `d104532` before, with the
+same figures to the last digit.
 
 ## Cause and fix
 
@@ -15,13 +15,13 @@ from the framer to the bridge pins (`framer`, `frame_buffer`, `usb_bridge`, `las
 `tests/tb`, with the clocks at exactly 90, 133.33 and 100 MHz. A row source replaces the engine,
 window and envelope, and `make -C tests/framepath cadence` shows that it gives the same rows and
 framer words as those units in every cycle of two frames (first row 1,439 cycles after the start,
-one line every 264 cycles). The path runs at 602 us a second.
+one line every 264 cycles). The path runs at 732 us a second.
 
 | | Top-level `stall_100ms` | Frame-path `stall_100ms` |
 |---|---|---|
 | Simulated | one 100 ms stall, 300 ms limit | two 100 ms stalls, 445.7 ms |
-| Speed | 6 to 8 us/s | 602 us/s |
-| Wall time | about nine hours (estimate, never run) | 745 s, 12 min 26 s |
+| Speed | 6 to 8 us/s | 732 us/s |
+| Wall time | about nine hours (estimate, never run) | 610 s, 10 min 10 s |
 | Frames checked | - | 888, 14,556,096 words |
 
 ## Result
@@ -42,7 +42,7 @@ CHECK sdram_model PASS 0 timing or protocol errors
 |---|---|---|
 | Frames delivered whole, in order, header and payload compared | 888 of 888 | every frame |
 | Peak ring occupancy after stall 1, stall 2 | 201, 255 slots | 200 frames, 256 slots |
-| Slots in use 85 ms after stall 1 | 56 | 56 (DR-8) |
+| Slots in use 85 ms after stall 1 | 56 | 56, the 256 slots less 200 (DR-8) |
 | Net drain rate, first drain | 1.694 frames/ms (144 in 85 ms) | 1.694 |
 | Drain of 200 frames, projected from that rate | 117.5 ms | 118 ms (DR-8) |
 | Drain after stall 2, 255 slots to 1 | 149.1 ms | - |
@@ -81,4 +81,6 @@ starts each frame 2,400 core cycles after its fire *(assumed, between the 2,304-
 its 2,700-cycle deadline)*. No clock drifts, no random host stalls and no resets occur, no register
 traffic crosses the bridge (the watchdog kicks go to the sequencer directly), and only this one
 phase of the stalls against the frame period was run. The wall times were taken on the shared
-15-core machine with other work running.
+15-core machine with other work running, and the three runs took 610 to 753 s. A two-thread build
+ran the short stall case at 170 us a second against 601 single-threaded, so the build uses one
+thread.
