@@ -160,7 +160,9 @@ def main():
         else:
             passed += 1
             say(f"{outcome['name']}: passed")
-    say(f"framepath: {passed} passed, {failed} failed, {missed} listed misses")
+    if missed:
+        say(f"framepath: {missed} of the failed cases are listed misses")
+    say(f"framepath: {passed} passed, {failed + missed} failed")
     return 0 if failed == 0 else 1
 
 
