@@ -354,7 +354,8 @@ Verilator build (4 jobs)   -           104 to 140 s  -
 =========================  ==========  ============  ===================================
 
 A 100 ms stall with its 118 ms drain would need about nine hours, and
-``stall_100ms`` has not been run.
+the top-level ``stall_100ms`` has not been run. The frame-path testbench
+below runs the same stall in about 10 minutes.
 
 Results
 -------
@@ -392,6 +393,38 @@ both fixed in ``e5f8ecb``: the checker did not accept a frame sent again
 whole after a bridge reset had cut its packet, and a write to ``COND[c]``
 was answered with the entry's old value.
 
+Frame-path testbench
+--------------------
+
+The frame-path testbench (``tests/framepath``) runs the RTL from the framer to
+the bridge pins alone: ``framer``, ``frame_buffer``, ``usb_bridge``, the
+sequencer, the reset controller and both PLLs as ``gmunden_top`` sets them,
+against the SDRAM and bridge models above. The clocks run at exactly 90, 133.33
+and 100 MHz. A row source stands in for the engine, window and envelope. Each
+frame starts 2,400 core cycles after its fire *(assumed)*, and its rows leave
+as the engine makes them, 256 a line, one line every 264 cycles, the first
+1,439 cycles after the start. ``make -C tests/framepath cadence`` compares the
+source with the real engine, window and envelope and requires the same rows and
+framer words in every cycle. Payload word ``i`` of frame ``n`` is
+``n * 0x9E3779B1 ^ i * 0x85EBCA77 ^ 0x5A5A0F0F``, and the header fields are
+patterns of ``n``, so the host model compares every word.
+
+==================  ====  ===========================================================
+Case                CI    Content
+==================  ====  ===========================================================
+``stall_short``     yes   two 4 ms stalls 3 ms apart, drain, SDRAM load
+``bridge_reset``    yes   bridge resets around a frame's last word, one held by a host
+                          stall, 15 swept over 15 core cycles
+``planted_drop``    yes   the host loses a packet, which the checker must reject
+``planted_swap``    yes   the host swaps two packets, which the checker must reject
+``stall_100ms``     no    two 100 ms stalls, the second 85 ms after the first ends
+==================  ====  ===========================================================
+
+You run the CI cases with ``make -C tests/framepath ci`` (133 s from a clean
+build) and the 100 ms case with ``make -C tests/framepath stall`` (610 s).
+Known misses are listed with their reasons in ``tests/framepath/misses.txt``,
+and the 100 ms run is recorded in ``runs/2026-12-21-stall-100ms.md``.
+
 Not covered
 -----------
 
@@ -405,5 +438,6 @@ These are not checked by the testbench:
   two-state resolution hides a second driver,
 * metastability in the synchronizers,
 * the oscillator monitor, since the core clock never stops,
-* the SDRAM load and the drain time of DR-8, which need ``stall_100ms``,
+* the SDRAM load and the drain time of DR-8 on the full design (the
+  frame-path testbench measures them without the imaging units),
 * a frame ring full enough to hold off firing.

@@ -85,6 +85,8 @@ module sdram_model (
     longint      refreshes = 0;
     int          init_refreshes = 0;
     int          refreshes_since_precharge_all = 0;
+    real         refresh_gap_from = -1.0;
+    string       refresh_gap_text;
     bit          precharged_all = 1'b0;
     bit          mode_set = 1'b0;
     int          burst_length = 1;
@@ -177,6 +179,10 @@ module sdram_model (
                 fail($sformatf("command %b before the mode register is set", command));
             if (now - t_start < T_POWER_UP && command != 3'b111)
                 fail($sformatf("command %b %0.1f us after the clock started, before the power-up wait", command, (now - t_start) / 1000.0));
+            if (refresh_gap_from >= 0.0 && command != 3'b010 && command != 3'b001 && command != 3'b000) begin
+                fail(refresh_gap_text);
+                refresh_gap_from = -1.0;
+            end
             case (command)
                 3'b011: begin // activate
                     if (open[bank]) fail($sformatf("activate on open bank %0d", bank));
@@ -266,6 +272,10 @@ module sdram_model (
                     if (mode_set && refreshes_since_precharge_all < 2)
                         fail($sformatf("mode register set again after %0d refreshes, 2 needed",
                                        refreshes_since_precharge_all));
+                    if (refresh_gap_from >= 0.0 && events_fd != 0)
+                        $fdisplay(events_fd, "E %0d sdram_init again after a refresh gap from %0d",
+                                  longint'(now * 1000.0), longint'(refresh_gap_from * 1000.0));
+                    refresh_gap_from = -1.0;
                     t_first_refresh = t_refresh;
                     refreshes = 0;
                     mode_set = 1'b1;
@@ -282,11 +292,16 @@ module sdram_model (
             if (burst_left <= 0) end_burst(now + 0.001);
         end
 
-        // Check the refresh rate, eight refreshes may be postponed (assumed)
-        if (mode_set && t_first_refresh >= 0.0) begin
+        // Check the refresh rate, eight refreshes may be postponed (assumed).
+        // A shortfall fails at the next command unless that command starts a
+        // new initialization, which is the controller's answer to an SDRAM
+        // domain reset; every stored frame is dropped at that reset.
+        if (mode_set && t_first_refresh >= 0.0 && refresh_gap_from < 0.0) begin
             if (real'(refreshes) < (now - t_first_refresh) / T_REFI - 8.0) begin
-                fail($sformatf("%0d refreshes in %0.1f us, at least %0d due", refreshes,
-                               (now - t_first_refresh) / 1000.0, int'((now - t_first_refresh) / T_REFI) - 8));
+                refresh_gap_text = $sformatf("%0d refreshes in %0.1f us, at least %0d due", refreshes,
+                                             (now - t_first_refresh) / 1000.0,
+                                             int'((now - t_first_refresh) / T_REFI) - 8);
+                refresh_gap_from = now;
                 t_first_refresh = now;
                 refreshes = 0;
             end
@@ -307,6 +322,7 @@ module sdram_model (
     end
 
     task automatic report();
+        if (refresh_gap_from >= 0.0) fail({refresh_gap_text, ", no initialization followed"});
         if (events_fd != 0)
             $fdisplay(events_fd, "M %0d sdram commands %0d written %0d read %0d refreshes %0d longest_gap_ns %0d errors %0d",
                       longint'($realtime * 1000.0), commands, words_written, words_read, refreshes,
