@@ -267,10 +267,15 @@ def decimate(envelope):
     return (previous + 2 * envelope[:, 0::2] + envelope[:, 1::2] + 2) >> 2
 
 
-def output_pixels(decimated, out_shift):
+def unsaturated_pixels(decimated, out_shift):
+    """Return e shifted and rounded, before saturation."""
     decimated = np.asarray(decimated, dtype=np.int64)
     rounding = (1 << (out_shift - 1)) if out_shift > 0 else 0
-    return np.minimum(65535, (decimated + rounding) >> out_shift)
+    return (decimated + rounding) >> out_shift
+
+
+def output_pixels(decimated, out_shift):
+    return np.minimum(65535, unsaturated_pixels(decimated, out_shift))
 
 
 # Payloads

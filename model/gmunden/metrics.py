@@ -86,6 +86,24 @@ def disk_regions(shape, pitch_mm, centre_lateral_mm, centre_depth_mm, radius_mm)
     return inside, background
 
 
+def clear_of(shape, pitch_mm, positions, clearance_mm):
+    """Return the pixels at least clearance_mm from every (lateral, depth) position in mm."""
+    lateral = line_lateral_mm(np.arange(shape[0]), pitch_mm)[:, None]
+    depth = row_depth_mm(np.arange(shape[1]))[None, :]
+    region = np.ones(shape, dtype=bool)
+    for position_lateral, position_depth in positions:
+        region &= np.hypot(lateral - position_lateral, depth - position_depth) >= clearance_mm
+    return region
+
+
+def spread(image, region):
+    """Return the mean and standard deviation of an image over a pixel region."""
+    values = np.asarray(image, dtype=np.float64)[region]
+    if values.size < 2:
+        raise ValueError("a background region holds fewer than two pixels")
+    return float(values.mean()), float(values.std())
+
+
 def contrast(image, inside, background):
     """Return CR and CNR of an image between two pixel regions.
 

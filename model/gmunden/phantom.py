@@ -50,14 +50,17 @@ def sources(definition, pitch_mm, rng):
         depth.append(float(point["depth_mm"]))
         strength.append(float(point.get("strength", 1.0)))
 
-    # Fill disks with sources at random positions, equal strength by area
+    # Fill disks and rings with sources at random positions, equal strength by area
     for disk in definition.get("disks", []):
         centre_x = _lateral(disk, pitch_mm)
         centre_z = float(disk["depth_mm"])
         radius = float(disk["radius_mm"])
-        count = int(round(disk.get("density_per_mm2", 100.0) * math.pi * radius ** 2))
+        hole = float(disk.get("inner_radius_mm", 0.0))
+        if not 0 <= hole < radius:
+            raise ValueError("inner radius %g mm is outside 0 to %g mm" % (hole, radius))
+        count = int(round(disk.get("density_per_mm2", 100.0) * math.pi * (radius ** 2 - hole ** 2)))
         angle = rng.uniform(0, 2 * math.pi, count)
-        distance = radius * np.sqrt(rng.uniform(0, 1, count))
+        distance = radius * np.sqrt(rng.uniform((hole / radius) ** 2, 1, count))
         lateral.extend(centre_x + distance * np.cos(angle))
         depth.extend(centre_z + distance * np.sin(angle))
         strength.extend([float(disk.get("strength", 1.0))] * count)
@@ -127,8 +130,9 @@ def generate(definition, pitch_mm):
     return codes, sidecar
 
 
-def write_phantom(folder, definition, pitch_mm):
-    codes, sidecar = generate(definition, pitch_mm)
+def write_phantom(folder, definition, pitch_mm, generated=None):
+    """Write a phantom folder, from the generate() result when one is given."""
+    codes, sidecar = generated if generated is not None else generate(definition, pitch_mm)
     os.makedirs(folder, exist_ok=True)
     codes.astype("<i2").tofile(os.path.join(folder, SAMPLES_FILE))
     with open(os.path.join(folder, SIDECAR_FILE), "w") as handle:

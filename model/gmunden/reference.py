@@ -4,7 +4,7 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from .bitexact import DEPTHS, ELEMENTS, LINES, SAMPLE_MM, SAMPLES
+from .bitexact import DEPTHS, ELEMENTS, HILBERT_TAPS, LINES, SAMPLE_MM, SAMPLES
 
 
 def exact_flight(pitch_samples):
@@ -56,6 +56,24 @@ def analytic_envelope(pixel, length=2048):
     return np.abs(analytic[:, :pixel.shape[1]])
 
 
+def hilbert_fir_envelope(pixel):
+    """Return |y + j q| with the model's 15-tap Hilbert FIR in double precision.
+
+    Only the background diagnosis uses it, to tell the envelope method apart
+    from the model's rounding.
+    """
+    pixel = np.asarray(pixel, dtype=np.float64)
+    depth = pixel.shape[1]
+    padded = np.zeros((pixel.shape[0], depth + 14))
+    padded[:, 7:7 + depth] = pixel
+    quad = np.zeros_like(pixel)
+    for tap, weight in HILBERT_TAPS.items():
+        earlier = padded[:, 7 - tap:7 - tap + depth]
+        later = padded[:, 7 + tap:7 + tap + depth]
+        quad += weight / 65536 * (earlier - later)
+    return np.hypot(pixel, quad)
+
+
 def decimate(envelope):
     previous = np.zeros_like(envelope[:, 0::2])
     previous[:, 1:] = envelope[:, 1:-1:2]
@@ -98,7 +116,7 @@ def run_reference(adc, settings, phase, pitch_mm=None):
     incoherent_sum = window_sum(count * square, window)
     factor = np.divide(coherent_sum, incoherent_sum, out=np.zeros_like(coherent_sum),
                        where=incoherent_sum > 0)
-    # Halve as the fixed-point chain does, so both images share one scale
+    # Work in the pixel unit of the fixed-point chain, S/2 at shift 0
     pixel = factor * total / 2
 
     # Detect, decimate and scale

@@ -23,6 +23,15 @@ def disk_pair(request):
     return pitch_mm, stages.pixels, truth.pixels
 
 
+@pytest.fixture(scope="module", params=bars.PITCHES_MM)
+def low_contrast_pair(request):
+    pitch_mm = request.param
+    print("low-contrast phantom at pitch %.3f mm" % pitch_mm)
+    codes, _ = bars.generated("low_contrast", pitch_mm)
+    stages, truth, _ = bars.image_pair(codes, pitch_mm, bars.DISK_PHASE)
+    return pitch_mm, stages.pixels, truth.pixels
+
+
 def show(results):
     for result in results:
         print("%-28s %.3f mm  model %.4f  reference %.4f  difference %.3f %s"
@@ -67,3 +76,27 @@ def test_contrast_of_altered_images(disk_pair):
     results = bars.compare_disk(stretched, truth, pitch_mm, disk)
     show(results)
     assert not results[1].passed
+
+
+def test_low_contrast(low_contrast_pair):
+    pitch_mm, model, truth = low_contrast_pair
+    disk = bars.definition("low_contrast")["disks"][0]
+    results = bars.compare_disk(model, truth, pitch_mm, disk, "low-contrast disk")
+    show(results)
+    assert all(result.passed for result in results)
+
+
+def test_backgrounds():
+    print("background regions of the point and disk phantoms")
+    backgrounds = []
+    bars.disk_results(0.300, "low_contrast", "low-contrast disk", backgrounds)
+    bars.point_results(0.300, backgrounds)
+    for item in backgrounds:
+        print("%-14s %.3f mm  model %.2f (%.2f)  reference %.2f (%.2f)  FIR %.2f (%.2f)  %d pixels"
+              % (item.phantom, item.pitch_mm, item.model_mean, item.model_std,
+                 item.reference_mean, item.reference_std, item.fir_mean, item.fir_std,
+                 item.pixels))
+    low, points = backgrounds
+    assert 1000 < low.pixels < 5000 and points.pixels > 10000
+    assert abs(low.model_mean - low.reference_mean) < 0.1 * low.reference_mean
+    assert abs(points.model_mean - points.fir_mean) < 0.1 * points.fir_mean

@@ -45,3 +45,17 @@ def test_disk_regions():
     assert inside.sum() > 300 and background.sum() > inside.sum()
     assert not (inside & background).any()
     assert inside[64, int(round(20.0 / 0.077 / 2))]
+
+
+def test_clearance_and_spread():
+    print("pixels clear of two points, mean and deviation of a region")
+    region = metrics.clear_of((128, 256), 0.3, [(9.6, 20.0), (3.0, 10.0)], 2.0)
+    row = int(round(20.0 / 0.077 / 2))
+    assert not region[64, row] and not region[20, int(round(10.0 / 0.077 / 2))]
+    assert region[64, row + 14] and not region[64, row + 12]
+    image = np.zeros((128, 256))
+    image[region] = np.where(np.arange(region.sum()) % 2, 5.0, 1.0)
+    mean, spread = metrics.spread(image, region)
+    assert mean == pytest.approx(3.0) and spread == pytest.approx(2.0)
+    with pytest.raises(ValueError):
+        metrics.spread(image, np.zeros_like(region))

@@ -93,3 +93,16 @@ def test_capture_timing(phase):
     adc = phantom.capture(codes, phase)
     for j in (0, 1, 511):
         assert adc[0, j] == (6 * (j + 4) - phase) % 30000
+
+
+def test_ring_sources():
+    print("a ring holds its sources between its radii, at the density asked")
+    ring = {"disks": [{"line": 64, "depth_mm": 20.0, "radius_mm": 6.0, "inner_radius_mm": 2.5,
+                       "density_per_mm2": 100, "strength": 1.0}]}
+    lateral, depth, strength = phantom.sources(ring, 0.3, np.random.default_rng(1))
+    distance = np.hypot(lateral - 64 * 0.15, depth - 20.0)
+    assert distance.min() >= 2.5 and distance.max() <= 6.0
+    assert lateral.size == round(100 * np.pi * (36 - 6.25))
+    with pytest.raises(ValueError):
+        phantom.sources({"disks": [dict(ring["disks"][0], inner_radius_mm=6.0)]}, 0.3,
+                        np.random.default_rng(1))

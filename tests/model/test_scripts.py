@@ -1,5 +1,6 @@
 """Command-line scripts"""
 
+import json
 import os
 import subprocess
 import sys
@@ -49,5 +50,12 @@ def test_report(tmp_path):
     print("report.py runs every bar and exits 0 with no miss")
     result = run("model/report.py", "--out", str(tmp_path))
     assert result.returncode == 0, result.stderr
-    assert "34 checks, 34 pass, 0 miss" in result.stdout
-    assert os.path.exists(os.path.join(tmp_path, "report.json"))
+    assert "38 checks, 38 pass, 0 miss" in result.stdout
+    with open(os.path.join(tmp_path, "report.json")) as handle:
+        report = json.load(handle)
+    assert len(report["checks"]) == 38
+    phantoms = [(item["phantom"], item["pitch_mm"]) for item in report["backgrounds"]]
+    assert sorted(phantoms) == sorted([(name, pitch) for pitch in (0.3, 0.19)
+                                       for name in ("points", "disk", "low_contrast")]
+                                      + [("bottom", 0.3)])
+    assert os.path.exists(os.path.join(tmp_path, "phantoms", "low_contrast_0190", "samples.bin"))
