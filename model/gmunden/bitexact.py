@@ -233,8 +233,8 @@ def coherence_factor(coherent_sum, incoherent_sum):
 
 
 def weighted(factor, total):
-    """Return y = CF * S rounded back to sample scale."""
-    return (np.asarray(factor, dtype=np.int64) * np.asarray(total, dtype=np.int64) + 32768) >> 16
+    """Return y = CF * S rounded to the LSB of S."""
+    return (np.asarray(factor, dtype=np.int64) * np.asarray(total, dtype=np.int64) + 16384) >> 15
 
 
 # Envelope and output
@@ -254,24 +254,26 @@ def quadrature(pixel):
 
 
 def magnitude(pixel, quad):
+    """Return m, the magnitude rounded to nearest."""
     pixel = np.asarray(pixel, dtype=np.int64)
     quad = np.asarray(quad, dtype=np.int64)
-    return isqrt(pixel * pixel + quad * quad)
+    radicand = pixel * pixel + quad * quad
+    root = isqrt(radicand)
+    return root + (radicand > root * root + root)
 
 
 def decimate(envelope):
-    """Return e[lines, 256], the [1 2 1] sample at every even depth."""
+    """Return e[lines, 256], the unscaled [1 2 1] sum at every even depth."""
     envelope = np.asarray(envelope, dtype=np.int64)
     previous = np.zeros_like(envelope[:, 0::2])
     previous[:, 1:] = envelope[:, 1:-1:2]
-    return (previous + 2 * envelope[:, 0::2] + envelope[:, 1::2] + 2) >> 2
+    return previous + 2 * envelope[:, 0::2] + envelope[:, 1::2]
 
 
 def unsaturated_pixels(decimated, out_shift):
-    """Return e shifted and rounded, before saturation."""
+    """Return e scaled to the pixel unit (S/2 at shift 0) and rounded, before saturation."""
     decimated = np.asarray(decimated, dtype=np.int64)
-    rounding = (1 << (out_shift - 1)) if out_shift > 0 else 0
-    return (decimated + rounding) >> out_shift
+    return (decimated + (1 << (out_shift + 2))) >> (out_shift + 3)
 
 
 def output_pixels(decimated, out_shift):

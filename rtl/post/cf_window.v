@@ -20,8 +20,8 @@ module cf_window (
     output reg                y_first,
     output reg                y_last,
     output reg  [6:0]         y_line,
-    output reg  signed [16:0] y0,
-    output reg  signed [16:0] y1
+    output reg  signed [17:0] y0,
+    output reg  signed [17:0] y1
 );
     localparam LATENCY = 27;
     localparam S_DELAY = 24;
@@ -260,7 +260,7 @@ module cf_window (
 
     // weight the sums
     /* verilator lint_off UNUSEDSIGNAL */
-    // the result fits 17 bits, and the low bits only feed the rounding bit
+    // y fits 18 bits, and the low bits only feed the rounding bit
     reg signed [34:0] weighted_even, weighted_odd;
     /* verilator lint_on UNUSEDSIGNAL */
     always @(posedge clk) begin
@@ -274,7 +274,7 @@ module cf_window (
         y_first <= first_pipe[LATENCY-2];
         y_last  <= s_centre[0];
         y_line  <= s_centre[7:1];
-        y0      <= weighted_even[32:16] + {16'd0, weighted_even[15]};
-        y1      <= weighted_odd[32:16] + {16'd0, weighted_odd[15]};
+        y0      <= weighted_even[32:15] + {17'd0, weighted_even[14]};
+        y1      <= weighted_odd[32:15] + {17'd0, weighted_odd[14]};
     end
 endmodule

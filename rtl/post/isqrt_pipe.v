@@ -4,7 +4,8 @@ module isqrt_pipe #(
 ) (
     input  wire                   clk,
     input  wire [2*ROOT_BITS-1:0] radicand,
-    output wire [ROOT_BITS-1:0]   root
+    output wire [ROOT_BITS-1:0]   root,
+    output wire [ROOT_BITS:0]     remainder
 );
     localparam RADICAND_BITS = 2 * ROOT_BITS;
 
@@ -44,5 +45,11 @@ module isqrt_pipe #(
         end
     endgenerate
 
-    assign root = value[ROOT_BITS];
+    /* verilator lint_off UNUSEDSIGNAL */
+    // the remainder is at most 2 * root, so the top bit of left is zero
+    wire [ROOT_BITS+1:0] left_last = left[ROOT_BITS];
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign root      = value[ROOT_BITS];
+    assign remainder = left_last[ROOT_BITS:0];
 endmodule

@@ -384,7 +384,7 @@ module gmunden_top (
 
     wire               y_valid, y_first, y_last;
     wire [6:0]         y_line;
-    wire signed [16:0] y0, y1;
+    wire signed [17:0] y0, y1;
 
     cf_window coherence (
         .clk(clk_core), .rst(rst_core_coherence), .window(frm_window),

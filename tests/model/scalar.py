@@ -89,7 +89,11 @@ def envelope(pixel):
     for z in range(len(pixel)):
         q = sum(weight * (at(z - k) - at(z + k)) for k, weight in HILBERT)
         qs = (q + 32768) >> 16
-        result.append(math.isqrt(pixel[z] ** 2 + qs ** 2))
+        radicand = pixel[z] ** 2 + qs ** 2
+        root = math.isqrt(radicand)
+        if radicand > root * root + root:
+            root += 1
+        result.append(root)
     return result
 
 
@@ -97,9 +101,8 @@ def rows(magnitude, out_shift):
     result = []
     for r in range(256):
         before = magnitude[2 * r - 1] if r > 0 else 0
-        e = (before + 2 * magnitude[2 * r] + magnitude[2 * r + 1] + 2) >> 2
-        rounding = 2 ** (out_shift - 1) if out_shift > 0 else 0
-        result.append(min(65535, (e + rounding) >> out_shift))
+        e = before + 2 * magnitude[2 * r] + magnitude[2 * r + 1]
+        result.append(min(65535, (e + 2 ** (out_shift + 2)) >> (out_shift + 3)))
     return result
 
 
@@ -111,7 +114,7 @@ def line_pixels(adc, settings, phase, line):
     offset = settings.delay_offset + PHASE_EIGHTHS[phase]
     total, square, count = sums(traces, mask, settings.pitch, offset, line)
     factors = coherence(total, square, count, settings.window | 1)
-    pixel = [(cf * s + 32768) >> 16 for cf, s in zip(factors, total)]
+    pixel = [(cf * s + 16384) >> 15 for cf, s in zip(factors, total)]
     return rows(envelope(pixel), settings.out_shift)
 
 

@@ -1,8 +1,9 @@
 """Image quality bars"""
 
+import numpy as np
 import pytest
 
-from gmunden import bars, phantom
+from gmunden import bars, bitexact, phantom
 
 
 @pytest.fixture(scope="module", params=bars.PITCHES_MM)
@@ -84,6 +85,21 @@ def test_low_contrast(low_contrast_pair):
     results = bars.compare_disk(model, truth, pitch_mm, disk, "low-contrast disk")
     show(results)
     assert all(result.passed for result in results)
+
+
+def truncated_pixels(decimated, out_shift):
+    return np.minimum(65535, np.asarray(decimated, dtype=np.int64) >> (out_shift + 3))
+
+
+@pytest.mark.parametrize("pitch_mm", bars.PITCHES_MM)
+def test_contrast_with_truncated_output(monkeypatch, pitch_mm):
+    print("output stage that truncates: the low-contrast CR bar must miss, the disk CR bar passes")
+    monkeypatch.setattr(bitexact, "output_pixels", truncated_pixels)
+    low = bars.disk_results(pitch_mm, "low_contrast", "low-contrast disk")
+    bright = bars.disk_results(pitch_mm)
+    show(low + bright)
+    assert not low[0].passed
+    assert bright[0].passed
 
 
 def test_backgrounds():

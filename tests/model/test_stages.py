@@ -127,7 +127,7 @@ def test_stage_values(rng):
         factors = scalar.coherence([int(x) for x in total[row]], [int(x) for x in square[row]],
                                    [int(x) for x in count[row]], 15)
         assert list(factor[row]) == factors
-        expected_pixel = [(cf * int(s) + 32768) >> 16 for cf, s in zip(factors, total[row])]
+        expected_pixel = [(cf * int(s) + 16384) >> 15 for cf, s in zip(factors, total[row])]
         assert list(pixel[row]) == expected_pixel
         magnitude = scalar.envelope(expected_pixel)
         assert list(envelope[row]) == magnitude
@@ -146,11 +146,19 @@ def test_cf_limits():
         assert bitexact.RECIP[index] == scalar.recip(index)
 
 
+def test_magnitude_rounding():
+    print("magnitude rounded to nearest, both sides of each half")
+    pixel = np.array([1, 1, 2, 1, 0, 131072, -131072])
+    quad = np.array([1, 2, 3, 3, 0, 215714, -215714])
+    assert list(bitexact.magnitude(pixel, quad)) == [1, 2, 4, 3, 0, 252413, 252413]
+
+
 def test_output_saturation():
-    print("output shift rounding and saturation")
-    decimated = np.array([[0, 1, 65535, 65536, 131071, 7]])
-    assert list(bitexact.output_pixels(decimated, 0)[0]) == [0, 1, 65535, 65535, 65535, 7]
-    assert list(bitexact.output_pixels(decimated, 1)[0]) == [0, 1, 32768, 32768, 65535, 4]
+    print("output scaling by 8 << shift, rounding and saturation")
+    decimated = np.array([[0, 3, 4, 524283, 524284, 1009672, 60]])
+    assert list(bitexact.output_pixels(decimated, 0)[0]) == [0, 0, 1, 65535, 65535, 65535, 8]
+    assert list(bitexact.output_pixels(decimated, 1)[0]) == [0, 0, 0, 32768, 32768, 63105, 4]
+    assert bitexact.unsaturated_pixels(524284, 0) == 65536
 
 
 def test_raw_payload(rng):

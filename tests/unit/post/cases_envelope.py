@@ -9,7 +9,7 @@ PAIRS = 256
 
 
 def random_line(rng):
-    return rng.integers(-65536, 65536, golden.DEPTH)
+    return rng.integers(-131072, 131072, golden.DEPTH)
 
 
 def echo_line(rng, amplitude):
@@ -22,13 +22,23 @@ def echo_line(rng, amplitude):
         y += amplitude * rng.uniform(0.1, 1.0) * np.exp(-((z - centre) / width) ** 2) * np.cos(
             2 * np.pi * 0.2 * (z - centre) + rng.uniform(0, 2 * np.pi))
     y += rng.normal(0, amplitude * 0.01 + 1, golden.DEPTH)
-    return np.clip(np.rint(y), -65536, 65535).astype(np.int64)
+    return np.clip(np.rint(y), -131072, 131071).astype(np.int64)
+
+
+def quiet_line(rng, amplitude):
+    """Echoes a few LSB high in noise of one LSB, where the roundings decide the pixel."""
+    z = np.arange(golden.DEPTH)
+    y = rng.normal(0, 1.0, golden.DEPTH)
+    for _ in range(4):
+        centre = rng.uniform(0, golden.DEPTH)
+        y += amplitude * np.exp(-((z - centre) / 8) ** 2) * np.cos(2 * np.pi * 0.2 * (z - centre))
+    return np.rint(y).astype(np.int64)
 
 
 def extreme_line(rng):
     """Full-scale alternating values, which give the largest quadrature sums."""
     z = np.arange(golden.DEPTH)
-    y = np.where((z // 2) % 2 == 0, 65535, -65536)
+    y = np.where((z // 2) % 2 == 0, 131071, -131072)
     y[rng.random(golden.DEPTH) < 0.05] = 0
     return y
 
@@ -54,7 +64,7 @@ class Stream:
         for k in range(pairs):
             first, last = int(k == 0), int(k == PAIRS - 1)
             self.rows.append((0, shift, 1, first, last, number,
-                              int(y[2 * k]) & 0x1FFFF, int(y[2 * k + 1]) & 0x1FFFF))
+                              int(y[2 * k]) & 0x3FFFF, int(y[2 * k + 1]) & 0x3FFFF))
             self.expected.append((start + k + LATENCY, first, last, number, p[k]))
         if reset_after is not None:
             reset_row = start + pairs + reset_after
@@ -76,22 +86,26 @@ def build(name, rng):
             stream.idle(8 if number % 2 else int(rng.integers(9, 30)), 4)
     elif name == "env_echoes":
         for number, shift in enumerate((0, 1, 2, 3, 5, 8, 12, 15)):
-            stream.line(number, echo_line(rng, 60000 / (1 + number)), shift)
+            stream.line(number, echo_line(rng, 120000 / (1 + number)), shift)
+            stream.idle(40, shift)
+    elif name == "env_quiet":
+        for number, shift in enumerate((0, 0, 1, 0, 2, 0)):
+            stream.line(number, quiet_line(rng, 2 + 6 * number), shift)
             stream.idle(40, shift)
     elif name == "env_saturation":
         for number, (shift, y) in enumerate(((0, extreme_line(rng)), (0, random_line(rng)),
-                                             (1, extreme_line(rng)), (15, echo_line(rng, 60000)),
+                                             (1, extreme_line(rng)), (15, echo_line(rng, 120000)),
                                              (15, extreme_line(rng)), (0, np.zeros(golden.DEPTH)))):
             stream.line(number, y, shift)
             stream.idle(40, shift)
     elif name == "env_reset":
-        stream.line(0, echo_line(rng, 30000), 2)
+        stream.line(0, echo_line(rng, 60000), 2)
         stream.idle(8, 2)
-        stream.line(1, echo_line(rng, 30000), 2, cut=100, reset_after=0)
+        stream.line(1, echo_line(rng, 60000), 2, cut=100, reset_after=0)
         stream.idle(2, 2, rst=1)
         stream.line(2, random_line(rng), 2)
         stream.idle(8, 2)
-        stream.line(3, echo_line(rng, 30000), 2)
+        stream.line(3, echo_line(rng, 60000), 2)
     else:
         raise ValueError(name)
     stream.idle(60, stream.rows[-1][1])
@@ -101,4 +115,4 @@ def build(name, rng):
     return stream
 
 
-NAMES = ["env_random", "env_echoes", "env_saturation", "env_reset", "env_bad_golden"]
+NAMES = ["env_random", "env_echoes", "env_quiet", "env_saturation", "env_reset", "env_bad_golden"]

@@ -35,7 +35,7 @@ def coherence_line(s, q, n, window):
             top = an >> 24
             index = (bn >> 29) & 1023
             cf = min(32768, (top * RECIP[index] + 32768) >> 16)
-        y.append((cf * int(s[z]) + 32768) >> 16)
+        y.append((cf * int(s[z]) + 16384) >> 15)
     return y
 
 
@@ -48,16 +48,17 @@ def envelope_line(y, shift):
     for z in range(DEPTH):
         q = sum(c * (at(z - k) - at(z + k)) for k, c in HILBERT.items())
         qs = (q + 32768) >> 16
-        m.append(isqrt(at(z) ** 2 + qs ** 2))
+        radicand = at(z) ** 2 + qs ** 2
+        root = isqrt(radicand)
+        m.append(root + 1 if radicand > root * root + root else root)
 
     def mag(z):
         return m[z] if 0 <= z < DEPTH else 0
 
     p = []
     for r in range(ROWS):
-        e = (mag(2 * r - 1) + 2 * mag(2 * r) + mag(2 * r + 1) + 2) >> 2
-        bias = (1 << (shift - 1)) if shift > 0 else 0
-        p.append(min(65535, (e + bias) >> shift))
+        e = mag(2 * r - 1) + 2 * mag(2 * r) + mag(2 * r + 1)
+        p.append(min(65535, (e + (4 << shift)) >> (shift + 3)))
     return p
 
 

@@ -13,7 +13,7 @@ module tb_cf_window;
     reg  [6:0]        px_n0 = 0, px_n1 = 0;
     wire              y_valid, y_first, y_last;
     wire [6:0]        y_line;
-    wire signed [16:0] y0, y1;
+    wire signed [17:0] y0, y1;
 
     cf_window dut (
         .clk(clk), .rst(rst), .window(window),

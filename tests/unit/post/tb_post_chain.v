@@ -14,7 +14,7 @@ module tb_post_chain;
 
     wire               y_valid, y_first, y_last;
     wire [6:0]         y_line;
-    wire signed [16:0] y0, y1;
+    wire signed [17:0] y0, y1;
     wire               p_valid, p_first, p_last;
     wire [6:0]         p_line;
     wire [15:0]        p_data;
