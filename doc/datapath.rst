@@ -142,34 +142,46 @@ Q1.15 number (32768 is one)::
 
     RECIP[bi] = floor(2**26 / (1024 + bi) + 1/2)     (17 bits, one EBR)
 
-The weighted pixel is::
+The weighted pixel keeps the LSB of ``S``, one bit finer than the output
+pixel's unit of ``S/2``::
 
-    y = (CF * S + 32768) >>> 16               (17-bit signed)
+    y = (CF * S + 16384) >>> 15               (18-bit signed)
+
+Because ``S`` lies in -131072..131008 and ``CF`` is at most one, ``y`` lies
+in the same range.
 
 Envelope
 --------
 
 The envelope follows depth within one line, again with zeros outside depth
 0..511. The quadrature signal comes from a 15-tap Hilbert FIR whose odd taps
-are the ideal ``2/(pi k)`` under a Hamming window, in Q16::
+are the ideal ``2/(pi k)`` under a Hamming window, in Q16. The magnitude is
+rounded to nearest::
 
     H = {1: 40261, 3: 9958, 5: 3037, 7: 686}
     q(z)  = sum over k in (1, 3, 5, 7) of H[k] * (y(z - k) - y(z + k))
-    qs(z) = (q(z) + 32768) >>> 16             (18-bit signed)
-    m(z)  = isqrt(y(z)**2 + qs(z)**2)         (18 bits unsigned)
+    qs(z) = (q(z) + 32768) >>> 16             (19-bit signed, |qs| < 2**18)
+    R(z)  = y(z)**2 + qs(z)**2                (36 bits)
+    m(z)  = isqrt(R(z))
+    if R(z) > m(z)**2 + m(z):  m(z) = m(z) + 1    (18 bits unsigned)
 
 Decimation and output
 ---------------------
 
 Row ``r`` of a line is a [1 2 1] low-pass sample of the magnitude at depth
-``2r``, with ``m(-1) = 0``::
+``2r``, with ``m(-1) = 0``. The sum is kept whole::
 
-    e(r) = (m(2r - 1) + 2*m(2r) + m(2r + 1) + 2) >> 2      (18 bits)
+    e(r) = m(2r - 1) + 2*m(2r) + m(2r + 1)    (20 bits)
 
-The output pixel applies the shift register ``OUT_SHIFT`` (0..15) with
-rounding and saturates::
+The output pixel divides by 8, which removes the filter's gain of four and
+the extra bit of ``y``, applies the shift register ``OUT_SHIFT`` (0..15) with
+one rounding, and saturates::
 
-    p(r) = min(65535, (e(r) + (2**(OUT_SHIFT - 1) if OUT_SHIFT > 0 else 0)) >> OUT_SHIFT)
+    p(r) = min(65535, (e(r) + 2**(OUT_SHIFT + 2)) >> (OUT_SHIFT + 3))
+
+At ``OUT_SHIFT`` 0 one pixel LSB is one unit of ``S/2``. After ``y`` only
+``qs``, the magnitude and this step are rounded, each to nearest, so a
+background a few LSB high keeps its mean.
 
 Payload layout
 --------------

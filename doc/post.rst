@@ -27,7 +27,7 @@ Port           Dir   Width  Function
 ``y_first``    out   1      first pair of a line
 ``y_last``     out   1      last pair of a line
 ``y_line``     out   7      line number
-``y0/y1``      out   17     y of depth ``2k`` and ``2k+1``, signed
+``y0/y1``      out   18     y of depth ``2k`` and ``2k+1``, signed
 =============  ====  =====  ===============================================
 
 Every output appears exactly 27 cycles after its input pair, whatever the
@@ -86,12 +86,14 @@ pair sums                     36
 numerator, table index        16, 10    bits 37:22 and 36:27 after the shift
 ``CF``                        16        0 to 32768
 ``CF * S``                    35        signed
+``y``                         18        bits 32:15 of ``CF * S``, rounded
 ============================  ========  ======================================
 
 The unit relies on two properties that hold for any S, Q and N made from
 element samples. ``S*S <= N*Q`` for every pixel, so ``SA <= SB`` and the
-numerator fits 16 bits. ``S`` is at most 64 * 2047 = 131008, so ``y`` fits 17
-bits (an ``S`` of 131009 or more with ``CF`` at one would wrap).
+numerator fits 16 bits. ``S`` lies between 64 * -2048 and 64 * 2047, so
+``y`` fits 18 bits (an ``S`` of 131072 or more with ``CF`` at one would
+wrap).
 
 Envelope
 --------
@@ -116,15 +118,27 @@ The unit keeps nine pairs of depth history, zero in idle cycles. Because the
 Hilbert taps are odd and antisymmetric, the even pixel of a pair uses only odd
 neighbours and the odd pixel only even ones. The unit subtracts each pair of
 mirrored samples first and then multiplies, which takes four MULT18X18D per
-pixel. The squares of ``y`` and ``qs`` take two more per pixel, and their
-sum is a 36-bit radicand.
+pixel.
+
+A difference of two 18-bit samples needs 19 bits, one more than a
+MULT18X18D takes. Each difference is therefore multiplied without its LSB,
+and the four LSBs of a pixel follow the products and select one of 16
+constants (their taps plus the rounding constant 32768). The constant is
+added when ``q`` is rounded, which gives exactly the datapath's ``qs``. The
+same stage forms ``-q`` beside ``q`` from a second table, and the register
+keeps ``|qs|``, which is below 2**18. The squares of ``y`` (signed) and
+``|qs|`` (unsigned) take two more multipliers per pixel, and their sum is a
+36-bit radicand.
 
 The magnitude is an exact integer square root with one result bit per
 pipeline stage (18 stages). Each stage subtracts ``4 * root + 1`` from the
 remainder and keeps the difference if it is not negative, and every stage is
-only as wide as its remainder bound. The magnitudes of idle cycles are forced
-to zero, which gives ``m(-1) = 0`` for row 0. The [1 2 1] filter, the
-rounding bias and the shift with saturation then take one stage each.
+only as wide as its remainder bound. The pipeline also gives the final
+remainder, and the next stage adds one to the root where the remainder
+exceeds it, which rounds ``m`` to nearest. The magnitudes of idle cycles are
+forced to zero, which gives ``m(-1) = 0`` for row 0. The [1 2 1] sum, kept
+whole at 20 bits, the rounding bias ``4 << out_shift`` and the shift by
+``out_shift + 3`` with saturation then take one stage each.
 
 No EBR is used. The filters run along depth, which is the order of the stream,
 so their histories fit in registers.
@@ -227,26 +241,37 @@ routed out of context with
 static --freq 120``. LUTs are the ``TRELLIS_COMB`` cells, in which a two-bit
 carry cell counts as two.
 
-=============  =====  =====  ===  ======  ==========
-Unit           LUTs   FFs    EBR  MULT18  Fmax (MHz)
-=============  =====  =====  ===  ======  ==========
-``cf_window``  2,499  2,882  2    6       177.1
-``envelope``   1,694  3,078  0    12      177.6
-``framer``     501    441    0    0       252.1
-=============  =====  =====  ===  ======  ==========
+=============  =====  =====  ===  ======  ==========  ==================
+Unit           LUTs   FFs    EBR  MULT18  Fmax (MHz)  Seeds 1, 2 (MHz)
+=============  =====  =====  ===  ======  ==========  ==================
+``cf_window``  2,491  2,886  2    6       177.8       176.7, 178.5
+``envelope``   2,039  3,222  0    12      159.5       159.0, 160.9
+``framer``     501    441    0    0       252.1       not run
+=============  =====  =====  ===  ======  ==========  ==================
+
+The Fmax column comes from ``make -C tests/unit/post synth`` (nextpnr's
+default seed), and the last column from the same runs with ``--seed 1`` and
+``--seed 2``. Before ``y`` kept the LSB of ``S`` and the magnitude was
+rounded, the envelope took 1,694 LUTs and 3,078 FFs and reached 175.6 and
+175.8 MHz on seeds 1 and 2, and the window 2,499 LUTs at 178.4 and 178.2 MHz.
+The framer was not changed, and its default-seed run gave the same figure
+as before.
 
 The plan allows 2,400 LUTs, 2 EBR and 6 MULT18 for the window, and 2,600
-LUTs, 6 EBR and 12 MULT18 for the envelope with the framer. The window is 99
+LUTs, 6 EBR and 12 MULT18 for the envelope with the framer. The window is 91
 LUTs over its figure, which includes the cells of its 58 distributed RAMs
 (``TRELLIS_DPR16X4``). It makes ``N * Q`` in logic to stay at 6
 multipliers, which costs 387 LUTs a lane when that logic is synthesized
-alone. The
-envelope and framer together use 2,195 LUTs and no EBR, and the framer's skid
-FIFO takes 8 distributed RAM write ports. The window's accumulate loop is one
-chain of 19 CCU2C cells from the sum register back to itself, with no LUT
-before it. The worst routed path of ``cf_window`` runs from the input
-register of ``S`` into its squaring multiplier (5.6 ns), whose registers are
-still in the fabric.
+alone. The envelope and framer together use 2,540 LUTs and no EBR, and the
+framer's skid FIFO takes 8 distributed RAM write ports. The envelope grew by
+345 LUTs (synthesis reports 99 more CCU2C cells and 123 more LUT4s) for the
+wider differences, the second rounding adder for ``-q``, the LSB tables and
+the rounding of the root. The window's accumulate loop is one chain of 19
+CCU2C cells from the sum register back to itself, with no LUT before it. The
+worst routed path of ``cf_window`` runs from the input register of ``S`` into
+its squaring multiplier (5.6 ns), and that of ``envelope`` from ``|qs|`` into
+its squaring multiplier (6.3 ns on seed 1), both with the multiplier's
+registers still in the fabric.
 
 Verification
 ------------
@@ -268,8 +293,11 @@ Case                   What it covers
 ``cf_zero_lines``      lines with ``N = 0`` between random lines
 ``cf_reset``           reset in mid-line, next line in the first cycle after it
 ``cf_short_reset``     one-cycle reset in mid-line with W = 15, next line at once
-``env_random``         full-range random ``y``
+``env_random``         full-range random 18-bit ``y``
 ``env_echoes``         echo bursts at a fifth of the sample rate, shifts 0 to 15
+``env_quiet``          echoes 2 to 32 LSB high in noise of one LSB, shifts 0 to 2,
+                       where the rounding of the root and of the output decide
+                       the pixel
 ``env_saturation``     saturation at 65535, shift 15, an all-zero line
 ``env_reset``          reset in mid-line, next line in the first cycle after it
 ``frm_image``          image frame
@@ -285,5 +313,7 @@ Case                   What it covers
 =====================  ========================================================
 
 Every case passed, and each ``bad_golden`` case was reported as a mismatch.
+A copy of the envelope that kept the root unrounded failed ``chain_frame``
+and every ``env`` case but ``env_bad_golden``.
 The testbenches were not run on the synthesized netlists, in Verilator or
 with four-state checks of the outputs after reset.

@@ -74,8 +74,7 @@ module envelope (
         centre_odd  <= odd_at(4);
     end
 
-    // Rounding constant plus the taps of the odd differences, by their LSBs,
-    // and 65535 less that for -q. Both are tables of constants.
+    // tabulate 32768 plus the taps of the LSBs, and 65535 less that for -q
     wire signed [35:0] rounding [0:15];
     wire signed [35:0] rounding_negated [0:15];
     genvar lsbs;
