@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through
 it: rates, buffer depths, clock crossings, resources and pins. A second
-reading of the plan and requirements added DR-9 to DR-12. Each row gives the
+reading of the plan and requirements added DR-9 to DR-12, and a reading of
+the full-size design with its first long runs added DR-13 to DR-16. Each row gives the
 failing case, its severity, the fix and the test or run that covers it.
 "Open" means that the covering test is specified but not yet run. The
 top-level scenarios ``smoke`` and ``faults`` run in CI; the others run with
@@ -129,3 +130,17 @@ top-level scenarios ``smoke`` and ``faults`` run in CI; the others run with
      - ``tests/unit/link`` (fire latch), and every top-level frame (start
        and phase against the fire edge seen at the pin, within a derived
        bound of -8.8 to +5.7 ``sclk_l`` cycles)
+   * - DR-14
+     - The weighted pixel kept one LSB of S/2, so where the coherence
+       factor is about 0.01 the background rounded to zero (disk phantom at
+       0.300 mm: 1.6 LSB against 5.3 in the reference). The disk's CR bar
+       cannot see it, because its CR is near -1.
+     - minor
+     - ``y`` keeps the LSB of S, the envelope magnitude is rounded to
+       nearest and the output is rounded once. The model now matches the
+       reference run through the same 15-tap envelope filter within 0.05 LSB.
+       The rest of the gap comes from the reference's whole-line Hilbert
+       kernel and stays listed.
+     - ``model/report.py`` (low-contrast disk bars and the background table
+       of every phantom), ``tests/model`` (a truncating output stage fails
+       the low-contrast CR bar), ``env_quiet`` in ``tests/unit/post``
