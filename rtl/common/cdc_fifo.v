@@ -154,104 +154,14 @@ module cdc_fifo #(
                 if (r_clear || r_hold_q) out_valid <= 1'b0;
                 else if (fetch)          out_valid <= 1'b1;
                 else if (rd_ready)       out_valid <= 1'b0;
-        end
-
-        if (REGISTERED_READ == 0 && GROUP_WIDTH != 0) begin : grouped
-            // The fetch only decides. Each group loads its bits a cycle later
-            // from its own copies of the read address and the load flag, so
-            // no decision net reaches the whole output register. A fetch waits
-            // until the output register is empty or being read and no load is
-            // in flight, so rd_valid is low for at least one cycle after every
-            // word read. The slot is released to the write side on the edge
-            // that loads it.
-            localparam GROUPS = (WIDTH + GROUP_WIDTH - 1) / GROUP_WIDTH;
-            localparam [DEPTH_LOG2:0] TWO = 2;
-            reg  [DEPTH_LOG2:0] r_gray_plus = 1;
-            reg  [DEPTH_LOG2:0] r_gray_released = 0;
-            reg                 empty = 1'b1;
-            reg                 loading = 1'b0;
-            wire [WIDTH-1:0]    word;
-
-            assign fetch        = !r_hold_q && !empty && !loading && (!out_valid || rd_ready);
-            assign rd_data      = word;
-            assign r_gray_cross = r_gray_released;
-
-            // compare against the older write pointer, as in the block RAM form
-            always @(posedge rd_clk)
-                if (r_clear) begin
-                    r_gray_plus     <= 1;
-                    r_gray_released <= 0;
-                    empty           <= 1'b1;
-                end else if (!r_hold_q) begin
-                    r_gray_released <= r_gray;
-                    empty           <= fetch ? r_gray_plus == w_gray_r2 : r_gray == w_gray_r2;
-                    if (fetch) r_gray_plus <= to_gray(r_bin + TWO);
-                end
-
-            always @(posedge rd_clk)
-                if (r_clear || r_hold_q) begin
-                    loading   <= 1'b0;
-                    out_valid <= 1'b0;
-                end else begin
-                    loading <= fetch;
-                    if (loading)       out_valid <= 1'b1;
-                    else if (rd_ready) out_valid <= 1'b0;
-                end
-
-            // one memory per group, each with its own address copies
-            genvar g;
-            for (g = 0; g < GROUPS; g = g + 1) begin : group
-                localparam LOW  = g * GROUP_WIDTH;
-                localparam BITS = (WIDTH - LOW < GROUP_WIDTH) ? WIDTH - LOW : GROUP_WIDTH;
-
-                reg  [BITS-1:0]       mem [0:DEPTH-1];
-                reg  [BITS-1:0]       part = {BITS{1'b0}};
-                wire [DEPTH_LOG2-1:0] write_address;
-                wire [DEPTH_LOG2-1:0] read_address;
-                wire                  load;
-
-                // follow the write pointer
-                cdc_fifo_copy #(.WIDTH(DEPTH_LOG2)) write_copy (
-                    .clk(wr_clk), .clear(w_clear), .enable(write),
-                    .d(w_bin_plus[DEPTH_LOG2-1:0]), .q(write_address)
-                );
-
-                // take the slot that the last cycle's fetch chose
-                cdc_fifo_copy #(.WIDTH(DEPTH_LOG2 + 1)) read_copy (
-                    .clk(rd_clk), .clear(1'b0), .enable(1'b1),
-                    .d({fetch, r_bin[DEPTH_LOG2-1:0]}), .q({load, read_address})
-                );
-
-                always @(posedge wr_clk)
-                    if (write) mem[write_address] <= wr_data[LOW +: BITS];
-
-                always @(posedge rd_clk)
-                    if (load) part <= mem[read_address];
-
-                assign word[LOW +: BITS] = part;
-            end
-        end
-
-        if (REGISTERED_READ != 0) begin : registered
-            // The word passes the block RAM's latch and then its output
-            // register, each with a valid flag of its own, so the fetch never
-            // waits for the compare of the pointers or for the RAM's slow
-            // latch output.
-            reg  [DEPTH_LOG2:0] r_bin_plus = 1;
-            reg  [DEPTH_LOG2:0] r_gray_plus = 1;
-            reg                 empty = 1'b1;
-            reg                 latch_valid = 1'b0;
-            reg                 blocked = 1'b0;
-            wire                unload = !out_valid || rd_ready;
-            wire                latch_next = fetch || (latch_valid && !unload);
-            wire                out_next = unload ? latch_valid : out_valid;
-
-            assign fetch        = !r_hold_q && !empty && (!blocked || rd_ready);
-            assign r_gray_cross = r_gray;
-
+        end else begin : early
             // Compare the next read pointer with the write pointer a cycle
             // older than the one it will meet, because the synchronizer's
             // first flop must not feed logic. The flag can only be late.
+            reg [DEPTH_LOG2:0] r_bin_plus = 1;
+            reg [DEPTH_LOG2:0] r_gray_plus = 1;
+            reg                empty = 1'b1;
+
             always @(posedge rd_clk)
                 if (r_clear) begin
                     r_bin_plus  <= 1;
@@ -265,80 +175,158 @@ module cdc_fifo #(
                     end
                 end
 
-            always @(posedge rd_clk)
-                if (r_clear || r_hold_q) begin
-                    latch_valid <= 1'b0;
-                    out_valid   <= 1'b0;
-                    blocked     <= 1'b0;
-                end else begin
-                    latch_valid <= latch_next;
-                    out_valid   <= out_next;
-                    blocked     <= latch_next && out_next;
+            if (REGISTERED_READ == 0) begin : grouped
+                // The fetch only decides. Each group loads its bits a cycle
+                // later from its own copies of the read address and the load
+                // flag, so no decision net reaches the whole output register.
+                // A fetch waits until the output register is empty or being
+                // read and no load is in flight, so rd_valid is low for at
+                // least one cycle after every word read. The slot is released
+                // to the write side on the edge that loads it.
+                localparam GROUPS = (WIDTH + GROUP_WIDTH - 1) / GROUP_WIDTH;
+                reg  [DEPTH_LOG2:0] r_gray_released = 0;
+                reg                 loading = 1'b0;
+                wire [WIDTH-1:0]    word;
+
+                assign fetch        = !r_hold_q && !empty && !loading && (!out_valid || rd_ready);
+                    assign rd_data      = word;
+                assign r_gray_cross = r_gray_released;
+
+                always @(posedge rd_clk)
+                    if (r_clear)        r_gray_released <= 0;
+                    else if (!r_hold_q) r_gray_released <= r_gray;
+
+                always @(posedge rd_clk)
+                    if (r_clear || r_hold_q) begin
+                        loading   <= 1'b0;
+                        out_valid <= 1'b0;
+                    end else begin
+                        loading <= fetch;
+                        if (loading)       out_valid <= 1'b1;
+                        else if (rd_ready) out_valid <= 1'b0;
+                    end
+
+                // one memory per group, each with its own address copies
+                genvar g;
+                for (g = 0; g < GROUPS; g = g + 1) begin : group
+                    localparam LOW  = g * GROUP_WIDTH;
+                    localparam BITS = (WIDTH - LOW < GROUP_WIDTH) ? WIDTH - LOW : GROUP_WIDTH;
+
+                    reg  [BITS-1:0]       mem [0:DEPTH-1];
+                    reg  [BITS-1:0]       part = {BITS{1'b0}};
+                    wire [DEPTH_LOG2-1:0] write_address;
+                    wire [DEPTH_LOG2-1:0] read_address;
+                    wire                  load;
+
+                    // follow the write pointer
+                    cdc_fifo_copy #(.WIDTH(DEPTH_LOG2)) write_copy (
+                        .clk(wr_clk), .clear(w_clear), .enable(write),
+                        .d(w_bin_plus[DEPTH_LOG2-1:0]), .q(write_address)
+                    );
+
+                    // take the slot that the last cycle's fetch chose
+                    cdc_fifo_copy #(.WIDTH(DEPTH_LOG2 + 1)) read_copy (
+                        .clk(rd_clk), .clear(1'b0), .enable(1'b1),
+                        .d({fetch, r_bin[DEPTH_LOG2-1:0]}), .q({load, read_address})
+                    );
+
+                    always @(posedge wr_clk)
+                        if (write) mem[write_address] <= wr_data[LOW +: BITS];
+
+                    always @(posedge rd_clk)
+                        if (load) part <= mem[read_address];
+
+                    assign word[LOW +: BITS] = part;
                 end
+            end else begin : registered
+                // The word passes the block RAM's latch and then its output
+                // register, each with a valid flag of its own, so the fetch
+                // never waits for the compare of the pointers or for the
+                // RAM's slow latch output.
+                reg  latch_valid = 1'b0;
+                reg  blocked = 1'b0;
+                wire unload = !out_valid || rd_ready;
+                wire latch_next = fetch || (latch_valid && !unload);
+                wire out_next = unload ? latch_valid : out_valid;
 
-            // 1,024 x 18 blocks side by side
-            localparam BLOCKS = (WIDTH + 17) / 18;
-            wire [18*BLOCKS-1:0] write_word = {{18*BLOCKS-WIDTH{1'b0}}, wr_data};
-            wire [18*BLOCKS-1:0] read_word;
-            wire [9:0]           write_address = {{10-DEPTH_LOG2{1'b0}}, w_bin[DEPTH_LOG2-1:0]};
-            wire [9:0]           read_address = {{10-DEPTH_LOG2{1'b0}}, r_bin[DEPTH_LOG2-1:0]};
+                assign fetch        = !r_hold_q && !empty && (!blocked || rd_ready);
+                    assign r_gray_cross = r_gray;
 
-            assign rd_data = read_word[WIDTH-1:0];
+                always @(posedge rd_clk)
+                    if (r_clear || r_hold_q) begin
+                        latch_valid <= 1'b0;
+                        out_valid   <= 1'b0;
+                        blocked     <= 1'b0;
+                    end else begin
+                        latch_valid <= latch_next;
+                        out_valid   <= out_next;
+                        blocked     <= latch_next && out_next;
+                    end
 
-            genvar b;
-            for (b = 0; b < BLOCKS; b = b + 1) begin : block
-                wire [17:0] din = write_word[18*b +: 18];
-                wire [17:0] dout;
-                /* verilator lint_off UNUSEDSIGNAL */ // port A only writes
-                wire [17:0] write_port_out;
-                /* verilator lint_on UNUSEDSIGNAL */
+                // 1,024 x 18 blocks side by side
+                localparam BLOCKS = (WIDTH + 17) / 18;
+                wire [18*BLOCKS-1:0] write_word = {{18*BLOCKS-WIDTH{1'b0}}, wr_data};
+                wire [18*BLOCKS-1:0] read_word;
+                wire [9:0]           write_address = {{10-DEPTH_LOG2{1'b0}}, w_bin[DEPTH_LOG2-1:0]};
+                wire [9:0]           read_address = {{10-DEPTH_LOG2{1'b0}}, r_bin[DEPTH_LOG2-1:0]};
 
-                DP16KD #(
-                    .DATA_WIDTH_A(18),
-                    .DATA_WIDTH_B(18),
-                    .REGMODE_A("NOREG"),
-                    .REGMODE_B("OUTREG"),
-                    .RESETMODE("SYNC"),
-                    .WRITEMODE_A("NORMAL"),
-                    .WRITEMODE_B("NORMAL"),
-                    .GSR("DISABLED")
-                ) ram (
-                    .CLKA(wr_clk), .CEA(1'b1), .OCEA(1'b1), .WEA(write), .RSTA(1'b0),
-                    .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
-                    .ADA13(write_address[9]), .ADA12(write_address[8]), .ADA11(write_address[7]),
-                    .ADA10(write_address[6]), .ADA9(write_address[5]), .ADA8(write_address[4]),
-                    .ADA7(write_address[3]), .ADA6(write_address[2]), .ADA5(write_address[1]),
-                    .ADA4(write_address[0]), .ADA3(1'b0), .ADA2(1'b0), .ADA1(1'b1), .ADA0(1'b1),
-                    .DIA17(din[17]), .DIA16(din[16]), .DIA15(din[15]), .DIA14(din[14]),
-                    .DIA13(din[13]), .DIA12(din[12]), .DIA11(din[11]), .DIA10(din[10]),
-                    .DIA9(din[9]), .DIA8(din[8]), .DIA7(din[7]), .DIA6(din[6]),
-                    .DIA5(din[5]), .DIA4(din[4]), .DIA3(din[3]), .DIA2(din[2]),
-                    .DIA1(din[1]), .DIA0(din[0]),
-                    .DOA17(write_port_out[17]), .DOA16(write_port_out[16]), .DOA15(write_port_out[15]),
-                    .DOA14(write_port_out[14]), .DOA13(write_port_out[13]), .DOA12(write_port_out[12]),
-                    .DOA11(write_port_out[11]), .DOA10(write_port_out[10]), .DOA9(write_port_out[9]),
-                    .DOA8(write_port_out[8]), .DOA7(write_port_out[7]), .DOA6(write_port_out[6]),
-                    .DOA5(write_port_out[5]), .DOA4(write_port_out[4]), .DOA3(write_port_out[3]),
-                    .DOA2(write_port_out[2]), .DOA1(write_port_out[1]), .DOA0(write_port_out[0]),
+                assign rd_data = read_word[WIDTH-1:0];
 
-                    .CLKB(rd_clk), .CEB(fetch), .OCEB(unload), .WEB(1'b0), .RSTB(1'b0),
-                    .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
-                    .ADB13(read_address[9]), .ADB12(read_address[8]), .ADB11(read_address[7]),
-                    .ADB10(read_address[6]), .ADB9(read_address[5]), .ADB8(read_address[4]),
-                    .ADB7(read_address[3]), .ADB6(read_address[2]), .ADB5(read_address[1]),
-                    .ADB4(read_address[0]), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
-                    .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0),
-                    .DIB12(1'b0), .DIB11(1'b0), .DIB10(1'b0), .DIB9(1'b0), .DIB8(1'b0),
-                    .DIB7(1'b0), .DIB6(1'b0), .DIB5(1'b0), .DIB4(1'b0), .DIB3(1'b0),
-                    .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0),
-                    .DOB17(dout[17]), .DOB16(dout[16]), .DOB15(dout[15]), .DOB14(dout[14]),
-                    .DOB13(dout[13]), .DOB12(dout[12]), .DOB11(dout[11]), .DOB10(dout[10]),
-                    .DOB9(dout[9]), .DOB8(dout[8]), .DOB7(dout[7]), .DOB6(dout[6]),
-                    .DOB5(dout[5]), .DOB4(dout[4]), .DOB3(dout[3]), .DOB2(dout[2]),
-                    .DOB1(dout[1]), .DOB0(dout[0])
-                );
+                genvar b;
+                for (b = 0; b < BLOCKS; b = b + 1) begin : block
+                    wire [17:0] din = write_word[18*b +: 18];
+                    wire [17:0] dout;
+                    /* verilator lint_off UNUSEDSIGNAL */ // port A only writes
+                    wire [17:0] write_port_out;
+                    /* verilator lint_on UNUSEDSIGNAL */
 
-                assign read_word[18*b +: 18] = dout;
+                    DP16KD #(
+                        .DATA_WIDTH_A(18),
+                        .DATA_WIDTH_B(18),
+                        .REGMODE_A("NOREG"),
+                        .REGMODE_B("OUTREG"),
+                        .RESETMODE("SYNC"),
+                        .WRITEMODE_A("NORMAL"),
+                        .WRITEMODE_B("NORMAL"),
+                        .GSR("DISABLED")
+                    ) ram (
+                        .CLKA(wr_clk), .CEA(1'b1), .OCEA(1'b1), .WEA(write), .RSTA(1'b0),
+                        .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+                        .ADA13(write_address[9]), .ADA12(write_address[8]), .ADA11(write_address[7]),
+                        .ADA10(write_address[6]), .ADA9(write_address[5]), .ADA8(write_address[4]),
+                        .ADA7(write_address[3]), .ADA6(write_address[2]), .ADA5(write_address[1]),
+                        .ADA4(write_address[0]), .ADA3(1'b0), .ADA2(1'b0), .ADA1(1'b1), .ADA0(1'b1),
+                        .DIA17(din[17]), .DIA16(din[16]), .DIA15(din[15]), .DIA14(din[14]),
+                        .DIA13(din[13]), .DIA12(din[12]), .DIA11(din[11]), .DIA10(din[10]),
+                        .DIA9(din[9]), .DIA8(din[8]), .DIA7(din[7]), .DIA6(din[6]),
+                        .DIA5(din[5]), .DIA4(din[4]), .DIA3(din[3]), .DIA2(din[2]),
+                        .DIA1(din[1]), .DIA0(din[0]),
+                        .DOA17(write_port_out[17]), .DOA16(write_port_out[16]), .DOA15(write_port_out[15]),
+                        .DOA14(write_port_out[14]), .DOA13(write_port_out[13]), .DOA12(write_port_out[12]),
+                        .DOA11(write_port_out[11]), .DOA10(write_port_out[10]), .DOA9(write_port_out[9]),
+                        .DOA8(write_port_out[8]), .DOA7(write_port_out[7]), .DOA6(write_port_out[6]),
+                        .DOA5(write_port_out[5]), .DOA4(write_port_out[4]), .DOA3(write_port_out[3]),
+                        .DOA2(write_port_out[2]), .DOA1(write_port_out[1]), .DOA0(write_port_out[0]),
+
+                        .CLKB(rd_clk), .CEB(fetch), .OCEB(unload), .WEB(1'b0), .RSTB(1'b0),
+                        .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+                        .ADB13(read_address[9]), .ADB12(read_address[8]), .ADB11(read_address[7]),
+                        .ADB10(read_address[6]), .ADB9(read_address[5]), .ADB8(read_address[4]),
+                        .ADB7(read_address[3]), .ADB6(read_address[2]), .ADB5(read_address[1]),
+                        .ADB4(read_address[0]), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
+                        .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0),
+                        .DIB12(1'b0), .DIB11(1'b0), .DIB10(1'b0), .DIB9(1'b0), .DIB8(1'b0),
+                        .DIB7(1'b0), .DIB6(1'b0), .DIB5(1'b0), .DIB4(1'b0), .DIB3(1'b0),
+                        .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0),
+                        .DOB17(dout[17]), .DOB16(dout[16]), .DOB15(dout[15]), .DOB14(dout[14]),
+                        .DOB13(dout[13]), .DOB12(dout[12]), .DOB11(dout[11]), .DOB10(dout[10]),
+                        .DOB9(dout[9]), .DOB8(dout[8]), .DOB7(dout[7]), .DOB6(dout[6]),
+                        .DOB5(dout[5]), .DOB4(dout[4]), .DOB3(dout[3]), .DOB2(dout[2]),
+                        .DOB1(dout[1]), .DOB0(dout[0])
+                    );
+
+                    assign read_word[18*b +: 18] = dout;
+                end
             end
         end
     endgenerate
