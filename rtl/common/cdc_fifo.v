@@ -8,7 +8,8 @@ module cdc_fifo #(
     parameter REGISTERED_LEVEL = 0,
     // N > 0: every N data bits get their own registered write address, read
     // address and load flag, and a word reaches the output register a cycle
-    // after its fetch (distributed RAM only)
+    // after its fetch (distributed RAM only). rd_valid then tells a cycle
+    // early that rd_data will hold an unread word.
     parameter GROUP_WIDTH = 0
 ) (
     input  wire             wr_clk,
@@ -68,13 +69,15 @@ module cdc_fifo #(
 
     always @(posedge wr_clk) w_ack <= r_req_at_w;
 
+    wire r_hold_next = r_req || w_ack_at_r || w_req_at_r || r_ack;
+
     always @(posedge rd_clk or posedge rd_rst)
         if (rd_rst) begin
             r_req    <= 1'b1;
             r_hold_q <= 1'b1;
         end else begin
             if (w_ack_at_r) r_req <= 1'b0;
-            r_hold_q <= r_req || w_ack_at_r || w_req_at_r || r_ack;
+            r_hold_q <= r_hold_next;
         end
 
     always @(posedge rd_clk) r_ack <= w_req_at_r;
@@ -132,8 +135,6 @@ module cdc_fifo #(
     // read side
     wire fetch;
 
-    assign rd_valid = out_valid && !r_hold_q;
-
     generate
         if (REGISTERED_READ == 0 && GROUP_WIDTH == 0) begin : inferred
             reg [WIDTH-1:0] mem [0:DEPTH-1];
@@ -141,6 +142,7 @@ module cdc_fifo #(
             wire            empty = (r_gray == w_gray_r2);
 
             assign fetch        = !r_hold_q && !empty && (!out_valid || rd_ready);
+            assign rd_valid     = out_valid && !r_hold_q;
             assign rd_data      = word;
             assign r_gray_cross = r_gray;
 
@@ -180,31 +182,32 @@ module cdc_fifo #(
                 // later from its own copies of the read address and the load
                 // flag, so no decision net reaches the whole output register.
                 // A fetch waits until the output register is empty or being
-                // read and no load is in flight, so rd_valid is low for at
-                // least one cycle after every word read. The slot is released
-                // to the write side on the edge that loads it.
+                // read and no load is in flight, so the register holds no word
+                // for at least one cycle after every word read. The slot is
+                // released to the write side on the edge that loads it.
                 localparam GROUPS = (WIDTH + GROUP_WIDTH - 1) / GROUP_WIDTH;
                 reg  [DEPTH_LOG2:0] r_gray_released = 0;
                 reg                 loading = 1'b0;
                 wire [WIDTH-1:0]    word;
+                wire                out_next = !r_hold_q && (loading || (out_valid && !rd_ready));
 
                 assign fetch        = !r_hold_q && !empty && !loading && (!out_valid || rd_ready);
-                    assign rd_data      = word;
+                assign rd_data      = word;
                 assign r_gray_cross = r_gray_released;
+
+                // tell a cycle ahead that rd_data will hold an unread word
+                // A reader of several FIFOs can then register the AND of
+                // their flags instead of routing one FIFO's state to the others.
+                assign rd_valid = out_next && !r_hold_next;
 
                 always @(posedge rd_clk)
                     if (r_clear)        r_gray_released <= 0;
                     else if (!r_hold_q) r_gray_released <= r_gray;
 
-                always @(posedge rd_clk)
-                    if (r_clear || r_hold_q) begin
-                        loading   <= 1'b0;
-                        out_valid <= 1'b0;
-                    end else begin
-                        loading <= fetch;
-                        if (loading)       out_valid <= 1'b1;
-                        else if (rd_ready) out_valid <= 1'b0;
-                    end
+                always @(posedge rd_clk) begin
+                    loading   <= fetch;
+                    out_valid <= out_next;
+                end
 
                 // one memory per group, each with its own address copies
                 genvar g;
@@ -250,7 +253,8 @@ module cdc_fifo #(
                 wire out_next = unload ? latch_valid : out_valid;
 
                 assign fetch        = !r_hold_q && !empty && (!blocked || rd_ready);
-                    assign r_gray_cross = r_gray;
+                assign rd_valid     = out_valid && !r_hold_q;
+                assign r_gray_cross = r_gray;
 
                 always @(posedge rd_clk)
                     if (r_clear || r_hold_q) begin

@@ -10,7 +10,7 @@ module capture_slice #(
 
     input  wire             clk_core,
     input  wire             rst_core,
-    output wire             read_valid,
+    output wire             read_ahead,
     output wire [WIDTH-1:0] read_data,
     input  wire             read_ready
 );
@@ -29,23 +29,24 @@ module capture_slice #(
 
     // pop the word one cycle after the core takes it
     // The take depends on the core's ready, so only this flip-flop sees it,
-    // never the read enable of the data register. The word stays visible in
-    // the cycle after the take and is masked from the valid flag there.
+    // never the read enable of the data register. The word stays in
+    // read_data in the cycle after the take, and the side does not offer it
+    // there.
     reg popped = 1'b0;
     always @(posedge clk_core) popped <= read_ready;
 
     wire       write_hold;
     wire       read_hold;
     wire [4:0] write_level;
-    wire       fifo_valid;
-
-    assign read_valid = fifo_valid && !popped;
 
     // copy the FIFO's addresses and load flag for every 16 bits
+    // In this form the FIFO's valid flag comes a cycle early, so read_ahead
+    // says that read_data will hold a word in the next cycle that the
+    // side has not yet taken, counting a take of this cycle as not made.
     cdc_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(4), .GROUP_WIDTH(16)) fifo (
         .wr_clk(sclk), .wr_rst(reset), .wr_valid(write_request), .wr_data(write_data),
         .wr_ready(write_ready), .wr_hold(write_hold), .wr_level(write_level),
-        .rd_clk(clk_core), .rd_rst(rst_core), .rd_valid(fifo_valid), .rd_data(read_data),
+        .rd_clk(clk_core), .rd_rst(rst_core), .rd_valid(read_ahead), .rd_data(read_data),
         .rd_ready(popped), .rd_hold(read_hold)
     );
 

@@ -539,7 +539,7 @@ module lane_side #(
     // six cycles later.
     localparam SLICES = 4;
     wire [SLICES-1:0] slice_ready;
-    wire [SLICES-1:0] slice_valid;
+    wire [SLICES-1:0] slice_ahead;
     wire              start_now = capture_armed && word_a && frame_count == capture_start;
     wire              write_wanted = word_a && (capture_running || start_now);
     reg               fifo_space = 1'b0;
@@ -599,16 +599,22 @@ module lane_side #(
     endfunction
 
     // take a word from all four slices together
-    // Every slice pops from its own registered copy of the take, and hides
-    // its word in the cycle after, which costs nothing at the conditioner's
-    // rate of one word in four cycles.
-    wire slices_valid = &slice_valid;
+    // Each slice reports a cycle early whether it will hold a word, so the
+    // AND of the four is registered here and no path runs from one slice to
+    // another in one cycle. A word taken now is still held in the next cycle
+    // and is masked there. The flag is cleared by the slices' own read reset,
+    // so it drops on the same edge as their valid flags.
+    reg  slices_valid = 1'b0;
     wire slices_taken = cap_ready && slices_valid;
+
+    always @(posedge clk_core or posedge rst_core)
+        if (rst_core) slices_valid <= 1'b0;
+        else          slices_valid <= &slice_ahead && !slices_taken;
 
     capture_slice #(.WIDTH(105)) first_slice (
         .sclk(sclk), .rst(srst), .write_next(write_decided),
         .write_data({capture_index, descrambled[95:0]}), .write_ready(slice_ready[0]),
-        .clk_core(clk_core), .rst_core(rst_core), .read_valid(slice_valid[0]),
+        .clk_core(clk_core), .rst_core(rst_core), .read_ahead(slice_ahead[0]),
         .read_data({cap_index, cap_data[95:0]}), .read_ready(slices_taken)
     );
 
@@ -617,7 +623,7 @@ module lane_side #(
             capture_slice #(.WIDTH(96)) slice (
                 .sclk(sclk), .rst(srst), .write_next(write_decided),
                 .write_data(descrambled[96*k +: 96]), .write_ready(slice_ready[k]),
-                .clk_core(clk_core), .rst_core(rst_core), .read_valid(slice_valid[k]),
+                .clk_core(clk_core), .rst_core(rst_core), .read_ahead(slice_ahead[k]),
                 .read_data(cap_data[96*k +: 96]), .read_ready(slices_taken)
             );
         end

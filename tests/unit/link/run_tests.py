@@ -24,6 +24,9 @@ BENCHES = [
       "rtl/common/sync_pulse.v"], ("verilator", "icarus")),
     ("link", "tb_link", ["tests/unit/link/tb_link.v", "tests/unit/link/fe_tx.v"] + LINK + COMMON + MODELS[1:5],
      ("verilator",)),
+    ("cdc_fifo", "tb_cdc_fifo",
+     ["tests/unit/link/tb_cdc_fifo.v", "rtl/common/cdc_fifo.v", "rtl/common/sync_bit.v", "sim/ecp5/DP16KD.v"],
+     ("verilator",)),
 ]
 LINT = [("lane_side", ["-GSIDE=0"]), ("lane_side", ["-GSIDE=1"]), ("link_train", []), ("clock_monitor", [])]
 

@@ -213,11 +213,29 @@ module tb_link;
             fire_word_index = tx_l.word_index;
         end
 
+    // rebuild each slice's own offer from its FIFO state
+    // The side registers the AND of the slices' early flags, so its
+    // cap_valid must equal on every cycle the AND of these present flags,
+    // which is what the side offered when it combined them directly.
+    `define SLICE_OFFERS(s) (s.fifo.out_valid && !s.fifo.r_hold_q && !s.popped)
+    wire [3:0] offers_l = {`SLICE_OFFERS(side_l.gen_slice[3].slice), `SLICE_OFFERS(side_l.gen_slice[2].slice),
+                           `SLICE_OFFERS(side_l.gen_slice[1].slice), `SLICE_OFFERS(side_l.first_slice)};
+    wire [3:0] offers_r = {`SLICE_OFFERS(side_r.gen_slice[3].slice), `SLICE_OFFERS(side_r.gen_slice[2].slice),
+                           `SLICE_OFFERS(side_r.gen_slice[1].slice), `SLICE_OFFERS(side_r.first_slice)};
+    integer offer_errors = 0;
+    always @(posedge clk_core)
+        if (cap_valid[0] != &offers_l || cap_valid[1] != &offers_r) begin
+            offer_errors = offer_errors + 1;
+            if (offer_errors < 4)
+                $display("%t registered offer %b%b, slices %b %b", $realtime, cap_valid[1], cap_valid[0],
+                         offers_r, offers_l);
+        end
+
     // count cycles at which the capture slices of a side are out of step
     integer slice_skew = 0;
     always @(posedge clk_core)
-        if ((side_l.slice_valid != 4'h0 && side_l.slice_valid != 4'hF) ||
-            (side_r.slice_valid != 4'h0 && side_r.slice_valid != 4'hF) ||
+        if ((offers_l != 4'h0 && offers_l != 4'hF) ||
+            (offers_r != 4'h0 && offers_r != 4'hF) ||
             side_l.gen_slice[1].slice.fifo.r_bin != side_l.first_slice.fifo.r_bin ||
             side_l.gen_slice[2].slice.fifo.r_bin != side_l.first_slice.fifo.r_bin ||
             side_l.gen_slice[3].slice.fifo.r_bin != side_l.first_slice.fifo.r_bin ||
@@ -433,6 +451,8 @@ module tb_link;
 
         $display("%t capture slices out of step on %0d core cycles", $realtime, slice_skew);
         check(slice_skew == 0, "capture slices of each side move in step");
+        $display("%t registered offer differs from the slices' own on %0d core cycles", $realtime, offer_errors);
+        check(offer_errors == 0, "registered offer equals the AND of the slices' offers");
         check(hold_errors == 0, "offered words never change before they are taken");
 
         $display("link: %0d passed, %0d failed", passed, failed);
