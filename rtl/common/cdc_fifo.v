@@ -133,7 +133,8 @@ module cdc_fifo #(
         end
 
     // read side
-    wire fetch;
+    wire                fetch;
+    wire [DEPTH_LOG2:0] r_bin_next;
 
     generate
         if (REGISTERED_READ == 0 && GROUP_WIDTH == 0) begin : inferred
@@ -145,6 +146,7 @@ module cdc_fifo #(
             assign rd_valid     = out_valid && !r_hold_q;
             assign rd_data      = word;
             assign r_gray_cross = r_gray;
+            assign r_bin_next   = r_bin + 1'b1;
 
             always @(posedge wr_clk)
                 if (write) mem[w_bin[DEPTH_LOG2-1:0]] <= wr_data;
@@ -163,6 +165,11 @@ module cdc_fifo #(
             reg [DEPTH_LOG2:0] r_bin_plus = 1;
             reg [DEPTH_LOG2:0] r_gray_plus = 1;
             reg                empty = 1'b1;
+
+            // use the top read pointer bit only through r_bin_plus
+            wire unused = r_bin[DEPTH_LOG2];
+
+            assign r_bin_next = r_bin_plus;
 
             always @(posedge rd_clk)
                 if (r_clear) begin
@@ -346,8 +353,8 @@ module cdc_fifo #(
             w_gray_r1 <= w_gray;
             w_gray_r2 <= w_gray_r1;
             if (fetch) begin
-                r_bin  <= r_bin + 1'b1;
-                r_gray <= to_gray(r_bin + 1'b1);
+                r_bin  <= r_bin_next;
+                r_gray <= to_gray(r_bin_next);
             end
         end
 endmodule
