@@ -312,6 +312,7 @@ module tb_link;
     reg  [5:0] phases_seen;
     real       t_stop;
     integer    n_abs;
+    integer    n_offered;
 
     initial begin
         $display("link testbench start");
@@ -448,6 +449,29 @@ module tb_link;
         wait_trained(400.0, ok);
         check(ok && train_count == count_before + 1 && aligned_r == 16'hFFFF, "retrain with the skewed lanes");
         check_capture("capture with two lanes six bits apart");
+
+        // reset the core domain in mid-capture, between two edges while a word is offered
+        count_l = 0;
+        count_r = 0;
+        @(posedge clk_core);
+        fire = 1'b1;
+        @(posedge clk_core);
+        fire = 1'b0;
+        wait (count_l == 100);
+        @(negedge clk_core);
+        while (!cap_valid[0]) @(negedge clk_core);
+        rst_core = 1'b1;
+        n_offered = 0;
+        repeat (40) begin
+            @(posedge clk_core);
+            if (cap_valid != 2'b00) n_offered = n_offered + 1;
+        end
+        @(negedge clk_core);
+        rst_core = 1'b0;
+        check(n_offered == 0, "no word offered while the core is in reset");
+        wait_trained(400.0, ok);
+        check(ok && train_count == 16'd1, "retrain after a core reset");
+        check_capture("capture after a core reset");
 
         $display("%t capture slices out of step on %0d core cycles", $realtime, slice_skew);
         check(slice_skew == 0, "capture slices of each side move in step");
