@@ -40,9 +40,8 @@ module capture_slice #(
     wire [4:0] write_level;
 
     // copy the FIFO's addresses and load flag for every 16 bits
-    // In this form the FIFO's valid flag comes a cycle early, so read_ahead
-    // says that read_data will hold a word in the next cycle that the
-    // side has not yet taken, counting a take of this cycle as not made.
+    // In this form the FIFO's valid flag comes a cycle early. read_ahead
+    // does not see a take in the same cycle, which the side masks itself.
     cdc_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(4), .GROUP_WIDTH(16)) fifo (
         .wr_clk(sclk), .wr_rst(reset), .wr_valid(write_request), .wr_data(write_data),
         .wr_ready(write_ready), .wr_hold(write_hold), .wr_level(write_level),

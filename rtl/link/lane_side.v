@@ -603,7 +603,7 @@ module lane_side #(
     // AND of the four is registered here and no path runs from one slice to
     // another in one cycle. A word taken now is still held in the next cycle
     // and is masked there. The flag is cleared by the slices' own read reset,
-    // so it drops on the same edge as their valid flags.
+    // so it drops together with their valid flags.
     reg  slices_valid = 1'b0;
     wire slices_taken = cap_ready && slices_valid;
 

@@ -231,10 +231,53 @@ module tb_link;
                          offers_r, offers_l);
         end
 
+    // hold a slice's first synchronizer stage for a cycle now and then
+    // This is how a first stage that resolves late looks to the logic behind
+    // it, so while skew is set each slice can see a pointer a cycle later
+    // than the others.
+    reg     skew = 1'b0;
+    integer lagged = 0;
+    `define LAG_STAGE(name, fifo, stage, source, clock) \
+        reg [4:0] name = 5'd0; \
+        always @(negedge clock) begin \
+            release fifo.stage; \
+            if (skew && fifo.source != fifo.stage && $urandom % 3 == 0) begin \
+                name = fifo.stage; \
+                force fifo.stage = name; \
+                lagged = lagged + 1; \
+            end \
+        end
+    `LAG_STAGE(lag_read_l0, side_l.first_slice.fifo, w_gray_r1, w_gray, clk_core)
+    `LAG_STAGE(lag_read_l1, side_l.gen_slice[1].slice.fifo, w_gray_r1, w_gray, clk_core)
+    `LAG_STAGE(lag_read_l2, side_l.gen_slice[2].slice.fifo, w_gray_r1, w_gray, clk_core)
+    `LAG_STAGE(lag_read_l3, side_l.gen_slice[3].slice.fifo, w_gray_r1, w_gray, clk_core)
+    `LAG_STAGE(lag_read_r0, side_r.first_slice.fifo, w_gray_r1, w_gray, clk_core)
+    `LAG_STAGE(lag_read_r1, side_r.gen_slice[1].slice.fifo, w_gray_r1, w_gray, clk_core)
+    `LAG_STAGE(lag_read_r2, side_r.gen_slice[2].slice.fifo, w_gray_r1, w_gray, clk_core)
+    `LAG_STAGE(lag_read_r3, side_r.gen_slice[3].slice.fifo, w_gray_r1, w_gray, clk_core)
+    `LAG_STAGE(lag_write_l0, side_l.first_slice.fifo, r_gray_w1, r_gray_cross, sclk[0])
+    `LAG_STAGE(lag_write_l1, side_l.gen_slice[1].slice.fifo, r_gray_w1, r_gray_cross, sclk[0])
+    `LAG_STAGE(lag_write_l2, side_l.gen_slice[2].slice.fifo, r_gray_w1, r_gray_cross, sclk[0])
+    `LAG_STAGE(lag_write_l3, side_l.gen_slice[3].slice.fifo, r_gray_w1, r_gray_cross, sclk[0])
+    `LAG_STAGE(lag_write_r0, side_r.first_slice.fifo, r_gray_w1, r_gray_cross, sclk[1])
+    `LAG_STAGE(lag_write_r1, side_r.gen_slice[1].slice.fifo, r_gray_w1, r_gray_cross, sclk[1])
+    `LAG_STAGE(lag_write_r2, side_r.gen_slice[2].slice.fifo, r_gray_w1, r_gray_cross, sclk[1])
+    `LAG_STAGE(lag_write_r3, side_r.gen_slice[3].slice.fifo, r_gray_w1, r_gray_cross, sclk[1])
+
     // count cycles at which the capture slices of a side are out of step
+    // Lagging stages put them out of step on purpose, so those cycles and a
+    // few after them are counted apart.
     integer slice_skew = 0;
+    integer lagged_skew = 0;
+    integer skew_tail = 0;
     always @(posedge clk_core)
-        if ((offers_l != 4'h0 && offers_l != 4'hF) ||
+        skew_tail <= skew ? 16 : (skew_tail > 0 ? skew_tail - 1 : 0);
+    always @(posedge clk_core)
+        if (skew || skew_tail > 0) begin
+            if ((offers_l != 4'h0 && offers_l != 4'hF) ||
+                (offers_r != 4'h0 && offers_r != 4'hF))
+                lagged_skew = lagged_skew + 1;
+        end else if ((offers_l != 4'h0 && offers_l != 4'hF) ||
             (offers_r != 4'h0 && offers_r != 4'hF) ||
             side_l.gen_slice[1].slice.fifo.r_bin != side_l.first_slice.fifo.r_bin ||
             side_l.gen_slice[2].slice.fifo.r_bin != side_l.first_slice.fifo.r_bin ||
@@ -340,6 +383,16 @@ module tb_link;
         $display("%t %0d words refused, %0d offered words changed before they were taken",
                  $realtime, refused_count, hold_errors);
         check(refused_count > 100 && hold_errors == 0, "refused words stay offered unchanged");
+
+        // capture again with the slices' synchronizers lagging at random
+        skew  = 1'b1;
+        stall = 1'b1;
+        check_capture("capture with lagging synchronizer stages");
+        stall = 1'b0;
+        skew  = 1'b0;
+        $display("%t %0d stages held a cycle, slices out of step on %0d core cycles", $realtime, lagged,
+                 lagged_skew);
+        check(lagged > 500 && lagged_skew > 100 && hold_errors == 0, "slices out of step still deliver in order");
 
         // sweep the fire across every sclk phase
         count_l     = 0;
