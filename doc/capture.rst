@@ -165,7 +165,9 @@ that register is full and its second half is not being processed in this
 cycle, which happens only when a side delivers words faster than one every
 4 cycles. That happens after a backlog in the capture FIFO, from which the
 link offers at most one word every three cycles, because ``cap_valid`` is
-low in the two cycles after every word taken. A word that arrives while
+low in the two cycles after every word taken. ``cap_valid`` leaves a
+flip-flop in the link (:doc:`link`), so the accept decision starts from
+registers of both units. A word that arrives while
 ``capture_open`` is low is accepted and dropped. The holding register is
 loaded in every cycle in which it is free, whether a word is offered or
 not, so its 384 enables depend on neither ``cap_valid`` nor the reset.

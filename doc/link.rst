@@ -66,8 +66,7 @@ all slices take a word or none does. Because the ready flags are two cycles
 old, a slice that enters its reset hold in those cycles can refuse a word
 that the others take. This happens only at a reset of either side of the
 FIFO, and every slice then clears both its pointers before it leaves the
-hold, so the extra word is never read. The core side offers a word only
-when all four slices hold one and takes it from all four together.
+hold, so the extra word is never read.
 
 Each slice keeps a separate registered copy of its write address, read
 address and load flag for every 16 bits of its word (the ``GROUP_WIDTH``
@@ -75,39 +74,64 @@ option of ``cdc_fifo``), so no single flip-flop or gate drives the
 addresses or enables of all the distributed RAM cells and output registers
 of a slice.
 
+The core side offers a word only when all four slices hold one, and takes
+it from all four together. In the ``GROUP_WIDTH`` form, ``rd_valid`` of a
+slice comes one cycle early. It is high in the cycle before the slice's
+output register holds a word. The side registers the AND of the four
+early flags, less the word taken in the same cycle, and this flip-flop is
+``cap_valid``. The take (``cap_ready`` and ``cap_valid``) reaches only that
+flip-flop and one take register in each slice. Every path between the
+slices therefore passes through a flip-flop of the side, and no path runs
+from one slice to another within a cycle. The register is cleared by the
+core reset on the same event that sets the slices' hold flags. On every
+cycle it therefore equals the AND of the slices' own offers, which is what
+the side offered when it formed the AND without a register, and the
+testbench checks this on every core cycle.
+
 A word leaves the slices in the cycle after it is taken. Each slice
 registers its own copy of the take, fetches its next word from that
 flip-flop and loads the word into its output register one cycle later, so
-``cap_ready`` reaches only these four flip-flops and the read decision
-reaches only the load flags. In the two cycles after a take the slices do
-not offer a word, so ``cap_valid`` is low for at least two cycles after
-every word taken. The link therefore passes at most one word every three
-core cycles, against the conditioner's rate of one word in four cycles. A
-word offered while ``cap_ready`` is low stays offered, unchanged, until it
-is taken or a reset drops it.
+the read decision reaches only the load flags. In the two cycles after a
+take the slices do not offer a word, so ``cap_valid`` is low for at least
+two cycles after every word taken. The link therefore passes at most one
+word every three core cycles, against the conditioner's rate of one word in
+four cycles. A word offered while ``cap_ready`` is low stays offered,
+unchanged, until it is taken or a reset drops it.
+
+The slices stay in step because they see the same writes and the same
+takes. Every slice writes on the same ``sclk`` edge from its own copy of one
+decision, and every slice is told of a take on the same core edge. The
+slices can differ only in the cycle at which each one's synchronizer
+passes on a new write pointer. A slice that sees a word first loads it and
+then waits, because it fetches again only after a take, and a take needs
+all four slices to hold the word. The read pointers of the slices therefore
+differ by at most one, and only until the last slice has loaded the word.
+``tb_link`` makes this happen in one capture by holding the first stage of
+the slices' pointer synchronizers for a cycle at random (see Tests). It
+does not disturb the synchronizers of the reset handshake.
 
 In simulation the latching edge for ``(n_f, p)`` comes 67.7 ns plus ``p``
 sclk cycles after the first bit of word ``n_f`` reaches the pads. The
 frame offset register absorbs this latency.
 
-==================  =====  ===============================================
-Core-side port      Dir    Function
-==================  =====  ===============================================
-``cap_valid``       out    a captured word is offered
-``cap_index``       out    word index 0 to 511
-``cap_data``        out    lane ``k`` in bits ``24k+23:24k``, descrambled
-``cap_ready``       in     the core takes the word
-``trained``         out    training found an eye and a boundary on all
-                           17 lanes
-``lane_fault``      out    a lane is misaligned while the monitor is on
-``lane_aligned``    out    one bit per data lane, trained and not
-                           misaligned
-``parity_errors``   out    parity errors of all data lanes, saturating
-``fire``            in     fire request, left side only
-``fire_info_valid`` out    ``fire_nf`` and ``fire_phase`` are new
-``fire_nf``         out    counter of the word at the fire
-``fire_phase``      out    ``sclk_l`` cycle within that word, 0 to 5
-==================  =====  ===============================================
+===================  =====  ===============================================
+Core-side port       Dir    Function
+===================  =====  ===============================================
+``cap_valid``        out    a captured word is offered
+``cap_index``        out    word index 0 to 511
+``cap_data``         out    lane ``k`` in bits ``24k+23:24k``, descrambled
+``cap_ready``        in     the core takes the word
+``trained``          out    training found an eye and a boundary on all
+                            17 lanes
+``lane_fault``       out    a lane is misaligned while the monitor is on
+``lane_aligned``     out    one bit per data lane, trained and not
+                            misaligned
+``parity_errors``    out    parity errors of all data lanes, saturating
+``fire``             in     fire request, left side only
+``fire_info_valid``  out    ``fire_nf`` and ``fire_phase`` are new
+``fire_nf``          out    counter of the word at the fire
+``fire_phase``       out    ``sclk_l`` cycle within that word, 0 to 5
+===================  =====  ===============================================
 
 ``PARITY_LIMIT`` (bits 7:0), ``PARITY_WINDOW`` (bits 15:0) and
 ``TRAIN_DWELL`` (bits 7:0, 0 taken as 1) reach the ``sclk`` domain through a
@@ -302,20 +326,95 @@ Measured figures
 
 Synthesis uses ``synth_ecp5 -nowidelut``. Each side also uses 17 DELAYF,
 17 IDDRX2F, one ECLKSYNCB and one CLKDIVF. The ``lane_side`` rows come
-from the out-of-context synthesis of ``time_side.sh``, which keeps the
-hierarchy as the full flow does, and they include the 102 flip-flops of
-the I/O stand-ins. The ``link_train`` row comes from its own
+from the out-of-context synthesis of ``time_side.sh`` at ``6a79a56``, which
+keeps the hierarchy as the full flow does, and they include the 102
+flip-flops of the I/O stand-ins. The ``link_train`` row comes from its own
 out-of-context synthesis and the ``clock_monitor`` row from the full
 synthesis.
 
 =================  ====  =====  ===========  ========  ====  ======
 Unit               LUT4  CCU2C  DPR16X4 RAM  FF        EBR   MULT18
 =================  ====  =====  ===========  ========  ====  ======
-``lane_side`` L    3212  509    99           5444      0     0
-``lane_side`` R    3203  502    99           5441      0     0
+``lane_side`` L    3198  509    99           5461      0     0
+``lane_side`` R    3191  502    99           5458      0     0
 ``link_train``     144   45     0            130       0     0
 ``clock_monitor``  69    31     0            125       0     0
 =================  ====  =====  ===========  ========  ====  ======
+
+At ``3f09171``, before the offer register and the merged empty flag, the
+sides had 3212 and 3203 LUT4, the same carry and RAM cells, and 17 fewer
+flip-flops each.
+
+Cost of a side
+~~~~~~~~~~~~~~
+
+The architecture plans 2,550 LUTs a side. The full synthesis at ``6a79a56``
+(``make synth``) gives 4,548 for the left side and 4,532 for the right,
+against 4,569 and 4,543 at ``3f09171``, counting a CCU2C and a DPR16X4 cell
+as two LUTs each, as ``build/synth/units.txt`` does. After ``make synth``,
+``python3 tests/unit/link/side_cost.py`` reads the synthesized netlist and
+gives the rows below for the left side (``--side 1`` for the right).
+It counts every instance below ``lane_side``, and it charges each LUT and
+carry cell of a lane, and of the side's own logic, to the registers and
+submodule inputs that it feeds. A cell that feeds several parts is shared
+out evenly between them.
+
+=============================================  =====  =========  ======  ========
+Part                                           Count  LUTs each  LUTs    FFs each
+=============================================  =====  =========  ======  ========
+Lane receiver (``lane_rx``)                    17     163        2,771   220
+FIFO slice, 105 bits                           1      118        118     252
+FIFO slice, 96 bits                            3      113        339     234
+Descrambler                                    1                 412
+Parity error counters                          17     24         410
+Error window and total                         1                 194
+Training sequencer                             1                 144
+Capture control, status, settings, parity      1                 142
+Crossings (``sync_word``, ``sync_pulse``)      6                 18
+Total                                                            4,548
+=============================================  =====  =========  ======  ========
+
+The lane dominates. Of its 163 LUTs, the eye search takes 85 (44 for the
+run tracking, 41 for the dwell compare of the word with its reference),
+the centring takes 26 (the run centre and its compare with the step
+count), the word take with its pattern match and byte parities 24, the
+gearbox and bit slip 22, and the delivery, the word timer and the control
+copies 6. Training alone therefore costs about 111 LUTs in every lane,
+1,900 a side, which the plan did not allow for.
+
+A FIFO slice holds 24 or 27 DPR16X4 cells (48 or 54 LUTs) and about 65
+LUTs of pointers, flags and the reset handshake. Its per-group address
+copies use flip-flops only (54 or 63 a slice, no LUT). The other copies
+added for timing are almost free in LUTs as well. The lanes' copies of the
+training controls cost one LUT and 27 flip-flops a lane, and the lanes'
+word timers two LUTs a lane. None of these copies carries the take, so
+registering the offer left every one of them as needed as before, and none
+was removed.
+
+The descrambler is one XOR for every one of the 384 data bits, plus the
+scrambler step. The parity monitor keeps an 8-bit error count with a limit
+compare for each of the 17 lanes, and a 16-bit window and a saturating
+16-bit total for the side.
+
+The following changes would each move the side toward the plan. None has
+been tried, and the savings are estimates from the table above.
+
+* One run tracker shared by the 17 lanes, since it acts only once per tap
+  and a tap lasts at least three words. This would save most of the 44
+  LUTs of each lane but one, about 700 a side.
+* Error counts kept in distributed RAM and updated a few lanes at a time
+  over the six ``sclk`` cycles of a word, which would replace most of the
+  410 LUTs of the counters.
+* The descrambling XOR folded into the carry cells of the conditioner's
+  offset subtraction, which would save most of the 412 LUTs of the
+  descrambler but changes the interface between the units.
+
+Even with all three the side would stay above 2,550 LUTs, because the
+lanes' dwell compare, centring, word take and gearbox alone come to about
+1,900.
+
+Timing out of context
+~~~~~~~~~~~~~~~~~~~~~
 
 Out-of-context timing uses ``nextpnr-ecp5 --85k --package CABGA381
 --speed 8 --out-of-context --placer static``. Because the I/O primitives
@@ -327,44 +426,50 @@ constrains ``sclk`` to 160 MHz and ``clk_core`` to 120 MHz, a third above
 their clocks, and fails when either misses its target after routing.
 nextpnr reports ``sclk`` under the name ``pad_clk``, because the stand-ins
 pass the forwarded clock straight through. The figures below are for
-seeds 1 and 2.
+seeds 1 and 2, before the offer register (``3f09171``) and after it
+(``6a79a56``). The ``link_train`` and ``clock_monitor`` rows are earlier
+figures of units that have not changed since, and were not run again.
 
-=================  =============  =========  ==========================================
-Unit               Clock          Target     Fmax
-=================  =============  =========  ==========================================
-``lane_side`` L    ``sclk``       160 MHz    166.4 and 197.9 MHz
-``lane_side`` L    ``clk_core``   120 MHz    271.7 and 214.8 MHz
-``lane_side`` R    ``sclk``       160 MHz    184.2 and 194.3 MHz
-``lane_side`` R    ``clk_core``   120 MHz    231.6 and 255.4 MHz
-``link_train``     ``clk_core``   120 MHz    245.4 and 277.9 MHz
-``clock_monitor``  ``clk_ref``    120 MHz    141.5 MHz
-``clock_monitor``  ``sclk``       120 MHz    338.2 MHz (slower side)
-=================  =============  =========  ==========================================
+=================  =============  =========  ====================  ====================
+Unit               Clock          Target     Fmax at 3f09171       Fmax at 6a79a56
+=================  =============  =========  ====================  ====================
+``lane_side`` L    ``sclk``       160 MHz    166.4 and 197.9       191.8 and 201.8
+``lane_side`` L    ``clk_core``   120 MHz    271.7 and 214.8       233.6 and 241.1
+``lane_side`` R    ``sclk``       160 MHz    184.2 and 194.3       189.6 and 175.0
+``lane_side`` R    ``clk_core``   120 MHz    231.6 and 255.4       216.2 and 270.5
+``link_train``     ``clk_core``   120 MHz    245.4 and 277.9
+``clock_monitor``  ``clk_ref``    120 MHz    141.5
+``clock_monitor``  ``sclk``       120 MHz    338.2, slower side
+=================  =============  =========  ====================  ====================
 
-Out of context, the ``sclk`` limit of both sides lies in the training
-sequencer, from the dwell setting or the word count through the dwell
-compare to the state enables. The ``clk_core`` limit is the take, from one
-slice's valid or hold flag to another slice's take register, or once the
-hold flag into a slice's registered empty flag. ``cap_ready``, the valid flags and the read
-decision never reach the output registers or the RAM addresses of a slice.
-These figures cannot show the spread of the lanes on the die. Every net
-between the central logic and a lane therefore runs from one flip-flop to
-another with no logic on the way, and every enable and reset inside a lane
-comes from the lane's own flip-flops. The eye threshold tests the high
-bits of the best run length instead of a compare, so it needs no carry
-chain, and the parity of a word and its check against the reference are
-each registered as three byte results before they are joined.
+Before, the ``clk_core`` limit of every run was the take, from one slice's
+valid or hold flag through the AND of the four slices to another slice's
+take register, or once from the hold flag into a slice's empty flag. After,
+it is the early valid flag of one slice into the side's offer register
+(3.7 to 4.6 ns, of which 1.1 to 1.3 ns is logic). This path has one more
+LUT than the old one but runs only from a slice to the side, and no
+``clk_core`` path joins two slices any more. The ``sclk`` limit lies in the
+training sequencer, from the dwell setting through the dwell compare to
+the state enables, or in the capture start compare of the frame counter.
+The ``sclk`` logic did not change, so its spread between the two commits is
+placement noise.
 
-The side is about 1.3 times the architecture's estimate of 2,550 LUTs a
-side. The largest parts are the per-lane eye search (two 24-bit words and
-their comparators for each of 17 lanes), the lanes' own copies of the
-controls and of the delivered word, and the descrambler.
+These figures cannot show the spread of the lanes and slices on the die.
+Every net between the central logic and a lane therefore runs from one
+flip-flop to another with no logic on the way, and every enable and reset
+inside a lane comes from the lane's own flip-flops. ``cap_ready`` and the
+read decision never reach the output registers or the RAM addresses of a
+slice. The eye threshold tests the high bits of the best run length
+instead of a compare, so it needs no carry chain, and the parity of a word
+and its check against the reference are each registered as three byte
+results before they are joined. The full place and route has not been run
+on these changes.
 
 Tests
 -----
 
 ``make -C tests/unit/link`` lints the units, checks the pin plan and the
-address copies of the capture slices, and runs three testbenches. The last
+address copies of the capture slices, and runs four testbenches. The last
 line gives the totals.
 
 ``check_fifo_copies.py`` synthesizes the first capture slice (105 bits)
@@ -386,18 +491,42 @@ cycle), the quiet lane slipped one bit late and then one bit early (the
 fault is flagged, firing stops, both sides retrain exactly once and do not
 train again for 100 us), a stopped right clock and its return, a left
 side reset in mid-capture, and two right lanes moved six bits late and
-six bits early (flagged, retrained once, and captured without error). On
-every core cycle it also checks that the four FIFO slices of each side
-offer their words together and keep equal read pointers. One capture is
-taken with ``cap_ready`` of each side low at random on about half the
-cycles, and on every core cycle a refused word must still be offered
-unchanged in the next one. The training controller checks in simulation
-that its training flag matches the state and that each registered timer
-flag matches the compare it replaces. It runs in Verilator only, because
-Icarus does not accept the CDC library's FIFO as written.
+six bits early (flagged, retrained once, and captured without error). It
+then resets the core domain between two edges while a word is offered and
+checks that nothing is offered during the reset and that both sides
+retrain and capture. On every core cycle it also checks that ``cap_valid``
+equals the AND of the four slices' own offers, which the testbench
+rebuilds from each slice's output flag, hold flag and take register, and,
+outside the capture with lagging stages described below, that the four
+FIFO slices of each side offer their words together and keep equal read
+pointers. One capture is taken with ``cap_ready`` of each
+side low at random on about half the cycles, and on every core cycle a
+refused word must still be offered unchanged in the next one. A further
+capture repeats this while the first stage of every slice's pointer
+synchronizers, on both clocks, is held for a cycle at random (forced from
+the testbench), which is how a late-resolving flip-flop looks to the logic
+behind it. The slices are then out of step on many cycles, and the capture
+must still match the front end with the offer check holding. The reset
+handshake synchronizers are not disturbed this way. The training
+controller checks in simulation that its training flag matches the state
+and that each registered timer flag matches the compare it replaces. The
+testbench runs in Verilator only, because Icarus does not accept the CDC
+library's FIFO as written.
+
+``tb_cdc_fifo`` runs the three forms of ``cdc_fifo`` (distributed RAM,
+block RAM with ``REGISTERED_READ``, and ``GROUP_WIDTH`` with a reader that
+registers the early flag as a side does) for 10 ms under random traffic,
+both clocks changing speed between 77 and 200 MHz, and resets of either
+side in mid-traffic with an access in the first cycle after each. Every
+word read must be the next count written, or a later one after a hold, and
+an offered word must stay unchanged until it is taken. It also checks that
+``r_bin_plus`` stays one ahead of the read pointer in the forms that keep
+it.
 
 ``tb_clock_monitor`` checks presence at 120 MHz, absence of a stopped, a
 chattering, a 90 MHz and a 150 MHz clock, one return event per return, and
 a reference reset. ``tb_ecp5_models`` checks each primitive model, and both
 run in Verilator and Icarus. ``make -C tests/unit/link placement`` runs the
 pin placement experiment of :doc:`pins` and the out-of-context timing.
+``side_cost.py`` is a report, not a test, and fails only when the netlist
+cannot be read or its parts do not add up to the side.
