@@ -161,7 +161,9 @@ module cdc_fifo #(
         end else begin : early
             // Compare the next read pointer with the write pointer a cycle
             // older than the one it will meet, because the synchronizer's
-            // first flop must not feed logic. The flag can only be late.
+            // first flop must not feed logic. The flag can only be late. In
+            // the grouped form no fetch follows a fetch, so there the flag
+            // formed from r_gray_plus is replaced before anything uses it.
             reg [DEPTH_LOG2:0] r_bin_plus = 1;
             reg [DEPTH_LOG2:0] r_gray_plus = 1;
             reg                empty = 1'b1;
