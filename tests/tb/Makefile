@@ -33,8 +33,8 @@ SIM     := $(BUILD)/sim/Vtb_top
 RUN     := python3 $(ROOT)/tests/tb/run.py --binary $(SIM) --build $(BUILD) $(addprefix --set ,$(SET)) \
            $(if $(filter 1,$(COVERAGE)),--coverage)
 
-CI_SCENARIOS   := smoke faults
-LONG_SCENARIOS := resets random_writes replug safety stall
+CI_SCENARIOS   := smoke faults resets_short
+LONG_SCENARIOS := resets random_writes replug safety stall bridge_window
 COVERAGE_SCENARIOS ?= $(LONG_SCENARIOS)
 
 .PHONY: ci all run build lint clean coverage
