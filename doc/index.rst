@@ -24,6 +24,7 @@ FIFO bridge.
    frame_buffer
    host
    pins
+   floorplan
    model
    verification
    design_review
