@@ -35,6 +35,12 @@ module usb_pins (
     wire [31:0] data_pin_q;
     wire        txe_pin_q, rxf_pin_q;
 
+    // Delay every bridge input by 120 taps (3.0 ns at an assumed 25 ps a tap)
+    // inside its I/O cell. The clock reaches the input registers about 3 ns
+    // after the usb_clk pin, later than the bridge's earliest output change,
+    // so without the delay the registers would break hold at the pins.
+    localparam INPUT_DELAY_TAPS = 120;
+
     always @(posedge clk) begin
         data_out_q <= data_out;
         wr_n_q     <= wr_n;
@@ -62,11 +68,12 @@ module usb_pins (
 
     // data pins
     generate for (i = 0; i < 32; i = i + 1) begin : data_pin
-        wire pad_in, pad_out, pad_release;
+        wire pad_in, pad_delayed, pad_out, pad_release;
 
         (* keep *) OFS1P3DX out_reg (.D(data_out_q[i]), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(pad_out));
         (* keep *) OFS1P3BX release_reg (.D(i < 20 ? release_right : release_left), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(pad_release));
-        (* keep *) IFS1P3DX in_reg (.D(pad_in), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(data_pin_q[i]));
+        DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(INPUT_DELAY_TAPS)) in_delay (.A(pad_in), .Z(pad_delayed));
+        (* keep *) IFS1P3DX in_reg (.D(pad_delayed), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(data_pin_q[i]));
         BB pad (.I(pad_out), .T(pad_release), .O(pad_in), .B(usb_data[i]));
     end endgenerate
 
@@ -88,8 +95,11 @@ module usb_pins (
     (* keep *) OFS1P3BX oe_reg (.D(oe_n_q), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(usb_oe_n));
 
     // flags
-    (* keep *) IFS1P3BX txe_reg (.D(usb_txe_n), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(txe_pin_q));
-    (* keep *) IFS1P3BX rxf_reg (.D(usb_rxf_n), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(rxf_pin_q));
+    wire txe_delayed, rxf_delayed;
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(INPUT_DELAY_TAPS)) txe_delay (.A(usb_txe_n), .Z(txe_delayed));
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(INPUT_DELAY_TAPS)) rxf_delay (.A(usb_rxf_n), .Z(rxf_delayed));
+    (* keep *) IFS1P3BX txe_reg (.D(txe_delayed), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(txe_pin_q));
+    (* keep *) IFS1P3BX rxf_reg (.D(rxf_delayed), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(rxf_pin_q));
 endmodule
 
 // Bus release register copy

@@ -4,7 +4,7 @@ ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/host
 COMMON := $(wildcard $(ROOT)/rtl/common/*.v)
 HOST  := $(ROOT)/rtl/host
-STANDIN := $(ROOT)/tests/unit/host/ecp5_standin.v
+STANDIN := $(ROOT)/tests/unit/host/ecp5_standin.v $(ROOT)/sim/ecp5/DELAYG.v
 
 VERILATOR := verilator --binary --timing -timescale 1ns/1ps -O2 -j 2 \
              -Wno-fatal -Wno-lint -Wno-style
