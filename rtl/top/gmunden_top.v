@@ -46,13 +46,21 @@ module gmunden_top (
     output wire [1:0]  status_led
 );
 
+    // Buffer the reference onto a global for everything but the SDRAM PLL
+    // The pad must drive only the SDRAM PLL and this buffer. A pad net that
+    // also clocks logic is promoted to a global by nextpnr, and every PLL on
+    // it then takes its reference from that network instead of the pin's
+    // dedicated input.
+    wire clk_ref_global;
+    DCCA reference_buffer (.CLKI(clk_ref), .CE(1'b1), .CLKO(clk_ref_global));
+
     // core PLL, 25 MHz to 90 MHz through a 720 MHz VCO
     wire clk_core, pll_lock_core;
     EHXPLLL #(
         .CLKI_DIV(5), .CLKFB_DIV(18), .CLKOP_DIV(8), .CLKOP_CPHASE(3), .CLKOP_FPHASE(0),
         .CLKOP_ENABLE("ENABLED"), .FEEDBK_PATH("CLKOP")
     ) pll_core (
-        .CLKI(clk_ref), .CLKFB(clk_core), .PHASESEL1(1'b0), .PHASESEL0(1'b0),
+        .CLKI(clk_ref_global), .CLKFB(clk_core), .PHASESEL1(1'b0), .PHASESEL0(1'b0),
         .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .STDBY(1'b0),
         .PLLWAKESYNC(1'b0), .RST(1'b0), .ENCLKOP(1'b1), .ENCLKOS(1'b0), .ENCLKOS2(1'b0),
         .ENCLKOS3(1'b0), .CLKOP(clk_core), .CLKOS(), .CLKOS2(), .CLKOS3(),
@@ -65,6 +73,8 @@ module gmunden_top (
     localparam SDRAM_CLK_CPHASE = 3;
     localparam SDRAM_CLK_FPHASE = 5;
     wire clk_sdram, clk_sdram_shifted, pll_lock_sdram;
+    // Place it in the upper-left corner, whose dedicated input is pin A4.
+    (* BEL = "X1/Y4/EHXPLL_UL" *)
     EHXPLLL #(
         .CLKI_DIV(3), .CLKFB_DIV(16), .CLKOP_DIV(4), .CLKOP_CPHASE(1), .CLKOP_FPHASE(0),
         .CLKOS_DIV(4), .CLKOS_CPHASE(SDRAM_CLK_CPHASE), .CLKOS_FPHASE(SDRAM_CLK_FPHASE),
@@ -83,7 +93,7 @@ module gmunden_top (
 
     // reference-domain power-on reset
     wire rst_ref;
-    reset_sync ref_reset (.clk(clk_ref), .rst_in(1'b0), .rst_out(rst_ref));
+    reset_sync ref_reset (.clk(clk_ref_global), .rst_in(1'b0), .rst_out(rst_ref));
 
     // domain resets
     wire       sclk_l, sclk_r;
@@ -91,7 +101,7 @@ module gmunden_top (
     wire [4:0] reset_request;
     wire [1:0] clk_return;
     reset_ctrl resets (
-        .clk_ref(clk_ref), .pll_lock_core(pll_lock_core), .pll_lock_sdram(pll_lock_sdram),
+        .clk_ref(clk_ref_global), .pll_lock_core(pll_lock_core), .pll_lock_sdram(pll_lock_sdram),
         .clk_core(clk_core), .clk_sdram(clk_sdram), .usb_clk(usb_clk),
         .sclk_l(sclk_l), .sclk_r(sclk_r),
         .reset_request(reset_request), .clock_return_l(clk_return[0]),
@@ -284,7 +294,7 @@ module gmunden_top (
     );
 
     clock_monitor link_clocks (
-        .clk_ref(clk_ref), .rst_ref(rst_ref), .rst_core(rst_core_link_clocks), .sclk({sclk_r, sclk_l}),
+        .clk_ref(clk_ref_global), .rst_ref(rst_ref), .rst_core(rst_core_link_clocks), .sclk({sclk_r, sclk_l}),
         .clk_core(clk_core), .clk_ok(), .clk_return(clk_return), .core_clk_ok(clk_ok),
         .core_clk_return(core_clk_return)
     );
