@@ -42,6 +42,7 @@ pack: build/synth/gmunden.json
 	nextpnr-ecp5 $(DEVICE) --speed $(SPEED) --json build/synth/gmunden.json --lpf $(LPF) \
 	    --pack-only --log build/pack/nextpnr.log
 	python3 flow/check_pins.py $(LPF)
+	python3 flow/pin_plan.py --netlist build/synth/gmunden.json $(LPF)
 	nextpnr-ecp5 $(DEVICE) --speed $(SPEED) --json build/synth/gmunden.json --lpf $(LPF) \
 	    --pre-place flow/floorplan.py --pre-place flow/floorplan_check.py --log build/pack/floorplan.log -q
 

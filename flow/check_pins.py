@@ -85,6 +85,7 @@ def main():
     parser = argparse.ArgumentParser(description="Check an LPF against the package and the port table")
     parser.add_argument("lpf", nargs="?", default=str(ROOT / "constraints" / "gmunden.lpf"))
     parser.add_argument("--ports", default=str(ROOT / "doc" / "interface.rst"))
+    parser.add_argument("--doc", default=str(ROOT / "doc" / "pins.rst"))
     args = parser.parse_args()
 
     # load the package pins
@@ -191,8 +192,14 @@ def main():
     def function(comp):
         site = locate.get(comp)
         return pins[site].get("function", "") if site in pins else ""
-    if not re.search(r"GPLL\dT_IN", function("clk_ref")):
-        fail(f"clk_ref on {locate.get('clk_ref')} is no PLL input pin")
+    sys.path.insert(0, str(Path(__file__).resolve().parent))
+    import pin_plan
+    plls = pin_plan.pll_inputs(pins)
+    reached = [bel for bel, names in sorted(plls.items()) if locate.get("clk_ref") in names]
+    if not reached:
+        fail(f"clk_ref on {locate.get('clk_ref')} reaches no PLL on a dedicated input")
+    else:
+        print(f"  clk_ref on {locate['clk_ref']} reaches {', '.join(reached)} directly")
     if not function("usb_clk").startswith("PCLKT"):
         fail(f"usb_clk on {locate.get('usb_clk')} is no PCLK pin")
     for side, banks in SIDE_BANKS.items():
@@ -220,6 +227,15 @@ def main():
         if comp.startswith(SAFETY_OUTPUTS) and site in pins:
             if pins[site]["bank"] == 8 or "/" in pins[site].get("function", ""):
                 fail(f"{comp} on {site}, a dual-purpose configuration pin")
+
+    step("generated tables of the pin plan are current")
+    generated, _, _ = pin_plan.tables(args.lpf)
+    text = Path(args.doc).read_text()
+    updated, missing = pin_plan.refresh(text, generated)
+    if missing:
+        fail(f"{args.doc} has no place for the tables {sorted(missing)}")
+    elif updated != text:
+        fail(f"the generated tables in {args.doc} are out of date, run python3 flow/pin_plan.py")
 
     print(f"pins used {len(used)} of {len(pins)}")
     if failures:

@@ -29,6 +29,8 @@ CASES = [
                          'IOBUF PORT "laser_fire" IO_TYPE=LVCMOS33 DIFFRESISTOR=100'), r"DIFFRESISTOR"),
     ("missing clock frequency", lambda t: t.replace('FREQUENCY PORT "fe_r_clk" 240 MHZ;\n', ""), r"fe_r_clk has no FREQUENCY"),
     ("unparsed statement", lambda t: t + 'LOCATE COMP "x" SITE;\n', r"is not understood"),
+    ("pin tables out of date", lambda t: t.replace('"status_led[1]" SITE "U1"', '"status_led[1]" SITE "T2"'),
+     r"generated tables in .* are out of date"),
 ]
 
 
