@@ -316,6 +316,8 @@ class Design:
             return ("ignore", "pin")
         if kind == "DELAYF":
             return ("comb", inputs(["A"]) if port == "Z" else inputs(["A", "LOADN", "MOVE", "DIRECTION"]))
+        if kind == "DELAYG":
+            return ("comb", inputs(["A"]))
         if kind == "EHXPLLL" and port == "LOCK":
             return ("launch", "PLL lock")
         if kind in ("EHXPLLL", "OSCG", "CLKDIVF", "ECLKSYNCB", "DCCA"):
@@ -360,7 +362,7 @@ class Design:
                 for port in ("D0", "D1", "RST", "ALIGNWD"):
                     for index, bit in enumerate(cell["conn"].get(port, [])):
                         yield name, port, index, bit, domain
-            elif kind in ("LUT4", "CCU2C", "TRELLIS_IO", "DELAYF", "EHXPLLL", "OSCG", "DCCA"):
+            elif kind in ("LUT4", "CCU2C", "TRELLIS_IO", "DELAYF", "DELAYG", "EHXPLLL", "OSCG", "DCCA"):
                 continue
             elif kind == "CLKDIVF":
                 domain = self.cell_clock(cell, "CLKI")
@@ -707,14 +709,23 @@ class Routed:
             raise SystemExit(f"{report_path}: no detailed_net_timings, run nextpnr with --detailed-timing-report")
         self.path = report_path
         self.n = netlist
-        self.period = {clock_name(c): 1000.0 / e["constraint"] for c, e in report["fmax"].items()}
+        # A clock that passes a DCCA of the design is reported under the
+        # buffer's output net, and the netlist names it after its source.
+        design = Design(netlist)
+        alias = {}
+        for cell in netlist.cells.values():
+            if cell["type"] == "DCCA" and cell["conn"].get("CLKO"):
+                bit = cell["conn"]["CLKO"][0]
+                alias[design.root_name(bit)] = design.clock_domain(bit)
+        clock_of = lambda event: alias.get(clock_name(event), clock_name(event))
+        self.period = {clock_of(c): 1000.0 / e["constraint"] for c, e in report["fmax"].items()}
         # Each entry carries the launch clock of the net's first arrival, so an
         # endpoint reached from two clocks gets that one clock on both entries.
         self.arrivals = collections.defaultdict(list)
         for net in report["detailed_net_timings"]:
             for sink in net["endpoints"]:
                 self.arrivals[(sink["cell"], sink["port"])].append(
-                    (max(sink["delay"]), min(sink["delay"]), clock_name(net["event"]), sink["port"],
+                    (max(sink["delay"]), min(sink["delay"]), clock_of(net["event"]), sink["port"],
                      sink["cell"].endswith("$IOL")))
         self.pad = {}
         for name, (direction, bits) in netlist.ports.items():
