@@ -51,8 +51,11 @@ PLL             CLKI_DIV   CLKFB_DIV   CLKOP_DIV  Outputs                       
 CLKOS lags CLKOP by 4.92 ns (236 degrees), two more coarse phase steps of
 one VCO cycle (1.875 ns) and five fine steps of an eighth, which centres the
 SDRAM read window of :doc:`frame_buffer`.
-The second PLL is reached from the pin over the primary clock network, and
-the jitter that adds is not budgeted.
+``pll_sdram`` takes the reference from pin A4 on the dedicated input of the
+upper-left PLL. ``pll_core`` and the logic on ``clk_ref`` take it from the
+global network through ``reference_buffer``, a ``DCCA`` whose output net
+(``clk_ref_global``) is the name under which nextpnr reports this clock
+(:doc:`pins`).
 
 ``constraints/gmunden.lpf`` constrains each clock at its rate. Two entries
 need a note: ``clk_osc`` is constrained at 44.6 MHz, the nominal rate plus

@@ -323,9 +323,63 @@ Setup at the FPGA      0.33 ns
 Hold at the FPGA       0.47 ns
 =====================  ========
 
+These margins take both PLL outputs as ideal clocks. The clock terms below
+are taken off them. Each is a bound on how far one clock edge can move
+against the other within the interval that a check spans. That interval is
+13.8 ns from the edge of ``clk_sdram_shifted`` that clocks the SDRAM to the
+falling edge of ``clk_sdram`` that takes the word, and under one period for
+the two checks at the SDRAM.
+
+=======================================================  =========  =========  ===================================
+Term                                                     At FPGA    At SDRAM   Source
+=======================================================  =========  =========  ===================================
+PLL output jitter, 100 ps peak to peak a period          0.10 ns    0.05 ns    *(assumed)*, summed over two
+                                                                               periods and one period
+duty cycle of ``clk_sdram`` at the IDDRX1F               0.10 ns    0          *(assumed)*, falling-edge capture
+                                                                               only
+extra jitter of a reference that reaches the PLL         0.15 ns    0.15 ns    *(assumed)*, no data-sheet figure
+through general routing and the primary network
+=======================================================  =========  =========  ===================================
+
+The PLL's jitter figure holds for a clean reference on the PLL's dedicated
+input. A reference that reaches the PLL through general routing and the
+primary clock network adds jitter that the data sheet does not give, so it
+is carried as an assumed allowance. ``clk_ref`` takes that path whenever
+its pad net also clocks logic, because nextpnr then promotes the net to a
+global and moves every PLL reference onto it. ``pll_sdram`` therefore sits
+on the upper-left PLL site, whose reference selector is driven from pin A4
+directly, and the pad drives nothing but that PLL and the buffer for the
+other reference loads (:doc:`pins`). The allowance then drops out:
+
+=====================  ============  ==========================  =========================
+Check                  Ideal clocks  Reference over the primary  Reference on the
+                                     network                     dedicated input (design)
+=====================  ============  ==========================  =========================
+Setup at the SDRAM     2.92 ns       2.72 ns                     2.87 ns
+Hold at the SDRAM      1.28 ns       1.08 ns                     1.23 ns
+Setup at the FPGA      0.33 ns       -0.02 ns                    0.13 ns
+Hold at the FPGA       0.47 ns       0.12 ns                     0.27 ns
+=====================  ============  ==========================  =========================
+
+Over the primary network the FPGA setup fails, so the dedicated input is
+what closes the read. No phase step helps, because a fine step moves 0.23 ns
+from one read margin to the other.
+
+The duty-cycle term assumes that the even output divider (``CLKOP_DIV`` 4)
+gives a symmetrical clock and that the global network distorts it by no
+more than 0.1 ns. The data sheet's general duty-cycle range of 45 to 55%
+*(assumed)* would be 0.375 ns, more than either read margin. The phase of
+``CLKOS`` against ``CLKOP`` is taken as exact, although the data sheet gives
+it a tolerance of 5% of a period *(assumed)*, which would also exceed the
+read margins at its limit. Both are static for a given part and
+temperature, so they can be measured on the board, or removed by a read
+calibration that steps the phase of ``CLKOS`` through the PLL's dynamic
+phase port at initialization.
+Neither has been done, and the read budget is open until one of them is.
+
 The read margins are thin because the FPGA's clock-to-pad spread (2 ns,
 assumed) counts twice. On grade 7 they will be thinner still. When the real
-figures are known, you should set the phase from this table again, and the
+figures are known, you should set the phase from these tables again, and the
 read latency (7 cycles) must be checked against the chosen edge.
 
 Ports

@@ -377,39 +377,89 @@ core        registers return to their reset values and the settings sequence to 
 Bridge timing budget
 --------------------
 
-All bridge signals are timed against ``usb_clk``, which enters on a clock pin
-on one side and reaches the pin registers on both sides through the global
-network. The bridge chip launches and samples on the same clock at its pins.
+The bridge chip drives ``usb_clk`` and launches and samples every bridge
+signal on its rising edge, at its own pins. The FPGA receives the clock on
+pin L19 (``PCLKT3_0``), and the primary clock network carries it to the I/O
+registers on both sides of the die. Every bridge input (the 32 data pins and
+both flags) passes a ``DELAYG`` of 120 taps before its input register, in
+the same IOLOGIC. The delay is set in ``rtl/host/usb_pins.v``
+(``INPUT_DELAY_TAPS``). The bridge trial of ``make -C tests/unit/host
+timing`` places it, and in the bitstream configuration of that trial all 34
+input cells carry ``DELAY.DEL_VALUE`` 120 together with their input
+register.
 
-=============================================  ========  ========
-Item                                           Read      Write
-=============================================  ========  ========
-clock period                                   10.0 ns   10.0 ns
-board trace, clock into the FPGA *(assumed)*   -         0.5 ns
-board trace, data *(assumed)*                  0.5 ns    0.5 ns
-bridge chip clock to output, max *(assumed)*   7.0 ns    -
-bridge chip setup *(assumed)*                  -         1.0 ns
-FPGA clock pin to I/O register output,
-global clock, max *(assumed)*                  -         5.5 ns
-FPGA input setup at the I/O register,
-global clock *(assumed)*                       0.5 ns    -
-clock skew between the two sides *(assumed)*   0.7 ns    0.7 ns
-margin                                         1.3 ns    1.8 ns
-=============================================  ========  ========
+Figures marked *(assumed)* come from data sheets or are estimates. The
+others come from the grade-8 timing database of Trellis, which nextpnr-ecp5
+uses and which is taken as the slow corner. The fast corner scales every
+on-chip delay by the factor in the table.
 
-The read path is the bridge chip's output delay plus one trace, the FPGA
-setup and the skew, against one period. The write path is the trace of the
-clock into the FPGA, the FPGA output delay, the trace back, the chip setup
-and the skew. The FPGA clock insertion delay is inside its output delay
-figure and works for the read setup.
+=================================================  =========  =========  ===========================
+Quantity                                           Min        Max        Source
+=================================================  =========  =========  ===========================
+clock period                                       10.0 ns
+bridge clock period jitter                                    0.2 ns     *(assumed)*
+bridge clock to data and flags                     1.0 ns     7.0 ns     *(assumed, FT601-class)*
+bridge input setup, hold                           1.0 ns     0.0 ns     *(assumed, FT601-class)*
+board trace of the clock or any signal             0.4 ns     0.6 ns     *(assumed)*
+``usb_clk`` pin to I/O register clock              2.65 ns    3.35 ns    *(assumed)*, about 3 ns,
+                                                                         0.7 ns between the sides
+LVCMOS25 input buffer                              0.826 ns   0.876 ns   timing database
+LVCMOS25 output buffer                             1.736 ns   1.766 ns   timing database
+input register setup, hold                         0.317 ns   0.258 ns   timing database
+output register clock to output                    1.018 ns              timing database
+delay tap                                          25 ps                 *(assumed)*
+fast corner, factor on every on-chip delay         0.7                   *(assumed)*
+on-chip variation between clock and input path     10% of the longer     *(assumed)*
+=================================================  =========  =========  ===========================
 
-Hold on reads is not budgeted. The clock insertion delay of the FPGA
-(about 3 ns *(assumed)*) delays the input register's capture edge, so the
-chip's minimum output delay must exceed the hold requirement that this
-creates. If it does not, fixed input delays (``DELAYG`` on the data and flag
-inputs, packed into the same IOLOGIC) or a PLL that removes the insertion
-delay will be needed. The clock skew between the two sides is not reported by
-nextpnr-ecp5 and is an assumed figure here.
+The four checks are formed as follows. Times run from a clock edge at the
+bridge chip's pin.
+
+* Read setup: the clock reaches the input register one period later, after
+  the shortest clock trace and insertion delay and less the jitter. The
+  word arrives after the longest clock to output, trace, input buffer and
+  delay, plus the register setup.
+* Read hold: the word of the same edge must arrive after the clock does,
+  after the longest clock trace and insertion delay plus the register hold.
+  The word takes the shortest clock to output, trace, input buffer and
+  delay.
+* Write setup: the output leaves after the longest clock trace, insertion
+  delay, register and output buffer, and travels the longest trace. It
+  must arrive one bridge setup before the next edge, less the jitter.
+* Write hold: the same path at its shortest must arrive after the bridge's
+  hold time.
+
+The read checks also lose the on-chip variation, taken from the longer of
+the two paths inside the FPGA.
+
+=============================  ===========  ===========
+Check                          Slow corner  Fast corner
+=============================  ===========  ===========
+read setup                     0.67 ns      1.15 ns
+read hold                      0.64 ns      0.61 ns
+read hold without the delay    -2.32 ns     -1.46 ns
+write setup                    1.47 ns      3.31 ns
+write hold                     6.20 ns      4.58 ns
+=============================  ===========  ===========
+
+Without the delay the input registers would miss hold by up to 2.3 ns,
+because the clock insertion delay moves the capture edge past the bridge's
+earliest output change. 120 taps balance the read setup and hold at the
+slow corner. At that corner both read checks stay positive for a tap
+between 19.5 and 30 ps, so the 120 taps must give 2.34 to 3.60 ns. The clock
+skew between the sides is inside the insertion-delay range, so both
+margins hold on either side of the die.
+
+A PLL on ``usb_clk`` could cancel the insertion delay instead. L19 reaches
+the lower-right PLL directly (:doc:`pins`). It was not chosen, because the
+bridge domain would then depend on a lock that is lost whenever the bridge
+stops its clock, which needs a reset path of its own, and every bridge path
+would carry the PLL's jitter.
+
+nextpnr-ecp5 does not time any of these paths. The timing database has no
+figure for the delay taps or the global network, and nextpnr gives the
+global network no delay. The read budget therefore stands on two assumed
+FPGA figures, the insertion delay and the tap, besides the bridge's own.
 
 Verification
 ------------

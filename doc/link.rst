@@ -273,29 +273,77 @@ fabric.
 Timing budget of the capture
 ----------------------------
 
-A bit lasts 2083 ps. Training centres every lane in its own eye, so the
-static skew between lanes, the board traces and the edge-clock tree is
-removed and only the dynamic terms below share the bit.
+A bit lasts 2083 ps. On each side the forwarded clock drives an ECLKSYNCB
+whose edge clock reaches the IDDRX2F of both banks of the side, and every
+data and frame lane passes its own DELAYF. Training sets each lane's delay
+to the centre of its own eye and its bit offset to its own word boundary.
+All static skew between the clock and a lane is therefore removed, whether
+it comes from the front end, the board, the package or the edge-clock tree,
+and whether the lane sits in the clock's bank or in the other bank of the
+side. The left side has 3 lanes in the other bank (bank 6, data 13 to 15)
+and the right side 1 (bank 3, data 15).
 
-=======================================  =========  ========================
-Term                                     Value      Source
-=======================================  =========  ========================
-Bit period                               2083 ps    480 Mb/s
-Transmitter jitter and duty-cycle error  200 ps     *(assumed)*
-IDDRX2F setup plus hold                  642 ps     *(assumed)*
-Edge clock jitter                        50 ps      *(assumed)*
-Tap step, half of 25 ps                  13 ps      *(assumed)*
-Drift after training                     100 ps     *(assumed)*
-Remaining margin                         1078 ps    539 ps each side
-=======================================  =========  ========================
+Static skew, per side, against the forwarded clock at the IDDRX2F:
 
-The static skew that training can take out is set by the delay range and
-the word strobe. The delay covers 127 taps, or 3.2 ns *(assumed)*, which
-is more than one bit, and the strobe takes any skew between 8 bits ahead
-and 11 bits behind the frame lane. The interface allows less than one bit
-*(assumed)*. The drift term must hold between trainings, which happen
-only after a fault. It has not been checked against data-sheet figures
-for temperature.
+==========================================  =============  ================  ===========================
+Term                                        Clock's bank   Other bank        Source
+==========================================  =============  ================  ===========================
+front end, lane to lane at the connector    under 2083 ps  under 2083 ps     :doc:`interface`
+                                                                             *(assumed)*
+board and cable, pair to pair               100 ps         100 ps            *(assumed)*
+package and pad                             50 ps          50 ps             *(assumed)*
+edge clock, lane to lane in one bank        160 ps         160 ps            *(assumed)*
+edge clock, between the two banks           0              300 ps            *(assumed)*, not timed by
+                                                                             nextpnr
+total                                       under 2.4 ns   under 2.7 ns
+==========================================  =============  ================  ===========================
+
+Training removes any such skew for two reasons. Whole bits are taken up by
+the bit offset and the word strobe, which accept a lane anywhere from 8
+bits ahead of the frame lane to 11 bits behind it. Within a bit, the delay
+covers 127 taps, or 3.2 ns *(assumed)*, more than one bit. The eye repeats
+every bit along the delay, so every lane has a clean run of at least
+``(range - bit + eye) / 2`` inside the range, even when the range cuts its
+eye. At the eye budgeted below (1191 ps) that run is 1141 ps, and sampling
+at its centre costs at most 25 ps against the true centre of the eye.
+
+What training cannot remove shares the bit. The terms are per side and the
+same for both sides, and the margin is given on each side of the sampling
+point:
+
+=============================================  ==========  ===========================
+Term                                           Value       Source
+=============================================  ==========  ===========================
+bit period                                     2083 ps     480 Mb/s
+transmitter jitter and duty-cycle error        200 ps      *(assumed)*
+IDDRX2F setup plus hold                        642 ps      *(assumed)*
+edge clock jitter                              50 ps       *(assumed)*
+eye left at training, each side of its centre  595 ps
+centre found to half a tap                     13 ps       *(assumed)*, tap 25 ps
+eye cut by the end of the delay range          25 ps
+delay line drift between trainings             127 ps      *(assumed)*, 4% of up to 127
+                                                           taps
+clock tree against input path drift            50 ps       *(assumed)*
+margin left, each side                         380 ps
+=============================================  ==========  ===========================
+
+The drift terms cover what changes between two trainings. A training runs
+only after power-up, a replug, a lost clock or a lane fault, so these terms
+must hold over the temperature and supply swing of a whole session. The
+delay line sits in the data path only, so its drift moves the sampling
+point against the eye in full. The 4% is an estimate for an uncompensated
+delay line and has not been checked against data-sheet figures for
+temperature. The drift within one training is not a term. A dwell lasts
+``TRAIN_DWELL`` words (64 words, 3.2 us, at the default) and the whole
+sweep about 0.44 ms, far shorter than any thermal change. Jitter that comes
+less often than once in a dwell is not seen by the training. It makes the
+measured eye wider than the true one but, if symmetrical, leaves its centre
+in place, and its size is part of the transmitter term.
+
+nextpnr does not time the edge clock into the IDDRX2F, so none of these
+figures comes from a timing report. The budget holds while the true
+transmitter jitter, the IDDRX2F window and the drift stay within the
+figures above.
 
 Measured figures
 ----------------
