@@ -384,9 +384,10 @@ registers on both sides of the die. Every bridge input (the 32 data pins and
 both flags) passes a ``DELAYG`` of 120 taps before its input register, in
 the same IOLOGIC. The delay is set in ``rtl/host/usb_pins.v``
 (``INPUT_DELAY_TAPS``). The bridge trial of ``make -C tests/unit/host
-timing`` places it, and in the bitstream configuration of that trial all 34
-input cells carry ``DELAY.DEL_VALUE`` 120 together with their input
-register.
+timing`` packs every pin into its 41 IOLOGIC cells with the delays in place.
+Routed once more with ``--textcfg`` (commit ``8a4b840``), its configuration
+has all 34 input cells with ``DELAY.DEL_VALUE`` 120 and their input
+register, and ``flow/hold_check.py`` finds no hold violation in it.
 
 Figures marked *(assumed)* come from data sheets or are estimates. The
 others come from the grade-8 timing database of Trellis, which nextpnr-ecp5
@@ -430,7 +431,8 @@ bridge chip's pin.
   hold time.
 
 The read checks also lose the on-chip variation, taken from the longer of
-the two paths inside the FPGA.
+the two paths inside the FPGA. The margins were worked out from the table,
+because no tool times these paths.
 
 =============================  ===========  ===========
 Check                          Slow corner  Fast corner
@@ -460,6 +462,8 @@ nextpnr-ecp5 does not time any of these paths. The timing database has no
 figure for the delay taps or the global network, and nextpnr gives the
 global network no delay. The read budget therefore stands on two assumed
 FPGA figures, the insertion delay and the tap, besides the bridge's own.
+Neither the FPGA's nor the bridge's data sheet is among the project's
+references, so no assumed figure here has been checked against one.
 
 Verification
 ------------
