@@ -410,7 +410,8 @@ input register setup, hold                         0.317 ns   0.258 ns   timing 
 output register clock to output                    1.018 ns              timing database
 delay tap                                          25 ps                 *(assumed)*
 fast corner, factor on every on-chip delay         0.7                   *(assumed)*
-on-chip variation between clock and input path     10% of the longer     *(assumed)*
+on-chip variation between clock and input path     10%                   *(assumed)*, of the longer
+                                                                         path
 =================================================  =========  =========  ===========================
 
 The four checks are formed as follows. Times run from a clock edge at the
