@@ -48,7 +48,7 @@ lint:
 	@echo "lint rtl/host"
 	@for top in usb_bridge reg_file laser_seq osc_monitor reset_ctrl; do \
 	    echo "  $$top"; \
-	    verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT --top-module $$top \
+	    verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT --timescale 1ns/1ps --top-module $$top \
 	        $(COMMON) $(STANDIN) $(BRIDGE_SRC) $(REG_SRC) $(LASER_SRC) $(RESET_SRC) || exit 1; \
 	done
 	@echo "lint clean"
