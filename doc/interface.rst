@@ -11,9 +11,9 @@ Top-level ports
 The top level is ``gmunden_top``. A differential pair appears as one port,
 its true pin, and the complement is implied by the ``LVDS`` I/O type.
 
-=======================  ====  ======  ========  ==========================================
+=======================  ===== ======  ========  ==========================================
 Port                     Dir   Width   Standard  Function
-=======================  ====  ======  ========  ==========================================
+=======================  ===== ======  ========  ==========================================
 ``clk_ref``              in    1       LVCMOS25  25 MHz board oscillator on a PLL input
 ``fe_l_clk``             in    1       LVDS      left forwarded clock, 240 MHz
 ``fe_l_frame``           in    1       LVDS      left frame lane
@@ -50,7 +50,7 @@ Port                     Dir   Width   Standard  Function
 ``laser_lambda``         out   2       LVCMOS33  wavelength select
 ``interlock_n``          in    1       LVCMOS33  laser interlock, low when closed
 ``status_led``           out   2       LVCMOS33  armed, fault
-=======================  ====  ======  ========  ==========================================
+=======================  ===== ======  ========  ==========================================
 
 The design uses 185 of the package's 205 user I/O. The pin and bank plan is
 in :doc:`pins`.

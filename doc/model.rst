@@ -26,8 +26,8 @@ Function (``gmunden`` or its modules)     Result
 ========================================  ===================================================
 ``frame_payload(adc, settings, n_s, p)``  ``uint32[16384]``, image or raw-trace payload
 ``frame_header(fields)``                  ``uint32[8]`` with the XOR checksum
-``frame_words(adc, settings, n_s, p,      header and payload of a frame, with the offset,
-...)``                                    phase, ``n_s`` and saturation count filled in
+``frame_words(adc, settings, n_s, p)``    header and payload of a frame, with the offset,
+                                          phase, ``n_s`` and saturation count filled in
 ``parse_header(words)``                   header fields, or ``ValueError`` on a bad checksum
 ``packet_words(type, body, seq, sent)``   upstream packet; ``sent`` cuts it and pads it
 ``frame_packet``, ``response_packet``     the two packet kinds of the bridge

@@ -31,7 +31,7 @@ SDRAM load                             1.05 written + 1.05 read                 
 Bridge load                            1.05 Gb/s frames + responses                  1.05 of 2.24 Gb/s
 Stall buffer                           100 ms x 2,000 frames/s                       200 frames, 13.1 MB
 Frame ring                             256 slots of 128 KB                           32 MB of 64 MB
-Drain after a 100 ms stall             13.1 MB at 2.99 - 2 x 1.05 Gb/s              118 ms
+Drain after a 100 ms stall             13.1 MB at 2.99 - 2.10 Gb/s                   118 ms
 Capture deadline                       512 words x 50 ns + start advance + margin    30 us
 =====================================  ============================================  ====================
 

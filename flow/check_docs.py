@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+# Parse every chapter with docutils and fail on any warning or error
+import argparse
+import glob
+import io
+import sys
+
+import docutils.core
+
+# Sphinx's own role and directive, which plain docutils does not know
+SPHINX_ONLY = ('role "doc"', 'directive type "toctree"', '"doc"', '"toctree"')
+
+
+def problems(text):
+    stream = io.StringIO()
+    docutils.core.publish_doctree(text, settings_overrides={
+        "warning_stream": stream, "report_level": 2, "halt_level": 5})
+    found = []
+    for line in stream.getvalue().splitlines():
+        if ("WARNING" in line or "ERROR" in line or "SEVERE" in line) and \
+                not any(name in line for name in SPHINX_ONLY):
+            found.append(line)
+    return found
+
+
+def self_test():
+    # A table whose text runs past its column must be reported
+    bad = "=====  =====\nName   Dir\n=====  =====\n``a``  in\n``b`` inout  x\n=====  =====\n"
+    return bool(problems(bad)) and not problems("Title\n=====\n\nText.\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("files", nargs="*", default=sorted(glob.glob("doc/*.rst")))
+    args = parser.parse_args()
+    passed = failed = 0
+    if self_test():
+        print("docs: self-test rejects a malformed table")
+        passed += 1
+    else:
+        print("docs: self-test FAILED, a malformed table was not reported")
+        failed += 1
+    if not args.files:
+        print("docs: no chapters found")
+        failed += 1
+    for name in args.files:
+        with open(name) as f:
+            found = problems(f.read())
+        for line in found:
+            print(f"docs: {name}: {line}")
+        if found:
+            failed += 1
+        else:
+            passed += 1
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
