@@ -8,6 +8,10 @@ const
   CORE_RESETS:  1;
   SDRAM_RESETS: 1;
   USB_RESETS:   1;
+  BRIDGE_HOLDS: 1;
+  UP_SENT:      0;
+  LOSS_ALLOWED: 1;
+  REPORT_LAG:   1;
 
 type
   count_t: 0..FRAMES;
@@ -88,6 +92,10 @@ var
   out_frame:    boolean;
   out_seq:      frame_t;
   out_flag:     boolean;
+  held:         boolean;
+  held_seq:     frame_t;
+  held_flag:    boolean;
+  report_due:   boolean;
   usb_resets:   0..USB_RESETS;
 
   -- observer
@@ -298,6 +306,26 @@ begin
   end;
 end;
 
+-- host: a frame's last word reaches the host
+
+procedure deliver(seq: frame_t; flag: boolean);
+begin
+  assert seq >= next_out "frame repeated or out of order";
+  for s: frame_t do
+    if s >= next_out & s < seq then
+      assert gone[s] "frame skipped without an abort";
+    end;
+  end;
+  assert !gone[seq] | lost_frame[seq] "aborted frame delivered";
+  if after_loss[seq] & unreported then
+    assert flag "loss to an SDRAM reset not reported";
+  end;
+  if flag then
+    unreported := false;
+  end;
+  next_out := seq + 1;
+end;
+
 -- bridge: read FIFO hold seen
 
 procedure bridge_sees_hold(own_reset: boolean);
@@ -357,6 +385,10 @@ begin
   out_frame := false;
   undefine out_seq;
   undefine out_flag;
+  held := false;
+  undefine held_seq;
+  undefine held_flag;
+  report_due := false;
   usb_resets := 0;
 
   for s: frame_t do
@@ -684,7 +716,7 @@ end;
 -- bridge side
 
 rule "bridge takes a word"
-  can_read(rfifo)
+  can_read(rfifo) & !(held & rfifo.data[0].kind = LAST)
 ==>
 var word: message_t;
 begin
@@ -699,27 +731,44 @@ begin
   case LAST:
     assert out_frame "last word outside a frame at the bridge";
     assert word.value = out_seq "frame words mixed at the bridge";
-    assert out_seq >= next_out "frame repeated or out of order";
-    for s: frame_t do
-      if s >= next_out & s < out_seq then
-        assert gone[s] "frame skipped without an abort";
-      end;
+    -- the bridge keeps the last word until the host has taken it
+    if UP_SENT = 0 | BRIDGE_HOLDS = 0 then
+      taken := taken + 1;
     end;
-    assert !gone[out_seq] | lost_frame[out_seq] "aborted frame delivered";
-    if after_loss[out_seq] & unreported then
-      assert out_flag "loss to an SDRAM reset not reported";
+    if BRIDGE_HOLDS = 1 then
+      held := true;
+      held_seq := out_seq;
+      held_flag := out_flag;
+    else
+      deliver(out_seq, out_flag);
     end;
-    if out_flag then
-      unreported := false;
-    end;
-    next_out := out_seq + 1;
-    taken := taken + 1;
     out_frame := false;
     undefine out_seq;
     undefine out_flag;
   else
     error "control word at the bridge";
   end;
+end;
+
+rule "bridge sends a frame to the host"
+  held
+==>
+begin
+  deliver(held_seq, held_flag);
+  if UP_SENT = 1 then
+    taken := taken + 1;
+  end;
+  held := false;
+  undefine held_seq;
+  undefine held_flag;
+end;
+
+rule "bridge reports a frame the host took during its reset"
+  report_due
+==>
+begin
+  taken := taken + 1;
+  report_due := false;
 end;
 
 rule "bridge answers the poll"
@@ -730,13 +779,38 @@ begin
   held_taken := taken;
 end;
 
+ruleset kept: boolean do
 rule "bridge reset"
-  usb_resets < USB_RESETS
+  usb_resets < USB_RESETS & !(kept & !held)
 ==>
 begin
   usb_resets := usb_resets + 1;
+  -- the last word on the bridge's pins may still reach the host
+  if held then
+    if kept then
+      deliver(held_seq, held_flag);
+      -- without a lag the report is counted before any later poll answer
+      if UP_SENT = 1 & REPORT_LAG = 1 then
+        report_due := true;
+      elsif UP_SENT = 1 then
+        taken := taken + 1;
+      end;
+    elsif UP_SENT = 0 & LOSS_ALLOWED = 1 then
+      -- counted as taken whole, so it is never sent again, and an SDRAM
+      -- reset it reports goes unreported
+      kill(held_seq);
+      lost_frame[held_seq] := true;
+      if held_flag then
+        unreported := false;
+      end;
+    end;
+    held := false;
+    undefine held_seq;
+    undefine held_flag;
+  end;
   reset_read_side(rfifo);
   bridge_sees_hold(true);
+end;
 end;
 
 -- crossings: each copy shows a value its source held, late
@@ -764,7 +838,7 @@ invariant "credits cover stored frames"
 
 invariant "a settled frame has left or was dropped"
   forall s: frame_t do
-    resolved[s] -> (s < next_out | gone[s])
+    resolved[s] -> (s < next_out | gone[s] | held & held_seq = s)
   end;
 
 liveness "every frame settles"
