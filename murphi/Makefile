@@ -4,44 +4,122 @@ BUILD   ?= ../build/sdram/murphi
 RUMUR   ?= rumur
 CC      ?= gcc
 CFLAGS  := -std=c11 -O2 -mcx16
-THREADS ?= 2
+THREADS ?= 3
 LIMIT   ?= 300
 RUMURFLAGS := --threads $(THREADS) --deadlock-detection off
 
-# name, source model, then constant overrides (NAME=VALUE)
-RUNS := ring_g2 ring_g3 arbiter arbiter_live
-ring_g2_MODEL      := frame_ring
-ring_g2_SET        := SLOTS=2 GROUP=2 FRAMES=3
-ring_g3_MODEL      := frame_ring
-ring_g3_SET        := SLOTS=3 GROUP=3 FRAMES=4 USB_RESETS=0
-arbiter_MODEL      := ring_arbiter
-arbiter_SET        := FRAMES=3
-arbiter_EDIT       := /^liveness/,$$d
-arbiter_live_MODEL := ring_arbiter
-arbiter_live_SET   := FRAMES=2
+# Each run names its model, its constants (NAME=VALUE), an optional sed
+# edit, and LIVE=1 to keep the liveness property. A planted fault or a known
+# issue also names the message the checker must report.
 
-# planted faults, each must be reported by the checker
-PLANTS := free_counts_stored sync_misses_cut rewind_in_flight abandon_at_once
-free_counts_stored_MODEL := frame_ring
-free_counts_stored_SET   := SLOTS=2 GROUP=2 FRAMES=3
-free_counts_stored_EDIT  := s/return SLOTS - (fired - credit_seen);/return SLOTS - (write_count - release_count);/
-sync_misses_cut_MODEL    := frame_ring
-sync_misses_cut_SET      := SLOTS=2 GROUP=2 FRAMES=3
-sync_misses_cut_EDIT     := s/push(wfifo, SYNC, port_seq + 1, false);/push(wfifo, SYNC, port_seq, false);/
-rewind_in_flight_MODEL   := ring_arbiter
-rewind_in_flight_SET     :=
-rewind_in_flight_EDIT    := s/if resync \& !reading then/if resync then/
-abandon_at_once_MODEL    := ring_arbiter
-abandon_at_once_SET      :=
-abandon_at_once_EDIT     := s/if abandon_age < 3 then/if abandon_age < 0 then/
+# current RTL, each must pass
+RUNS := ring_g2 ring_g3 write write_even write_free write_live refresh read read_short read_free read_live
+G2       := SLOTS=2 GROUP=2 FRAMES=3
+WRITE    := READ_SIDE=0 FRAMES=2
+READ     := WRITE_SIDE=0 FRAMES=2 OTHER_BURSTS=0
 
-.PHONY: all planted clean
+ring_g2_MODEL    := frame_ring
+ring_g2_SET      := $(G2)
+ring_g2_LIVE     := 1
+ring_g3_MODEL    := frame_ring
+ring_g3_SET      := SLOTS=3 GROUP=3 FRAMES=4 USB_RESETS=0 BRIDGE_HOLDS=0
+ring_g3_LIVE     := 1
+write_MODEL      := ring_arbiter
+write_SET        := $(WRITE) LENGTH=3 MIN_LENGTH=2
+write_even_MODEL := ring_arbiter
+write_even_SET   := $(WRITE) LENGTH=4 MIN_LENGTH=4
+write_free_MODEL := ring_arbiter
+write_free_SET   := $(WRITE) LENGTH=4 MIN_LENGTH=4 PER_CORE=0 REFRESHES=0 OTHER_BURSTS=0
+write_live_MODEL := ring_arbiter
+write_live_SET   := $(WRITE) LENGTH=4 MIN_LENGTH=4 REFRESHES=0 OTHER_BURSTS=0
+write_live_LIVE  := 1
+refresh_MODEL    := ring_arbiter
+refresh_SET      := READ_SIDE=0 FRAMES=1 LENGTH=4 MIN_LENGTH=4 CORE_RESETS=0 REFRESH_WAIT=14
+read_MODEL       := ring_arbiter
+read_SET         := $(READ) MIN_LENGTH=3
+read_short_MODEL := ring_arbiter
+read_short_SET   := $(READ) MIN_LENGTH=2 REFRESHES=0
+read_free_MODEL  := ring_arbiter
+read_free_SET    := $(READ) MIN_LENGTH=3 PER_USB=0 REFRESHES=0
+read_live_MODEL  := ring_arbiter
+read_live_SET    := WRITE_SIDE=0 FRAMES=1 OTHER_BURSTS=0 MIN_LENGTH=2
+read_live_LIVE   := 1
+
+# planted faults, each must be reported
+PLANTS := free_counts_stored sync_misses_cut rewind_in_flight abandon_at_once answer_early load_skipped
+free_counts_stored_MODEL  := frame_ring
+free_counts_stored_SET    := $(G2)
+free_counts_stored_EDIT   := s/return SLOTS - (fired - credit_seen);/return SLOTS - (write_count - release_count);/
+free_counts_stored_EXPECT := credits cover stored frames
+sync_misses_cut_MODEL     := frame_ring
+sync_misses_cut_SET       := $(G2)
+sync_misses_cut_EDIT      := s/push(wfifo, SYNC, port_seq + 1, false);/push(wfifo, SYNC, port_seq, false);/
+sync_misses_cut_EXPECT    := frame number out of step
+rewind_in_flight_MODEL    := ring_arbiter
+rewind_in_flight_SET      := WRITE_SIDE=0 FRAMES=1 OTHER_BURSTS=0 REFRESHES=0 PER_USB=0
+rewind_in_flight_EDIT     := s/((m.resync = R_DRAIN \& !c.read_busy) |/((m.resync = R_DRAIN) |/
+rewind_in_flight_EXPECT   := word outside a packet at the host
+abandon_at_once_MODEL     := ring_arbiter
+abandon_at_once_SET       := $(WRITE) LENGTH=4 MIN_LENGTH=4 REFRESHES=0
+abandon_at_once_EDIT      := s/m.abandon_age = 3 \& !c.write_busy/m.abandon_age = 0 \& !c.write_busy/
+abandon_at_once_EXPECT    := write burst of a word not in the buffer
+answer_early_MODEL        := ring_arbiter
+answer_early_SET          := $(READ) MIN_LENGTH=3 REFRESHES=0
+answer_early_EDIT         := s/answered := m.answer_late\[ANSWER_LAG-1\]/answered := m.answer_late[ANSWER_LAG-2]/
+answer_early_EXPECT       := frame delivered twice
+load_skipped_MODEL        := ring_arbiter
+load_skipped_SET          := $(WRITE) LENGTH=4 MIN_LENGTH=4 REFRESHES=0
+load_skipped_EDIT         := s/if c.writing then ctrl.state := S_LOAD;/if c.writing then ctrl.state := S_WRITE;/
+load_skipped_EXPECT       := write burst of a word not in the buffer
+
+# known issues of the current RTL, each must still be found
+KNOWN := bridge_loss
+bridge_loss_MODEL  := frame_ring
+bridge_loss_SET    := $(G2) LOSS_ALLOWED=0
+bridge_loss_LIVE   := 1
+bridge_loss_EXPECT := a settled frame has left or was dropped
+
+# changes ahead of the RTL (make options): the first three must pass, the
+# rest report the problems found with up_sent
+OPTIONS  := commit_fix sent_ring sent_read
+FINDINGS := sent_sdram_reset sent_late_report sent_read_late
+commit_fix_MODEL         := ring_arbiter
+commit_fix_SET           := $(WRITE) LENGTH=3 MIN_LENGTH=2 COMMIT_FIX=1
+sent_ring_MODEL          := frame_ring
+sent_ring_SET            := $(G2) UP_SENT=1 REPORT_LAG=0 SDRAM_RESETS=0
+sent_ring_LIVE           := 1
+sent_read_MODEL          := ring_arbiter
+sent_read_SET            := $(READ) MIN_LENGTH=2 UP_SENT=1 PIPE=1 LAUNCH_LAG=7 REFRESHES=0
+sent_sdram_reset_MODEL   := frame_ring
+sent_sdram_reset_SET     := $(G2) UP_SENT=1 REPORT_LAG=0
+sent_sdram_reset_EXPECT  := release of a frame not yet sent
+sent_late_report_MODEL   := frame_ring
+sent_late_report_SET     := $(G2) UP_SENT=1 REPORT_LAG=1 SDRAM_RESETS=0
+sent_late_report_EXPECT  := frame repeated or out of order
+sent_read_late_MODEL     := ring_arbiter
+sent_read_late_SET       := $(READ) MIN_LENGTH=2 UP_SENT=1 PIPE=1 LAUNCH_LAG=8 REFRESHES=0
+sent_read_late_EXPECT    := frame delivered twice
+
+.PHONY: all options clean
 .SECONDEXPANSION:
 .SECONDARY:
 
-all: $(RUNS:%=$(BUILD)/%.pass)
+# run every check, then report the count and the names of any that failed
+define summary
+	@pass=0; fail=0; failed=; \
+	for t in $(1); do \
+		if $(MAKE) --no-print-directory $(BUILD)/$$t; then pass=$$((pass + 1)); \
+		else fail=$$((fail + 1)); failed="$$failed $${t%.*}"; fi; \
+	done; \
+	echo "models: $$pass passed, $$fail failed$${failed:+:$$failed}"; \
+	[ $$fail -eq 0 ]
+endef
 
-planted: $(PLANTS:%=$(BUILD)/%.caught)
+all:
+	$(call summary,$(RUNS:%=%.pass) $(PLANTS:%=%.caught) $(KNOWN:%=%.caught))
+
+options:
+	$(call summary,$(OPTIONS:%=%.pass) $(FINDINGS:%=%.caught))
 
 $(BUILD):
 	mkdir -p $@
@@ -51,9 +129,13 @@ define variant
 	sed -e '' $(foreach c,$(2),-e 's/^  $(word 1,$(subst =, ,$(c))):.*/  $(word 1,$(subst =, ,$(c))): $(word 2,$(subst =, ,$(c)));/') $(1)
 endef
 
-$(BUILD)/%.m: $$($$*_MODEL).m | $(BUILD)
-	$(call variant,$<,$($*_SET)) $(if $($*_EDIT),| sed -e '$($*_EDIT)') > $@
-	@if [ -n "$($*_EDIT)" ] && cmp -s $@ $<; then echo "$*: edit did not apply"; exit 1; fi
+$(BUILD)/%.m: $$($$*_MODEL).m Makefile | $(BUILD)
+	$(call variant,$<,$($*_SET)) $(if $($*_LIVE),,| sed -e '/^liveness/,$$d') > $@.base
+	$(if $($*_EDIT),sed -e '$($*_EDIT)' $@.base,cat $@.base) > $@
+	@for c in $($*_SET); do \
+		grep -q "^  $${c%%=*}: $${c#*=};" $@ || { echo "$*: constant $${c%%=*} not set"; rm -f $@; exit 1; }; \
+	done
+	@if [ -n "$($*_EDIT)" ] && cmp -s $@.base $@; then echo "$*: edit did not apply"; rm -f $@; exit 1; fi
 
 $(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) $(RUMURFLAGS) --output $@ $<
@@ -69,16 +151,20 @@ $(BUILD)/%.pass: $(BUILD)/%.bin
 	grep -h 'states, ' $(BUILD)/$*.log | tail -1; \
 	if [ $$rc -eq 124 ]; then echo "model $*: FAILED, over $(LIMIT) s"; exit 1; fi; \
 	if [ $$rc -ne 0 ] || ! grep -q 'No error found' $(BUILD)/$*.log; then \
-		grep -A2 'error trace for' $(BUILD)/$*.log; echo "model $*: FAILED"; exit 1; fi; \
+		grep -A2 'error trace for' $(BUILD)/$*.log | tail -1; echo "model $*: FAILED"; exit 1; fi; \
 	echo "model $*: passed in $$((end - start)) s"; touch $@
 
 $(BUILD)/%.caught: $(BUILD)/%.bin
-	@echo "planted fault $*: checking"
-	@timeout $(LIMIT) $< > $(BUILD)/$*.log 2>&1; rc=$$?; \
-	if [ $$rc -eq 124 ]; then echo "planted fault $*: FAILED, over $(LIMIT) s"; exit 1; fi; \
-	if grep -q 'error trace for' $(BUILD)/$*.log; then \
-		grep -A2 'error trace for' $(BUILD)/$*.log | tail -1; echo "planted fault $*: caught"; touch $@; \
-	else echo "planted fault $*: MISSED"; exit 1; fi
+	@echo "model $*: must report '$($*_EXPECT)'"
+	@start=$$(date +%s); \
+	timeout $(LIMIT) $< > $(BUILD)/$*.log 2>&1; rc=$$?; \
+	end=$$(date +%s); \
+	if [ $$rc -eq 124 ]; then echo "model $*: FAILED, over $(LIMIT) s"; exit 1; fi; \
+	if ! grep -q 'error trace for' $(BUILD)/$*.log; then echo "model $*: MISSED"; exit 1; fi; \
+	grep -A2 'error trace for' $(BUILD)/$*.log | tail -1; \
+	if ! grep -A2 'error trace for' $(BUILD)/$*.log | grep -qF '$($*_EXPECT)'; then \
+		echo "model $*: FAILED, another error was reported"; exit 1; fi; \
+	echo "model $*: reported in $$((end - start)) s"; touch $@
 
 clean:
 	rm -rf $(BUILD)
