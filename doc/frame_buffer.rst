@@ -390,36 +390,96 @@ What the models check
 ---------------------
 
 Two Murphi models in ``murphi/`` were checked before the RTL was written,
-and ``make model`` runs them again. Every crossing that is not a FIFO is a
-delayed copy that may lag for any time but only shows values its source
-held. Each dual-clock FIFO is a queue with the joint reset of
-``rtl/common/cdc_fifo.v``: a reset of one side holds that side at once, the
-other side holds when it sees the request, and both leave only after both
-have held. A FIFO word and a poll answer may take any number of cycles to
-arrive, so the four cycles that the ring manager waits before it acts on an
-answer, and the two cycles that the write FIFO's registered read adds, are
-within what the models allow.
+and ``make model`` runs them again (outside CI, with rumur). It fails if a
+run reports an error or takes more than five minutes, if a planted fault is
+not reported with its message, or if a known issue is no longer found.
+``make -C murphi options`` runs the changes that are ahead of the RTL.
 
 ``frame_ring.m`` is the message model: the sequencer, framer and writer in
 the core domain, the ring manager, the reader toward the bridge, both FIFOs,
-the credit and poll crossings and one reset of each domain at any point. It
-runs with a ring of two slots and groups of two (three frames) and with a
-ring of three slots and groups of three (four frames, no bridge reset). It
-checks that no slot is written while it is stored or read while open, that
-the bridge gets only committed frames whole, that frames leave in order
-with every gap explained by an abort or a reset, that a loss is reported by
-the next frame stored, that a header never finds the ring full, and that
-from every state all frames can still settle.
+the credit and poll crossings and one reset of each domain at any point.
+Every crossing that is not a FIFO is a delayed copy that may lag for any time
+but only shows values its source held. Each dual-clock FIFO is a queue with
+the joint reset of ``rtl/common/cdc_fifo.v``. The bridge keeps a frame's last
+word until the host has taken it, so a bridge reset in that time loses the
+frame as `Resets`_ describes. The model checks that no slot is written while
+it is stored or read while open, that the bridge gets only committed frames
+whole, that frames leave in order with every gap explained by an abort or a
+reset, that a loss is reported by the next frame stored, that a header never
+finds the ring full, and that from every state all frames can still settle.
 
-``ring_arbiter.m`` is the SDRAM domain cycle by cycle: the front end, the
-burst buffer, the length table with its registered read, the arbiter with
-its registered requests, the read return pipeline, the pacing tokens,
-refresh, the read FIFO space and the poll, with two slots, frames of three
-words and bursts of two. It checks that writes go only to the open slot and
-reads only to committed slots, that a frame is committed only with every
-word written, that the read FIFO never overflows and that a refresh waits
-at most one burst, with three frames. The check that frames keep leaving
-runs with two frames.
+``ring_arbiter.m`` is the ring cycle by cycle. Each clock domain is a rule
+that takes one edge and updates every register from the values of the
+previous edge. It contains:
+
+* the write FIFO's read side with its registered empty flag, the block
+  RAM's latch and output register, and its reset handshake;
+* the ring manager's stage and spare, its front end, the burst buffer with
+  its registered count, empty and space flags, ``buffer_word`` and
+  ``write_word``, the abandon age, the full flag and ``just_closed``;
+* the length table, every register stage of the read parameters and
+  ``settle``;
+* the controller with its registered ranking, ``S_LOAD``, the pop two
+  cycles ahead, the beat count, the tRAS, tRP and tRFC waits, refresh and
+  the capture of ``READ_LATENCY`` (7);
+* the tags of the returned words, the read FIFO with its level from the
+  registered read pointer, and its reset handshake;
+* the reader's port and spare registers, ``last_taken`` and the held count;
+* the poll's two-flop synchronizers, the four cycles of ``answer_late`` and
+  the registers that form the release and the restart pointer.
+
+The count and the answer toggle pass through separate flops, so the model
+lets the count arrive one cycle after the toggle. The ring reads the count a
+cycle after it sees the toggle for this reason. Between two core edges or
+two bridge edges the SDRAM domain takes one or two edges, which covers the
+133.33, 90 and 100 MHz clocks with any drift. The ``_free`` runs take the
+edges in any order. The sizes are scaled down to bursts of 2 words, a burst
+buffer of 8 words with the RTL's margin of 6, FIFOs of 2 and 4 words, frames
+of 2 to 4 words and 2 slots.
+
+The whole pipeline does not finish in five minutes (31 million states with
+two frames of 4 words and the queue still growing), so each run takes one
+side. A write
+run has the core and SDRAM domains, and the environment raises read bursts
+and releases frames. A read run has the SDRAM and bridge domains, and the
+environment commits frames. Both sides use the same controller. The model
+checks that writes go only to the open slot, each word to its own column and
+in order, that no word leaves the burst buffer before it was put there and
+none is overwritten, that a frame is committed only with every word written,
+that reads come only from stored slots, that neither FIFO drops, overwrites
+or invents a word, that the ring flags no protocol error, that no release
+passes the frames sent, that frames reach the host whole, once and in order,
+that a refresh waits at most 13 cycles, and that from every state all frames
+can still settle.
+
+The runs of ``make model`` at commit ``5f4b680`` (three verifier threads)
+gave these results:
+
+==============  ========================================================  ==========  =====  ============================
+Run             Model and size                                                States   Time  Result
+==============  ========================================================  ==========  =====  ============================
+``ring_g2``     message, 2 slots, groups of 2, 3 frames, one reset of      7,859,974  106 s  no error
+                each domain
+``ring_g3``     message, 3 slots, groups of 3, 4 frames, core and SDRAM    6,776,170   95 s  no error
+                resets, the last word passed on as it is taken
+``write``       write side, 2 frames of 2 or 3 words, core reset,            106,880    1 s  commit before every word was
+                refresh, one read burst                                                      written
+``write_even``  as ``write`` with frames of 4 words                       10,477,853   90 s  no error
+``write_free``  2 frames of 4 words, core reset, any clock order             631,013    6 s  no error
+``write_live``  2 frames of 4 words, core reset, progress                    731,458   14 s  no error
+``refresh``     1 frame, one read burst, refresh bound                        44,233    0 s  no error
+``read``        read side, 2 frames of 3 words, bridge reset, refresh      8,579,377   92 s  no error
+``read_short``  2 frames of 2 or 3 words, bridge reset                     3,025,895   33 s  no error
+``read_free``   2 frames of 3 words, bridge reset, any clock order         4,384,924   58 s  no error
+``read_live``   1 frame of 2 or 3 words, bridge reset, refresh, progress     596,009   38 s  no error
+==============  ========================================================  ==========  =====  ============================
+
+Every planted fault is reported: ``ring_free`` counting only stored frames,
+a sync word that ignores a cut frame, a restart while a read burst is in
+flight, an abandoned frame that drops its buffer at once, the poll answer
+acting a cycle early (three register stages instead of four) and a write
+burst without ``S_LOAD``. The run ``bridge_loss`` must still find the known
+loss at a bridge reset.
 
 The models found these cases, and the design was changed or the rule
 written down for each:
@@ -441,22 +501,66 @@ written down for each:
   cycles.
 * A refresh can wait behind a whole burst, which set the refresh bound.
 
+These cases are still open:
+
+* A frame whose last word enters an empty burst buffer is committed in the
+  next cycle with that word still in the buffer, because ``buffer_empty``
+  still shows the pointers of the previous cycle. The frame's last word then
+  reads back as stale data and the next frame is shifted by one word. It
+  takes a frame of 256 k + 1 words whose last word arrives after the burst
+  of the others has finished and the controller is idle, so the 16,392-word
+  frames of the product cannot meet it, but the ring accepts any length.
+  The run ``write`` fails on it, and the unit test ``cx_commit_after_stall``
+  reproduces it on the RTL. A commit that also waits for a cycle without a
+  push passes both (``commit_fix`` in ``make -C murphi options``).
+* The frame lost at a bridge reset can be the one that reports an SDRAM
+  reset, and the report is then lost with it. ``lost_pending`` and the gap
+  in the pulse index still show the loss.
+
 These decisions were also made along the way: the credit scheme instead of
 a free-slot count (a late copy of a free count can be too high), the poll
 with a held count instead of release pulses (a bridge reset must not lose a
 release, and after an SDRAM reset a stale release must not free a new
 frame), and a fresh poll answer before a restart after any read FIFO hold.
 
-The models leave these out: the registers of `Handshake registers`_ and
-the local reset copy, which came after the models and are covered by the
-unit and top-level testbenches only, data values (a word stands for its
-frame and position), more than three or four frames, more than one reset of each
-domain in a run, the SDRAM commands and their timing (the testbench checks
-those), and the time a crossing takes (any lag is allowed, except that a
-FIFO's joint reset is taken as ``cdc_fifo`` describes it). The arbiter
-model has no SDRAM reset, and the pipeline stages of the read parameters
-are folded into two. To stay under five minutes a run, the three-slot run
-has no bridge reset and the arbiter's progress check has two frames.
+Releasing a slot when the bridge reports the frame sent
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both models have an option (``UP_SENT``) in which the bridge domain counts a
+frame when the bridge reports its last word sent (``up_sent``) instead of
+when the reader hands that word over, so a frame cut by a bridge reset
+before the report is sent again. ``make -C murphi options`` runs it:
+
+* Without SDRAM resets, and with the report of a frame that the host took
+  during a bridge reset counted before any later poll answer, both models
+  pass (``sent_ring``, ``sent_read``). No frame is lost or repeated.
+* The report of a frame that the host took during a bridge reset must reach
+  the count before the ring's fresh poll is answered. In the cycle model,
+  with a bridge reset of one cycle, the report may come up to 7 bridge
+  cycles after the reset; at 8 the frame reaches the host twice
+  (``sent_read_late``). With any lag the message model finds the same
+  (``sent_late_report``).
+* An SDRAM reset while the bridge still holds a frame that it has not
+  reported: the ring takes its fresh count, then the report raises it, and
+  the ring releases a frame that it has not sent since the reset
+  (``sent_sdram_reset``, ``release of a frame not yet sent``). A host stall
+  can hold a frame for 100 ms, so this window is wide. The RTL must keep
+  such a report out of the count that the new ring sees.
+
+The models leave these out: the frame writer's skid buffer, ``frm_ready``
+prediction and room test (the model's writer pushes whenever the write FIFO
+has room), the bridge link's own registers (the bridge takes words at will
+and keeps at most one), the credits and ``ring_free`` in the cycle model,
+header bit 6 there, frames longer than a slot, the read pacing (a read may
+wait any number of cycles), the SDRAM reset and the local reset copies in
+the cycle model, the SDRAM command timing beyond the waits listed above, and
+data values (a word stands for its frame and position). Each cycle-model run
+has at most two frames, one reset of the core or bridge domain, one refresh
+and one burst of the side left out. The message model has at most four
+frames and one reset of each domain, and its three-slot run has no bridge
+reset. With bursts of 2 words a read burst ends before a poll can go round
+when the clocks keep their ratio, so only ``read_free`` can restart the ring
+under a burst in flight, as the RTL's 256-word bursts can.
 
 Tests
 -----
