@@ -431,17 +431,16 @@ previous edge. It contains:
 The count and the answer toggle pass through separate flops, so the model
 lets the count arrive one cycle after the toggle. The ring reads the count a
 cycle after it sees the toggle for this reason. Between two core edges or
-two bridge edges the SDRAM domain takes one or two edges, which covers the
-133.33, 90 and 100 MHz clocks with any drift. The ``_free`` runs take the
-edges in any order. The sizes are scaled down to bursts of 2 words, a burst
+two bridge edges the SDRAM domain takes one or two edges. That covers the
+ratios of the 133.33, 90 and 100 MHz clocks (1.48 and 1.33) with a quarter
+or more of drift either way. The ``_free`` runs take the edges in any order. The sizes are scaled down to bursts of 2 words, a burst
 buffer of 8 words with the RTL's margin of 6, FIFOs of 2 and 4 words, frames
 of 2 to 4 words and 2 slots.
 
 The whole pipeline does not finish in five minutes (31 million states with
 two frames of 4 words and the queue still growing), so each run takes one
-side. A write
-run has the core and SDRAM domains, and the environment raises read bursts
-and releases frames. A read run has the SDRAM and bridge domains, and the
+side. A write run has the core and SDRAM domains, and the environment raises
+read bursts and releases frames. A read run has the SDRAM and bridge domains, and the
 environment commits frames. Both sides use the same controller. The model
 checks that writes go only to the open slot, each word to its own column and
 in order, that no word leaves the burst buffer before it was put there and
