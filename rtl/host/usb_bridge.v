@@ -16,7 +16,7 @@ module usb_bridge (
     input  wire [1:0]  up_tag,
     input  wire [31:0] up_data,
     output wire        up_ready,
-    input  wire        up_hold,
+    output wire        up_sent,
 
     input  wire        clk_core,
     input  wire        rst_core,
@@ -52,7 +52,7 @@ module usb_bridge (
         .wr_n(wr_n), .rd_n(rd_n), .oe_n(oe_n),
         .data_in(data_in), .txe_q(txe_q), .rxf_q(rxf_q),
         .up_valid(up_valid), .up_tag(up_tag), .up_data(up_data),
-        .up_ready(up_ready), .up_hold(up_hold),
+        .up_ready(up_ready), .up_sent(up_sent),
         .clk_core(clk_core), .rst_core(rst_core),
         .cmd_valid(cmd_valid), .cmd_rw(cmd_rw), .cmd_addr(cmd_addr),
         .cmd_wdata(cmd_wdata), .cmd_ready(cmd_ready),

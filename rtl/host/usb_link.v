@@ -18,7 +18,7 @@ module usb_link (
     input  wire [1:0]  up_tag,
     input  wire [31:0] up_data,
     output wire        up_ready,
-    input  wire        up_hold,
+    output reg         up_sent = 1'b0,
 
     input  wire        clk_core,
     input  wire        rst_core,
@@ -49,6 +49,7 @@ module usb_link (
     localparam [2:0] KIND_FRAME_HEADER  = 3'd2;
     localparam [2:0] KIND_RESPONSE_HEADER = 3'd3;
     localparam [2:0] KIND_TRAILER       = 3'd4;
+    localparam [2:0] KIND_FRAME_TRAILER = 3'd5;
 
     localparam WRITE_DWELL = 9'd511;
     localparam READ_DWELL  = 9'd31;
@@ -117,38 +118,29 @@ module usb_link (
     // ------------------------------------------------------------------
     // Frame word input buffer
     // ------------------------------------------------------------------
-    // Take frame words into a two-entry buffer, so that up_ready is a
-    // register and the framing decision sees only local registers.
-    reg        up_open = 1'b0;
-    reg        head_valid = 1'b0, spare_valid = 1'b0;
-    reg [1:0]  head_tag = 2'd0, spare_tag = 2'd0;
-    reg [31:0] head_data = 32'd0, spare_data = 32'd0;
-    reg        hold = 1'b0;
-    reg        take_up;
+    // Take frame words into a skid buffer, so that up_ready is a register
+    // and the framing decision sees only local registers.
+    reg         up_open = 1'b0;
+    wire        head_valid, spare_next;
+    wire [1:0]  head_tag;
+    wire [31:0] head_data;
+    reg         take_up;
 
     wire up_arrives = up_valid && up_open;
-    wire spare_next = !reset && head_valid && !take_up && (spare_valid || up_arrives);
 
-    always @(posedge clk) begin
-        hold        <= up_hold;
-        up_open     <= !reset_soon && !spare_next;
-        spare_valid <= spare_next;
+    /* verilator lint_off PINCONNECTEMPTY */
+    skid_buffer #(.WIDTH(34)) up_buffer (
+        .clk(clk), .flush(reset),
+        .in_valid(up_arrives), .in_data({up_tag, up_data}),
+        .spare_valid(), .spare_next(spare_next),
+        .out_valid(head_valid), .out_data({head_tag, head_data}), .out_ready(take_up)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
 
-        if (reset) begin
-            head_valid <= 1'b0;
-        end else if (!head_valid || take_up) begin
-            head_valid <= spare_valid || up_arrives;
-            {head_tag, head_data} <= spare_valid ? {spare_tag, spare_data} : {up_tag, up_data};
-        end
-
-        if (!spare_valid)
-            {spare_tag, spare_data} <= {up_tag, up_data};
-    end
+    always @(posedge clk)
+        up_open <= !reset_soon && !spare_next;
 
     assign up_ready = up_open;
-
-    // A hold counts only once the words taken before it have been framed.
-    wire hold_now = hold && !head_valid;
 
     // ------------------------------------------------------------------
     // Replay buffer
@@ -243,7 +235,7 @@ module usb_link (
             case (flight_old)
             KIND_FRAME_HEADER:    owed <= FRAME_LENGTH;
             KIND_RESPONSE_HEADER: owed <= RESPONSE_LENGTH;
-            KIND_TRAILER: begin
+            KIND_TRAILER, KIND_FRAME_TRAILER: begin
                 owed          <= 15'd0;
                 sequence_done <= sequence_done + 1'b1;
             end
@@ -269,6 +261,8 @@ module usb_link (
     reg [31:0] make_word;
     reg [2:0]  make_kind;
     reg        cut_now, abort_now, pad_now;
+    reg        last_now, drop_now;
+    reg        carries_last = 1'b0;
 
     wire [31:0] trailer = {8'h5A, sequence_next, 14'd0, padded, abort};
 
@@ -280,6 +274,8 @@ module usb_link (
         cut_now   = 1'b0;
         abort_now = 1'b0;
         pad_now   = 1'b0;
+        last_now  = 1'b0;
+        drop_now  = 1'b0;
 
         if (left_zero) begin
             // start a packet, responses first
@@ -293,31 +289,33 @@ module usb_link (
                 make_kind = KIND_FRAME_HEADER;
             end else begin
                 // drop the rest of a frame that was cut
-                take_up = head_valid;
+                take_up  = head_valid;
+                drop_now = 1'b1;
             end
         end else if (left_one) begin
             make      = 1'b1;
             make_word = trailer;
-            make_kind = KIND_TRAILER;
+            make_kind = carries_last ? KIND_FRAME_TRAILER : KIND_TRAILER;
         end else if (cut) begin
-            make    = 1'b1;
-            pad_now = 1'b1;
-            take_up = head_valid && head_tag != TAG_FIRST;
+            make     = 1'b1;
+            pad_now  = 1'b1;
+            take_up  = head_valid && head_tag != TAG_FIRST;
+            drop_now = 1'b1;
         end else if (!frame_packet) begin
             make      = 1'b1;
             make_word = left_three ? response_info : response_data;
-        end else if (hold_now || (head_valid && (head_tag == TAG_ABORT
-                                                 || (head_tag == TAG_FIRST && !left_full)))) begin
+        end else if (head_valid && (head_tag == TAG_ABORT || (head_tag == TAG_FIRST && !left_full))) begin
             // source cut off: pad from here
             make      = 1'b1;
             pad_now   = 1'b1;
             cut_now   = 1'b1;
             abort_now = 1'b1;
-            take_up   = head_valid && head_tag == TAG_ABORT && replay_room;
+            take_up   = head_tag == TAG_ABORT && replay_room;
         end else if (head_valid) begin
             make      = 1'b1;
             make_word = head_data;
             take_up   = replay_room;
+            last_now  = head_tag == TAG_LAST;
             // short frame: pad the rest
             if (head_tag == TAG_LAST && !left_two) begin
                 cut_now   = 1'b1;
@@ -369,7 +367,7 @@ module usb_link (
                 abort        <= 1'b0;
                 padded       <= 1'b0;
             end
-            KIND_TRAILER: begin
+            KIND_TRAILER, KIND_FRAME_TRAILER: begin
                 left          <= 15'd0;
                 left_zero     <= 1'b1;
                 left_one      <= 1'b0;
@@ -386,6 +384,33 @@ module usb_link (
                 padded     <= padded | pad_now;
             end
             endcase
+        end
+
+    // Mark a packet that holds its frame's last word, so that its trailer
+    // reports the frame sent. A reset clears the mark, because the trailer
+    // made after it carries the abort flag.
+    always @(posedge clk)
+        if (reset || (made && (make_kind == KIND_FRAME_HEADER || make_kind == KIND_RESPONSE_HEADER)))
+            carries_last <= 1'b0;
+        else if (made && last_now)
+            carries_last <= 1'b1;
+
+    // Report each frame whose last word has gone: its trailer accepted at
+    // the pins, in the power-on-only tracking so that a trailer on the pins
+    // at a reset still counts, or the word dropped between packets (a frame
+    // longer than its packet). Two reports in one cycle leave one owed.
+    wire      trailer_sent = accepted && flight_old == KIND_FRAME_TRAILER;
+    wire      last_dropped = take_up && drop_now && head_tag == TAG_LAST;
+    reg [1:0] reports_owed = 2'd0;
+    wire [1:0] reports = reports_owed + {1'b0, trailer_sent} + {1'b0, last_dropped};
+
+    always @(posedge clk)
+        if (por) begin
+            up_sent      <= 1'b0;
+            reports_owed <= 2'd0;
+        end else begin
+            up_sent      <= reports != 2'd0;
+            reports_owed <= reports - {1'b0, reports != 2'd0};
         end
 
     // Hold each response in its slot until its data word is made. The slot

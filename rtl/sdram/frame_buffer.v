@@ -39,7 +39,8 @@ module frame_buffer #(
     output wire        up_valid,
     output wire [1:0]  up_tag,
     output wire [31:0] up_data,
-    input  wire        up_ready
+    input  wire        up_ready,
+    input  wire        up_sent
 );
     wire        cke, dq_oe;
     wire [3:0]  command, dqm;
@@ -58,7 +59,8 @@ module frame_buffer #(
         .cke(cke), .command(command), .bank(bank), .address(address), .dqm(dqm),
         .dq_out(dq_out), .dq_oe(dq_oe), .dq_in(dq_in),
         .clk_usb(clk_usb), .rst_usb(rst_usb),
-        .up_valid(up_valid), .up_tag(up_tag), .up_data(up_data), .up_ready(up_ready)
+        .up_valid(up_valid), .up_tag(up_tag), .up_data(up_data), .up_ready(up_ready),
+        .up_sent(up_sent)
     );
 
     sdram_io pins (

@@ -36,7 +36,8 @@ module frame_ring #(
     output wire        up_valid,
     output wire [1:0]  up_tag,
     output wire [31:0] up_data,
-    input  wire        up_ready
+    input  wire        up_ready,
+    input  wire        up_sent
 );
     // core side
     wire        in_push_valid, in_push_hold;
@@ -128,6 +129,7 @@ module frame_ring #(
         .fifo_valid(up_fifo_valid), .fifo_data(up_fifo_data), .fifo_ready(up_fifo_ready),
         .fifo_hold(up_fifo_hold),
         .up_valid(up_valid), .up_tag(up_tag), .up_data(up_data), .up_ready(up_ready),
+        .up_sent(up_sent),
         .poll_request(poll_request), .poll_answer(poll_answer), .taken_held(taken_held)
     );
 endmodule

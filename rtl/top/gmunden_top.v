@@ -426,7 +426,7 @@ module gmunden_top (
     assign frame_done = frm_done;
 
     // SDRAM elastic buffer
-    wire        up_valid, up_ready, up_hold;
+    wire        up_valid, up_ready, up_sent;
     wire [1:0]  up_tag;
     wire [31:0] up_data;
 
@@ -440,10 +440,9 @@ module gmunden_top (
         .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
         .sdram_ba(sdram_ba), .sdram_a(sdram_a), .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq),
         .clk_usb(usb_clk), .rst_usb(rst_usb),
-        .up_valid(up_valid), .up_tag(up_tag), .up_data(up_data), .up_ready(up_ready)
+        .up_valid(up_valid), .up_tag(up_tag), .up_data(up_data), .up_ready(up_ready),
+        .up_sent(up_sent)
     );
-
-    assign up_hold = 1'b0;
 
     // USB bridge
     usb_bridge bridge (
@@ -451,7 +450,7 @@ module gmunden_top (
         .usb_data(usb_data), .usb_be(usb_be), .usb_txe_n(usb_txe_n), .usb_rxf_n(usb_rxf_n),
         .usb_wr_n(usb_wr_n), .usb_rd_n(usb_rd_n), .usb_oe_n(usb_oe_n),
         .up_valid(up_valid), .up_tag(up_tag), .up_data(up_data), .up_ready(up_ready),
-        .up_hold(up_hold),
+        .up_sent(up_sent),
         .clk_core(clk_core), .rst_core(rst_core_bridge),
         .cmd_valid(cmd_valid), .cmd_rw(cmd_rw), .cmd_addr(cmd_addr), .cmd_wdata(cmd_wdata),
         .cmd_ready(cmd_ready), .rsp_valid(rsp_valid), .rsp_addr(rsp_addr),

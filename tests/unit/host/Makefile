@@ -24,7 +24,7 @@ SRC_tb_reset_ctrl  := $(RESET_SRC)
 
 # runs: bench:plusargs, and the runs that must fail on a planted bad input
 RUNS := tb_usb_bridge:+case=normal tb_usb_bridge:+case=reset tb_usb_bridge:+case=abort \
-        tb_usb_bridge:+case=hold tb_usb_bridge:+case=command \
+        tb_usb_bridge:+case=lengths tb_usb_bridge:+case=sent_reset tb_usb_bridge:+case=command \
         tb_reg_file: tb_laser_seq: tb_osc_monitor: tb_reset_ctrl:
 MUST_FAIL := tb_usb_bridge:+case=normal+inject tb_usb_bridge:+case=normal+txe_min=1 tb_reg_file:+inject tb_laser_seq:+inject
 

@@ -27,7 +27,7 @@ module bridge_trial (
         .usb_clk(usb_clk), .rst_usb(trial_reset), .por_usb(trial_reset),
         .usb_data(usb_data), .usb_be(usb_be), .usb_txe_n(usb_txe_n), .usb_rxf_n(usb_rxf_n),
         .usb_wr_n(usb_wr_n), .usb_rd_n(usb_rd_n), .usb_oe_n(usb_oe_n),
-        .up_valid(1'b1), .up_tag(tag), .up_data({17'd0, position}), .up_ready(up_ready), .up_hold(1'b0),
+        .up_valid(1'b1), .up_tag(tag), .up_data({17'd0, position}), .up_ready(up_ready), .up_sent(),
         .clk_core(usb_clk), .rst_core(trial_reset),
         .cmd_valid(cmd_valid), .cmd_rw(cmd_rw), .cmd_addr(cmd_addr), .cmd_wdata(cmd_wdata),
         .cmd_ready(rsp_ready),

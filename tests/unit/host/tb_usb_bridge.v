@@ -21,10 +21,10 @@ module tb_usb_bridge;
     assign usb_be   = chip_drive ? 4'hF : 4'bz;
 
     // frame source
-    reg         up_valid = 1'b0, up_hold = 1'b0;
+    reg         up_valid = 1'b0;
     reg  [1:0]  up_tag = 2'd0;
     reg  [31:0] up_data = 32'd0;
-    wire        up_ready;
+    wire        up_ready, up_sent;
 
     // core side
     wire        cmd_valid, cmd_rw;
@@ -41,7 +41,7 @@ module tb_usb_bridge;
         .usb_clk(usb_clk), .rst_usb(rst_usb), .por_usb(por_usb),
         .usb_data(usb_data), .usb_be(usb_be), .usb_txe_n(usb_txe_n), .usb_rxf_n(usb_rxf_n),
         .usb_wr_n(usb_wr_n), .usb_rd_n(usb_rd_n), .usb_oe_n(usb_oe_n),
-        .up_valid(up_valid), .up_tag(up_tag), .up_data(up_data), .up_ready(up_ready), .up_hold(up_hold),
+        .up_valid(up_valid), .up_tag(up_tag), .up_data(up_data), .up_ready(up_ready), .up_sent(up_sent),
         .clk_core(clk_core), .rst_core(rst_core),
         .cmd_valid(cmd_valid), .cmd_rw(cmd_rw), .cmd_addr(cmd_addr), .cmd_wdata(cmd_wdata),
         .cmd_ready(cmd_ready),
@@ -155,6 +155,10 @@ module tb_usb_bridge;
                 expect_seq = expect_seq + 1;
                 if (pk_type == 1) begin
                     frame_span = usb_cycles - pk_start + 1;
+                    // a clean trailer, or a padded one after the frame's own
+                    // early last word, reports the frame sent
+                    if (!w[0] || (pk_frame >= 0 && pk_prefix == last_at[pk_frame % 16] + 1 && last_at[pk_frame % 16] < FRAME_WORDS - 1))
+                        expect_report(usb_cycles + 1, usb_cycles + REPORT_LIMIT);
                     if (w[1] != (pk_prefix < FRAME_WORDS))
                         fail("padded flag does not match the padding");
                     if (pk_prefix < FRAME_WORDS && !w[0])
@@ -203,6 +207,46 @@ module tb_usb_bridge;
     endtask
 
     // ------------------------------------------------------------------
+    // Frame reports: every up_sent must answer an expected report, in
+    // order and inside its window
+    // ------------------------------------------------------------------
+    localparam REPORT_LIMIT = 4;
+    integer report_first [0:15], report_last [0:15];
+    integer reports_head = 0, reports_tail = 0, reports_seen = 0;
+    integer report_delay_max = 0, reset_rise = -1000, reset_report_max = -1;
+
+    task expect_report(input integer first, input integer last);
+        begin
+            report_first[reports_tail % 16] = first;
+            report_last[reports_tail % 16]  = last;
+            reports_tail = reports_tail + 1;
+        end
+    endtask
+
+    always @(posedge usb_clk) begin
+        if (rst_usb && reset_rise < 0) reset_rise = usb_cycles;
+        if (!rst_usb) reset_rise = -1;
+        if (up_sent) begin
+            reports_seen = reports_seen + 1;
+            if (rst_usb && usb_cycles - reset_rise > reset_report_max)
+                reset_report_max = usb_cycles - reset_rise;
+            if (reports_head == reports_tail)
+                fail("up_sent without a frame sent");
+            else begin
+                if (usb_cycles < report_first[reports_head % 16])
+                    fail("up_sent before its frame was sent");
+                if (usb_cycles - report_first[reports_head % 16] + 1 > report_delay_max)
+                    report_delay_max = usb_cycles - report_first[reports_head % 16] + 1;
+                reports_head = reports_head + 1;
+            end
+        end
+        if (reports_head != reports_tail && usb_cycles > report_last[reports_head % 16]) begin
+            fail("frame sent without up_sent");
+            reports_head = reports_head + 1;
+        end
+    end
+
+    // ------------------------------------------------------------------
     // Host commands
     // ------------------------------------------------------------------
     integer commands_sent = 0;
@@ -247,12 +291,21 @@ module tb_usb_bridge;
     // Frame source
     // ------------------------------------------------------------------
     integer src_frame = 0, src_pos = 0, src_frames = 0;
-    integer cut_frame = -1, cut_at = 0, cut_hold = 0;
-    integer hold_count = 0, source_gap = 10;
+    integer cut_frame = -1, cut_at = 0;
+    integer source_gap = 10;
+    integer last_at [0:15];
+    integer lasts_taken = 0, slot;
+    initial for (slot = 0; slot < 16; slot = slot + 1) last_at[slot] = FRAME_WORDS - 1;
 
     always @(posedge usb_clk) begin
         if (up_valid && up_ready) begin
             if (up_tag == 2'd3 || up_tag == 2'd2) begin
+                if (up_tag == 2'd2) begin
+                    lasts_taken = lasts_taken + 1;
+                    // the bridge drops the last word of a frame longer than its packet
+                    if (src_pos >= FRAME_WORDS)
+                        expect_report(usb_cycles + 1, usb_cycles + 40);
+                end
                 src_frame = src_frame + 1;
                 src_pos = 0;
             end else begin
@@ -261,26 +314,23 @@ module tb_usb_bridge;
             up_valid <= 1'b0;
         end
 
-        if (hold_count > 0) begin
-            hold_count = hold_count - 1;
-            up_hold <= hold_count > 0;
-            up_valid <= 1'b0;
-        end else if (src_frame < src_frames && !(up_valid && !up_ready)
-                 && (source_gap == 0 || $urandom % source_gap != 0)) begin
-            if (src_frame == cut_frame && src_pos == cut_at && cut_hold) begin
-                // cut through the FIFO hold: the rest of this frame is lost
-                hold_count = 30;
-                up_hold  <= 1'b1;
-                up_valid <= 1'b0;
+        // the frame buffer flushes its port at a bridge reset and goes on
+        // from the start of a frame
+        if (rst_usb) begin
+            if (src_pos != 0) begin
                 src_frame = src_frame + 1;
                 src_pos = 0;
-            end else if (src_frame == cut_frame && src_pos == cut_at) begin
+            end
+            up_valid <= 1'b0;
+        end else if (src_frame < src_frames && !(up_valid && !up_ready)
+            && (source_gap == 0 || $urandom % source_gap != 0)) begin
+            if (src_frame == cut_frame && src_pos == cut_at) begin
                 up_valid <= 1'b1;
                 up_tag   <= 2'd3;
                 up_data  <= 32'd0;
             end else begin
                 up_valid <= 1'b1;
-                up_tag   <= src_pos == 0 ? 2'd1 : src_pos == FRAME_WORDS - 1 ? 2'd2 : 2'd0;
+                up_tag   <= src_pos == 0 ? 2'd1 : src_pos == last_at[src_frame % 16] ? 2'd2 : 2'd0;
                 up_data  <= {1'b1, src_frame[6:0], src_pos[23:0]};
                 if (inject && src_frame == 1 && src_pos == 5000)
                     up_data <= {1'b1, src_frame[6:0], 24'd5001};
@@ -318,7 +368,8 @@ module tb_usb_bridge;
         end
     endtask
 
-    integer i, want;
+    integer i, want, seen_good;
+    integer sent_across = 0, cut_after_last = 0;
 
     initial begin
         $timeformat(-9, 0, " ns", 0);
@@ -371,15 +422,38 @@ module tb_usb_bridge;
             // a complete frame packet moves one word a cycle
             $display("  last frame packet took %0d cycles for %0d words", frame_span, FRAME_WORDS + 2);
             if (frame_span != FRAME_WORDS + 2) fail("frame packet not sent at one word a cycle");
-        end else if (test_case == "hold") begin
-            // SDRAM-side cut through the FIFO hold
+        end else if (test_case == "lengths") begin
+            // a frame that ends early, one longer than its packet, one whole
+            stall_percent = 0;
             src_frames = 3;
-            cut_frame = 1;
-            cut_at = 8000;
-            cut_hold = 1;
+            last_at[0] = 8000;
+            last_at[1] = FRAME_WORDS + 3;
             wait_done(3, 0);
-            if (frames_good != 2 || frames_aborted != 1) fail("expected one aborted and two complete frames");
-            if (frames_aborted > 0 && aborted_prefix[0] != 8000) fail("aborted frame has the wrong prefix");
+            if (frames_good != 1 || frames_aborted != 2) fail("expected two aborted and one complete frame");
+            if (reports_seen != 3) fail("expected three frame reports");
+        end else if (test_case == "sent_reset") begin
+            // bridge resets from a frame's last word at the port to its
+            // trailer on the pins and past it
+            src_frames = 40;
+            for (i = 0; i < 12; i = i + 1) begin
+                want = lasts_taken;
+                wait (lasts_taken > want);
+                seen_good = frames_good;
+                wait_usb(2 + i);
+                bridge_reset(16 + i % 3);
+                wait_usb(60);
+                if (frames_good > seen_good) sent_across = sent_across + 1;
+                else                         cut_after_last = cut_after_last + 1;
+            end
+            src_frames = src_frame + 1;
+            wait (src_frame == src_frames);
+            wait_usb(40000);
+            $display("  %0d resets after the trailer was sent, %0d before; reports up to %0d cycles into a reset",
+                     sent_across, cut_after_last, reset_report_max);
+            if (sent_across == 0 || cut_after_last == 0) fail("the resets did not straddle the trailer");
+            if (reset_report_max < 0) fail("no frame was reported during a reset");
+            if (reset_report_max > 7) fail("a frame was reported more than 7 cycles into a reset");
+            if (reports_seen != frames_good) fail("reports differ from the frames complete at the host");
         end else if (test_case == "command") begin
             // bridge reset between the two words of a command
             src_frames = 1;
@@ -399,8 +473,10 @@ module tb_usb_bridge;
             fail("unknown case");
         end
 
+        if (reports_head != reports_tail) fail("frame sent without up_sent");
         $display("tb_usb_bridge: %0d packets, %0d frames complete, %0d aborted, %0d responses, %0d commands",
                  packets, frames_good, frames_aborted, responses, commands_seen);
+        $display("tb_usb_bridge: %0d frame reports, at most %0d cycles after the trailer", reports_seen, report_delay_max);
         if (errors == 0)
             $display("PASS tb_usb_bridge %0s", test_case);
         else

@@ -3,7 +3,7 @@
 out=$1
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 mkdir -p "$out"
-common="$root/rtl/common/cdc_fifo.v $root/rtl/common/sync_bit.v $root/rtl/common/sync_pulse.v $root/rtl/common/reset_sync.v"
+common="$root/rtl/common/cdc_fifo.v $root/rtl/common/skid_buffer.v $root/rtl/common/sync_bit.v $root/rtl/common/sync_pulse.v $root/rtl/common/reset_sync.v"
 host=$root/rtl/host
 
 unit() {
@@ -11,7 +11,7 @@ unit() {
     echo "== $name: synth_ecp5 -nowidelut -top $top"
     yosys -q -l "$out/$name.synth.log" -p "read_verilog $common $*; synth_ecp5 -nowidelut -top $top; setattr -unset syn_useioff; write_json $out/$name.json" > /dev/null
     echo "== $name: nextpnr-ecp5 --out-of-context at $freq MHz"
-    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
+    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --threads 1 \
         --json "$out/$name.json" --freq "$freq" --report "$out/$name.report.json" \
         -l "$out/$name.pnr.log" -q > /dev/null 2>&1 || { echo "    nextpnr reports a failure, see $out/$name.pnr.log"; failures=$((failures + 1)); }
     python3 - "$out/$name.report.json" "$out/$name.pnr.log" <<'PY'
@@ -64,7 +64,7 @@ echo "== bridge_trial: in context on the board's bridge pins, 100 MHz"
 yosys -q -l "$out/bridge_trial.synth.log" -p "read_verilog $common $host/usb_pins.v $host/usb_link.v $host/usb_bridge.v $root/tests/unit/host/bridge_trial.v; synth_ecp5 -nowidelut -top bridge_trial; write_json $out/bridge_trial.json" > /dev/null
 echo "    $(grep -c '"type": "usb_release_copy"' "$out/bridge_trial.json") release register copies (2 expected)"
 [ "$(grep -c '"type": "usb_release_copy"' "$out/bridge_trial.json")" -eq 2 ] || failures=$((failures + 1))
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --json "$out/bridge_trial.json" \
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --threads 1 --json "$out/bridge_trial.json" \
     --lpf "$root/tests/unit/host/bridge_trial.lpf" --report "$out/bridge_trial.report.json" \
     -l "$out/bridge_trial.pnr.log" -q > /dev/null 2>&1 || { echo "    nextpnr reports a failure, see $out/bridge_trial.pnr.log"; failures=$((failures + 1)); }
 echo "    $(grep -c 'IOLOGIC component' "$out/bridge_trial.pnr.log") IOLOGIC cells hold the pin registers (41 expected)"

@@ -7,7 +7,9 @@ PRIMS  := $(addprefix $(ROOT)/sim/ecp5/,ODDRX1F.v IDDRX1F.v BB.v DP16KD.v)
 TB     := tb_frame_buffer.sv sdram_model.sv
 TESTS  := stream stall short_bursts core_reset sdram_reset usb_reset \
           cx_core_reset_tail cx_sdram_reset_mid_frame cx_sdram_then_core cx_usb_reset_in_burst \
-          cx_abandon_with_request
+          cx_abandon_with_request usb_reset_unsent usb_reset_stalled
+# runs that must fail: the bridge model reports each frame sent as its last word is taken
+MUST_FAIL := usb_reset_unsent
 LIMIT  ?= 240
 
 .PHONY: all clean
@@ -19,6 +21,14 @@ all: $(BUILD)/obj/tb_frame_buffer
 		grep -E '^(FAIL|test )' $(BUILD)/$$t.log | grep -v ': start$$'; \
 		if [ $$rc -eq 0 ] && grep -q "^PASS $$t$$" $(BUILD)/$$t.log; then pass=$$((pass + 1)); \
 		else echo "$$t: FAILED (exit $$rc)"; fail=$$((fail + 1)); fi; \
+	done; \
+	for t in $(MUST_FAIL); do \
+		echo "running $$t +early_sent, which must fail"; \
+		timeout $(LIMIT) $< +test=$$t +early_sent > $(BUILD)/$$t.early_sent.log 2>&1; rc=$$?; \
+		grep -E '^FAIL' $(BUILD)/$$t.early_sent.log | head -3; \
+		if [ $$rc -eq 0 ] && grep -q "^FAIL $$t (" $(BUILD)/$$t.early_sent.log; then \
+			echo "$$t +early_sent: failed as it must"; pass=$$((pass + 1)); \
+		else echo "$$t +early_sent: FAILED (exit $$rc, no failure reported)"; fail=$$((fail + 1)); fi; \
 	done; \
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
@@ -32,9 +42,9 @@ clean:
 	rm -rf $(BUILD)
 
 # Out-of-context synthesis and timing, outside CI
-OOC  := $(ROOT)/build/sdram/ooc
-FREQ ?= 180
-SEED ?= 1
+OOC   := $(ROOT)/build/sdram/ooc
+FREQ  ?= 180
+SEEDS ?= 1 2
 .PHONY: ooc
 ooc:
 	@mkdir -p $(OOC)
@@ -45,8 +55,15 @@ ooc:
 	yosys -q -l $(OOC)/ring_synth.log -p "read_verilog $(RTL)" \
 	    -p "synth_ecp5 -nowidelut -top frame_ring" -p "tee -q -o $(OOC)/ring_stat.txt stat" \
 	    -p "write_json $(OOC)/ring.json"
-	@echo "placing and routing frame_ring at $(FREQ) MHz, seed $(SEED)"
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
-	    --json $(OOC)/ring.json --freq $(FREQ) --seed $(SEED) --log $(OOC)/ring_pnr.log \
-	    --report $(OOC)/ring_report.json
-	@grep -E "Max frequency for clock|Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_RAMW):" $(OOC)/ring_pnr.log | tail -12
+	@echo "placing and routing frame_ring at $(FREQ) MHz, seeds $(SEEDS) side by side"
+	@for s in $(SEEDS); do \
+	    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
+	        --threads 1 --json $(OOC)/ring.json --freq $(FREQ) --seed $$s -q \
+	        --log $(OOC)/ring_pnr_seed$$s.log --report $(OOC)/ring_report_seed$$s.json \
+	        --detailed-timing-report & \
+	done; wait
+	@for s in $(SEEDS); do \
+	    echo "seed $$s"; \
+	    grep -E "Max frequency for clock" $(OOC)/ring_pnr_seed$$s.log | tail -3 || exit 1; \
+	done
+	@grep -E "(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW):" $(OOC)/ring_pnr_seed$(firstword $(SEEDS)).log | tail -4

@@ -44,6 +44,7 @@ module tb_frame_buffer;
     wire [1:0]  up_tag;
     wire [31:0] up_data;
     reg         up_ready = 0;
+    reg         up_sent = 0;
 
     wire        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
     wire [1:0]  sdram_ba;
@@ -62,7 +63,8 @@ module tb_frame_buffer;
         .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
         .sdram_ba(sdram_ba), .sdram_a(sdram_a), .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq),
         .clk_usb(clk_usb), .rst_usb(rst_usb),
-        .up_valid(up_valid), .up_tag(up_tag), .up_data(up_data), .up_ready(up_ready)
+        .up_valid(up_valid), .up_tag(up_tag), .up_data(up_data), .up_ready(up_ready),
+        .up_sent(up_sent)
     );
 
     // The clock and every input reach the SDRAM through the same output delay,
@@ -227,10 +229,12 @@ module tb_frame_buffer;
     end
 
     // ------------------------------------------------------------------
-    // bridge: take words, check every frame bit for bit and in order
+    // bridge: take words, hold each finished frame until it is on the pins,
+    // report it with up_sent and check it bit for bit and in order
 
     integer  stall_percent = 10;
     reg      hold_bridge = 0;
+    reg      hold_pins = 0;
     reg [31:0] words [0:FRAME-1];
     integer  got = 0;
     reg      in_frame = 0;
@@ -244,8 +248,50 @@ module tb_frame_buffer;
         short_ends[2] = 0;
     end
 
+    // A frame's trailer leaves sent_delay to sent_delay + sent_jitter cycles
+    // after its last word is taken. At a bridge reset a frame due within
+    // ON_PINS cycles is already on the pins and still reported, every
+    // other frame held here is dropped. early_sent reports a frame as its
+    // last word is taken, which is the behaviour the ring must not rely on.
+    localparam SLOTS = 4, ON_PINS = 6;
+    integer    sent_delay = 8, sent_jitter = 8;
+    reg        early_sent = 0;
+    reg [31:0] held_words [0:SLOTS*FRAME-1];
+    integer    held_due [0:SLOTS-1];
+    integer    held_length [0:SLOTS-1];
+    integer    held_head = 0, held_count = 0;
+    integer    usb_cycle = 0;
+    integer    dropped_at_reset = 0, sent_in_reset = 0, lasts_taken = 0;
+    reg        rst_usb_q = 1;
+    reg [31:0] check_words [0:FRAME-1];
+    integer    check_length = 0;
+    integer    w;
+
     always @(posedge clk_usb) begin
+        usb_cycle = usb_cycle + 1;
         up_ready <= !hold_bridge && $urandom_range(0, 99) >= stall_percent;
+        up_sent <= 0;
+
+        // drop every frame not yet on the pins as the reset arrives
+        if (rst_usb && !rst_usb_q) begin
+            while (held_count > 0 && (hold_pins || held_due[(held_head + held_count - 1) % SLOTS] > usb_cycle + ON_PINS)) begin
+                held_count = held_count - 1;
+                dropped_at_reset = dropped_at_reset + 1;
+            end
+        end
+        rst_usb_q <= rst_usb;
+
+        // report the oldest held frame once its trailer has left
+        if (held_count > 0 && !hold_pins && held_due[held_head] <= usb_cycle) begin
+            check_length = held_length[held_head];
+            for (w = 0; w < check_length; w = w + 1) check_words[w] = held_words[held_head * FRAME + w];
+            check_frame();
+            if (rst_usb) sent_in_reset = sent_in_reset + 1;
+            if (!early_sent) up_sent <= 1;
+            held_head = (held_head + 1) % SLOTS;
+            held_count = held_count - 1;
+        end
+
         if (rst_usb) begin
             in_frame <= 0;
             got = 0;
@@ -267,7 +313,17 @@ module tb_frame_buffer;
                 end
                 if (up_tag == 2'd2) begin
                     in_frame <= 0;
-                    check_frame();
+                    lasts_taken = lasts_taken + 1;
+                    if (held_count == SLOTS) fail("more frames held in the bridge model than it has slots");
+                    else begin
+                        for (w = 0; w < got; w = w + 1)
+                            held_words[((held_head + held_count) % SLOTS) * FRAME + w] = words[w];
+                        held_length[(held_head + held_count) % SLOTS] = got;
+                        held_due[(held_head + held_count) % SLOTS] = usb_cycle + sent_delay + $urandom_range(0, sent_jitter);
+                        held_count = held_count + 1;
+                    end
+                    if (early_sent) up_sent <= 1;
+                    got = 0;
                 end
             end
             2'd3: begin
@@ -284,19 +340,19 @@ module tb_frame_buffer;
         reg [31:0] expect_word;
         reg        flag;
         begin
-            pulse = words[1];
-            flag = words[2][6];
+            pulse = check_words[1];
+            flag = check_words[2][6];
             length = pulse >= 0 && pulse < MAX_PULSES ? 8 + payload_of(pulse) : FRAME;
             if (pulse < 0 || pulse >= MAX_PULSES || !fired_at[pulse]) fail($sformatf("frame %0d was never fired", pulse));
-            else if (got != length) fail($sformatf("frame %0d has %0d words, expected %0d", pulse, got, length));
+            else if (check_length != length) fail($sformatf("frame %0d has %0d words, expected %0d", pulse, check_length, length));
             else begin
                 if (pulse <= last_delivered) fail($sformatf("frame %0d repeated or out of order after %0d", pulse, last_delivered));
                 for (k = 0; k < length; k = k + 1) begin
                     expect_word = k < 8 ? header_word(pulse, k) : payload_word(pulse, k - 8);
                     if (k == 2 && flag) expect_word[6] = 1'b1;
                     if (k == 7 && flag) expect_word[6] = !expect_word[6];
-                    if (words[k] !== expect_word) begin
-                        fail($sformatf("frame %0d word %0d is %h, expected %h", pulse, k, words[k], expect_word));
+                    if (check_words[k] !== expect_word) begin
+                        fail($sformatf("frame %0d word %0d is %h, expected %h", pulse, k, check_words[k], expect_word));
                         k = length;
                     end
                 end
@@ -315,7 +371,6 @@ module tb_frame_buffer;
                 if (length % 256 == 1) short_ends[1] = short_ends[1] + 1;
                 if (length % 256 == 2) short_ends[2] = short_ends[2] + 1;
             end
-            got = 0;
         end
     endtask
 
@@ -429,10 +484,12 @@ module tb_frame_buffer;
     // scenarios
 
     string  test;
-    integer waited;
+    integer waited, last_seen;
     initial begin
         if (!$value$plusargs("test=%s", test)) test = "stream";
-        $display("test %s: start", test);
+        if ($test$plusargs("early_sent")) early_sent = 1;
+        if (early_sent) $display("test %s: start, frames reported sent as their last word is taken", test);
+        else            $display("test %s: start", test);
 
         // frames of 3 x 256 + 1, 3 x 256 + 2, 256 + 1 and 256 + 2 words
         if (test == "short_bursts") begin
@@ -607,6 +664,60 @@ module tb_frame_buffer;
             pulse_reset(2);
             #(500000000);
             drain(4.0e9);
+        end
+
+        // bridge resets between a frame's last word at the bridge and its
+        // trailer on the pins, at several distances from the trailer
+        "usb_reset_unsent": begin
+            sent_delay = 24;
+            sent_jitter = 0;
+            stall_percent = 0;
+            #(100000000);
+            for (waited = 0; waited < 12; waited = waited + 1) begin
+                last_seen = lasts_taken;
+                while (lasts_taken == last_seen) @(posedge clk_usb);
+                repeat (2 * waited) @(posedge clk_usb);
+                $display("test %s: bridge reset %0d cycles after a last word", test, 2 * waited);
+                pulse_reset(2);
+                #(40000000);
+            end
+            drain(4.0e9);
+            $display("test %s: %0d frames dropped by a reset, %0d reported during a reset",
+                     test, dropped_at_reset, sent_in_reset);
+            if (dropped_at_reset == 0) fail("no reset dropped a frame held in the bridge");
+            if (sent_in_reset == 0) fail("no frame was reported during a reset");
+        end
+
+        // a frame held in the bridge by a host stall across an SDRAM reset,
+        // then across a bridge reset
+        "usb_reset_stalled": begin
+            #(100000000);
+            @(posedge clk_usb);
+            last_seen = lasts_taken;
+            while (lasts_taken == last_seen) @(posedge clk_usb);
+            hold_pins = 1;
+            hold_bridge = 1;
+            #(2000000);
+            excuse_buffered();
+            pulse_reset(1);
+            #(300000000);
+            if (held_count == 0) fail("no frame held in the bridge across the SDRAM reset");
+            hold_pins = 0;
+            hold_bridge = 0;
+            #(200000000);
+            last_seen = lasts_taken;
+            while (lasts_taken == last_seen) @(posedge clk_usb);
+            hold_pins = 1;
+            hold_bridge = 1;
+            #(20000000);
+            pulse_reset(2);
+            #(20000000);
+            hold_pins = 0;
+            hold_bridge = 0;
+            #(300000000);
+            drain(4.0e9);
+            $display("test %s: %0d frames dropped by a reset", test, dropped_at_reset);
+            if (dropped_at_reset == 0) fail("the bridge reset dropped no held frame");
         end
 
         default: fail("unknown test");
