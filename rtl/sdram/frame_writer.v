@@ -46,10 +46,13 @@ module frame_writer (
     // Count fires and compare with the credits returned. Both counts survive
     // a core reset because the ring still owes credits for frames it holds.
     // The fire of this cycle is counted at once, so ring_free is never high.
-    // Both results are formed from registers and the fire only selects one.
+    // The gated fire is registered before the counter and added back into
+    // the outstanding count, so the reset only selects ring_free.
     reg  [8:0] fired = 9'd0;
+    reg        fire_q = 1'b0;
     wire       fire = ring_reserve && !rst;
-    wire [8:0] outstanding = fired - credit_seen;
+    wire [8:0] fired_all = fired + {8'd0, fire_q};
+    wire [8:0] outstanding = fired_all - credit_seen;
     wire [8:0] outstanding_fired = outstanding + 1'b1;
     wire [8:0] free_now = outstanding[8] && outstanding[7:0] != 8'd0 ? 9'd0 : 9'd256 - outstanding;
     wire [8:0] free_fired = outstanding_fired[8] && outstanding_fired[7:0] != 8'd0
@@ -57,7 +60,8 @@ module frame_writer (
 
     always @(posedge clk) begin
         credit_seen <= credit_bin;
-        fired       <= fired + {8'd0, fire};
+        fire_q      <= fire;
+        fired       <= fired_all;
         ring_free   <= fire ? free_fired : free_now;
     end
 
@@ -93,45 +97,26 @@ module frame_writer (
     wire sync_push = sync_due && space && !fifo_hold;
     wire port_ready = !fifo_hold && (cut || (space && !sync_due && ready_local));
 
-    // Two-entry skid buffer at the framer port. The test above decides when
-    // the head entry moves on. frm_ready is a register that predicts that test
-    // for the next cycle, so the framer's handshake never waits on the room
-    // test or the FIFO hold. Only a hold can arrive unannounced, and the
-    // skid entries catch the word offered meanwhile.
-    reg        head_valid = 1'b0, spare_valid = 1'b0;
-    reg [1:0]  head_tag = 2'd0, spare_tag = 2'd0;
-    reg [31:0] head_data = 32'd0, spare_data = 32'd0;
+    // Take the framer's words through a skid buffer. The test above decides
+    // when the head entry moves on. frm_ready is a register that predicts
+    // that test for the next cycle, so the framer's handshake never waits on
+    // the room test or the FIFO hold. Only a hold can arrive unannounced,
+    // and the spare entry catches the word offered meanwhile.
+    wire        head_valid, spare_due;
+    wire [1:0]  head_tag;
+    wire [31:0] head_data;
 
-    wire offered   = frm_valid && frm_ready;
-    wire take      = head_valid && port_ready;
-    wire head_free = !head_valid || take;
-    wire spare_due = !head_free && (spare_valid || offered);
+    wire offered = frm_valid && frm_ready;
+    wire take    = head_valid && port_ready;
 
-    always @(posedge clk)
-        if (rst) begin
-            head_valid  <= 1'b0;
-            spare_valid <= 1'b0;
-        end else begin
-            if (head_free) begin
-                head_valid  <= spare_valid || offered;
-                spare_valid <= 1'b0;
-            end else if (offered) begin
-                spare_valid <= 1'b1;
-            end
-        end
-
-    always @(posedge clk) begin
-        if (head_free) begin
-            head_tag  <= spare_valid ? spare_tag : frm_tag;
-            head_data <= spare_valid ? spare_data : frm_data;
-        end
-        // load the spare whenever it is empty; a word offered while it is
-        // full cannot happen because frm_ready is low then
-        if (!spare_valid) begin
-            spare_tag  <= frm_tag;
-            spare_data <= frm_data;
-        end
-    end
+    /* verilator lint_off PINCONNECTEMPTY */
+    skid_buffer #(.WIDTH(34)) port (
+        .clk(clk), .flush(rst),
+        .in_valid(offered), .in_data({frm_tag, frm_data}),
+        .spare_valid(), .spare_next(spare_due),
+        .out_valid(head_valid), .out_data({head_tag, head_data}), .out_ready(port_ready)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // predict the port test
     wire take_end        = take && (head_tag == TAG_LAST || head_tag == TAG_ABORT);
@@ -166,7 +151,7 @@ module frame_writer (
 
     always @(posedge clk)
         if (rst) begin
-            port_seq <= fired;
+            port_seq <= fired_all;
             cut      <= 1'b0;
         end else if (fifo_hold) begin
             // a hold flushes the FIFO, so a frame in progress is cut

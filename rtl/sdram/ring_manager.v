@@ -49,6 +49,13 @@ module ring_manager #(
     reg local_reset = 1'b1;
     always @(posedge clk) local_reset <= rst;
 
+    // Take a local copy of the input FIFO's hold too. The stage is flushed
+    // by the hold itself, so in the cycle the copy lags, the front end can
+    // still take the staged word, as if the hold had come a cycle later. The
+    // word behind it is lost with the FIFO.
+    reg hold_local = 1'b1;
+    always @(posedge clk) hold_local <= in_hold;
+
     // sticky protocol errors, kept until an SDRAM reset
     reg front_error = 1'b0;
     reg release_error = 1'b0;
@@ -61,8 +68,6 @@ module ring_manager #(
     reg  [8:0] write_count = 9'd0;
     reg  [8:0] read_count = 9'd0;
     reg  [8:0] release_count = 9'd0;
-    reg        ring_full = 1'b0;
-    reg        just_closed = 1'b0;
 
     // front end
 
@@ -90,83 +95,52 @@ module ring_manager #(
     reg         buffer_space = 1'b1;
     reg         buffer_empty = 1'b1;
 
-    // Stage each word in a register to keep the FIFO's block RAM output off
-    // the decision logic, with a spare register behind it so that in_ready
-    // is a register of its own. A hold empties both along with the FIFO.
-    reg         stage_valid = 1'b0;
-    reg  [31:0] stage = 32'd0;
-    reg         spare_valid = 1'b0;
-    reg  [31:0] spare = 32'd0;
-    reg         spare_sync = 1'b0, spare_first = 1'b0, spare_last = 1'b0, spare_abort = 1'b0;
+    // Stage each word in a skid buffer to keep the FIFO's block RAM output
+    // off the decision logic, and keep in_ready a register of its own. A
+    // hold empties both entries along with the FIFO. The writer sends the
+    // tags one-hot, so the flags need no decode.
+    wire        stage_valid, spare_next;
+    wire [31:0] stage;
+    wire        is_sync, is_abort, is_last, is_first;
+    wire        wanted;
     reg         accept = 1'b0;
-    reg         take;
     reg         below_limit = 1'b1;
 
     assign in_ready = accept;
 
-    wire        arrival = in_valid && accept;
-    wire        advance = !stage_valid || take;
+    wire arrival = in_valid && accept;
 
-    // The writer sends the tags one-hot, so each flag is one LUT behind the
-    // block RAM.
-    wire in_sync  = in_data[35];
-    wire in_abort = in_data[34];
-    wire in_last  = in_data[33];
-    wire in_first = in_data[32];
+    /* verilator lint_off PINCONNECTEMPTY */
+    skid_buffer #(.WIDTH(36)) stage_buffer (
+        .clk(clk), .flush(local_reset || in_hold),
+        .in_valid(arrival), .in_data(in_data),
+        .spare_valid(), .spare_next(spare_next),
+        .out_valid(stage_valid), .out_data({is_sync, is_abort, is_last, is_first, stage}),
+        .out_ready(wanted)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
 
-    reg spare_next;
-    always @* begin
-        spare_next = spare_valid;
-        if (local_reset || in_hold) spare_next = 1'b0;
-        else if (advance)           spare_next = 1'b0;
-        else if (arrival)           spare_next = 1'b1;
-    end
+    always @(posedge clk) accept <= !spare_next && ready && !local_reset;
 
-    // Load the spare whenever it is empty, so that its enable does not
-    // wait for the front end's take decision. A word can arrive only while
-    // the spare is empty, because in_ready is low otherwise.
-    always @(posedge clk) begin
-        spare_valid <= spare_next;
-        if (!spare_valid) begin
-            spare       <= in_data[31:0];
-            spare_sync  <= in_sync;
-            spare_first <= in_first;
-            spare_last  <= in_last;
-            spare_abort <= in_abort;
-        end
-        accept <= !spare_next && ready && !local_reset;
-    end
+    // Decide from registers alone whether the staged word is wanted. The
+    // stage enable leaves out the hold and the reset, because either one
+    // empties the stage anyway. The decision is split at two kept nets,
+    // which stops synthesis from folding it into one deep shared cone.
+    reg  header_blocked = 1'b0;
+    reg  stopped = 1'b1;
 
-    // refill the stage, from the spare first
-    reg is_sync = 1'b0, is_first = 1'b0, is_last = 1'b0, is_abort = 1'b0;
-    always @(posedge clk)
-        if (local_reset || in_hold) stage_valid <= 1'b0;
-        else if (advance) begin
-            stage_valid <= spare_valid || arrival;
-            stage       <= spare_valid ? spare : in_data[31:0];
-            is_sync     <= spare_valid ? spare_sync : in_sync;
-            is_first    <= spare_valid ? spare_first : in_first;
-            is_last     <= spare_valid ? spare_last : in_last;
-            is_abort    <= spare_valid ? spare_abort : in_abort;
-        end
+    always @(posedge clk) stopped <= in_hold || rst;
 
-    wire word_valid = stage_valid && !in_hold && !local_reset;
+    (* keep *) wire frame_wanted = (front == F_IDLE && (!is_first || !header_blocked))
+                                   || (front == F_OPEN && !is_first && buffer_space);
+    (* keep *) wire frame_live   = stage_valid && !stopped && !is_sync && !expect_sync;
 
-    // accept a word when the front end can use it
-    always @* begin
-        take = 1'b0;
-        if (word_valid)
-            if (expect_sync || is_sync)
-                take = 1'b1;
-            else case (front)
-                F_IDLE:  take = !is_first || (!ring_full && !just_closed);
-                F_OPEN:  take = !is_first && buffer_space;
-                default: take = 1'b0;
-            endcase
-    end
+    assign wanted = expect_sync || is_sync || frame_wanted;
 
-    wire take_sync  = take && is_sync && expect_sync;
-    wire take_frame = take && !is_sync && !expect_sync;
+    wire word_valid = stage_valid && !stopped;
+    wire take       = word_valid && wanted;
+    wire take_sync  = word_valid && is_sync && expect_sync;
+    wire take_frame = frame_live && frame_wanted;
     wire opening    = take_frame && front == F_IDLE && is_first;
     wire room       = !overflow && below_limit;
     wire body       = !is_first && !is_abort;
@@ -212,17 +186,23 @@ module ring_manager #(
     // register. The controller pops two cycles ahead.
     reg [31:0] buffer_word = 32'd0;
 
+    // Write each word into the RAM a cycle after its push, from registers.
+    // The buffer count trails the pointers by a cycle, so a word is counted,
+    // and can be popped, only once it is in the RAM.
+    reg        store = 1'b0;
+    reg [8:0]  store_address = 9'd0;
+    reg [31:0] store_word = 32'd0;
+
     always @(posedge clk) begin
-        if (push) buffer[buffer_tail] <= stored_word;
-        if (pop)  buffer_word <= buffer[buffer_head];
+        store         <= push;
+        store_address <= buffer_tail;
+        store_word    <= stored_word;
+        if (store) buffer[store_address] <= store_word;
+        if (pop)   buffer_word <= buffer[buffer_head];
         write_word <= buffer_word;
     end
 
     wire commit = front == F_DRAIN && buffer_empty && !write_busy;
-
-    // The full flag trails the counters by a cycle. A release seen late is safe.
-    always @(posedge clk)
-        ring_full <= !local_reset && write_count - release_count == 9'd256;
 
     // A write request reaches the controller three cycles after the state it
     // was drawn from, so an abandoned frame keeps its buffer until every
@@ -233,11 +213,14 @@ module ring_manager #(
         else if (abandon_age != 2'd3) abandon_age <= abandon_age + 1'b1;
     wire drop = front == F_ABANDON && abandon_age == 2'd3 && !write_busy;
 
-    // Take no header in the cycle after a commit or a drop, while the full
-    // flag catches up and the idle state prepares the next frame's count and
-    // lost flag.
+    // Block a header while the ring is full, as the counters stood a cycle
+    // ago, and in the cycle after a commit or a drop, while the full test
+    // catches up and the idle state prepares the next frame's count and
+    // lost flag. A release seen late is safe.
+    wire ring_full = !local_reset && write_count - release_count == 9'd256;
+
     always @(posedge clk)
-        just_closed <= commit || drop;
+        header_blocked <= ring_full || commit || drop;
 
     always @(posedge clk)
         if (local_reset) begin
@@ -284,7 +267,7 @@ module ring_manager #(
                 else if (take_frame && body) front_error <= 1'b1;
             end
             F_OPEN:
-                if (in_hold) begin
+                if (hold_local) begin
                     // a core reset cut the frame; its sync word settles the credit
                     front        <= F_ABANDON;
                     abort_credit <= 1'b0;
@@ -318,7 +301,7 @@ module ring_manager #(
             endcase
 
             if (pop) write_offset <= write_offset + 1'b1;
-            if (in_hold) expect_sync <= 1'b1;
+            if (hold_local) expect_sync <= 1'b1;
         end
 
     // Commit records the frame length. A commit can write the entry being

@@ -43,6 +43,7 @@ module sdram_ctrl #(
 
     // cycles at 7.5 ns: tRCD, tRP 15 ns, tRAS 37 ns, tRFC 60 ns, tWR and tMRD 2 cycles
     localparam T_RP = 2, T_RAS = 5, T_RFC = 8, T_MRD = 2;
+    localparam [3:0] WAIT_RP = T_RP - 1, WAIT_RFC = T_RFC - 1, WAIT_MRD = T_MRD - 1;
 
     localparam S_POWER = 4'd0, S_INIT_PRE = 4'd1, S_INIT_REF1 = 4'd2, S_INIT_REF2 = 4'd3,
                S_INIT_MODE = 4'd4, S_IDLE = 4'd5, S_RCD = 4'd6, S_WRITE = 4'd7,
@@ -56,12 +57,14 @@ module sdram_ctrl #(
 
     reg [3:0]  state = S_POWER;
     reg [3:0]  after_wait = S_IDLE;
-    reg [14:0] wait_count = 15'd0;
+    reg [14:0] power_count = 15'd0;
+    reg        power_done = 1'b1;
+    reg [3:0]  wait_count = 4'd0;
     reg        wait_done = 1'b1;
     reg [8:0]  column = 9'd0;
     reg [8:0]  beats_left = 9'd0;
     reg        first_beat = 1'b0;
-    wire       last_beat = beats_left == 9'd0;
+    reg        last_beat = 1'b1;
     reg [2:0]  ras_age = 3'd0;
     reg        writing = 1'b0;
 
@@ -109,6 +112,11 @@ module sdram_ctrl #(
         if (burst_take) beats_left <= want_write ? write_length + 1'b1 : read_length;
         else            beats_left <= beats_left - 1'b1;
 
+    // flag the last beat from the count a cycle ahead
+    always @(posedge clk)
+        if (burst_take) last_beat <= want_write ? write_length == 9'h1FF : read_length == 9'd0;
+        else            last_beat <= beats_left == 9'd1;
+
     // mark the first data cycle, which carries the READ or WRITE command
     always @(posedge clk) first_beat <= (state == S_RCD && !writing) || state == S_LOAD;
 
@@ -153,7 +161,12 @@ module sdram_ctrl #(
     // read capture marks, one per beat, aligned with the returned data
     reg [READ_LATENCY-1:0] capture = {READ_LATENCY{1'b0}};
     reg [READ_LATENCY-1:0] capture_last = {READ_LATENCY{1'b0}};
+    reg  drained = 1'b1;
     wire read_beat = state == S_READ;
+
+    // no read word left to return, formed a cycle ahead
+    always @(posedge clk)
+        drained <= local_reset || (capture == {READ_LATENCY{1'b0}} && !read_beat);
 
     always @(posedge clk)
         if (local_reset) begin
@@ -169,13 +182,38 @@ module sdram_ctrl #(
             read_word    <= dq_in;
         end
 
+    // Load the wait and the state that follows it in every cycle outside
+    // S_WAIT, from the state alone, so that no request or timer reaches
+    // their enables. Both are used only in S_WAIT.
+    wire [3:0] wait_load = state == S_INIT_MODE ? WAIT_MRD
+                         : state == S_INIT_PRE || state == S_PRECHARGE ? WAIT_RP : WAIT_RFC;
+
+    always @(posedge clk)
+        if (state != S_WAIT) begin
+            wait_count <= wait_load;
+            wait_done  <= wait_load == 4'd0;
+        end else if (!wait_done) begin
+            wait_count <= wait_count - 1'b1;
+            wait_done  <= wait_count == 4'd1;
+        end
+
+    always @(posedge clk)
+        case (state)
+        S_INIT_PRE:  after_wait <= S_INIT_REF1;
+        S_INIT_REF1: after_wait <= S_INIT_REF2;
+        S_INIT_REF2: after_wait <= S_INIT_MODE;
+        S_PRECHARGE: after_wait <= writing ? S_IDLE : S_DRAIN;
+        S_WAIT:      after_wait <= after_wait;
+        default:     after_wait <= S_IDLE;
+        endcase
+
     // command sequencer
     always @(posedge clk)
         if (local_reset) begin
-            state      <= S_POWER;
-            idle       <= 1'b0;
-            wait_count <= INIT_CYCLES[14:0];
-            wait_done  <= INIT_CYCLES == 0;
+            state       <= S_POWER;
+            idle        <= 1'b0;
+            power_count <= INIT_CYCLES[14:0];
+            power_done  <= INIT_CYCLES == 0;
             ready      <= 1'b0;
             cke        <= 1'b1;
             command    <= CMD_INHIBIT;
@@ -194,34 +232,25 @@ module sdram_ctrl #(
             S_POWER: begin
                 cke     <= 1'b1;
                 command <= CMD_INHIBIT;
-                if (wait_done) state <= S_INIT_PRE;
+                if (power_done) state <= S_INIT_PRE;
                 else begin
-                    wait_count <= wait_count - 1'b1;
-                    wait_done  <= wait_count == 15'd1;
+                    power_count <= power_count - 1'b1;
+                    power_done  <= power_count == 15'd1;
                 end
             end
             S_INIT_PRE: begin
                 command     <= CMD_PRECHARGE;
                 address[10] <= 1'b1;
-                wait_count  <= T_RP - 1;
-                wait_done   <= T_RP == 1;
-                after_wait  <= S_INIT_REF1;
                 state       <= S_WAIT;
             end
             S_INIT_REF1, S_INIT_REF2: begin
-                command    <= CMD_REFRESH;
-                wait_count <= T_RFC - 1;
-                wait_done  <= T_RFC == 1;
-                after_wait <= state == S_INIT_REF1 ? S_INIT_REF2 : S_INIT_MODE;
-                state      <= S_WAIT;
+                command <= CMD_REFRESH;
+                state   <= S_WAIT;
             end
             S_INIT_MODE: begin
-                command    <= CMD_MODE;
-                address    <= MODE_WORD;
-                wait_count <= T_MRD - 1;
-                wait_done  <= T_MRD == 1;
-                after_wait <= S_IDLE;
-                state      <= S_WAIT;
+                command <= CMD_MODE;
+                address <= MODE_WORD;
+                state   <= S_WAIT;
             end
 
             // pick refresh, then write, then read
@@ -229,11 +258,8 @@ module sdram_ctrl #(
                 ready <= 1'b1;
                 if (refresh_take || write_take || read_take) idle <= 1'b0;
                 if (refresh_take) begin
-                    command    <= CMD_REFRESH;
-                    wait_count <= T_RFC - 1;
-                    wait_done  <= T_RFC == 1;
-                    after_wait <= S_IDLE;
-                    state      <= S_WAIT;
+                    command <= CMD_REFRESH;
+                    state   <= S_WAIT;
                 end else if (burst_take) begin
                     command    <= CMD_ACTIVE;
                     address    <= want_write ? write_address[23:11] : read_address[23:11];
@@ -278,16 +304,13 @@ module sdram_ctrl #(
                 if (ras_age >= T_RAS - 1) begin
                     command     <= CMD_PRECHARGE;
                     address[10] <= 1'b0;
-                    wait_count  <= T_RP - 1;
-                    wait_done   <= T_RP == 1;
-                    after_wait  <= writing ? S_IDLE : S_DRAIN;
                     state       <= S_WAIT;
                 end
             end
 
             // hold until the last read word has been returned
             S_DRAIN:
-                if (capture == {READ_LATENCY{1'b0}} && !read_valid) begin
+                if (drained) begin
                     read_busy <= 1'b0;
                     state     <= S_IDLE;
                     idle      <= 1'b1;
@@ -300,9 +323,6 @@ module sdram_ctrl #(
                         write_busy <= 1'b0;
                         idle       <= 1'b1;
                     end
-                end else begin
-                    wait_count <= wait_count - 1'b1;
-                    wait_done  <= wait_count == 15'd1;
                 end
             end
 

@@ -377,11 +377,48 @@ module tb_frame_buffer;
     // ------------------------------------------------------------------
     // checks that run all the time
 
+    // the manager sees the ring full, a closed frame, the hold and the
+    // reset a cycle late
+    reg full_q = 0, closed_q = 0, hold_q = 1, reset_q = 1;
+    always @(posedge clk_sdram) begin
+        full_q   <= dut.ring.manager.ring_full;
+        closed_q <= dut.ring.manager.commit || dut.ring.manager.drop;
+        hold_q   <= dut.ring.in_hold;
+        reset_q  <= rst_sdram;
+    end
+
     always @(posedge clk_sdram)
-        if (!rst_sdram && dut.ring.manager.ring_full && dut.ring.manager.word_valid
+        if (!rst_sdram && full_q && dut.ring.manager.word_valid
             && !dut.ring.manager.expect_sync && dut.ring.manager.is_first
             && dut.ring.manager.front == 2'd0)
             fail("a header waits for a slot: the hold-off let the ring fill");
+
+    // The manager decides a cycle ahead whether it could take a header or
+    // another word. Its take must equal the decision formed from this
+    // cycle's state, in every cycle.
+    reg take_expected;
+    always @(posedge clk_sdram) begin
+        take_expected = dut.ring.manager.stage_valid && !hold_q && !reset_q
+            && (dut.ring.manager.expect_sync || dut.ring.manager.is_sync
+                || (dut.ring.manager.front == 2'd0 && (!dut.ring.manager.is_first || (!full_q && !closed_q)))
+                || (dut.ring.manager.front == 2'd1 && !dut.ring.manager.is_first && dut.ring.manager.buffer_space));
+        if (dut.ring.manager.take !== take_expected)
+            fail($sformatf("manager take %b, expected %b from the current state", dut.ring.manager.take, take_expected));
+    end
+
+    // ring_free after each core edge counts every fire up to that edge
+    // against the credits the writer saw
+    integer   fires = 0;
+    reg [8:0] free_expected = 256, outstanding_now;
+    reg       free_known = 0;
+    always @(posedge clk_core) begin
+        if (free_known && ring_free !== free_expected)
+            fail($sformatf("ring_free %0d, expected %0d", ring_free, free_expected));
+        if (ring_reserve && !rst_core) fires = fires + 1;
+        outstanding_now = fires[8:0] - dut.ring.writer.credit_seen;
+        free_expected = outstanding_now[8] && outstanding_now[7:0] != 0 ? 9'd0 : 9'd256 - outstanding_now;
+        free_known = 1;
+    end
 
     // bursts of one and two words taken by the controller
     integer write_bursts [1:2], read_bursts [1:2];
