@@ -5,10 +5,10 @@ Frame buffer
 SDRAM and hands them to the bridge in the order they were made. Frames enter
 in the core domain, are written and read in the SDRAM domain and leave in the
 bridge domain. A frame is committed only after its last word is in the
-SDRAM, and its slot is released only after the bridge has taken its last
-word, so a reset of the bridge domain never loses a frame. A reset of the
-SDRAM domain loses the buffered frames, and the first frame stored after it
-says so in its header.
+SDRAM, and its slot is released only after the bridge reports the frame's
+packet sent at its pins (``up_sent``), so a reset of the bridge domain never
+loses a frame. A reset of the SDRAM domain loses the buffered frames, and the
+first frame stored after it says so in its header.
 
 Ring and slots
 --------------
@@ -24,7 +24,7 @@ Counter            Meaning
 ``write_count``    frames committed; slot ``write_count`` is the one being
                    written
 ``read_count``     frames wholly pushed toward the bridge
-``release_count``  frames the bridge has taken whole
+``release_count``  frames the bridge has sent whole
 =================  ==========================================================
 
 Slots from ``release_count`` up to ``write_count`` hold committed frames and
@@ -74,7 +74,7 @@ Credits and ring_free
 where ``fired`` counts ``ring_reserve`` pulses, including the one in the
 current cycle, and ``credits`` is the SDRAM domain's count of frames that no
 longer need a slot, seen through a Gray-coded crossing. A frame's credit
-returns when the bridge has taken it whole, when it is aborted or dropped,
+returns when the bridge has sent it whole, when it is aborted or dropped,
 or when an SDRAM reset loses it. ``ring_free`` is 0 if the difference is
 ever above 256. Both counts survive a core reset, and the credit count
 survives an SDRAM reset, because each side must keep counting frames that
@@ -100,8 +100,8 @@ corrected to match.
 
 The reader side of the ring reads committed frames from the SDRAM into a
 second dual-clock FIFO, 512 words of 34 bits, toward the bridge. The bridge
-domain counts the frames whose last word the bridge has taken. The ring
-manager polls that count: it toggles a request, the bridge side answers by
+domain counts the frames that the bridge reports sent with ``up_sent``. The
+ring manager polls that count: it toggles a request, the bridge side answers by
 toggling back with the count held still until the next request, and the ring
 manager samples the count a cycle after it sees the answer. The release and
 the restart pointer are then formed in registers, so the answer takes effect
@@ -110,6 +110,37 @@ and returns their credits.
 
 A poll is outstanding while committed frames wait for the bridge, so the
 bridge's count reaches the ring within a few cycles of each domain.
+
+Sent frames
+-----------
+
+The bridge pulses ``up_sent`` once for each frame whose packet trailer the
+bridge chip has accepted, 3 cycles after the trailer's edge at the pins
+(:doc:`host`). Until then the frame's slot stays taken, so a frame whose last
+word has reached the bridge is still in the ring. The reader keeps a count
+of such frames (``unsent``). It rises when the bridge takes a last word and
+falls at each ``up_sent``.
+
+After every hold of the read FIFO, the reader answers no poll until that
+count is zero. The ring manager restarts its reads from the answer to its
+first poll after a hold, so the count it restarts from already holds every
+frame that the bridge will still report. A frame can therefore never be both
+sent again and released. Two cases make the count zero:
+
+* Without a bridge reset (an SDRAM reset alone), the bridge still sends every
+  frame it holds, so the count falls to zero as the host takes them. During a
+  host stall the restart waits for the stall to end.
+* A bridge reset drops every frame the bridge holds, except one whose
+  trailer is already on the pins. The bridge reports such a frame at most 8
+  cycles after ``rst_usb`` rises: its reset acts from the third edge, the
+  last word it launched is acknowledged four cycles later, and ``up_sent``
+  and the reader's copy of it are registers. The reader clears the count
+  once ``rst_usb`` has been low for 15 cycles, which is at least 16 cycles
+  after it rose.
+
+No frame can reach the bridge between the hold and that answer, because the
+reader's port is flushed with the FIFO and the ring sends nothing before its
+restart.
 
 Reading and pacing
 ------------------
@@ -129,47 +160,73 @@ Handshake registers
 
 Every ready/valid handshake that crosses between the ring's modules, or
 between the ring and its neighbours, starts from a register on the side that
-decides it:
+decides it. The writer, the ring manager and the reader each take their
+words through a two-entry skid buffer (``skid_buffer`` in ``rtl/common``, a
+head register with a spare register behind it). The spare is loaded in
+every cycle in which it is empty, and the head's consumer alone enables the
+head. A flush empties both entries.
 
-* The writer takes the framer's words into a head register with a spare
-  register behind it. ``frm_ready`` is a register. It is high when the spare
-  will be empty in the next cycle and the port test is expected to pass
-  then, and it is cleared as soon as ``rst_core`` is asserted. The head word
-  moves on while the FIFO is not held and either the frame is cut, or there
-  is room, no sync word is due and the SDRAM is ready. The writer keeps a
-  registered copy of the SDRAM's ready flag, so only a hold can make the
-  prediction wrong. The word offered in that cycle then waits in the skid,
-  and the framer is refused from the next cycle on. The prediction judges
-  room from a level of at most 507 words, two cycles old, because the level
-  rises by at most one word a cycle. A nearly full FIFO can therefore
-  refuse the framer one word earlier than the room test alone. The
-  writer's open-frame and sync-due flags are cleared and set by the FIFO's
-  hold alone, not by ``rst_core``. The hold is high whenever ``rst_core``
-  is, and it sets both flags exactly as the reset would, so their
-  synchronous resets need no route from the core's reset synchronizer.
+* The writer takes the framer's words into the skid buffer. ``frm_ready`` is
+  a register. It is high when the spare will be empty in the next cycle and
+  the port test is expected to pass then, and it is cleared as soon as
+  ``rst_core`` is asserted. The head word moves on while the FIFO is not
+  held and either the frame is cut, or there is room, no sync word is due
+  and the SDRAM is ready. The writer keeps a registered copy of the SDRAM's
+  ready flag, so only a hold can make the prediction wrong. The word offered
+  in that cycle then waits in the spare, and the framer is refused from the
+  next cycle on. The prediction judges room from a level of at most 507
+  words, two cycles old, because the level rises by at most one word a
+  cycle. A nearly full FIFO can therefore refuse the framer one word earlier
+  than the room test alone. The writer's open-frame and sync-due flags are
+  cleared and set by the FIFO's hold alone, not by ``rst_core``. The hold is
+  high whenever ``rst_core`` is, and it sets both flags exactly as the reset
+  would, so their synchronous resets need no route from the core's reset
+  synchronizer.
 * The writer registers each word it writes into the write FIFO, one cycle
   after the word leaves the head register, so a word reaches the FIFO two
   cycles after the framer offers it. The room test (a level of at most 508
   words, two cycles old) covers the word in this register. The level is
   registered as it leaves the FIFO and compared in the next cycle.
-* The ring manager takes words from the write FIFO into a stage register
-  with a spare register behind it. Its ``in_ready`` is a register that is
-  high only while the spare is empty, so the FIFO's read decision never
-  waits for the manager's. The spare is loaded in every cycle in which it
-  is empty. The write FIFO forms its empty flag a cycle ahead and delivers
-  each word from the block RAM's output register (``REGISTERED_READ``, see
-  :doc:`units`), so its fetch starts from registers and a word reaches the
-  stage register from the RAM without a LUT in between. A word therefore
-  leaves the FIFO two SDRAM cycles later than from a plain FIFO.
-* The reader offers words to the bridge from a port register with a spare
-  register behind it, and reads the read FIFO only while the spare is
-  empty. ``up_tag`` and ``up_data`` are register outputs. ``up_valid`` is a
+* The writer registers each fire (``ring_reserve`` while ``rst_core`` is
+  low) before its fire counter and adds the registered fire back into the
+  outstanding count. ``ring_free`` is the same as with a direct count, and
+  the reset and ``ring_reserve`` reach only that register and the select
+  between the two precomputed values of ``ring_free``, no carry chain.
+* The ring manager takes words from the write FIFO into its skid buffer.
+  ``in_ready`` is a register that is high only while the spare will be
+  empty, so the FIFO's read decision never waits for the manager's. The
+  write FIFO forms its empty flag a cycle ahead and delivers each word from
+  the block RAM's output register (``REGISTERED_READ``, see :doc:`units`),
+  so its fetch starts from registers and a word reaches the head from the
+  RAM without a LUT in between. A word therefore leaves the FIFO two SDRAM
+  cycles later than from a plain FIFO.
+* The manager decides whether it wants the staged word from registers alone:
+  the word's tags, the sync flag, the front-end state, the burst buffer's
+  room and ``header_blocked``, which blocks a header while the ring was full
+  a cycle ago or in the cycle after a commit or a drop. This decision
+  enables the head. It leaves out the hold and the reset, because either
+  one flushes the stage anyway, and two kept nets (``frame_wanted``,
+  ``frame_live``) stop synthesis from folding it and the front end's other
+  decisions into one deep shared cone. The front end sees the hold
+  and the reset through its own registers, one cycle late. In the cycle the
+  hold arrives it can still take the staged word, as though the hold had
+  come a cycle later, and the word behind it in the spare is lost with the
+  FIFO.
+* The ring manager writes each word into its burst buffer a cycle after the
+  push, from registers. The buffer's count trails the pointers by a cycle,
+  so a word is counted, and can be popped, only once it is in the RAM.
+* The reader offers words to the bridge from its skid buffer, whose head is
+  the port, and reads the read FIFO only while the spare is empty.
+  ``up_tag`` and ``up_data`` are register outputs. ``up_valid`` is a
   register output gated by ``rst_usb``, because the bridge may still take a
-  word until its own copy of the reset arrives. A word reaches the bridge one
-  cycle later than it would straight from the FIFO, and the reader passes one
-  word a cycle while the bridge keeps ``up_ready`` high.
+  word until its own copy of the reset arrives. A word reaches the bridge
+  one cycle later than it would straight from the FIFO, and the reader
+  passes one word a cycle while the bridge keeps ``up_ready`` high.
 * The controller drives ``write_pop`` from a register and raises
-  ``read_start`` the cycle after it takes a read burst.
+  ``read_start`` the cycle after it takes a read burst. It flags the last
+  beat of a burst and the end of a read burst's return in registers a cycle
+  ahead, and counts the power-up wait in a counter of its own, so its state
+  enables see flags rather than counter compares.
 * The ring manager reads each word of a write burst from its block RAM
   into a second register next to the RAM (``buffer_word``) before it
   leaves as ``write_word``, because the RAM's latch output and the route to
@@ -183,7 +240,8 @@ decides it:
 A hold of the read FIFO empties the reader's two registers along with the
 FIFO. The bridge can still take the word on the port in the cycle the hold
 arrives. If the bridge is then inside a frame, the port offers the abort word
-next.
+from the next cycle on and keeps it, through the hold, until the bridge takes
+it.
 
 Resets
 ------
@@ -201,17 +259,20 @@ core        The frames in the core pipeline are lost and the port accepts
             FIFO). Committed frames are kept. ``lost_pending`` is kept.
 SDRAM       The SDRAM is initialized again (200 us) and every frame in the
             ring or in either FIFO is lost. A frame partly sent to the
-            bridge ends with an abort word at the bridge. The first frame
-            committed afterwards reports the loss, and ``lost_pending``
-            rises in the core domain. The port refuses words until
-            ``sdram_ready`` returns.
-bridge      The frame the bridge was taking is sent again from its first
-            word, once the read burst under way has finished and a fresh
-            answer to the poll has shown which frames the bridge took
-            whole. No frame is repeated. A frame whose last word the
-            bridge has taken but not yet sent when the reset comes counts
-            as taken whole and is lost, because the bridge ends its packet
-            padded and aborted.
+            bridge ends with an abort word at the bridge. A frame whose
+            last word the bridge already holds is still sent, and the
+            ring's restart waits until the bridge has reported it. The
+            first frame committed afterwards reports the loss, and
+            ``lost_pending`` rises in the core domain. The port refuses
+            words until ``sdram_ready`` returns.
+bridge      Every frame the bridge holds and has not sent is dropped, and
+            the ring sends it again from its first word, in a new packet,
+            once the read burst under way has finished and a fresh answer
+            to the poll has shown which frames the bridge sent. This
+            includes a frame whose last word the bridge has taken but
+            whose trailer it has not yet put on the pins. A frame whose
+            trailer is on the pins as the reset comes is reported sent and
+            is not repeated.
 ==========  =================================================================
 
 The ring manager and the controller use a copy of ``rst_sdram`` registered
@@ -361,6 +422,8 @@ Port                     Dir   Width   Clock         Function
                                                      by an SDRAM reset
 ``up_data``              out   32      bridge        frame word
 ``up_ready``             in    1       bridge        the word is taken when valid and ready
+``up_sent``              in    1       bridge        one pulse for each frame whose packet the
+                                                     bridge has sent whole
 =======================  ====  ======  ============  ===========================================
 
 The framer may abandon a frame only with an abort word, and after a refused
@@ -447,9 +510,13 @@ with a held count instead of release pulses (a bridge reset must not lose a
 release, and after an SDRAM reset a stale release must not free a new
 frame), and a fresh poll answer before a restart after any read FIFO hold.
 
-The models leave these out: the registers of `Handshake registers`_ and
-the local reset copy, which came after the models and are covered by the
-unit and top-level testbenches only, data values (a word stands for its
+The models leave these out: the registers of `Handshake registers`_, the
+local reset and hold copies and the reader's wait for the bridge described
+in `Sent frames`_, which came after the models and are covered by the unit
+and top-level testbenches only. In the message model the bridge takes a
+frame whole in one step, so the window between a frame's last word at the
+bridge and its trailer on the pins does not exist there. The models also
+leave out data values (a word stands for its
 frame and position), more than three or four frames, more than one reset of each
 domain in a run, the SDRAM commands and their timing (the testbench checks
 those), and the time a crossing takes (any lag is allowed, except that a
@@ -458,6 +525,39 @@ model has no SDRAM reset, and the pipeline stages of the read parameters
 are folded into two. To stay under five minutes a run, the three-slot run
 has no bridge reset and the arbiter's progress check has two frames.
 
+Timing out of context
+---------------------
+
+``make -C tests/unit/sdram ooc`` synthesizes ``frame_ring`` alone
+(``synth_ecp5 -nowidelut``, so the SDRAM pins stay outside) and places and
+routes it with ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
+--out-of-context --placer static --threads 1 --freq 180`` on seeds 1 and 2
+side by side (``SEEDS`` picks others). Each clock should reach about a third
+above its own frequency: 178 MHz for ``clk_sdram``, 120 MHz for
+``clk_core`` and 133 MHz for ``usb_clk``. One ``--freq`` applies to all three
+clocks, so nextpnr marks the two slower domains as failing at 180 MHz; only
+their achieved figures count.
+
+=============  ========  ========  ========  ========
+Clock, MHz     eb1000f   eb1000f   5be83ff   5be83ff
+               seed 1    seed 2    seed 1    seed 2
+=============  ========  ========  ========  ========
+``clk_sdram``  193.8     182.3     191.3     188.7
+``clk_core``   197.9     200.2     162.5     160.7
+``usb_clk``    180.7     184.7     172.7     169.4
+=============  ========  ========  ========  ========
+
+At ``eb1000f`` the ring manager's stage enable took 5.03 ns on seed 1 (four
+LUTs from the stage flags and the FIFO hold), and the controller's wait
+counter 5.49 ns on seed 2. At ``5be83ff`` the stage enable takes 3.1 and
+3.8 ns. ``clk_sdram`` is then limited by the poll registers (``awaiting``,
+``resync``) and the length table's block RAM output on seed 1, and by the
+front end's state enable on seed 2. ``clk_core`` is limited by
+``ring_free``, whose arithmetic has one carry chain more than before but no
+far input in front of it, and ``usb_clk`` by the reader's port data behind
+the read FIFO's block RAM. Both stay well above their targets. The unit uses
+1,740 LUT4, 1,394 flip-flops and 5 EBR (1,732, 1,341 and 5 at ``eb1000f``).
+
 Tests
 -----
 
@@ -465,10 +565,22 @@ Tests
 SDRAM that checks tRCD, tRP, tRAS, tRFC, tWR, CL3, the initialization, the
 mode word, input setup and hold, page wrap and the refresh interval. Frames
 are 1,008 words in the unit test, whose last burst has 240 words, except in
-``short_bursts``. The design takes any frame length up to a slot. Each test checks every frame bit for bit and in order, every missing
-frame against an abort or a reset, and that ``ring_free`` is back at 256
-once the ring is empty. The cases taken from the models are described in
+``short_bursts``. The design takes any frame length up to a slot. Each test
+checks every frame bit for bit and in order, every missing frame against an
+abort or a reset, and that ``ring_free`` is back at 256 once the ring is
+empty. The cases taken from the models are described in
 ``tests/cases/frame_ring/``.
+
+The testbench's bridge holds each frame after its last word and reports it
+with ``up_sent`` 8 to 16 cycles later, when the frame is also checked. At a
+bridge reset it drops every frame it holds, except one due within 6 cycles,
+which it still reports, as the bridge does with a trailer already on the
+pins. Two checks run in every cycle of every test. The manager's ``take``
+must equal the decision formed from the current state, with the ring full,
+a closed frame, the hold and the reset taken a cycle late, which checks
+``header_blocked`` and the local copies of the hold and the reset. ``ring_free`` must equal 256
+less the fires counted up to each core edge less the credits the writer
+saw, which checks the registered fire.
 
 ================================  ===========================================================
 Test                              What it does
@@ -490,4 +602,17 @@ Test                              What it does
 ``cx_sdram_then_core``            SDRAM reset, core reset 30 ns later
 ``cx_usb_reset_in_burst``         bridge reset during a read burst
 ``cx_abandon_with_request``       frames aborted around the first burst boundary
+``usb_reset_unsent``              twelve bridge resets, 0 to 22 cycles after the bridge takes
+                                  a frame's last word, with the report due 24 cycles after
+                                  it; checks that some resets drop the frame and some fall
+                                  after it is on the pins, and that every dropped frame is
+                                  sent again and none twice
+``usb_reset_stalled``             a frame held in the bridge by a host stall across an SDRAM
+                                  reset, released 300 us later, then another held frame
+                                  across a bridge reset
 ================================  ===========================================================
+
+``usb_reset_unsent`` runs a second time with ``+early_sent``, where the
+bridge reports each frame as soon as it takes the frame's last word, which
+is how the ring counted frames before ``up_sent``. That run must fail, and
+it does: every frame dropped by a reset is reported as skipped.

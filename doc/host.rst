@@ -34,7 +34,8 @@ Port                    Dir    Width  Clock       Function
 ``up_tag``              in     2      usb_clk     1 first header word, 2 last payload word, 3 abort
 ``up_data``             in     32     usb_clk     frame word
 ``up_ready``            out    1      usb_clk     frame word taken, a register output
-``up_hold``             in     1      usb_clk     ``rd_hold`` of the frame buffer's FIFO
+``up_sent``             out    1      usb_clk     one pulse for each frame the bridge has sent,
+                                                  a register output
 ``clk_core``            in     1                  core clock
 ``rst_core``            in     1      async       core domain reset
 ``cmd_valid``           out    1      clk_core    command available
@@ -50,18 +51,17 @@ Port                    Dir    Width  Clock       Function
 ``rsp_ready``           out    1      clk_core    response taken
 ======================  =====  =====  ==========  ==============================================
 
-``up_hold`` is an addition to the frame word stream of :doc:`units`. The
-frame buffer connects it to ``rd_hold`` of its reader FIFO, so the bridge can
-tell a frame cut off by an SDRAM-side reset from a frame that is only slow.
-
 No output of the bridge depends combinationally on an input from another
 unit. A word moves on ``up_*`` in every cycle in which ``up_valid`` and
 ``up_ready`` are both high, and ``up_ready`` comes straight from a register.
-The word goes into a two-word input buffer, and ``up_ready`` is high exactly
-when that buffer will have a free entry, so the stream runs at one word a
-cycle. ``up_hold`` is registered as well and takes effect only after the words
-taken before it have been framed. The response FIFO is read only into an
-empty one-response slot, and its read enable is the slot's own flag.
+The word goes into a two-entry skid buffer (``skid_buffer`` in
+``rtl/common``), and ``up_ready`` is high exactly when its spare entry will be
+free, so the stream runs at one word a cycle. The response FIFO is read only
+into an empty one-response slot, and its read enable is the slot's own flag.
+
+``up_sent`` is an addition to the frame word stream of :doc:`units`. The
+frame buffer keeps a frame's slot until the bridge reports the frame sent,
+and sends again every frame that a bridge reset drops (:doc:`frame_buffer`).
 
 Pin timing
 ~~~~~~~~~~
@@ -129,8 +129,6 @@ A frame packet starts when the word at the head of the frame stream has tag
 each word taken from the stream. The packet is cut off, and padded with zero
 words to its declared length, in any of these cases:
 
-* ``up_hold`` is high while the packet waits for a frame word and the input
-  buffer is empty,
 * a word with tag 3 arrives (the abort word itself is not sent),
 * a word with tag 1 arrives before the last payload word,
 * a word with tag 2 arrives before the last payload word (the word is sent).
@@ -140,6 +138,22 @@ last payload word does not have tag 2, the packet keeps its length and its
 trailer has abort set. Between packets the bridge takes and drops every
 frame word that does not have tag 1, which discards the rest of a frame that
 was cut.
+
+``up_sent`` pulses once for each frame whose last word the bridge has taken
+and which has left:
+
+* when the trailer of a packet that holds the frame's last word (tag 2) is
+  accepted by the bridge chip, 3 cycles after its edge at the pins. A
+  trailer formed after a bridge reset does not count, because it carries
+  the abort flag and the host discards its packet;
+* when the bridge drops a last word between packets, which happens only to a
+  frame longer than its packet. The frame is reported at once, so that the
+  frame buffer can still free its slot.
+
+The trailer is tracked in the power-on-only logic described below, so a
+trailer that was on the pins when a reset came is still reported, at most 5
+cycles after ``rst_usb`` rises in the testbench. If two reports fall in one
+cycle, the second follows in the next.
 
 Bridge reset
 ~~~~~~~~~~~~
@@ -159,11 +173,19 @@ the declared number of words.
 A reset loses every packet whose header had not yet been accepted by the
 bridge chip. Responses waiting in the response FIFO or the slot and commands
 waiting in the command FIFO are lost with it, as are frame words in the input
-buffer. The frame whose packet was cut is not lost: the frame buffer sends it
-again whole, in a new packet, so the host discards the aborted packet and
-still receives every frame once complete.
-The sequence numbers continue from the last accepted trailer, so the host
-sees no gap for a packet it never received.
+buffer. No frame is lost: every frame the bridge has not reported with
+``up_sent`` is sent again whole by the frame buffer, in a new packet, so the
+host discards the aborted packet and still receives every frame once
+complete. This includes a frame whose last word the bridge had taken but
+whose trailer had not yet been accepted. The sequence numbers continue from
+the last accepted trailer, so the host sees no gap for a packet it never
+received.
+
+The framing logic reloads the remaining word count in every cycle of the
+reset, so ``rst_usb`` must stay high for at least 5 cycles. Only then has the
+count taken in every word launched before the reset acted. ``reset_ctrl``
+holds it for at least 16. With 4-cycle resets the testbench sees packets of
+the wrong length, with this link and with the one before ``up_sent`` alike.
 
 Commands and bus turnaround
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -430,7 +452,10 @@ Run                                        What it checks
                                            command and response is checked, and the bus is
                                            never driven by both sides. In every case no
                                            frame word or response is taken while the bridge
-                                           is in reset.
+                                           is in reset, and ``up_sent`` answers each
+                                           reported frame once, in order, 1 to 4 cycles
+                                           after its trailer (or within 40 cycles of a
+                                           dropped last word), and never otherwise.
 ``tb_usb_bridge +case=reset``              bridge reset 8,000 words into the second frame
                                            packet, with a command in flight and another
                                            arriving as the reset ends. The packet is padded
@@ -440,7 +465,18 @@ Run                                        What it checks
                                            stalls and a source that never waits. Each
                                            complete frame packet takes exactly one cycle a
                                            word (16,394 cycles) at the pins.
-``tb_usb_bridge +case=hold``               ``up_hold`` after 8,000 words of a frame
+``tb_usb_bridge +case=lengths``            a frame whose last word comes after 8,001
+                                           words, one three words longer than its packet
+                                           and a whole one, with no stalls. Two packets
+                                           are aborted and all three frames are reported.
+``tb_usb_bridge +case=sent_reset``         twelve 16- to 18-cycle bridge resets, 2 to 13
+                                           cycles after the bridge takes a frame's last
+                                           word, with random stalls. Some resets must cut
+                                           the packet after its last word and some must
+                                           come after its trailer, a frame must be
+                                           reported during a reset, no report may come
+                                           more than 7 cycles into a reset, and the reports
+                                           must equal the complete frame packets.
 ``tb_usb_bridge +case=command``            bridge reset between the two words of a
                                            command. That command is dropped, and all later
                                            commands arrive whole and in order.
@@ -472,13 +508,15 @@ The units were placed out of context on LFE5U-85F, CABGA381, speed grade 8
 (``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer
 static``, after ``synth_ecp5 -nowidelut``). ``usb_link`` was placed inside a
 wrapper that stands fabric registers in for the pin stages. EBR and
-multipliers are not used by any host unit.
+multipliers are not used by any host unit. The ``usb_link`` row and the
+bridge trial below come from ``5be83ff`` with ``--threads 1``, the other
+rows from earlier commits.
 
 ==================  =====  =====  ======  =======  ============================
 Unit                LUT4   FF     LUTRAM  Target   Achieved
 ==================  =====  =====  ======  =======  ============================
-``usb_link``        727    602    37      135 MHz  181.8 MHz usb_clk,
-                                                   233.0 MHz clk_core
+``usb_link``        739    605    37      135 MHz  167.0 MHz usb_clk,
+                                                   298.4 MHz clk_core
 ``reg_file``        558    800    0       120 MHz  193.4 MHz
 ``laser_seq``       407    212    0       120 MHz  151.0 MHz
 ``osc_monitor``     28     19     0       120 MHz  504 MHz clk_core, 344 MHz clk_osc
@@ -490,7 +528,9 @@ LUT4 counts are ``TRELLIS_COMB`` cells, and LUTRAM counts are
 and 71 fabric registers. The bridge was also placed alone, in context, on the
 bridge pins of the board's pin plan (``tests/unit/host/bridge_trial.lpf``, with
 a spare pin for the trial's reset). Every pin register packs into the 41
-IOLOGIC cells and the bridge reaches 146.3 MHz at its 100 MHz target.
+IOLOGIC cells and the bridge reaches 154.7 MHz at its 100 MHz target. The
+bridge trial leaves ``up_sent`` unconnected, so its report logic is timed
+only in the ``usb_link`` row.
 
 ``make -C tests/unit/host timing`` also checks the synthesized link.
 ``up_ready`` and the response FIFO's read enable must each be driven by a

@@ -108,7 +108,9 @@ abort word as soon as ``frm_ready`` returns.
 
 ``frame_buffer`` gives the bridge the same tagged words in the ``usb_clk``
 domain with ``up_valid`` and ``up_ready``. An abort tag there means the
-frame was cut by an SDRAM reset after its first word had left.
+frame was cut by an SDRAM reset after its first word had left. The bridge
+answers with one ``up_sent`` pulse for each frame it has sent whole, and the
+frame buffer keeps the frame's slot until then.
 
 Clock crossings
 ---------------
