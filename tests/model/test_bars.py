@@ -1,8 +1,9 @@
 """Image quality bars"""
 
+import numpy as np
 import pytest
 
-from gmunden import bars, phantom
+from gmunden import bars, bitexact, phantom
 
 
 @pytest.fixture(scope="module", params=bars.PITCHES_MM)
@@ -19,6 +20,15 @@ def disk_pair(request):
     pitch_mm = request.param
     print("disk phantom at pitch %.3f mm" % pitch_mm)
     codes, _ = phantom.generate(bars.definition("disk"), pitch_mm)
+    stages, truth, _ = bars.image_pair(codes, pitch_mm, bars.DISK_PHASE)
+    return pitch_mm, stages.pixels, truth.pixels
+
+
+@pytest.fixture(scope="module", params=bars.PITCHES_MM)
+def low_contrast_pair(request):
+    pitch_mm = request.param
+    print("low-contrast phantom at pitch %.3f mm" % pitch_mm)
+    codes, _ = bars.generated("low_contrast", pitch_mm)
     stages, truth, _ = bars.image_pair(codes, pitch_mm, bars.DISK_PHASE)
     return pitch_mm, stages.pixels, truth.pixels
 
@@ -67,3 +77,42 @@ def test_contrast_of_altered_images(disk_pair):
     results = bars.compare_disk(stretched, truth, pitch_mm, disk)
     show(results)
     assert not results[1].passed
+
+
+def test_low_contrast(low_contrast_pair):
+    pitch_mm, model, truth = low_contrast_pair
+    disk = bars.definition("low_contrast")["disks"][0]
+    results = bars.compare_disk(model, truth, pitch_mm, disk, "low-contrast disk")
+    show(results)
+    assert all(result.passed for result in results)
+
+
+def truncated_pixels(decimated, out_shift):
+    return np.minimum(65535, np.asarray(decimated, dtype=np.int64) >> (out_shift + 3))
+
+
+@pytest.mark.parametrize("pitch_mm", bars.PITCHES_MM)
+def test_contrast_with_truncated_output(monkeypatch, pitch_mm):
+    print("output stage that truncates: the low-contrast CR bar must miss, the disk CR bar passes")
+    monkeypatch.setattr(bitexact, "output_pixels", truncated_pixels)
+    low = bars.disk_results(pitch_mm, "low_contrast", "low-contrast disk")
+    bright = bars.disk_results(pitch_mm)
+    show(low + bright)
+    assert not low[0].passed
+    assert bright[0].passed
+
+
+def test_backgrounds():
+    print("background regions of the point and disk phantoms")
+    backgrounds = []
+    bars.disk_results(0.300, "low_contrast", "low-contrast disk", backgrounds)
+    bars.point_results(0.300, backgrounds)
+    for item in backgrounds:
+        print("%-14s %.3f mm  model %.2f (%.2f)  reference %.2f (%.2f)  FIR %.2f (%.2f)  %d pixels"
+              % (item.phantom, item.pitch_mm, item.model_mean, item.model_std,
+                 item.reference_mean, item.reference_std, item.fir_mean, item.fir_std,
+                 item.pixels))
+    low, points = backgrounds
+    assert 1000 < low.pixels < 5000 and points.pixels > 10000
+    assert abs(low.model_mean - low.reference_mean) < 0.1 * low.reference_mean
+    assert abs(points.model_mean - points.fir_mean) < 0.1 * points.fir_mean

@@ -213,11 +213,72 @@ module tb_link;
             fire_word_index = tx_l.word_index;
         end
 
-    // count cycles at which the capture slices of a side are out of step
-    integer slice_skew = 0;
+    // rebuild each slice's own offer from its FIFO state
+    // The side registers the AND of the slices' early flags, so its
+    // cap_valid must equal on every cycle the AND of these present flags,
+    // which is what the side offered when it combined them directly.
+    `define SLICE_OFFERS(s) (s.fifo.out_valid && !s.fifo.r_hold_q && !s.popped)
+    wire [3:0] offers_l = {`SLICE_OFFERS(side_l.gen_slice[3].slice), `SLICE_OFFERS(side_l.gen_slice[2].slice),
+                           `SLICE_OFFERS(side_l.gen_slice[1].slice), `SLICE_OFFERS(side_l.first_slice)};
+    wire [3:0] offers_r = {`SLICE_OFFERS(side_r.gen_slice[3].slice), `SLICE_OFFERS(side_r.gen_slice[2].slice),
+                           `SLICE_OFFERS(side_r.gen_slice[1].slice), `SLICE_OFFERS(side_r.first_slice)};
+    integer offer_errors = 0;
     always @(posedge clk_core)
-        if ((side_l.slice_valid != 4'h0 && side_l.slice_valid != 4'hF) ||
-            (side_r.slice_valid != 4'h0 && side_r.slice_valid != 4'hF) ||
+        if (cap_valid[0] != &offers_l || cap_valid[1] != &offers_r) begin
+            offer_errors = offer_errors + 1;
+            if (offer_errors < 4)
+                $display("%t registered offer %b%b, slices %b %b", $realtime, cap_valid[1], cap_valid[0],
+                         offers_r, offers_l);
+        end
+
+    // hold a slice's first synchronizer stage for a cycle now and then
+    // This is how a first stage that resolves late looks to the logic behind
+    // it, so while skew is set each slice can see a pointer a cycle later
+    // than the others.
+    reg     skew = 1'b0;
+    integer lagged = 0;
+    `define LAG_STAGE(name, fifo, stage, source, clock) \
+        reg [4:0] name = 5'd0; \
+        always @(negedge clock) begin \
+            release fifo.stage; \
+            if (skew && fifo.source != fifo.stage && $urandom % 3 == 0) begin \
+                name = fifo.stage; \
+                force fifo.stage = name; \
+                lagged = lagged + 1; \
+            end \
+        end
+    `LAG_STAGE(lag_read_l0, side_l.first_slice.fifo, w_gray_r1, w_gray, clk_core)
+    `LAG_STAGE(lag_read_l1, side_l.gen_slice[1].slice.fifo, w_gray_r1, w_gray, clk_core)
+    `LAG_STAGE(lag_read_l2, side_l.gen_slice[2].slice.fifo, w_gray_r1, w_gray, clk_core)
+    `LAG_STAGE(lag_read_l3, side_l.gen_slice[3].slice.fifo, w_gray_r1, w_gray, clk_core)
+    `LAG_STAGE(lag_read_r0, side_r.first_slice.fifo, w_gray_r1, w_gray, clk_core)
+    `LAG_STAGE(lag_read_r1, side_r.gen_slice[1].slice.fifo, w_gray_r1, w_gray, clk_core)
+    `LAG_STAGE(lag_read_r2, side_r.gen_slice[2].slice.fifo, w_gray_r1, w_gray, clk_core)
+    `LAG_STAGE(lag_read_r3, side_r.gen_slice[3].slice.fifo, w_gray_r1, w_gray, clk_core)
+    `LAG_STAGE(lag_write_l0, side_l.first_slice.fifo, r_gray_w1, r_gray_cross, sclk[0])
+    `LAG_STAGE(lag_write_l1, side_l.gen_slice[1].slice.fifo, r_gray_w1, r_gray_cross, sclk[0])
+    `LAG_STAGE(lag_write_l2, side_l.gen_slice[2].slice.fifo, r_gray_w1, r_gray_cross, sclk[0])
+    `LAG_STAGE(lag_write_l3, side_l.gen_slice[3].slice.fifo, r_gray_w1, r_gray_cross, sclk[0])
+    `LAG_STAGE(lag_write_r0, side_r.first_slice.fifo, r_gray_w1, r_gray_cross, sclk[1])
+    `LAG_STAGE(lag_write_r1, side_r.gen_slice[1].slice.fifo, r_gray_w1, r_gray_cross, sclk[1])
+    `LAG_STAGE(lag_write_r2, side_r.gen_slice[2].slice.fifo, r_gray_w1, r_gray_cross, sclk[1])
+    `LAG_STAGE(lag_write_r3, side_r.gen_slice[3].slice.fifo, r_gray_w1, r_gray_cross, sclk[1])
+
+    // count cycles at which the capture slices of a side are out of step
+    // Lagging stages put them out of step on purpose, so those cycles and a
+    // few after them are counted apart.
+    integer slice_skew = 0;
+    integer lagged_skew = 0;
+    integer skew_tail = 0;
+    always @(posedge clk_core)
+        skew_tail <= skew ? 16 : (skew_tail > 0 ? skew_tail - 1 : 0);
+    always @(posedge clk_core)
+        if (skew || skew_tail > 0) begin
+            if ((offers_l != 4'h0 && offers_l != 4'hF) ||
+                (offers_r != 4'h0 && offers_r != 4'hF))
+                lagged_skew = lagged_skew + 1;
+        end else if ((offers_l != 4'h0 && offers_l != 4'hF) ||
+            (offers_r != 4'h0 && offers_r != 4'hF) ||
             side_l.gen_slice[1].slice.fifo.r_bin != side_l.first_slice.fifo.r_bin ||
             side_l.gen_slice[2].slice.fifo.r_bin != side_l.first_slice.fifo.r_bin ||
             side_l.gen_slice[3].slice.fifo.r_bin != side_l.first_slice.fifo.r_bin ||
@@ -294,6 +355,7 @@ module tb_link;
     reg  [5:0] phases_seen;
     real       t_stop;
     integer    n_abs;
+    integer    n_offered;
 
     initial begin
         $display("link testbench start");
@@ -321,6 +383,16 @@ module tb_link;
         $display("%t %0d words refused, %0d offered words changed before they were taken",
                  $realtime, refused_count, hold_errors);
         check(refused_count > 100 && hold_errors == 0, "refused words stay offered unchanged");
+
+        // capture again with the slices' synchronizers lagging at random
+        skew  = 1'b1;
+        stall = 1'b1;
+        check_capture("capture with lagging synchronizer stages");
+        stall = 1'b0;
+        skew  = 1'b0;
+        $display("%t %0d stages held a cycle, slices out of step on %0d core cycles", $realtime, lagged,
+                 lagged_skew);
+        check(lagged > 500 && lagged_skew > 100 && hold_errors == 0, "slices out of step still deliver in order");
 
         // sweep the fire across every sclk phase
         count_l     = 0;
@@ -431,8 +503,33 @@ module tb_link;
         check(ok && train_count == count_before + 1 && aligned_r == 16'hFFFF, "retrain with the skewed lanes");
         check_capture("capture with two lanes six bits apart");
 
+        // reset the core domain in mid-capture, between two edges while a word is offered
+        count_l = 0;
+        count_r = 0;
+        @(posedge clk_core);
+        fire = 1'b1;
+        @(posedge clk_core);
+        fire = 1'b0;
+        wait (count_l == 100);
+        @(negedge clk_core);
+        while (!cap_valid[0]) @(negedge clk_core);
+        rst_core = 1'b1;
+        n_offered = 0;
+        repeat (40) begin
+            @(posedge clk_core);
+            if (cap_valid != 2'b00) n_offered = n_offered + 1;
+        end
+        @(negedge clk_core);
+        rst_core = 1'b0;
+        check(n_offered == 0, "no word offered while the core is in reset");
+        wait_trained(400.0, ok);
+        check(ok && train_count == 16'd1, "retrain after a core reset");
+        check_capture("capture after a core reset");
+
         $display("%t capture slices out of step on %0d core cycles", $realtime, slice_skew);
         check(slice_skew == 0, "capture slices of each side move in step");
+        $display("%t registered offer differs from the slices' own on %0d core cycles", $realtime, offer_errors);
+        check(offer_errors == 0, "registered offer equals the AND of the slices' offers");
         check(hold_errors == 0, "offered words never change before they are taken");
 
         $display("link: %0d passed, %0d failed", passed, failed);
