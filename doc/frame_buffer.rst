@@ -557,6 +557,9 @@ front end's state enable on seed 2. ``clk_core`` is limited by
 far input in front of it, and ``usb_clk`` by the reader's port data behind
 the read FIFO's block RAM. Both stay well above their targets. The unit uses
 1,740 LUT4, 1,394 flip-flops and 5 EBR (1,732, 1,341 and 5 at ``eb1000f``).
+With the reworked ``cdc_fifo`` merged in (``a100f0a``), the same runs give
+189.3 and 189.3 MHz for ``clk_sdram``, 151.4 and 153.4 MHz for ``clk_core``
+(still ``ring_free``, 6.6 ns) and 170.1 and 173.3 MHz for ``usb_clk``.
 
 Tests
 -----
