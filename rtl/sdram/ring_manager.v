@@ -202,7 +202,12 @@ module ring_manager #(
         write_word <= buffer_word;
     end
 
-    wire commit = front == F_DRAIN && buffer_empty && !write_busy;
+    // The empty flag shows the pointers of the cycle before, so a commit
+    // waits out the cycle after a push; a last word pushed into an empty
+    // buffer would otherwise be committed unwritten.
+    reg  pushed = 1'b0;
+    always @(posedge clk) pushed <= push;
+    wire commit = front == F_DRAIN && buffer_empty && !pushed && !write_busy;
 
     // A write request reaches the controller three cycles after the state it
     // was drawn from, so an abandoned frame keeps its buffer until every

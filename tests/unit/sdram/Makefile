@@ -13,7 +13,7 @@ MUST_FAIL := usb_reset_unsent
 LIMIT  ?= 240
 
 .PHONY: all clean
-all: $(BUILD)/obj/tb_frame_buffer
+all: $(BUILD)/obj/tb_frame_buffer $(BUILD)/stall/tb_commit_stall
 	@pass=0; fail=0; \
 	for t in $(TESTS); do \
 		echo "running $$t"; \
@@ -30,8 +30,19 @@ all: $(BUILD)/obj/tb_frame_buffer
 			echo "$$t +early_sent: failed as it must"; pass=$$((pass + 1)); \
 		else echo "$$t +early_sent: FAILED (exit $$rc, no failure reported)"; fail=$$((fail + 1)); fi; \
 	done; \
+	echo "running cx_commit_after_stall"; \
+	timeout $(LIMIT) $(BUILD)/stall/tb_commit_stall > $(BUILD)/cx_commit_after_stall.log 2>&1; rc=$$?; \
+	grep -E '^(FAIL|test )' $(BUILD)/cx_commit_after_stall.log | grep -v ': start$$' | head -5; \
+	if [ $$rc -eq 0 ] && grep -q '^PASS cx_commit_after_stall$$' $(BUILD)/cx_commit_after_stall.log; then pass=$$((pass + 1)); \
+	else echo "cx_commit_after_stall: FAILED (exit $$rc)"; fail=$$((fail + 1)); fi; \
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
+
+# Directed test of the commit after a stalled last word, on a testbench of its own
+$(BUILD)/stall/tb_commit_stall: tb_commit_stall.sv sdram_model.sv $(RTL) $(PRIMS)
+	@mkdir -p $(BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir $(BUILD)/stall \
+	    -o tb_commit_stall --top-module tb_commit_stall tb_commit_stall.sv sdram_model.sv $(RTL) $(PRIMS)
 
 $(BUILD)/obj/tb_frame_buffer: $(TB) $(RTL) $(PRIMS)
 	@mkdir -p $(BUILD)

@@ -31,6 +31,7 @@ module tb_commit_stall;
     wire [1:0]  up_tag;
     wire [31:0] up_data;
     reg         up_ready = 0;
+    reg         up_sent = 0;
 
     wire        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
     wire [1:0]  sdram_ba;
@@ -49,7 +50,8 @@ module tb_commit_stall;
         .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
         .sdram_ba(sdram_ba), .sdram_a(sdram_a), .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq),
         .clk_usb(clk_usb), .rst_usb(rst_usb),
-        .up_valid(up_valid), .up_tag(up_tag), .up_data(up_data), .up_ready(up_ready)
+        .up_valid(up_valid), .up_tag(up_tag), .up_data(up_data), .up_ready(up_ready),
+        .up_sent(up_sent)
     );
 
     sdram_model #(.T_SHIFT(5200.0 + 700.0)) sdram (
@@ -113,6 +115,7 @@ module tb_commit_stall;
     reg     in_frame = 0;
     always @(posedge clk_usb) begin
         up_ready <= !rst_usb;
+        up_sent  <= up_valid && up_ready && up_tag == TAG_LAST;
         if (up_valid && up_ready) begin
             if (up_tag == TAG_FIRST) begin
                 if (in_frame) fail("header inside a frame at the bridge");
