@@ -110,7 +110,7 @@ module delay_unit (
     assign frame_ready = ready_q;
 
     // Find the start section of each phase
-    wire [45:0] table_entry;
+    wire [63:0] table_entry;
 
     genvar phase;
     generate
@@ -149,9 +149,12 @@ module delay_unit (
 
             // Centre the residual on the first trial root
             wire       low_carry = low[7] | low[6];
-            wire [9:0] residual  = {1'b0, remainder} + {2'b11, ~root} + {9'd0, low_carry};
+            wire [8:0] residual  = remainder + {1'b1, ~root} + {8'd0, low_carry};
 
-            assign table_entry[6 + 20*phase +: 20] = {root, residual, low[7:6] - 2'd1};
+            // Start the generator's compare value at remainder - 2s + ph
+            wire [9:0] compare = {1'b0, remainder} - {1'b0, root, 1'b0} + (phase == 0 ? 10'd0 : 10'd1);
+
+            assign table_entry[6 + 29*phase +: 29] = {root, compare, residual, low[7:6] - 2'd1};
 
             // Keep the low six bits of L once, since the odd phase adds 64
             if (phase == 0) begin : shared_low
@@ -160,9 +163,9 @@ module delay_unit (
         end
     endgenerate
 
-    reg [45:0] start_table [0:127];
+    reg [63:0] start_table [0:127];
     reg [6:0]  read_index;
-    reg [45:0] table_word;
+    reg [63:0] table_word;
 
     always @(posedge clk) begin
         if (entry_step[9])
@@ -181,8 +184,8 @@ module delay_unit (
     reg       word_last;
     reg       shift_last_c;
     reg       shift_last_d;
-    reg [45:0] shift_data_c;
-    reg [45:0] shift_data_d;
+    reg [63:0] shift_data_c;
+    reg [63:0] shift_data_d;
 
     wire       setup_accept = setup_start && !setup_busy;
     wire [7:0] lateral_index = {1'b0, setup_line_q} - {1'b0, setup_element, 1'b0};
@@ -234,14 +237,14 @@ module delay_unit (
             run_line <= setup_line_q;
 
     // Instantiate the elements
-    wire [45:0]       shadow [0:64];
+    wire [63:0]       shadow [0:64];
     wire [128*14-1:0] delay_all;
 
     assign shadow[64] = shift_data_d;
 
     // Copy the slot controls once for every eight slots
     wire [7:0]      group_shift, group_load;
-    wire [8*9-1:0]  group_depth_pair;
+    wire [8*8-1:0]  group_depth_pair, group_depth_next;
     wire [8*13-1:0] group_offset;
 
     genvar group;
@@ -254,7 +257,8 @@ module delay_unit (
                 .offset_in  (offset_q),
                 .shift      (group_shift[group]),
                 .load       (group_load[group]),
-                .depth_pair (group_depth_pair[9*group +: 9]),
+                .depth_pair (group_depth_pair[8*group +: 8]),
+                .depth_next (group_depth_next[8*group +: 8]),
                 .offset     (group_offset[13*group +: 13])
             );
         end
@@ -269,7 +273,8 @@ module delay_unit (
                 .shift_in   (shadow[element+1]),
                 .shift_out  (shadow[element]),
                 .load       (group_load[element/8]),
-                .depth_pair (group_depth_pair[9*(element/8) +: 9]),
+                .depth_pair (group_depth_pair[8*(element/8) +: 8]),
+                .depth_next (group_depth_next[8*(element/8) +: 8]),
                 .offset     (group_offset[13*(element/8) +: 13]),
                 .delay      (delay_all[28*element +: 28])
             );
@@ -310,16 +315,19 @@ module slot_controls (
     input  wire [12:0] offset_in,
     output reg         shift,
     output reg         load,
-    output reg  [8:0]  depth_pair,
+    output reg  [7:0]  depth_pair,
+    output reg  [7:0]  depth_next,
     output reg  [12:0] offset
 );
-    // Each group counts its own depth pairs, so no counter bit drives more
-    // than eight slots. A load after a reset is harmless because no output
-    // mark follows it.
+    // Each group counts its own depth pairs k and k + 1, so no counter bit
+    // drives more than eight slots. A load after a reset is harmless because
+    // no output mark follows it. Both counts wrap after the line, where the
+    // generators' values are not used.
     always @(posedge clk) begin
         shift      <= word_valid;
         load       <= run_start;
-        depth_pair <= load ? 9'd0 : depth_pair + 9'd1;
+        depth_pair <= load ? 8'd0 : depth_pair + 8'd1;
+        depth_next <= load ? 8'd1 : depth_next + 8'd1;
         offset     <= offset_in;
     end
 endmodule
