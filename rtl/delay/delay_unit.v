@@ -163,6 +163,13 @@ module delay_unit (
         end
     endgenerate
 
+    // Start table. The table is written while it is built, when setup_busy
+    // refuses a setup, and in the one ring step after a reset or a frame
+    // start, which clear any setup in progress. A word that a setup shifts
+    // out is therefore never read in the cycle of a write, and synthesis is
+    // told to leave out the bypass it would otherwise build between the
+    // block RAM and table_word, which sat on the unit's slowest path.
+    (* no_rw_check *)
     reg [63:0] start_table [0:127];
     reg [6:0]  read_index;
     reg [63:0] table_word;
@@ -229,6 +236,13 @@ module delay_unit (
     end
 
     assign setup_busy = line_busy || building;
+
+`ifndef SYNTHESIS
+    // Check that no table write meets a read whose word is used
+    always @(posedge clk)
+        if (entry_step[9] && read_valid && !rst && !frame_start)
+            $error("delay_unit: table entry %0d written during a line setup", build_index);
+`endif
 
     reg [6:0] run_line;
 
