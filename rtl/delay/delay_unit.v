@@ -34,15 +34,58 @@ module delay_unit (
             offset_q <= offset;
         end
 
-    // Square the pitch in one multiplier
+    // Square the pitch between the multiplier's own registers. The input
+    // registers take the pitch at frame_start, as pitch_q does, so the
+    // square still arrives two cycles after frame_start. An inferred
+    // multiplier has no registers, and its two fabric routes and the array
+    // were the unit's slowest path.
     wire [17:0] pitch_half = pitch_q[18:1];
-    reg  [35:0] half_square;
+    wire [17:0] pitch_in   = pitch[18:1];
+    wire [35:0] half_square;
     reg  [37:0] pitch_square;
 
-    always @(posedge clk) begin
-        half_square  <= pitch_half * pitch_half;
+    // cascade and shift ports stay open
+    /* verilator lint_off PINMISSING */
+    MULT18X18D #(
+        .REG_INPUTA_CLK("CLK0"),
+        .REG_INPUTA_CE("CE0"),
+        .REG_INPUTB_CLK("CLK0"),
+        .REG_INPUTB_CE("CE0"),
+        .REG_OUTPUT_CLK("CLK0"),
+        .REG_OUTPUT_CE("CE1"),
+        .RESETMODE("SYNC")
+    ) pitch_multiplier (
+        .A17(pitch_in[17]), .A16(pitch_in[16]), .A15(pitch_in[15]), .A14(pitch_in[14]),
+        .A13(pitch_in[13]), .A12(pitch_in[12]), .A11(pitch_in[11]), .A10(pitch_in[10]),
+        .A9(pitch_in[9]), .A8(pitch_in[8]), .A7(pitch_in[7]), .A6(pitch_in[6]),
+        .A5(pitch_in[5]), .A4(pitch_in[4]), .A3(pitch_in[3]), .A2(pitch_in[2]),
+        .A1(pitch_in[1]), .A0(pitch_in[0]),
+        .B17(pitch_in[17]), .B16(pitch_in[16]), .B15(pitch_in[15]), .B14(pitch_in[14]),
+        .B13(pitch_in[13]), .B12(pitch_in[12]), .B11(pitch_in[11]), .B10(pitch_in[10]),
+        .B9(pitch_in[9]), .B8(pitch_in[8]), .B7(pitch_in[7]), .B6(pitch_in[6]),
+        .B5(pitch_in[5]), .B4(pitch_in[4]), .B3(pitch_in[3]), .B2(pitch_in[2]),
+        .B1(pitch_in[1]), .B0(pitch_in[0]),
+        .C17(1'b0), .C16(1'b0), .C15(1'b0), .C14(1'b0), .C13(1'b0), .C12(1'b0),
+        .C11(1'b0), .C10(1'b0), .C9(1'b0), .C8(1'b0), .C7(1'b0), .C6(1'b0),
+        .C5(1'b0), .C4(1'b0), .C3(1'b0), .C2(1'b0), .C1(1'b0), .C0(1'b0),
+        .SIGNEDA(1'b0), .SIGNEDB(1'b0), .SOURCEA(1'b0), .SOURCEB(1'b0),
+        .CLK3(1'b0), .CLK2(1'b0), .CLK1(1'b0), .CLK0(clk),
+        .CE3(1'b0), .CE2(1'b0), .CE1(1'b1), .CE0(frame_start),
+        .RST3(1'b0), .RST2(1'b0), .RST1(1'b0), .RST0(1'b0),
+        .P35(half_square[35]), .P34(half_square[34]), .P33(half_square[33]), .P32(half_square[32]),
+        .P31(half_square[31]), .P30(half_square[30]), .P29(half_square[29]), .P28(half_square[28]),
+        .P27(half_square[27]), .P26(half_square[26]), .P25(half_square[25]), .P24(half_square[24]),
+        .P23(half_square[23]), .P22(half_square[22]), .P21(half_square[21]), .P20(half_square[20]),
+        .P19(half_square[19]), .P18(half_square[18]), .P17(half_square[17]), .P16(half_square[16]),
+        .P15(half_square[15]), .P14(half_square[14]), .P13(half_square[13]), .P12(half_square[12]),
+        .P11(half_square[11]), .P10(half_square[10]), .P9(half_square[9]), .P8(half_square[8]),
+        .P7(half_square[7]), .P6(half_square[6]), .P5(half_square[5]), .P4(half_square[4]),
+        .P3(half_square[3]), .P2(half_square[2]), .P1(half_square[1]), .P0(half_square[0])
+    );
+    /* verilator lint_on PINMISSING */
+
+    always @(posedge clk)
         pitch_square <= {half_square, 2'b00} + (pitch_q[0] ? {18'd0, pitch_half, 2'b01} : 38'd0);
-    end
 
     // Accumulate (n P)^2 with the rounding constant
     reg  [51:0] square_sum;

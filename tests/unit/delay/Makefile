@@ -3,18 +3,19 @@
 REPO   := $(abspath ../../..)
 BUILD  := $(REPO)/build/delay/sim
 RTL    := $(addprefix $(REPO)/rtl/delay/,delay_chain.v delay_generator.v delay_element.v delay_unit.v)
+MODELS := $(REPO)/sim/ecp5/MULT18X18D.v
 BENCH  := $(BUILD)/Vdelay_unit
 
 .PHONY: all run cells broken lint clean
 
 all: cells run
 
-$(BENCH): $(RTL) tb_delay.cpp delay_reference.h
+$(BENCH): $(RTL) $(MODELS) tb_delay.cpp delay_reference.h
 	@mkdir -p $(BUILD)
 	@echo "verilating delay_unit"
 	verilator --cc --exe --build -j 2 -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT \
 	    --top-module delay_unit -Mdir $(BUILD) -CFLAGS "-O2 -I$(CURDIR)" \
-	    $(RTL) $(CURDIR)/tb_delay.cpp -o Vdelay_unit
+	    $(REPO)/flow/lint.vlt $(RTL) $(MODELS) $(CURDIR)/tb_delay.cpp -o Vdelay_unit
 
 run: $(BENCH)
 	$(BENCH)
@@ -36,7 +37,8 @@ broken: $(BENCH)
 	done; echo "every broken golden was caught"
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT --top-module delay_unit $(RTL)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT --top-module delay_unit \
+	    $(REPO)/flow/lint.vlt $(RTL) $(MODELS)
 
 clean:
 	rm -rf $(BUILD)
