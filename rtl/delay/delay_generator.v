@@ -50,10 +50,9 @@ module delay_generator #(
     reg  [9:0] residual;
     reg  [1:0] residual_high;
 
-    // Keep a second copy of the sign for the residual, lag and section, so
-    // that neither copy drives more than one chain's select inputs
-    (* keep *) reg stay_copy;
-
+    // The sign of x drives the selects of the x and u chains and the carry
+    // of every tracker chain. A copy for the u chain would be merged back
+    // by synthesis, or, inverted, cost a LUT level on the sign's own path.
     wire stay = compare[9];
 
     // Take the low six bits of L from the element, which holds them once
@@ -82,7 +81,7 @@ module delay_generator #(
     delay_chain #(.WIDTH(9), .INIT(LOAD_NEGATE),
                   .INIT_CARRY(PHASE == 0 ? CARRY_A_NOT_B : CARRY_OR)) lag_count (
         .carry_in  (link[0]),
-        .carry_a   (stay_copy),
+        .carry_a   (stay),
         .carry_b   (load),
         .a         (lag),
         .b         ({1'b0, start_section}),
@@ -104,7 +103,7 @@ module delay_generator #(
         .a         (residual),
         .b         ({1'b0, PHASE == 0 ? depth_pair : depth_next, PHASE == 0 ? 1'b1 : 1'b0}),
         .c         ({lag, 1'b0}),
-        .d         ({{9{stay_copy}}, 1'b1}),
+        .d         ({{9{stay}}, 1'b1}),
         .sum       (residual_sum),
         .carry_out (link[1])
     );
@@ -113,7 +112,7 @@ module delay_generator #(
     wire [8:0] section_next;
     delay_chain #(.WIDTH(9), .INIT(LOAD_COUNT), .INIT_CARRY(CARRY_NOR)) section_count (
         .carry_in  (link[1]),
-        .carry_a   (stay_copy),
+        .carry_a   (stay),
         .carry_b   (load),
         .a         (section),
         .b         ({1'b0, start_section}),
@@ -124,11 +123,10 @@ module delay_generator #(
     );
 
     always @(posedge clk) begin
-        compare   <= load ? start_compare : compare_sum;
-        stay_copy <= load ? start_compare[9] : compare_sum[9];
-        lag       <= lag_next;
-        section   <= section_next;
-        residual  <= load ? start_residual : residual_sum;
+        compare  <= load ? start_compare : compare_sum;
+        lag      <= lag_next;
+        section  <= section_next;
+        residual <= load ? start_residual : residual_sum;
         if (load)
             residual_high <= start[1:0];
     end
