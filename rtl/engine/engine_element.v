@@ -84,39 +84,40 @@ module engine_element #(
     wire [11:0] left1  = shift_c ? c1 : c0;
     wire [11:0] right1 = shift_c ? c2 : c1;
 
-    // Add the first two weighted terms
-    wire [11:0] partial0, partial1;
+    // Add the first weighted term
+    wire [11:0] first0, first1;
 
     interpolate_front front0 (
-        .left(c0), .right(c1), .fraction(fraction0_c[1:0]), .partial(partial0));
+        .left(c0), .right(c1), .fraction_low(fraction0_c[0]), .first(first0));
     interpolate_front front1 (
-        .left(left1), .right(right1), .fraction(fraction1_c[1:0]), .partial(partial1));
+        .left(left1), .right(right1), .fraction_low(fraction1_c[0]), .first(first1));
 
-    reg [11:0] partial0_d, partial1_d;
+    reg [11:0] first0_d, first1_d;
     reg [11:0] left0_d, right0_d, left1_d, right1_d;
-    reg        top0_d, top1_d, blank0_d, blank1_d;
+    reg [1:0]  fraction0_d, fraction1_d;
+    reg        blank0_d, blank1_d;
 
     always @(posedge clk) begin
-        partial0_d <= partial0;
-        partial1_d <= partial1;
-        left0_d    <= c0;
-        right0_d   <= c1;
-        left1_d    <= left1;
-        right1_d   <= right1;
-        top0_d     <= fraction0_c[2];
-        top1_d     <= fraction1_c[2];
-        blank0_d   <= blank0_c;
-        blank1_d   <= blank1_c;
+        first0_d    <= first0;
+        first1_d    <= first1;
+        left0_d     <= c0;
+        right0_d    <= c1;
+        left1_d     <= left1;
+        right1_d    <= right1;
+        fraction0_d <= fraction0_c[2:1];
+        fraction1_d <= fraction1_c[2:1];
+        blank0_d    <= blank0_c;
+        blank1_d    <= blank1_c;
     end
 
-    // Add the last term and round
+    // Add the last two terms and round
     wire [11:0] result0, result1;
 
     interpolate_back back0 (
-        .partial(partial0_d), .left(left0_d), .right(right0_d), .fraction_top(top0_d),
+        .first(first0_d), .left(left0_d), .right(right0_d), .fraction_high(fraction0_d),
         .result(result0));
     interpolate_back back1 (
-        .partial(partial1_d), .left(left1_d), .right(right1_d), .fraction_top(top1_d),
+        .first(first1_d), .left(left1_d), .right(right1_d), .fraction_high(fraction1_d),
         .result(result1));
 
     // Zero the samples that do not contribute
@@ -130,51 +131,55 @@ module engine_element #(
     assign blank1 = blank1_d;
 endmodule
 
-// Interpolation, first two terms
+// Interpolation, first term
 module interpolate_front (
     input  wire [11:0] left,
     input  wire [11:0] right,
-    input  wire [1:0]  fraction,
-    output wire [11:0] partial
+    input  wire        fraction_low,
+    output wire [11:0] first
 );
-    // Form left + pick(f0) + 2 pick(f1), where pick(b) is right when b is
-    // set, and keep bits 13:2. Bits 1:0 never reach the rounded result.
+    // Form left + pick(f0), where pick(b) is right when b is set, and keep
+    // bits 12:1. Bit 0 never reaches the rounded result.
     wire [12:0] left_wide  = {left[11], left};
     wire [12:0] right_wide = {right[11], right};
 
-    // The lowest sum bits only feed carries
+    // The lowest sum bit only feeds carries
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [12:0] first;
-    wire [12:0] upper;
+    wire [12:0] sum;
     /* verilator lint_on UNUSEDSIGNAL */
 
     mux_add #(.WIDTH(13)) add_first (
         .plain(left_wide), .when_set(right_wide), .when_clear(left_wide),
-        .select({13{fraction[0]}}), .sum(first));
+        .select({13{fraction_low}}), .sum(sum));
 
-    mux_add #(.WIDTH(13)) add_second (
-        .plain({first[12], first[12:1]}), .when_set(right_wide), .when_clear(left_wide),
-        .select({13{fraction[1]}}), .sum(upper));
-
-    assign partial = upper[12:1];
+    assign first = sum[12:1];
 endmodule
 
-// Interpolation, last term and rounding
+// Interpolation, last two terms and rounding
 module interpolate_back (
-    input  wire [11:0] partial,
+    input  wire [11:0] first,
     input  wire [11:0] left,
     input  wire [11:0] right,
-    input  wire        fraction_top,
+    input  wire [1:0]  fraction_high,
     output wire [11:0] result
 );
-    // Add 4 pick(f2) + 4 on bits 14:2 and keep bits 14:3
+    wire [12:0] left_wide  = {left[11], left};
+    wire [12:0] right_wide = {right[11], right};
+
+    // Add 2 pick(f1) on bits 13:1 and keep bits 13:2
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [12:0] upper;
+    wire [12:0] second;
+    wire [12:0] third;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    mux_add #(.WIDTH(13), .CARRY_IN(1)) add_third (
-        .plain({partial[11], partial}), .when_set({right[11], right}),
-        .when_clear({left[11], left}), .select({13{fraction_top}}), .sum(upper));
+    mux_add #(.WIDTH(13)) add_second (
+        .plain({first[11], first}), .when_set(right_wide), .when_clear(left_wide),
+        .select({13{fraction_high[0]}}), .sum(second));
 
-    assign result = upper[12:1];
+    // Add 4 pick(f2) + 4 on bits 14:2 and keep bits 14:3
+    mux_add #(.WIDTH(13), .CARRY_IN(1)) add_third (
+        .plain({second[12], second[12:1]}), .when_set(right_wide), .when_clear(left_wide),
+        .select({13{fraction_high[1]}}), .sum(third));
+
+    assign result = third[12:1];
 endmodule
