@@ -4,7 +4,11 @@ module adder_tree #(
     parameter WIDTH  = 12,
     parameter SIGNED = 1,
     parameter LEVELS = 6,
-    parameter STRIDE = 1
+    parameter STRIDE = 1,
+    // Leading terms that arrive one cycle after the others. Their first-level
+    // adders are left unregistered, so they meet the others at level 2. This
+    // needs an even count and STRIDE 1.
+    parameter LATE   = 0
 ) (
     /* verilator lint_off UNUSEDSIGNAL */
     // A tree without a registered level leaves the clock open
@@ -17,16 +21,18 @@ module adder_tree #(
         if (LEVELS == 0) begin : leaf
             assign total = terms;
         end else begin : node
-            localparam HALF = COUNT / 2;
-            localparam INNER = WIDTH + LEVELS - 1;
+            localparam HALF       = COUNT / 2;
+            localparam INNER      = WIDTH + LEVELS - 1;
+            localparam LATE_LOWER = (LATE < HALF) ? LATE : HALF;
+            localparam LATE_UPPER = (LATE > HALF) ? LATE - HALF : 0;
 
             wire [INNER-1:0] first, second;
 
             adder_tree #(.COUNT(HALF), .WIDTH(WIDTH), .SIGNED(SIGNED), .LEVELS(LEVELS - 1),
-                .STRIDE(STRIDE)) lower (
+                .STRIDE(STRIDE), .LATE(LATE_LOWER)) lower (
                 .clk(clk), .terms(terms[HALF*WIDTH-1:0]), .total(first));
             adder_tree #(.COUNT(HALF), .WIDTH(WIDTH), .SIGNED(SIGNED), .LEVELS(LEVELS - 1),
-                .STRIDE(STRIDE)) upper (
+                .STRIDE(STRIDE), .LATE(LATE_UPPER)) upper (
                 .clk(clk), .terms(terms[COUNT*WIDTH-1:HALF*WIDTH]), .total(second));
 
             // Extend and add
@@ -42,7 +48,7 @@ module adder_tree #(
                 .when_clear({(INNER + 1){1'b0}}), .select({(INNER + 1){1'b1}}), .sum(sum));
 
             // Register every STRIDE levels, counted from the terms
-            if (LEVELS % STRIDE == 0) begin : registered
+            if (LEVELS % STRIDE == 0 && !(LEVELS == 1 && LATE != 0)) begin : registered
                 reg [INNER:0] sum_q;
 
                 always @(posedge clk)

@@ -62,64 +62,90 @@ module lut_square (
     // Row i of m^2 is m[i] * {m[10:i+1], 2'b01} at bit 2i. After row i the
     // bits below 2i+2 are final, so window i holds the running sum shifted
     // right by 2i, which is below 2^(14-i).
+
+    // Register after rows 1, 4 and 7, so that no cycle holds more than three
+    // rows. The squarer therefore takes four cycles, one more than the
+    // multiplier.
+    localparam [10:0] HELD_AFTER = 11'b00010010010;
+
     wire        sign = value[11];
     wire [10:0] m    = value[10:0] ^ {11{sign}};
 
-    // Window slots and patterns are wider than the sums they carry
+    // Row outputs, and what each row sees: the running sum, the operand and
+    // the result bits already final. Slots are wider than the sums they carry.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [13*11-1:0] window;
-    reg  [12:0]      window_a, window_b;
-    reg  [10:0]      m_a, m_b;
-    reg  [5:0]       low_a;
-    reg  [13:0]      low_b;
+    wire [13*11-1:0] earlier;
+    wire [11*11-1:0] operand;
+    wire [20*11-1:0] known_in;
+    wire [20*11-1:0] known_out;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // Add the correction and row 0
-    wire [12:0] first;
+    assign earlier[12:0]   = 13'd0;
+    assign operand[10:0]   = m;
+    assign known_in[19:0]  = 20'd0;
 
     mux_add #(.WIDTH(13)) add0 (
         .plain({1'b0, {11{sign}} & m, sign}), .when_set({1'b0, m[10:1], 1'b0, 1'b1}),
-        .when_clear(13'd0), .select({13{m[0]}}), .sum(first));
+        .when_clear(13'd0), .select({13{m[0]}}), .sum(window[12:0]));
 
-    assign window[12:0] = first;
-
-    // Add rows 1 to 10, registered after rows 2 and 6
+    // Add rows 1 to 10
     genvar i;
     generate
         for (i = 1; i <= 10; i = i + 1) begin : row
             localparam WIDTH = 14 - i;
 
-            wire [10:0]      bits    = (i > 6) ? m_b : (i > 2) ? m_a : m;
-            wire [12:0]      held    = (i == 7) ? window_b : window_a;
-            wire [14:0]      earlier = {2'b00, (i == 3 || i == 7) ? held : window[13*(i-1) +: 13]};
+            // Pass the row before, through a register where asked
+            if (HELD_AFTER[i-1]) begin : held
+                reg [12:0] window_q;
+                reg [10:0] operand_q;
+                reg [19:0] known_q;
+
+                always @(posedge clk) begin
+                    window_q  <= window[13*(i-1) +: 13];
+                    operand_q <= operand[11*(i-1) +: 11];
+                    known_q   <= known_out[20*(i-1) +: 20];
+                end
+
+                assign earlier[13*i +: 13]  = window_q;
+                assign operand[11*i +: 11]  = operand_q;
+                assign known_in[20*i +: 20] = known_q;
+            end else begin : open
+                assign earlier[13*i +: 13]  = window[13*(i-1) +: 13];
+                assign operand[11*i +: 11]  = operand[11*(i-1) +: 11];
+                assign known_in[20*i +: 20] = known_out[20*(i-1) +: 20];
+            end
+
+            // Shift the running sum down and form the row
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [10:0]      bits    = operand[11*i +: 11];
+            wire [14:0]      below   = {2'b00, earlier[13*i +: 13]};
             wire [10:0]      shifted = bits >> (i + 1);
             wire [12:0]      pattern = {shifted, 2'b01};
+            /* verilator lint_on UNUSEDSIGNAL */
             wire [WIDTH-1:0] sum;
 
             mux_add #(.WIDTH(WIDTH)) add (
-                .plain(earlier[WIDTH+1:2]), .when_set(pattern[WIDTH-1:0]),
+                .plain(below[WIDTH+1:2]), .when_set(pattern[WIDTH-1:0]),
                 .when_clear({WIDTH{1'b0}}), .select({WIDTH{bits[i]}}), .sum(sum));
 
             assign window[13*i +: 13] = {{(13-WIDTH){1'b0}}, sum};
         end
-    endgenerate
-    /* verilator lint_on UNUSEDSIGNAL */
 
-    // Hold the running sum, the operand and the final bits
-    always @(posedge clk) begin
-        window_a <= window[13*2 +: 13];
-        m_a      <= m;
-        low_a    <= {window[13*2 +: 2], window[13*1 +: 2], window[0 +: 2]};
-        window_b <= window[13*6 +: 13];
-        m_b      <= m_a;
-        low_b    <= {window[13*6 +: 2], window[13*5 +: 2], window[13*4 +: 2], window[13*3 +: 2],
-                     low_a};
-    end
+        // Collect the two final bits of every row but the last
+        for (i = 0; i < 10; i = i + 1) begin : done
+            assign known_out[20*i +: 20] = known_in[20*i +: 20] |
+                                           ({18'd0, window[13*i +: 2]} << (2 * i));
+        end
+    endgenerate
+
+    assign known_out[20*10 +: 20] = known_in[20*10 +: 20];
 
     reg [22:0] square_q;
 
     always @(posedge clk)
-        square_q <= {window[13*10 +: 3], window[13*9 +: 2], window[13*8 +: 2], window[13*7 +: 2],
-                     low_b};
+        square_q <= {window[13*10 +: 3], known_in[20*10 +: 20]};
 
     assign result = square_q;
 endmodule
