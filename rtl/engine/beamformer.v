@@ -52,7 +52,7 @@ module beamformer #(
     reg        dump_go;
     reg  [5:0] dump_element;
     reg  [7:0] dump_index;
-    reg  [1:0] dump_valid, dump_end;
+    reg        dump_valid, dump_end;
 
     wire        frame_ready, setup_busy;
     wire        d_valid, d_first, d_last;
@@ -74,14 +74,14 @@ module beamformer #(
     // Sequence the frame
     wire last_word = dump_element == 6'd63 && dump_index == 8'd255;
 
-    // The read-out counter passes a group register and a slice register on
-    // its way to the read address, so its marks follow two cycles behind
+    // The read-out counter passes a group register on its way to the read
+    // address, so its marks follow one cycle behind
     always @(posedge clk) begin
-        dump_valid <= {dump_valid[0], dump_go};
-        dump_end   <= {dump_end[0], dump_go & last_word};
+        dump_valid <= dump_go;
+        dump_end   <= dump_go & last_word;
         if (rst) begin
-            dump_valid <= 2'b00;
-            dump_end   <= 2'b00;
+            dump_valid <= 1'b0;
+            dump_end   <= 1'b0;
         end
     end
 
@@ -222,8 +222,8 @@ module beamformer #(
         .sum(sum1), .square_sum(square_sum1), .count(count1));
 
     // Carry the marks alongside
-    wire               word_valid = d_valid | dump_valid[1];
-    wire               frame_end  = (d_valid & d_last & d_line == 7'd127) | dump_end[1];
+    wire               word_valid = d_valid | dump_valid;
+    wire               frame_end  = (d_valid & d_last & d_line == 7'd127) | dump_end;
     reg [LATENCY-1:0]  valid_marks;
     reg [10*LATENCY-1:0] line_marks;
 

@@ -20,31 +20,17 @@ module engine_element #(
     output wire              blank0,
     output wire              blank1
 );
-    // Copy the frame controls. The hierarchy is kept so that a flat synthesis
-    // does not merge the copies of the 64 slices back into one net.
-    reg       masked_q;
-    reg       raw_mode_q;
-    reg [5:0] raw_element_q;
-    reg [7:0] raw_index_q;
-
-    always @(posedge clk) begin
-        masked_q      <= masked;
-        raw_mode_q    <= raw_mode;
-        raw_element_q <= raw_element;
-        raw_index_q   <= raw_index;
-    end
-
-    wire raw_pick = raw_element_q == ELEMENT;
+    wire raw_pick = raw_element == ELEMENT;
 
     // Decode range and clamp
     wire below0 = delay0[13];
     wire above0 = ~delay0[13] & delay0[12];
-    wire keep0  = ~raw_mode_q & ~delay0[13] & ~delay0[12];
-    wire keep1  = ~raw_mode_q & ~delay1[13] & ~delay1[12];
-    wire top0   = ~raw_mode_q & above0;
+    wire keep0  = ~raw_mode & ~delay0[13] & ~delay0[12];
+    wire keep1  = ~raw_mode & ~delay1[13] & ~delay1[12];
+    wire top0   = ~raw_mode & above0;
 
     // raw_index is zero outside the raw read-out
-    wire [8:0] clamped = ({9{keep0}} & delay0[11:3]) | {9{top0}} | {raw_index_q, 1'b0};
+    wire [8:0] clamped = ({9{keep0}} & delay0[11:3]) | {9{top0}} | {raw_index, 1'b0};
 
     // Register read controls
     reg [2:0] fraction0_a, fraction1_a;
@@ -52,11 +38,11 @@ module engine_element #(
 
     always @(posedge clk) begin
         address     <= clamped;
-        fraction0_a <= raw_mode_q ? 3'd0 : delay0[2:0];
-        fraction1_a <= raw_mode_q ? 3'd0 : delay1[2:0];
-        shift_a     <= raw_mode_q | (delay1[3] ^ (~below0 & (above0 | delay0[3])));
-        blank0_a    <= ~((keep0 & ~masked_q) | (raw_mode_q & raw_pick));
-        blank1_a    <= ~((keep1 & ~masked_q) | (raw_mode_q & raw_pick));
+        fraction0_a <= raw_mode ? 3'd0 : delay0[2:0];
+        fraction1_a <= raw_mode ? 3'd0 : delay1[2:0];
+        shift_a     <= raw_mode | (delay1[3] ^ (~below0 & (above0 | delay0[3])));
+        blank0_a    <= ~((keep0 & ~masked) | (raw_mode & raw_pick));
+        blank1_a    <= ~((keep1 & ~masked) | (raw_mode & raw_pick));
     end
 
     // Wait for the bank word
