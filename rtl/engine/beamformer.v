@@ -49,10 +49,10 @@ module beamformer #(
     reg  [1:0] settle;
     reg  [8:0] spacing;
 
-    reg        dump_go;
-    reg  [5:0] dump_element;
-    reg  [7:0] dump_index;
-    reg        dump_valid, dump_end;
+    reg         dump_go;
+    reg  [63:0] dump_pick;
+    reg  [7:0]  dump_index;
+    reg         dump_valid, dump_end;
 
     wire        frame_ready, setup_busy;
     wire        d_valid, d_first, d_last;
@@ -72,7 +72,7 @@ module beamformer #(
         .d_delay(d_delay));
 
     // Sequence the frame
-    wire last_word = dump_element == 6'd63 && dump_index == 8'd255;
+    wire last_word = dump_pick[63] && dump_index == 8'd255;
 
     // The read-out counter passes a group register on its way to the read
     // address, so its marks follow one cycle behind
@@ -98,7 +98,7 @@ module beamformer #(
         if (dump_go) begin
             dump_index <= dump_index + 8'd1;
             if (dump_index == 8'd255)
-                dump_element <= dump_element + 6'd1;
+                dump_pick <= {dump_pick[62:0], dump_pick[63]};
         end
 
         case (state)
@@ -158,7 +158,7 @@ module beamformer #(
             state        <= IDLE;
             active       <= 1'b0;
             dump_go      <= 1'b0;
-            dump_element <= 6'd0;
+            dump_pick    <= 64'd1;
             dump_index   <= 8'd0;
             frame_start  <= 1'b0;
             setup_start  <= 1'b0;
@@ -167,11 +167,12 @@ module beamformer #(
         end
     end
 
-    // Copy the read-out controls once for every eight slices. The read-out
-    // counter is zero outside a read-out, because it is cleared by a reset
-    // and wraps to zero after the last word.
+    // Copy the read-out controls once for every eight slices. The element
+    // is a one-hot ring, so every slice takes its own bit without a compare.
+    // Outside a read-out the ring points at element 0 and the index is zero,
+    // because a reset puts them there and the last word wraps them back.
     wire [7:0]     group_mode;
-    wire [8*6-1:0] group_element;
+    wire [63:0]    group_pick;
     wire [8*8-1:0] group_index;
 
     genvar g;
@@ -179,8 +180,8 @@ module beamformer #(
         for (g = 0; g < 8; g = g + 1) begin : group
             slice_controls controls (
                 .clk(clk),
-                .mode_in(mode_raw), .element_in(dump_element), .index_in(dump_index),
-                .mode(group_mode[g]), .element(group_element[6*g +: 6]),
+                .mode_in(mode_raw), .pick_in(dump_pick[8*g +: 8]), .index_in(dump_index),
+                .mode(group_mode[g]), .pick(group_pick[8*g +: 8]),
                 .index(group_index[8*g +: 8]));
         end
     endgenerate
@@ -192,13 +193,13 @@ module beamformer #(
     genvar e;
     generate
         for (e = 0; e < 64; e = e + 1) begin : element
-            engine_element #(.ELEMENT(e)) slice (
+            engine_element slice (
                 .clk(clk),
                 .delay0(d_delay[(2*e)*14 +: 14]),
                 .delay1(d_delay[(2*e+1)*14 +: 14]),
                 .masked(mask[e]),
                 .raw_mode(group_mode[e/8]),
-                .raw_element(group_element[6*(e/8) +: 6]),
+                .raw_pick(group_pick[e]),
                 .raw_index(group_index[8*(e/8) +: 8]),
                 .address(rd_addr[e*9 +: 9]),
                 .word(rd_data[e*36 +: 36]),
@@ -269,15 +270,15 @@ endmodule
 module slice_controls (
     input  wire       clk,
     input  wire       mode_in,
-    input  wire [5:0] element_in,
+    input  wire [7:0] pick_in,
     input  wire [7:0] index_in,
     output reg        mode,
-    output reg  [5:0] element,
+    output reg  [7:0] pick,
     output reg  [7:0] index
 );
     always @(posedge clk) begin
-        mode    <= mode_in;
-        element <= element_in;
-        index   <= index_in;
+        mode  <= mode_in;
+        pick  <= pick_in;
+        index <= index_in;
     end
 endmodule

@@ -1,8 +1,6 @@
 // Beamformer element slice
 (* keep_hierarchy *)
-module engine_element #(
-    parameter ELEMENT = 0
-) (
+module engine_element (
     input  wire              clk,
     input  wire [13:0]       delay0,
     /* verilator lint_off UNUSEDSIGNAL */
@@ -11,7 +9,7 @@ module engine_element #(
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire              masked,
     input  wire              raw_mode,
-    input  wire [5:0]        raw_element,
+    input  wire              raw_pick,
     input  wire [7:0]        raw_index,
     output reg  [8:0]        address,
     input  wire [35:0]       word,
@@ -20,8 +18,6 @@ module engine_element #(
     output wire              blank0,
     output wire              blank1
 );
-    wire raw_pick = raw_element == ELEMENT;
-
     // Decode range and clamp
     wire below0 = delay0[13];
     wire above0 = ~delay0[13] & delay0[12];
@@ -30,7 +26,11 @@ module engine_element #(
     wire top0   = ~raw_mode & above0;
 
     // raw_index is zero outside the raw read-out
-    wire [8:0] clamped = ({9{keep0}} & delay0[11:3]) | {9{top0}} | {raw_index, 1'b0};
+    wire [8:0] clamped;
+
+    address_clamp clamp (
+        .keep(keep0), .top(top0), .index(delay0[11:3]), .raw({raw_index, 1'b0}),
+        .address(clamped));
 
     // Register read controls
     reg [2:0] fraction0_a, fraction1_a;
@@ -115,6 +115,20 @@ module engine_element #(
     // Count the blanks a cycle ahead of the samples
     assign blank0 = blank0_d;
     assign blank1 = blank1_d;
+endmodule
+
+// Read address of one slice
+module address_clamp (
+    input  wire       keep,
+    input  wire       top,
+    input  wire [8:0] index,
+    input  wire [8:0] raw,
+    output wire [8:0] address
+);
+    // A module of its own, because the full-design synthesis keeps every
+    // module: the nine bits then share one range decode. Mapped inside the
+    // slice, each bit repeated the decode in a LUT of its own.
+    assign address = ({9{keep}} & index) | {9{top}} | raw;
 endmodule
 
 // Interpolation, first term
