@@ -7,11 +7,12 @@ CASES   := $(BUILD)/cases
 RTL     := $(wildcard $(ROOT)/rtl/engine/*.v)
 MODELS  := $(ROOT)/sim/ecp5/CCU2C.v $(ROOT)/sim/ecp5/MULT18X18D.v delay_unit_model.v
 CELLS   := $(shell yosys-config --datdir 2>/dev/null)/ecp5
-EXPECTED := 14
+EXPECTED := 15
 
 LINT_FLAGS := -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT
 
-.PHONY: check lint cells squarers frames wrong-golden summary rtl-delay timing clean
+.PHONY: check lint cells squarers frames wrong-golden cost summary rtl-delay timing \
+    timing-banks judge clean
 
 check:
 	@mkdir -p $(BUILD)
@@ -21,6 +22,7 @@ check:
 	-@$(MAKE) --no-print-directory squarers
 	-@$(MAKE) --no-print-directory frames
 	-@$(MAKE) --no-print-directory wrong-golden
+	-@$(MAKE) --no-print-directory cost
 	@$(MAKE) --no-print-directory summary
 
 lint:
@@ -79,6 +81,15 @@ wrong-golden:
 	    echo "PASS wrong golden rejected at the altered value" | tee -a $(RESULTS); \
 	else echo "FAIL wrong golden not caught as expected" | tee -a $(RESULTS); fi
 
+cost:
+	@echo "== cost per part, synthesized with the hierarchy kept"
+	@mkdir -p $(BUILD)/cost
+	@if yosys -q -l $(BUILD)/cost/synth.log cost.ys && \
+	    python3 cost.py $(BUILD)/cost/parts.json $(BUILD)/cost/stat.txt > $(BUILD)/cost/table.txt; then \
+	    cat $(BUILD)/cost/table.txt; \
+	    echo "PASS cost table covers the unit" | tee -a $(RESULTS); \
+	else cat $(BUILD)/cost/table.txt 2>/dev/null; echo "FAIL cost table" | tee -a $(RESULTS); fi
+
 summary:
 	@passed=$$(grep -c '^PASS' $(RESULTS) 2>/dev/null); \
 	failed=$$(grep -c '^FAIL' $(RESULTS) 2>/dev/null); \
@@ -109,23 +120,50 @@ $(BUILD)/rtlsim/Vtb: $(RTL) $(wildcard $(ROOT)/rtl/delay/*.v) $(ROOT)/sim/ecp5/C
 	    $(ROOT)/sim/ecp5/MULT18X18D.v tb_beamformer.v -CFLAGS -O1 \
 	    > $(BUILD)/rtlsim/build.log
 
-# Out-of-context synthesis and place and route at 120 MHz, two seeds side by side
+# Out-of-context synthesis and place and route at 120 MHz, two seeds side by side.
+# timing-banks adds the trace banks and the element floorplan of the full design.
+SEEDS := 1 2
+
 timing:
 	@mkdir -p $(BUILD)/synth
 	@echo "== synthesize"
 	yosys -q -l $(BUILD)/synth/synth.log ooc.ys
-	grep -E "CCU2C|LUT4|TRELLIS_FF|MULT18|DP16KD" $(BUILD)/synth/stat_ooc.txt
-	@echo "== place and route, seeds 1 and 2"
-	for seed in 1 2; do \
-	    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
-	        --json $(BUILD)/synth/beamformer_ooc.json --freq 120 --seed $$seed \
-	        --report $(BUILD)/synth/report_s$$seed.json -l $(BUILD)/synth/pnr_s$$seed.log \
-	        > /dev/null 2>&1 & \
+	grep -E "CCU2C|LUT4|TRELLIS_FF|MULT18|DP16KD" $(BUILD)/synth/stat_ooc.txt | tail -n 4
+	@echo "== place and route, seeds $(SEEDS)"
+	for seed in $(SEEDS); do \
+	    (nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
+	        --threads 1 --json $(BUILD)/synth/beamformer_ooc.json --freq 120 --seed $$seed \
+	        --report $(BUILD)/synth/report_s$$seed.json --detailed-timing-report \
+	        -l $(BUILD)/synth/pnr_s$$seed.log > /dev/null 2>&1; \
+	     echo $$? > $(BUILD)/synth/exit_s$$seed) & \
 	done; wait
-	@# The last figure of each log is the routed one
-	@for seed in 1 2; do \
-	    echo "seed $$seed: $$(grep 'Max frequency' $(BUILD)/synth/pnr_s$$seed.log | tail -1)"; \
-	done
+	@$(MAKE) --no-print-directory judge LOGS=pnr_s
+
+timing-banks:
+	@mkdir -p $(BUILD)/synth
+	@echo "== synthesize with the trace banks"
+	yosys -q -l $(BUILD)/synth/synth_banks.log ooc_banks.ys
+	grep -E "CCU2C|LUT4|TRELLIS_FF|MULT18|DP16KD" $(BUILD)/synth/stat_banks.txt | tail -n 5
+	@echo "== place and route with the floorplan, seeds $(SEEDS)"
+	for seed in $(SEEDS); do \
+	    (nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
+	        --threads 1 --json $(BUILD)/synth/engine_banks.json \
+	        --pre-place $(ROOT)/flow/floorplan.py --freq 120 --seed $$seed \
+	        --report $(BUILD)/synth/report_banks_s$$seed.json --detailed-timing-report \
+	        -l $(BUILD)/synth/pnr_banks_s$$seed.log > /dev/null 2>&1; \
+	     echo $$? > $(BUILD)/synth/exit_banks_s$$seed) & \
+	done; wait
+	@$(MAKE) --no-print-directory judge LOGS=pnr_banks_s
+
+# A run that stopped early or missed 120 MHz fails. The last figure of a log is the routed one.
+judge:
+	@status=0; for seed in $(SEEDS); do \
+	    log=$(BUILD)/synth/$(LOGS)$$seed.log; \
+	    code=$$(cat $$(echo $$log | sed 's/pnr_/exit_/; s/\.log$$//') 2>/dev/null); \
+	    figure=$$(grep 'Max frequency' $$log 2>/dev/null | tail -n 1); \
+	    echo "seed $$seed: exit $${code:-missing}, $${figure:-no figure}"; \
+	    if [ "$$code" != 0 ] || ! echo "$$figure" | grep -q PASS; then status=1; fi; \
+	done; exit $$status
 
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/rtlsim $(CASES) $(BUILD)/rtlcases $(RESULTS) \
