@@ -138,6 +138,10 @@ timing:
 	     echo $$? > $(BUILD)/synth/exit_s$$seed) & \
 	done; wait
 	@$(MAKE) --no-print-directory judge LOGS=pnr_s
+	@for seed in $(SEEDS); do \
+	    echo "== worst slack per structure, seed $$seed"; \
+	    python3 slack.py $(BUILD)/synth/report_s$$seed.json || exit 1; \
+	done
 
 timing-banks:
 	@mkdir -p $(BUILD)/synth
@@ -148,12 +152,16 @@ timing-banks:
 	for seed in $(SEEDS); do \
 	    (nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
 	        --threads 1 --json $(BUILD)/synth/engine_banks.json \
-	        --pre-place $(ROOT)/flow/floorplan.py --freq 120 --seed $$seed \
+	        --pre-place $(ROOT)/flow/floorplan.py --router router2 --freq 120 --seed $$seed \
 	        --report $(BUILD)/synth/report_banks_s$$seed.json --detailed-timing-report \
 	        -l $(BUILD)/synth/pnr_banks_s$$seed.log > /dev/null 2>&1; \
 	     echo $$? > $(BUILD)/synth/exit_banks_s$$seed) & \
 	done; wait
 	@$(MAKE) --no-print-directory judge LOGS=pnr_banks_s
+	@for seed in $(SEEDS); do \
+	    echo "== worst slack per structure, seed $$seed"; \
+	    python3 slack.py $(BUILD)/synth/report_banks_s$$seed.json engine. || exit 1; \
+	done
 
 # A run that stopped early or missed 120 MHz fails. The last figure of a log is the routed one.
 judge:
