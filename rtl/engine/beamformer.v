@@ -51,6 +51,7 @@ module beamformer #(
 
     reg         dump_go;
     reg  [63:0] dump_pick;
+    reg         dump_step;
     reg  [7:0]  dump_index;
     reg         dump_valid, dump_end;
 
@@ -95,11 +96,13 @@ module beamformer #(
         if (spacing != RUN_SPACING)
             spacing <= spacing + 9'd1;
 
-        if (dump_go) begin
+        // Decide the ring step a cycle ahead, because its enable reaches
+        // 64 flip-flops spread over the die
+        dump_step <= dump_go && dump_index == 8'd254;
+        if (dump_go)
             dump_index <= dump_index + 8'd1;
-            if (dump_index == 8'd255)
-                dump_pick <= {dump_pick[62:0], dump_pick[63]};
-        end
+        if (dump_step)
+            dump_pick <= {dump_pick[62:0], dump_pick[63]};
 
         case (state)
             IDLE:
@@ -159,6 +162,7 @@ module beamformer #(
             active       <= 1'b0;
             dump_go      <= 1'b0;
             dump_pick    <= 64'd1;
+            dump_step    <= 1'b0;
             dump_index   <= 8'd0;
             frame_start  <= 1'b0;
             setup_start  <= 1'b0;
