@@ -120,8 +120,9 @@ $(BUILD)/rtlsim/Vtb: $(RTL) $(wildcard $(ROOT)/rtl/delay/*.v) $(ROOT)/sim/ecp5/C
 	    $(ROOT)/sim/ecp5/MULT18X18D.v tb_beamformer.v -CFLAGS -O1 \
 	    > $(BUILD)/rtlsim/build.log
 
-# Out-of-context synthesis and place and route at 120 MHz, two seeds side by side.
-# timing-banks adds the trace banks and the element floorplan of the full design.
+# Out-of-context synthesis and place and route at 120 MHz, two seeds side by side,
+# with router2 as in the full design. timing-banks adds the trace banks and the
+# element floorplan of the full design.
 SEEDS := 1 2
 
 timing:
@@ -130,9 +131,11 @@ timing:
 	yosys -q -l $(BUILD)/synth/synth.log ooc.ys
 	grep -E "CCU2C|LUT4|TRELLIS_FF|MULT18|DP16KD" $(BUILD)/synth/stat_ooc.txt | tail -n 4
 	@echo "== place and route, seeds $(SEEDS)"
+	rm -f $(BUILD)/synth/exit_s* $(BUILD)/synth/pnr_s*.log
 	for seed in $(SEEDS); do \
 	    (nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
-	        --threads 1 --json $(BUILD)/synth/beamformer_ooc.json --freq 120 --seed $$seed \
+	        --router router2 --threads 1 --json $(BUILD)/synth/beamformer_ooc.json \
+	        --freq 120 --seed $$seed \
 	        --report $(BUILD)/synth/report_s$$seed.json --detailed-timing-report \
 	        -l $(BUILD)/synth/pnr_s$$seed.log > /dev/null 2>&1; \
 	     echo $$? > $(BUILD)/synth/exit_s$$seed) & \
@@ -149,6 +152,7 @@ timing-banks:
 	yosys -q -l $(BUILD)/synth/synth_banks.log ooc_banks.ys
 	grep -E "CCU2C|LUT4|TRELLIS_FF|MULT18|DP16KD" $(BUILD)/synth/stat_banks.txt | tail -n 5
 	@echo "== place and route with the floorplan, seeds $(SEEDS)"
+	rm -f $(BUILD)/synth/exit_banks_s* $(BUILD)/synth/pnr_banks_s*.log
 	for seed in $(SEEDS); do \
 	    (nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
 	        --threads 1 --json $(BUILD)/synth/engine_banks.json \
