@@ -1,8 +1,6 @@
 // Beamformer element slice
 (* keep_hierarchy *)
-module engine_element #(
-    parameter ELEMENT = 0
-) (
+module engine_element (
     input  wire              clk,
     input  wire [13:0]       delay0,
     /* verilator lint_off UNUSEDSIGNAL */
@@ -11,7 +9,7 @@ module engine_element #(
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire              masked,
     input  wire              raw_mode,
-    input  wire [5:0]        raw_element,
+    input  wire              raw_pick,
     input  wire [7:0]        raw_index,
     output reg  [8:0]        address,
     input  wire [35:0]       word,
@@ -20,31 +18,19 @@ module engine_element #(
     output wire              blank0,
     output wire              blank1
 );
-    // Copy the frame controls. The hierarchy is kept so that a flat synthesis
-    // does not merge the copies of the 64 slices back into one net.
-    reg       masked_q;
-    reg       raw_mode_q;
-    reg [5:0] raw_element_q;
-    reg [7:0] raw_index_q;
-
-    always @(posedge clk) begin
-        masked_q      <= masked;
-        raw_mode_q    <= raw_mode;
-        raw_element_q <= raw_element;
-        raw_index_q   <= raw_index;
-    end
-
-    wire raw_pick = raw_element_q == ELEMENT;
-
     // Decode range and clamp
     wire below0 = delay0[13];
     wire above0 = ~delay0[13] & delay0[12];
-    wire keep0  = ~raw_mode_q & ~delay0[13] & ~delay0[12];
-    wire keep1  = ~raw_mode_q & ~delay1[13] & ~delay1[12];
-    wire top0   = ~raw_mode_q & above0;
+    wire keep0  = ~raw_mode & ~delay0[13] & ~delay0[12];
+    wire keep1  = ~raw_mode & ~delay1[13] & ~delay1[12];
+    wire top0   = ~raw_mode & above0;
 
     // raw_index is zero outside the raw read-out
-    wire [8:0] clamped = ({9{keep0}} & delay0[11:3]) | {9{top0}} | {raw_index_q, 1'b0};
+    wire [8:0] clamped;
+
+    address_clamp clamp (
+        .keep(keep0), .top(top0), .index(delay0[11:3]), .raw({raw_index, 1'b0}),
+        .address(clamped));
 
     // Register read controls
     reg [2:0] fraction0_a, fraction1_a;
@@ -52,11 +38,11 @@ module engine_element #(
 
     always @(posedge clk) begin
         address     <= clamped;
-        fraction0_a <= raw_mode_q ? 3'd0 : delay0[2:0];
-        fraction1_a <= raw_mode_q ? 3'd0 : delay1[2:0];
-        shift_a     <= raw_mode_q | (delay1[3] ^ (~below0 & (above0 | delay0[3])));
-        blank0_a    <= ~((keep0 & ~masked_q) | (raw_mode_q & raw_pick));
-        blank1_a    <= ~((keep1 & ~masked_q) | (raw_mode_q & raw_pick));
+        fraction0_a <= raw_mode ? 3'd0 : delay0[2:0];
+        fraction1_a <= raw_mode ? 3'd0 : delay1[2:0];
+        shift_a     <= raw_mode | (delay1[3] ^ (~below0 & (above0 | delay0[3])));
+        blank0_a    <= ~((keep0 & ~masked) | (raw_mode & raw_pick));
+        blank1_a    <= ~((keep1 & ~masked) | (raw_mode & raw_pick));
     end
 
     // Wait for the bank word
@@ -84,39 +70,40 @@ module engine_element #(
     wire [11:0] left1  = shift_c ? c1 : c0;
     wire [11:0] right1 = shift_c ? c2 : c1;
 
-    // Add the first two weighted terms
-    wire [11:0] partial0, partial1;
+    // Add the first weighted term
+    wire [11:0] first0, first1;
 
     interpolate_front front0 (
-        .left(c0), .right(c1), .fraction(fraction0_c[1:0]), .partial(partial0));
+        .left(c0), .right(c1), .fraction_low(fraction0_c[0]), .first(first0));
     interpolate_front front1 (
-        .left(left1), .right(right1), .fraction(fraction1_c[1:0]), .partial(partial1));
+        .left(left1), .right(right1), .fraction_low(fraction1_c[0]), .first(first1));
 
-    reg [11:0] partial0_d, partial1_d;
+    reg [11:0] first0_d, first1_d;
     reg [11:0] left0_d, right0_d, left1_d, right1_d;
-    reg        top0_d, top1_d, blank0_d, blank1_d;
+    reg [1:0]  fraction0_d, fraction1_d;
+    reg        blank0_d, blank1_d;
 
     always @(posedge clk) begin
-        partial0_d <= partial0;
-        partial1_d <= partial1;
-        left0_d    <= c0;
-        right0_d   <= c1;
-        left1_d    <= left1;
-        right1_d   <= right1;
-        top0_d     <= fraction0_c[2];
-        top1_d     <= fraction1_c[2];
-        blank0_d   <= blank0_c;
-        blank1_d   <= blank1_c;
+        first0_d    <= first0;
+        first1_d    <= first1;
+        left0_d     <= c0;
+        right0_d    <= c1;
+        left1_d     <= left1;
+        right1_d    <= right1;
+        fraction0_d <= fraction0_c[2:1];
+        fraction1_d <= fraction1_c[2:1];
+        blank0_d    <= blank0_c;
+        blank1_d    <= blank1_c;
     end
 
-    // Add the last term and round
+    // Add the last two terms and round
     wire [11:0] result0, result1;
 
     interpolate_back back0 (
-        .partial(partial0_d), .left(left0_d), .right(right0_d), .fraction_top(top0_d),
+        .first(first0_d), .left(left0_d), .right(right0_d), .fraction_high(fraction0_d),
         .result(result0));
     interpolate_back back1 (
-        .partial(partial1_d), .left(left1_d), .right(right1_d), .fraction_top(top1_d),
+        .first(first1_d), .left(left1_d), .right(right1_d), .fraction_high(fraction1_d),
         .result(result1));
 
     // Zero the samples that do not contribute
@@ -130,51 +117,69 @@ module engine_element #(
     assign blank1 = blank1_d;
 endmodule
 
-// Interpolation, first two terms
+// Read address of one slice
+module address_clamp (
+    input  wire       keep,
+    input  wire       top,
+    input  wire [8:0] index,
+    input  wire [8:0] raw,
+    output wire [8:0] address
+);
+    // A module of its own, because the full-design synthesis keeps every
+    // module: the nine bits then share one range decode. Mapped inside the
+    // slice, each bit repeated the decode in a LUT of its own.
+    assign address = ({9{keep}} & index) | {9{top}} | raw;
+endmodule
+
+// Interpolation, first term
 module interpolate_front (
     input  wire [11:0] left,
     input  wire [11:0] right,
-    input  wire [1:0]  fraction,
-    output wire [11:0] partial
+    input  wire        fraction_low,
+    output wire [11:0] first
 );
-    // Form left + pick(f0) + 2 pick(f1), where pick(b) is right when b is
-    // set, and keep bits 13:2. Bits 1:0 never reach the rounded result.
+    // Form left + pick(f0), where pick(b) is right when b is set, and keep
+    // bits 12:1. Bit 0 never reaches the rounded result.
     wire [12:0] left_wide  = {left[11], left};
     wire [12:0] right_wide = {right[11], right};
 
-    // The lowest sum bits only feed carries
+    // The lowest sum bit only feeds carries
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [12:0] first;
-    wire [12:0] upper;
+    wire [12:0] sum;
     /* verilator lint_on UNUSEDSIGNAL */
 
     mux_add #(.WIDTH(13)) add_first (
         .plain(left_wide), .when_set(right_wide), .when_clear(left_wide),
-        .select({13{fraction[0]}}), .sum(first));
+        .select({13{fraction_low}}), .sum(sum));
 
-    mux_add #(.WIDTH(13)) add_second (
-        .plain({first[12], first[12:1]}), .when_set(right_wide), .when_clear(left_wide),
-        .select({13{fraction[1]}}), .sum(upper));
-
-    assign partial = upper[12:1];
+    assign first = sum[12:1];
 endmodule
 
-// Interpolation, last term and rounding
+// Interpolation, last two terms and rounding
 module interpolate_back (
-    input  wire [11:0] partial,
+    input  wire [11:0] first,
     input  wire [11:0] left,
     input  wire [11:0] right,
-    input  wire        fraction_top,
+    input  wire [1:0]  fraction_high,
     output wire [11:0] result
 );
-    // Add 4 pick(f2) + 4 on bits 14:2 and keep bits 14:3
+    wire [12:0] left_wide  = {left[11], left};
+    wire [12:0] right_wide = {right[11], right};
+
+    // Add 2 pick(f1) on bits 13:1 and keep bits 13:2
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [12:0] upper;
+    wire [12:0] second;
+    wire [12:0] third;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    mux_add #(.WIDTH(13), .CARRY_IN(1)) add_third (
-        .plain({partial[11], partial}), .when_set({right[11], right}),
-        .when_clear({left[11], left}), .select({13{fraction_top}}), .sum(upper));
+    mux_add #(.WIDTH(13)) add_second (
+        .plain({first[11], first}), .when_set(right_wide), .when_clear(left_wide),
+        .select({13{fraction_high[0]}}), .sum(second));
 
-    assign result = upper[12:1];
+    // Add 4 pick(f2) + 4 on bits 14:2 and keep bits 14:3
+    mux_add #(.WIDTH(13), .CARRY_IN(1)) add_third (
+        .plain({second[12], second[12:1]}), .when_set(right_wide), .when_clear(left_wide),
+        .select({13{fraction_high[1]}}), .sum(third));
+
+    assign result = third[12:1];
 endmodule
