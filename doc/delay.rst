@@ -406,7 +406,7 @@ not stop at the end of the table. With the compare step's carry in of the
 even phase inverted, the exact and geometry checks failed on the first
 frame. The engine's test with this delay unit in place of its model
 (``make -C tests/unit/engine rtl-delay``) passed all 9 cases at
-``aea86dc``.
+``e72f2b2``.
 
 ``make -C tests/unit/delay broken`` runs one frame against a golden that is
 deliberately wrong for each check (the exact check without rounding, the
