@@ -68,24 +68,32 @@ core cycles of a pulse.
 The raw read-out needs no delays. Every element reads address ``2k`` and
 only element ``e`` contributes, so the S sums of the two lanes are exactly
 ``c[2k]`` and ``c[2k + 1]``. The words leave element by element without a
-gap. The read-out counter and the raw mode pass a group register and a slice
-register before they form the read address, so the first word leaves 17
-cycles after the counter starts and a raw frame takes 16,402 cycles. The
-element mask does not apply to the read-out, because masked elements are
-already zero in the banks.
+gap. The read-out counter and the raw mode pass a group register before they
+form the read address, so the first word leaves 16 cycles after the counter
+starts and a raw frame takes 16,401 cycles. The element mask does not apply
+to the read-out, because masked elements are already zero in the banks.
 
 Controls
 --------
 
 No control of the slices is a combinational decision. The beamformer keeps
-the raw mode and the read-out counter (element and word index) in registers
-and copies them once for every eight slices (``group[g].controls``), and
-every slice registers its own copy of these and of its ``mask`` bit. The
-slice compares the element number with its own index, so no one-hot pick is
-broadcast. The copies are kept in separate instances, which synthesis does
-not merge. The slice copies lag ``mask`` by one cycle and the raw mode by
-two, which an image frame never sees because its first delay arrives more
-than 1,200 cycles after ``start``.
+the raw mode and the read-out position in registers and copies them once for
+every eight slices (``group[g].controls``). The read-out element is a one-hot
+ring (``dump_pick``), so each group copies eight bits of it and every slice
+takes its own bit without a compare. The ring steps on a decision registered
+a cycle ahead (``dump_step``), because its enable reaches 64 flip-flops
+spread over the die. The copies are kept in separate instances, which
+synthesis does not merge. The slices take ``mask`` straight from the port,
+because every bit already has its own register in the frame control and
+reaches only its own slice.
+
+The group copies lag the raw mode by one cycle, which an image frame never
+sees because its first delay arrives more than 1,200 cycles after ``start``.
+Until the change described under "Timing", every slice also kept a register
+copy of the mask and of the group controls. In grade-8 run 11 the group
+copies reached those slice copies with at least 6.12 ns of slack, and the
+read address and flags behind them had at least 4.58 ns, so the 1,024 slice
+copies were removed.
 
 Pipeline
 --------
@@ -98,18 +106,23 @@ Cycle  Work
 =====  ==================================================================
 0      range flags, read address ``clamp(j0, 0, 511)``, pixel 1 word offset
 1      ``rd_addr`` and ``rd_buf`` presented to the banks
-3      ``rd_data`` arrives, pixel 1 pair selected, first two interpolation terms
-4      last term and rounding, samples of masked or out-of-range elements
-       forced to 0, blank flags enter the N tree
+3      ``rd_data`` arrives, pixel 1 pair selected, first interpolation term
+4      last two terms and rounding, samples of masked or out-of-range
+       elements forced to 0, blank flags enter the N tree
 5      samples registered, squaring and the S tree start
-6      N total done, held for eight cycles
-8      squares registered, Q tree starts, S total done, held for six cycles
-11     Q total done, held for three cycles
+7      N total done, held for seven cycles
+8      multiplier squares arrive, Q tree starts, S total done, held for six
+       cycles
+9      LUT squares arrive, their level 1 and level 2 Q adders share the cycle
+14     Q total done
 15     ``px_*`` or ``raw_*`` registered
 =====  ==================================================================
 
 The latency from ``d_valid`` to ``px_valid`` is 15 cycles, and ``done``
-follows the last output by one cycle.
+follows the last output by one cycle. The valid, line and last marks travel
+through the same 14 register stages as the sums, inside the unit, so the
+outputs that ``cf_window`` receives stay aligned whatever the internal
+pipeline.
 
 Pixel 1 reads the same word as pixel 0. Its index ``j1`` is ``j0`` or
 ``j0 + 1`` because two adjacent depths differ by at most one sample, so the
@@ -126,14 +139,23 @@ The slice forms the interpolated sample as::
 which equals ``(u * (8 - f) + v * f + 4) >>> 3`` exactly. Each of the three
 additions is one ``CCU2C`` carry chain of 13 bits in which the LUT also
 performs the ``t_i`` selection (``mux_add``), so a sample costs 21 carry
-cells and no other logic. Bits 1:0 of the partial sum never reach ``s`` and
-are dropped at the register between the two cycles.
+cells. The first addition is registered alone (``interpolate_front``), because
+the bank word arrives late in cycle 3 and pixel 1 first passes its pair
+select. The second and third share cycle 4 (``interpolate_back``) and start
+from registers of the slice. Bit 0 of the first sum never reaches ``s`` and
+is dropped at the register.
 
 ``mux_add`` instantiates ``CCU2C`` directly with ``INIT0 = INIT1 = 0x636C``.
 The propagate function is ``(C ? A : D) ^ B``. The generate half reads
 ``INIT[3:0]``, where ``C`` and ``D`` are 0, and returns ``B``, which equals the
 selected operand whenever the propagate is 0. Keep ``D`` as the operand
 selected by a clear ``C``, or this no longer holds.
+
+The read address of a slice is its own module (``address_clamp``). The
+full-design synthesis keeps every module, and inside this one the nine
+address bits share a single range decode. Mapped together with the rest of
+the slice, each bit repeated the decode in a LUT of its own (48 LUT4 per
+slice instead of 41).
 
 Word widths
 -----------
@@ -159,9 +181,10 @@ Squares
 Each lane squares 64 samples a cycle. Element ``e`` of a lane uses a
 ``MULT18X18D`` when ``e >= LUT_SQUARES`` and a LUT squarer otherwise. With
 the default ``LUT_SQUARES = 12`` the unit uses 104 multipliers and 24 LUT
-squarers, 12 in each lane. Both kinds take three cycles. With 12, the
-multiplier squarers fill exactly two DSP rows of the device (see
-"Floorplan" below).
+squarers, 12 in each lane. The multiplier squarer takes three cycles and the
+LUT squarer four (see "Sums" for how the Q tree absorbs the difference).
+With 12, the multiplier squarers fill exactly two DSP rows of the device
+(see "Floorplan" below).
 
 ``dsp_square`` instantiates ``MULT18X18D`` directly with its input,
 pipeline and output registers on ``CLK0`` (``CE0`` high, ``RST0`` low, sync
@@ -185,24 +208,49 @@ The LUT squarer contains no ``*``. It uses the ones' complement
 The correction and the rows ``m[i] * {m[10:i+1], 2'b01}`` at bit ``2i`` are
 added one after another with ``mux_add`` used as an AND adder. The running sum
 is kept shifted right by ``2i``, so row ``i`` needs only ``14 - i`` bits. The
-sum is registered after rows 2 and 6.
+sum is registered after rows 1, 4 and 7 and at the output, so a cycle holds
+at most three rows. Each row costs about 1.6 ns (LUT, carry and the route to
+the next row), and with registers after rows 2 and 6 the four rows 3 to 6
+had been the critical path of the unit out of context (7.28 ns), with as
+little as 1.24 ns of slack in grade-8 run 10.
 
 Sums
 ----
 
 S, Q and N are binary trees of ``mux_add`` carry chains. Every adder widens
-by one bit, so no level can overflow. The S and Q trees are registered after
-levels 2, 4 and 6, and the N tree after levels 3 and 6. The totals are then
-delayed to cycle 14, where they are only 18, 7 and 29 bits wide, instead of
-carrying a register through every level of the tree.
+by one bit, so no level can overflow. The S and N trees are registered after
+levels 2, 4 and 6, and the Q tree after every level. The S and N totals are
+then delayed to cycle 14, where they are only 18 and 7 bits wide, instead of
+carrying a register through every level of those trees.
 
-The S tree takes its terms from slices spread over three EBR rows, so a
-route of about 3 ns comes before each of its lower adders. Registered after
-levels 3 and 6, its level-3 register failed by 0.91 ns on one seed of the
-full place and route, with 9.2 ns of the 12.0 ns path in three routes. After
-levels 2, 4 and 6 it costs 168 more flip-flops per lane and one fewer
-alignment stage, and the latency stays at 15. The N tree keeps levels 3 and
-6, because its adders are at most 7 bits wide.
+=====  ==================  ==================  ================================
+Tree   Registered after    Total ready         Reason
+=====  ==================  ==================  ================================
+S      levels 2, 4, 6      cycle 8             terms spread over three EBR rows
+Q      every level         cycle 14            adders 24 to 30 bits wide
+N      levels 2, 4, 6      cycle 7             terms spread over three EBR rows
+=====  ==================  ==================  ================================
+
+The S and N trees take their terms from slices spread over three EBR rows,
+so a route of about 3 ns comes before each of their lower adders. Registered
+after levels 3 and 6, the S tree's level-3 register failed by 0.91 ns on one
+seed of the full place and route, with 9.2 ns of the 12.0 ns path in three
+routes, and the N tree's level-3 register had 0.87 ns of slack in grade-8
+run 11. With two adders per cycle, the N tree keeps at least 2.66 ns and
+the S tree at least 1.88 ns of slack at 120 MHz out of context with the
+banks (see "Timing").
+
+The Q tree had been registered after levels 2, 4 and 6. Its adders are the
+widest of the lane and its level 1 follows a route from the DSP rows, and it
+had as little as 1.06 ns of slack in grade-8 run 10. Registered at every
+level, it holds one adder per cycle. The three cycles come out of the
+alignment stages that Q used to need, so the latency does not change.
+
+The LUT squares arrive one cycle after the multiplier squares. ``adder_tree``
+therefore takes a count of late leading terms (``LATE``, set to
+``LUT_SQUARES``). Their level-1 adders are left unregistered, so they meet
+the registered level-1 sums of the multiplier squares at level 2. This needs
+an even count and a Q tree registered at level 1.
 
 The adders are instantiated rather than written as ``+``. Yosys merges
 unregistered ``+`` levels into one LUT compressor tree, which for the Q tree
@@ -217,59 +265,98 @@ blank elements.
 Resources
 ---------
 
-The unit is synthesized with ``synth_ecp5 -nowidelut`` with the delay unit
-removed (``tests/unit/engine/ooc.ys``). Its ports become top-level ports of
-the unit, so the delay unit is not included. LUTs count each ``CCU2C`` as
-two. The parts are synthesized alone with the same command and the tree
-parameters of the unit.
+The cost of each part comes from ``make -C tests/unit/engine cost``. It
+synthesizes the unit with ``synth_ecp5 -nowidelut -noflatten`` and the delay
+unit removed (``cost.ys``), so every module is kept, as in the full-design
+synthesis, and ``cost.py`` adds up the own cells of every module instance. A
+``CCU2C`` counts as two LUTs. The check fails unless the parts add up to the
+totals that Yosys reports for the hierarchy. The figures below are from the
+commit that added this section.
 
-======================  ======  ======  ======  ====
-Part                    LUTs    FFs     MULT    EBR
-======================  ======  ======  ======  ====
-Element slice (one)     124     136     0       0
-Element slices (64)     7,936   8,704   0       0
-S tree (one lane)       918     306     0       0
-Q tree (one lane)       1,590   537     0       0
-N tree (one lane)       204     39      0       0
-LUT squarer (one)       122     71      0       0
-Multiplier squarer      0       0       1       0
-Lane sums (one)         4,428   2,127   50      0
-Lane sums (two)         8,856   4,254   100     0
-Sequencing, outputs     183     390     0       0
-Unit                    16,975  13,348  100     0
-Budget                  14,000  \-      100     0
-======================  ======  ======  ======  ====
+An element slice serves both pixel lanes.
 
-The table was measured with ``LUT_SQUARES = 14``. The S tree was
-synthesized again after its registers moved to levels 2, 4 and 6, and the
-lane and unit rows carry its difference (168 flip-flops, less 18 for the
-alignment stage that it saves). The default of 12 moves
-four more squares into multipliers, which saves about 488 LUTs and 284
-flip-flops and adds four multipliers.
+==================================  ======  ======  ======  ======
+Part of one element                 LUT4    CCU2C   LUTs    FFs
+==================================  ======  ======  ======  ======
+Read address (``address_clamp``)    9       0       9       0
+Pair select, range, flags           32      0       32      138
+First term, two pixels              0       14      28      0
+Last two terms, two pixels          0       28      56      0
+Element                             41      42      125     138
+==================================  ======  ======  ======  ======
 
-A lane spends 251 flip-flops on holding its S, N and Q totals. The table
-below compares the unit with the earlier version, in which every tree level
-was registered, the multiplier squarer kept 58 flip-flops in the fabric and
-the slice registered its blank flags once more.
+The 138 flip-flops of a slice are the read address (9), the fractions, pair
+offset and blank flags through the two bank cycles (29), the first terms
+(24), the bank samples for cycle 4 (48), the upper fraction bits and blank
+flags of cycle 4 (6) and the two samples (24). The eight group registers add
+136 flip-flops.
 
-===============  ==========  ==========
-Cell             Earlier     Now
-===============  ==========  ==========
-``TRELLIS_FF``   22,416      13,348
-``LUT4``         3,633       3,327
-``CCU2C``        6,664       6,824
-``MULT18X18D``   100         100
-``DP16KD``       0           0
-``DPR16X4``      0           0
-===============  ==========  ==========
+=====================================  ======  ======  ======  ======  ====
+Part of one lane                       LUT4    CCU2C   LUTs    FFs     MULT
+=====================================  ======  ======  ======  ======  ====
+LUT squarer (one)                      22      52      126     95      0
+LUT squarers (12)                      264     624     1,512   1,140   0
+Multiplier squarers (52)               0       0       0       0       52
+S tree, levels 1 to 6                  0       459     918     306     0
+Q tree, levels 1 to 6                  0       795     1,590   1,425   0
+N tree, levels 1 to 6 and 64 - N       0       106     212     75      0
+S and N alignment                      0       0       0       157     0
+Lane                                   264     1,984   4,232   3,103   52
+=====================================  ======  ======  ======  ======  ====
 
-The unit is 2,975 LUTs (21%) over its budget. The interpolation costs 40 LUTs
-a sample even with the selection folded into the carry chains, and the pixel 1
-pair selection adds 24 LUTs per element. The three sum trees of a lane cost
-2,712 LUTs. Every multiplier that replaces a LUT squarer saves 122 LUTs, so
-``LUT_SQUARES = 4`` (120 multipliers) brings the unit to about 14,540 LUTs.
-The LUT squarer keeps both of its internal registers. Removing one was not
-tried, because its rows 3 to 6 were the critical path of the earlier version.
+Registering a tree level costs flip-flops only, no LUTs. Per level and
+lane:
+
+=====  ===================  ===================  ===================
+Level  S tree LUTs / FFs    Q tree LUTs / FFs    N tree LUTs / FFs
+=====  ===================  ===================  ===================
+1      448 / 0              768 / 624            64 / 0
+2      224 / 224            416 / 400            64 / 48
+3      128 / 0              208 / 208            32 / 0
+4      64 / 64              112 / 108            24 / 20
+5      36 / 0               56 / 56              12 / 0
+6      18 / 18              30 / 29              8 / 7
+=====  ===================  ===================  ===================
+
+Q level 1 has 26 registered adders of 32, because the six that add LUT
+squares are left open. The unit adds up as follows, against the version
+before the timing work of the next section (commit ``3f09171``, measured the
+same way):
+
+=================================  ===========  ========  ==========  ========
+Part of the unit                   LUTs before  LUTs now  FFs before  FFs now
+=================================  ===========  ========  ==========  ========
+64 slices and group controls       8,064        8,000     9,848       8,968
+24 LUT squarers                    3,024        3,024     1,704       2,280
+S trees and alignment              1,836        1,836     828         828
+Q trees and alignment              3,180        3,180     1,248       2,850
+N trees, alignment and 64 - N      424          424       190         248
+Sequencing and outputs             102          96        330         387
+Unit                               16,630       16,560    14,148      15,561
+Budget                             14,000       14,000    \-          \-
+=================================  ===========  ========  ==========  ========
+
+The unit uses 104 multipliers and no EBR. Flattened, as ``ooc.ys``
+synthesizes it, the same RTL maps to 3,155 LUT4 and 6,645 ``CCU2C`` (16,445
+LUTs), because Yosys can then share logic across module boundaries that the
+full design keeps.
+
+The unit is 2,560 LUTs (18%) over its budget. The elements take 8,000 LUTs.
+Their three interpolation adders cost 42 LUTs a sample even with the
+selection folded into the carry chains, the pixel 1 pair select adds 24 LUT4
+per element and the address and flags 17 more. The three trees of a lane cost
+2,720 LUTs and its 12 LUT squarers 1,512. Every multiplier that replaces a
+LUT squarer saves 126 LUTs, so ``LUT_SQUARES = 4`` (120 multipliers) would
+bring the unit to about 14,540 LUTs. That leaves one multiplier of the device
+free and needs a new floorplan for the squarers. Of the 22 LUT4 of a LUT
+squarer, 11 form the ones' complement, which a carry cell with its own
+``INIT`` could absorb in rows 1 to 10. Neither was tried.
+
+The timing work added 1,413 flip-flops: 1,776 in the Q trees less their 174
+alignment flip-flops, 576 in the LUT squarers, 58 in the N trees and their
+alignment, 128 for the upper fraction bits of the slices and 75 for the
+read-out ring, its step and its group copies, less the 1,024 slice copies of
+the controls and two read-out marks.
 
 Floorplan
 ---------
@@ -302,7 +389,7 @@ The buffer selects reach the top address bit of every block, so
 the three EBR rows (``banks.select_row[r].copy``) and drives each row from
 its own copy. The banks therefore use a select one cycle after it appears on
 the port. The engine sets ``rd_buf`` at ``start`` and reads the banks at the
-earliest four cycles later (raw read-out), and the conditioner sets
+earliest three cycles later (raw read-out), and the conditioner sets
 ``wr_buf`` at ``capture_start`` and writes at the earliest five cycles later,
 so neither sees the extra cycle. Without the copies one flip-flop drove
 ``ADB13`` of all 128 blocks and failed by 0.23 ns on one seed of the full
@@ -315,45 +402,121 @@ both files.
 Timing
 ------
 
-The unit meets 120 MHz out of context on two seeds. The table compares it
-before and after the slice controls were given their register copies, with
-``LUT_SQUARES = 12`` in both. The critical path of all four runs is the same
-datapath route, from a multiplier squarer to Q tree levels 1 and 2.
-
-=====  ==========  ==========  =======================================
-Seed   Before      After       Critical path after
-=====  ==========  ==========  =======================================
-1      125.4 MHz   122.3 MHz   8.18 ns, 6.01 ns of it routing
-2      126.8 MHz   129.9 MHz   7.70 ns, 5.23 ns of it routing
-=====  ==========  ==========  =======================================
-
-The copies add 1,084 flip-flops (13,848 in the placed unit against 12,764)
-and save 20 LUTs.
-
-The S tree's extra register level was timed in the same way, with the
-previous version as the baseline. It adds 300 flip-flops (14,148 in the
-placed unit) and no LUT.
-
-=====  ==========  ==========  =======================================
-Seed   Before      After       Critical path after
-=====  ==========  ==========  =======================================
-1      122.3 MHz   137.3 MHz   7.28 ns, 3.96 ns of it routing
-2      129.9 MHz   135.8 MHz   7.37 ns, 4.14 ns of it routing
-=====  ==========  ==========  =======================================
-
-Both critical paths after the change lie inside a LUT squarer, between its
-two internal registers. Out of context the S tree does not limit the unit,
-because its slices are not spread over the EBR rows as in the full design. Out of context the multipliers are placed freely, so the
-route from a multiplier to its first Q adder takes 2.9 to 4.8 ns, which the
-floorplan of the full design shortens. If the Q tree fails 120 MHz after a
-change, register it after level 1 as well.
-
-The command is::
+The unit is timed out of context at 120 MHz, a third above ``clk_core``, on
+seeds 1 and 2. ``make -C tests/unit/engine timing`` synthesizes it with
+``ooc.ys`` (flattened, the delay unit removed and its connections made
+ports), places and routes both seeds side by side and fails if a run stops
+early or misses 120 MHz. Each run is::
 
     nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
-        --placer static --json beamformer_ooc.json --freq 120 --seed 1
+        --placer static --router router2 --threads 1 --json beamformer_ooc.json \
+        --freq 120 --seed 1 --detailed-timing-report --report report_s1.json
 
-``make -C tests/unit/engine timing`` repeats the synthesis and both runs.
+Out of context, nextpnr does not time paths from the ports, so these runs do
+not see the bank read. ``make -C tests/unit/engine timing-banks`` therefore
+adds ``trace_banks`` (``ooc_banks.ys``, ``engine_banks.v``) and places the
+banks and multiplier squarers with ``flow/floorplan.py``, as the full design
+does. Both targets list the worst slack of each engine structure with
+``slack.py``, which also reads the reports of a full place and route.
+
+Cause
+~~~~~
+
+Grade-8 runs 10 and 11 (commits ``edfca1e`` and ``ce48224``) place the same
+engine RTL as ``3f09171``. Their worst slack per structure at 90 MHz, taken
+from the routed reports with ``slack.py``, was:
+
+=====================================  ===================  ===================
+Structure (endpoint)                   Run 10, 8 seeds      Run 11, 5 seeds
+=====================================  ===================  ===================
+Slice, bank word to first register     -0.44 (seed 2)       0.45 (seed 7)
+Slice, cycle 4 to sample               4.68                 5.05
+Slice, controls to address and flags   5.51                 4.58
+LUT squarer                            1.24                 1.53
+S tree                                 1.69                 2.27
+Q tree                                 1.06                 1.70
+N tree                                 0.88                 0.87
+=====================================  ===================  ===================
+
+The slice path failed on seeds 1, 2 and 3 of run 10 and by 1.45 ns on seed 8
+of run 9. It ran from the bank output register through the pixel 1 pair
+select and two chained 13-bit adders (10.66 ns on seed 7 of run 11, 4.22 ns
+of it up to the slice). The N tree had three levels between registers, the
+LUT squarer four rows and the Q tree two adders of up to 27 bits.
+
+Fix
+~~~
+
+The first interpolation term is now registered alone, and the two others
+share the next cycle (see "Interpolation"). The N tree is registered every
+second level and the Q tree at every level, and the LUT squarer has a fourth
+register stage, whose extra cycle the Q tree absorbs at level 1 (see "Sums").
+The latency stays at 15 cycles, so nothing changes where the lanes meet
+``cf_window``. The slice copies of the controls were removed at the same
+time (see "Controls").
+
+Result
+~~~~~~
+
+Before is commit ``3f09171`` and after is the commit that added this text.
+Both targets route with router2, as the full design does.
+
+=================  ====  ==========  ==========  =============================
+Run                Seed  Before      After       Critical path after
+=================  ====  ==========  ==========  =============================
+``timing``         1     121.73 MHz  133.35 MHz  multiplier to Q level 1,
+                                                 7.50 ns
+``timing``         2     108.24 MHz  139.45 MHz  multiplier to Q level 1,
+                                                 7.17 ns
+``timing-banks``   1     118.41 MHz  153.59 MHz  LUT squarer rows 2 to 4,
+                                                 6.51 ns
+``timing-banks``   2     115.42 MHz  149.16 MHz  bank word to first register,
+                                                 6.70 ns
+=================  ====  ==========  ==========  =============================
+
+Before the change, the unit misses 120 MHz on three of the four runs. With
+the trace banks it fails on the two structures that limit it in the full
+design: the bank word into the first register (8.66 ns on seed 2) and the
+LUT squarer (8.44 ns on seed 1). Without them, seed 2 fails from a
+multiplier through Q levels 1 and 2 (9.24 ns), because out of context the
+multipliers are placed freely, far from the tree.
+
+The figures that this chapter gave for the S tree change (137.3 and
+135.8 MHz) were routed with router1, the default. With router1 the version
+before the change gives them again (137.31 and 135.78 MHz, the critical
+path inside a LUT squarer, rows 3 to 6). After the change, router1 gave
+172.32 MHz on seed 1, while on seed 2 it still had 189 overused wires after
+70 minutes and was stopped. On the way, the pipelining alone (commit
+``455fdb0``) reached 178.54 and 178.22 MHz with router1.
+
+The worst slack of each structure at 120 MHz, seeds 1 and 2:
+
+=====================================  ============  ============  ============  ============
+Structure                              ``timing``    ``timing``    ``banks``     ``banks``
+                                       before        after         before        after
+=====================================  ============  ============  ============  ============
+Slice, bank word to first register     2.13, 1.92    3.26, 3.44    0.28, -0.33   2.31, 1.63
+Slice, cycle 4 to sample               4.91, 4.60    2.31, 2.61    4.25, 4.17    2.27, 2.18
+Slice, controls to address and flags   3.97, 3.16    2.52, 2.44    3.55, 4.00    3.42, 2.75
+LUT squarer                            0.12, 0.29    1.82, 1.93    -0.11, -0.07  1.82, 1.68
+S tree                                 2.21, 2.19    2.15, 2.57    2.05, 1.95    1.88, 2.16
+Q tree                                 0.25, -0.91   0.83, 1.16    1.46, 1.38    2.52, 1.92
+N tree                                 1.98, 0.77    3.31, 3.15    1.48, 1.47    2.83, 2.66
+=====================================  ============  ============  ============  ============
+
+The plain ``timing`` runs do not time the bank word, which enters through a
+port, and they leave the multipliers unplaced, so their Q figures are worse
+than in the full design. With the banks and the floorplan, the worst engine
+structure after the change has 1.63 ns of slack at 120 MHz, against
+-0.33 ns before. In runs 10 and 11 the full design at 90 MHz showed about
+the same slack per structure as ``timing-banks`` at 120 MHz, give or take a
+nanosecond, so the engine should keep 1 to 2 ns at 90 MHz in the full
+design. The full place and route has not been run on this version, so that
+is an estimate, not a measurement. The LUT squarer, the S tree and the
+bank word are now the structures with the least slack.
+
+The placed unit holds 15,561 flip-flops and 20,571 logic cells out of
+context, against 14,148 and 20,598 before.
 
 Verification
 ------------
@@ -370,13 +533,16 @@ carry cell model      the fast ``CCU2C`` model of the testbench equals the Yosys
 ``mux_add`` proof     ``mux_add`` on the Yosys cell model equals ``plain + mux +
                       carry`` at 12 and 13 bits (SAT proof)
 squarers              both squarers against ``s * s`` for all 4,096 inputs (Icarus),
+                      each at its own latency (LUT four cycles, multiplier three),
                       the multiplier squarer on the ``MULT18X18D`` model
 frames 0 to 7         every S, Q, N and raw word against a NumPy golden written from
                       :doc:`datapath`, with line order, marks, gaps and frame length,
-                      and a raw frame of exactly 16,402 cycles
+                      and a raw frame of exactly 16,401 cycles
 testbench checks      delay-unit rules of use, ``busy`` after ``done``, no
                       ``px_valid`` with ``raw_valid``
 wrong golden          the compare must fail at the altered Q value and raw word
+cost table            every cell of the synthesized unit falls in one part of the
+                      table (see "Resources")
 ====================  ==============================================================
 
 The frames cover pitches of 0.190, 0.300 and 0.3031 mm, the largest and a
@@ -385,6 +551,12 @@ random, structured (quiet, saturated, full-scale alternating, ramps, spikes)
 and extreme traces, random masks and every element masked, both buffers and
 two raw read-outs. The last frame is cut by a reset 12,000 cycles in and
 started again in the first cycle after the reset.
+
+The frames catch a wrong alignment of the Q tree. Planted in copies of the
+RTL, each of these made the frames fail on nearly every Q value: the LUT
+squares not marked late (``LATE(0)``), the two squarer kinds swapped
+(``e > LUT_SQUARES``) and the LUT squarer registered after rows 2 and 6
+only, which the squarer check also rejects on all 4,096 inputs.
 
 The testbench uses a behavioural ``delay_unit`` (``delay_unit_model.v``) that
 computes ``D`` from :doc:`datapath` with its own integer square root and
