@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by working concrete cases through
 it: rates, buffer depths, clock crossings, resources and pins. A second
 reading of the plan and requirements added DR-9 to DR-12, and a reading of
-the full-size design with its first long runs added DR-13 to DR-16. Each row gives the
+the full-size design with its first long runs added DR-13 to DR-17. Each row gives the
 failing case, its severity, the fix and the test or run that covers it.
 "Open" means that the covering test is specified but not yet run. The
 top-level scenarios ``smoke`` and ``faults`` run in CI; the others run with
@@ -130,6 +130,22 @@ top-level scenarios ``smoke`` and ``faults`` run in CI; the others run with
      - ``tests/unit/link`` (fire latch), and every top-level frame (start
        and phase against the fire edge seen at the pin, within a derived
        bound of -8.8 to +5.7 ``sclk_l`` cycles)
+   * - DR-13
+     - A bridge reset after the bridge has taken a frame's last word but
+       before the packet's trailer is accepted at the pins ends the packet
+       padded and aborted, while the ring has already counted the frame as
+       taken and released its slot, so the frame is never sent again.
+     - major
+     - The bridge pulses ``up_sent`` when the trailer of a packet holding a
+       frame's last word is accepted, tracked in power-on-only logic, and the
+       ring releases slots only on those pulses. After every FIFO hold the
+       reader answers no release poll until each frame the bridge took is
+       reported or dropped, so the ring restarts from the oldest unreported
+       frame and sends it again whole in a new packet.
+     - ``tests/unit/sdram`` (``usb_reset_unsent``, with a run reporting
+       frames early that must fail, and ``usb_reset_stalled``),
+       ``tests/unit/host`` (``sent_reset``, ``lengths``), frame-path
+       ``bridge_reset``, top-level ``bridge_window``
    * - DR-14
      - The weighted pixel kept one LSB of S/2, so where the coherence
        factor is about 0.01 the background rounded to zero (disk phantom at
@@ -144,3 +160,42 @@ top-level scenarios ``smoke`` and ``faults`` run in CI; the others run with
      - ``model/report.py`` (low-contrast disk bars and the background table
        of every phantom), ``tests/model`` (a truncating output stage fails
        the low-contrast CR bar), ``env_quiet`` in ``tests/unit/post``
+   * - DR-15
+     - In the frame-path 100 ms run, reads paced to 109/240 of the word rate
+       and writes of 16,392-word frames at 2 kHz loaded the SDRAM to 70.005%
+       while a backlog drained. With the second stall 85 ms after the first,
+       56 frames were still buffered and the sequencer held off one
+       wavelength group, because a group needs room for two frames.
+     - minor
+     - Reads are paced to 464/1024 of the word rate, which loads the bus to
+       69.90% and drains 200 frames in about 118 ms. The shortest gap between
+       two 100 ms stalls without a held-off group is about 87 ms by
+       arithmetic, so the plan's 85 ms stays listed as not met. A held-off
+       group loses no frame and shows as a gap in the pulse index.
+     - frame-path ``stall_100ms`` (85 ms gap, held-off group a listed miss)
+       and ``stall_100ms_gap88``, recorded in ``runs/``
+   * - DR-16
+     - An SDRAM domain reset makes the controller initialize the SDRAM
+       again, and its 200 us power-up wait leaves about 25 refresh intervals
+       without a refresh, beyond the eight that may be postponed. The
+       testbench's SDRAM model failed the short resets scenario on it.
+     - minor
+     - Every stored frame is dropped at that reset, so no data depends on
+       the missed refreshes. The SDRAM model judges the refresh rate again
+       from each new initialization and still fails a shortfall that is
+       followed by any other command.
+     - ``tests/tb/model_check`` (a shortfall followed by an activate fails,
+       one followed by a new initialization passes), top-level
+       ``resets_short`` in CI
+   * - DR-17
+     - A frame whose last word enters an empty burst buffer after the
+       previous burst has finished is committed in the next cycle with that
+       word still in the buffer, because the empty flag shows the pointers of
+       the cycle before. Its last word reads back stale and the next frame
+       is shifted by one word. The product's 16,392-word frames cannot meet
+       it, but the ring takes any length.
+     - major
+     - A commit waits out the cycle after a push.
+     - cycle-level Murphi model (``write``), ``tests/unit/sdram``
+       (``cx_commit_after_stall``, 257-word frames whose last word waits
+       5 us)

@@ -146,11 +146,14 @@ Reading and pacing
 ------------------
 
 Reads are paced so that reads and writes together stay inside 70% of the
-SDRAM's 32 x 133.33 MHz. Writes average 1.05 Gb/s (24.6% of the bus), so
-reads are held to 109/240 of the word rate (45.4%, 1.94 Gb/s) by a token
-counter that gains 109 every cycle, pays 240 a word and holds at most two
-bursts. A backlog left by a 100 ms host stall (13.1 MB) therefore drains in
-118 ms while frames keep arriving. A read burst also starts only when the
+SDRAM's 32 x 133.33 MHz. Writes of 16,392-word frames at 2 kHz take
+24.59% of the bus, so reads are held to 464/1024 of the word rate (45.31%,
+1.93 Gb/s) by a token counter that gains 464 every cycle, pays 1,024 a word
+and holds at most two bursts. Reads and writes together then load the bus to
+69.90% while a backlog drains. The earlier ratio of 109/240 (45.42%) loaded
+it to 70.005%, just over the limit, in the frame-path 100 ms run. A backlog
+left by a 100 ms host stall (13.1 MB) drains in about 118 ms while frames
+keep arriving. A read burst also starts only when the
 read FIFO has room for all of it. The read FIFO's level is formed from a
 copy of its read pointer one cycle older (``REGISTERED_LEVEL``), which can
 only overstate the level.

@@ -341,7 +341,7 @@ module ring_manager #(
     reg  [15:0] length_next = 16'd0;
     reg  [15:0] remaining = 16'd0;
     reg  [8:0]  burst_next = 9'd0;
-    reg  [16:0] pace_cost = 17'd0;
+    reg  [19:0] pace_cost = 20'd0;
     reg         pace_ok = 1'b0;
     reg         room_ok = 1'b0;
     reg  [9:0]  level_q = 10'd0;
@@ -350,10 +350,10 @@ module ring_manager #(
     reg  [2:0]  settle = 3'd0;
     wire        moving;
 
-    // Pace reads to 109/240 of the SDRAM word rate, 1.94 Gb/s, so that reads
+    // Pace reads to 464/1024 of the SDRAM word rate, 1.93 Gb/s, so that reads
     // and 1.05 Gb/s of writes stay inside 70% of the bus while a backlog drains.
-    localparam PACE_CAP = 240 * BURST * 2;
-    reg  [16:0] pace = 17'd0;
+    localparam PACE_CAP = 1024 * BURST * 2;
+    reg  [19:0] pace = 20'd0;
 
     always @(posedge clk) begin
         length_word <= length_table[read_count[7:0]];
@@ -362,7 +362,7 @@ module ring_manager #(
         remaining   <= length_next - {1'b0, read_offset};
         burst_next  <= remaining >= BURST ? BURST[8:0] : remaining[8:0];
         room_limit  <= remaining >= BURST ? 10'd512 - BURST[9:0] : 10'd512 - remaining[9:0];
-        pace_cost   <= {burst_next, 8'd0} - {4'd0, burst_next, 4'd0};
+        pace_cost   <= {1'b0, burst_next, 10'd0};
         pace_ok     <= pace >= pace_cost;
         level_q     <= out_level;
         room_ok     <= level_q <= room_limit;
@@ -381,11 +381,11 @@ module ring_manager #(
 
     always @(posedge clk)
         if (local_reset)
-            pace <= 17'd0;
+            pace <= 20'd0;
         else if (read_start)
-            pace <= pace - pace_cost + 17'd109;
+            pace <= pace - pace_cost + 20'd464;
         else if (pace < PACE_CAP)
-            pace <= pace + 17'd109;
+            pace <= pace + 20'd464;
 
     // Tag the returned words and move the read pointers with the burst's
     // last word. The first and last marks are registers, counted down from
