@@ -31,7 +31,6 @@ if [ "${REPORT_ONLY:-0}" != 1 ]; then
         echo "placing and routing seed $seed"
         nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
             --threads 1 --json "$out/unit.json" --freq 120 --seed "$seed" \
-            --report "$out/unit_seed$seed.json" --detailed-timing-report \
             --log "$out/unit_seed$seed.log" > /dev/null 2>&1 &
     done
     wait

@@ -12,15 +12,13 @@ module delay_chain #(
     input  wire [WIDTH-1:0] a,
     input  wire [WIDTH-1:0] b,
     input  wire [WIDTH-1:0] c,
-    input  wire [WIDTH-1:0] d,
     output wire [WIDTH-1:0] sum,
     output wire             carry_out
 );
-    // Each bit is one LUT4 in a CCU2C half. INIT gives the propagate term
-    // from (d, c, b, a), entries 0 to 3 give the generate term from (b, a),
-    // and the sum is propagate XOR carry. Entries 0 to 3 serve both terms, so
-    // a bit that drives d low must add zero whenever c is low as well. Bits
-    // that do not use d tie it high. Bits set in ALT use INIT_ALT instead.
+    // Each bit is one LUT4 in a CCU2C half with input D tied high. Entries
+    // 8 to 15 of INIT give the propagate term from (c, b, a), entries 0 to 3
+    // give the generate term from (b, a), and the sum is propagate XOR carry.
+    // Bits set in ALT use INIT_ALT instead.
     // The chain starts with a cell whose propagate term is zero, so its carry
     // out is the generate term of INIT_CARRY whatever carry_in is. Chains
     // are linked through carry_in and carry_out only to share one placer
@@ -35,7 +33,6 @@ module delay_chain #(
     wire [2*CELLS-1:0] a_cell = {{(2*CELLS-BITS){1'b0}}, a, carry_a};
     wire [2*CELLS-1:0] b_cell = {{(2*CELLS-BITS){1'b0}}, b, carry_b};
     wire [2*CELLS-1:0] c_cell = {{(2*CELLS-BITS){1'b0}}, c, 1'b0};
-    wire [2*CELLS-1:0] d_cell = {{(2*CELLS-BITS){1'b1}}, d, 1'b1};
     wire [2*CELLS-1:0] sum_cell;
     wire [CELLS-2:0]   carry;
 
@@ -53,11 +50,11 @@ module delay_chain #(
                     .A0   (a_cell[0]),
                     .B0   (b_cell[0]),
                     .C0   (c_cell[0]),
-                    .D0   (d_cell[2*i]),
+                    .D0   (1'b1),
                     .A1   (a_cell[1]),
                     .B1   (b_cell[1]),
                     .C1   (c_cell[1]),
-                    .D1   (d_cell[2*i+1]),
+                    .D1   (1'b1),
                     .S0   (sum_cell[0]),
                     .S1   (sum_cell[1]),
                     .COUT (carry[0])
@@ -73,11 +70,11 @@ module delay_chain #(
                     .A0   (a_cell[2*i]),
                     .B0   (b_cell[2*i]),
                     .C0   (c_cell[2*i]),
-                    .D0   (d_cell[2*i]),
+                    .D0   (1'b1),
                     .A1   (a_cell[2*i+1]),
                     .B1   (b_cell[2*i+1]),
                     .C1   (c_cell[2*i+1]),
-                    .D1   (d_cell[2*i+1]),
+                    .D1   (1'b1),
                     .S0   (sum_cell[2*i]),
                     .S1   (sum_cell[2*i+1]),
                     .COUT (carry_out)
@@ -93,11 +90,11 @@ module delay_chain #(
                     .A0   (a_cell[2*i]),
                     .B0   (b_cell[2*i]),
                     .C0   (c_cell[2*i]),
-                    .D0   (d_cell[2*i]),
+                    .D0   (1'b1),
                     .A1   (a_cell[2*i+1]),
                     .B1   (b_cell[2*i+1]),
                     .C1   (c_cell[2*i+1]),
-                    .D1   (d_cell[2*i+1]),
+                    .D1   (1'b1),
                     .S0   (sum_cell[2*i]),
                     .S1   (sum_cell[2*i+1]),
                     .COUT (carry[i])
@@ -135,15 +132,10 @@ module delay_chain #(
         carry_model = propagate ? carry_in : lookup(INIT_CARRY[7:0], 1'b0, carry_b, carry_a);
         for (i = 0; i < WIDTH; i = i + 1) begin
             init_bit     = ALT[i] ? INIT_ALT : INIT;
-            propagate    = d[i] ? lookup(init_bit[15:8], c[i], b[i], a[i])
-                                : lookup(init_bit[7:0], c[i], b[i], a[i]);
+            propagate    = lookup(init_bit[15:8], c[i], b[i], a[i]);
             sum_model[i] = propagate ^ carry_model;
             carry_model  = propagate ? carry_model : lookup(init_bit[7:0], 1'b0, b[i], a[i]);
         end
-
-        // Pass the carry through the spare half of the last cell
-        if (WIDTH % 2 == 0)
-            carry_model = INIT[8] ? carry_model : INIT[0];
     end
 
     assign sum       = sum_model;

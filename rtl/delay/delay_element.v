@@ -3,11 +3,10 @@
 module delay_element (
     input  wire        clk,
     input  wire        shift,
-    input  wire [63:0] shift_in,
-    output wire [63:0] shift_out,
+    input  wire [45:0] shift_in,
+    output wire [45:0] shift_out,
     input  wire        load,
-    input  wire [7:0]  depth_pair,
-    input  wire [7:0]  depth_next,
+    input  wire [8:0]  depth_pair,
     input  wire [12:0] offset,
     output wire [27:0] delay
 );
@@ -15,20 +14,18 @@ module delay_element (
     // in the 64 elements are not merged back into one high-fanout net.
     reg        shift_q;
     reg        load_q;
-    reg [7:0]  depth_pair_q;
-    reg [7:0]  depth_next_q;
+    reg [8:0]  depth_pair_q;
     reg [12:0] offset_q;
 
     always @(posedge clk) begin
         shift_q      <= shift;
         load_q       <= load;
         depth_pair_q <= depth_pair;
-        depth_next_q <= depth_next;
         offset_q     <= offset;
     end
 
     // Hold the next line's start values
-    reg [63:0] shadow;
+    reg [45:0] shadow;
 
     always @(posedge clk)
         if (shift_q)
@@ -49,10 +46,9 @@ module delay_element (
             delay_generator #(.PHASE(phase)) depth_phase (
                 .clk        (clk),
                 .load       (load_q),
-                .start      (shadow[6 + 29*phase +: 29]),
+                .start      (shadow[6 + 20*phase +: 20]),
                 .low        (low_q),
                 .depth_pair (depth_pair_q),
-                .depth_next (depth_next_q),
                 .offset     (offset_q),
                 .delay      (delay[14*phase +: 14])
             );

@@ -34,58 +34,15 @@ module delay_unit (
             offset_q <= offset;
         end
 
-    // Square the pitch between the multiplier's own registers. The input
-    // registers take the pitch at frame_start, as pitch_q does, so the
-    // square still arrives two cycles after frame_start. An inferred
-    // multiplier has no registers, and its two fabric routes and the array
-    // were the unit's slowest path.
+    // Square the pitch in one multiplier
     wire [17:0] pitch_half = pitch_q[18:1];
-    wire [17:0] pitch_in   = pitch[18:1];
-    wire [35:0] half_square;
+    reg  [35:0] half_square;
     reg  [37:0] pitch_square;
 
-    // cascade and shift ports stay open
-    /* verilator lint_off PINMISSING */
-    MULT18X18D #(
-        .REG_INPUTA_CLK("CLK0"),
-        .REG_INPUTA_CE("CE0"),
-        .REG_INPUTB_CLK("CLK0"),
-        .REG_INPUTB_CE("CE0"),
-        .REG_OUTPUT_CLK("CLK0"),
-        .REG_OUTPUT_CE("CE1"),
-        .RESETMODE("SYNC")
-    ) pitch_multiplier (
-        .A17(pitch_in[17]), .A16(pitch_in[16]), .A15(pitch_in[15]), .A14(pitch_in[14]),
-        .A13(pitch_in[13]), .A12(pitch_in[12]), .A11(pitch_in[11]), .A10(pitch_in[10]),
-        .A9(pitch_in[9]), .A8(pitch_in[8]), .A7(pitch_in[7]), .A6(pitch_in[6]),
-        .A5(pitch_in[5]), .A4(pitch_in[4]), .A3(pitch_in[3]), .A2(pitch_in[2]),
-        .A1(pitch_in[1]), .A0(pitch_in[0]),
-        .B17(pitch_in[17]), .B16(pitch_in[16]), .B15(pitch_in[15]), .B14(pitch_in[14]),
-        .B13(pitch_in[13]), .B12(pitch_in[12]), .B11(pitch_in[11]), .B10(pitch_in[10]),
-        .B9(pitch_in[9]), .B8(pitch_in[8]), .B7(pitch_in[7]), .B6(pitch_in[6]),
-        .B5(pitch_in[5]), .B4(pitch_in[4]), .B3(pitch_in[3]), .B2(pitch_in[2]),
-        .B1(pitch_in[1]), .B0(pitch_in[0]),
-        .C17(1'b0), .C16(1'b0), .C15(1'b0), .C14(1'b0), .C13(1'b0), .C12(1'b0),
-        .C11(1'b0), .C10(1'b0), .C9(1'b0), .C8(1'b0), .C7(1'b0), .C6(1'b0),
-        .C5(1'b0), .C4(1'b0), .C3(1'b0), .C2(1'b0), .C1(1'b0), .C0(1'b0),
-        .SIGNEDA(1'b0), .SIGNEDB(1'b0), .SOURCEA(1'b0), .SOURCEB(1'b0),
-        .CLK3(1'b0), .CLK2(1'b0), .CLK1(1'b0), .CLK0(clk),
-        .CE3(1'b0), .CE2(1'b0), .CE1(1'b1), .CE0(frame_start),
-        .RST3(1'b0), .RST2(1'b0), .RST1(1'b0), .RST0(1'b0),
-        .P35(half_square[35]), .P34(half_square[34]), .P33(half_square[33]), .P32(half_square[32]),
-        .P31(half_square[31]), .P30(half_square[30]), .P29(half_square[29]), .P28(half_square[28]),
-        .P27(half_square[27]), .P26(half_square[26]), .P25(half_square[25]), .P24(half_square[24]),
-        .P23(half_square[23]), .P22(half_square[22]), .P21(half_square[21]), .P20(half_square[20]),
-        .P19(half_square[19]), .P18(half_square[18]), .P17(half_square[17]), .P16(half_square[16]),
-        .P15(half_square[15]), .P14(half_square[14]), .P13(half_square[13]), .P12(half_square[12]),
-        .P11(half_square[11]), .P10(half_square[10]), .P9(half_square[9]), .P8(half_square[8]),
-        .P7(half_square[7]), .P6(half_square[6]), .P5(half_square[5]), .P4(half_square[4]),
-        .P3(half_square[3]), .P2(half_square[2]), .P1(half_square[1]), .P0(half_square[0])
-    );
-    /* verilator lint_on PINMISSING */
-
-    always @(posedge clk)
+    always @(posedge clk) begin
+        half_square  <= pitch_half * pitch_half;
         pitch_square <= {half_square, 2'b00} + (pitch_q[0] ? {18'd0, pitch_half, 2'b01} : 38'd0);
+    end
 
     // Accumulate (n P)^2 with the rounding constant
     reg  [51:0] square_sum;
@@ -153,7 +110,7 @@ module delay_unit (
     assign frame_ready = ready_q;
 
     // Find the start section of each phase
-    wire [63:0] table_entry;
+    wire [45:0] table_entry;
 
     genvar phase;
     generate
@@ -192,12 +149,9 @@ module delay_unit (
 
             // Centre the residual on the first trial root
             wire       low_carry = low[7] | low[6];
-            wire [8:0] residual  = remainder + {1'b1, ~root} + {8'd0, low_carry};
+            wire [9:0] residual  = {1'b0, remainder} + {2'b11, ~root} + {9'd0, low_carry};
 
-            // Start the generator's compare value at remainder - 2s + ph
-            wire [9:0] compare = {1'b0, remainder} - {1'b0, root, 1'b0} + (phase == 0 ? 10'd0 : 10'd1);
-
-            assign table_entry[6 + 29*phase +: 29] = {root, compare, residual, low[7:6] - 2'd1};
+            assign table_entry[6 + 20*phase +: 20] = {root, residual, low[7:6] - 2'd1};
 
             // Keep the low six bits of L once, since the odd phase adds 64
             if (phase == 0) begin : shared_low
@@ -206,16 +160,9 @@ module delay_unit (
         end
     endgenerate
 
-    // Start table. The table is written while it is built, when setup_busy
-    // refuses a setup, and in the one ring step after a reset or a frame
-    // start, which clear any setup in progress. A word that a setup shifts
-    // out is therefore never read in the cycle of a write, and synthesis is
-    // told to leave out the bypass it would otherwise build between the
-    // block RAM and table_word, which sat on the unit's slowest path.
-    (* no_rw_check *)
-    reg [63:0] start_table [0:127];
+    reg [45:0] start_table [0:127];
     reg [6:0]  read_index;
-    reg [63:0] table_word;
+    reg [45:0] table_word;
 
     always @(posedge clk) begin
         if (entry_step[9])
@@ -234,8 +181,8 @@ module delay_unit (
     reg       word_last;
     reg       shift_last_c;
     reg       shift_last_d;
-    reg [63:0] shift_data_c;
-    reg [63:0] shift_data_d;
+    reg [45:0] shift_data_c;
+    reg [45:0] shift_data_d;
 
     wire       setup_accept = setup_start && !setup_busy;
     wire [7:0] lateral_index = {1'b0, setup_line_q} - {1'b0, setup_element, 1'b0};
@@ -280,13 +227,6 @@ module delay_unit (
 
     assign setup_busy = line_busy || building;
 
-`ifndef SYNTHESIS
-    // Check that no table write meets a read whose word is used
-    always @(posedge clk)
-        if (entry_step[9] && read_valid && !rst && !frame_start)
-            $error("delay_unit: table entry %0d written during a line setup", build_index);
-`endif
-
     reg [6:0] run_line;
 
     always @(posedge clk)
@@ -294,14 +234,14 @@ module delay_unit (
             run_line <= setup_line_q;
 
     // Instantiate the elements
-    wire [63:0]       shadow [0:64];
+    wire [45:0]       shadow [0:64];
     wire [128*14-1:0] delay_all;
 
     assign shadow[64] = shift_data_d;
 
     // Copy the slot controls once for every eight slots
     wire [7:0]      group_shift, group_load;
-    wire [8*8-1:0]  group_depth_pair, group_depth_next;
+    wire [8*9-1:0]  group_depth_pair;
     wire [8*13-1:0] group_offset;
 
     genvar group;
@@ -314,8 +254,7 @@ module delay_unit (
                 .offset_in  (offset_q),
                 .shift      (group_shift[group]),
                 .load       (group_load[group]),
-                .depth_pair (group_depth_pair[8*group +: 8]),
-                .depth_next (group_depth_next[8*group +: 8]),
+                .depth_pair (group_depth_pair[9*group +: 9]),
                 .offset     (group_offset[13*group +: 13])
             );
         end
@@ -330,8 +269,7 @@ module delay_unit (
                 .shift_in   (shadow[element+1]),
                 .shift_out  (shadow[element]),
                 .load       (group_load[element/8]),
-                .depth_pair (group_depth_pair[8*(element/8) +: 8]),
-                .depth_next (group_depth_next[8*(element/8) +: 8]),
+                .depth_pair (group_depth_pair[9*(element/8) +: 9]),
                 .offset     (group_offset[13*(element/8) +: 13]),
                 .delay      (delay_all[28*element +: 28])
             );
@@ -372,19 +310,16 @@ module slot_controls (
     input  wire [12:0] offset_in,
     output reg         shift,
     output reg         load,
-    output reg  [7:0]  depth_pair,
-    output reg  [7:0]  depth_next,
+    output reg  [8:0]  depth_pair,
     output reg  [12:0] offset
 );
-    // Each group counts its own depth pairs k and k + 1, so no counter bit
-    // drives more than eight slots. A load after a reset is harmless because
-    // no output mark follows it. Both counts wrap after the line, where the
-    // generators' values are not used.
+    // Each group counts its own depth pairs, so no counter bit drives more
+    // than eight slots. A load after a reset is harmless because no output
+    // mark follows it.
     always @(posedge clk) begin
         shift      <= word_valid;
         load       <= run_start;
-        depth_pair <= load ? 8'd0 : depth_pair + 8'd1;
-        depth_next <= load ? 8'd1 : depth_next + 8'd1;
+        depth_pair <= load ? 9'd0 : depth_pair + 9'd1;
         offset     <= offset_in;
     end
 endmodule

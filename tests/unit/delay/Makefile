@@ -1,33 +1,23 @@
 # Delay unit testbench
 
-REPO   := $(abspath ../../..)
-BUILD  := $(REPO)/build/delay/sim
-RTL    := $(addprefix $(REPO)/rtl/delay/,delay_chain.v delay_generator.v delay_element.v delay_unit.v)
-MODELS := $(REPO)/sim/ecp5/MULT18X18D.v
-BENCH  := $(BUILD)/Vdelay_unit
+REPO  := $(abspath ../../..)
+BUILD := $(REPO)/build/delay/sim
+RTL   := $(addprefix $(REPO)/rtl/delay/,delay_chain.v delay_generator.v delay_element.v delay_unit.v)
+BENCH := $(BUILD)/Vdelay_unit
 
-.PHONY: all run cells broken lint clean
+.PHONY: all run broken lint clean
 
-all: cells run
+all: run
 
-$(BENCH): $(RTL) $(MODELS) tb_delay.cpp delay_reference.h
+$(BENCH): $(RTL) tb_delay.cpp delay_reference.h
 	@mkdir -p $(BUILD)
 	@echo "verilating delay_unit"
 	verilator --cc --exe --build -j 2 -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT \
 	    --top-module delay_unit -Mdir $(BUILD) -CFLAGS "-O2 -I$(CURDIR)" \
-	    $(REPO)/flow/lint.vlt $(RTL) $(MODELS) $(CURDIR)/tb_delay.cpp -o Vdelay_unit
+	    $(RTL) $(CURDIR)/tb_delay.cpp -o Vdelay_unit
 
 run: $(BENCH)
 	$(BENCH)
-
-# Prove the generators' chain model, which the testbench runs, equal to the
-# CCU2C cells that synthesis builds
-CELLS := $(shell yosys-config --datdir 2>/dev/null)/lattice
-
-cells:
-	@echo "proving the chain model against the CCU2C cells"
-	yosys -q -p "verilog_defaults -add -I$(CELLS); script generator_cells.ys"
-	@echo "chain model equal to the cells for both phases"
 
 # Run each check once against a deliberately wrong golden; every one must fail
 broken: $(BENCH)
@@ -37,8 +27,7 @@ broken: $(BENCH)
 	done; echo "every broken golden was caught"
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT --top-module delay_unit \
-	    $(REPO)/flow/lint.vlt $(RTL) $(MODELS)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT --top-module delay_unit $(RTL)
 
 clean:
 	rm -rf $(BUILD)

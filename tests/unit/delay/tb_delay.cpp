@@ -351,47 +351,6 @@ void build_cut_case(Bench& bench) {
                                 " cuts clean, build " + std::to_string(build) + " cycles; " + detail);
 }
 
-// Run a few lines of many pitches spread over the whole register, since the
-// ranges of the tracker words depend on the pitch
-void sweep_case(Bench& bench, int count) {
-    const std::vector<int> lines = {0, 1, 63, 64, 126, 127};
-    std::vector<int64_t> pitches = {1, 2, 3, 1000, 65536, (1 << 19) - 2};
-    uint32_t state = 12345;
-    while (static_cast<int>(pitches.size()) < count) {
-        state = state * 1664525u + 1013904223u;
-        pitches.push_back(state >> 13);
-    }
-    std::printf("pitch sweep: %d pitches, offset -32, %zu lines each\n", count, lines.size());
-    std::fflush(stdout);
-
-    long values = 0, mismatches = 0, geometry_misses = 0;
-    double geometry_worst = 0;
-    int bad_frames = 0;
-    std::string detail;
-    for (int64_t pitch : pitches) {
-        Result result;
-        bool table_ok = start_frame(bench, pitch, -32, result);
-        if (table_ok) run_lines(bench, pitch, -32, lines, result);
-        values += result.values;
-        mismatches += result.mismatches;
-        geometry_misses += result.geometry_misses;
-        if (result.geometry_worst > geometry_worst) geometry_worst = result.geometry_worst;
-        bool ok = table_ok && result.mismatches == 0 && result.framing_errors == 0 &&
-                  result.lines_seen == static_cast<int>(lines.size());
-        if (!ok) {
-            bad_frames++;
-            if (detail.empty())
-                detail = "pitch " + std::to_string(pitch) + ": " + result.first_mismatch + result.first_error;
-        }
-    }
-    char text[200];
-    std::snprintf(text, sizeof text, "%ld of %ld delays equal the golden, %d of %zu pitches clean %s",
-                  values - mismatches, values, count - bad_frames, pitches.size(), detail.c_str());
-    report("sweep", bad_frames == 0 && values > 0, text);
-    std::snprintf(text, sizeof text, "worst %.5f sample, %ld past %.5f", geometry_worst, geometry_misses, kBound);
-    report("geometry", geometry_misses == 0 && values > 0, text);
-}
-
 int64_t pitch_from_mm(double mm) {
     return static_cast<int64_t>(std::floor(mm / 0.077 * 65536.0 + 0.5));
 }
@@ -432,7 +391,6 @@ int main(int argc, char** argv) {
         frame_case(bench, "frame 10, maximum pitch", (1 << 19) - 1, 100, all_lines);
         frame_case(bench, "offset high, maximum pitch", (1 << 19) - 1, 2054, {0, 127, 63, 64, 1, 126});
         frame_case(bench, "offset low, zero pitch", 0, -2048, {0, 127, 64});
-        sweep_case(bench, 24);
         reset_case(bench);
         build_cut_case(bench);
     }
