@@ -7,7 +7,7 @@ reading of the plan and requirements added DR-9 to DR-12, and a reading of
 the full-size design with its first long runs added DR-13 to DR-17. Each row gives the
 failing case, its severity, the fix and the test or run that covers it.
 "Open" means that the covering test is specified but not yet run. The
-top-level scenarios ``smoke`` and ``faults`` run in CI; the others run with
+top-level scenarios ``smoke``, ``faults`` and ``resets_short`` run in CI; the others run with
 ``make -C tests/tb all``.
 
 .. list-table::

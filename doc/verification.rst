@@ -318,7 +318,8 @@ runs so far gave -1.46 to -2.42 cycles.
 Running
 -------
 
-You build and run the CI scenarios with::
+You build and run the CI scenarios (``smoke``, ``faults`` and
+``resets_short``) with::
 
     make -C tests/tb ci
 
@@ -344,8 +345,13 @@ Step                       Simulated   Wall time     Frames
 Verilator build (4 jobs)   -           104 to 140 s  -
 ``smoke``                  1.5 ms      163 to 208 s  1 raw trace, 1 image
 ``faults``                 2.3 ms      242 to 323 s  3 (1 invalid)
-``make ci``                -           4.1 min       5, the two CI scenarios side by side,
-                                                     about 6 min with a rebuild
+``resets_short``           5.3 ms      974 s         7 (1 cut), each reset once, on a
+                                                     loaded machine (``e7c1c78``)
+``make ci``                -           4.1 min       5, ``smoke`` and ``faults`` side by
+                                                     side, about 6 min with a rebuild;
+                                                     with ``resets_short`` about 17 min
+``bridge_window``          2.5 ms      466 s         1 cut by the bridge reset, which must
+                                                     be sent again whole
 ``resets``                 5.8 ms      735 s         10 (2 cut), 3 pending at the end
 ``replug``                 5.9 ms      696 s         7 (2 invalid)
 ``safety``                 3.1 ms      390 s         3
