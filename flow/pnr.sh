@@ -42,7 +42,14 @@ for seed in "${seeds[@]}"; do
     report=build/pnr/grade$speed/seed$seed/report.json
     [ -f "$report" ] && python3 flow/timing_endpoints.py "$report" > "build/pnr/grade$speed/seed$seed/endpoints.txt"
 done
-python3 flow/placement_png.py "build/pnr/grade$speed/seed${seeds[0]}/routed.json" "build/pnr/grade$speed/placement.png"
+# Draw the first seed that routed
+for seed in "${seeds[@]}"; do
+    routed=build/pnr/grade$speed/seed$seed/routed.json
+    if [ -f "$routed" ]; then
+        python3 flow/placement_png.py "$routed" "build/pnr/grade$speed/placement.png"
+        break
+    fi
+done
 for seed in "${seeds[@]}"; do
     dir=build/pnr/grade$speed/seed$seed
     if [ -f "$dir/gmunden.config" ]; then

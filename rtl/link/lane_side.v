@@ -77,10 +77,12 @@ module lane_side #(
     wire crossing_reset;
     wire config_reset;
     wire monitor_reset;
+    wire total_reset;
     wire capture_reset;
     reset_sync train_reset_copy (.clk(sclk), .rst_in(srst), .rst_out(train_reset));
     reset_sync config_reset_copy (.clk(sclk), .rst_in(srst), .rst_out(config_reset));
     reset_sync monitor_reset_copy (.clk(sclk), .rst_in(srst), .rst_out(monitor_reset));
+    reset_sync total_reset_copy (.clk(sclk), .rst_in(srst), .rst_out(total_reset));
     reset_sync capture_reset_copy (.clk(sclk), .rst_in(srst), .rst_out(capture_reset));
     reset_sync crossing_reset_copy (.clk(sclk), .rst_in(srst), .rst_out(crossing_reset));
 
@@ -437,7 +439,6 @@ module lane_side #(
             window_end    <= 1'b0;
             sum_next      <= 1'b0;
             sum_valid     <= 1'b0;
-            error_total   <= 16'd0;
             error_full    <= 17'd0;
             for (n = 0; n < 17; n = n + 1) error_count[n] <= 8'd0;
         end else begin
@@ -476,12 +477,16 @@ module lane_side #(
                         end
                 end
             end
-
-            // add the errors of an earlier word
-            if (sum_valid)
-                error_total <= ({1'b0, error_total} + {12'd0, error_sum_held} > 17'hFFFF) ?
-                               16'hFFFF : error_total + {11'd0, error_sum_held};
         end
+
+    // Add the errors of an earlier word. The total has a reset copy of its
+    // own because it sits by the crossing to the core, far from the monitor.
+    always @(posedge sclk or posedge total_reset)
+        if (total_reset)
+            error_total <= 16'd0;
+        else if (sum_valid)
+            error_total <= ({1'b0, error_total} + {12'd0, error_sum_held} > 17'hFFFF) ?
+                           16'hFFFF : error_total + {11'd0, error_sum_held};
 
     wire lane_fault_sclk = monitor_on && |misaligned;
 

@@ -352,6 +352,8 @@ module ring_manager #(
 
     // Pace reads to 464/1024 of the SDRAM word rate, 1.93 Gb/s, so that reads
     // and 1.05 Gb/s of writes stay inside 70% of the bus while a backlog drains.
+    // A burst costs a whole multiple of 1,024, so only the upper bits of the
+    // tokens are compared.
     localparam PACE_CAP = 1024 * BURST * 2;
     reg  [19:0] pace = 20'd0;
 
@@ -363,7 +365,7 @@ module ring_manager #(
         burst_next  <= remaining >= BURST ? BURST[8:0] : remaining[8:0];
         room_limit  <= remaining >= BURST ? 10'd512 - BURST[9:0] : 10'd512 - remaining[9:0];
         pace_cost   <= {1'b0, burst_next, 10'd0};
-        pace_ok     <= pace >= pace_cost;
+        pace_ok     <= pace[19:10] >= {1'b0, burst_next};
         level_q     <= out_level;
         room_ok     <= level_q <= room_limit;
         start_left  <= read_offset == 15'd0 ? length_next[14:0] - 1'b1 : frame_last - read_offset;
@@ -450,8 +452,24 @@ module ring_manager #(
     end
     assign moving = (read_valid && read_last) || (arrive && resync == R_ASK);
 
+    // Form the release gate a cycle ahead from the next values of its
+    // terms, so the release register is cleared from one flip-flop.
+    wire awaiting_next = ask || (awaiting && !arrive);
+    wire baseline_next = baseline || (arrive && resync == R_ASK);
+    wire answered_next = answer_late[2] == (poll_request ^ ask);
+    reg  release_gate = 1'b0;
+    always @(posedge clk)
+        release_gate <= !local_reset && awaiting_next && baseline_next && answered_next;
+
+`ifndef SYNTHESIS
+    // Check the early gate against the terms it stands for
+    always @(posedge clk)
+        if (release_gate != (arrive && baseline))
+            $error("ring_manager: release gate %b, arrive %b, baseline %b", release_gate, arrive, baseline);
+`endif
+
     always @* begin
-        release_add = arrive && baseline ? released : 9'd0;
+        release_add = release_gate ? released : 9'd0;
     end
 
     always @(posedge clk) begin
