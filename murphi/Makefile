@@ -8,15 +8,18 @@ THREADS ?= 3
 LIMIT   ?= 300
 RUMURFLAGS := --threads $(THREADS) --deadlock-detection off
 
-# Each run names its model, its constants (NAME=VALUE), an optional sed
-# edit, and LIVE=1 to keep the liveness property. A planted fault or a known
-# issue also names the message the checker must report.
+# Each run names its model, its constants (NAME=VALUE), up to three sed
+# edits (EDIT, EDIT2, EDIT3), and LIVE=1 to keep the liveness property. A
+# planted fault or a bound also names the message the checker must report.
 
-# current RTL, each must pass
-RUNS := ring_g2 ring_g3 write write_even write_free write_live refresh read read_short read_free read_live
+# the RTL, each must pass
+RUNS := ring_g2 ring_g3 write write_even write_free write_live refresh \
+        read read_short read_free read_live read_sdram report_limit report_limit_short
 G2       := SLOTS=2 GROUP=2 FRAMES=3
 WRITE    := READ_SIDE=0 FRAMES=2
 READ     := WRITE_SIDE=0 FRAMES=2 OTHER_BURSTS=0
+BOUND    := $(READ) MIN_LENGTH=2 REFRESHES=0
+SDRAM    := $(READ) MIN_LENGTH=3 REFRESHES=0 SDRAM_RESETS=1 USB_RESETS=0
 
 ring_g2_MODEL    := frame_ring
 ring_g2_SET      := $(G2)
@@ -40,13 +43,24 @@ read_SET         := $(READ) MIN_LENGTH=3
 read_short_MODEL := ring_arbiter
 read_short_SET   := $(READ) MIN_LENGTH=2 REFRESHES=0
 read_free_MODEL  := ring_arbiter
-read_free_SET    := $(READ) MIN_LENGTH=3 PER_USB=0 REFRESHES=0
+read_free_SET    := $(READ) LENGTH=2 MIN_LENGTH=2 PER_USB=0 REFRESHES=0
 read_live_MODEL  := ring_arbiter
 read_live_SET    := WRITE_SIDE=0 FRAMES=1 OTHER_BURSTS=0 MIN_LENGTH=2
 read_live_LIVE   := 1
+read_sdram_MODEL := ring_arbiter
+read_sdram_SET   := $(SDRAM)
+
+# the latest up_sent report that the reader still settles, after a bridge
+# reset of the shortest allowed length and after a one-cycle reset
+report_limit_MODEL       := ring_arbiter
+report_limit_SET         := $(BOUND) RESET_CYCLES=5 LAUNCH_LAG=18
+report_limit_short_MODEL := ring_arbiter
+report_limit_short_SET   := $(BOUND) RESET_CYCLES=1 LAUNCH_LAG=14
 
 # planted faults, each must be reported
-PLANTS := free_counts_stored sync_misses_cut rewind_in_flight abandon_at_once answer_early load_skipped
+PLANTS := free_counts_stored sync_misses_cut rewind_in_flight abandon_at_once answer_early load_skipped \
+          commit_unfixed sent_at_handover sent_at_handover_ring wait_skipped wait_skipped_usb \
+          wait_skipped_ring wait_skipped_ring_usb
 free_counts_stored_MODEL  := frame_ring
 free_counts_stored_SET    := $(G2)
 free_counts_stored_EDIT   := s/return SLOTS - (fired - credit_seen);/return SLOTS - (write_count - release_count);/
@@ -72,35 +86,52 @@ load_skipped_SET          := $(WRITE) LENGTH=4 MIN_LENGTH=4 REFRESHES=0
 load_skipped_EDIT         := s/if c.writing then ctrl.state := S_LOAD;/if c.writing then ctrl.state := S_WRITE;/
 load_skipped_EXPECT       := write burst of a word not in the buffer
 
-# known issues of the current RTL, each must still be found
-KNOWN := bridge_loss
-bridge_loss_MODEL  := frame_ring
-bridge_loss_SET    := $(G2) LOSS_ALLOWED=0
-bridge_loss_LIVE   := 1
-bridge_loss_EXPECT := a settled frame has left or was dropped
+# a commit in the cycle after a push, as before the commit waited for it
+commit_unfixed_MODEL  := ring_arbiter
+commit_unfixed_SET    := $(WRITE) LENGTH=3 MIN_LENGTH=2
+commit_unfixed_EDIT   := s/ \& !m.pushed \& / \& /
+commit_unfixed_EXPECT := commit before every word was written
 
-# changes ahead of the RTL (make options): the first three must pass, the
-# rest report the problems found with up_sent
-OPTIONS  := commit_fix sent_ring sent_read
-FINDINGS := sent_sdram_reset sent_late_report sent_read_late
-commit_fix_MODEL         := ring_arbiter
-commit_fix_SET           := $(WRITE) LENGTH=3 MIN_LENGTH=2 COMMIT_FIX=1
-sent_ring_MODEL          := frame_ring
-sent_ring_SET            := $(G2) UP_SENT=1 REPORT_LAG=0 SDRAM_RESETS=0
-sent_ring_LIVE           := 1
-sent_read_MODEL          := ring_arbiter
-sent_read_SET            := $(READ) MIN_LENGTH=2 UP_SENT=1 PIPE=1 LAUNCH_LAG=7 REFRESHES=0
-sent_sdram_reset_MODEL   := frame_ring
-sent_sdram_reset_SET     := $(G2) UP_SENT=1 REPORT_LAG=0
-sent_sdram_reset_EXPECT  := release of a frame not yet sent
-sent_late_report_MODEL   := frame_ring
-sent_late_report_SET     := $(G2) UP_SENT=1 REPORT_LAG=1 SDRAM_RESETS=0
-sent_late_report_EXPECT  := frame repeated or out of order
-sent_read_late_MODEL     := ring_arbiter
-sent_read_late_SET       := $(READ) MIN_LENGTH=2 UP_SENT=1 PIPE=1 LAUNCH_LAG=8 REFRESHES=0
-sent_read_late_EXPECT    := frame delivered twice
+# a frame counted when the bridge takes its last word, as before up_sent
+sent_at_handover_MODEL       := frame_ring
+sent_at_handover_SET         := $(G2)
+sent_at_handover_EDIT        := s/held := true;/held := true; taken := taken + 1;/
+sent_at_handover_EDIT2       := /^rule "bridge sends a frame to the host"/,/^end;/s/  taken := taken + 1;//
+sent_at_handover_EDIT3       := s/      report_due := true;//
+sent_at_handover_EXPECT      := release of a frame not yet sent
+sent_at_handover_ring_MODEL  := ring_arbiter
+sent_at_handover_ring_SET    := $(BOUND) RESET_CYCLES=5 LAUNCH_LAG=7
+sent_at_handover_ring_EDIT   := s/if r.sent_q then reader.taken_count/if r.last_q then reader.taken_count/
+sent_at_handover_ring_EXPECT := release of a frame the host has not received
 
-.PHONY: all options clean
+# the reader answers a poll at once after a hold
+wait_skipped_MODEL          := frame_ring
+wait_skipped_SET            := $(G2) USB_RESETS=0
+wait_skipped_EDIT           := s/req_seen != poll_ack \& settled/req_seen != poll_ack/
+wait_skipped_EXPECT         := release of a frame not yet sent
+wait_skipped_usb_MODEL      := frame_ring
+wait_skipped_usb_SET        := $(G2) SDRAM_RESETS=0
+wait_skipped_usb_EDIT       := s/req_seen != poll_ack \& settled/req_seen != poll_ack/
+wait_skipped_usb_EXPECT     := frame repeated or out of order
+wait_skipped_ring_MODEL     := ring_arbiter
+wait_skipped_ring_SET       := $(SDRAM)
+wait_skipped_ring_EDIT      := s/if r.settled \& r.request_s/if r.request_s/
+wait_skipped_ring_EXPECT    := release of a frame the host has not received
+wait_skipped_ring_usb_MODEL  := ring_arbiter
+wait_skipped_ring_usb_SET    := $(BOUND) RESET_CYCLES=1 LAUNCH_LAG=7
+wait_skipped_ring_usb_EDIT   := s/if r.settled \& r.request_s/if r.request_s/
+wait_skipped_ring_usb_EXPECT := frame delivered twice
+
+# one cycle past each report limit, which must be reported
+BOUNDS := report_late report_late_short
+report_late_MODEL        := ring_arbiter
+report_late_SET          := $(BOUND) RESET_CYCLES=5 LAUNCH_LAG=19
+report_late_EXPECT       := frame reported sent after the reader settled its drop
+report_late_short_MODEL  := ring_arbiter
+report_late_short_SET    := $(BOUND) RESET_CYCLES=1 LAUNCH_LAG=15
+report_late_short_EXPECT := frame reported sent after the reader settled its drop
+
+.PHONY: all clean
 .SECONDEXPANSION:
 .SECONDARY:
 
@@ -116,10 +147,7 @@ define summary
 endef
 
 all:
-	$(call summary,$(RUNS:%=%.pass) $(PLANTS:%=%.caught) $(KNOWN:%=%.caught))
-
-options:
-	$(call summary,$(OPTIONS:%=%.pass) $(FINDINGS:%=%.caught))
+	$(call summary,$(RUNS:%=%.pass) $(PLANTS:%=%.caught) $(BOUNDS:%=%.caught))
 
 $(BUILD):
 	mkdir -p $@
@@ -129,13 +157,15 @@ define variant
 	sed -e '' $(foreach c,$(2),-e 's/^  $(word 1,$(subst =, ,$(c))):.*/  $(word 1,$(subst =, ,$(c))): $(word 2,$(subst =, ,$(c)));/') $(1)
 endef
 
+# apply each edit in turn; every one of them must change the model
 $(BUILD)/%.m: $$($$*_MODEL).m Makefile | $(BUILD)
-	$(call variant,$<,$($*_SET)) $(if $($*_LIVE),,| sed -e '/^liveness/,$$d') > $@.base
-	$(if $($*_EDIT),sed -e '$($*_EDIT)' $@.base,cat $@.base) > $@
+	$(call variant,$<,$($*_SET)) $(if $($*_LIVE),,| sed -e '/^liveness/,$$d') > $@.edit
 	@for c in $($*_SET); do \
-		grep -q "^  $${c%%=*}: $${c#*=};" $@ || { echo "$*: constant $${c%%=*} not set"; rm -f $@; exit 1; }; \
+		grep -q "^  $${c%%=*}: $${c#*=};" $@.edit || { echo "$*: constant $${c%%=*} not set"; exit 1; }; \
 	done
-	@if [ -n "$($*_EDIT)" ] && cmp -s $@.base $@; then echo "$*: edit did not apply"; rm -f $@; exit 1; fi
+	@$(foreach e,$*_EDIT $*_EDIT2 $*_EDIT3,$(if $($(e)),sed -e '$($(e))' $@.edit > $@.next; \
+		if cmp -s $@.edit $@.next; then echo "$*: $(e) did not apply"; exit 1; fi; mv $@.next $@.edit;))
+	mv $@.edit $@
 
 $(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) $(RUMURFLAGS) --output $@ $<

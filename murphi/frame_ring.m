@@ -9,9 +9,6 @@ const
   SDRAM_RESETS: 1;
   USB_RESETS:   1;
   BRIDGE_HOLDS: 1;
-  UP_SENT:      0;
-  LOSS_ALLOWED: 1;
-  REPORT_LAG:   1;
 
 type
   count_t: 0..FRAMES;
@@ -96,6 +93,7 @@ var
   held_seq:     frame_t;
   held_flag:    boolean;
   report_due:   boolean;
+  settled:      boolean;
   usb_resets:   0..USB_RESETS;
 
   -- observer
@@ -291,6 +289,7 @@ begin
     for i: 0..FRAMES-1 do
       if i < delta then
         assert ring[slot_of(release_count)].state = STORED "release of a slot not stored";
+        assert ring[slot_of(release_count)].frame < next_out "release of a frame not yet sent";
         resolve(ring[slot_of(release_count)].frame);
         credit := credit + 1;
         undefine ring[slot_of(release_count)];
@@ -337,6 +336,7 @@ begin
   out_frame := false;
   undefine out_seq;
   undefine out_flag;
+  settled := false;
 end;
 
 startstate
@@ -389,6 +389,7 @@ begin
   undefine held_seq;
   undefine held_flag;
   report_due := false;
+  settled := true;
   usb_resets := 0;
 
   for s: frame_t do
@@ -732,15 +733,13 @@ begin
     assert out_frame "last word outside a frame at the bridge";
     assert word.value = out_seq "frame words mixed at the bridge";
     -- the bridge keeps the last word until the host has taken it
-    if UP_SENT = 0 | BRIDGE_HOLDS = 0 then
-      taken := taken + 1;
-    end;
     if BRIDGE_HOLDS = 1 then
       held := true;
       held_seq := out_seq;
       held_flag := out_flag;
     else
       deliver(out_seq, out_flag);
+      taken := taken + 1;
     end;
     out_frame := false;
     undefine out_seq;
@@ -755,9 +754,7 @@ rule "bridge sends a frame to the host"
 ==>
 begin
   deliver(held_seq, held_flag);
-  if UP_SENT = 1 then
-    taken := taken + 1;
-  end;
+  taken := taken + 1;
   held := false;
   undefine held_seq;
   undefine held_flag;
@@ -771,8 +768,17 @@ begin
   report_due := false;
 end;
 
+-- Answer no poll after a hold until every frame the bridge held is sent or
+-- dropped, so that the count the ring restarts from is final.
+rule "bridge settles after a hold"
+  !settled & !rfifo.read_hold & !held & !report_due
+==>
+begin
+  settled := true;
+end;
+
 rule "bridge answers the poll"
-  req_seen != poll_ack
+  req_seen != poll_ack & settled
 ==>
 begin
   poll_ack := req_seen;
@@ -785,24 +791,12 @@ rule "bridge reset"
 ==>
 begin
   usb_resets := usb_resets + 1;
-  -- the last word on the bridge's pins may still reach the host
+  -- The last word on the bridge's pins may still reach the host and is
+  -- reported late. Any other frame held is dropped and sent again.
   if held then
     if kept then
       deliver(held_seq, held_flag);
-      -- without a lag the report is counted before any later poll answer
-      if UP_SENT = 1 & REPORT_LAG = 1 then
-        report_due := true;
-      elsif UP_SENT = 1 then
-        taken := taken + 1;
-      end;
-    elsif UP_SENT = 0 & LOSS_ALLOWED = 1 then
-      -- counted as taken whole, so it is never sent again, and an SDRAM
-      -- reset it reports goes unreported
-      kill(held_seq);
-      lost_frame[held_seq] := true;
-      if held_flag then
-        unreported := false;
-      end;
+      report_due := true;
     end;
     held := false;
     undefine held_seq;

@@ -27,21 +27,26 @@ const
   PER_CORE:   2;
   PER_USB:    2;
 
-  -- events per run
+  -- events per run (SDRAM resets in runs of the read side only)
   CORE_RESETS:  1;
   USB_RESETS:   1;
+  SDRAM_RESETS: 0;
   REFRESHES:    1;
   OTHER_BURSTS: 1;
 
-  -- bridge words between the port and the host, and the up_sent option
-  PIPE:         0;
-  UP_SENT:      0;
-  LAUNCH_LAG:   2;
-  LOSS_ALLOWED: 1;
+  -- bridge: words held between the port and the host, the shortest
+  -- rst_usb, and the last bridge edge at which up_sent may report a frame
+  -- whose trailer was on the pins as rst_usb rose
+  PIPE:         1;
+  RESET_CYCLES: 5;
+  LAUNCH_LAG:   7;
 
-  -- checks and fixes
+  -- reader: rst_usb low this many cycles before a dropped frame is settled
+  QUIET:        15;
+  UNSENT_MAX:   3;
+
+  -- checks
   REFRESH_WAIT: 0;
-  COMMIT_FIX:   0;
 
 type
   frame_t:  0..FRAMES-1;
@@ -118,14 +123,18 @@ type
     stage_valid:   boolean;
     stage:         word_t;
 
+    -- local copies of the reset and the write FIFO's hold
+    local_reset:   boolean;
+    stopped:       boolean;
+    hold_local:    boolean;
+
     -- front end
     front:         front_t;
     expect_sync:   boolean;
     frame_words:   length_t;
     write_offset:  length_t;
     abandon_age:   0..3;
-    just_closed:   boolean;
-    ring_full:     boolean;
+    header_blocked: boolean;
 
     -- burst buffer
     buffer:        array [0..BUFFER-1] of word_t;
@@ -135,6 +144,9 @@ type
     space:         boolean;
     empty:         boolean;
     pushed:        boolean;
+    store_valid:   boolean;
+    store_slot:    0..BUFFER-1;
+    store_word:    word_t;
     buffer_word:   word_t;
     write_word:    word_t;
     write_request: boolean;
@@ -183,12 +195,9 @@ type
     taken_applied: count_t;
     released:      delta_t;
     restart_count: 0..2*FRAMES;
-    release_check: boolean;
-    released_q:    delta_t;
-    sent_q:        count_t;
   end;
 
-  state_t:  enum { S_IDLE, S_RCD, S_LOAD, S_WRITE, S_STOP, S_READ, S_PRECHARGE, S_DRAIN, S_WAIT };
+  state_t:  enum { S_POWER, S_IDLE, S_RCD, S_LOAD, S_WRITE, S_STOP, S_READ, S_PRECHARGE, S_DRAIN, S_WAIT };
 
   beat_t: record
     valid: boolean;
@@ -231,8 +240,12 @@ type
     spare:       word_t;
     cutting:     boolean;
     in_frame:    boolean;
-    last_taken:  boolean;
+    sent_q:      boolean;
+    last_q:      boolean;
     taken_count: count_t;
+    quiet:       0..QUIET;
+    unsent:      0..UNSENT_MAX;
+    settled:     boolean;
     request_m:   boolean;
     request_s:   boolean;
     poll_answer: boolean;
@@ -243,6 +256,7 @@ type
   -- words taken by the bridge and not yet sent to the host
   bridge_t: record
     reset:    boolean;
+    reset_age: 0..RESET_CYCLES;
     up_ready: boolean;
     up_sent:  boolean;
     sent_due: 0..LAUNCH_LAG;
@@ -275,6 +289,8 @@ var
 
   core_resets: 0..CORE_RESETS;
   usb_resets:  0..USB_RESETS;
+  sdram_resets: 0..SDRAM_RESETS;
+  sdram_reset: boolean;
   refreshes:   0..REFRESHES;
   other_bursts: 0..OTHER_BURSTS;
 
@@ -282,13 +298,12 @@ var
   since_core:  0..PER_CORE;
   since_usb:   0..PER_USB;
 
-  -- observer
+  -- observer, and the frames that the environment has committed
+  made:        count_t;
   slots:       array [slot_t] of slot_record_t;
   length_of:   array [frame_t] of length_t;
   handed:      array [frame_t] of boolean;
   excused:     array [frame_t] of boolean;
-  bridge_lost: array [frame_t] of boolean;
-  port_taken:  array [frame_t] of boolean;
   delivered:   array [frame_t] of boolean;
   host_open:   boolean;
   host_frame:  frame_t;
@@ -352,7 +367,7 @@ end;
 
 function settled(f: frame_t): boolean;
 begin
-  return delivered[f] | excused[f] | (LOSS_ALLOWED = 1 & bridge_lost[f]);
+  return delivered[f] | excused[f];
 end;
 
 -- host: the bridge sends one word
@@ -415,6 +430,9 @@ begin
   infifo.out_valid := false;
 
   undefine ring;
+  ring.local_reset := false;
+  ring.stopped := false;
+  ring.hold_local := false;
   ring.accept := true;
   ring.spare_valid := false;
   ring.stage_valid := false;
@@ -423,14 +441,14 @@ begin
   ring.frame_words := 1;
   ring.write_offset := 0;
   ring.abandon_age := 0;
-  ring.just_closed := false;
-  ring.ring_full := false;
+  ring.header_blocked := false;
   ring.head := 0;
   ring.tail := 0;
   ring.count := 0;
   ring.space := true;
   ring.empty := true;
   ring.pushed := false;
+  ring.store_valid := false;
   ring.write_request := false;
   if WRITE_SIDE = 1 then ring.write_length := 0; else ring.write_length := BURST; end;
   if READ_SIDE = 0 then ring.burst_next := BURST; end;
@@ -456,9 +474,6 @@ begin
   ring.taken_applied := 0;
   ring.released := 0;
   ring.restart_count := 0;
-  ring.release_check := false;
-  undefine ring.released_q;
-  undefine ring.sent_q;
 
   undefine ctrl;
   ctrl.want_refresh := false;
@@ -500,8 +515,12 @@ begin
   reader.spare_valid := false;
   reader.cutting := false;
   reader.in_frame := false;
-  reader.last_taken := false;
+  reader.sent_q := false;
+  reader.last_q := false;
   reader.taken_count := 0;
+  reader.quiet := QUIET;
+  reader.unsent := 0;
+  reader.settled := true;
   reader.request_m := false;
   reader.request_s := false;
   reader.poll_answer := false;
@@ -510,6 +529,7 @@ begin
 
   undefine bridge;
   bridge.reset := false;
+  bridge.reset_age := 0;
   bridge.up_ready := false;
   bridge.up_sent := false;
   bridge.sent_due := 0;
@@ -517,11 +537,14 @@ begin
 
   core_resets := 0;
   usb_resets := 0;
+  sdram_resets := 0;
+  sdram_reset := false;
   refreshes := 0;
   other_bursts := 0;
   since_core := 0;
   since_usb := 0;
 
+  made := 0;
   for s: slot_t do
     undefine slots[s];
     slots[s].state := EMPTY;
@@ -530,8 +553,6 @@ begin
     undefine length_of[f];
     handed[f] := false;
     excused[f] := false;
-    bridge_lost[f] := false;
-    port_taken[f] := false;
     delivered[f] := false;
   end;
   host_open := false;
@@ -636,9 +657,11 @@ function other_allowed(other: 0..3): boolean;
 begin
   if other = 0 then return true; end;
   if WRITE_SIDE = 0 then
+    -- nothing is written while the ring is reset or the SDRAM initialized
+    if sdram_reset | ring.local_reset | ctrl.state = S_POWER then return false; end;
     if other = 3 then return other_bursts < OTHER_BURSTS; end;
     if other = 2 & MIN_LENGTH = LENGTH then return false; end;
-    return ring.write_count < FRAMES & ring.write_count - ring.release_count < SLOTS;
+    return made < FRAMES & ring.write_count - ring.release_count < SLOTS;
   end;
   if READ_SIDE = 0 then
     if (other = 1 | other = 3)
@@ -652,7 +675,7 @@ end;
 
 ruleset tick: boolean; pace: boolean; late: boolean; other: 0..3 do
 rule "SDRAM cycle"
-  !(tick & (ctrl.refresh_due | refreshes = REFRESHES))
+  !(tick & (ctrl.refresh_due | refreshes = REFRESHES | ctrl.state = S_POWER))
   & (WRITE_SIDE = 0 | PER_CORE = 0 | since_core < PER_CORE)
   & (READ_SIDE = 0 | PER_USB = 0 | since_usb < PER_USB)
   & !(late & !reader.held_moved)
@@ -668,7 +691,7 @@ var
   in_hold, in_valid, arrival, advance, spare_next: boolean;
   unload, fetch, latch_next, out_next: boolean;
   word_valid, is_sync, is_first, is_last, is_abort: boolean;
-  take, take_sync, take_frame, opening, body, adding, counting: boolean;
+  wanted, take, take_sync, take_frame, opening, body, adding, counting: boolean;
   push, pop, commit, drop: boolean;
   out_hold, answered, ask, arrive, moving: boolean;
   read_request, refresh_take, write_take, read_take, burst_take: boolean;
@@ -741,9 +764,9 @@ begin
     if !infifo.latch_valid then undefine infifo.latch; end;
     if !infifo.out_valid then undefine infifo.out; end;
 
-    -- ring manager: skid buffer and stage
+    -- ring manager: skid buffer and stage, with the hold seen a cycle late
     arrival := in_valid & m.accept;
-    word_valid := m.stage_valid & !in_hold;
+    word_valid := m.stage_valid & !m.stopped;
     is_sync := false; is_first := false; is_last := false; is_abort := false;
     if m.stage_valid then
       is_sync  := m.stage.kind = SYNC;
@@ -752,18 +775,14 @@ begin
       is_abort := m.stage.kind = ABORT;
     end;
 
-    take := false;
-    if word_valid then
-      if m.expect_sync | is_sync then
-        take := true;
-      else
-        switch m.front
-        case F_IDLE: take := !is_first | (!m.ring_full & !m.just_closed);
-        case F_OPEN: take := !is_first & m.space;
-        else         take := false;
-        end;
-      end;
+    -- the head moves whenever the word is wanted, without the hold
+    wanted := m.expect_sync | is_sync;
+    switch m.front
+    case F_IDLE: wanted := wanted | !is_first | !m.header_blocked;
+    case F_OPEN: wanted := wanted | !is_first & m.space;
     end;
+    take := word_valid & wanted;
+    assert !(m.stage_valid & m.stopped & !in_hold) "staged word passed over while the front end was stopped";
     take_sync  := take & is_sync & m.expect_sync;
     take_frame := take & !is_sync & !m.expect_sync;
     opening    := take_frame & m.front = F_IDLE & is_first;
@@ -773,9 +792,9 @@ begin
 
     assert !(take & is_sync != m.expect_sync) "protocol error: sync word out of place";
     assert !(take_frame & m.front = F_IDLE & body) "protocol error: frame word without a header";
-    assert !(m.front = F_OPEN & !in_hold & word_valid & is_first) "protocol error: header inside a frame";
+    assert !(m.front = F_OPEN & !m.hold_local & word_valid & is_first) "protocol error: header inside a frame";
 
-    advance := !m.stage_valid | take;
+    advance := !m.stage_valid | wanted;
     if in_hold then
       spare_next := false;
     elsif advance then
@@ -799,10 +818,13 @@ begin
     if !ring.spare_valid then undefine ring.spare; end;
     if !ring.stage_valid then undefine ring.stage; end;
 
-    -- ring manager: burst buffer
+    ring.stopped := in_hold;
+    ring.hold_local := in_hold;
+
+    -- ring manager: burst buffer, written a cycle after the push
     push := opening | adding;
     pop := c.write_pop;
-    commit := m.front = F_DRAIN & m.empty & !c.write_busy & !(COMMIT_FIX = 1 & m.pushed);
+    commit := m.front = F_DRAIN & m.empty & !m.pushed & !c.write_busy;
     drop := m.front = F_ABANDON & m.abandon_age = 3 & !c.write_busy;
 
     if pop then
@@ -811,26 +833,35 @@ begin
     end;
     ring.write_word := m.buffer_word;
     if push then
-      assert isundefined(ring.buffer[m.tail].kind) "burst buffer overwrote a word not yet written";
-      ring.buffer[m.tail] := m.stage;
       assert opening | m.stage.frame = slots[slot_of(m.write_count)].frame
              "word of another frame in the burst buffer";
     end;
+    if m.store_valid then
+      assert isundefined(ring.buffer[m.store_slot].kind) "burst buffer overwrote a word not yet written";
+      ring.buffer[m.store_slot] := m.store_word;
+    end;
+    ring.store_valid := push;
+    if push then
+      ring.store_slot := m.tail;
+      ring.store_word := m.stage;
+    else
+      undefine ring.store_slot;
+      undefine ring.store_word;
+    end;
 
-    ring.ring_full := m.write_count - m.release_count = SLOTS;
     if m.front != F_ABANDON then
       ring.abandon_age := 0;
     elsif m.abandon_age != 3 then
       ring.abandon_age := m.abandon_age + 1;
     end;
-    ring.just_closed := commit | drop;
+    ring.header_blocked := m.write_count - m.release_count = SLOTS | commit | drop;
 
     if push then ring.tail := (m.tail + 1) % BUFFER; end;
     if pop then ring.head := (m.head + 1) % BUFFER; end;
     ring.count := (m.tail + BUFFER - m.head) % BUFFER;
     ring.empty := m.tail = m.head;
     ring.space := m.count < SPACE;
-    ring.pushed := COMMIT_FIX = 1 & push;
+    ring.pushed := push;
 
     if take_sync then ring.expect_sync := false; end;
 
@@ -846,7 +877,7 @@ begin
         slots[slot_of(m.write_count)].written := 0;
       end;
     case F_OPEN:
-      if in_hold then
+      if m.hold_local then
         ring.front := F_ABANDON;
       elsif word_valid & is_first then
         ring.front := F_ABANDON;
@@ -885,7 +916,7 @@ begin
     if pop then
       ring.write_offset := m.write_offset + 1;
     end;
-    if in_hold then
+    if m.hold_local then
       ring.expect_sync := true;
     end;
     if m.front = F_IDLE then
@@ -907,15 +938,16 @@ begin
     ring.write_request := write_now;
     if commit then
       slots[slot_of(m.write_count)].state := STORED;
-      slots[slot_of(m.write_count)].frame := m.write_count;
+      slots[slot_of(m.write_count)].frame := made;
       if short then
         slots[slot_of(m.write_count)].written := MIN_LENGTH;
       else
         slots[slot_of(m.write_count)].written := LENGTH;
       end;
-      length_of[m.write_count] := slots[slot_of(m.write_count)].written;
+      length_of[made] := slots[slot_of(m.write_count)].written;
       ring.table[slot_of(m.write_count)] := slots[slot_of(m.write_count)].written - 1;
       ring.write_count := m.write_count + 1;
+      made := made + 1;
     end;
   end;
 
@@ -978,7 +1010,7 @@ begin
 
     out_hold := fo.w.hold;
     answered := m.answer_late[ANSWER_LAG-1] = m.poll_request;
-    ask := !m.awaiting & !out_hold
+    ask := !m.awaiting & !out_hold & !m.local_reset
            & ((m.resync = R_DRAIN & !c.read_busy) | (m.resync = R_RUN & m.read_count != m.release_count));
     arrive := m.awaiting & answered;
     moving := (c.read_valid & c.read_last) | (arrive & m.resync = R_ASK);
@@ -991,17 +1023,8 @@ begin
     else
       ring.restart_count := m.release_count;
     end;
-    ring.release_check := arrive & m.baseline;
-    if arrive & m.baseline then
-      ring.released_q := m.released;
-      ring.sent_q := m.read_count - m.release_count;
-    else
-      undefine ring.released_q;
-      undefine ring.sent_q;
-    end;
-    assert !(m.release_check & m.released_q > m.sent_q) "release of a frame not yet sent";
 
-    if m.read_count = m.write_count | c.read_start | moving then
+    if m.local_reset | m.read_count = m.write_count | c.read_start | moving then
       ring.settle := 0;
     elsif m.settle != 7 then
       ring.settle := m.settle + 1;
@@ -1041,6 +1064,11 @@ begin
       end;
     end;
 
+    -- the ring flags a release beyond the frames it has pushed (release_error)
+    if arrive & m.baseline then
+      assert m.restart_count <= m.read_count "release of a frame not yet sent";
+    end;
+
     if arrive then
       assert m.restart_count <= m.write_count "restart beyond the committed frames";
       if m.baseline then
@@ -1048,11 +1076,7 @@ begin
         for k: count_t do
           if k >= m.release_count & k < m.restart_count then
             assert slots[slot_of(k)].state = STORED "release of a slot not stored";
-            if UP_SENT = 1 then
-              assert delivered[slots[slot_of(k)].frame] "release of a frame the host has not received";
-            else
-              assert port_taken[slots[slot_of(k)].frame] "release of a frame the bridge has not taken";
-            end;
+            assert delivered[slots[slot_of(k)].frame] "release of a frame the host has not received";
             undefine slots[slot_of(k)];
             slots[slot_of(k)].state := EMPTY;
             undefine ring.table[slot_of(k)];
@@ -1088,7 +1112,7 @@ begin
     end;
 
     -- returned words toward the read FIFO
-    ring.out_valid := c.read_valid & m.resync = R_RUN;
+    ring.out_valid := c.read_valid & m.resync = R_RUN & !m.local_reset;
     undefine ring.out_data;
     if c.read_valid then
       ring.out_data := c.read_word;
@@ -1102,7 +1126,7 @@ begin
     end;
 
     -- read FIFO write side
-    step_hand(outfifo.w, fo.r, false);
+    step_hand(outfifo.w, fo.r, sdram_reset);
     write_ready := !fo.w.hold & !fo.full;
     assert !(m.out_valid & !fo.w.hold & fo.full) "read FIFO full, a returned word was dropped";
     if clearing(fo.w) then
@@ -1194,7 +1218,7 @@ begin
   end;
 
   ctrl.first_beat := (c.state = S_RCD & !c.writing) | c.state = S_LOAD;
-  ctrl.read_start := read_take;
+  ctrl.read_start := read_take & !m.local_reset;
 
   switch c.state
   case S_IDLE:  ctrl.write_pop := write_take;
@@ -1239,6 +1263,12 @@ begin
 
   -- command sequencer
   switch c.state
+  case S_POWER:
+    -- The initialization ends at any pace edge, so it may take any time.
+    if pace then
+      ctrl.state := S_IDLE;
+      ctrl.idle := true;
+    end;
   case S_IDLE:
     if refresh_take | write_take | read_take then
       ctrl.idle := false;
@@ -1312,7 +1342,44 @@ begin
       ctrl.wait_done := c.wait_count = 1;
     end;
   end;
-  if ctrl.state = S_IDLE | ctrl.state = S_DRAIN then
+
+  -- SDRAM reset, seen a cycle late by the ring and the controller. Every
+  -- frame in the ring is lost, and the length table keeps stale entries.
+  ring.local_reset := sdram_reset;
+  if m.local_reset then
+    ring.resync := R_DRAIN;
+    ring.awaiting := m.poll_request != m.answer_late[ANSWER_LAG-1];
+    ring.baseline := false;
+    ring.write_count := 0;
+    ring.read_count := 0;
+    ring.release_count := 0;
+    ring.read_offset := 0;
+    ring.restart_count := 0;
+    for s: slot_t do
+      undefine ring.table[s];
+      undefine slots[s];
+      slots[s].state := EMPTY;
+    end;
+    ctrl.state := S_POWER;
+    ctrl.idle := false;
+    ctrl.writing := false;
+    ctrl.write_busy := false;
+    ctrl.read_busy := false;
+    ctrl.write_pop := false;
+    ctrl.refresh_due := false;
+    for i: 0..LATENCY-1 do
+      ctrl.capture[i].valid := false;
+      undefine ctrl.capture[i].last;
+      undefine ctrl.capture[i].word;
+    end;
+    ctrl.read_valid := false;
+    ctrl.read_last := false;
+    undefine ctrl.read_word;
+    undefine ctrl.wait_count;
+    undefine ctrl.wait_done;
+    undefine ctrl.after_wait;
+  end;
+  if ctrl.state = S_IDLE | ctrl.state = S_DRAIN | ctrl.state = S_POWER then
     undefine ctrl.slot;
     undefine ctrl.column;
   end;
@@ -1331,14 +1398,18 @@ var
   r:  reader_t;
   b:  bridge_t;
   rst, fifo_hold, fifo_valid, fifo_ready, fetch, empty, fifo_fetch: boolean;
+  abort_load, flush, in_valid, head_free: boolean;
   up_valid, take, open_after, sent_last: boolean;
-  w: word_t;
+  w, in_word: word_t;
 begin
   fo := outfifo;
   r := reader;
   b := bridge;
   rst := b.reset;
   since_usb := 0;
+  if rst & b.reset_age < RESET_CYCLES then
+    bridge.reset_age := b.reset_age + 1;
+  end;
 
   -- read FIFO read side
   step_hand(outfifo.r, fo.w, rst);
@@ -1370,55 +1441,83 @@ begin
   end;
   if !outfifo.out_valid then undefine outfifo.word; end;
 
-  -- reader: port register with a spare behind it
+  -- reader: skid buffer whose head is the port
+  -- After a hold that leaves the bridge inside a frame, the abort word is
+  -- loaded a cycle later.
   fetch := fifo_valid & fifo_ready;
+  abort_load := r.cutting & !r.port_valid;
+  flush := rst | (fifo_hold & !r.cutting);
+  in_valid := fetch | abort_load;
+  undefine in_word;
+  if r.cutting then
+    in_word.kind := ABORT;
+  elsif fetch then
+    in_word := fo.word;
+  end;
   up_valid := r.port_valid & !rst;
   take := up_valid & b.up_ready;
-  open_after := r.in_frame;
-  if take & r.port.kind = FIRST then open_after := true; end;
-  if take & r.port.kind = LAST then open_after := false; end;
+  head_free := !r.port_valid | b.up_ready;
 
-  if rst then
+  reader.spare_valid := !flush & !head_free & (r.spare_valid | in_valid);
+  if flush then
     reader.port_valid := false;
-    reader.spare_valid := false;
-    reader.cutting := false;
-    reader.in_frame := false;
-  elsif r.cutting then
-    if b.up_ready then
-      reader.port_valid := false;
-      reader.cutting := false;
-    end;
-  elsif fifo_hold then
-    reader.spare_valid := false;
-    reader.in_frame := false;
-    reader.cutting := open_after;
-    reader.port_valid := open_after;
-    undefine reader.port;
-    reader.port.kind := ABORT;
-  else
-    reader.in_frame := open_after;
-    if !r.port_valid | b.up_ready then
-      reader.port_valid := r.spare_valid | fetch;
-      if r.spare_valid then reader.port := r.spare; else reader.port := fo.word; end;
-      reader.spare_valid := false;
-    elsif fetch then
-      reader.spare_valid := true;
-      reader.spare := fo.word;
-    end;
+  elsif head_free then
+    reader.port_valid := r.spare_valid | in_valid;
+  end;
+  if !r.spare_valid then reader.spare := in_word; end;
+  if head_free then
+    if r.spare_valid then reader.port := r.spare; else reader.port := in_word; end;
   end;
   if !reader.port_valid then undefine reader.port; end;
   if !reader.spare_valid then undefine reader.spare; end;
 
-  -- frames taken whole, and the poll answer with the count held still
-  reader.last_taken := take & !r.cutting & r.port.kind = LAST;
-  if UP_SENT = 1 then
-    if b.up_sent then reader.taken_count := r.taken_count + 1; end;
+  open_after := r.in_frame;
+  if take then
+    if r.port.kind = FIRST then open_after := true; end;
+    if r.port.kind = LAST then open_after := false; end;
+  end;
+  if rst then
+    reader.cutting := false;
+    reader.in_frame := false;
+  elsif r.cutting then
+    if take then reader.cutting := false; end;
+  elsif fifo_hold then
+    reader.in_frame := false;
+    reader.cutting := open_after;
   else
-    if r.last_taken then reader.taken_count := r.taken_count + 1; end;
+    reader.in_frame := open_after;
+  end;
+
+  -- frames the bridge reports sent, through the reader's own register
+  reader.sent_q := b.up_sent;
+  reader.last_q := take & r.port.kind = LAST;
+  if r.sent_q then reader.taken_count := r.taken_count + 1; end;
+
+  -- frames the bridge holds unsent, cleared QUIET cycles after rst
+  if rst then
+    reader.quiet := 0;
+  elsif r.quiet != QUIET then
+    reader.quiet := r.quiet + 1;
+  end;
+  if r.quiet = QUIET - 1 then
+    reader.unsent := 0;
+  elsif r.last_q & !r.sent_q then
+    assert r.unsent < UNSENT_MAX "reader's unsent count overflowed";
+    reader.unsent := r.unsent + 1;
+  elsif r.sent_q & !r.last_q then
+    assert r.unsent > 0 "frame reported sent after the reader settled its drop";
+    reader.unsent := r.unsent - 1;
+  end;
+
+  -- answer no poll after a hold until every frame held is sent or dropped
+  if rst | fifo_hold then
+    reader.settled := false;
+  elsif r.quiet = QUIET & r.unsent = 0 & !r.last_q then
+    reader.settled := true;
   end;
   reader.request_m := ring.poll_request;
   reader.request_s := r.request_m;
-  if r.request_s != r.poll_answer then
+  if r.settled & r.request_s != r.poll_answer then
     reader.poll_answer := r.request_s;
     reader.taken_held := r.taken_count;
     if r.taken_count != r.taken_held then
@@ -1439,9 +1538,6 @@ begin
     bridge.count := b.count - 1;
   end;
   if take then
-    if r.port.kind = LAST then
-      port_taken[r.port.frame] := true;
-    end;
     if PIPE = 0 then
       host_takes(r.port);
       sent_last := r.port.kind = LAST;
@@ -1475,6 +1571,7 @@ var w: word_t;
 begin
   usb_resets := usb_resets + 1;
   bridge.reset := true;
+  bridge.reset_age := 0;
   bridge.up_ready := false;
   outfifo.r.req := true;
   outfifo.r.hold := true;
@@ -1486,8 +1583,6 @@ begin
         if w.kind = LAST then
           bridge.sent_due := LAUNCH_LAG;
         end;
-      elsif w.kind = LAST then
-        bridge_lost[w.frame] := UP_SENT = 0;
       end;
     end;
     undefine bridge.pipe[i];
@@ -1500,10 +1595,35 @@ end;
 end;
 
 rule "bridge reset ends"
-  bridge.reset
+  bridge.reset & bridge.reset_age = RESET_CYCLES
 ==>
 begin
   bridge.reset := false;
+end;
+
+-- An SDRAM reset holds the read FIFO at once and loses every frame in the
+-- ring. A frame whose last word the bridge holds may still reach the host.
+
+rule "SDRAM reset asserts"
+  READ_SIDE = 1 & WRITE_SIDE = 0 & sdram_resets < SDRAM_RESETS & !sdram_reset
+==>
+begin
+  sdram_resets := sdram_resets + 1;
+  sdram_reset := true;
+  outfifo.w.req := true;
+  outfifo.w.hold := true;
+  for s: slot_t do
+    if slots[s].state != EMPTY then
+      excused[slots[s].frame] := true;
+    end;
+  end;
+end;
+
+rule "SDRAM reset ends"
+  sdram_reset & ring.local_reset
+==>
+begin
+  sdram_reset := false;
 end;
 
 -- properties
@@ -1515,5 +1635,5 @@ invariant "ring never overfills"
   ring.write_count - ring.release_count <= SLOTS;
 
 liveness "every frame settles"
-  (WRITE_SIDE = 0 | core.frame = FRAMES) & (WRITE_SIDE = 1 | ring.write_count = FRAMES)
+  (WRITE_SIDE = 0 | core.frame = FRAMES) & (WRITE_SIDE = 1 | made = FRAMES)
   & ring.release_count = ring.write_count & forall f: frame_t do settled(f) end;
