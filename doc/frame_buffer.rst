@@ -507,10 +507,10 @@ What the models check
 ---------------------
 
 Two Murphi models in ``murphi/`` were checked before the RTL was written,
-and ``make model`` runs them again (outside CI, with rumur). It fails if a
-run reports an error or takes more than five minutes, if a planted fault is
-not reported with its message, or if a known issue is no longer found.
-``make -C murphi options`` runs the changes that are ahead of the RTL.
+and they now follow the RTL. You run them with ``make model`` (outside CI,
+with rumur). It fails if a run reports an error or takes more than five
+minutes, if a planted fault is not reported with its own message, or if a
+run one cycle past a bound is no longer reported.
 
 ``frame_ring.m`` is the message model: the sequencer, framer and writer in
 the core domain, the ring manager, the reader toward the bridge, both FIFOs,
@@ -518,12 +518,19 @@ the credit and poll crossings and one reset of each domain at any point.
 Every crossing that is not a FIFO is a delayed copy that may lag for any time
 but only shows values its source held. Each dual-clock FIFO is a queue with
 the joint reset of ``rtl/common/cdc_fifo.v``. The bridge keeps a frame's last
-word until the host has taken it, so a bridge reset in that time loses the
-frame as `Resets`_ describes. The model checks that no slot is written while
-it is stored or read while open, that the bridge gets only committed frames
-whole, that frames leave in order with every gap explained by an abort or a
-reset, that a loss is reported by the next frame stored, that a header never
-finds the ring full, and that from every state all frames can still settle.
+word until the host has taken it, and only then counts the frame sent, as
+``up_sent`` does. A bridge reset drops the frame it holds, which the ring
+sends again, unless the word is already on the pins. The host then still
+gets the frame, and the count rises at some later time. After every hold of
+the read FIFO the bridge side answers no poll until it holds no frame and
+owes no report. This is the reader's wait of `Sent frames`_ written as a
+protocol rule, without its timer. The model checks that no slot is written
+while it is stored or read while open, that the bridge gets only committed
+frames whole, that frames leave in order with every gap explained by an
+abort or a reset, that a loss is reported by the next frame stored, that a
+header never finds the ring full, that a slot is released only after its
+frame has reached the host, and that from every state all frames can still
+settle.
 
 ``ring_arbiter.m`` is the ring cycle by cycle. Each clock domain is a rule
 that takes one edge and updates every register from the values of the
@@ -531,71 +538,155 @@ previous edge. It contains:
 
 * the write FIFO's read side with its registered empty flag, the block
   RAM's latch and output register, and its reset handshake;
-* the ring manager's stage and spare, its front end, the burst buffer with
-  its registered count, empty and space flags, ``buffer_word`` and
-  ``write_word``, the abandon age, the full flag and ``just_closed``;
+* the ring manager's stage and spare, the local copies of the hold
+  (``stopped``, ``hold_local``), the front end with ``header_blocked``, the
+  burst buffer written a cycle after the push, its registered count, empty
+  and space flags, ``pushed``, ``buffer_word``, ``write_word`` and the
+  abandon age;
 * the length table, every register stage of the read parameters and
   ``settle``;
 * the controller with its registered ranking, ``S_LOAD``, the pop two
-  cycles ahead, the beat count, the tRAS, tRP and tRFC waits, refresh and
-  the capture of ``READ_LATENCY`` (7);
+  cycles ahead, the beat count, the tRAS, tRP and tRFC waits, refresh, the
+  capture of ``READ_LATENCY`` (7) and the initialization after an SDRAM
+  reset, which may take any number of cycles;
 * the tags of the returned words, the read FIFO with its level from the
   registered read pointer, and its reset handshake;
-* the reader's port and spare registers, ``last_taken`` and the held count;
+* the reader's skid buffer, with the abort word loaded in the cycle after
+  the hold, and its ``sent_q``, ``last_q``, ``unsent``, ``quiet`` and
+  ``settled`` registers and the held count;
 * the poll's two-flop synchronizers, the four cycles of ``answer_late`` and
-  the registers that form the release and the restart pointer.
+  the registers that form the release and the restart pointer;
+* the ring's local copy of ``rst_sdram`` and the registers it clears.
+
+The bridge link is reduced to what the ring sees of it. It takes a word
+whenever its ``up_ready`` register allows, keeps at most one word, and
+pulses ``up_sent`` when the host takes a frame's last word. A bridge reset
+lasts at least 5 bridge cycles, the link's own minimum (:doc:`host`). The
+word on the pins at the reset may still reach the host. If it is a last
+word, ``up_sent`` reports it at any bridge edge up to the 7th after
+``rst_usb`` rises. That is the RTL's latest report, because the link acts
+on the reset from the third edge, the trailer it launched before is
+accepted four cycles later, and ``up_sent`` is a register. A synchronizer that resolves a
+cycle late, or a second report in the same cycle, moves it to edge 8 or 9,
+which the bound below still covers.
 
 The count and the answer toggle pass through separate flops, so the model
 lets the count arrive one cycle after the toggle. The ring reads the count a
 cycle after it sees the toggle for this reason. Between two core edges or
 two bridge edges the SDRAM domain takes one or two edges. That covers the
 ratios of the 133.33, 90 and 100 MHz clocks (1.48 and 1.33) with a quarter
-or more of drift either way. The ``_free`` runs take the edges in any order. The sizes are scaled down to bursts of 2 words, a burst
-buffer of 8 words with the RTL's margin of 6, FIFOs of 2 and 4 words, frames
-of 2 to 4 words and 2 slots.
+or more of drift either way. The ``_free`` runs take the edges in any order.
+The sizes are scaled down to bursts of 2 words, a burst buffer of 8 words
+with the RTL's margin of 6, FIFOs of 2 and 4 words, frames of 2 to 4 words
+and 2 slots.
 
 The whole pipeline does not finish in five minutes (31 million states with
 two frames of 4 words and the queue still growing), so each run takes one
 side. A write run has the core and SDRAM domains, and the environment raises
-read bursts and releases frames. A read run has the SDRAM and bridge domains, and the
-environment commits frames. Both sides use the same controller. The model
-checks that writes go only to the open slot, each word to its own column and
-in order, that no word leaves the burst buffer before it was put there and
-none is overwritten, that a frame is committed only with every word written,
-that reads come only from stored slots, that neither FIFO drops, overwrites
-or invents a word, that the ring flags no protocol error, that no release
-passes the frames sent, that frames reach the host whole, once and in order,
-that a refresh waits at most 13 cycles, and that from every state all frames
-can still settle.
+read bursts and releases frames. A read run has the SDRAM and bridge
+domains, and the environment commits frames once the controller is
+initialized. Both sides use the same controller. The model checks that
+writes go only to the open slot, each word to its own column and in order,
+that no word leaves the burst buffer before it was put there and none is
+overwritten, that a frame is committed only with every word written, that
+reads come only from stored slots, that neither FIFO drops, overwrites or
+invents a word, that the ring flags no protocol error and releases no frame
+that it has not pushed or that the host has not received, that the reader's
+count of unsent frames never falls below zero, that frames reach the host
+whole, once and in order, that a refresh waits at most 13 cycles, and that
+from every state all frames can still settle.
 
-The runs of ``make model`` at commit ``5f4b680`` (three verifier threads)
-gave these results:
+Results
+~~~~~~~
 
-==============  ========================================================  ==========  =====  ============================
-Run             Model and size                                                States   Time  Result
-==============  ========================================================  ==========  =====  ============================
-``ring_g2``     message, 2 slots, groups of 2, 3 frames, one reset of      7,859,974  106 s  no error
-                each domain
-``ring_g3``     message, 3 slots, groups of 3, 4 frames, core and SDRAM    6,776,170   95 s  no error
-                resets, the last word passed on as it is taken
-``write``       write side, 2 frames of 2 or 3 words, core reset,            106,880    1 s  commit before every word was
-                refresh, one read burst                                                      written
-``write_even``  as ``write`` with frames of 4 words                       10,477,853   90 s  no error
-``write_free``  2 frames of 4 words, core reset, any clock order             631,013    6 s  no error
-``write_live``  2 frames of 4 words, core reset, progress                    731,458   14 s  no error
-``refresh``     1 frame, one read burst, refresh bound                        44,233    0 s  no error
-``read``        read side, 2 frames of 3 words, bridge reset, refresh      8,579,377   92 s  no error
-``read_short``  2 frames of 2 or 3 words, bridge reset                     3,025,895   33 s  no error
-``read_free``   2 frames of 3 words, bridge reset, any clock order         4,384,924   58 s  no error
-``read_live``   1 frame of 2 or 3 words, bridge reset, refresh, progress     596,009   38 s  no error
-==============  ========================================================  ==========  =====  ============================
+``make model`` at commit ``32b9439`` (Rumur v2025.02.02, three verifier
+threads) passed every check, 29 of 29, in 23 minutes:
 
-Every planted fault is reported: ``ring_free`` counting only stored frames,
-a sync word that ignores a cut frame, a restart while a read burst is in
-flight, an abandoned frame that drops its buffer at once, the poll answer
-acting a cycle early (three register stages instead of four) and a write
-burst without ``S_LOAD``. The run ``bridge_loss`` must still find the known
-loss at a bridge reset.
+======================  ======================================================  ==========  =====  ========
+Run                     Model and size                                              States   Time  Result
+======================  ======================================================  ==========  =====  ========
+``ring_g2``             message, 2 slots, groups of 2, 3 frames, one reset of    5,956,345   66 s  no error
+                        each domain, progress
+``ring_g3``             message, 3 slots, groups of 3, 4 frames, core and        8,072,580   96 s  no error
+                        SDRAM resets, the last word passed on as it is
+                        taken, progress
+``write``               write side, 2 frames of 2 or 3 words, core reset,       11,048,599   98 s  no error
+                        refresh, one read burst
+``write_even``          as ``write`` with frames of 4 words                     10,535,242   93 s  no error
+``write_free``          2 frames of 4 words, core reset, any clock order           653,580    6 s  no error
+``write_live``          2 frames of 4 words, core reset, progress                  736,688   14 s  no error
+``refresh``             1 frame, one read burst, refresh bound                      44,233    1 s  no error
+``read``                read side, 2 frames of 3 words, bridge reset,            6,970,710   84 s  no error
+                        refresh
+``read_short``          2 frames of 2 or 3 words, bridge reset                   2,590,270   27 s  no error
+``read_free``           2 frames of 2 words, bridge reset, any clock order       4,955,579   63 s  no error
+``read_live``           1 frame of 2 or 3 words, bridge reset, refresh,            613,406  103 s  no error
+                        progress
+``read_sdram``          2 frames of 3 words, SDRAM reset                         5,365,091   58 s  no error
+``report_limit``        2 frames of 2 or 3 words, 5-cycle bridge reset,          2,978,882   30 s  no error
+                        report at edge 18
+``report_limit_short``  as ``report_limit``, 1-cycle reset, report at edge 14    5,915,083   61 s  no error
+======================  ======================================================  ==========  =====  ========
+
+Every other read run has the bridge keep one word and report a frame on
+the pins at edge 7. Each planted fault below is a copy of a model with one behaviour
+changed, and each must be reported with its message:
+
+==========================  =======  =================================================  ==============================
+Run                         Model    Fault                                              Message
+==========================  =======  =================================================  ==============================
+``free_counts_stored``      message  ``ring_free`` counts only stored frames            credits cover stored frames
+``sync_misses_cut``         message  the sync word ignores a cut frame                  frame number out of step
+``rewind_in_flight``        cycle    restart while a read burst is in flight            word outside a packet at the
+                                                                                        host
+``abandon_at_once``         cycle    an abandoned frame drops its buffer at once        write burst of a word not in
+                                                                                        the buffer
+``answer_early``            cycle    the poll answer acts a cycle early                 frame delivered twice
+``load_skipped``            cycle    a write burst without ``S_LOAD``                   write burst of a word not in
+                                                                                        the buffer
+``commit_unfixed``          cycle    the commit does not wait out the cycle after a     commit before every word was
+                                     push                                               written
+``sent_at_handover``        message  a frame counted when the bridge takes its last     release of a frame not yet
+                                     word                                               sent
+``sent_at_handover_ring``   cycle    as ``sent_at_handover``                            release of a frame the host
+                                                                                        has not received
+``wait_skipped``            message  the poll answered at once after a hold, SDRAM      release of a frame not yet
+                                     reset                                              sent
+``wait_skipped_usb``        message  as ``wait_skipped``, bridge reset                  frame repeated or out of order
+``wait_skipped_ring``       cycle    as ``wait_skipped``, SDRAM reset                   release of a frame the host
+                                                                                        has not received
+``wait_skipped_ring_usb``   cycle    as ``wait_skipped``, 1-cycle bridge reset          frame delivered twice
+==========================  =======  =================================================  ==============================
+
+Report after a bridge reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame whose trailer is on the pins as ``rst_usb`` rises must be reported
+before the reader clears its count of unsent frames, 15 cycles after
+``rst_usb`` falls. Otherwise the count falls below zero. In the RTL it
+wraps, and after the next hold the reader does not settle until another
+bridge reset clears it. The bound
+runs place the report one edge past each limit, and both must report
+``frame reported sent after the reader settled its drop``:
+
+=====================  ===============================  ======================  ===========
+Bridge reset           Latest edge of ``up_sent``       Run one edge later      RTL
+                       that passes
+=====================  ===============================  ======================  ===========
+5 cycles               18                               ``report_late``         7 (at most
+                                                                                9)
+1 cycle                14                               ``report_late_short``   7 (at most
+                                                                                9)
+=====================  ===============================  ======================  ===========
+
+The RTL's up_sent scheme therefore passes with a margin of at least 9
+edges after a reset of the allowed length. The earlier model, with the
+reader of that time and no wait, allowed a report up to edge 7 after a
+one-cycle reset. With the reader of the RTL and no wait, a report at edge 7
+already sends a frame twice (``wait_skipped_ring_usb``).
+
+Cases found and decisions
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The models found these cases, and the design was changed or the rule
 written down for each:
@@ -616,22 +707,26 @@ written down for each:
   flushed under a burst. An abandoned frame now keeps its buffer for three
   cycles.
 * A refresh can wait behind a whole burst, which set the refresh bound.
-
-These cases are still open:
-
-* A frame whose last word enters an empty burst buffer is committed in the
+* A frame whose last word entered an empty burst buffer was committed in the
   next cycle with that word still in the buffer, because ``buffer_empty``
-  still shows the pointers of the previous cycle. The frame's last word then
-  reads back as stale data and the next frame is shifted by one word. It
-  takes a frame of 256 k + 1 words whose last word arrives after the burst
-  of the others has finished and the controller is idle, so the 16,392-word
-  frames of the product cannot meet it, but the ring accepts any length.
-  The run ``write`` fails on it, and the unit test ``cx_commit_after_stall``
-  reproduces it on the RTL. A commit that also waits for a cycle without a
-  push passes both (``commit_fix`` in ``make -C murphi options``).
-* The frame lost at a bridge reset can be the one that reports an SDRAM
-  reset, and the report is then lost with it. ``lost_pending`` and the gap
-  in the pulse index still show the loss.
+  still showed the pointers of the previous cycle. The commit now waits out
+  the cycle after a push (``pushed``). The unit test
+  ``cx_commit_after_stall`` covers it in the RTL.
+* While a slot was released as soon as the bridge took the frame's last
+  word, a bridge reset before the host had that word lost the frame, and
+  with it the report of an SDRAM reset that the frame carried. Slots are
+  now released at ``up_sent``, and a dropped frame is sent again with its
+  header bit.
+* A report for a frame that the host took during a bridge reset, counted
+  after the ring's fresh poll, made the ring send that frame twice. An
+  SDRAM reset while the bridge held an unreported frame let the report
+  raise the count after the ring's fresh baseline, so the ring released a
+  frame it had not sent since the reset. The reader now answers no poll
+  after a hold until every frame the bridge held is sent or dropped. After
+  an SDRAM reset that wait lasts as long as a host stall holds the frame.
+  Without the wait, a bridge reset of 5 cycles with the report at edge 7
+  passed in the cycle model, so the wait is what closes the SDRAM case and
+  the shorter bridge resets.
 
 These decisions were also made along the way: the credit scheme instead of
 a free-slot count (a late copy of a free count can be too high), the poll
@@ -639,48 +734,30 @@ with a held count instead of release pulses (a bridge reset must not lose a
 release, and after an SDRAM reset a stale release must not free a new
 frame), and a fresh poll answer before a restart after any read FIFO hold.
 
-Releasing a slot when the bridge reports the frame sent
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both models have an option (``UP_SENT``) in which the bridge domain counts a
-frame when the bridge reports its last word sent (``up_sent``) instead of
-when the reader hands that word over, so a frame cut by a bridge reset
-before the report is sent again. ``make -C murphi options`` runs it:
-
-* Without SDRAM resets, and with the report of a frame that the host took
-  during a bridge reset counted before any later poll answer, both models
-  pass (``sent_ring``, ``sent_read``). No frame is lost or repeated.
-* The report of a frame that the host took during a bridge reset must reach
-  the count before the ring's fresh poll is answered. In the cycle model,
-  with a bridge reset of one cycle, the report may come up to 7 bridge
-  cycles after the reset; at 8 the frame reaches the host twice
-  (``sent_read_late``). With any lag the message model finds the same
-  (``sent_late_report``).
-* An SDRAM reset while the bridge still holds a frame that it has not
-  reported: the ring takes its fresh count, then the report raises it, and
-  the ring releases a frame that it has not sent since the reset
-  (``sent_sdram_reset``, ``release of a frame not yet sent``). A host stall
-  can hold a frame for 100 ms, so this window is wide. The RTL must keep
-  such a report out of the count that the new ring sees. After every FIFO
-  hold the reader answers no poll until each frame the bridge holds is
-  reported or dropped (`Sent frames`_), which is meant to close this case.
-  The models do not contain that wait, so it has not been model-checked.
-
-The models leave these out: the reader's wait for the bridge after a hold,
-the frame writer's skid buffer, ``frm_ready``
+The models leave out the frame writer's skid buffer, ``frm_ready``
 prediction and room test (the model's writer pushes whenever the write FIFO
-has room), the bridge link's own registers (the bridge takes words at will
-and keeps at most one), the credits and ``ring_free`` in the cycle model,
-header bit 6 there, frames longer than a slot, the read pacing (a read may
-wait any number of cycles), the SDRAM reset and the local reset copies in
-the cycle model, the SDRAM command timing beyond the waits listed above, and
-data values (a word stands for its frame and position). Each cycle-model run
-has at most two frames, one reset of the core or bridge domain, one refresh
-and one burst of the side left out. The message model has at most four
+has room), and the bridge link's own registers: its input buffer, replay
+buffer and word tracking, the three cycles by which its reset trails the
+reader's, and the report of a last word dropped between packets. The link
+is the reduced bridge described above, and its late report is a bound
+rather than a count of cycles. The cycle model also leaves out the credits
+and ``ring_free``, header bit 6, frames longer than a slot, the read pacing
+(a read may wait any number of cycles), an SDRAM reset in a write run, the
+SDRAM command timing beyond the waits listed above, and data values (a word
+stands for its frame and position). It starts with both FIFOs out of their
+power-up hold and the reader settled, so the wait after power-up is not
+checked. Each cycle-model run has at most two frames, one reset of one
+domain, one refresh and one burst of the side left out, so no run has an
+SDRAM reset and a bridge reset together. The message model has at most four
 frames and one reset of each domain, and its three-slot run has no bridge
 reset. With bursts of 2 words a read burst ends before a poll can go round
 when the clocks keep their ratio, so only ``read_free`` can restart the ring
-under a burst in flight, as the RTL's 256-word bursts can.
+under a burst in flight, as the RTL's 256-word bursts can. ``read_free``
+takes frames of 2 words, because with frames of 3 words it did not finish
+in five minutes.
 
 Timing out of context
 ---------------------
