@@ -82,3 +82,51 @@ Two model mistakes were fixed: the restart pointer's sum is garbage in the RTL u
 ## Left out and unchecked
 
 The cycle model has no SDRAM reset, no credits or `ring_free`, no header bit 6, no frames longer than a slot and no read pacing (a read may wait any number of cycles). The frame writer's skid buffer and room prediction and the bridge link's own registers are abstracted. The writer pushes whenever the write FIFO has room, and the bridge takes words at will. Each run has at most two frames, one reset and one refresh. The whole pipeline in one run (31 million states in 300 s, not finished) was not checked. The suggested commit fix was checked only by the model and the new test, not by the other unit tests or the top-level testbench.
+
+# Frame ring models follow the RTL's up_sent release and commit fix
+
+Three changes reached the RTL after the run above: slots released at `up_sent` with the reader's wait after a hold (`bc35a51`), the pipelined write side of the ring manager (`5be83ff`) and the commit that waits out the cycle after a push (`09d7e75`). The models had the first and last only as options and the second not at all. At commit `32b9439` they follow the RTL by default. The cycle model has the write side of `5be83ff` (`stopped`, `hold_local`, the buffer write a cycle after the push, `header_blocked`), `pushed` in the commit, and the reader of `frame_reader.v` register by register: the skid buffer with the abort word loaded a cycle after the hold, `sent_q`, `last_q`, `unsent`, `quiet` and `settled`. Its read runs can reset the SDRAM domain, and a bridge reset lasts at least 5 cycles with the frame on the pins reported up to edge 7 after `rst_usb` rises, the RTL's latest report. The message model counts a frame when the bridge sends it and answers no poll after a hold until every frame the bridge held is sent or dropped. The options list is gone. The old behaviours are planted faults, and two runs sit one edge past the report limits.
+
+`make model` at `32b9439` (Rumur v2025.02.02, `gcc -std=c11 -O2 -mcx16`, three verifier threads, 300 s a run) took 22 min 57 s:
+
+```
+model read_sdram: checking (WRITE_SIDE=0 FRAMES=2 OTHER_BURSTS=0 MIN_LENGTH=3 REFRESHES=0 SDRAM_RESETS=1 USB_RESETS=0)
+	5365091 states, 17651319 rules fired in 58s.
+model read_sdram: passed in 58 s
+...
+model wait_skipped: must report 'release of a frame not yet sent'
+	Assertion failed: ../build/sdram/murphi/wait_skipped.m:292.9-94: release of a frame not yet sent
+model wait_skipped: reported in 2 s
+...
+model report_late: must report 'frame reported sent after the reader settled its drop'
+	Assertion failed: ../build/sdram/murphi/report_late.m:1508.5-79: frame reported sent after the reader settled its drop
+model report_late: reported in 5 s
+...
+models: 29 passed, 0 failed
+```
+
+| Check | Run at `5f4b680` | Run at `32b9439` |
+|---|---|---|
+| `write` (2 frames of 2 or 3 words) | commit before every word was written | no error, 11,048,599 states, 98 s |
+| `ring_g2` (message, one reset of each domain) | no error, slot released at hand-over | no error, released at `up_sent`, 5,956,345 states, 66 s |
+| SDRAM reset while the bridge holds an unreported frame | release of a frame not yet sent (`sent_sdram_reset`, option) | no error in `ring_g2` and in the cycle model (`read_sdram`, 5,365,091 states, 58 s) |
+| Report after a one-cycle bridge reset | limit edge 7 (option, no wait) | limit edge 14 |
+| Report after a 5-cycle bridge reset | not run | limit edge 18, the RTL reports by edge 7 (9 at most) |
+| Known issue `bridge_loss` | found | gone, now the plant `sent_at_handover` |
+| Checks in `make model` | 18 (17 passed), options 6 more | 29, all passed |
+
+The other runs pass as before with these sizes: `ring_g3` 8,072,580 states (96 s), `write_even` 10,535,242 (93 s), `write_free` 653,580 (6 s), `write_live` 736,688 (14 s), `refresh` 44,233 (1 s), `read` 6,970,710 (84 s), `read_short` 2,590,270 (27 s), `read_free` 4,955,579 (63 s), `read_live` 613,406 (103 s). `report_limit` (5-cycle reset, report at edge 18) has 2,978,882 states (30 s) and `report_limit_short` (1-cycle reset, edge 14) 5,915,083 (61 s). The runs one edge later, `report_late` and `report_late_short`, report the frame sent after the reader has cleared its count.
+
+Each planted fault was reported with its message: `commit_unfixed` (commit before every word was written), `sent_at_handover` in the message model (release of a frame not yet sent) and in the cycle model (release of a frame the host has not received), `wait_skipped` after an SDRAM reset (release of a frame not yet sent) and after a bridge reset (frame repeated or out of order), `wait_skipped_ring` (release of a frame the host has not received), `wait_skipped_ring_usb` with a one-cycle reset (frame delivered twice), and the six plants of the earlier runs with their earlier messages.
+
+The RTL passes every run, so there is no new counterexample and no new unit test. `make -C tests/unit/sdram` at `32b9439` (RTL of `09d7e75`) gave 15 passed, 0 failed, including `cx_commit_after_stall` (4 frames delivered) and the `+early_sent` run that must fail.
+
+## What failed on the way
+
+`read_free` with the bridge keeping a word and frames of 3 words reached 21.7 million states in 300 s and failed on the limit. It now takes frames of 2 words (4,955,579 states), and `rewind_in_flight` is still reported in that size (checked outside `make model`). The first release check of the message model let a frame held at the bridge be released, so that `sent_at_handover` would show the loss itself. The stricter check reports it one step earlier, at the release. Without bridge resets the message model's `wait_skipped` first reported the loss invariant, because the released frame had already been read, so the check at the release now compares with the frames delivered to the host. The times of the plants vary with the thread order (`wait_skipped_ring_usb` 8 s and 59 s in two runs).
+
+With the wait removed outside `make model`, a 5-cycle bridge reset and the report at edge 7 passed (3,320,718 states with frames of 2 or 3 words, 8,902,198 with frames of 3 words and a refresh). For bridge resets of the allowed length the wait is therefore a margin, and it is needed after an SDRAM reset and after shorter bridge resets.
+
+## Left out and unchecked
+
+The bridge link is reduced to one held word and a late report with a bound, so its replay buffer, word tracking and the three cycles by which its reset trails the reader's are not in the model. No cycle-model run has an SDRAM reset together with a bridge reset, and none has an SDRAM reset on the write side. The cycle model starts with the reader settled, so the wait after power-up is not checked. The directed unit tests were run as they stand, and the top-level testbench was not run.
