@@ -84,3 +84,45 @@ phase of the stalls against the frame period was run. The wall times were taken 
 15-core machine with other work running, and the three runs took 610 to 753 s. A two-thread build
 ran the short stall case at 170 us a second against 601 single-threaded, so the build uses one
 thread.
+
+## Run after the pacing change
+
+Commit `e7c1c78`, where reads are paced to 464/1024 of the word rate instead of 109/240. Both
+cases ran side by side, `stall_100ms` (85 ms gap) and `stall_100ms_gap88` (88 ms gap), on a
+machine loaded with eight place-and-route runs, so each took about 46 minutes of wall time.
+
+| | 109/240, 85 ms gap | 464/1024, 85 ms gap | 464/1024, 88 ms gap |
+|---|---|---|---|
+| Frames delivered whole and in order | 888 of 888 | 888 of 888 | 895 of 895 |
+| SDRAM load during the first drain | 70.0051% (miss) | 69.9011% | 69.9009% |
+| SDRAM load during the second drain | 69.9556% | 69.7693% | 69.9010% |
+| Slots in use when the second stall starts | 56 | 57 | 52 |
+| Peak slots in the second stall | 255 | 256 | 252 |
+| Drain after the second stall | 149.1 ms | 149.7 ms | 148.6 ms |
+| Pulse slots held off | 2 (miss) | 3 (listed miss) | 0 |
+
+```
+stall_100ms_gap88: 2802.5 s wall time
+  stall1_peak_slots 201
+  stall1_slots_at_next_stall 52
+  stall1_window_ms 87.500
+  stall1_load_percent 69.9009
+  stall2_peak_slots 252
+  stall2_drain_ms 148.571
+  stall2_load_percent 69.9010
+  frames_made 895
+  frames_delivered 895
+  held_off_slots 0
+```
+
+The first drain takes 149 of 201 frames in 87.5 ms, 1.70 frames a millisecond, so 200 frames drain
+in about 118 ms. The load limit now holds. With the second stall 85 ms after the first the
+sequencer still holds off one wavelength group, which stays a listed miss of the plan's 85 ms
+figure; an 88 ms gap holds off nothing. A held-off group loses no frame and shows as a gap in the
+pulse index. The `stall1_load` miss was taken off `tests/framepath/misses.txt`, because the check
+fails a listed miss that passes.
+
+Not run: a gap between 85 and 88 ms, so the shortest gap is known only to lie in that range (about
+87 ms by arithmetic). The later RTL changes of the ring manager (release gate formed a cycle ahead,
+token compare on the upper bits) keep every cycle the same, and were not run through the 100 ms
+cases.
