@@ -92,8 +92,11 @@ top-level scenarios ``smoke``, ``faults`` and ``resets_short`` run in CI; the ot
        through an SDRAM budgeted at 2.99 Gb/s.
      - minor
      - Bridge reads are paced to the SDRAM budget. The drain takes 118 ms.
-     - Open: the ``stall_100ms`` scenario is written but needs about nine
-       hours and has not been run; the 4 ms ``stall`` scenario passes
+     - frame-path ``stall_100ms`` and ``stall_100ms_gap88``
+       (``runs/2026-12-21-stall-100ms.md``): every frame whole and in order,
+       the drain at 69.90% of the bus, 200 frames in about 118 ms; the
+       top-level ``stall_100ms`` needs about nine hours and has not run, the
+       4 ms ``stall`` scenario passes
    * - DR-9
      - A side retraining alone puts the whole front end into test-pattern
        mode, the other side sees parity failures and retrains later, and the
