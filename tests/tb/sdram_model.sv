@@ -93,6 +93,7 @@ module sdram_model (
     bit          full_page = 1'b0;
     int          cas_latency = 3;
     bit          write_single = 1'b0;
+    longint      cycles = 0;
     longint      commands = 0;
     longint      words_written = 0;
     longint      words_read = 0;
@@ -146,6 +147,7 @@ module sdram_model (
         automatic bit terminates;
 
         if (t_start < 0.0) t_start = now;
+        cycles++;
 
         // Move the read pipeline, with the DQM latency of two
         for (int i = 0; i < 7; i++) begin

@@ -116,6 +116,37 @@ module tb_top;
     int fires_seen = 0;
     always @(posedge laser_fire) fires_seen++;
 
+    // Log traffic counts at each fire
+    always @(posedge laser_fire)
+        $fdisplay(events_fd, "N %0d %0d %0d %0d %0d %0d", now_ps(), sdram.cycles, sdram.commands,
+                  sdram.words_written, sdram.words_read, host.up_words);
+
+`ifdef ENGINE_PROBE
+    // Engine output of each frame
+    // The probe reads signals inside the design by name, which the netlist
+    // build does not keep, so only the rate build defines ENGINE_PROBE.
+    longint core_cycle = 0, engine_start = 0, engine_first = 0, engine_last = 0;
+    int     engine_pairs = 0, engine_lines = 0;
+
+    always @(posedge dut.clk_core) begin
+        core_cycle++;
+        if (dut.bf_start) begin
+            engine_start = core_cycle;
+            engine_pairs = 0;
+            engine_lines = 0;
+        end
+        if (dut.px_valid) begin
+            if (engine_pairs == 0) engine_first = core_cycle;
+            engine_last = core_cycle;
+            engine_pairs++;
+            if (dut.px_first) engine_lines++;
+        end
+        if (dut.bf_done)
+            $fdisplay(events_fd, "B %0d %0d %0d %0d %0d %0d %0d", now_ps(), engine_start, engine_first,
+                      engine_last, core_cycle, engine_pairs, engine_lines);
+    end
+`endif
+
     // Sim progress
     longint progress_ps = 100_000_000;
     initial forever begin
@@ -136,6 +167,8 @@ module tb_top;
 
     task automatic finish();
         sdram.report();
+        $fdisplay(events_fd, "T %0d %0d %0d %0d %0d %0d", now_ps(), sdram.cycles, sdram.commands,
+                  sdram.words_written, sdram.words_read, host.up_words);
         $fdisplay(events_fd, "Z %0d", now_ps());
         $fflush(events_fd);
         $fflush(frontend.capture_fd);
