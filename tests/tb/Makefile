@@ -37,7 +37,7 @@ CI_SCENARIOS   := smoke faults resets_short
 LONG_SCENARIOS := resets random_writes replug safety stall bridge_window
 COVERAGE_SCENARIOS ?= $(LONG_SCENARIOS)
 
-.PHONY: ci all run build lint clean coverage
+.PHONY: ci all run build lint clean coverage rates
 
 ci: build
 	$(RUN) --corrupt smoke $(addprefix $(CASES)/,$(addsuffix .scn,$(CI_SCENARIOS)))
@@ -55,6 +55,18 @@ coverage: build
 # One scenario: make run S=resets
 run: build
 	$(RUN) $(CASES)/$(S).scn
+
+# Full-length rate run at the default pulse period (outside CI); it has its
+# own build because the engine probe reads signals inside the design
+RATES_BUILD := $(ROOT)/build/tb_rates
+RATES_CASE  ?= rates
+
+rates:
+	$(MAKE) build BUILD=$(RATES_BUILD) VFLAGS=+define+ENGINE_PROBE
+	python3 $(ROOT)/tests/tb/run.py --binary $(RATES_BUILD)/sim/Vtb_top --build $(RATES_BUILD) \
+	    $(addprefix --set ,$(SET)) $(CASES)/$(RATES_CASE).scn; \
+	runs=$$?; \
+	python3 $(ROOT)/tests/tb/rates.py $(RATES_BUILD)/runs/$(RATES_CASE) && [ $$runs -eq 0 ]
 
 build: $(SIM)
 
