@@ -89,7 +89,7 @@ class Report:
 # Logs
 
 def read_events(path):
-    events = {"F": [], "N": [], "B": [], "C": [], "X": [], "M": [], "T": [], "Z": []}
+    events = {"F": [], "D": [], "N": [], "B": [], "C": [], "X": [], "M": [], "T": [], "Z": []}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             parts = line.split()
@@ -332,10 +332,15 @@ def measure(folder, report):
     stream_rate = payload * BUS_BITS / (closed - opened) * 1e3
     report.rate("pixel stream at the bridge pins", stream_rate, STREAM_RATE / 1e9, "Gb/s",
                 stream_rate >= STREAM_RATE / 1e9 * resolution)
+
+    # Count the downstream words too, because both directions share the bus
+    down = sorted(t for t, _ in events["D"])
     logged = bisect.bisect_left(times, closed) - bisect.bisect_left(times, opened)
-    bridge_rate = logged * BUS_BITS / (closed - opened) * 1e3
-    report.rate("bridge load, every upstream word", bridge_rate, BRIDGE_LIMIT / 1e9, "Gb/s",
+    commands = bisect.bisect_left(down, closed) - bisect.bisect_left(down, opened)
+    bridge_rate = (logged + commands) * BUS_BITS / (closed - opened) * 1e3
+    report.rate("bridge load, every word both ways", bridge_rate, BRIDGE_LIMIT / 1e9, "Gb/s",
                 bridge_rate <= BRIDGE_LIMIT / 1e9, "<=")
+    print("rates: %d upstream and %d downstream words in the bridge window" % (logged, commands), flush=True)
 
     # Report the rate inside a frame packet, which the SDRAM read pacing sets
     burst = [(len(f.packet.words) + 2) * BUS_BITS / (f.packet.end - f.packet.start + 1e12 / USB_HZ) * 1e3
