@@ -1,18 +1,25 @@
 # Rate run at 2 kHz: every stated rate met at the pins over 22 pulse periods
 
-Testbench and report of `04bbb42`, RTL of `26d2c74`, `make -C tests/tb rates JOBS=3`, scenario
-`tests/cases/tb/rates.scn`. The same scenario had run on the RTL of `4ef67af` with the report of
-`747fc35`, and every figure below was the same to the last digit printed, except the bridge load,
-which that report took over upstream words only (1.0499 Gb/s).
+Testbench of `bf64cdd` and report of `0f18b66`, RTL of `27976f1`, `make -C tests/tb rates JOBS=3`,
+scenario `tests/cases/tb/rates.scn`. The same scenario ran on two earlier RTL commits, and every
+rate, count and time in the report came out the same on all three:
+
+| RTL | Simulation | Checker | Report | Logs |
+|---|---|---|---|---|
+| `4ef67af` | 2,642 s | 220 passed, 0 failed | 16 passed, 0 failed | event log identical to `27976f1`, upstream log differs in pixel values only (older envelope rounding) |
+| `26d2c74` | 3,382 s | 220 passed, 0 failed | 16 passed, 0 failed | event and upstream logs identical to `27976f1` |
+| `27976f1` | 3,674 s | 220 passed, 0 failed | 16 passed, 0 failed | |
+
+The run on `4ef67af` used the first form of the report, whose bridge load counted upstream words
+only (1.0499 Gb/s). The other two count both directions (1.0502 Gb/s).
 
 ## Run
 
 The scenario trains both sides, leaves `PULSE_PERIOD` at its reset value of 45,000 core cycles
 and `WAVELENGTHS` at 2, arms, and waits for 24 frames of the `points` phantom. It then disarms
 and waits 1 ms, so the frames still in flight leave and the upstream log ends on a packet
-boundary. There are no host stalls, resets or faults. The simulation covered 13.69 ms in 3,382 s
-(56 min on a shared machine, 2,642 s for the earlier run), and the checker passed all 25 frames
-bit for bit (`220 passed, 0 failed`, 11 s).
+boundary. There are no host stalls, resets or faults. The simulation covers 13.69 ms, which took
+about an hour on a shared machine, and the checker passed all 25 frames bit for bit.
 
 `tests/tb/rates.py` leaves out the first two frames after arming and measures the longest run of
 consecutive whole image frames after them: 23 frames, pulses 2 to 24, 22 pulse periods (11 ms)
@@ -83,7 +90,7 @@ its span, 2 parts in 10^10.
 ## The report on bad inputs
 
 A run at a pulse period 100 cycles longer (`tests/cases/tb/rates_slow.scn`, RTL of `4ef67af`,
-report of `04bbb42`) passes the checker, 220 of 220, because every frame is still bit-exact. The report rejects it:
+report of `0f18b66`) passes the checker, 220 of 220, because every frame is still bit-exact. The report rejects it:
 
 ```
 FAIL default pulse period: header steps [45100] core cycles, 1 writes to PULSE_PERIOD
@@ -94,7 +101,7 @@ FAIL SDRAM written plus read: 2.0935 Gb/s, target >= 2.0972 Gb/s
 9 passed, 7 failed
 ```
 
-Copies of this run's logs, each spoiled in one way, all fail with exit status 1:
+Copies of the logs of the run on `27976f1`, each spoiled in one way, all fail with exit status 1:
 
 | Input | Report |
 |---|---|
