@@ -9,7 +9,7 @@ LPF    := constraints/gmunden.lpf
 RTL    := $(sort $(shell find rtl -name '*.v'))
 STAGE  := python3 flow/stage.py
 
-.PHONY: all test lint synth pack pnr model faults ooc fourstate coverage netlist release results clean
+.PHONY: all test lint synth pack model faults ooc fourstate release results clean
 
 all: test
 
@@ -68,8 +68,28 @@ netlist: build/synth/gmunden.json
 	python3 flow/netlist_cells.py build/netlist/cells.v
 	$(MAKE) -C tests/tb run NETLIST=1 S=smoke
 
-# Release checks on top of CI
-release: pnr coverage netlist
+# Release checks on top of CI, side by side, each in its own build folder;
+# every part runs even when another fails, and the release fails if any did
+RELEASE_PARTS := pnr coverage netlist rates stall fourstate-long
+.PHONY: rates stall fourstate-long $(RELEASE_PARTS)
+
+release: build/synth/gmunden.json
+	$(MAKE) -k -j$(words $(RELEASE_PARTS)) $(RELEASE_PARTS); status=$$?; \
+	first=$$(for s in $(SEEDS); do [ -f build/pnr/grade$(SPEED)/seed$$s/report.json ] && echo $$s && break; done); \
+	if [ -n "$$first" ]; then \
+	    $(MAKE) crossings ROUTED=build/pnr/grade$(SPEED)/seed$$first/report.json || status=1; \
+	else echo "release: no seed routed, no routed crossing bounds"; status=1; fi; \
+	echo "release: exit status $$status"; exit $$status
+
+# Rate run at the default pulse period (outside CI)
+rates:
+	$(MAKE) -C tests/tb rates
+
+# The 100 ms host stalls on the frame path (outside CI)
+stall:
+	$(MAKE) -C tests/framepath stall
+
+fourstate-long:
 	$(MAKE) -C tests/fourstate RUN_US=260
 
 # Model-check the frame ring (outside CI)

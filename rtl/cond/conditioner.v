@@ -363,11 +363,18 @@ module conditioner (
             sat_count <= sat_sum[16] ? 16'hFFFF : sat_sum[15:0];
 
     // Flag a side once its word 511 is written
+    // The trace banks write one cycle after the enables leave here (their
+    // half-row stage), so the flag waits one cycle more.
+    reg [1:0] side_last;
+
     always @(posedge clk)
-        if (rst || capture_start)
+        if (rst || capture_start) begin
+            side_last <= 2'b00;
             side_done <= 2'b00;
-        else if (s3_valid && s3_pad && s3_index == 10'd513 && s3_group[0])
-            side_done[s3_group[1]] <= 1'b1;
+        end else begin
+            side_last <= s3_valid && s3_pad && s3_index == 10'd513 && s3_group[0] ? 2'b01 << s3_group[1] : 2'b00;
+            side_done <= side_done | side_last;
+        end
 endmodule
 
 // Group register of one lane

@@ -10,15 +10,19 @@ module trace_banks (
     input  wire [64*9-1:0]  rd_addr,
     output wire [64*36-1:0] rd_data
 );
-    // Copy the buffer selects once for every EBR row
+    // Copy the write side once for every half of an EBR row
     // Each row of the floorplan (elements 0 to 11, 12 to 37 and 38 to 63)
-    // takes the selects from its own register pair, so no flip-flop drives
-    // address pins on more than one row. The copies follow the ports one
-    // cycle late, which the producers allow for because they change the
-    // selects only between frames.
+    // spans the die, so each half row takes the enables, address and samples
+    // from a register stage of its own, and no flip-flop drives block RAM
+    // pins across more than half the die. The stage delays every write by one
+    // cycle; the write buffer select gets the same stage after its row copy,
+    // so a write still goes to the buffer selected with it. The read select
+    // keeps its single row copy. The producers change the selects only
+    // between frames, and the conditioner reports a side done one cycle after
+    // its last write leaves, so the extra cycle reaches no reader.
     wire [2:0] row_wr_buf, row_rd_buf;
 
-    genvar row;
+    genvar row, part;
     generate
         for (row = 0; row < 3; row = row + 1) begin : select_row
             buffer_selects copy (
@@ -27,22 +31,71 @@ module trace_banks (
         end
     endgenerate
 
+    // Half row of an element, and the lanes that a half row writes
+    function integer element_seg(input integer e);
+        integer e_row, e_part;
+        begin
+            e_row  = e < 12 ? 0 : e < 38 ? 1 : 2;
+            e_part = e_row == 0 ? (e >= 6 ? 1 : 0) : e_row == 1 ? (e < 25 ? 1 : 0) : (e >= 51 ? 1 : 0);
+            element_seg = 2 * e_row + e_part;
+        end
+    endfunction
+
+    function [15:0] seg_lanes(input integer seg);
+        integer e;
+        begin
+            seg_lanes = 16'd0;
+            for (e = 0; e < 64; e = e + 1)
+                if (element_seg(e) == seg) seg_lanes[e % 16] = 1'b1;
+        end
+    endfunction
+
+    wire [5:0]       seg_wr_buf;
+    wire [6*4-1:0]   seg_wr_en, seg_wr_shift;
+    wire [6*9-1:0]   seg_wr_addr;
+    /* verilator lint_off UNUSEDSIGNAL */ // lanes and groups outside a half row
+    wire [6*192-1:0] seg_wr_sample;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    generate
+        for (row = 0; row < 3; row = row + 1) begin : write_row
+            for (part = 0; part < 2; part = part + 1) begin : half
+                write_stage #(.LANES(seg_lanes(2 * row + part))) stage (
+                    .clk(clk), .wr_buf_in(row_wr_buf[row]), .wr_en_in(wr_en), .wr_shift_in(wr_shift),
+                    .wr_addr_in(wr_addr), .wr_sample_in(wr_sample),
+                    .wr_buf(seg_wr_buf[2*row + part]), .wr_en(seg_wr_en[4*(2*row + part) +: 4]),
+                    .wr_shift(seg_wr_shift[4*(2*row + part) +: 4]),
+                    .wr_addr(seg_wr_addr[9*(2*row + part) +: 9]),
+                    .wr_sample(seg_wr_sample[192*(2*row + part) +: 192]));
+            end
+        end
+    endgenerate
+
     genvar e, half;
     generate
         for (e = 0; e < 64; e = e + 1) begin : element
             localparam ROW = e < 12 ? 0 : e < 38 ? 1 : 2;
-            wire [9:0] wr_word = {row_wr_buf[ROW], wr_addr};
-            wire [9:0] rd_word = {row_rd_buf[ROW], rd_addr[9*e +: 9]};
+            // Half rows follow the floorplan's slots: row 0 runs left to
+            // right over elements 0 to 11, row 1 right to left over 12 to 37,
+            // row 2 left to right over 38 to 63
+            localparam SEG = element_seg(e);
+            wire        seg_buf    = seg_wr_buf[SEG];
+            /* verilator lint_off UNUSEDSIGNAL */ // groups outside the element
+            wire [3:0]  seg_en     = seg_wr_en[4*SEG +: 4];
+            wire [3:0]  seg_shift  = seg_wr_shift[4*SEG +: 4];
+            /* verilator lint_on UNUSEDSIGNAL */
+            wire [9:0]  wr_word = {seg_buf, seg_wr_addr[9*SEG +: 9]};
+            wire [9:0]  rd_word = {row_rd_buf[ROW], rd_addr[9*e +: 9]};
 
             // Keep the two previous samples next to the blocks
             // The history sits here rather than in the conditioner, so that only
             // the new 12-bit sample of each lane crosses the die.
-            wire [11:0] sample = wr_sample[12*(e%16) +: 12];
+            wire [11:0] sample = seg_wr_sample[192*SEG + 12*(e%16) +: 12];
             reg  [23:0] history;
             wire [35:0] word = {sample, history};
 
             always @(posedge clk)
-                if (wr_shift[e/16])
+                if (seg_shift[e/16])
                     history <= {sample, history[23:12]};
 
             // Store bits 17:0 and 35:18 of the word in a pair of 1024 x 18 blocks
@@ -63,7 +116,7 @@ module trace_banks (
                     .WRITEMODE_B("NORMAL"),
                     .GSR("DISABLED")
                 ) ram (
-                    .CLKA(clk), .CEA(1'b1), .OCEA(1'b1), .WEA(wr_en[e/16]), .RSTA(1'b0),
+                    .CLKA(clk), .CEA(1'b1), .OCEA(1'b1), .WEA(seg_en[e/16]), .RSTA(1'b0),
                     .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
                     .ADA13(wr_word[9]), .ADA12(wr_word[8]), .ADA11(wr_word[7]), .ADA10(wr_word[6]),
                     .ADA9(wr_word[5]), .ADA8(wr_word[4]), .ADA7(wr_word[3]), .ADA6(wr_word[2]),
@@ -117,4 +170,47 @@ module buffer_selects (
         wr_buf <= wr_buf_in;
         rd_buf <= rd_buf_in;
     end
+endmodule
+
+// Write side of one half EBR row
+// Only the lanes that the half row's elements take are registered; the
+// others read as zero and reach no block.
+(* keep_hierarchy *)
+module write_stage #(
+    parameter [15:0] LANES = 16'hFFFF
+) (
+    input  wire             clk,
+    input  wire             wr_buf_in,
+    input  wire [3:0]       wr_en_in,
+    input  wire [3:0]       wr_shift_in,
+    input  wire [8:0]       wr_addr_in,
+    /* verilator lint_off UNUSEDSIGNAL */ // lanes outside LANES
+    input  wire [16*12-1:0] wr_sample_in,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output reg              wr_buf,
+    output reg  [3:0]       wr_en,
+    output reg  [3:0]       wr_shift,
+    output reg  [8:0]       wr_addr,
+    output wire [16*12-1:0] wr_sample
+);
+    always @(posedge clk) begin
+        wr_buf   <= wr_buf_in;
+        wr_en    <= wr_en_in;
+        wr_shift <= wr_shift_in;
+        wr_addr  <= wr_addr_in;
+    end
+
+    genvar k;
+    generate
+        for (k = 0; k < 16; k = k + 1) begin : lane
+            if (LANES[k]) begin : taken
+                reg [11:0] sample;
+                always @(posedge clk)
+                    sample <= wr_sample_in[12*k +: 12];
+                assign wr_sample[12*k +: 12] = sample;
+            end else begin : unused
+                assign wr_sample[12*k +: 12] = 12'd0;
+            end
+        end
+    endgenerate
 endmodule
