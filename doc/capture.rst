@@ -237,7 +237,16 @@ two-way multiplexer on every element's read data, about 2,300 LUTs for the
 choice, so the pair of 1024 x 18 blocks is used.
 
 All elements share one write address and buffer, and the 16 elements of a
-group share one write enable. The engine reads the other buffer, so the two
+group share one write enable. Each half of an EBR row of the floorplan
+(``banks.write_row[r].half[h].stage``) registers the write enables, shift
+enables, address and the samples of the lanes its elements take, so no
+flip-flop drives block RAM pins across more than half the die. Without the
+stage one seed of the full place and route (run 13, seed 8) failed
+``clk_core`` by 0.04 ns from the conditioner's ``wr_sample`` to element 63,
+10.58 ns of route across the die. The stage delays every write by one cycle:
+the write select takes the same extra register after its row copy, so a
+write still goes to the buffer selected with it, and ``side_done`` rises one
+cycle later than before. The engine reads the other buffer, so the two
 ports never meet on one address. If they did, the model in
 ``sim/ecp5/DP16KD.v`` returns an unknown word, as the primitive's read data
 is undefined in that case.
@@ -398,8 +407,9 @@ Test                         What it checks
                              fail
 ``conditioner_early_word``   a word offered in cycle 5, before the working table is complete,
                              which must fail
-``bank_selects``             Yosys check that every EBR row takes its buffer selects from its
-                             own registered copy
+``bank_selects``             Yosys check that every EBR row takes its read select from its own
+                             registered copy and every half row its write select from its own
+                             write stage
 ``bank_selects_shared``      the same check on a copy whose read select bypasses the row copies,
                              which must fail
 ``frame_ctrl``               27 pulses with behavioural link, conditioner, engine and framer
@@ -413,8 +423,9 @@ Test                         What it checks
 ``frame_ctrl_verilator``     the same run under Verilator
 ===========================  ===================================================================
 
-All twelve tests pass. The conditioner raises ``side_done`` at most 15 cycles
-after the last word of a capture in these runs.
+All twelve tests pass at ``985a2a5``. The conditioner raises ``side_done`` at
+most 17 cycles after the last word of a capture in these runs (15 before the
+half-row write stage).
 
 The DP16KD model is exercised only in the mode the banks use (x18 on both
 ports, output register on port B, normal write mode).

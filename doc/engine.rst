@@ -387,8 +387,9 @@ are next to each other on the die.
 The buffer selects reach the top address bit of every block, so
 ``trace_banks`` registers a copy of ``rd_buf`` and of ``wr_buf`` for each of
 the three EBR rows (``banks.select_row[r].copy``) and drives each row from
-its own copy. The banks therefore use a select one cycle after it appears on
-the port. The engine sets ``rd_buf`` at ``start`` and reads the banks at the
+its own copy; the write select then passes the half row's write stage with
+the rest of the write (:doc:`capture`). The banks therefore use a read select
+one cycle after it appears on the port. The engine sets ``rd_buf`` at ``start`` and reads the banks at the
 earliest three cycles later (raw read-out), and the conditioner sets
 ``wr_buf`` at ``capture_start`` and writes at the earliest five cycles later,
 so neither sees the extra cycle. Without the copies one flip-flop drove
