@@ -6,17 +6,20 @@ shift
 seeds=("$@")
 json=build/synth/gmunden.json
 lpf=constraints/gmunden.lpf
+# PNR_PLACER picks the placer and its options, PNR_DIR the results folder
+placer=${PNR_PLACER:---placer static}
+out=${PNR_DIR:-build/pnr/grade$speed}
 [ -f "$json" ] || { echo "pnr: $json missing, run make synth first"; exit 1; }
 
 # Start one run per seed; a router that stops converging is cut at the time limit
 limit=${PNR_TIMEOUT:-5400}
 pids=()
 for seed in "${seeds[@]}"; do
-    dir=build/pnr/grade$speed/seed$seed
+    dir=$out/seed$seed
     mkdir -p "$dir"
     echo "pnr: seed $seed started, log $dir/nextpnr.log"
     timeout "$limit" nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --json "$json" --lpf "$lpf" \
-        --pre-place flow/floorplan.py --placer static --router router2 --seed "$seed" --report "$dir/report.json" --detailed-timing-report --write "$dir/routed.json" \
+        --pre-place flow/floorplan.py $placer --router router2 --seed "$seed" --report "$dir/report.json" --detailed-timing-report --write "$dir/routed.json" \
         --router2-heatmap "$dir/congestion" \
         --textcfg "$dir/gmunden.config" --log "$dir/nextpnr.log" -q &
     pids+=($!)
@@ -27,7 +30,7 @@ status=0
 for i in "${!seeds[@]}"; do
     wait "${pids[$i]}"
     code=$?
-    echo "$code" > "build/pnr/grade$speed/seed${seeds[$i]}/exit_code"
+    echo "$code" > "$out/seed${seeds[$i]}/exit_code"
     if [ "$code" -eq 124 ]; then
         echo "pnr: seed ${seeds[$i]} cut after $limit s"
     else
@@ -37,21 +40,21 @@ for i in "${!seeds[@]}"; do
 done
 
 # Summarize, draw the first seed, pack the bitstreams
-python3 flow/pnr_summary.py "build/pnr/grade$speed" "${seeds[@]}" | tee "build/pnr/grade$speed/summary.txt" || status=1
+python3 flow/pnr_summary.py "$out" "${seeds[@]}" | tee "$out/summary.txt" || status=1
 for seed in "${seeds[@]}"; do
-    report=build/pnr/grade$speed/seed$seed/report.json
-    [ -f "$report" ] && python3 flow/timing_endpoints.py "$report" > "build/pnr/grade$speed/seed$seed/endpoints.txt"
+    report=$out/seed$seed/report.json
+    [ -f "$report" ] && python3 flow/timing_endpoints.py "$report" > "$out/seed$seed/endpoints.txt"
 done
 # Draw the first seed that routed
 for seed in "${seeds[@]}"; do
-    routed=build/pnr/grade$speed/seed$seed/routed.json
+    routed=$out/seed$seed/routed.json
     if [ -f "$routed" ]; then
-        python3 flow/placement_png.py "$routed" "build/pnr/grade$speed/placement.png"
+        python3 flow/placement_png.py "$routed" "$out/placement.png"
         break
     fi
 done
 for seed in "${seeds[@]}"; do
-    dir=build/pnr/grade$speed/seed$seed
+    dir=$out/seed$seed
     if [ -f "$dir/gmunden.config" ]; then
         ecppack --compress "$dir/gmunden.config" "$dir/gmunden.bit" && echo "pnr: seed $seed bitstream packed"
     fi
