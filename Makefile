@@ -56,7 +56,7 @@ fourstate:
 
 # Line coverage of the RTL over every testbench scenario (outside CI)
 coverage:
-	$(MAKE) -C tests/tb coverage COVERAGE=1
+	$(MAKE) -C tests/tb coverage COVERAGE=1 SIM_JOBS=9
 
 # Smoke scenario on the synthesized netlist (outside CI)
 # The bidirectional pads become a plain tristate model, which Verilator takes

@@ -4,6 +4,8 @@ ROOT    := $(abspath ../..)
 CASES   := $(ROOT)/tests/cases/tb
 THREADS ?= 1
 JOBS    ?= 4
+# simulations side by side
+SIM_JOBS ?= 2
 
 # COVERAGE=1 builds a line-coverage testbench, NETLIST=1 one around the
 # synthesized netlist, each in its own folder
@@ -30,7 +32,7 @@ BENCH   := $(addprefix $(ROOT)/tests/tb/,tb_top.sv fe_board.sv usb_host.sv sdram
 # SET overrides scenario settings, for example SET="sdram_tco_ps=5500 sdram_board_ps=800"
 SET     ?=
 SIM     := $(BUILD)/sim/Vtb_top
-RUN     := python3 $(ROOT)/tests/tb/run.py --binary $(SIM) --build $(BUILD) $(addprefix --set ,$(SET)) \
+RUN     := python3 $(ROOT)/tests/tb/run.py --binary $(SIM) --build $(BUILD) --jobs $(SIM_JOBS) $(addprefix --set ,$(SET)) \
            $(if $(filter 1,$(COVERAGE)),--coverage)
 
 CI_SCENARIOS   := smoke faults resets_short
