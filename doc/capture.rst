@@ -442,29 +442,23 @@ unit is below 120 MHz.
 ================  =====  =====  ======  ===  ======  ==========
 Unit              LUT    FF     LUTRAM  EBR  MULT18  Fmax (MHz)
 ================  =====  =====  ======  ===  ======  ==========
-``conditioner``   3,689  2,108  224     1    16      170.9
-``frame_ctrl``    248    1,817  0       0    0       164.3
-``capture_path``  3,684  3,644  224     129  16      165.5
-``trace_banks``   2      1,536  0       128  0       648.1
+``conditioner``   3,258  2,889  224     1    16      175.10
+``frame_ctrl``    247    1,821  0       0    0       173.82
+``capture_path``  3,254  5,307  224     129  16      177.75
+``trace_banks``   2      2,418  0       128  0       276.85
 ================  =====  =====  ======  ===  ======  ==========
 
-LUT is the ``TRELLIS_COMB`` count after packing, which includes the logic
-cells that hold distributed RAM, LUTRAM the ``TRELLIS_RAMW`` count (one per
-16 x 4 RAM), and Fmax the figure after routing, all from nextpnr on speed
-grade 8. The record queue of ``frame_ctrl`` is held in flip-flops
-(four slots of 240 bits) rather than distributed RAM, so no write address
-has to reach 60 RAM cells spread over the die. The conditioner's read-back mirror is mapped by Yosys into one
+The table is the run at ``985a2a5``, with the half-row write stage in the
+banks. LUT is the ``TRELLIS_COMB`` count after packing, which includes the
+logic cells that hold distributed RAM, LUTRAM the ``TRELLIS_RAMW`` count (one
+per 16 x 4 RAM), and Fmax the figure after routing, all from nextpnr on speed
+grade 8. Every unit is more than a third above its 120 MHz target. The record
+queue of ``frame_ctrl`` is held in flip-flops (four slots of 240 bits) rather
+than distributed RAM, so no write address has to reach 60 RAM cells spread
+over the die. The conditioner's read-back mirror is mapped by Yosys into one
 block RAM, and its shadow and working tables into 224 ``TRELLIS_DPR16X4``.
-The 1,536 flip-flops of the banks are the history registers. Grade 7 has not
-been run.
-
-The table predates the registered table copy and the per-row bank selects.
-After them, Yosys counts 1,248 LUT4 and 2,649 flip-flops in the conditioner,
-which reached 171.3 and 173.9 MHz out of context on seeds 1 and 2, and the
-banks hold 1,542 flip-flops. The lane registers in front of the subtract
-(channel and group copy) add 238 flip-flops, for 1,247 LUT4 and 2,887
-flip-flops, and the conditioner then reached 175.2 and 174.1 MHz on the same
-seeds. ``capture_path`` was not run again after this change.
+The 2,418 flip-flops of the banks are the 1,536 history registers and the
+half-row write stages. Grade 7 has not been run.
 
 Not covered here: the units against the real link, engine and framer, and
 a netlist simulation.
