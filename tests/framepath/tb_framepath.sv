@@ -585,7 +585,7 @@ module tb_framepath;
     // Load over the whole frame periods inside a window. The token counter
     // may add two bursts (512 words) to the read share over any window.
     localparam real BUDGET = 0.70;
-    localparam real READ_SHARE = 109.0 / 240.0;
+    localparam real READ_SHARE = 464.0 / 1024.0;  // the ring manager's read pacing
 
     task automatic report_load(string name, real from_ns, real to_ns);
         int first = -1, last = -1;
@@ -616,7 +616,7 @@ module tb_framepath;
               $sformatf("%0.4f%% of the bus over %0.3f ms (%0.0f words against 70%%, 512 allowed)",
                         100.0 * load, (snapshots[last].at - snapshots[first].at) / 1.0e6, excess));
         check({name, "_read_pacing"}, read_excess <= 512.0,
-              $sformatf("reads %0.4f%% against 109/240 = %0.4f%% (%0.0f words over, 512 allowed)",
+              $sformatf("reads %0.4f%% against 464/1024 = %0.4f%% (%0.0f words over, 512 allowed)",
                         100.0 * reads, 100.0 * READ_SHARE, read_excess));
     endtask
 

@@ -570,8 +570,8 @@ module tb_frame_buffer;
             measuring = 0;
             $display("test %s: SDRAM data cycles %0d of %0d (%0.1f%%), reads %0.1f%%, while draining", test,
                      beats, sdram_cycles, beats * 100.0 / sdram_cycles, read_beats * 100.0 / sdram_cycles);
-            // the pacing bucket holds two bursts on top of the 109/240 rate
-            if (read_beats * 240.0 > sdram_cycles * 109.0 + 512 * 240.0) fail("reads above their 45.4% share while draining");
+            // the pacing bucket holds two bursts on top of the 464/1024 rate
+            if (read_beats * 1024.0 > sdram_cycles * 464.0 + 512 * 1024.0) fail("reads above their 45.3% share while draining");
             if (beats * 1000 > sdram_cycles * 705) fail("SDRAM load above 70% while draining");
             drain(8.0e9);
         end
