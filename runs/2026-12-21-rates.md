@@ -128,3 +128,28 @@ Copies of the logs of the run on `27976f1`, each spoiled in one way, all fail wi
 - The SDRAM rates count data words only. Activates, precharges and refreshes (521.6 commands a
   period) use bus cycles outside the 70% figure, and the bridge load leaves out bus turnarounds.
 - The run was not repeated on the synthesized netlist, whose names the probe cannot read.
+
+## Run at the release commit
+
+`make release` from a clean checkout of `aa11427` (RTL of `985a2a5`, reads paced to 464/1024 of
+the SDRAM word rate) ran the same scenario and report. The simulation took 4,661 s beside the
+rest of the release, the checker passed 220 of 220 and the report 16 of 16. Every rate, count
+and time in the tables above came out the same, except the two that depend on the read pacing:
+
+| Quantity | RTL `27976f1` (109/240) | RTL `985a2a5` (464/1024) |
+|---|---|---|
+| Inside a frame packet at the bridge pins | 1.9702 to 1.9813 Gb/s | 1.9658 to 1.9768 Gb/s |
+| Fire to the last word of its packet | 684.6 to 686.1 us | 685.2 to 686.7 us |
+
+```
+PASS steady window: 23 consecutive frames, pulses 2 to 24, 22 periods from 1502.123 us
+PASS frame rate at laser_fire: 2000.0000 Hz, target >= 2000.0000 Hz
+PASS pixel rate through the engine: 131.0720 Mpixel/s, target >= 131.0720 Mpixel/s
+PASS pixel stream at the bridge pins: 1.0486 Gb/s, target >= 1.0486 Gb/s
+PASS bridge load, every word both ways: 1.0502 Gb/s, target <= 2.2400 Gb/s
+PASS SDRAM load against 70% of its bus: 2.0982 Gb/s, target <= 2.9867 Gb/s
+16 passed, 0 failed
+```
+
+The note above on the bridge never being offered 2.24 Gb/s stands with the new pacing (464/1024
+of the SDRAM word rate, 1.93 Gb/s).

@@ -126,3 +126,18 @@ Not run: a gap between 85 and 88 ms, so the shortest gap is known only to lie in
 87 ms by arithmetic). The later RTL changes of the ring manager (release gate formed a cycle ahead,
 token compare on the upper bits) keep every cycle the same, and were not run through the 100 ms
 cases.
+
+## Run at the release commit
+
+`make release` from a clean checkout of `aa11427` (RTL of `985a2a5`) ran `make stall` beside the
+rest of the release. Both cases took about 66 minutes (3,934 s and 3,968 s of simulation, 124 us
+a second) and gave the figures of the `e7c1c78` run to the last digit: 888 of 888 and 895 of 895
+frames whole and in order, first-drain load 69.9011% and 69.9009%, second-drain load 69.7693% and
+69.9010%, drains of 149.670 ms and 148.571 ms after the second stall, and 3 pulse slots held off
+with the 85 ms gap (the listed miss) against none with 88 ms. The target ended with
+`framepath: 1 passed, 1 failed`, the failure being the listed miss.
+
+That run still judged the read share against 109/240 (45.4167%); the reads it measured, 45.3124
+to 45.3131%, are also within 512 words of the RTL's 464/1024 (45.3125%) over each window, the
+check the testbench makes since. A copy of the RTL with reads paced at 496/1024 fails that check
+in the CI case `stall_short` (48.42% against 45.31%).
