@@ -366,38 +366,45 @@ below runs the same stall in about 10 minutes.
 Results
 -------
 
-Each row names the commit whose RTL it ran. The release figures are
-regenerated together from one commit.
+Each row names the commit whose RTL it ran. The release rows come from
+``make release`` run from a clean checkout of ``aa11427`` (RTL of
+``985a2a5``), whose coverage build ran the nine scenarios side by side
+(``runs/2026-12-21-release-1.0.md``).
 
 =================================  =========  =============  ============================================
 Run                                Commit     Result         Notes
 =================================  =========  =============  ============================================
-``smoke``                          ce48224    40 passed      both frames bit-exact
-``faults``                         ce48224    44 passed      the slipped capture flagged invalid with the
+``smoke``                          985a2a5    41 passed      both frames bit-exact
+``faults``                         985a2a5    45 passed      the slipped capture flagged invalid with the
                                                              right lane fault, no fire in the held-off
                                                              slot, the next frame bit-exact
-corrupted smoke log                ce48224    rejected       the frame's payload check and the count of
-                                                             checked frames fail
-``resets``                         ce48224    103 passed     every reset answered at once, cut packets
+``resets_short``                   985a2a5    86 passed      each domain reset alone in mid-traffic, a
+                                                             register access in the first cycle after
+                                                             each
+``resets``                         985a2a5    104 passed     every reset answered at once, cut packets
                                                              padded, lost flag after the SDRAM reset, the
                                                              frame whose packet the bridge reset cut is
                                                              sent again in full
-``replug``                         ce48224    77 passed      imaging resumed 495 us and 380 us after the
-                                                             restores
-``safety``                         ce48224    48 passed      no fire from the interlock opening or the
-                                                             watchdog expiry until the next arm
-``random_writes``                  ce48224    130 passed     all 14 frames bit-exact with their own
+``random_writes``                  985a2a5    131 passed     all 14 frames bit-exact with their own
                                                              settings
-``stall``                          ce48224    114 passed     12 frames bit-exact after a 4 ms stall, the
-                                                             SDRAM model without an assertion
+``replug``                         985a2a5    78 passed      imaging resumed after the restores
+``safety``                         985a2a5    49 passed      no fire from the interlock opening or the
+                                                             watchdog expiry until the next arm
+``stall``                          985a2a5    115 passed     frames bit-exact after a 4 ms stall
+``bridge_window``                  985a2a5    60 passed      the frame cut by the bridge reset sent
+                                                             again whole
+coverage over the nine above       985a2a5    98.3%          3,047 of 3,101 procedural lines
+``smoke`` on the netlist           985a2a5    41 passed      every frame bit for bit
+``rates``                          985a2a5    220 passed     rate report 16 passed
+                                                             (``runs/2026-12-21-rates.md``)
+corrupted smoke log                ce48224    rejected       the frame's payload check and the count of
+                                                             checked frames fail
 ``smoke``, SDRAM late corner       64ae5d2    40 passed      clock to pad 5.5 ns, trace 0.8 ns
 ``smoke``, SDRAM early corner      64ae5d2    40 passed      clock to pad 3.5 ns, trace 0.6 ns
 =================================  =========  =============  ============================================
 
-Earlier runs of ``resets`` and ``random_writes`` each had one failure,
-both fixed in ``e5f8ecb``: the checker did not accept a frame sent again
-whole after a bridge reset had cut its packet, and a write to ``COND[c]``
-was answered with the entry's old value.
+The corrupted log is also checked in every CI run of ``make -C tests/tb ci``.
+The two SDRAM corner runs were not repeated for the release.
 
 Frame-path testbench
 --------------------
