@@ -67,10 +67,10 @@ context; those figures are in the unit's chapter of `doc/`.
 | Hold on every reported seed | nextpnr's post-route hold analysis: no violation on any of the four; smallest margin 0.327 ns (`clk_core`, a block RAM read address) | release (`flow/hold_check.py`) |
 | Every reported seed routes, bitstreams pack | four of four route, four bitstreams packed; 63,947 of 83,640 logic cells (76.5%), 58,424 FF, 138 EBR, 139 MULT18X18D | release |
 | Crossings with routed bounds, reset release against the receiving clock | 23 domain pairs, 3,345 routed crossing bounds and 12,281 reset-release paths from 65 synchronizers, no fault; tightest the SDRAM reset release, 7.40 ns against 7.50 | release (`make crossings ROUTED=build/pnr/grade8/seed6/report.json`) |
-| Line coverage over every scenario at 90% or more | 98.3% (3,047 of 3,101 procedural lines) over the nine top-level scenarios, which passed 709 checks, none failed; lowest file `rtl/cond/trace_banks.v` 52.0% | release (`make coverage`) |
+| Line coverage over every scenario at 90% or more | 98.3% (3,047 of 3,101 procedural lines) over the nine top-level scenarios, which passed 709 checks, none failed; lowest file `rtl/cond/trace_banks.v` 52.0%, whose 12 missed lines are constant functions that run only at elaboration | release (`make coverage`) |
 | Smoke scenario on the synthesized netlist | 41 passed, 0 failed, every frame bit for bit | release (`make netlist`) |
 | No unknown control output after reset, 260 us four-state run | 0 unknown control or bus values in 260 us; the planted unknown is caught | release (`make fourstate-long`) |
-| Frame rate, pixel rates and bus loads at 2 kHz with both wavelengths, at the pins | 2,000.0000 Hz; 65,536 pixels a frame and 131.072 Mpixel/s through the engine; 1.0486 Gb/s of pixels at the bridge pins; SDRAM 2.0982 Gb/s against 2.9867 (70% of its bus); bridge 1.0502 Gb/s against 2.24 (70%); over 22 periods, 23 frames bit for bit | release (`make rates`), `runs/2026-12-21-rates.md` |
+| Frame rate, pixel rates and bus loads at 2 kHz with both wavelengths, at the pins | 2,000.0000 Hz; 65,536 pixels a frame and 131.072 Mpixel/s through the engine; 1.0486 Gb/s of pixels at the bridge pins; SDRAM 2.0982 Gb/s against 2.9867 (70% of its bus); bridge 1.0502 Gb/s against 2.24 (70%); over 22 periods of 23 consecutive frames, all 25 frames of the run bit for bit | release (`make rates`), `runs/2026-12-21-rates.md` |
 | No frame dropped or reordered across 100 ms host stalls, drain inside the SDRAM budget | 888 of 888 and 895 of 895 frames whole and in order over two 100 ms stalls; drain load 69.90%; 200 frames drain in about 118 ms | release (`make stall`), `runs/2026-12-21-stall-100ms.md` |
 | Image-quality bars: FWHM within 5%, CR and CNR within 0.3 dB on every phantom, pitches 0.300 and 0.190 mm | 38 of 38 (worst FWHM +2.17%, CR +0.162 dB, CNR -0.082 dB), background mean and deviation reported | `model/report.py` at `52dcc61` (CI check `model-bars`) |
 | DR-1: every delay within 1/16 + 1/256 sample of double-precision geometry | worst 0.0629 sample | model and `tests/unit/delay` (CI) |
@@ -91,8 +91,9 @@ context; those figures are in the unit's chapter of `doc/`.
 | Routability on any seed | run 15 routed 10 of 12 seeds, run 14 2 of 8; seeds 1 and 9 of run 15 did not converge |
 | Grade 7 and the third wavelength | Not started. |
 
-`make release` exits with status 1, because seeds 7 and 2 miss a clock and the 100 ms case with the
-85 ms gap has its listed miss; each part's verdict is in the release record.
+`make release` ends with exit status 2, because its place and route part fails when any reported
+seed misses a clock (seeds 7 and 2); the 100 ms case with the 85 ms gap ends on its listed miss.
+Each part's verdict is in the release record.
 
 ### Known issues
 

@@ -63,7 +63,7 @@ The tightest routed bounds on seed 6 are the SDRAM domain's reset release, 7.40 
 The coverage build ran the nine top-level scenarios side by side: `smoke` 41, `faults` 45,
 `resets_short` 86, `resets` 104, `random_writes` 131, `replug` 78, `safety` 49, `stall` 115 and
 `bridge_window` 60 checks passed, none failed. The lowest files are `rtl/cond/trace_banks.v` at
-52.0% (13 of 25 lines; which of its lines Verilator counts as missed was not looked into) and
+52.0% (13 of 25 lines: the 12 missed lines are the bodies of the two constant functions that pick each element's half row, which run only at elaboration) and
 `rtl/host/reg_file.v` at 92.1%.
 
 ## Not checked
