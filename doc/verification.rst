@@ -327,8 +327,9 @@ and every scenario with ``make -C tests/tb all``. ``make -C tests/tb run
 S=resets`` runs one. ``SET="name=value"`` overrides a scenario setting, for
 example ``SET="sdram_tco_ps=5500 sdram_board_ps=800"`` for the late corner
 of the SDRAM read window. ``EXCLUDE`` and ``EXTRA`` replace RTL
-files, for example with a synthesized netlist. Two simulations run side by
-side, each on one core, and the checks follow in order. After the CI
+files, for example with a synthesized netlist. Three simulations run side by
+side (``SIM_JOBS``, nine for ``make coverage``), each on one core, and the
+checks follow in order. After the CI
 scenarios the smoke log is copied with bit 0 of payload word 1000 flipped,
 and the checker must reject the copy. Build products and logs go to
 ``build/tb``.

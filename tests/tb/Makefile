@@ -5,7 +5,7 @@ CASES   := $(ROOT)/tests/cases/tb
 THREADS ?= 1
 JOBS    ?= 4
 # simulations side by side
-SIM_JOBS ?= 2
+SIM_JOBS ?= 3
 
 # COVERAGE=1 builds a line-coverage testbench, NETLIST=1 one around the
 # synthesized netlist, each in its own folder
