@@ -77,7 +77,7 @@ context; those figures are in the unit's chapter of `doc/`.
 | DR-7: synthesis under 75% of the LUTs | 53,633 LUT (64.1%), 58,536 FF, 138 EBR, 139 MULT18 | release (`make synth`) |
 | Interface budgets with setup and hold | bridge read hold met with 120 delay taps on the bridge inputs (read setup 0.67 ns, hold 0.64 ns, slow corner); SDRAM PLL reference on its dedicated input (read setup 0.13 ns, hold 0.27 ns with the jitter allowance); link skew budget per side, 380 ps left | `doc/host.rst`, `doc/frame_buffer.rst`, `doc/link.rst` (hand budgets on assumed data-sheet figures) |
 | Frame-ring protocol model-checked up to the RTL | 29 passed, 0 failed; its counterexample is the unit test `cx_commit_after_stall` | `make model` at `32b9439`, `runs/2026-12-21-frame-ring-model.md` |
-| Every unit bit-exact against goldens written from the specification; CI testbench with short frames, stalls, errors, resets | `make test` from a clean clone with an empty HOME and CI=true: 594 passed, 0 failed | `bash .ci/run` at `e8b3247` (RTL of the release) |
+| Every unit bit-exact against goldens written from the specification; CI testbench with short frames, stalls, errors, resets | `make test` from a clean clone with an empty HOME and CI=true: 594 passed, 0 failed in 24 min 50 s | `bash .ci/run` at `d5cbdf9` (RTL of the release) |
 | Pin plan checked against the package data | 185 of 205 I/O, every pin and bank | `flow/check_pins.py`, `flow/pin_plan.py`, `doc/pins.rst` |
 | Planted faults caught | every counted row of `faults/table.csv` | `make faults` (CI) |
 | Review findings DR-1 to DR-17 with their covering tests | | `doc/design_review.rst` |
