@@ -585,7 +585,9 @@ module tb_framepath;
     // Load over the whole frame periods inside a window. The token counter
     // may add two bursts (512 words) to the read share over any window.
     localparam real BUDGET = 0.70;
-    localparam real READ_SHARE = 464.0 / 1024.0;  // the ring manager's read pacing
+    // The ring manager's read pacing, tokens a cycle against the cost of a word
+    localparam int  READ_TOKENS = 464, READ_SCALE = 1024;
+    localparam real READ_SHARE = real'(READ_TOKENS) / real'(READ_SCALE);
 
     task automatic report_load(string name, real from_ns, real to_ns);
         int first = -1, last = -1;
@@ -616,8 +618,8 @@ module tb_framepath;
               $sformatf("%0.4f%% of the bus over %0.3f ms (%0.0f words against 70%%, 512 allowed)",
                         100.0 * load, (snapshots[last].at - snapshots[first].at) / 1.0e6, excess));
         check({name, "_read_pacing"}, read_excess <= 512.0,
-              $sformatf("reads %0.4f%% against 464/1024 = %0.4f%% (%0.0f words over, 512 allowed)",
-                        100.0 * reads, 100.0 * READ_SHARE, read_excess));
+              $sformatf("reads %0.4f%% against %0d/%0d = %0.4f%% (%0.0f words over, 512 allowed)",
+                        100.0 * reads, READ_TOKENS, READ_SCALE, 100.0 * READ_SHARE, read_excess));
     endtask
 
     // ------------------------------------------------------------------

@@ -76,6 +76,8 @@ context; those figures are in the unit's chapter of `doc/`.
 | DR-1: every delay within 1/16 + 1/256 sample of double-precision geometry | worst 0.0629 sample | model and `tests/unit/delay` (CI) |
 | DR-7: synthesis under 75% of the LUTs | 53,633 LUT (64.1%), 58,536 FF, 138 EBR, 139 MULT18 | release (`make synth`) |
 | Interface budgets with setup and hold | bridge read hold met with 120 delay taps on the bridge inputs (read setup 0.67 ns, hold 0.64 ns, slow corner); SDRAM PLL reference on its dedicated input (read setup 0.13 ns, hold 0.27 ns with the jitter allowance); link skew budget per side, 380 ps left | `doc/host.rst`, `doc/frame_buffer.rst`, `doc/link.rst` (hand budgets on assumed data-sheet figures) |
+| Full-size RTL of every unit of the imaging path: 64 channels, 128 delay generators, two pixel lanes, 128 x 512 frames | lint clean | `rtl/`, `make lint` (CI) |
+| Hold analysis established from the tool's own output and checked | `flow/hold_check.py` reads nextpnr's post-route hold analysis and each clock's earliest arrivals, and fails on its planted cases (`tests/cases/hold`) | CI check `hold`, `doc/clocks.rst` |
 | Frame-ring protocol model-checked up to the RTL | 29 passed, 0 failed; its counterexample is the unit test `cx_commit_after_stall` | `make model` at `32b9439`, `runs/2026-12-21-frame-ring-model.md` |
 | Every unit bit-exact against goldens written from the specification; CI testbench with short frames, stalls, errors, resets | `make test` from a clean clone with an empty HOME and CI=true: 594 passed, 0 failed in 24 min 50 s | `bash .ci/run` at `d5cbdf9` (RTL of the release) |
 | Pin plan checked against the package data | 185 of 205 I/O, every pin and bank | `flow/check_pins.py`, `flow/pin_plan.py`, `doc/pins.rst` |
