@@ -155,8 +155,8 @@ Envelope
 
 The envelope follows depth within one line, again with zeros outside depth
 0..511. The quadrature signal comes from a 15-tap Hilbert FIR whose odd taps
-are the ideal ``2/(pi k)`` under a Hamming window, in Q16. The magnitude is
-rounded to nearest::
+are the ideal ``2/(pi k)`` under a 17-point Hamming window,
+``0.54 + 0.46 cos(pi k / 8)``, in Q16. The magnitude is rounded to nearest::
 
     H = {1: 40261, 3: 9958, 5: 3037, 7: 686}
     q(z)  = sum over k in (1, 3, 5, 7) of H[k] * (y(z - k) - y(z + k))

@@ -49,12 +49,8 @@ of one RTL block can call it alone: ``condition``, ``banked_samples``,
 2**33). The S, Q and N sums read the 36-bit bank words at the clamped address
 as the engine does, rather than indexing the samples directly.
 
-Two points of the model go beyond the text of :doc:`datapath`:
-
-* The saturation count in header word 6 counts the clipped samples of all 64
-  channels, masked ones included, because the mask acts after conditioning.
-* A raw-trace payload is read from the banks, so a masked element reads as
-  zero there too.
+One point of the model goes beyond the text of :doc:`datapath`. A raw-trace
+payload is read from the banks, so a masked element reads as zero there too.
 
 Reference
 ---------
