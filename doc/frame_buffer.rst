@@ -392,7 +392,7 @@ Both kinds release on the same edge. In the cycle before the manager's copy
 rises, both FIFOs already hold, so the ring can neither take nor push a word.
 Both FIFOs are still reset on both sides together through their handshake.
 
-``lost_pending`` is set at every SDRAM reset after the first initialization
+``lost_pending`` is set at every SDRAM reset after the ring was first ready
 and cleared by ``lost_taken``. It is a status for the core (the ``FAULTS``
 register). The header bit is set by the ring itself, because only the ring
 knows which frame is the first one stored after the loss.

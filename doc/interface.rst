@@ -49,7 +49,10 @@ Port                     Dir   Width   Standard  Function
 ``laser_fire``           out   1       LVCMOS33  laser trigger, active high
 ``laser_lambda``         out   2       LVCMOS33  wavelength select
 ``interlock_n``          in    1       LVCMOS33  laser interlock, low when closed
-``status_led``           out   2       LVCMOS33  armed, fault
+``status_led``           out   2       LVCMOS33  bit 0 armed (``CONTROL`` bit 0), bit 1
+                                                   armed while firing is not permitted
+                                                   (``STATUS`` bit 0 and not bit 8), not
+                                                   sticky
 =======================  ===== ======  ========  ==========================================
 
 The design uses 185 of the package's 205 user I/O. The pin and bank plan is
@@ -113,10 +116,13 @@ Address    Name                    Type  Reset         Function
                                                        bit 2 clear sticky faults (self-clearing)
 0x000C     ``WATCHDOG_KICK``       W     -             any write restarts the watchdog
 0x0010     ``RESET_REQUEST``       W     -             self-clearing domain resets: bit 0 left side,
-                                                       bit 1 right side, bit 2 SDRAM, bit 3 bridge, bit 4 core
+                                                       bit 1 right side, bit 2 SDRAM, bit 3 bridge, bit 4 core.
+                                                       A write that sets bit 3 or 4 may go unanswered,
+                                                       because the reset flushes the bridge's FIFOs.
 0x0100     ``PITCH``               RW F  255335        element pitch in samples, UQ3.16, bits 18:0
 0x0104     ``DELAY_OFFSET``        RW F  -32           frame offset in eighths, signed, bits 11:0
-0x0108     ``WINDOW``              RW F  7             coherence window length, bits 3:0, forced odd (W | 1)
+0x0108     ``WINDOW``              RW F  7             coherence window length, bits 3:0, stored and read back
+                                                       as W | 1
 0x010C     ``OUT_SHIFT``           RW F  0             output shift, bits 3:0
 0x0110     ``MASK_LO``             RW F  0             dead elements 0 to 31, 1 = masked
 0x0114     ``MASK_HI``             RW F  0             dead elements 32 to 63
@@ -183,9 +189,13 @@ calibration.
 
 ``FAULTS`` bits (sticky, cleared by ``CONTROL`` bit 2): 0 watchdog expired,
 1 interlock opened, 2 left clock lost, 3 right clock lost, 4 left lane fault,
-5 right lane fault, 6 capture deadline missed, 7 bank overrun, 8 frame lost
-to an SDRAM reset, 9 core clock stopped (from the oscillator monitor), 10 frame-ring
-protocol error (a state the ring manager does not expect).
+5 right lane fault, 6 capture deadline missed, 7 bank overrun, 8 frames lost
+to an SDRAM reset after the ring was first ready, 9 core clock stopped (from
+the oscillator monitor), 10 frame-ring protocol error (a state the ring
+manager does not expect). A core reset clears every bit, so bit 9 is not
+seen after a stop that also loses the core PLL's lock. Bit 8 is set by the
+first such SDRAM reset since power-up or since the last write that set
+``CONTROL`` bit 2, so after a core reset it stays clear until such a write.
 
 A watchdog expiry or an interlock opening also clears ``CONTROL`` bit 0, so
 the host must arm again. A lane or clock fault clears itself after the side
@@ -205,7 +215,8 @@ Word  Bits      Content
 0     7:0       header length in words, 8
 1     31:0      pulse index
 2     1:0       wavelength index
-2     3:2       frame type: 0 image, 1 raw trace
+2     3:2       frame type: 0 image, 1 raw trace, the type requested at the fire,
+                also for an invalid or overrun frame
 2     4         invalid (capture incomplete, clock or lane fault)
 2     5         overrun (bank refused, payload is zero)
 2     6         frames were lost to an SDRAM reset before this one
