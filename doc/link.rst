@@ -254,9 +254,10 @@ SPI frames are 16 bits, ``{R/W, address[6:0], data[7:0]}``, MSB first, in
 mode 0 with ``fe_spi_sclk`` at one sixteenth of the core clock. The design
 assumes ``R/W`` = 0 for a write *(assumed)*, so the pattern is turned on
 with ``16'h0101`` and off with ``16'h0100``. A host write to ``FE_SPI``
-is taken only outside training and while no frame is being sent,
-otherwise it is refused and ``FE_SPI`` bit 31 reads busy. The last byte
-received is kept for ``FE_SPI`` bits 7:0.
+is taken only outside training and while no SPI frame is being sent or
+waits, otherwise it is refused and ``FE_SPI`` bit 31 reads busy. The select
+stays high for 16 core cycles after every frame, and these count as
+sending. The last byte received is kept for ``FE_SPI`` bits 7:0.
 
 ==================  =====  ===============================================
 Port                Dir    Function
