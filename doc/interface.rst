@@ -66,6 +66,8 @@ Each side carries one forwarded clock, one frame lane and 16 data lanes at
 between clock edges at the connector. Lane-to-lane skew within one side is
 less than one bit period. A word is 24 bits, sent MSB first, one word per
 sample period of 50 ns. The front end samples all 64 channels on one clock.
+The two sides send the word of one counter within 2.5 word periods (125 ns)
+of each other *(assumed)*.
 
 Data lane ``k`` of side ``s`` (lane number ``L = 16s + k``) carries channel
 ``32s + 2k`` in bits 23:12 and channel ``32s + 2k + 1`` in bits 11:0, XORed

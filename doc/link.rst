@@ -439,6 +439,44 @@ figures comes from a timing report. The budget holds while the true
 transmitter jitter, the IDDRX2F window and the drift stay within the
 figures above.
 
+Skew between the sides
+~~~~~~~~~~~~~~~~~~~~~~
+
+The right side starts at the ``n_s`` that it receives from the left side, so
+it must not deliver word ``n_s`` before that counter has arrived. A right
+side that lags simply starts later. Its lag is limited only by the capture
+deadline of :doc:`capture`, whose slack of about 390 core cycles it shares
+with the start advance and the crossings. A right side that leads is
+limited by the steps below, counted in ``sclk`` cycles of 8.33 ns, six to a
+word.
+
+=============================================================  ======  =====
+Step                                                           Cycles  ns
+=============================================================  ======  =====
+latching edge to the left strobe of ``n_s``, at least (p = 5)  24      200.0
+latching edge to the toggle of the ``sync_word`` request       1       8.3
+toggle to the ``sclk_r`` edge that takes it, at most           1       8.3
+second synchronizer stage, ``peer_valid``, start register      3       25.0
+right strobe of ``n_s`` ahead of the left one, less than       19      158.3
+difference of the sides' latencies from pad to strobe          2       16.7
+right word ahead of the left one at the connector, less than   17      141.7
+=============================================================  ======  =====
+
+The edge that takes the toggle comes at most one cycle after it, also when
+an earlier edge went metastable and kept the old value. The start register
+loads ``capture_start`` and the counter match from ``peer_count`` on the
+third ``sclk_r`` edge after that one, so the right side still starts at
+``n_s`` when its own strobe of ``n_s`` falls on that same edge.
+
+A side's latency from the pads to its strobe depends on its training. The
+bit offset moves it by up to three bits (6.3 ns), the delay setting by up to
+3.2 ns and the static skew of the side by under 2.8 ns (from the table
+above), so the two sides differ by less than 12.3 ns. Two cycles are
+allowed, which also covers a difference between the sides' ``sclk``
+insertion delays. The interface assumes 2.5 words (15 cycles, 125 ns),
+which keeps two cycles in hand. ``tb_link`` drives both sides in step, so no
+test covers this limit.
+
 Measured figures
 ----------------
 
