@@ -614,7 +614,7 @@ module ring_manager #(
         credit_gray <= credit_count ^ (credit_count >> 1);
     end
 
-    // lost flag: every SDRAM reset after the first initialization
+    // lost flag: every SDRAM reset after the ring was first ready
     reg powered = 1'b0;
     reg reset_last = 1'b0;
     always @(posedge clk) begin
