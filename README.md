@@ -86,7 +86,7 @@ release 1.0 stay the record of that release.
 | Hold analysis established from the tool's own output and checked | `flow/hold_check.py` reads nextpnr's post-route hold analysis and each clock's earliest arrivals, and fails on its planted cases (`tests/cases/hold`) | CI check `hold`, `doc/clocks.rst` |
 | Frame-ring protocol model-checked up to the RTL | 29 passed, 0 failed; its counterexample is the unit test `cx_commit_after_stall` | `make model` at `32b9439`, `runs/2026-12-21-frame-ring-model.md` |
 | Every unit bit-exact against goldens written from the specification; CI testbench with short frames, stalls, errors, resets | `make test` from a clean clone with an empty HOME and CI=true: 596 passed, 0 failed in 27 min 8 s on a loaded machine | `bash .ci/run` at `fb37053` (RTL of the release), `runs/2026-12-21-ci-time.md` |
-| Pin plan checked against the package data | 185 of 205 I/O, every pin and bank | `flow/check_pins.py`, `flow/pin_plan.py`, `doc/pins.rst` |
+| Pin plan checked against the package data | 185 of 205 I/O, every port with its pin and I/O type, one voltage per bank; LVDS in the left and right banks at 2.5 V and the SDRAM in banks 0 and 1 at 3.3 V as required, the bridge not (Open) | `flow/check_pins.py`, `flow/pin_plan.py`, `doc/pins.rst` |
 | Planted faults caught | every counted row of `faults/table.csv` | `make faults` (CI) |
 | Review findings DR-1 to DR-17 with their covering tests | | `doc/design_review.rst` |
 
@@ -118,6 +118,7 @@ release 1.0 stay the record of that release.
 | Delay tracker in a pipelined form | Not met after two forms: the pipelined tracker (about 4,000 flip-flops, grade 8 run 12) and the select-LUT tracker (2,304 LUT4, grade 7 run 2) each made every seed diverge in the router. The one-register tracker stays (`doc/delay.rst`). |
 | Release 1.0 seeds 7 and 2 on grade 8 | seed 7 misses `clk_sdram` (131.91 MHz) and `sclk_r` (116.89), seed 2 misses `clk_core` by 0.06 ns (89.51); reported, not required |
 | Routability on any seed | release 1.0's run 15 routed 10 of 12 seeds; on grade 7 run 1 (release RTL) routed 4 of 4, run 2 none, run 4 one of ten (seed 4) |
+| Bridge on 3.3 V banks on the sides other than the LVDS sides | Not met, and cannot be in CABGA381. Banks 0, 1 and 8 bond 27 + 33 + 13 = 73 pins, while the SDRAM needs 57 and the bridge 44, or 101. The SDRAM takes banks 0 and 1 at 3.3 V, and the 44 bridge pins are placed as `LVCMOS25` in banks 3 and 6, on the left and right side-bank pins that the LVDS pairs leave. The bridge chip must therefore run its I/O at 2.5 V VCCIO (`doc/pins.rst`). |
 | Groups of three wavelengths (third release) | Not started; the 100 ms stalls with groups of three (DR-22) wait for it. |
 
 `make release` at release 1.0 ended with exit status 2, because its place and route part then failed
@@ -144,6 +145,7 @@ meet every clock and hold, four of four route), and `SPEED=7` also routes grade 
 - The frame-ring models carry no data values, at most four frames and one reset of each domain.
 - The default `DELAY_OFFSET` of -32 assumes a front end with no latency of its own; the testbench's front end (100 ns ADC latency, assumed) needs -14, and the board's value must be calibrated.
 - The requirements count 189 I/O; the specified ports come to 185 (arithmetic in `doc/pins.rst`).
+- The bridge does not sit on 3.3 V banks as the requirements fix. The top and bottom banks (0, 1 and 8) bond 73 pins against the 101 that the SDRAM and the bridge need, so the 44 bridge pins run at 2.5 V in side banks 3 and 6, and the bridge chip must work at 2.5 V VCCIO (assumed to be supported by the bridge).
 - The four capture FIFO slices of a link side stay in step by construction (`doc/link.rst`); their behaviour under metastability is not simulated.
 - The four-state run drives a quiet front end and an idle bridge, so it shows the outputs after power-up, reset, SDRAM initialization and refresh, not during imaging.
 - A fire at the earliest moment after a refused record pushes into the frame queue's last slot in the same cycle that slot moves out; legal by analysis, not reached by the frame-control tests.
