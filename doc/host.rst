@@ -99,8 +99,27 @@ The bridge learns that ``usb_txe_n`` was high on that edge only four cycles
 after it launched the word, and by then it has launched three more. Each
 launched word is therefore kept in an 8-entry replay buffer until the flag
 of its edge comes back. An accepted word is retired. A refused word rewinds
-the send pointer to itself, the three words behind it are treated as refused,
-and sending resumes from the refused word once ``usb_txe_n`` is low again.
+the send pointer to itself, and the three words behind it are treated as
+refused.
+
+At full rate the bridge launches a word in every cycle in which it sees
+``usb_txe_n`` low. Such a word reaches the bridge chip four edges after the
+edge whose flag launched it, so it always lands past the end of a low
+stretch of four edges or fewer. After a refusal the bridge therefore probes.
+It offers one word at a time, launched without regard to ``usb_txe_n``, and
+launches nothing else until that word's flag has come back. A probe is
+launched 5 or 6 cycles after the previous launch, the two spacings
+alternating, and the first accepted probe returns the bridge to full rate.
+Because only the probe is in flight, no word is accepted after an earlier
+one was refused.
+
+Probing makes progress on every low stretch of 6 edges or more, and on
+shorter low stretches when they repeat with a period that is not a multiple
+of 11 edges, because the probes then drift through every phase of the
+pattern. No scheme that offers one word at a time can promise more, because
+the edge on which a word lands is chosen four edges before the bridge sees
+any flag of that edge, so a pattern can always be built that puts every
+probe on a high edge.
 
 The framing logic forms at most one word a cycle, and the word is written into
 the replay buffer from registers a cycle later, so the write ports of the
@@ -685,6 +704,13 @@ Run                                        What it checks
                                            more, some commands must wait at the bridge, no
                                            command may be pushed into a full FIFO, and all
                                            14 arrive in order once the core goes on.
+``tb_usb_bridge +case=pattern``            fixed ``usb_txe_n`` patterns, low on k edges and
+                                           high on the next 4 for k = 1 to 5
+                                           (``+txe_low=k``), and random stretches, high for
+                                           4 to 12 edges and low for 1 to 8
+                                           (``+txe_low=-1``). Eight commands must each be
+                                           answered within 1,000 cycles, then one frame
+                                           (two under the random pattern) must arrive whole.
 ``tb_reg_file``                            reset values, decoding and status codes,
                                            read-back, status inputs, control bits, faults,
                                            reset pulses, ``COND`` forwarding in the write

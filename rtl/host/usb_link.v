@@ -196,9 +196,20 @@ module usb_link (
         command_room   <= command_ready && command_fill < (command_pushed ? 5'd9 : 5'd10);
     end
 
+    // Offer one word at a time after a refusal, launched without looking at
+    // usb_txe_n, until a word is accepted. A word launched on a sampled low
+    // flag reaches the pins four edges after that flag, so it misses every
+    // low stretch of four edges or fewer. The probe spacing alternates
+    // between 5 and 6 cycles, so successive probes drift across the phases
+    // of a regular flag pattern. send_low and probe_due are formed a cycle
+    // ahead, to keep the launch decision on registers.
+    reg       probe = 1'b0, probe_due = 1'b0, probe_slow = 1'b0;
+    reg [2:0] probe_wait = 3'd0;
+    reg       send_low = 1'b0;
+
     // Every bus state is cleared a cycle ahead of the link reset, so none
     // needs the reset again at its outputs.
-    wire write_waiting = replay_ready && !txe_q;
+    wire write_waiting = send_low && !txe_q;
     wire leave_write = !rxf_q && command_room && (!write_waiting || dwell_done);
     wire leave_read  = rxf_q || !command_room || (write_waiting && dwell_done);
     wire stay_write  = in_write && !leave_write;
@@ -224,8 +235,8 @@ module usb_link (
             dwell_done <= in_write ? dwell == WRITE_DWELL - 1'b1 : dwell == READ_DWELL - 1'b1;
         end
 
-    // launch one word a cycle while the bridge has room
-    wire launch = stay_write && replay_ready && !txe_q;
+    // launch one word a cycle while the bridge has room, or a due probe
+    wire launch = stay_write && (write_waiting || probe_due);
 
     assign data_out    = replay_data[send_ptr];
     assign wr_n        = !launch;
@@ -520,8 +531,29 @@ module usb_link (
     // and is not yet acknowledged, so after the rewind a word always waits.
     // This needs the word tracking to be empty when a reset ends, which the
     // five-cycle minimum of rst_usb gives.
+    wire replay_ready_next = !reset && (rejected || fill_valid || (replay_ready && !(launch && last_queued)));
+
     always @(posedge clk)
-        replay_ready <= !reset && (rejected || fill_valid || (replay_ready && !(launch && last_queued)));
+        replay_ready <= replay_ready_next;
+
+    // Enter probing on a refusal and leave it when the probe is accepted.
+    // Only the probe is in flight then, so its flag decides.
+    wire probe_next = !reset && (rejected || (probe && !accepted));
+
+    always @(posedge clk) begin
+        probe     <= probe_next;
+        send_low  <= replay_ready_next && !probe_next;
+        probe_due <= probe_next && replay_ready_next && !launch && probe_wait <= 3'd1;
+    end
+
+    // time the next probe from the last launch
+    always @(posedge clk)
+        if (launch) begin
+            probe_wait <= probe_slow ? 3'd5 : 3'd4;
+            probe_slow <= !probe_slow;
+        end else if (probe_wait != 3'd0) begin
+            probe_wait <= probe_wait - 1'b1;
+        end
 
     // ------------------------------------------------------------------
     // Command deframing

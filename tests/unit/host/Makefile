@@ -25,7 +25,11 @@ SRC_tb_reset_ctrl  := $(RESET_SRC)
 # runs: bench:plusargs, and the runs that must fail on a planted bad input
 RUNS := tb_usb_bridge:+case=normal tb_usb_bridge:+case=reset tb_usb_bridge:+case=abort \
         tb_usb_bridge:+case=lengths tb_usb_bridge:+case=sent_reset tb_usb_bridge:+case=command \
-        tb_usb_bridge:+case=flood tb_reg_file: tb_laser_seq: tb_osc_monitor: tb_reset_ctrl:
+        tb_usb_bridge:+case=flood tb_usb_bridge:+case=pattern+txe_low=1+frames=1 \
+        tb_usb_bridge:+case=pattern+txe_low=2+frames=1 tb_usb_bridge:+case=pattern+txe_low=3+frames=1 \
+        tb_usb_bridge:+case=pattern+txe_low=4+frames=1 tb_usb_bridge:+case=pattern+txe_low=5+frames=1 \
+        tb_usb_bridge:+case=pattern+txe_low=-1+frames=2 \
+        tb_reg_file: tb_laser_seq: tb_osc_monitor: tb_reset_ctrl:
 # a run after @ must also report an error naming that signal
 MUST_FAIL := tb_usb_bridge:+case=normal+inject tb_usb_bridge:+case=normal+txe_min=1 tb_reg_file:+inject tb_laser_seq:+inject \
              tb_usb_bridge_flag:+case=normal@replay_ready

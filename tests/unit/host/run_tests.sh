@@ -21,7 +21,7 @@ run() {
 }
 
 for r in $runs; do
-    printf '%-40s' "$r"
+    printf '%-52s' "$r"
     result=$(run "$r")
     if [ "$result" = pass ]; then
         passed=$((passed + 1)); echo "passed"
@@ -35,7 +35,7 @@ for entry in $must_fail; do
     r=${entry%%@*}
     pattern=
     [ "$r" != "$entry" ] && pattern=${entry#*@}
-    printf '%-40s ' "$entry"
+    printf '%-52s ' "$entry"
     result=$(run "$r")
     log="$build/log/$(echo "${r%%:*}$(echo "${r#*:}" | sed 's/+/ +/g')" | tr ' +=' '__-').log"
     if [ "$result" = fail ] && grep "^ERROR" "$log" | grep -q -- "$pattern"; then

@@ -66,6 +66,14 @@ module tb_usb_bridge;
     // ------------------------------------------------------------------
     integer txe_busy = 0, rxf_busy = 0, stall_percent = 5, txe_min = 4;
 
+    // Fixed flag patterns: low on txe_low edges, then high on 4, over and
+    // over (0 keeps the random stalls, -1 draws random stretches with the
+    // high ones at least 4 edges long). rxf_low does the same for
+    // usb_rxf_n while the model holds a word.
+    integer txe_low = 0, rxf_low = 0, txe_phase = 0, rxf_phase = 0;
+    integer txe_left = 0;
+    reg     txe_high = 1'b1;
+
     // queue of downstream words
     reg [31:0] down_words [0:1023];
     integer    down_head = 0, down_tail = 0;
@@ -91,11 +99,23 @@ module tb_usb_bridge;
         chip_word  <= #1 down_words[down_head % 1024];
 
         // usb_txe_n stays high for at least four edges
-        if (txe_busy > 0)
-            txe_busy = txe_busy - 1;
-        else if ($urandom % 100 < stall_percent)
-            txe_busy = txe_min + $urandom % 30;
-        usb_txe_n <= #1 txe_busy > 0;
+        if (txe_low > 0) begin
+            usb_txe_n <= #1 txe_phase >= txe_low;
+            txe_phase = (txe_phase + 1) % (txe_low + 4);
+        end else if (txe_low < 0) begin
+            if (txe_left == 0) begin
+                txe_high = !txe_high;
+                txe_left = txe_high ? 4 + $urandom % 9 : 1 + $urandom % 8;
+            end
+            txe_left = txe_left - 1;
+            usb_txe_n <= #1 txe_high;
+        end else begin
+            if (txe_busy > 0)
+                txe_busy = txe_busy - 1;
+            else if ($urandom % 100 < stall_percent)
+                txe_busy = txe_min + $urandom % 30;
+            usb_txe_n <= #1 txe_busy > 0;
+        end
 
         if (rxf_pause > 0)
             rxf_pause = rxf_pause - 1;
@@ -103,7 +123,12 @@ module tb_usb_bridge;
             rxf_busy = rxf_busy - 1;
         else if ($urandom % 100 < stall_percent)
             rxf_busy = 1 + $urandom % 8;
-        usb_rxf_n <= #1 rxf_busy > 0 || rxf_pause > 0 || down_head == down_tail;
+        if (rxf_low > 0) begin
+            usb_rxf_n <= #1 rxf_phase >= rxf_low || down_head == down_tail;
+            rxf_phase = (rxf_phase + 1) % (rxf_low + 4);
+        end else begin
+            usb_rxf_n <= #1 rxf_busy > 0 || rxf_pause > 0 || down_head == down_tail;
+        end
     end
 
     // the design must never drive against the bridge
@@ -421,18 +446,37 @@ module tb_usb_bridge;
         end
     endtask
 
+    integer done_guard = 400000;
+
     task wait_done(input integer want_frames, input integer want_responses);
         integer guard;
         begin
             guard = 0;
             while ((frames_good + frames_aborted < want_frames || responses < want_responses)
-                   && guard < 400000) begin
+                   && guard < done_guard) begin
                 @(posedge usb_clk);
                 guard = guard + 1;
             end
-            if (guard >= 400000)
+            if (guard >= done_guard)
                 fail("time-out waiting for packets");
             wait_usb(200);
+        end
+    endtask
+
+    // bound the time from a command offered to its response at the host
+    localparam RESPONSE_LIMIT = 1000;
+    integer response_max = 0;
+
+    task response_wait(input integer count);
+        integer start;
+        begin
+            start = usb_cycles;
+            while (responses < count && usb_cycles - start <= RESPONSE_LIMIT)
+                @(posedge usb_clk);
+            if (responses < count)
+                fail("no response within the bound");
+            if (usb_cycles - start > response_max)
+                response_max = usb_cycles - start;
         end
     endtask
 
@@ -535,6 +579,31 @@ module tb_usb_bridge;
             core_stall = 1'b0;
             wait_done(1, 14);
             if (commands_seen != 14 || command_ids[14:1] != 14'h3FFF) fail("a command was lost");
+        end else if (test_case == "pattern") begin
+            // commands under a fixed or random flag pattern, each answered
+            // within the bound, then frames under the same pattern
+            if (!$value$plusargs("txe_low=%d", txe_low)) txe_low = 0;
+            if (!$value$plusargs("rxf_low=%d", rxf_low)) rxf_low = 0;
+            if (!$value$plusargs("frames=%d", want)) want = 0;
+            $display("  usb_txe_n low %0d, usb_rxf_n low %0d (0 random, -1 random stretches)", txe_low, rxf_low);
+            for (i = 0; i < 8; i = i + 1) begin
+                send_command;
+                response_wait(i + 1);
+                wait_usb(100 + $urandom % 300);
+            end
+            $display("  8 responses, the slowest %0d cycles after its command", response_max);
+            // a response waits behind the frame packet, so it has no bound here
+            if (want > 0) begin
+                src_frames = want;
+                seen_good = usb_cycles;
+                wait_usb(5000);
+                send_command;
+                done_guard = 2000000;
+                wait_done(want, 9);
+                $display("  %0d frames and a response in %0d cycles", want, usb_cycles - seen_good - 200);
+                if (frames_good != want || frames_aborted != 0) fail("a frame is missing or aborted");
+            end
+            if (commands_seen != responses) fail("command or response missing");
         end else if (test_case == "command") begin
             // bridge reset between the two words of a command
             src_frames = 1;
