@@ -378,6 +378,13 @@ are valid with ``fire``. ``ring_reserve`` pulses with every fire.
 ``laser_lambda`` changes exactly ``LAMBDA_SETTLE`` cycles before the fire
 pin rises.
 
+A write of ``PULSE_PERIOD``, ``LAMBDA_SETTLE``, ``WAVELENGTHS`` or
+``FIRE_WIDTH`` takes effect from the next slot, so the slot in progress keeps
+the length, settle time, wavelength and fire width it started with. The
+sequencer registers these settings once before it takes them at the start of
+a slot, so a value that arrives in the last cycle of a slot waits one slot
+more.
+
 The decision and the input of the fire pin's register leave flip-flops, so
 neither the far inputs nor the decision logic reach the pin. ``CONTROL`` bit
 0 and ``ring_free`` are registered where they arrive. A slot fires only if
@@ -720,7 +727,12 @@ Run                                        What it checks
 ``tb_laser_seq``                           period, clamping, width, settle time, one to
                                            three wavelengths, ring hold-off and the index
                                            gap, untrained side, clock loss and lane fault
-                                           between slots, interlock, watchdog, raw request
+                                           between slots, interlock, watchdog, settings
+                                           written in mid-slot (settle raised to 34,000
+                                           8,438 cycles after a fire, period lowered from
+                                           40,000 to 36,000 36,500 cycles after one,
+                                           width and wavelength count) and in the 12
+                                           cycles around a slot's end, raw request
 ``tb_osc_monitor``                         no false alarm with the oscillator at 33 and
                                            44.6 MHz, fire pin cleared 3.3 us after the core
                                            clock stops with the pin high, firing resumes

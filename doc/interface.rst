@@ -321,7 +321,9 @@ Laser
 ``laser_fire`` goes high for ``FIRE_WIDTH`` core cycles every
 ``PULSE_PERIOD`` cycles while firing is permitted. ``laser_lambda`` carries
 the wavelength index of the next fire and changes ``LAMBDA_SETTLE`` cycles
-before it. Firing is permitted when the system is armed, the interlock is
+before it. A write of these settings while firing applies from the next
+pulse period, as the sequencer section of :doc:`host` gives to the cycle.
+Firing is permitted when the system is armed, the interlock is
 closed, both sides are trained and their clocks present, the watchdog is
 alive and, at the start of a wavelength group, the ring has room for the
 whole group. The oscillator monitor clears ``laser_fire`` asynchronously if

@@ -65,16 +65,15 @@ module laser_seq #(
 
     // clamp the settings
     reg [15:0] period = PERIOD_MIN;
-    reg [15:0] lambda_point = 16'd0;
+    reg [15:0] settle = 16'd0;
     reg [1:0]  group_size = 2'd2;
     reg [7:0]  width = 8'd9;
 
     always @(posedge clk) begin
-        period       <= pulse_period < PERIOD_MIN ? PERIOD_MIN : pulse_period;
-        lambda_point <= {1'b0, lambda_settle} + 17'd2 > {1'b0, period} ? 16'd0
-                      : period - 16'd2 - lambda_settle;
-        group_size   <= wavelengths == 2'd0 ? 2'd1 : wavelengths;
-        width        <= fire_width == 8'd0 ? 8'd1 : fire_width;
+        period     <= pulse_period < PERIOD_MIN ? PERIOD_MIN : pulse_period;
+        settle     <= lambda_settle;
+        group_size <= wavelengths == 2'd0 ? 2'd1 : wavelengths;
+        width      <= fire_width == 8'd0 ? 8'd1 : fire_width;
     end
 
     // watchdog in microseconds
@@ -145,6 +144,22 @@ module laser_seq #(
     // slot timing
     reg [15:0] count = 16'd0;
     reg        slot = 1'b0;
+
+    // Take the slot's length, wavelength point and fire width as it starts.
+    // A write in mid-slot could otherwise move the wavelength point behind
+    // the count or end the slot at once, and the slot would fire with the
+    // previous wavelength on the pin. The wavelength count needs no copy,
+    // because it only steps the position at the end of the slot.
+    reg [15:0] slot_last = PERIOD_MIN - 16'd1;
+    reg [15:0] lambda_point = 16'd0;
+    reg [7:0]  slot_width = 8'd9;
+
+    always @(posedge clk)
+        if (rst || slot) begin
+            slot_last    <= period - 16'd1;
+            lambda_point <= {1'b0, settle} + 17'd2 > {1'b0, period} ? 16'd0 : period - 16'd2 - settle;
+            slot_width   <= width;
+        end
     reg [1:0]  group_pos = 2'd0;
     reg        suppress = 1'b0;
     reg [1:0]  lambda_next = 2'd0;
@@ -163,10 +178,10 @@ module laser_seq #(
     // the last slot holds off this one even if the side has recovered, and a
     // fault in the last cycle itself holds off the next, so a fire never
     // follows a fault by more than one period.
-    wire slot_ahead = !slot && count_next >= period - 16'd1;
+    wire slot_ahead = !slot && count_next >= slot_last;
     wire fire_now   = slot_ahead && fire_permitted && !suppress && event_now == 6'd0
                       && !core_stopped && (group_pos != 2'd0 || ring_room);
-    wire pin_ahead  = fire_go ? width > 8'd1 : fire_left > 8'd2;
+    wire pin_ahead  = fire_go ? slot_width > 8'd1 : fire_left > 8'd2;
 
     always @(posedge clk)
         if (rst) begin
@@ -212,7 +227,7 @@ module laser_seq #(
         if (rst)
             fire_left <= 8'd0;
         else if (fire_go)
-            fire_left <= width;
+            fire_left <= slot_width;
         else if (fire_left != 8'd0)
             fire_left <= fire_left - 1'b1;
 

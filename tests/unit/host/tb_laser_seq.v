@@ -116,6 +116,15 @@ module tb_laser_seq;
         end
     endtask
 
+    // return in the cycle of the next fire of the given wavelength
+    task wait_fire(input [1:0] lambda);
+        begin
+            @(posedge clk);
+            while (!(fire && fire_lambda == lambda)) @(posedge clk);
+            #1;
+        end
+    endtask
+
     integer first, k, fires_before, index_before, expiry_cycle;
 
     initial begin
@@ -259,6 +268,63 @@ module tb_laser_seq;
         arm = 1'b1;
         wait_slots(3);
         if (fires == fires_before) fail("no fire after kick and re-arm");
+
+        // Settings written in mid-slot take effect from the next slot. The
+        // pin must match the fire's wavelength at every fire (checked above).
+        $display("tb_laser_seq: settle raised in mid-slot");
+        wavelengths = 2'd2;
+        fire_width = 8'd9;
+        pulse_period = 16'd36000;
+        lambda_settle = 16'd900;
+        wait_slots(3);
+        wait_fire(0);
+        repeat (8438) @(posedge clk);
+        lambda_settle = 16'd34000;
+        wait_fire(1);
+        if (period_seen != 36000 || settle_seen != 900) fail("slot in progress lost its period or settle time");
+        wait_fire(0);
+        if (period_seen != 36000 || settle_seen != 34000) fail("new settle time not taken in the next slot");
+
+        $display("tb_laser_seq: period lowered in mid-slot");
+        pulse_period = 16'd40000;
+        lambda_settle = 16'd900;
+        wait_slots(3);
+        wait_fire(0);
+        repeat (36500) @(posedge clk);
+        pulse_period = 16'd36000;
+        wait_fire(1);
+        if (period_seen != 40000 || settle_seen != 900) fail("slot in progress lost its period or settle time");
+        wait_fire(0);
+        if (period_seen != 36000 || settle_seen != 900) fail("new period not taken in the next slot");
+
+        $display("tb_laser_seq: width and wavelengths written in mid-slot");
+        wait_fire(1);
+        repeat (20000) @(posedge clk);
+        fire_width = 8'd30;
+        wavelengths = 2'd3;
+        wait_fire(0);
+        repeat (40) @(posedge clk);
+        if (width_seen != 9) fail("slot in progress lost its fire width");
+        wait_fire(1);
+        repeat (40) @(posedge clk);
+        if (width_seen != 30) fail("new fire width not taken in the next slot");
+        wait_fire(2);
+        fire_width = 8'd9;
+
+        // writes in the cycles around a slot's end, each of which must
+        // give either the old or the new setting, never a mixture
+        $display("tb_laser_seq: writes around the end of a slot");
+        for (k = 0; k < 12; k = k + 1) begin
+            @(posedge clk) while (!fire) @(posedge clk);
+            repeat (pulse_period - 8 + k) @(posedge clk);
+            if (k % 2 == 0) pulse_period = pulse_period == 16'd36000 ? 16'd36400 : 16'd36000;
+            else            lambda_settle = lambda_settle == 16'd900 ? 16'd3000 : 16'd900;
+            wait_slots(2);
+            repeat (20) @(posedge clk);
+            if (period_seen != 36000 && period_seen != 36400) fail("period is neither setting");
+            if (settle_seen != 900 && settle_seen != 3000) fail("settle time is neither setting");
+            if (k % 2 == 0 && settle_seen != lambda_settle) fail("settle time moved with the period");
+        end
 
         // raw request rides on the fire
         $display("tb_laser_seq: raw request");
