@@ -211,8 +211,8 @@ Commands and bus turnaround
 
 The bus is driven by the design unless a read is under way. The design turns
 the bus around to read when ``usb_rxf_n`` is low, the command FIFO holds fewer
-than 10 commands, and either no word waits to be sent, ``usb_txe_n`` is high or
-512 cycles have been spent writing. The pin sequence is:
+than 10 commands, and either no word waits to be sent at full rate, ``usb_txe_n``
+is high or 512 cycles have been spent writing. The pin sequence is:
 
 #. edge 0: the bus is released and ``usb_wr_n`` goes high,
 #. edge 1: ``usb_oe_n`` goes low,
@@ -220,8 +220,15 @@ than 10 commands, and either no word waits to be sent, ``usb_txe_n`` is high or
 #. the read ends with ``usb_oe_n`` and ``usb_rd_n`` high on one edge, and the
    design drives the bus again two edges later.
 
-The read ends when ``usb_rxf_n`` is high, when the command FIFO is too full, or
-after 32 cycles if words wait to be sent. The design never drives the bus
+The read ends when the command FIFO is too full, after 32 cycles if words
+wait to be sent at full rate, or when ``usb_rxf_n`` is high on an edge at which
+``usb_rd_n`` was low at the pins on that edge and on the one before. The read
+strobes reach the pins six edges after the ``usb_rxf_n`` edge that started the
+read, so the last rule keeps ``usb_rd_n`` low for at least five edges in a
+row. Every read therefore takes a word if ``usb_rxf_n``, while the bridge chip
+holds a word, is never high for more than four edges in a row *(assumed)*.
+Ending the read on any high flag would miss every low stretch of six edges or
+fewer. The design never drives the bus
 while ``usb_oe_n`` is low, and the bridge chip, which drives one cycle after
 it samples ``usb_oe_n`` low, has stopped driving a full cycle before the
 design drives again.
@@ -718,6 +725,12 @@ Run                                        What it checks
                                            (``+txe_low=-1``). Eight commands must each be
                                            answered within 1,000 cycles, then one frame
                                            (two under the random pattern) must arrive whole.
+                                           The same for ``usb_rxf_n``, low on k edges and
+                                           high on the next 4 while the model holds a word
+                                           (``+rxf_low=k``, k = 1, 2, 3, 4, 6), random
+                                           stretches with high ones of 1 to 4 edges
+                                           (``+rxf_low=-1``), and both random patterns
+                                           together with two frames.
 ``tb_reg_file``                            reset values, decoding and status codes,
                                            read-back, status inputs, control bits, faults,
                                            reset pulses, ``COND`` forwarding in the write

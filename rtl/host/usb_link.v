@@ -207,11 +207,18 @@ module usb_link (
     reg [2:0] probe_wait = 3'd0;
     reg       send_low = 1'b0;
 
+    // End a read on a high usb_rxf_n only when the read strobes were low at
+    // the pins on that flag's edge and on the edge before (read_live[4]).
+    // The strobes reach the pins six edges after the flag that opened the
+    // read, so ending on any high flag would miss every short low stretch.
+    // This way the strobes stay low for at least five edges in a row.
+    reg [4:0] read_live = 5'd0;
+
     // Every bus state is cleared a cycle ahead of the link reset, so none
     // needs the reset again at its outputs.
     wire write_waiting = send_low && !txe_q;
     wire leave_write = !rxf_q && command_room && (!write_waiting || dwell_done);
-    wire leave_read  = rxf_q || !command_room || (write_waiting && dwell_done);
+    wire leave_read  = (rxf_q && read_live[4]) || !command_room || (write_waiting && dwell_done);
     wire stay_write  = in_write && !leave_write;
     wire stay_read   = in_read && !leave_read;
     wire live        = !reset && !reset_soon;
@@ -558,14 +565,13 @@ module usb_link (
     // ------------------------------------------------------------------
     // Command deframing
     // ------------------------------------------------------------------
-    reg [3:0]  read_live = 4'd0;
     reg        phase = 1'b0, stale = 1'b0;
     reg        first_rw = 1'b0;
     reg [15:0] first_addr = 16'd0;
 
     // line up the read strobe with the sampled data
     always @(posedge clk)
-        read_live <= {read_live[2:0], !rd_n && !oe_n};
+        read_live <= {read_live[3:0], !rd_n && !oe_n};
 
     wire word_in = read_live[3] && !rxf_q;
 

@@ -29,6 +29,10 @@ RUNS := tb_usb_bridge:+case=normal tb_usb_bridge:+case=reset tb_usb_bridge:+case
         tb_usb_bridge:+case=pattern+txe_low=2+frames=1 tb_usb_bridge:+case=pattern+txe_low=3+frames=1 \
         tb_usb_bridge:+case=pattern+txe_low=4+frames=1 tb_usb_bridge:+case=pattern+txe_low=5+frames=1 \
         tb_usb_bridge:+case=pattern+txe_low=-1+frames=2 \
+        tb_usb_bridge:+case=pattern+rxf_low=1 tb_usb_bridge:+case=pattern+rxf_low=2 \
+        tb_usb_bridge:+case=pattern+rxf_low=3 tb_usb_bridge:+case=pattern+rxf_low=4 \
+        tb_usb_bridge:+case=pattern+rxf_low=6 tb_usb_bridge:+case=pattern+rxf_low=-1 \
+        tb_usb_bridge:+case=pattern+txe_low=-1+rxf_low=-1+frames=2 \
         tb_reg_file: tb_laser_seq: tb_osc_monitor: tb_reset_ctrl:
 # a run after @ must also report an error naming that signal
 MUST_FAIL := tb_usb_bridge:+case=normal+inject tb_usb_bridge:+case=normal+txe_min=1 tb_reg_file:+inject tb_laser_seq:+inject \

@@ -69,10 +69,11 @@ module tb_usb_bridge;
     // Fixed flag patterns: low on txe_low edges, then high on 4, over and
     // over (0 keeps the random stalls, -1 draws random stretches with the
     // high ones at least 4 edges long). rxf_low does the same for
-    // usb_rxf_n while the model holds a word.
+    // usb_rxf_n while the model holds a word, with -1 drawing high
+    // stretches of at most 4 edges.
     integer txe_low = 0, rxf_low = 0, txe_phase = 0, rxf_phase = 0;
-    integer txe_left = 0;
-    reg     txe_high = 1'b1;
+    integer txe_left = 0, rxf_left = 0;
+    reg     txe_high = 1'b1, rxf_high = 1'b1;
 
     // queue of downstream words
     reg [31:0] down_words [0:1023];
@@ -126,6 +127,13 @@ module tb_usb_bridge;
         if (rxf_low > 0) begin
             usb_rxf_n <= #1 rxf_phase >= rxf_low || down_head == down_tail;
             rxf_phase = (rxf_phase + 1) % (rxf_low + 4);
+        end else if (rxf_low < 0) begin
+            if (rxf_left == 0) begin
+                rxf_high = !rxf_high;
+                rxf_left = rxf_high ? 1 + $urandom % 4 : 1 + $urandom % 8;
+            end
+            rxf_left = rxf_left - 1;
+            usb_rxf_n <= #1 rxf_high || down_head == down_tail;
         end else begin
             usb_rxf_n <= #1 rxf_busy > 0 || rxf_pause > 0 || down_head == down_tail;
         end
@@ -585,7 +593,7 @@ module tb_usb_bridge;
             if (!$value$plusargs("txe_low=%d", txe_low)) txe_low = 0;
             if (!$value$plusargs("rxf_low=%d", rxf_low)) rxf_low = 0;
             if (!$value$plusargs("frames=%d", want)) want = 0;
-            $display("  usb_txe_n low %0d, usb_rxf_n low %0d (0 random, -1 random stretches)", txe_low, rxf_low);
+            $display("  usb_txe_n low %0d, usb_rxf_n low %0d (0 random stalls, -1 random stretches)", txe_low, rxf_low);
             for (i = 0; i < 8; i = i + 1) begin
                 send_command;
                 response_wait(i + 1);
