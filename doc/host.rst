@@ -121,6 +121,27 @@ the edge on which a word lands is chosen four edges before the bridge sees
 any flag of that edge, so a pattern can always be built that puts every
 probe on a high edge.
 
+Probing changes nothing while ``usb_txe_n`` stays low, and a frame packet
+still takes exactly one cycle a word (the abort case below). After a stall
+the first word lands 0 to 5 edges after ``usb_txe_n`` falls instead of 4, and
+full rate resumes 5 edges after that word. The cost is a few edges a stall.
+The table gives the cycles that ``tb_usb_bridge +case=pattern`` needs for its
+frames and one response, on the link before the probes and on
+``3111203``.
+
+============================================  ============  ============
+``usb_txe_n`` pattern                         Before        After
+============================================  ============  ============
+random stalls of 4 to 33 edges, 5% of edges,  84,817        93,429
+two frames
+random, high 4 to 12, low 1 to 8, one frame   163,314       225,507
+low 5, high 4, one frame                      147,595       147,595
+low 4, high 4, one frame                      never         262,378
+low 3, high 4, one frame                      never         344,377
+low 2, high 4, one frame                      never         885,463
+low 1, high 4, one frame                      never         245,988
+============================================  ============  ============
+
 The framing logic forms at most one word a cycle, and the word is written into
 the replay buffer from registers a cycle later, so the write ports of the
 distributed RAM see no framing logic. A word is formed only if at most 6
@@ -257,9 +278,9 @@ cannot move to an earlier cycle without moving the pins. The link keeps them
 short instead. Every compare that they or the framing logic need is held as a
 flag, set a cycle ahead from the events that change its operands, so a
 register has at most one compare or adder, or a short select, before it. The
-launch decision is then a function of six registers: ``in_write``,
-``replay_ready``, ``command_room``, ``dwell_done`` and the two bridge flags
-from the pin stage.
+launch decision is then a function of seven registers: ``in_write``,
+``send_low``, ``probe_due``, ``command_room``, ``dwell_done`` and the two
+bridge flags from the pin stage. The end of a read adds ``read_live[4]``.
 
 =====================  ==============================================  ================================================
 Register               Holds                                           Next value
@@ -267,6 +288,11 @@ Register               Holds                                           Next valu
 ``replay_ready``       the send pointer differs from ``fill_ptr``      set by a rewind or a fill, cleared by the
                                                                        launch of the last filled word
                                                                        (``send_plus`` equal to ``fill_ptr``)
+``probe``              one word at a time                              set by a refusal, cleared by an acceptance
+``send_low``           a word may launch on a low ``usb_txe_n``        next ``replay_ready`` and not next ``probe``
+``probe_due``          a probe may launch now                          next ``probe`` and ``replay_ready``, no launch,
+                                                                       and ``probe_wait`` at 1 or 0
+``probe_wait``         cycles left until a probe is due                4 or 5 on a launch, alternately, then down to 0
 ``send_plus``          the send pointer plus one, with its wrap bit    ``ack_ptr`` + 1 on a rewind, ``send_plus`` + 1
                                                                        on a launch (``send_ptr`` keeps only the
                                                                        three address bits)
@@ -290,9 +316,10 @@ because the refused word was filled and has not been acknowledged. This holds
 only if no word is in flight when a reset ends, which the 5-cycle minimum of
 ``rst_usb`` gives.
 
-The command room is the only decision whose timing differs from the
-release-1.0 link. A testbench case in which no read waits for room gives the
-same pins in every cycle with both links (Verification below).
+Three decisions differ in timing from the release-1.0 link: the command
+room, the launch after a refused word (probes) and the end of a read. A
+testbench case with no stall on either flag gives the same pins in every cycle
+as the link before the probes (Verification below).
 
 Registers
 ---------
@@ -796,21 +823,27 @@ flood              42,034 and  same up to cycle 3,076. The read turn after the c
 The flood case is the only one in which a read waits for command room, which
 is the change described under link decisions.
 
+Against the link before the probes and the read window (``REF=84fbc9c``, at
+commit ``3111203``), the abort and lengths cases, which have no stalls, give
+the same pins in all 49,456 and 54,049 cycles. The other five cases differ
+from their first refused word or first high ``usb_rxf_n`` under a read (cycle
+86 to 193), as they must, and all of them pass on both links.
+
 The units were placed out of context on LFE5U-85F, CABGA381, speed grade 8
 (``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer
 static``, after ``synth_ecp5 -nowidelut``). ``usb_link`` was placed inside a
 wrapper that stands fabric registers in for the pin stages. EBR and
-multipliers are not used by any host unit. The ``usb_link`` row comes from
-``582e8a3`` (``make -C tests/unit/host timing``, ``--threads 1``), the other
-rows from earlier commits.
+multipliers are not used by any host unit. The ``usb_link`` and
+``laser_seq`` rows come from ``3111203`` (``make -C tests/unit/host timing``,
+``--threads 1``), the other rows from earlier commits.
 
 ==================  =====  =====  ======  =======  ============================
 Unit                LUT4   FF     LUTRAM  Target   Achieved
 ==================  =====  =====  ======  =======  ============================
-``usb_link``        743    618    37      135 MHz  232.5 MHz usb_clk,
-                                                   273.1 MHz clk_core
+``usb_link``        753    626    37      135 MHz  213.1 MHz usb_clk,
+                                                   269.8 MHz clk_core
 ``reg_file``        558    800    0       120 MHz  193.4 MHz
-``laser_seq``       407    212    0       120 MHz  151.0 MHz
+``laser_seq``       406    252    0       120 MHz  161.9 MHz
 ``osc_monitor``     28     19     0       120 MHz  504 MHz clk_core, 344 MHz clk_osc
 ``reset_ctrl``      117    79     0       120 MHz  353 MHz clk_ref
 ==================  =====  =====  ======  =======  ============================
@@ -834,22 +867,22 @@ three at a time, and fails when a seed misses 135 MHz or gives no report
 release-1.0 column comes from the same target with ``LINK`` set to a copy of
 ``rtl/host/usb_link.v`` from ``2269c80``, the others from the commits named.
 
-=============  ================  ======================  ==================
-``usb_clk``    Release 1.0       Replay flags and        Framing step
-(MHz)          (``2269c80``)     command room            (``582e8a3``)
-                                 (``7781789``)
-=============  ================  ======================  ==================
-seed 1         169.58            170.15                  182.55
-seed 2         135.23            185.67                  182.62
-seed 3         157.04            153.33                  164.85
-seed 4         166.53            175.19                  205.55
-seed 5         168.29            173.82                  193.46
-seed 6         167.34            185.12                  191.39
-worst          135.23            153.33                  164.85
-LUT4           743               754                     743
-FF             605               615                     618
-LUTRAM         37                37                      37
-=============  ================  ======================  ==================
+=============  ================  ======================  ==================  ==================
+``usb_clk``    Release 1.0       Replay flags and        Framing step        Probes and read
+(MHz)          (``2269c80``)     command room            (``582e8a3``)       window
+                                 (``7781789``)                               (``3111203``)
+=============  ================  ======================  ==================  ==================
+seed 1         169.58            170.15                  182.55              182.85
+seed 2         135.23            185.67                  182.62              208.90
+seed 3         157.04            153.33                  164.85              186.22
+seed 4         166.53            175.19                  205.55              198.61
+seed 5         168.29            173.82                  193.46              199.64
+seed 6         167.34            185.12                  191.39              191.61
+worst          135.23            153.33                  164.85              182.85
+LUT4           743               754                     743                 753
+FF             605               615                     618                 626
+LUTRAM         37                37                      37                  37
+=============  ================  ======================  ==================  ==================
 
 The counts include the wrapper's 70 stand-in pin registers. On the release
 link the worst path of seeds 2, 4 and 6 runs from ``fill_ptr`` through the
@@ -857,8 +890,10 @@ pointer compare and the launch decision into ``flight`` (7 logic steps). With
 the replay flags the worst paths move into the framing decision
 (``left_three`` and the input buffer's ``out_data`` enable), and with the
 framing step they are 4 or 5 logic steps long, from the step flags into the
-framing registers and from ``flight`` to ``up_sent``. ``clk_core`` reaches
-207.9 MHz or more on every seed.
+framing registers and from ``flight`` to ``up_sent``. The probe registers
+add one path of 5 logic steps (``send_low`` to itself, through the launch
+decision), which is the worst only on seed 2. ``clk_core`` reaches 207.9 MHz
+or more on every seed of the last two columns.
 
 ``make -C tests/unit/host timing`` also checks the synthesized link.
 ``up_ready`` and the response FIFO's read enable must each be driven by a
