@@ -20,8 +20,15 @@
 #   elements 0..11  (LUT squarers)     EBR row Y82, every other slot, left to right
 #   elements 12..37 (DSP squarers)     EBR row Y70 and DSP row Y58, right to left
 #   elements 38..63 (DSP squarers)     EBR row Y46 and DSP row Y34, left to right
-# The other units' blocks and multipliers are left to the placer, which finds
-# DSP row Y10 and EBR row Y22 free for them.
+# The post-processing units take DSP row Y10 and EBR row Y22, in the order
+# of the pixel stream from left to right: conditioner multipliers at X31 to
+# X63, coherence window X69 to X79 with its reciprocal tables below, envelope
+# detector X82 to X106, next to the framer and the frame ring. Left to the
+# placer, the window's reciprocal tables went to free slots of EBR row Y82
+# while its multipliers stayed in row Y10, so every window path crossed the
+# die (grade-7 run 4). The delay unit's and the frame ring's blocks are
+# left to the placer.
+import re
 import sys
 
 GROUPS = [4, 13, 22, 31, 40, 49, 58, 69, 78, 87, 96, 105, 114]
@@ -54,6 +61,26 @@ def plan():
     return sites
 
 
+def dsp_sites(groups, row=10):
+    return [f"X{x + d}/Y{row}/MULT18_{n}" for x in groups for d, n in ((0, 0), (1, 1), (4, 4), (5, 5))]
+
+
+# Unit, cell type and sites, filled in name order
+DSP_Y10 = dsp_sites([31, 40, 49, 58, 69, 78, 87, 96, 105])
+POST = [
+    ("conditioning.lane[", "MULT18X18D", DSP_Y10[0:16]),
+    ("coherence.", "MULT18X18D", DSP_Y10[16:22]),
+    ("coherence.", "DP16KD", ["X69/Y22/EBR0", "X71/Y22/EBR1"]),
+    ("detector.", "MULT18X18D", DSP_Y10[22:34]),
+]
+
+
+def lane_order(name):
+    # Number the conditioner lanes as integers, not as text
+    m = re.match(r"conditioning\.lane\[(\d+)\]", name)
+    return (int(m.group(1)), name) if m else (-1, name)
+
+
 def main():
     # The cell map iterates once, so copy its names in a plain loop
     cells = set()
@@ -70,6 +97,18 @@ def main():
         for name, site in wanted:
             if name not in cells:
                 sys.exit(f"floorplan: cell {name} not in the netlist")
+            if site in used:
+                sys.exit(f"floorplan: site {site} given twice")
+            used.add(site)
+            ctx.cells[name].setAttr("BEL", site)
+            placed += 1
+
+    # Fix the post-processing blocks, every one of a unit or none
+    for prefix, kind, unit_sites in POST:
+        names = sorted((n for n in cells if n.startswith(prefix) and str(ctx.cells[n].type) == kind), key=lane_order)
+        if len(names) != len(unit_sites):
+            sys.exit(f"floorplan: {len(names)} {kind} cells under {prefix}, plan has {len(unit_sites)} sites")
+        for name, site in zip(names, unit_sites):
             if site in used:
                 sys.exit(f"floorplan: site {site} given twice")
             used.add(site)
