@@ -9,6 +9,9 @@ lpf=constraints/gmunden.lpf
 # PNR_PLACER picks the placer and its options, PNR_DIR the results folder
 placer=${PNR_PLACER:---placer static}
 out=${PNR_DIR:-build/pnr/grade$speed}
+# PNR_PULL=1 moves stranded flip-flops before routing (flow/pull_registers.py)
+pull=()
+[ -n "${PNR_PULL:-}" ] && pull=(--pre-route flow/pull_registers.py)
 [ -f "$json" ] || { echo "pnr: $json missing, run make synth first"; exit 1; }
 
 # Start one run per seed; a router that stops converging is cut at the time limit
@@ -21,7 +24,7 @@ for seed in "${seeds[@]}"; do
     rm -f "$dir"/{report.json,routed.json,gmunden.config,gmunden.bit,exit_code,command.txt,nextpnr.log}
     echo "pnr: seed $seed started, log $dir/nextpnr.log"
     command=(nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --json "$json" --lpf "$lpf"
-        --pre-place flow/floorplan.py $placer --router router2 --seed "$seed" --report "$dir/report.json" --detailed-timing-report --write "$dir/routed.json"
+        --pre-place flow/floorplan.py $placer "${pull[@]}" --router router2 --seed "$seed" --report "$dir/report.json" --detailed-timing-report --write "$dir/routed.json"
         --router2-heatmap "$dir/congestion"
         --textcfg "$dir/gmunden.config" --log "$dir/nextpnr.log" -q)
     # Record the options, which the release verdict reads
