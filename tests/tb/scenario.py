@@ -58,7 +58,11 @@ OPS = {
     "wait_fire": 6, "stall": 7, "fe_mode": 8, "fe_slip": 9, "fe_quiet": 10,
     "interlock": 11, "random_stalls": 12, "kick": 13, "wait_sent": 14, "mark": 15,
     "wait_valid": 16, "stall_at_end": 17, "wait_training": 18, "wait_init": 19,
+    "txe_pattern": 20, "wait_answer": 21,
 }
+
+# Shortest high run of usb_txe_n that the bridge chip gives (assumed)
+TXE_HIGH_MIN = 4
 
 # Front-end and run settings with their defaults
 DEFAULTS = {
@@ -205,6 +209,16 @@ class Scenario:
             self._add("stall", parse_time(words[1]))
         elif keyword == "stall_at_end":
             self._add("stall_at_end", parse_int(words[1]), parse_time(words[2]), parse_time(words[3]))
+        elif keyword == "txe_pattern":
+            if words[1] == "off":
+                self._add("txe_pattern", 0, 0)
+            else:
+                low, high = parse_int(words[1]), parse_int(words[2])
+                if low < 1 or high < TXE_HIGH_MIN:
+                    raise ScenarioError("txe_pattern needs at least 1 low edge and %d high edges" % TXE_HIGH_MIN)
+                self._add("txe_pattern", low, high)
+        elif keyword == "wait_answer":
+            self._add("wait_answer", parse_time(words[1]))
         elif keyword == "random_stalls":
             self._add("random_stalls", parse_int(words[1]))
         elif keyword == "kick":

@@ -105,9 +105,21 @@ module tb_top;
     // Commands
     int commands = 0;
 
+    // The scenario's last command, for a wait on its answer
+    logic        last_rw = 1'b0;
+    logic [15:0] last_addr = 16'd0;
+    longint      last_queued_ps = 0;
+    int          last_responses = 0;
+
     task automatic command(logic rw, logic [15:0] addr, logic [31:0] data, int flags);
         $fdisplay(events_fd, "C %0d %0d %0d %0d %0d %0d", now_ps(), commands, rw, addr, data, flags);
         commands++;
+        if ((flags & 4) == 0) begin
+            last_rw = rw;
+            last_addr = addr;
+            last_queued_ps = now_ps();
+            last_responses = host.responses.size();
+        end
         host.send_command(rw, addr, data);
     endtask
 
@@ -211,13 +223,26 @@ module tb_top;
                    OP_WAIT_FRAMES = 5, OP_WAIT_FIRE = 6, OP_STALL = 7, OP_FE_MODE = 8,
                    OP_FE_SLIP = 9, OP_FE_QUIET = 10, OP_INTERLOCK = 11, OP_RANDOM_STALLS = 12,
                    OP_KICK = 13, OP_WAIT_SENT = 14, OP_MARK = 15, OP_WAIT_VALID = 16,
-                   OP_STALL_AT_END = 17, OP_WAIT_TRAINING = 18, OP_WAIT_INIT = 19;
+                   OP_STALL_AT_END = 17, OP_WAIT_TRAINING = 18, OP_WAIT_INIT = 19,
+                   OP_TXE_PATTERN = 20, OP_WAIT_ANSWER = 21;
 
     task automatic fail(string message);
         $fdisplay(events_fd, "X %0d %s", now_ps(), message);
         $display("tb: %0d us: %s", now_ps() / 1_000_000, message);
         $fflush();
     endtask
+
+    function automatic string direction(logic rw);
+        if (rw) return "write";
+        return "read";
+    endfunction
+
+    // Whether a response to the last command has come since a count of responses
+    function automatic bit answered(int from);
+        for (int i = from; i < host.responses.size(); i++)
+            if (host.responses[i].addr == last_addr && host.responses[i].rw == last_rw) return 1'b1;
+        return 1'b0;
+    endfunction
 
     task automatic poll(logic [15:0] addr, logic [31:0] mask, logic [31:0] value, longint timeout_ps);
         longint deadline = now_ps() + timeout_ps;
@@ -334,6 +359,19 @@ module tb_top;
                     while (sdram.inits < target && now_ps() < deadline) #100.0;
                     if (sdram.inits < target) fail("waited for an SDRAM initialization, none came");
                     else $fdisplay(events_fd, "P %0d init ok", now_ps());
+                end
+                OP_TXE_PATTERN: host.set_txe_pattern(int'(a), int'(b));
+                OP_WAIT_ANSWER: begin
+                    deadline = last_queued_ps + a;
+                    while (!answered(last_responses) && now_ps() < deadline) #10.0;
+                    if (answered(last_responses))
+                        $fdisplay(events_fd, "P %0d answer %0d ok", now_ps(), now_ps() - last_queued_ps);
+                    else if (host.txe_low > 0)
+                        fail($sformatf("%s of 0x%04x not answered %0d ns after it was queued, usb_txe_n low %0d edges and high %0d",
+                                       direction(last_rw), last_addr, a / 1000, host.txe_low, host.txe_high));
+                    else
+                        fail($sformatf("%s of 0x%04x not answered %0d ns after it was queued",
+                                       direction(last_rw), last_addr, a / 1000));
                 end
                 default: fail($sformatf("unknown action %0d", op));
             endcase

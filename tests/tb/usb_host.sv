@@ -46,6 +46,12 @@ module usb_host (
     int unsigned random_state = 12345;
     longint up_words = 0;
 
+    // Fixed usb_txe_n pattern, low for txe_low edges then high for txe_high,
+    // off while txe_low is 0
+    int     txe_low = 0;
+    int     txe_high = 0;
+    int     txe_phase = 0;
+
     // Stall armed for a frame packet's last words
     logic   end_stall_armed = 1'b0;
     int     end_stall_words = 0;
@@ -134,8 +140,10 @@ module usb_host (
             chip_word  <= down_queue.size() > 0 ? down_queue[0] : 32'h0;
             usb_rxf_n  <= down_queue.size() == 0;
 
-            // Hold usb_txe_n high for a stall or a random burst
-            if (random_stall_left > 0) begin
+            // Hold usb_txe_n high for a stall, a random burst or the pattern's high edges
+            if (txe_low > 0 && txe_phase >= txe_low) begin
+                usb_txe_n <= 1'b1;
+            end else if (random_stall_left > 0) begin
                 random_stall_left--;
                 usb_txe_n <= 1'b1;
             end else if (now_ps < stall_until) begin
@@ -146,6 +154,9 @@ module usb_host (
             end else begin
                 usb_txe_n <= 1'b0;
             end
+
+            // Step the pattern, which runs on through stalls
+            if (txe_low > 0) txe_phase = txe_phase + 1 == txe_low + txe_high ? 0 : txe_phase + 1;
         end
     end
 
@@ -164,6 +175,14 @@ module usb_host (
         stall_until = longint'($realtime * 1000.0) + duration_ps;
         if (events_fd != 0)
             $fdisplay(events_fd, "E %0d stall %0d", longint'($realtime * 1000.0), duration_ps);
+    endtask
+
+    task automatic set_txe_pattern(int low, int high);
+        txe_low = low;
+        txe_high = high;
+        txe_phase = 0;
+        if (events_fd != 0)
+            $fdisplay(events_fd, "E %0d txe_pattern %0d %0d", longint'($realtime * 1000.0), low, high);
     endtask
 
     task automatic arm_end_stall(int words, longint duration_ps);
