@@ -39,7 +39,8 @@ RING_FREE = 0x0410
 READ_SAMPLE_CYCLES = 8
 
 # Steps whose failures a scenario may declare as its expected failure
-EXPECTED_STEPS = {"frames": {"frames", "fires", "frame contents", "raw requests", "lost flags", "frame counts"}}
+EXPECTED_STEPS = {"frames": {"frames", "fires", "fire wavelengths", "frame contents", "raw requests", "lost flags",
+                              "frame counts"}}
 CAL_EXPECTATIONS = ("calibrated", "calibration_failed", "calibration_count_rises", "first_cycle_access",
                     "window_at_edge", "static_tap_misses")
 
@@ -275,7 +276,7 @@ class Run:
         self.up_times, self.up_words = read_upstream(os.path.join(self.out, "upstream.log"))
         self.capture = read_capture(os.path.join(self.out, "capture.log"))
 
-        self.fires, self.fire_falls, self.lambdas = [], [], []
+        self.fires, self.fire_falls, self.lambdas, self.fire_lambdas = [], [], [], []
         self.commands, self.down = [], []
         self.faults, self.spi, self.errors, self.polls = [], [], [], []
         self.end = None
@@ -292,6 +293,8 @@ class Run:
                 self.fire_falls.append(time)
             elif tag == "L":
                 self.lambdas.append((time, int(parts[2])))
+            elif tag == "V":
+                self.fire_lambdas.append((time, int(parts[2]), int(parts[3])))
             elif tag == "C":
                 self.commands.append(Command(int(parts[2]), time, int(parts[3]), int(parts[4]),
                                              int(parts[5]), int(parts[6])))
@@ -602,54 +605,136 @@ class Run:
                       % (len(missing), len(pending)))
 
     def check_laser_pins(self):
-        """Check the fire width and the wavelength settle time at the pins."""
+        """Check the fire width, the wavelength settle time and the wavelength order at the pins."""
         results = self.results
         width = 9
-        settle = 900
         for command in self.commands:
             if command.rw and command.addr == 0x030C:
                 width = max(1, command.data & 0xFF)
-            if command.rw and command.addr == 0x0308:
-                settle = command.data & 0xFFFF
         widths = [(fall - rise) / CORE_PS for rise, fall in zip(self.fires, self.fire_falls)]
         bad = [w for w in widths if abs(w - width) > 0.5]
         results.check("laser_fire width", not bad and len(self.fire_falls) >= len(self.fires) - 1,
                       "%d pulses, %s cycles, %d cycles set" % (len(widths), sorted({round(w, 1) for w in widths}), width))
-        settles = []
-        for fire in self.fires:
-            change = max((when for when, _ in self.lambdas[1:] if when < fire), default=None)
-            registers = self.registers_at(fire)
-            period = max(36000, registers.values[0x0300]) * CORE_PS
-            if change is not None and fire - change < period:
-                settles.append((fire - change) / CORE_PS)
-        bad = [c for c in settles if abs(c - settle) > 0.5]
-        results.check("laser_lambda settle time", not bad,
-                      "%d changes, %s cycles before the fire, %d set"
-                      % (len(settles), sorted({round(c, 1) for c in settles}), settle))
+
+        # Every fire edge has its wavelength record
+        recorded = [time for time, _, _ in self.fire_lambdas]
+        results.check("laser_lambda recorded at every fire", recorded == self.fires,
+                      "%d fire edges, %d records" % (len(self.fires), len(recorded)))
+
+        # Settle time against the values in force in the fire's slot
+        short = exact = loose = 0
+        for time, level, stable_ps in self.fire_lambdas:
+            stable = stable_ps / CORE_PS
+            slot = self.slot_registers(time)
+            needs = {self.settle_needed(registers, width) for registers in slot}
+            required = min(need for need, _ in needs)
+            period = min(self.slot_period(registers) for registers in slot)
+            written = len({(r.values[0x0300], r.values[0x0304], r.values[0x0308]) for r in slot}) > 1
+            # A change inside a slot with nothing written comes exactly at its settle point
+            to_the_cycle = not written and needs.pop()[1] and stable < period - 2
+            if to_the_cycle:
+                exact += 1
+                wrong = abs(stable - required) > 0.5
+            else:
+                loose += 1
+                wrong = stable < required - 0.5
+            if wrong:
+                short += 1
+                if short <= 5:
+                    results.note("fire at %.3f us: laser_lambda %d shown for %.1f cycles, needs %s%d"
+                                 % (time / 1e6, level, stable, "" if to_the_cycle else "at least ", required))
+        results.check("laser_lambda settle time", short == 0,
+                      "%d fires, %d changed in the slot with one setting in force (exact), %d held or with a "
+                      "setting written in the slot (at least the smaller), %d wrong" % (
+                          len(self.fire_lambdas), exact, loose, short))
 
         # Wavelengths follow the position in the group, a skipped slot restarts it
         wrong = 0
         for previous, fire in zip(self.fires, self.fires[1:]):
-            registers = self.registers_at(fire)
-            period = max(36000, registers.values[0x0300]) * CORE_PS
-            group = registers.values[0x0304] or 1
-            consecutive = abs(fire - previous - period) < 2 * CORE_PS
-            expected = (self.lambda_at(previous) + 1) % group if consecutive else 0
-            if self.lambda_at(fire) != expected:
+            slot = self.slot_registers(fire)
+            consecutive = any(abs(fire - previous - self.slot_period(r) * CORE_PS) < 2 * CORE_PS for r in slot)
+            expected = {(self.lambda_at(previous) + 1) % (r.values[0x0304] or 1) if consecutive else 0
+                        for r in slot}
+            if self.lambda_at(fire) not in expected:
                 wrong += 1
                 if wrong <= 5:
-                    results.note("fire at %.1f us has wavelength %s, expected %d"
-                                 % (fire / 1e6, self.lambda_at(fire), expected))
+                    results.note("fire at %.1f us has wavelength %s, expected %s"
+                                 % (fire / 1e6, self.lambda_at(fire), " or ".join(map(str, sorted(expected)))))
         results.check("wavelength sequence", wrong == 0, "%d fires, %d out of order" % (len(self.fires), wrong))
+
+    def check_fire_wavelengths(self):
+        """Match laser_lambda at each fire with the wavelength in the header of that fire's frame.
+
+        Frames are paired with their fire edges through the header's core
+        cycle counter (match_fires), so a frame that is lost, held back or
+        sent again meets its own fire. A fire whose frame never arrives has
+        only its settle time checked.
+        """
+        results = self.results
+        by_fire = {}
+        for frame in self.frames:
+            if frame.fire is not None:
+                by_fire.setdefault(frame.fire, []).append(frame)
+        compared = wrong = 0
+        for time, level, _ in self.fire_lambdas:
+            frames = by_fire.get(time, [])
+            compared += bool(frames)
+            for frame in frames:
+                if frame.header.wavelength != level:
+                    wrong += 1
+                    if wrong <= 5:
+                        results.note("fire at %.3f us (pulse %d): laser_lambda %d, header wavelength %d"
+                                     % (time / 1e6, frame.header.pulse_index, level, frame.header.wavelength))
+        unpaired = sum(1 for frame in self.frames if frame.fire is None)
+        results.check("laser_lambda against the header at every fire",
+                      wrong == 0 and (compared > 0 or not self.fire_lambdas),
+                      "%d fires, %d with a frame, %d without (settle checked only), %d frames without a fire, "
+                      "%d wrong" % (len(self.fire_lambdas), compared, len(self.fire_lambdas) - compared,
+                                    unpaired, wrong))
+
+    @staticmethod
+    def slot_period(registers):
+        return max(36000, registers.values[0x0300])
+
+    @staticmethod
+    def settle_needed(registers, width):
+        """Return the settle time in cycles that a slot needs, and whether it is exact.
+
+        A settle time past the period changes the wavelength right after the
+        previous fire, which is taken as by the end of its pulse.
+        """
+        period = max(36000, registers.values[0x0300])
+        settle = registers.values[0x0308]
+        if settle + 2 <= period:
+            return settle, True
+        return period - 2 - width, False
+
+    def slot_registers(self, fire):
+        """Return the registers that may be in force in the slot that ends at a fire.
+
+        A setting written before the slot began is in force for the whole
+        slot. A slot during which PULSE_PERIOD, LAMBDA_SETTLE or WAVELENGTHS is
+        written may run on the old value or the new one, so every prefix of
+        the commands from those answered before the slot began to those
+        accepted before the fire is a candidate. The slot is taken to begin
+        one period before the fire, the longest of the candidates.
+        """
+        high = sum(1 for command in self.commands if self.command_window(command)[0] < fire)
+        earliest = self.prefix_answered_before(fire - 65540 * CORE_PS)
+        longest = max(self.slot_period(self.replay(count)) for count in range(earliest, high + 1))
+        low = self.prefix_answered_before(fire - (longest + 4) * CORE_PS)
+        return [self.replay(count) for count in range(low, max(low, high) + 1)]
+
+    def prefix_answered_before(self, time):
+        count = 0
+        for index, command in enumerate(self.commands):
+            if self.command_window(command)[1] < time:
+                count = index + 1
+        return count
 
     def registers_at(self, time):
         """Return the registers after every command answered before a time."""
-        count = 0
-        for index, command in enumerate(self.commands):
-            start, stop = self.command_window(command)
-            if stop < time:
-                count = index + 1
-        return self.replay(count)
+        return self.replay(self.prefix_answered_before(time))
 
     def command_window(self, command):
         start = command.accepted if command.accepted is not None else command.queued
@@ -723,7 +808,6 @@ class Run:
             previous_prefix = consistent[0][0]
             previous_seq = header.settings_seq
             registers = consistent[0][1]
-            period_register = max(36000, registers.values[0x0300])
 
             # Fault overlap with the capture
             overlap = self.faults_in(frame.fire - 1e6, frame.fire + CAPTURE_PS + 2e6)
@@ -755,25 +839,27 @@ class Run:
                              header.left_lane_fault, header.right_lane_fault,
                              ", ".join(overlap) or "none"))
 
-            # Wavelength and slot order
-            lambda_pin = self.lambda_at(frame.fire)
-            results.check(label + " wavelength", lambda_pin == header.wavelength,
-                          "header %d, laser_lambda %s at the fire" % (header.wavelength, lambda_pin))
             # The slot count and the cycle counter restart with the core
             if previous is not None and any(previous.fire < r < frame.fire for r in core_resets):
                 previous = None
             if frame.repeat:
                 previous = None
             if previous is not None and previous.fire is not None:
-                slots = (frame.fire - previous.fire) / (period_register * CORE_PS)
+                # A period written between the fires may hold for any of the slots
+                periods = sorted({self.slot_period(r) for time in (previous.fire, frame.fire)
+                                  for r in self.slot_registers(time)})
                 step = header.pulse_index - previous.header.pulse_index
+                cycles = (frame.fire - previous.fire) / CORE_PS
+                spans = {a * first + (step - a) * second for first in periods for second in periods
+                         for a in range(step + 1)} if step >= 1 else {periods[0]}
+                span = min(spans, key=lambda value: abs(cycles - value))
+                slots = cycles * max(step, 1) / span
                 ok = step >= 1 and abs(slots - step) < 0.01
                 cause = True
                 if ok and step > 1:
                     cause = bool(self.holdoff_causes(previous.fire, frame.fire))
                 results.check(label + " pulse index", ok and cause,
                               "step %d over %.3f slots%s" % (step, slots, "" if cause else ", gap without a cause"))
-                cycles = (frame.fire - previous.fire) / CORE_PS
                 step_cycles = (header.fire_cycle - previous.header.fire_cycle) & 0xFFFFFFFF
                 results.check(label + " core cycle counter", abs(step_cycles - cycles) <= 1.5,
                               "%d cycles in header, %.1f at the pin" % (step_cycles, cycles))
@@ -1270,6 +1356,7 @@ def check_run(scen, out, sim_status=0):
         ("frames", run.collect_frames),
         ("fires", run.match_fires),
         ("laser pins", run.check_laser_pins),
+        ("fire wavelengths", run.check_fire_wavelengths),
         ("frame contents", run.check_frames),
         ("raw requests", run.check_raw_requests),
         ("lost flags", run.check_lost_flags),

@@ -58,8 +58,11 @@ OPS = {
     "wait_fire": 6, "stall": 7, "fe_mode": 8, "fe_slip": 9, "fe_quiet": 10,
     "interlock": 11, "random_stalls": 12, "kick": 13, "wait_sent": 14, "mark": 15,
     "wait_valid": 16, "stall_at_end": 17, "wait_training": 18, "wait_init": 19,
-    "txe_pattern": 20, "wait_answer": 21,
+    "txe_pattern": 20, "wait_answer": 21, "after_fire": 22,
 }
+
+# Core clock period, exactly 90 MHz from the 25 MHz reference
+CORE_CYCLE_PS = 1e12 / 90e6
 
 # Shortest high run of usb_txe_n that the bridge chip gives (assumed)
 TXE_HIGH_MIN = 4
@@ -112,12 +115,13 @@ class ScenarioError(Exception):
 
 
 def parse_time(text):
-    """Return a time in picoseconds from text such as 20us or 1.5ms."""
-    units = (("ps", 1), ("ns", 1000), ("us", 1000000), ("ms", 1000000000), ("s", 1000000000000))
+    """Return a time in picoseconds from text such as 20us, 1.5ms or 8000cycles (core cycles)."""
+    units = (("cycles", CORE_CYCLE_PS), ("ps", 1), ("ns", 1000), ("us", 1000000), ("ms", 1000000000),
+             ("s", 1000000000000))
     for suffix, scale in units:
         if text.endswith(suffix) and text[:-len(suffix)].replace(".", "", 1).isdigit():
             return int(round(float(text[:-len(suffix)]) * scale))
-    raise ScenarioError("bad time %r (give a unit: ns, us or ms)" % text)
+    raise ScenarioError("bad time %r (give a unit: ns, us, ms or cycles)" % text)
 
 
 def parse_int(text):
@@ -219,6 +223,8 @@ class Scenario:
                 self._add("txe_pattern", low, high)
         elif keyword == "wait_answer":
             self._add("wait_answer", parse_time(words[1]))
+        elif keyword == "after_fire":
+            self._add("after_fire", parse_time(words[1]))
         elif keyword == "random_stalls":
             self._add("random_stalls", parse_int(words[1]))
         elif keyword == "kick":

@@ -97,7 +97,14 @@ module tb_top;
     end
 
     // Pins worth logging
-    always @(laser_lambda) $fdisplay(events_fd, "L %0d %0d", now_ps(), laser_lambda);
+    logic [1:0] lambda_shown = 2'd0;
+    longint     lambda_since_ps = 0;
+
+    always @(laser_lambda) begin
+        $fdisplay(events_fd, "L %0d %0d", now_ps(), laser_lambda);
+        lambda_shown = laser_lambda;
+        lambda_since_ps = now_ps();
+    end
     always @(status_led) $fdisplay(events_fd, "G %0d %0d", now_ps(), status_led);
     always @(fe_reset_n) $fdisplay(events_fd, "R %0d fe_reset_n %0d", now_ps(), fe_reset_n);
     always @(usb_reset_n) $fdisplay(events_fd, "R %0d usb_reset_n %0d", now_ps(), usb_reset_n);
@@ -135,8 +142,20 @@ module tb_top;
     end
 
     // Fire edges for the runner
-    int fires_seen = 0;
-    always @(posedge laser_fire) fires_seen++;
+    int     fires_seen = 0;
+    longint last_fire_ps = -1;
+
+    always @(posedge laser_fire) begin
+        fires_seen++;
+        last_fire_ps = now_ps();
+    end
+
+    // Wavelength at each fire and how long it has been shown
+    // A change in the fire's own time step may be seen after the edge, so
+    // the level is compared with the last one logged.
+    always @(posedge laser_fire)
+        $fdisplay(events_fd, "V %0d %0d %0d", now_ps(), laser_lambda,
+                  laser_lambda === lambda_shown ? now_ps() - lambda_since_ps : 0);
 
     // Log traffic counts at each fire
     always @(posedge laser_fire)
@@ -224,7 +243,7 @@ module tb_top;
                    OP_FE_SLIP = 9, OP_FE_QUIET = 10, OP_INTERLOCK = 11, OP_RANDOM_STALLS = 12,
                    OP_KICK = 13, OP_WAIT_SENT = 14, OP_MARK = 15, OP_WAIT_VALID = 16,
                    OP_STALL_AT_END = 17, OP_WAIT_TRAINING = 18, OP_WAIT_INIT = 19,
-                   OP_TXE_PATTERN = 20, OP_WAIT_ANSWER = 21;
+                   OP_TXE_PATTERN = 20, OP_WAIT_ANSWER = 21, OP_AFTER_FIRE = 22;
 
     task automatic fail(string message);
         $fdisplay(events_fd, "X %0d %s", now_ps(), message);
@@ -372,6 +391,14 @@ module tb_top;
                     else
                         fail($sformatf("%s of 0x%04x not answered %0d ns after it was queued",
                                        direction(last_rw), last_addr, a / 1000));
+                end
+                OP_AFTER_FIRE: begin
+                    if (last_fire_ps < 0)
+                        fail("no fire to time a wait from");
+                    else if (now_ps() > last_fire_ps + a)
+                        fail($sformatf("%0d ns after the last fire has already passed", a / 1000));
+                    else
+                        #(real'(last_fire_ps + a - now_ps()) / 1000.0);
                 end
                 default: fail($sformatf("unknown action %0d", op));
             endcase
