@@ -58,7 +58,7 @@ OPS = {
     "wait_fire": 6, "stall": 7, "fe_mode": 8, "fe_slip": 9, "fe_quiet": 10,
     "interlock": 11, "random_stalls": 12, "kick": 13, "wait_sent": 14, "mark": 15,
     "wait_valid": 16, "stall_at_end": 17, "wait_training": 18, "wait_init": 19,
-    "txe_pattern": 20, "wait_answer": 21, "after_fire": 22,
+    "txe_pattern": 20, "wait_answer": 21, "after_fire": 22, "wait_upload": 23, "wait_words": 24,
 }
 
 # Core clock period, exactly 90 MHz from the 25 MHz reference
@@ -223,6 +223,10 @@ class Scenario:
                 self._add("txe_pattern", low, high)
         elif keyword == "wait_answer":
             self._add("wait_answer", parse_time(words[1]))
+        elif keyword == "wait_upload":
+            self._add("wait_upload", parse_time(words[1]))
+        elif keyword == "wait_words":
+            self._add("wait_words", parse_int(words[1]), parse_time(words[2]))
         elif keyword == "after_fire":
             self._add("after_fire", parse_time(words[1]))
         elif keyword == "random_stalls":

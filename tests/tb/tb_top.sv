@@ -243,7 +243,8 @@ module tb_top;
                    OP_FE_SLIP = 9, OP_FE_QUIET = 10, OP_INTERLOCK = 11, OP_RANDOM_STALLS = 12,
                    OP_KICK = 13, OP_WAIT_SENT = 14, OP_MARK = 15, OP_WAIT_VALID = 16,
                    OP_STALL_AT_END = 17, OP_WAIT_TRAINING = 18, OP_WAIT_INIT = 19,
-                   OP_TXE_PATTERN = 20, OP_WAIT_ANSWER = 21, OP_AFTER_FIRE = 22;
+                   OP_TXE_PATTERN = 20, OP_WAIT_ANSWER = 21, OP_AFTER_FIRE = 22,
+                   OP_WAIT_UPLOAD = 23, OP_WAIT_WORDS = 24;
 
     task automatic fail(string message);
         $fdisplay(events_fd, "X %0d %s", now_ps(), message);
@@ -299,6 +300,7 @@ module tb_top;
         automatic longint a, b, c, d;
         automatic longint deadline;
         automatic int target;
+        automatic longint words_from;
         automatic bit ended = 1'b0;
 
         void'($value$plusargs("actions=%s", path));
@@ -399,6 +401,26 @@ module tb_top;
                         fail($sformatf("%0d ns after the last fire has already passed", a / 1000));
                     else
                         #(real'(last_fire_ps + a - now_ps()) / 1000.0);
+                end
+                OP_WAIT_UPLOAD: begin
+                    deadline = now_ps() + a;
+                    while (!(host.packet_type == 1 && host.packet_left > 0) && now_ps() < deadline) #100.0;
+                    if (host.packet_type == 1 && host.packet_left > 0)
+                        $fdisplay(events_fd, "P %0d upload ok", now_ps());
+                    else
+                        fail("waited for a frame packet to start, none did");
+                end
+                OP_WAIT_WORDS: begin
+                    deadline = now_ps() + b;
+                    words_from = host.up_words;
+                    while (host.up_words - words_from < a && now_ps() < deadline) #10.0;
+                    if (host.up_words - words_from >= a)
+                        $fdisplay(events_fd, "P %0d words %0d ok", now_ps(), a);
+                    else if (host.txe_low > 0)
+                        fail($sformatf("only %0d of %0d upstream words in %0d ns, usb_txe_n low %0d edges and high %0d",
+                                       host.up_words - words_from, a, b / 1000, host.txe_low, host.txe_high));
+                    else
+                        fail($sformatf("only %0d of %0d upstream words in %0d ns", host.up_words - words_from, a, b / 1000));
                 end
                 default: fail($sformatf("unknown action %0d", op));
             endcase
