@@ -52,6 +52,12 @@ module usb_host (
     int     txe_high = 0;
     int     txe_phase = 0;
 
+    // Edges that usb_txe_n has been high for, so that no change of pattern
+    // or end of a stall cuts a high run below 4 edges
+    localparam int TXE_HIGH_MIN = 4;
+    int     txe_high_run = TXE_HIGH_MIN;
+    logic   txe_hold;
+
     // Stall armed for a frame packet's last words
     logic   end_stall_armed = 1'b0;
     int     end_stall_words = 0;
@@ -135,6 +141,7 @@ module usb_host (
             chip_drive <= 1'b0;
             usb_rxf_n  <= 1'b1;
             usb_txe_n  <= 1'b1;
+            txe_high_run = TXE_HIGH_MIN;
         end else begin
             chip_drive <= !usb_oe_n;
             chip_word  <= down_queue.size() > 0 ? down_queue[0] : 32'h0;
@@ -142,18 +149,23 @@ module usb_host (
 
             // Hold usb_txe_n high for a stall, a random burst or the pattern's high edges
             if (txe_low > 0 && txe_phase >= txe_low) begin
-                usb_txe_n <= 1'b1;
+                txe_hold = 1'b1;
             end else if (random_stall_left > 0) begin
                 random_stall_left--;
-                usb_txe_n <= 1'b1;
+                txe_hold = 1'b1;
             end else if (now_ps < stall_until) begin
-                usb_txe_n <= 1'b1;
+                txe_hold = 1'b1;
             end else if (random_stall_permille > 0 && int'(next_random() % 1000) < random_stall_permille) begin
                 random_stall_left = 3 + int'(next_random() % 60);
-                usb_txe_n <= 1'b1;
+                txe_hold = 1'b1;
             end else begin
-                usb_txe_n <= 1'b0;
+                txe_hold = 1'b0;
             end
+
+            // Keep a high run to its 4 edges
+            if (txe_high_run > 0 && txe_high_run < TXE_HIGH_MIN) txe_hold = 1'b1;
+            txe_high_run = txe_hold ? txe_high_run + 1 : 0;
+            usb_txe_n <= txe_hold;
 
             // Step the pattern, which runs on through stalls
             if (txe_low > 0) txe_phase = txe_phase + 1 == txe_low + txe_high ? 0 : txe_phase + 1;
