@@ -153,8 +153,13 @@ The bridge model takes an upstream word on every rising edge of
 after it samples ``usb_oe_n`` low, and gives up a downstream word on an edge
 where ``usb_oe_n``, ``usb_rd_n`` and ``usb_rxf_n`` are all low. Host stalls
 hold ``usb_txe_n`` high for a set time, and random stalls hold it high for 4
-to 63 edges, never fewer than the 4 that the design's replay needs. While
-``usb_reset_n`` is low both flags are high.
+to 63 edges, never fewer than the 4 that the design's replay needs. A
+scenario can also set a fixed pattern, ``usb_txe_n`` low for ``k`` edges and
+high for ``h`` in turn, with ``h`` at least 4. The pattern runs on through
+stalls, which can only lengthen its high runs. Once ``usb_txe_n`` rises the
+model holds it high for at least 4 edges, also where a pattern is changed
+or turned off in a high run. While ``usb_reset_n`` is low both flags are
+high.
 
 Logs
 ~~~~
@@ -170,6 +175,8 @@ Log                Tag      Content
                             after a fire
 ``upstream.log``   -        every upstream word
 ``events.log``     ``F f``  ``laser_fire`` rising and falling edges
+\                  ``V``    ``laser_lambda`` at each rising ``laser_fire`` edge and how long
+                            it had been shown
 \                  ``L G``  ``laser_lambda`` and ``status_led`` changes
 \                  ``C D``  commands queued (index, direction, address, data, flags) and
                             downstream words moved
@@ -183,8 +190,8 @@ Scenarios
 ---------
 
 A scenario is a text file of settings and actions, run in order. Times take
-a unit (``ns``, ``us`` or ``ms``), and registers are named as in
-:doc:`interface` or given as addresses.
+a unit (``ns``, ``us``, ``ms``, or ``cycles`` of the 90 MHz core clock), and
+registers are named as in :doc:`interface` or given as addresses.
 
 ================================  ===========================================================
 Action                            Effect
@@ -199,9 +206,16 @@ Action                            Effect
 ``poll REG MASK VALUE TIME``      read until the masked value matches, or fail
 ``delay TIME``                    wait
 ``wait_fire TIME``                wait for the next rising ``laser_fire``
+``after_fire TIME``               wait until TIME after the latest rising ``laser_fire``,
+                                  or fail if that time has passed
 ``wait_frames N TIME``            wait until N frame packets have arrived
 ``wait_valid TIME``               wait for the next whole frame without the invalid flag
 ``wait_sent TIME``                wait until every queued command has left
+``wait_answer TIME``              fail unless the scenario's last command is answered within
+                                  TIME of being queued (matched by address and direction)
+``wait_upload TIME``              wait until a frame packet has started and not yet ended
+``wait_words N TIME``             wait until N more upstream words have moved, or fail after
+                                  TIME
 ``wait_init TIME``                wait for the next SDRAM initialization (its mode set)
 ``wait_training N TIME``          wait until the SDRAM has read the training burst N times
                                   since its last initialization
@@ -209,6 +223,8 @@ Action                            Effect
 ``interlock open|closed``         drive ``interlock_n``
 ``stall TIME``                    hold ``usb_txe_n`` high
 ``random_stalls N``               start a random stall in N edges of 1000
+``txe_pattern K H``, ``... off``  ``usb_txe_n`` low for K edges and high for H (at least 4) in
+                                  turn, from the next edge
 ``fe stop|chatter|restore SIDE``  fault or restore a side's clock
 ``fe slip SIDE LANE +1|-1``       slip one data lane
 ``fe quiet CHANNEL CODE``         hold a channel at a constant code, ``fe quiet off`` ends it
@@ -275,7 +291,46 @@ Scenario              CI    Content
 ``cal_reset``         no    a frame, an SDRAM reset, a second one halfway through the
                             calibration that follows, then imaging with reads across the end
                             of the next calibration
+``bridge_txe``        yes   a register read under each ``usb_txe_n`` pattern of 5, 4, 3, 2 and
+                            1 low edges and 4 high, each answered within 5 us, then a frame
+                            packet that must move 100 words within 100 us under each
+                            pattern in turn, and both frames whole
+``slot_writes``       yes   ``LAMBDA_SETTLE`` and ``PULSE_PERIOD`` written once in each of 11
+                            slots, at set core cycles after the fire (below)
 ====================  ====  ==================================================================
+
+Writes in mid-slot
+~~~~~~~~~~~~~~~~~~
+
+``slot_writes`` arms with two wavelengths and writes once in each slot,
+timed with ``after_fire`` from the fire that opens it. A write reaches the
+register file about 15 core cycles after it is queued, or up to 500 while a
+frame packet is going up. The wavelength point is the cycle of the slot at
+which ``laser_lambda`` changes, ``PULSE_PERIOD - 2 - LAMBDA_SETTLE``.
+
+====  =====================  ========================  ==========  ===========================
+Slot  Written before it      Write                     Cycle       Against the points
+====  =====================  ========================  ==========  ===========================
+1     36000, 900             ``LAMBDA_SETTLE`` 34000   8412        past 1998, before 35098
+2     36000, 34000           ``LAMBDA_SETTLE`` 900     35900       just before the fire
+3     36000, 900             ``LAMBDA_SETTLE`` 34000   18934       past 1998, before 35098
+4     36000, 34000           ``LAMBDA_SETTLE`` 900     500         before both
+5     36000, 900             ``LAMBDA_SETTLE`` 34000   35040       just before 35098
+6     36000, 34000           both, 900 and 40000       20000       past 1998, before 39098
+7     40000, 900             ``PULSE_PERIOD`` 36000    36500       past the new slot length
+8     36000, 900             ``PULSE_PERIOD`` 40000    1000        before both
+9     40000, 900             ``PULSE_PERIOD`` 36000    37453       past the new slot length
+10    36000, 900             ``PULSE_PERIOD`` 40000    35900       past 35098, before 39098
+11    40000, 900             ``PULSE_PERIOD`` 36000    39600       past 39098, just before
+                                                                   the fire
+====  =====================  ========================  ==========  ===========================
+
+A design that applies such a write at once misses the wavelength change in
+slots 1, 3, 5, 7 and 9, so their fires show the previous wavelength under
+the new one's header. In slot 11 it fires as soon as the write lands, 518
+cycles after the change. Slots 1, 3, 5, 7 and 9 are each followed by one in
+which that design would still show the right wavelength, so each fault
+shows on its own.
 
 Read calibration
 ~~~~~~~~~~~~~~~~
@@ -400,16 +455,20 @@ responses                 every command answered in order (a response may be mis
 frames and fires          each frame is paired with a ``laser_fire`` edge through its core
                           cycle counter, and every fire has a frame unless a reset could
                           have lost it
-laser pins                fire width of ``FIRE_WIDTH`` cycles, ``laser_lambda`` changed
-                          exactly ``LAMBDA_SETTLE`` cycles before the fire, wavelengths
-                          0, 1, ... in a group, restarted after a slot that did not fire
+laser pins                fire width of ``FIRE_WIDTH`` cycles, a ``V`` record at every fire,
+                          the settle time of each fire (see below), wavelengths 0, 1, ... in
+                          a group, restarted after a slot that did not fire
+wavelength at the fire    ``laser_lambda`` at each fire equals the wavelength in the header
+                          of the frame paired with that fire; a fire whose frame never
+                          arrives has its settle time checked only
 settings sequence         the header's number agrees with the frame-shaping writes before
                           the fire
 flags                     no flag unless a fault touched the capture, then invalid with a
                           clock or lane bit of a faulted side (the lane bit for a slip),
                           and a zero payload
-pulse index               steps by the number of slots between the fires, and skips slots
-                          only where a fault, reset, training or disarm came first
+pulse index               steps by the number of slots between the fires (each slot of the
+                          period before or after a write between the fires), and skips
+                          slots only where a fault, reset, training or disarm came first
 core cycle counter        steps by the number of core cycles between the fires, within one
 fire latch                see below
 header                    all 8 words as the model gives them, with zero parity errors
@@ -440,6 +499,24 @@ header's ``SETTINGS_SEQ`` are kept. The payload must match one of them. A
 core reset returns the registers to their reset values and the sequence to
 zero.
 
+Settings in a slot
+~~~~~~~~~~~~~~~~~~
+
+:doc:`interface` does not say from when a write of ``PULSE_PERIOD``,
+``LAMBDA_SETTLE`` or ``WAVELENGTHS`` holds. The checker takes the settings
+written before a slot began as in force for the whole slot, and accepts
+either value for a slot during which one of them was written. The slot is
+taken to begin one period before its fire, the longest of the candidates,
+and the candidates run from the commands answered before that time to the
+commands accepted before the fire.
+
+With a single candidate, a ``laser_lambda`` change inside the slot must come
+``LAMBDA_SETTLE`` cycles before the fire, within half a cycle. Where the
+level was already shown when the slot began, or several candidates remain,
+it must have been shown for at least the smallest of their settle times. A
+settle time past the period, which changes the wavelength right after the
+previous fire, needs the period less 2 and less the fire width.
+
 Fire latch
 ~~~~~~~~~~
 
@@ -463,8 +540,8 @@ Running
 -------
 
 You build and run the CI scenarios (``smoke``, ``faults``,
-``resets_short``, ``resets_short_core``, ``cal_early``, ``cal_late`` and
-``cal_fail``) with::
+``resets_short``, ``resets_short_core``, ``slot_writes``, ``cal_early``,
+``cal_late``, ``cal_fail`` and ``bridge_txe``) with::
 
     make -C tests/tb ci
 
@@ -627,6 +704,18 @@ read window at tap 0, 9,360 ps     d6b8405    3 failed       release RTL, header
 ``make ci``                        6626810    286 passed     every CI scenario and the corrupted smoke log,
                                                              each scenario with the same count as at
                                                              ``2232c93``
+``smoke``, new wavelength checks   84fbc9c    43 passed      2 fires with an exact settle time, 2 of 3
+                                                             fires paired with a frame
+``resets_short``, the same         84fbc9c    70 passed      6 exact settle times, 7 of 7 fires paired
+``faults``, the same               84fbc9c    46 passed      random host stalls with the 4-edge hold
+``bridge_txe``                     84fbc9c    4 failed       no answer within 5 us and under 3 of 100
+                                                             words in 100 us for 4, 3, 2 and 1 low
+                                                             edges; 5 low edges answered in 0.60 us and
+                                                             100 words in 9 us
+``slot_writes``                    84fbc9c    5 failed       ``laser_lambda`` 0 under header wavelength 1
+                                                             after the writes of slots 1, 3, 5, 7 and 9,
+                                                             518 cycles of settle after slot 11, the
+                                                             wavelength order and two pulse-index steps
 =================================  =========  =============  ============================================
 
 The corrupted log is also checked in every CI run of ``make -C tests/tb ci``.
@@ -680,6 +769,26 @@ window record of the 4.8 ns eye             calibrated inside the model's window
 ``SDRAM_CAL`` 0x00010040 in the bypassed    ``SDRAM_CAL`` of the bypassed build
 build (``cal_bypass``, ``2232c93``)
 ==========================================  ===========================================
+
+The wavelength checks and the new runner actions were shown to fail on
+planted inputs as well. The ``84fbc9c`` rows above ran the testbench with the
+bridge model's 4-edge hold, ``bridge_txe`` and ``slot_writes`` two side by
+side.
+
+============================================  ===========================================
+Planted input                                 Check or action that failed
+============================================  ===========================================
+``slot_writes`` log with one ``V`` record     ``laser_lambda`` recorded at every fire (12
+removed                                       fire edges, 11 records)
+``smoke`` log with one settle time of 901     ``laser_lambda`` settle time (needs 900)
+cycles
+``after_fire`` before any fire                no fire to time a wait from
+``wait_upload`` with no frame                 waited for a frame packet to start
+============================================  ===========================================
+
+``bridge_txe`` simulates 1.6 to 1.8 ms in about 2 min of wall time and
+``slot_writes`` 5.3 ms in 6.5 to 10 min, one to three runs side by side. A
+whole ``make ci`` has not been run with them.
 
 Frame-path testbench
 --------------------

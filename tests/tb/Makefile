@@ -47,7 +47,7 @@ SIM     := $(BUILD)/sim/Vtb_top
 RUN     := python3 $(ROOT)/tests/tb/run.py --binary $(SIM) --bypass-binary $(BYPASS_SIM) --build $(BUILD) \
            --jobs $(SIM_JOBS) $(addprefix --set ,$(SET)) $(if $(filter 1,$(COVERAGE)),--coverage)
 
-CI_SCENARIOS   := smoke faults resets_short resets_short_core cal_early cal_late cal_fail
+CI_SCENARIOS   := smoke faults resets_short resets_short_core slot_writes cal_early cal_late cal_fail bridge_txe
 LONG_SCENARIOS := resets random_writes replug safety stall bridge_window cal_edge cal_reset
 COVERAGE_SCENARIOS ?= $(LONG_SCENARIOS)
 
