@@ -97,7 +97,14 @@ module tb_top;
     end
 
     // Pins worth logging
-    always @(laser_lambda) $fdisplay(events_fd, "L %0d %0d", now_ps(), laser_lambda);
+    logic [1:0] lambda_shown = 2'd0;
+    longint     lambda_since_ps = 0;
+
+    always @(laser_lambda) begin
+        $fdisplay(events_fd, "L %0d %0d", now_ps(), laser_lambda);
+        lambda_shown = laser_lambda;
+        lambda_since_ps = now_ps();
+    end
     always @(status_led) $fdisplay(events_fd, "G %0d %0d", now_ps(), status_led);
     always @(fe_reset_n) $fdisplay(events_fd, "R %0d fe_reset_n %0d", now_ps(), fe_reset_n);
     always @(usb_reset_n) $fdisplay(events_fd, "R %0d usb_reset_n %0d", now_ps(), usb_reset_n);
@@ -105,9 +112,21 @@ module tb_top;
     // Commands
     int commands = 0;
 
+    // The scenario's last command, for a wait on its answer
+    logic        last_rw = 1'b0;
+    logic [15:0] last_addr = 16'd0;
+    longint      last_queued_ps = 0;
+    int          last_responses = 0;
+
     task automatic command(logic rw, logic [15:0] addr, logic [31:0] data, int flags);
         $fdisplay(events_fd, "C %0d %0d %0d %0d %0d %0d", now_ps(), commands, rw, addr, data, flags);
         commands++;
+        if ((flags & 4) == 0) begin
+            last_rw = rw;
+            last_addr = addr;
+            last_queued_ps = now_ps();
+            last_responses = host.responses.size();
+        end
         host.send_command(rw, addr, data);
     endtask
 
@@ -123,8 +142,20 @@ module tb_top;
     end
 
     // Fire edges for the runner
-    int fires_seen = 0;
-    always @(posedge laser_fire) fires_seen++;
+    int     fires_seen = 0;
+    longint last_fire_ps = -1;
+
+    always @(posedge laser_fire) begin
+        fires_seen++;
+        last_fire_ps = now_ps();
+    end
+
+    // Wavelength at each fire and how long it has been shown
+    // A change in the fire's own time step may be seen after the edge, so
+    // the level is compared with the last one logged.
+    always @(posedge laser_fire)
+        $fdisplay(events_fd, "V %0d %0d %0d", now_ps(), laser_lambda,
+                  laser_lambda === lambda_shown ? now_ps() - lambda_since_ps : 0);
 
     // Log traffic counts at each fire
     always @(posedge laser_fire)
@@ -211,13 +242,27 @@ module tb_top;
                    OP_WAIT_FRAMES = 5, OP_WAIT_FIRE = 6, OP_STALL = 7, OP_FE_MODE = 8,
                    OP_FE_SLIP = 9, OP_FE_QUIET = 10, OP_INTERLOCK = 11, OP_RANDOM_STALLS = 12,
                    OP_KICK = 13, OP_WAIT_SENT = 14, OP_MARK = 15, OP_WAIT_VALID = 16,
-                   OP_STALL_AT_END = 17, OP_WAIT_TRAINING = 18, OP_WAIT_INIT = 19;
+                   OP_STALL_AT_END = 17, OP_WAIT_TRAINING = 18, OP_WAIT_INIT = 19,
+                   OP_TXE_PATTERN = 20, OP_WAIT_ANSWER = 21, OP_AFTER_FIRE = 22,
+                   OP_WAIT_UPLOAD = 23, OP_WAIT_WORDS = 24;
 
     task automatic fail(string message);
         $fdisplay(events_fd, "X %0d %s", now_ps(), message);
         $display("tb: %0d us: %s", now_ps() / 1_000_000, message);
         $fflush();
     endtask
+
+    function automatic string direction(logic rw);
+        if (rw) return "write";
+        return "read";
+    endfunction
+
+    // Whether a response to the last command has come since a count of responses
+    function automatic bit answered(int from);
+        for (int i = from; i < host.responses.size(); i++)
+            if (host.responses[i].addr == last_addr && host.responses[i].rw == last_rw) return 1'b1;
+        return 1'b0;
+    endfunction
 
     task automatic poll(logic [15:0] addr, logic [31:0] mask, logic [31:0] value, longint timeout_ps);
         longint deadline = now_ps() + timeout_ps;
@@ -255,6 +300,7 @@ module tb_top;
         automatic longint a, b, c, d;
         automatic longint deadline;
         automatic int target;
+        automatic longint words_from;
         automatic bit ended = 1'b0;
 
         void'($value$plusargs("actions=%s", path));
@@ -334,6 +380,47 @@ module tb_top;
                     while (sdram.inits < target && now_ps() < deadline) #100.0;
                     if (sdram.inits < target) fail("waited for an SDRAM initialization, none came");
                     else $fdisplay(events_fd, "P %0d init ok", now_ps());
+                end
+                OP_TXE_PATTERN: host.set_txe_pattern(int'(a), int'(b));
+                OP_WAIT_ANSWER: begin
+                    deadline = last_queued_ps + a;
+                    while (!answered(last_responses) && now_ps() < deadline) #10.0;
+                    if (answered(last_responses))
+                        $fdisplay(events_fd, "P %0d answer %0d ok", now_ps(), now_ps() - last_queued_ps);
+                    else if (host.txe_low > 0)
+                        fail($sformatf("%s of 0x%04x not answered %0d ns after it was queued, usb_txe_n low %0d edges and high %0d",
+                                       direction(last_rw), last_addr, a / 1000, host.txe_low, host.txe_high));
+                    else
+                        fail($sformatf("%s of 0x%04x not answered %0d ns after it was queued",
+                                       direction(last_rw), last_addr, a / 1000));
+                end
+                OP_AFTER_FIRE: begin
+                    if (last_fire_ps < 0)
+                        fail("no fire to time a wait from");
+                    else if (now_ps() > last_fire_ps + a)
+                        fail($sformatf("%0d ns after the last fire has already passed", a / 1000));
+                    else
+                        #(real'(last_fire_ps + a - now_ps()) / 1000.0);
+                end
+                OP_WAIT_UPLOAD: begin
+                    deadline = now_ps() + a;
+                    while (!(host.packet_type == 1 && host.packet_left > 0) && now_ps() < deadline) #100.0;
+                    if (host.packet_type == 1 && host.packet_left > 0)
+                        $fdisplay(events_fd, "P %0d upload ok", now_ps());
+                    else
+                        fail("waited for a frame packet to start, none did");
+                end
+                OP_WAIT_WORDS: begin
+                    deadline = now_ps() + b;
+                    words_from = host.up_words;
+                    while (host.up_words - words_from < a && now_ps() < deadline) #10.0;
+                    if (host.up_words - words_from >= a)
+                        $fdisplay(events_fd, "P %0d words %0d ok", now_ps(), a);
+                    else if (host.txe_low > 0)
+                        fail($sformatf("only %0d of %0d upstream words in %0d ns, usb_txe_n low %0d edges and high %0d",
+                                       host.up_words - words_from, a, b / 1000, host.txe_low, host.txe_high));
+                    else
+                        fail($sformatf("only %0d of %0d upstream words in %0d ns", host.up_words - words_from, a, b / 1000));
                 end
                 default: fail($sformatf("unknown action %0d", op));
             endcase
