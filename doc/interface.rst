@@ -120,7 +120,10 @@ Address    Name                    Type  Reset         Function
 0x0010     ``RESET_REQUEST``       W     -             self-clearing domain resets: bit 0 left side,
                                                        bit 1 right side, bit 2 SDRAM, bit 3 bridge, bit 4 core.
                                                        A write that sets bit 3 or 4 may go unanswered,
-                                                       because the reset flushes the bridge's FIFOs.
+                                                       as may a command before it whose response still
+                                                       waits in the bridge (behind a frame packet, up to
+                                                       about 170 us), because the reset flushes the
+                                                       bridge's FIFOs.
 0x0100     ``PITCH``               RW F  255335        element pitch in samples, UQ3.16, bits 18:0
 0x0104     ``DELAY_OFFSET``        RW F  -32           frame offset in eighths, signed, bits 11:0
 0x0108     ``WINDOW``              RW F  7             coherence window length, bits 3:0, stored and read back

@@ -399,6 +399,17 @@ class Run:
                 if command.index > reset.index and start <= when <= start + window:
                     command.flags |= FLAG_MAY_LOSE
 
+        # A bridge or core reset flushes the responses still waiting in the bridge
+        flush_bits = (1 << scenario_module.RESET_BITS["bridge"]) | (1 << scenario_module.RESET_BITS["core"])
+        flush_window = self.scenario.settings["flush_window_us"] * 1e6
+        for reset in resets:
+            if not reset.data & flush_bits:
+                continue
+            start = reset.accepted if reset.accepted is not None else reset.queued
+            for command in self.commands:
+                if command.index < reset.index and start - flush_window <= command.queued:
+                    command.flags |= FLAG_MAY_LOSE
+
     def check_responses(self):
         results = self.results
         self.mark_reset_windows()

@@ -82,6 +82,8 @@ DEFAULTS = {
     "seed": 1,
     "limit_us": 5000,
     "reset_window_us": 30,
+    # a response can wait behind a whole frame packet (16,392 words)
+    "flush_window_us": 200,
     "sdram_tco_ps": 4500,
     "sdram_board_ps": 700,
     # pad-to-pad read delay, -1 to take it from the board trace
