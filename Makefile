@@ -43,8 +43,9 @@ pack: build/synth/gmunden.json
 	    --pack-only --log build/pack/nextpnr.log
 	python3 flow/check_pins.py $(LPF)
 	python3 flow/pin_plan.py --netlist build/synth/gmunden.json $(LPF)
-	nextpnr-ecp5 $(DEVICE) --speed $(SPEED) --json build/synth/gmunden.json --lpf $(LPF) \
-	    --pre-place flow/floorplan.py --pre-place flow/floorplan_check.py --log build/pack/floorplan.log -q
+	for grade in 7 8; do FLOORPLAN_GRADE=$$grade nextpnr-ecp5 $(DEVICE) --speed $$grade \
+	    --json build/synth/gmunden.json --lpf $(LPF) --pre-place flow/floorplan.py \
+	    --pre-place flow/floorplan_check.py --log build/pack/floorplan-grade$$grade.log -q || exit 1; done
 
 # Full place and route, seeds side by side (outside CI)
 pnr: build/synth/gmunden.json flow/floorplan.py

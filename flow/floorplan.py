@@ -20,14 +20,17 @@
 #   elements 0..11  (LUT squarers)     EBR row Y82, every other slot, left to right
 #   elements 12..37 (DSP squarers)     EBR row Y70 and DSP row Y58, right to left
 #   elements 38..63 (DSP squarers)     EBR row Y46 and DSP row Y34, left to right
-# The post-processing units take DSP row Y10 and EBR row Y22, in the order
+# On grade 7 the post-processing units take DSP row Y10 and EBR row Y22, in the order
 # of the pixel stream from left to right: conditioner multipliers at X31 to
 # X63, coherence window X69 to X79 with its reciprocal tables below, envelope
 # detector X82 to X106, next to the framer and the frame ring. Left to the
 # placer, the window's reciprocal tables went to free slots of EBR row Y82
 # while its multipliers stayed in row Y10, so every window path crossed the
-# die (grade-7 run 4). The delay unit's and the frame ring's blocks are
-# left to the placer.
+# die (grade-7 run 4). On grade 8 the placer keeps them, because with these
+# sites none of four grade-8 seeds routed and without them seed 6 met every
+# clock (grade-7 run 6). FLOORPLAN_GRADE names the grade. The delay unit's
+# and the frame ring's blocks are left to the placer.
+import os
 import re
 import sys
 
@@ -103,8 +106,11 @@ def main():
             ctx.cells[name].setAttr("BEL", site)
             placed += 1
 
-    # Fix the post-processing blocks, every one of a unit or none
-    for prefix, kind, unit_sites in POST:
+    # Fix the post-processing blocks on grade 7, every one of a unit or none
+    grade = os.environ.get("FLOORPLAN_GRADE")
+    if grade not in ("7", "8"):
+        sys.exit(f"floorplan: FLOORPLAN_GRADE is {grade!r}, give 7 or 8")
+    for prefix, kind, unit_sites in POST if grade == "7" else []:
         names = sorted((n for n in cells if n.startswith(prefix) and str(ctx.cells[n].type) == kind), key=lane_order)
         if len(names) != len(unit_sites):
             sys.exit(f"floorplan: {len(names)} {kind} cells under {prefix}, plan has {len(unit_sites)} sites")

@@ -14,6 +14,9 @@ pull=()
 [ -n "${PNR_PULL:-}" ] && pull=(--pre-route flow/pull_registers.py)
 [ -f "$json" ] || { echo "pnr: $json missing, run make synth first"; exit 1; }
 
+# The floorplan fixes the post-processing blocks on grade 7 only
+export FLOORPLAN_GRADE=$speed
+
 # Start one run per seed; a router that stops converging is cut at the time limit
 limit=${PNR_TIMEOUT:-5400}
 pids=()
