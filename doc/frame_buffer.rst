@@ -345,14 +345,17 @@ core        The frames in the core pipeline are lost and the port accepts
             whose last word has entered the write FIFO but not left it is
             lost too (a frame is handed over when its last word leaves the
             FIFO). Committed frames are kept. ``lost_pending`` is kept.
-SDRAM       The SDRAM is initialized again (200 us) and every frame in the
-            ring or in either FIFO is lost. A frame partly sent to the
-            bridge ends with an abort word at the bridge. A frame whose
-            last word the bridge already holds is still sent, and the
-            ring's restart waits until the bridge has reported it. The
-            first frame committed afterwards reports the loss, and
-            ``lost_pending`` rises in the core domain. The port refuses
-            words until ``sdram_ready`` returns.
+SDRAM       The SDRAM is initialized again (200 us) and calibrated (under
+            150 us), and every frame in the ring or in either FIFO is
+            lost. A frame partly sent to the bridge ends with an abort
+            word at the bridge. A frame whose last word the bridge
+            already holds is still sent, and the ring's restart waits
+            until the bridge has reported it. The first frame committed
+            afterwards reports the loss, and ``lost_pending`` rises in
+            the core domain. The port refuses words until
+            ``sdram_ready`` returns, so the framer abandons a frame whose
+            header is offered in that time, and a later frame reports
+            the loss.
 bridge      Every frame the bridge holds and has not sent is dropped, and
             the ring sends it again from its first word, in a new packet,
             once the read burst under way has finished and a fresh answer
