@@ -716,6 +716,15 @@ read window at tap 0, 9,360 ps     d6b8405    3 failed       release RTL, header
                                                              after the writes of slots 1, 3, 5, 7 and 9,
                                                              518 cycles of settle after slot 11, the
                                                              wavelength order and two pulse-index steps
+``resets``                         fbe2532    3 failed       the frame of the second fire after the SDRAM
+                                                             reset cut by the core reset, its lost flag
+                                                             on the next frame, still in flight at the end
+``resets``                         1a33b5e    99 passed      core reset one slot later, lost flag on the
+                                                             frame of the second fire after the SDRAM
+                                                             reset (``runs/2026-12-23-resets.md``)
+``resets``, lost flag cleared      1a33b5e    2 failed       that frame's header bit 6 cleared in a copy
+                                                             of the log: the lost flag check and
+                                                             ``lost_flags >= 1``
 =================================  =========  =============  ============================================
 
 The corrupted log is also checked in every CI run of ``make -C tests/tb ci``.
