@@ -376,9 +376,9 @@ A scenario that reads across the end of a calibration waits for the 120th
 read of the training burst and then queues 300 reads of ``STATUS``,
 ``SDRAM_CAL`` and ``RING_FREE``, so the register file is offered a command
 in the first core cycle with ``STATUS`` bit 10 high. A probe in the
-testbench (``CAL_PROBE``, left out of the netlist build) logs the core cycle
-in which ``sdram_ready`` reaches the register file and every command that
-the register file accepts.
+testbench (``CAL_PROBE``, left out of the netlist build) logs the core cycles
+in which ``sdram_ready`` and bit 16 of ``sdram_calibration`` reach the
+register file and every command that the register file accepts.
 
 =============================  ===================================================================
 Expectation                    Rule
@@ -396,8 +396,11 @@ Expectation                    Rule
 ``first_cycle_access``         at every rise of ``sdram_ready``, a command was waiting in that
                                cycle and the first command accepted from then on is answered with
                                status 0 (``STATUS`` bit 10 set and bit 11 clear, ``SDRAM_CAL``
-                               calibrated); no ``STATUS`` read accepted from then on shows bit 10
-                               low, and none accepted more than 8 cycles before it shows it high
+                               calibrated, or still running with no fields if it was accepted
+                               before bit 16 arrived); no ``STATUS`` read accepted from then on
+                               shows bit 10 low, and none accepted more than 8 cycles before it
+                               shows it high; every change of bit 16 follows a change of
+                               ``sdram_ready`` to the same level within 9 core cycles
 ``window_at_edge``             the model's run of passing taps starts at tap 0 or ends at tap 127
                                and is not the whole sweep
 ``static_tap_misses``          the bypassed build's static tap lies outside every run of passing

@@ -38,6 +38,9 @@ RING_FREE = 0x0410
 # an edge that it was accepted ahead of, from acceptance to the answer
 READ_SAMPLE_CYCLES = 8
 
+# Core cycles by which SDRAM_CAL bit 16 may trail STATUS bit 10
+CAL_SKEW_CYCLES = 9
+
 # Steps whose failures a scenario may declare as its expected failure
 EXPECTED_STEPS = {"frames": {"frames", "fires", "fire wavelengths", "frame contents", "raw requests", "lost flags",
                               "frame counts"}}
@@ -284,7 +287,7 @@ class Run:
         self.build = None
         self.window = None
         self.training, self.bursts = [], []
-        self.ready_edges, self.accepts = [], []
+        self.ready_edges, self.accepts, self.calibrated_edges = [], [], []
         for parts in self.events:
             tag, time = parts[0], int(parts[1])
             if tag == "F":
@@ -322,6 +325,8 @@ class Run:
                 self.ready_edges.append((time, int(parts[2]), int(parts[3]), int(parts[4])))
             elif tag == "J":
                 self.accepts.append((time, int(parts[2]), int(parts[3]), int(parts[4])))
+            elif tag == "W":
+                self.calibrated_edges.append((time, int(parts[2]), int(parts[3])))
 
         # Pair downstream words with commands, two words each
         for command in self.commands:
@@ -1204,6 +1209,7 @@ class Run:
                               last >> 24 if last is not None else "no read"))
 
         if "first_cycle_access" in wanted:
+            self.check_calibrated_skew()
             self.check_first_cycle()
 
     def matched_accepts(self):
@@ -1252,6 +1258,48 @@ class Run:
                                "%d of %d reads nonzero, %d of the reads checked before the first training burst"
                                % (wrong, checked, early))
 
+    def check_calibrated_skew(self):
+        """SDRAM_CAL bit 16 follows each change of STATUS bit 10 within CAL_SKEW_CYCLES and never leads it."""
+        results = self.results
+        if not self.ready_edges or not self.calibrated_edges:
+            results.check("SDRAM_CAL bit 16 follows STATUS bit 10", False,
+                          "%d ready and %d bit 16 records in the event log"
+                          % (len(self.ready_edges), len(self.calibrated_edges)))
+            return
+
+        # Walk both levels cycle by cycle as the register file samples them
+        changes = {}
+        for time, cycle, level, _ in self.ready_edges:
+            changes.setdefault(cycle, [time, None, None])[1] = level
+        for time, cycle, level in self.calibrated_edges:
+            changes.setdefault(cycle, [time, None, None])[2] = level
+        ready = calibrated = 0
+        apart = None
+        lags, wrong = [], []
+        for cycle in sorted(changes):
+            time, new_ready, new_calibrated = changes[cycle]
+            was_apart = ready != calibrated
+            ready = ready if new_ready is None else new_ready
+            calibrated = calibrated if new_calibrated is None else new_calibrated
+            if ready != calibrated and not was_apart:
+                apart = (time, cycle, new_ready is None)
+                if apart[2]:
+                    wrong.append("bit 16 went to %d ahead of bit 10 at %.3f us" % (calibrated, time / 1e6))
+            elif ready == calibrated and was_apart and not apart[2]:
+                lags.append(cycle - apart[1])
+                if lags[-1] > CAL_SKEW_CYCLES:
+                    wrong.append("bit 16 went to %d %d cycles after bit 10 at %.3f us"
+                                 % (calibrated, lags[-1], apart[0] / 1e6))
+            elif ready == calibrated and not was_apart and new_ready is not None:
+                lags.append(0)
+        if (ready != calibrated and not apart[2]
+                and (self.end is None or self.end - apart[0] > CAL_SKEW_CYCLES * CORE_PS)):
+            wrong.append("bit 16 never followed bit 10 from %.3f us" % (apart[0] / 1e6))
+        results.check("SDRAM_CAL bit 16 follows STATUS bit 10", bool(lags) and not wrong,
+                      "%d changes, lags %s cycles against %d%s" % (
+                          len(lags), ", ".join(str(lag) for lag in lags), CAL_SKEW_CYCLES,
+                          ", " + "; ".join(wrong[:4]) if wrong else ""))
+
     def check_first_cycle(self):
         """A register access in the first core cycle with STATUS bit 10 high is answered correctly."""
         results = self.results
@@ -1279,12 +1327,19 @@ class Run:
             ok = first.response is not None and first.response[0] == 0
             if ok and first.addr == STATUS:
                 ok = value >> 10 & 3 == 1
+            # Bit 16 may trail bit 10, so a read accepted before it arrives
+            # may still show the calibration running and no fields
+            arrival = next((c for _, c, level in self.calibrated_edges if level and c >= cycle), None)
             if ok and first.addr == SDRAM_CAL:
-                ok = value >> 16 & 7 == 1
+                running = (value >> 16 & 7 == 4 and value & 0xFFFF == 0
+                           and first_cycle < (cycle + CAL_SKEW_CYCLES if arrival is None else arrival))
+                ok = value >> 16 & 7 == 1 or running
             results.check("access in the first cycle, " + label, ok,
-                          "command offered in that cycle; 0x%04x accepted %d cycles later answered %s"
+                          "command offered in that cycle; 0x%04x accepted %d cycles later answered %s%s"
                           % (first.addr, first_cycle - cycle, "status %d data 0x%08x" % first.response
-                             if first.response else "nothing"))
+                             if first.response else "nothing",
+                             "" if first.addr != SDRAM_CAL else ", no rise of bit 16 from the edge on" if arrival is None
+                             else ", bit 16 seen %d cycles after the edge" % (arrival - cycle)))
 
             # STATUS reads change once, at the edge
             late = [(c, command) for c, command in after if command.addr == STATUS and command.response

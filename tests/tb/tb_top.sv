@@ -189,18 +189,24 @@ module tb_top;
 `endif
 
 `ifdef CAL_PROBE
-    // SDRAM ready and register accesses by core cycle
-    // The register file registers sdram_ready as it arrives, so STATUS bit 10
-    // is high from the cycle in which the logged ready is seen. Both are
-    // sampled before the edge's own updates, as the design sees them.
+    // SDRAM ready, SDRAM_CAL bit 16 and register accesses by core cycle
+    // The register file registers sdram_ready and sdram_calibration as they
+    // arrive, so STATUS bit 10 and SDRAM_CAL bit 16 change from the cycle in
+    // which the logged level is seen. All are sampled before the edge's own
+    // updates, as the design sees them.
     longint probe_cycle = 0;
     logic   probe_ready = 1'b0;
+    logic   probe_calibrated = 1'b0;
 
     always @(posedge dut.clk_core) begin
         probe_cycle++;
         if (dut.sdram_ready !== probe_ready) begin
             probe_ready = dut.sdram_ready;
             $fdisplay(events_fd, "Y %0d %0d %0d %0d", now_ps(), probe_cycle, probe_ready, dut.cmd_valid);
+        end
+        if (dut.sdram_calibration[16] !== probe_calibrated) begin
+            probe_calibrated = dut.sdram_calibration[16];
+            $fdisplay(events_fd, "W %0d %0d %0d", now_ps(), probe_cycle, probe_calibrated);
         end
         if (dut.cmd_valid && dut.cmd_ready)
             $fdisplay(events_fd, "J %0d %0d %0d %0d", now_ps(), probe_cycle, dut.cmd_addr, dut.cmd_rw);
