@@ -793,6 +793,41 @@ cycles
 ``slot_writes`` 5.3 ms in 6.5 to 10 min, one to three runs side by side. A
 whole ``make ci`` has not been run with them.
 
+In the first cycle with ``STATUS`` bit 10 high, ``SDRAM_CAL`` can still show
+the calibration running, because :doc:`interface` lets bit 16 follow bit 10
+by up to 9 core cycles. ``cal_edge`` offers a ``SDRAM_CAL`` read in exactly
+that cycle. Checked against calibrated alone, it failed at ``fbe2532`` with
+``0x0424 accepted 0 cycles later answered status 0 data 0x00040000``. The
+rule now takes the running answer for a read accepted before bit 16 arrives,
+and the probe's bit 16 record bounds the lag. The runs below used the RTL of
+``fbe2532``, the first three side by side.
+
+==============  =============  ============================================
+Run             Result         Notes
+==============  =============  ============================================
+``cal_edge``    40 passed      first read ``SDRAM_CAL`` 0x00040000 in the
+                               ready cycle, bit 16 3 cycles later
+``cal_early``   39 passed      bit 16 1 cycle after bit 10
+``cal_late``    39 passed      bit 16 3 cycles after bit 10
+``cal_reset``   61 passed      bit 16 4 and 2 cycles after the two rises
+                               of bit 10 and 1 cycle after its fall at the
+                               SDRAM reset
+==============  =============  ============================================
+
+The two checks were shown to fail on copies of that ``cal_edge`` log with
+the bit 16 record changed.
+
+============================================  ===========================================
+Planted input                                 Check that failed
+============================================  ===========================================
+bit 16 rising 10 cycles after bit 10          bit 16 follows bit 10 (lag 10 against 9)
+bit 16 rising 3 cycles ahead of bit 10        bit 16 follows bit 10 (ahead)
+no bit 16 record                              bit 16 follows bit 10
+bit 16 rising with bit 10, read still         access in the first cycle
+running
+bit 16 falling alone                          bit 16 follows bit 10 (ahead)
+============================================  ===========================================
+
 Frame-path testbench
 --------------------
 

@@ -154,7 +154,7 @@ meet every clock and hold, four of four route), and `SPEED=7` also routes grade 
 - CI time depends on the machine's load: 27 min 8 s at `fb37053` with `resets_short` in one piece (`runs/2026-12-21-ci-time.md`). With it split in two and seven scenarios side by side, a clean clone took 18 min 53 s at `1a00ace` and 18 min 35 s at `57f2c21`, each beside six to ten place-and-route runs; `resets_short_core` (4.1 ms simulated) is then the longest part.
 - The calibration re-reads a failing tap only after a passing one, so two bad reads at one tap, or bad reads on neighbouring taps, can still split the passing run; the chosen tap is not read again after centring.
 - While `clk_sdram` is stopped, `STATUS` bit 10 keeps showing ready, and a group can start in the few core cycles between the SDRAM reset and `RING_FREE` reading 0.
-- `STATUS` bit 10 and `SDRAM_CAL` cross on separate paths; the bound of 9 core cycles between them is derived, and the simulations have no metastability.
+- `STATUS` bit 10 and `SDRAM_CAL` cross on separate paths; the bound of 9 core cycles between them is derived, and the simulations have no metastability. The top-level calibration scenarios see bit 16 follow bit 10 by 1 to 4 cycles.
 - The ring manager still has five- and six-LUT cones (the front end's frame decision, the poll, `buffer_empty`, `below_limit`), so the SDRAM domain's out-of-context figure moves between 158 and 185 MHz on grade 7 with the placement.
 - The burst buffer uses a 512 x 36 block RAM with its output register; that nextpnr honours the register for the lower data half is seen in the timing report only, not in a bitstream readback.
 - The link sides' capture slices now enter reset one `sclk` edge after the side reset, so they need a running clock to enter it; a word decided just before a side reset can be written on that edge, inside the capture the reset cuts short.
