@@ -376,9 +376,9 @@ A scenario that reads across the end of a calibration waits for the 120th
 read of the training burst and then queues 300 reads of ``STATUS``,
 ``SDRAM_CAL`` and ``RING_FREE``, so the register file is offered a command
 in the first core cycle with ``STATUS`` bit 10 high. A probe in the
-testbench (``CAL_PROBE``, left out of the netlist build) logs the core cycle
-in which ``sdram_ready`` reaches the register file and every command that
-the register file accepts.
+testbench (``CAL_PROBE``, left out of the netlist build) logs the core cycles
+in which ``sdram_ready`` and bit 16 of ``sdram_calibration`` reach the
+register file and every command that the register file accepts.
 
 =============================  ===================================================================
 Expectation                    Rule
@@ -396,8 +396,11 @@ Expectation                    Rule
 ``first_cycle_access``         at every rise of ``sdram_ready``, a command was waiting in that
                                cycle and the first command accepted from then on is answered with
                                status 0 (``STATUS`` bit 10 set and bit 11 clear, ``SDRAM_CAL``
-                               calibrated); no ``STATUS`` read accepted from then on shows bit 10
-                               low, and none accepted more than 8 cycles before it shows it high
+                               calibrated, or still running with no fields if it was accepted
+                               before bit 16 arrived); no ``STATUS`` read accepted from then on
+                               shows bit 10 low, and none accepted more than 8 cycles before it
+                               shows it high; every change of bit 16 follows a change of
+                               ``sdram_ready`` to the same level within 9 core cycles
 ``window_at_edge``             the model's run of passing taps starts at tap 0 or ends at tap 127
                                and is not the whole sweep
 ``static_tap_misses``          the bypassed build's static tap lies outside every run of passing
@@ -798,6 +801,41 @@ cycles
 ``bridge_txe`` simulates 1.6 to 1.8 ms in about 2 min of wall time and
 ``slot_writes`` 5.3 ms in 6.5 to 10 min, one to three runs side by side. A
 whole ``make ci`` has not been run with them.
+
+In the first cycle with ``STATUS`` bit 10 high, ``SDRAM_CAL`` can still show
+the calibration running, because :doc:`interface` lets bit 16 follow bit 10
+by up to 9 core cycles. ``cal_edge`` offers a ``SDRAM_CAL`` read in exactly
+that cycle. Checked against calibrated alone, it failed at ``fbe2532`` with
+``0x0424 accepted 0 cycles later answered status 0 data 0x00040000``. The
+rule now takes the running answer for a read accepted before bit 16 arrives,
+and the probe's bit 16 record bounds the lag. The runs below used the RTL of
+``fbe2532``, the first three side by side.
+
+==============  =============  ============================================
+Run             Result         Notes
+==============  =============  ============================================
+``cal_edge``    40 passed      first read ``SDRAM_CAL`` 0x00040000 in the
+                               ready cycle, bit 16 3 cycles later
+``cal_early``   39 passed      bit 16 1 cycle after bit 10
+``cal_late``    39 passed      bit 16 3 cycles after bit 10
+``cal_reset``   61 passed      bit 16 4 and 2 cycles after the two rises
+                               of bit 10 and 1 cycle after its fall at the
+                               SDRAM reset
+==============  =============  ============================================
+
+The two checks were shown to fail on copies of that ``cal_edge`` log with
+the bit 16 record changed.
+
+============================================  ===========================================
+Planted input                                 Check that failed
+============================================  ===========================================
+bit 16 rising 10 cycles after bit 10          bit 16 follows bit 10 (lag 10 against 9)
+bit 16 rising 3 cycles ahead of bit 10        bit 16 follows bit 10 (ahead)
+no bit 16 record                              bit 16 follows bit 10
+bit 16 rising with bit 10, read still         access in the first cycle
+running
+bit 16 falling alone                          bit 16 follows bit 10 (ahead)
+============================================  ===========================================
 
 Frame-path testbench
 --------------------
