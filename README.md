@@ -36,7 +36,7 @@ docutils. `.ci/run` installs what is missing on Debian.
 | `make lint` | Verilator lint of the whole design |
 | `make synth` | full synthesis, resources per unit in `build/synth/units.txt` |
 | `make pack` | packs the design for the device with the real pins and checks the floorplan sites |
-| `make pnr` | full place and route on grade 8 with the element floorplan, seeds side by side (`SEEDS="6 8 7 2"` by default, the first being the committed seed); per seed the achieved clocks, hold, failing endpoints and a bitstream, in `build/pnr/grade8/` (outside CI) |
+| `make pnr` | full place and route on grade 8 with the element floorplan (on grade 7 also the post-processing sites), seeds side by side (`SEEDS="6 8 7 2"` by default, the first being the committed seed); per seed the achieved clocks, hold, failing endpoints and a bitstream, in `build/pnr/grade8/` (outside CI) |
 | `make pnr SPEED=7` | the same on grade 7 |
 | `make crossings` | clock-crossing check of the synthesized netlist; `ROUTED=build/pnr/grade8/seed6/report.json` adds the routed bounds |
 | `make fourstate` | four-state run of the top level in Icarus after power-up (30 us in CI, `RUN_US=260` for a release) |
@@ -59,11 +59,36 @@ in `runs/2026-12-21-release-1.0.md`, unless a row names another run. Every unit 
 also timed alone out of context; those figures are in the unit's chapter of `doc/`.
 
 Since then main carries the grade-7 rework for release 2.0, which is not yet
-released: the SDRAM read calibration, the SDRAM domain's registered decisions, block
+released (the SDRAM read calibration, the SDRAM domain's registered decisions, block
 RAM output registers and reset copies, the bridge link's and link sides' registered
-decisions, the coherence window's registered multipliers, and the bridge inputs at
-127 delay taps. Its figures are in the section "Grade 7" below; the tables of
-release 1.0 stay the record of that release.
+decisions, the coherence window's registered multipliers, the bridge inputs at 127
+delay taps, and on grade 7 fixed sites for the post-processing blocks), and the mends
+of two defects seen at the ports: the bridge no longer livelocks when `usb_txe_n` is
+low for four edges or fewer at a time, and a write of `PULSE_PERIOD`,
+`LAMBDA_SETTLE`, `WAVELENGTHS` or `FIRE_WIDTH` takes effect from the next slot, so
+`laser_lambda` always matches the header. Main at `5811702` was signed off again on
+grade 8 with `make release SPEED=8` from a clean checkout
+(`runs/2026-12-23-signoff-grade8.md`, table below). Every part passes except place
+and route: the committed seed 6 meets every clock and hold, and none of the other
+three seeds routes, so the layout with the mends does not meet the release rule.
+Release 1.0's layout stays the last one that does, and it does not carry the mends.
+The tables of release 1.0 stay the record of that release.
+
+### Main at `5811702`, sign-off on grade 8
+
+| Target | Measured | Met |
+|---|---|---|
+| Every clock on grade 8 with the real pins, on the committed seed and another of four reported | seed 6 (committed): `clk_core` 90.60 MHz against 90, `clk_sdram` 134.12 against 133.33, `usb_clk` 115.58 against 100, `sclk_l` 138.62 and `sclk_r` 125.34 against 120, no endpoint with negative slack; seeds 8, 4 and 2 do not route (overuse down to 160, 411 and 78 wires, then growing) | no |
+| Hold on every reported seed | seed 6: no violation, smallest margin 0.327 ns (`clk_core`, a block-RAM address); the others not routed | no |
+| Bitstreams pack | seed 6 packed; 64,208 of 83,640 logic cells (76.8%), 58,862 FF, 138 EBR, 139 MULT18X18D | seed 6 |
+| Crossings with routed bounds | 23 domain pairs, 3,379 routed crossing bounds and 12,590 reset-release paths from 65 synchronizers, no fault | yes |
+| Line coverage over every scenario at 90% or more | 98.4% (3,350 of 3,404 procedural lines) over 17 scenarios, 1,098 checks passed, none failed | yes |
+| Smoke scenario on the synthesized netlist | 43 passed, 0 failed | yes |
+| No unknown control output after reset, 260 us four-state run | 0 unknown control or bus values, the planted unknown caught | yes |
+| Frame rate, pixel rates and bus loads at 2 kHz at the pins | 2,000.0000 Hz; 131.072 Mpixel/s; 1.0486 Gb/s at the bridge pins; SDRAM 2.0982 Gb/s against 2.9867; bridge 1.0502 Gb/s against 2.24 | yes |
+| No frame dropped or reordered across 100 ms host stalls | 888 of 888 and 895 of 895 frames whole and in order, drains of 149.7 and 148.6 ms at 69.8 and 69.9% of the bus; three pulse slots held off with the stalls 85 ms apart (listed miss), none at 88 ms | yes |
+| Both defects at the ports, top-level tests | `bridge_txe` (answers within 5 us and 100 upstream words within 100 us under every pattern of 1 to 5 low edges and 4 high) and `slot_writes` (the wavelength at every fire matches its header and was shown for the settle time in force, writes at eleven times in a slot), both failing on `84fbc9c` and passing since, in CI | yes |
+| CI from a clean clone, empty HOME, CI=true | 934 passed, 0 failed in 13 min 44 s at `fbe2532` | yes |
 
 ### Release 1.0, met
 
@@ -97,6 +122,9 @@ release 1.0 stay the record of that release.
 | Release-1.0 RTL on LFE5U-85F-7 | every seed routes, none meets every clock: seed 6 `clk_core` 87.24, `clk_sdram` 128.06, `usb_clk` 103.56, `sclk_l` 115.97, `sclk_r` 117.41 MHz; hold met, smallest margin 0.372 ns | `runs/2026-12-21-grade7-run1.md` (`5c5728e`) |
 | Rework with the select-LUT delay tracker | every seed of both grades diverged in the router (2,304 more LUT4 in the engine's element rows); the tracker went back to its release form | `runs/2026-12-21-grade7-run2.md` (`ee87630`) |
 | Rework at `57f2c21` (delay tracker as released) | grade 7: one seed of ten routes (seed 4: `clk_core` 75.12, `clk_sdram` 106.94, `usb_clk` 109.21, `sclk_l` 129.23, `sclk_r` 121.33 MHz, hold met; the core and SDRAM misses are cells placed far from their units); none of seeds 6 8 7 2 routes (overuse down to 205 to 926 wires, then diverging in the engine's second element row and, on seed 6, among the left link lanes); grade 8: seed 8 routes and misses `clk_core` (82.45 MHz), `clk_sdram` (119.75) and `sclk_r` (113.99) on long routes, seed 6 diverges | `runs/2026-12-21-grade7-run4.md` |
+| Post-processing blocks fixed in DSP row Y10 and EBR row Y22 (`f77253f`) | the coherence window's paths no longer cross the die; grade 7: one seed of four routes in run 5a (seed 6: `clk_core` 88.93, `clk_sdram` 98.49, `usb_clk` 112.41, `sclk_l` 123.73, `sclk_r` 96.68 MHz) and one of six in run 6 with the mends (seed 8: 87.42, 122.71, 111.28, 111.32, 91.47); hold met; the misses are flip-flops the placer left far from their logic and the right link side spread along the top rows | `runs/2026-12-22-grade7-run6.md` |
+| Pre-route pull of stranded flip-flops (`PNR_PULL=1`) | on run 6 seed 8, 165 flip-flops moved: `sclk_r` 91.47 to 102.63 MHz, `usb_clk` 111.28 to 94.47, the others within 2 MHz; not used by the release flow | `runs/2026-12-22-grade7-run6.md` |
+| Sign-off run on grade 7 of `5c4b721` | seed 8 routes and misses four clocks as in run 6, seeds 6 4 2 diverge; rates, netlist smoke and the four-state run pass; coverage 98.4% with five checks failed, each fixed since in the testbench; the 100 ms stalls reached their wall limit | `runs/2026-12-22-signoff-grade7.md` |
 | SDRAM domain out of context, grade 7 at 177 MHz | `clk_sdram` 177.49 and 182.62 MHz (seeds 1, 2), 158 to 185 MHz over the rework's commits as the placement moves; release RTL 158.2 to 165.4 | `make -C tests/unit/sdram ooc` at `c00a803`, `doc/frame_buffer.rst` |
 | Link side out of context, grade 7 at 160 MHz | `sclk` 184.2 to 195.5 MHz, release RTL 150.4 to 164.9 | `tests/unit/link/placement/time_side.sh` at `51955e8`, `doc/link.rst` |
 | Bridge link out of context, grade 7 at 135 MHz | worst of six seeds 164.85 MHz, release RTL 135.23 | `make -C tests/unit/host timing-link` at `582e8a3`, `doc/host.rst` |
@@ -112,12 +140,13 @@ release 1.0 stay the record of that release.
 
 | Target | Best figure and cause |
 |---|---|
-| Release 2.0: every clock on grade 7, committed seed and one other of four | Not met. The release-1.0 RTL routes every grade-7 seed and misses by 0.18 to 0.35 ns on seed 6 (run 1); the reworked design does not route on grade 7 (runs 2 and 4), because the engine's second element row and the left link lanes run out of routing. `make release SPEED=7` has not been run. |
+| Release 2.0: every clock on grade 7, committed seed and one other of four | Not met. The release-1.0 RTL routes every grade-7 seed and misses by 0.18 to 0.35 ns on seed 6 (run 1). The reworked design routes one seed in four to ten (runs 4 to 6), because the left end of the engine's second element row, where the left link lanes meet it, runs out of routing; its best routed seeds miss `clk_core` by 1 to 3%, `clk_sdram` by 8%, and the link sides by up to 24% on flip-flops placed far from their logic (run 6, and the grade-7 sign-off run of `5c4b721`). |
 | `clk_sdram` the domain with most headroom | Not met at release 1.0 (135.14 and 134.97 MHz on the committed seeds against 133.33). The grade-7 rework registers the ring manager's decisions and block RAM reads and makes the controller one-hot; out of context on grade 7 the domain reaches 158 to 185 MHz depending on placement, and five- and six-LUT cones remain in the manager's front end (`doc/frame_buffer.rst`). |
 | SDRAM domain in a floorplan region beside banks 0 and 1 | Not used. With the static placer a region stopped placement in strict legalisation in both trials (`runs/2026-12-21-grade7-region-trial.md`); the placer already puts the domain's block RAMs in EBR row Y22 under the data pins. |
 | Delay tracker in a pipelined form | Not met after two forms: the pipelined tracker (about 4,000 flip-flops, grade 8 run 12) and the select-LUT tracker (2,304 LUT4, grade 7 run 2) each made every seed diverge in the router. The one-register tracker stays (`doc/delay.rst`). |
 | Release 1.0 seeds 7 and 2 on grade 8 | seed 7 misses `clk_sdram` (131.91 MHz) and `sclk_r` (116.89), seed 2 misses `clk_core` by 0.06 ns (89.51); reported, not required |
-| Routability on any seed | release 1.0's run 15 routed 10 of 12 seeds; on grade 7 run 1 (release RTL) routed 4 of 4, run 2 none, run 4 one of ten (seed 4) |
+| Layout of main with the mends on grade 8, committed seed and one other of four | Not met. Seed 6 meets every clock and hold; seeds 8, 4 and 2 diverge where the left link lanes meet elements 38 and 39 (`runs/2026-12-23-signoff-grade8.md`). |
+| Routability on any seed | release 1.0's run 15 routed 10 of 12 seeds; on grade 7 run 1 (release RTL) routed 4 of 4, run 2 none, run 4 one of ten, runs 5a and 6 one of four and one of six; on grade 8 the design of main routes one of four seeds without the grade-7 sites and none with them; the overuse lies at X4 to X15, Y33 to Y49, among the left link lanes and elements 38 and 39 |
 | Bridge on 3.3 V banks on the sides other than the LVDS sides | Not met, and cannot be in CABGA381. Banks 0, 1 and 8 bond 27 + 33 + 13 = 73 pins, while the SDRAM needs 57 and the bridge 44, or 101. The SDRAM takes banks 0 and 1 at 3.3 V, and the 44 bridge pins are placed as `LVCMOS25` in banks 3 and 6, on the left and right side-bank pins that the LVDS pairs leave. The bridge chip must therefore run its I/O at 2.5 V VCCIO (`doc/pins.rst`). |
 | Groups of three wavelengths (third release) | Not started; the 100 ms stalls with groups of three (DR-22) wait for it. |
 
@@ -160,5 +189,9 @@ meet every clock and hold, four of four route), and `SPEED=7` also routes grade 
 - The link sides' capture slices now enter reset one `sclk` edge after the side reset, so they need a running clock to enter it; a word decided just before a side reset can be written on that edge, inside the capture the reset cuts short.
 - The bridge link judges the command FIFO's room from a registered level, so after the core frees room the next read turn starts two cycles later than before (flood case of `tests/unit/host`); `replay_ready` relies on the 5-cycle minimum of `rst_usb`.
 - The testbench's event times go through `longint'($realtime * 1000.0)`, which Verilator 5.046 evaluates at whole nanoseconds, so logged times are truncated and the fire-latch check carries up to 0.12 `sclk` cycle of error against its 0.1-cycle allowance.
+- nextpnr counts the path from `clk_core` through the sequencer's `fire_permitted` to the `status_led` pad in the clock's figure; on grade-7 run 6 it and the register file's command decode set `clk_core` at 87.4 MHz.
+- The testbench lint (`make -C tests/tb lint`, not in CI) reports two width warnings on the `training_reads` compare in `tb_top.sv`.
+- `slot_writes` simulates 5.3 ms and takes 6.5 to 10 minutes of wall time, as long as `resets_short`; CI from a clean clone took 13 min 44 s at `fbe2532`.
+- The two 100 ms stall cases of the frame-path testbench hit their 5,400 s wall limit when run beside eight place-and-route runs (grade-7 sign-off run of `5c4b721`); in the release-1.0 run they took about 66 minutes each.
 - The testbench's SDRAM model has eight skew steps, not one per pin, and drives a fixed filler in its invalid interval.
-- The hand-off tables of `doc/clocks.rst` and `doc/floorplan.rst` are generated from release 1.0's run and will be written again by the release-2.0 run.
+- The hand-off tables of `doc/clocks.rst` and `doc/floorplan.rst` are generated from the grade-8 sign-off run of `5811702` (committed seed 6), whose place and route does not meet the release rule.
