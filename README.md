@@ -145,7 +145,7 @@ The tables of release 1.0 stay the record of that release.
 | SDRAM domain in a floorplan region beside banks 0 and 1 | Not used. With the static placer a region stopped placement in strict legalisation in both trials (`runs/2026-12-21-grade7-region-trial.md`); the placer already puts the domain's block RAMs in EBR row Y22 under the data pins. |
 | Delay tracker in a pipelined form | Not met after two forms: the pipelined tracker (about 4,000 flip-flops, grade 8 run 12) and the select-LUT tracker (2,304 LUT4, grade 7 run 2) each made every seed diverge in the router. The one-register tracker stays (`doc/delay.rst`). |
 | Release 1.0 seeds 7 and 2 on grade 8 | seed 7 misses `clk_sdram` (131.91 MHz) and `sclk_r` (116.89), seed 2 misses `clk_core` by 0.06 ns (89.51); reported, not required |
-| Layout of main with the mends on grade 8, committed seed and one other of four | Not met. Seed 6 meets every clock and hold; seeds 8, 4 and 2 diverge where the left link lanes meet elements 38 and 39 (`runs/2026-12-23-signoff-grade8.md`). |
+| Layout of main with the mends on grade 8, committed seed and one other of four | Not met. Seed 6 meets every clock and hold; seeds 8, 4 and 2 diverge where the left link lanes meet elements 38 and 39 (`runs/2026-12-23-signoff-grade8.md`). Run afterwards, seed 3 routes and meets every clock (hold not checked), seed 7 misses `clk_sdram`, seeds 1 and 5 diverge: three of eight seeds route. |
 | Routability on any seed | release 1.0's run 15 routed 10 of 12 seeds; on grade 7 run 1 (release RTL) routed 4 of 4, run 2 none, run 4 one of ten, runs 5a and 6 one of four and one of six; on grade 8 the design of main routes one of four seeds without the grade-7 sites and none with them; the overuse lies at X4 to X15, Y33 to Y49, among the left link lanes and elements 38 and 39 |
 | Bridge on 3.3 V banks on the sides other than the LVDS sides | Not met, and cannot be in CABGA381. Banks 0, 1 and 8 bond 27 + 33 + 13 = 73 pins, while the SDRAM needs 57 and the bridge 44, or 101. The SDRAM takes banks 0 and 1 at 3.3 V, and the 44 bridge pins are placed as `LVCMOS25` in banks 3 and 6, on the left and right side-bank pins that the LVDS pairs leave. The bridge chip must therefore run its I/O at 2.5 V VCCIO (`doc/pins.rst`). |
 | Groups of three wavelengths (third release) | Not started; the 100 ms stalls with groups of three (DR-22) wait for it. |

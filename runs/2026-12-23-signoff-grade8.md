@@ -50,6 +50,11 @@ and the element slices carry most of the overused wires). With the grade-7 sites
 post-processing blocks none of four grade-8 seeds routed (grade-7 sign-off run), which is why
 `54636d9` keeps them on grade 7 only.
 
-## Not checked
+## Seeds run after the sign-off
 
-Seeds other than these four were not run on this commit.
+Seeds 1 3 5 7 of the same netlist and floorplan were run afterwards with `flow/pnr.sh` (outside
+the sign-off, which reports only the four above). Seed 3 routed and met every clock
+(`clk_core` 92.14, `clk_sdram` 148.04, `usb_clk` 101.42, `sclk_l` 147.43, `sclk_r` 153.96 MHz),
+seed 7 routed and missed `clk_sdram` (119.96 MHz), seeds 1 and 5 diverged and were stopped at
+iterations 58 and 54. So three of eight grade-8 seeds route. Hold, crossings and bitstreams of
+seeds 3 and 7 were not checked.
