@@ -14,27 +14,29 @@ def location(cell):
     return loc.x, loc.y
 
 
+def driver_at(net):
+    # Location of a net's driver, or None when the net or its driver is unplaced
+    if net is None or net.driver.cell is None or net.driver.cell.bel is None:
+        return None
+    return location(net.driver.cell)
+
+
 def ends(cell):
     # Cells on the data input and the output, clock, reset and enable left out
-    points = []
-    for item in cell.ports:
-        port, info = item.first, item.second
-        net = info.net
-        if net is None:
-            continue
-        if port in DATA_PORTS and net.driver.cell is not None and net.driver.cell.bel is not None:
-            points.append(location(net.driver.cell))
-        elif port == "Q":
-            # Walk the users with the iterator, the index access fails on
-            # the empty slots that removed users leave
-            users = iter(net.users)
-            while True:
-                try:
-                    user = next(users)
-                except StopIteration:
-                    break
-                if user.cell is not None and user.cell.bel is not None:
-                    points.append(location(user.cell))
+    points = [driver_at(port_net(cell, port)) for port in DATA_PORTS]
+    points = [p for p in points if p is not None]
+    net = port_net(cell, "Q")
+    if net is not None:
+        # Walk the users with the iterator, the index access fails on
+        # the empty slots that removed users leave
+        users = iter(net.users)
+        while True:
+            try:
+                user = next(users)
+            except StopIteration:
+                break
+            if user.cell is not None and user.cell.bel is not None:
+                points.append(location(user.cell))
     return points
 
 
@@ -42,13 +44,12 @@ def farthest(x, y, points):
     return max(abs(x - px) + abs(y - py) for px, py in points)
 
 
-# Index the flip-flop sites by tile, and every site by slice
+# Index the flip-flop sites by tile, and every slice site by name
 sites = {}
-slices = {}
+bels = {}
 for bel in ctx.getBels():
-    name = str(bel)
-    if "/SLICE" in name:
-        slices.setdefault(name.split(".")[0], []).append(bel)
+    if "/SLICE" in str(bel):
+        bels[str(bel)] = bel
     if str(ctx.getBelType(bel)) == "TRELLIS_FF":
         loc = ctx.getBelLocation(bel)
         sites.setdefault((loc.x, loc.y), []).append(bel)
@@ -84,18 +85,9 @@ def logic_only(comb):
 
 
 def inputs(comb):
-    points = []
-    for port in ("A", "B", "C", "D"):
-        net = port_net(comb, port)
-        if net is not None and net.driver.cell is not None and net.driver.cell.bel is not None:
-            points.append(location(net.driver.cell))
-    return points
+    points = [driver_at(port_net(comb, port)) for port in ("A", "B", "C", "D")]
+    return [p for p in points if p is not None]
 
-
-bels = {}
-for bel_list in slices.values():
-    for bel in bel_list:
-        bels[str(bel)] = bel
 
 # Find the stranded flip-flops first, so a move does not change the list
 stranded = []
@@ -140,16 +132,8 @@ def try_slice(slice_name, moves):
     return False
 
 
-# Move each, with its LUT, to the nearest legal sites around its median. A
-# site must share its tile's clock and set/reset, which the check of the
-# location enforces, and the flip-flop keeps the LUT of its own index
-moved = 0
-kept = 0
-stranded.sort(reverse=True)
-for reach, name, lut_name, tx, ty, points in stranded:
-    cell = ctx.cells[name]
-    lut = ctx.cells[lut_name] if lut_name is not None else None
-    done = False
+def place_near(cell, lut, tx, ty, reach, points):
+    # Try the tiles ring by ring around the median, nearest to the connections first
     for radius in range(SEARCH + 1):
         ring = [(tx + dx, ty + dy) for dx in range(-radius, radius + 1) for dy in range(-radius, radius + 1)
                 if max(abs(dx), abs(dy)) == radius]
@@ -162,13 +146,20 @@ for reach, name, lut_name, tx, ty, points in stranded:
                 if lut is not None:
                     moves.append((lut, "K" + suffix[-1]))
                 if try_slice(slice_name, moves):
-                    done = True
-                    break
-            if done:
-                break
-        if done:
-            break
-    if not done:
+                    return True
+    return False
+
+
+# Move each, with its LUT, to the nearest legal sites around its median. A
+# site must share its tile's clock and set/reset, which the check of the
+# location enforces, and the flip-flop keeps the LUT of its own index
+moved = 0
+kept = 0
+stranded.sort(reverse=True)
+for reach, name, lut_name, tx, ty, points in stranded:
+    cell = ctx.cells[name]
+    lut = ctx.cells[lut_name] if lut_name is not None else None
+    if not place_near(cell, lut, tx, ty, reach, points):
         kept += 1
         continue
     moved += 1
