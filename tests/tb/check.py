@@ -719,7 +719,7 @@ class Run:
         A settle time past the period changes the wavelength right after the
         previous fire, which is taken as by the end of its pulse.
         """
-        period = max(36000, registers.values[0x0300])
+        period = Run.slot_period(registers)
         settle = registers.values[0x0308]
         if settle + 2 <= period:
             return settle, True

@@ -263,6 +263,12 @@ module tb_top;
         return "read";
     endfunction
 
+    // The usb_txe_n pattern in force, for failure messages
+    function automatic string txe_note();
+        if (host.txe_low > 0) return $sformatf(", usb_txe_n low %0d edges and high %0d", host.txe_low, host.txe_high);
+        return "";
+    endfunction
+
     // Whether a response to the last command has come since a count of responses
     function automatic bit answered(int from);
         for (int i = from; i < host.responses.size(); i++)
@@ -393,12 +399,9 @@ module tb_top;
                     while (!answered(last_responses) && now_ps() < deadline) #10.0;
                     if (answered(last_responses))
                         $fdisplay(events_fd, "P %0d answer %0d ok", now_ps(), now_ps() - last_queued_ps);
-                    else if (host.txe_low > 0)
-                        fail($sformatf("%s of 0x%04x not answered %0d ns after it was queued, usb_txe_n low %0d edges and high %0d",
-                                       direction(last_rw), last_addr, a / 1000, host.txe_low, host.txe_high));
                     else
-                        fail($sformatf("%s of 0x%04x not answered %0d ns after it was queued",
-                                       direction(last_rw), last_addr, a / 1000));
+                        fail($sformatf("%s of 0x%04x not answered %0d ns after it was queued%s",
+                                       direction(last_rw), last_addr, a / 1000, txe_note()));
                 end
                 OP_AFTER_FIRE: begin
                     if (last_fire_ps < 0)
@@ -422,11 +425,9 @@ module tb_top;
                     while (host.up_words - words_from < a && now_ps() < deadline) #10.0;
                     if (host.up_words - words_from >= a)
                         $fdisplay(events_fd, "P %0d words %0d ok", now_ps(), a);
-                    else if (host.txe_low > 0)
-                        fail($sformatf("only %0d of %0d upstream words in %0d ns, usb_txe_n low %0d edges and high %0d",
-                                       host.up_words - words_from, a, b / 1000, host.txe_low, host.txe_high));
                     else
-                        fail($sformatf("only %0d of %0d upstream words in %0d ns", host.up_words - words_from, a, b / 1000));
+                        fail($sformatf("only %0d of %0d upstream words in %0d ns%s",
+                                       host.up_words - words_from, a, b / 1000, txe_note()));
                 end
                 default: fail($sformatf("unknown action %0d", op));
             endcase

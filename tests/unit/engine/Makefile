@@ -133,7 +133,7 @@ timing:
 	@echo "== place and route, seeds $(SEEDS)"
 	rm -f $(BUILD)/synth/exit_s* $(BUILD)/synth/pnr_s*.log
 	for seed in $(SEEDS); do \
-	    (FLOORPLAN_GRADE=8 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
+	    (nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
 	        --router router2 --threads 1 --json $(BUILD)/synth/beamformer_ooc.json \
 	        --freq 120 --seed $$seed \
 	        --report $(BUILD)/synth/report_s$$seed.json --detailed-timing-report \
