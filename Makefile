@@ -48,7 +48,7 @@ pack: build/synth/gmunden.json
 	    --pre-place flow/floorplan_check.py --log build/pack/floorplan-grade$$grade.log -q || exit 1; done
 
 # Full place and route, seeds side by side (outside CI)
-pnr: build/synth/gmunden.json flow/floorplan.py
+pnr: build/synth/gmunden.json flow/floorplan.py flow/route_settings.py
 	bash flow/pnr.sh $(SPEED) $(SEEDS)
 
 # Four-state run of the top level in Icarus, RUN_US=260 for the release

@@ -14,6 +14,20 @@ pull=()
 [ -n "${PNR_PULL:-}" ] && pull=(--pre-route flow/pull_registers.py)
 [ -f "$json" ] || { echo "pnr: $json missing, run make synth first"; exit 1; }
 
+# Router2 weights reach nextpnr only through the netlist's settings
+# (flow/route_settings.py); PNR_ROUTER_SETTINGS replaces the committed ones.
+# Router2 multiplies its present-congestion weight by currCongWeightMult after
+# every pass, from 0.5. At its default of 2 the weight passes 1e9 near pass 32,
+# and from then on a shared wire outweighs any detour:
+# on grade 8 every seed with 164 or more overused wires at pass 30 diverged
+# and every seed with 103 or fewer routed. At 1.25 it passes 1e9 near pass 97,
+# which leaves the history cost that much longer to settle the last conflicts
+# (runs/2026-12-23-grade8-router-weight.md).
+router_settings=${PNR_ROUTER_SETTINGS-router2/currCongWeightMult=1.25}
+mkdir -p "$out"
+python3 flow/route_settings.py "$json" "$out/design.json" $router_settings || exit 1
+json=$out/design.json
+
 # The floorplan fixes the post-processing blocks on grade 7 only
 export FLOORPLAN_GRADE=$speed
 
@@ -31,7 +45,7 @@ for seed in "${seeds[@]}"; do
         --router2-heatmap "$dir/congestion"
         --textcfg "$dir/gmunden.config" --log "$dir/nextpnr.log" -q)
     # Record the options, which the release verdict reads
-    echo "${command[*]}" > "$dir/command.txt"
+    { echo "${command[*]}"; echo "settings: $router_settings"; } > "$dir/command.txt"
     timeout "$limit" "${command[@]}" &
     pids+=($!)
 done
