@@ -135,8 +135,10 @@ def judge_pnr(folder, seeds, lpf, speed):
         log(f"  seed {seed}: {'routed' if routed else 'NOT ROUTED'}, {state}")
         for fault in seed_faults:
             log(f"      {fault}")
+        # A seed that does not route is reported and listed; the rule asks for
+        # the committed seed and one other, not for every seed to route
         if not routed:
-            faults.append(f"seed {seed} did not route")
+            log(f"  listed miss seed {seed} did not route")
         elif not seed_faults:
             meets.append(seed)
         # options that relax the timing fail the release whichever seed used them

@@ -39,7 +39,10 @@ Overused wires at pass 30, the smallest overuse with its pass, and the outcome:
 | 2 | 164; 78 at 55, diverges | 356; 313 at 36, diverges | 258; 2 at 99, diverges |
 
 Seed 2 with 1.25 came down to 2 overused wires at pass 99, when the weight passes 1e9 (pass
-97), and then diverged; seeds 4 and 2 were stopped at passes 79 to 184. Router2 took 378 to 406
+97), and then diverged; seeds 4 and 2 were stopped at passes 79 to 184. Seed 4's overuse lies at
+the right end of element rows Y46 and Y34 (X108 to X120, Y32 to Y42; elements 56 to 63 carry
+most of it), seed 2's in the top rows between X37 and X53 (the conditioner, the envelope
+detector and the right link side). Router2 took 378 to 406
 s on the seeds that routed (334 s for seed 6 at the default).
 
 Timing of the routed seeds (`flow/pnr_summary.py`, MHz):
