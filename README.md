@@ -89,7 +89,7 @@ record of that release.
 | Frame rate, pixel rates and bus loads at 2 kHz at the pins | 2,000.0000 Hz; 131.072 Mpixel/s; 1.0486 Gb/s at the bridge pins; SDRAM 2.0982 Gb/s against 2.9867; bridge 1.0502 Gb/s against 2.24 | yes |
 | No frame dropped or reordered across 100 ms host stalls | 888 of 888 and 895 of 895 frames whole and in order, drains of 149.7 and 148.6 ms at 69.8 and 69.9% of the bus; three pulse slots held off with the stalls 85 ms apart (listed miss), none at 88 ms | yes |
 | Both defects at the ports, top-level tests | `bridge_txe` (answers within 5 us and 100 upstream words within 100 us under every pattern of 1 to 5 low edges and 4 high) and `slot_writes` (the wavelength at every fire matches its header and was shown for the settle time in force, writes at eleven times in a slot), both failing on `84fbc9c` and passing since, in CI | yes |
-| CI from a clean clone, empty HOME, CI=true | 936 passed, 0 failed in 13 min 22 s at `6fd14a5` | yes |
+| CI from a clean clone, empty HOME, CI=true | 941 passed, 0 failed in 12 min 24 s at `532f401` (the commits after it change the README only) | yes |
 
 ### Release 1.0, met
 
@@ -194,6 +194,6 @@ Release 1.0's routes pass either rule, and `SPEED=7` also routes grade 8.
 - The testbench's event times go through `longint'($realtime * 1000.0)`, which Verilator 5.046 evaluates at whole nanoseconds, so logged times are truncated and the fire-latch check carries up to 0.12 `sclk` cycle of error against its 0.1-cycle allowance.
 - nextpnr counts the path from `clk_core` through the sequencer's `fire_permitted` to the `status_led` pad in the clock's figure; on grade-7 run 6 it and the register file's command decode set `clk_core` at 87.4 MHz.
 - The testbench lint (`make -C tests/tb lint`, not in CI) reports two width warnings on the `training_reads` compare in `tb_top.sv`.
-- `slot_writes` simulates 5.3 ms and takes 6.5 to 10 minutes of wall time, as long as `resets_short`; CI from a clean clone took 13 min 22 s at `6fd14a5`.
+- `slot_writes` simulates 5.3 ms and takes 6.5 to 10 minutes of wall time, as long as `resets_short`; CI from a clean clone took 12 min 24 s at `532f401`, beside four place-and-route runs at low priority.
 - The two 100 ms stall cases of the frame-path testbench run close to their 5,400 s wall limit inside `make release`: 4,997 and 5,013 s in the sign-off run of `7a6281e` and 5,237 and 5,268 s in that of `3037240`, beside the release's own place and route and coverage; beside eight place-and-route runs (grade-7 sign-off run of `5c4b721`) they hit the limit. In the release-1.0 run they took about 66 minutes each.
 - The testbench's SDRAM model has eight skew steps, not one per pin, and drives a fixed filler in its invalid interval.
