@@ -146,7 +146,7 @@ record of that release.
 | SDRAM domain in a floorplan region beside banks 0 and 1 | Not used. With the static placer a region stopped placement in strict legalisation in both trials (`runs/2026-12-21-grade7-region-trial.md`); the placer already puts the domain's block RAMs in EBR row Y22 under the data pins. |
 | Delay tracker in a pipelined form | Not met after two forms: the pipelined tracker (about 4,000 flip-flops, grade 8 run 12) and the select-LUT tracker (2,304 LUT4, grade 7 run 2) each made every seed diverge in the router. The one-register tracker stays (`doc/delay.rst`). |
 | Release 1.0 seeds 7 and 2 on grade 8 | seed 7 misses `clk_sdram` (131.91 MHz) and `sclk_r` (116.89), seed 2 misses `clk_core` by 0.06 ns (89.51); reported, not required |
-| Routability on any seed | release 1.0's run 15 routed 10 of 12 seeds; on grade 7 run 1 (release RTL) routed 4 of 4, run 2 none, run 4 one of ten, runs 5a and 6 one of four and one of six; on grade 8 the design of main routed three of eight seeds at router2's default weights and routes two of the four sign-off seeds with the weight of `3037240` (seed 8 gained, seeds 4 and 2 still diverge, `runs/2026-12-23-grade8-router-weight.md`); grade 7 was not run again with that weight |
+| Routability on any seed | release 1.0's run 15 routed 10 of 12 seeds; on grade 7 run 1 (release RTL) routed 4 of 4, run 2 none, run 4 one of ten, runs 5a and 6 one of four and one of six; on grade 8 the design of main routed three of eight seeds at router2's default weights (6, 3, 7) and routes four of eight with the weight of `3037240` (6, 8, 3, 7); two of eight meet every clock either way (6 and 3 before, 6 and 8 now; seed 3 now misses `usb_clk` at 91.55 MHz and seed 7 `clk_sdram` at 117.45, `runs/2026-12-23-grade8-router-weight.md`); grade 7 was not run again with that weight |
 | Bridge on 3.3 V banks on the sides other than the LVDS sides | Not met, and cannot be in CABGA381. Banks 0, 1 and 8 bond 27 + 33 + 13 = 73 pins, while the SDRAM needs 57 and the bridge 44, or 101. The SDRAM takes banks 0 and 1 at 3.3 V, and the 44 bridge pins are placed as `LVCMOS25` in banks 3 and 6, on the left and right side-bank pins that the LVDS pairs leave. The bridge chip must therefore run its I/O at 2.5 V VCCIO (`doc/pins.rst`). |
 | Groups of three wavelengths (third release) | Not started; the 100 ms stalls with groups of three (DR-22) wait for it. |
 
@@ -160,7 +160,7 @@ Release 1.0's routes pass either rule, and `SPEED=7` also routes grade 8.
 
 ### Known issues
 
-- Routability varies with the seed. With the router weight of `flow/pnr.sh`, sign-off seeds 4 and 2 still diverge, seed 4 at the right end of element rows Y46 and Y34 (X108 to X120, elements 56 to 63) and seed 2 in the top rows between X37 and X53, where the conditioner, the envelope detector and the right link side meet. The weight of 1.25 was chosen on the same four seeds that the sign-off run reports (`runs/2026-12-23-grade8-router-weight.md`).
+- Routability varies with the seed. With the router weight of `flow/pnr.sh`, sign-off seeds 4 and 2 still diverge, seed 4 at the right end of element rows Y46 and Y34 (X108 to X120, elements 56 to 63) and seed 2 in the top rows between X37 and X53, where the conditioner, the envelope detector and the right link side meet. The weight of 1.25 was chosen on the same four seeds that the sign-off run reports; over seeds 1, 3, 5 and 7, run afterwards, seeds 3 and 7 route and each misses one clock (`usb_clk` 91.55 and `clk_sdram` 117.45 MHz) and seeds 1 and 5 diverge, so two of eight seeds meet every clock, as at the default weight (`runs/2026-12-23-grade8-router-weight.md`).
 - LUT budgets exceeded: engine about 16,560 against 14,000 and each link side about 4,540 against 2,550; the cost per element and per lane is in `doc/engine.rst` and `doc/link.rst`.
 - The image background in the model is closer to the reference since the weighted pixel keeps the LSB of S, but the reference's whole-line Hilbert kernel still gives a background that the model's windowed envelope does not reach (`doc/model.rst`); every bar is met.
 - With the second 100 ms stall only 85 ms after the first ends, the sequencer holds off one wavelength group (no fired frame is lost); an 88 ms gap holds off nothing. Listed in `tests/framepath/misses.txt`.

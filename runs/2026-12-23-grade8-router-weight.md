@@ -66,9 +66,26 @@ because it leaves the most passes before the weight passes 1e9 and it brought se
 The value was chosen on the same four seeds that the next sign-off run reports, so that run
 shows the setting reproduced from a clean checkout, not a test on unseen seeds.
 
+## Seeds 1, 3, 5 and 7 with the kept weight
+
+Run after the sign-off runs (06:59 to 07:46, at low priority beside CI), `flow/pnr.sh 8 1 3 5 7`
+at `7a6281e`:
+
+| Seed | Multiplier 2 | 1.25 |
+|---|---|---|
+| 1 | 976 at pass 30, diverges | 718 at pass 30, diverges (stopped at pass 70, 12,721 overused) |
+| 3 | routes, meets every clock | routes at pass 55, misses `usb_clk` (91.55 MHz; three `bridge.link` endpoints, worst -0.92 ns) |
+| 5 | 1,165 at pass 30, diverges | 656 at pass 30, diverges (stopped at pass 65, 11,747 overused) |
+| 7 | routes, misses `clk_sdram` (119.96) | routes at pass 73, misses `clk_sdram` (117.45; three `buffer.ring` endpoints, worst -1.01 ns) |
+
+Over all eight seeds the kept weight routes four (6, 8, 3, 7) where the default routed three
+(6, 3, 7), and two meet every clock in both cases (6 and 8 now, 6 and 3 before). The weight
+makes the route converge more often; it does not make the timing of a routed seed better or
+worse in a consistent way.
+
 ## Not checked
 
-- Seeds 1, 3, 5 and 7 with the new weight; grade 7 with the new weight.
+- Grade 7 with the new weight.
 - Other weights (`histCongWeight`, `initCurrCongWeight`, `--router2-alt-weights` with timing):
   the only alternative-weights runs were the route-only ones without clock constraints.
 - Crossings and bitstreams of the trial seeds; the sign-off run checks them.

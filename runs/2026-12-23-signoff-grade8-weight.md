@@ -76,5 +76,7 @@ picture is the placement of seed 6.
 
 - Seeds 4 and 2 were stopped by hand, not by the 5,400 s limit of `flow/pnr.sh`.
 - The weight was chosen on these same four seeds, so this run shows that the setting reproduces
-  from a clean checkout; it is not a test on unseen seeds.
+  from a clean checkout; it is not a test on unseen seeds. Seeds 1, 3, 5 and 7, run afterwards
+  outside the sign-off, give two routed seeds that each miss one clock and two that diverge
+  (`runs/2026-12-23-grade8-router-weight.md`).
 - Grade 7 with the new weight.
