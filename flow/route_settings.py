@@ -8,7 +8,11 @@
 # Every name must be one of KNOWN and every value a number, or nothing is
 # written.
 import json
+import os
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from pin_plan import flag  # noqa: E402
 
 KNOWN = {
     "router2/currCongWeightMult",
@@ -34,9 +38,7 @@ def main():
         settings[name] = f"{number:.6f}"
     with open(source) as f:
         design = json.load(f)
-    tops = [m for m in design.get("modules", {}).values()
-            if m.get("attributes", {}).get("top") not in (None, "0", 0)
-            and int(str(m["attributes"]["top"]), 2) == 1]
+    tops = [m for m in design.get("modules", {}).values() if flag(m.get("attributes", {}).get("top", "0"))]
     if len(tops) != 1:
         sys.exit(f"route_settings: {source} has {len(tops)} top modules, expected one")
     tops[0].setdefault("settings", {}).update(settings)

@@ -42,28 +42,24 @@ def test_no_weights_copies(tmp_path):
     assert json.loads(target.read_text())["modules"]["top"]["settings"] == {}
 
 
+def refused(tmp_path, setting, message, tops=("top",)):
+    source, target = tmp_path / "in.json", tmp_path / "out.json"
+    netlist(source, tops)
+    completed = run(source, target, setting)
+    assert completed.returncode != 0 and message in completed.stderr
+    assert not target.exists()
+
+
 def test_unknown_name_refused(tmp_path):
     print("a name outside the list is refused and nothing is written")
-    source, target = tmp_path / "in.json", tmp_path / "out.json"
-    netlist(source)
-    completed = run(source, target, "router2/bbMargin/x=6")
-    assert completed.returncode != 0 and "not name=value" in completed.stderr
-    assert not target.exists()
+    refused(tmp_path, "router2/bbMargin/x=6", "not name=value")
 
 
 def test_value_not_a_number_refused(tmp_path):
     print("a value that is not a number is refused")
-    source, target = tmp_path / "in.json", tmp_path / "out.json"
-    netlist(source)
-    completed = run(source, target, "router2/currCongWeightMult=fast")
-    assert completed.returncode != 0 and "needs a number" in completed.stderr
-    assert not target.exists()
+    refused(tmp_path, "router2/currCongWeightMult=fast", "needs a number")
 
 
 def test_two_tops_refused(tmp_path):
     print("a netlist with two top modules is refused")
-    source, target = tmp_path / "in.json", tmp_path / "out.json"
-    netlist(source, tops=("a", "b"))
-    completed = run(source, target, "router2/currCongWeightMult=1.25")
-    assert completed.returncode != 0 and "2 top modules" in completed.stderr
-    assert not target.exists()
+    refused(tmp_path, "router2/currCongWeightMult=1.25", "2 top modules", tops=("a", "b"))
