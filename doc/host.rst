@@ -113,13 +113,15 @@ alternating, and the first accepted probe returns the bridge to full rate.
 Because only the probe is in flight, no word is accepted after an earlier
 one was refused.
 
-Probing makes progress on every low stretch of 6 edges or more, and on
-shorter low stretches when they repeat with a period that is not a multiple
-of 11 edges, because the probes then drift through every phase of the
-pattern. No scheme that offers one word at a time can promise more, because
-the edge on which a word lands is chosen four edges before the bridge sees
-any flag of that edge, so a pattern can always be built that puts every
-probe on a high edge.
+Probing makes progress on every low stretch of 6 edges or more, because
+probes are at most 6 edges apart, and on every low stretch that ends with a
+write, because the word written is the probe. The bridge chip's flag
+property below makes every low stretch one of the two, so the link always
+makes progress. Without that property no scheme that offers one word at a time
+could promise progress: the edge on which a word lands is chosen four edges
+before the bridge sees any flag of that edge, so a flag that falls and rises
+on its own can put every probe on a high edge (low on 1 edge and high on the
+next 10, repeated, does so).
 
 Probing changes nothing while ``usb_txe_n`` stays low, and a frame packet
 still takes exactly one cycle a word (the abort case below). After a stall
@@ -127,7 +129,9 @@ the first word lands 0 to 5 edges after ``usb_txe_n`` falls instead of 4, and
 full rate resumes 5 edges after that word. The cost is a few edges a stall.
 The table gives the cycles that ``tb_usb_bridge +case=pattern`` needs for its
 frames and one response, on the link before the probes and on
-``3111203``.
+``3111203``. Its patterns are driven without regard to writes, so their low
+stretches of fewer than 6 edges lie outside the flag property below; the
+probes still make progress on each of them.
 
 ============================================  ============  ============
 ``usb_txe_n`` pattern                         Before        After
@@ -150,11 +154,14 @@ formed in that cycle. A word therefore holds its entry for 6 cycles from the
 cycle it is formed to its acknowledgement, and the bridge still sends one word
 a cycle while ``usb_txe_n`` stays low.
 
-This is exact only if ``usb_txe_n`` stays high for at least four consecutive
-edges once it rises *(assumed)*. A shorter high pulse lets the bridge chip take
-a later word after refusing an earlier one, which loses or repeats a word.
-The testbench shows this: with one-edge pulses the host model finds lost and
-repeated frame words.
+The bridge relies on two properties of the bridge chip's ``usb_txe_n``
+*(assumed)*. Once it rises, it stays high for at least four consecutive edges.
+Once it falls, it stays low until a word is written or for at least six
+edges, since the chip's FIFO loses room only to writes. The first makes the
+replay exact: a shorter high pulse lets the bridge chip take a later word
+after refusing an earlier one, which loses or repeats a word, and with
+one-edge pulses the testbench's host model finds lost and repeated frame
+words. The second makes probing always progress, as derived above.
 
 Packets
 ~~~~~~~

@@ -171,7 +171,7 @@ Release 1.0's routes pass either rule, and `SPEED=7` also routes grade 8.
 - Coverage and the scenario results come from the top-level scenarios only; `stall_100ms` at top level (about nine hours) and the rate scenarios are not in the coverage run.
 - The rate run's engine figures come from a probe inside the design, which the synthesized netlist does not keep, so the rates were not measured on the netlist.
 - A stopped forwarded clock can take up to 2.56 us to be declared absent, longer than the plan's 2 us but far inside one pulse period.
-- The bridge's replay scheme assumes `usb_txe_n` stays high for at least four edges once it rises (assumed bridge behaviour). When every low stretch is four edges or shorter, the bridge sends one word at a time after a refusal and still makes progress, but slowly (one frame packet took 246,000 to 885,000 `usb_clk` cycles under the repeating patterns of `tb_usb_bridge`). A word lands four edges after the decision to send it, so a pattern can be built that holds the probes off indefinitely. Reads assume that `usb_rxf_n`, while the bridge chip holds a word, is never high for more than four edges in a row (assumed).
+- The bridge assumes two properties of the bridge chip's `usb_txe_n` (assumed bridge behaviour): once it rises it stays high for at least four edges, which the replay scheme needs to be exact, and once it falls it stays low until a word is written or for at least six edges, since the chip's FIFO loses room only to writes, under which the link always makes progress. The second is assumed because a word lands four edges after the decision to send it, so a flag that falls and rises on its own (low 1 edge, high 10, repeated) can hold every probe off. After a refusal the bridge sends one word at a time, so short low stretches are slow: under the repeating patterns of `tb_usb_bridge`, which fall and rise without regard to writes, one frame packet took 246,000 to 885,000 `usb_clk` cycles. Reads assume that `usb_rxf_n`, while the bridge chip holds a word, is never high for more than four edges in a row (assumed).
 - A fire while a capture is still open can mix two offset/gain tables in that frame; the sequencer's minimum pulse period keeps this out of normal operation.
 - The delay unit accepts offsets from -2048 to 2054 eighths; outside that range D wraps (the register and the fire phase cannot produce such values).
 - The frame-ring models carry no data values, at most four frames and one reset of each domain.
