@@ -89,7 +89,7 @@ record of that release.
 | Frame rate, pixel rates and bus loads at 2 kHz at the pins | 2,000.0000 Hz; 131.072 Mpixel/s; 1.0486 Gb/s at the bridge pins; SDRAM 2.0982 Gb/s against 2.9867; bridge 1.0502 Gb/s against 2.24 | yes |
 | No frame dropped or reordered across 100 ms host stalls | 888 of 888 and 895 of 895 frames whole and in order, drains of 149.7 and 148.6 ms at 69.8 and 69.9% of the bus; three pulse slots held off with the stalls 85 ms apart (listed miss), none at 88 ms | yes |
 | Both defects at the ports, top-level tests | `bridge_txe` (answers within 5 us and 100 upstream words within 100 us under every pattern of 1 to 5 low edges and 4 high) and `slot_writes` (the wavelength at every fire matches its header and was shown for the settle time in force, writes at eleven times in a slot), both failing on `84fbc9c` and passing since, in CI | yes |
-| CI from a clean clone, empty HOME, CI=true | 941 passed, 0 failed in 12 min 24 s at `532f401`; of the commits after it, `c16080d` changes `flow/route_settings.py` (how it finds the top module, same output netlist) and its test, checked with `tests/flow` and the docs check, and the others change the README and run records | yes |
+| CI from a clean clone, empty HOME, CI=true | 941 passed, 0 failed in 8 min 56 s at `a1794a9` on an idle machine (12 min 24 s at `532f401` beside four place-and-route runs) | yes |
 
 ### Release 1.0, met
 
